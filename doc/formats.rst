@@ -1,0 +1,238 @@
+File formats
+============
+
+The tool passes three kinds of file between its steps: the snapshot that
+``eco::export`` writes from a routed database, the change list that
+``eco_engine`` writes and ``eco::apply`` replays, and the report. All three are
+plain ASCII text with one record a line. Fields are separated by one space, a
+field never contains a space, and a line that starts with ``#`` is a comment
+that readers skip. Every file starts with a version line, and a reader refuses
+a file whose name or major version it does not know.
+
+Units are fixed for every kit, whatever the Liberty files use:
+
+========== ===========================================
+quantity   unit
+========== ===========================================
+distance   database units (integers), with ``dbu`` in the header
+time       picoseconds, three decimals
+capacitance femtofarads, three decimals
+resistance ohms, three decimals
+========== ===========================================
+
+Instance, net and pin names are written as ``write_verilog`` gives them, with
+Verilog escapes removed (``\u_ram/q[3] `` is written ``u_ram/q[3]``). A pin is
+written ``INSTANCE/PIN``, and a top-level port ``PORT`` alone. A checksum is
+the SHA-256 of a file's bytes, in lower-case hex.
+
+Snapshot
+--------
+
+A snapshot is a folder. It holds a copy of the netlist as ``write_verilog``
+writes it (``netlist.v``, power nets left out) and the files below. The
+engine reads only this folder, the Liberty files that the header names and
+the revised netlist.
+
+``header.txt``
+~~~~~~~~~~~~~~
+
+::
+
+   celje-eco-snapshot 1
+   block fft_top
+   dbu 1000
+   database <sha256 of the .odb>
+   netlist <sha256 of netlist.v>
+   corner slow spef <sha256> lib <path> [<path> ...]
+   corner fast spef <sha256> lib <path> [<path> ...]
+   mode func sdc <sha256>
+   mode io_clock sdc <sha256>
+   setup_corner slow
+   hold_corner fast
+
+Each ``corner`` line lists every Liberty file loaded for that corner (macros
+too) by absolute path. The engine refuses a snapshot whose ``netlist.v`` does
+not have its checksum, and a corner with no SPEF checksum (a missing SPEF).
+
+``physical.txt``
+~~~~~~~~~~~~~~~~
+
+::
+
+   die X0 Y0 X1 Y1
+   core X0 Y0 X1 Y1
+   site NAME WIDTH HEIGHT
+   row NAME SITE X Y ORIENT COUNT STEP
+   master NAME CLASS WIDTH HEIGHT
+   inst NAME MASTER X Y ORIENT STATUS FLAGS
+   blockage X0 Y0 X1 Y1
+
+``master`` lines give the LEF class of every master in use (``CORE``,
+``CORE_SPACER``, ``CORE_WELLTAP``, ``CORE_TIEHIGH``, ``CORE_TIELOW``,
+``ENDCAP``, ``BLOCK`` and so on, with a blank written ``_``). ``STATUS`` is the
+placement status (``PLACED``, ``FIXED``, ``FIRM``, ``COVER``). ``FLAGS`` is a
+comma-separated list, ``-`` when empty, drawn from:
+
+============ =========================================================
+flag         meaning
+============ =========================================================
+spare        the instance carries the spare property set by the flow
+dont_touch   the instance is dont-touch in the database
+fill         the master is a filler or decap (LEF class or Liberty)
+tap          the master is a well tap or end cap
+tie          the master is a tie cell
+============ =========================================================
+
+A spare is recognised by the database property ``eco_spare`` that the flow
+sets, never by its name. A spare stays a spare while every output is open.
+
+``pins.txt``
+~~~~~~~~~~~~
+
+::
+
+   pin INSTANCE/PIN X Y LAYER
+   port NAME DIRECTION X Y LAYER
+
+One line for each instance pin and port, at the centre of its first shape.
+
+``nets.txt``
+~~~~~~~~~~~~
+
+::
+
+   net NAME KIND FLAGS WIRELENGTH
+
+``KIND`` is ``signal``, ``clock``, ``reset`` (a net in the fan-out of a reset
+port up to the register pins), ``power`` or ``ground``. ``FLAGS`` holds
+``dont_touch``, ``special`` and ``clock_control`` (a data net that selects or
+gates a clock: a mux select, a clock-gate enable), or ``-``. ``WIRELENGTH`` is
+the routed length in database units.
+
+``gcells.txt``
+~~~~~~~~~~~~~~
+
+::
+
+   grid X0 Y0 STEP_X STEP_Y COUNT_X COUNT_Y
+   layer NAME INDEX DIRECTION PITCH WIDTH
+   rc CORNER LAYER R_PER_UM C_PER_UM
+   via_rc CORNER CUT R
+   edge LAYER IX IY CAPACITY USAGE MACRO POWER
+
+One ``edge`` line for each gcell and routing layer, for the edge from gcell
+``(IX, IY)`` to the next gcell in the layer's direction. ``CAPACITY`` is the
+number of tracks across that edge, ``USAGE`` the tracks taken by routed signal
+and clock wires. ``MACRO`` and ``POWER`` are the tracks that macro obstructions
+and the power grid remove from the nominal count, which is
+``CAPACITY + MACRO + POWER``. Edges with zero usage and no loss may be left out,
+and their capacity is then the layer's nominal count in the ``layer`` line's
+pitch.
+
+``timing.txt``
+~~~~~~~~~~~~~~
+
+::
+
+   scene CORNER MODE
+   pin INSTANCE/PIN RF MAX_ARRIVAL MIN_ARRIVAL MAX_REQUIRED MIN_REQUIRED SLEW
+   net NAME DRIVER_PIN LOAD_CAP FANOUT MAX_CAP MAX_SLEW MAX_FANOUT
+   endpoint INSTANCE/PIN SETUP_SLACK HOLD_SLACK
+   summary WNS TNS FAILING_SETUP HOLD_WNS HOLD_TNS FAILING_HOLD
+
+Each ``scene`` line opens the records of one corner and mode. ``RF`` is ``r``
+or ``f``. Arrivals and required times are at the pin, for the worst clock edge
+that reaches it, with ``-`` where the timer gives none. A limit of ``-`` means
+none applies. Slack is required minus arrival, so a patch path from a source
+pin to a sink pin is timed as the source's arrival plus the patch's delay
+against the sink's required time.
+
+``keypoints.txt``
+~~~~~~~~~~~~~~~~~
+
+::
+
+   clock NAME SOURCE EDGE
+   register INSTANCE CLOCK_NET RESET_NET
+   macro INSTANCE
+   record INSTANCE REVISED_NAME PHASE
+
+``register`` lists each sequential instance with the nets on its clock and
+asynchronous reset pins. ``record`` lines carry the pairing that an earlier
+ECO stored on a flop (see ``register`` in the change list), so that a second
+drop pairs that flop with its revised register.
+
+Change list
+-----------
+
+::
+
+   celje-eco-changes 1
+   block fft_top
+   start <sha256 of the start database>
+   snapshot <sha256 of the snapshot's header.txt>
+   revised <sha256 of the revised netlist>
+   patch P1 targets 3 points 1
+   use_spare P1 SPARE_INSTANCE MASTER
+   reclaim P1 INSTANCE
+   add_cell P1 INSTANCE MASTER X Y ORIENT
+   add_net P1 NET
+   disconnect P1 INSTANCE/PIN NET
+   connect P1 INSTANCE/PIN NET
+   retie P1 INSTANCE/PIN 0|1
+   register P1 INSTANCE REVISED_NAME PHASE
+   unmapped P1 ITEM REASON_WORDS...
+   end <sha256 of every line above>
+
+Operations are applied in file order, so a pin is disconnected before it is
+connected again. ``use_spare`` takes a spare out of the pool, and a later
+``retie`` or ``connect`` moves its pins. ``reclaim`` names a cell that the
+patch leaves dead. Its inputs are tied by ``retie`` lines and its outputs
+disconnected, and it may then be used like a spare. ``add_cell`` places a new
+cell on an exact legal site at ``X Y`` (the lower-left corner after
+orientation, as DEF gives it). ``register`` records which revised register a
+flop now stands for, and in which phase (``+`` or ``-``). ``unmapped`` gives an
+item that the engine could not map, and the reason in words, for instance
+``no spare flop on clock net clk_core within 200 um``.
+
+The ``end`` line holds the checksum of the file's bytes up to and including
+the newline before it, so a truncated or edited list is refused. The engine
+writes records in a fixed order (patches by name, then the operations of each
+in the order above, each group sorted by name), so the same inputs give the
+same bytes.
+
+Report
+------
+
+::
+
+   celje-eco-report 1
+   block fft_top
+   changes <sha256 of the change list>
+   pairs REGISTERS MACROS PORTS UNPAIRED_BASE UNPAIRED_REVISED
+   target NAME KIND
+   point PATCH NET SINK_COUNT SINK [SINK ...]
+   cells spare N reclaimed N new N total N logic N timing N
+   baseline total N logic N
+   slack PATCH CORNER MODE setup|hold ESTIMATE
+   blocker LAYER IX IY CAPACITY USAGE DEMAND CAUSE BOUND
+   unmapped PATCH ITEM REASON_WORDS...
+   runtime STEP SECONDS PEAK_MB
+
+``target`` gives every key point whose function differs, with ``KIND`` one of
+``changed``, ``new`` (only in the revision) and ``dead`` (only in the block).
+``point`` gives each rectification point as a net and the sink pins that the
+patch moves. ``cells`` counts every cell that the patch adds or takes from the
+pool, timing cells included, and ``logic`` leaves the timing cells out.
+``blocker`` lines name each gcell edge that stops a patch from fitting:
+``CAUSE`` is ``macro``, ``power`` or ``signal``, and ``BOUND`` is the lower
+bound on congestion that the routing rounds proved. The ``baseline`` line is
+written only when the engine is given the baseline's counts.
+
+Versions
+--------
+
+A change of meaning or a removed field raises the major version. A new record
+kind that old readers may skip is allowed within a version, and readers skip a
+record kind that they do not know only when it is listed in the header as
+``optional KIND``.
