@@ -1,4 +1,3 @@
-#pragma once
 // Patch handed from the logic side (match and patch) to the physical side (map).
 #include <cstdint>
 #include <string>

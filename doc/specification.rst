@@ -1,0 +1,8 @@
+Specification
+=============
+
+.. include:: tool.rst
+
+.. include:: blocks/fft.rst
+
+.. include:: blocks/viterbi.rst
