@@ -1,4 +1,4 @@
-// Patch handed from the logic side (match and patch) to the physical side (map).
+#pragma once
 #include <cstdint>
 #include <string>
 #include <vector>
