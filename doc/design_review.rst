@@ -1,0 +1,147 @@
+Design review
+=============
+
+The plan was reviewed by working concrete cases through it, step by step,
+and recomputing its budgets. Each row below is a fault that was shown with a
+failing case, with the fix that the plan took and the test or run that covers
+it. A row whose test has not landed says so in its last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 28 30
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - 1
+     - high
+     - Pairing by sequential induction splits every register downstream of a
+       stage-1 rounding fix from its partner, since they hold other values.
+     - Pair on a combinational model with one shared variable a pair, in
+       either phase. A pair whose next-state functions differ is a target.
+     - Unit test: three-stage pipeline changed in stage 1. Full size: the
+       rounding-fix ECO on the FFT (not run yet).
+   * - 2
+     - high
+     - An inverted enable on a 64-bit hold register built of AO22 gates, where
+       the enable also feeds a counter that is kept. Whole-net points all
+       fail, and the fallback copies 64 gates.
+     - Points are sets of sink pins of one net, two at once, and pin and phase
+       swaps cost no cell.
+     - Unit test: that structure, at most two cells. Full size: the
+       inverted-enable ECO on the FFT (not run yet).
+   * - 3
+     - high
+     - The incremental router rips up neighbours and clock trunks, and nothing
+       in sign-off compares clock wires.
+     - Route the patch in a scratch session with clock and dont-touch nets
+       special, splice the wiring back, and compare clock wires and vias
+       with the start.
+     - The clock-wire check, seen to fail on a layout with a moved clock wire,
+       and run on every ECO.
+   * - 4
+     - high
+     - An empty ECO reroutes nothing, so a noise band taken from it is 0 ps,
+       and any real patch moves near-critical slack by a few picoseconds.
+     - Three reruns with no logic edit on each start, one full and two of a
+       large patch's size. The band is the largest deviation.
+     - The noise runs of each start, recorded before its first ECO.
+   * - 5
+     - high
+     - A stage-1 fix drives SRAM inputs that need 50 ps of hold. A copied cone
+       bypasses the hold chains, and mending them costs about 160 delay
+       cells. The cell bar counted the patch's timing cells only.
+     - Hold chains belong to their sink, and a patch attaches at the chain's
+       input. Both sides count timing cells. The logic-only ratio is
+       reported too.
+     - Unit test: a target behind a hold chain keeps the chain. Full size:
+       the SRAM-input ECOs with hold at the fast corner (not run yet).
+   * - 6
+     - high
+     - On IHP a tap on a normalisation flag already split into leaves of
+       eight loads gives nine, against the Liberty fanout limit of 8.
+     - Fanout, capacitance and transition limits are hard on every tap and
+       patch net, and a net at its limit is reached through a buffer.
+     - Unit test: a tap at the fanout limit goes through a buffer. The
+       decoder's saturation ECO (not run yet).
+   * - 7
+     - medium
+     - A change that synthesis folds away at CI's size gives no target and an
+       empty change list, which then passes every bar.
+     - A stock equivalence check shows a differing key point for every change
+       before it is committed. An empty change list is a miss.
+     - The equivalence summary of every change. CI fails on an empty change
+       list.
+   * - 8
+     - medium
+     - The ten changes together are the second drop's start but were never
+       judged, so an unmapped register there returns as a target in every
+       second-drop ECO.
+     - Judge the combined ECO on every bar, and start the second drop only
+       from a passing start.
+     - The combined ECO's record (not run yet).
+   * - 9
+     - high
+     - The full-size runs did not fit a session: 19 ECOs at 60 minutes,
+       three side by side, came to 8.5 hours before baselines.
+     - Full-size runs are split into make targets that each fit six hours
+       from kept stages. Baselines are counted unrouted.
+     - The first full-size ECO's record with each step's time (not run yet).
+   * - 10
+     - medium
+     - CI's planted faults were budgeted at 3 minutes, but a fault in flow
+       settings needs the reduced flow again.
+     - Reduce the CI block to about 5,000 cells, run faulted copies beside
+       the clean flow, and budget CI as wall time.
+     - CI's own timing, printed by ``.ci/run``.
+   * - 11
+     - high
+     - After a remap round the layout that met the bars is the first patched
+       layout with the remapped nets rerouted on top. Replaying the final
+       list on the start routes every patch net at once and gives another
+       layout, which was never judged.
+     - ``eco::run`` applies the final list to the start database in a fresh
+       process, and every bar is judged on that output.
+     - Not built yet. Test: an ECO with a remap round, whose judged
+       database equals the replay of its final list.
+   * - 12
+     - high
+     - An inverter added at a buffer's input also inverts a clock-mux select
+       that the buffer feeds. The select is data, so the proof over
+       registers, ports and macros passes while the core runs from the wrong
+       clock.
+     - Every data pin that selects or gates a clock is a compared sink, in
+       the engine's proof and in sign-off equivalence, and a change of its
+       function is refused.
+     - Unit test: a bit that feeds 20 gates and a clock-mux select, inverted
+       for the gates only.
+   * - 13
+     - high
+     - Two taps with equal slack, one early and one late, are told apart only
+       by their arrival and required times, which the timing view lacked.
+     - The snapshot carries minimum and maximum arrival and required times at
+       each pin for each corner and mode, and a patch path is timed from its
+       source's arrival to its sink's required time.
+     - The snapshot format. Test: two taps of equal slack and different
+       arrival (not built yet).
+   * - 14
+     - high
+     - A register that the first drop put on a spare flop keeps the spare's
+       name, so the second drop cannot pair it by name, and its next state
+       reads its own unpaired value, so signatures never agree.
+     - The change list records the revised name and phase of every flop that
+       a patch uses. apply stores it on the flop, export writes it, and
+       pairing starts from it.
+     - Not built yet. Test: a second drop that keeps a register added by the
+       first.
+   * - 15
+     - high
+     - An endpoint that fails because of the patch is excused because one
+       stock-flow run of the revision happens to fail there too.
+     - An endpoint is excused only if its revised path exceeds the period
+       with zero wire delay and the fastest cells, at the sign-off slow
+       corner and derate.
+     - Rule in the specification. Not built yet. Test: an endpoint that the
+       revision meets in the ideal model is counted as a failure.

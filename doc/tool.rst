@@ -1,0 +1,166 @@
+The ECO tool
+------------
+
+The tool takes a block after routing and extraction and a revised netlist
+from a fresh synthesis of changed RTL. It computes the smallest logic patch
+that makes the block equal to the revision, maps the patch onto spare cells,
+onto cells that the patch leaves dead and onto free sites, routes the patch
+nets within the routing capacity left in each gcell, and writes a change list
+that replays in a fresh OpenROAD process. The engine (``eco_engine``) is a C++
+program. The layer that reads and edits the database is the Tcl package
+``eco``, sourced in ``openroad``.
+
+Inputs and outputs
+~~~~~~~~~~~~~~~~~~
+
+========================== ====================================================
+input                      notes
+========================== ====================================================
+routed database            ``6_final.odb`` of the block, with spares marked by
+                           the ``eco_spare`` property
+SDC of each mode           the flow's SDC, with case analysis for each mode
+Liberty of each corner     the slow and fast corners, macros included
+SPEF of each corner        extracted from the routed database
+revised netlist            structural Verilog from a fresh synthesis, mapped to
+                           the same library
+========================== ====================================================
+
+========================== ====================================================
+output                     notes
+========================== ====================================================
+snapshot                   ``eco::export``, the engine's only view of the block
+change list                ``eco_engine``, replayed by ``eco::apply``
+report                     targets, points, cells by kind, slack, blockers,
+                           unmapped items and run times
+patched results            database, DEF, netlist, SPEF and timing of each
+                           corner, written by ``eco::apply`` on success only
+========================== ====================================================
+
+The formats of the snapshot, the change list and the report are given in the
+chapter on file formats.
+
+Key points
+~~~~~~~~~~
+
+Both netlists are cut at key points, and the logic between them is compared as
+a combinational function of the cut inputs.
+
+=============== ============================ ====================================
+key point       cut input                    compared sink
+=============== ============================ ====================================
+port            input port                   output port
+register        Q and QN                     D, enable, asynchronous set, reset
+macro           output pins                  input pins
+clock control   (none)                       every data pin that selects or gates
+                                             a clock (mux select, gate enable)
+clock           traced to source and edge    never patched
+=============== ============================ ====================================
+
+Registers and macros pair by normalised name first, then by the signatures of
+their next-state functions under shared values of the registers already
+paired, in either phase. A pair is a target when its next-state functions
+differ. A register that only the revision has is a new target, and one that
+only the block has becomes dead logic. A register that an earlier ECO put on a
+spare flop carries the revised name and phase in the database, and pairs by
+that record.
+
+Supported and refused changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Any change of the combinational logic between key points is supported, as are
+new registers on a clock and reset that the block already has, and registers
+that the revision drops. The engine refuses the following with a message that
+names the points, exits with code 2 and writes nothing:
+
+- a malformed netlist, a netlist cell that the Liberty files lack, or a
+  snapshot whose checksums do not match its files,
+- a corner with no SPEF,
+- a retimed revision or a recoded state machine that no pairing explains,
+- a changed clock (source or edge), a changed reset network, a changed port
+  list, a changed macro, or a change of a clock-control function,
+- for ``eco::apply``, a change list for another database or snapshot, a list
+  whose end checksum fails, and a list that names a missing instance, pin or
+  master, an occupied site or a clock or dont-touch net.
+
+The database is never edited when validation fails, because ``eco::apply``
+checks the whole list before its first edit and the engine runs as its own
+process.
+
+Patch and mapping rules
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- A rectification point is a set of sink pins of one block net (the whole net,
+  a branch of its buffer tree, or some sinks). Up to two points are tried at
+  once, and pin and phase swaps cost no cell.
+- The start's buffers, inverter pairs and hold chains belong to the sink that
+  they feed, so a patch attaches at the input of such a chain.
+- Clock and dont-touch nets are never cut, tapped or loaded. A new register is
+  placed only on a spare flop that already sits on its domain's clock and
+  reset nets, and is otherwise reported as unmapped.
+- Fanout, capacitance and transition limits are hard on every tap and patch
+  net. A net at its limit is reached through a buffer or through another net
+  with the same function.
+- Every patch is proved by SAT at every key point before and after mapping. An
+  undecided proof is a failure.
+
+Counting cells
+~~~~~~~~~~~~~~
+
+A patch's cell count is every cell that it adds or takes from the pool:
+spares used, dead cells reused and new cells, timing cells included. The
+baseline is counted the same way, as its cone cells plus the cells that the
+stock repair steps add. The logic-only count leaves timing cells (buffers and
+delay cells added for slew, capacitance or hold) out of both sides and is
+reported beside the total. A change whose change list is empty is a miss.
+
+Bars
+~~~~
+
+Each ECO is judged after reroute and extraction, in fresh processes, on the
+layout that the final change list gives when it is applied to the start
+database.
+
+================================= =============================================
+bar                               judged by
+================================= =============================================
+equal to the revision             ``signoff`` equiv of the patched netlist
+                                  against the revised netlist
+no new failing setup or hold      ``signoff`` timing of start and patched
+endpoint, every corner and mode   layouts, endpoint by endpoint
+WNS and TNS within the noise band the same figures against the start's band
+no new DRC, electrical or antenna ``signoff`` routing, electrical, antenna
+violation, legal placement,       (IHP) and placement, and frozen with
+every patch net routed            placement, clock tree, pins and outline
+clock and dont-touch nets         their wires and vias against the start's
+untouched
+cells                             at most half the baseline's cells on at
+                                  least 8 of the 10 changes of a drop (4 of 5
+                                  in the second drop)
+replay                            the final change list applied twice in fresh
+                                  processes gives identical outputs
+================================= =============================================
+
+A new failing endpoint is excused only when the revised logic itself exceeds
+the period: its path from the revised netlist, with zero wire delay and the
+fastest cell of each function that the library offers, at the sign-off slow
+corner with its derate, must miss the period. A failed run of the stock flow
+on the revised netlist is no such proof. Excused endpoints are listed in the
+ECO's record.
+
+Noise band
+~~~~~~~~~~
+
+A rerouted block does not keep its slack exactly, so WNS and TNS are judged
+against a band measured on each start before any ECO runs on it. Three reruns
+are made with no logic edit: one destroys every signal wire and reroutes from
+the kept guides, and two reroute a seeded sample of signal nets of the size of
+a large patch. The band of each corner and mode is the largest deviation of
+WNS and of TNS from the start over the three.
+
+Second drop
+~~~~~~~~~~~
+
+The ten changes of the first drop are also run together as one ECO and judged
+on every bar. That combined result is the start of the second drop only when
+it passes. The second drop's noise band and baselines are taken on that start,
+and its five changes are judged alone and all five together.
