@@ -1,0 +1,374 @@
+#include "route.h"
+
+#include <algorithm>
+#include <cmath>
+#include <limits>
+#include <map>
+#include <queue>
+#include <random>
+#include <stdexcept>
+#include <thread>
+#include <tuple>
+
+namespace eco {
+
+// The patch router follows the reference on multicommodity flow global
+// routing ("The algorithm", lines L1 to L10): every round routes each
+// connection on a shortest path under lengths w_e / (W c_e), the round's
+// value sum(l_e load_e) is a lower bound on the fractional congestion, the
+// weights grow by (1 + eps load_e / (rho c_e)), and the averaged rounds are
+// rounded at random. Capacities are the residual tracks after existing
+// routing. Rip-up and reroute then removes what overflow the rounding left.
+
+RouteGrid::RouteGrid(const GcellGrid& grid) : grid_(grid) {
+  cells_ = size_t(grid.count_x) * grid.count_y;
+  size_t layers = grid.layers.size();
+  nodes_ = layers * cells_;
+  planar_ = layers * cells_;
+  vias_ = layers > 0 ? (layers - 1) * cells_ : 0;
+  residual_.assign(planar_, 0);
+  for (size_t l = 0; l < layers; ++l)
+    for (size_t c = 0; c < cells_; ++c) {
+      const GcellEdge& edge = grid.edges[l][c];
+      residual_[l * cells_ + c] = edge.capacity - edge.usage;
+    }
+}
+
+int RouteGrid::edge_layer(uint32_t edge) const {
+  if (edge < planar_) return int(edge / cells_);
+  return int((edge - planar_) / cells_);
+}
+
+void RouteGrid::edge_cell(uint32_t edge, int& ix, int& iy) const {
+  size_t cell = (edge < planar_ ? edge : edge - planar_) % cells_;
+  ix = int(cell % grid_.count_x);
+  iy = int(cell / grid_.count_x);
+}
+
+template <typename Visit>
+void RouteGrid::for_each_neighbour(uint32_t node, Visit visit) const {
+  size_t layer = node / cells_;
+  size_t cell = node % cells_;
+  int ix = int(cell % grid_.count_x);
+  int iy = int(cell / grid_.count_x);
+  size_t base = layer * cells_;
+  if (grid_.layers[layer].horizontal) {
+    if (ix + 1 < grid_.count_x) visit(uint32_t(node + 1), uint32_t(base + cell));
+    if (ix > 0) visit(uint32_t(node - 1), uint32_t(base + cell - 1));
+  } else {
+    if (iy + 1 < grid_.count_y) visit(uint32_t(node + grid_.count_x), uint32_t(base + cell));
+    if (iy > 0) visit(uint32_t(node - grid_.count_x), uint32_t(base + cell - grid_.count_x));
+  }
+  if (layer + 1 < grid_.layers.size()) visit(uint32_t(node + cells_), uint32_t(planar_ + base + cell));
+  if (layer > 0) visit(uint32_t(node - cells_), uint32_t(planar_ + base - cells_ + cell));
+}
+
+namespace {
+
+// Dijkstra scratch for one thread. Keys are (length, vias), so among routes
+// of equal length the one with fewer vias wins and the route is still a true
+// shortest one under the lengths, which the lower bound needs.
+class PathSearch {
+ public:
+  explicit PathSearch(const RouteGrid& grid)
+      : grid_(grid), distance_(grid.node_count()), vias_(grid.node_count()),
+        previous_(grid.node_count()), stamp_(grid.node_count(), 0) {}
+
+  template <typename Length>
+  std::vector<uint32_t> run(uint32_t source, uint32_t target, Length length) {
+    std::vector<uint32_t> path;
+    if (source == target) return path;
+    ++current_;
+    using Key = std::tuple<double, int, uint32_t>;
+    std::priority_queue<Key, std::vector<Key>, std::greater<Key>> queue;
+    touch(source, 0, 0, UINT32_MAX);
+    queue.emplace(0.0, 0, source);
+    while (!queue.empty()) {
+      auto [distance, vias, node] = queue.top();
+      queue.pop();
+      if (distance > distance_[node] || (distance == distance_[node] && vias > vias_[node])) continue;
+      if (node == target) break;
+      grid_.for_each_neighbour(node, [&](uint32_t next, uint32_t edge) {
+        bool via = grid_.is_via(edge);
+        double step = length(edge);
+        double reach = distance + step;
+        int reach_vias = vias + (via ? 1 : 0);
+        if (stamp_[next] != current_ || reach < distance_[next] ||
+            (reach == distance_[next] && reach_vias < vias_[next])) {
+          touch(next, reach, reach_vias, edge);
+          queue.emplace(reach, reach_vias, next);
+        }
+      });
+    }
+    if (stamp_[target] != current_) throw std::runtime_error("gcell graph has no path between two pins");
+    uint32_t node = target;
+    while (node != source) {
+      uint32_t edge = previous_[node];
+      path.push_back(edge);
+      node = other_end(edge, node);
+    }
+    std::reverse(path.begin(), path.end());
+    return path;
+  }
+
+ private:
+  void touch(uint32_t node, double distance, int vias, uint32_t edge) {
+    stamp_[node] = current_;
+    distance_[node] = distance;
+    vias_[node] = vias;
+    previous_[node] = edge;
+  }
+
+  uint32_t other_end(uint32_t edge, uint32_t node) const {
+    uint32_t found = UINT32_MAX;
+    grid_.for_each_neighbour(node, [&](uint32_t next, uint32_t through) {
+      if (through == edge) found = next;
+    });
+    return found;
+  }
+
+  const RouteGrid& grid_;
+  std::vector<double> distance_;
+  std::vector<int> vias_;
+  std::vector<uint32_t> previous_;
+  std::vector<uint32_t> stamp_;
+  uint32_t current_ = 0;
+};
+
+// Runs body(i, search) for every connection on a few threads. Each result
+// depends only on its connection, so the thread count never changes the output.
+template <typename Body>
+void parallel_for(size_t count, int threads, std::vector<PathSearch>& searches, Body body) {
+  int used = std::max(1, std::min<int>(threads, int(searches.size())));
+  if (used == 1 || count < 8) {
+    for (size_t i = 0; i < count; ++i) body(i, searches[0]);
+    return;
+  }
+  std::vector<std::thread> workers;
+  for (int t = 0; t < used; ++t)
+    workers.emplace_back([&, t] {
+      for (size_t i = t; i < count; i += used) body(i, searches[t]);
+    });
+  for (std::thread& worker : workers) worker.join();
+}
+
+std::string blocker_cause(const GcellEdge& edge) {
+  if (edge.macro >= edge.power && edge.macro >= edge.usage && edge.macro > 0) return "macro";
+  if (edge.power >= edge.usage && edge.power > 0) return "power";
+  return "signal";
+}
+
+}  // namespace
+
+RouteResult route_connections(RouteGrid& grid, const std::vector<RouteConnection>& connections,
+                              const RouteOptions& options) {
+  RouteResult result;
+  size_t count = connections.size();
+  result.paths.resize(count);
+  result.connection_overflow.assign(count, 0);
+  if (count == 0) return result;
+
+  const GcellGrid& cells = grid.grid();
+  std::vector<uint32_t> sources(count), targets(count);
+  for (size_t i = 0; i < count; ++i) {
+    const RouteConnection& connection = connections[i];
+    sources[i] = grid.node(0, std::clamp(connection.x0, 0, cells.count_x - 1), std::clamp(connection.y0, 0, cells.count_y - 1));
+    targets[i] = grid.node(0, std::clamp(connection.x1, 0, cells.count_x - 1), std::clamp(connection.y1, 0, cells.count_y - 1));
+  }
+
+  int thread_count = std::max(1, options.threads);
+  std::vector<PathSearch> searches;
+  for (int t = 0; t < thread_count; ++t) searches.emplace_back(grid);
+
+  size_t planar = grid.planar_count();
+  std::vector<double> capacity(planar);
+  for (size_t e = 0; e < planar; ++e) capacity[e] = std::max<double>(grid.residual(uint32_t(e)), options.blocked_capacity);
+
+  // FRACTIONAL ROUNDS (L1 to L8)
+  // Edges past the grid's last column or row get no weight, so the lengths
+  // are normalised over real edges only.
+  std::vector<double> weight(planar, 0.0);
+  double total = 0;
+  for (size_t e = 0; e < planar; ++e) {
+    int ix, iy;
+    grid.edge_cell(uint32_t(e), ix, iy);
+    bool horizontal = cells.layers[grid.edge_layer(uint32_t(e))].horizontal;
+    if (horizontal ? ix + 1 < cells.count_x : iy + 1 < cells.count_y) {
+      weight[e] = 1.0;
+      total += 1.0;
+    }
+  }
+  std::vector<std::map<std::vector<uint32_t>, int>> counts(count);
+  std::vector<std::vector<uint32_t>> round_paths(count);
+  std::vector<int> round_load(planar, 0);
+  std::vector<double> summed_load(planar, 0.0);
+  std::vector<uint32_t> touched;
+  double rho = 0;
+  std::mt19937_64 random(options.seed);
+
+  auto overflow_of = [&](const std::vector<std::vector<uint32_t>>& paths, std::vector<int>& load) {
+    load.assign(planar, 0);
+    for (const auto& path : paths)
+      for (uint32_t edge : path)
+        if (edge < planar) ++load[edge];
+    int overflow = 0;
+    for (size_t e = 0; e < planar; ++e)
+      if (load[e] > 0 && load[e] > grid.residual(uint32_t(e))) ++overflow;
+    return overflow;
+  };
+
+  std::vector<std::vector<uint32_t>> chosen;
+  std::vector<int> load;
+  int best_overflow = std::numeric_limits<int>::max();
+
+  for (int round = 1; round <= options.max_rounds; ++round) {
+    double scale = total;
+    auto length = [&](uint32_t edge) {
+      if (edge >= planar) return 0.0;  // vias carry no capacity constraint
+      return weight[edge] / (scale * capacity[edge]);
+    };
+    parallel_for(count, thread_count, searches, [&](size_t i, PathSearch& search) {
+      round_paths[i] = search.run(sources[i], targets[i], length);
+    });
+
+    touched.clear();
+    double bound = 0;
+    for (size_t i = 0; i < count; ++i) {
+      ++counts[i][round_paths[i]];
+      for (uint32_t edge : round_paths[i]) {
+        if (edge >= planar) continue;
+        if (round_load[edge]++ == 0) touched.push_back(edge);
+        bound += length(edge);
+      }
+    }
+    result.lower_bound = std::max(result.lower_bound, bound);
+    result.rounds = round;
+
+    // Width from the first round's worst ratio, at least one. The update
+    // caps load / (rho c) at one, so the lower bound is unaffected.
+    if (round == 1) {
+      rho = 1.0;
+      for (uint32_t edge : touched) rho = std::max(rho, round_load[edge] / capacity[edge]);
+    }
+    for (uint32_t edge : touched) {
+      double use = std::min(1.0, round_load[edge] / (rho * capacity[edge]));
+      double grown = weight[edge] * (1.0 + options.epsilon * use);
+      total += grown - weight[edge];
+      weight[edge] = grown;
+      summed_load[edge] += round_load[edge];
+      round_load[edge] = 0;
+    }
+
+    // AVERAGE AND ROUND (L8, L9)
+    bool last = round == options.max_rounds;
+    bool proved_short = result.lower_bound > 1.0;
+    if (round % options.check_every != 0 && !last && !proved_short) continue;
+    double fractional = 0;
+    for (size_t e = 0; e < planar; ++e)
+      if (summed_load[e] > 0) fractional = std::max(fractional, summed_load[e] / round / capacity[e]);
+    result.fractional = fractional;
+
+    std::vector<std::vector<uint32_t>> picked(count);
+    for (size_t i = 0; i < count; ++i) {
+      uint64_t draw = random() % uint64_t(round);
+      for (const auto& [path, times] : counts[i]) {
+        if (draw < uint64_t(times)) {
+          picked[i] = path;
+          break;
+        }
+        draw -= times;
+      }
+    }
+    int overflow = overflow_of(picked, load);
+    if (overflow < best_overflow) {
+      best_overflow = overflow;
+      chosen = picked;
+    }
+    if (overflow == 0 || proved_short) break;
+  }
+
+  // RIP-UP AND REROUTE
+  std::vector<double> history(planar, 0.0);
+  int overflow = overflow_of(chosen, load);
+  for (int pass = 0; pass < options.ripup_passes && overflow > 0; ++pass) {
+    for (size_t e = 0; e < planar; ++e)
+      if (load[e] > 0 && load[e] > grid.residual(uint32_t(e))) history[e] += 1.0;
+    for (size_t i = 0; i < count; ++i) {
+      bool hit = false;
+      for (uint32_t edge : chosen[i])
+        if (edge < planar && load[edge] > grid.residual(edge)) hit = true;
+      if (!hit) continue;
+      for (uint32_t edge : chosen[i])
+        if (edge < planar) --load[edge];
+      auto cost = [&](uint32_t edge) {
+        if (edge >= planar) return 0.5;
+        double base = 1.0 + history[edge];
+        if (load[edge] + 1 > grid.residual(edge)) base += 1000.0;
+        return base;
+      };
+      chosen[i] = searches[0].run(sources[i], targets[i], cost);
+      for (uint32_t edge : chosen[i])
+        if (edge < planar) ++load[edge];
+    }
+    overflow = overflow_of(chosen, load);
+  }
+
+  // RESULT
+  for (size_t i = 0; i < count; ++i) {
+    RoutePath& path = result.paths[i];
+    path.edges = chosen[i];
+    path.layer_length.assign(cells.layers.size(), 0.0);
+    for (uint32_t edge : chosen[i]) {
+      int layer = grid.edge_layer(edge);
+      if (grid.is_via(edge)) {
+        ++path.vias;
+      } else {
+        path.layer_length[layer] += double(cells.layers[layer].horizontal ? cells.step_x : cells.step_y);
+        if (load[edge] > grid.residual(edge)) ++result.connection_overflow[i];
+      }
+    }
+  }
+  result.overflow_edges = overflow;
+  for (size_t e = 0; e < planar; ++e) {
+    if (load[e] == 0 || load[e] <= grid.residual(uint32_t(e))) continue;
+    RouteBlocker blocker;
+    blocker.layer = grid.edge_layer(uint32_t(e));
+    grid.edge_cell(uint32_t(e), blocker.ix, blocker.iy);
+    const GcellEdge& edge = cells.edge(blocker.layer, blocker.ix, blocker.iy);
+    blocker.capacity = edge.capacity;
+    blocker.usage = edge.usage;
+    blocker.demand = load[e];
+    blocker.cause = blocker_cause(edge);
+    result.blockers.push_back(blocker);
+  }
+  return result;
+}
+
+std::vector<std::pair<int, int>> spanning_tree(const std::vector<std::pair<int64_t, int64_t>>& points) {
+  std::vector<std::pair<int, int>> tree;
+  size_t count = points.size();
+  if (count < 2) return tree;
+  std::vector<int64_t> best(count, std::numeric_limits<int64_t>::max());
+  std::vector<int> parent(count, -1);
+  std::vector<bool> done(count, false);
+  best[0] = 0;
+  for (size_t step = 0; step < count; ++step) {
+    int pick = -1;
+    for (size_t i = 0; i < count; ++i)
+      if (!done[i] && (pick < 0 || best[i] < best[pick])) pick = int(i);
+    done[pick] = true;
+    if (parent[pick] >= 0) tree.push_back({parent[pick], pick});
+    for (size_t i = 0; i < count; ++i) {
+      if (done[i]) continue;
+      int64_t distance = std::llabs(points[i].first - points[pick].first) +
+                         std::llabs(points[i].second - points[pick].second);
+      if (distance < best[i]) {
+        best[i] = distance;
+        parent[i] = pick;
+      }
+    }
+  }
+  return tree;
+}
+
+}  // namespace eco
