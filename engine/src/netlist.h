@@ -96,7 +96,6 @@ class Netlist {
   std::unordered_map<std::string, int> net_index_;
   std::unordered_map<std::string, int> instance_index_;
   std::unordered_map<std::string, int> port_index_;
-  friend class VerilogReader;
 };
 
 // Reads a structural Verilog netlist. With several modules the top is the one
