@@ -1,0 +1,94 @@
+#pragma once
+#include <cstdint>
+#include <set>
+#include <string>
+#include <vector>
+
+#include "map.h"
+#include "netlist.h"
+#include "snapshot.h"
+
+namespace eco {
+
+// RESOURCES
+struct FreeSegment {
+  int row = 0;
+  int64_t x0 = 0, x1 = 0, y = 0;  // dbu, x1 exclusive, aligned to the row's sites
+  int64_t site_width = 0, height = 0;
+  std::string orient;
+};
+
+struct PoolCell {
+  enum class Source { spare, reclaimed };
+  std::string instance;
+  std::string master;
+  Source source = Source::spare;
+  int gate_class = -1;  // -1 for flops
+  bool flop = false;
+  std::string clock_net, reset_net;  // flops only
+  int64_t x = 0, y = 0;              // centre, dbu
+};
+
+struct ResourcePool {
+  std::vector<PoolCell> cells;         // sorted by instance name
+  std::vector<FreeSegment> segments;   // sorted by row, then x
+  std::vector<std::string> refused;    // dead cells left out of the pool, with the reason
+};
+
+// Free site segments: row sites covered by no instance other than fill and
+// decap, and by no placement blockage.
+std::vector<FreeSegment> free_segments(const Snapshot& snapshot);
+
+// Spares whose outputs are open, and the dead cells of the patch that can be
+// reused (combinational, not dont-touch, on no clock or dont-touch net).
+ResourcePool collect_resources(const Snapshot& snapshot, const Netlist& netlist, const GateLibrary& library,
+                               const std::set<std::string>& dead_cells);
+
+// ASSIGNMENT
+struct Anchor {
+  int64_t x = 0, y = 0;
+  double weight = 1.0;
+};
+
+struct PlaceCell {
+  std::string name;                 // for messages
+  int gate_class = -1;              // combinational cells
+  bool flop = false;                // needs a spare flop of its domain
+  std::string clock_net, reset_net;
+  std::string new_master;           // master for a free site, empty if none fits
+  int64_t new_width = 0;            // dbu
+  std::vector<Anchor> anchors;      // block pins it connects to
+  std::vector<std::pair<int, double>> links;  // other cells it connects to, with weight
+  double timing_weight = 0;         // added to the wire weight on critical cells
+  int64_t fixed_x = -1, fixed_y = -1;  // preferred place, when the caller knows one
+};
+
+struct Placement {
+  enum class Kind { none, pool, site };
+  Kind kind = Kind::none;
+  int pool = -1;      // index into ResourcePool::cells
+  int segment = -1;   // index into ResourcePool::segments
+  int64_t x = 0, y = 0;  // lower-left for sites, centre of the pool cell otherwise
+  std::string orient;
+  std::string reason;  // when none
+};
+
+struct AssignOptions {
+  int rounds = 4;
+  int pool_candidates = 12;       // nearest compatible pool cells per patch cell
+  int segment_candidates = 6;     // nearest free segments per patch cell
+  double new_cell_penalty_um = 100.0;  // keeps spares first
+  double reclaim_penalty_um = 0.0;
+  std::vector<double> congestion_um;   // per gcell, added at the candidate's place
+  const GcellGrid* grid = nullptr;
+  int64_t dbu = 1000;
+  std::vector<bool> pool_taken;        // pool cells that earlier steps already use
+  std::vector<std::vector<std::pair<int64_t, int64_t>>> segment_taken;  // placed intervals in each segment
+};
+
+// Min-cost assignment of patch cells to pool cells and free sites (LEMON
+// network simplex), repeated with the linked cells at their latest places.
+std::vector<Placement> assign_cells(const std::vector<PlaceCell>& cells, const ResourcePool& pool,
+                                    AssignOptions& options);
+
+}  // namespace eco
