@@ -1,0 +1,136 @@
+namespace eval eco {
+
+# BLOCK DESCRIPTION
+proc read_block { path } {
+  variable block_info
+  if { ![file isfile $path] } {
+    fail "block description $path does not exist"
+  }
+  set folder [file dirname [file normalize $path]]
+  set info [dict create path [file normalize $path] lef {} corners {} modes {} \
+    spef {} fill_cells {} route_layers {M2 M7} clock_route_layers {} \
+    route_adjustment 0 threads 4 tie_high {} tie_low {}]
+  set number 0
+  foreach line [split [read_text $path] \n] {
+    incr number
+    set line [string trim $line]
+    if { $line eq "" || [string index $line 0] eq "#" } {
+      continue
+    }
+    set key [lindex $line 0]
+    set values [lrange $line 1 end]
+    switch -- $key {
+      block - setup_corner - hold_corner - threads - route_adjustment {
+        dict set info $key [lindex $values 0]
+      }
+      odb - rcx_rules - layer_rc {
+        dict set info $key [absolute $folder [lindex $values 0]]
+      }
+      lef {
+        dict lappend info lef {*}[lmap file $values { absolute $folder $file }]
+      }
+      corner {
+        set libs [lmap file [lrange $values 1 end] { absolute $folder $file }]
+        dict set info corners [lindex $values 0] $libs
+      }
+      spef {
+        dict set info spef [lindex $values 0] [absolute $folder [lindex $values 1]]
+      }
+      mode {
+        dict set info modes [lindex $values 0] [absolute $folder [lindex $values 1]]
+      }
+      fill_cells - route_layers - clock_route_layers - tie_high - tie_low {
+        dict set info $key $values
+      }
+      default {
+        fail "$path line $number: unknown key $key"
+      }
+    }
+  }
+  foreach key {block odb setup_corner hold_corner} {
+    if { ![dict exists $info $key] } {
+      fail "$path: no $key line"
+    }
+  }
+  if { [dict size [dict get $info corners]] == 0 || [dict size [dict get $info modes]] == 0 } {
+    fail "$path: needs at least one corner and one mode"
+  }
+  foreach corner [list [dict get $info setup_corner] [dict get $info hold_corner]] {
+    if { ![dict exists $info corners $corner] } {
+      fail "$path: corner $corner is not defined"
+    }
+  }
+  set block_info $info
+  return $info
+}
+
+proc absolute { folder file } {
+  if { [file pathtype $file] eq "absolute" } {
+    return $file
+  }
+  return [file normalize [file join $folder $file]]
+}
+
+proc info_get { args } {
+  variable block_info
+  if { $block_info eq {} } {
+    fail "no block description is loaded (eco::open_block)"
+  }
+  return [dict get $block_info {*}$args]
+}
+
+proc info_has { args } {
+  variable block_info
+  return [dict exists $block_info {*}$args]
+}
+
+# SESSION SETUP
+# Opens the block's database with the Liberty of the setup corner, enough for
+# structure and edits. Timing is done one corner and mode a process.
+proc open_block { path args } {
+  set info [read_block $path]
+  set odb [dict get $info odb]
+  if { [dict exists $args -odb] } {
+    set odb [dict get $args -odb]
+  }
+  if { ![file isfile $odb] } {
+    fail "database $odb does not exist"
+  }
+  read_db $odb
+  set corner [dict get $info setup_corner]
+  suppress_liberty_noise
+  foreach lib [dict get $info corners $corner] {
+    read_liberty $lib
+  }
+  return $odb
+}
+
+proc suppress_liberty_noise {} {
+  foreach id {1111 1140 1212} {
+    suppress_message STA $id
+  }
+}
+
+proc read_mode_constraints {} {
+  dict for {mode sdc} [info_get modes] {
+    read_sdc -mode $mode $sdc
+  }
+}
+
+# Loads one corner and one mode into a fresh session that has the database.
+proc load_scene { corner mode spef } {
+  suppress_liberty_noise
+  foreach lib [info_get corners $corner] {
+    read_liberty $lib
+  }
+  read_sdc [info_get modes $mode]
+  set_propagated_clock [all_clocks]
+  if { [info_has layer_rc] } {
+    source [info_get layer_rc]
+  }
+  if { $spef ne "" } {
+    read_spef $spef
+  }
+}
+
+}

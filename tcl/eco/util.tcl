@@ -1,0 +1,183 @@
+namespace eval eco {
+
+# MESSAGES
+proc fail { message } {
+  return -code error -errorcode {ECO FAIL} "ECO-ERROR: $message"
+}
+
+proc note { message } {
+  puts "ECO: $message"
+  flush stdout
+}
+
+# CHECKSUMS
+proc sha256 { path } {
+  if { ![file isfile $path] } {
+    fail "cannot checksum $path: no such file"
+  }
+  return [lindex [exec sha256sum $path] 0]
+}
+
+proc sha256_text { text } {
+  set scratch [file tempfile scratch_path]
+  fconfigure $scratch -translation binary -encoding binary
+  puts -nonewline $scratch $text
+  close $scratch
+  set sum [sha256 $scratch_path]
+  file delete $scratch_path
+  return $sum
+}
+
+# NAMES
+# The database keeps escapes for brackets and dividers in some names
+# (a\[3\]); the formats carry them bare.
+proc bare { name } {
+  return [string map {\\ {}} $name]
+}
+
+proc pin_name { iterm } {
+  return "[bare [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+}
+
+# NUMBERS
+proc ps { seconds } {
+  return [format %.3f [expr {$seconds * 1e12}]]
+}
+
+proc ff { farads } {
+  return [format %.3f [expr {$farads * 1e15}]]
+}
+
+# FILES
+proc write_text { path text } {
+  set channel [open $path w]
+  fconfigure $channel -translation lf
+  puts -nonewline $channel $text
+  close $channel
+}
+
+proc read_text { path } {
+  set channel [open $path r]
+  fconfigure $channel -translation lf
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+proc ensure_empty_folder { path } {
+  file delete -force $path
+  file mkdir $path
+}
+
+# Moves a finished temporary folder into place, so that a reader never sees
+# a half-written result.
+proc publish_folder { temporary final } {
+  if { [file exists $final] } {
+    file delete -force $final
+  }
+  file rename $temporary $final
+}
+
+# DATABASE
+proc block {} {
+  set block [ord::get_db_block]
+  if { $block eq "NULL" } {
+    fail "no database is loaded"
+  }
+  return $block
+}
+
+proc is_spare { inst } {
+  set property [odb::dbIntProperty_find $inst eco_spare]
+  return [expr {$property ne "NULL" && [$property getValue] == 1}]
+}
+
+proc signal_iterms { inst } {
+  set result {}
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] in {POWER GROUND} } {
+      continue
+    }
+    lappend result $iterm
+  }
+  return $result
+}
+
+# A master's box placed by the instance: {X0 Y0 X1 Y1}.
+proc placed_box { inst box } {
+  set transform [$inst getTransform]
+  lassign [$transform getOffset] dx dy
+  set xs {}
+  set ys {}
+  foreach {x y} [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+    switch -- [$transform getOrient] {
+      R0 { set point [list $x $y] }
+      R90 { set point [list [expr {-$y}] $x] }
+      R180 { set point [list [expr {-$x}] [expr {-$y}]] }
+      R270 { set point [list $y [expr {-$x}]] }
+      MY { set point [list [expr {-$x}] $y] }
+      MYR90 { set point [list [expr {-$y}] [expr {-$x}]] }
+      MX { set point [list $x [expr {-$y}]] }
+      MXR90 { set point [list $y $x] }
+    }
+    lappend xs [expr {[lindex $point 0] + $dx}]
+    lappend ys [expr {[lindex $point 1] + $dy}]
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+    [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+proc master_kind { master } {
+  set type [$master getType]
+  switch -glob -- $type {
+    CORE_SPACER - CORE_ANTENNACELL { return fill }
+    CORE_WELLTAP - ENDCAP* { return tap }
+    CORE_TIEHIGH - CORE_TIELOW { return tie }
+  }
+  if { [$master isFiller] } {
+    return fill
+  }
+  return {}
+}
+
+# Runs commands in child processes, at most `jobs` at once, and fails with
+# the tail of the first log that ends in error.
+proc run_parallel { commands logs jobs } {
+  set pending [lmap command $commands log $logs { list $command $log }]
+  set running {}
+  set failures {}
+  while { [llength $pending] || [llength $running] } {
+    while { [llength $running] < $jobs && [llength $pending] } {
+      lassign [lindex $pending 0] command log
+      set pending [lrange $pending 1 end]
+      set channel [open "|$command 2>@1" r]
+      lappend running [list $channel $log]
+    }
+    lassign [lindex $running 0] channel log
+    set running [lrange $running 1 end]
+    set output [read $channel]
+    set status [catch { close $channel }]
+    write_text $log $output
+    if { $status } {
+      lappend failures $log
+    }
+  }
+  if { [llength $failures] } {
+    set log [lindex $failures 0]
+    set tail [lrange [split [read_text $log] \n] end-15 end]
+    fail "a child step failed, see $log:\n[join $tail \n]"
+  }
+}
+
+# Writes a script that loads this package, so a child openroad process can
+# run one step on its own.
+proc child_command { script_path body } {
+  variable root
+  set text "lappend auto_path [list [file join $root tcl]]\npackage require eco\n"
+  append text "if \{ \[catch [list $body] message\] \} \{\n"
+  append text "  puts stderr \$::errorInfo\n  exit 1\n\}\n"
+  write_text $script_path $text
+  return [list [auto_execok openroad] -no_init -no_splash -exit -threads 1 $script_path]
+}
+
+}
