@@ -1,0 +1,26 @@
+#include "accept_support.h"
+
+using namespace accept;
+
+int main() {
+  return run("accept_fanout_limit", [](Suite& suite, const fs::path& scratch) {
+    Context context = run_case(suite, scratch, "fanout_limit");
+    suite.check(differing_registers(context) == std::set<std::string>{"t_q$_DFF_P_"},
+                "case: the revision changes t_q only, with sel in its new function");
+    suite.check(context.snapshot.max_fanout.count("sel") && context.snapshot.max_fanout.at("sel") == 8 &&
+                    context.snapshot.fanout.at("sel") == 8,
+                "case: net sel sits at its fanout limit of 8");
+    if (!context.outputs.present) return;
+
+    suite.check(targets_of(context.outputs) == std::set<std::string>{"t_q$_DFF_P_"}, "t_q is the only target");
+    std::vector<std::string> taps;
+    for (const auto& words : of_kind(context.outputs.changes, "connect"))
+      if (words.size() == 4 && words[3] == "sel") taps.push_back(join(words));
+    suite.check(taps.empty(), "no sink is connected to sel" + (taps.empty() ? "" : ": " + taps.front()));
+    Connectivity after = connectivity(context.patched.netlist, context.snapshot.library);
+    suite.check(after.sinks["sel"].size() <= 8,
+                "sel has at most 8 sinks after the patch (has " + std::to_string(after.sinks["sel"].size()) + ")");
+    suite.check(operations(context.outputs) >= 1, "change list holds at least one operation");
+    check_equivalent(suite, context);
+  });
+}
