@@ -97,6 +97,7 @@ proc open_block { path args } {
     fail "database $odb does not exist"
   }
   read_db $odb
+  variable loaded_odb [file normalize $odb]
   set corner [dict get $info setup_corner]
   suppress_liberty_noise
   foreach lib [dict get $info corners $corner] {

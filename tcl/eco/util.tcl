@@ -171,13 +171,13 @@ proc run_parallel { commands logs jobs } {
 
 # Writes a script that loads this package, so a child openroad process can
 # run one step on its own.
-proc child_command { script_path body } {
+proc child_command { script_path body { threads 1 } } {
   variable root
   set text "lappend auto_path [list [file join $root tcl]]\npackage require eco\n"
   append text "if \{ \[catch [list $body] message\] \} \{\n"
   append text "  puts stderr \$::errorInfo\n  exit 1\n\}\n"
   write_text $script_path $text
-  return [list [auto_execok openroad] -no_init -no_splash -exit -threads 1 $script_path]
+  return [list [auto_execok openroad] -no_init -no_splash -exit -threads $threads $script_path]
 }
 
 }

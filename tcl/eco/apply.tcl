@@ -1,0 +1,342 @@
+namespace eval eco {
+
+# Replays a change list on the start database, which must be the one loaded
+# by open_block. Results appear in the output folder only on success.
+proc apply { args } {
+  set options [dict create]
+  foreach {key value} $args {
+    if { $key ni {-changes -start -out} } {
+      fail "usage: eco::apply -changes FILE -start ODB -out DIR"
+    }
+    dict set options $key [file normalize $value]
+  }
+  foreach key {-changes -start -out} {
+    if { ![dict exists $options $key] } {
+      fail "usage: eco::apply -changes FILE -start ODB -out DIR"
+    }
+  }
+  set start [dict get $options -start]
+  variable loaded_odb
+  if { ![info exists loaded_odb] || $loaded_odb ne $start } {
+    fail "the session must hold the start database $start (eco::open_block BLOCK -odb START)"
+  }
+  set changes_path [dict get $options -changes]
+  set out [dict get $options -out]
+  set staging $out.partial
+  if { [catch { apply_steps $changes_path $start $out $staging } message options] } {
+    # ECO_KEEP_FAILED keeps the logs of a failed run for debugging.
+    if { ![info exists ::env(ECO_KEEP_FAILED)] } {
+      file delete -force $staging
+    }
+    return -options $options $message
+  }
+}
+
+proc apply_steps { changes_path start out staging } {
+  set timer [clock milliseconds]
+
+  # VALIDATION
+  set changes [read_changes $changes_path]
+  set held [held_nets $start [file join $staging .held]]
+  validate_changes $changes $start $held
+  note "change list valid: [llength [dict get $changes operations]] operations"
+
+  # EDITS
+  lassign [edit $changes] touched new_cells
+  set patch_nets [dict keys [dict filter $touched script {name _} { expr {[find_net $name] ne "NULL"} }]]
+  note "patch nets: [llength $patch_nets]"
+  foreach name $patch_nets {
+    set wire [[find_net $name] getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  refill $new_cells
+
+  # ROUTING
+  set routed [route_patch $staging $patch_nets $held]
+  check_routed $patch_nets
+
+  # RESULTS
+  set block [block]
+  write_db [file join $staging eco.odb]
+  write_def [file join $staging eco.def]
+  write_verilog -remove_cells [physical_only_masters] [file join $staging eco.v]
+  set spefs [extract $staging [dict keys [info_get corners]]]
+  set scenes [time_scenes [file join $staging eco.odb] $spefs [file join $staging .timing]]
+  set timing "celje-eco-timing 1\n"
+  set summary ""
+  foreach scene $scenes {
+    lassign $scene corner mode timing_file
+    set text [read_text $timing_file]
+    append timing $text
+    foreach line [split $text \n] {
+      if { [lindex $line 0] eq "summary" } {
+        append summary "$corner $mode [lrange $line 1 end]\n"
+      }
+    }
+  }
+  write_text [file join $staging timing.txt] $timing
+  write_text [file join $staging summary.txt] "# corner mode wns tns failing_setup hold_wns hold_tns failing_hold\n$summary"
+  write_text [file join $staging routed.txt] "[join [lsort $routed] \n]\n"
+  file delete -force [file join $staging .timing] [file join $staging .route] [file join $staging .held]
+  publish_folder $staging $out
+  note "applied in [expr {([clock milliseconds] - $timer) / 1000}] s, results in $out"
+}
+
+# HELD NETS
+# Clock nets of every mode, dont-touch nets and special nets: {name reason}.
+proc held_nets { odb work } {
+  ensure_empty_folder $work
+  set commands {}
+  set logs {}
+  set outputs {}
+  foreach mode [dict keys [info_get modes]] {
+    set stem [file join $work clock.$mode]
+    set body "eco::read_block [list [info_get path]]\nread_db [list $odb]\n"
+    append body "eco::dump_clock_nets [info_get setup_corner] $mode [list $stem.nets]"
+    lappend commands [child_command $stem.tcl $body]
+    lappend logs $stem.log
+    lappend outputs $stem.nets
+  }
+  run_parallel $commands $logs [info_get threads]
+  set held [dict create]
+  foreach output $outputs {
+    foreach name [split [read_text $output] \n] {
+      if { $name ne "" } {
+        dict set held $name "a clock net"
+      }
+    }
+  }
+  foreach net [[block] getNets] {
+    set name [bare [$net getName]]
+    if { [$net isDoNotTouch] } {
+      dict set held $name "dont-touch"
+    } elseif { [$net isSpecial] } {
+      dict set held $name "a special net"
+    }
+  }
+  return $held
+}
+
+proc dump_clock_nets { corner mode path } {
+  suppress_liberty_noise
+  foreach lib [info_get corners $corner] {
+    read_liberty $lib
+  }
+  read_sdc [info_get modes $mode]
+  set text ""
+  foreach net [sta::find_all_clk_nets] {
+    append text "[bare [$net getName]]\n"
+  }
+  write_text $path $text
+}
+
+# EDITS
+# Returns the names of every net whose pins changed.
+proc edit { changes } {
+  set block [block]
+  set db [ord::get_db]
+  set touched [dict create]
+  set new_cells {}
+  foreach operation [dict get $changes operations] {
+    set arguments [lassign $operation number kind patch]
+    switch -- $kind {
+      use_spare {
+        set inst [find_inst [lindex $arguments 0]]
+        $inst setDoNotTouch 0
+        set property [odb::dbIntProperty_find $inst eco_spare]
+        $property setValue 0
+      }
+      reclaim {
+        set inst [find_inst [lindex $arguments 0]]
+        $inst setDoNotTouch 0
+        foreach iterm [signal_iterms $inst] {
+          if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+            dict set touched [bare [[$iterm getNet] getName]] 1
+            $iterm disconnect
+          }
+        }
+      }
+      add_cell {
+        lassign $arguments name master_name x y orient
+        set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        lappend new_cells $inst
+        forget_names
+      }
+      add_net {
+        odb::dbNet_create $block [lindex $arguments 0]
+        forget_names
+      }
+      disconnect {
+        lassign $arguments pin net_name
+        set iterm [find_iterm $pin]
+        if { [$iterm getNet] ne "NULL" } {
+          $iterm disconnect
+        }
+        dict set touched $net_name 1
+      }
+      connect {
+        lassign $arguments pin net_name
+        [find_iterm $pin] connect [find_net $net_name]
+        dict set touched $net_name 1
+      }
+      retie {
+        lassign $arguments pin value
+        set iterm [find_iterm $pin]
+        if { [$iterm getNet] ne "NULL" } {
+          dict set touched [bare [[$iterm getNet] getName]] 1
+          $iterm disconnect
+        }
+        set tie_net [tie_net $iterm $value]
+        $iterm connect $tie_net
+        dict set touched [bare [$tie_net getName]] 1
+      }
+      register {
+        lassign $arguments name revised phase
+        set inst [find_inst $name]
+        set property [odb::dbStringProperty_find $inst eco_record]
+        if { $property eq "NULL" } {
+          odb::dbStringProperty_create $inst eco_record "$revised $phase"
+        } else {
+          $property setValue "$revised $phase"
+        }
+      }
+    }
+  }
+
+  # New cells get their supplies from the database's own connection rules.
+  if { [llength $new_cells] } {
+    global_connect
+  }
+
+  # Nets left with no pin at all are removed.
+  foreach name [dict keys $touched] {
+    set net [find_net $name]
+    if { $net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 } {
+      note "removing net $name, which the patch leaves empty"
+      odb::dbNet_destroy $net
+      forget_names
+    }
+  }
+  return [list $touched $new_cells]
+}
+
+# Retie goes to the output net of the nearest tie cell of the right value that
+# the flow placed (repair_tie_fanout spreads them), so no cell is added.
+proc tie_net { iterm value } {
+  set wanted [expr {$value ? "CORE_TIEHIGH" : "CORE_TIELOW"}]
+  set master_name [lindex [info_get [expr {$value ? "tie_high" : "tie_low"}]] 0]
+  lassign [[$iterm getInst] getLocation] x y
+  set candidates {}
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if { [$master getType] ne $wanted && [$master getName] ne $master_name } {
+      continue
+    }
+    foreach term [signal_iterms $inst] {
+      if { [$term isOutputSignal] && [$term getNet] ne "NULL" } {
+        lassign [$inst getLocation] tx ty
+        lappend candidates [list [expr {abs($tx - $x) + abs($ty - $y)}] \
+          [bare [$inst getName]] [$term getNet]]
+      }
+    }
+  }
+  if { $candidates eq {} } {
+    fail "no tie-$value cell with a connected output in the block for [pin_name $iterm]"
+  }
+  lassign [lindex [lsort -integer -index 0 [lsort -index 1 $candidates]] 0] distance name net
+  note "[pin_name $iterm] tied to [bare [$net getName]], the output of $name"
+  return $net
+}
+
+# FILL
+# Fill under new cells is taken out, and every gap is filled again.
+proc refill { new_cells } {
+  set removed 0
+  foreach inst $new_cells {
+    set box [$inst getBBox]
+    foreach other [insts_in_box [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+      if { $other ne $inst && [master_kind [$other getMaster]] eq "fill" } {
+        odb::dbInst_destroy $other
+        incr removed
+      }
+    }
+  }
+  if { $removed } {
+    forget_names
+    note "removed $removed fill cells under new cells"
+    if { [llength [info_get fill_cells]] } {
+      filler_placement -prefix ECO_FILL_ [info_get fill_cells]
+    }
+  }
+}
+
+# ROUTING
+proc route_patch { staging patch_nets held } {
+  set work [file join $staging .route]
+  file mkdir $work
+  set routable {}
+  foreach name $patch_nets {
+    set net [find_net $name]
+    if { [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 } {
+      lappend routable $name
+    }
+  }
+  write_text [file join $work patch_nets.txt] "[join [lsort $routable] \n]\n"
+  write_def [file join $work unrouted.def]
+  set release {}
+  for { set round 1 } { $round <= 3 } { incr round } {
+    write_text [file join $work release.txt] "[join $release \n]\n"
+    set body "eco::read_block [list [info_get path]]\n"
+    append body "eco::route_scratch [list [file join $work unrouted.def]]\
+      [list [file join $work patch_nets.txt]] [list [file join $work release.txt]]\
+      [list [file join $work wires.txt]]"
+    set command [child_command [file join $work route.tcl] $body [info_get threads]]
+    set log [file join $work route.$round.log]
+    if { ![catch { run_parallel [list $command] [list $log] 1 } message] } {
+      break
+    }
+    set pins [access_failures $log]
+    if { $pins eq {} } {
+      fail "patch routing failed: $message"
+    }
+    set more [nets_near_pins $pins $held [expr {2 * [[block] getDbUnitsPerMicron]}]]
+    note "router found no access to [join $pins {, }]; rerouting [llength $more] signal nets near them"
+    set release [lsort -unique [concat $release $more]]
+    if { $round == 3 } {
+      fail "patch routing still finds no pin access after 3 rounds: [join $pins {, }]"
+    }
+  }
+  foreach name $release {
+    set wire [[find_net $name] getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  return [splice_wires [file join $work wires.txt]]
+}
+
+proc check_routed { names } {
+  set missing {}
+  foreach name $names {
+    set net [find_net $name]
+    if { $net eq "NULL" } {
+      continue
+    }
+    if { [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } {
+      continue
+    }
+    if { [$net getWire] eq "NULL" } {
+      lappend missing $name
+    }
+  }
+  if { [llength $missing] } {
+    fail "patch nets left unrouted: [join $missing {, }]"
+  }
+}
+
+}

@@ -1,0 +1,342 @@
+namespace eval eco {
+
+# PATCH ROUTING IN A SCRATCH SESSION
+# The incremental router also rips up neighbours and clock trunks, and FIXED
+# wires or dont-touch do not stop it. The patch is therefore routed in a
+# session read from DEF (from the .odb the conversion below crashes), where
+# every net that must stay is turned into a special net with its own shapes.
+# Only the patch nets and the signal nets released after DRT-1231 are left
+# for the router, and their new wiring is spliced back afterwards.
+
+proc hold_other_nets { routed } {
+  set block [block]
+  set held 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    if { [dict exists $routed [bare [$net getName]]] } {
+      set wire [$net getWire]
+      if { $wire ne "NULL" } {
+        odb::dbWire_destroy $wire
+      }
+      continue
+    }
+    set shapes [wire_shapes $net]
+    if { [llength $shapes] } {
+      set swire [odb::dbSWire_create $net ROUTED]
+      foreach shape $shapes {
+        if { [lindex $shape 0] eq "seg" } {
+          lassign $shape kind layer_name x0 y0 x1 y1
+          set layer [[[ord::get_db] getTech] findLayer $layer_name]
+          odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
+        } else {
+          lassign $shape kind via_name x y
+          set via [find_via $via_name]
+          odb::dbSBox_create $swire $via $x $y NONE
+        }
+      }
+      odb::dbWire_destroy [$net getWire]
+    }
+    $net setSpecial
+    incr held
+  }
+  return $held
+}
+
+proc find_via { name } {
+  set via [[[ord::get_db] getTech] findVia $name]
+  if { $via eq "NULL" } {
+    set via [[block] findVia $name]
+  }
+  if { $via eq "NULL" } {
+    fail "via $name is defined nowhere"
+  }
+  return $via
+}
+
+# Runs in the scratch child. Writes the wiring of the routed nets, or on a
+# pin without access exits with the pins named in the log.
+proc route_scratch { def_path routed_path release_path wires_path } {
+  foreach lef [info_get lef] {
+    read_lef $lef
+  }
+  read_def $def_path
+  set routed [dict create]
+  foreach name [split [string trim [read_text $routed_path]] \n] {
+    dict set routed $name 1
+  }
+  if { [file exists $release_path] } {
+    foreach name [split [string trim [read_text $release_path]] \n] {
+      if { $name ne "" } {
+        dict set routed $name 1
+      }
+    }
+  }
+  set held [hold_other_nets $routed]
+  note "holding $held nets, routing [dict size $routed]"
+
+  lassign [info_get route_layers] bottom top
+  set_routing_layers -signal $bottom-$top
+  if { [llength [info_get clock_route_layers]] == 2 } {
+    lassign [info_get clock_route_layers] clock_bottom clock_top
+    set_routing_layers -clock $clock_bottom-$clock_top
+  }
+  global_route -allow_congestion
+  detailed_route -or_seed 1 -verbose 1
+
+  dump_wires [dict keys $routed] $wires_path
+}
+
+# WIRE TRANSFER
+# One record a line, replayed through the wire encoder in the same order.
+proc dump_wires { names path } {
+  set block [block]
+  set text ""
+  set vias [dict create]
+  foreach name [lsort $names] {
+    set net [find_net $name]
+    if { $net eq "NULL" } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire eq "NULL" } {
+      append text "net $name\nend\n"
+      continue
+    }
+    append text "net $name\n"
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while { 1 } {
+      set opcode [$decoder next]
+      if { $opcode == $odb::dbWireDecoder_END_DECODE } {
+        break
+      }
+      set id [$decoder getJunctionId]
+      switch -- $opcode \
+        $odb::dbWireDecoder_PATH {
+          append text "path [[$decoder getLayer] getName] [$decoder getWireType][peek_rule $decoder]\n"
+        } $odb::dbWireDecoder_JUNCTION {
+          append text "junction [$decoder getJunctionValue] [[$decoder getLayer] getName]\
+            [$decoder getWireType][peek_rule $decoder]\n"
+        } $odb::dbWireDecoder_SHORT {
+          append text "short [$decoder getJunctionValue] [[$decoder getLayer] getName]\
+            [$decoder getWireType][peek_rule $decoder]\n"
+        } $odb::dbWireDecoder_VWIRE {
+          append text "vwire [$decoder getJunctionValue] [[$decoder getLayer] getName]\
+            [$decoder getWireType][peek_rule $decoder]\n"
+        } $odb::dbWireDecoder_POINT {
+          append text "point $id [$decoder getPoint]\n"
+        } $odb::dbWireDecoder_POINT_EXT {
+          append text "point_ext $id [$decoder getPoint_ext]\n"
+        } $odb::dbWireDecoder_VIA {
+          set via [$decoder getVia]
+          dict set vias [$via getName] $via
+          append text "via $id [$via getName]\n"
+        } $odb::dbWireDecoder_TECH_VIA {
+          append text "tech_via $id [[$decoder getTechVia] getName]\n"
+        } $odb::dbWireDecoder_RECT {
+          # The decoder returns the patch only through references, so the
+          # four offsets are read from the wire's own data.
+          set offsets {}
+          for { set index $id } { $index < $id + 4 } { incr index } {
+            lappend offsets [$wire getData $index]
+          }
+          append text "rect [join $offsets { }]\n"
+        } $odb::dbWireDecoder_ITERM {
+          append text "iterm [pin_name [$decoder getITerm]]\n"
+        } $odb::dbWireDecoder_BTERM {
+          append text "bterm [[$decoder getBTerm] getName]\n"
+        } $odb::dbWireDecoder_RULE {
+        } default {
+          fail "net $name: wire opcode $opcode is not handled"
+        }
+    }
+    append text "end\n"
+  }
+
+  # Vias that the router made for this block, by their shapes.
+  set definitions ""
+  foreach name [lsort [dict keys $vias]] {
+    set via [dict get $vias $name]
+    append definitions "block_via $name"
+    foreach box [$via getBoxes] {
+      append definitions " [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    }
+    append definitions "\n"
+  }
+  write_text $path "$definitions$text"
+}
+
+proc peek_rule { decoder } {
+  if { [$decoder peek] != $odb::dbWireDecoder_RULE } {
+    return ""
+  }
+  $decoder next
+  set rule [$decoder getRule]
+  return " [[$rule getNonDefaultRule] getName]"
+}
+
+proc layer_rule { rule_name layer } {
+  set rule [[block] findNonDefaultRule $rule_name]
+  if { $rule eq "NULL" } {
+    fail "non-default rule $rule_name is not in the database"
+  }
+  return [$rule getLayerRule $layer]
+}
+
+# Replaces the wiring of each net in the file.
+proc splice_wires { path } {
+  set block [block]
+  set tech [[ord::get_db] getTech]
+  set encoder {}
+  set net {}
+  set ids [dict create]
+  set spliced {}
+  foreach line [split [read_text $path] \n] {
+    if { $line eq "" } {
+      continue
+    }
+    set fields [lassign $line kind]
+    switch -- $kind {
+      block_via {
+        set name [lindex $fields 0]
+        if { [$block findVia $name] ne "NULL" || [$tech findVia $name] ne "NULL" } {
+          continue
+        }
+        set via [odb::dbVia_create $block $name]
+        foreach {layer x0 y0 x1 y1} [lrange $fields 1 end] {
+          odb::dbBox_create $via [$tech findLayer $layer] $x0 $y0 $x1 $y1
+        }
+      }
+      net {
+        set net [find_net [lindex $fields 0]]
+        if { $net eq "NULL" } {
+          fail "routed net [lindex $fields 0] is not in the patched database"
+        }
+        set wire [$net getWire]
+        if { $wire ne "NULL" } {
+          odb::dbWire_destroy $wire
+        }
+        set encoder {}
+        set ids [dict create]
+        lappend spliced [lindex $fields 0]
+      }
+      path - junction - short - vwire {
+        if { $encoder eq {} } {
+          set encoder [odb::dbWireEncoder]
+          $encoder begin [odb::dbWire_create $net]
+        }
+        if { $kind eq "path" } {
+          lassign $fields layer_name type rule_name
+        } else {
+          lassign $fields junction layer_name type rule_name
+          set junction [dict get $ids $junction]
+        }
+        set layer [$tech findLayer $layer_name]
+        set rule {}
+        if { $rule_name ne "" } {
+          set rule [list [layer_rule $rule_name $layer]]
+        }
+        switch -- $kind {
+          path { $encoder newPath $layer $type {*}$rule }
+          junction { $encoder newPath $junction $type {*}$rule }
+          short { $encoder newPathShort $junction $layer $type {*}$rule }
+          vwire { $encoder newPathVirtualWire $junction $layer $type {*}$rule }
+        }
+      }
+      point {
+        lassign $fields id x y
+        dict set ids $id [$encoder addPoint $x $y]
+      }
+      point_ext {
+        lassign $fields id x y extension
+        dict set ids $id [$encoder addPoint $x $y $extension]
+      }
+      via {
+        lassign $fields id name
+        set via [$block findVia $name]
+        dict set ids $id [$encoder addVia $via]
+      }
+      tech_via {
+        lassign $fields id name
+        dict set ids $id [$encoder addTechVia [$tech findVia $name]]
+      }
+      rect {
+        $encoder addRect {*}$fields
+      }
+      iterm {
+        $encoder addITerm [find_iterm [lindex $fields 0]]
+      }
+      bterm {
+        $encoder addBTerm [$block findBTerm [lindex $fields 0]]
+      }
+      end {
+        if { $encoder ne {} } {
+          $encoder end
+        }
+        set encoder {}
+      }
+      default {
+        fail "$path: unknown record $kind"
+      }
+    }
+  }
+  return $spliced
+}
+
+# Pins named in DRT-1231 and its pin-access relatives in a router log.
+proc access_failures { log_path } {
+  set pins {}
+  foreach line [split [read_text $log_path] \n] {
+    if { [regexp {DRT-1231\]\s+Pin\s+(\S+)\s+does not have access point} $line -> pin] } {
+      lappend pins [bare $pin]
+    } elseif { [regexp {DRT-00(?:73|74)\]\s+No access point for\s+(\S+?)\.?$} $line -> pin] } {
+      lappend pins [bare $pin]
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# Signal nets whose wires pass near the given pins, never clock or
+# dont-touch nets.
+proc nets_near_pins { pins held_nets margin } {
+  set boxes {}
+  foreach pin $pins {
+    set inst [find_inst [pin_owner $pin]]
+    if { $inst eq "NULL" } {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+  set result {}
+  foreach net [[block] getNets] {
+    set name [bare [$net getName]]
+    if { [$net isSpecial] || [dict exists $held_nets $name] || [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    foreach shape [wire_shapes $net] {
+      if { [lindex $shape 0] ne "seg" } {
+        continue
+      }
+      lassign $shape kind layer x0 y0 x1 y1
+      set near 0
+      foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        if { $x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1 } {
+          set near 1
+          break
+        }
+      }
+      if { $near } {
+        lappend result $name
+        break
+      }
+    }
+  }
+  return [lsort $result]
+}
+
+}
