@@ -271,6 +271,7 @@ proc refill { new_cells } {
     note "removed $removed fill cells under new cells"
     if { [llength [info_get fill_cells]] } {
       filler_placement -prefix ECO_FILL_ [info_get fill_cells]
+      global_connect
     }
   }
 }

@@ -4,7 +4,7 @@ namespace eval eco {
   variable block_info {}
 }
 
-foreach part {util block wires export gcells timing changes apply route} {
+foreach part {util block wires export gcells timing changes apply route check} {
   source [file join $::eco::home $part.tcl]
 }
 
