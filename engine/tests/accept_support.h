@@ -315,7 +315,7 @@ struct Run {
   fs::path out;
 };
 
-inline Run run_engine(const Prepared& input, const fs::path& out, const Words& extra = {}, int timeout_s = 600) {
+inline Run run_engine(const Prepared& input, const fs::path& out, const Words& extra = {}, int timeout_s = 90) {
   fs::path engine = engine_path();
   fs::create_directories(out);
   fs::path log_out = out.parent_path() / (out.filename().string() + ".stdout");
@@ -1981,6 +1981,34 @@ inline void check_outputs(Suite& suite, Context& context, const Words& extra_arg
       if (point.size() > 1 && point[1] == words[1]) ++points;
     suite.check(points == std::stol(words[5]), "patch " + words[1] + " declares as many points as the report gives");
   }
+  // slack estimates of every patch that edits the block
+  std::string setup_corner, hold_corner;
+  for (const auto& line : lines_of(snapshot.header_text)) {
+    Words words = split(line);
+    if (words.size() == 2 && words[0] == "setup_corner") setup_corner = words[1];
+    if (words.size() == 2 && words[0] == "hold_corner") hold_corner = words[1];
+  }
+  for (const auto& patch : patch_names) {
+    bool edits = false;
+    for (const auto& words : context.by_patch[patch])
+      if (words[0] != "unmapped" && words[0] != "register") edits = true;
+    if (!edits) continue;
+    bool setup = false, hold = false;
+    std::vector<std::string> negative;
+    for (const auto& words : of_kind(outputs.report, "slack")) {
+      if (words.size() != 6 || words[1] != patch) continue;
+      double value = 0;
+      if (!is_number(words[5], &value)) continue;
+      if (words[4] == "setup" && words[2] == setup_corner) setup = true;
+      if (words[4] == "hold" && words[2] == hold_corner) hold = true;
+      if (value < 0) negative.push_back(join(words));
+    }
+    suite.check(setup && hold, "report estimates setup slack at " + setup_corner + " and hold slack at " +
+                                   hold_corner + " for patch " + patch);
+    suite.check(negative.empty(), "no estimate of patch " + patch + " is negative" +
+                                      (negative.empty() ? "" : ": " + negative.front()));
+  }
+
   bool wants_baseline = std::find(extra_args.begin(), extra_args.end(), "--baseline-cells") != extra_args.end();
   if (!wants_baseline)
     suite.check(of_kind(outputs.report, "baseline").empty(), "no baseline line without baseline counts");
