@@ -189,7 +189,7 @@ proc write_physical { path } {
     set box [$blockage getBBox]
     append text "blockage [$box xMin] [$box yMin] [$box xMax] [$box yMax]\n"
   }
-  write_text $path $text
+  write_records $path $text
 }
 
 # PINS
@@ -240,7 +240,7 @@ proc write_pins { path } {
   foreach entry [lsort -index 0 $ports] {
     append text "port [lindex $entry 0] [lindex $entry 1]\n"
   }
-  write_text $path $text
+  write_records $path $text
 }
 
 # NETS
@@ -407,7 +407,7 @@ proc write_nets { path kinds } {
   foreach entry [lsort -index 0 $lines] {
     append text "net [lindex $entry 0] [lindex $entry 1]\n"
   }
-  write_text $path $text
+  write_records $path $text
 }
 
 # KEY POINTS
@@ -458,7 +458,7 @@ proc write_keypoints { path clock_lines } {
   foreach line [lsort $records] {
     append text "record $line\n"
   }
-  write_text $path $text
+  write_records $path $text
 }
 
 }

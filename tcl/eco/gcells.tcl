@@ -252,7 +252,7 @@ proc write_gcells { path } {
       }
     }
   }
-  write_text $path $text
+  write_records $path $text
 }
 
 }

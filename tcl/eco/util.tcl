@@ -56,6 +56,12 @@ proc write_text { path text } {
   close $channel
 }
 
+# A snapshot record file opens with its own version line.
+proc write_records { path text } {
+  set stem [file rootname [file tail $path]]
+  write_text $path "celje-eco-$stem 1\n$text"
+}
+
 proc read_text { path } {
   set channel [open $path r]
   fconfigure $channel -translation lf
