@@ -168,6 +168,9 @@ void Netlist::connect(int pin, int net) {
   disconnect(pin);
   pins[pin].net = net;
   if (net != no_id) nets[net].pins.push_back(pin);
+  if (pins[pin].instance == no_id)
+    for (NetlistPort& port : ports)
+      if (port.pin == pin) port.net = net;
 }
 
 void Netlist::disconnect(int pin) {
@@ -176,6 +179,9 @@ void Netlist::disconnect(int pin) {
   auto& list = nets[net].pins;
   list.erase(std::remove(list.begin(), list.end(), pin), list.end());
   pins[pin].net = no_id;
+  if (pins[pin].instance == no_id)
+    for (NetlistPort& port : ports)
+      if (port.pin == pin) port.net = no_id;
 }
 
 void Netlist::remove_instance(int instance) {

@@ -1,0 +1,447 @@
+#include "match.h"
+
+#include <algorithm>
+#include <map>
+#include <set>
+#include <unordered_map>
+
+namespace eco {
+
+// VARIABLES
+ModelVariables::ModelVariables(const Circuit& block, const Circuit& revised, const Pairing& pairing) {
+  auto prepare = [](const Circuit& circuit, CutAssignment& cut) {
+    cut.net_variable.assign(circuit.netlist.nets.size(), -1);
+    cut.net_complement.assign(circuit.netlist.nets.size(), 0);
+    cut.register_variable.assign(circuit.registers.size(), -1);
+    cut.register_complement.assign(circuit.registers.size(), 0);
+  };
+  prepare(block, block_cut);
+  prepare(revised, revised_cut);
+  auto fresh = [&](const std::string& name) {
+    names.push_back(name);
+    keys.push_back(hash_text(name));
+    return count++;
+  };
+
+  // Input ports by name
+  std::map<std::string, int> port_variable;
+  for (const Circuit* circuit : {&block, &revised})
+    for (int p : circuit->input_ports) port_variable.emplace(circuit->netlist.ports[p].name, -1);
+  for (auto& entry : port_variable) entry.second = fresh("port:" + entry.first);
+  for (const Circuit* circuit : {&block, &revised}) {
+    CutAssignment& cut = circuit == &block ? block_cut : revised_cut;
+    for (int p : circuit->input_ports) {
+      int net = circuit->netlist.ports[p].net;
+      if (net != no_id && circuit->source[net] == NetSource::input_port)
+        cut.net_variable[net] = port_variable[circuit->netlist.ports[p].name];
+    }
+  }
+
+  // Register groups
+  auto assign_register = [](const Circuit& circuit, CutAssignment& cut, int index, int variable, bool complement) {
+    cut.register_variable[index] = variable;
+    cut.register_complement[index] = complement;
+    for (const auto& output : circuit.registers[index].outputs) {
+      int net = circuit.netlist.pins[output.first].net;
+      if (net == no_id) continue;
+      if (output.second == RegisterInfo::Output::state || output.second == RegisterInfo::Output::complement) {
+        cut.net_variable[net] = variable;
+        cut.net_complement[net] = complement ^ (output.second == RegisterInfo::Output::complement);
+      }
+    }
+  };
+  for (const RegisterGroup& group : pairing.groups) {
+    std::string name = !group.revised.empty()
+                           ? "reg:r:" + revised.netlist.instances[revised.registers[group.revised[0].first].instance].name
+                           : "reg:b:" + block.netlist.instances[block.registers[group.block[0].first].instance].name;
+    int variable = fresh(name);
+    for (const auto& member : group.block) assign_register(block, block_cut, member.first, variable, member.second);
+    for (const auto& member : group.revised)
+      assign_register(revised, revised_cut, member.first, variable, member.second);
+  }
+  for (const Circuit* circuit : {&block, &revised}) {
+    CutAssignment& cut = circuit == &block ? block_cut : revised_cut;
+    for (size_t r = 0; r < circuit->registers.size(); r++)
+      if (cut.register_variable[r] < 0)
+        assign_register(*circuit, cut, static_cast<int>(r),
+                        fresh(std::string(circuit == &block ? "reg:b:" : "reg:r:") +
+                              circuit->netlist.instances[circuit->registers[r].instance].name),
+                        false);
+  }
+
+  // Macro outputs by pair and pin name
+  std::vector<uint8_t> block_done(block.macros.size(), 0);
+  std::vector<uint8_t> revised_done(revised.macros.size(), 0);
+  for (const MacroPair& pair : pairing.macros) {
+    const MacroInfo& left = block.macros[pair.block];
+    const MacroInfo& right = revised.macros[pair.revised];
+    block_done[pair.block] = 1;
+    revised_done[pair.revised] = 1;
+    std::map<std::string, int> by_pin;
+    for (int pin : left.outputs) {
+      int variable = fresh("macro:" + revised.netlist.instances[right.instance].name + "/" + block.netlist.pins[pin].name);
+      by_pin[block.netlist.pins[pin].name] = variable;
+      int net = block.netlist.pins[pin].net;
+      if (net != no_id) block_cut.net_variable[net] = variable;
+    }
+    for (int pin : right.outputs) {
+      auto found = by_pin.find(revised.netlist.pins[pin].name);
+      int variable = found != by_pin.end() ? found->second : fresh("macro:r:" + revised.netlist.pin_path(pin));
+      int net = revised.netlist.pins[pin].net;
+      if (net != no_id) revised_cut.net_variable[net] = variable;
+    }
+  }
+  for (const Circuit* circuit : {&block, &revised}) {
+    CutAssignment& cut = circuit == &block ? block_cut : revised_cut;
+    const std::vector<uint8_t>& done = circuit == &block ? block_done : revised_done;
+    for (size_t m = 0; m < circuit->macros.size(); m++) {
+      if (done[m]) continue;
+      for (int pin : circuit->macros[m].outputs) {
+        int net = circuit->netlist.pins[pin].net;
+        if (net != no_id)
+          cut.net_variable[net] = fresh(std::string(circuit == &block ? "macro:b:" : "macro:r:") +
+                                        circuit->netlist.pin_path(pin));
+      }
+    }
+  }
+
+  // Undriven nets are free
+  for (const Circuit* circuit : {&block, &revised}) {
+    CutAssignment& cut = circuit == &block ? block_cut : revised_cut;
+    for (size_t n = 0; n < circuit->netlist.nets.size(); n++)
+      if (circuit->source[n] == NetSource::undriven && cut.net_variable[n] < 0 && !circuit->netlist.nets[n].pins.empty())
+        cut.net_variable[n] = fresh(std::string(circuit == &block ? "free:b:" : "free:r:") + circuit->netlist.nets[n].name);
+  }
+}
+
+// PORTS
+void check_ports(const Circuit& block, const Circuit& revised) {
+  std::map<std::string, PinDirection> left;
+  std::map<std::string, PinDirection> right;
+  for (const NetlistPort& port : block.netlist.ports) left[port.name] = port.direction;
+  for (const NetlistPort& port : revised.netlist.ports) right[port.name] = port.direction;
+  std::vector<std::string> differences;
+  for (const auto& entry : left) {
+    auto found = right.find(entry.first);
+    if (found == right.end()) differences.push_back(entry.first + " (only in the block)");
+    else if (found->second != entry.second) differences.push_back(entry.first + " (direction changed)");
+  }
+  for (const auto& entry : right)
+    if (!left.count(entry.first)) differences.push_back(entry.first + " (only in the revision)");
+  if (differences.empty()) return;
+  std::string message = "unsupported change: the port list differs:";
+  for (size_t k = 0; k < differences.size() && k < 20; k++) message += " " + differences[k];
+  if (differences.size() > 20) message += " and " + std::to_string(differences.size() - 20) + " more";
+  throw UnsupportedChange(message);
+}
+
+namespace {
+
+std::string instance_name(const Circuit& circuit, int register_index) {
+  return circuit.netlist.instances[circuit.registers[register_index].instance].name;
+}
+
+void pair_macros(const Circuit& block, const Circuit& revised, Pairing& pairing) {
+  std::vector<int> right_taken(revised.macros.size(), 0);
+  std::vector<int> left_taken(block.macros.size(), 0);
+  std::map<std::string, int> right_exact;
+  std::map<std::string, std::vector<int>> right_normalised;
+  for (size_t m = 0; m < revised.macros.size(); m++) {
+    const std::string& name = revised.netlist.instances[revised.macros[m].instance].name;
+    right_exact[name] = static_cast<int>(m);
+    right_normalised[normalise_name(name)].push_back(static_cast<int>(m));
+  }
+  for (int pass = 0; pass < 2; pass++) {
+    for (size_t m = 0; m < block.macros.size(); m++) {
+      if (left_taken[m]) continue;
+      const std::string& name = block.netlist.instances[block.macros[m].instance].name;
+      int match = no_id;
+      if (pass == 0) {
+        auto found = right_exact.find(name);
+        if (found != right_exact.end()) match = found->second;
+      } else {
+        auto found = right_normalised.find(normalise_name(name));
+        if (found != right_normalised.end()) {
+          int free_count = 0;
+          for (int candidate : found->second)
+            if (!right_taken[candidate]) {
+              match = candidate;
+              free_count++;
+            }
+          if (free_count != 1) match = no_id;
+        }
+      }
+      if (match == no_id || right_taken[match]) continue;
+      left_taken[m] = 1;
+      right_taken[match] = 1;
+      pairing.macros.push_back({static_cast<int>(m), match});
+    }
+  }
+  std::vector<std::string> problems;
+  for (const MacroPair& pair : pairing.macros) {
+    const NetlistInstance& left = block.netlist.instances[block.macros[pair.block].instance];
+    const NetlistInstance& right = revised.netlist.instances[revised.macros[pair.revised].instance];
+    if (left.master != right.master)
+      problems.push_back(left.name + " changes from " + left.master + " to " + right.master);
+  }
+  for (size_t m = 0; m < block.macros.size(); m++)
+    if (!left_taken[m]) problems.push_back(block.netlist.instances[block.macros[m].instance].name + " is only in the block");
+  for (size_t m = 0; m < revised.macros.size(); m++)
+    if (!right_taken[m])
+      problems.push_back(revised.netlist.instances[revised.macros[m].instance].name + " is only in the revision");
+  if (!problems.empty()) {
+    std::string message = "unsupported change: macros differ:";
+    for (const std::string& problem : problems) message += " " + problem + ";";
+    throw UnsupportedChange(message);
+  }
+}
+
+// Per register: the next value of its group variable, and the conditions
+// that force the variable to 0 and to 1
+struct RegisterSignals {
+  std::vector<uint64_t> next;
+  std::vector<uint64_t> force_zero;
+  std::vector<uint64_t> force_one;
+};
+
+void register_signals(const Simulator& simulator, const CutAssignment& cut, int r, RegisterSignals& out) {
+  int words = simulator.words();
+  const RegisterInfo& info = simulator.circuit().registers[r];
+  out.next.assign(words, 0);
+  out.force_zero.assign(words, 0);
+  out.force_one.assign(words, 0);
+  simulator.register_function(r, info.next_state, out.next.data());
+  bool complement = cut.register_complement[r];
+  if (complement)
+    for (uint64_t& word : out.next) word = ~word;
+  std::vector<uint64_t> clear(words, 0);
+  std::vector<uint64_t> preset(words, 0);
+  if (!info.clear.empty()) simulator.register_function(r, info.clear, clear.data());
+  if (!info.preset.empty()) simulator.register_function(r, info.preset, preset.data());
+  // clear drives the first ff variable to 0: canonical = inverted, variable =
+  // inverted ^ complement
+  bool clear_value = info.inverted ^ complement;
+  bool preset_value = !info.inverted ^ complement;
+  for (int w = 0; w < words; w++) {
+    (clear_value ? out.force_one : out.force_zero)[w] |= clear[w];
+    (preset_value ? out.force_one : out.force_zero)[w] |= preset[w];
+  }
+}
+
+uint64_t hash_words(const std::vector<uint64_t>& words, bool complement, uint64_t seed) {
+  uint64_t hash = seed;
+  for (uint64_t word : words) hash = mix64(hash ^ (complement ? ~word : word));
+  return hash;
+}
+
+struct Simulation {
+  ModelVariables variables;
+  Simulator block;
+  Simulator revised;
+  Simulation(const Circuit& left, const Circuit& right, const Pairing& pairing, const Patterns& patterns)
+      : variables(left, right, pairing), block(left), revised(right) {
+    block.run(variables.block_cut, patterns, variables.keys);
+    revised.run(variables.revised_cut, patterns, variables.keys);
+  }
+};
+
+void rebuild_index(const Circuit& block, const Circuit& revised, Pairing& pairing) {
+  pairing.block_group.assign(block.registers.size(), no_id);
+  pairing.revised_group.assign(revised.registers.size(), no_id);
+  pairing.paired_registers = 0;
+  pairing.unpaired_block = 0;
+  pairing.unpaired_revised = 0;
+  for (size_t g = 0; g < pairing.groups.size(); g++) {
+    const RegisterGroup& group = pairing.groups[g];
+    for (const auto& member : group.block) pairing.block_group[member.first] = static_cast<int>(g);
+    for (const auto& member : group.revised) pairing.revised_group[member.first] = static_cast<int>(g);
+    if (!group.block.empty() && !group.revised.empty()) pairing.paired_registers++;
+  }
+  for (int group : pairing.block_group)
+    if (group == no_id || pairing.groups[group].revised.empty()) pairing.unpaired_block++;
+  for (int group : pairing.revised_group)
+    if (group == no_id || pairing.groups[group].block.empty()) pairing.unpaired_revised++;
+}
+
+}  // namespace
+
+Pairing pairing_from_groups(const Circuit& block, const Circuit& revised, std::vector<RegisterGroup> groups) {
+  Pairing pairing;
+  pair_macros(block, revised, pairing);
+  pairing.groups = std::move(groups);
+  rebuild_index(block, revised, pairing);
+  return pairing;
+}
+
+Pairing pair_key_points(const Circuit& block, const Circuit& revised, const std::vector<PairingRecord>& records,
+                        const MatchOptions& options) {
+  Pairing pairing;
+  pair_macros(block, revised, pairing);
+  std::vector<uint8_t> left_taken(block.registers.size(), 0);
+  std::vector<uint8_t> right_taken(revised.registers.size(), 0);
+  auto add_pair = [&](int left, int right, bool complement, RegisterGroup::How how) {
+    RegisterGroup group;
+    group.block.emplace_back(left, false);
+    group.revised.emplace_back(right, complement);
+    group.how = how;
+    pairing.groups.push_back(group);
+    left_taken[left] = 1;
+    right_taken[right] = 1;
+  };
+
+  std::unordered_map<std::string, int> left_by_name;
+  std::unordered_map<std::string, int> right_by_name;
+  std::map<std::string, std::vector<int>> left_normalised;
+  std::map<std::string, std::vector<int>> right_normalised;
+  for (size_t r = 0; r < block.registers.size(); r++) {
+    left_by_name[instance_name(block, static_cast<int>(r))] = static_cast<int>(r);
+    std::string key = normalise_name(instance_name(block, static_cast<int>(r)));
+    if (!key.empty()) left_normalised[key].push_back(static_cast<int>(r));
+  }
+  for (size_t r = 0; r < revised.registers.size(); r++) {
+    right_by_name[instance_name(revised, static_cast<int>(r))] = static_cast<int>(r);
+    std::string key = normalise_name(instance_name(revised, static_cast<int>(r)));
+    if (!key.empty()) right_normalised[key].push_back(static_cast<int>(r));
+  }
+
+  // Records of an earlier ECO
+  for (const PairingRecord& record : records) {
+    auto left = left_by_name.find(record.block_instance);
+    auto right = right_by_name.find(record.revised_name);
+    if (right == right_by_name.end()) {
+      auto normalised = right_normalised.find(normalise_name(record.revised_name));
+      if (normalised != right_normalised.end() && normalised->second.size() == 1)
+        right = right_by_name.find(instance_name(revised, normalised->second[0]));
+    }
+    if (left == left_by_name.end() || right == right_by_name.end()) continue;
+    if (left_taken[left->second] || right_taken[right->second]) continue;
+    add_pair(left->second, right->second, record.complement, RegisterGroup::How::record);
+  }
+
+  // Names: exact, then normalised and unique on both sides
+  for (size_t r = 0; r < block.registers.size(); r++) {
+    if (left_taken[r]) continue;
+    auto right = right_by_name.find(instance_name(block, static_cast<int>(r)));
+    if (right != right_by_name.end() && !right_taken[right->second])
+      add_pair(static_cast<int>(r), right->second, false, RegisterGroup::How::name);
+  }
+  for (const auto& entry : left_normalised) {
+    auto right = right_normalised.find(entry.first);
+    if (right == right_normalised.end()) continue;
+    std::vector<int> left_free;
+    std::vector<int> right_free;
+    for (int r : entry.second)
+      if (!left_taken[r]) left_free.push_back(r);
+    for (int r : right->second)
+      if (!right_taken[r]) right_free.push_back(r);
+    if (left_free.size() == 1 && right_free.size() == 1)
+      add_pair(left_free[0], right_free[0], false, RegisterGroup::How::name);
+  }
+  size_t fixed_groups = pairing.groups.size();
+
+  // Everything else starts in one class
+  RegisterGroup everything;
+  everything.how = RegisterGroup::How::signature;
+  for (size_t r = 0; r < block.registers.size(); r++)
+    if (!left_taken[r]) everything.block.emplace_back(static_cast<int>(r), false);
+  for (size_t r = 0; r < revised.registers.size(); r++)
+    if (!right_taken[r]) everything.revised.emplace_back(static_cast<int>(r), false);
+  if (!everything.block.empty() || !everything.revised.empty()) pairing.groups.push_back(everything);
+
+  Patterns patterns(options.seed, options.words);
+  RegisterSignals left_signals;
+  RegisterSignals right_signals;
+  int round = 0;
+  for (; round < options.max_rounds; round++) {
+    rebuild_index(block, revised, pairing);
+    Simulation simulation(block, revised, pairing, patterns);
+    bool changed = false;
+
+    // Phases of fixed pairs
+    for (size_t g = 0; g < fixed_groups; g++) {
+      RegisterGroup& group = pairing.groups[g];
+      if (group.how == RegisterGroup::How::record) continue;
+      register_signals(simulation.block, simulation.variables.block_cut, group.block[0].first, left_signals);
+      register_signals(simulation.revised, simulation.variables.revised_cut, group.revised[0].first, right_signals);
+      if (left_signals.next == right_signals.next) continue;
+      bool complement = true;
+      for (size_t w = 0; w < left_signals.next.size() && complement; w++)
+        complement = left_signals.next[w] == ~right_signals.next[w];
+      if (complement) {
+        group.revised[0].second = !group.revised[0].second;
+        changed = true;
+      }
+    }
+
+    // Split classes by the signature of the next value and reset forcing
+    std::vector<RegisterGroup> refined;
+    for (size_t g = fixed_groups; g < pairing.groups.size(); g++) {
+      const RegisterGroup& group = pairing.groups[g];
+      std::map<std::pair<uint64_t, uint64_t>, RegisterGroup> parts;
+      auto place = [&](const Simulator& simulator, const CutAssignment& cut, const std::pair<int, bool>& member,
+                       bool revised_side) {
+        RegisterSignals signals;
+        register_signals(simulator, cut, member.first, signals);
+        bool flip = signals.next.empty() ? false : (signals.next[0] & 1);
+        uint64_t key = hash_words(signals.next, flip, 17);
+        uint64_t reset_key = flip ? mix64(hash_words(signals.force_one, false, 3) ^ hash_words(signals.force_zero, false, 5))
+                                  : mix64(hash_words(signals.force_zero, false, 3) ^ hash_words(signals.force_one, false, 5));
+        RegisterGroup& part = parts[{key, reset_key}];
+        part.how = RegisterGroup::How::signature;
+        bool complement = member.second ^ flip;
+        if (complement != member.second) changed = true;
+        (revised_side ? part.revised : part.block).emplace_back(member.first, complement);
+      };
+      for (const auto& member : group.block) place(simulation.block, simulation.variables.block_cut, member, false);
+      for (const auto& member : group.revised)
+        place(simulation.revised, simulation.variables.revised_cut, member, true);
+      if (parts.size() > 1) changed = true;
+      for (auto& part : parts) refined.push_back(std::move(part.second));
+    }
+    // Classes in name order of their first member, for determinism
+    auto first_name = [&](const RegisterGroup& group) {
+      return group.block.empty() ? "~" + instance_name(revised, group.revised[0].first)
+                                 : instance_name(block, group.block[0].first);
+    };
+    std::sort(refined.begin(), refined.end(),
+              [&](const RegisterGroup& a, const RegisterGroup& b) { return first_name(a) < first_name(b); });
+    pairing.groups.resize(fixed_groups);
+    for (auto& group : refined) pairing.groups.push_back(std::move(group));
+    if (options.log)
+      *options.log << "pairing round " << round + 1 << ": " << pairing.groups.size() - fixed_groups
+                   << " signature classes\n";
+    if (!changed) break;
+  }
+  pairing.rounds = round + 1;
+
+  // Classes with one side only break up into single registers
+  std::vector<RegisterGroup> final_groups(pairing.groups.begin(), pairing.groups.begin() + fixed_groups);
+  for (size_t g = fixed_groups; g < pairing.groups.size(); g++) {
+    RegisterGroup& group = pairing.groups[g];
+    if (!group.block.empty() && !group.revised.empty()) {
+      final_groups.push_back(group);
+      continue;
+    }
+    for (const auto& member : group.block) {
+      RegisterGroup single;
+      single.block.emplace_back(member.first, false);
+      single.how = RegisterGroup::How::unpaired;
+      final_groups.push_back(single);
+    }
+    for (const auto& member : group.revised) {
+      RegisterGroup single;
+      single.revised.emplace_back(member.first, false);
+      single.how = RegisterGroup::How::unpaired;
+      final_groups.push_back(single);
+    }
+  }
+  pairing.groups = std::move(final_groups);
+  rebuild_index(block, revised, pairing);
+  if (options.log)
+    *options.log << "pairing: " << pairing.paired_registers << " register groups paired, " << pairing.unpaired_block
+                 << " block-only, " << pairing.unpaired_revised << " revised-only, " << pairing.macros.size()
+                 << " macros, " << pairing.rounds << " rounds\n";
+  return pairing;
+}
+
+}  // namespace eco
