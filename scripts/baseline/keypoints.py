@@ -22,7 +22,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from netlists import BaselineError, normalise, read_liberty_commands, read_text, scan_liberty, yosys  # noqa: E402
+from netlists import BaselineError, cut_model, normalise, read_liberty_commands, read_text, scan_liberty, yosys  # noqa: E402
 
 
 def compare(gold, gate, top, cells, folder):
@@ -33,8 +33,9 @@ def compare(gold, gate, top, cells, folder):
         sides[side] = folder / f"{side}.v"
         sides[side].write_text(normalise(read_text(netlist)))
     used = {word for path in sides.values() for word in re.findall(r"^\s*([A-Za-z_]\w*)\s+\\?\S+\s*\(", path.read_text(), re.M)}
-    boxes = sorted(name for name in used if name in cells and cells[name].blackbox)
-    lines = read_liberty_commands(cells)
+    boxes = sorted(name for name in used if name in cells and cells[name].blackbox and not cut_model(cells[name]))
+    boxes += ["eco_cut_ff", "eco_cut_latch"]
+    lines = read_liberty_commands(cells, folder)
     for side in ("gold", "gate"):
         lines += [f"read_verilog -overwrite {sides[side]}", f"flatten {top}", f"rename {top} {side}"]
     lines += [
