@@ -139,11 +139,28 @@ ResourcePool collect_resources(const Snapshot& snapshot, const Netlist& netlist,
     item.master = instance->master;
     centre(*instance, item.x, item.y);
     if (cell->kind == CellKind::flop) {
-      auto point = snapshot.registers.find(instance->name);
-      if (point == snapshot.registers.end()) continue;
+      // keypoints.txt leaves spares out, so the domain comes from the netlist
+      if (cell->sequentials.empty()) continue;
+      const LibertySequential& storage = cell->sequentials[0];
+      auto net_of = [&](const std::string& expression) {
+        if (expression.empty()) return std::string();
+        LibertyExpr parsed = parse_liberty_function(expression, cell->name);
+        std::vector<std::string> variables;
+        parsed.variables(variables);
+        for (const std::string& variable : variables) {
+          int pin = netlist.find_pin(index, variable);
+          if (pin != no_id && netlist.pins[pin].net != no_id) {
+            const NetlistNet& net = netlist.nets[netlist.pins[pin].net];
+            if (net.constant < 0) return net.name;
+          }
+        }
+        return std::string();
+      };
       item.flop = true;
-      item.clock_net = point->second.clock_net;
-      item.reset_net = point->second.reset_net;
+      item.clock_net = net_of(storage.clocked_on);
+      item.reset_net = net_of(storage.clear);
+      if (item.reset_net.empty()) item.reset_net = net_of(storage.preset);
+      if (item.clock_net.empty()) continue;
     } else {
       item.gate_class = library.class_of(instance->master);
       if (item.gate_class < 0) continue;
@@ -189,8 +206,12 @@ struct Candidate {
   double cost;
 };
 
-bool flop_fits(const PlaceCell& cell, const PoolCell& item) {
-  return item.flop && item.clock_net == cell.clock_net && item.reset_net == cell.reset_net;
+bool pool_fits(const PlaceCell& cell, const PoolCell& item) {
+  if (item.source == PoolCell::Source::reclaimed && item.owner_patch != cell.owner_patch) return false;
+  if (cell.flop)
+    return item.flop && item.clock_net == cell.clock_net && item.reset_net == cell.reset_net &&
+           (cell.pool_master.empty() || cell.pool_master == item.master);
+  return !item.flop && item.gate_class == cell.gate_class;
 }
 
 // Closest free gap of a segment for a cell of `width`, given taken intervals
@@ -298,8 +319,7 @@ std::vector<Placement> assign_cells(const std::vector<PlaceCell>& cells, const R
       for (int p = 0; p < int(pool.cells.size()); ++p) {
         const PoolCell& item = pool.cells[p];
         if (options.pool_taken[p]) continue;
-        bool fits = cell.flop ? flop_fits(cell, item) : (!item.flop && item.gate_class == cell.gate_class);
-        if (!fits) continue;
+        if (!pool_fits(cell, item)) continue;
         double cost = distance_um(ix, iy, item.x, item.y, dbu);
         from_pool.push_back({Placement::Kind::pool, p, item.x, item.y, cost});
       }

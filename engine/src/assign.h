@@ -27,6 +27,7 @@ struct PoolCell {
   bool flop = false;
   std::string clock_net, reset_net;  // flops only
   int64_t x = 0, y = 0;              // centre, dbu
+  int owner_patch = -1;              // reclaimed cells serve only their own patch
 };
 
 struct ResourcePool {
@@ -55,6 +56,8 @@ struct PlaceCell {
   int gate_class = -1;              // combinational cells
   bool flop = false;                // needs a spare flop of its domain
   std::string clock_net, reset_net;
+  std::string pool_master;          // flops: the spare master the mapping assumed
+  int owner_patch = -1;
   std::string new_master;           // master for a free site, empty if none fits
   int64_t new_width = 0;            // dbu
   std::vector<Anchor> anchors;      // block pins it connects to

@@ -19,11 +19,14 @@ bool known_major(std::string_view version) {
   return version == "1" || version.substr(0, 2) == "1.";
 }
 
-// Any file may repeat the version line; header.txt must start with it
+// A snapshot file other than header.txt may open with a version line of its
+// own (celje-eco-timing 1 in timing.txt) or the snapshot's.
 bool version_line(TextFile& file) {
-  if (file[0] != kVersionTag) return false;
+  std::string stem = file.path().substr(file.path().rfind('/') + 1);
+  stem = stem.substr(0, stem.find('.'));
+  if (file[0] != kVersionTag && file[0] != "celje-eco-" + stem) return false;
   file.expect_fields(2);
-  if (!known_major(file[1])) file.fail("unsupported snapshot version " + file.text(1));
+  if (!known_major(file[1])) file.fail("unsupported " + file.text(0) + " version " + file.text(1));
   return true;
 }
 
@@ -403,7 +406,7 @@ void read_timing(Snapshot& snapshot) {
       pin.min_required[rf] = file.real_or_none(6);
       pin.slew[rf] = file.real_or_none(7);
     } else if (kind == "net") {
-      file.expect_fields(9);
+      file.expect_fields(8);
       NetTiming net;
       net.driver_pin = file.text(2);
       net.load_cap = file.real(3);
@@ -419,8 +422,8 @@ void read_timing(Snapshot& snapshot) {
     } else if (kind == "summary") {
       file.expect_fields(7);
       scene->has_summary = true;
-      scene->summary = {file.real(1), file.real(2), int(file.integer(3)),
-                        file.real(4), file.real(5), int(file.integer(6))};
+      scene->summary = {file.real_or_none(1), file.real(2), int(file.integer(3)),
+                        file.real_or_none(4), file.real(5), int(file.integer(6))};
     } else if (!skip_optional(file, snapshot.header)) {
       unknown_record(file);
     }

@@ -69,3 +69,70 @@ void validate_snapshot(const Snapshot& snapshot) {
 }
 
 }  // namespace eco
+
+#include "changelist.h"
+#include "liberty.h"
+
+namespace eco {
+
+void apply_changes(Netlist& netlist, const ChangeList& changes, const LibertySet& liberty) {
+  auto fail = [](const std::string& patch, const std::string& record, const std::string& why) {
+    throw std::runtime_error("change list record '" + record + "' of " + patch + ": " + why);
+  };
+  auto pin_of = [&](const std::string& patch, const std::string& path, const std::string& record) {
+    int pin = netlist.find_pin(path);
+    if (pin == no_id) {
+      // pins that the netlist leaves unconnected may be missing from the model
+      size_t slash = path.rfind('/');
+      int instance = slash == std::string::npos ? no_id : netlist.find_instance(path.substr(0, slash));
+      if (instance == no_id || !netlist.instances[instance].cell) fail(patch, record, "no pin " + path);
+      const LibertyPin* cell_pin = netlist.instances[instance].cell->pin(path.substr(slash + 1));
+      if (!cell_pin) fail(patch, record, "no pin " + path);
+      pin = netlist.add_pin(instance, cell_pin->name, cell_pin->direction);
+    }
+    return pin;
+  };
+
+  for (const ChangePatch& patch : changes.patches) {
+    const std::string& p = patch.name;
+    for (const auto& spare : patch.spares) {
+      int instance = netlist.find_instance(spare.instance);
+      if (instance == no_id) fail(p, "use_spare " + spare.instance, "no such instance");
+      if (netlist.instances[instance].master != spare.master)
+        fail(p, "use_spare " + spare.instance, "master is " + netlist.instances[instance].master);
+    }
+    for (const auto& name : patch.reclaims)
+      if (netlist.find_instance(name) == no_id) fail(p, "reclaim " + name, "no such instance");
+    for (const auto& cell : patch.new_cells) {
+      const LibertyCell* lib = liberty.cell(cell.master);
+      if (!lib) fail(p, "add_cell " + cell.instance, "no Liberty cell " + cell.master);
+      int instance = netlist.add_instance(cell.instance, cell.master, lib);
+      for (const LibertyPin& pin : lib->pins)
+        if (pin.direction != PinDirection::internal) netlist.add_pin(instance, pin.name, pin.direction);
+    }
+    for (const auto& net : patch.new_nets) netlist.add_net(net);
+    for (const auto& item : patch.disconnects) {
+      std::string record = "disconnect " + item.pin + " " + item.net;
+      int pin = pin_of(p, item.pin, record);
+      int net = netlist.pins[pin].net;
+      int named = netlist.find_net(item.net);
+      if (net == no_id || named != net) fail(p, record, "pin is not on that net");
+      netlist.disconnect(pin);
+    }
+    for (const auto& item : patch.connects) {
+      std::string record = "connect " + item.pin + " " + item.net;
+      int pin = pin_of(p, item.pin, record);
+      int current = netlist.pins[pin].net;
+      if (current != no_id && netlist.nets[current].constant < 0) fail(p, record, "pin is still connected");
+      int net = netlist.find_net(item.net);
+      if (net == no_id) fail(p, record, "no such net");
+      netlist.connect(pin, net);
+    }
+    for (const auto& tie : patch.reties) {
+      int pin = pin_of(p, tie.pin, "retie " + tie.pin);
+      netlist.connect(pin, netlist.constant_net(tie.value));
+    }
+  }
+}
+
+}  // namespace eco

@@ -12,3 +12,16 @@ struct Snapshot;
 void validate_snapshot(const Snapshot& snapshot);
 
 }  // namespace eco
+
+namespace eco {
+
+struct ChangeList;
+class LibertySet;
+
+// Replays a change list on a copy of the block netlist, as the apply step
+// will, and checks each record against it (the pin exists, a disconnected pin
+// is on the net named, a spare is a spare). Throws std::runtime_error naming
+// the record, since the engine wrote the list itself.
+void apply_changes(Netlist& netlist, const ChangeList& changes, const LibertySet& liberty);
+
+}  // namespace eco

@@ -1,0 +1,298 @@
+#include <sys/resource.h>
+#include <unistd.h>
+
+#include <chrono>
+#include <cstdio>
+#include <cstdlib>
+#include <filesystem>
+#include <fstream>
+#include <iostream>
+#include <map>
+#include <memory>
+#include <string>
+#include <unordered_set>
+#include <vector>
+
+#include "changelist.h"
+#include "liberty.h"
+#include "map_flow.h"
+#include "match.h"
+#include "netlist.h"
+#include "patch_compute.h"
+#include "report.h"
+#include "snapshot.h"
+#include "snapshot_checksum.h"
+#include "validate.h"
+
+using namespace eco;
+namespace fs = std::filesystem;
+
+namespace {
+
+const char* kUsage =
+    "usage: eco_engine patch --snapshot DIR --revised NETLIST --out DIR [--measured FILE]\n"
+    "                        [--baseline-cells N --baseline-logic N] [--threads N]\n"
+    "       eco_engine check --snapshot DIR\n";
+
+struct Arguments {
+  std::string command, snapshot, revised, out, measured;
+  int baseline_cells = -1, baseline_logic = -1;
+  int threads = 1;
+};
+
+int to_count(const std::string& flag, const std::string& text) {
+  char* end = nullptr;
+  long value = std::strtol(text.c_str(), &end, 10);
+  if (text.empty() || *end || value < 0 || value > 1000000000) throw InputError(flag + " needs a count, got '" + text + "'");
+  return int(value);
+}
+
+Arguments parse(int argc, char** argv) {
+  if (argc < 2) throw InputError(std::string("no command\n") + kUsage);
+  Arguments arguments;
+  arguments.command = argv[1];
+  if (arguments.command != "patch" && arguments.command != "check")
+    throw InputError("unknown command '" + arguments.command + "'\n" + kUsage);
+  for (int i = 2; i < argc; ++i) {
+    std::string flag = argv[i];
+    if (i + 1 >= argc) throw InputError(flag + " needs a value");
+    std::string value = argv[++i];
+    if (flag == "--snapshot") arguments.snapshot = value;
+    else if (flag == "--revised") arguments.revised = value;
+    else if (flag == "--out") arguments.out = value;
+    else if (flag == "--measured") arguments.measured = value;
+    else if (flag == "--baseline-cells") arguments.baseline_cells = to_count(flag, value);
+    else if (flag == "--baseline-logic") arguments.baseline_logic = to_count(flag, value);
+    else if (flag == "--threads") arguments.threads = std::max(1, to_count(flag, value));
+    else throw InputError("unknown option " + flag);
+  }
+  if (arguments.snapshot.empty()) throw InputError("--snapshot is required");
+  if (arguments.command == "patch") {
+    if (arguments.revised.empty()) throw InputError("--revised is required");
+    if (arguments.out.empty()) throw InputError("--out is required");
+    if ((arguments.baseline_cells < 0) != (arguments.baseline_logic < 0))
+      throw InputError("--baseline-cells and --baseline-logic go together");
+  }
+  return arguments;
+}
+
+double peak_mb() {
+  struct rusage usage;
+  getrusage(RUSAGE_SELF, &usage);
+  return double(usage.ru_maxrss) / 1024.0;
+}
+
+class Clock {
+ public:
+  void step(const std::string& name) {
+    auto now = std::chrono::steady_clock::now();
+    double seconds = std::chrono::duration<double>(now - start_).count();
+    steps.push_back({name, seconds, peak_mb()});
+    start_ = now;
+  }
+  std::vector<ReportData::Runtime> steps;
+
+ private:
+  std::chrono::steady_clock::time_point start_ = std::chrono::steady_clock::now();
+};
+
+// LOADING
+struct Design {
+  Snapshot snapshot;
+  std::map<std::string, std::unique_ptr<LibertySet>> corners;
+  Netlist block;
+};
+
+void load(Design& design, const std::string& folder) {
+  if (!fs::is_directory(folder)) throw InputError("snapshot folder " + folder + " does not exist");
+  design.snapshot = read_snapshot(folder);
+  validate_snapshot(design.snapshot);
+
+  for (const SnapshotCorner& corner : design.snapshot.header.corners) {
+    auto set = std::make_unique<LibertySet>();
+    for (const std::string& path : corner.libraries) {
+      if (!fs::exists(path)) throw InputError("corner " + corner.name + ": Liberty file " + path + " does not exist");
+      set->read(path);
+    }
+    design.corners[corner.name] = std::move(set);
+  }
+
+  // masters that only the LEF describes (fill, tap, end cap) may lack Liberty
+  std::unordered_set<std::string> physical_only;
+  for (const InstanceRecord& instance : design.snapshot.physical.instances)
+    if (instance.has(kFill) || instance.has(kTap)) physical_only.insert(instance.master);
+
+  design.block = read_verilog(design.snapshot.netlist_path());
+  const LibertySet& setup = *design.corners.at(design.snapshot.header.setup_corner);
+  design.block.bind(setup, physical_only);
+
+  // every corner must time every cell the block uses
+  for (const auto& [name, set] : design.corners)
+    for (const NetlistInstance& instance : design.block.instances)
+      if (!instance.removed && instance.cell && !set->cell(instance.master))
+        throw InputError("corner " + name + ": the Liberty files lack cell " + instance.master + " of instance " +
+                         instance.name);
+}
+
+// OUTPUT
+// Both files go to temporary names in the folder and are renamed at the end,
+// so a failure leaves nothing behind under their names.
+void publish(const std::string& folder, const std::vector<std::pair<std::string, std::string>>& files) {
+  std::error_code error;
+  fs::create_directories(folder, error);
+  if (error) throw InputError("cannot create " + folder + ": " + error.message());
+  std::vector<std::pair<fs::path, fs::path>> moves;
+  std::string tag = "." + std::to_string(getpid()) + ".tmp";
+  try {
+    for (const auto& [name, text] : files) {
+      fs::path final_path = fs::path(folder) / name;
+      fs::path temporary = fs::path(folder) / ("." + name + tag);
+      std::ofstream out(temporary, std::ios::binary);
+      out << text;
+      out.close();
+      if (!out) throw InputError("cannot write " + temporary.string());
+      moves.push_back({temporary, final_path});
+    }
+    for (const auto& [from, to] : moves) fs::rename(from, to);
+  } catch (...) {
+    for (const auto& [from, to] : moves) fs::remove(from, error);
+    throw;
+  }
+}
+
+int run_check(const Arguments& arguments) {
+  Design design;
+  load(design, arguments.snapshot);
+  const Snapshot& snapshot = design.snapshot;
+  std::printf("snapshot %s: block %s, %zu instances, %zu nets, %zu scenes, %d x %d gcells on %zu layers\n",
+              arguments.snapshot.c_str(), snapshot.header.block.c_str(), snapshot.physical.instances.size(),
+              snapshot.nets.size(), snapshot.scenes.size(), snapshot.gcells.count_x, snapshot.gcells.count_y,
+              snapshot.gcells.layers.size());
+  return 0;
+}
+
+int run_patch(const Arguments& arguments) {
+  Clock clock;
+  Design design;
+  load(design, arguments.snapshot);
+  const Snapshot& snapshot = design.snapshot;
+  const LibertySet& setup = *design.corners.at(snapshot.header.setup_corner);
+
+  if (!fs::is_regular_file(arguments.revised)) throw InputError("revised netlist " + arguments.revised + " does not exist");
+  std::string revised_checksum = sha256_file(arguments.revised);
+  Netlist revised = read_verilog(arguments.revised);
+  revised.bind(setup);
+  std::map<std::string, std::vector<MeasuredSlack>> measured;
+  if (!arguments.measured.empty()) measured = read_measured(arguments.measured);
+  clock.step("read");
+
+  // LOGIC
+  LogicOptions logic;
+  logic.seed = 1;
+  for (const RecordPoint& record : snapshot.records)
+    logic.records.push_back({record.instance, record.revised_name, record.complement});
+  for (const ClockPoint& point : snapshot.clocks) {
+    size_t start = 0;
+    while (start <= point.source.size()) {
+      size_t end = point.source.find(',', start);
+      if (end == std::string::npos) end = point.source.size();
+      std::string source = point.source.substr(start, end - start);
+      if (!source.empty() && source != "-") logic.clock_sources.push_back(source);
+      start = end + 1;
+    }
+  }
+  LogicSession session(design.block, revised, setup, logic);
+  session.match();
+  clock.step("match");
+  PatchSet patches = session.compute_patch();
+  clock.step("patch");
+
+  // MAP
+  FlowInputs inputs;
+  inputs.snapshot = &snapshot;
+  inputs.netlist = &design.block;
+  for (const auto& [name, set] : design.corners) inputs.corners[name] = set.get();
+  inputs.patches = &patches;
+  FlowOptions options;
+  options.threads = arguments.threads;
+  options.measured = measured;
+  FlowResult mapped = run_flow(inputs, options);
+  clock.step("map");
+
+  ChangeList changes;
+  changes.block = snapshot.header.block;
+  changes.start_checksum = snapshot.header.database_checksum;
+  changes.snapshot_checksum = snapshot.header_checksum;
+  changes.revised_checksum = revised_checksum;
+  changes.patches = mapped.patches;
+  std::string change_text = format_change_list(changes);
+
+  // PROOF AFTER MAPPING
+  // The change list is replayed on the block netlist and proved against the
+  // revision; a mapped patch that fails is an engine fault, never written.
+  Netlist patched = design.block;
+  apply_changes(patched, changes, setup);
+  std::vector<RegisterCorrespondence> registers;
+  for (const ChangePatch& patch : changes.patches)
+    for (const auto& record : patch.registers) registers.push_back({record.instance, record.revised_name, record.complement});
+  bool unmapped = !mapped.unmapped.empty();
+  ProofSummary proof = session.prove(patched, registers);
+  if (!proof.passed() && !unmapped) {
+    std::string what = proof.failed.empty() ? proof.undecided.front() : proof.failed.front();
+    throw std::runtime_error("mapped patch fails its proof at " + std::to_string(proof.failed.size()) +
+                             " key points, first " + what + "; nothing written");
+  }
+  clock.step("prove");
+
+  // REPORT
+  ReportData report;
+  report.block = snapshot.header.block;
+  report.changes_checksum = sha256_text(change_text);
+  report.match.known = true;
+  report.match.registers = session.paired_registers();
+  report.match.macros = session.paired_macros();
+  report.match.ports = session.paired_ports();
+  report.match.unpaired_base = session.unpaired_block();
+  report.match.unpaired_revised = session.unpaired_revised();
+  for (const TargetInfo& target : session.targets()) report.match.targets.push_back({target.name, target.kind});
+  report.points = mapped.points;
+  report.spare = mapped.spare;
+  report.reclaimed = mapped.reclaimed;
+  report.added = mapped.added;
+  report.timing = mapped.timing;
+  if (arguments.baseline_cells >= 0) {
+    report.has_baseline = true;
+    report.baseline_total = arguments.baseline_cells;
+    report.baseline_logic = arguments.baseline_logic;
+  }
+  report.slacks = mapped.slacks;
+  report.blockers = mapped.blockers;
+  report.unmapped = mapped.unmapped;
+  clock.step("write");
+  report.runtimes = clock.steps;
+  std::string report_text = format_report(report);
+
+  publish(arguments.out, {{"changes.eco", change_text}, {"report.txt", report_text}});
+  if (unmapped && !proof.passed())
+    std::fprintf(stderr, "eco_engine: %zu items unmapped, so %zu key points stay different (see report.txt)\n",
+                 mapped.unmapped.size(), proof.failed.size() + proof.undecided.size());
+  return 0;
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+  try {
+    Arguments arguments = parse(argc, argv);
+    return arguments.command == "check" ? run_check(arguments) : run_patch(arguments);
+  } catch (const InputError& error) {
+    std::string message = error.what();
+    for (char& c : message)
+      if (c == '\n') c = ' ';
+    std::fprintf(stderr, "eco_engine: %s\n", message.c_str());
+    return 2;
+  } catch (const std::exception& error) {
+    std::fprintf(stderr, "eco_engine: internal error: %s\n", error.what());
+    return 1;
+  }
+}

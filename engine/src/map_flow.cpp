@@ -1,0 +1,1579 @@
+#include "map_flow.h"
+
+#include <algorithm>
+#include <cmath>
+#include <functional>
+#include <limits>
+#include <set>
+
+#include "snapshot_text.h"
+#include "timing.h"
+#include "validate.h"
+
+namespace eco {
+
+std::map<std::string, std::vector<MeasuredSlack>> read_measured(const std::string& path) {
+  std::map<std::string, std::vector<MeasuredSlack>> measured;
+  TextFile file(path);
+  std::string corner, mode;
+  bool first = true;
+  while (file.next()) {
+    std::string_view kind = file[0];
+    if (first && kind.substr(0, 10) == "celje-eco-") {
+      first = false;
+      file.expect_fields(2);
+      if (file[1] != "1" && file[1].substr(0, 2) != "1.") file.fail("unsupported version " + file.text(1));
+      continue;
+    }
+    first = false;
+    if (kind == "scene") {
+      file.expect_fields(3);
+      corner = file.text(1);
+      mode = file.text(2);
+    } else if (kind == "endpoint") {
+      file.expect_fields(4);
+      measured[file.text(1)].push_back({corner, mode, file.real_or_none(2), file.real_or_none(3)});
+    } else if (kind == "pin" || kind == "net" || kind == "summary") {
+      continue;  // a whole timing.txt may be given
+    } else {
+      file.fail("unknown record '" + file.text(0) + "'");
+    }
+  }
+  return measured;
+}
+
+namespace {
+
+const double kInfinity = std::numeric_limits<double>::infinity();
+
+// WORKING MODEL
+struct Sink {
+  int cell = -1;         // patch cell input, or
+  int input = -1;
+  std::string pin;       // a block pin moved onto this signal
+  std::string from_net;  // the block net it leaves
+};
+
+struct Signal {
+  enum class Kind { block, fresh, constant };
+  Kind kind = Kind::fresh;
+  int patch = -1;
+  std::string net;
+  bool value = false;
+  int driver = -1;  // cell driving a fresh net
+  std::vector<Sink> sinks;
+  std::string attach_pin;  // tap point on a block net
+  // routing
+  std::vector<std::pair<int64_t, int64_t>> points;  // [0] is the root
+  std::vector<int> point_parent;
+  std::vector<int> connection;  // route connection of each point but the root
+  std::vector<int> sink_point;  // point of each sink
+};
+
+struct Cell {
+  int patch = -1;
+  int gate_class = -1;
+  bool flop = false;
+  int reg = -1;  // register of the patch
+  bool timing_cell = false;
+  std::string master;
+  std::vector<std::string> input_pins;
+  std::string output_pin;
+  std::vector<int> inputs;  // signal of each input pin
+  int output = -1;
+  Placement place;
+  std::string instance;
+  PoolCell::Source source = PoolCell::Source::spare;
+  int64_t cx = 0, cy = 0;  // centre
+  int64_t width = 0;       // new cells
+  bool storage_inverted = false;  // flops: state = !revised register
+};
+
+struct PatchWork {
+  const Patch* patch = nullptr;
+  std::string name;
+  bool dropped = false;
+  std::vector<int> input_signal;
+  std::map<std::string, int> block_signal;  // net name -> signal
+  std::vector<ChangePatch::Unmapped> unmapped;
+  std::vector<int> outputs_kept;            // PatchOutput indices mapped
+  std::set<std::string> owned_dead;
+  std::vector<std::string> register_master;
+  std::vector<int> register_cell;
+};
+
+class Flow {
+ public:
+  Flow(const FlowInputs& inputs, const FlowOptions& options)
+      : in_(inputs), options_(options), snapshot_(*inputs.snapshot), netlist_(*inputs.netlist) {}
+
+  FlowResult run();
+
+ private:
+  // SETUP
+  void prepare_library();
+  void choose_new_masters();
+  const LibertySet& corner_set(const std::string& corner) const;
+  const LibertyCell* corner_cell(const std::string& corner, const std::string& master) const;
+
+  // PATCH TO CELLS
+  void build_patch(PatchWork& work);
+  int block_signal(PatchWork& work, const std::string& net);
+  int fresh_signal(int patch, const std::string& stem);
+  std::string unique_net(const std::string& stem);
+  std::string unique_instance(const std::string& stem);
+  bool pin_on_net(const std::string& pin, const std::string& net) const;
+  const NetRecord* net_record(const std::string& net) const { return snapshot_.net(net); }
+
+  // PLACEMENT AND ROUTING
+  void place(const std::vector<int>& cells);
+  int64_t master_width(const std::string& master, int gate_class) const;
+  void route();
+  void signal_points(int s);
+  bool pin_place(const std::string& pin, int64_t& x, int64_t& y) const;
+
+  // LIMITS AND TIMING
+  void check_taps();
+  int add_buffer(int signal, int64_t x, int64_t y);
+  int timing_cell(int patch, int input, const std::string& master, int64_t x, int64_t y);
+  std::string hold_master() const;
+  void time_all();
+  void mend_hold();
+  void upsize_for_setup();
+
+  // OUTPUT
+  void emit(FlowResult& result);
+
+  const FlowInputs& in_;
+  const FlowOptions& options_;
+  const Snapshot& snapshot_;
+  const Netlist& netlist_;
+
+  GateLibrary library_;
+  MapCosts costs_;
+  ResourcePool pool_;
+  AssignOptions assign_;
+  std::vector<std::string> class_master_;  // master for new cells of each class
+  std::vector<int64_t> class_width_;
+  std::map<std::string, int> dead_owner_;
+
+  std::vector<PatchWork> patches_;
+  std::vector<Signal> signals_;
+  std::vector<Cell> cells_;
+  std::set<std::string> used_names_;
+  int name_counter_ = 0;
+
+  RouteResult routed_;
+  std::vector<RouteConnection> connections_;
+  std::vector<int> connection_signal_;
+  std::vector<double> congestion_;
+
+  // timing of the last pass, by scene
+  struct SinkSlack {
+    int signal, sink;
+    double setup, hold;
+  };
+  std::vector<std::vector<SinkSlack>> sink_slack_;
+  std::vector<std::vector<double>> patch_setup_, patch_hold_;
+};
+
+// SETUP
+const LibertySet& Flow::corner_set(const std::string& corner) const {
+  auto found = in_.corners.find(corner);
+  if (found == in_.corners.end() || !found->second) throw InputError("no Liberty files for corner " + corner);
+  return *found->second;
+}
+
+const LibertyCell* Flow::corner_cell(const std::string& corner, const std::string& master) const {
+  return corner_set(corner).cell(master);
+}
+
+void Flow::prepare_library() {
+  std::vector<std::string> keep;
+  for (const InstanceRecord& instance : snapshot_.physical.instances)
+    if (instance.has(kSpare)) keep.push_back(instance.master);
+  std::set<std::string> dead;
+  for (const Patch& patch : in_.patches->patches)
+    for (const std::string& name : patch.dead_cells) {
+      dead.insert(name);
+      const InstanceRecord* instance = snapshot_.physical.instance(name);
+      if (instance) keep.push_back(instance->master);
+    }
+  std::sort(keep.begin(), keep.end());
+  keep.erase(std::unique(keep.begin(), keep.end()), keep.end());
+  library_.build(corner_set(snapshot_.header.setup_corner), keep);
+  if (library_.inverter() < 0) throw InputError("the Liberty files of the setup corner offer no inverter");
+
+  pool_ = collect_resources(snapshot_, netlist_, library_, dead);
+
+  // Classes that the pool offers cost a little less, so covers lean on spares
+  costs_.class_penalty.assign(library_.classes().size(), 0.01);
+  for (const PoolCell& item : pool_.cells)
+    if (item.gate_class >= 0) costs_.class_penalty[item.gate_class] = 0.0;
+  choose_new_masters();
+}
+
+// A new cell takes the master of its class that the block uses most, since
+// the flow's own dont-use list is not in the snapshot; the block's choice
+// respects it. A class that the block never uses falls back to the smallest
+// area, with its width taken from the area and the row height.
+void Flow::choose_new_masters() {
+  std::map<std::string, int> used;
+  for (const InstanceRecord& instance : snapshot_.physical.instances) ++used[instance.master];
+  int64_t row_height = snapshot_.physical.sites.empty() ? 0 : snapshot_.physical.sites[0].height;
+  int64_t site_width = snapshot_.physical.sites.empty() ? 1 : snapshot_.physical.sites[0].width;
+  double dbu = double(snapshot_.header.dbu);
+
+  const auto& classes = library_.classes();
+  class_master_.assign(classes.size(), "");
+  class_width_.assign(classes.size(), 0);
+  for (size_t g = 0; g < classes.size(); ++g) {
+    const LibertyCell* best = nullptr;
+    int best_use = -1;
+    for (const LibertyCell* cell : classes[g].masters) {
+      if (cell->dont_use) continue;
+      int use = used.count(cell->name) ? used[cell->name] : 0;
+      bool better = false;
+      if (!best) better = true;
+      else if (use != best_use) better = use > best_use;
+      else if (cell->area != best->area) better = cell->area < best->area;
+      if (better) {
+        best = cell;
+        best_use = use;
+      }
+    }
+    if (!best) continue;
+    const MasterRecord* record = snapshot_.physical.master(best->name);
+    int64_t width = 0;
+    if (record) {
+      width = record->width;
+    } else if (row_height > 0 && best->area > 0) {
+      double microns = best->area / (double(row_height) / dbu);
+      width = int64_t(std::ceil(microns * dbu / double(site_width))) * site_width;
+    }
+    class_master_[g] = best->name;
+    class_width_[g] = width;
+  }
+}
+
+std::string Flow::unique_net(const std::string& stem) {
+  std::string name = stem;
+  for (int k = 1; netlist_.find_net(name) != no_id || used_names_.count(name); ++k) name = stem + "_" + std::to_string(k);
+  used_names_.insert(name);
+  return name;
+}
+
+std::string Flow::unique_instance(const std::string& stem) {
+  std::string name = stem;
+  for (int k = 1; netlist_.find_instance(name) != no_id || used_names_.count(name); ++k)
+    name = stem + "_" + std::to_string(k);
+  used_names_.insert(name);
+  return name;
+}
+
+bool Flow::pin_on_net(const std::string& pin, const std::string& net) const {
+  int id = netlist_.find_pin(pin);
+  if (id == no_id || netlist_.pins[id].net == no_id) return false;
+  const NetlistNet& record = netlist_.nets[netlist_.pins[id].net];
+  if (record.name == net) return true;
+  return std::find(record.aliases.begin(), record.aliases.end(), net) != record.aliases.end();
+}
+
+int Flow::block_signal(PatchWork& work, const std::string& net) {
+  auto found = work.block_signal.find(net);
+  if (found != work.block_signal.end()) return found->second;
+  Signal signal;
+  signal.kind = Signal::Kind::block;
+  signal.patch = int(&work - patches_.data());
+  signal.net = net;
+  signals_.push_back(signal);
+  work.block_signal[net] = int(signals_.size() - 1);
+  return int(signals_.size() - 1);
+}
+
+int Flow::fresh_signal(int patch, const std::string& stem) {
+  Signal signal;
+  signal.kind = Signal::Kind::fresh;
+  signal.patch = patch;
+  signal.net = unique_net(stem);
+  signals_.push_back(signal);
+  return int(signals_.size() - 1);
+}
+
+// PATCH TO CELLS
+void Flow::build_patch(PatchWork& work) {
+  const Patch& patch = *work.patch;
+  int patch_index = int(&work - patches_.data());
+  const std::string stem = "eco_" + patch.name;
+
+  // Frozen nets are never cut, tapped or loaded
+  auto refuse_net = [&](const std::string& net) -> std::string {
+    const NetRecord* record = net_record(net);
+    if (!record) return "";
+    if (record->kind == NetKind::clock) return "clock net " + net + " is never cut, tapped or loaded";
+    if (record->has(kDontTouchNet)) return "dont-touch net " + net + " is never cut, tapped or loaded";
+    if (record->kind == NetKind::power || record->kind == NetKind::ground) return "supply net " + net;
+    return "";
+  };
+
+  // INPUTS
+  size_t input_count = patch.inputs.size();
+  std::vector<bool> available(input_count, true);
+  std::vector<std::string> input_reason(input_count);
+  std::vector<int> register_of_input(input_count, -1);
+  for (size_t r = 0; r < patch.registers.size(); ++r)
+    if (patch.registers[r].q_input < input_count) register_of_input[patch.registers[r].q_input] = int(r);
+  for (size_t i = 0; i < input_count; ++i) {
+    if (register_of_input[i] >= 0) continue;
+    const std::string& net = patch.inputs[i].net;
+    std::string why = refuse_net(net);
+    if (netlist_.find_net(net) == no_id) why = "input net " + net + " is not in the block";
+    if (!why.empty()) {
+      available[i] = false;
+      input_reason[i] = why;
+    }
+  }
+
+  // REGISTERS
+  // A new register goes on a spare flop of its domain. The storage phase is
+  // chosen so that reset gives the revised value and, where the reset leaves
+  // it free, so that an output pin reads the register directly.
+  std::vector<bool> register_ok(patch.registers.size(), true);
+  std::vector<bool> storage_inverted(patch.registers.size(), false);
+  std::vector<std::string> register_out_pin(patch.registers.size());
+  std::vector<std::string> register_d_pin(patch.registers.size());
+  std::vector<bool> raw_inverted(input_count, false);
+  for (size_t i = 0; i < input_count; ++i) raw_inverted[i] = patch.inputs[i].complement;
+  work.register_master.assign(patch.registers.size(), "");
+  for (size_t r = 0; r < patch.registers.size(); ++r) {
+    const PatchRegister& reg = patch.registers[r];
+    std::map<std::string, int> masters;
+    for (const PoolCell& item : pool_.cells)
+      if (item.flop && item.clock_net == reg.clock_net && item.reset_net == reg.reset_net) ++masters[item.master];
+    std::string reason;
+    if (masters.empty())
+      reason = "no spare flop on clock net " + reg.clock_net +
+               (reg.reset_net.empty() ? " without reset" : " with reset net " + reg.reset_net);
+    std::string master;
+    int most = 0;
+    for (const auto& [name, count] : masters)
+      if (count > most) {
+        most = count;
+        master = name;
+      }
+    const LibertyCell* cell = master.empty() ? nullptr : corner_cell(snapshot_.header.setup_corner, master);
+    bool inverted = false;
+    std::string d_pin, out_pin;
+    bool out_inverted = false;
+    if (reason.empty()) {
+      if (!cell || cell->sequentials.empty()) {
+        reason = "spare flop master " + master + " has no Liberty storage";
+      } else {
+        const LibertySequential& storage = cell->sequentials[0];
+        LibertyExpr next = parse_liberty_function(storage.next_state, cell->name);
+        bool next_inverted = next.op == LibertyExpr::Op::negate;
+        const LibertyExpr& data = next_inverted ? next.operands[0] : next;
+        if (data.op != LibertyExpr::Op::variable) {
+          reason = "spare flop " + master + " has a next state that is not a single pin";
+        } else {
+          d_pin = data.variable;
+          // state variable IQ holds next_state, so IQ = !D when next is negated
+          bool has_clear = !storage.clear.empty(), has_preset = !storage.preset.empty();
+          if (!reg.reset_net.empty()) {
+            if (!has_clear && !has_preset) reason = "spare flop " + master + " has no reset";
+            // IQ after reset, in terms of the register value stored through D
+            bool state_after = has_clear ? false : true;
+            bool stored_after = state_after != next_inverted;
+            inverted = stored_after != reg.reset_value;
+          }
+          // outputs: IQ gives stored ^ next_inverted, IQN its complement
+          std::string chosen;
+          bool chosen_inverted = false;
+          for (const LibertyPin& pin : cell->pins) {
+            if (pin.direction != PinDirection::output) continue;
+            std::string function = pin.function_text;
+            function.erase(std::remove(function.begin(), function.end(), ' '), function.end());
+            bool reads = false, complement = false;
+            if (function == storage.state) reads = true;
+            else if (function == storage.state_inverted || function == "!" + storage.state || function == storage.state + "'")
+              reads = complement = true;
+            if (!reads) continue;
+            // output = revised ^ inverted ^ next_inverted ^ complement
+            bool output_inverted = inverted != next_inverted;
+            if (complement) output_inverted = !output_inverted;
+            if (reg.reset_net.empty() && output_inverted && chosen.empty()) {
+              // no reset: flip the storage so this pin reads the register
+              inverted = !inverted;
+              output_inverted = false;
+            }
+            if (chosen.empty() || (chosen_inverted && !output_inverted)) {
+              chosen = pin.name;
+              chosen_inverted = output_inverted;
+            }
+          }
+          if (chosen.empty()) reason = "spare flop " + master + " has no output of its state";
+          out_pin = chosen;
+          out_inverted = chosen_inverted;
+        }
+      }
+    }
+    if (!reason.empty()) {
+      register_ok[r] = false;
+      work.unmapped.push_back({reg.revised_name, reason});
+      if (reg.q_input < input_count) {
+        available[reg.q_input] = false;
+        input_reason[reg.q_input] = "register " + reg.revised_name + " is unmapped";
+      }
+      continue;
+    }
+    work.register_master[r] = master;
+    storage_inverted[r] = inverted;
+    register_out_pin[r] = out_pin;
+    register_d_pin[r] = d_pin;
+    if (reg.q_input < input_count) raw_inverted[reg.q_input] = out_inverted;
+  }
+
+  // SUPPORT
+  // Roots that read an unavailable input are left unmapped; a register whose
+  // D is left unmapped makes its own output unavailable in turn.
+  std::vector<std::vector<bool>> support(patch.aig.node_count());
+  auto support_of = [&](uint32_t literal) -> const std::vector<bool>& { return support[literal >> 1]; };
+  for (uint32_t v = 0; v < patch.aig.node_count(); ++v) {
+    support[v].assign(input_count, false);
+    if (v >= 1 && v <= patch.aig.input_count && v - 1 < input_count) support[v][v - 1] = true;
+    if (v > patch.aig.input_count) {
+      const PatchAig::And& gate = patch.aig.ands[v - patch.aig.input_count - 1];
+      for (size_t i = 0; i < input_count; ++i) support[v][i] = support[gate.left >> 1][i] || support[gate.right >> 1][i];
+    }
+  }
+  auto blocked = [&](uint32_t literal, std::string& why) {
+    const std::vector<bool>& needs = support_of(literal);
+    for (size_t i = 0; i < input_count; ++i)
+      if (needs[i] && !available[i]) {
+        why = input_reason[i];
+        return true;
+      }
+    return false;
+  };
+  for (bool changed = true; changed;) {
+    changed = false;
+    for (size_t r = 0; r < patch.registers.size(); ++r) {
+      std::string why;
+      if (!register_ok[r] || !blocked(patch.registers[r].d_literal, why)) continue;
+      register_ok[r] = false;
+      work.unmapped.push_back({patch.registers[r].revised_name, "its D input needs " + why});
+      if (patch.registers[r].q_input < input_count) {
+        available[patch.registers[r].q_input] = false;
+        input_reason[patch.registers[r].q_input] = "register " + patch.registers[r].revised_name + " is unmapped";
+      }
+      changed = true;
+    }
+  }
+
+  // OUTPUTS AND REWIRES
+  std::vector<uint32_t> roots;
+  std::vector<int> root_output, root_register;
+  for (size_t o = 0; o < patch.outputs.size(); ++o) {
+    const PatchOutput& output = patch.outputs[o];
+    std::string why = refuse_net(output.net);
+    const NetRecord* record = net_record(output.net);
+    if (why.empty() && record && record->has(kClockControl))
+      why = "clock-control net " + output.net + " keeps its function";
+    if (why.empty())
+      for (const std::string& sink : output.sinks)
+        if (!pin_on_net(sink, output.net)) why = "sink " + sink + " is not on net " + output.net;
+    std::string needs;
+    if (why.empty() && blocked(output.literal, needs)) why = "needs " + needs;
+    if (!why.empty()) {
+      work.unmapped.push_back({output.net, why});
+      continue;
+    }
+    work.outputs_kept.push_back(int(o));
+    roots.push_back(output.literal);
+    root_output.push_back(int(o));
+    root_register.push_back(-1);
+  }
+  for (size_t r = 0; r < patch.registers.size(); ++r) {
+    if (!register_ok[r]) continue;
+    roots.push_back(patch.registers[r].d_literal ^ (storage_inverted[r] ? 1u : 0u));
+    root_output.push_back(-1);
+    root_register.push_back(int(r));
+  }
+
+  // MAP
+  std::vector<uint32_t> literal_map;
+  PatchAig clean = normalize_aig(patch.aig, literal_map);
+  std::vector<uint32_t> mapped_roots;
+  for (uint32_t root : roots) mapped_roots.push_back(literal_map[root >> 1] ^ (root & 1));
+  MappedPatch mapped = map_aig(clean, mapped_roots, raw_inverted, library_, costs_);
+
+  // SIGNALS OF THE INPUTS
+  work.input_signal.assign(input_count, -1);
+  for (size_t i = 0; i < input_count; ++i) {
+    if (!available[i] || register_of_input[i] >= 0) continue;
+    int s = block_signal(work, patch.inputs[i].net);
+    if (!patch.inputs[i].attach_pin.empty()) signals_[s].attach_pin = patch.inputs[i].attach_pin;
+    work.input_signal[i] = s;
+  }
+
+  // CELLS
+  work.register_cell.assign(patch.registers.size(), -1);
+  for (size_t r = 0; r < patch.registers.size(); ++r) {
+    if (!register_ok[r]) continue;
+    const PatchRegister& reg = patch.registers[r];
+    Cell cell;
+    cell.patch = patch_index;
+    cell.flop = true;
+    cell.reg = int(r);
+    cell.master = work.register_master[r];
+    cell.input_pins = {register_d_pin[r]};
+    cell.output_pin = register_out_pin[r];
+    cell.storage_inverted = storage_inverted[r];
+    int q = fresh_signal(patch_index, stem + "_q");
+    signals_[q].driver = int(cells_.size());
+    cell.output = q;
+    cell.inputs = {-1};
+    if (reg.q_input < input_count) work.input_signal[reg.q_input] = q;
+    work.register_cell[r] = int(cells_.size());
+    cells_.push_back(cell);
+  }
+
+  auto resolve = [&](const MappedSignal& mapped_signal, const std::vector<int>& gate_cells) -> int {
+    switch (mapped_signal.kind) {
+      case MappedSignal::Kind::net: return work.input_signal[mapped_signal.index];
+      case MappedSignal::Kind::gate: return cells_[gate_cells[mapped_signal.index]].output;
+      case MappedSignal::Kind::constant: {
+        Signal constant;
+        constant.kind = Signal::Kind::constant;
+        constant.patch = patch_index;
+        constant.value = mapped_signal.value;
+        signals_.push_back(constant);
+        return int(signals_.size() - 1);
+      }
+    }
+    return -1;
+  };
+
+  std::vector<int> gate_cells;
+  for (const MappedGate& gate : mapped.gates) {
+    const GateClass& gate_class = library_.classes()[gate.gate_class];
+    Cell cell;
+    cell.patch = patch_index;
+    cell.gate_class = gate.gate_class;
+    cell.input_pins = gate_class.inputs;
+    cell.output_pin = gate_class.output;
+    int out = fresh_signal(patch_index, stem + "_n");
+    signals_[out].driver = int(cells_.size());
+    cell.output = out;
+    int index = int(cells_.size());
+    cells_.push_back(cell);
+    for (size_t j = 0; j < gate.inputs.size(); ++j) {
+      int s = resolve(gate.inputs[j], gate_cells);
+      cells_[index].inputs.push_back(s);
+      signals_[s].sinks.push_back({index, int(j), "", ""});
+    }
+    gate_cells.push_back(index);
+  }
+
+  // ROOTS
+  for (size_t k = 0; k < mapped.roots.size(); ++k) {
+    int s = resolve(mapped.roots[k], gate_cells);
+    if (root_register[k] >= 0) {
+      int flop = work.register_cell[root_register[k]];
+      cells_[flop].inputs[0] = s;
+      if (signals_[s].kind != Signal::Kind::constant) signals_[s].sinks.push_back({flop, 0, "", ""});
+      continue;
+    }
+    const PatchOutput& output = patch.outputs[root_output[k]];
+    if (signals_[s].kind == Signal::Kind::block && signals_[s].net == output.net) continue;
+    for (const std::string& sink : output.sinks) signals_[s].sinks.push_back({-1, -1, sink, output.net});
+  }
+
+  for (const PatchRewire& rewire : patch.rewires) {
+    std::string why = refuse_net(rewire.from_net);
+    if (why.empty()) why = refuse_net(rewire.to_net);
+    if (why.empty() && !pin_on_net(rewire.sink, rewire.from_net))
+      why = "sink " + rewire.sink + " is not on net " + rewire.from_net;
+    if (why.empty() && netlist_.find_net(rewire.to_net) == no_id) why = "net " + rewire.to_net + " is not in the block";
+    if (!why.empty()) {
+      work.unmapped.push_back({rewire.sink, why});
+      continue;
+    }
+    int s = block_signal(work, rewire.to_net);
+    signals_[s].sinks.push_back({-1, -1, rewire.sink, rewire.from_net});
+  }
+}
+
+// PLACEMENT
+bool Flow::pin_place(const std::string& pin, int64_t& x, int64_t& y) const {
+  if (snapshot_.place_of(pin, x, y)) return true;
+  std::string instance = pin.substr(0, pin.rfind('/'));
+  const InstanceRecord* record = snapshot_.physical.instance(instance);
+  if (!record) return false;
+  x = record->x;
+  y = record->y;
+  return true;
+}
+
+void Flow::place(const std::vector<int>& cell_list) {
+  if (cell_list.empty()) return;
+  std::map<int, int> position;  // cell -> index in the list
+  for (size_t k = 0; k < cell_list.size(); ++k) position[cell_list[k]] = int(k);
+
+  // block anchors of a signal: tap root for block nets, moved sink pins
+  auto anchors_of = [&](int s, std::vector<Anchor>& anchors) {
+    const Signal& signal = signals_[s];
+    if (signal.kind == Signal::Kind::block) {
+      int64_t x, y;
+      std::string root = signal.attach_pin;
+      if (root.empty()) {
+        int net = netlist_.find_net(signal.net);
+        int driver = net == no_id ? no_id : netlist_.driver(net);
+        if (driver != no_id) root = netlist_.pin_path(driver);
+      }
+      if (!root.empty() && pin_place(root, x, y)) anchors.push_back({x, y, 1.0});
+    }
+    for (const Sink& sink : signal.sinks) {
+      int64_t x, y;
+      if (sink.cell < 0 && pin_place(sink.pin, x, y)) anchors.push_back({x, y, 1.0});
+    }
+  };
+
+  std::vector<PlaceCell> requests(cell_list.size());
+  for (size_t k = 0; k < cell_list.size(); ++k) {
+    Cell& cell = cells_[cell_list[k]];
+    PlaceCell& request = requests[k];
+    request.name = cell.instance;
+    request.gate_class = cell.gate_class;
+    request.flop = cell.flop;
+    request.owner_patch = cell.patch;
+    if (cell.flop) {
+      const PatchRegister& reg = patches_[cell.patch].patch->registers[cell.reg];
+      request.clock_net = reg.clock_net;
+      request.reset_net = reg.reset_net;
+      request.pool_master = cell.master;
+    } else if (cell.gate_class >= 0) {
+      request.new_master = cell.timing_cell && !cell.master.empty() ? cell.master : class_master_[cell.gate_class];
+      request.new_width = master_width(request.new_master, cell.gate_class);
+    }
+    std::vector<int> touching = cell.inputs;
+    touching.push_back(cell.output);
+    for (int s : touching) {
+      if (s < 0) continue;
+      const Signal& signal = signals_[s];
+      if (signal.kind == Signal::Kind::constant) continue;
+      anchors_of(s, request.anchors);
+      if (signal.driver >= 0 && signal.driver != cell_list[k]) {
+        auto found = position.find(signal.driver);
+        if (found != position.end()) request.links.push_back({found->second, 1.0});
+        else if (cells_[signal.driver].place.kind != Placement::Kind::none)
+          request.anchors.push_back({cells_[signal.driver].cx, cells_[signal.driver].cy, 1.0});
+      }
+      for (const Sink& sink : signal.sinks) {
+        if (sink.cell < 0 || sink.cell == cell_list[k]) continue;
+        auto found = position.find(sink.cell);
+        if (found != position.end()) request.links.push_back({found->second, 1.0});
+        else if (cells_[sink.cell].place.kind != Placement::Kind::none)
+          request.anchors.push_back({cells_[sink.cell].cx, cells_[sink.cell].cy, 1.0});
+      }
+    }
+    request.timing_weight = cell.timing_cell ? 1.0 : 0.5;
+  }
+
+  assign_.dbu = snapshot_.header.dbu;
+  assign_.grid = &snapshot_.gcells;
+  assign_.congestion_um = congestion_;
+  // cells placed outside this list keep their resources
+  assign_.pool_taken.assign(pool_.cells.size(), false);
+  assign_.segment_taken.assign(pool_.segments.size(), {});
+  std::set<int> listed(cell_list.begin(), cell_list.end());
+  for (size_t c = 0; c < cells_.size(); ++c) {
+    if (listed.count(int(c))) continue;
+    const Placement& placed = cells_[c].place;
+    if (placed.kind == Placement::Kind::pool) assign_.pool_taken[placed.pool] = true;
+    if (placed.kind == Placement::Kind::site)
+      assign_.segment_taken[placed.segment].push_back({placed.x, placed.x + cells_[c].width});
+  }
+  std::vector<Placement> placed = assign_cells(requests, pool_, assign_);
+
+  for (size_t k = 0; k < cell_list.size(); ++k) {
+    Cell& cell = cells_[cell_list[k]];
+    cell.place = placed[k];
+    if (placed[k].kind == Placement::Kind::pool) {
+      const PoolCell& item = pool_.cells[placed[k].pool];
+      cell.instance = item.instance;
+      cell.master = item.master;
+      cell.source = item.source;
+      cell.cx = item.x;
+      cell.cy = item.y;
+      cell.width = 0;
+    } else if (placed[k].kind == Placement::Kind::site) {
+      const FreeSegment& segment = pool_.segments[placed[k].segment];
+      cell.master = requests[k].new_master;
+      cell.width = requests[k].new_width;
+      cell.cx = placed[k].x + cell.width / 2;
+      cell.cy = segment.y + segment.height / 2;
+      if (cell.instance.empty() || netlist_.find_instance(cell.instance) != no_id)
+        cell.instance = unique_instance("eco_" + patches_[cell.patch].name + "_u");
+    }
+  }
+}
+
+// ROUTING
+void Flow::signal_points(int s) {
+  Signal& signal = signals_[s];
+  signal.points.clear();
+  signal.point_parent.clear();
+  signal.sink_point.assign(signal.sinks.size(), -1);
+  if (signal.kind == Signal::Kind::constant || signal.sinks.empty()) return;
+
+  std::vector<std::pair<int64_t, int64_t>> loads;
+  std::vector<int> load_sink;
+  for (size_t k = 0; k < signal.sinks.size(); ++k) {
+    const Sink& sink = signal.sinks[k];
+    int64_t x, y;
+    if (sink.cell >= 0) {
+      if (cells_[sink.cell].place.kind == Placement::Kind::none) continue;
+      x = cells_[sink.cell].cx;
+      y = cells_[sink.cell].cy;
+    } else if (!pin_place(sink.pin, x, y)) {
+      continue;
+    }
+    loads.push_back({x, y});
+    load_sink.push_back(int(k));
+  }
+  if (loads.empty()) return;
+
+  // root: the driving cell, the attach pin, or the pin of the block net
+  // nearest to the loads
+  std::pair<int64_t, int64_t> root;
+  if (signal.kind == Signal::Kind::fresh) {
+    if (signal.driver < 0 || cells_[signal.driver].place.kind == Placement::Kind::none) return;
+    root = {cells_[signal.driver].cx, cells_[signal.driver].cy};
+  } else {
+    int64_t x, y;
+    if (!signal.attach_pin.empty() && pin_place(signal.attach_pin, x, y)) {
+      root = {x, y};
+    } else {
+      int64_t cx = 0, cy = 0;
+      for (const auto& load : loads) {
+        cx += load.first;
+        cy += load.second;
+      }
+      cx /= int64_t(loads.size());
+      cy /= int64_t(loads.size());
+      int net = netlist_.find_net(signal.net);
+      int64_t best = std::numeric_limits<int64_t>::max();
+      std::set<std::string> moving;
+      for (const Sink& sink : signal.sinks)
+        if (sink.cell < 0) moving.insert(sink.pin);
+      if (net != no_id)
+        for (int pin : netlist_.nets[net].pins) {
+          std::string path = netlist_.pin_path(pin);
+          if (moving.count(path) || !pin_place(path, x, y)) continue;
+          int64_t distance = std::llabs(x - cx) + std::llabs(y - cy);
+          if (distance < best) {
+            best = distance;
+            root = {x, y};
+          }
+        }
+      if (best == std::numeric_limits<int64_t>::max()) root = loads[0];
+    }
+  }
+
+  signal.points.push_back(root);
+  for (const auto& load : loads) signal.points.push_back(load);
+  for (size_t k = 0; k < load_sink.size(); ++k) signal.sink_point[load_sink[k]] = int(k + 1);
+  signal.point_parent.assign(signal.points.size(), -1);
+  for (auto [parent, child] : spanning_tree(signal.points)) signal.point_parent[child] = parent;
+}
+
+void Flow::route() {
+  connections_.clear();
+  connection_signal_.clear();
+  const GcellGrid& grid = snapshot_.gcells;
+  for (size_t s = 0; s < signals_.size(); ++s) {
+    signal_points(int(s));
+    Signal& signal = signals_[s];
+    signal.connection.assign(signal.points.size(), -1);
+    for (size_t p = 1; p < signal.points.size(); ++p) {
+      int parent = signal.point_parent[p];
+      if (parent < 0) continue;
+      RouteConnection connection;
+      connection.net = signal.net;
+      connection.x0 = grid.column(signal.points[parent].first);
+      connection.y0 = grid.row(signal.points[parent].second);
+      connection.x1 = grid.column(signal.points[p].first);
+      connection.y1 = grid.row(signal.points[p].second);
+      signal.connection[p] = int(connections_.size());
+      connections_.push_back(connection);
+      connection_signal_.push_back(int(s));
+    }
+  }
+  RouteGrid route_grid(grid);
+  RouteOptions route_options;
+  route_options.seed = options_.seed;
+  route_options.threads = options_.threads;
+  routed_ = route_connections(route_grid, connections_, route_options);
+}
+
+// LIMITS
+// A tap that breaks the fanout, capacitance or transition limit of its net,
+// or slows the driver's own paths below the margin, goes through a buffer.
+// When the net is already at its fanout limit, the buffer also takes the
+// existing load nearest to it, so the net's count does not grow.
+void Flow::check_taps() {
+  std::vector<int> added;
+  size_t count = signals_.size();
+  for (size_t s = 0; s < count; ++s) {
+    if (signals_[s].kind != Signal::Kind::block || signals_[s].sinks.empty()) continue;
+    int net = netlist_.find_net(signals_[s].net);
+    if (net == no_id) continue;
+    int driver = netlist_.driver(net);
+
+    int new_loads = int(signals_[s].sinks.size());
+    bool violates = false;
+    std::string driver_path = driver == no_id ? "" : netlist_.pin_path(driver);
+
+    for (const Scene& scene : snapshot_.scenes) {
+      auto timing = scene.nets.find(signals_[s].net);
+      if (timing == scene.nets.end()) continue;
+      const NetTiming& limits = timing->second;
+      // moved-out sinks leave other nets; only the loads added here count
+      int fanout = limits.fanout + new_loads;
+      double cap = limits.load_cap;
+      for (const Sink& sink : signals_[s].sinks) {
+        if (sink.cell >= 0) {
+          const Cell& cell = cells_[sink.cell];
+          const LibertyCell* lib = cell.master.empty() ? nullptr : corner_cell(scene.corner, cell.master);
+          if (lib) cap += input_capacitance(*lib, cell.input_pins[sink.input]);
+        } else {
+          int pin = netlist_.find_pin(sink.pin);
+          if (pin != no_id && netlist_.pins[pin].instance != no_id) {
+            const NetlistInstance& instance = netlist_.instances[netlist_.pins[pin].instance];
+            const LibertyCell* lib = corner_cell(scene.corner, instance.master);
+            if (lib) cap += input_capacitance(*lib, netlist_.pins[pin].name);
+          }
+        }
+      }
+      // wire of the new connections
+      const Signal& signal = signals_[s];
+      auto rc = snapshot_.gcells.rc.find(scene.corner);
+      for (size_t p = 1; p < signal.connection.size(); ++p) {
+        int c = signal.connection[p];
+        if (c < 0 || rc == snapshot_.gcells.rc.end()) continue;
+        const RoutePath& path = routed_.paths[c];
+        for (size_t l = 0; l < path.layer_length.size() && l < rc->second.size(); ++l)
+          cap += rc->second[l].c_per_um * path.layer_length[l] / double(snapshot_.header.dbu);
+      }
+
+      if (!std::isnan(limits.max_fanout) && fanout > limits.max_fanout) violates = true;
+      if (!std::isnan(limits.max_cap) && cap > limits.max_cap) violates = true;
+
+      // driver slew and delay with the new load
+      if (driver != no_id && netlist_.pins[driver].instance != no_id) {
+        const NetlistInstance& instance = netlist_.instances[netlist_.pins[driver].instance];
+        const LibertyCell* lib = corner_cell(scene.corner, instance.master);
+        if (lib) {
+          double input_slew = 0;
+          for (int pin : instance.pins) {
+            if (netlist_.drives(pin)) continue;
+            const PinTiming* record = snapshot_.pin_timing(scene, netlist_.pin_path(pin));
+            if (record)
+              for (int rf = 0; rf < 2; ++rf)
+                if (!std::isnan(record->slew[rf])) input_slew = std::max(input_slew, record->slew[rf]);
+          }
+          const std::string& out_pin = netlist_.pins[driver].name;
+          double slew = worst_output_slew(*lib, out_pin, input_slew, cap);
+          double max_slew = limits.max_slew;
+          if (std::isnan(max_slew)) {
+            const LibertyPin* pin = lib->pin(out_pin);
+            if (pin && pin->max_transition > 0) max_slew = pin->max_transition;
+          }
+          if (!std::isnan(max_slew) && slew > max_slew) violates = true;
+          double extra = worst_arc_delay(*lib, out_pin, input_slew, cap) -
+                         worst_arc_delay(*lib, out_pin, input_slew, limits.load_cap);
+          if (scene.corner == snapshot_.header.setup_corner && extra > 0.5) {
+            const PinTiming* record = snapshot_.pin_timing(scene, driver_path);
+            if (record) {
+              double slack = kInfinity;
+              for (int rf = 0; rf < 2; ++rf)
+                if (!std::isnan(record->max_required[rf]) && !std::isnan(record->max_arrival[rf]))
+                  slack = std::min(slack, record->max_required[rf] - record->max_arrival[rf]);
+              if (std::isfinite(slack) && slack - extra < options_.setup_margin) violates = true;
+            }
+          }
+        }
+      }
+    }
+    if (!violates) continue;
+
+    // the buffer goes at the centre of the new loads
+    int64_t cx = 0, cy = 0, n = 0;
+    for (size_t p = 1; p < signals_[s].points.size(); ++p) {
+      cx += signals_[s].points[p].first;
+      cy += signals_[s].points[p].second;
+      ++n;
+    }
+    if (n == 0) continue;
+    int buffer = add_buffer(int(s), cx / n, cy / n);
+    if (buffer < 0) continue;
+    added.push_back(buffer);
+
+    // at the fanout limit, one existing load moves behind the buffer too
+    bool at_limit = false;
+    for (const Scene& scene : snapshot_.scenes) {
+      auto timing = scene.nets.find(signals_[s].net);
+      if (timing != scene.nets.end() && !std::isnan(timing->second.max_fanout) &&
+          timing->second.fanout + 1 > timing->second.max_fanout)
+        at_limit = true;
+    }
+    if (at_limit) {
+      std::set<std::string> moving;
+      for (const Sink& sink : signals_[s].sinks)
+        if (sink.cell < 0) moving.insert(sink.pin);
+      std::string best;
+      int64_t best_distance = std::numeric_limits<int64_t>::max();
+      for (int pin : netlist_.nets[net].pins) {
+        if (pin == driver || netlist_.drives(pin) || netlist_.pins[pin].instance == no_id) continue;
+        std::string path = netlist_.pin_path(pin);
+        const InstanceRecord* record = snapshot_.physical.instance(netlist_.instances[netlist_.pins[pin].instance].name);
+        if (moving.count(path) || (record && record->has(kDontTouchInstance))) continue;
+        int64_t x, y;
+        if (!pin_place(path, x, y)) continue;
+        int64_t distance = std::llabs(x - cx / n) + std::llabs(y - cy / n);
+        if (distance < best_distance) {
+          best_distance = distance;
+          best = path;
+        }
+      }
+      if (!best.empty()) signals_[cells_[buffer].output].sinks.push_back({-1, -1, best, signals_[s].net});
+    }
+  }
+  if (!added.empty()) place(added);
+}
+
+int64_t Flow::master_width(const std::string& master, int gate_class) const {
+  const MasterRecord* record = snapshot_.physical.master(master);
+  if (record) return record->width;
+  if (gate_class >= 0 && class_master_[gate_class] == master) return class_width_[gate_class];
+  const LibertyCell* cell = corner_cell(snapshot_.header.setup_corner, master);
+  if (!cell || snapshot_.physical.sites.empty()) return 0;
+  const SiteRecord& site = snapshot_.physical.sites[0];
+  double dbu = double(snapshot_.header.dbu);
+  double microns = cell->area / (double(site.height) / dbu);
+  return int64_t(std::ceil(microns * dbu / double(site.width))) * site.width;
+}
+
+// A buffer cell reading `input`, with a fresh output net and no loads yet
+int Flow::timing_cell(int patch, int input, const std::string& master, int64_t x, int64_t y) {
+  int gate_class = library_.buffer();
+  Cell cell;
+  cell.patch = patch;
+  cell.gate_class = gate_class;
+  cell.timing_cell = true;
+  cell.master = master;
+  cell.input_pins = library_.classes()[gate_class].inputs;
+  cell.output_pin = library_.classes()[gate_class].output;
+  int index = int(cells_.size());
+  int out = fresh_signal(patch, "eco_" + patches_[patch].name + "_b");
+  signals_[out].driver = index;
+  cell.inputs = {input};
+  cell.output = out;
+  cell.cx = x;
+  cell.cy = y;
+  cells_.push_back(cell);
+  signals_[input].sinks.push_back({index, 0, "", ""});
+  return index;
+}
+
+// Puts a buffer between `signal` and all of its current loads
+int Flow::add_buffer(int signal, int64_t x, int64_t y) {
+  if (library_.buffer() < 0) return -1;
+  std::vector<Sink> loads = signals_[signal].sinks;
+  signals_[signal].sinks.clear();
+  int index = timing_cell(signals_[signal].patch, signal, class_master_[library_.buffer()], x, y);
+  int out = cells_[index].output;
+  signals_[out].sinks = loads;
+  for (const Sink& sink : loads)
+    if (sink.cell >= 0) cells_[sink.cell].inputs[sink.input] = out;
+  return index;
+}
+
+// The slowest buffer of the class at a light load, for hold chains
+std::string Flow::hold_master() const {
+  int gate_class = library_.buffer();
+  if (gate_class < 0) return "";
+  std::string choice;
+  double slowest = -1;
+  for (const LibertyCell* master : library_.classes()[gate_class].masters) {
+    if (master->dont_use) continue;
+    const LibertyCell* timed = corner_cell(snapshot_.header.hold_corner, master->name);
+    if (!timed) continue;
+    double delay = worst_arc_delay(*timed, library_.classes()[gate_class].output, 20.0, 1.0);
+    if (delay > slowest + 1e-9) {
+      slowest = delay;
+      choice = master->name;
+    }
+  }
+  return choice;
+}
+
+// HOLD
+// A sink short of hold at the hold corner gets a chain of the slowest buffer
+// between its signal and itself, as long as the setup corner can afford it.
+void Flow::mend_hold() {
+  const std::string& hold_corner = snapshot_.header.hold_corner;
+  const std::string& setup_corner = snapshot_.header.setup_corner;
+  std::string master = hold_master();
+  if (master.empty()) return;
+  const LibertyCell* hold_lib = corner_cell(hold_corner, master);
+  const LibertyCell* setup_lib = corner_cell(setup_corner, master);
+  std::string output = library_.classes()[library_.buffer()].output;
+  double step_hold = hold_lib ? worst_arc_delay(*hold_lib, output, 20.0, 1.0) : 0.0;
+  double step_setup = setup_lib ? worst_arc_delay(*setup_lib, output, 20.0, 1.0) : 0.0;
+  if (step_hold <= 0) return;
+
+  std::map<std::pair<int, int>, double> need, room;
+  for (size_t sc = 0; sc < snapshot_.scenes.size(); ++sc) {
+    const Scene& scene = snapshot_.scenes[sc];
+    for (const SinkSlack& item : sink_slack_[sc]) {
+      auto key = std::make_pair(item.signal, item.sink);
+      if (scene.corner == hold_corner && item.hold < options_.hold_margin)
+        need[key] = std::max(need[key], options_.hold_margin - item.hold);
+      if (scene.corner == setup_corner) {
+        auto found = room.find(key);
+        double spare = item.setup - options_.setup_margin;
+        room[key] = found == room.end() ? spare : std::min(found->second, spare);
+      }
+    }
+  }
+
+  // later sinks of a signal first, so erasing keeps earlier indices valid
+  std::vector<int> added;
+  for (auto it = need.rbegin(); it != need.rend(); ++it) {
+    auto [s, k] = it->first;
+    int count = std::min(options_.hold_chain_limit, int(std::ceil(it->second / step_hold)));
+    auto afford = room.find(it->first);
+    if (afford != room.end() && step_setup > 0)
+      count = std::min(count, std::max(0, int(std::floor(afford->second / step_setup))));
+    if (count <= 0) continue;
+
+    Sink sink = signals_[s].sinks[k];
+    int64_t x, y;
+    if (sink.cell >= 0) {
+      x = cells_[sink.cell].cx;
+      y = cells_[sink.cell].cy;
+    } else if (!pin_place(sink.pin, x, y)) {
+      continue;
+    }
+    signals_[s].sinks.erase(signals_[s].sinks.begin() + k);
+    int current = s;
+    for (int n = 0; n < count; ++n) {
+      int cell = timing_cell(signals_[s].patch, current, master, x, y);
+      added.push_back(cell);
+      current = cells_[cell].output;
+    }
+    signals_[current].sinks.push_back(sink);
+    if (sink.cell >= 0) cells_[sink.cell].inputs[sink.input] = current;
+  }
+  if (!added.empty()) place(added);
+}
+
+// TIMING
+// Every scene is timed on its own: sources take the block's arrival at the
+// tap pin (plus what the new load costs the driver), patch cells use the
+// corner's tables, and sinks are checked against the block's required times.
+void Flow::time_all() {
+  size_t scenes = snapshot_.scenes.size();
+  sink_slack_.assign(scenes, {});
+  patch_setup_.assign(scenes, std::vector<double>(patches_.size(), kInfinity));
+  patch_hold_.assign(scenes, std::vector<double>(patches_.size(), kInfinity));
+
+  // cell order: drivers before loads, flops as sources
+  std::vector<int> order, state(cells_.size(), 0);
+  std::function<void(int)> visit = [&](int c) {
+    if (state[c]) return;
+    state[c] = 1;
+    if (!cells_[c].flop)
+      for (int s : cells_[c].inputs)
+        if (s >= 0 && signals_[s].driver >= 0) visit(signals_[s].driver);
+    order.push_back(c);
+  };
+  for (size_t c = 0; c < cells_.size(); ++c) visit(int(c));
+
+  double dbu = double(snapshot_.header.dbu);
+  for (size_t sc = 0; sc < scenes; ++sc) {
+    const Scene& scene = snapshot_.scenes[sc];
+    auto rc = snapshot_.gcells.rc.find(scene.corner);
+    double via_r = 0;
+    auto vias = snapshot_.gcells.via_rc.find(scene.corner);
+    if (vias != snapshot_.gcells.via_rc.end() && !vias->second.empty()) {
+      for (const auto& item : vias->second) via_r += item.second;
+      via_r /= double(vias->second.size());
+    }
+
+    std::vector<Waveform> driven(signals_.size());
+    std::vector<std::vector<Waveform>> at_sink(signals_.size());
+    std::vector<bool> done(signals_.size(), false);
+
+    auto pin_cap = [&](const Sink& sink) {
+      if (sink.cell >= 0) {
+        const Cell& cell = cells_[sink.cell];
+        const LibertyCell* lib = cell.master.empty() ? nullptr : corner_cell(scene.corner, cell.master);
+        return lib ? input_capacitance(*lib, cell.input_pins[sink.input]) : 0.0;
+      }
+      int pin = netlist_.find_pin(sink.pin);
+      if (pin == no_id || netlist_.pins[pin].instance == no_id) return 0.0;
+      const LibertyCell* lib = corner_cell(scene.corner, netlist_.instances[netlist_.pins[pin].instance].master);
+      return lib ? input_capacitance(*lib, netlist_.pins[pin].name) : 0.0;
+    };
+
+    // wire tree of a signal: node 0 at the root, one node per point
+    auto wire = [&](int s, double& total_cap, std::vector<double>& delay) {
+      const Signal& signal = signals_[s];
+      std::vector<WireNode> tree(signal.points.size());
+      for (size_t p = 1; p < signal.points.size(); ++p) {
+        tree[p].parent = signal.point_parent[p];
+        int c = signal.connection.size() > p ? signal.connection[p] : -1;
+        if (c >= 0 && rc != snapshot_.gcells.rc.end()) {
+          const RoutePath& path = routed_.paths[c];
+          double length = 0;
+          for (size_t l = 0; l < path.layer_length.size() && l < rc->second.size(); ++l) {
+            double um = path.layer_length[l] / dbu;
+            tree[p].r += rc->second[l].r_per_um * um;
+            tree[p].c += rc->second[l].c_per_um * um;
+            length += um;
+          }
+          tree[p].r += via_r * path.vias;
+          // pins in one gcell still need their Manhattan wire
+          double direct = double(std::llabs(signal.points[p].first - signal.points[tree[p].parent].first) +
+                                 std::llabs(signal.points[p].second - signal.points[tree[p].parent].second)) / dbu;
+          if (direct > length && !rc->second.empty()) {
+            tree[p].r += rc->second[0].r_per_um * (direct - length);
+            tree[p].c += rc->second[0].c_per_um * (direct - length);
+          }
+        }
+      }
+      // parents come before children in a Prim tree only by accident, so
+      // renumber in breadth-first order
+      std::vector<int> bfs = {0}, index(tree.size(), -1);
+      index[0] = 0;
+      for (size_t k = 0; k < bfs.size(); ++k)
+        for (size_t p = 1; p < tree.size(); ++p)
+          if (tree[p].parent == bfs[k] && index[p] < 0) {
+            index[p] = int(bfs.size());
+            bfs.push_back(int(p));
+          }
+      std::vector<WireNode> ordered;
+      for (int p : bfs) {
+        WireNode node = tree[p];
+        node.parent = p == 0 ? -1 : index[tree[p].parent];
+        ordered.push_back(node);
+      }
+      for (size_t k = 0; k < signal.sinks.size(); ++k) {
+        int p = signal.sink_point.size() > k ? signal.sink_point[k] : -1;
+        if (p >= 0 && index[p] >= 0) ordered[index[p]].pin += pin_cap(signal.sinks[k]);
+      }
+      std::vector<double> ordered_delay = elmore_delays(ordered, total_cap);
+      delay.assign(tree.size(), 0.0);
+      for (size_t p = 0; p < tree.size(); ++p)
+        if (index[p] >= 0) delay[p] = ordered_delay[index[p]];
+    };
+
+    auto spread = [&](int s, const Waveform& root) {
+      const Signal& signal = signals_[s];
+      double total = 0;
+      std::vector<double> delay;
+      wire(s, total, delay);
+      at_sink[s].assign(signal.sinks.size(), Waveform());
+      for (size_t k = 0; k < signal.sinks.size(); ++k) {
+        int p = signal.sink_point.size() > k ? signal.sink_point[k] : -1;
+        Waveform wave = root;
+        double d = p >= 0 ? delay[p] : 0.0;
+        wave.shift(d, d);
+        for (int rf = 0; rf < 2; ++rf) wave.slew[rf] = degraded_slew(root.slew[rf], d);
+        at_sink[s][k] = wave;
+      }
+      done[s] = true;
+      return total;
+    };
+
+    auto load_of = [&](int s) {
+      double total = 0;
+      std::vector<double> delay;
+      if (signals_[s].points.empty()) {
+        for (const Sink& sink : signals_[s].sinks) total += pin_cap(sink);
+        return total;
+      }
+      wire(s, total, delay);
+      return total;
+    };
+
+    // BLOCK SOURCES
+    for (size_t s = 0; s < signals_.size(); ++s) {
+      const Signal& signal = signals_[s];
+      if (signal.kind != Signal::Kind::block || signal.sinks.empty()) continue;
+      std::string root_pin = signal.attach_pin;
+      int net = netlist_.find_net(signal.net);
+      int driver = net == no_id ? no_id : netlist_.driver(net);
+      if (root_pin.empty() && driver != no_id) root_pin = netlist_.pin_path(driver);
+      Waveform wave;
+      const PinTiming* record = root_pin.empty() ? nullptr : snapshot_.pin_timing(scene, root_pin);
+      if (record)
+        for (int rf = 0; rf < 2; ++rf) {
+          if (!std::isnan(record->max_arrival[rf])) wave.max_arrival[rf] = record->max_arrival[rf];
+          if (!std::isnan(record->min_arrival[rf])) wave.min_arrival[rf] = record->min_arrival[rf];
+          if (!std::isnan(record->slew[rf])) wave.slew[rf] = record->slew[rf];
+        }
+      // the driver pays for the new load
+      auto timing = scene.nets.find(signal.net);
+      if (driver != no_id && netlist_.pins[driver].instance != no_id && timing != scene.nets.end()) {
+        const LibertyCell* lib = corner_cell(scene.corner, netlist_.instances[netlist_.pins[driver].instance].master);
+        if (lib) {
+          double base = timing->second.load_cap;
+          double extra = load_of(int(s));
+          double slew = std::max(wave.slew[0], wave.slew[1]);
+          double cost = worst_arc_delay(*lib, netlist_.pins[driver].name, slew, base + extra) -
+                        worst_arc_delay(*lib, netlist_.pins[driver].name, slew, base);
+          wave.shift(std::max(0.0, cost), std::max(0.0, cost));
+        }
+      }
+      driven[s] = wave;
+      spread(int(s), wave);
+    }
+
+    // CELLS
+    for (int c : order) {
+      const Cell& cell = cells_[c];
+      if (cell.output < 0 || cell.master.empty()) continue;
+      const LibertyCell* lib = corner_cell(scene.corner, cell.master);
+      Waveform out;
+      double load = load_of(cell.output);
+      if (lib && cell.flop) {
+        // clock to output from the spare's own clock pin arrival
+        Waveform clock;
+        std::string clock_pin;
+        if (!lib->sequentials.empty()) {
+          LibertyExpr expression = parse_liberty_function(lib->sequentials[0].clocked_on, lib->name);
+          std::vector<std::string> names;
+          expression.variables(names);
+          if (!names.empty()) clock_pin = names[0];
+        }
+        const PinTiming* record = clock_pin.empty() ? nullptr : snapshot_.pin_timing(scene, cell.instance + "/" + clock_pin);
+        if (record)
+          for (int rf = 0; rf < 2; ++rf) {
+            if (!std::isnan(record->max_arrival[rf])) clock.max_arrival[rf] = record->max_arrival[rf];
+            if (!std::isnan(record->min_arrival[rf])) clock.min_arrival[rf] = record->min_arrival[rf];
+            if (!std::isnan(record->slew[rf])) clock.slew[rf] = record->slew[rf];
+          }
+        if (clock.valid()) propagate_arc(*lib, clock_pin, cell.output_pin, clock, load, out);
+      } else if (lib) {
+        for (size_t j = 0; j < cell.inputs.size(); ++j) {
+          int s = cell.inputs[j];
+          if (s < 0 || !done[s]) continue;
+          const Signal& signal = signals_[s];
+          for (size_t k = 0; k < signal.sinks.size(); ++k)
+            if (signal.sinks[k].cell == c && signal.sinks[k].input == int(j))
+              propagate_arc(*lib, cell.input_pins[j], cell.output_pin, at_sink[s][k], load, out);
+        }
+      }
+      driven[cell.output] = out;
+      spread(cell.output, out);
+    }
+
+    // SINK CHECKS
+    for (size_t s = 0; s < signals_.size(); ++s) {
+      if (!done[s]) continue;
+      const Signal& signal = signals_[s];
+      for (size_t k = 0; k < signal.sinks.size(); ++k) {
+        const Sink& sink = signal.sinks[k];
+        std::string pin = sink.pin;
+        if (sink.cell >= 0) {
+          if (!cells_[sink.cell].flop) continue;
+          pin = cells_[sink.cell].instance + "/" + cells_[sink.cell].input_pins[0];
+        }
+        const PinTiming* required = snapshot_.pin_timing(scene, pin);
+        const Waveform& wave = at_sink[s][k];
+        if (!required || !wave.valid()) continue;
+        double setup = kInfinity, hold = kInfinity;
+        for (int rf = 0; rf < 2; ++rf) {
+          if (!std::isnan(required->max_required[rf]) && std::isfinite(wave.max_arrival[rf]))
+            setup = std::min(setup, required->max_required[rf] - wave.max_arrival[rf]);
+          if (!std::isnan(required->min_required[rf]) && std::isfinite(wave.min_arrival[rf]))
+            hold = std::min(hold, wave.min_arrival[rf] - required->min_required[rf]);
+        }
+        // measured slack from the last apply tightens this sink
+        auto measured = options_.measured.find(pin);
+        if (measured != options_.measured.end())
+          for (const MeasuredSlack& item : measured->second) {
+            bool here = item.corner.empty() || (item.corner == scene.corner && item.mode == scene.mode);
+            if (!here) continue;
+            if (!std::isnan(item.setup) && item.setup < 0) setup = std::min(setup, item.setup);
+            if (!std::isnan(item.hold) && item.hold < 0) hold = std::min(hold, item.hold);
+          }
+        sink_slack_[sc].push_back({int(s), int(k), setup, hold});
+        int p = signal.patch;
+        patch_setup_[sc][p] = std::min(patch_setup_[sc][p], setup);
+        patch_hold_[sc][p] = std::min(patch_hold_[sc][p], hold);
+      }
+    }
+  }
+}
+
+// SETUP
+// New cells on failing paths move to the fastest master of their class.
+void Flow::upsize_for_setup() {
+  const std::string& corner = snapshot_.header.setup_corner;
+  std::set<int> slow;
+  for (size_t sc = 0; sc < snapshot_.scenes.size(); ++sc) {
+    if (snapshot_.scenes[sc].corner != corner) continue;
+    for (const SinkSlack& item : sink_slack_[sc])
+      if (item.setup < options_.setup_margin) slow.insert(signals_[item.signal].patch);
+  }
+  for (Cell& cell : cells_) {
+    if (!slow.count(cell.patch) || cell.place.kind != Placement::Kind::site || cell.gate_class < 0) continue;
+    const LibertyCell* current = corner_cell(corner, cell.master);
+    if (!current) continue;
+    double best = worst_arc_delay(*current, cell.output_pin, 30.0, 4.0);
+    std::string choice = cell.master;
+    for (const LibertyCell* master : library_.classes()[cell.gate_class].masters) {
+      const MasterRecord* record = snapshot_.physical.master(master->name);
+      if (!record || record->width != cell.width || master->dont_use) continue;  // same footprint only
+      const LibertyCell* timed = corner_cell(corner, master->name);
+      if (!timed) continue;
+      double delay = worst_arc_delay(*timed, cell.output_pin, 30.0, 4.0);
+      if (delay < best - 0.1) {
+        best = delay;
+        choice = master->name;
+      }
+    }
+    cell.master = choice;
+  }
+}
+
+// OUTPUT
+void Flow::emit(FlowResult& result) {
+  std::vector<ChangePatch> changes(patches_.size());
+  std::set<std::string> used_dead;
+  for (const Cell& cell : cells_)
+    if (cell.place.kind == Placement::Kind::pool && cell.source == PoolCell::Source::reclaimed)
+      used_dead.insert(cell.instance);
+
+  for (size_t p = 0; p < patches_.size(); ++p) {
+    PatchWork& work = patches_[p];
+    ChangePatch& change = changes[p];
+    change.name = work.name;
+    change.targets = int(work.patch->targets.size());
+    change.points = int(work.outputs_kept.size());
+    change.unmapped = work.unmapped;
+    if (work.dropped) {
+      change.points = 0;
+      continue;
+    }
+    for (int o : work.outputs_kept) {
+      const PatchOutput& output = work.patch->outputs[o];
+      result.points.push_back({work.name, output.net, output.sinks});
+    }
+  }
+
+  auto connected_net = [&](const std::string& instance, const std::string& pin) -> std::string {
+    int index = netlist_.find_instance(instance);
+    if (index == no_id) return "";
+    int id = netlist_.find_pin(index, pin);
+    if (id == no_id || netlist_.pins[id].net == no_id) return "";
+    const NetlistNet& net = netlist_.nets[netlist_.pins[id].net];
+    return net.constant >= 0 ? "" : net.name;
+  };
+
+  // CELLS
+  for (const Cell& cell : cells_) {
+    if (patches_[cell.patch].dropped || cell.place.kind == Placement::Kind::none) continue;
+    ChangePatch& change = changes[cell.patch];
+    bool fresh = cell.place.kind == Placement::Kind::site;
+    if (fresh) {
+      change.new_cells.push_back({cell.instance, cell.master, cell.place.x, cell.place.y, cell.place.orient});
+      ++result.added;
+    } else if (cell.source == PoolCell::Source::reclaimed) {
+      change.reclaims.push_back(cell.instance);
+      ++result.reclaimed;
+    } else {
+      change.spares.push_back({cell.instance, cell.master});
+      ++result.spare;
+    }
+    if (cell.timing_cell) ++result.timing;
+
+    auto rewire = [&](const std::string& pin, int s) {
+      std::string old = fresh ? "" : connected_net(cell.instance, pin);
+      if (!old.empty()) change.disconnects.push_back({cell.instance + "/" + pin, old});
+      if (s < 0) return;
+      const Signal& signal = signals_[s];
+      if (signal.kind == Signal::Kind::constant) change.reties.push_back({cell.instance + "/" + pin, signal.value ? 1 : 0});
+      else change.connects.push_back({cell.instance + "/" + pin, signal.net});
+    };
+    for (size_t j = 0; j < cell.input_pins.size(); ++j) rewire(cell.input_pins[j], cell.inputs[j]);
+    rewire(cell.output_pin, cell.output);
+
+    if (cell.flop) {
+      const PatchRegister& reg = patches_[cell.patch].patch->registers[cell.reg];
+      change.registers.push_back({cell.instance, reg.revised_name, cell.storage_inverted});
+    }
+  }
+
+  // NETS AND MOVED SINKS
+  for (const Signal& signal : signals_) {
+    if (signal.patch < 0 || patches_[signal.patch].dropped) continue;
+    ChangePatch& change = changes[signal.patch];
+    bool has_pins = !signal.sinks.empty() || signal.driver >= 0;
+    if (signal.kind == Signal::Kind::fresh && has_pins) change.new_nets.push_back(signal.net);
+    for (const Sink& sink : signal.sinks) {
+      if (sink.cell >= 0) continue;
+      change.disconnects.push_back({sink.pin, sink.from_net});
+      if (signal.kind == Signal::Kind::constant) change.reties.push_back({sink.pin, signal.value ? 1 : 0});
+      else change.connects.push_back({sink.pin, signal.net});
+    }
+  }
+
+  // UNUSED DEAD CELLS
+  // They leave the netlist's function alone, so their inputs are tied and
+  // their outputs freed; they cost nothing and are not counted.
+  for (const PoolCell& item : pool_.cells) {
+    if (item.source != PoolCell::Source::reclaimed || used_dead.count(item.instance)) continue;
+    auto owner = dead_owner_.find(item.instance);
+    if (owner == dead_owner_.end() || patches_[owner->second].dropped) continue;
+    ChangePatch& change = changes[owner->second];
+    change.reclaims.push_back(item.instance);
+    int index = netlist_.find_instance(item.instance);
+    for (int pin : netlist_.instances[index].pins) {
+      const NetlistPin& each = netlist_.pins[pin];
+      if (each.net == no_id || netlist_.nets[each.net].constant >= 0) continue;
+      std::string path = netlist_.pin_path(pin);
+      if (netlist_.drives(pin)) change.disconnects.push_back({path, netlist_.nets[each.net].name});
+      else change.reties.push_back({path, 0});
+    }
+  }
+
+  // PAIRING RECORDS
+  if (!changes.empty())
+    for (const PatchSet::Pairing& pairing : in_.patches->pairings) {
+      size_t home = 0;
+      for (size_t p = 0; p < patches_.size(); ++p)
+        if (std::find(patches_[p].patch->targets.begin(), patches_[p].patch->targets.end(), pairing.revised_name) !=
+            patches_[p].patch->targets.end()) {
+          home = p;
+          break;
+        }
+      changes[home].registers.push_back({pairing.block_instance, pairing.revised_name, pairing.complement});
+    }
+
+  // REPORT PIECES
+  for (size_t sc = 0; sc < snapshot_.scenes.size(); ++sc) {
+    const Scene& scene = snapshot_.scenes[sc];
+    for (size_t p = 0; p < patches_.size(); ++p) {
+      if (patches_[p].dropped) continue;
+      if (!patch_setup_.empty() && std::isfinite(patch_setup_[sc][p]))
+        result.slacks.push_back({patches_[p].name, scene.corner, scene.mode, false, patch_setup_[sc][p]});
+      if (!patch_hold_.empty() && std::isfinite(patch_hold_[sc][p]))
+        result.slacks.push_back({patches_[p].name, scene.corner, scene.mode, true, patch_hold_[sc][p]});
+    }
+  }
+  for (const RouteBlocker& blocker : routed_.blockers)
+    result.blockers.push_back({snapshot_.gcells.layers[blocker.layer].name, blocker.ix, blocker.iy, blocker.capacity,
+                               blocker.usage, blocker.demand, blocker.cause, routed_.lower_bound});
+  for (size_t p = 0; p < patches_.size(); ++p)
+    for (const auto& item : changes[p].unmapped) result.unmapped.push_back({patches_[p].name, item.item, item.reason});
+  result.lower_bound = routed_.lower_bound;
+  result.overflow_edges = routed_.overflow_edges;
+  result.connections = int(connections_.size());
+  result.patches = changes;
+}
+
+FlowResult Flow::run() {
+  prepare_library();
+
+  // patches in name order, dead cells to the first patch that lists them
+  std::vector<const Patch*> order;
+  for (const Patch& patch : in_.patches->patches) order.push_back(&patch);
+  std::sort(order.begin(), order.end(), [](const Patch* a, const Patch* b) { return a->name < b->name; });
+  patches_.resize(order.size());
+  for (size_t p = 0; p < order.size(); ++p) {
+    patches_[p].patch = order[p];
+    patches_[p].name = order[p]->name;
+    for (const std::string& dead : order[p]->dead_cells)
+      if (dead_owner_.emplace(dead, int(p)).second) patches_[p].owned_dead.insert(dead);
+  }
+  for (size_t i = 0; i < pool_.cells.size(); ++i)
+    if (pool_.cells[i].source == PoolCell::Source::reclaimed) pool_.cells[i].owner_patch = dead_owner_[pool_.cells[i].instance];
+  for (PatchWork& work : patches_) build_patch(work);
+
+  // PLACE AND ROUTE, MOVING CELLS AWAY FROM OVERFLOW
+  std::vector<int> all(cells_.size());
+  for (size_t c = 0; c < cells_.size(); ++c) all[c] = int(c);
+  congestion_.assign(size_t(snapshot_.gcells.count_x) * snapshot_.gcells.count_y, 0.0);
+  place(all);
+  route();
+  std::vector<Cell> best_cells = cells_;
+  RouteResult best_route = routed_;
+  for (int round = 1; round < options_.congestion_rounds && !routed_.fits(); ++round) {
+    const GcellGrid& grid = snapshot_.gcells;
+    for (const RouteBlocker& blocker : routed_.blockers)
+      for (int dy = -1; dy <= 1; ++dy)
+        for (int dx = -1; dx <= 1; ++dx) {
+          int ix = blocker.ix + dx, iy = blocker.iy + dy;
+          if (ix < 0 || iy < 0 || ix >= grid.count_x || iy >= grid.count_y) continue;
+          congestion_[size_t(iy) * grid.count_x + ix] += 50.0 * double(blocker.demand);
+        }
+    place(all);
+    route();
+    if (routed_.overflow_edges < best_route.overflow_edges) {
+      best_cells = cells_;
+      best_route = routed_;
+    }
+  }
+  cells_ = best_cells;
+  routed_ = best_route;
+
+  // patches with a cell that found no place are dropped whole
+  for (const Cell& cell : cells_) {
+    if (cell.place.kind != Placement::Kind::none) continue;
+    PatchWork& work = patches_[cell.patch];
+    if (work.dropped) continue;
+    work.dropped = true;
+    std::string reason = cell.place.reason.empty() ? "no place for a patch cell" : cell.place.reason;
+    for (int o : work.outputs_kept) work.unmapped.push_back({work.patch->outputs[o].net, reason});
+    for (size_t r = 0; r < work.register_cell.size(); ++r)
+      if (work.register_cell[r] >= 0) work.unmapped.push_back({work.patch->registers[r].revised_name, reason});
+    work.outputs_kept.clear();
+  }
+
+  // LIMITS, TIMING, HOLD
+  check_taps();
+  route();
+  time_all();
+  upsize_for_setup();
+  route();
+  time_all();
+  // spare buffers may be faster than the delay cell the count assumed, so
+  // hold is mended again on the retimed patch
+  for (int pass = 0; pass < 3; ++pass) {
+    size_t before = cells_.size();
+    mend_hold();
+    if (cells_.size() == before) break;
+    route();
+    time_all();
+  }
+
+  FlowResult result;
+  emit(result);
+  return result;
+}
+
+}  // namespace
+
+FlowResult run_flow(const FlowInputs& inputs, const FlowOptions& options) {
+  if (!inputs.snapshot || !inputs.netlist || !inputs.patches) throw std::runtime_error("run_flow needs its inputs");
+  Flow flow(inputs, options);
+  return flow.run();
+}
+
+}  // namespace eco

@@ -1,0 +1,60 @@
+#pragma once
+#include <map>
+#include <string>
+#include <vector>
+
+#include "assign.h"
+#include "changelist.h"
+#include "liberty.h"
+#include "map.h"
+#include "netlist.h"
+#include "patch.h"
+#include "report.h"
+#include "route.h"
+#include "snapshot.h"
+
+namespace eco {
+
+struct MeasuredSlack {
+  std::string corner, mode;  // empty when the file gives no scene
+  double setup = 0, hold = 0;
+};
+
+// Endpoint records of a timing file (scene and endpoint lines), by pin
+std::map<std::string, std::vector<MeasuredSlack>> read_measured(const std::string& path);
+
+struct FlowInputs {
+  const Snapshot* snapshot = nullptr;
+  const Netlist* netlist = nullptr;                    // the block, bound to the setup corner
+  std::map<std::string, const LibertySet*> corners;    // by corner name
+  const PatchSet* patches = nullptr;
+};
+
+struct FlowOptions {
+  double setup_margin = 10.0;  // ps, at the setup corner
+  double hold_margin = 0.0;    // ps, at the hold corner
+  int threads = 1;
+  uint64_t seed = 1;
+  int congestion_rounds = 3;
+  int hold_chain_limit = 8;    // delay cells for one sink
+  std::map<std::string, std::vector<MeasuredSlack>> measured;
+};
+
+struct FlowResult {
+  std::vector<ChangePatch> patches;  // header fields are the caller's
+  std::vector<ReportData::Point> points;
+  std::vector<ReportData::Slack> slacks;
+  std::vector<ReportData::Blocker> blockers;
+  std::vector<ReportData::Unmapped> unmapped;
+  int spare = 0, reclaimed = 0, added = 0, timing = 0;
+  double lower_bound = 0;
+  int overflow_edges = 0;
+  int connections = 0;
+};
+
+// Maps every patch onto spares, reclaimed cells and free sites, routes the
+// patch nets on the gcell grid, estimates timing at every scene, mends hold
+// and fills the change list records.
+FlowResult run_flow(const FlowInputs& inputs, const FlowOptions& options);
+
+}  // namespace eco
