@@ -1552,6 +1552,15 @@ inline std::pair<std::string, std::string> split_pin(const std::string& text) {
   return {text.substr(0, slash), text.substr(slash + 1)};
 }
 
+// Rows may carry DEF or OpenDB orientation names.
+inline std::string orientation(const std::string& name) {
+  static const std::map<std::string, std::string> same = {{"N", "R0"},  {"S", "R180"}, {"W", "R90"},
+                                                          {"E", "R270"}, {"FN", "MY"},  {"FS", "MX"},
+                                                          {"FW", "MX90"}, {"FE", "MY90"}};
+  auto found = same.find(name);
+  return found == same.end() ? name : found->second;
+}
+
 inline std::pair<long, long> lef_size(const std::string& master) {
   static std::map<std::string, std::pair<long, long>> sizes;
   if (sizes.empty()) {
@@ -1644,7 +1653,7 @@ inline Patched apply_changes(const Snapshot& snapshot, const Netlist& revised, c
         for (const auto& row : snapshot.rows) {
           if (row.y != y || x < row.x || (x - row.x) % row.step != 0) continue;
           if (x + width > row.x + row.count * row.step) continue;
-          on_site = row.orient == words[6];
+          on_site = orientation(row.orient) == orientation(words[6]);
         }
         if (!on_site) violation(join(words) + ": not on a legal site of a row in its orientation");
         std::array<long, 4> box{x, y, x + width, y + snapshot.site_height};

@@ -250,7 +250,7 @@ class Floor:
             self.put_physical("TAP_%d" % row, "TAPCELL_ASAP7_75t_R", row, 0)
 
     def orient(self, row):
-        return "N" if row % 2 == 0 else "FS"
+        return "R0" if row % 2 == 0 else "MX"
 
     def width_sites(self, master):
         return math.ceil(lef()[master]["size"][0] / SITE_W)
@@ -274,7 +274,7 @@ class Floor:
         rows = math.ceil(height / SITE_H)
         for r in range(row, row + rows):
             self.mark(r, site, math.ceil(width / SITE_W))
-        self.place[inst] = (self.x0 + site * SITE_W, self.y0 + row * SITE_H, "N")
+        self.place[inst] = (self.x0 + site * SITE_W, self.y0 + row * SITE_H, "R0")
         self.status[inst] = "FIXED"
         self.blockages.append((self.x0 + site * SITE_W, self.y0 + row * SITE_H,
                                self.x0 + site * SITE_W + width, self.y0 + row * SITE_H + height))
@@ -364,19 +364,6 @@ class Case:
                     if net and net not in clock and not net.startswith("1'b"):
                         control.add(net)
                         frontier.append(net)
-        while frontier:
-            net = frontier.pop()
-            inst, pin = drivers.get(net, ("", ""))
-            if not inst:
-                continue
-            cell, pins = cells[inst]
-            if cell in SEQUENTIAL or cell in MACROS or cell in TIES:
-                continue
-            for input_pin in cell_pins(cell)[0]:
-                source = pins.get(input_pin)
-                if source and source not in control and source not in clock:
-                    control.add(source)
-                    frontier.append(source)
         return clock, reset, control
 
     # PIN POSITIONS
@@ -390,7 +377,7 @@ class Case:
             inputs, outputs = cell_pins(cell)
             for pin in inputs + outputs:
                 px, py, layer = lef()[master]["pins"][pin]
-                if orient == "FS":
+                if orient == "MX":
                     py = height - py
                 positions["%s/%s" % (inst, pin)] = (x + px, y + py, layer)
         ports = OrderedDict()
@@ -401,7 +388,7 @@ class Case:
                 y = floor.y0 + (index + 1) * (floor.height - 2 * floor.y0) // (len(bits) + 1)
                 y -= y % 48
                 x = 0 if side == 0 else floor.width
-                ports[bit] = ("input" if side == 0 else "output", x, y, "M4")
+                ports[bit] = ("INPUT" if side == 0 else "OUTPUT", x, y, "M4")
         return positions, ports
 
     # TIMING
@@ -698,7 +685,7 @@ class Case:
 
     def physical(self):
         floor = self.floor
-        lines = ["# " + STAMP,
+        lines = ["celje-eco-physical 1", "# " + STAMP,
                  "die 0 0 %d %d" % (floor.width, floor.height),
                  "core %d %d %d %d" % (floor.x0, floor.y0, floor.width - floor.x0, floor.height - floor.y0),
                  "site asap7sc7p5t %d %d" % (SITE_W, SITE_H)]
@@ -730,7 +717,7 @@ class Case:
 
     def pins(self):
         positions, ports = self.pin_positions()
-        lines = ["# " + STAMP]
+        lines = ["celje-eco-pins 1", "# " + STAMP]
         for name, (x, y, layer) in positions.items():
             lines.append("pin %s %d %d %s" % (name, x, y, layer))
         for name, (direction, x, y, layer) in ports.items():
@@ -741,7 +728,7 @@ class Case:
         drivers, sinks = self.design.connectivity()
         positions, ports = self.pin_positions()
         clock, reset, control = self.classify()
-        lines = ["# " + STAMP]
+        lines = ["celje-eco-nets 1", "# " + STAMP]
         for net in sorted(set(drivers) | set(sinks)):
             kind = "clock" if net in clock else "reset" if net in reset else "signal"
             flags = "clock_control" if net in control else "-"
@@ -754,7 +741,7 @@ class Case:
     def gcells(self):
         (count_x, count_y), edges = self.gcell_edges()
         self.edge_hook(edges, (count_x, count_y))
-        lines = ["# " + STAMP, "grid 0 0 %d %d %d %d" % (GCELL, GCELL, count_x, count_y)]
+        lines = ["celje-eco-gcells 1", "# " + STAMP, "grid 0 0 %d %d %d %d" % (GCELL, GCELL, count_x, count_y)]
         for layer in self.layers:
             lines.append("layer %s %d %s %d %d" % layer)
         for corner in ("slow", "fast"):
@@ -768,11 +755,11 @@ class Case:
         return "\n".join(lines) + "\n"
 
     def keypoints(self):
-        lines = ["# " + STAMP]
+        lines = ["celje-eco-keypoints 1", "# " + STAMP]
         for port in self.clock_ports:
             lines.append("clock %s %s rise" % (port, port))
         for inst, (cell, pins) in self.design.cells.items():
-            if cell in SEQUENTIAL:
+            if cell in SEQUENTIAL and inst not in self.spares:
                 lines.append("register %s %s %s" % (inst, pins["CLK"], pins.get("RESETN", "-")
                                                      if cell == "DFFASRHQNx1" else "-"))
         for inst, (cell, pins) in self.design.cells.items():
@@ -781,7 +768,7 @@ class Case:
         return "\n".join(lines) + "\n"
 
     def timing_file(self):
-        lines = ["# " + STAMP]
+        lines = ["celje-eco-timing 1", "# " + STAMP]
         for corner in ("slow", "fast"):
             for mode in self.modes:
                 lines += self.timing(corner, mode)
