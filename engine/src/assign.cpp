@@ -92,6 +92,26 @@ std::vector<FreeSegment> free_segments(const Snapshot& snapshot) {
   return segments;
 }
 
+std::string domain_root(const Netlist& netlist, const std::string& net) {
+  if (net.empty()) return "";
+  int current = netlist.find_net(net);
+  if (current == no_id) return net;
+  bool inverted = false;
+  for (int depth = 0; depth < 64; ++depth) {
+    int driver = netlist.driver(current);
+    if (driver == no_id || netlist.pins[driver].instance == no_id) break;
+    const NetlistInstance& instance = netlist.instances[netlist.pins[driver].instance];
+    if (!instance.cell || (instance.cell->kind != CellKind::buffer && instance.cell->kind != CellKind::inverter)) break;
+    int input = no_id;
+    for (int pin : instance.pins)
+      if (!netlist.drives(pin) && netlist.pins[pin].net != no_id) input = netlist.pins[pin].net;
+    if (input == no_id) break;
+    if (instance.cell->kind == CellKind::inverter) inverted = !inverted;
+    current = input;
+  }
+  return (inverted ? "!" : "") + netlist.nets[current].name;
+}
+
 // POOL
 ResourcePool collect_resources(const Snapshot& snapshot, const Netlist& netlist, const GateLibrary& library,
                                const std::set<std::string>& dead_cells) {
@@ -161,6 +181,8 @@ ResourcePool collect_resources(const Snapshot& snapshot, const Netlist& netlist,
       item.reset_net = net_of(storage.clear);
       if (item.reset_net.empty()) item.reset_net = net_of(storage.preset);
       if (item.clock_net.empty()) continue;
+      item.clock_root = domain_root(netlist, item.clock_net);
+      item.reset_root = domain_root(netlist, item.reset_net);
     } else {
       item.gate_class = library.class_of(instance->master);
       if (item.gate_class < 0) continue;
@@ -209,7 +231,7 @@ struct Candidate {
 bool pool_fits(const PlaceCell& cell, const PoolCell& item) {
   if (item.source == PoolCell::Source::reclaimed && item.owner_patch != cell.owner_patch) return false;
   if (cell.flop)
-    return item.flop && item.clock_net == cell.clock_net && item.reset_net == cell.reset_net &&
+    return item.flop && item.clock_root == cell.clock_root && item.reset_root == cell.reset_root &&
            (cell.pool_master.empty() || cell.pool_master == item.master);
   return !item.flop && item.gate_class == cell.gate_class;
 }
@@ -425,8 +447,8 @@ std::vector<Placement> assign_cells(const std::vector<PlaceCell>& cells, const R
         }
       }
       if (result[i].kind == Placement::Kind::none && cells[i].flop)
-        result[i].reason = "no spare flop on clock net " + cells[i].clock_net +
-                           (cells[i].reset_net.empty() ? " without reset" : " with reset net " + cells[i].reset_net);
+        result[i].reason = "no free spare flop in the domain of clock " + cells[i].clock_root +
+                           (cells[i].reset_root.empty() ? " without reset" : " and reset " + cells[i].reset_root);
     }
     std::stable_sort(on_sites.begin(), on_sites.end(), [](const auto& a, const auto& b) {
       return a.second->index != b.second->index ? a.second->index < b.second->index : a.second->x < b.second->x;

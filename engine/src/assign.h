@@ -25,7 +25,8 @@ struct PoolCell {
   Source source = Source::spare;
   int gate_class = -1;  // -1 for flops
   bool flop = false;
-  std::string clock_net, reset_net;  // flops only
+  std::string clock_net, reset_net;  // flops only, as connected
+  std::string clock_root, reset_root;  // the same traced to their trees' roots
   int64_t x = 0, y = 0;              // centre, dbu
   int owner_patch = -1;              // reclaimed cells serve only their own patch
 };
@@ -39,6 +40,11 @@ struct ResourcePool {
 // Free site segments: row sites covered by no instance other than fill and
 // decap, and by no placement blockage.
 std::vector<FreeSegment> free_segments(const Snapshot& snapshot);
+
+// A clock or reset net traced back through buffers and inverters to the net
+// that feeds its tree, with a leading '!' after an odd number of inversions.
+// Flops on two leaves of one clock tree share a domain.
+std::string domain_root(const Netlist& netlist, const std::string& net);
 
 // Spares whose outputs are open, and the dead cells of the patch that can be
 // reused (combinational, not dont-touch, on no clock or dont-touch net).
@@ -55,7 +61,7 @@ struct PlaceCell {
   std::string name;                 // for messages
   int gate_class = -1;              // combinational cells
   bool flop = false;                // needs a spare flop of its domain
-  std::string clock_net, reset_net;
+  std::string clock_root, reset_root;  // flops: domain, as domain_root gives it
   std::string pool_master;          // flops: the spare master the mapping assumed
   int owner_patch = -1;
   std::string new_master;           // master for a free site, empty if none fits

@@ -338,18 +338,26 @@ void Flow::build_patch(PatchWork& work) {
   // A new register goes on a spare flop of its domain. The storage phase is
   // chosen so that reset gives the revised value and, where the reset leaves
   // it free, so that an output pin reads the register directly.
+  // Each register may offer two storage phases (one when a reset fixes it);
+  // the cover picks between them below.
+  struct Storage {
+    bool inverted = false;      // D loads the complement of the register
+    std::string out_pin;
+    bool out_inverted = false;  // the pin gives the complement of the register
+  };
   std::vector<bool> register_ok(patch.registers.size(), true);
-  std::vector<bool> storage_inverted(patch.registers.size(), false);
-  std::vector<std::string> register_out_pin(patch.registers.size());
+  std::vector<std::vector<Storage>> storages(patch.registers.size());
   std::vector<std::string> register_d_pin(patch.registers.size());
   std::vector<bool> raw_inverted(input_count, false);
   for (size_t i = 0; i < input_count; ++i) raw_inverted[i] = patch.inputs[i].complement;
   work.register_master.assign(patch.registers.size(), "");
   for (size_t r = 0; r < patch.registers.size(); ++r) {
     const PatchRegister& reg = patch.registers[r];
+    std::string clock_root = domain_root(netlist_, reg.clock_net);
+    std::string reset_root = domain_root(netlist_, reg.reset_net);
     std::map<std::string, int> masters;
     for (const PoolCell& item : pool_.cells)
-      if (item.flop && item.clock_net == reg.clock_net && item.reset_net == reg.reset_net) ++masters[item.master];
+      if (item.flop && item.clock_root == clock_root && item.reset_root == reset_root) ++masters[item.master];
     std::string reason;
     if (masters.empty())
       reason = "no spare flop on clock net " + reg.clock_net +
@@ -362,75 +370,54 @@ void Flow::build_patch(PatchWork& work) {
         master = name;
       }
     const LibertyCell* cell = master.empty() ? nullptr : corner_cell(snapshot_.header.setup_corner, master);
-    bool inverted = false;
-    std::string d_pin, out_pin;
-    bool out_inverted = false;
+    if (reason.empty() && (!cell || cell->sequentials.empty()))
+      reason = "spare flop master " + master + " has no Liberty storage";
     if (reason.empty()) {
-      if (!cell || cell->sequentials.empty()) {
-        reason = "spare flop master " + master + " has no Liberty storage";
-      } else {
-        const LibertySequential& storage = cell->sequentials[0];
-        LibertyExpr next = parse_liberty_function(storage.next_state, cell->name);
-        bool next_inverted = next.op == LibertyExpr::Op::negate;
-        const LibertyExpr& data = next_inverted ? next.operands[0] : next;
-        if (data.op != LibertyExpr::Op::variable) {
-          reason = "spare flop " + master + " has a next state that is not a single pin";
-        } else {
-          d_pin = data.variable;
-          // state variable IQ holds next_state, so IQ = !D when next is negated
-          bool has_clear = !storage.clear.empty(), has_preset = !storage.preset.empty();
-          if (!reg.reset_net.empty()) {
-            if (!has_clear && !has_preset) reason = "spare flop " + master + " has no reset";
-            // IQ after reset, in terms of the register value stored through D
-            bool state_after = has_clear ? false : true;
-            bool stored_after = state_after != next_inverted;
-            inverted = stored_after != reg.reset_value;
-          }
-          // outputs: IQ gives stored ^ next_inverted, IQN its complement
-          std::string chosen;
-          bool chosen_inverted = false;
-          for (const LibertyPin& pin : cell->pins) {
-            if (pin.direction != PinDirection::output) continue;
-            std::string function = pin.function_text;
-            function.erase(std::remove(function.begin(), function.end(), ' '), function.end());
-            bool reads = false, complement = false;
-            if (function == storage.state) reads = true;
-            else if (function == storage.state_inverted || function == "!" + storage.state || function == storage.state + "'")
-              reads = complement = true;
-            if (!reads) continue;
-            // output = revised ^ inverted ^ next_inverted ^ complement
-            bool output_inverted = inverted != next_inverted;
-            if (complement) output_inverted = !output_inverted;
-            if (reg.reset_net.empty() && output_inverted && chosen.empty()) {
-              // no reset: flip the storage so this pin reads the register
-              inverted = !inverted;
-              output_inverted = false;
-            }
-            if (chosen.empty() || (chosen_inverted && !output_inverted)) {
-              chosen = pin.name;
-              chosen_inverted = output_inverted;
-            }
-          }
-          if (chosen.empty()) reason = "spare flop " + master + " has no output of its state";
-          out_pin = chosen;
-          out_inverted = chosen_inverted;
-        }
+      const LibertySequential& storage = cell->sequentials[0];
+      LibertyExpr next = parse_liberty_function(storage.next_state, cell->name);
+      bool next_inverted = next.op == LibertyExpr::Op::negate;
+      const LibertyExpr& data = next_inverted ? next.operands[0] : next;
+      if (data.op != LibertyExpr::Op::variable) reason = "spare flop " + master + " has a next state that is not one pin";
+      else register_d_pin[r] = data.variable;
+
+      // the state variable holds D ^ next_inverted; reset forces it
+      std::vector<bool> phases = {false, true};
+      if (reason.empty() && !reg.reset_net.empty()) {
+        bool has_clear = !storage.clear.empty(), has_preset = !storage.preset.empty();
+        if (!has_clear && !has_preset) reason = "spare flop " + master + " has no reset";
+        bool state_after = !has_clear;
+        bool loaded_after = state_after != next_inverted;
+        phases = {loaded_after != reg.reset_value};
       }
+      for (bool inverted : phases) {
+        if (!reason.empty()) break;
+        Storage best;
+        for (const LibertyPin& pin : cell->pins) {
+          if (pin.direction != PinDirection::output) continue;
+          std::string function = pin.function_text;
+          function.erase(std::remove(function.begin(), function.end(), ' '), function.end());
+          bool complement;
+          if (function == storage.state) complement = false;
+          else if (function == storage.state_inverted || function == "!" + storage.state || function == storage.state + "'")
+            complement = true;
+          else continue;
+          bool out_inverted = (inverted != next_inverted) != complement;
+          if (best.out_pin.empty() || (best.out_inverted && !out_inverted)) best = {inverted, pin.name, out_inverted};
+        }
+        if (!best.out_pin.empty()) storages[r].push_back(best);
+      }
+      if (reason.empty() && storages[r].empty()) reason = "spare flop " + master + " has no output of its state";
     }
     if (!reason.empty()) {
       register_ok[r] = false;
       work.unmapped.push_back({reg.revised_name, reason});
       if (reg.q_input < input_count) {
         available[reg.q_input] = false;
-        input_reason[reg.q_input] = "register " + reg.revised_name + " is unmapped";
+        input_reason[reg.q_input] = "register " + reg.revised_name + ", which is unmapped";
       }
       continue;
     }
     work.register_master[r] = master;
-    storage_inverted[r] = inverted;
-    register_out_pin[r] = out_pin;
-    register_d_pin[r] = d_pin;
-    if (reg.q_input < input_count) raw_inverted[reg.q_input] = out_inverted;
   }
 
   // SUPPORT
@@ -464,7 +451,7 @@ void Flow::build_patch(PatchWork& work) {
       work.unmapped.push_back({patch.registers[r].revised_name, "its D input needs " + why});
       if (patch.registers[r].q_input < input_count) {
         available[patch.registers[r].q_input] = false;
-        input_reason[patch.registers[r].q_input] = "register " + patch.registers[r].revised_name + " is unmapped";
+        input_reason[patch.registers[r].q_input] = "register " + patch.registers[r].revised_name + ", which is unmapped";
       }
       changed = true;
     }
@@ -493,19 +480,43 @@ void Flow::build_patch(PatchWork& work) {
     root_output.push_back(int(o));
     root_register.push_back(-1);
   }
+  size_t output_roots = roots.size();
   for (size_t r = 0; r < patch.registers.size(); ++r) {
     if (!register_ok[r]) continue;
-    roots.push_back(patch.registers[r].d_literal ^ (storage_inverted[r] ? 1u : 0u));
+    roots.push_back(0);
     root_output.push_back(-1);
     root_register.push_back(int(r));
   }
 
   // MAP
+  // Registers without a reset try both storage phases, one at a time, and
+  // keep the phase whose cover has fewer gates.
   std::vector<uint32_t> literal_map;
   PatchAig clean = normalize_aig(patch.aig, literal_map);
-  std::vector<uint32_t> mapped_roots;
-  for (uint32_t root : roots) mapped_roots.push_back(literal_map[root >> 1] ^ (root & 1));
-  MappedPatch mapped = map_aig(clean, mapped_roots, raw_inverted, library_, costs_);
+  std::vector<size_t> pick(patch.registers.size(), 0);
+  auto map_with = [&]() {
+    std::vector<bool> raw = raw_inverted;
+    std::vector<uint32_t> mapped_roots;
+    for (size_t k = 0; k < roots.size(); ++k) {
+      uint32_t root = roots[k];
+      if (k >= output_roots) {
+        int r = root_register[k];
+        const Storage& storage = storages[r][pick[r]];
+        root = patch.registers[r].d_literal ^ (storage.inverted ? 1u : 0u);
+        if (patch.registers[r].q_input < input_count) raw[patch.registers[r].q_input] = storage.out_inverted;
+      }
+      mapped_roots.push_back(literal_map[root >> 1] ^ (root & 1));
+    }
+    return map_aig(clean, mapped_roots, raw, library_, costs_);
+  };
+  MappedPatch mapped = map_with();
+  for (size_t r = 0; r < patch.registers.size(); ++r) {
+    if (!register_ok[r] || storages[r].size() < 2) continue;
+    pick[r] = 1;
+    MappedPatch other = map_with();
+    if (other.gates.size() < mapped.gates.size()) mapped = other;
+    else pick[r] = 0;
+  }
 
   // SIGNALS OF THE INPUTS
   work.input_signal.assign(input_count, -1);
@@ -527,8 +538,8 @@ void Flow::build_patch(PatchWork& work) {
     cell.reg = int(r);
     cell.master = work.register_master[r];
     cell.input_pins = {register_d_pin[r]};
-    cell.output_pin = register_out_pin[r];
-    cell.storage_inverted = storage_inverted[r];
+    cell.output_pin = storages[r][pick[r]].out_pin;
+    cell.storage_inverted = storages[r][pick[r]].inverted;
     int q = fresh_signal(patch_index, stem + "_q");
     signals_[q].driver = int(cells_.size());
     cell.output = q;
@@ -649,8 +660,8 @@ void Flow::place(const std::vector<int>& cell_list) {
     request.owner_patch = cell.patch;
     if (cell.flop) {
       const PatchRegister& reg = patches_[cell.patch].patch->registers[cell.reg];
-      request.clock_net = reg.clock_net;
-      request.reset_net = reg.reset_net;
+      request.clock_root = domain_root(netlist_, reg.clock_net);
+      request.reset_root = domain_root(netlist_, reg.reset_net);
       request.pool_master = cell.master;
     } else if (cell.gate_class >= 0) {
       request.new_master = cell.timing_cell && !cell.master.empty() ? cell.master : class_master_[cell.gate_class];
@@ -1454,8 +1465,11 @@ void Flow::emit(FlowResult& result) {
   }
 
   // PAIRING RECORDS
+  // pairings of registers that the block does not hold yet (new registers
+  // before mapping) are replaced by the records of the spare flops above
   if (!changes.empty())
     for (const PatchSet::Pairing& pairing : in_.patches->pairings) {
+      if (netlist_.find_instance(pairing.block_instance) == no_id) continue;
       size_t home = 0;
       for (size_t p = 0; p < patches_.size(); ++p)
         if (std::find(patches_[p].patch->targets.begin(), patches_[p].patch->targets.end(), pairing.revised_name) !=

@@ -49,10 +49,21 @@ int main() {
   // want the same corner. Two take the spares, the third a free site.
   ResourcePool pool;
   pool.segments = segments;
-  pool.cells.push_back({"spare_a", "NAND2x1", PoolCell::Source::spare, 0, false, "", "", 100, 135});
-  pool.cells.push_back({"spare_b", "NAND2x1", PoolCell::Source::spare, 0, false, "", "", 5000, 945});
-  pool.cells.push_back({"spare_c", "NOR2x1", PoolCell::Source::spare, 1, false, "", "", 200, 135});
-  pool.cells.push_back({"spare_ff", "DFF", PoolCell::Source::spare, -1, true, "clk", "", 300, 405});
+  auto item = [](const std::string& name, const std::string& master, int gate_class, bool flop, int64_t x, int64_t y) {
+    PoolCell cell;
+    cell.instance = name;
+    cell.master = master;
+    cell.gate_class = gate_class;
+    cell.flop = flop;
+    if (flop) cell.clock_net = cell.clock_root = "clk";
+    cell.x = x;
+    cell.y = y;
+    return cell;
+  };
+  pool.cells.push_back(item("spare_a", "NAND2x1", 0, false, 100, 135));
+  pool.cells.push_back(item("spare_b", "NAND2x1", 0, false, 5000, 945));
+  pool.cells.push_back(item("spare_c", "NOR2x1", 1, false, 200, 135));
+  pool.cells.push_back(item("spare_ff", "DFF", -1, true, 300, 405));
 
   std::vector<PlaceCell> cells(4);
   for (int i = 0; i < 3; ++i) {
@@ -65,7 +76,7 @@ int main() {
   cells[2].anchors = {{4900, 945, 1.0}};
   cells[3].name = "flop";
   cells[3].flop = true;
-  cells[3].clock_net = "other_clk";
+  cells[3].clock_root = "other_clk";
   cells[3].anchors = {{300, 405, 1.0}};
 
   AssignOptions options;
@@ -80,7 +91,7 @@ int main() {
     CHECK((placed[1].x - segment.x0) % 54 == 0);
   }
   CHECK(placed[3].kind == Placement::Kind::none);
-  CHECK(placed[3].reason.find("no spare flop on clock net other_clk") == 0);
+  CHECK(placed[3].reason.find("no free spare flop in the domain of clock other_clk") == 0);
   CHECK(options.pool_taken[0] && options.pool_taken[1] && !options.pool_taken[2]);
 
   // A second call sees the spares taken and packs new cells without overlap
@@ -94,7 +105,7 @@ int main() {
   for (size_t i = 1; i < spans.size(); ++i) CHECK(spans[i].first >= spans[i - 1].second);
 
   // the flop finds its own domain
-  cells[3].clock_net = "clk";
+  cells[3].clock_root = "clk";
   AssignOptions fresh;
   std::vector<Placement> flop = assign_cells({cells[3]}, pool, fresh);
   CHECK(flop[0].kind == Placement::Kind::pool && flop[0].pool == 3);

@@ -188,8 +188,8 @@ int main() {
   CHECK(format_change_list(list_of(design, run(design, rectify, 3))) == text);
 
   // NEW REGISTER ON A SPARE FLOP
-  // w = !r1 where r1 loads c. The spare flop has QN only, so it stores !c and
-  // QN gives r1; one inverter feeds D.
+  // w = !r1 where r1 loads c. The spare flop has QN only, so one inverter is
+  // needed, before D (storing !c) or after QN; either phase costs one gate.
   PatchSet fresh_register;
   {
     Patch patch;
@@ -207,13 +207,18 @@ int main() {
   CHECK(second.unmapped.empty());
   CHECK(second.spare - second.timing == 2);
   CHECK(has_record(second_text, "use_spare P2 s_ff0 DFFHQNx1_ASAP7_75t_R"));
-  CHECK(has_record(second_text, "register P2 s_ff0 r1 -"));
-  CHECK(second_text.find("connect P2 u_l0/A eco_P2_q") != std::string::npos);
+  bool stored_inverted = has_record(second_text, "register P2 s_ff0 r1 -");
+  CHECK(stored_inverted || has_record(second_text, "register P2 s_ff0 r1 +"));
   {
+    // D loads c, or !c when the record says so; u_l0/A reads r1
     Netlist patched = design.block;
     apply_changes(patched, list_of(design, second), *design.corners["slow"]);
     int d = patched.pins[patched.find_pin("s_ff0/D")].net;
-    CHECK(net_function(patched, {"c"}, patched.nets[d].name, [](int row) { return row == 0; }));
+    CHECK(net_function(patched, {"c"}, patched.nets[d].name, [&](int row) { return (row == 1) != stored_inverted; }));
+    int qn = patched.pins[patched.find_pin("s_ff0/QN")].net;
+    int load = patched.pins[patched.find_pin("u_l0/A")].net;
+    // QN = !stored, so u_l0/A is QN itself when the flop stores !r1
+    CHECK(stored_inverted ? load == qn : load != qn);
   }
 
   // a register of a domain without spare flops is unmapped with its reason
