@@ -25,4 +25,4 @@ baseline-%:
 # PLANTED FAULTS
 .PHONY: faults
 faults:
-	scripts/faults/run --jobs 3
+	scripts/faults/run --jobs 3 --cores $(or $(FAULT_CORES),3)
