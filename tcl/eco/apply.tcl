@@ -135,6 +135,8 @@ proc dump_clock_nets { corner mode path } {
 # EDITS
 # Returns the names of every net whose pins changed.
 proc edit { changes } {
+  variable tie_cells
+  unset -nocomplain tie_cells
   set block [block]
   set db [ord::get_db]
   set touched [dict create]
@@ -231,19 +233,25 @@ proc tie_net { iterm value } {
   set wanted [expr {$value ? "CORE_TIEHIGH" : "CORE_TIELOW"}]
   set master_name [lindex [info_get [expr {$value ? "tie_high" : "tie_low"}]] 0]
   lassign [[$iterm getInst] getLocation] x y
-  set candidates {}
-  foreach inst [[block] getInsts] {
-    set master [$inst getMaster]
-    if { [$master getType] ne $wanted && [$master getName] ne $master_name } {
-      continue
-    }
-    foreach term [signal_iterms $inst] {
-      if { [$term isOutputSignal] && [$term getNet] ne "NULL" } {
-        lassign [$inst getLocation] tx ty
-        lappend candidates [list [expr {abs($tx - $x) + abs($ty - $y)}] \
-          [bare [$inst getName]] [$term getNet]]
+  variable tie_cells
+  if { ![info exists tie_cells($value)] } {
+    set tie_cells($value) {}
+    foreach inst [[block] getInsts] {
+      set master [$inst getMaster]
+      if { [$master getType] ne $wanted && [$master getName] ne $master_name } {
+        continue
+      }
+      foreach term [signal_iterms $inst] {
+        if { [$term isOutputSignal] && [$term getNet] ne "NULL" } {
+          lappend tie_cells($value) [list [bare [$inst getName]] {*}[$inst getLocation] [$term getNet]]
+        }
       }
     }
+  }
+  set candidates {}
+  foreach entry $tie_cells($value) {
+    lassign $entry name tx ty net
+    lappend candidates [list [expr {abs($tx - $x) + abs($ty - $y)}] $name $net]
   }
   if { $candidates eq {} } {
     fail "no tie-$value cell with a connected output in the block for [pin_name $iterm]"
@@ -256,16 +264,21 @@ proc tie_net { iterm value } {
 # FILL
 # Fill under new cells is taken out, and every gap is filled again.
 proc refill { new_cells } {
-  set removed 0
+  # Destroyed in name order, so that the database comes out the same in
+  # every process.
+  set doomed [dict create]
   foreach inst $new_cells {
     set box [$inst getBBox]
     foreach other [insts_in_box [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
       if { $other ne $inst && [master_kind [$other getMaster]] eq "fill" } {
-        odb::dbInst_destroy $other
-        incr removed
+        dict set doomed [$other getName] $other
       }
     }
   }
+  foreach name [lsort [dict keys $doomed]] {
+    odb::dbInst_destroy [dict get $doomed $name]
+  }
+  set removed [dict size $doomed]
   if { $removed } {
     forget_names
     note "removed $removed fill cells under new cells"
@@ -277,6 +290,9 @@ proc refill { new_cells } {
 }
 
 # ROUTING
+# Each round routes in a fresh scratch session. A pin without access or a
+# violation left by the router releases the signal nets around it for the
+# next round.
 proc route_patch { staging patch_nets held } {
   set work [file join $staging .route]
   file mkdir $work
@@ -289,27 +305,41 @@ proc route_patch { staging patch_nets held } {
   }
   write_text [file join $work patch_nets.txt] "[join [lsort $routable] \n]\n"
   write_def [file join $work unrouted.def]
+  set margin [expr {2 * [[block] getDbUnitsPerMicron]}]
   set release {}
-  for { set round 1 } { $round <= 3 } { incr round } {
+  set rounds 3
+  for { set round 1 } { $round <= $rounds } { incr round } {
     write_text [file join $work release.txt] "[join $release \n]\n"
+    set drc [file join $work drc.$round.rpt]
     set body "eco::read_block [list [info_get path]]\n"
     append body "eco::route_scratch [list [file join $work unrouted.def]]\
       [list [file join $work patch_nets.txt]] [list [file join $work release.txt]]\
-      [list [file join $work wires.txt]]"
+      [list [file join $work wires.txt]] [list $drc]"
     set command [child_command [file join $work route.tcl] $body [info_get threads]]
     set log [file join $work route.$round.log]
-    if { ![catch { run_parallel [list $command] [list $log] 1 } message] } {
-      break
+    if { [catch { run_parallel [list $command] [list $log] 1 } message] } {
+      set pins [access_failures $log]
+      if { $pins eq {} } {
+        fail "patch routing failed: $message"
+      }
+      set boxes [pin_boxes $pins]
+      set problem "no pin access at [join $pins {, }]"
+    } else {
+      set boxes [drc_boxes $drc]
+      if { $boxes eq {} } {
+        break
+      }
+      set problem "[llength $boxes] routing violations"
     }
-    set pins [access_failures $log]
-    if { $pins eq {} } {
-      fail "patch routing failed: $message"
+    if { $round == $rounds } {
+      fail "patch routing still leaves $problem after $rounds rounds (see $log)"
     }
-    set more [nets_near_pins $pins $held [expr {2 * [[block] getDbUnitsPerMicron]}]]
-    note "router found no access to [join $pins {, }]; rerouting [llength $more] signal nets near them"
+    set more [nets_near_boxes $boxes $held $margin]
+    note "round $round left $problem; releasing [llength $more] signal nets near them"
+    set before [llength $release]
     set release [lsort -unique [concat $release $more]]
-    if { $round == 3 } {
-      fail "patch routing still finds no pin access after 3 rounds: [join $pins {, }]"
+    if { [llength $release] == $before } {
+      fail "patch routing leaves $problem, and no further signal net can be released"
     }
   }
   foreach name $release {

@@ -335,7 +335,8 @@ proc find_net { name } {
 proc forget_names {} {
   variable inst_by_name
   variable net_by_name
-  unset -nocomplain inst_by_name net_by_name
+  variable inst_index
+  unset -nocomplain inst_by_name net_by_name inst_index
 }
 
 # Instance names may hold the hierarchy divider, so the pin is after the
@@ -456,15 +457,37 @@ proc check_site { master x y orient placed_name } {
   return ""
 }
 
+# Instances overlapping a box, from an index of row bands that is built once
+# and dropped by forget_names after edits.
 proc insts_in_box { x0 y0 x1 y1 } {
-  set result {}
-  foreach inst [[block] getInsts] {
-    set box [$inst getBBox]
-    if { $x0 < [$box xMax] && [$box xMin] < $x1 && $y0 < [$box yMax] && [$box yMin] < $y1 } {
-      lappend result $inst
+  variable inst_index
+  variable inst_band
+  if { ![info exists inst_index] } {
+    set block [block]
+    set inst_band [[[lindex [$block getRows] 0] getSite] getHeight]
+    set inst_index [dict create]
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      set entry [list $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      for { set band [expr {[$box yMin] / $inst_band}] } \
+          { $band <= ([$box yMax] - 1) / $inst_band } { incr band } {
+        dict lappend inst_index $band $entry
+      }
     }
   }
-  return $result
+  set result {}
+  for { set band [expr {$y0 / $inst_band}] } { $band <= ($y1 - 1) / $inst_band } { incr band } {
+    if { ![dict exists $inst_index $band] } {
+      continue
+    }
+    foreach entry [dict get $inst_index $band] {
+      lassign $entry inst bx0 by0 bx1 by1
+      if { $x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1 } {
+        lappend result $inst
+      }
+    }
+  }
+  return [lsort -unique $result]
 }
 
 }

@@ -193,28 +193,47 @@ proc write_physical { path } {
 }
 
 # PINS
-proc shape_centre { iterm } {
-  set mterm [$iterm getMTerm]
+# First shape of a master pin, in the master's frame: {LAYER X0 Y0 X1 Y1}.
+proc first_pin_shape { mterm } {
+  variable pin_shape_cache
+  set key [[$mterm getMaster] getName]/[$mterm getName]
+  if { [info exists pin_shape_cache($key)] } {
+    return $pin_shape_cache($key)
+  }
+  set result {}
   foreach mpin [$mterm getMPins] {
     foreach box [$mpin getGeometry] {
       set layer [$box getTechLayer]
-      if { $layer eq "NULL" } {
-        continue
+      if { $layer ne "NULL" } {
+        set result [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        break
       }
-      lassign [placed_box [$iterm getInst] $box] x0 y0 x1 y1
-      return [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] [$layer getName]]
+    }
+    if { $result ne {} } {
+      break
     }
   }
-  lassign [[$iterm getInst] getLocation] x y
-  return [list $x $y -]
+  set pin_shape_cache($key) $result
+  return $result
 }
 
 proc write_pins { path } {
   set block [block]
   set lines {}
   foreach inst [$block getInsts] {
+    set transform [inst_transform $inst]
+    set inst_name [bare [$inst getName]]
     foreach iterm [signal_iterms $inst] {
-      lappend lines [list [pin_name $iterm] [shape_centre $iterm]]
+      set mterm [$iterm getMTerm]
+      set shape [first_pin_shape $mterm]
+      if { $shape eq {} } {
+        lassign [$inst getLocation] x y
+        set position [list $x $y -]
+      } else {
+        lassign [transform_box $transform [lrange $shape 1 4]] x0 y0 x1 y1
+        set position [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] [lindex $shape 0]]
+      }
+      lappend lines [list $inst_name/[$mterm getName] $position]
     }
   }
   set text ""

@@ -57,7 +57,7 @@ proc find_via { name } {
 
 # Runs in the scratch child. Writes the wiring of the routed nets, or on a
 # pin without access exits with the pins named in the log.
-proc route_scratch { def_path routed_path release_path wires_path } {
+proc route_scratch { def_path routed_path release_path wires_path drc_path } {
   foreach lef [info_get lef] {
     read_lef $lef
   }
@@ -83,9 +83,25 @@ proc route_scratch { def_path routed_path release_path wires_path } {
     set_routing_layers -clock $clock_bottom-$clock_top
   }
   global_route -allow_congestion
-  detailed_route -or_seed 1 -verbose 1
+  detailed_route -or_seed 1 -verbose 1 -output_drc $drc_path
 
   dump_wires [dict keys $routed] $wires_path
+}
+
+# Violation boxes of a router DRC report, in database units.
+proc drc_boxes { path } {
+  set boxes {}
+  if { ![file exists $path] } {
+    return $boxes
+  }
+  set dbu [[block] getDbUnitsPerMicron]
+  set number {(-?[0-9.]+)}
+  foreach line [split [read_text $path] \n] {
+    if { [regexp "bbox = \\( $number, $number \\) - \\( $number, $number \\)" $line -> x0 y0 x1 y1] } {
+      lappend boxes [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]
+    }
+  }
+  return $boxes
 }
 
 # WIRE TRANSFER
@@ -298,9 +314,8 @@ proc access_failures { log_path } {
   return [lsort -unique $pins]
 }
 
-# Signal nets whose wires pass near the given pins, never clock or
-# dont-touch nets.
-proc nets_near_pins { pins held_nets margin } {
+# Boxes around the instances of the given pins.
+proc pin_boxes { pins } {
   set boxes {}
   foreach pin $pins {
     set inst [find_inst [pin_owner $pin]]
@@ -308,8 +323,19 @@ proc nets_near_pins { pins held_nets margin } {
       continue
     }
     set box [$inst getBBox]
-    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $boxes
+}
+
+# Signal nets whose wires pass within margin of the boxes, never clock or
+# dont-touch nets.
+proc nets_near_boxes { boxes held_nets margin } {
+  set grown {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    lappend grown [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
+      [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
   }
   set result {}
   foreach net [[block] getNets] {
@@ -323,7 +349,7 @@ proc nets_near_pins { pins held_nets margin } {
       }
       lassign $shape kind layer x0 y0 x1 y1
       set near 0
-      foreach box $boxes {
+      foreach box $grown {
         lassign $box bx0 by0 bx1 by1
         if { $x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1 } {
           set near 1

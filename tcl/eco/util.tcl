@@ -111,12 +111,21 @@ proc signal_iterms { inst } {
 
 # A master's box placed by the instance: {X0 Y0 X1 Y1}.
 proc placed_box { inst box } {
+  return [transform_box [inst_transform $inst] \
+    [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+}
+
+proc inst_transform { inst } {
   set transform [$inst getTransform]
-  lassign [$transform getOffset] dx dy
+  return [list [$transform getOrient] {*}[$transform getOffset]]
+}
+
+proc transform_box { transform box } {
+  lassign $transform orient dx dy
   set xs {}
   set ys {}
-  foreach {x y} [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
-    switch -- [$transform getOrient] {
+  foreach {x y} [list [lindex $box 0] [lindex $box 1] [lindex $box 2] [lindex $box 3]] {
+    switch -- $orient {
       R0 { set point [list $x $y] }
       R90 { set point [list [expr {-$y}] $x] }
       R180 { set point [list [expr {-$x}] [expr {-$y}]] }
