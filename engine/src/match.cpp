@@ -258,7 +258,8 @@ void rebuild_index(const Circuit& block, const Circuit& revised, Pairing& pairin
     if (!group.block.empty() && !group.revised.empty()) pairing.paired_registers++;
   }
   for (int group : pairing.block_group)
-    if (group == no_id || pairing.groups[group].revised.empty()) pairing.unpaired_block++;
+    if (group == no_id || (pairing.groups[group].revised.empty() && pairing.groups[group].how != RegisterGroup::How::unused))
+      pairing.unpaired_block++;
   for (int group : pairing.revised_group)
     if (group == no_id || pairing.groups[group].block.empty()) pairing.unpaired_revised++;
 }
@@ -337,41 +338,37 @@ Pairing pair_key_points(const Circuit& block, const Circuit& revised, const std:
     if (left_free.size() == 1 && right_free.size() == 1)
       add_pair(left_free[0], right_free[0], false, RegisterGroup::How::name);
   }
+  // Name pairs keep the true phase. A stored inversion would pass the
+  // combinational proof but not an equivalence check that pairs by name.
   size_t fixed_groups = pairing.groups.size();
+
+  // Block flops that drive nothing (spares among them) take no part
+  std::vector<uint8_t> unused(block.registers.size(), 0);
+  for (size_t r = 0; r < block.registers.size(); r++) {
+    if (left_taken[r]) continue;
+    bool loaded = false;
+    for (const auto& output : block.registers[r].outputs) {
+      int net = block.netlist.pins[output.first].net;
+      if (net != no_id && !block.netlist.loads(net).empty()) loaded = true;
+    }
+    unused[r] = !loaded;
+  }
 
   // Everything else starts in one class
   RegisterGroup everything;
   everything.how = RegisterGroup::How::signature;
   for (size_t r = 0; r < block.registers.size(); r++)
-    if (!left_taken[r]) everything.block.emplace_back(static_cast<int>(r), false);
+    if (!left_taken[r] && !unused[r]) everything.block.emplace_back(static_cast<int>(r), false);
   for (size_t r = 0; r < revised.registers.size(); r++)
     if (!right_taken[r]) everything.revised.emplace_back(static_cast<int>(r), false);
   if (!everything.block.empty() || !everything.revised.empty()) pairing.groups.push_back(everything);
 
   Patterns patterns(options.seed, options.words);
-  RegisterSignals left_signals;
-  RegisterSignals right_signals;
   int round = 0;
   for (; round < options.max_rounds; round++) {
     rebuild_index(block, revised, pairing);
     Simulation simulation(block, revised, pairing, patterns);
     bool changed = false;
-
-    // Phases of fixed pairs
-    for (size_t g = 0; g < fixed_groups; g++) {
-      RegisterGroup& group = pairing.groups[g];
-      if (group.how == RegisterGroup::How::record) continue;
-      register_signals(simulation.block, simulation.variables.block_cut, group.block[0].first, left_signals);
-      register_signals(simulation.revised, simulation.variables.revised_cut, group.revised[0].first, right_signals);
-      if (left_signals.next == right_signals.next) continue;
-      bool complement = true;
-      for (size_t w = 0; w < left_signals.next.size() && complement; w++)
-        complement = left_signals.next[w] == ~right_signals.next[w];
-      if (complement) {
-        group.revised[0].second = !group.revised[0].second;
-        changed = true;
-      }
-    }
 
     // Split classes by the signature of the next value and reset forcing
     std::vector<RegisterGroup> refined;
@@ -434,6 +431,13 @@ Pairing pair_key_points(const Circuit& block, const Circuit& revised, const std:
       single.how = RegisterGroup::How::unpaired;
       final_groups.push_back(single);
     }
+  }
+  for (size_t r = 0; r < block.registers.size(); r++) {
+    if (!unused[r]) continue;
+    RegisterGroup single;
+    single.block.emplace_back(static_cast<int>(r), false);
+    single.how = RegisterGroup::How::unused;
+    final_groups.push_back(single);
   }
   pairing.groups = std::move(final_groups);
   rebuild_index(block, revised, pairing);

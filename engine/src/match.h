@@ -29,7 +29,7 @@ struct PairingRecord {
 struct RegisterGroup {
   std::vector<std::pair<int, bool>> block;    // register index, complement
   std::vector<std::pair<int, bool>> revised;
-  enum class How : uint8_t { name, record, signature, unpaired } how = How::unpaired;
+  enum class How : uint8_t { name, record, signature, unpaired, unused } how = How::unpaired;
 };
 
 struct MacroPair {

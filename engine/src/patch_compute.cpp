@@ -1,8 +1,7 @@
 #include "patch_compute.h"
 
 #include <algorithm>
-#include <cstdlib>
-#include <iostream>
+#include <functional>
 #include <chrono>
 #include <cmath>
 #include <map>
@@ -167,6 +166,101 @@ int LogicSession::unpaired_revised() const { return state_->pairing.unpaired_rev
 const Netlist& LogicSession::patched_netlist() const { return state_->working; }
 
 // MATCH
+namespace {
+
+// Key points that a set of registers reaches through logic, named as the
+// revision names them
+std::set<std::string> reached_points(const Circuit& circuit, const std::vector<int>& registers,
+                                     const std::function<std::string(int)>& register_name,
+                                     const std::function<std::string(int)>& macro_name) {
+  const Netlist& netlist = circuit.netlist;
+  std::set<std::string> points;
+  std::vector<uint8_t> seen(netlist.nets.size(), 0);
+  std::vector<int> stack;
+  for (int r : registers)
+    for (const auto& output : circuit.registers[r].outputs) {
+      int net = netlist.pins[output.first].net;
+      if (net != no_id && !seen[net]) {
+        seen[net] = 1;
+        stack.push_back(net);
+      }
+    }
+  while (!stack.empty()) {
+    int net = stack.back();
+    stack.pop_back();
+    for (int pin : netlist.nets[net].pins) {
+      if (netlist.drives(pin)) continue;
+      int instance = netlist.pins[pin].instance;
+      if (instance == no_id) {
+        points.insert("port " + netlist.pins[pin].name);
+        continue;
+      }
+      if (circuit.register_of[instance] != no_id) {
+        points.insert(register_name(circuit.register_of[instance]));
+        continue;
+      }
+      if (circuit.macro_of[instance] != no_id) {
+        points.insert(macro_name(circuit.macro_of[instance]) + "/" + netlist.pins[pin].name);
+        continue;
+      }
+      for (int e : circuit.evaluations_of[instance]) {
+        int out = circuit.evaluations[e].output_net;
+        if (!seen[out]) {
+          seen[out] = 1;
+          stack.push_back(out);
+        }
+      }
+    }
+  }
+  return points;
+}
+
+// A register that only the block has and one that only the revision has,
+// feeding the same key point, are a retimed or recoded revision
+void refuse_retiming(const Pairing& pairing, const Circuit& block, const Circuit& revised) {
+  std::vector<int> dead;
+  std::vector<int> added;
+  for (const RegisterGroup& group : pairing.groups) {
+    if (group.revised.empty() && group.how != RegisterGroup::How::unused)
+      for (const auto& member : group.block) dead.push_back(member.first);
+    if (group.block.empty())
+      for (const auto& member : group.revised) added.push_back(member.first);
+  }
+  if (dead.empty() || added.empty()) return;
+  auto revised_register = [&](int r) { return revised.netlist.instances[revised.registers[r].instance].name; };
+  auto block_register = [&](int r) {
+    int group = pairing.block_group[r];
+    if (group != no_id && !pairing.groups[group].revised.empty())
+      return revised_register(pairing.groups[group].revised[0].first);
+    return block.netlist.instances[block.registers[r].instance].name;
+  };
+  std::map<int, int> macro_partner;
+  for (const MacroPair& pair : pairing.macros) macro_partner[pair.block] = pair.revised;
+  auto revised_macro = [&](int m) { return revised.netlist.instances[revised.macros[m].instance].name; };
+  auto block_macro = [&](int m) { return revised_macro(macro_partner.at(m)); };
+
+  std::set<std::string> left;
+  for (int r : dead) {
+    std::set<std::string> points = reached_points(block, {r}, block_register, block_macro);
+    left.insert(points.begin(), points.end());
+  }
+  std::set<std::string> right = reached_points(revised, added, revised_register, revised_macro);
+  std::vector<std::string> shared;
+  for (const std::string& point : left)
+    if (right.count(point)) shared.push_back(point);
+  if (shared.empty()) return;
+  std::string message = "unsupported change: a retimed revision or a recoded state machine that no pairing "
+                        "explains; registers only in the block:";
+  for (size_t k = 0; k < dead.size() && k < 10; k++)
+    message += " " + block.netlist.instances[block.registers[dead[k]].instance].name;
+  message += "; registers only in the revision:";
+  for (size_t k = 0; k < added.size() && k < 10; k++) message += " " + revised_register(added[k]);
+  message += "; both feed " + shared[0];
+  throw UnsupportedChange(message);
+}
+
+}  // namespace
+
 void LogicSession::match() {
   State& s = *state_;
   auto start = std::chrono::steady_clock::now();
@@ -219,12 +313,13 @@ void LogicSession::match() {
     }
     throw UnsupportedChange(message);
   }
+  refuse_retiming(s.pairing, *s.block_circuit, *s.revised_circuit);
   s.changed_names.assign(changed.begin(), changed.end());
   for (const std::string& name : s.changed_names) targets_.push_back({name, "changed"});
   std::sort(s.new_names.begin(), s.new_names.end());
   for (const std::string& name : s.new_names) targets_.push_back({name, "new"});
   for (const RegisterGroup& group : s.pairing.groups)
-    if (group.revised.empty())
+    if (group.revised.empty() && group.how != RegisterGroup::How::unused)
       for (const auto& member : group.block)
         s.dead_names.push_back(s.block.instances[s.block_circuit->registers[member.first].instance].name);
   std::sort(s.dead_names.begin(), s.dead_names.end());
@@ -982,12 +1077,6 @@ std::vector<Option> Search::options() {
   if (s_.options.log)
     *s_.options.log << "  search: " << candidate_nets_.size() << " candidate nets, " << evaluated << " points, "
                     << result.size() << " options\n";
-  if (getenv("ECO_DEBUG_OPTIONS"))
-    for (const Option& option : result) {
-      std::cerr << "option";
-      for (const Point& point : option.points) std::cerr << " " << circuit_.netlist.nets[point.net].name << "/" << point.sinks.size();
-      std::cerr << " cells " << option.cells << " fixed " << option.fixed.size() << "\n";
-    }
   std::stable_sort(result.begin(), result.end(), [](const Option& a, const Option& b) {
     if (a.score() != b.score()) return a.score() < b.score();
     if (a.fixed.size() != b.fixed.size()) return a.fixed.size() > b.fixed.size();
