@@ -8,8 +8,9 @@ judge-test:
 # Every change of a drop: make -j3 baselines BLOCK=fft [CHANGES="a b ..."].
 BLOCK ?= fft
 SIZE ?= full
-REVISED ?= $(BUILD)/changes/$(BLOCK)-$(SIZE)/$(CHANGE)/1_2_yosys.v
-CHANGES ?= $(notdir $(wildcard $(BUILD)/changes/$(BLOCK)-$(SIZE)/*))
+# The revised netlists are those that scripts/changes/keypoint_diff.sh synthesises.
+REVISED ?= $(BUILD)/changes/$(BLOCK)/$(SIZE)/$(CHANGE)/revised.v
+CHANGES ?= $(notdir $(wildcard $(BUILD)/changes/$(BLOCK)/$(SIZE)/*))
 
 .PHONY: baseline baselines
 baseline:
@@ -20,7 +21,7 @@ baselines: $(addprefix baseline-,$(CHANGES))
 	@test -n "$(CHANGES)" || { echo "baselines: no change found; give CHANGES"; exit 2; }
 
 baseline-%:
-	scripts/baseline/block_baseline $(BLOCK) $(SIZE) $* $(BUILD)/changes/$(BLOCK)-$(SIZE)/$*/1_2_yosys.v
+	scripts/baseline/block_baseline $(BLOCK) $(SIZE) $* $(BUILD)/changes/$(BLOCK)/$(SIZE)/$*/revised.v
 
 # PLANTED FAULTS
 .PHONY: faults
