@@ -168,8 +168,6 @@ set illegal [catch { check_placement -verbose } message]
 record placement [expr {$illegal ? "illegal" : "legal"}]
 if { $illegal } { error "placement of the copied cones is not legal: $message" }
 
-set placed_count [llength [$block getInsts]]
-
 # REPAIR
 # Only the nets that the copy made or moved may be buffered, and only the new
 # cells resized, so that the count holds no repair of paths that the change
