@@ -210,6 +210,29 @@ proc edit { changes } {
     }
   }
 
+  # A reclaimed cell left with open outputs joins the spare pool for the
+  # next change.
+  foreach operation [dict get $changes operations] {
+    if { [lindex $operation 1] ne "reclaim" } {
+      continue
+    }
+    set inst [find_inst [lindex $operation 3]]
+    set open 1
+    foreach iterm [signal_iterms $inst] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+        set open 0
+      }
+    }
+    if { $open } {
+      set property [odb::dbIntProperty_find $inst eco_spare]
+      if { $property eq "NULL" } {
+        odb::dbIntProperty_create $inst eco_spare 1
+      } else {
+        $property setValue 1
+      }
+    }
+  }
+
   # New cells get their supplies from the database's own connection rules.
   if { [llength $new_cells] } {
     global_connect
