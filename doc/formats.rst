@@ -29,9 +29,13 @@ Snapshot
 --------
 
 A snapshot is a folder. It holds a copy of the netlist as ``write_verilog``
-writes it (``netlist.v``, power nets left out) and the files below. The
-engine reads only this folder, the Liberty files that the header names and
-the revised netlist.
+writes it (``netlist.v``, power nets and cells without a Liberty view such as
+fill and taps left out) and the files below. The engine reads only this
+folder, the Liberty files that the header names and the revised netlist.
+Each record file opens with a version line named after it
+(``celje-eco-physical 1``, ``celje-eco-timing 1`` and so on). Where the flow
+gives no SPEF for a corner, the export extracts one with OpenRCX and writes it
+into the folder as ``CORNER.spef``.
 
 ``header.txt``
 ~~~~~~~~~~~~~~
@@ -147,6 +151,9 @@ none applies. Slack is required minus arrival, so a patch path from a source
 pin to a sink pin is timed as the source's arrival plus the patch's delay
 against the sink's required time.
 
+``eco::apply`` writes the same records for the patched layout, and the engine
+takes that file as its measured slacks in the remap round.
+
 ``keypoints.txt``
 ~~~~~~~~~~~~~~~~~
 
@@ -187,8 +194,13 @@ Change list
 Operations are applied in file order, so a pin is disconnected before it is
 connected again. ``use_spare`` takes a spare out of the pool, and a later
 ``retie`` or ``connect`` moves its pins. ``reclaim`` names a cell that the
-patch leaves dead. Its inputs are tied by ``retie`` lines and its outputs
-disconnected, and it may then be used like a spare. ``add_cell`` places a new
+patch leaves dead. The replay disconnects its outputs itself (a later
+``disconnect`` of such an output from its old net is accepted and does
+nothing), its inputs are tied by ``retie`` lines, and it may then be used like
+a spare. A reclaimed cell whose outputs stay open is given the spare property,
+so that a later change can use it. ``retie`` connects the pin to the output net
+of the nearest tie cell of that value already in the block, so no cell is
+added. ``add_cell`` places a new
 cell on an exact legal site at ``X Y`` (the lower-left corner after
 orientation, as DEF gives it). ``register`` records which revised register a
 flop now stands for, and in which phase (``+`` or ``-``). ``unmapped`` gives an
@@ -200,6 +212,56 @@ the newline before it, so a truncated or edited list is refused. The engine
 writes records in a fixed order (patches by name, then the operations of each
 in the order above, each group sorted by name), so the same inputs give the
 same bytes.
+
+Apply results
+-------------
+
+``eco::apply`` writes its results into a new folder, and only when every step
+has passed. A list that fails validation leaves no folder and no change.
+
+=============== ==========================================================
+file            contents
+=============== ==========================================================
+``eco.odb``     the patched database
+``eco.def``     the same layout as DEF
+``eco.v``       the netlist, as in the snapshot
+``CORNER.spef`` OpenRCX parasitics of each corner
+``timing.txt``  the timing records above, for every corner and mode
+``summary.txt`` one line a scene: corner, mode and the ``summary`` fields
+``routed.txt``  the nets whose wiring the patch routing replaced
+=============== ==========================================================
+
+Block description
+-----------------
+
+``eco::export``, ``eco::apply`` and ``eco::run`` learn a block's files from a
+text file with one key and its values a line. Paths are absolute or relative
+to the file. ``scripts/eco/orfs_block`` writes one from an ORFS run.
+
+::
+
+   block fft_top
+   odb results/6_final.odb
+   lef TECH_LEF CELL_LEF [MACRO_LEF ...]
+   corner slow LIB [LIB ...]
+   corner fast LIB [LIB ...]
+   spef slow results/6_final.spef
+   mode func results/6_final.sdc
+   mode io io.sdc
+   setup_corner slow
+   hold_corner fast
+   rcx_rules rcx_patterns.rules
+   layer_rc setRC.tcl
+   route_layers M2 M7
+   clock_route_layers M4 M7
+   fill_cells FILLER ...
+   tie_high TIEHI_CELL PIN
+   tie_low TIELO_CELL PIN
+   threads 4
+
+A corner without a ``spef`` line is extracted. ``layer_rc`` is the flow's
+script of ``set_layer_rc`` commands, used for the resistance and capacitance
+of each layer in ``gcells.txt``.
 
 Report
 ------
