@@ -246,8 +246,8 @@ to the file. ``scripts/eco/orfs_block`` writes one from an ORFS run.
    corner slow LIB [LIB ...]
    corner fast LIB [LIB ...]
    spef slow results/6_final.spef
-   mode func results/6_final.sdc
-   mode io io.sdc
+   mode func fft.sdc SIGNOFF_MODE=func
+   mode io fft.sdc SIGNOFF_MODE=io
    setup_corner slow
    hold_corner fast
    rcx_rules rcx_patterns.rules
@@ -259,7 +259,9 @@ to the file. ``scripts/eco/orfs_block`` writes one from an ORFS run.
    tie_low TIELO_CELL PIN
    threads 4
 
-A corner without a ``spef`` line is extracted. ``layer_rc`` is the flow's
+A corner without a ``spef`` line is extracted. The ``NAME=VALUE`` words after
+a mode's SDC are set in the environment before it is read, for constraints
+that choose their mode that way. ``layer_rc`` is the flow's
 script of ``set_layer_rc`` commands, used for the resistance and capacitance
 of each layer in ``gcells.txt``.
 

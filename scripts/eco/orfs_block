@@ -1,11 +1,15 @@
 #!/usr/bin/env bash
 # Writes the block description of an ORFS run for the eco package.
 # usage: orfs_block --config CONFIG_MK --work WORK_HOME --out FILE
-#          [--mode NAME SDC]... [--setup CORNER] [--hold CORNER] [MAKE_VAR=VALUE]...
+#          [--mode NAME SDC]... [--mode-env NAME VAR=VALUE]...
+#          [--setup CORNER] [--hold CORNER] [MAKE_VAR=VALUE]...
+# Without --mode the run's 6_final.sdc is the one mode, func. --mode-env sets
+# an environment variable before the mode's SDC is read.
 set -euo pipefail
 
 config= work= out= setup= hold=
 modes=()
+declare -A mode_env
 make_vars=()
 while (( $# )); do
   case "$1" in
@@ -13,6 +17,7 @@ while (( $# )); do
     --work) work=$(realpath "$2"); shift 2 ;;
     --out) out="$2"; shift 2 ;;
     --mode) modes+=("$2 $(realpath "$3")"); shift 3 ;;
+    --mode-env) mode_env[$2]+=" $3"; shift 3 ;;
     --setup) setup="$2"; shift 2 ;;
     --hold) hold="$2"; shift 2 ;;
     *=*) make_vars+=("$1"); shift ;;
@@ -64,7 +69,7 @@ results="${value[RESULTS_DIR]}"
     echo "mode func $results/6_final.sdc"
   fi
   for mode in "${modes[@]}"; do
-    echo "mode $mode"
+    echo "mode $mode${mode_env[${mode%% *}]:-}"
   done
   if [[ -f "$results/6_final.spef" ]]; then
     # One extraction serves every corner where the kit has one RC model.

@@ -124,7 +124,7 @@ proc dump_clock_nets { corner mode path } {
   foreach lib [info_get corners $corner] {
     read_liberty $lib
   }
-  read_sdc [info_get modes $mode]
+  read_mode_sdc $mode
   set text ""
   foreach net [sta::find_all_clk_nets] {
     append text "[bare [$net getName]]\n"

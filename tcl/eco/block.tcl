@@ -7,7 +7,7 @@ proc read_block { path } {
     fail "block description $path does not exist"
   }
   set folder [file dirname [file normalize $path]]
-  set info [dict create path [file normalize $path] lef {} corners {} modes {} \
+  set info [dict create path [file normalize $path] lef {} corners {} modes {} mode_env {} \
     spef {} fill_cells {} route_layers {M2 M7} clock_route_layers {} \
     route_adjustment 0 threads 4 tie_high {} tie_low {}]
   set number 0
@@ -37,7 +37,16 @@ proc read_block { path } {
         dict set info spef [lindex $values 0] [absolute $folder [lindex $values 1]]
       }
       mode {
-        dict set info modes [lindex $values 0] [absolute $folder [lindex $values 1]]
+        set mode [lindex $values 0]
+        dict set info modes $mode [absolute $folder [lindex $values 1]]
+        set settings {}
+        foreach setting [lrange $values 2 end] {
+          if { ![regexp {^([A-Za-z_][A-Za-z0-9_]*)=(.*)$} $setting -> name value] } {
+            fail "$path line $number: '$setting' is not NAME=VALUE"
+          }
+          lappend settings $name $value
+        }
+        dict set info mode_env $mode $settings
       }
       fill_cells - route_layers - clock_route_layers - tie_high - tie_low {
         dict set info $key $values
@@ -112,10 +121,13 @@ proc suppress_liberty_noise {} {
   }
 }
 
-proc read_mode_constraints {} {
-  dict for {mode sdc} [info_get modes] {
-    read_sdc -mode $mode $sdc
+# A mode's constraints may select themselves by environment variables
+# (SIGNOFF_MODE=io), which the block description gives on the mode line.
+proc read_mode_sdc { mode } {
+  foreach {name value} [info_get mode_env $mode] {
+    set ::env($name) $value
   }
+  read_sdc [info_get modes $mode]
 }
 
 # Loads one corner and one mode into a fresh session that has the database.
@@ -124,7 +136,7 @@ proc load_scene { corner mode spef } {
   foreach lib [info_get corners $corner] {
     read_liberty $lib
   }
-  read_sdc [info_get modes $mode]
+  read_mode_sdc $mode
   set_propagated_clock [all_clocks]
   if { [info_has layer_rc] } {
     source [info_get layer_rc]
