@@ -5,9 +5,20 @@ proc export { args } {
     fail "usage: eco::export -out DIR"
   }
   set out [file normalize [lindex $args 1]]
-  set block [block]
-  set odb [info_get odb]
   set staging $out.partial
+  if { [catch { export_steps $out $staging } message options] } {
+    file delete -force $staging
+    return -options $options $message
+  }
+}
+
+proc export_steps { out staging } {
+  variable loaded_odb
+  if { ![info exists loaded_odb] } {
+    fail "no database was opened with eco::open_block"
+  }
+  set odb $loaded_odb
+  set block [block]
   ensure_empty_folder $staging
 
   # PARASITICS

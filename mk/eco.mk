@@ -1,0 +1,14 @@
+# TCL LAYER
+# tcl-test builds the gcd test bed once and runs the Tcl layer's tests on it.
+TCL_BED := $(BUILD)/tcl-bed
+
+.PHONY: tcl-unit tcl-bed tcl-test
+tcl-unit:
+	mkdir -p $(BUILD)/tcl-unit && cd $(BUILD)/tcl-unit && tclsh $(ROOT)/tests/tcl/unit.tcl
+
+tcl-bed:
+	tests/tcl/bed/build $(TCL_BED)
+
+tcl-test: tcl-bed
+	ECO_TEST_WORK=$(BUILD)/tcl-test tests/tcl/run_tests $(TCL_BED)/block.cfg \
+	  tests/tcl/cases/gcd_buffer_pair.changes tests/tcl/cases/gcd_reclaim.changes
