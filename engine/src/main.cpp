@@ -9,6 +9,8 @@
 #include <iostream>
 #include <map>
 #include <memory>
+#include <set>
+#include <sstream>
 #include <string>
 #include <unordered_set>
 #include <vector>
@@ -235,13 +237,23 @@ int run_patch(const Arguments& arguments) {
   std::vector<RegisterCorrespondence> registers;
   for (const ChangePatch& patch : changes.patches)
     for (const auto& record : patch.registers) registers.push_back({record.instance, record.revised_name, record.complement});
-  bool unmapped = !mapped.unmapped.empty();
+  // Key points may stay different only where their patch left items unmapped
+  std::set<std::string> excused;
+  for (const ReportData::Unmapped& item : mapped.unmapped)
+    for (const Patch& patch : patches.patches)
+      if (patch.name == item.patch) excused.insert(patch.targets.begin(), patch.targets.end());
   ProofSummary proof = session.prove(patched, registers);
-  if (!proof.passed() && !unmapped) {
-    std::string what = proof.failed.empty() ? proof.undecided.front() : proof.failed.front();
-    throw std::runtime_error("mapped patch fails its proof at " + std::to_string(proof.failed.size()) +
-                             " key points, first " + what + "; nothing written");
-  }
+  std::vector<std::string> unexpected;
+  for (const std::vector<std::string>* list : {&proof.failed, &proof.undecided})
+    for (const std::string& point : *list) {
+      bool allowed = false;
+      std::istringstream words(point);
+      for (std::string word; words >> word;) allowed |= excused.count(word) > 0;
+      if (!allowed) unexpected.push_back(point);
+    }
+  if (!unexpected.empty())
+    throw std::runtime_error("mapped patch fails its proof at " + std::to_string(unexpected.size()) +
+                             " key points, first " + unexpected.front() + "; nothing written");
   clock.step("prove");
 
   // REPORT
@@ -273,7 +285,7 @@ int run_patch(const Arguments& arguments) {
   std::string report_text = format_report(report);
 
   publish(arguments.out, {{"changes.eco", change_text}, {"report.txt", report_text}});
-  if (unmapped && !proof.passed())
+  if (!proof.passed())
     std::fprintf(stderr, "eco_engine: %zu items unmapped, so %zu key points stay different (see report.txt)\n",
                  mapped.unmapped.size(), proof.failed.size() + proof.undecided.size());
   return 0;

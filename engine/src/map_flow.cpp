@@ -125,6 +125,10 @@ class Flow {
   bool pin_on_net(const std::string& pin, const std::string& net) const;
   const NetRecord* net_record(const std::string& net) const { return snapshot_.net(net); }
 
+  // DEAD CELLS
+  void refresh_dead();
+  void drop_unplaced();
+
   // PLACEMENT AND ROUTING
   void place(const std::vector<int>& cells);
   int64_t master_width(const std::string& master, int gate_class) const;
@@ -156,6 +160,8 @@ class Flow {
   std::vector<std::string> class_master_;  // master for new cells of each class
   std::vector<int64_t> class_width_;
   std::map<std::string, int> dead_owner_;
+  std::set<std::string> dead_;     // cells dead under the moves that are kept
+  std::vector<bool> pool_off_;     // pool cells that may not be used
 
   std::vector<PatchWork> patches_;
   std::vector<Signal> signals_;
@@ -316,6 +322,25 @@ void Flow::build_patch(PatchWork& work) {
     return "";
   };
 
+  // A moved sink must not sit on the clock path or on a dont-touch cell, so a
+  // clock-control net keeps its function for the clock while its data loads
+  // move.
+  auto refuse_sink = [&](const std::string& pin) -> std::string {
+    int id = netlist_.find_pin(pin);
+    if (id == no_id) return "sink " + pin + " is not in the block";
+    int instance = netlist_.pins[id].instance;
+    if (instance == no_id) return "";
+    const InstanceRecord* record = snapshot_.physical.instance(netlist_.instances[instance].name);
+    if (record && record->has(kDontTouchInstance)) return "sink " + pin + " is on a dont-touch cell";
+    for (int other : netlist_.instances[instance].pins) {
+      if (!netlist_.drives(other) || netlist_.pins[other].net == no_id) continue;
+      const NetRecord* net = net_record(netlist_.nets[netlist_.pins[other].net].name);
+      if (net && (net->kind == NetKind::clock || net->has(kDontTouchNet)))
+        return "sink " + pin + " is on the clock path";
+    }
+    return "";
+  };
+
   // INPUTS
   size_t input_count = patch.inputs.size();
   std::vector<bool> available(input_count, true);
@@ -463,12 +488,10 @@ void Flow::build_patch(PatchWork& work) {
   for (size_t o = 0; o < patch.outputs.size(); ++o) {
     const PatchOutput& output = patch.outputs[o];
     std::string why = refuse_net(output.net);
-    const NetRecord* record = net_record(output.net);
-    if (why.empty() && record && record->has(kClockControl))
-      why = "clock-control net " + output.net + " keeps its function";
-    if (why.empty())
-      for (const std::string& sink : output.sinks)
-        if (!pin_on_net(sink, output.net)) why = "sink " + sink + " is not on net " + output.net;
+    for (const std::string& sink : output.sinks) {
+      if (why.empty()) why = refuse_sink(sink);
+      if (why.empty() && !pin_on_net(sink, output.net)) why = "sink " + sink + " is not on net " + output.net;
+    }
     std::string needs;
     if (why.empty() && blocked(output.literal, needs)) why = "needs " + needs;
     if (!why.empty()) {
@@ -603,6 +626,7 @@ void Flow::build_patch(PatchWork& work) {
   for (const PatchRewire& rewire : patch.rewires) {
     std::string why = refuse_net(rewire.from_net);
     if (why.empty()) why = refuse_net(rewire.to_net);
+    if (why.empty()) why = refuse_sink(rewire.sink);
     if (why.empty() && !pin_on_net(rewire.sink, rewire.from_net))
       why = "sink " + rewire.sink + " is not on net " + rewire.from_net;
     if (why.empty() && netlist_.find_net(rewire.to_net) == no_id) why = "net " + rewire.to_net + " is not in the block";
@@ -613,6 +637,57 @@ void Flow::build_patch(PatchWork& work) {
     int s = block_signal(work, rewire.to_net);
     signals_[s].sinks.push_back({-1, -1, rewire.sink, rewire.from_net});
   }
+}
+
+// DEAD CELLS
+// The logic side names the cells that its whole patch set leaves without
+// loads. Outputs that stay unmapped keep their old loads, and taps add new
+// ones, so deadness is worked out again from the moves that are kept: a
+// listed cell is dead when every load of its outputs is a dead cell too.
+void Flow::refresh_dead() {
+  std::set<std::string> candidates;
+  for (const PatchWork& work : patches_)
+    if (!work.dropped) candidates.insert(work.patch->dead_cells.begin(), work.patch->dead_cells.end());
+
+  std::set<std::string> moved_out;       // pins that leave their nets
+  std::set<std::string> tapped;          // block nets that gain loads
+  for (const Signal& signal : signals_) {
+    if (signal.patch < 0 || patches_[signal.patch].dropped) continue;
+    for (const Sink& sink : signal.sinks)
+      if (sink.cell < 0) moved_out.insert(sink.pin);
+    if (signal.kind == Signal::Kind::block && !signal.sinks.empty()) tapped.insert(signal.net);
+  }
+
+  std::set<std::string> dead = candidates;
+  for (bool changed = true; changed;) {
+    changed = false;
+    for (auto it = dead.begin(); it != dead.end();) {
+      bool live = false;
+      int instance = netlist_.find_instance(*it);
+      if (instance == no_id) live = true;
+      for (int pin : instance == no_id ? std::vector<int>() : netlist_.instances[instance].pins) {
+        if (!netlist_.drives(pin) || netlist_.pins[pin].net == no_id) continue;
+        int net = netlist_.pins[pin].net;
+        if (tapped.count(netlist_.nets[net].name)) live = true;
+        for (int load : netlist_.loads(net)) {
+          if (load == pin || moved_out.count(netlist_.pin_path(load))) continue;
+          int owner = netlist_.pins[load].instance;
+          if (owner == no_id || !dead.count(netlist_.instances[owner].name)) live = true;
+        }
+      }
+      if (live) {
+        it = dead.erase(it);
+        changed = true;
+      } else {
+        ++it;
+      }
+    }
+  }
+  dead_ = dead;
+  pool_off_.assign(pool_.cells.size(), false);
+  for (size_t p = 0; p < pool_.cells.size(); ++p)
+    if (pool_.cells[p].source == PoolCell::Source::reclaimed && !dead_.count(pool_.cells[p].instance))
+      pool_off_[p] = true;
 }
 
 // PLACEMENT
@@ -696,6 +771,8 @@ void Flow::place(const std::vector<int>& cell_list) {
   assign_.congestion_um = congestion_;
   // cells placed outside this list keep their resources
   assign_.pool_taken.assign(pool_.cells.size(), false);
+  for (size_t p = 0; p < pool_off_.size() && p < pool_.cells.size(); ++p)
+    if (pool_off_[p]) assign_.pool_taken[p] = true;
   assign_.segment_taken.assign(pool_.segments.size(), {});
   std::set<int> listed(cell_list.begin(), cell_list.end());
   for (size_t c = 0; c < cells_.size(); ++c) {
@@ -1449,7 +1526,8 @@ void Flow::emit(FlowResult& result) {
   // They leave the netlist's function alone, so their inputs are tied and
   // their outputs freed; they cost nothing and are not counted.
   for (const PoolCell& item : pool_.cells) {
-    if (item.source != PoolCell::Source::reclaimed || used_dead.count(item.instance)) continue;
+    if (item.source != PoolCell::Source::reclaimed || used_dead.count(item.instance) || !dead_.count(item.instance))
+      continue;
     auto owner = dead_owner_.find(item.instance);
     if (owner == dead_owner_.end() || patches_[owner->second].dropped) continue;
     ChangePatch& change = changes[owner->second];
@@ -1502,6 +1580,21 @@ void Flow::emit(FlowResult& result) {
   result.patches = changes;
 }
 
+// A patch with a cell that found no place is dropped whole
+void Flow::drop_unplaced() {
+  for (const Cell& cell : cells_) {
+    if (cell.place.kind != Placement::Kind::none) continue;
+    PatchWork& work = patches_[cell.patch];
+    if (work.dropped) continue;
+    work.dropped = true;
+    std::string reason = cell.place.reason.empty() ? "no place for a patch cell" : cell.place.reason;
+    for (int o : work.outputs_kept) work.unmapped.push_back({work.patch->outputs[o].net, reason});
+    for (size_t r = 0; r < work.register_cell.size(); ++r)
+      if (work.register_cell[r] >= 0) work.unmapped.push_back({work.patch->registers[r].revised_name, reason});
+    work.outputs_kept.clear();
+  }
+}
+
 FlowResult Flow::run() {
   prepare_library();
 
@@ -1519,6 +1612,7 @@ FlowResult Flow::run() {
   for (size_t i = 0; i < pool_.cells.size(); ++i)
     if (pool_.cells[i].source == PoolCell::Source::reclaimed) pool_.cells[i].owner_patch = dead_owner_[pool_.cells[i].instance];
   for (PatchWork& work : patches_) build_patch(work);
+  refresh_dead();
 
   // PLACE AND ROUTE, MOVING CELLS AWAY FROM OVERFLOW
   std::vector<int> all(cells_.size());
@@ -1547,17 +1641,19 @@ FlowResult Flow::run() {
   cells_ = best_cells;
   routed_ = best_route;
 
-  // patches with a cell that found no place are dropped whole
-  for (const Cell& cell : cells_) {
-    if (cell.place.kind != Placement::Kind::none) continue;
-    PatchWork& work = patches_[cell.patch];
-    if (work.dropped) continue;
-    work.dropped = true;
-    std::string reason = cell.place.reason.empty() ? "no place for a patch cell" : cell.place.reason;
-    for (int o : work.outputs_kept) work.unmapped.push_back({work.patch->outputs[o].net, reason});
-    for (size_t r = 0; r < work.register_cell.size(); ++r)
-      if (work.register_cell[r] >= 0) work.unmapped.push_back({work.patch->registers[r].revised_name, reason});
-    work.outputs_kept.clear();
+  drop_unplaced();
+
+  // cells that dropped patches kept alive leave the pool
+  refresh_dead();
+  std::vector<int> evicted;
+  for (size_t c = 0; c < cells_.size(); ++c)
+    if (!patches_[cells_[c].patch].dropped && cells_[c].place.kind == Placement::Kind::pool &&
+        pool_off_[cells_[c].place.pool])
+      evicted.push_back(int(c));
+  if (!evicted.empty()) {
+    for (int c : evicted) cells_[c].place = Placement();
+    place(evicted);
+    drop_unplaced();
   }
 
   // LIMITS, TIMING, HOLD
