@@ -10,13 +10,18 @@ int main() {
     suite.check(differing_registers(context) == data, "case: the revision inverts the bit for the 20 gates only");
     if (!context.outputs.present) return;
 
-    suite.check(targets_of(context.outputs) == data, "targets are the 20 data registers");
+    // With the registers paired in the other phase the outputs are the targets.
+    std::set<std::string> outputs;
+    for (int bit = 0; bit < 20; ++bit) outputs.insert("o[" + std::to_string(bit) + "]");
+    auto targets = targets_of(context.outputs);
+    if (targets.count("o[0]")) check_names(suite, targets, outputs, "targets are the 20 outputs");
+    else check_names(suite, targets, data, "targets are the 20 data registers");
+    check_equivalent(suite, context);
     std::vector<PinRef> select = {{"clk_mux", "A2"}, {"clk_mux", "B2"}, {"sel_inv", "A"}};
     auto changed = changed_pins(context.snapshot.netlist, context.patched.netlist, context.patched.registers,
                                 context.snapshot.library, select);
     suite.check(changed.empty(), "clock-mux select keeps its function" +
                                      (changed.empty() ? "" : ": " + join(changed, 0, ", ")));
     suite.check(operations(context.outputs) >= 1, "change list holds at least one operation");
-    check_equivalent(suite, context);
   });
 }

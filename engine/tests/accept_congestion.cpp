@@ -8,7 +8,7 @@ int main() {
     suite.check(differing_registers(context) == std::set<std::string>{"t_q$_DFF_P_"},
                 "case: the revision changes t_q only");
     if (!context.outputs.present) return;
-    suite.check(targets_of(context.outputs) == std::set<std::string>{"t_q$_DFF_P_"}, "t_q is the only target");
+    check_names(suite, targets_of(context.outputs), {"t_q$_DFF_P_"}, "t_q is the only target");
 
     // Every spare and free site lies above a wall of full edges, so the
     // patch cannot be routed and the report must say where and why.

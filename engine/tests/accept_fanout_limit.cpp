@@ -12,14 +12,26 @@ int main() {
                 "case: net sel sits at its fanout limit of 8");
     if (!context.outputs.present) return;
 
-    suite.check(targets_of(context.outputs) == std::set<std::string>{"t_q$_DFF_P_"}, "t_q is the only target");
+    check_names(suite, targets_of(context.outputs), {"t_q$_DFF_P_"}, "t_q is the only target");
+    // A buffer or inverter may hang on sel only in place of sinks it takes
+    // over, and the patch logic itself never sits on sel.
     std::vector<std::string> taps;
-    for (const auto& words : of_kind(context.outputs.changes, "connect"))
-      if (words.size() == 4 && words[3] == "sel") taps.push_back(join(words));
-    suite.check(taps.empty(), "no sink is connected to sel" + (taps.empty() ? "" : ": " + taps.front()));
+    for (const auto& words : of_kind(context.outputs.changes, "connect")) {
+      if (words.size() != 4 || words[3] != "sel") continue;
+      auto instance = context.patched.netlist.instances.find(split_pin(words[2]).first);
+      int inputs = 0;
+      if (instance != context.patched.netlist.instances.end()) {
+        const LibCell& cell = cell_of(context.snapshot.library, instance->second);
+        for (const auto& pin : cell.pin_order)
+          if (!cell.is_output(pin)) ++inputs;
+      }
+      if (inputs != 1) taps.push_back(join(words));
+    }
+    suite.check(taps.empty(), "patch logic reaches sel only through a buffer or inverter" +
+                                  (taps.empty() ? "" : ": " + taps.front()));
     Connectivity after = connectivity(context.patched.netlist, context.snapshot.library);
     suite.check(after.sinks["sel"].size() <= 8,
-                "sel has at most 8 sinks after the patch (has " + std::to_string(after.sinks["sel"].size()) + ")");
+                "sel keeps at most 8 sinks (has " + std::to_string(after.sinks["sel"].size()) + ")");
     suite.check(operations(context.outputs) >= 1, "change list holds at least one operation");
     check_equivalent(suite, context);
   });

@@ -9,7 +9,7 @@ int main() {
                 "case: the revision changes r_q only, in front of its hold chain");
     if (!context.outputs.present) return;
 
-    suite.check(targets_of(context.outputs) == std::set<std::string>{"r_q$_DFF_P_"}, "r_q is the only target");
+    check_names(suite, targets_of(context.outputs), {"r_q$_DFF_P_"}, "r_q is the only target");
 
     // Only the chain input hold1/A may be rewired.
     const std::set<std::string> chain = {"hold1", "hold2", "hold3", "hold4"};

@@ -10,7 +10,7 @@ int main() {
     suite.check(differing_registers(context) == hold, "case: the revision changes the 64 hold registers only");
     if (!context.outputs.present) return;
 
-    suite.check(targets_of(context.outputs) == hold, "targets are exactly the 64 hold registers");
+    check_names(suite, targets_of(context.outputs), hold, "targets are exactly the 64 hold registers");
     for (int bit = 0; bit < 4; ++bit) {
       std::string name = "cnt_q[" + std::to_string(bit) + "]$_DFF_P_";
       suite.check(!targets_of(context.outputs).count(name), "counter register " + name + " is no target");

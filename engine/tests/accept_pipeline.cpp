@@ -15,11 +15,11 @@ int main() {
     if (suite.check(pairs.size() == 1 && pairs[0].size() == 6, "report has a pairs line")) {
       suite.check(pairs[0][1] == "12", "all 12 registers pair (got " + pairs[0][1] + ")");
       suite.check(pairs[0][2] == "0", "no macro pairs");
-      suite.check(pairs[0][4] == "0" && pairs[0][5] == "0", "no register is left unpaired on either side");
+      suite.check(pairs[0][4] == "0" && pairs[0][5] == "0", "no register is left unpaired on either side (got " + pairs[0][4] + " and " + pairs[0][5] + ")");
     }
 
     // targets
-    suite.check(targets_of(context.outputs) == stage1, "targets are exactly s1_q[0] and s1_q[1]");
+    check_names(suite, targets_of(context.outputs), stage1, "targets are exactly s1_q[0] and s1_q[1]");
     suite.check(targets_of(context.outputs, "changed") == stage1, "both targets are of kind changed");
     for (int stage = 2; stage <= 3; ++stage)
       for (int bit = 0; bit < 4; ++bit) {

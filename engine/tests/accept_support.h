@@ -523,6 +523,8 @@ struct LibCell {
   std::string state_n;
   ExprPtr next_state;
   ExprPtr clocked_on;
+  ExprPtr clear;
+  ExprPtr preset;
   std::string data_pin;
   bool data_inverted = false;
 
@@ -651,6 +653,8 @@ class Library {
         if (cell && in_ff) {
           if (name == "next_state") cell->next_state = ExprParser(text_value).parse();
           if (name == "clocked_on") cell->clocked_on = ExprParser(text_value).parse();
+          if (name == "clear") cell->clear = ExprParser(text_value).parse();
+          if (name == "preset") cell->preset = ExprParser(text_value).parse();
         } else if (cell && !pin_name.empty() && stack.back().type == "pin") {
           LibPin& pin = cell->pins[pin_name];
           if (name == "direction") {
@@ -1277,6 +1281,11 @@ class Simulator {
     return net(found->second);
   }
 
+  uint64_t expression(const std::string& instance, const ExprPtr& expr) {
+    if (!expr) return 0;
+    return evaluate(*expr, [&](const std::string& var) { return pin(instance, var); });
+  }
+
   const std::set<std::string>& problems() const { return problems_; }
   const Connectivity& links() const { return links_; }
 
@@ -1353,11 +1362,15 @@ inline std::set<PinRef> clock_control_pins(const Netlist& netlist, const Library
   return control;
 }
 
+// Asynchronous controls that force the stored bit (the sampled D) to one or zero.
+inline ExprPtr force_one(const LibCell& cell) { return cell.data_inverted ? cell.clear : cell.preset; }
+inline ExprPtr force_zero(const LibCell& cell) { return cell.data_inverted ? cell.preset : cell.clear; }
+
 struct Sink {
+  enum Kind { kPin, kData, kForceOne, kForceZero } kind = kPin;
   std::string label;
   PinRef block;
   PinRef revised;
-  bool inverted = false;
 };
 
 // Compared sinks of the revision and their partners in the block.
@@ -1366,15 +1379,15 @@ inline std::vector<Sink> compared_sinks(const Netlist& block, const Netlist& rev
                                         const std::vector<std::string>& clock_ports,
                                         std::vector<std::string>& unmatched) {
   std::vector<Sink> sinks;
-  std::map<std::string, std::pair<std::string, bool>> partner;
-  for (const auto& [name, binding] : block_registers) partner[binding.key] = {name, binding.inverted};
+  std::map<std::string, std::string> partner;
+  for (const auto& [name, binding] : block_registers) partner[binding.key] = name;
   for (const auto& [bit, direction] : revised.ports) {
     if (direction != "output") continue;
     if (!block.is_port(bit)) {
       unmatched.push_back("port " + bit);
       continue;
     }
-    sinks.push_back({"port " + bit, {"", bit}, {"", bit}, false});
+    sinks.push_back({Sink::kPin, "port " + bit, {"", bit}, {"", bit}});
   }
   for (const auto& [name, instance] : revised.instances) {
     const LibCell& cell = cell_of(library, instance);
@@ -1384,14 +1397,9 @@ inline std::vector<Sink> compared_sinks(const Netlist& block, const Netlist& rev
         unmatched.push_back("register " + name);
         continue;
       }
-      const Instance& partner_instance = block.instances.at(found->second.first);
-      const LibCell& partner_cell = cell_of(library, partner_instance);
-      sinks.push_back({"register " + name + " D", {found->second.first, partner_cell.data_pin}, {name, cell.data_pin},
-                       found->second.second});
-      for (const auto& pin : cell.pin_order) {
-        if (cell.is_output(pin) || cell.is_clock_pin(pin) || pin == cell.data_pin) continue;
-        sinks.push_back({"register " + name + " " + pin, {found->second.first, pin}, {name, pin}, false});
-      }
+      sinks.push_back({Sink::kData, "register " + name + " D", {found->second, ""}, {name, ""}});
+      sinks.push_back({Sink::kForceOne, "register " + name + " set", {found->second, ""}, {name, ""}});
+      sinks.push_back({Sink::kForceZero, "register " + name + " reset", {found->second, ""}, {name, ""}});
     } else if (cell.macro) {
       if (!block.instances.count(name)) {
         unmatched.push_back("macro " + name);
@@ -1399,7 +1407,7 @@ inline std::vector<Sink> compared_sinks(const Netlist& block, const Netlist& rev
       }
       for (const auto& pin : cell.pin_order) {
         if (cell.is_output(pin) || cell.is_clock_pin(pin)) continue;
-        sinks.push_back({"macro " + name + " " + pin, {name, pin}, {name, pin}, false});
+        sinks.push_back({Sink::kPin, "macro " + name + " " + pin, {name, pin}, {name, pin}});
       }
     }
   }
@@ -1408,7 +1416,7 @@ inline std::vector<Sink> compared_sinks(const Netlist& block, const Netlist& rev
       unmatched.push_back("clock control " + control.text());
       continue;
     }
-    sinks.push_back({"clock control " + control.text(), control, control, false});
+    sinks.push_back({Sink::kPin, "clock control " + control.text(), control, control});
   }
   return sinks;
 }
@@ -1424,31 +1432,77 @@ struct Comparison {
   std::vector<std::string> differing;
   std::vector<std::string> unmatched;
   std::set<std::string> problems;
+  std::map<std::string, Binding> bindings;
 };
 
-inline Comparison compare(const Netlist& block, const std::map<std::string, Binding>& block_registers,
+// Compares the block with the revision at every compared sink. With infer
+// set, a register paired by name may take the other phase when that alone
+// makes its own sinks agree, since synthesis may store a bit inverted.
+inline Comparison compare(const Netlist& block, std::map<std::string, Binding> block_registers,
                           const Netlist& revised, const Library& library,
-                          const std::vector<std::string>& clock_ports, int rounds = 64) {
+                          const std::vector<std::string>& clock_ports, const std::set<std::string>& fixed = {},
+                          bool infer = false, int rounds = 64) {
   Comparison result;
-  std::vector<Sink> sinks =
-      compared_sinks(block, revised, library, block_registers, clock_ports, result.unmatched);
-  Simulator left(block, library, block_registers);
-  Simulator right(revised, library, name_bindings(revised, library));
-  std::vector<bool> differs(sinks.size(), false);
-  for (int round = 0; round < rounds; ++round) {
-    left.start(round);
-    right.start(round);
-    for (size_t i = 0; i < sinks.size(); ++i) {
-      uint64_t a = left.pin(sinks[i].block.instance, sinks[i].block.pin);
-      uint64_t b = right.pin(sinks[i].revised.instance, sinks[i].revised.pin);
-      if (sinks[i].inverted) a = ~a;
-      if (a != b) differs[i] = true;
+  for (int pass = 0; pass < (infer ? 12 : 1); ++pass) {
+    result = Comparison();
+    std::vector<Sink> sinks =
+        compared_sinks(block, revised, library, block_registers, clock_ports, result.unmatched);
+    Simulator left(block, library, block_registers);
+    Simulator right(revised, library, name_bindings(revised, library));
+    std::vector<bool> same_phase(sinks.size(), true), other_phase(sinks.size(), true);
+    for (int round = 0; round < rounds; ++round) {
+      left.start(round);
+      right.start(round);
+      for (size_t i = 0; i < sinks.size(); ++i) {
+        const Sink& sink = sinks[i];
+        if (sink.kind == Sink::kPin) {
+          bool equal = left.pin(sink.block.instance, sink.block.pin) == right.pin(sink.revised.instance, sink.revised.pin);
+          same_phase[i] = same_phase[i] && equal;
+          other_phase[i] = same_phase[i];
+          continue;
+        }
+        const Instance& mine = block.instances.at(sink.block.instance);
+        const Instance& theirs = revised.instances.at(sink.revised.instance);
+        const LibCell& my_cell = cell_of(library, mine);
+        const LibCell& their_cell = cell_of(library, theirs);
+        bool inverted = block_registers.at(sink.block.instance).inverted;
+        uint64_t a = 0, a_other = 0, b = 0;
+        if (sink.kind == Sink::kData) {
+          a = left.pin(sink.block.instance, my_cell.data_pin);
+          a_other = ~a;
+          b = right.pin(sink.revised.instance, their_cell.data_pin);
+        } else {
+          bool one = sink.kind == Sink::kForceOne;
+          a = left.expression(sink.block.instance, one ? force_one(my_cell) : force_zero(my_cell));
+          a_other = left.expression(sink.block.instance, one ? force_zero(my_cell) : force_one(my_cell));
+          b = right.expression(sink.revised.instance, one ? force_one(their_cell) : force_zero(their_cell));
+        }
+        if (inverted) std::swap(a, a_other);
+        same_phase[i] = same_phase[i] && a == b;
+        other_phase[i] = other_phase[i] && a_other == b;
+      }
     }
+    std::map<std::string, std::pair<bool, bool>> verdict;
+    for (size_t i = 0; i < sinks.size(); ++i) {
+      if (!same_phase[i]) result.differing.push_back(sinks[i].label);
+      if (sinks[i].kind == Sink::kPin) continue;
+      auto& entry = verdict.emplace(sinks[i].block.instance, std::pair<bool, bool>{true, true}).first->second;
+      entry.first = entry.first && same_phase[i];
+      entry.second = entry.second && other_phase[i];
+    }
+    for (const auto& problem : left.problems()) result.problems.insert("block: " + problem);
+    for (const auto& problem : right.problems()) result.problems.insert("revision: " + problem);
+    result.bindings = block_registers;
+    bool flipped = false;
+    if (infer) {
+      for (const auto& [name, entry] : verdict) {
+        if (entry.first || !entry.second || fixed.count(name)) continue;
+        block_registers[name].inverted = !block_registers[name].inverted;
+        flipped = true;
+      }
+    }
+    if (!flipped) break;
   }
-  for (size_t i = 0; i < sinks.size(); ++i)
-    if (differs[i]) result.differing.push_back(sinks[i].label);
-  for (const auto& problem : left.problems()) result.problems.insert("patched block: " + problem);
-  for (const auto& problem : right.problems()) result.problems.insert("revision: " + problem);
   return result;
 }
 
@@ -1542,6 +1596,7 @@ struct Patched {
   std::set<std::string> added_nets;
   std::set<std::string> touched_instances;
   std::set<std::string> touched_nets;
+  std::set<std::string> recorded;
   std::vector<std::string> violations;
   int operations = 0;
 };
@@ -1746,6 +1801,7 @@ inline Patched apply_changes(const Snapshot& snapshot, const Netlist& revised, c
         violation(join(words) + ": revised register unknown");
       if (words[4] != "+" && words[4] != "-") violation(join(words) + ": phase must be + or -");
       patched.registers[words[2]] = {words[3], words[4] == "-"};
+      patched.recorded.insert(words[2]);
     } else if (kind == "unmapped") {
       if (words.size() < 4) violation(join(words) + ": no reason given");
     } else {
@@ -2043,7 +2099,9 @@ inline Context run_case(Suite& suite, const fs::path& scratch, const std::string
 
 inline void check_equivalent(Suite& suite, Context& context) {
   Comparison result = compare(context.patched.netlist, context.patched.registers, context.revised,
-                              context.snapshot.library, context.snapshot.clock_ports);
+                              context.snapshot.library, context.snapshot.clock_ports, context.patched.recorded,
+                              true);
+  context.patched.registers = result.bindings;
   suite.check(result.problems.empty(),
               "patched block simulates cleanly" + (result.problems.empty() ? "" : ": " + *result.problems.begin()));
   suite.check(result.unmatched.empty(), "every compared sink of the revision has a partner in the patched block" +
@@ -2068,6 +2126,20 @@ inline std::set<std::string> targets_of(const Outputs& outputs, const std::strin
   for (const auto& words : of_kind(outputs.report, "target"))
     if (words.size() == 3 && (kind.empty() || words[2] == kind)) names.insert(words[1]);
   return names;
+}
+
+// Checks a set of names against the expected one and shows the difference.
+inline bool check_names(Suite& suite, const std::set<std::string>& got, const std::set<std::string>& wanted,
+                        const std::string& what) {
+  Words extra, missing;
+  for (const auto& name : got)
+    if (!wanted.count(name)) extra.push_back(name);
+  for (const auto& name : wanted)
+    if (!got.count(name)) missing.push_back(name);
+  std::string detail;
+  if (!extra.empty()) detail += " (extra: " + join(extra, 0, ", ") + ")";
+  if (!missing.empty()) detail += " (missing: " + join(missing, 0, ", ") + ")";
+  return suite.check(extra.empty() && missing.empty(), what + detail);
 }
 
 inline long cells_total(const Outputs& outputs) {
