@@ -1,0 +1,73 @@
+export PLATFORM         = asap7
+export DESIGN_NAME      = fft_top
+export DESIGN_NICKNAME  = fft
+
+FFT_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+FFT_ROOT     := $(abspath $(FFT_FLOW_DIR)/../..)
+
+# SIZE AND SOURCES
+# mk/flow.mk passes FFT_SIZE, FFT_RTL_FILES and FFT_PARAMS; the defaults serve a
+# hand run from ORFS.
+export FFT_SIZE      ?= reduced
+export FFT_PARAMS    ?= $(FFT_ROOT)/tests/cases/fft/$(FFT_SIZE).params
+export FFT_RTL_FILES ?= $(shell $(FFT_FLOW_DIR)/rtl_files.sh $(FFT_ROOT)/tests/cases/fft)
+
+export VERILOG_FILES      = $(FFT_RTL_FILES)
+export VERILOG_TOP_PARAMS = $(shell sed -n 's/^[[:space:]]*\([A-Za-z_][A-Za-z0-9_]*\)[[:space:]]*=[[:space:]]*\([^[:space:]]*\).*/\1 \2/p' $(FFT_PARAMS))
+export SYNTH_HDL_FRONTEND = slang
+
+# The SDC keeps its own path: ORFS drops SDC_FILE after the floorplan, and the
+# tree hook reads the SDC again.
+export FFT_SDC  = $(FFT_FLOW_DIR)/fft.sdc
+export SDC_FILE = $(FFT_SDC)
+
+include $(FFT_FLOW_DIR)/$(FFT_SIZE).mk
+
+# ABC maps for the core clock's period, taken from the SDC's table.
+FFT_SDC_PERIODS = $(shell sed -n 's/^set periods .*$(FFT_SIZE) {\([0-9.]*\) \([0-9.]*\)}.*/\1 \2/p' $(FFT_SDC))
+export ABC_CLOCK_PERIOD_IN_PS = $(word 2,$(or $(FFT_PERIODS_PS),$(FFT_SDC_PERIODS)))
+
+# LIBRARIES AND CORNERS
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+
+FFT_SRAMS = fakeram7_256x32 fakeram7_64x21
+export ADDITIONAL_LEFS = $(foreach ram,$(FFT_SRAMS),$(PLATFORM_DIR)/lef/$(ram).lef)
+export ADDITIONAL_LIBS = $(foreach ram,$(FFT_SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+export LAYER_PARASITICS_FILE = $(FFT_FLOW_DIR)/setRC.tcl
+
+# SYNTHESIS
+# The stock adder map (FAx1, HAxp5) and Yosys's own ABC pass give slow
+# arithmetic on this kit, so both are left out.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS     = -noabc
+
+# The twiddle ROMs (up to 256 words of 32 bits) are mapped to logic.
+export SYNTH_MEMORY_MAX_BITS = 16384
+
+# FLOORPLAN
+export CORE_ASPECT_RATIO = 1
+export CORE_MARGIN       = 2
+export MACRO_PLACE_HALO  = 4 4
+
+# PLACEMENT
+export POST_GLOBAL_PLACE_TCL = $(FFT_FLOW_DIR)/spares.tcl
+
+# CLOCK TREE
+export PRE_CTS_TCL            = $(FFT_FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL           = $(FFT_FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+
+# TIMING REPAIR
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT    = 100
+
+# REPORTS
+# core_clk_sel selects a clock, so the metrics' report_checks -from would not end.
+export SKIP_REPORT_METRICS = 1

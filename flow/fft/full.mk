@@ -1,0 +1,2 @@
+export CORE_UTILIZATION = 55
+export PLACE_DENSITY    = 0.65
