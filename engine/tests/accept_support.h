@@ -2032,8 +2032,19 @@ inline void check_outputs(Suite& suite, Context& context, const Words& extra_arg
                 "cells spare count equals the use_spare records");
     suite.check(added == static_cast<long>(of_kind(outputs.changes, "add_cell").size()),
                 "cells new count equals the add_cell records");
-    suite.check(reclaimed <= static_cast<long>(of_kind(outputs.changes, "reclaim").size()),
-                "cells reclaimed count is covered by reclaim records");
+    Connectivity after = connectivity(context.patched.netlist, snapshot.library);
+    long reused = 0;
+    for (const auto& name : context.patched.reclaimed) {
+      auto instance = context.patched.netlist.instances.find(name);
+      if (instance == context.patched.netlist.instances.end()) continue;
+      const LibCell& cell = cell_of(snapshot.library, instance->second);
+      bool live = false;
+      for (const auto& [pin, net] : instance->second.pins)
+        if (cell.is_output(pin) && after.sinks.count(net) && !after.sinks.at(net).empty()) live = true;
+      if (live) ++reused;
+    }
+    suite.check(reclaimed == reused, "cells reclaimed count equals the reclaimed cells that the patch reuses (" +
+                                         std::to_string(reused) + ")");
   }
   std::multiset<std::string> unmapped_changes, unmapped_report;
   for (const auto& words : of_kind(outputs.changes, "unmapped")) unmapped_changes.insert(join(words, 1));

@@ -1,0 +1,33 @@
+# Engine acceptance cases
+
+Each folder holds a small block over ASAP7 RVT cells: its snapshot as
+`eco::export` would write it, and one or more revised netlists. The tests in
+`engine/tests/accept_*.cpp` copy a snapshot to a scratch folder, form
+`header.txt` from `header.txt.in` by putting `$FLOW_HOME` in place of
+`${FLOW_HOME}`, run `eco_engine patch` and check its change list and report.
+
+Every file here is written by `generate.py`, which reads only the kit's LEF
+for cell sizes and pin positions. We edit the generator and rerun it
+(`python3 tests/cases/engine/generate.py`), never the files themselves, because
+the header template carries the checksum of `netlist.v`.
+
+| case | block | revision | what the test expects |
+| --- | --- | --- | --- |
+| `pipeline` | three register stages of four bits, with port buffers | two stage-1 bits change function | 12 pairs, none unpaired, targets `s1_q[0]` and `s1_q[1]` only |
+| `hold_enable` | 64-bit hold register on AO22 cells fed by `en` and `en_n` buffer branches, and a 4-bit counter on `en` | enable sense inverted, counter kept | 64 targets, at most two cells, no counter cell in the list |
+| `hold_chain` | `r_q` fed through four hold buffers | logic in front of the chain changes | the chain stays, only its input pin moves |
+| `fanout_limit` | net `sel` at its `MAX_FANOUT` of 8 | `t_q` now needs `sel` | `sel` keeps at most 8 sinks, no patch logic on it |
+| `congestion` | every spare and free site sits above a row of full gcell edges | `t_q` needs a new XOR | unmapped item, `blocker` lines on the full edges |
+| `clock_mux` | one register bit drives 20 XOR gates and an AO22 clock mux | the bit is inverted for the gates only | mux select keeps its function |
+| `base` | two clock and reset domains, a state machine, an SRAM | one gate changes (`revised.v`), or one refused change each | a non-empty list, byte-identical reruns, exit code 2 on each refused revision |
+
+The refused revisions of `base` are `revised_syntax.v`, `revised_cell.v`
+(a cell of another threshold voltage), `revised_retime.v`, `revised_fsm.v`
+(one-hot recoding with the same port behaviour), `revised_clock.v`,
+`revised_edge.v`, `revised_reset.v`, `revised_ports.v` and `revised_macro.v`.
+The clock-mux case also has `revised_select.v`, which swaps the mux select.
+Checksum, Liberty and SPEF faults are made by the tests, which edit the formed
+`header.txt`.
+
+The timing records come from a simple delay model (fixed cell delays, a
+500 ps period), so they are consistent with each other but not with a timer.
