@@ -1174,6 +1174,19 @@ def base_revised(change=None):
         design.add("_53_", "AO22x1", {"A1": "_st0_", "A2": "go", "B1": "_st1_", "B2": "_din0_n_", "Y": "_s_next1_"})
         design.add("_54_", "AND2x2", {"A": "_st1_", "B": "din[0]", "Y": "_s_next2_"})
         run, finished = "_st1_", "_st2_"
+    elif change == "fsm_code":
+        # IDLE, RUN and DONE coded 00, 11 and 01 on the same two registers
+        for k in range(2):
+            design.add("state_q[%d]$_DFF_PN0_" % k, "DFFASRHQNx1", {
+                "CLK": clock_a, "D": "_s_next%d_" % k, "RESETN": "rst_a_n", "SETN": high,
+                "QN": "state_qn[%d]" % k})
+            design.add("_4%d_" % k, "INVx1", {"A": "state_qn[%d]" % k, "Y": "_st%d_" % k})
+        design.add("_50_", "AND2x2", {"A": "state_qn[0]", "B": "go", "Y": "_idle_go_"})
+        design.add("_51_", "INVx1", {"A": "din[0]", "Y": "_din0_n_"})
+        design.add("_52_", "OR2x2", {"A": "_idle_go_", "B": "_st1_", "Y": "_s_next0_"})
+        design.add("_53_", "AO21x1", {"A1": "_st1_", "A2": "_din0_n_", "B": "_idle_go_", "Y": "_s_next1_"})
+        design.add("_54_", "AND2x2", {"A": "_st0_", "B": "state_qn[1]", "Y": "_fin_"})
+        run, finished = "_st1_", "_fin_"
     else:
         for k in range(2):
             design.add("state_q[%d]$_DFF_PN0_" % k, "DFFASRHQNx1", {
@@ -1284,7 +1297,7 @@ def case_base():
     case.reset_ports = ["rst_a_n", "rst_b_n"]
     case.macro_libs = ["fakeram7_64x21.lib", "fakeram7_64x25.lib"]
     case.revised["revised.v"] = base_revised("logic")
-    for change in ("retime", "fsm", "clock", "edge", "reset", "ports", "macro"):
+    for change in ("retime", "fsm", "fsm_code", "clock", "edge", "reset", "ports", "macro"):
         case.revised["revised_%s.v" % change] = base_revised(change)
     cell = base_revised(None)
     cell.cells["_43_"][0] = "AO22x1"

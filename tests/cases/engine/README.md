@@ -23,7 +23,8 @@ the header template carries the checksum of `netlist.v`.
 
 The refused revisions of `base` are `revised_syntax.v`, `revised_cell.v`
 (a cell of another threshold voltage), `revised_retime.v`, `revised_fsm.v`
-(one-hot recoding with the same port behaviour), `revised_clock.v`,
+(one-hot recoding with the same port behaviour), `revised_fsm_code.v` (the
+same two registers and resets with other codes), `revised_clock.v`,
 `revised_edge.v`, `revised_reset.v`, `revised_ports.v` and `revised_macro.v`.
 The clock-mux case also has `revised_select.v`, which swaps the mux select.
 Checksum, Liberty and SPEF faults are made by the tests, which edit the formed
