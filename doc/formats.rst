@@ -290,8 +290,10 @@ patch moves. ``cells`` counts every cell that the patch adds or takes from the
 pool, timing cells included, and ``logic`` leaves the timing cells out.
 ``blocker`` lines name each gcell edge that stops a patch from fitting:
 ``CAUSE`` is ``macro``, ``power`` or ``signal``, and ``BOUND`` is the lower
-bound on congestion that the routing rounds proved. The ``baseline`` line is
-written only when the engine is given the baseline's counts.
+bound on congestion that the routing rounds proved. ``BOUND`` is ``inf`` when
+edges with no free track cut a patch net's pins apart, since then no routing
+fits at any congestion. The ``baseline`` line is written only when the engine
+is given the baseline's counts.
 
 Versions
 --------

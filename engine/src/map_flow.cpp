@@ -127,6 +127,7 @@ class Flow {
 
   // DEAD CELLS
   void refresh_dead();
+  void drop_patch(int patch, const std::string& reason);
   void drop_unplaced();
 
   // PLACEMENT AND ROUTING
@@ -170,6 +171,7 @@ class Flow {
   int name_counter_ = 0;
 
   RouteResult routed_;
+  RouteResult blocked_;  // the attempt that made patches drop, for the report
   std::vector<RouteConnection> connections_;
   std::vector<int> connection_signal_;
   std::vector<double> congestion_;
@@ -814,6 +816,7 @@ void Flow::signal_points(int s) {
   signal.point_parent.clear();
   signal.sink_point.assign(signal.sinks.size(), -1);
   if (signal.kind == Signal::Kind::constant || signal.sinks.empty()) return;
+  if (signal.patch >= 0 && patches_[signal.patch].dropped) return;
 
   std::vector<std::pair<int64_t, int64_t>> loads;
   std::vector<int> load_sink;
@@ -915,6 +918,7 @@ void Flow::check_taps() {
   size_t count = signals_.size();
   for (size_t s = 0; s < count; ++s) {
     if (signals_[s].kind != Signal::Kind::block || signals_[s].sinks.empty()) continue;
+    if (patches_[signals_[s].patch].dropped) continue;
     int net = netlist_.find_net(signals_[s].net);
     if (net == no_id) continue;
     int driver = netlist_.driver(net);
@@ -1302,6 +1306,7 @@ void Flow::time_all() {
     for (size_t s = 0; s < signals_.size(); ++s) {
       const Signal& signal = signals_[s];
       if (signal.kind != Signal::Kind::block || signal.sinks.empty()) continue;
+      if (patches_[signal.patch].dropped) continue;
       std::string root_pin = signal.attach_pin;
       int net = netlist_.find_net(signal.net);
       int driver = net == no_id ? no_id : netlist_.driver(net);
@@ -1334,7 +1339,7 @@ void Flow::time_all() {
     // CELLS
     for (int c : order) {
       const Cell& cell = cells_[c];
-      if (cell.output < 0 || cell.master.empty()) continue;
+      if (cell.output < 0 || cell.master.empty() || patches_[cell.patch].dropped) continue;
       const LibertyCell* lib = corner_cell(scene.corner, cell.master);
       Waveform out;
       double load = load_of(cell.output);
@@ -1569,30 +1574,34 @@ void Flow::emit(FlowResult& result) {
         result.slacks.push_back({patches_[p].name, scene.corner, scene.mode, true, patch_hold_[sc][p]});
     }
   }
-  for (const RouteBlocker& blocker : routed_.blockers)
+  const RouteResult& shown = blocked_.blockers.empty() ? routed_ : blocked_;
+  for (const RouteBlocker& blocker : shown.blockers)
     result.blockers.push_back({snapshot_.gcells.layers[blocker.layer].name, blocker.ix, blocker.iy, blocker.capacity,
-                               blocker.usage, blocker.demand, blocker.cause, routed_.lower_bound});
+                               blocker.usage, blocker.demand, blocker.cause, shown.lower_bound});
   for (size_t p = 0; p < patches_.size(); ++p)
     for (const auto& item : changes[p].unmapped) result.unmapped.push_back({patches_[p].name, item.item, item.reason});
-  result.lower_bound = routed_.lower_bound;
-  result.overflow_edges = routed_.overflow_edges;
+  result.lower_bound = shown.lower_bound;
+  result.overflow_edges = shown.overflow_edges;
   result.connections = int(connections_.size());
   result.patches = changes;
 }
 
-// A patch with a cell that found no place is dropped whole
+// A dropped patch leaves every item it kept unmapped, with one reason
+void Flow::drop_patch(int p, const std::string& reason) {
+  PatchWork& work = patches_[p];
+  if (work.dropped) return;
+  work.dropped = true;
+  for (int o : work.outputs_kept) work.unmapped.push_back({work.patch->outputs[o].net, reason});
+  for (size_t r = 0; r < work.register_cell.size(); ++r)
+    if (work.register_cell[r] >= 0) work.unmapped.push_back({work.patch->registers[r].revised_name, reason});
+  for (const PatchRewire& rewire : work.patch->rewires) work.unmapped.push_back({rewire.sink, reason});
+  work.outputs_kept.clear();
+}
+
 void Flow::drop_unplaced() {
-  for (const Cell& cell : cells_) {
-    if (cell.place.kind != Placement::Kind::none) continue;
-    PatchWork& work = patches_[cell.patch];
-    if (work.dropped) continue;
-    work.dropped = true;
-    std::string reason = cell.place.reason.empty() ? "no place for a patch cell" : cell.place.reason;
-    for (int o : work.outputs_kept) work.unmapped.push_back({work.patch->outputs[o].net, reason});
-    for (size_t r = 0; r < work.register_cell.size(); ++r)
-      if (work.register_cell[r] >= 0) work.unmapped.push_back({work.patch->registers[r].revised_name, reason});
-    work.outputs_kept.clear();
-  }
+  for (const Cell& cell : cells_)
+    if (cell.place.kind == Placement::Kind::none)
+      drop_patch(cell.patch, cell.place.reason.empty() ? "no place for a patch cell" : cell.place.reason);
 }
 
 FlowResult Flow::run() {
@@ -1640,6 +1649,21 @@ FlowResult Flow::run() {
   }
   cells_ = best_cells;
   routed_ = best_route;
+
+  // Patches whose nets still overflow after the rounds above found no
+  // assignment that fits; they are left unmapped and the blockers reported.
+  if (!routed_.fits()) {
+    blocked_ = routed_;
+    char bound[32];
+    std::snprintf(bound, sizeof(bound), std::isinf(routed_.lower_bound) ? "%.0f" : "%.3f", routed_.lower_bound);
+    std::string reason = "patch nets do not fit the routing capacity left, " +
+                         std::to_string(routed_.overflow_edges) + " gcell edges over, lower bound on congestion " +
+                         bound + " (see blocker records)";
+    std::set<int> crowded;
+    for (size_t c = 0; c < connections_.size(); ++c)
+      if (routed_.connection_overflow[c] > 0) crowded.insert(signals_[connection_signal_[c]].patch);
+    for (int p : crowded) drop_patch(p, reason);
+  }
 
   drop_unplaced();
 

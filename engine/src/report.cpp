@@ -12,7 +12,8 @@ namespace eco {
 namespace {
 
 std::string fixed(double value, int decimals) {
-  if (!std::isfinite(value)) return "-";
+  if (std::isinf(value)) return value > 0 ? "inf" : "-inf";
+  if (std::isnan(value)) return "-";
   char buffer[64];
   std::snprintf(buffer, sizeof(buffer), "%.*f", decimals, value);
   std::string text = buffer;

@@ -6,6 +6,7 @@
 #include <map>
 #include <queue>
 #include <random>
+#include <set>
 #include <stdexcept>
 #include <thread>
 #include <tuple>
@@ -74,10 +75,11 @@ class PathSearch {
       : grid_(grid), distance_(grid.node_count()), vias_(grid.node_count()),
         previous_(grid.node_count()), stamp_(grid.node_count(), 0) {}
 
+  // An infinite length closes an edge. Returns false when no open path exists.
   template <typename Length>
-  std::vector<uint32_t> run(uint32_t source, uint32_t target, Length length) {
-    std::vector<uint32_t> path;
-    if (source == target) return path;
+  bool run(uint32_t source, uint32_t target, Length length, std::vector<uint32_t>& path) {
+    path.clear();
+    if (source == target) return true;
     ++current_;
     using Key = std::tuple<double, int, uint32_t>;
     std::priority_queue<Key, std::vector<Key>, std::greater<Key>> queue;
@@ -91,6 +93,7 @@ class PathSearch {
       grid_.for_each_neighbour(node, [&](uint32_t next, uint32_t edge) {
         bool via = grid_.is_via(edge);
         double step = length(edge);
+        if (std::isinf(step)) return;
         double reach = distance + step;
         int reach_vias = vias + (via ? 1 : 0);
         if (stamp_[next] != current_ || reach < distance_[next] ||
@@ -100,7 +103,7 @@ class PathSearch {
         }
       });
     }
-    if (stamp_[target] != current_) throw std::runtime_error("gcell graph has no path between two pins");
+    if (stamp_[target] != current_) return false;
     uint32_t node = target;
     while (node != source) {
       uint32_t edge = previous_[node];
@@ -108,7 +111,26 @@ class PathSearch {
       node = other_end(edge, node);
     }
     std::reverse(path.begin(), path.end());
-    return path;
+    return true;
+  }
+
+  // Nodes reachable from `source` over open edges
+  template <typename Open>
+  std::vector<bool> reach(uint32_t source, Open open) const {
+    std::vector<bool> seen(grid_.node_count(), false);
+    std::vector<uint32_t> stack = {source};
+    seen[source] = true;
+    while (!stack.empty()) {
+      uint32_t node = stack.back();
+      stack.pop_back();
+      grid_.for_each_neighbour(node, [&](uint32_t next, uint32_t edge) {
+        if (!seen[next] && open(edge)) {
+          seen[next] = true;
+          stack.push_back(next);
+        }
+      });
+    }
+    return seen;
   }
 
  private:
@@ -180,20 +202,51 @@ RouteResult route_connections(RouteGrid& grid, const std::vector<RouteConnection
   std::vector<PathSearch> searches;
   for (int t = 0; t < thread_count; ++t) searches.emplace_back(grid);
 
+  // Edges with no residual track are closed: the patch may not use them, so
+  // they take no part in the flow and carry no length in the bound.
   size_t planar = grid.planar_count();
-  std::vector<double> capacity(planar);
-  for (size_t e = 0; e < planar; ++e) capacity[e] = std::max<double>(grid.residual(uint32_t(e)), options.blocked_capacity);
+  auto open = [&](uint32_t edge) { return edge >= planar || grid.residual(edge) > 0; };
+  std::vector<double> capacity(planar, 0.0);
+  for (size_t e = 0; e < planar; ++e) capacity[e] = std::max(0, grid.residual(uint32_t(e)));
+
+  // CONNECTIVITY
+  // A connection whose pins no open path joins cannot fit at any congestion.
+  // The closed edges between the two sides are its blockers.
+  std::vector<char> linked(count, 1);  // written from several threads
+  std::map<uint32_t, int> cut_demand;
+  parallel_for(count, thread_count, searches, [&](size_t i, PathSearch& search) {
+    std::vector<uint32_t> path;
+    linked[i] = search.run(sources[i], targets[i], [&](uint32_t edge) {
+      return open(edge) ? 1.0 : std::numeric_limits<double>::infinity();
+    }, path);
+  });
+  for (size_t i = 0; i < count; ++i) {
+    if (linked[i]) continue;
+    std::vector<bool> near = searches[0].reach(sources[i], open);
+    std::vector<bool> far = searches[0].reach(targets[i], open);
+    std::set<uint32_t> cut, boundary;
+    for (uint32_t node = 0; node < grid.node_count(); ++node) {
+      if (!near[node]) continue;
+      grid.for_each_neighbour(node, [&](uint32_t next, uint32_t edge) {
+        if (near[next] || open(edge)) return;
+        boundary.insert(edge);
+        if (far[next]) cut.insert(edge);
+      });
+    }
+    for (uint32_t edge : cut.empty() ? boundary : cut) ++cut_demand[edge];
+    result.lower_bound = std::numeric_limits<double>::infinity();
+  }
 
   // FRACTIONAL ROUNDS (L1 to L8)
-  // Edges past the grid's last column or row get no weight, so the lengths
-  // are normalised over real edges only.
+  // Only real edges carry weight, so the lengths are normalised over them.
   std::vector<double> weight(planar, 0.0);
   double total = 0;
   for (size_t e = 0; e < planar; ++e) {
     int ix, iy;
     grid.edge_cell(uint32_t(e), ix, iy);
     bool horizontal = cells.layers[grid.edge_layer(uint32_t(e))].horizontal;
-    if (horizontal ? ix + 1 < cells.count_x : iy + 1 < cells.count_y) {
+    bool real = horizontal ? ix + 1 < cells.count_x : iy + 1 < cells.count_y;
+    if (real && capacity[e] > 0) {
       weight[e] = 1.0;
       total += 1.0;
     }
@@ -203,8 +256,9 @@ RouteResult route_connections(RouteGrid& grid, const std::vector<RouteConnection
   std::vector<int> round_load(planar, 0);
   std::vector<double> summed_load(planar, 0.0);
   std::vector<uint32_t> touched;
-  double rho = 0;
+  double rho = 1.0;
   std::mt19937_64 random(options.seed);
+  double fractional_bound = 0;
 
   auto overflow_of = [&](const std::vector<std::vector<uint32_t>>& paths, std::vector<int>& load) {
     load.assign(planar, 0);
@@ -217,23 +271,26 @@ RouteResult route_connections(RouteGrid& grid, const std::vector<RouteConnection
     return overflow;
   };
 
-  std::vector<std::vector<uint32_t>> chosen;
+  std::vector<std::vector<uint32_t>> chosen(count);
   std::vector<int> load;
   int best_overflow = std::numeric_limits<int>::max();
+  bool any_linked = std::find(linked.begin(), linked.end(), 1) != linked.end();
 
-  for (int round = 1; round <= options.max_rounds; ++round) {
+  for (int round = 1; any_linked && round <= options.max_rounds; ++round) {
     double scale = total;
     auto length = [&](uint32_t edge) {
       if (edge >= planar) return 0.0;  // vias carry no capacity constraint
+      if (capacity[edge] <= 0) return std::numeric_limits<double>::infinity();
       return weight[edge] / (scale * capacity[edge]);
     };
     parallel_for(count, thread_count, searches, [&](size_t i, PathSearch& search) {
-      round_paths[i] = search.run(sources[i], targets[i], length);
+      if (linked[i]) search.run(sources[i], targets[i], length, round_paths[i]);
     });
 
     touched.clear();
     double bound = 0;
     for (size_t i = 0; i < count; ++i) {
+      if (!linked[i]) continue;
       ++counts[i][round_paths[i]];
       for (uint32_t edge : round_paths[i]) {
         if (edge >= planar) continue;
@@ -241,15 +298,13 @@ RouteResult route_connections(RouteGrid& grid, const std::vector<RouteConnection
         bound += length(edge);
       }
     }
-    result.lower_bound = std::max(result.lower_bound, bound);
+    fractional_bound = std::max(fractional_bound, bound);
     result.rounds = round;
 
     // Width from the first round's worst ratio, at least one. The update
-    // caps load / (rho c) at one, so the lower bound is unaffected.
-    if (round == 1) {
-      rho = 1.0;
+    // caps load / (rho c) at one, which leaves the lower bound valid.
+    if (round == 1)
       for (uint32_t edge : touched) rho = std::max(rho, round_load[edge] / capacity[edge]);
-    }
     for (uint32_t edge : touched) {
       double use = std::min(1.0, round_load[edge] / (rho * capacity[edge]));
       double grown = weight[edge] * (1.0 + options.epsilon * use);
@@ -261,7 +316,7 @@ RouteResult route_connections(RouteGrid& grid, const std::vector<RouteConnection
 
     // AVERAGE AND ROUND (L8, L9)
     bool last = round == options.max_rounds;
-    bool proved_short = result.lower_bound > 1.0;
+    bool proved_short = fractional_bound > 1.0;
     if (round % options.check_every != 0 && !last && !proved_short) continue;
     double fractional = 0;
     for (size_t e = 0; e < planar; ++e)
@@ -270,6 +325,7 @@ RouteResult route_connections(RouteGrid& grid, const std::vector<RouteConnection
 
     std::vector<std::vector<uint32_t>> picked(count);
     for (size_t i = 0; i < count; ++i) {
+      if (!linked[i]) continue;
       uint64_t draw = random() % uint64_t(round);
       for (const auto& [path, times] : counts[i]) {
         if (draw < uint64_t(times)) {
@@ -286,31 +342,44 @@ RouteResult route_connections(RouteGrid& grid, const std::vector<RouteConnection
     }
     if (overflow == 0 || proved_short) break;
   }
+  result.lower_bound = std::max(result.lower_bound, fractional_bound);
 
   // RIP-UP AND REROUTE
+  // Negotiated costs with a history term; unlinked connections take the
+  // cheapest way through closed edges so that their wire can still be timed.
   std::vector<double> history(planar, 0.0);
-  int overflow = overflow_of(chosen, load);
+  overflow_of(chosen, load);
+  auto cost = [&](uint32_t edge) {
+    if (edge >= planar) return 0.5;
+    double base = 1.0 + history[edge];
+    if (load[edge] + 1 > grid.residual(edge)) base += 1000.0;
+    return base;
+  };
+  for (size_t i = 0; i < count; ++i) {
+    if (linked[i]) continue;
+    searches[0].run(sources[i], targets[i], cost, chosen[i]);
+    for (uint32_t edge : chosen[i])
+      if (edge < planar) ++load[edge];
+  }
+  auto over = [&](uint32_t edge) { return edge < planar && load[edge] > 0 && load[edge] > grid.residual(edge); };
+  int overflow = 0;
+  for (size_t e = 0; e < planar; ++e) overflow += over(uint32_t(e));
   for (int pass = 0; pass < options.ripup_passes && overflow > 0; ++pass) {
     for (size_t e = 0; e < planar; ++e)
-      if (load[e] > 0 && load[e] > grid.residual(uint32_t(e))) history[e] += 1.0;
+      if (over(uint32_t(e))) history[e] += 1.0;
     for (size_t i = 0; i < count; ++i) {
+      if (!linked[i]) continue;
       bool hit = false;
-      for (uint32_t edge : chosen[i])
-        if (edge < planar && load[edge] > grid.residual(edge)) hit = true;
+      for (uint32_t edge : chosen[i]) hit |= over(edge);
       if (!hit) continue;
       for (uint32_t edge : chosen[i])
         if (edge < planar) --load[edge];
-      auto cost = [&](uint32_t edge) {
-        if (edge >= planar) return 0.5;
-        double base = 1.0 + history[edge];
-        if (load[edge] + 1 > grid.residual(edge)) base += 1000.0;
-        return base;
-      };
-      chosen[i] = searches[0].run(sources[i], targets[i], cost);
+      searches[0].run(sources[i], targets[i], cost, chosen[i]);
       for (uint32_t edge : chosen[i])
         if (edge < planar) ++load[edge];
     }
-    overflow = overflow_of(chosen, load);
+    overflow = 0;
+    for (size_t e = 0; e < planar; ++e) overflow += over(uint32_t(e));
   }
 
   // RESULT
@@ -324,21 +393,25 @@ RouteResult route_connections(RouteGrid& grid, const std::vector<RouteConnection
         ++path.vias;
       } else {
         path.layer_length[layer] += double(cells.layers[layer].horizontal ? cells.step_x : cells.step_y);
-        if (load[edge] > grid.residual(edge)) ++result.connection_overflow[i];
+        if (over(edge)) ++result.connection_overflow[i];
       }
     }
+    if (!linked[i]) result.connection_overflow[i] = std::max(1, result.connection_overflow[i]);
   }
-  result.overflow_edges = overflow;
-  for (size_t e = 0; e < planar; ++e) {
-    if (load[e] == 0 || load[e] <= grid.residual(uint32_t(e))) continue;
+  std::map<uint32_t, int> demand;
+  for (size_t e = 0; e < planar; ++e)
+    if (over(uint32_t(e))) demand[uint32_t(e)] = load[e];
+  for (const auto& [edge, cut] : cut_demand) demand[edge] = std::max(demand[edge], cut);
+  result.overflow_edges = int(demand.size());
+  for (const auto& [edge, need] : demand) {
     RouteBlocker blocker;
-    blocker.layer = grid.edge_layer(uint32_t(e));
-    grid.edge_cell(uint32_t(e), blocker.ix, blocker.iy);
-    const GcellEdge& edge = cells.edge(blocker.layer, blocker.ix, blocker.iy);
-    blocker.capacity = edge.capacity;
-    blocker.usage = edge.usage;
-    blocker.demand = load[e];
-    blocker.cause = blocker_cause(edge);
+    blocker.layer = grid.edge_layer(edge);
+    grid.edge_cell(edge, blocker.ix, blocker.iy);
+    const GcellEdge& record = cells.edge(blocker.layer, blocker.ix, blocker.iy);
+    blocker.capacity = record.capacity;
+    blocker.usage = record.usage;
+    blocker.demand = need;
+    blocker.cause = blocker_cause(record);
     result.blockers.push_back(blocker);
   }
   return result;

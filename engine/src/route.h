@@ -19,7 +19,6 @@ struct RouteOptions {
   int max_rounds = 48;
   int check_every = 6;           // rounds between rounding attempts
   int ripup_passes = 12;
-  double blocked_capacity = 0.1; // stands in for a residual of zero or less
   uint64_t seed = 1;
   int threads = 1;
 };
@@ -40,7 +39,8 @@ struct RouteBlocker {
 
 struct RouteResult {
   std::vector<RoutePath> paths;  // one for each connection
-  double lower_bound = 0;        // proved lower bound on the fractional congestion
+  double lower_bound = 0;        // proved lower bound on the fractional congestion;
+                                 // infinite when closed edges cut a connection
   double fractional = 0;         // congestion of the averaged rounds
   int rounds = 0;
   int overflow_edges = 0;

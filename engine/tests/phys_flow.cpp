@@ -325,6 +325,8 @@ int main() {
     for (const auto& blocker : blocked.blockers) CHECK(blocker.demand > 0 && blocker.capacity == blocker.usage);
     for (const auto& blocker : blocked.blockers)
       CHECK(blocker.cause == "macro" || blocker.cause == "power" || blocker.cause == "signal");
+    CHECK(blocked.spare + blocked.added == 0);
+    CHECK(!blocked.unmapped.empty() && blocked.unmapped[0].reason.find("do not fit") != std::string::npos);
   }
 
   // SNAPSHOT FAULTS
