@@ -165,5 +165,31 @@ class Compare(unittest.TestCase):
         self.assertIn("not proved equal", out)
 
 
+class Band(unittest.TestCase):
+    def setUp(self):
+        self.folder = Path(tempfile.mkdtemp())
+        write_run(self.folder / "start")
+
+    def tearDown(self):
+        shutil.rmtree(self.folder)
+
+    def band(self, *reruns):
+        return subprocess.run([str(ROOT / "scripts" / "judge" / "band"), str(self.folder / "start"), *map(str, reruns)],
+                              capture_output=True, text=True)
+
+    def test_largest_deviation_of_the_reruns(self):
+        write_run(self.folder / "one", endpoints=dict(ENDPOINTS, **{"r2/D": (-0.008, 0.030)}))
+        write_run(self.folder / "two", endpoints=dict(ENDPOINTS, **{"r2/D": (-0.002, 0.030)}))
+        result = self.band(self.folder / "one", self.folder / "two")
+        self.assertEqual(result.returncode, 0, result.stderr)
+        self.assertIn("func\tslow\tsetup\t0.003000\t0.003000", result.stdout)
+        self.assertIn("func\tfast\thold\t0.000000\t0.000000", result.stdout)
+
+    def test_missing_rerun_fails(self):
+        result = self.band(self.folder / "nowhere")
+        self.assertEqual(result.returncode, 1)
+        self.assertEqual(result.stdout, "")
+
+
 if __name__ == "__main__":
     unittest.main()
