@@ -1645,6 +1645,7 @@ inline Patched apply_changes(const Snapshot& snapshot, const Netlist& revised, c
   for (const auto& [name, instance] : netlist.instances)
     for (const auto& [pin, net] : instance.pins) known_nets.insert(net);
   std::vector<std::array<long, 4>> new_boxes;
+  std::map<std::pair<std::string, std::string>, std::string> opened;
 
   auto protected_net = [&](const std::string& net) {
     auto kind = snapshot.net_kind.find(net);
@@ -1693,6 +1694,19 @@ inline Patched apply_changes(const Snapshot& snapshot, const Netlist& revised, c
         violation(join(words) + ": instance may not be reclaimed");
       patched.reclaimed.insert(words[2]);
       patched.touched_instances.insert(words[2]);
+      // The replay opens the outputs of a reclaimed cell itself.
+      auto instance = netlist.instances.find(words[2]);
+      if (instance != netlist.instances.end()) {
+        const LibCell& cell = cell_of(library, instance->second);
+        for (auto pin = instance->second.pins.begin(); pin != instance->second.pins.end();) {
+          if (cell.is_output(pin->first)) {
+            opened[{words[2], pin->first}] = pin->second;
+            pin = instance->second.pins.erase(pin);
+          } else {
+            ++pin;
+          }
+        }
+      }
     } else if (kind == "add_cell" && words.size() == 7) {
       const std::string& name = words[2];
       const std::string& master = words[3];
@@ -1766,6 +1780,11 @@ inline Patched apply_changes(const Snapshot& snapshot, const Netlist& revised, c
       patched.touched_instances.insert(instance);
       auto& pins = netlist.instances[instance].pins;
       auto current = pins.find(pin);
+      auto was_open = opened.find({instance, pin});
+      if (kind == "disconnect" && current == pins.end() && was_open != opened.end() && was_open->second == net) {
+        opened.erase(was_open);
+        continue;
+      }
       if (kind == "disconnect") {
         if (current == pins.end() || current->second != net)
           violation(join(words) + ": pin is not on that net");
