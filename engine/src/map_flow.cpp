@@ -123,6 +123,8 @@ class Flow {
   std::string unique_net(const std::string& stem);
   std::string unique_instance(const std::string& stem);
   bool pin_on_net(const std::string& pin, const std::string& net) const;
+  bool at_limit(const std::string& net) const;
+  std::string equivalent_net(const std::string& net, bool& inverted) const;
   const NetRecord* net_record(const std::string& net) const { return snapshot_.net(net); }
 
   // DEAD CELLS
@@ -287,6 +289,74 @@ bool Flow::pin_on_net(const std::string& pin, const std::string& net) const {
   return std::find(record.aliases.begin(), record.aliases.end(), net) != record.aliases.end();
 }
 
+// One more load of about a pin's capacitance breaks a limit at some scene
+bool Flow::at_limit(const std::string& net) const {
+  const double pin_cap = 1.0;  // fF, a typical input pin
+  for (const Scene& scene : snapshot_.scenes) {
+    auto found = scene.nets.find(net);
+    if (found == scene.nets.end()) continue;
+    const NetTiming& timing = found->second;
+    if (!std::isnan(timing.max_fanout) && timing.fanout + 1 > timing.max_fanout) return true;
+    if (!std::isnan(timing.max_cap) && timing.load_cap + pin_cap > timing.max_cap) return true;
+  }
+  return false;
+}
+
+// Nearest net of the same buffer tree (through buffers and inverters, up and
+// down, a few levels) that is not frozen and has room for one more load.
+std::string Flow::equivalent_net(const std::string& net, bool& inverted) const {
+  struct Step {
+    int net;
+    bool inverted;
+    int depth;
+  };
+  int start = netlist_.find_net(net);
+  if (start == no_id) return "";
+  auto single_stage = [&](int instance) {
+    const LibertyCell* cell = netlist_.instances[instance].cell;
+    return cell && (cell->kind == CellKind::buffer || cell->kind == CellKind::inverter);
+  };
+  std::vector<Step> queue = {{start, false, 0}};
+  std::set<int> seen = {start};
+  std::vector<Step> found;
+  for (size_t k = 0; k < queue.size(); ++k) {
+    Step step = queue[k];
+    if (step.net != start) {
+      const NetRecord* record = net_record(netlist_.nets[step.net].name);
+      bool frozen = record && (record->frozen() || record->kind == NetKind::reset);
+      if (!frozen && !at_limit(netlist_.nets[step.net].name)) found.push_back(step);
+    }
+    if (step.depth >= 4) continue;
+    auto visit = [&](int next, bool flip) {
+      if (next == no_id || seen.count(next) || netlist_.nets[next].constant >= 0) return;
+      seen.insert(next);
+      queue.push_back({next, step.inverted != flip, step.depth + 1});
+    };
+    int driver = netlist_.driver(step.net);
+    if (driver != no_id && netlist_.pins[driver].instance != no_id && single_stage(netlist_.pins[driver].instance)) {
+      int instance = netlist_.pins[driver].instance;
+      bool flip = netlist_.instances[instance].cell->kind == CellKind::inverter;
+      for (int pin : netlist_.instances[instance].pins)
+        if (!netlist_.drives(pin)) visit(netlist_.pins[pin].net, flip);
+    }
+    for (int load : netlist_.loads(step.net)) {
+      int instance = netlist_.pins[load].instance;
+      if (instance == no_id || !single_stage(instance)) continue;
+      bool flip = netlist_.instances[instance].cell->kind == CellKind::inverter;
+      for (int pin : netlist_.instances[instance].pins)
+        if (netlist_.drives(pin)) visit(netlist_.pins[pin].net, flip);
+    }
+  }
+  if (found.empty()) return "";
+  std::stable_sort(found.begin(), found.end(), [&](const Step& a, const Step& b) {
+    if (a.depth != b.depth) return a.depth < b.depth;
+    if (a.inverted != b.inverted) return !a.inverted;
+    return netlist_.nets[a.net].name < netlist_.nets[b.net].name;
+  });
+  inverted = found[0].inverted;
+  return netlist_.nets[found[0].net].name;
+}
+
 int Flow::block_signal(PatchWork& work, const std::string& net) {
   auto found = work.block_signal.find(net);
   if (found != work.block_signal.end()) return found->second;
@@ -344,7 +414,11 @@ void Flow::build_patch(PatchWork& work) {
   };
 
   // INPUTS
-  size_t input_count = patch.inputs.size();
+  // An input on a frozen net, or on a net already at its fanout or
+  // capacitance limit, is read from another net of its buffer tree instead,
+  // in either phase; the cover absorbs a phase change.
+  std::vector<PatchInput> inputs = patch.inputs;
+  size_t input_count = inputs.size();
   std::vector<bool> available(input_count, true);
   std::vector<std::string> input_reason(input_count);
   std::vector<int> register_of_input(input_count, -1);
@@ -352,9 +426,20 @@ void Flow::build_patch(PatchWork& work) {
     if (patch.registers[r].q_input < input_count) register_of_input[patch.registers[r].q_input] = int(r);
   for (size_t i = 0; i < input_count; ++i) {
     if (register_of_input[i] >= 0) continue;
-    const std::string& net = patch.inputs[i].net;
+    const std::string net = inputs[i].net;
     std::string why = refuse_net(net);
-    if (netlist_.find_net(net) == no_id) why = "input net " + net + " is not in the block";
+    if (netlist_.find_net(net) == no_id) {
+      why = "input net " + net + " is not in the block";
+    } else if (!why.empty() || at_limit(net)) {
+      bool inverted = false;
+      std::string other = equivalent_net(net, inverted);
+      if (!other.empty()) {
+        inputs[i].net = other;
+        inputs[i].complement = inputs[i].complement != inverted;
+        inputs[i].attach_pin.clear();
+        why.clear();
+      }
+    }
     if (!why.empty()) {
       available[i] = false;
       input_reason[i] = why;
@@ -376,7 +461,7 @@ void Flow::build_patch(PatchWork& work) {
   std::vector<std::vector<Storage>> storages(patch.registers.size());
   std::vector<std::string> register_d_pin(patch.registers.size());
   std::vector<bool> raw_inverted(input_count, false);
-  for (size_t i = 0; i < input_count; ++i) raw_inverted[i] = patch.inputs[i].complement;
+  for (size_t i = 0; i < input_count; ++i) raw_inverted[i] = inputs[i].complement;
   work.register_master.assign(patch.registers.size(), "");
   for (size_t r = 0; r < patch.registers.size(); ++r) {
     const PatchRegister& reg = patch.registers[r];
@@ -547,8 +632,8 @@ void Flow::build_patch(PatchWork& work) {
   work.input_signal.assign(input_count, -1);
   for (size_t i = 0; i < input_count; ++i) {
     if (!available[i] || register_of_input[i] >= 0) continue;
-    int s = block_signal(work, patch.inputs[i].net);
-    if (!patch.inputs[i].attach_pin.empty()) signals_[s].attach_pin = patch.inputs[i].attach_pin;
+    int s = block_signal(work, inputs[i].net);
+    if (!inputs[i].attach_pin.empty()) signals_[s].attach_pin = inputs[i].attach_pin;
     work.input_signal[i] = s;
   }
 

@@ -231,8 +231,8 @@ int main() {
   CHECK(orphan.spare == 0);
 
   // FANOUT LIMIT
-  // ebuf carries two loads against a limit of two. A tap on it must go
-  // through a buffer, which also takes one existing load.
+  // ebuf carries two loads against a limit of two. Its buffer reads e, which
+  // has room, so the patch reads e instead and needs no cell for the limit.
   PatchSet tap;
   {
     Patch patch;
@@ -246,12 +246,31 @@ int main() {
   }
   FlowResult third = run(design, tap);
   std::string third_text = format_change_list(list_of(design, third));
-  CHECK(third.timing >= 1);
+  CHECK(third.timing == 0);
+  CHECK(third_text.find(" ebuf\n") == std::string::npos);
+  CHECK(third_text.find(" e\n") != std::string::npos);
   {
     Netlist patched = design.block;
     apply_changes(patched, list_of(design, third), *design.corners["slow"]);
-    int net = patched.find_net("ebuf");
-    CHECK(net != no_id && patched.loads(net).size() <= 2);
+    CHECK(patched.loads(patched.find_net("ebuf")).size() == 2);
+  }
+
+  // With e and w (its inverted copy behind u_l0) at their own limits, the
+  // tap goes through a buffer, which also takes one existing load so that
+  // ebuf keeps two.
+  {
+    Design tight;
+    load(tight, folder);
+    for (Scene& scene : tight.snapshot.scenes) {
+      scene.nets["e"].max_fanout = 1;
+      scene.nets["w"].max_fanout = 1;
+    }
+    FlowResult buffered = run(tight, tap);
+    CHECK(buffered.timing >= 1);
+    Netlist patched = tight.block;
+    apply_changes(patched, list_of(tight, buffered), *tight.corners["slow"]);
+    CHECK(patched.loads(patched.find_net("ebuf")).size() <= 2);
+    CHECK(patched.loads(patched.find_net("e")).size() == 1);
   }
 
   // HOLD
