@@ -288,6 +288,51 @@ proc validate_changes { changes start_odb held_nets } {
       lappend errors "spare $owner is wired by the list but not taken by use_spare"
     }
   }
+  # Every net that the list touches ends with one driver, or with no pin.
+  set final [dict create]
+  dict for {pin net_name} $connection {
+    if { $net_name ne "" && ![string match tie? $net_name] } {
+      dict lappend final $net_name $pin
+    }
+  }
+  set touched [lsort -unique [concat [dict keys $final] [lmap {pin name} $connection { set name }]]]
+  foreach net_name $touched {
+    if { $net_name eq "" || [string match tie? $net_name] } {
+      continue
+    }
+    set pins {}
+    if { [dict exists $final $net_name] } {
+      set pins [dict get $final $net_name]
+    }
+    set drivers 0
+    set port_pins 0
+    set net [find_net $net_name]
+    if { $net ne "NULL" } {
+      foreach iterm [$net getITerms] {
+        set pin [pin_name $iterm]
+        if { ![dict exists $connection $pin] } {
+          lappend pins $pin
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        incr port_pins
+        if { [$bterm getIoType] eq "INPUT" } {
+          incr drivers
+        }
+      }
+    }
+    foreach pin $pins {
+      if { [pin_direction $pin $new_insts] eq "OUTPUT" } {
+        incr drivers
+      }
+    }
+    if { $drivers > 1 } {
+      lappend errors "net $net_name would have $drivers drivers"
+    } elseif { $drivers == 0 && [llength $pins] + $port_pins > 0 } {
+      lappend errors "net $net_name would have loads and no driver"
+    }
+  }
+
   if { [llength $errors] } {
     fail "$path refused:\n  [join $errors "\n  "]"
   }
