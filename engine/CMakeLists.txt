@@ -13,7 +13,7 @@ find_package(ZLIB REQUIRED)
 find_library(CADICAL_LIBRARY cadical REQUIRED)
 find_path(CADICAL_INCLUDE cadical.hpp REQUIRED)
 find_path(LEMON_INCLUDE lemon/list_graph.h REQUIRED)
-find_library(LEMON_LIBRARY emon REQUIRED)
+find_library(LEMON_LIBRARY NAMES lemon emon REQUIRED)
 
 # ENGINE LIBRARY
 file(GLOB ENGINE_SOURCES CONFIGURE_DEPENDS ${CMAKE_SOURCE_DIR}/src/*.cpp)
