@@ -68,11 +68,14 @@ foreach fifo {u_in_fifo u_out_fifo} {
 }
 
 # Stored words are read two read-side cycles after their pointer crosses. The
-# input FIFO's words feed the core, the output FIFO's words the output ports.
-# In the io mode both sides run on clk_io and the input words are timed as
-# ordinary paths.
-set_max_delay -ignore_clock_latency $crossing_bound -from [get_cells u_in_fifo.memory*] -to [get_clocks clk_core]
-set_false_path -hold -from [get_cells u_in_fifo.memory*] -to [get_clocks clk_core]
+# input FIFO's words feed the core's registers, the output FIFO's words the
+# output ports. The bound holds in the io mode too, where both sides run on
+# clk_io, since the FIFOs are built as asynchronous in every mode.
+set input_words [get_cells u_in_fifo.memory*]
+set core_side [delete_from_list [all_registers] $input_words]
+set_max_delay -ignore_clock_latency $crossing_bound -from $input_words -to $core_side
+set_false_path -hold -from $input_words -to $core_side
+set output_words [get_cells u_out_fifo.memory*]
 set fifo_outputs [get_ports {out_re out_im out_channel out_index out_last}]
-set_max_delay -ignore_clock_latency $crossing_bound -from [get_cells u_out_fifo.memory*] -to $fifo_outputs
-set_false_path -hold -from [get_cells u_out_fifo.memory*] -to $fifo_outputs
+set_max_delay -ignore_clock_latency $crossing_bound -from $output_words -to $fifo_outputs
+set_false_path -hold -from $output_words -to $fifo_outputs

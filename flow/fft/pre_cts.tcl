@@ -17,3 +17,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::info FLW 910 "[llength $::fft_sram_clocks] SRAM clock pins held back from the tree"
+
+# TREE MODE
+# The tree is built in the io mode, where clk_io reaches both domains through
+# the mux, so that the builder balances the two domains' registers against
+# each other. post_cts.tcl reads the SDC again, which restores the func mode.
+set_case_analysis 1 [get_ports core_clk_sel]
