@@ -1,0 +1,46 @@
+kind = "block"
+kit = "asap7"
+cells = 5000
+
+[timing]
+max_delay_ns = 0.8
+
+[[timing.clock]]
+name = "*"
+period_ns = 0.8
+uncertainty_ns = [0.01, 0.02]
+
+[[timing.port]]
+name = "*"
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_in_fifo.wr_gray", "u_in_fifo.wr_binary", "u_in_fifo.rd_gray", "u_in_fifo.rd_binary",
+        "u_out_fifo.wr_gray", "u_out_fifo.wr_binary", "u_out_fifo.rd_gray", "u_out_fifo.rd_binary"]
+gated_by = ["u_io_peer.stages", "u_core_peer.stages"]
+reason = "Gray pointers of the two clock-crossing FIFOs; synthesis may keep a pointer's top bit in its binary count, and the FIFO clear comes from the local peer synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_in_fifo.memory", "u_out_fifo.memory"]
+reason = "FIFO words, read only behind a synchronised write pointer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_io_n", "rst_core_n", "u_io_reset.stages", "u_core_reset.stages"]
+reason = "outside reset pins, and each domain's synchronised reset clearing the other domain's peer synchroniser"
+
+[[crossing]]
+scheme = "static"
+from = ["core_clk_sel"]
+reason = "the core clock select changes only while the core is held in reset"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram7_64x21"
