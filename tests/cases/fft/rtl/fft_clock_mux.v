@@ -1,0 +1,12 @@
+// Core clock select between the functional clock and the stream clock.
+module fft_clock_mux (
+  input  wire clk_core,
+  input  wire clk_io,
+  input  wire select,
+  output wire clock
+);
+
+  // Plain mux on purpose: the select is static and only changes while the core is in reset.
+  assign clock = select ? clk_io : clk_core;
+
+endmodule
