@@ -23,6 +23,13 @@ models=("$here"/tb/fakeram7_*.v)
 # LINT
 verilator --lint-only -Wall --top-module fft_top "${generics[@]}" \
   "$here/tb/lint_waivers.vlt" "${rtl[@]}" "${models[@]}"
+# The flow reads the RTL through slang, so elaborate it there as well.
+[ -n "${FLOW_HOME:-}" ] || { echo "FLOW_HOME is not set" >&2; exit 1; }
+lib=$FLOW_HOME/platforms/asap7/lib/NLDM
+slang_params=$(sed -n 's/^\([A-Za-z_0-9]*\)=\(.*\)$/-G \1=\2/p' "$params" | tr '\n' ' ')
+yosys -q -p "read_liberty -lib $lib/fakeram7_256x32.lib; read_liberty -lib $lib/fakeram7_64x21.lib;
+             read_slang ${rtl[*]} --top fft_top $slang_params; hierarchy -check -top fft_top" > "$work/slang.log" 2>&1 \
+  || { tail -20 "$work/slang.log"; exit 1; }
 echo "lint clean"
 
 # BUILD

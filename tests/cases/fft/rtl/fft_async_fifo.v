@@ -20,14 +20,20 @@ module fft_async_fifo #(
 
   localparam ADDR_BITS = $clog2(DEPTH);
 
-  // WRITE SIDE
   reg  [DATA_BITS-1:0] memory [0:DEPTH-1];
   reg  [ADDR_BITS:0]   wr_binary;
   reg  [ADDR_BITS:0]   wr_gray;
   reg  [ADDR_BITS:0]   wr_sync1;           // read pointer, first stage
   reg  [ADDR_BITS:0]   wr_sync2;
   wire [ADDR_BITS:0]   wr_binary_next = wr_binary + 1'b1;
+  reg  [ADDR_BITS:0]   rd_binary;
+  reg  [ADDR_BITS:0]   rd_gray;
+  reg  [ADDR_BITS:0]   rd_sync1;           // write pointer, first stage
+  reg  [ADDR_BITS:0]   rd_sync2;
+  wire [ADDR_BITS:0]   rd_binary_next = rd_binary + 1'b1;
   integer              i;
+
+  // WRITE SIDE
 
   assign wr_full = wr_gray == {~wr_sync2[ADDR_BITS:ADDR_BITS-1], wr_sync2[ADDR_BITS-2:0]};
 
@@ -60,12 +66,6 @@ module fft_async_fifo #(
     end
 
   // READ SIDE
-  reg  [ADDR_BITS:0]   rd_binary;
-  reg  [ADDR_BITS:0]   rd_gray;
-  reg  [ADDR_BITS:0]   rd_sync1;           // write pointer, first stage
-  reg  [ADDR_BITS:0]   rd_sync2;
-  wire [ADDR_BITS:0]   rd_binary_next = rd_binary + 1'b1;
-
   assign rd_empty = rd_gray == rd_sync2;
   assign rd_data  = memory[rd_binary[ADDR_BITS-1:0]];
 

@@ -66,13 +66,16 @@ module fft_twiddle #(
     end
   endfunction
 
+  wire [WIDTH-1:0] saturated_re = saturate(shifted_re);
+  wire [WIDTH-1:0] saturated_im = saturate(shifted_im);
+
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       out_re <= {WIDTH{1'b0}};
       out_im <= {WIDTH{1'b0}};
     end else if (step) begin
-      out_re <= saturate(shifted_re);
-      out_im <= saturate(shifted_im);
+      out_re <= saturated_re;
+      out_im <= saturated_im;
     end
 
 endmodule
