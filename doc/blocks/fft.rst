@@ -1,0 +1,298 @@
+The FFT block
+-------------
+
+The first test block is a streaming FFT for ASAP7. It transforms ``CHANNELS``
+channels of ``POINTS``-point complex frames, interleaved sample by sample on
+one radix-2\ :sup:`2` single-delay-feedback (R2\ :sup:`2`\ SDF) pipeline, and
+returns each frame in natural bin order. The sample streams run on ``clk_io``
+and the pipeline on a core clock of its own, with a Gray-pointer asynchronous
+FIFO in each direction. The top module is ``fft_top`` and the RTL is in
+``tests/cases/fft/rtl``.
+
+Parameters
+~~~~~~~~~~
+
+================== ====== ======= =============================================
+parameter          full   reduced meaning
+================== ====== ======= =============================================
+``CHANNELS``       4      2       channels, a power of two, at least 2
+``POINTS``         256    16      points of each transform, a power of four
+``WIDTH``          16     8       bits of each of re and im
+``FIFO_DEPTH``     16     4       entries of each clock-crossing FIFO
+``SRAM_MIN_DELAY`` 64     32      feedback delays of this many samples or more
+                                  use SRAM, shorter ones use flip-flops
+``REORDER_SRAM``   1      1       output reorder buffer in SRAM
+================== ====== ======= =============================================
+
+The values are kept in ``tests/cases/fft/full.params`` and
+``reduced.params``, one ``NAME=VALUE`` a line, and every script reads them from
+there. The twiddle ROMs are generated for the sizes that these files name, so
+a new ``POINTS`` or ``WIDTH`` needs ``gen_twiddle_rom.py`` to be run again.
+
+Ports
+~~~~~
+
+================= ==== ============ ==========================================
+port              dir  width        description
+================= ==== ============ ==========================================
+``clk_io``        in   1            stream clock
+``clk_core``      in   1            functional core clock
+``rst_io_n``      in   1            reset of the stream domain, active low
+``rst_core_n``    in   1            reset of the core domain, active low
+``core_clk_sel``  in   1            static: 0 runs the core from ``clk_core``,
+                                    1 from ``clk_io``
+``cfg_valid``     in   1            a configuration write is offered
+``cfg_ready``     out  1            the write is taken at this edge
+``cfg_addr``      in   2            register address
+``cfg_data``      in   16           register value
+``in_valid``      in   1            an input sample is offered
+``in_ready``      out  1            the sample is taken at this edge
+``in_re``         in   ``WIDTH``    real part, two's complement
+``in_im``         in   ``WIDTH``    imaginary part
+``in_last``       in   1            last sample of the frame
+``out_valid``     out  1            an output bin is offered
+``out_ready``     in   1            the receiver takes it at this edge
+``out_re``        out  ``WIDTH``    real part
+``out_im``        out  ``WIDTH``    imaginary part
+``out_channel``   out  log2 C       channel of the bin
+``out_index``     out  log2 N       bin number
+``out_last``      out  1            last bin of the frame
+================= ==== ============ ==========================================
+
+Every port except the clocks, resets and ``core_clk_sel`` belongs to
+``clk_io``. A transfer happens at a rising edge of ``clk_io`` where valid and
+ready are both high.
+
+Frames
+~~~~~~
+
+A frame holds ``CHANNELS * POINTS`` samples, channel interleaved: sample
+``n * CHANNELS + c`` of the stream is point ``n`` of channel ``c``. The output
+is interleaved in the same way in natural order, so the bins appear as
+``k * CHANNELS + c`` with ``out_index = k`` and ``out_channel = c``, and
+``out_last`` marks the final bin of the frame.
+
+A frame ends at ``in_last`` or after its full length, whichever comes first.
+A short frame is padded with zeros to the full length. When ``in_last`` is
+missing on the final sample, the next sample simply starts a new frame. Each
+input frame gives exactly one output frame, and frames leave in the order they
+came in.
+
+Configuration
+~~~~~~~~~~~~~
+
+======= ============ ======= ==================================================
+address field        reset   function
+======= ============ ======= ==================================================
+0       bit 0        0       inverse transform
+0       bit 1        0       truncate instead of rounding
+1       bits N-1:0   all 1   halve at butterfly ``b`` when bit ``b`` is set,
+                             else saturate; bit 0 is the first butterfly
+2, 3                         ignored
+======= ============ ======= ==================================================
+
+The registers live in the ``clk_io`` domain. Their values travel through the
+input FIFO with every sample, and a frame uses the values in force when its
+first sample is transferred. A write therefore never changes a frame that has
+started, and a write in the same cycle as a first sample applies to the next
+frame.
+
+Arithmetic
+~~~~~~~~~~
+
+The transform is a decimation-in-frequency FFT with ``log2(POINTS)``
+butterflies. Butterfly ``b`` pairs points that are ``POINTS / 2^(b+1)`` apart
+and works in ``WIDTH + 1`` bits. Its sum and difference are halved when the
+scale bit is set, adding one before the shift unless truncation is selected,
+and are then saturated to ``WIDTH`` bits. With every scale bit set the result
+is the DFT divided by ``POINTS``.
+
+Butterflies come in pairs (BF2I then BF2II). The BF2II of a pair multiplies its
+second operand by ``-j`` where the BF2I had produced a difference, which is a
+swap of re and im with a sign change folded into the adder. After the BF2II of
+each pair but the last, a complex multiplier applies the twiddle
+``W_M^(n3 (k1 + 2 k2))``, where ``M`` is the BF2I's block length, ``k1`` and
+``k2`` are the two butterfly bits of the position and ``n3`` the position within
+the quarter block. Twiddles have ``WIDTH - 1`` fraction bits, rounded half away
+from zero and clipped to ``±(2^(WIDTH-1) - 1)``. Each of the four products is
+exact, the sums are rounded by adding ``2^(WIDTH-2)`` (unless truncating),
+shifted right by ``WIDTH - 1`` and saturated.
+
+The inverse transform swaps re and im on the way in and on the way out, so it
+gives the inverse DFT with the same scaling.
+
+Pipeline
+~~~~~~~~
+
+The core advances every stage together by one step, in which it takes one
+sample from the input FIFO and may write one bin to the output FIFO. A step
+happens when the output FIFO has room and there is a sample to take, a zero to
+pad with, or a flush to run. Each butterfly has a feedback delay of
+``CHANNELS * POINTS / 2^(b+1)`` steps, and a twiddle multiplier adds two steps.
+A position counter at each point of the pipeline gives the slot and the frame
+(modulo four) seen there, and the frame number selects the frame's
+configuration and its valid flag from a four-entry table.
+
+The SDF output is in bit-reversed order. The reorder buffer holds one frame and
+is used in place. Even frames are written at their arrival slot and odd frames
+at the bit-reversed slot, and each location is read just before it is
+overwritten, which yields the older frame in natural order. A frame therefore
+leaves about two frames of steps after it entered.
+
+The pipeline only moves while samples arrive, so the last frame of a burst
+would stay inside. When the input FIFO is empty at a frame boundary while a
+valid frame is still in flight, the core runs a frame of zeros that is marked
+invalid and never written to the output. A new frame that arrives during such a
+flush waits until the flush frame is complete.
+
+Clocks and modes
+~~~~~~~~~~~~~~~~
+
+The module ``fft_clock_mux`` (instance ``u_clock_mux``) selects the core clock
+with a plain RTL multiplexer. The block has two modes:
+
+* func (``core_clk_sel = 0``): the core runs on ``clk_core``, normally faster
+  than ``clk_io``.
+* io (``core_clk_sel = 1``): the core runs on ``clk_io``.
+
+``core_clk_sel`` may change only while ``rst_core_n`` is asserted, because the
+mux is not glitch-free. The clock periods are set by the flow at its clock
+limit.
+
+The crossings between the domains are:
+
+* the Gray-coded read and write pointers of both FIFOs, each through two
+  flip-flops of the receiving domain,
+* the FIFO storage, written in the source domain and read in the destination
+  domain only at entries that the synchronised pointers show as full,
+* the reset state of each domain, seen by the other through a two-flop chain
+  (``u_io_peer``, ``u_core_peer``).
+
+Resets
+~~~~~~
+
+Each domain has its own reset, asserted asynchronously and released after two
+cycles of its own clock (``u_io_reset``, ``u_core_reset``). Every register of a
+domain is reset by that domain's reset. Each reset must be held for at least
+four cycles of the slower clock.
+
+The peer chains are cleared at once by either domain's internal reset and
+release two cycles of their own clock after both domains are out of reset.
+``in_ready``, ``out_valid`` and ``cfg_ready`` are low whenever the io peer chain
+is clear, so no port accepts a transfer while either domain is in reset, and
+they fall in the same instant as the reset is asserted.
+
+A reset of the core domain alone clears the pipeline, the frame table and the
+core side of both FIFOs. The io side sees the core in reset and holds its FIFO
+pointers at zero, so both FIFOs are empty on both sides. The configuration
+registers keep their values.
+
+A reset of the io domain alone clears the configuration registers to their
+reset values and the io side of both FIFOs. The core sees the io domain in
+reset, empties its side of both FIFOs and marks every frame in flight invalid.
+Once the io domain is back, the core pads the frame it was taking in with zeros
+to its end before it takes new samples.
+
+In both cases every frame whose ``out_last`` was not transferred before the
+reset was asserted is lost. Bins of such a frame that were transferred earlier
+stand. After the reset, the first sample taken starts a new frame. In the
+testbench ``in_ready`` returned two to four ``clk_io`` cycles after the end of a
+reset.
+
+SRAM use
+~~~~~~~~
+
+The fakeram7 macros are single-port, with read data one cycle after the read.
+Every buffer that must read and write in one step is therefore split into two
+banks used alternately, and the read data is held in flip-flops while the
+pipeline stalls.
+
+* A feedback delay of ``D`` steps uses two banks of ``D/2`` words. Step ``t``
+  writes bank ``t mod 2`` and reads the other bank one step ahead.
+* The reorder buffer uses two banks of half a frame, selected by bit 0 of the
+  channel, so consecutive steps alternate banks. Each write is made one step
+  after the read of its address, when the other bank is being read.
+
+==================== ======= =========== ===================================
+buffer               samples banks       macros (full)
+==================== ======= =========== ===================================
+butterfly 0 delay    512     2 x 256     2 fakeram7_256x32
+butterfly 1 delay    256     2 x 128     2 fakeram7_256x32
+butterfly 2 delay    128     2 x 64      2 fakeram7_256x32
+butterfly 3 delay    64      2 x 32      2 fakeram7_256x32
+butterflies 4 to 7   60      flip-flops
+reorder buffer       1024    2 x 512     4 fakeram7_256x32
+==================== ======= =========== ===================================
+
+A sample is ``2 * WIDTH`` = 32 bits, one word of fakeram7_256x32. The reduced
+block keeps its delays (16, 8, 4 and 2 samples) in flip-flops and its reorder
+buffer in two fakeram7_64x21 macros, using 16 of their 64 words and 16 of their
+21 bits. We accept the partly used macros so that each configuration has the
+macro count that the requirements ask for (12 and 2).
+
+Derived sizes
+~~~~~~~~~~~~~
+
+Cell counts come from ``synth_cells.sh`` (Yosys, flattened, RVT slow-corner
+Liberty, macros as black boxes), before buffering, repair and the clock tree.
+
+================================= ============== ==============
+figure                            full           reduced
+================================= ============== ==============
+standard cells after synthesis    38,813         5,821
+of which flip-flops               4,472          975
+standard-cell area (µm²)          5,516          887
+SRAM macros                       12 x 256x32    2 x 64x21
+macro area from the LEF (µm²)     12 x 351.1 =   2 x 61.7 =
+                                  4,213          123
+core area at 65 % (µm²)           about 14,970   about 1,550
+spare cells at 2 %                about 780      about 120
+================================= ============== ==============
+
+The macro areas are the LEF sizes (8.36 x 42.0 µm and 5.51 x 11.2 µm). The
+core area is the sum of standard-cell and macro area divided by 0.65, about
+122 µm and 39 µm on a side. It leaves out the macro halos, so the flow's own
+floorplan is larger. The flow's buffering, repair and clock tree add to the
+synthesis count, so we expect the routed full block near the 45,000 cells of
+the requirement. We did not pad or trim the design to reach it. The
+twelve 16 x 16 multipliers, the flip-flop delays and the two FIFOs make up most
+of the full count.
+
+Verification
+~~~~~~~~~~~~
+
+``tests/cases/fft/run_smoke.sh reduced`` (or ``full``) lints the RTL with
+Verilator ``-Wall``, elaborates it through ``read_slang``, builds the testbench
+with Verilator and runs it. The lint waivers are in ``tb/lint_waivers.vlt``,
+each with its reason. ``synth_cells.sh reduced`` (or ``full``) prints the cell
+and macro counts.
+
+The testbench (``tb/fft_tb.sv``) checks every output bin, channel, index and
+last flag against a bit-exact frame model (``tb/fft_model.svh``). Before it
+starts, the model itself is compared with a floating-point DFT divided by
+``POINTS``, forward and inverse. The bench runs:
+
+* random frames in func mode with ``clk_core`` drifting between 58 % and 72 %
+  of the ``clk_io`` period, then in io mode,
+* random stalls on ``in_valid`` and ``out_ready``, short frames, frames without
+  ``in_last`` and configuration writes between and inside frames,
+* a reset of each domain alone in each mode, in mid-frame with frames in
+  flight, with a sample, a configuration write and ``out_ready`` already
+  offered in the first cycle after the reset ends,
+* a check at every edge that no port is ready while either reset is asserted.
+
+After a reset the bench drops exactly the frames that the rule above loses and
+expects the next frame it sends to be the next one out. The memory models
+(``tb/fakeram7_*.v``) start with random contents. The run prints PASS or FAIL
+and exits non-zero on failure. The script then runs the bench again with
+``+inject_fault``, which flips one output bit on its way to the checker, and
+fails unless the bench reports FAIL.
+
+================= ================ ================= ======================
+configuration     frames checked   wall time (s)     of which simulation
+================= ================ ================= ======================
+reduced           395              14                under 1
+full              26               12                about 1
+================= ================ ================= ======================
+
+Most of the wall time is the Verilator build.
