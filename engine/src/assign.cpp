@@ -409,9 +409,12 @@ std::vector<Placement> assign_cells(const std::vector<PlaceCell>& cells, const R
             const FreeSegment& segment = pool.segments[candidate.index];
             int64_t used = 0;
             for (const auto& [x0, x1] : options.segment_taken[candidate.index]) used += x1 - x0;
-            int64_t widest = 0;
-            for (const PlaceCell& each : cells) widest = std::max(widest, each.new_width);
-            room = std::max<int64_t>(0, (segment.x1 - segment.x0 - used) / std::max<int64_t>(1, widest));
+            // counted in the narrowest new cell; legalisation below catches
+            // a segment that the flow fills past its width
+            int64_t narrowest = 0;
+            for (const PlaceCell& each : cells)
+              if (each.new_width > 0 && (narrowest == 0 || each.new_width < narrowest)) narrowest = each.new_width;
+            room = std::max<int64_t>(0, (segment.x1 - segment.x0 - used) / std::max<int64_t>(1, narrowest));
           }
           add_arc(node, sink, room, 0);
           found = resource_node.emplace(key, node).first;
@@ -464,6 +467,32 @@ std::vector<Placement> assign_cells(const std::vector<PlaceCell>& cells, const R
       result[i].x = x;
       result[i].y = segment.y;
       result[i].orient = segment.orient;
+    }
+    // A cell that lost its gap to legalisation takes the nearest gap left
+    for (size_t i = 0; i < count; ++i) {
+      if (result[i].kind != Placement::Kind::none || cells[i].flop || cells[i].new_master.empty() ||
+          cells[i].new_width <= 0)
+        continue;
+      std::vector<std::pair<double, int>> order;
+      for (int s = 0; s < int(pool.segments.size()); ++s) {
+        const FreeSegment& segment = pool.segments[s];
+        if (segment.x1 - segment.x0 < cells[i].new_width) continue;
+        int64_t x = std::clamp(ideal[i].first, segment.x0, segment.x1);
+        order.push_back({distance_um(ideal[i].first, ideal[i].second, x, segment.y + segment.height / 2, dbu), s});
+      }
+      std::sort(order.begin(), order.end());
+      for (const auto& [distance, s] : order) {
+        const FreeSegment& segment = pool.segments[s];
+        int64_t x = 0;
+        if (!fit_in_segment(segment, taken[s], ideal[i].first - cells[i].new_width / 2, cells[i].new_width, x)) continue;
+        taken[s].push_back({x, x + cells[i].new_width});
+        result[i].kind = Placement::Kind::site;
+        result[i].segment = s;
+        result[i].x = x;
+        result[i].y = segment.y;
+        result[i].orient = segment.orient;
+        break;
+      }
     }
     for (size_t i = 0; i < count; ++i)
       if (result[i].kind == Placement::Kind::none && result[i].reason.empty())

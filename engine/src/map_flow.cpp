@@ -1309,6 +1309,13 @@ void Flow::time_all() {
     // wire tree of a signal: node 0 at the root, one node per point
     auto wire = [&](int s, double& total_cap, std::vector<double>& delay) {
       const Signal& signal = signals_[s];
+      if (signal.points.empty()) {
+        // no placed pins to route between: pin loads only
+        total_cap = 0;
+        for (const Sink& sink : signal.sinks) total_cap += pin_cap(sink);
+        delay.clear();
+        return;
+      }
       std::vector<WireNode> tree(signal.points.size());
       for (size_t p = 1; p < signal.points.size(); ++p) {
         tree[p].parent = signal.point_parent[p];
@@ -1367,7 +1374,7 @@ void Flow::time_all() {
       for (size_t k = 0; k < signal.sinks.size(); ++k) {
         int p = signal.sink_point.size() > k ? signal.sink_point[k] : -1;
         Waveform wave = root;
-        double d = p >= 0 ? delay[p] : 0.0;
+        double d = p >= 0 && p < int(delay.size()) ? delay[p] : 0.0;
         wave.shift(d, d);
         for (int rf = 0; rf < 2; ++rf) wave.slew[rf] = degraded_slew(root.slew[rf], d);
         at_sink[s][k] = wave;
