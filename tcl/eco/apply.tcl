@@ -39,7 +39,7 @@ proc apply_steps { changes_path start out staging } {
   set changes [read_changes $changes_path]
   set held [held_nets $start [file join $staging .held]]
   validate_changes $changes $start $held
-  note "change list valid: [llength [dict get $changes operations]] operations"
+  note "change list valid: [llength [dict get $changes operations]] operations [elapsed $timer]"
 
   # EDITS
   lassign [edit $changes] touched new_cells
@@ -52,10 +52,12 @@ proc apply_steps { changes_path start out staging } {
     }
   }
   refill $new_cells
+  note "edits done [elapsed $timer]"
 
   # ROUTING
   set routed [route_patch $staging $patch_nets $held]
   check_routed $patch_nets
+  note "patch routed and spliced [elapsed $timer]"
 
   # RESULTS
   set block [block]
@@ -63,7 +65,9 @@ proc apply_steps { changes_path start out staging } {
   write_def [file join $staging eco.def]
   write_verilog -remove_cells [physical_only_masters] [file join $staging eco.v]
   set spefs [extract $staging [dict keys [info_get corners]]]
+  note "extracted [elapsed $timer]"
   set scenes [time_scenes [file join $staging eco.odb] $spefs [file join $staging .timing]]
+  note "timed every corner and mode [elapsed $timer]"
   set timing "celje-eco-timing 1\n"
   set summary ""
   foreach scene $scenes {
@@ -81,7 +85,7 @@ proc apply_steps { changes_path start out staging } {
   write_text [file join $staging routed.txt] "[join [lsort $routed] \n]\n"
   file delete -force [file join $staging .timing] [file join $staging .route] [file join $staging .held]
   publish_folder $staging $out
-  note "applied in [expr {([clock milliseconds] - $timer) / 1000}] s, results in $out"
+  note "applied, results in $out [elapsed $timer]"
 }
 
 # HELD NETS
@@ -235,7 +239,7 @@ proc edit { changes } {
 
   # New cells get their supplies from the database's own connection rules.
   if { [llength $new_cells] } {
-    global_connect
+    connect_supplies
   }
 
   # Nets left with no pin at all are removed.
@@ -284,6 +288,14 @@ proc tie_net { iterm value } {
   return $net
 }
 
+# Dont-touch spares are skipped with one warning each; they were joined
+# when the flow made them.
+proc connect_supplies {} {
+  suppress_message ODB 383
+  global_connect
+  unsuppress_message ODB 383
+}
+
 # FILL
 # Fill under new cells is taken out, and every gap is filled again.
 proc refill { new_cells } {
@@ -307,7 +319,7 @@ proc refill { new_cells } {
     note "removed $removed fill cells under new cells"
     if { [llength [info_get fill_cells]] } {
       filler_placement -prefix ECO_FILL_ [info_get fill_cells]
-      global_connect
+      connect_supplies
     }
   }
 }

@@ -48,6 +48,14 @@ proc read_block { path } {
         }
         dict set info mode_env $mode $settings
       }
+      env {
+        foreach setting $values {
+          if { ![regexp {^([A-Za-z_][A-Za-z0-9_]*)=(.*)$} $setting -> name value] } {
+            fail "$path line $number: '$setting' is not NAME=VALUE"
+          }
+          set ::env($name) $value
+        }
+      }
       fill_cells - route_layers - clock_route_layers - tie_high - tie_low {
         dict set info $key $values
       }
@@ -123,10 +131,15 @@ proc suppress_liberty_noise {} {
 
 # A mode's constraints may select themselves by environment variables
 # (SIGNOFF_MODE=io), which the block description gives on the mode line.
+#
+# The layout is routed, so the tree is built: constraints that budget ports
+# from the measured clock arrival (signoff's at_mean_arrival) read
+# ::clock_tree_built, and need the parasitics read before them.
 proc read_mode_sdc { mode } {
   foreach {name value} [info_get mode_env $mode] {
     set ::env($name) $value
   }
+  set ::clock_tree_built 1
   read_sdc [info_get modes $mode]
 }
 
@@ -136,14 +149,14 @@ proc load_scene { corner mode spef } {
   foreach lib [info_get corners $corner] {
     read_liberty $lib
   }
-  read_mode_sdc $mode
-  set_propagated_clock [all_clocks]
   if { [info_has layer_rc] } {
     source [info_get layer_rc]
   }
   if { $spef ne "" } {
     read_spef $spef
   }
+  read_mode_sdc $mode
+  set_propagated_clock [all_clocks]
 }
 
 }

@@ -13,6 +13,7 @@ proc export { args } {
 }
 
 proc export_steps { out staging } {
+  set timer [clock milliseconds]
   variable loaded_odb
   if { ![info exists loaded_odb] } {
     fail "no database was opened with eco::open_block"
@@ -55,6 +56,7 @@ proc export_steps { out staging } {
   }
   write_text [file join $staging timing.txt] "celje-eco-timing 1\n$timing"
   file delete -force $timing_work
+  note "timed [elapsed $timer]"
 
   # NETLIST AND LAYOUT RECORDS
   note "writing netlist and layout records"
@@ -64,8 +66,9 @@ proc export_steps { out staging } {
   set kinds [net_kinds $clock_nets]
   write_nets [file join $staging nets.txt] $kinds
   write_keypoints [file join $staging keypoints.txt] $clock_lines
-  note "counting gcell capacity and usage"
+  note "records written [elapsed $timer]"
   write_gcells_file [file join $staging gcells.txt]
+  note "gcell capacity and usage counted [elapsed $timer]"
 
   # HEADER
   set header "celje-eco-snapshot 1\n"
@@ -85,7 +88,7 @@ proc export_steps { out staging } {
   write_text [file join $staging header.txt] $header
 
   publish_folder $staging $out
-  note "snapshot written to $out"
+  note "snapshot written to $out [elapsed $timer]"
 }
 
 proc write_gcells_file { path } {

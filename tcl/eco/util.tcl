@@ -10,6 +10,10 @@ proc note { message } {
   flush stdout
 }
 
+proc elapsed { start } {
+  return [format "(%.1f s)" [expr {([clock milliseconds] - $start) / 1000.0}]]
+}
+
 # CHECKSUMS
 proc sha256 { path } {
   if { ![file isfile $path] } {
