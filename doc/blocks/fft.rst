@@ -276,9 +276,10 @@ starts, the model itself is compared with a floating-point DFT divided by
   of the ``clk_io`` period, then in io mode,
 * random stalls on ``in_valid`` and ``out_ready``, short frames, frames without
   ``in_last`` and configuration writes between and inside frames,
-* a reset of each domain alone in each mode, in mid-frame with frames in
-  flight, with a sample, a configuration write and ``out_ready`` already
-  offered in the first cycle after the reset ends,
+* a reset of one domain alone in every fifth frame or so, alternating between
+  the domains (16 resets in the reduced run, 6 in the full run), in mid-frame
+  with frames in flight, with a sample, a configuration write and
+  ``out_ready`` already offered in the first cycle after the reset ends,
 * a check at every edge that no port is ready while either reset is asserted.
 
 After a reset the bench drops exactly the frames that the rule above loses and
@@ -291,8 +292,8 @@ fails unless the bench reports FAIL.
 ================= ================ ================= ======================
 configuration     frames checked   wall time (s)     of which simulation
 ================= ================ ================= ======================
-reduced           395              14                under 1
-full              26               12                about 1
+reduced           382              14                under 1
+full              24               12                about 1
 ================= ================ ================= ======================
 
 Most of the wall time is the Verilator build.

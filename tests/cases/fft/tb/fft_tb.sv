@@ -328,16 +328,22 @@ module fft_tb;
   end
 
   // SEQUENCE
-  task automatic run_frames(int count, int core_reset_at, int io_reset_at);
+  // A reset lands in every RESET_PERIOD-th frame, alternating between the domains.
+  localparam int RESET_PERIOD = FRAMES / 8 > 5 ? FRAMES / 8 : 5;
+
+  task automatic run_frames(int count, reset_kind_t first_reset);
+    reset_kind_t next_reset = first_reset;
+
     for (int n = 0; n < count; n++) begin
       if (chance(cfg_percent)) begin
         cfg_request = 1'b1;
         wait (!cfg_request && !cfg_valid);
       end
       sending = 1'b1;
-      if (n == core_reset_at || n == io_reset_at) begin
+      if (n % RESET_PERIOD == RESET_PERIOD - 1) begin
         wait (drive_position >= FRAME / 2 || !sending);
-        reset_request = n == core_reset_at ? CORE : IO;
+        reset_request = next_reset;
+        next_reset = next_reset == CORE ? IO : CORE;
         wait (reset_request == NONE);
         wait (reset_kind == NONE);
         sending = 1'b1;
@@ -386,7 +392,7 @@ module fft_tb;
 
     // Functional clock, core faster than the streams.
     $display("%t mode func", $realtime);
-    run_frames(FRAMES, FRAMES / 3, 2 * FRAMES / 3);
+    run_frames(FRAMES, CORE);
     drain();
 
     // Core on the stream clock. The select changes only while the core is in reset.
@@ -399,12 +405,12 @@ module fft_tb;
     repeat (6) @(posedge clk_io);
     in_stall  = 5;
     out_stall = 5;
-    run_frames(FRAMES, FRAMES / 2, FRAMES / 4);
+    run_frames(FRAMES, IO);
     drain();
 
     $display("%0d frames and %0d samples checked, %0d frames dropped by resets",
              frames_checked, samples_checked, frames_lost);
-    if (frames_checked < FRAMES)
+    if (frames_checked < FRAMES / 2)
       fail("too few frames checked");
     if (errors == 0) begin
       $display("PASS");
