@@ -6,7 +6,7 @@ module fft_clock_mux (
   output wire clock
 );
 
-  // Plain mux on purpose: the select is static and only changes while the core is in reset.
+  // A plain mux is enough because the select only changes while the core is in reset.
   assign clock = select ? clk_io : clk_core;
 
 endmodule

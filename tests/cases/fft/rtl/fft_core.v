@@ -86,8 +86,8 @@ module fft_core #(
   wire [CFG_BITS-1:0] in_cfg    = in_data[IN_BITS-1:IN_BITS-CFG_BITS];
   wire                in_last   = in_data[2*WIDTH];
 
-  // A frame starts only from data, or from zeros while older frames still need
-  // pushing out; once started it runs to the end, padded with zeros after in_last.
+  // A frame starts from data, or from zeros while older frames still need pushing
+  // out. Once started it runs to its end and is padded with zeros after in_last.
   assign step   = io_ready && !out_full && (padding || !in_empty || (at_start && pending));
   assign in_pop = step && !padding && !in_empty;
 

@@ -6,9 +6,9 @@ module fft_tb;
   parameter int CHANNELS       = 2;
   parameter int POINTS         = 16;
   parameter int WIDTH          = 8;
-  parameter int FIFO_DEPTH     = 8;
-  parameter int SRAM_MIN_DELAY = 16;
-  parameter int REORDER_SRAM   = 0;
+  parameter int FIFO_DEPTH     = 4;
+  parameter int SRAM_MIN_DELAY = 32;
+  parameter int REORDER_SRAM   = 1;
   parameter int FRAMES         = 40;        // frames sent in each clock mode
 
   localparam int LOG_C = $clog2(CHANNELS);
@@ -19,7 +19,7 @@ module fft_tb;
   `include "fft_model.svh"
 
   // CLOCKS
-  // clk_core runs faster than clk_io and drifts between 58% and 72% of its period.
+  // clk_core runs faster than clk_io and drifts between 58% and 72% of the clk_io period.
   logic clk_io = 1'b0;
   logic clk_core = 1'b0;
   real  core_half = 3.1;
