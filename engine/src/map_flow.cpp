@@ -102,12 +102,21 @@ struct PatchWork {
   std::vector<int> register_cell;
 };
 
+using SinkKey = std::pair<std::string, std::string>;  // "corner mode", sink pin
+
 class Flow {
  public:
   Flow(const FlowInputs& inputs, const FlowOptions& options)
       : in_(inputs), options_(options), snapshot_(*inputs.snapshot), netlist_(*inputs.netlist) {}
 
   FlowResult run();
+
+  // Estimated setup and hold slack of every patch sink, by scene and pin
+  const std::map<SinkKey, std::pair<double, double>>& estimates() const { return estimates_; }
+  void correct(const std::map<SinkKey, std::pair<double, double>>& corrections, double tap_margin) {
+    corrections_ = corrections;
+    tap_margin_ = tap_margin;
+  }
 
  private:
   // SETUP
@@ -185,6 +194,8 @@ class Flow {
   };
   std::vector<std::vector<SinkSlack>> sink_slack_;
   std::vector<std::vector<double>> patch_setup_, patch_hold_;
+  std::map<SinkKey, std::pair<double, double>> estimates_, corrections_;
+  double tap_margin_ = 0;  // extra setup margin on tapped drivers
 };
 
 // SETUP
@@ -1077,7 +1088,7 @@ void Flow::check_taps() {
               for (int rf = 0; rf < 2; ++rf)
                 if (!std::isnan(record->max_required[rf]) && !std::isnan(record->max_arrival[rf]))
                   slack = std::min(slack, record->max_required[rf] - record->max_arrival[rf]);
-              if (std::isfinite(slack) && slack - extra < options_.setup_margin) violates = true;
+              if (std::isfinite(slack) && slack - extra < options_.setup_margin + tap_margin_) violates = true;
             }
           }
         }
@@ -1488,15 +1499,13 @@ void Flow::time_all() {
           if (!std::isnan(required->min_required[rf]) && std::isfinite(wave.min_arrival[rf]))
             hold = std::min(hold, wave.min_arrival[rf] - required->min_required[rf]);
         }
-        // measured slack from the last apply tightens this sink
-        auto measured = options_.measured.find(pin);
-        if (measured != options_.measured.end())
-          for (const MeasuredSlack& item : measured->second) {
-            bool here = item.corner.empty() || (item.corner == scene.corner && item.mode == scene.mode);
-            if (!here) continue;
-            if (!std::isnan(item.setup) && item.setup < 0) setup = std::min(setup, item.setup);
-            if (!std::isnan(item.hold) && item.hold < 0) hold = std::min(hold, item.hold);
-          }
+        // what the last apply measured beyond this estimate
+        auto correction = corrections_.find({scene.corner + " " + scene.mode, pin});
+        if (correction != corrections_.end()) {
+          setup += correction->second.first;
+          hold += correction->second.second;
+        }
+        estimates_[{scene.corner + " " + scene.mode, pin}] = {setup, hold};
         sink_slack_[sc].push_back({int(s), int(k), setup, hold});
         int p = signal.patch;
         patch_setup_[sc][p] = std::min(patch_setup_[sc][p], setup);
@@ -1796,10 +1805,39 @@ FlowResult Flow::run() {
 
 }  // namespace
 
+// MEASURED REMAP
+// The same inputs map the same way, so a first pass repeats the estimate that
+// the measured layout was built from. Each patch sink then carries the gap
+// between measurement and estimate into the second pass. A failing endpoint
+// that is no patch sink was slowed by a tap, so every tapped driver gets the
+// worst such deficit as extra margin.
 FlowResult run_flow(const FlowInputs& inputs, const FlowOptions& options) {
   if (!inputs.snapshot || !inputs.netlist || !inputs.patches) throw std::runtime_error("run_flow needs its inputs");
-  Flow flow(inputs, options);
-  return flow.run();
+  if (options.measured.empty()) {
+    Flow flow(inputs, options);
+    return flow.run();
+  }
+  Flow first(inputs, options);
+  first.run();
+  std::map<SinkKey, std::pair<double, double>> corrections;
+  double collateral = 0;
+  for (const auto& [pin, items] : options.measured)
+    for (const MeasuredSlack& item : items)
+      for (const Scene& scene : inputs.snapshot->scenes) {
+        if (!item.corner.empty() && (item.corner != scene.corner || item.mode != scene.mode)) continue;
+        SinkKey key{scene.corner + " " + scene.mode, pin};
+        auto estimate = first.estimates().find(key);
+        if (estimate == first.estimates().end()) {
+          if (!std::isnan(item.setup) && item.setup < 0) collateral = std::max(collateral, -item.setup);
+          continue;
+        }
+        auto& delta = corrections[key];
+        if (!std::isnan(item.setup)) delta.first = std::min(delta.first, item.setup - estimate->second.first);
+        if (!std::isnan(item.hold)) delta.second = std::min(delta.second, item.hold - estimate->second.second);
+      }
+  Flow second(inputs, options);
+  second.correct(corrections, collateral);
+  return second.run();
 }
 
 }  // namespace eco
