@@ -154,6 +154,7 @@ class Flow {
   int timing_cell(int patch, int input, const std::string& master, int64_t x, int64_t y);
   std::string hold_master() const;
   void time_all();
+  bool borrow_required(const Scene& scene, const Cell& flop, PinTiming& out) const;
   void mend_hold();
   void upsize_for_setup();
 
@@ -1207,6 +1208,48 @@ std::string Flow::hold_master() const {
   return choice;
 }
 
+// A spare flop's D is tied, so the timer gives it no required time. It
+// borrows one from a register of the same clock tree and master, shifted by
+// the difference of their clock arrivals.
+bool Flow::borrow_required(const Scene& scene, const Cell& flop, PinTiming& out) const {
+  const LibertyCell* cell = corner_cell(scene.corner, flop.master);
+  if (!cell || cell->sequentials.empty()) return false;
+  std::vector<std::string> clocks;
+  parse_liberty_function(cell->sequentials[0].clocked_on, cell->name).variables(clocks);
+  if (clocks.empty()) return false;
+  const PinTiming* own_clock = snapshot_.pin_timing(scene, flop.instance + "/" + clocks[0]);
+  int instance = netlist_.find_instance(flop.instance);
+  int clock_pin = instance == no_id ? no_id : netlist_.find_pin(instance, clocks[0]);
+  if (!own_clock || clock_pin == no_id || netlist_.pins[clock_pin].net == no_id) return false;
+  std::string root = domain_root(netlist_, netlist_.nets[netlist_.pins[clock_pin].net].name);
+
+  const PinTiming* best_required = nullptr;
+  const PinTiming* best_clock = nullptr;
+  int64_t best_distance = std::numeric_limits<int64_t>::max();
+  for (const auto& [name, point] : snapshot_.registers) {
+    const InstanceRecord* record = snapshot_.physical.instance(name);
+    if (!record || record->master != flop.master || domain_root(netlist_, point.clock_net) != root) continue;
+    const PinTiming* required = snapshot_.pin_timing(scene, name + "/" + flop.input_pins[0]);
+    const PinTiming* clock = snapshot_.pin_timing(scene, name + "/" + clocks[0]);
+    if (!required || !clock || std::isnan(required->max_required[0])) continue;
+    int64_t distance = std::llabs(record->x - flop.cx) + std::llabs(record->y - flop.cy);
+    if (distance < best_distance) {
+      best_distance = distance;
+      best_required = required;
+      best_clock = clock;
+    }
+  }
+  if (!best_required) return false;
+  out = *best_required;
+  for (int rf = 0; rf < 2; ++rf) {
+    double late = own_clock->max_arrival[0] - best_clock->max_arrival[0];
+    double early = own_clock->min_arrival[0] - best_clock->min_arrival[0];
+    if (!std::isnan(late)) out.max_required[rf] += late;
+    if (!std::isnan(early)) out.min_required[rf] += early;
+  }
+  return true;
+}
+
 // HOLD
 // A sink short of hold at the hold corner gets a chain of the slowest buffer
 // between its signal and itself, as long as the setup corner can afford it.
@@ -1490,6 +1533,10 @@ void Flow::time_all() {
           pin = cells_[sink.cell].instance + "/" + cells_[sink.cell].input_pins[0];
         }
         const PinTiming* required = snapshot_.pin_timing(scene, pin);
+        PinTiming borrowed;
+        if ((!required || std::isnan(required->max_required[0])) && sink.cell >= 0 &&
+            borrow_required(scene, cells_[sink.cell], borrowed))
+          required = &borrowed;
         const Waveform& wave = at_sink[s][k];
         if (!required || !wave.valid()) continue;
         double setup = kInfinity, hold = kInfinity;

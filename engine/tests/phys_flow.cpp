@@ -205,7 +205,7 @@ int main() {
   std::string second_text = format_change_list(list_of(design, second));
   if (std::getenv("PHYS_FLOW_SHOW")) std::printf("%s", second_text.c_str());
   CHECK(second.unmapped.empty());
-  CHECK(second.spare - second.timing == 2);
+  CHECK(second.spare + second.added - second.timing == 2);
   CHECK(has_record(second_text, "use_spare P2 s_ff0 DFFHQNx1_ASAP7_75t_R"));
   bool stored_inverted = has_record(second_text, "register P2 s_ff0 r1 -");
   CHECK(stored_inverted || has_record(second_text, "register P2 s_ff0 r1 +"));

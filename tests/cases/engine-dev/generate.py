@@ -226,8 +226,7 @@ def timing(corner, mode):
                 required[sink] = (CLOCK[corner] + PERIOD - SETUP, CLOCK[corner] + HOLD + HOLD_EXTRA.get(sink, 0.0))
             elif "/" not in sink:
                 required[sink] = (PERIOD - 20.0, 0.0)
-            elif sink.startswith("s_ff0/D"):
-                required[sink] = (CLOCK[corner] + PERIOD - SETUP, CLOCK[corner] + HOLD)
+    # the spare flop's D is tied, so the timer gives it no required time
     endpoints = dict(required)
 
     # required times of inner pins, back from the endpoints through the gates
