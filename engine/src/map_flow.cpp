@@ -143,6 +143,8 @@ class Flow {
 
   // PLACEMENT AND ROUTING
   void place(const std::vector<int>& cells);
+  void initial_congestion();
+  double criticality(int patch) const;
   int64_t master_width(const std::string& master, int gate_class) const;
   void route();
   void signal_points(int s);
@@ -824,6 +826,10 @@ void Flow::place(const std::vector<int>& cell_list) {
     }
   };
 
+  std::map<int, double> patch_criticality;
+  for (int c : cell_list)
+    if (!patch_criticality.count(cells_[c].patch)) patch_criticality[cells_[c].patch] = criticality(cells_[c].patch);
+
   std::vector<PlaceCell> requests(cell_list.size());
   for (size_t k = 0; k < cell_list.size(); ++k) {
     Cell& cell = cells_[cell_list[k]];
@@ -862,7 +868,7 @@ void Flow::place(const std::vector<int>& cell_list) {
           request.anchors.push_back({cells_[sink.cell].cx, cells_[sink.cell].cy, 1.0});
       }
     }
-    request.timing_weight = cell.timing_cell ? 1.0 : 0.5;
+    request.timing_weight = (cell.timing_cell ? 1.0 : 0.5) + 2.0 * patch_criticality[cell.patch];
   }
 
   assign_.dbu = snapshot_.header.dbu;
@@ -904,6 +910,48 @@ void Flow::place(const std::vector<int>& cell_list) {
         cell.instance = unique_instance("eco_" + patches_[cell.patch].name + "_u");
     }
   }
+}
+
+// Gcells whose edges are mostly taken cost a placement some distance, so
+// patch cells lean away from them before any patch net is routed.
+void Flow::initial_congestion() {
+  const GcellGrid& grid = snapshot_.gcells;
+  congestion_.assign(size_t(grid.count_x) * grid.count_y, 0.0);
+  const double full_um = 30.0;  // added at a gcell whose edges are all taken
+  for (int iy = 0; iy < grid.count_y; ++iy)
+    for (int ix = 0; ix < grid.count_x; ++ix) {
+      double used = 0, room = 0;
+      for (size_t l = 0; l < grid.layers.size(); ++l) {
+        const GcellEdge& edge = grid.edge(int(l), ix, iy);
+        used += edge.usage;
+        room += std::max(0, edge.capacity);
+      }
+      double share = room > 0 ? used / room : 1.0;
+      congestion_[size_t(iy) * grid.count_x + ix] = full_um * std::clamp((share - 0.7) / 0.3, 0.0, 1.0);
+    }
+}
+
+// 0 for a patch with room to spare at the setup corner, up to 1 for one whose
+// sinks already sit at the margin
+double Flow::criticality(int patch) const {
+  double worst = kInfinity;
+  for (const Signal& signal : signals_) {
+    if (signal.patch != patch) continue;
+    for (const Sink& sink : signal.sinks) {
+      if (sink.cell >= 0) continue;
+      for (const Scene& scene : snapshot_.scenes) {
+        if (scene.corner != snapshot_.header.setup_corner) continue;
+        const PinTiming* timing = snapshot_.pin_timing(scene, sink.pin);
+        if (!timing) continue;
+        for (int rf = 0; rf < 2; ++rf)
+          if (!std::isnan(timing->max_required[rf]) && !std::isnan(timing->max_arrival[rf]))
+            worst = std::min(worst, timing->max_required[rf] - timing->max_arrival[rf]);
+      }
+    }
+  }
+  if (!std::isfinite(worst)) return 0.0;
+  const double relaxed = 100.0;  // ps of slack at which position stops mattering for timing
+  return std::clamp((relaxed + options_.setup_margin - worst) / relaxed, 0.0, 1.0);
 }
 
 // ROUTING
@@ -1013,6 +1061,11 @@ void Flow::route() {
 void Flow::check_taps() {
   std::vector<int> added;
   size_t count = signals_.size();
+  // loads that all patches together add to each block net
+  std::map<std::string, int> total_loads;
+  for (const Signal& signal : signals_)
+    if (signal.kind == Signal::Kind::block && !patches_[signal.patch].dropped)
+      total_loads[signal.net] += int(signal.sinks.size());
   for (size_t s = 0; s < count; ++s) {
     if (signals_[s].kind != Signal::Kind::block || signals_[s].sinks.empty()) continue;
     if (patches_[signals_[s].patch].dropped) continue;
@@ -1020,7 +1073,7 @@ void Flow::check_taps() {
     if (net == no_id) continue;
     int driver = netlist_.driver(net);
 
-    int new_loads = int(signals_[s].sinks.size());
+    int new_loads = total_loads[signals_[s].net];
     bool violates = false;
     std::string driver_path = driver == no_id ? "" : netlist_.pin_path(driver);
 
@@ -1774,7 +1827,7 @@ FlowResult Flow::run() {
   // PLACE AND ROUTE, MOVING CELLS AWAY FROM OVERFLOW
   std::vector<int> all(cells_.size());
   for (size_t c = 0; c < cells_.size(); ++c) all[c] = int(c);
-  congestion_.assign(size_t(snapshot_.gcells.count_x) * snapshot_.gcells.count_y, 0.0);
+  initial_congestion();
   place(all);
   route();
   std::vector<Cell> best_cells = cells_;
