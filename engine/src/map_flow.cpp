@@ -152,6 +152,7 @@ class Flow {
 
   // LIMITS AND TIMING
   void check_taps();
+  bool check_patch_nets();
   int add_buffer(int signal, int64_t x, int64_t y);
   int timing_cell(int patch, int input, const std::string& master, int64_t x, int64_t y);
   std::string hold_master() const;
@@ -1229,6 +1230,100 @@ int Flow::timing_cell(int patch, int input, const std::string& master, int64_t x
   return index;
 }
 
+// A patch net must respect its driver's own limits (Liberty fanout,
+// capacitance and transition, library defaults included). One that breaks
+// them is split: its loads, in order of place, go to buffers that each stay
+// within the limits, and the driver then feeds the buffers.
+bool Flow::check_patch_nets() {
+  std::vector<int> added;
+  size_t count = signals_.size();
+  for (size_t s = 0; s < count; ++s) {
+    const Signal& signal = signals_[s];
+    if (signal.kind != Signal::Kind::fresh || signal.driver < 0 || signal.sinks.size() < 2) continue;
+    if (patches_[signal.patch].dropped) continue;
+    const Cell& driver = cells_[signal.driver];
+    if (driver.master.empty()) continue;
+
+    int groups = 1;
+    for (const Scene& scene : snapshot_.scenes) {
+      const LibertyCell* lib = corner_cell(scene.corner, driver.master);
+      const LibertyPin* out = lib ? lib->pin(driver.output_pin) : nullptr;
+      if (!out) continue;
+      double cap = 0;
+      for (const Sink& sink : signal.sinks) {
+        if (sink.cell >= 0) {
+          const Cell& load = cells_[sink.cell];
+          const LibertyCell* timed = load.master.empty() ? nullptr : corner_cell(scene.corner, load.master);
+          if (timed) cap += input_capacitance(*timed, load.input_pins[sink.input]);
+        } else {
+          int pin = netlist_.find_pin(sink.pin);
+          if (pin != no_id && netlist_.pins[pin].instance != no_id) {
+            const LibertyCell* timed = corner_cell(scene.corner, netlist_.instances[netlist_.pins[pin].instance].master);
+            if (timed) cap += input_capacitance(*timed, netlist_.pins[pin].name);
+          }
+        }
+      }
+      auto rc = snapshot_.gcells.rc.find(scene.corner);
+      for (size_t p = 1; p < signal.connection.size(); ++p) {
+        int c = signal.connection[p];
+        if (c < 0 || rc == snapshot_.gcells.rc.end()) continue;
+        const RoutePath& path = routed_.paths[c];
+        for (size_t l = 0; l < path.layer_length.size() && l < rc->second.size(); ++l)
+          cap += rc->second[l].c_per_um * path.layer_length[l] / double(snapshot_.header.dbu);
+      }
+      int need = 1;
+      int sinks = int(signal.sinks.size());
+      if (out->max_fanout > 0 && sinks > out->max_fanout) need = std::max(need, int(std::ceil(sinks / out->max_fanout)));
+      if (out->max_capacitance > 0 && cap > out->max_capacitance)
+        need = std::max(need, int(std::ceil(cap / out->max_capacitance)));
+      if (out->max_transition > 0 && worst_output_slew(*lib, driver.output_pin, 30.0, cap) > out->max_transition)
+        need = std::max(need, 2);
+      groups = std::max(groups, std::min(need, sinks));
+    }
+    if (groups < 2) continue;
+
+    // loads in order of place, cut into equal groups
+    std::vector<std::pair<std::pair<int64_t, int64_t>, size_t>> order;
+    for (size_t k = 0; k < signal.sinks.size(); ++k) {
+      int64_t x = 0, y = 0;
+      const Sink& sink = signal.sinks[k];
+      if (sink.cell >= 0) {
+        x = cells_[sink.cell].cx;
+        y = cells_[sink.cell].cy;
+      } else {
+        pin_place(sink.pin, x, y);
+      }
+      order.push_back({{x, y}, k});
+    }
+    std::sort(order.begin(), order.end());
+    std::vector<Sink> loads = signals_[s].sinks;
+    signals_[s].sinks.clear();
+    size_t per = (loads.size() + groups - 1) / groups;
+    for (size_t first = 0; first < order.size(); first += per) {
+      int64_t cx = 0, cy = 0;
+      size_t last = std::min(order.size(), first + per);
+      for (size_t k = first; k < last; ++k) {
+        cx += order[k].first.first;
+        cy += order[k].first.second;
+      }
+      cx /= int64_t(last - first);
+      cy /= int64_t(last - first);
+      int buffer = timing_cell(signals_[s].patch, int(s), class_master_[library_.buffer()], cx, cy);
+      int out = cells_[buffer].output;
+      for (size_t k = first; k < last; ++k) {
+        const Sink& sink = loads[order[k].second];
+        signals_[out].sinks.push_back(sink);
+        if (sink.cell >= 0) cells_[sink.cell].inputs[sink.input] = out;
+      }
+      added.push_back(buffer);
+    }
+  }
+  if (added.empty()) return false;
+  place(added);
+  drop_unplaced();
+  return true;
+}
+
 // Puts a buffer between `signal` and all of its current loads
 int Flow::add_buffer(int signal, int64_t x, int64_t y) {
   if (library_.buffer() < 0) return -1;
@@ -1884,6 +1979,7 @@ FlowResult Flow::run() {
   // LIMITS, TIMING, HOLD
   check_taps();
   route();
+  for (int pass = 0; pass < 2 && check_patch_nets(); ++pass) route();
   time_all();
   upsize_for_setup();
   route();

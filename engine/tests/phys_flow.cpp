@@ -145,7 +145,7 @@ int main() {
   Design design;
   load(design, folder);
   CHECK(design.snapshot.scenes.size() == 2);
-  CHECK(design.snapshot.physical.instances.size() == 25);
+  CHECK(design.snapshot.physical.instances.size() == 28);
 
   // RECTIFICATION ON A SPARE
   // y = !(n1) with n1 = NAND(a, b); the patch makes u_inv read NOR(a, b), so
@@ -303,6 +303,37 @@ int main() {
     Netlist patched = design.block;
     apply_changes(patched, list_of(design, fourth), *design.corners["slow"]);
     CHECK(net_function(patched, {"c", "d"}, patched.nets[patched.pins[patched.find_pin("r0/D")].net].name,
+                       [](int row) { return row != 3; }));
+  }
+
+  // LIMITS OF A PATCH NET
+  // With every output limited to a fanout of two, a gate that takes over the
+  // four loads of q0n drives two buffers of two loads each.
+  {
+    Design limited;
+    load(limited, folder);
+    for (auto& [name, set] : limited.corners)
+      for (const auto& library : set->libraries())
+        for (const auto& cell : library->cells)
+          for (LibertyPin& pin : const_cast<LibertyCell&>(*cell).pins)
+            if (pin.direction == PinDirection::output) pin.max_fanout = 2;
+    PatchSet wide;
+    Patch patch;
+    patch.name = "P6";
+    patch.targets = {"z"};
+    patch.aig.input_count = 2;
+    patch.inputs = {{"c", false, ""}, {"d", false, ""}};
+    uint32_t nand = add_and(patch.aig, PatchAig::literal(1, false), PatchAig::literal(2, false)) ^ 1;
+    patch.outputs.push_back({"q0n", {"u_k0/A", "u_k1/A", "u_k2/A", "u_xor/A"}, true, nand});
+    wide.patches.push_back(patch);
+    FlowResult split = run(limited, wide);
+    CHECK(split.timing >= 2);
+    CHECK(split.unmapped.empty());
+    Netlist patched = limited.block;
+    apply_changes(patched, list_of(limited, split), *limited.corners["slow"]);
+    for (const ChangePatch& change : split.patches)
+      for (const std::string& net : change.new_nets) CHECK(patched.loads(patched.find_net(net)).size() <= 2);
+    CHECK(net_function(patched, {"c", "d"}, patched.nets[patched.pins[patched.find_pin("u_k1/A")].net].name,
                        [](int row) { return row != 3; }));
   }
 

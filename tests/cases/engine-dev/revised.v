@@ -11,6 +11,9 @@ module devblk (clk, a, b, c, d, e, y, z, w);
  output w;
  wire clknet;
  wire ebuf;
+ wire k0;
+ wire k1;
+ wire k2;
  wire n1;
  wire n2;
  wire q0n;
@@ -23,5 +26,8 @@ module devblk (clk, a, b, c, d, e, y, z, w);
  BUFx2_ASAP7_75t_R u_fbuf (.A(e), .Y(ebuf));
  XOR2xp5_ASAP7_75t_R u_xor (.A(q0n), .B(ebuf), .Y(z));
  INVx1_ASAP7_75t_R u_l0 (.A(r1qn), .Y(w));
+ INVx1_ASAP7_75t_R u_k0 (.A(q0n), .Y(k0));
+ INVx1_ASAP7_75t_R u_k1 (.A(q0n), .Y(k1));
+ NAND2xp5_ASAP7_75t_R u_k2 (.A(q0n), .B(k0), .Y(k2));
  DFFHQNx1_ASAP7_75t_R r1 (.CLK(clknet), .D(c), .QN(r1qn));
 endmodule
