@@ -1,6 +1,7 @@
 #include "equivalence.h"
 
 #include <algorithm>
+#include <unordered_set>
 
 namespace eco {
 
@@ -56,7 +57,8 @@ Lit LogicModel::register_literal(const Circuit& circuit, const CutAssignment& cu
   return function.build(aig, inputs);
 }
 
-Verdict LogicModel::check(Lit left, Lit right) {
+Verdict LogicModel::check(Lit left, Lit right, int64_t limit) {
+  if (limit < 0) limit = conflict_limit;
   if (left == right) return Verdict::equal;
   if (left == lit_not(right)) return Verdict::different;
   Lit a = std::min(left, right);
@@ -67,8 +69,9 @@ Verdict LogicModel::check(Lit left, Lit right) {
   }
   uint64_t key = (static_cast<uint64_t>(a) << 32) | b;
   auto found = cache_.find(key);
-  if (found != cache_.end()) return found->second;
-  Verdict verdict = solver_.check_equal(left, right, conflict_limit);
+  if (found != cache_.end() && (found->second.verdict != Verdict::undecided || found->second.limit >= limit))
+    return found->second.verdict;
+  Verdict verdict = solver_.check_equal(left, right, limit);
   if (verdict == Verdict::different) {
     std::vector<std::pair<uint64_t, bool>> values;
     for (const auto& entry : solver_.counterexample()) {
@@ -80,7 +83,7 @@ Verdict LogicModel::check(Lit left, Lit right) {
   } else if (verdict == Verdict::equal) {
     solver_.add_equal(left, right);
   }
-  cache_[key] = verdict;
+  cache_[key] = {verdict, limit};
   return verdict;
 }
 
@@ -131,8 +134,9 @@ void ModelView::build(LogicModel& model, const Circuit& block_circuit, const Cir
   pairing = &pairs;
   variables = std::make_unique<ModelVariables>(block_circuit, revised_circuit, pairs);
   const std::vector<uint64_t>& keys = variables->keys;
+  simulate(model);
   block_nets = model.net_literals(block_circuit, variables->block_cut, keys);
-  revised_nets = model.net_literals(revised_circuit, variables->revised_cut, keys);
+  sweep_revised(model);
   key_points.clear();
 
   // Output ports
@@ -237,6 +241,72 @@ void ModelView::build(LogicModel& model, const Circuit& block_circuit, const Cir
         key_points.push_back(point);
       }
     }
+  }
+}
+
+void ModelView::sweep_revised(LogicModel& model) {
+  const Circuit& circuit = *revised;
+  const Simulator& left = *block_simulation;
+  const Simulator& right = *revised_simulation;
+  int words = left.words();
+  auto signature = [&](const uint64_t* value, bool& complement) {
+    complement = value[0] & 1;
+    uint64_t hash = 0x51ed27;
+    for (int w = 0; w < words; w++) hash = mix64(hash ^ (complement ? ~value[w] : value[w]));
+    return hash;
+  };
+  std::unordered_set<uint32_t> block_nodes;
+  std::unordered_map<uint64_t, std::vector<int>> by_signature;
+  for (size_t n = 0; n < block->netlist.nets.size(); n++) {
+    if (block->netlist.nets[n].pins.empty()) continue;
+    block_nodes.insert(lit_node(block_nets[n]));
+    bool complement;
+    std::vector<int>& bucket = by_signature[signature(left.value(static_cast<int>(n)), complement)];
+    if (bucket.size() < 4) bucket.push_back(static_cast<int>(n));
+  }
+
+  const CutAssignment& cut = variables->revised_cut;
+  const std::vector<uint64_t>& keys = variables->keys;
+  size_t count = circuit.netlist.nets.size();
+  revised_nets.assign(count, lit_false);
+  for (size_t n = 0; n < count; n++) {
+    if (cut.net_variable[n] >= 0)
+      revised_nets[n] = make_lit(model.input_node(keys[cut.net_variable[n]]), cut.net_complement[n]);
+    else if (circuit.source[n] == NetSource::constant_one)
+      revised_nets[n] = lit_true;
+  }
+  swept = 0;
+  std::vector<Lit> inputs;
+  for (const Circuit::Evaluation& evaluation : circuit.evaluations) {
+    inputs.clear();
+    for (int pin : evaluation.input_pins) {
+      int net = circuit.net_of_pin(pin);
+      inputs.push_back(net == no_id ? lit_false : revised_nets[net]);
+    }
+    Lit lit = evaluation.function->build(model.aig, inputs);
+    int net = evaluation.output_net;
+    if (lit_node(lit) != 0 && !block_nodes.count(lit_node(lit))) {
+      bool complement;
+      auto bucket = by_signature.find(signature(right.value(net), complement));
+      if (bucket != by_signature.end()) {
+        for (int candidate : bucket->second) {
+          bool other = left.value(candidate)[0] & 1;
+          bool phase = other != complement;
+          const uint64_t* a = left.value(candidate);
+          const uint64_t* b = right.value(net);
+          bool same = true;
+          for (int w = 0; w < words && same; w++) same = (phase ? ~a[w] : a[w]) == b[w];
+          if (!same) continue;
+          Lit want = lit_not_if(block_nets[candidate], phase);
+          if (model.check(lit, want, model.sweep_limit) == Verdict::equal) {
+            lit = want;
+            swept++;
+            break;
+          }
+        }
+      }
+    }
+    revised_nets[net] = lit;
   }
 }
 

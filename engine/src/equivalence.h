@@ -32,8 +32,10 @@ class LogicModel {
                        const std::vector<Lit>& nets, int register_index, const CompiledFunction& function);
 
   // Equal, different or undecided, cached by literal pair. A different
-  // verdict from SAT adds its counterexample to the patterns.
-  Verdict check(Lit left, Lit right);
+  // verdict from SAT adds its counterexample to the patterns. A limit below
+  // zero means the model's own.
+  Verdict check(Lit left, Lit right, int64_t limit = -1);
+  int64_t sweep_limit = 2000;  // conflicts for merging internal nets
   void assume_equal(Lit left, Lit right);
   uint64_t sat_calls() const { return solver_.calls(); }
   int pending_counterexamples() const { return pending_; }
@@ -43,7 +45,11 @@ class LogicModel {
   AigSolver solver_;
   std::unordered_map<uint64_t, uint32_t> node_of_key_;
   std::unordered_map<uint32_t, uint64_t> key_of_node_;
-  std::unordered_map<uint64_t, Verdict> cache_;
+  struct Cached {
+    Verdict verdict;
+    int64_t limit;
+  };
+  std::unordered_map<uint64_t, Cached> cache_;
   int pending_ = 0;
 };
 
@@ -75,8 +81,18 @@ struct ModelView {
   std::unique_ptr<Simulator> revised_simulation;
   std::vector<KeyPoint> key_points;
 
+  // Simulates both circuits and builds their literals. Revised nets are
+  // swept onto block nets from the inputs up: a revised net that SAT proves
+  // equal to a block net takes the block net's literal, so the logic above it
+  // hashes onto the block's wherever the structure agrees.
   void build(LogicModel& model, const Circuit& block_circuit, const Circuit& revised_circuit, const Pairing& pairs);
   void simulate(LogicModel& model);
+  int swept = 0;  // revised nets merged by SAT
+
+ private:
+  void sweep_revised(LogicModel& model);
+
+ public:
   // Words of a key point's block or revised side under the current patterns
   void block_words(const KeyPoint& point, uint64_t* out) const;
   void revised_words(const KeyPoint& point, uint64_t* out) const;

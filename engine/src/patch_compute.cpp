@@ -278,7 +278,6 @@ void LogicSession::match() {
 
   ModelView view;
   view.build(*s.model, *s.block_circuit, *s.revised_circuit, s.pairing);
-  view.simulate(*s.model);
   std::vector<KeyPointResult> results = compare_key_points(*s.model, view, log);
 
   // Clock, reset and macro clock differences are refused
@@ -1316,7 +1315,6 @@ PatchSet LogicSession::compute_patch() {
     Pairing pairing = pairing_from_groups(circuit, *s.revised_circuit, index_groups(circuit, *s.revised_circuit, s.groups));
     ModelView view;
     view.build(*s.model, circuit, *s.revised_circuit, pairing);
-    view.simulate(*s.model);
     std::vector<KeyPointResult> results = compare_key_points(*s.model, view, nullptr);
     if (s.model->pending_counterexamples() > 0) view.simulate(*s.model);
     std::vector<int> targets;
@@ -1408,7 +1406,6 @@ PatchSet LogicSession::compute_patch() {
           pairing_from_groups(check_circuit, *s.revised_circuit, index_groups(check_circuit, *s.revised_circuit, s.groups));
       ModelView check_view;
       check_view.build(*s.model, check_circuit, *s.revised_circuit, check_pairing);
-      check_view.simulate(*s.model);
       std::vector<KeyPointResult> check = compare_key_points(*s.model, check_view, nullptr);
       std::set<std::string> before;
       for (int t : targets) before.insert(view.key_points[t].name + "/" + key_point_kind_name(view.key_points[t].kind));
@@ -1780,7 +1777,6 @@ ProofSummary prove_netlists(const Netlist& block, const Netlist& revised,
   LogicModel model(options.seed + 1, options.words, options.conflict_limit);
   ModelView view;
   view.build(model, left, right, pairing);
-  view.simulate(model);
   // Sweep internal nets first so that key points reuse their equalities
   match_nets(model, view, nullptr);
   std::vector<KeyPointResult> results = compare_key_points(model, view, nullptr);
