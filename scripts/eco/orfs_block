@@ -32,7 +32,7 @@ fi
 variables=(DESIGN_NAME RESULTS_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS CORNERS
   RCX_RULES SET_RC_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
   FILL_CELLS TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT ROUTING_LAYER_ADJUSTMENT
-  ADDITIONAL_LIBS LIB_FILES)
+  ADDITIONAL_LIBS LIB_FILES LAYER_PARASITICS_FILE PLATFORM_DIR)
 query() {
   (cd "$work" && make -s -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$config" \
     "${make_vars[@]}" "${@/#/print-}")
@@ -80,10 +80,11 @@ results="${value[RESULTS_DIR]}"
   echo "setup_corner ${setup:-${corners[0]}}"
   echo "hold_corner ${hold:-${corners[-1]}}"
   echo "rcx_rules ${value[RCX_RULES]}"
-  echo "layer_rc ${value[SET_RC_TCL]}"
+  # The flow's own layer RC script wins over the platform's, as in ORFS.
+  echo "env PLATFORM_DIR=${value[PLATFORM_DIR]}"
+  echo "layer_rc ${value[LAYER_PARASITICS_FILE]:-${value[SET_RC_TCL]}}"
   echo "route_layers ${value[MIN_ROUTING_LAYER]} ${value[MAX_ROUTING_LAYER]}"
   echo "clock_route_layers ${value[MIN_CLK_ROUTING_LAYER]} ${value[MAX_ROUTING_LAYER]}"
-  echo "route_adjustment ${value[ROUTING_LAYER_ADJUSTMENT]:-0.5}"
   echo "fill_cells ${value[FILL_CELLS]}"
   echo "tie_high ${value[TIEHI_CELL_AND_PORT]}"
   echo "tie_low ${value[TIELO_CELL_AND_PORT]}"

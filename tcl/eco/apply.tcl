@@ -52,7 +52,10 @@ proc apply_steps { changes_path start out staging } {
     }
   }
   refill $new_cells
-  note "edits done [elapsed $timer]"
+  if { [catch { check_placement -verbose } message] } {
+    fail "placement is not legal after the edits: $message"
+  }
+  note "edits done, placement legal [elapsed $timer]"
 
   # ROUTING
   set routed [route_patch $staging $patch_nets $held]

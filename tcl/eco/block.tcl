@@ -9,7 +9,7 @@ proc read_block { path } {
   set folder [file dirname [file normalize $path]]
   set info [dict create path [file normalize $path] lef {} corners {} modes {} mode_env {} \
     spef {} fill_cells {} route_layers {M2 M7} clock_route_layers {} \
-    route_adjustment 0 threads 4 tie_high {} tie_low {}]
+    threads 4 tie_high {} tie_low {}]
   set number 0
   foreach line [split [read_text $path] \n] {
     incr number
@@ -20,7 +20,7 @@ proc read_block { path } {
     set key [lindex $line 0]
     set values [lrange $line 1 end]
     switch -- $key {
-      block - setup_corner - hold_corner - threads - route_adjustment {
+      block - setup_corner - hold_corner - threads {
         dict set info $key [lindex $values 0]
       }
       odb - rcx_rules - layer_rc {
