@@ -43,25 +43,40 @@ proc routing_layers {} {
   return $layers
 }
 
-# Track positions across the layer's direction: {origin step count}.
+# Track positions across the layer's direction, every pattern merged into
+# one sorted list (ASAP7's M2 has seven patterns).
 proc layer_tracks { block layer } {
   set grid [$block findTrackGrid $layer]
   if { $grid eq "NULL" } {
     fail "layer [$layer getName] has no tracks"
   }
-  if { [$layer getDirection] eq "HORIZONTAL" } {
-    set pattern [$grid getGridPatternY 0]
-  } else {
-    set pattern [$grid getGridPatternX 0]
+  set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+  set count [expr {$horizontal ? [$grid getNumGridPatternsY] : [$grid getNumGridPatternsX]}]
+  set positions {}
+  for { set index 0 } { $index < $count } { incr index } {
+    if { $horizontal } {
+      lassign [$grid getGridPatternY $index] origin lines step
+    } else {
+      lassign [$grid getGridPatternX $index] origin lines step
+    }
+    for { set line 0 } { $line < $lines } { incr line } {
+      lappend positions [expr {$origin + $line * $step}]
+    }
   }
-  return $pattern
+  return [lsort -integer -unique $positions]
+}
+
+# Index range of the tracks strictly between lo and hi: {FIRST LAST}.
+proc tracks_between { tracks lo hi } {
+  set first [expr {[lsearch -bisect -integer $tracks $lo] + 1}]
+  set last [lsearch -bisect -integer $tracks [expr {$hi - 1}]]
+  return [list $first $last]
 }
 
 # Adds the track indices blocked by one shape to the marks of each boundary
 # that the shape crosses.
 proc mark_shape { marks_name category boundaries horizontal tracks spacing x0 y0 x1 y1 } {
   upvar 1 $marks_name marks
-  lassign $tracks origin step count
   if { $horizontal } {
     set along_lo $x0
     set along_hi $x1
@@ -73,14 +88,7 @@ proc mark_shape { marks_name category boundaries horizontal tracks spacing x0 y0
     set across_lo [expr {$x0 - $spacing}]
     set across_hi [expr {$x1 + $spacing}]
   }
-  set first [expr {int(floor(double($across_lo - $origin) / $step)) + 1}]
-  set last [expr {int(ceil(double($across_hi - $origin) / $step)) - 1}]
-  if { $first < 0 } {
-    set first 0
-  }
-  if { $last >= $count } {
-    set last [expr {$count - 1}]
-  }
+  lassign [tracks_between $tracks $across_lo $across_hi] first last
   if { $first > $last } {
     return
   }
@@ -208,7 +216,6 @@ proc write_gcells { path } {
   # EDGES
   foreach layer $layers {
     set name [$layer getName]
-    lassign $tracks($name) origin step count
     upvar 0 marks_$name marks
     if { $is_horizontal($name) } {
       set along_count [expr {[llength $xs] - 1}]
@@ -223,8 +230,7 @@ proc write_gcells { path } {
       # Tracks whose position lies in this gcell row or column.
       set lo [lindex $across $row]
       set hi [expr {$row + 1 < [llength $across] ? [lindex $across [expr {$row + 1}]] : $across_end}]
-      set first [expr {max(0, int(ceil(double($lo - $origin) / $step)))}]
-      set last [expr {min($count - 1, int(ceil(double($hi - $origin) / $step)) - 1)}]
+      lassign [tracks_between $tracks($name) [expr {$lo - 1}] $hi] first last
       for { set along 0 } { $along < $along_count } { incr along } {
         set lost_macro 0
         set lost_power 0

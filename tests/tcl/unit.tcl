@@ -86,15 +86,21 @@ check failing_hold {"fast/func a/D hold -2.000" in $failing}
 # TRACK MARKS
 # Tracks every 36 from 0; a default-width wire on track 1 crossing the
 # boundary at 570 takes that track alone.
+set tracks {}
+for { set track 0 } { $track < 20 } { incr track } {
+  lappend tracks [expr {36 * $track}]
+}
 array set marks {}
-eco::mark_shape marks 2 {570 1140} 1 {0 36 20} 18 100 27 800 45
+eco::mark_shape marks 2 {570 1140} 1 $tracks 18 100 27 800 45
 check marks_one_track {[array names marks] eq "0,1"}
 array unset marks
-eco::mark_shape marks 1 {570 1140} 1 {0 36 20} 18 100 0 1200 100
+eco::mark_shape marks 1 {570 1140} 1 $tracks 18 100 0 1200 100
 check marks_wide_two_boundaries {[llength [array names marks]] == 8}
 array unset marks
-eco::mark_shape marks 2 {570 1140} 1 {0 36 20} 18 600 27 1000 45
+eco::mark_shape marks 2 {570 1140} 1 $tracks 18 600 27 1000 45
 check marks_no_crossing {[array size marks] == 0}
+check tracks_in_row {[eco::tracks_between $tracks [expr {570 - 1}] 1140] eq {16 19}}
+check tracks_uneven {[eco::tracks_between {9 45 81 279 315} 0 280] eq {0 3}}
 
 # HELD WIRE COMPARISON
 eco::write_text $work/held_start.txt "net clk\n  pin r1/CLK\n  seg M4 0 0 100 24\n  via VIA34 10 12\n"
