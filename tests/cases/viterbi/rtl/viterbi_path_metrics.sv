@@ -17,10 +17,6 @@ module viterbi_path_metrics #(
 
   localparam int W = METRIC_WIDTH;
 
-  // Every state other than 0 starts a quarter range behind, because the
-  // encoder leaves reset in state 0.
-  localparam logic [W-1:0] START_OFFSET = W'(1) << (W - 2);
-
   logic [STATES-1:0]   metric_msb;
   logic                normalize;
 
@@ -54,7 +50,7 @@ module viterbi_path_metrics #(
     );
 
     always_ff @(posedge clk or negedge rst_n)
-      if (!rst_n)    metric <= (state == 0) ? '0 : START_OFFSET;
+      if (!rst_n)    metric <= '0;
       else if (step) metric <= metric_next;
 
     assign metrics[state*W +: W] = metric;

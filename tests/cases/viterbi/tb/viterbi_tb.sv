@@ -94,7 +94,7 @@ module viterbi_tb;
   endfunction
 
   task automatic reference_reset();
-    for (int s = 0; s < STATES; s++) metric[s] = (s == 0) ? 0 : (1 << (W - 2));
+    for (int s = 0; s < STATES; s++) metric[s] = 0;
     steps = 0;
     blocks_decoded = 0;
     expected_count = 0;
