@@ -160,6 +160,8 @@ class Flow {
   bool borrow_required(const Scene& scene, const Cell& flop, PinTiming& out) const;
   void mend_hold();
   void upsize_for_setup();
+  void replace_for_setup();
+  double worst_setup(int patch) const;
 
   // OUTPUT
   void emit(FlowResult& result);
@@ -200,6 +202,7 @@ class Flow {
   std::vector<std::vector<double>> patch_setup_, patch_hold_;
   std::map<SinkKey, std::pair<double, double>> estimates_, corrections_;
   double tap_margin_ = 0;  // extra setup margin on tapped drivers
+  std::map<int, double> timing_boost_;  // patches placed again for setup
 };
 
 // SETUP
@@ -870,6 +873,7 @@ void Flow::place(const std::vector<int>& cell_list) {
       }
     }
     request.timing_weight = (cell.timing_cell ? 1.0 : 0.5) + 2.0 * patch_criticality[cell.patch];
+    if (timing_boost_.count(cell.patch)) request.timing_weight *= timing_boost_.at(cell.patch);
   }
 
   assign_.dbu = snapshot_.header.dbu;
@@ -1710,6 +1714,57 @@ void Flow::time_all() {
   }
 }
 
+double Flow::worst_setup(int patch) const {
+  double worst = kInfinity;
+  for (size_t sc = 0; sc < snapshot_.scenes.size(); ++sc)
+    if (snapshot_.scenes[sc].corner == snapshot_.header.setup_corner && sc < patch_setup_.size())
+      worst = std::min(worst, patch_setup_[sc][patch]);
+  return worst;
+}
+
+// A patch still short of the setup margin is placed again with four times
+// the timing weight, which pulls its cells toward their pins, and keeps the
+// new places only when the estimate improves.
+void Flow::replace_for_setup() {
+  std::vector<int> slow;
+  for (size_t p = 0; p < patches_.size(); ++p)
+    if (!patches_[p].dropped && worst_setup(int(p)) < options_.setup_margin) slow.push_back(int(p));
+  if (slow.empty()) return;
+
+  std::vector<double> before;
+  for (int p : slow) before.push_back(worst_setup(p));
+  std::vector<Cell> kept_cells = cells_;
+  std::vector<Signal> kept_signals = signals_;
+  RouteResult kept_route = routed_;
+  auto kept_setup = patch_setup_, kept_hold = patch_hold_;
+  auto kept_slack = sink_slack_;
+  auto kept_estimates = estimates_;
+
+  std::vector<int> moved;
+  for (int p : slow) timing_boost_[p] = 4.0;
+  for (size_t c = 0; c < cells_.size(); ++c)
+    if (timing_boost_.count(cells_[c].patch)) moved.push_back(int(c));
+  place(moved);
+  bool placed = true;
+  for (int c : moved) placed &= cells_[c].place.kind != Placement::Kind::none;
+  if (placed) {
+    route();
+    time_all();
+  }
+  bool better = placed && routed_.overflow_edges <= kept_route.overflow_edges;
+  for (size_t k = 0; k < slow.size() && better; ++k) better &= worst_setup(slow[k]) >= before[k];
+  if (!better) {
+    cells_ = kept_cells;
+    signals_ = kept_signals;
+    routed_ = kept_route;
+    patch_setup_ = kept_setup;
+    patch_hold_ = kept_hold;
+    sink_slack_ = kept_slack;
+    estimates_ = kept_estimates;
+  }
+  timing_boost_.clear();
+}
+
 // SETUP
 // New cells on failing paths move to the fastest master of their class.
 void Flow::upsize_for_setup() {
@@ -1981,6 +2036,7 @@ FlowResult Flow::run() {
   route();
   for (int pass = 0; pass < 2 && check_patch_nets(); ++pass) route();
   time_all();
+  replace_for_setup();
   upsize_for_setup();
   route();
   time_all();
