@@ -203,6 +203,7 @@ class Flow {
   std::map<SinkKey, std::pair<double, double>> estimates_, corrections_;
   double tap_margin_ = 0;  // extra setup margin on tapped drivers
   std::map<int, double> timing_boost_;  // patches placed again for setup
+  std::vector<double> design_fanout_, design_slew_;  // tightest SDC limits seen, by scene
 };
 
 // SETUP
@@ -233,6 +234,35 @@ void Flow::prepare_library() {
   if (library_.inverter() < 0) throw InputError("the Liberty files of the setup corner offer no inverter");
 
   pool_ = collect_resources(snapshot_, netlist_, library_, dead);
+
+  // A new net has no limit record of its own. The SDC's fanout and
+  // transition limits cover every signal net, so the value that most nets of
+  // timing.txt carry stands for them (a limit on a few nets is a driver's own).
+  design_fanout_.assign(snapshot_.scenes.size(), -1.0);
+  design_slew_.assign(snapshot_.scenes.size(), -1.0);
+  for (size_t sc = 0; sc < snapshot_.scenes.size(); ++sc) {
+    std::map<double, int> fanouts, slews;
+    size_t nets = 0;
+    for (const auto& [name, timing] : snapshot_.scenes[sc].nets) {
+      const NetRecord* record = snapshot_.net(name);
+      if (record && record->kind != NetKind::signal) continue;
+      ++nets;
+      if (!std::isnan(timing.max_fanout)) ++fanouts[timing.max_fanout];
+      if (!std::isnan(timing.max_slew)) ++slews[timing.max_slew];
+    }
+    auto common = [&](const std::map<double, int>& counts) {
+      double value = -1;
+      int most = 0;
+      for (const auto& [limit, count] : counts)
+        if (count > most) {
+          most = count;
+          value = limit;
+        }
+      return 2 * size_t(most) > nets ? value : -1.0;
+    };
+    design_fanout_[sc] = common(fanouts);
+    design_slew_[sc] = common(slews);
+  }
 
   // Classes that the pool offers cost a little less, so covers lean on spares
   costs_.class_penalty.assign(library_.classes().size(), 0.01);
@@ -1249,10 +1279,15 @@ bool Flow::check_patch_nets() {
     if (driver.master.empty()) continue;
 
     int groups = 1;
-    for (const Scene& scene : snapshot_.scenes) {
+    for (size_t sc = 0; sc < snapshot_.scenes.size(); ++sc) {
+      const Scene& scene = snapshot_.scenes[sc];
       const LibertyCell* lib = corner_cell(scene.corner, driver.master);
       const LibertyPin* out = lib ? lib->pin(driver.output_pin) : nullptr;
       if (!out) continue;
+      double max_fanout = out->max_fanout, max_transition = out->max_transition;
+      if (design_fanout_[sc] > 0 && (max_fanout <= 0 || design_fanout_[sc] < max_fanout)) max_fanout = design_fanout_[sc];
+      if (design_slew_[sc] > 0 && (max_transition <= 0 || design_slew_[sc] < max_transition))
+        max_transition = design_slew_[sc];
       double cap = 0;
       for (const Sink& sink : signal.sinks) {
         if (sink.cell >= 0) {
@@ -1277,10 +1312,10 @@ bool Flow::check_patch_nets() {
       }
       int need = 1;
       int sinks = int(signal.sinks.size());
-      if (out->max_fanout > 0 && sinks > out->max_fanout) need = std::max(need, int(std::ceil(sinks / out->max_fanout)));
+      if (max_fanout > 0 && sinks > max_fanout) need = std::max(need, int(std::ceil(sinks / max_fanout)));
       if (out->max_capacitance > 0 && cap > out->max_capacitance)
         need = std::max(need, int(std::ceil(cap / out->max_capacitance)));
-      if (out->max_transition > 0 && worst_output_slew(*lib, driver.output_pin, 30.0, cap) > out->max_transition)
+      if (max_transition > 0 && worst_output_slew(*lib, driver.output_pin, 30.0, cap) > max_transition)
         need = std::max(need, 2);
       groups = std::max(groups, std::min(need, sinks));
     }

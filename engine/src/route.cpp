@@ -301,8 +301,10 @@ RouteResult route_connections(RouteGrid& grid, const std::vector<RouteConnection
     fractional_bound = std::max(fractional_bound, bound);
     result.rounds = round;
 
-    // Width from the first round's worst ratio, at least one. The update
-    // caps load / (rho c) at one, which leaves the lower bound valid.
+    // Width from the first round's worst ratio, at least one, rather than
+    // k / min c, which would need far more rounds. The update caps
+    // load / (rho c) at one. The bound holds for any normalised lengths
+    // (Correctness, Lemma 2); only the upper bound assumes the cap never acts.
     if (round == 1)
       for (uint32_t edge : touched) rho = std::max(rho, round_load[edge] / capacity[edge]);
     for (uint32_t edge : touched) {
