@@ -7,7 +7,7 @@ namespace eco {
 
 // MODEL
 LogicModel::LogicModel(uint64_t seed, int words, int64_t limit)
-    : patterns(seed, words), conflict_limit(limit), solver_(aig) {}
+    : patterns(seed, words), conflict_limit(limit), solver_(std::make_unique<AigSolver>(aig)) {}
 
 uint32_t LogicModel::input_node(uint64_t key) {
   auto found = node_of_key_.find(key);
@@ -71,23 +71,114 @@ Verdict LogicModel::check(Lit left, Lit right, int64_t limit) {
   auto found = cache_.find(key);
   if (found != cache_.end() && (found->second.verdict != Verdict::undecided || found->second.limit >= limit))
     return found->second.verdict;
-  Verdict verdict = solver_.check_equal(left, right, limit);
+  if (locally_equal(left, right)) {
+    local_proofs_++;
+    cache_[key] = {Verdict::equal, limit};
+    return Verdict::equal;
+  }
+  // A satisfiable call assigns every variable of the solver, so a solver
+  // that has grown large is replaced
+  if (solver_->variables() > 200000) solver_ = std::make_unique<AigSolver>(aig);
+  sat_calls_++;
+  Verdict verdict = solver_->check_equal(left, right, limit);
   if (verdict == Verdict::different) {
     std::vector<std::pair<uint64_t, bool>> values;
-    for (const auto& entry : solver_.counterexample()) {
+    for (const auto& entry : solver_->counterexample()) {
       auto key_found = key_of_node_.find(entry.first);
       if (key_found != key_of_node_.end()) values.emplace_back(key_found->second, entry.second);
     }
     patterns.add_counterexample(values);
     pending_++;
   } else if (verdict == Verdict::equal) {
-    solver_.add_equal(left, right);
+    solver_->add_equal(left, right);
   }
   cache_[key] = {verdict, limit};
   return verdict;
 }
 
-void LogicModel::assume_equal(Lit left, Lit right) { solver_.add_equal(left, right); }
+void LogicModel::assume_equal(Lit left, Lit right) { solver_->add_equal(left, right); }
+
+// Exact comparison over the nodes that both cones share, when the two cones
+// meet within a few hundred nodes on at most 12 leaves
+bool LogicModel::locally_equal(Lit left, Lit right) {
+  constexpr size_t node_limit = 400;
+  constexpr size_t leaf_limit = 12;
+  if (mark_.size() < aig.size()) mark_.resize(aig.size(), 0);
+  std::vector<uint32_t> touched;
+  bool complete = true;
+  for (int side = 0; side < 2 && complete; side++) {
+    uint8_t bit = side == 0 ? 1 : 2;
+    std::vector<uint32_t> stack{lit_node(side == 0 ? left : right)};
+    size_t count = 0;
+    while (!stack.empty()) {
+      uint32_t node = stack.back();
+      stack.pop_back();
+      if (node == 0 || (mark_[node] & bit)) continue;
+      if (mark_[node] == 0) touched.push_back(node);
+      mark_[node] |= bit;
+      if (++count > node_limit) {
+        complete = false;
+        break;
+      }
+      if (aig.is_and(node)) {
+        stack.push_back(lit_node(aig.left(node)));
+        stack.push_back(lit_node(aig.right(node)));
+      }
+    }
+  }
+  bool result = false;
+  if (complete) {
+    // Leaves: shared nodes and inputs where the private parts of the cones stop
+    std::vector<uint32_t> leaves;
+    std::vector<uint32_t> inner;
+    std::unordered_set<uint32_t> visited;
+    for (Lit root : {left, right}) {
+      std::vector<uint32_t> stack{lit_node(root)};
+      while (!stack.empty()) {
+        uint32_t node = stack.back();
+        stack.pop_back();
+        if (node == 0 || !visited.insert(node).second) continue;
+        bool shared = mark_[node] == 3 && node != lit_node(left) && node != lit_node(right);
+        if (shared || !aig.is_and(node)) {
+          leaves.push_back(node);
+          continue;
+        }
+        inner.push_back(node);
+        stack.push_back(lit_node(aig.left(node)));
+        stack.push_back(lit_node(aig.right(node)));
+      }
+    }
+    if (leaves.size() <= leaf_limit) {
+      size_t words = std::max<size_t>(1, (size_t{1} << leaves.size()) / 64);
+      std::unordered_map<uint32_t, std::vector<uint64_t>> value;
+      value[0] = std::vector<uint64_t>(words, 0);
+      for (size_t k = 0; k < leaves.size(); k++) {
+        std::vector<uint64_t> column(words, 0);
+        for (size_t row = 0; row < (size_t{1} << leaves.size()); row++)
+          if ((row >> k) & 1) column[row / 64] |= uint64_t{1} << (row % 64);
+        value[leaves[k]] = column;
+      }
+      std::sort(inner.begin(), inner.end());
+      for (uint32_t node : inner) {
+        const std::vector<uint64_t>& a = value[lit_node(aig.left(node))];
+        const std::vector<uint64_t>& b = value[lit_node(aig.right(node))];
+        std::vector<uint64_t> out(words);
+        bool ca = lit_complemented(aig.left(node));
+        bool cb = lit_complemented(aig.right(node));
+        for (size_t w = 0; w < words; w++) out[w] = (ca ? ~a[w] : a[w]) & (cb ? ~b[w] : b[w]);
+        value[node] = std::move(out);
+      }
+      const std::vector<uint64_t>& a = value[lit_node(left)];
+      const std::vector<uint64_t>& b = value[lit_node(right)];
+      uint64_t mask = leaves.size() >= 6 ? ~uint64_t{0} : ((uint64_t{1} << (size_t{1} << leaves.size())) - 1);
+      bool flip = lit_complemented(left) != lit_complemented(right);
+      result = true;
+      for (size_t w = 0; w < words && result; w++) result = (((flip ? ~a[w] : a[w]) ^ b[w]) & mask) == 0;
+    }
+  }
+  for (uint32_t node : touched) mark_[node] = 0;
+  return result;
+}
 
 const char* key_point_kind_name(KeyPoint::Kind kind) {
   switch (kind) {

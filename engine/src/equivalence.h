@@ -37,12 +37,17 @@ class LogicModel {
   Verdict check(Lit left, Lit right, int64_t limit = -1);
   int64_t sweep_limit = 2000;  // conflicts for merging internal nets
   void assume_equal(Lit left, Lit right);
-  uint64_t sat_calls() const { return solver_.calls(); }
+  uint64_t sat_calls() const { return sat_calls_; }
+  uint64_t local_proofs() const { return local_proofs_; }
   int pending_counterexamples() const { return pending_; }
   void clear_pending() { pending_ = 0; }
 
  private:
-  AigSolver solver_;
+  std::unique_ptr<AigSolver> solver_;
+  uint64_t sat_calls_ = 0;
+  uint64_t local_proofs_ = 0;
+  std::vector<uint8_t> mark_;
+  bool locally_equal(Lit left, Lit right);
   std::unordered_map<uint64_t, uint32_t> node_of_key_;
   std::unordered_map<uint32_t, uint64_t> key_of_node_;
   struct Cached {

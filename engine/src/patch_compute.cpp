@@ -277,7 +277,12 @@ void LogicSession::match() {
   s.model = std::make_unique<LogicModel>(s.options.seed, s.options.words, s.options.conflict_limit);
 
   ModelView view;
+  auto sweep_start = std::chrono::steady_clock::now();
   view.build(*s.model, *s.block_circuit, *s.revised_circuit, s.pairing);
+  if (log)
+    *log << "sweep: " << view.swept << " revised nets merged onto block nets, " << s.model->local_proofs()
+         << " by local truth tables, " << s.model->sat_calls() << " SAT calls (" << s.model->patterns.counterexamples()
+         << " counterexamples), " << seconds_since(sweep_start) << " s\n";
   std::vector<KeyPointResult> results = compare_key_points(*s.model, view, log);
 
   // Clock, reset and macro clock differences are refused
@@ -347,8 +352,10 @@ struct Point {
 struct Requirement {
   std::vector<uint64_t> value;
   std::vector<uint64_t> care;
-  std::vector<int> fixed;       // key point indices that the point mends
+  std::vector<int> fixed;         // key point indices that the point mends
   std::vector<uint8_t> affected;  // per net: in the fan-out of the point
+  std::vector<int> keys;          // key points in the fan-out
+  std::vector<int> cone;          // nets in the fan-out
 };
 
 enum class SupplierKind { block_net, revised_net, gate };
@@ -362,6 +369,9 @@ struct Option {
   int cells = 0;
   int pins = 0;
   std::vector<int> fixed;
+  std::vector<int> keys;   // key points in the fan-out of the points
+  std::vector<int> cone;   // nets in the fan-out of the points, sorted
+  std::vector<int> reads;  // block nets a revised copy starts from
   double score() const { return fixed.empty() ? 1e30 : (cells + 0.001 * pins) / fixed.size(); }
 };
 
@@ -410,7 +420,8 @@ class Search {
   bool requirement(const Point& point, Requirement& out);
   void single_options(const Point& point, const Requirement& requirement, std::vector<Option>& out);
   void pair_options(const Point& first, const Point& second, std::vector<Option>& out);
-  int copy_cost(int revised_net, bool want_complement, const std::vector<uint8_t>& affected, int limit);
+  int copy_cost(int revised_net, bool want_complement, const std::vector<uint8_t>& affected, int limit,
+                std::vector<int>* reads = nullptr);
   int usable_equivalent(int revised_net, const std::vector<uint8_t>& affected, bool& complement) const;
   std::vector<Point> points_of(int net);
   bool matches(const uint64_t* signal, const std::vector<uint64_t>& value, const std::vector<uint64_t>& care,
@@ -657,6 +668,10 @@ bool Search::requirement(const Point& point, Requirement& out) {
   std::vector<std::vector<uint64_t>> ok;
   std::vector<int> keys;
   if (!evaluate({point}, forced, ok, keys, out.affected)) return false;
+  out.keys = keys;
+  out.cone.clear();
+  for (size_t n = 0; n < out.affected.size(); n++)
+    if (out.affected[n]) out.cone.push_back(static_cast<int>(n));
   std::vector<uint64_t> allowed0(words_, ~uint64_t{0});
   std::vector<uint64_t> allowed1(words_, ~uint64_t{0});
   // Points that are not targets must keep their value
@@ -727,8 +742,10 @@ int Search::usable_equivalent(int revised_net, const std::vector<uint8_t>& affec
 
 // Cells needed to build a revised net (or its complement) from block nets,
 // or -1
-int Search::copy_cost(int revised_net, bool want_complement, const std::vector<uint8_t>& affected, int limit) {
+int Search::copy_cost(int revised_net, bool want_complement, const std::vector<uint8_t>& affected, int limit,
+                      std::vector<int>* reads) {
   const Circuit& revised = *view_.revised;
+  if (reads) reads->clear();
   std::unordered_set<int> visited_nets;
   std::vector<int> stack{revised_net};
   int cells = 0;
@@ -738,7 +755,9 @@ int Search::copy_cost(int revised_net, bool want_complement, const std::vector<u
     stack.pop_back();
     if (!visited_nets.insert(net).second) continue;
     bool complement = false;
-    if (usable_equivalent(net, affected, complement) != no_id) {
+    int block_net = usable_equivalent(net, affected, complement);
+    if (block_net != no_id) {
+      if (reads) reads->push_back(block_net);
       if (net == revised_net) {
         root_equivalent = true;
         if (complement != want_complement) cells++;
@@ -855,6 +874,8 @@ void Search::single_options(const Point& point, const Requirement& requirement, 
     option.cells = best_complement ? 1 : 0;
     option.pins = pins;
     option.fixed = requirement.fixed;
+    option.keys = requirement.keys;
+    option.cone = requirement.cone;
     out.push_back(option);
     if (!best_complement) return;
   }
@@ -891,6 +912,7 @@ void Search::single_options(const Point& point, const Requirement& requirement, 
   }
   if (best_revised != no_id && (best_net == no_id || best_cost < 1)) {
     Option option;
+    copy_cost(best_revised, revised_complement, requirement.affected, s_.options.max_copy_cells, &option.reads);
     option.points = {point};
     option.kind = SupplierKind::revised_net;
     option.suppliers = {best_revised};
@@ -898,6 +920,8 @@ void Search::single_options(const Point& point, const Requirement& requirement, 
     option.cells = best_cost;
     option.pins = pins;
     option.fixed = requirement.fixed;
+    option.keys = requirement.keys;
+    option.cone = requirement.cone;
     out.push_back(option);
   }
   if (best_cost >= 0 && best_cost <= 1) return;
@@ -938,6 +962,10 @@ void Search::single_options(const Point& point, const Requirement& requirement, 
       option.cells = cost;
       option.pins = pins + 2;
       option.fixed = requirement.fixed;
+      option.keys = requirement.keys;
+      option.cone = requirement.cone;
+    option.keys = requirement.keys;
+    option.cone = requirement.cone;
       out.push_back(option);
       return;
     }
@@ -1016,6 +1044,9 @@ void Search::pair_options(const Point& first, const Point& second, std::vector<O
         option.cells = cells;
         option.pins = static_cast<int>(first.sinks.size() + second.sinks.size());
         option.fixed = fixed;
+        option.keys = keys;
+        for (size_t n = 0; n < affected.size(); n++)
+          if (affected[n]) option.cone.push_back(static_cast<int>(n));
         out.push_back(option);
         if (cells == 0) return;
       }
@@ -1241,6 +1272,42 @@ void Editor::apply(const Option& option, const std::vector<uint8_t>& affected) {
 
 }  // namespace
 
+namespace {
+
+// The working block as the search sees it in one round
+struct Round {
+  std::unique_ptr<Circuit> circuit;
+  Pairing pairing;
+  ModelView view;
+  std::vector<KeyPointResult> results;
+};
+
+std::unique_ptr<Round> build_round(LogicSession::State& s) {
+  auto round = std::make_unique<Round>();
+  round->circuit = std::make_unique<Circuit>(s.working, s.options.clock_sources);
+  round->pairing = pairing_from_groups(*round->circuit, *s.revised_circuit,
+                                       index_groups(*round->circuit, *s.revised_circuit, s.groups));
+  round->view.build(*s.model, *round->circuit, *s.revised_circuit, round->pairing);
+  round->results = compare_key_points(*s.model, round->view, nullptr);
+  if (s.model->pending_counterexamples() > 0) round->view.simulate(*s.model);
+  return round;
+}
+
+std::vector<int> round_targets(const Round& round) {
+  std::vector<int> targets;
+  for (const KeyPointResult& result : round.results) {
+    if (result.verdict == Verdict::equal) continue;
+    const KeyPoint& point = round.view.key_points[result.index];
+    if (!point.patchable())
+      throw UnsupportedChange("patch search left a clock or reset key point different: " + point.name + " (" +
+                              key_point_kind_name(point.kind) + ")");
+    targets.push_back(result.index);
+  }
+  return targets;
+}
+
+}  // namespace
+
 PatchSet LogicSession::compute_patch() {
   State& s = *state_;
   if (!s.matched) match();
@@ -1305,156 +1372,153 @@ PatchSet LogicSession::compute_patch() {
     s.step_targets.push_back(s.new_names);
   }
 
-  // Greedy rectification
+  // Greedy rectification. Each round applies the best option, with any
+  // further options whose key points and cones are disjoint from it, and
+  // keeps the result only when it verifies.
+  std::unique_ptr<Round> round = build_round(s);
   int steps = 0;
-  size_t last_target_count = SIZE_MAX;
-  std::set<std::string> refused_options;
+  int rounds = 0;
   while (true) {
     auto round_start = std::chrono::steady_clock::now();
-    Circuit circuit(s.working, s.options.clock_sources);
-    Pairing pairing = pairing_from_groups(circuit, *s.revised_circuit, index_groups(circuit, *s.revised_circuit, s.groups));
-    ModelView view;
-    view.build(*s.model, circuit, *s.revised_circuit, pairing);
-    std::vector<KeyPointResult> results = compare_key_points(*s.model, view, nullptr);
-    if (s.model->pending_counterexamples() > 0) view.simulate(*s.model);
-    std::vector<int> targets;
-    std::vector<std::string> broken;
-    for (const KeyPointResult& result : results) {
-      if (result.verdict == Verdict::equal) continue;
-      const KeyPoint& point = view.key_points[result.index];
-      if (point.patchable()) targets.push_back(result.index);
-      else broken.push_back(point.name + " (" + key_point_kind_name(point.kind) + ")");
-    }
-    if (!broken.empty())
-      throw UnsupportedChange("patch search left a clock or reset key point different: " + broken[0]);
-    if (log)
-      *log << "patch round " << steps << ": " << targets.size() << " target key points (" << seconds_since(round_start)
-           << " s to rebuild)\n";
+    std::vector<int> targets = round_targets(*round);
+    if (log) *log << "patch round " << rounds << ": " << targets.size() << " target key points\n";
     if (targets.empty()) break;
-    if (steps >= s.options.max_steps)
-      throw UnsupportedChange("patch search stopped after " + std::to_string(steps) + " steps with " +
+    if (rounds >= s.options.max_steps)
+      throw UnsupportedChange("patch search stopped after " + std::to_string(rounds) + " rounds with " +
                               std::to_string(targets.size()) + " key points still different, first " +
-                              view.key_points[targets[0]].name);
-    if (targets.size() >= last_target_count && steps > 0 && log) *log << "  no progress in the last step\n";
-    last_target_count = targets.size();
+                              round->view.key_points[targets[0]].name);
+    rounds++;
 
-    std::vector<uint8_t> usable(s.working.nets.size(), 1);
-    std::vector<std::vector<NetMatch>> equivalents = match_nets(*s.model, view, log, &usable);
-    Search search(s, circuit, view, *s.model, targets, equivalents);
+    std::vector<std::vector<NetMatch>> equivalents = match_nets(*s.model, round->view, nullptr);
+    Search search(s, *round->circuit, round->view, *s.model, targets, equivalents);
     std::vector<Option> options = search.options();
     if (options.empty())
-      throw UnsupportedChange("no rectification found for key point " + view.key_points[targets[0]].name);
+      throw UnsupportedChange("no rectification found for key point " + round->view.key_points[targets[0]].name);
 
-    // Take the best option that verifies
+    // Candidate batches: all independent options first, then single options
+    std::vector<std::vector<size_t>> batches;
+    {
+      std::vector<size_t> batch{0};
+      std::set<int> keys(options[0].keys.begin(), options[0].keys.end());
+      std::set<int> cone(options[0].cone.begin(), options[0].cone.end());
+      std::set<int> touched;
+      auto add_touched = [&](const Option& option) {
+        for (const Point& point : option.points) touched.insert(point.net);
+        if (option.kind != SupplierKind::revised_net)
+          for (int net : option.suppliers) touched.insert(net);
+        touched.insert(option.reads.begin(), option.reads.end());
+      };
+      add_touched(options[0]);
+      for (size_t k = 1; k < options.size() && batch.size() < 64; k++) {
+        const Option& option = options[k];
+        bool independent = true;
+        for (int key : option.keys) independent = independent && !keys.count(key);
+        for (int net : option.cone) independent = independent && !cone.count(net) && !touched.count(net);
+        for (const Point& point : option.points) independent = independent && !cone.count(point.net);
+        if (option.kind != SupplierKind::revised_net)
+          for (int net : option.suppliers) independent = independent && !cone.count(net);
+        for (int net : option.reads) independent = independent && !cone.count(net);
+        if (!independent) continue;
+        batch.push_back(k);
+        keys.insert(option.keys.begin(), option.keys.end());
+        cone.insert(option.cone.begin(), option.cone.end());
+        add_touched(option);
+      }
+      if (batch.size() > 1) batches.push_back(batch);
+      for (size_t k = 0; k < options.size() && k < 8; k++) batches.push_back({k});
+    }
+
     bool accepted = false;
-    for (size_t k = 0; k < options.size() && k < 8 && !accepted; k++) {
-      const Option& option = options[k];
+    for (const std::vector<size_t>& batch : batches) {
       Netlist saved = s.working;
       std::vector<int> saved_pin_step = s.pin_step;
       std::vector<int> saved_instance_step = s.instance_step;
+      size_t saved_steps = s.step_targets.size();
       int saved_name = s.next_name;
-      int step = static_cast<int>(s.step_targets.size());
-      std::vector<uint8_t> affected;
-      {
-        // Cone of the points, so copies never read a net they change
-        std::vector<uint8_t> mark(s.working.nets.size(), 0);
-        std::vector<int> stack;
-        for (const Point& point : option.points)
-          for (int pin : point.sinks) {
-            int instance = s.working.pins[pin].instance;
-            if (instance == no_id) continue;
-            for (int e : circuit.evaluations_of[instance]) {
-              int net = circuit.evaluations[e].output_net;
-              if (!mark[net]) {
-                mark[net] = 1;
-                stack.push_back(net);
-              }
-            }
-          }
-        while (!stack.empty()) {
-          int net = stack.back();
-          stack.pop_back();
-          for (int pin : s.working.nets[net].pins) {
-            int instance = s.working.pins[pin].instance;
-            if (instance == no_id || s.working.drives(pin)) continue;
-            for (int e : circuit.evaluations_of[instance]) {
-              int out = circuit.evaluations[e].output_net;
-              if (!mark[out]) {
-                mark[out] = 1;
-                stack.push_back(out);
-              }
-            }
-          }
-        }
-        affected = mark;
-      }
-      Editor editor(s, circuit, view, equivalents, step);
-      try {
-        editor.apply(option, affected);
-      } catch (const InputError& error) {
-        if (log) *log << "  option rejected: " << error.what() << "\n";
+      auto restore = [&]() {
         s.working = saved;
         s.pin_step = saved_pin_step;
         s.instance_step = saved_instance_step;
+        s.step_targets.resize(saved_steps);
         s.next_name = saved_name;
+      };
+
+      // Each copy keeps to the nets its option was costed on
+      bool applied = true;
+      for (size_t k : batch) {
+        std::vector<uint8_t> affected(s.working.nets.size(), 0);
+        for (int net : options[k].cone) affected[net] = 1;
+        int step = static_cast<int>(s.step_targets.size());
+        Editor editor(s, *round->circuit, round->view, equivalents, step);
+        try {
+          editor.apply(options[k], affected);
+        } catch (const InputError& error) {
+          if (log) *log << "  option rejected: " << error.what() << "\n";
+          applied = false;
+          break;
+        }
+        std::vector<std::string> mended;
+        for (int t : options[k].fixed) mended.push_back(round->view.key_points[t].name);
+        std::sort(mended.begin(), mended.end());
+        mended.erase(std::unique(mended.begin(), mended.end()), mended.end());
+        s.step_targets.push_back(mended);
+      }
+      if (!applied) {
+        restore();
         continue;
       }
 
-      // Verify: the mended key points equal, nothing else broken
-      Circuit check_circuit(s.working, s.options.clock_sources);
-      Pairing check_pairing =
-          pairing_from_groups(check_circuit, *s.revised_circuit, index_groups(check_circuit, *s.revised_circuit, s.groups));
-      ModelView check_view;
-      check_view.build(*s.model, check_circuit, *s.revised_circuit, check_pairing);
-      std::vector<KeyPointResult> check = compare_key_points(*s.model, check_view, nullptr);
+      // Verify: fewer key points differ and none that was equal
+      std::unique_ptr<Round> next = build_round(s);
       std::set<std::string> before;
-      for (int t : targets) before.insert(view.key_points[t].name + "/" + key_point_kind_name(view.key_points[t].kind));
+      for (int t : targets) before.insert(round->view.key_points[t].name + "/" +
+                                          key_point_kind_name(round->view.key_points[t].kind));
       size_t after_count = 0;
       bool regress = false;
-      for (const KeyPointResult& result : check) {
+      for (const KeyPointResult& result : next->results) {
         if (result.verdict == Verdict::equal) continue;
-        const KeyPoint& point = check_view.key_points[result.index];
+        const KeyPoint& point = next->view.key_points[result.index];
         after_count++;
         if (!before.count(point.name + "/" + key_point_kind_name(point.kind))) regress = true;
       }
       if (regress || after_count >= targets.size()) {
-        if (log) *log << "  option " << k << " did not verify (" << after_count << " different after)\n";
-        s.working = saved;
-        s.pin_step = saved_pin_step;
-        s.instance_step = saved_instance_step;
-        s.next_name = saved_name;
+        if (log) *log << "  " << batch.size() << " option(s) did not verify (" << after_count << " different after)\n";
+        restore();
         continue;
       }
-      std::vector<std::string> mended;
-      for (int t : option.fixed) mended.push_back(view.key_points[t].name);
-      std::sort(mended.begin(), mended.end());
-      mended.erase(std::unique(mended.begin(), mended.end()), mended.end());
-      s.step_targets.push_back(mended);
-      accepted = true;
       if (log) {
-        *log << "  step " << steps << ": ";
-        for (size_t p = 0; p < option.points.size(); p++)
-          *log << (p ? " and " : "") << circuit.netlist.nets[option.points[p].net].name << " ("
-               << option.points[p].sinks.size() << " sinks)";
-        *log << " <- "
-             << (option.kind == SupplierKind::block_net   ? "block net"
-                 : option.kind == SupplierKind::revised_net ? "revised copy of"
-                                                            : "gate of");
-        for (size_t p = 0; p < option.suppliers.size(); p++) {
-          const Netlist& source = option.kind == SupplierKind::revised_net ? s.revised : circuit.netlist;
-          *log << " " << (option.complement[p] ? "!" : "") << source.nets[option.suppliers[p]].name;
+        int cells = 0;
+        int mended = 0;
+        for (size_t k : batch) {
+          cells += options[k].cells;
+          mended += static_cast<int>(options[k].fixed.size());
         }
-        *log
-             << ", " << option.cells << " cells, sinks";
-        for (const Point& point : option.points)
-          for (int pin : point.sinks) *log << " " << circuit.netlist.pin_path(pin);
-        *log << ", mends " << option.fixed.size() << ", " << after_count
-             << " left\n";
+        *log << "  " << batch.size() << " option(s) of " << options.size() << ", " << cells << " cells, mend "
+             << mended << ", " << after_count << " left, " << seconds_since(round_start) << " s\n";
+        for (size_t k : batch) {
+          const Option& option = options[k];
+          *log << "    ";
+          for (size_t p = 0; p < option.points.size(); p++)
+            *log << (p ? " and " : "") << round->circuit->netlist.nets[option.points[p].net].name << " ("
+                 << option.points[p].sinks.size() << " sinks)";
+          *log << " <- "
+               << (option.kind == SupplierKind::block_net     ? "block net"
+                   : option.kind == SupplierKind::revised_net ? "revised copy of"
+                                                              : "gate of");
+          for (size_t p = 0; p < option.suppliers.size(); p++) {
+            const Netlist& source = option.kind == SupplierKind::revised_net ? s.revised : round->circuit->netlist;
+            *log << " " << (option.complement[p] ? "!" : "") << source.nets[option.suppliers[p]].name;
+          }
+          *log << ", " << option.cells << " cells\n";
+        }
       }
+      steps += static_cast<int>(batch.size());
+      round = std::move(next);
+      accepted = true;
+      break;
     }
     if (!accepted)
-      throw UnsupportedChange("no rectification verified for key point " + view.key_points[targets[0]].name);
-    steps++;
+      throw UnsupportedChange("no rectification verified for key point " + round->view.key_points[targets[0]].name);
   }
   s.patched = true;
   if (log) *log << "patch search: " << steps << " steps in " << seconds_since(start) << " s\n";

@@ -5,6 +5,10 @@
 namespace eco {
 
 AigSolver::AigSolver(const Aig& aig) : aig_(aig), solver_(std::make_unique<CaDiCaL::Solver>()) {
+  // Many small incremental checks: skip elimination and the start-up
+  // phases, whose cost each solve call would pay again
+  for (const char* option : {"elim", "lucky", "walk", "probe", "subsume", "vivify", "ternary", "decompose"})
+    solver_->set(option, 0);
   // Variable 1 is constant false (node 0)
   solver_->add(-1);
   solver_->add(0);

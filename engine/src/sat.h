@@ -35,6 +35,7 @@ class AigSolver {
   std::vector<std::pair<uint32_t, bool>> counterexample() const;
 
   uint64_t calls() const { return calls_; }
+  int variables() const { return next_variable_; }
   uint64_t undecided_calls() const { return undecided_; }
 
  private:
