@@ -11,14 +11,14 @@ a file whose name or major version it does not know.
 
 Units are fixed for every kit, whatever the Liberty files use:
 
-========== ===========================================
-quantity   unit
-========== ===========================================
-distance   database units (integers), with ``dbu`` in the header
-time       picoseconds, three decimals
-capacitance femtofarads, three decimals
-resistance ohms, three decimals
-========== ===========================================
+============ ===========================================
+quantity     unit
+============ ===========================================
+distance     database units (integers), with ``dbu`` in the header
+time         picoseconds, three decimals
+capacitance  femtofarads, three decimals
+resistance   ohms, three decimals
+============ ===========================================
 
 Instance, net and pin names are written as ``write_verilog`` gives them, with
 Verilog escapes removed (``\u_ram/q[3] `` is written ``u_ram/q[3]``). A pin is
@@ -258,10 +258,12 @@ to the file. ``scripts/eco/orfs_block`` writes one from an ORFS run.
    tie_high TIEHI_CELL PIN
    tie_low TIELO_CELL PIN
    threads 4
+   env PLATFORM_DIR=/path/to/platform
 
 A corner without a ``spef`` line is extracted. The ``NAME=VALUE`` words after
 a mode's SDC are set in the environment before it is read, for constraints
-that choose their mode that way. ``layer_rc`` is the flow's
+that choose their mode that way. An ``env`` line sets variables for every
+step, such as the platform folder that the flow's scripts name. ``layer_rc`` is the flow's
 script of ``set_layer_rc`` commands, used for the resistance and capacitance
 of each layer in ``gcells.txt``.
 
