@@ -22,7 +22,7 @@ struct PatchAig {
 
 // A block net that the patch reads, in the phase the logic needs it.
 struct PatchInput {
-  std::string net;          // block net name
+  std::string net;          // block net name; empty for a patch register's output
   bool complement = false;  // the patch input is the net's complement
   // For a tap behind a buffer tree or hold chain: the pin where the patch
   // attaches. Empty means anywhere on the net.
@@ -31,19 +31,21 @@ struct PatchInput {
 
 // One rectification point: sink pins of one block net that the patch drives.
 struct PatchOutput {
-  std::string net;                 // block net whose sinks move
+  std::string net;                 // block net whose sinks move (1'b0 or 1'b1 for tied pins)
   std::vector<std::string> sinks;  // INSTANCE/PIN, sorted; all sinks when whole_net
   bool whole_net = false;
   uint32_t literal = 0;            // AIG literal that drives them
 };
 
 // A register that only the revision has. D comes from a patch literal, Q
-// becomes patch input q_input.
+// becomes patch input q_input. Both are in the true phase of the value the
+// revised register loads, whatever output its cell has, so a flop that only
+// has QN feeds the patch through an inverter or a complemented use.
 struct PatchRegister {
   std::string revised_name;
   std::string clock_net;  // block clock net of its domain
   std::string reset_net;  // block reset net, empty if none
-  bool reset_value = false;
+  bool reset_value = false;  // value loaded while the reset is asserted
   uint32_t d_literal = 0;
   uint32_t q_input = 0;   // index into inputs
 };
