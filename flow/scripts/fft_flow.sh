@@ -1,8 +1,9 @@
 #!/bin/bash
-# Usage: fft_flow.sh dir|results|run SIZE
+# Usage: fft_flow.sh dir|results|run|synth SIZE
 #   dir      prints the build folder of the configuration
 #   results  prints its ORFS results folder (6_final.odb, 6_final.sdc, 6_final.spef)
 #   run      builds it through ORFS to 6_final, or reuses a finished folder
+#   synth    ORFS synthesis alone, in a folder of its own; prints the netlist
 set -euo pipefail
 
 action=$1
@@ -51,9 +52,32 @@ results=$dir/results/asap7/fft/base
 case $action in
   dir) echo "$dir"; exit 0 ;;
   results) echo "$results"; exit 0 ;;
-  run) ;;
+  run|synth) ;;
   *) echo "fft_flow.sh: unknown action '$action'" >&2; exit 2 ;;
 esac
+
+# SYNTHESIS ONLY
+# The revised netlist of a late change (FFT_RTL_DIR at a patched copy) is
+# mapped exactly as the block was, and no block folder is touched.
+if [ "$action" = synth ]; then
+  dir=$root/build/flow/fft-$size-synth-$hash
+  netlist=$dir/results/asap7/fft/base/1_2_yosys.v
+  if [ ! -f "$dir/complete" ]; then
+    mkdir -p "$dir"
+    manifest > "$dir/manifest.txt"
+    make -C "$dir" -f "$FLOW_HOME/Makefile" \
+      DESIGN_CONFIG="$root/flow/fft/config.mk" \
+      WORK_HOME="$dir" \
+      FFT_SIZE="$size" FFT_PARAMS="$params" FFT_RTL_FILES="$(echo $rtl_files)" \
+      NUM_CORES="${NUM_CORES:-6}" \
+      "${orfs_args[@]}" \
+      synth > "$dir/synth.log" 2>&1 \
+      || { tail -n 20 "$dir/synth.log" >&2; exit 1; }
+    touch "$dir/complete"
+  fi
+  echo "$netlist"
+  exit 0
+fi
 
 # build/flow/fft-SIZE names the last finished folder for signoff.
 link() {
