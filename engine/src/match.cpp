@@ -202,6 +202,7 @@ struct RegisterSignals {
   std::vector<uint64_t> next;
   std::vector<uint64_t> force_zero;
   std::vector<uint64_t> force_one;
+  std::vector<uint64_t> clock;
 };
 
 void register_signals(const Simulator& simulator, const CutAssignment& cut, int r, RegisterSignals& out) {
@@ -210,7 +211,9 @@ void register_signals(const Simulator& simulator, const CutAssignment& cut, int 
   out.next.assign(words, 0);
   out.force_zero.assign(words, 0);
   out.force_one.assign(words, 0);
+  out.clock.assign(words, 0);
   simulator.register_function(r, info.next_state, out.next.data());
+  simulator.register_function(r, info.clock, out.clock.data());
   bool complement = cut.register_complement[r];
   if (complement)
     for (uint64_t& word : out.next) word = ~word;
@@ -374,7 +377,12 @@ Pairing pair_key_points(const Circuit& block, const Circuit& revised, const std:
     std::vector<RegisterGroup> refined;
     for (size_t g = fixed_groups; g < pairing.groups.size(); g++) {
       const RegisterGroup& group = pairing.groups[g];
+      // Members split by the normalised signature of their next value, reset
+      // forcing and clock. Within a part, a member whose next value is the
+      // complement of the part's first member changes phase; a register that
+      // toggles alone keeps its phase, so the rounds settle.
       std::map<std::pair<uint64_t, uint64_t>, RegisterGroup> parts;
+      std::map<std::pair<uint64_t, uint64_t>, bool> reference;
       auto place = [&](const Simulator& simulator, const CutAssignment& cut, const std::pair<int, bool>& member,
                        bool revised_side) {
         RegisterSignals signals;
@@ -383,9 +391,12 @@ Pairing pair_key_points(const Circuit& block, const Circuit& revised, const std:
         uint64_t key = hash_words(signals.next, flip, 17);
         uint64_t reset_key = flip ? mix64(hash_words(signals.force_one, false, 3) ^ hash_words(signals.force_zero, false, 5))
                                   : mix64(hash_words(signals.force_zero, false, 3) ^ hash_words(signals.force_one, false, 5));
-        RegisterGroup& part = parts[{key, reset_key}];
+        reset_key = mix64(reset_key ^ hash_words(signals.clock, false, 7));
+        std::pair<uint64_t, uint64_t> part_key{key, reset_key};
+        RegisterGroup& part = parts[part_key];
         part.how = RegisterGroup::How::signature;
-        bool complement = member.second ^ flip;
+        auto first = reference.emplace(part_key, flip).first;
+        bool complement = member.second ^ (flip != first->second);
         if (complement != member.second) changed = true;
         (revised_side ? part.revised : part.block).emplace_back(member.first, complement);
       };

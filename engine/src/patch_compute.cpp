@@ -330,10 +330,15 @@ void LogicSession::match() {
   for (const std::string& name : s.dead_names) targets_.push_back({name, "dead"});
 
   correspondence_.clear();
+  // Merged classes: every block member to the first revised member, and
+  // every further revised member to the first block member
   for (const NamedGroup& group : s.groups) {
-    if (group.revised.empty()) continue;
+    if (group.revised.empty() || group.block.empty()) continue;
     for (const auto& member : group.block)
       correspondence_.push_back({member.first, group.revised[0].first, member.second != group.revised[0].second});
+    for (size_t k = 1; k < group.revised.size(); k++)
+      correspondence_.push_back({group.block[0].first, group.revised[k].first,
+                                 group.block[0].second != group.revised[k].second});
   }
   s.matched = true;
   if (log)
@@ -1822,20 +1827,59 @@ ProofSummary prove_netlists(const Netlist& block, const Netlist& revised,
   Circuit right(revised, options.clock_sources);
   check_ports(left, right);
 
-  // Groups from the correspondence, one per revised register
-  std::map<std::string, NamedGroup> by_revised;
+  // Groups: registers joined by the correspondence, each with its phase
+  // relative to the group (union-find with parity)
+  std::map<std::string, int> index;  // "b:" or "r:" + instance
+  std::vector<int> parent;
+  std::vector<uint8_t> parity;  // phase relative to the parent
+  auto node_of = [&](const std::string& key) {
+    auto found = index.find(key);
+    if (found != index.end()) return found->second;
+    int id = static_cast<int>(parent.size());
+    index[key] = id;
+    parent.push_back(id);
+    parity.push_back(0);
+    return id;
+  };
+  std::function<int(int, uint8_t&)> find = [&](int x, uint8_t& phase) {
+    phase = 0;
+    while (parent[x] != x) {
+      phase ^= parity[x];
+      x = parent[x];
+    }
+    return x;
+  };
   for (const RegisterCorrespondence& entry : registers) {
-    NamedGroup& group = by_revised[entry.revised_instance];
-    if (group.revised.empty()) group.revised.emplace_back(entry.revised_instance, false);
-    group.block.emplace_back(entry.block_instance, entry.complement);
-    group.how = RegisterGroup::How::record;
+    int a = node_of("b:" + entry.block_instance);
+    int b = node_of("r:" + entry.revised_instance);
+    uint8_t pa;
+    uint8_t pb;
+    int ra = find(a, pa);
+    int rb = find(b, pb);
+    if (ra == rb) continue;
+    parent[rb] = ra;
+    parity[rb] = pa ^ pb ^ (entry.complement ? 1 : 0);
   }
-  for (size_t r = 0; r < right.registers.size(); r++) {
-    const std::string& name = revised.instances[right.registers[r].instance].name;
-    if (!by_revised.count(name)) by_revised[name].revised.emplace_back(name, false);
+  for (size_t r = 0; r < right.registers.size(); r++) node_of("r:" + revised.instances[right.registers[r].instance].name);
+  std::map<int, NamedGroup> by_root;
+  for (const auto& entry : index) {
+    uint8_t phase;
+    int root = find(entry.second, phase);
+    NamedGroup& group = by_root[root];
+    group.how = RegisterGroup::How::record;
+    std::string name = entry.first.substr(2);
+    (entry.first[0] == 'b' ? group.block : group.revised).emplace_back(name, phase != 0);
   }
   std::vector<NamedGroup> groups;
-  for (auto& entry : by_revised) groups.push_back(entry.second);
+  for (auto& entry : by_root) {
+    // The revision's first member keeps its phase as written
+    NamedGroup& group = entry.second;
+    if (!group.revised.empty() && group.revised[0].second) {
+      for (auto& member : group.block) member.second = !member.second;
+      for (auto& member : group.revised) member.second = !member.second;
+    }
+    groups.push_back(group);
+  }
   Pairing pairing = pairing_from_groups(left, right, index_groups(left, right, groups));
 
   LogicModel model(options.seed + 1, options.words, options.conflict_limit);
