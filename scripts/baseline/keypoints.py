@@ -25,6 +25,24 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from netlists import BaselineError, cut_model, normalise, read_liberty_commands, read_text, scan_liberty, yosys  # noqa: E402
 
 
+def read_ports(path):
+    """{port: (direction, width)} from Yosys's portlist."""
+    found = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+)", line)
+        if match:
+            direction, high, low, name = match.groups()
+            found[name.lstrip("\\")] = (direction, abs(int(high) - int(low)) + 1 if high else 1)
+    if not found:
+        raise BaselineError(f"no port read from {path}")
+    return found
+
+
+def yosys_name(name):
+    """A name as a Yosys command word: escaped, since cut pins hold dots and brackets."""
+    return "\\" + name
+
+
 def compare(gold, gate, top, cells, folder):
     folder = Path(folder)
     folder.mkdir(parents=True, exist_ok=True)
@@ -45,10 +63,29 @@ def compare(gold, gate, top, cells, folder):
         "opt_clean -purge gold gate",
         "rename -hide gold/w:* gold/x:* %d",
         "rename -hide gate/w:* gate/x:* %d",
-        f"tee -q -o {folder / 'gold.outputs'} select -list gold/o:*",
-        f"tee -q -o {folder / 'gate.outputs'} select -list gate/o:*",
+        f"tee -q -o {folder / 'gold.ports'} portlist gold",
+        f"tee -q -o {folder / 'gate.ports'} portlist gate",
+        f"write_rtlil {folder / 'cut.il'}",
+    ]
+    script = folder / "cut.ys"
+    script.write_text("\n".join(lines) + "\n")
+    yosys(script, folder / "cut.log")
+
+    # equiv_make pairs ports by name and refuses one that a side lacks. A port
+    # of a new or dead register or macro pin is added to the other side
+    # unconnected, and such sinks are left out of the verdict below.
+    ports = {side: read_ports(folder / f"{side}.ports") for side in ("gold", "gate")}
+    lines = [f"read_rtlil {folder / 'cut.il'}"]
+    for side, other in (("gold", "gate"), ("gate", "gold")):
+        for name, (direction, width) in sorted(ports[other].items()):
+            if name not in ports[side]:
+                lines.append(f"add -{direction} {yosys_name(name)} {width} {side}")
+    lines += [
         "equiv_make gold gate equiv",
         "hierarchy -top equiv",
+        # Gates of gold and gate with the same function of the same signals are
+        # merged first, so that the SAT problems hold only the logic that differs.
+        "opt_merge -share_all equiv",
         "equiv_simple",
         f"tee -o {folder / 'status.txt'} equiv_status",
     ]
@@ -56,8 +93,7 @@ def compare(gold, gate, top, cells, folder):
     script.write_text("\n".join(lines) + "\n")
     yosys(script, folder / "keypoints.log")
 
-    outputs = {side: {re.sub(r"^\w+/", "", line.strip()) for line in (folder / f"{side}.outputs").read_text().splitlines() if line.strip()}
-               for side in ("gold", "gate")}
+    outputs = {side: {name for name, (direction, _) in ports[side].items() if direction == "output"} for side in ("gold", "gate")}
     status = (folder / "status.txt").read_text()
     found = re.search(r"Found (\d+) \$equiv cells.*?Of those cells (\d+) are proven and (\d+) are unproven", status, re.S)
     if not found:
@@ -65,14 +101,15 @@ def compare(gold, gate, top, cells, folder):
             raise BaselineError("the two netlists share no output or cut pin")
         raise BaselineError(f"cannot read {folder / 'status.txt'}")
     unproven = set()
-    for gold_name, bit in re.findall(r"Unproven \$equiv \S+: (\S+?)_gold(?: \[(\d+)\])? \S+", status):
+    lines = re.findall(r"Unproven \$equiv \S+: (\S+?)_gold(?: \[(\d+)\])? \S+", status)
+    if len(lines) != int(found[3]) or len(re.findall(r"Unproven \$equiv", status)) != int(found[3]):
+        raise BaselineError(f"{folder / 'status.txt'}: {found[3]} unproven cells, {len(lines)} readable lines")
+    for gold_name, bit in lines:
         name = gold_name.lstrip("\\")
-        unproven.add(f"{name}[{bit}]" if bit else name)
-    if len(unproven) != int(found[3]):
-        # A bus port gives one line for each bit. Count lines, not names.
-        lines = re.findall(r"Unproven \$equiv", status)
-        if len(lines) != int(found[3]):
-            raise BaselineError(f"{folder / 'status.txt'}: {found[3]} unproven cells, {len(lines)} lines")
+        if name.startswith("$"):
+            raise BaselineError(f"unproven signal {name} is no key point")
+        if name in outputs["gold"] & outputs["gate"]:
+            unproven.add(f"{name}[{bit}]" if bit else name)
     return {"changed": sorted(unproven),
             "new": sorted(outputs["gate"] - outputs["gold"]),
             "dead": sorted(outputs["gold"] - outputs["gate"]),
