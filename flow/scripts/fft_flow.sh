@@ -33,7 +33,9 @@ orfs_args=(
 
 # CONTENT HASH
 # The folder name follows the content of every input, so a finished folder is
-# reused by any later checkout with the same inputs.
+# reused by any later checkout with the same inputs. This script is not hashed,
+# so that new actions keep the built folders: flow_version is raised instead
+# whenever a change here would change what ORFS builds.
 manifest() {
   echo "$flow_version"
   echo "size $size"
@@ -41,7 +43,7 @@ manifest() {
   if [ -n "${FFT_PERIODS_PS:-}" ]; then echo "periods $FFT_PERIODS_PS"; fi
   openroad -version 2>/dev/null | head -1 | sed 's/^/openroad /'
   yosys -V 2>/dev/null | head -1
-  for file in $rtl_files "$params" "$0" $(find "$root/flow/fft" -type f | LC_ALL=C sort); do
+  for file in $rtl_files "$params" $(find "$root/flow/fft" -type f | LC_ALL=C sort); do
     echo "$(sha256sum < "$file" | cut -c1-64) ${file#$root/}"
   done
 }
