@@ -23,9 +23,11 @@ export SDC_FILE = $(FFT_SDC)
 
 include $(FFT_FLOW_DIR)/$(FFT_SIZE).mk
 
-# ABC maps for the core clock's period, taken from the SDC's table.
+# ABC maps for 80% of the core clock's period (from the SDC's table). Mapped
+# for the period itself, the full block's twiddle multipliers came out about
+# 100 ps longer, more than the repair steps win back.
 FFT_SDC_PERIODS = $(shell sed -n 's/^set periods .*$(FFT_SIZE) {\([0-9.]*\) \([0-9.]*\)}.*/\1 \2/p' $(FFT_SDC))
-export ABC_CLOCK_PERIOD_IN_PS = $(word 2,$(or $(FFT_PERIODS_PS),$(FFT_SDC_PERIODS)))
+export ABC_CLOCK_PERIOD_IN_PS = $(shell echo $(word 2,$(or $(FFT_PERIODS_PS),$(FFT_SDC_PERIODS))) | awk '{ printf "%d", $$1 * 0.8 }')
 
 # LIBRARIES AND CORNERS
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -53,6 +55,7 @@ export SYNTH_MEMORY_MAX_BITS = 16384
 export CORE_ASPECT_RATIO = 1
 export CORE_MARGIN       = 2
 export MACRO_PLACE_HALO  = 4 4
+export MACRO_PLACEMENT_TCL = $(FFT_FLOW_DIR)/macros.tcl
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_TCL = $(FFT_FLOW_DIR)/spares.tcl

@@ -1,0 +1,59 @@
+# SRAM PLACEMENT
+# fakeram7 has every signal pin on its left edge. The SRAMs stand in columns
+# along the core's left and right edges, mirrored on the left, so that the
+# pins of the inner columns face the logic and those of the outer columns face
+# a channel that routes out over the inner column on M5 and above. The macro
+# placer's own result for the full block, a row of eight SRAMs along one edge
+# with soft blockages around each, took 9,900 um2 of a 19,500 um2 core.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set site [[lindex [$block getRows] 0] getSite]
+set site_w [$site getWidth]
+set row_h [$site getHeight]
+set channel [expr {int(5 * $dbu)}]     ;# between an outer and an inner column
+set spacing [expr {int(3 * $dbu)}]     ;# between SRAMs in a column
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+set macros [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros]
+
+set column 0
+set y [$core yMin]
+set left [$core xMin]
+set right [$core xMax]
+set column_width 0
+foreach inst $macros {
+  set master [$inst getMaster]
+  set w [$master getWidth]
+  set h [$master getHeight]
+  if {$y + $h > [$core yMax]} {
+    # Column full: the next column goes on the other side, one step inward
+    # once both sides hold a column.
+    if {$column % 2 == 0} {
+      set left [expr {$left + $column_width + $channel}]
+    } else {
+      set right [expr {$right - $column_width - $channel}]
+    }
+    incr column
+    set y [$core yMin]
+    set column_width 0
+  }
+  if {$column % 2 == 0} {
+    set x $left
+    $inst setOrient MY
+  } else {
+    set x [expr {$right - $w}]
+    $inst setOrient R0
+  }
+  set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_w) * $site_w}]
+  set y [expr {[$core yMin] + (($y - [$core yMin] + $row_h - 1) / $row_h) * $row_h}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  set column_width [expr {max($column_width, $w)}]
+  set y [expr {$y + $h + $spacing}]
+}
+utl::info FLW 930 "[llength $macros] SRAMs placed in [expr {$column + 1}] columns"
