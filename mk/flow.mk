@@ -8,4 +8,4 @@ fft-full:
 	$(FFT_FLOW) run full
 
 fft-block: fft-full
-	flow/scripts/fft_noise.sh
+	flow/scripts/fft_block.sh

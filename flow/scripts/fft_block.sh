@@ -1,0 +1,43 @@
+#!/bin/bash
+# Start figures and noise band of the finished full FFT block, written to
+# runs/fft-block/. Signoff runs go to build/signoff-runs/fft-full-*.
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root"
+dir=$(flow/scripts/fft_flow.sh dir full)
+results=$dir/results/asap7/fft/base
+record=runs/fft-block
+runs=build/signoff-runs
+if [ ! -f "$dir/complete" ]; then
+  echo "fft_block.sh: $dir is not finished; run make fft-full first" >&2
+  exit 1
+fi
+mkdir -p "$record" "$runs"
+flow=${results#$root/}
+
+# FLOW
+python3 flow/scripts/fft_stages.py "$dir" > "$record/stages.md"
+FFT_ODB=$results/6_final.odb openroad -no_init -exit flow/scripts/fft_spares.tcl \
+  | sed -n '/^spares/,$p' > "$record/spares.txt"
+QT_QPA_PLATFORM=offscreen FFT_ODB=$results/6_final.odb FFT_PNG=$root/$record/placement.png \
+  openroad -no_init -exit flow/scripts/fft_picture.tcl > "$dir/picture.log" 2>&1
+grep -h "Number of violations" "$dir/logs/asap7/fft/base/5_2_route.log" | tail -n 1 > "$record/route_drc.txt"
+
+# SIGNOFF
+# Each group in its own folder, so that a later run of one keeps the others.
+for group in timing layout; do
+  if [ ! -f "$runs/fft-full-$group/report.json" ]; then
+    signoff run signoff/fft.toml --only "$group" -D flow="$flow" --out "$runs/fft-full-$group" \
+      > "$runs/fft-full-$group.log" 2>&1 || true
+  fi
+  grep -E '^(PASS|FAIL|N/A|ERROR)|^ +(fail|note)|^figures|^SIGNOFF' "$runs/fft-full-$group.log" > "$record/signoff-$group.txt" || true
+done
+python3 flow/scripts/fft_timing.py "$runs/fft-full-timing" > "$record/timing.md"
+
+# NOISE BAND
+flow/scripts/fft_noise.sh full
+cp "$dir/noise/band.tsv" "$record/band.tsv"
+for name in all sample1 sample2; do
+  grep -h "FLW-0920\|Elapsed time" "$dir/noise/$name/reroute.log" | sed "s/^/$name: /"
+done > "$record/noise_runs.txt"

@@ -1,0 +1,63 @@
+# Reroute a finished block with no logic change, for the noise band.
+#   FFT_NOISE_KIND   all (every signal wire) or sample (FFT_NOISE_NETS nets)
+#   FFT_NOISE_SEED   seed of the sample
+#   FFT_NOISE_IN     finished database
+#   FFT_NOISE_OUT    database to write (its net list goes beside it)
+
+read_db $::env(FFT_NOISE_IN)
+set block [ord::get_db_block]
+set kind $::env(FFT_NOISE_KIND)
+
+# SIGNAL NETS
+# Clock, supply and special nets keep their wires, as an ECO keeps them.
+set signal {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+  if {[$net getWire] eq "NULL"} continue
+  lappend signal $net
+}
+set signal [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $signal]
+
+if {$kind eq "all"} {
+  set chosen $signal
+} else {
+  expr {srand($::env(FFT_NOISE_SEED))}
+  set pool $signal
+  set chosen {}
+  for {set i 0} {$i < $::env(FFT_NOISE_NETS) && [llength $pool]} {incr i} {
+    set pick [expr {int(rand() * [llength $pool])}]
+    lappend chosen [lindex $pool $pick]
+    set pool [lreplace $pool $pick $pick]
+  }
+}
+set names [open $::env(FFT_NOISE_OUT).nets w]
+foreach net $chosen { puts $names [$net getName] }
+close $names
+
+# REROUTE
+# Fill comes out first so that the router sees the free tracks that the flow's
+# own detailed route saw, and goes back in afterwards with the same masters.
+set fill_masters {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER" && [$master getName] ni $fill_masters} { lappend fill_masters [$master getName] }
+}
+remove_fillers
+
+set_global_routing_layer_adjustment M2-M7 0.25
+set_routing_layers -clock M4-M7
+set_routing_layers -signal M2-M7
+if {$kind eq "all"} {
+  # The global route's guides stay in the database, so detailed route
+  # rebuilds every signal net from the guides that the flow used.
+  foreach net $chosen { odb::dbWire_destroy [$net getWire] }
+} else {
+  global_route -start_incremental
+  foreach net $chosen { odb::dbWire_destroy [$net getWire] }
+  global_route -end_incremental
+}
+detailed_route -output_drc $::env(FFT_NOISE_OUT).drc.rpt -verbose 1
+filler_placement $fill_masters
+global_connect
+utl::info FLW 920 "rerouted [llength $chosen] of [llength $signal] signal nets ($kind)"
+write_db $::env(FFT_NOISE_OUT)
