@@ -22,7 +22,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from netlists import BaselineError, cut_model, normalise, read_liberty_commands, read_text, scan_liberty, yosys  # noqa: E402
+from netlists import BaselineError, cut_model, prepare, read_liberty_commands, scan_liberty, yosys  # noqa: E402
 
 
 def read_ports(path):
@@ -49,7 +49,7 @@ def compare(gold, gate, top, cells, folder):
     sides = {}
     for side, netlist in (("gold", gold), ("gate", gate)):
         sides[side] = folder / f"{side}.v"
-        sides[side].write_text(normalise(read_text(netlist)))
+        sides[side].write_text(prepare(netlist, cells))
     used = {word for path in sides.values() for word in re.findall(r"^\s*([A-Za-z_]\w*)\s+\\?\S+\s*\(", path.read_text(), re.M)}
     boxes = sorted(name for name in used if name in cells and cells[name].blackbox and not cut_model(cells[name]))
     boxes += ["eco_cut_ff", "eco_cut_latch"]
@@ -85,7 +85,7 @@ def compare(gold, gate, top, cells, folder):
         "hierarchy -top equiv",
         # Gates of gold and gate with the same function of the same signals are
         # merged first, so that the SAT problems hold only the logic that differs.
-        "opt_merge -share_all equiv",
+        "opt_merge -share_all equiv/c:* equiv/t:$equiv %d",
         "equiv_simple",
         f"tee -o {folder / 'status.txt'} equiv_status",
     ]

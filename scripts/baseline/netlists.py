@@ -277,6 +277,62 @@ def normalise(text):
     return TYPE_SUFFIX.sub(r"\1$reg", text)
 
 
+INSTANCE = re.compile(r"^(\s*)([A-Za-z_]\w*)(\s+)(\\\S+|[A-Za-z_][\w$]*)(\s*\()(.*?)\);", re.M | re.S)
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*((?:\\\S+\s*(?:\[\d+\])?)|[^()]*?)\s*\)")
+AUTOMATIC = re.compile(r"^(_\d+_|\$.*)$")
+
+
+def net_name(text):
+    return re.sub(r"\s+", "", text.strip().lstrip("\\"))
+
+
+def name_registers(text, cells):
+    """Registers that synthesis left with generated names (_123_) are named
+    after the net on their output, or after the inverter behind it, as a
+    netlist that keeps register names would name them."""
+    instances = [(match, match[2], net_name(match[4]), {pin: net_name(net) for pin, net in CONNECTION.findall(match[6])})
+                 for match in INSTANCE.finditer(text)]
+    loads = {}
+    for _, kind, name, pins in instances:
+        cell = cells.get(kind)
+        for pin, net in pins.items():
+            if cell and pin in cell.inputs:
+                loads.setdefault(net, []).append((kind, pins))
+    taken = {name for _, _, name, _ in instances}
+    renamed = {}
+    for match, kind, name, pins in instances:
+        cell = cells.get(kind)
+        if not cell or not cell.state or not AUTOMATIC.match(name):
+            continue
+        found = None
+        for pin in cell.outputs:
+            net = pins.get(pin, "")
+            if net and not AUTOMATIC.match(net):
+                found = net
+                break
+            readers = loads.get(net, [])
+            if len(readers) == 1 and cells[readers[0][0]].inputs and not cells[readers[0][0]].blackbox:
+                other = cells[readers[0][0]]
+                after = readers[0][1].get(next(iter(other.outputs), ""), "")
+                if len(other.inputs) == 1 and after and not AUTOMATIC.match(after):
+                    found = after
+                    break
+        if found and f"{found}$reg" not in taken:
+            taken.add(f"{found}$reg")
+            renamed[match.start(4)] = (match.end(4), f"\\{found}$reg ")
+    pieces, at = [], 0
+    for start in sorted(renamed):
+        end, word = renamed[start]
+        pieces += [text[at:start], word]
+        at = end
+    return "".join(pieces + [text[at:]])
+
+
+def prepare(path, cells):
+    """A netlist's text with register names normalised."""
+    return name_registers(normalise(read_text(path)), cells)
+
+
 def plain(name):
     """A Verilog or Yosys name without its escape."""
     return name[1:] if name.startswith("\\") else name
@@ -322,7 +378,7 @@ def netlist_json(netlist, top, cells, folder):
     """The netlist as Yosys JSON, flat, with every cell kept as an instance."""
     folder = Path(folder)
     text = folder / f"{Path(netlist).stem}.norm.v"
-    text.write_text(normalise(read_text(netlist)))
+    text.write_text(prepare(netlist, cells))
     script, out = folder / f"{Path(netlist).stem}.json.ys", folder / f"{Path(netlist).stem}.json"
     lines = [f"read_liberty -lib -nooverwrite {path}" for path in sorted({cell.library for cell in cells.values()})]
     lines += [f"read_verilog {text}", f"hierarchy -top {top}", "flatten", f"write_json {out}"]

@@ -30,7 +30,7 @@ class KeyPoints(unittest.TestCase):
     def test_changed_gate_gives_its_register(self):
         code, out, points = self.compare("keypoints_changed.v")
         self.assertEqual(code, 0, out)
-        self.assertEqual(points, "changed\tr0$reg.cut.D\n")
+        self.assertEqual(points, "changed\tr0$reg.cut.D\nchanged\tr2$reg.cut.D\n")
         code, out, _ = self.compare("keypoints_changed.v", "--prove")
         self.assertEqual(code, 1, out)
 
