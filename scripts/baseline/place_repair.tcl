@@ -194,9 +194,14 @@ record frozen [llength $frozen_nets] [llength $frozen_insts]
 
 set names_before {}
 foreach inst [$block getInsts] { dict set names_before [$inst getName] 1 }
-repair_design_helper
-repair_timing_helper -setup
-repair_timing_helper -hold
+# A repair step stops with an error when its worst endpoints lie behind held
+# nets (RSZ-3009 on a start that misses the hold margin at placement
+# estimates). The cells it added by then are counted and the stop is recorded.
+foreach {step command} {design repair_design_helper setup {repair_timing_helper -setup} hold {repair_timing_helper -hold}} {
+  if { [catch { {*}$command } message] } {
+    record stopped $step [string map {\n { }} $message]
+  }
+}
 set repair 0
 set repair_names {}
 foreach inst [$block getInsts] {
