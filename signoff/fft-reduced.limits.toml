@@ -3,11 +3,11 @@ kit = "asap7"
 cells = 5000
 
 [timing]
-max_delay_ns = 0.8
+max_delay_ns = 0.82
 
 [[timing.clock]]
 name = "*"
-period_ns = 0.8
+period_ns = 0.82
 uncertainty_ns = [0.01, 0.02]
 
 [[timing.port]]

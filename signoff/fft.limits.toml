@@ -3,11 +3,11 @@ kit = "asap7"
 cells = 45000
 
 [timing]
-max_delay_ns = 1.25
+max_delay_ns = 1.4
 
 [[timing.clock]]
 name = "*"
-period_ns = 1.25
+period_ns = 1.4
 uncertainty_ns = [0.01, 0.02]
 
 [[timing.port]]

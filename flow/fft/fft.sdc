@@ -4,9 +4,9 @@ set mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "func
 set size [expr {[info exists ::env(FFT_SIZE)] ? $::env(FFT_SIZE) : "full"}]
 
 # CLOCKS
-# Periods in ps for each configuration (clk_io, clk_core).
-set periods {reduced {800 800} full {1250 1250}}
-lassign [dict get $periods $size] io_period core_period
+# Each configuration's periods (ps) are in the file of its name beside this one.
+set here [expr {[info exists ::env(FFT_FLOW_DIR)] ? $::env(FFT_FLOW_DIR) : "flow/fft"}]
+source [file join $here $size.tcl]
 if {[info exists ::env(FFT_PERIODS_PS)]} { lassign $::env(FFT_PERIODS_PS) io_period core_period }
 
 create_clock -name clk_io -period $io_period [get_ports clk_io]

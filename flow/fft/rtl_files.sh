@@ -1,9 +1,5 @@
 #!/bin/sh
-# Lists the block's synthesisable sources in a fixed order.
+# Lists the block's synthesisable sources in the order of its own file list.
 set -e
 dir=$1
-if [ -f "$dir/rtl.f" ]; then
-  sed -e 's/#.*//' -e '/^[[:space:]]*$/d' -e "s|^|$dir/|" "$dir/rtl.f"
-else
-  ls "$dir"/rtl/*.sv "$dir"/rtl/*.v 2>/dev/null | LC_ALL=C sort
-fi
+sed -e 's/#.*//' -e '/^[[:space:]]*$/d' -e "s|^|$dir/rtl/|" "$dir/rtl/files.f"

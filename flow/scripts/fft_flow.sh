@@ -35,7 +35,10 @@ orfs_args=(
 # The folder name follows the content of every input, so a finished folder is
 # reused by any later checkout with the same inputs. This script is not hashed,
 # so that new actions keep the built folders: flow_version is raised instead
-# whenever a change here would change what ORFS builds.
+# whenever a change here would change what ORFS builds. Files named after the
+# other size (its .mk and .tcl) are left out, so that tuning one size keeps the
+# other's folder.
+other=$([ "$size" = full ] && echo reduced || echo full)
 manifest() {
   echo "$flow_version"
   echo "size $size"
@@ -43,7 +46,7 @@ manifest() {
   if [ -n "${FFT_PERIODS_PS:-}" ]; then echo "periods $FFT_PERIODS_PS"; fi
   openroad -version 2>/dev/null | head -1 | sed 's/^/openroad /'
   yosys -V 2>/dev/null | head -1
-  for file in $rtl_files "$params" $(find "$root/flow/fft" -type f | LC_ALL=C sort); do
+  for file in $rtl_files "$params" $(find "$root/flow/fft" -type f ! -name "$other.*" | LC_ALL=C sort); do
     echo "$(sha256sum < "$file" | cut -c1-64) ${file#$root/}"
   done
 }
