@@ -22,7 +22,7 @@ FAIL  F3: cannot judge, the clean copy of fft-sdc gave no verdict
 6 passed, 2 failed
 ```
 
-F1 failed 18 engine tests that pass on the clean copy, since every snapshot
+F1 failed 19 engine tests that pass on the clean copy, since every snapshot
 checksum then differs from the one the tests compute. F2 stops the first read
 of a change list in the Tcl unit tests.
 
