@@ -43,6 +43,11 @@ start's registers in the other phase.
   stop is now recorded in the baseline's line, and its repair count is a
   lower bound.
 
+The key-point comparison alone was also run on the full Viterbi decoder's
+netlists of the change acs_saturation (about 22,000 cells, from the change
+scripts): 4,831 sinks compared and 256 found different in 64 s, the same 256
+that the change scripts' own check reports.
+
 ## Not yet run
 
 No baseline of the FFT's own changes: they and the current reduced and full
