@@ -141,6 +141,21 @@ std::string instance_name(const Circuit& circuit, int register_index) {
   return circuit.netlist.instances[circuit.registers[register_index].instance].name;
 }
 
+// The normalised instance name, or for a generated one (_123_) the name of
+// the net on its true output, where Yosys leaves the register's name
+std::string register_key(const Circuit& circuit, int register_index) {
+  std::string key = normalise_name(instance_name(circuit, register_index));
+  if (!key.empty()) return key;
+  for (const auto& output : circuit.registers[register_index].outputs) {
+    if (output.second != RegisterInfo::Output::state) continue;
+    int net = circuit.netlist.pins[output.first].net;
+    if (net == no_id) continue;
+    key = normalise_name(circuit.netlist.nets[net].name);
+    if (!key.empty()) return key;
+  }
+  return "";
+}
+
 void pair_macros(const Circuit& block, const Circuit& revised, Pairing& pairing) {
   std::vector<int> right_taken(revised.macros.size(), 0);
   std::vector<int> left_taken(block.macros.size(), 0);
@@ -299,12 +314,12 @@ Pairing pair_key_points(const Circuit& block, const Circuit& revised, const std:
   std::map<std::string, std::vector<int>> right_normalised;
   for (size_t r = 0; r < block.registers.size(); r++) {
     left_by_name[instance_name(block, static_cast<int>(r))] = static_cast<int>(r);
-    std::string key = normalise_name(instance_name(block, static_cast<int>(r)));
+    std::string key = register_key(block, static_cast<int>(r));
     if (!key.empty()) left_normalised[key].push_back(static_cast<int>(r));
   }
   for (size_t r = 0; r < revised.registers.size(); r++) {
     right_by_name[instance_name(revised, static_cast<int>(r))] = static_cast<int>(r);
-    std::string key = normalise_name(instance_name(revised, static_cast<int>(r)));
+    std::string key = register_key(revised, static_cast<int>(r));
     if (!key.empty()) right_normalised[key].push_back(static_cast<int>(r));
   }
 
@@ -324,7 +339,7 @@ Pairing pair_key_points(const Circuit& block, const Circuit& revised, const std:
 
   // Names: exact, then normalised and unique on both sides
   for (size_t r = 0; r < block.registers.size(); r++) {
-    if (left_taken[r]) continue;
+    if (left_taken[r] || normalise_name(instance_name(block, static_cast<int>(r))).empty()) continue;
     auto right = right_by_name.find(instance_name(block, static_cast<int>(r)));
     if (right != right_by_name.end() && !right_taken[right->second])
       add_pair(static_cast<int>(r), right->second, false, RegisterGroup::How::name);

@@ -425,6 +425,8 @@ class Search {
   bool requirement(const Point& point, Requirement& out);
   void single_options(const Point& point, const Requirement& requirement, std::vector<Option>& out);
   void pair_options(const Point& first, const Point& second, std::vector<Option>& out);
+  void structural_option(std::vector<Option>& out);
+  void fan_out(const std::vector<int>& pins, std::vector<int>& cone, std::vector<int>& keys) const;
   int copy_cost(int revised_net, bool want_complement, const std::vector<uint8_t>& affected, int limit,
                 std::vector<int>* reads = nullptr);
   int usable_equivalent(int revised_net, const std::vector<uint8_t>& affected, bool& complement) const;
@@ -529,8 +531,13 @@ void Search::index() {
     if (depth_[a] != depth_[b]) return depth_[a] < depth_[b];
     return netlist.nets[a].name < netlist.nets[b].name;
   });
-  if (static_cast<int>(candidate_nets_.size()) > s_.options.max_candidate_nets)
-    candidate_nets_.resize(s_.options.max_candidate_nets);
+  // Beyond the limit, every target still keeps the nets right in front of it
+  if (static_cast<int>(candidate_nets_.size()) > s_.options.max_candidate_nets) {
+    std::vector<int> kept(candidate_nets_.begin(), candidate_nets_.begin() + s_.options.max_candidate_nets);
+    for (size_t k = s_.options.max_candidate_nets; k < candidate_nets_.size(); k++)
+      if (depth_[candidate_nets_[k]] == 0) kept.push_back(candidate_nets_[k]);
+    candidate_nets_ = std::move(kept);
+  }
 
   // Signature tables
   for (size_t n = 0; n < net_count; n++) {
@@ -1059,6 +1066,185 @@ void Search::pair_options(const Point& first, const Point& second, std::vector<O
   }
 }
 
+void Search::fan_out(const std::vector<int>& pins, std::vector<int>& cone, std::vector<int>& keys) const {
+  const Netlist& netlist = circuit_.netlist;
+  std::vector<uint8_t> mark(netlist.nets.size(), 0);
+  std::set<int> key_set;
+  std::vector<int> stack;
+  for (int pin : pins) {
+    for (int k : pin_keys_[pin]) key_set.insert(k);
+    int instance = netlist.pins[pin].instance;
+    if (instance == no_id) continue;
+    for (int e : circuit_.evaluations_of[instance]) {
+      int net = circuit_.evaluations[e].output_net;
+      if (!mark[net]) {
+        mark[net] = 1;
+        stack.push_back(net);
+      }
+    }
+  }
+  while (!stack.empty()) {
+    int net = stack.back();
+    stack.pop_back();
+    cone.push_back(net);
+    for (int pin : netlist.nets[net].pins) {
+      for (int k : pin_keys_[pin]) key_set.insert(k);
+      for (int e : net_evaluations_[net]) {
+        int out = circuit_.evaluations[e].output_net;
+        if (!mark[out]) {
+          mark[out] = 1;
+          stack.push_back(out);
+        }
+      }
+    }
+  }
+  std::sort(cone.begin(), cone.end());
+  keys.assign(key_set.begin(), key_set.end());
+}
+
+// Structural rectification. From each target the block and revised logic are
+// walked back together while their cells have the same function; where they
+// part, the block net's sinks inside the walked logic move to a copy of the
+// revised net. The logic between there and the targets is kept, so a change
+// deep in the fan-in (a branch metric feeding every path metric) is mended
+// where it happens.
+void Search::structural_option(std::vector<Option>& out) {
+  const Netlist& netlist = circuit_.netlist;
+  const Circuit& revised = *view_.revised;
+  const Netlist& revised_netlist = revised.netlist;
+  std::unordered_map<int, int> partner;        // block net -> revised net
+  std::map<std::pair<int, int>, std::vector<int>> frontier;  // (block net, revised net) -> block sinks
+  std::vector<std::pair<int, int>> queue;      // block net, revised net
+  std::vector<int> queue_sink;                 // the block sink the pair was reached through
+  std::set<int> cells;                         // block cells kept because they were walked
+
+  auto transparent = [](const Circuit& circuit, int net, int& sink_net) {
+    // Through buffers, to the net that carries the function
+    sink_net = net;
+    int guard = 0;
+    while (net != no_id && circuit.source[net] == NetSource::combinational && guard++ < 64) {
+      const Circuit::Evaluation& evaluation = circuit.evaluations[circuit.source_index[net]];
+      const LibertyCell* cell = circuit.netlist.instances[evaluation.instance].cell;
+      if (cell->kind != CellKind::buffer) break;
+      net = circuit.net_of_pin(evaluation.input_pins[0]);
+    }
+    return net;
+  };
+  auto enqueue = [&](int block_pin, int revised_pin) {
+    int left = circuit_.net_of_pin(block_pin);
+    int right = revised.net_of_pin(revised_pin);
+    if (left == no_id || right == no_id || circuit_.protected_pin[block_pin]) return;
+    queue.emplace_back(left, right);
+    queue_sink.push_back(block_pin);
+  };
+  for (int t : targets_) {
+    const KeyPoint& point = view_.key_points[t];
+    if (point.block_pin != no_id && point.revised_pin != no_id) {
+      enqueue(point.block_pin, point.revised_pin);
+    } else if (point.block_register != no_id && point.revised_register != no_id) {
+      const RegisterInfo& left = circuit_.registers[point.block_register];
+      const RegisterInfo& right = revised.registers[point.revised_register];
+      const NetlistInstance& left_instance = netlist.instances[left.instance];
+      for (int slot : right.next_state.slots) {
+        if (slot < 0) continue;
+        int revised_pin = right.pin_of_slot[slot];
+        if (revised_pin == no_id) continue;
+        int block_pin = netlist.find_pin(left.instance, revised_netlist.pins[revised_pin].name);
+        if (block_pin == no_id || left_instance.master != revised_netlist.instances[right.instance].master) continue;
+        enqueue(block_pin, revised_pin);
+      }
+    }
+  }
+
+  size_t head = 0;
+  while (head < queue.size() && queue.size() < 200000) {
+    int sink = queue_sink[head];
+    int left_start = queue[head].first;
+    int right_start = queue[head].second;
+    head++;
+    int left_sink_net;
+    int right_sink_net;
+    int left = transparent(circuit_, left_start, left_sink_net);
+    int right = transparent(revised, right_start, right_sink_net);
+
+    // Already equal: nothing to do on this path
+    bool equal = false;
+    int equivalent = no_id;
+    for (const NetMatch& match : equivalents_[right]) {
+      if (match.complement || circuit_.clock_net[match.block_net]) continue;
+      if (match.block_net == left || match.block_net == left_start) equal = true;
+      else if (equivalent == no_id) equivalent = match.block_net;
+    }
+    if (equal) continue;
+    auto known = partner.find(left);
+    if (known != partner.end()) {
+      if (known->second == right) continue;
+      frontier[{left_start, right}].push_back(sink);
+      continue;
+    }
+    partner[left] = right;
+
+    bool walk = false;
+    if (equivalent == no_id && circuit_.source[left] == NetSource::combinational &&
+        revised.source[right] == NetSource::combinational) {
+      const Circuit::Evaluation& a = circuit_.evaluations[circuit_.source_index[left]];
+      const Circuit::Evaluation& b = revised.evaluations[revised.source_index[right]];
+      const LibertyCell* left_cell = netlist.instances[a.instance].cell;
+      const LibertyCell* right_cell = revised_netlist.instances[b.instance].cell;
+      int left_pin = circuit_.source_pin[left];
+      int right_pin = revised.source_pin[right];
+      const LibertyPin* left_output = left_cell->pin(netlist.pins[left_pin].name);
+      const LibertyPin* right_output = right_cell->pin(revised_netlist.pins[right_pin].name);
+      walk = left_output && right_output && left_output->has_truth_table && right_output->has_truth_table &&
+             left_output->truth_table == right_output->truth_table &&
+             left_output->function_inputs == right_output->function_inputs &&
+             netlist.loads(left).size() <= 64 && !cells.count(a.instance);
+      if (walk) {
+        cells.insert(a.instance);
+        for (const std::string& name : left_output->function_inputs) {
+          int block_pin = netlist.find_pin(a.instance, name);
+          int revised_pin = revised_netlist.find_pin(b.instance, name);
+          if (block_pin != no_id && revised_pin != no_id) enqueue(block_pin, revised_pin);
+        }
+      }
+    }
+    if (!walk) frontier[{left_start, right}].push_back(sink);
+  }
+
+  // One point for each block net and revised supplier
+  Option option;
+  option.kind = SupplierKind::revised_net;
+  std::vector<int> sinks;
+  std::vector<uint8_t> affected(netlist.nets.size(), 0);
+  for (auto& entry : frontier) {
+    std::vector<int>& pins = entry.second;
+    std::sort(pins.begin(), pins.end());
+    pins.erase(std::unique(pins.begin(), pins.end()), pins.end());
+    option.points.push_back({entry.first.first, pins});
+    option.suppliers.push_back(entry.first.second);
+    option.complement.push_back(0);
+    sinks.insert(sinks.end(), pins.begin(), pins.end());
+  }
+  if (option.points.empty()) return;
+  fan_out(sinks, option.cone, option.keys);
+  for (int net : option.cone) affected[net] = 1;
+  int cells_needed = 0;
+  for (size_t p = 0; p < option.points.size(); p++) {
+    int cost = copy_cost(option.suppliers[p], false, affected, s_.options.max_copy_cells);
+    if (cost < 0) return;
+    cells_needed += cost;
+    option.pins += static_cast<int>(option.points[p].sinks.size());
+  }
+  option.cells = cells_needed;
+  for (int k : option.keys)
+    if (is_target_[k]) option.fixed.push_back(k);
+  if (option.fixed.empty()) return;
+  if (s_.options.log)
+    *s_.options.log << "  structural: " << option.points.size() << " points, " << cells.size() << " cells kept, "
+                    << option.cells << " cells to copy, " << option.fixed.size() << " targets\n";
+  out.push_back(std::move(option));
+}
+
 std::vector<Option> Search::options() {
   std::vector<Option> result;
   int evaluated = 0;
@@ -1070,6 +1256,8 @@ std::vector<Option> Search::options() {
       single_options(point, needed, result);
     }
   }
+  structural_option(result);
+
   // Pairs among points that share sink cells
   const Netlist& netlist = circuit_.netlist;
   std::vector<Point> pair_points;
@@ -1132,6 +1320,7 @@ class Editor {
       : s_(state), circuit_(circuit), view_(view), equivalents_(equivalents), step_(step) {}
 
   void apply(const Option& option, const std::vector<uint8_t>& affected);
+  void set_step(int step) { step_ = step; }
 
  private:
   LogicSession::State& s_;
@@ -1257,7 +1446,8 @@ void Editor::apply(const Option& option, const std::vector<uint8_t>& affected) {
       }
       break;
     case SupplierKind::revised_net:
-      move(option.points[0], copy_phase(option.suppliers[0], option.complement[0], affected));
+      for (size_t p = 0; p < option.points.size(); p++)
+        move(option.points[p], copy_phase(option.suppliers[p], option.complement[p], affected));
       break;
     case SupplierKind::gate: {
       Gate gate = find_gate(s_.liberty, 2, option.table);
@@ -1383,6 +1573,7 @@ PatchSet LogicSession::compute_patch() {
   std::unique_ptr<Round> round = build_round(s);
   int steps = 0;
   int rounds = 0;
+  int retries = 0;
   while (true) {
     auto round_start = std::chrono::steady_clock::now();
     std::vector<int> targets = round_targets(*round);
@@ -1394,6 +1585,7 @@ PatchSet LogicSession::compute_patch() {
                               round->view.key_points[targets[0]].name);
     rounds++;
 
+    int patterns_at_search = s.model->patterns.patterns();
     std::vector<std::vector<NetMatch>> equivalents = match_nets(*s.model, round->view, nullptr);
     Search search(s, *round->circuit, round->view, *s.model, targets, equivalents);
     std::vector<Option> options = search.options();
@@ -1448,13 +1640,14 @@ PatchSet LogicSession::compute_patch() {
         s.next_name = saved_name;
       };
 
-      // Each copy keeps to the nets its option was costed on
+      // Each copy keeps to the nets its option was costed on. Options of a
+      // batch read nothing that another changes, so they share their copies.
       bool applied = true;
+      Editor editor(s, *round->circuit, round->view, equivalents, 0);
       for (size_t k : batch) {
         std::vector<uint8_t> affected(s.working.nets.size(), 0);
         for (int net : options[k].cone) affected[net] = 1;
-        int step = static_cast<int>(s.step_targets.size());
-        Editor editor(s, *round->circuit, round->view, equivalents, step);
+        editor.set_step(static_cast<int>(s.step_targets.size()));
         try {
           editor.apply(options[k], affected);
         } catch (const InputError& error) {
@@ -1522,8 +1715,17 @@ PatchSet LogicSession::compute_patch() {
       accepted = true;
       break;
     }
-    if (!accepted)
+    if (!accepted) {
+      // Counterexamples from the failed checks refine the patterns, and the
+      // search runs again on them
+      if (s.model->patterns.patterns() > patterns_at_search && retries < 20) {
+        retries++;
+        round->view.simulate(*s.model);
+        if (log) *log << "  searching again with " << s.model->patterns.counterexamples() << " counterexamples\n";
+        continue;
+      }
       throw UnsupportedChange("no rectification verified for key point " + round->view.key_points[targets[0]].name);
+    }
   }
   s.patched = true;
   if (log) *log << "patch search: " << steps << " steps in " << seconds_since(start) << " s\n";
