@@ -15,6 +15,22 @@ set row_h [$site getHeight]
 set channel [expr {int(5 * $dbu)}]     ;# between an outer and an inner column
 set spacing [expr {int(3 * $dbu)}]     ;# between SRAMs in a column
 
+# The platform's grid runs a pair of M5 straps every 5.4 um from the core's
+# left edge (centres 0.3 and 0.492 um in). A pin edge within a strap's width
+# of them lost its M4 pins' access (DRT-0255 on the reduced block), so each
+# pin edge is put midway between two pairs, 3.1 um past a pair's start.
+set strap_pitch [expr {int(5.4 * $dbu)}]
+set pin_offset [expr {(int(3.096 * $dbu) / $site_w) * $site_w}]
+
+# Left side: the pin edge is the right one, moved right onto the next free
+# position. Right side: the left one, moved left.
+proc ::pin_edge_snap {x direction} {
+  upvar 1 core core strap_pitch pitch pin_offset offset
+  set phase [expr {($x - [$core xMin] - $offset) % $pitch}]
+  if {$phase == 0} { return $x }
+  return [expr {$direction > 0 ? $x + $pitch - $phase : $x - $phase}]
+}
+
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend macros $inst }
@@ -43,17 +59,20 @@ foreach inst $macros {
     set column_width 0
   }
   if {$column % 2 == 0} {
-    set x $left
+    set x [expr {[::pin_edge_snap [expr {$left + $w}] 1] - $w}]
     $inst setOrient MY
   } else {
-    set x [expr {$right - $w}]
+    set x [::pin_edge_snap [expr {$right - $w}] -1]
     $inst setOrient R0
   }
-  set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_w) * $site_w}]
   set y [expr {[$core yMin] + (($y - [$core yMin] + $row_h - 1) / $row_h) * $row_h}]
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
-  set column_width [expr {max($column_width, $w)}]
+  if {$column % 2 == 0} {
+    set column_width [expr {max($column_width, $x + $w - $left)}]
+  } else {
+    set column_width [expr {max($column_width, $right - $x)}]
+  }
   set y [expr {$y + $h + $spacing}]
 }
 utl::info FLW 930 "[llength $macros] SRAMs placed in [expr {$column + 1}] columns"
