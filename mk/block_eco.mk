@@ -1,0 +1,30 @@
+# BLOCK ECO
+# One late change through the tool and the judges on a built block:
+#   make eco BLOCK=fft CHANGE=NAME [SIZE=reduced|full] [START=FLOW_DIR] [PATCH=FILE]
+# Stages whose inputs did not change are kept, so a rerun only judges again
+# what moved. ECO_JOBS ECOs run side by side in a drop, ECO_THREADS threads each.
+BLOCK ?= fft
+SIZE ?= full
+ECO_JOBS ?= 3
+ECO_THREADS ?= 4
+ECO_ARGS = $(if $(START),--start $(START)) --threads $(ECO_THREADS)
+
+.PHONY: eco fft-drop1
+eco: engine
+	@test -n "$(CHANGE)" || { echo "eco: give CHANGE=NAME"; exit 2; }
+	ECO_ENGINE=$(ENGINE_BIN) scripts/eco/block_eco $(BLOCK) $(SIZE) $(CHANGE) $(ECO_ARGS) $(if $(PATCH),--patch $(PATCH))
+
+# FIRST DROP
+# The ten changes of the first drop at full size, then their table. The table
+# is written even when some ECOs fail, and the target fails with them.
+FFT_DROP1 = $(shell scripts/eco/change_names fft drop1)
+
+fft-drop1: engine
+	@test -n "$(FFT_DROP1)" || { echo "fft-drop1: the first drop of tests/cases/fft/changes is empty"; exit 2; }
+	-$(MAKE) -k -j$(ECO_JOBS) $(addprefix fft-drop1-eco-,$(FFT_DROP1))
+	scripts/eco/drop_summary --title "FFT first drop at full size" --out runs/fft-drop1/summary.md --need 8 \
+	  $(addprefix build/eco/fft-full/,$(FFT_DROP1))
+
+fft-drop1-eco-%:
+	mkdir -p build/eco/fft-full
+	ECO_ENGINE=$(ENGINE_BIN) scripts/eco/block_eco fft full $* $(ECO_ARGS) > build/eco/fft-full/$*.log 2>&1

@@ -1,0 +1,308 @@
+#!/usr/bin/env bash
+# usage: block_eco BLOCK SIZE CHANGE [--patch FILE] [--start FLOW_DIR] [--threads N]
+set -uo pipefail
+if (( $# < 3 )); then
+  echo "usage: block_eco BLOCK SIZE CHANGE [--patch FILE] [--start FLOW_DIR] [--threads N]" >&2
+  exit 2
+fi
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root"
+block=$1
+size=$2
+change=$3
+shift 3
+patch_file=$root/tests/cases/$block/changes/$change.patch
+start_dir=
+threads=${ECO_THREADS:-4}
+while (( $# )); do
+  case $1 in
+    --patch) patch_file=$(realpath -ms "$2"); shift 2 ;;
+    --start) start_dir=$2; shift 2 ;;
+    --threads) threads=$2; shift 2 ;;
+    *) echo "block_eco: unknown argument $1" >&2; exit 2 ;;
+  esac
+done
+engine=$(realpath -ms "${ECO_ENGINE:-$root/build/engine/eco_engine}")
+
+case $block in
+  fft)
+    flow=$root/flow/scripts/fft_flow.sh
+    top=fft_top
+    platform_results=results/asap7/fft/base
+    ;;
+  *) echo "block_eco: no block flow is known for '$block'" >&2; exit 2 ;;
+esac
+case $size in
+  reduced|full) ;;
+  *) echo "block_eco: unknown size '$size' (reduced or full)" >&2; exit 2 ;;
+esac
+
+out=$root/build/eco/$block-$size/$change
+mkdir -p "$out/bars" "$out/steps" "$out/.bin"
+rm -f "$out/bars/"*.tsv "$out/info.txt"
+started=$(date +%s)
+
+# RECORDING
+bar() {
+  local file=$1 result=$2 name=$3
+  shift 3
+  printf '%s\t%s\t%s\n' "$result" "$name" "$*" >> "$out/bars/$file.tsv"
+}
+info() {
+  printf '%s\t%s\n' "$1" "$2" >> "$out/info.txt"
+}
+finish() {
+  info wall_seconds "$(( $(date +%s) - started ))"
+  scripts/eco/record "$out"
+  exit $?
+}
+tree_sum() {
+  (cd "$root" && find "$@" -type f ! -name '*.pyc' | LC_ALL=C sort | xargs sha256sum) | sha256sum | cut -c1-16
+}
+file_sum() {
+  sha256sum < "$1" | cut -c1-16
+}
+# A stage is kept while the hash of its inputs is the one recorded when it
+# last finished.
+kept() {
+  [[ -f $out/steps/$1.inputs && $(cat "$out/steps/$1.inputs") == "$2" ]]
+}
+
+info block "$block"
+info size "$size"
+info change "$change"
+info commit "$(git -C "$root" describe --always --dirty --abbrev=12 2>/dev/null || echo unknown)"
+info date "$(date -u '+%Y-%m-%d %H:%M UTC')"
+info run "${out#$root/}"
+
+# Each tool process of a stage is timed on its own, so that route and
+# extraction inside apply and each signoff run get their figures.
+for tool in openroad signoff; do
+  real=$(command -v "$tool") || { echo "block_eco: $tool is not installed" >&2; exit 2; }
+  cat > "$out/.bin/$tool" <<WRAPPER
+#!/usr/bin/env bash
+parent=\$(tr '\\0' ' ' < /proc/\$PPID/cmdline 2>/dev/null)
+words="\$* | \$parent"
+exec /usr/bin/time -a -o "\${ECO_PROCESS_LOG:-/dev/null}" -f "%e	%M	$tool	\${words//%/%%}" "$real" "\$@"
+WRAPPER
+  chmod +x "$out/.bin/$tool"
+done
+timed() {
+  local step=$1
+  shift
+  : > "$out/steps/$step.processes"
+  ECO_PROCESS_LOG=$out/steps/$step.processes PATH=$out/.bin:$PATH \
+    /usr/bin/time -o "$out/steps/$step.time" -f "%e %M" "$@"
+}
+
+# START
+# The start is the finished flow folder of the block's current inputs unless
+# one is named. It must have been built from the RTL that the change patches.
+default_start=$("$flow" dir "$size")
+start_dir=$(realpath -ms "${start_dir:-$default_start}")
+results=$start_dir/$platform_results
+start_odb=$results/6_final.odb
+info start "${start_dir#$root/}"
+if [[ ! -f $start_dir/complete || ! -f $start_odb ]]; then
+  bar start FAIL start "no finished block in ${start_dir#$root/}; run make $block-$size"
+  finish
+fi
+rtl_dir=$root/tests/cases/$block
+built=$(grep -E "^[0-9a-f]{64} tests/cases/$block/" "$start_dir/manifest.txt" | LC_ALL=C sort)
+current=$(for file in $("$root/flow/$block/rtl_files.sh" "$rtl_dir") "$rtl_dir/$size.params"; do
+  echo "$(sha256sum < "$file" | cut -c1-64) ${file#$root/}"
+done | LC_ALL=C sort)
+if [[ $built != "$current" ]]; then
+  drift=$(diff <(echo "$built") <(echo "$current") | sed -n 's/^[<>] [0-9a-f]* //p' | LC_ALL=C sort -u | tr '\n' ' ')
+  bar start FAIL start "the start was built from other RTL than the tree's: ${drift% }"
+  finish
+fi
+if [[ $start_dir != "$default_start" ]]; then
+  others=$(while read -r sum path; do
+    [[ $path == tests/cases/* ]] && continue
+    [[ -f $root/$path && $(sha256sum < "$root/$path" | cut -c1-64) == "$sum" ]] || echo "$path"
+  done < <(grep -E '^[0-9a-f]{64} ' "$start_dir/manifest.txt") | paste -sd ' ')
+  info note "The start was named on the command line. Flow files that differ from the ones it was built with: ${others:-none}."
+fi
+bar start PASS start "${start_dir#$root/}"
+start_sum=$(file_sum "$start_odb")
+
+# PATCHED RTL
+tree=$out/tree
+rm -rf "$tree"
+mkdir -p "$tree/tests/cases"
+cp -r "$rtl_dir" "$tree/tests/cases/"
+info patch "${patch_file#$root/}"
+if [[ ! -f $patch_file ]]; then
+  bar patch FAIL patch "no patch ${patch_file#$root/}"
+  finish
+fi
+if ! patch -p1 -s -d "$tree" --dry-run < "$patch_file" > "$out/patch.log" 2>&1 ||
+   ! patch -p1 -s -d "$tree" --no-backup-if-mismatch < "$patch_file" >> "$out/patch.log" 2>&1; then
+  bar patch FAIL patch "does not apply to tests/cases/$block: $(tail -n 1 "$out/patch.log")"
+  finish
+fi
+bar patch PASS patch "applies to tests/cases/$block"
+
+# REVISED NETLIST
+synth_dir=$(FFT_RTL_DIR=$tree/tests/cases/$block "$flow" dir "$size")
+if [[ -f ${synth_dir/-$size-/-$size-synth-}/complete ]]; then
+  info synth_reused yes
+fi
+if revised=$(timed synth env FFT_RTL_DIR="$tree/tests/cases/$block" NUM_CORES="$threads" "$flow" synth "$size" 2> "$out/synth.log"); then
+  bar synth PASS synth "${revised#$root/}"
+else
+  bar synth FAIL synth "ORFS synthesis of the patched RTL failed: $(tail -n 1 "$out/synth.log")"
+  finish
+fi
+info revised "${revised#$root/}"
+revised_sum=$(file_sum "$revised")
+
+# BLOCK DESCRIPTION
+params=$rtl_dir/$size.params
+rtl_files=$("$root/flow/$block/rtl_files.sh" "$rtl_dir")
+flow_vars=(FFT_SIZE="$size" FFT_PARAMS="$params" FFT_RTL_FILES="$(echo $rtl_files)")
+mode_args=()
+for mode in func io; do
+  mode_args+=(--mode "$mode" "$root/flow/$block/$block.sdc" --mode-env "$mode" "SIGNOFF_MODE=$mode" --mode-env "$mode" "FFT_SIZE=$size")
+done
+if ! scripts/eco/orfs_block --config "$root/flow/$block/config.mk" --work "$start_dir" --out "$out/block.cfg" \
+     "${mode_args[@]}" --setup slow --hold fast "${flow_vars[@]}" > "$out/block.log" 2>&1; then
+  bar eco FAIL eco "no block description: $(tail -n 1 "$out/block.log")"
+  finish
+fi
+block_sum=$(file_sum "$out/block.cfg")
+echo "threads $threads" >> "$out/block.cfg"
+
+# ECO AND BASELINE
+# The baseline reads only the start and the revised netlist, so it runs
+# beside the ECO.
+eco_inputs=$(echo "$start_sum $revised_sum $block_sum $(file_sum "$engine" 2>/dev/null)" \
+  "$(tree_sum tcl/eco scripts/eco/run scripts/eco/export scripts/eco/apply scripts/eco/check_clock_wires)" | sha256sum | cut -c1-16)
+run_eco() {
+  if kept eco "$eco_inputs" && [[ -f $out/eco/final/eco.odb ]]; then
+    info kept eco
+    return 0
+  fi
+  rm -f "$out/steps/eco.inputs"
+  timed eco scripts/eco/run "$out/block.cfg" "$revised" "$out/eco" "$start_odb" "$engine" > "$out/eco.log" 2>&1
+  local status=$?
+  (( status == 0 )) && echo "$eco_inputs" > "$out/steps/eco.inputs"
+  return $status
+}
+
+baseline_inputs=$(echo "$start_sum $revised_sum $(tree_sum scripts/baseline flow/$block)" | sha256sum | cut -c1-16)
+run_baseline() {
+  if kept baseline "$baseline_inputs" && [[ -f $out/baseline/baseline.tsv ]]; then
+    info kept baseline
+    return 0
+  fi
+  rm -f "$out/steps/baseline.inputs" "$out/baseline/baseline.tsv"
+  # The start flow's own command line, as scripts/baseline/block_baseline
+  # builds it, so the repair steps see the flow's dont-use list and margins.
+  local flow_make="make -s -C $start_dir -f $FLOW_HOME/Makefile DESIGN_CONFIG=$root/flow/$block/config.mk WORK_HOME=$start_dir"
+  flow_make+=" FFT_SIZE=$size FFT_PARAMS=$params FFT_RTL_FILES='$(echo $rtl_files)' NUM_CORES=$threads"
+  flow_make+=" 'DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'"
+  timed baseline scripts/baseline/baseline --block "$block" --change "$change" \
+    --odb "$start_odb" --sdc "$results/6_final.sdc" --start-netlist "$results/1_2_yosys.v" \
+    --revised "$revised" --top "$top" --flow-make "$flow_make" --out "$out/baseline" > "$out/baseline.log" 2>&1
+  local status=$?
+  (( status == 0 )) && echo "$baseline_inputs" > "$out/steps/baseline.inputs"
+  return $status
+}
+
+run_baseline &
+baseline_pid=$!
+run_eco
+eco_status=$?
+final=$out/eco/final
+if (( eco_status == 0 )); then
+  bar eco PASS eco "export, engine, apply and checks finished"
+elif [[ -f $final/eco.odb ]]; then
+  bar eco FAIL eco "finished with an error: $(grep -m1 'ECO-ERROR' "$out/eco.log" || tail -n 1 "$out/eco.log")"
+else
+  bar eco FAIL eco "no patched layout: $(grep -m1 'ECO-ERROR' "$out/eco.log" || tail -n 1 "$out/eco.log")"
+fi
+
+# REPLAY
+# The final list is applied once more in a fresh process, and every output
+# must be byte for byte the one of the run.
+run_replay() {
+  local inputs
+  inputs=$(echo "$start_sum $(file_sum "$final/changes.eco") $block_sum" \
+    "$(tree_sum tcl/eco scripts/eco/apply)" | sha256sum | cut -c1-16)
+  if kept replay "$inputs" && [[ -f $out/replay/eco.odb ]]; then
+    info kept replay
+  else
+    rm -rf "$out/replay" "$out/steps/replay.inputs"
+    timed replay scripts/eco/apply "$out/block.cfg" "$final/changes.eco" "$start_odb" "$out/replay" > "$out/replay.log" 2>&1 \
+      || { bar replay FAIL replay "the second apply failed: $(grep -m1 'ECO-ERROR' "$out/replay.log" || tail -n 1 "$out/replay.log")"; return; }
+    echo "$inputs" > "$out/steps/replay.inputs"
+  fi
+  local different=()
+  for file in eco.def eco.v eco.odb timing.txt $(cd "$final" && ls *.spef); do
+    cmp -s "$final/$file" "$out/replay/$file" || different+=("$file")
+  done
+  if (( ${#different[@]} )); then
+    bar replay FAIL replay "outputs differ from the run's: ${different[*]}"
+  else
+    bar replay PASS replay "a second apply in a fresh process wrote identical outputs"
+  fi
+}
+if [[ -f $final/changes.eco && -f $final/eco.odb ]]; then
+  run_replay &
+  replay_pid=$!
+fi
+
+if wait "$baseline_pid"; then
+  bar baseline PASS baseline "$(cut -f3-7 "$out/baseline/baseline.tsv" | tr '\t' ' ') (cone, repair, total, logic, proof)"
+else
+  bar baseline FAIL baseline "$(tail -n 1 "$out/baseline.log")"
+fi
+
+# JUDGING
+band=$start_dir/noise/band.tsv
+if [[ -f $band ]]; then
+  info band "${band#$root/}"
+else
+  bar band FAIL noise_band "no noise band measured for this start (${band#$root/}), so WNS and TNS cannot be judged"
+  band=$out/no_band.tsv
+  echo "# no noise band measured for ${start_dir#$root/}" > "$band"
+fi
+report=$out/eco/engine/report.txt
+[[ -d $out/eco/engine_remap ]] && report=$out/eco/engine_remap/report.txt
+judge_inputs=$(echo "$start_sum $revised_sum $(file_sum "$band")" \
+  "$block_sum $(for file in "$final/eco.odb" "$final/changes.eco" "$report" "$out/baseline/baseline.tsv"; do
+       [[ -f $file ]] && file_sum "$file"; done)" \
+  "$(tree_sum scripts/judge scripts/eco/check_clock_wires tcl/eco signoff designs)" | sha256sum | cut -c1-16)
+run_judge() {
+  if kept judge "$judge_inputs" && grep -q '^JUDGE ' "$out/judge.log" 2>/dev/null; then
+    info kept judge
+    return
+  fi
+  rm -rf "$out/judge" "$out/steps/judge.inputs"
+  # The start's own signoff results are shared by every ECO of that start,
+  # so the first judge of a start runs alone and the others then reuse them.
+  mkdir -p build/eco/.locks
+  (
+    flock 9
+    [[ -f build/judge/fft_eco-$size/start-${start_sum:0:12}/complete ]] && flock -u 9
+    timed judge scripts/judge/judge_eco --size "$size" --change "$change" --start "$start_odb" \
+      --patched "$final/eco.odb" --revised "$revised" --block "$out/block.cfg" --band "$band" \
+      --changes "$final/changes.eco" --report "$report" --baseline "$out/baseline/baseline.tsv" \
+      --out "$out/judge" > "$out/judge.log" 2>&1 9>&-
+  ) 9> "build/eco/.locks/start-$start_sum.lock"
+  grep -q '^JUDGE ' "$out/judge.log" && echo "$judge_inputs" > "$out/steps/judge.inputs"
+}
+if [[ -f $final/eco.odb ]]; then
+  run_judge
+  grep -E '^(PASS|FAIL)  ' "$out/judge.log" | grep -v '^.....  cells/logic ' |
+    sed -E -e 's/^(PASS|FAIL)  start signoff +/\1\tstart_signoff\t/' -e 's/^(PASS|FAIL)  (\S+) +/\1\t\2\t/' > "$out/bars/judge.tsv"
+  grep -E '^(PASS|FAIL)  cells/logic ' "$out/judge.log" | sed -E 's/^(PASS|FAIL)  cells\/logic +//' > "$out/logic_ratio.txt"
+  grep -q '^JUDGE ' "$out/judge.log" || bar judge FAIL judge "judge_eco stopped early: $(tail -n 1 "$out/judge.log")"
+fi
+
+if [[ -n ${replay_pid:-} ]]; then
+  wait "$replay_pid"
+fi
+finish
