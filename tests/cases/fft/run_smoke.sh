@@ -5,7 +5,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 config=${1:?usage: run_smoke.sh reduced|full [seed]}
 seed=${2:-1}
 params=$here/$config.params
-work=$here/../../../build/fft_block/smoke_$config
+work=${FFT_SMOKE_WORK:-$here/../../../build/fft_block}/smoke_$config
 [ -f "$params" ] || { echo "no parameter file $params" >&2; exit 1; }
 mkdir -p "$work"
 
@@ -36,14 +36,14 @@ echo "lint clean"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
   --unroll-count 4 --top-module fft_tb -I"$here/tb" "${generics[@]}" -GFRAMES=$frames \
   --Mdir "$work/obj" -o fft_tb \
-  "$here/tb/fft_tb.sv" "${rtl[@]}" "${models[@]}" > "$work/build.log" 2>&1 \
+  "$here/tb/fft_tb.sv" "$here/tb/fft_crossing_checks.sv" "${rtl[@]}" "${models[@]}" > "$work/build.log" 2>&1 \
   || { tail -20 "$work/build.log"; exit 1; }
 
 # RUN
 start=$(date +%s)
 "$work/obj/fft_tb" +seed="$seed" > "$work/sim.log" 2>&1 || { grep -v ' frame [0-9]* length' "$work/sim.log" | tail -20; echo "smoke $config FAIL"; exit 1; }
 grep -q '^PASS$' "$work/sim.log" || { tail -20 "$work/sim.log"; echo "smoke $config FAIL"; exit 1; }
-grep -E 'checked|worst error' "$work/sim.log"
+grep -E 'checked|worst error|crossing checks' "$work/sim.log"
 echo "smoke $config PASS in $(( $(date +%s) - start )) s of simulation"
 
 # NEGATIVE TEST

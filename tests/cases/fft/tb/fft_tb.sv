@@ -358,6 +358,29 @@ module fft_tb;
     end
   endtask
 
+  // CROSSING CHECKS
+  // The checkers in fft_crossing_checks.sv stop the run at their first violation.
+  // Their counts are read here as well, so that a run with a raised error limit
+  // still fails and a checker with nothing to check is noticed.
+  function automatic void check_crossings();
+    int violations = dut.u_in_fifo.u_crossing_checks.violations +
+                     dut.u_out_fifo.u_crossing_checks.violations +
+                     dut.u_crossing_checks.violations;
+
+    $display("crossing checks: %0d and %0d words, %0d and %0d pointer samples, %0d peer releases, %0d violations",
+             dut.u_in_fifo.u_crossing_checks.words_checked,
+             dut.u_out_fifo.u_crossing_checks.words_checked,
+             dut.u_in_fifo.u_crossing_checks.samples_checked,
+             dut.u_out_fifo.u_crossing_checks.samples_checked,
+             dut.u_crossing_checks.releases_checked, violations);
+    if (violations != 0)
+      fail("crossing checks failed");
+    if (dut.u_in_fifo.u_crossing_checks.words_checked == 0 ||
+        dut.u_out_fifo.u_crossing_checks.words_checked == 0 ||
+        dut.u_crossing_checks.releases_checked == 0)
+      fail("a crossing checker saw nothing to check");
+  endfunction
+
   task automatic drain();
     int timeout = 0;
     while (held() != 0 && timeout < 40 * FRAME + 2000) begin
@@ -412,6 +435,7 @@ module fft_tb;
              frames_checked, samples_checked, frames_lost);
     if (frames_checked < FRAMES / 2)
       fail("too few frames checked");
+    check_crossings();
     if (errors == 0) begin
       $display("PASS");
       $finish;
