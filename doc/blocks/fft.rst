@@ -297,3 +297,45 @@ full              24               12                about 1
 ================= ================ ================= ======================
 
 Most of the wall time is the Verilator build.
+
+Crossing checks
+~~~~~~~~~~~~~~~
+
+The constraints give the FIFO pointers, the FIFO words and the peer reset
+chains a max-delay without clock latency and no hold check. In the io mode
+both ends of these paths run on ``clk_io``, so they become exceptions inside
+one clock, and the bench backs each of them with checks in
+``tb/fft_crossing_checks.sv``. The checkers are bound into both FIFOs and into
+``fft_top``, run in both modes, stop the run at the first violation, and are
+counted again at the end of the run.
+
+* Gray pointers into the first synchroniser stage. A pointer moves more than
+  one bit only on a reset or clear, and a second stage never takes a value
+  that its first stage sampled within a cycle of such a move.
+* FIFO words into the read side's registers and the output ports. A word that
+  the read side offers (the FIFO is not empty there) was written before the
+  read edge two before the one that offers it, which is the pointer crossing
+  plus the two read cycles that the constraints count on. A write never lands
+  on a word that the read side has not yet taken.
+* Each domain's reset synchroniser into the other domain's peer chain. Both
+  peer clear inputs are low from the first edge after either reset pin is
+  seen low. A clear input is released only at an edge of ``clk_io`` or the
+  core clock and only after both pins have been high for two edges of their
+  own clock, so the release comes from the second stage of a reset
+  synchroniser. A release that reaches the peer chain one edge early, as the
+  missing removal check allows in the io mode, only shortens the chain by a
+  cycle, because its second stage still holds zero.
+
+The checks hold the RTL to the timing that the exceptions assume. They say
+nothing about the netlist or the routed delays, and they do not cover the
+asserting edge of a peer chain, which is asynchronous and reaches the other
+domain's enables (``step`` in the core, ``cfg_ready`` on the io side) at any
+phase of its clock.
+
+``run_crossing_faults.sh reduced`` (or ``full``) builds the bench against six
+faulty copies and fails unless each one raises the messages of its checks:
+both pointers counted in binary, the empty flag taken from the first
+synchroniser stage, a full flag that inverts only the top pointer bit, the
+peer chains cleared straight from the reset pins, an io peer chain that
+ignores the core reset, and a run with no frames. It takes about two and a
+half minutes on two cores, almost all of it in the six builds.
