@@ -259,11 +259,13 @@ to the file. ``scripts/eco/orfs_block`` writes one from an ORFS run.
    tie_low TIELO_CELL PIN
    threads 4
    env PLATFORM_DIR=/path/to/platform
+   workdir /path/to/project
 
 A corner without a ``spef`` line is extracted. The ``NAME=VALUE`` words after
 a mode's SDC are set in the environment before it is read, for constraints
 that choose their mode that way. An ``env`` line sets variables for every
-step, such as the platform folder that the flow's scripts name. ``layer_rc`` is the flow's
+step, such as the platform folder that the flow's scripts name, and the SDC
+files are read from ``workdir``, so that paths inside them count from there. ``layer_rc`` is the flow's
 script of ``set_layer_rc`` commands, used for the resistance and capacitance
 of each layer in ``gcells.txt``.
 

@@ -7,6 +7,7 @@
 # an environment variable before the mode's SDC is read.
 set -euo pipefail
 
+root=$(cd "$(dirname "$0")/../.." && pwd)
 config= work= out= setup= hold=
 modes=()
 declare -A mode_env
@@ -77,6 +78,7 @@ results="${value[RESULTS_DIR]}"
       echo "spef $corner $results/6_final.spef"
     done
   fi
+  echo "workdir $root"
   echo "setup_corner ${setup:-${corners[0]}}"
   echo "hold_corner ${hold:-${corners[-1]}}"
   echo "rcx_rules ${value[RCX_RULES]}"

@@ -58,7 +58,7 @@ proc apply_steps { changes_path start out staging } {
   note "edits done, placement legal [elapsed $timer]"
 
   # ROUTING
-  set routed [route_patch $staging $patch_nets $held]
+  set routed [route_patch $staging $patch_nets $held $new_cells]
   check_routed $patch_nets
   note "patch routed and spliced [elapsed $timer]"
 
@@ -331,7 +331,7 @@ proc refill { new_cells } {
 # Each round routes in a fresh scratch session. A pin without access or a
 # violation left by the router releases the signal nets around it for the
 # next round.
-proc route_patch { staging patch_nets held } {
+proc route_patch { staging patch_nets held new_cells } {
   set work [file join $staging .route]
   file mkdir $work
   set routable {}
@@ -343,34 +343,72 @@ proc route_patch { staging patch_nets held } {
   }
   write_text [file join $work patch_nets.txt] "[join [lsort $routable] \n]\n"
   write_def [file join $work unrouted.def]
-  set margin [expr {2 * [[block] getDbUnitsPerMicron]}]
-  set release {}
+  set dbu [[block] getDbUnitsPerMicron]
+  set margin [expr {2 * $dbu}]
+
+  # Wires that crossed the fill where a new cell now sits run over its pins,
+  # so the signal nets among them on the two lowest routing layers are
+  # rerouted from the start.
+  set tech [[ord::get_db] getTech]
+  set low_layers {}
+  foreach layer [$tech getLayers] {
+    if { [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= 2 } {
+      lappend low_layers [$layer getName]
+    }
+  }
+  set cell_boxes {}
+  foreach inst $new_cells {
+    set box [$inst getBBox]
+    lappend cell_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set release [nets_near_boxes $cell_boxes $held 0 $low_layers]
+  if { [llength $release] } {
+    note "releasing [llength $release] signal nets over the new cells"
+  }
+
+  set threads [info_get threads]
   set rounds 3
   for { set round 1 } { $round <= $rounds } { incr round } {
-    write_text [file join $work release.txt] "[join $release \n]\n"
-    set drc [file join $work drc.$round.rpt]
-    set body "eco::read_block [list [info_get path]]\n"
-    append body "eco::route_scratch [list [file join $work unrouted.def]]\
-      [list [file join $work patch_nets.txt]] [list [file join $work release.txt]]\
-      [list [file join $work wires.txt]] [list $drc]"
-    set command [child_command [file join $work route.tcl] $body [info_get threads]]
-    set log [file join $work route.$round.log]
-    if { [catch { run_parallel [list $command] [list $log] 1 } message] } {
-      set pins [access_failures $log]
-      if { $pins eq {} } {
-        fail "patch routing failed: $message"
-      }
+    # Windows reach 10 um past the pins, room for the router's detours.
+    set windows [route_windows [lsort -unique [concat $routable $release]] [expr {10 * $dbu}]]
+    set jobs [expr {min([llength $windows], $threads)}]
+    set commands {}
+    set logs {}
+    set results {}
+    set index 0
+    foreach entry $windows {
+      lassign $entry window nets
+      incr index
+      set stem [file join $work route.$round.$index]
+      write_text $stem.nets "[join [lsort $nets] \n]\n"
+      set body "eco::read_block [list [info_get path]]\n"
+      append body "eco::route_scratch [list [file join $work unrouted.def]] [list $stem.nets]\
+        [list $window] [list $stem.wires] [list $stem.drc]"
+      lappend commands [child_command $stem.tcl $body [expr {max(1, $threads / $jobs)}]]
+      lappend logs $stem.log
+      lappend results $stem
+    }
+    note "routing [llength $windows] windows in round $round"
+    set status [catch { run_parallel $commands $logs $jobs } message]
+    set pins {}
+    set boxes {}
+    foreach stem $results {
+      lappend pins {*}[access_failures $stem.log]
+      lappend boxes {*}[drc_boxes $stem.drc]
+    }
+    if { $status && $pins eq {} } {
+      fail "patch routing failed: $message"
+    }
+    if { $status } {
+      set problem "no pin access at [join [lsort -unique $pins] {, }]"
       set boxes [pin_boxes $pins]
-      set problem "no pin access at [join $pins {, }]"
-    } else {
-      set boxes [drc_boxes $drc]
-      if { $boxes eq {} } {
-        break
-      }
+    } elseif { $boxes ne {} } {
       set problem "[llength $boxes] routing violations"
+    } else {
+      break
     }
     if { $round == $rounds } {
-      fail "patch routing still leaves $problem after $rounds rounds (see $log)"
+      fail "patch routing still leaves $problem after $rounds rounds (see $work)"
     }
     set more [nets_near_boxes $boxes $held $margin]
     note "round $round left $problem; releasing [llength $more] signal nets near them"
@@ -386,7 +424,14 @@ proc route_patch { staging patch_nets held } {
       odb::dbWire_destroy $wire
     }
   }
-  return [splice_wires [file join $work wires.txt]]
+  set log_text ""
+  set spliced {}
+  foreach stem $results {
+    append log_text [read_text $stem.log]
+    lappend spliced {*}[splice_wires $stem.wires]
+  }
+  write_text [file join $staging route.log] $log_text
+  return $spliced
 }
 
 proc check_routed { names } {

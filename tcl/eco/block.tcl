@@ -23,7 +23,7 @@ proc read_block { path } {
       block - setup_corner - hold_corner - threads {
         dict set info $key [lindex $values 0]
       }
-      odb - rcx_rules - layer_rc {
+      odb - rcx_rules - layer_rc - workdir {
         dict set info $key [absolute $folder [lindex $values 0]]
       }
       lef {
@@ -140,7 +140,15 @@ proc read_mode_sdc { mode } {
     set ::env($name) $value
   }
   set ::clock_tree_built 1
-  read_sdc [info_get modes $mode]
+  # Paths inside the constraints count from the project's root, as in
+  # signoff, wherever the step was started.
+  set here [pwd]
+  if { [info_has workdir] } {
+    cd [info_get workdir]
+  }
+  set status [catch { read_sdc [info_get modes $mode] } message options]
+  cd $here
+  return -options $options $message
 }
 
 # Loads one corner and one mode into a fresh session that has the database.

@@ -7,9 +7,18 @@ namespace eval eco {
 # every net that must stay is turned into a special net with its own shapes.
 # Only the patch nets and the signal nets released after DRT-1231 are left
 # for the router, and their new wiring is spliced back afterwards.
+#
+# Each iteration of the router sweeps the whole die, even for a few nets, so
+# the scratch design is cut down to a window around the nets that it routes.
 
-proc hold_other_nets { routed } {
+proc box_overlaps { box x0 y0 x1 y1 } {
+  lassign $box bx0 by0 bx1 by1
+  return [expr {$x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1}]
+}
+
+proc hold_other_nets { routed window } {
   set block [block]
+  set tech [[ord::get_db] getTech]
   set held 0
   foreach net [$block getNets] {
     if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
@@ -28,12 +37,14 @@ proc hold_other_nets { routed } {
       foreach shape $shapes {
         if { [lindex $shape 0] eq "seg" } {
           lassign $shape kind layer_name x0 y0 x1 y1
-          set layer [[[ord::get_db] getTech] findLayer $layer_name]
-          odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
+          if { [box_overlaps $window $x0 $y0 $x1 $y1] } {
+            odb::dbSBox_create $swire [$tech findLayer $layer_name] $x0 $y0 $x1 $y1 NONE
+          }
         } else {
           lassign $shape kind via_name x y
-          set via [find_via $via_name]
-          odb::dbSBox_create $swire $via $x $y NONE
+          if { [box_overlaps $window $x $y [expr {$x + 1}] [expr {$y + 1}]] } {
+            odb::dbSBox_create $swire [find_via $via_name] $x $y NONE
+          }
         }
       }
       odb::dbWire_destroy [$net getWire]
@@ -42,6 +53,66 @@ proc hold_other_nets { routed } {
     incr held
   }
   return $held
+}
+
+# Removes what lies wholly outside the window: cells that no routed net
+# reaches, special shapes and ports of other nets. The die becomes the
+# window.
+proc crop_to_window { routed window } {
+  set block [block]
+  lassign $window wx0 wy0 wx1 wy1
+  set removed 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if { [box_overlaps $window [$box xMin] [$box yMin] [$box xMax] [$box yMax]] } {
+      continue
+    }
+    set needed 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [dict exists $routed [bare [$net getName]]] } {
+        set needed 1
+        break
+      }
+    }
+    if { !$needed } {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] } {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if { ![box_overlaps $window [$box xMin] [$box yMin] [$box xMax] [$box yMax]] } {
+          odb::dbSBox_destroy $box
+        }
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { $net ne "NULL" && [dict exists $routed [bare [$net getName]]] } {
+      continue
+    }
+    set inside 0
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if { [box_overlaps $window [$box xMin] [$box yMin] [$box xMax] [$box yMax]] } {
+          set inside 1
+        }
+      }
+    }
+    if { !$inside } {
+      odb::dbBTerm_destroy $bterm
+    }
+  }
+  set die [odb::new_Rect]
+  $die init $wx0 $wy0 $wx1 $wy1
+  $block setDieArea $die
+  return $removed
 }
 
 proc find_via { name } {
@@ -55,26 +126,23 @@ proc find_via { name } {
   return $via
 }
 
-# Runs in the scratch child. Writes the wiring of the routed nets, or on a
-# pin without access exits with the pins named in the log.
-proc route_scratch { def_path routed_path release_path wires_path drc_path } {
+# Runs in the scratch child for one window. Writes the wiring of the routed
+# nets and the router's violations; a pin without access ends the child with
+# the pin named in its log.
+proc route_scratch { def_path routed_path window wires_path drc_path } {
   foreach lef [info_get lef] {
     read_lef $lef
   }
   read_def $def_path
   set routed [dict create]
   foreach name [split [string trim [read_text $routed_path]] \n] {
-    dict set routed $name 1
-  }
-  if { [file exists $release_path] } {
-    foreach name [split [string trim [read_text $release_path]] \n] {
-      if { $name ne "" } {
-        dict set routed $name 1
-      }
+    if { $name ne "" } {
+      dict set routed $name 1
     }
   }
-  set held [hold_other_nets $routed]
-  note "holding $held nets, routing [dict size $routed]"
+  set held [hold_other_nets $routed $window]
+  set removed [crop_to_window $routed $window]
+  note "window [join $window { }]: holding $held nets, routing [dict size $routed], $removed cells outside"
 
   lassign [info_get route_layers] bottom top
   set_routing_layers -signal $bottom-$top
@@ -83,9 +151,74 @@ proc route_scratch { def_path routed_path release_path wires_path drc_path } {
     set_routing_layers -clock $clock_bottom-$clock_top
   }
   global_route -allow_congestion
-  detailed_route -or_seed 1 -verbose 1 -output_drc $drc_path
+  # Violations against held wires cannot be mended by this router, so it
+  # stops early and the next round releases the nets around what is left.
+  detailed_route -or_seed 1 -verbose 1 -output_drc $drc_path -droute_end_iter 6
 
   dump_wires [dict keys $routed] $wires_path
+}
+
+# WINDOWS
+# Routed nets are grouped so that windows around their pins (grown by the
+# margin) never overlap: {window nets} for each group.
+proc route_windows { names margin } {
+  set block [block]
+  set die [$block getDieArea]
+  set groups {}
+  foreach name [lsort $names] {
+    set net [find_net $name]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          lappend xs [$box xMin] [$box xMax]
+          lappend ys [$box yMin] [$box yMax]
+        }
+      }
+    }
+    if { $xs eq {} } {
+      continue
+    }
+    set window [list [expr {max([$die xMin], [tcl::mathfunc::min {*}$xs] - $margin)}] \
+      [expr {max([$die yMin], [tcl::mathfunc::min {*}$ys] - $margin)}] \
+      [expr {min([$die xMax], [tcl::mathfunc::max {*}$xs] + $margin)}] \
+      [expr {min([$die yMax], [tcl::mathfunc::max {*}$ys] + $margin)}]]
+    lappend groups [list $window [list $name]]
+  }
+
+  # Merge overlapping windows until none overlap.
+  set merged 1
+  while { $merged } {
+    set merged 0
+    set result {}
+    foreach group $groups {
+      lassign $group window nets
+      set placed 0
+      for { set index 0 } { $index < [llength $result] } { incr index } {
+        lassign [lindex $result $index] other other_nets
+        if { [box_overlaps $other {*}$window] } {
+          lassign $other ox0 oy0 ox1 oy1
+          lassign $window x0 y0 x1 y1
+          lset result $index [list [list [expr {min($ox0, $x0)}] [expr {min($oy0, $y0)}] \
+            [expr {max($ox1, $x1)}] [expr {max($oy1, $y1)}]] [concat $other_nets $nets]]
+          set placed 1
+          set merged 1
+          break
+        }
+      }
+      if { !$placed } {
+        lappend result $group
+      }
+    }
+    set groups $result
+  }
+  return $groups
 }
 
 # Violation boxes of a router DRC report, in database units.
@@ -97,7 +230,7 @@ proc drc_boxes { path } {
   set dbu [[block] getDbUnitsPerMicron]
   set number {(-?[0-9.]+)}
   foreach line [split [read_text $path] \n] {
-    if { [regexp "bbox = \\( $number, $number \\) - \\( $number, $number \\)" $line -> x0 y0 x1 y1] } {
+    if { [regexp "bbox = \\(\\s*$number,\\s*$number\\s*\\) - \\(\\s*$number,\\s*$number\\s*\\)" $line -> x0 y0 x1 y1] } {
       lappend boxes [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]
     }
   }
@@ -330,7 +463,7 @@ proc pin_boxes { pins } {
 
 # Signal nets whose wires pass within margin of the boxes, never clock or
 # dont-touch nets.
-proc nets_near_boxes { boxes held_nets margin } {
+proc nets_near_boxes { boxes held_nets margin { layers {} } } {
   set grown {}
   foreach box $boxes {
     lassign $box x0 y0 x1 y1
@@ -348,6 +481,9 @@ proc nets_near_boxes { boxes held_nets margin } {
         continue
       }
       lassign $shape kind layer x0 y0 x1 y1
+      if { $layers ne {} && $layer ni $layers } {
+        continue
+      }
       set near 0
       foreach box $grown {
         lassign $box bx0 by0 bx1 by1
