@@ -110,6 +110,15 @@ check held_equal {[eco::compare_held_wires $work/held_start.txt $work/held_same.
 set report [eco::compare_held_wires $work/held_start.txt $work/held_moved.txt]
 check held_moved {[llength $report] == 2 && [string match "clk: removed seg M4 0 0 100 24" [lindex $report 0]]}
 
+# ROUTER LOGS
+eco::write_text $work/route.log "\[ERROR DRT-1231\] Pin _22197_/B does not have access point\n\[ERROR DRT-0073\] No access point for u_a/x1/A.\n\[INFO DRT-0199\]   Number of violations = 4.\n"
+check access_pins {[eco::access_failures $work/route.log] eq {_22197_/B u_a/x1/A}}
+eco::write_text $work/route.drc "violation type: Short\n\tsrcs: net:_1_ net:_2_\n\tbbox = (47.1550, 22.8600) - (47.2190, 22.8780) on Layer M2\n"
+proc unit_block { method } { return 1000 }
+proc eco::block {} { return unit_block }
+check drc_boxes {[eco::drc_boxes $work/route.drc] eq {{47155 22860 47219 22878}}}
+check box_overlap {[eco::box_overlaps {0 0 10 10} 9 9 20 20] && ![eco::box_overlaps {0 0 10 10} 10 0 20 10]}
+
 file delete -force $work
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0}]
