@@ -2019,11 +2019,12 @@ ProofSummary LogicSession::prove(const Netlist& patched_block, const std::vector
   const State& s = *state_;
   std::vector<RegisterCorrespondence> all = correspondence_;
   all.insert(all.end(), registers.begin(), registers.end());
-  return prove_netlists(patched_block, s.revised, all, s.options);
+  return prove_netlists(patched_block, s.revised, all, s.options, s.model.get());
 }
 
 ProofSummary prove_netlists(const Netlist& block, const Netlist& revised,
-                            const std::vector<RegisterCorrespondence>& registers, const LogicOptions& options) {
+                            const std::vector<RegisterCorrespondence>& registers, const LogicOptions& options,
+                            LogicModel* shared) {
   auto start = std::chrono::steady_clock::now();
   Circuit left(block, options.clock_sources);
   Circuit right(revised, options.clock_sources);
@@ -2084,7 +2085,9 @@ ProofSummary prove_netlists(const Netlist& block, const Netlist& revised,
   }
   Pairing pairing = pairing_from_groups(left, right, index_groups(left, right, groups));
 
-  LogicModel model(options.seed + 1, options.words, options.conflict_limit);
+  std::unique_ptr<LogicModel> own;
+  if (!shared) own = std::make_unique<LogicModel>(options.seed + 1, options.words, options.conflict_limit);
+  LogicModel& model = shared ? *shared : *own;
   ModelView view;
   view.build(model, left, right, pairing);
   // Sweep internal nets first so that key points reuse their equalities

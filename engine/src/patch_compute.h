@@ -86,8 +86,13 @@ class LogicSession {
   std::vector<RegisterCorrespondence> correspondence_;
 };
 
-// Standalone proof of two netlists under a register correspondence
+class LogicModel;
+
+// Standalone proof of two netlists under a register correspondence. A model
+// from an earlier match may be passed in, so that the nets it has already
+// proved equal are not proved again.
 ProofSummary prove_netlists(const Netlist& block, const Netlist& revised,
-                            const std::vector<RegisterCorrespondence>& registers, const LogicOptions& options);
+                            const std::vector<RegisterCorrespondence>& registers, const LogicOptions& options,
+                            LogicModel* model = nullptr);
 
 }  // namespace eco

@@ -315,6 +315,42 @@ void test_refused() {
   std::cout << "clock: " << clock.error << "\nport: " << port.error << "\n";
 }
 
+// DETERMINISM
+std::string describe(const PatchSet& patches) {
+  std::ostringstream text;
+  for (const Patch& patch : patches.patches) {
+    text << patch.name << " inputs";
+    for (const PatchInput& input : patch.inputs) text << " " << input.net << (input.complement ? "-" : "+");
+    text << " ands";
+    for (const auto& node : patch.aig.ands) text << " " << node.left << "," << node.right;
+    for (const PatchOutput& output : patch.outputs) {
+      text << " output " << output.net << " " << output.literal;
+      for (const std::string& sink : output.sinks) text << " " << sink;
+    }
+    for (const PatchRewire& rewire : patch.rewires) text << " rewire " << rewire.sink << " " << rewire.to_net;
+    for (const PatchRegister& reg : patch.registers)
+      text << " register " << reg.revised_name << " " << reg.d_literal << " " << reg.clock_net;
+    for (const std::string& cell : patch.dead_cells) text << " dead " << cell;
+    text << "\n";
+  }
+  return text.str();
+}
+
+void test_determinism() {
+  Outcome first = run(hold_register(false), hold_register(true));
+  Outcome second = run(hold_register(false), hold_register(true));
+  CHECK(!describe(first.patches).empty());
+  CHECK(describe(first.patches) == describe(second.patches));
+  Outcome third = run(chain_block, new_register_revised);
+  Outcome fourth = run(chain_block, new_register_revised);
+  CHECK(describe(third.patches) == describe(fourth.patches));
+  // A different seed still proves, whatever patch it finds
+  LogicOptions options;
+  options.seed = 7;
+  Outcome seeded = run(hold_register(false), hold_register(true), options);
+  CHECK(seeded.error.empty());
+}
+
 }  // namespace
 
 int main() {
@@ -327,5 +363,6 @@ int main() {
   test_hold_chain();
   test_new_register();
   test_refused();
+  test_determinism();
   return logic_check::finish("logic_patch");
 }
