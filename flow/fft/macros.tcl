@@ -11,7 +11,6 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set site [[lindex [$block getRows] 0] getSite]
 set site_w [$site getWidth]
-set row_h [$site getHeight]
 set channel [expr {int(5 * $dbu)}]     ;# between an outer and an inner column
 set spacing [expr {int(3 * $dbu)}]     ;# between SRAMs in a column
 
@@ -31,6 +30,23 @@ proc ::pin_edge_snap {x direction} {
   return [expr {$direction > 0 ? $x + $pitch - $phase : $x - $phase}]
 }
 
+# Each SRAM row goes where its M4 pins sit on M4 tracks. Off the tracks, the
+# upper SRAM of the reduced block had pins with no access (DRT-0255).
+proc ::pin_track_snap {inst y} {
+  foreach term [[$inst getMaster] getMTerms] {
+    if {[$term getSigType] ne "SIGNAL"} continue
+    set box [lindex [[lindex [$term getMPins] 0] getGeometry] 0]
+    set tracks [[ord::get_db_block] findTrackGrid [$box getTechLayer]]
+    set grid [$tracks getGridY]
+    set origin [lindex $grid 0]
+    set step [expr {[lindex $grid 1] - $origin}]
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    set phase [expr {($y + $centre - $origin) % $step}]
+    return [expr {$phase == 0 ? $y : $y + $step - $phase}]
+  }
+  return $y
+}
+
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend macros $inst }
@@ -46,6 +62,7 @@ foreach inst $macros {
   set master [$inst getMaster]
   set w [$master getWidth]
   set h [$master getHeight]
+  set y [::pin_track_snap $inst $y]
   if {$y + $h > [$core yMax]} {
     # Column full: the next column goes on the other side, one step inward
     # once both sides hold a column.
@@ -55,7 +72,7 @@ foreach inst $macros {
       set right [expr {$right - $column_width - $channel}]
     }
     incr column
-    set y [$core yMin]
+    set y [::pin_track_snap $inst [$core yMin]]
     set column_width 0
   }
   if {$column % 2 == 0} {
@@ -65,7 +82,6 @@ foreach inst $macros {
     set x [::pin_edge_snap [expr {$right - $w}] -1]
     $inst setOrient R0
   }
-  set y [expr {[$core yMin] + (($y - [$core yMin] + $row_h - 1) / $row_h) * $row_h}]
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
   if {$column % 2 == 0} {
