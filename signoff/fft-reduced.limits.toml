@@ -6,6 +6,11 @@ cells = 5000
 max_delay_ns = 0.82
 
 [[timing.clock]]
+name = "clk_io"
+period_ns = 1.26
+uncertainty_ns = [0.01, 0.02]
+
+[[timing.clock]]
 name = "*"
 period_ns = 0.82
 uncertainty_ns = [0.01, 0.02]

@@ -6,6 +6,11 @@ cells = 45000
 max_delay_ns = 1.4
 
 [[timing.clock]]
+name = "clk_io"
+period_ns = 2.15
+uncertainty_ns = [0.01, 0.02]
+
+[[timing.clock]]
 name = "*"
 period_ns = 1.4
 uncertainty_ns = [0.01, 0.02]

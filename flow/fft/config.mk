@@ -26,7 +26,7 @@ include $(FFT_FLOW_DIR)/$(FFT_SIZE).mk
 # ABC maps for 80% of the core clock's period. Mapped for the period itself,
 # the full block's twiddle multipliers came out about 100 ps longer, more than
 # the repair steps win back.
-FFT_CORE_PERIOD = $(or $(word 2,$(FFT_PERIODS_PS)),$(shell sed -n 's/^set core_period //p' $(FFT_FLOW_DIR)/$(FFT_SIZE).tcl))
+FFT_CORE_PERIOD = $(or $(word 2,$(FFT_PERIODS_PS)),$(shell sed -n 's/^set core_period \([0-9.]*\).*/\1/p' $(FFT_FLOW_DIR)/$(FFT_SIZE).tcl))
 export ABC_CLOCK_PERIOD_IN_PS = $(shell echo $(FFT_CORE_PERIOD) | awk '{ printf "%d", $$1 * 0.8 }')
 
 # LIBRARIES AND CORNERS
