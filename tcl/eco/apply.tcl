@@ -344,7 +344,6 @@ proc route_patch { staging patch_nets held new_cells } {
   write_text [file join $work patch_nets.txt] "[join [lsort $routable] \n]\n"
   write_def [file join $work unrouted.def]
   set dbu [[block] getDbUnitsPerMicron]
-  set margin [expr {2 * $dbu}]
 
   # Wires that crossed the fill where a new cell now sits run over its pins,
   # so the signal nets among them on the two lowest routing layers are
@@ -391,29 +390,47 @@ proc route_patch { staging patch_nets held new_cells } {
     note "routing [llength $windows] windows in round $round"
     set status [catch { run_parallel $commands $logs $jobs } message]
     set pins {}
-    set boxes {}
+    set violations {}
     foreach stem $results {
       lappend pins {*}[access_failures $stem.log]
-      lappend boxes {*}[drc_boxes $stem.drc]
+      lappend violations {*}[drc_violations $stem.drc]
     }
     if { $status && $pins eq {} } {
       fail "patch routing failed: $message"
     }
+
+    # A violation releases the held signal nets that the router names in it,
+    # or failing those the signal nets within half a micron. A pin without
+    # access releases the signal nets within half a micron of its cell.
+    set more {}
     if { $status } {
       set problem "no pin access at [join [lsort -unique $pins] {, }]"
-      set boxes [pin_boxes $pins]
-    } elseif { $boxes ne {} } {
-      set problem "[llength $boxes] routing violations"
+      set more [nets_near_boxes [pin_boxes $pins] $held [expr {$dbu / 2}]]
+    } elseif { $violations ne {} } {
+      set problem "[llength $violations] routing violations"
+      foreach violation $violations {
+        lassign $violation box nets
+        set named {}
+        foreach name $nets {
+          set net [find_net $name]
+          if { $net ne "NULL" && ![dict exists $held $name] && $name ni $routable && [$net getWire] ne "NULL" } {
+            lappend named $name
+          }
+        }
+        if { $named eq {} } {
+          set named [nets_near_boxes [list $box] $held [expr {$dbu / 2}]]
+        }
+        lappend more {*}$named
+      }
     } else {
       break
     }
     if { $round == $rounds } {
       fail "patch routing still leaves $problem after $rounds rounds (see $work)"
     }
-    set more [nets_near_boxes $boxes $held $margin]
-    note "round $round left $problem; releasing [llength $more] signal nets near them"
     set before [llength $release]
     set release [lsort -unique [concat $release $more]]
+    note "round $round left $problem; releasing [expr {[llength $release] - $before}] more signal nets"
     if { [llength $release] == $before } {
       fail "patch routing leaves $problem, and no further signal net can be released"
     }

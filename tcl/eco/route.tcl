@@ -221,20 +221,31 @@ proc route_windows { names margin } {
   return $groups
 }
 
-# Violation boxes of a router DRC report, in database units.
-proc drc_boxes { path } {
-  set boxes {}
+# Violations of a router DRC report: {BOX NETS} each, the box in database
+# units and the nets that the report names as its sources.
+proc drc_violations { path } {
+  set violations {}
   if { ![file exists $path] } {
-    return $boxes
+    return $violations
   }
   set dbu [[block] getDbUnitsPerMicron]
   set number {(-?[0-9.]+)}
+  set nets {}
   foreach line [split [read_text $path] \n] {
-    if { [regexp "bbox = \\(\\s*$number,\\s*$number\\s*\\) - \\(\\s*$number,\\s*$number\\s*\\)" $line -> x0 y0 x1 y1] } {
-      lappend boxes [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]
+    if { [regexp {^\s*srcs:(.*)$} $line -> sources] } {
+      set nets {}
+      foreach source $sources {
+        if { [string match net:* $source] } {
+          lappend nets [bare [string range $source 4 end]]
+        }
+      }
+    } elseif { [regexp "bbox = \\(\\s*$number,\\s*$number\\s*\\) - \\(\\s*$number,\\s*$number\\s*\\)" $line -> x0 y0 x1 y1] } {
+      set box [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]
+      lappend violations [list $box $nets]
+      set nets {}
     }
   }
-  return $boxes
+  return $violations
 }
 
 # WIRE TRANSFER
