@@ -68,6 +68,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
 # TIMING REPAIR
+# Reset trees came out up to 10 ps over the 320 ps slew limit at FF in signoff
+# with no margin here.
+export SLEW_MARGIN        = 10
 # The flow repairs hold in the func mode only. The io mode's port budgets
 # count from a clock mean that takes in the core's registers too, and left
 # the input ports 5 ps short at the fast corner with a 10 ps margin.
