@@ -24,10 +24,9 @@ load_ff = 4
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_in_fifo.wr_gray", "u_in_fifo.wr_binary", "u_in_fifo.rd_gray", "u_in_fifo.rd_binary",
-        "u_out_fifo.wr_gray", "u_out_fifo.wr_binary", "u_out_fifo.rd_gray", "u_out_fifo.rd_binary"]
+from = ["u_in_fifo.wr_gray", "u_in_fifo.rd_gray", "u_out_fifo.wr_gray", "u_out_fifo.rd_gray"]
 gated_by = ["u_io_peer.stages", "u_core_peer.stages"]
-reason = "Gray pointers of the two clock-crossing FIFOs; synthesis may keep a pointer's top bit in its binary count, and the FIFO clear comes from the local peer synchroniser"
+reason = "Gray pointers of the two clock-crossing FIFOs; the FIFO clear comes from the local peer synchroniser"
 
 [[crossing]]
 scheme = "qualified"
@@ -43,6 +42,11 @@ reason = "outside reset pins, and each domain's synchronised reset clearing the 
 scheme = "static"
 from = ["core_clk_sel"]
 reason = "the core clock select changes only while the core is held in reset"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_data[8]", "cfg_data[9]", "cfg_data[10]", "cfg_data[11]", "cfg_data[12]", "cfg_data[13]", "cfg_data[14]", "cfg_data[15]"]
+reason = "cfg_data carries the scale in its low LOG_N bits (8 here); the rest of the word is reserved"
 
 [[macro]]
 name = "fakeram7_256x32"
