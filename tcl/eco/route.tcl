@@ -16,6 +16,36 @@ proc box_overlaps { box x0 y0 x1 y1 } {
   return [expr {$x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1}]
 }
 
+# A held net keeps its shapes but not its non-default rule, so its wider
+# spacing is kept by obstructions that reach past its shapes by the extra
+# spacing. Only layers from the clock routing layers up get them, because on
+# the lower layers they would cover the pins next to a register's clock pin.
+proc rule_halos { net } {
+  set rule [$net getNonDefaultRule]
+  if { $rule eq "NULL" } {
+    return {}
+  }
+  set bottom 0
+  if { [llength [info_get clock_route_layers]] == 2 } {
+    set bottom [[[[ord::get_db] getTech] findLayer [lindex [info_get clock_route_layers] 0]] getRoutingLevel]
+  }
+  set halos [dict create]
+  foreach layer [[[ord::get_db] getTech] getLayers] {
+    if { [$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < $bottom } {
+      continue
+    }
+    set layer_rule [$rule getLayerRule $layer]
+    if { $layer_rule eq "NULL" } {
+      continue
+    }
+    set extra [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
+    if { $extra > 0 } {
+      dict set halos [$layer getName] $extra
+    }
+  }
+  return $halos
+}
+
 proc hold_other_nets { routed window } {
   set block [block]
   set tech [[ord::get_db] getTech]
@@ -32,13 +62,20 @@ proc hold_other_nets { routed window } {
       continue
     }
     set shapes [wire_shapes $net]
+    set halos [rule_halos $net]
     if { [llength $shapes] } {
       set swire [odb::dbSWire_create $net ROUTED]
       foreach shape $shapes {
         if { [lindex $shape 0] eq "seg" } {
           lassign $shape kind layer_name x0 y0 x1 y1
           if { [box_overlaps $window $x0 $y0 $x1 $y1] } {
-            odb::dbSBox_create $swire [$tech findLayer $layer_name] $x0 $y0 $x1 $y1 NONE
+            set layer [$tech findLayer $layer_name]
+            odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
+            if { [dict exists $halos $layer_name] } {
+              set extra [dict get $halos $layer_name]
+              odb::dbObstruction_create $block $layer [expr {$x0 - $extra}] [expr {$y0 - $extra}] \
+                [expr {$x1 + $extra}] [expr {$y1 + $extra}]
+            }
           }
         } else {
           lassign $shape kind via_name x y
@@ -142,7 +179,8 @@ proc route_scratch { def_path routed_path window wires_path drc_path } {
   }
   set held [hold_other_nets $routed $window]
   set removed [crop_to_window $routed $window]
-  note "window [join $window { }]: holding $held nets, routing [dict size $routed], $removed cells outside"
+  note "window [join $window { }]: holding $held nets, routing [dict size $routed],\
+    $removed cells outside, [llength [[block] getObstructions]] obstructions"
 
   lassign [info_get route_layers] bottom top
   set_routing_layers -signal $bottom-$top
