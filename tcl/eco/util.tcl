@@ -44,10 +44,6 @@ proc pin_name { iterm } {
 }
 
 # NUMBERS
-proc ps { seconds } {
-  return [format %.3f [expr {$seconds * 1e12}]]
-}
-
 proc ff { farads } {
   return [format %.3f [expr {$farads * 1e15}]]
 }
