@@ -233,7 +233,7 @@ void ModelView::build(LogicModel& model, const Circuit& block_circuit, const Cir
   // Output ports
   for (int p : revised_circuit.output_ports) {
     const NetlistPort& port = revised_circuit.netlist.ports[p];
-    int block_port = block_circuit.netlist.find_port(port.name);
+    int block_port = block_circuit.find_port(revised_circuit.port_key[p]);
     if (block_port == no_id) continue;
     KeyPoint point;
     point.kind = KeyPoint::Kind::output;
@@ -586,7 +586,7 @@ std::vector<std::vector<NetMatch>> match_nets(LogicModel& model, ModelView& view
       Lit other = view.block_nets[block_net];
       bool other_complement = left.value(block_net)[0] & 1;
       Lit want = lit_not_if(other, other_complement != complement);
-      Verdict verdict = model.check(lit, want);
+      Verdict verdict = model.check(lit, want, model.sweep_limit);
       if (verdict == Verdict::equal) {
         proved++;
         // lit == other ^ phase, so every block net on other's node matches

@@ -16,7 +16,7 @@ namespace eco {
 struct LogicOptions {
   uint64_t seed = 1;
   int words = 64;                    // 64 patterns each
-  int64_t conflict_limit = 200000;   // per SAT call; more gives undecided
+  int64_t conflict_limit = 30000;    // per key-point SAT call; more gives undecided
   int max_steps = 400;               // accepted rectifications
   int candidate_depth = 10;          // cells back from the targets
   int max_candidate_nets = 4000;
