@@ -214,6 +214,11 @@ Circuit::Circuit(const Netlist& netlist_in, const std::vector<std::string>& cloc
   trace_clocks(clock_sources);
 }
 
+int Circuit::find_port(const std::string& key) const {
+  auto found = port_index_.find(key);
+  return found == port_index_.end() ? no_id : found->second;
+}
+
 int Circuit::pin_of(int instance, int cell_pin) const {
   const auto& map = cell_pin_map_[instance];
   return cell_pin < 0 || cell_pin >= static_cast<int>(map.size()) ? no_id : map[cell_pin];
@@ -271,10 +276,26 @@ void Circuit::classify() {
     source_pin[net] = pin;
     source_index[net] = index;
   };
+  // Port keys
+  std::unordered_map<std::string, int> bits_of_bus;
+  for (const NetlistPort& port : netlist.ports) {
+    size_t bracket = port.name.rfind('[');
+    if (bracket != std::string::npos && port.name.back() == ']') bits_of_bus[port.name.substr(0, bracket)]++;
+  }
+  port_key.clear();
+  for (size_t p = 0; p < netlist.ports.size(); p++) {
+    std::string key = netlist.ports[p].name;
+    size_t bracket = key.rfind('[');
+    if (bracket != std::string::npos && key.substr(bracket) == "[0]" && bits_of_bus[key.substr(0, bracket)] == 1)
+      key = key.substr(0, bracket);
+    port_index_[key] = static_cast<int>(p);
+    port_key.push_back(key);
+  }
+
   std::vector<int> port_order(netlist.ports.size());
   for (size_t p = 0; p < port_order.size(); p++) port_order[p] = static_cast<int>(p);
   std::sort(port_order.begin(), port_order.end(),
-            [&](int a, int b) { return netlist.ports[a].name < netlist.ports[b].name; });
+            [&](int a, int b) { return port_key[a] < port_key[b]; });
   for (int p : port_order) {
     const NetlistPort& port = netlist.ports[p];
     if (port.direction == PinDirection::input || port.direction == PinDirection::inout) {
@@ -610,9 +631,24 @@ void Circuit::trace_clocks(const std::vector<std::string>& clock_sources) {
       if (net != no_id && !clock_net[net]) clock_control_pins.push_back(pin);
     }
   }
+  frozen_net = clock_net;
   std::sort(clock_control_pins.begin(), clock_control_pins.end());
   clock_control_pins.erase(std::unique(clock_control_pins.begin(), clock_control_pins.end()),
                            clock_control_pins.end());
+}
+
+void Circuit::freeze(const std::vector<std::string>& nets, const std::vector<std::string>& instances) {
+  for (const std::string& name : nets) {
+    int net = netlist.find_net(name);
+    if (net == no_id) continue;
+    frozen_net[net] = 1;
+    for (int pin : netlist.nets[net].pins) protected_pin[pin] = 1;
+  }
+  for (const std::string& name : instances) {
+    int instance = netlist.find_instance(name);
+    if (instance == no_id) continue;
+    for (int pin : netlist.instances[instance].pins) protected_pin[pin] = 1;
+  }
 }
 
 // NAMES

@@ -1,6 +1,7 @@
 #pragma once
 #include <cstdint>
 #include <string>
+#include <unordered_map>
 #include <unordered_set>
 #include <vector>
 
@@ -107,6 +108,15 @@ class Circuit {
   std::vector<uint8_t> protected_pin;        // per pin: clock, clock control, set or reset
   std::vector<int> clock_control_pins;       // data pins that select or gate a clock
   std::vector<int> clock_source_nets;
+  std::vector<uint8_t> frozen_net;           // per net: clock or dont-touch, never cut, tapped or loaded
+
+  // Dont-touch nets and instances: their pins are protected and the nets frozen
+  void freeze(const std::vector<std::string>& nets, const std::vector<std::string>& instances);
+
+  // Ports by key: the bit name, with a one-bit bus written x[0] taken as x,
+  // since synthesis and the database write such a port either way
+  std::vector<std::string> port_key;      // per port
+  int find_port(const std::string& key) const;
 
   // Pin value slots of an instance's cell
   int pin_of(int instance, int cell_pin) const;
@@ -119,6 +129,7 @@ class Circuit {
   void order_logic();
   void trace_clocks(const std::vector<std::string>& clock_sources);
   std::vector<std::vector<int>> cell_pin_map_;  // per instance: pin id per cell pin
+  std::unordered_map<std::string, int> port_index_;
 };
 
 // Normalised register or macro name for pairing: escapes, register suffixes

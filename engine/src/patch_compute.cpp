@@ -267,6 +267,7 @@ void LogicSession::match() {
   std::ostream* log = s.options.log;
   s.revised_circuit = std::make_unique<Circuit>(s.revised, s.options.clock_sources);
   s.block_circuit = std::make_unique<Circuit>(s.block, s.options.clock_sources);
+  s.block_circuit->freeze(s.options.dont_touch_nets, s.options.dont_touch_instances);
   check_ports(*s.block_circuit, *s.revised_circuit);
   MatchOptions match_options;
   match_options.seed = s.options.seed;
@@ -523,7 +524,7 @@ void Search::index() {
     }
   }
   for (size_t n = 0; n < net_count; n++) {
-    if (!reaches_target_[n] || circuit_.clock_net[n]) continue;
+    if (!reaches_target_[n] || circuit_.frozen_net[n]) continue;
     candidate_nets_.push_back(static_cast<int>(n));
   }
   std::sort(candidate_nets_.begin(), candidate_nets_.end(), [&](int a, int b) {
@@ -541,13 +542,13 @@ void Search::index() {
 
   // Signature tables
   for (size_t n = 0; n < net_count; n++) {
-    if (circuit_.clock_net[n] || netlist.nets[n].pins.empty()) continue;
+    if (circuit_.frozen_net[n] || netlist.nets[n].pins.empty()) continue;
     block_hash_[normalised_hash(view_.block_simulation->value(static_cast<int>(n)))].push_back(static_cast<int>(n));
   }
   const Circuit& revised = *view_.revised;
   std::vector<uint8_t> in_pool(revised.netlist.nets.size(), 0);
   for (size_t n = 0; n < revised.netlist.nets.size(); n++) {
-    if (revised.netlist.nets[n].pins.empty() || revised.clock_net[n]) continue;
+    if (revised.netlist.nets[n].pins.empty() || revised.frozen_net[n]) continue;
     revised_hash_[normalised_hash(view_.revised_simulation->value(static_cast<int>(n)))].push_back(static_cast<int>(n));
   }
   // Revised fan-in of the targets
@@ -575,7 +576,7 @@ void Search::index() {
     if (revised.source[net] != NetSource::combinational) continue;
     for (int pin : revised.evaluations[revised.source_index[net]].input_pins) {
       int input = revised.net_of_pin(pin);
-      if (input != no_id && !in_pool[input] && !revised.clock_net[input]) {
+      if (input != no_id && !in_pool[input] && !revised.frozen_net[input]) {
         in_pool[input] = 1;
         stack.push_back(input);
       }
@@ -742,7 +743,7 @@ int Search::usable_equivalent(int revised_net, const std::vector<uint8_t>& affec
   int best = no_id;
   for (const NetMatch& match : equivalents_[revised_net]) {
     if (match.block_net >= static_cast<int>(affected.size()) || affected[match.block_net]) continue;
-    if (circuit_.clock_net[match.block_net]) continue;
+    if (circuit_.frozen_net[match.block_net]) continue;
     if (best == no_id || (complement && !match.complement)) {
       best = match.block_net;
       complement = match.complement;
@@ -859,7 +860,7 @@ void Search::single_options(const Point& point, const Requirement& requirement, 
   int best_net = no_id;
   bool best_complement = false;
   auto consider = [&](int net) {
-    if (net == point.net || requirement.affected[net] || circuit_.clock_net[net]) return;
+    if (net == point.net || requirement.affected[net] || circuit_.frozen_net[net]) return;
     bool complement;
     if (!matches(view_.block_simulation->value(net), requirement.value, requirement.care, complement)) return;
     if (best_net == no_id || (best_complement && !complement)) {
@@ -1019,7 +1020,7 @@ void Search::pair_options(const Point& first, const Point& second, std::vector<O
       if (instance == no_id) continue;
       for (int other : netlist.instances[instance].pins) {
         int net = netlist.pins[other].net;
-        if (net != no_id && !affected[net] && !circuit_.clock_net[net] && !netlist.drives(other)) pool_set.insert(net);
+        if (net != no_id && !affected[net] && !circuit_.frozen_net[net] && !netlist.drives(other)) pool_set.insert(net);
       }
     }
   std::vector<int> pool(pool_set.begin(), pool_set.end());
@@ -1171,7 +1172,7 @@ void Search::structural_option(std::vector<Option>& out) {
     bool equal = false;
     int equivalent = no_id;
     for (const NetMatch& match : equivalents_[right]) {
-      if (match.complement || circuit_.clock_net[match.block_net]) continue;
+      if (match.complement || circuit_.frozen_net[match.block_net]) continue;
       if (match.block_net == left || match.block_net == left_start) equal = true;
       else if (equivalent == no_id) equivalent = match.block_net;
     }
@@ -1373,7 +1374,7 @@ int Editor::copy(int revised_net, const std::vector<uint8_t>& affected) {
   int best = no_id;
   bool complement = false;
   for (const NetMatch& match : equivalents_[revised_net]) {
-    if (affected[match.block_net] || circuit_.clock_net[match.block_net]) continue;
+    if (affected[match.block_net] || circuit_.frozen_net[match.block_net]) continue;
     if (best == no_id || (complement && !match.complement)) {
       best = match.block_net;
       complement = match.complement;
@@ -1422,7 +1423,7 @@ int Editor::copy(int revised_net, const std::vector<uint8_t>& affected) {
 
 int Editor::copy_phase(int revised_net, bool complement, const std::vector<uint8_t>& affected) {
   for (const NetMatch& match : equivalents_[revised_net]) {
-    if (affected[match.block_net] || circuit_.clock_net[match.block_net]) continue;
+    if (affected[match.block_net] || circuit_.frozen_net[match.block_net]) continue;
     if (match.complement == complement) return match.block_net;
   }
   int net = copy(revised_net, affected);
@@ -1480,6 +1481,7 @@ struct Round {
 std::unique_ptr<Round> build_round(LogicSession::State& s) {
   auto round = std::make_unique<Round>();
   round->circuit = std::make_unique<Circuit>(s.working, s.options.clock_sources);
+  round->circuit->freeze(s.options.dont_touch_nets, s.options.dont_touch_instances);
   round->pairing = pairing_from_groups(*round->circuit, *s.revised_circuit,
                                        index_groups(*round->circuit, *s.revised_circuit, s.groups));
   round->view.build(*s.model, *round->circuit, *s.revised_circuit, round->pairing);
@@ -1905,11 +1907,8 @@ PatchSet LogicSession::compute_patch() {
       output.net = entry.first.first;
       std::sort(entry.second.begin(), entry.second.end());
       output.sinks = entry.second;
-      int net = output.net.empty() ? no_id : working.find_net(output.net);
-      std::vector<int> loads_before;
-      for (size_t p = 0; p < s.original_pins; p++)
-        if (s.original_pin_net[p] == net && net != no_id && !s.block.drives(static_cast<int>(p))) loads_before.push_back(static_cast<int>(p));
-      output.whole_net = loads_before.size() == output.sinks.size();
+      int net = output.net.empty() ? no_id : s.block.find_net(output.net);
+      output.whole_net = net != no_id && s.block.loads(net).size() == output.sinks.size();
       output.literal = export_lit(local_value(entry.first.second));
       patch.outputs.push_back(output);
     }

@@ -24,6 +24,8 @@ struct LogicOptions {
   int max_copy_cells = 5000;
   int pair_candidates = 24;          // nets tried two at a time
   std::vector<std::string> clock_sources;  // ports or INSTANCE/PIN; inferred when empty
+  std::vector<std::string> dont_touch_nets;       // never cut, tapped or loaded
+  std::vector<std::string> dont_touch_instances;  // pins never moved
   std::vector<PairingRecord> records;
   std::ostream* log = nullptr;
 };

@@ -202,6 +202,23 @@ void test_inverted_enable() {
   CHECK(outcome.cells <= 2);
 }
 
+// A dont-touch net is neither tapped nor has its sinks moved
+void test_dont_touch() {
+  LogicOptions options;
+  options.dont_touch_nets = {"en_n"};
+  Outcome outcome = run(hold_register(false), hold_register(true), options);
+  show("dont touch", outcome);
+  CHECK(outcome.error.empty());
+  bool touched = false;
+  for (const Patch& patch : outcome.patches.patches) {
+    for (const PatchInput& input : patch.inputs) touched = touched || input.net == "en_n";
+    for (const PatchOutput& output : patch.outputs) touched = touched || output.net == "en_n";
+    for (const PatchRewire& rewire : patch.rewires)
+      touched = touched || rewire.from_net == "en_n" || rewire.to_net == "en_n";
+  }
+  CHECK(!touched);
+}
+
 // HOLD CHAIN IN FRONT OF THE TARGET
 const char* chain_block = R"(
 module top (clk, a, b, y);
@@ -360,6 +377,7 @@ int main() {
   test_pipeline();
   test_renamed();
   test_inverted_enable();
+  test_dont_touch();
   test_hold_chain();
   test_new_register();
   test_refused();
