@@ -3,6 +3,8 @@
 # Synthesises tests/cases/BLOCK of the tree at ROOT (default: this repository)
 # with CONFIG.params, flat, mapped to the slow Liberty with the SRAM macros as
 # black boxes. Writes NETLIST and prints the standard-cell and macro counts.
+# block.conf sets TOP, LIBERTY and MACRO_LIBERTY (each one or more files, .gz
+# too), and may set DONT_USE (cell patterns), ABC_SCRIPT and FLOP_NAMES.
 set -euo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 block=${1:?block}
@@ -24,6 +26,12 @@ done
 # SCRIPT
 mkdir -p "$(dirname "$netlist")"
 script=${netlist%.v}.ys
+liberty_args=""
+for file in $LIBERTY; do liberty_args+=" -liberty $file"; done
+read -ra dont_use_cells <<<"${DONT_USE:-}"
+dont_use_args=""
+for cell in "${dont_use_cells[@]}"; do dont_use_args+=" -dont_use $cell"; done
+abc_args=${ABC_SCRIPT:+ -script $ABC_SCRIPT}
 chparams=$(grep -v '^\s*$' "$case_dir/$config.params" | sed 's/^\([A-Za-z_0-9]*\)=\(.*\)$/-chparam \1 \2/' | tr '\n' ' ')
 {
   for macro in $MACRO_LIBERTY; do echo "read_liberty -lib $macro"; done
@@ -31,10 +39,11 @@ chparams=$(grep -v '^\s*$' "$case_dir/$config.params" | sed 's/^\([A-Za-z_0-9]*\
   echo "hierarchy -check -top $TOP $chparams"
   echo "synth -top $TOP -flatten"
   echo "delete t:\$scopeinfo"
-  echo "dfflibmap -liberty $LIBERTY"
-  echo "abc -liberty $LIBERTY"
+  if [[ ${FLOP_NAMES:-} == instance ]]; then echo "rename -wire -suffix _reg t:\$_*DFF*"; fi
+  echo "dfflibmap$liberty_args$dont_use_args"
+  echo "abc$abc_args$liberty_args$dont_use_args"
   echo "opt_clean -purge"
-  echo "tee -q -o ${netlist%.v}.stat stat -liberty $LIBERTY"
+  echo "tee -q -o ${netlist%.v}.stat stat$liberty_args"
   echo "tee -q -o ${netlist%.v}.stat.json stat -json"
   echo "write_verilog -noattr -noexpr $netlist"
 } >"$script"
