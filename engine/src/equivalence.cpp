@@ -96,6 +96,39 @@ Verdict LogicModel::check(Lit left, Lit right, int64_t limit) {
   return verdict;
 }
 
+uint64_t LogicModel::evaluate(Lit root, const std::function<uint64_t(uint32_t node)>& input_value) const {
+  std::unordered_map<uint32_t, uint64_t> value;
+  value[0] = 0;
+  std::vector<uint32_t> stack{lit_node(root)};
+  while (!stack.empty()) {
+    uint32_t node = stack.back();
+    if (value.count(node)) {
+      stack.pop_back();
+      continue;
+    }
+    if (aig.is_input(node)) {
+      value[node] = input_value(node);
+      stack.pop_back();
+      continue;
+    }
+    uint32_t a = lit_node(aig.left(node));
+    uint32_t b = lit_node(aig.right(node));
+    auto found_a = value.find(a);
+    auto found_b = value.find(b);
+    if (found_a == value.end() || found_b == value.end()) {
+      if (found_a == value.end()) stack.push_back(a);
+      if (found_b == value.end()) stack.push_back(b);
+      continue;
+    }
+    uint64_t left = lit_complemented(aig.left(node)) ? ~found_a->second : found_a->second;
+    uint64_t right = lit_complemented(aig.right(node)) ? ~found_b->second : found_b->second;
+    value[node] = left & right;
+    stack.pop_back();
+  }
+  uint64_t result = value[lit_node(root)];
+  return lit_complemented(root) ? ~result : result;
+}
+
 void LogicModel::assume_equal(Lit left, Lit right) { solver_->add_equal(left, right); }
 
 // Exact comparison over the nodes that both cones share, when the two cones

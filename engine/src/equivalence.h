@@ -1,5 +1,6 @@
 #pragma once
 #include <cstdint>
+#include <functional>
 #include <map>
 #include <memory>
 #include <ostream>
@@ -37,6 +38,8 @@ class LogicModel {
   Verdict check(Lit left, Lit right, int64_t limit = -1);
   int64_t sweep_limit = 2000;  // conflicts for merging internal nets
   void assume_equal(Lit left, Lit right);
+  // 64 patterns of a literal's cone, with each input node's word given
+  uint64_t evaluate(Lit root, const std::function<uint64_t(uint32_t node)>& input_value) const;
   uint64_t sat_calls() const { return sat_calls_; }
   uint64_t local_proofs() const { return local_proofs_; }
   int pending_counterexamples() const { return pending_; }

@@ -259,6 +259,123 @@ void refuse_retiming(const Pairing& pairing, const Circuit& block, const Circuit
   throw UnsupportedChange(message);
 }
 
+// A small state machine whose registers all changed and feed each other,
+// and whose outputs changed too, reads as a recoded state machine: a change
+// of transitions alone would leave its decoding equal
+void refuse_recoding(const Pairing& pairing, const Circuit& block, const Circuit& revised,
+                     const std::set<std::string>& changed, LogicModel& model, const ModelView& view) {
+  auto revised_register = [&](int r) { return revised.netlist.instances[revised.registers[r].instance].name; };
+  auto register_name = [&](int r) {
+    int group = pairing.block_group[r];
+    if (group != no_id && !pairing.groups[group].revised.empty())
+      return revised_register(pairing.groups[group].revised[0].first);
+    return block.netlist.instances[block.registers[r].instance].name;
+  };
+  std::map<int, int> macro_partner;
+  for (const MacroPair& pair : pairing.macros) macro_partner[pair.block] = pair.revised;
+  auto macro_name = [&](int m) { return revised.netlist.instances[revised.macros[macro_partner.at(m)].instance].name; };
+
+  std::vector<int> registers;
+  for (const RegisterGroup& group : pairing.groups) {
+    if (group.block.empty() || group.revised.empty()) continue;
+    if (!changed.count(revised_register(group.revised[0].first))) continue;
+    for (const auto& member : group.block) registers.push_back(member.first);
+  }
+  if (registers.size() < 2) return;
+
+  // What each changed register reaches, by key point name
+  std::map<std::string, std::set<std::string>> reaches;
+  for (int r : registers) {
+    std::set<std::string> points;
+    for (const std::string& point : reached_points(block, {r}, register_name, macro_name))
+      points.insert(point.rfind("port ", 0) == 0 ? point.substr(5) : point);
+    reaches[register_name(r)].insert(points.begin(), points.end());
+  }
+
+  // Strongly connected groups among them (Tarjan)
+  std::vector<std::string> names;
+  for (const auto& entry : reaches) names.push_back(entry.first);
+  std::map<std::string, int> index_of;
+  for (size_t k = 0; k < names.size(); k++) index_of[names[k]] = static_cast<int>(k);
+  std::vector<int> order(names.size(), -1);
+  std::vector<int> low(names.size(), 0);
+  std::vector<uint8_t> on_stack(names.size(), 0);
+  std::vector<int> stack;
+  std::vector<std::vector<int>> components;
+  int counter = 0;
+  std::function<void(int)> visit = [&](int v) {
+    order[v] = low[v] = counter++;
+    stack.push_back(v);
+    on_stack[v] = 1;
+    for (const std::string& next : reaches[names[v]]) {
+      auto found = index_of.find(next);
+      if (found == index_of.end()) continue;
+      int w = found->second;
+      if (order[w] < 0) {
+        visit(w);
+        low[v] = std::min(low[v], low[w]);
+      } else if (on_stack[w]) {
+        low[v] = std::min(low[v], order[w]);
+      }
+    }
+    if (low[v] == order[v]) {
+      std::vector<int> component;
+      while (true) {
+        int w = stack.back();
+        stack.pop_back();
+        on_stack[w] = 0;
+        component.push_back(w);
+        if (w == v) break;
+      }
+      components.push_back(component);
+    }
+  };
+  for (size_t v = 0; v < names.size(); v++)
+    if (order[v] < 0) visit(static_cast<int>(v));
+
+  for (const std::vector<int>& component : components) {
+    if (component.size() < 2 || component.size() > 16) continue;
+    std::set<std::string> members;
+    for (int v : component) members.insert(names[v]);
+
+    // The state machine's own variables
+    std::set<uint32_t> state_nodes;
+    for (int r : registers)
+      if (members.count(register_name(r)))
+        state_nodes.insert(model.input_node(view.variables->keys[view.variables->block_cut.register_variable[r]]));
+
+    // An output whose difference is a function of the state alone: the
+    // same state values give the same difference whatever the other inputs
+    std::string output;
+    for (int v : component)
+      for (const std::string& point : reaches[names[v]]) {
+        if (members.count(point) || !changed.count(point) || !output.empty()) continue;
+        for (const KeyPoint& key : view.key_points) {
+          if (key.name != point || !key.patchable() || key.block_literal == key.revised_literal) continue;
+          bool decoded = true;
+          for (uint64_t trial = 0; trial < 4 && decoded; trial++) {
+            auto state_value = [&](uint32_t node) { return mix64(node * 0x9e37ull + trial); };
+            auto other_value = [&](uint32_t node, uint64_t salt) {
+              return state_nodes.count(node) ? state_value(node) : mix64(node * 0x51edull + salt + 17 * trial);
+            };
+            uint64_t first = model.evaluate(key.block_literal, [&](uint32_t node) { return other_value(node, 1); }) ^
+                             model.evaluate(key.revised_literal, [&](uint32_t node) { return other_value(node, 1); });
+            uint64_t second = model.evaluate(key.block_literal, [&](uint32_t node) { return other_value(node, 2); }) ^
+                              model.evaluate(key.revised_literal, [&](uint32_t node) { return other_value(node, 2); });
+            decoded = first == second && first != 0;
+          }
+          if (decoded) output = point;
+          break;
+        }
+      }
+    if (output.empty()) continue;
+    std::string message = "unsupported change: a recoded state machine that no pairing explains; its registers";
+    for (const std::string& member : members) message += " " + member;
+    message += " all change, and so does " + output + ", which they feed";
+    throw UnsupportedChange(message);
+  }
+}
+
 }  // namespace
 
 void LogicSession::match() {
@@ -319,6 +436,7 @@ void LogicSession::match() {
     throw UnsupportedChange(message);
   }
   refuse_retiming(s.pairing, *s.block_circuit, *s.revised_circuit);
+  refuse_recoding(s.pairing, *s.block_circuit, *s.revised_circuit, changed, *s.model, view);
   s.changed_names.assign(changed.begin(), changed.end());
   for (const std::string& name : s.changed_names) targets_.push_back({name, "changed"});
   std::sort(s.new_names.begin(), s.new_names.end());
