@@ -1129,19 +1129,23 @@ void Search::pair_options(const Point& first, const Point& second, std::vector<O
   }
   if (fixed.empty()) return;
 
-  // Suppliers: nets read by the sink cells of either point, in both phases
+  // Suppliers: nets read by the sink cells of either point, in both phases,
+  // those read by the most of these cells first
   const Netlist& netlist = circuit_.netlist;
-  std::set<int> pool_set;
+  std::map<int, int> readers;
+  std::set<int> seen_cells;
   for (const Point* point : {&first, &second})
     for (int pin : point->sinks) {
       int instance = netlist.pins[pin].instance;
-      if (instance == no_id) continue;
+      if (instance == no_id || !seen_cells.insert(instance).second) continue;
       for (int other : netlist.instances[instance].pins) {
         int net = netlist.pins[other].net;
-        if (net != no_id && !affected[net] && !circuit_.frozen_net[net] && !netlist.drives(other)) pool_set.insert(net);
+        if (net != no_id && !affected[net] && !circuit_.frozen_net[net] && !netlist.drives(other)) readers[net]++;
       }
     }
-  std::vector<int> pool(pool_set.begin(), pool_set.end());
+  std::vector<int> pool;
+  for (const auto& entry : readers) pool.push_back(entry.first);
+  std::stable_sort(pool.begin(), pool.end(), [&](int a, int b) { return readers[a] > readers[b]; });
   if (pool.size() > 24) pool.resize(24);
   const Simulator& base = *view_.block_simulation;
   for (int a : pool) {

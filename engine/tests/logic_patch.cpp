@@ -169,10 +169,10 @@ void test_renamed() {
 // INVERTED ENABLE ON A HOLD REGISTER
 std::string hold_register(bool revised) {
   std::ostringstream text;
-  text << "module top (clk, en, d, q, count);\n  input clk;\n  input en;\n  input [7:0] d;\n  output [7:0] q;\n"
+  text << "module top (clk, en, d, q, count);\n  input clk;\n  input en;\n  input [63:0] d;\n  output [63:0] q;\n"
        << "  output [1:0] count;\n";
   text << "  INVx1 ginv (.A(en), .Y(en_n));\n";
-  for (int bit = 0; bit < 8; bit++) {
+  for (int bit = 0; bit < 64; bit++) {
     // Block: q <= en ? d : q. Revision: q <= en ? q : d
     if (!revised)
       text << "  AO22x1 m" << bit << " (.A1(en), .A2(d[" << bit << "]), .B1(en_n), .B2(q[" << bit << "]), .Y(nq"
@@ -198,7 +198,7 @@ void test_inverted_enable() {
   Outcome outcome = run(hold_register(false), hold_register(true));
   show("inverted enable", outcome);
   CHECK(outcome.error.empty());
-  CHECK(count_kind(outcome, "changed") == 8);
+  CHECK(count_kind(outcome, "changed") == 64);
   CHECK(outcome.cells <= 2);
 }
 
