@@ -76,17 +76,37 @@ info date "$(date -u '+%Y-%m-%d %H:%M UTC')"
 info run "${out#$root/}"
 
 # Each tool process of a stage is timed on its own, so that route and
-# extraction inside apply and each signoff run get their figures.
-for tool in openroad signoff; do
-  real=$(command -v "$tool") || { echo "block_eco: $tool is not installed" >&2; exit 2; }
-  cat > "$out/.bin/$tool" <<WRAPPER
+# extraction inside apply and each signoff run get their figures. An
+# openroad process gets its own high-water mark, because the peak that time
+# reports also covers every child it waited for (apply waits for its route).
+# A signoff run gets the peak of its largest tool process, which is that one.
+real=$(command -v openroad) || { echo "block_eco: openroad is not installed" >&2; exit 2; }
+cat > "$out/.bin/openroad" <<WRAPPER
+#!/usr/bin/env bash
+parent=\$(tr '\\0' ' ' < /proc/\$PPID/cmdline 2>/dev/null)
+began=\$(date +%s.%N)
+"$real" "\$@" <&0 &
+pid=\$!
+trap 'kill \$pid 2>/dev/null' TERM INT
+peak=0
+while kill -0 \$pid 2>/dev/null; do
+  mark=\$(awk '/^VmHWM/ { print \$2 }' /proc/\$pid/status 2>/dev/null)
+  [[ -n \$mark ]] && peak=\$mark
+  sleep 0.5
+done
+wait \$pid
+status=\$?
+printf '%.2f\t%s\topenroad\t%s | %s\n' "\$(echo "\$(date +%s.%N) - \$began" | bc)" "\$peak" "\$*" "\$parent" >> "\${ECO_PROCESS_LOG:-/dev/null}"
+exit \$status
+WRAPPER
+real=$(command -v signoff) || { echo "block_eco: signoff is not installed" >&2; exit 2; }
+cat > "$out/.bin/signoff" <<WRAPPER
 #!/usr/bin/env bash
 parent=\$(tr '\\0' ' ' < /proc/\$PPID/cmdline 2>/dev/null)
 words="\$* | \$parent"
-exec /usr/bin/time -a -o "\${ECO_PROCESS_LOG:-/dev/null}" -f "%e	%M	$tool	\${words//%/%%}" "$real" "\$@"
+exec /usr/bin/time -a -o "\${ECO_PROCESS_LOG:-/dev/null}" -f "%e	%M	signoff	\${words//%/%%}" "$real" "\$@"
 WRAPPER
-  chmod +x "$out/.bin/$tool"
-done
+chmod +x "$out/.bin/openroad" "$out/.bin/signoff"
 timed() {
   local step=$1
   shift
@@ -145,6 +165,12 @@ fi
 bar patch PASS patch "applies to tests/cases/$block"
 
 # REVISED NETLIST
+# The block's own RTL must synthesise to the start's netlist with today's
+# settings, or the revised netlist would not be mapped like the block. Its
+# synthesis is shared by every ECO of the start, hence the lock.
+mkdir -p build/eco/.locks
+flock "build/eco/.locks/synth-$block-$size.lock" "$flow" synth "$size" > "$out/synth_block.out" 2> "$out/synth_block.log" &
+block_synth_pid=$!
 synth_dir=$(FFT_RTL_DIR=$tree/tests/cases/$block "$flow" dir "$size")
 if [[ -f ${synth_dir/-$size-/-$size-synth-}/complete ]]; then
   info synth_reused yes
@@ -153,7 +179,15 @@ if revised=$(timed synth env FFT_RTL_DIR="$tree/tests/cases/$block" NUM_CORES="$
   bar synth PASS synth "${revised#$root/}"
 else
   bar synth FAIL synth "ORFS synthesis of the patched RTL failed: $(tail -n 1 "$out/synth.log")"
+  wait "$block_synth_pid"
   finish
+fi
+if ! wait "$block_synth_pid"; then
+  bar synth FAIL mapping "ORFS synthesis of the block's own RTL failed: $(tail -n 1 "$out/synth_block.log")"
+elif cmp -s "$(cat "$out/synth_block.out")" "$results/1_2_yosys.v"; then
+  bar synth PASS mapping "the block's own RTL synthesises to the start's netlist"
+else
+  bar synth FAIL mapping "the block's own RTL no longer synthesises to the start's netlist ($(cat "$out/synth_block.out") against ${results#$root/}/1_2_yosys.v), so the revised netlist is not mapped like the block"
 fi
 info revised "${revised#$root/}"
 revised_sum=$(file_sum "$revised")
@@ -254,13 +288,9 @@ if [[ -f $final/changes.eco && -f $final/eco.odb ]]; then
   replay_pid=$!
 fi
 
-if wait "$baseline_pid"; then
-  bar baseline PASS baseline "$(cut -f3-7 "$out/baseline/baseline.tsv" | tr '\t' ' ') (cone, repair, total, logic, proof)"
-else
-  bar baseline FAIL baseline "$(tail -n 1 "$out/baseline.log")"
-fi
-
 # JUDGING
+# signoff runs beside the replay and the baseline. The comparison runs once
+# more when the baseline is counted, for the cell bar.
 band=$start_dir/noise/band.tsv
 if [[ -f $band ]]; then
   info band "${band#$root/}"
@@ -271,9 +301,9 @@ else
 fi
 report=$out/eco/engine/report.txt
 [[ -d $out/eco/engine_remap ]] && report=$out/eco/engine_remap/report.txt
-judge_inputs=$(echo "$start_sum $revised_sum $(file_sum "$band")" \
-  "$block_sum $(for file in "$final/eco.odb" "$final/changes.eco" "$report" "$out/baseline/baseline.tsv"; do
-       [[ -f $file ]] && file_sum "$file"; done)" \
+start_out=build/judge/fft_eco-$size/start-${start_sum:0:12}
+judge_inputs=$(echo "$start_sum $revised_sum $block_sum $(file_sum "$band")" \
+  "$(for file in "$final/eco.odb" "$final/changes.eco" "$report"; do [[ -f $file ]] && file_sum "$file"; done)" \
   "$(tree_sum scripts/judge scripts/eco/check_clock_wires tcl/eco signoff designs)" | sha256sum | cut -c1-16)
 run_judge() {
   if kept judge "$judge_inputs" && grep -q '^JUDGE ' "$out/judge.log" 2>/dev/null; then
@@ -286,20 +316,38 @@ run_judge() {
   mkdir -p build/eco/.locks
   (
     flock 9
-    [[ -f build/judge/fft_eco-$size/start-${start_sum:0:12}/complete ]] && flock -u 9
+    [[ -f $start_out/complete ]] && flock -u 9
     timed judge scripts/judge/judge_eco --size "$size" --change "$change" --start "$start_odb" \
       --patched "$final/eco.odb" --revised "$revised" --block "$out/block.cfg" --band "$band" \
-      --changes "$final/changes.eco" --report "$report" --baseline "$out/baseline/baseline.tsv" \
-      --out "$out/judge" > "$out/judge.log" 2>&1 9>&-
+      --changes "$final/changes.eco" --report "$report" --out "$out/judge" > "$out/judge.log" 2>&1 9>&-
   ) 9> "build/eco/.locks/start-$start_sum.lock"
   grep -q '^JUDGE ' "$out/judge.log" && echo "$judge_inputs" > "$out/steps/judge.inputs"
 }
 if [[ -f $final/eco.odb ]]; then
-  run_judge
-  grep -E '^(PASS|FAIL)  ' "$out/judge.log" | grep -v '^.....  cells/logic ' |
-    sed -E -e 's/^(PASS|FAIL)  start signoff +/\1\tstart_signoff\t/' -e 's/^(PASS|FAIL)  (\S+) +/\1\t\2\t/' > "$out/bars/judge.tsv"
-  grep -E '^(PASS|FAIL)  cells/logic ' "$out/judge.log" | sed -E 's/^(PASS|FAIL)  cells\/logic +//' > "$out/logic_ratio.txt"
+  run_judge &
+  judge_pid=$!
+fi
+
+if wait "$baseline_pid"; then
+  bar baseline PASS baseline "$(cut -f3-7 "$out/baseline/baseline.tsv" | tr '\t' ' ') (cone, repair, total, logic, proof)"
+else
+  bar baseline FAIL baseline "$(tail -n 1 "$out/baseline.log")"
+fi
+
+bars_of() {
+  grep -E '^(PASS|FAIL)  ' "$1" | grep -v -E '^(PASS|FAIL)  cells/logic ' |
+    sed -E -e 's/^(PASS|FAIL)  start signoff +/\1\tstart_signoff\t/' -e 's/^(PASS|FAIL)  (\S+) +/\1\t\2\t/'
+}
+if [[ -n ${judge_pid:-} ]]; then
+  wait "$judge_pid"
   grep -q '^JUDGE ' "$out/judge.log" || bar judge FAIL judge "judge_eco stopped early: $(tail -n 1 "$out/judge.log")"
+  bars_of "$out/judge.log" | grep -E '^(PASS|FAIL)	(clock_wires|start_signoff)	' >> "$out/bars/judge.tsv"
+  scripts/judge/compare --start "$start_out" --patched "$out/judge/signoff" --band "$band" \
+    --changes "$final/changes.eco" --report "$report" --baseline "$out/baseline/baseline.tsv" --change "$change" \
+    > "$out/compare.log" 2>&1
+  grep -q '^COMPARE ' "$out/compare.log" || bar judge FAIL compare "stopped early: $(tail -n 1 "$out/compare.log")"
+  bars_of "$out/compare.log" >> "$out/bars/judge.tsv"
+  grep -E '^(PASS|FAIL)  cells/logic ' "$out/compare.log" | sed -E 's/^(PASS|FAIL)  cells\/logic +//' > "$out/logic_ratio.txt"
 fi
 
 if [[ -n ${replay_pid:-} ]]; then

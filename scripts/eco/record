@@ -15,7 +15,7 @@ STAGES = ("start", "patch", "synth", "eco", "baseline", "replay", "band", "judge
 # A bar that the judge never printed fails, so a step that did not run can
 # never pass by silence. Each entry is one name or the prefixes of a family.
 REQUIRED = [
-    ("start",), ("patch",), ("synth",), ("eco",), ("baseline",), ("replay",),
+    ("start",), ("patch",), ("synth",), ("mapping",), ("eco",), ("baseline",), ("replay",),
     ("changes",), ("unmapped",), ("equiv",), ("frozen",), ("placement",), ("drc",),
     ("routing/opens",), ("routing/shorts",), ("routing/inside",),
     ("electrical/ports",), ("electrical/",), ("clock_wires",),
