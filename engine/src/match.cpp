@@ -26,14 +26,14 @@ ModelVariables::ModelVariables(const Circuit& block, const Circuit& revised, con
   // Input ports by name
   std::map<std::string, int> port_variable;
   for (const Circuit* circuit : {&block, &revised})
-    for (int p : circuit->input_ports) port_variable.emplace(circuit->netlist.ports[p].name, -1);
+    for (int p : circuit->input_ports) port_variable.emplace(circuit->port_key[p], -1);
   for (auto& entry : port_variable) entry.second = fresh("port:" + entry.first);
   for (const Circuit* circuit : {&block, &revised}) {
     CutAssignment& cut = circuit == &block ? block_cut : revised_cut;
     for (int p : circuit->input_ports) {
       int net = circuit->netlist.ports[p].net;
       if (net != no_id && circuit->source[net] == NetSource::input_port)
-        cut.net_variable[net] = port_variable[circuit->netlist.ports[p].name];
+        cut.net_variable[net] = port_variable[circuit->port_key[p]];
     }
   }
 
@@ -118,8 +118,9 @@ ModelVariables::ModelVariables(const Circuit& block, const Circuit& revised, con
 void check_ports(const Circuit& block, const Circuit& revised) {
   std::map<std::string, PinDirection> left;
   std::map<std::string, PinDirection> right;
-  for (const NetlistPort& port : block.netlist.ports) left[port.name] = port.direction;
-  for (const NetlistPort& port : revised.netlist.ports) right[port.name] = port.direction;
+  for (size_t p = 0; p < block.netlist.ports.size(); p++) left[block.port_key[p]] = block.netlist.ports[p].direction;
+  for (size_t p = 0; p < revised.netlist.ports.size(); p++)
+    right[revised.port_key[p]] = revised.netlist.ports[p].direction;
   std::vector<std::string> differences;
   for (const auto& entry : left) {
     auto found = right.find(entry.first);
