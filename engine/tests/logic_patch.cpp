@@ -324,6 +324,18 @@ module top (clk, a, y, z);
 endmodule
 )";
 
+// A one-bit bus port written y[0] by synthesis and y by the database
+void test_one_bit_bus() {
+  std::string revised = chain_revised;
+  size_t at = revised.find("  output y;");
+  revised.replace(at, 11, "  output [0:0] y;");
+  at = revised.find(".Y(y)");
+  revised.replace(at, 5, ".Y(y[0])");
+  Outcome outcome = run(chain_block, revised);
+  CHECK(outcome.error.empty());
+  CHECK(count_kind(outcome, "changed") == 1);
+}
+
 void test_refused() {
   Outcome clock = run(clock_block, clock_revised);
   CHECK(clock.error.find("clock") != std::string::npos && clock.error.find("r_reg") != std::string::npos);
@@ -380,6 +392,7 @@ int main() {
   test_dont_touch();
   test_hold_chain();
   test_new_register();
+  test_one_bit_bus();
   test_refused();
   test_determinism();
   return logic_check::finish("logic_patch");
