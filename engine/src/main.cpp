@@ -1,6 +1,7 @@
 #include <sys/resource.h>
 #include <unistd.h>
 
+#include <algorithm>
 #include <chrono>
 #include <cstdio>
 #include <cstdlib>
@@ -203,6 +204,12 @@ int run_patch(const Arguments& arguments) {
       start = end + 1;
     }
   }
+  for (const auto& [name, net] : snapshot.nets)
+    if (net.has(kDontTouchNet)) logic.dont_touch_nets.push_back(name);
+  // Spares are dont-touch in the database only to keep the flow's repair off them.
+  for (const InstanceRecord& instance : snapshot.physical.instances)
+    if (instance.has(kDontTouchInstance) && !instance.has(kSpare)) logic.dont_touch_instances.push_back(instance.name);
+  std::sort(logic.dont_touch_instances.begin(), logic.dont_touch_instances.end());
   LogicSession session(design.block, revised, setup, logic);
   session.match();
   clock.step("match");
