@@ -219,17 +219,20 @@ Apply results
 ``eco::apply`` writes its results into a new folder, and only when every step
 has passed. A list that fails validation leaves no folder and no change.
 
-=============== ==========================================================
-file            contents
-=============== ==========================================================
-``eco.odb``     the patched database
-``eco.def``     the same layout as DEF
-``eco.v``       the netlist, as in the snapshot
-``CORNER.spef`` OpenRCX parasitics of each corner
-``timing.txt``  the timing records above, for every corner and mode
-``summary.txt`` one line a scene: corner, mode and the ``summary`` fields
-``routed.txt``  the nets whose wiring the patch routing replaced
-=============== ==========================================================
+================== ======================================================
+file               contents
+================== ======================================================
+``eco.odb``        the patched database
+``eco.def``        the same layout as DEF
+``eco.v``          the netlist, as in the snapshot
+``CORNER.spef``    OpenRCX parasitics of each corner
+``timing.txt``     the timing records above, for every corner and mode
+``summary.txt``    one line a scene: corner, mode and the ``summary`` fields
+``routed.txt``     the nets whose wiring the patch routing replaced
+``violations.txt`` what the router's checker still finds on patch wires,
+                   ``violation LAYER X0 Y0 X1 Y1 NET ...`` a line
+``route.log``      the patch router's log
+================== ======================================================
 
 Block description
 -----------------

@@ -366,10 +366,12 @@ proc route_patch { staging patch_nets held new_cells } {
   }
 
   set threads [info_get threads]
-  set rounds 3
+  set remaining {}
+  set rounds 4
   for { set round 1 } { $round <= $rounds } { incr round } {
     # Windows reach 10 um past the pins, room for the router's detours.
     set windows [route_windows [lsort -unique [concat $routable $release]] [expr {10 * $dbu}]]
+    set routed_now [lsort -unique [concat {*}[lmap entry $windows { lindex $entry 1 }]]]
     set jobs [expr {min([llength $windows], $threads)}]
     set commands {}
     set logs {}
@@ -399,9 +401,9 @@ proc route_patch { staging patch_nets held new_cells } {
       fail "patch routing failed: $message"
     }
 
-    # A violation releases the held signal nets that the router names in it,
-    # or failing those the signal nets within half a micron. A pin without
-    # access releases the signal nets within half a micron of its cell.
+    # A violation releases the held signal nets that it names, or failing
+    # those the signal nets within half a micron. A pin without access
+    # releases the signal nets within half a micron of its cell.
     set more {}
     if { $status } {
       set problem "no pin access at [join [lsort -unique $pins] {, }]"
@@ -409,21 +411,32 @@ proc route_patch { staging patch_nets held new_cells } {
     } elseif { $violations ne {} } {
       set problem "[llength $violations] routing violations"
       foreach violation $violations {
-        lassign $violation box nets
-        set named {}
-        foreach name $nets {
-          set net [find_net $name]
-          if { $net ne "NULL" && ![dict exists $held $name] && $name ni $routable && [$net getWire] ne "NULL" } {
-            lappend named $name
-          }
-        }
+        lassign $violation box nets layer
+        set named [releasable $nets $held $routed_now]
         if { $named eq {} } {
           set named [nets_near_boxes [list $box] $held [expr {$dbu / 2}]]
         }
         lappend more {*}$named
       }
     } else {
-      break
+      # The router holds the kept nets as special wiring, against which it
+      # leaves some rules unchecked (corner spacing on ASAP7). The spliced
+      # layout is therefore checked again with every net as it will be,
+      # and a signal net named in a violation is released. Violations
+      # against held nets cannot be mended here and are reported.
+      set spliced {}
+      foreach stem $results {
+        lappend spliced {*}[splice_wires $stem.wires]
+      }
+      set remaining [check_windows $windows $routed_now $work $round]
+      foreach violation $remaining {
+        lappend more {*}[releasable [lindex $violation 1] $held $routed_now]
+      }
+      set more [lsort -unique $more]
+      if { $more eq {} || $round == $rounds } {
+        break
+      }
+      set problem "[llength $remaining] violations in the spliced layout"
     }
     if { $round == $rounds } {
       fail "patch routing still leaves $problem after $rounds rounds (see $work)"
@@ -435,20 +448,62 @@ proc route_patch { staging patch_nets held new_cells } {
       fail "patch routing leaves $problem, and no further signal net can be released"
     }
   }
-  foreach name $release {
-    set wire [[find_net $name] getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-  }
   set log_text ""
-  set spliced {}
   foreach stem $results {
     append log_text [read_text $stem.log]
-    lappend spliced {*}[splice_wires $stem.wires]
   }
   write_text [file join $staging route.log] $log_text
+  set text ""
+  foreach violation $remaining {
+    lassign $violation box nets layer
+    append text "violation $layer [join $box { }] [join $nets { }]\n"
+  }
+  write_text [file join $staging violations.txt] $text
+  if { [llength $remaining] } {
+    note "WARNING: the router's checker still finds [llength $remaining] violations on patch wires, see violations.txt"
+  }
   return $spliced
+}
+
+# Nets named by a violation that may be rerouted: signal nets with wires
+# that are neither held nor routed already.
+proc releasable { names held routed } {
+  set result {}
+  foreach name $names {
+    set net [find_net $name]
+    if { $net ne "NULL" && ![dict exists $held $name] && $name ni $routed && [$net getWire] ne "NULL" } {
+      lappend result $name
+    }
+  }
+  return $result
+}
+
+# Runs the router's checker over each window of the spliced layout and keeps
+# the violations that involve a routed net.
+proc check_windows { windows routed work round } {
+  set block [block]
+  set result {}
+  set index 0
+  foreach entry $windows {
+    lassign $entry window nets
+    incr index
+    set report [file join $work check.$round.$index.rpt]
+    drt::check_drc -box $window -output_file $report -marker_name eco_check
+    set category [$block findMarkerCategory eco_check]
+    if { $category ne "NULL" } {
+      odb::dbMarkerCategory_destroy $category
+    }
+    foreach violation [drc_violations $report] {
+      set nets [lindex $violation 1]
+      foreach name $nets {
+        if { $name in $routed } {
+          lappend result $violation
+          break
+        }
+      }
+    }
+  }
+  return $result
 }
 
 proc check_routed { names } {

@@ -259,8 +259,8 @@ proc route_windows { names margin } {
   return $groups
 }
 
-# Violations of a router DRC report: {BOX NETS} each, the box in database
-# units and the nets that the report names as its sources.
+# Violations of a router DRC report: {BOX NETS LAYER} each, the box in
+# database units and the nets that the report names as its sources.
 proc drc_violations { path } {
   set violations {}
   if { ![file exists $path] } {
@@ -277,9 +277,11 @@ proc drc_violations { path } {
           lappend nets [bare [string range $source 4 end]]
         }
       }
-    } elseif { [regexp "bbox = \\(\\s*$number,\\s*$number\\s*\\) - \\(\\s*$number,\\s*$number\\s*\\)" $line -> x0 y0 x1 y1] } {
+    } elseif { [regexp "bbox = \\(\\s*$number,\\s*$number\\s*\\) - \\(\\s*$number,\\s*$number\\s*\\)(.*)$" $line -> x0 y0 x1 y1 rest] } {
       set box [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]
-      lappend violations [list $box $nets]
+      set layer {}
+      regexp {on Layer (\S+)} $rest -> layer
+      lappend violations [list $box $nets $layer]
       set nets {}
     }
   }
