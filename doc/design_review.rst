@@ -21,8 +21,8 @@ it. A row whose test has not landed says so in its last column.
        stage-1 rounding fix from its partner, since they hold other values.
      - Pair on a combinational model with one shared variable a pair, in
        either phase. A pair whose next-state functions differ is a target.
-     - Unit test: three-stage pipeline changed in stage 1. Full size: the
-       rounding-fix ECO on the FFT (not run yet).
+     - ``accept_pipeline`` (every register pairs, only stage 1 is a
+       target). Full size: the rounding-fix ECO on the FFT (not run yet).
    * - 2
      - high
      - An inverted enable on a 64-bit hold register built of AO22 gates, where
@@ -30,8 +30,8 @@ it. A row whose test has not landed says so in its last column.
        fail, and the fallback copies 64 gates.
      - Points are sets of sink pins of one net, two at once, and pin and phase
        swaps cost no cell.
-     - Unit test: that structure, at most two cells. Full size: the
-       inverted-enable ECO on the FFT (not run yet).
+     - ``accept_hold_enable`` (at most two cells, the counter untouched).
+       Full size: the inverted-enable ECO on the FFT (not run yet).
    * - 3
      - high
      - The incremental router rips up neighbours and clock trunks, and nothing
@@ -39,15 +39,17 @@ it. A row whose test has not landed says so in its last column.
      - Route the patch in a scratch session with clock and dont-touch nets
        special, splice the wiring back, and compare clock wires and vias
        with the start.
-     - The clock-wire check, seen to fail on a layout with a moved clock wire,
-       and run on every ECO.
+     - ``scripts/eco/check_clock_wires``, seen to fail on a layout with a
+       moved clock wire (``tests/tcl/move_clock_wire.tcl``), and run by
+       every judged ECO.
    * - 4
      - high
      - An empty ECO reroutes nothing, so a noise band taken from it is 0 ps,
        and any real patch moves near-critical slack by a few picoseconds.
      - Three reruns with no logic edit on each start, one full and two of a
        large patch's size. The band is the largest deviation.
-     - The noise runs of each start, recorded before its first ECO.
+     - The noise runs of each start (``make fft-block``), recorded before
+       its first ECO (not run at full size yet).
    * - 5
      - high
      - A stage-1 fix drives SRAM inputs that need 50 ps of hold. A copied cone
@@ -56,15 +58,16 @@ it. A row whose test has not landed says so in its last column.
      - Hold chains belong to their sink, and a patch attaches at the chain's
        input. Both sides count timing cells. The logic-only ratio is
        reported too.
-     - Unit test: a target behind a hold chain keeps the chain. Full size:
-       the SRAM-input ECOs with hold at the fast corner (not run yet).
+     - ``accept_hold_chain`` (the chain is kept, the patch meets its
+       input). Full size: the SRAM-input ECOs with hold at the fast corner
+       (not run yet).
    * - 6
      - high
      - On IHP a tap on a normalisation flag already split into leaves of
        eight loads gives nine, against the Liberty fanout limit of 8.
      - Fanout, capacitance and transition limits are hard on every tap and
        patch net, and a net at its limit is reached through a buffer.
-     - Unit test: a tap at the fanout limit goes through a buffer. The
+     - ``accept_fanout_limit`` (the net never passes its limit). The
        decoder's saturation ECO (not run yet).
    * - 7
      - medium
@@ -72,8 +75,8 @@ it. A row whose test has not landed says so in its last column.
        empty change list, which then passes every bar.
      - A stock equivalence check shows a differing key point for every change
        before it is committed. An empty change list is a miss.
-     - The equivalence summary of every change. CI fails on an empty change
-       list.
+     - The key-point summaries in ``runs/changes/``. ``accept_nonempty``,
+       and the judge's comparison fails an empty change list.
    * - 8
      - medium
      - The ten changes together are the second drop's start but were never
@@ -104,8 +107,9 @@ it. A row whose test has not landed says so in its last column.
        layout, which was never judged.
      - ``eco::run`` applies the final list to the start database in a fresh
        process, and every bar is judged on that output.
-     - Not built yet. Test: an ECO with a remap round, whose judged
-       database equals the replay of its final list.
+     - ``eco::run`` applies the final list to the start in a fresh process.
+       Tcl test of the remap round on the gcd test bed
+       (``tests/tcl/cases/gcd_slow_detour.remap.changes``).
    * - 12
      - high
      - An inverter added at a buffer's input also inverts a clock-mux select
@@ -115,8 +119,9 @@ it. A row whose test has not landed says so in its last column.
      - Every data pin that selects or gates a clock is a compared sink, in
        the engine's proof and in sign-off equivalence, and a change of its
        function is refused.
-     - Unit test: a bit that feeds 20 gates and a clock-mux select, inverted
-       for the gates only.
+     - ``accept_clock_mux`` (the select keeps its function) and
+       ``accept_refuse_clock_control`` (a revision that changes a
+       clock-control function is refused).
    * - 13
      - high
      - Two taps with equal slack, one early and one late, are told apart only
@@ -124,8 +129,9 @@ it. A row whose test has not landed says so in its last column.
      - The snapshot carries minimum and maximum arrival and required times at
        each pin for each corner and mode, and a patch path is timed from its
        source's arrival to its sink's required time.
-     - The snapshot format. Test: two taps of equal slack and different
-       arrival (not built yet).
+     - The snapshot format and the engine's timing estimate, which times a
+       patch from its source's arrival. A directed test of two taps of equal
+       slack and different arrival is not written yet.
    * - 14
      - high
      - A register that the first drop put on a spare flop keeps the spare's
@@ -134,8 +140,8 @@ it. A row whose test has not landed says so in its last column.
      - The change list records the revised name and phase of every flop that
        a patch uses. apply stores it on the flop, export writes it, and
        pairing starts from it.
-     - Not built yet. Test: a second drop that keeps a register added by the
-       first.
+     - Built in the formats, apply and pairing. The second-drop test that
+       keeps a register added by the first is not written yet.
    * - 15
      - high
      - An endpoint that fails because of the patch is excused because one
@@ -143,5 +149,5 @@ it. A row whose test has not landed says so in its last column.
      - An endpoint is excused only if its revised path exceeds the period
        with zero wire delay and the fastest cells, at the sign-off slow
        corner and derate.
-     - Rule in the specification. Not built yet. Test: an endpoint that the
-       revision meets in the ideal model is counted as a failure.
+     - Rule in the specification. The ideal-model timing of the revised
+       path is not built yet, so no endpoint is excused at all.
