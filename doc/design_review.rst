@@ -150,4 +150,6 @@ it. A row whose test has not landed says so in its last column.
        with zero wire delay and the fastest cells, at the sign-off slow
        corner and derate.
      - Rule in the specification. The ideal-model timing of the revised
-       path is not built yet, so no endpoint is excused at all.
+       path is not built yet. The comparison takes a list of excused
+       endpoints, but the judged ECOs pass none, so every new failing
+       endpoint counts.
