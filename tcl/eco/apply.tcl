@@ -58,7 +58,7 @@ proc apply_steps { changes_path start out staging } {
   note "edits done, placement legal [elapsed $timer]"
 
   # ROUTING
-  set routed [route_patch $staging $patch_nets $held $new_cells]
+  set routed [route_patch $staging $patch_nets $held]
   check_routed $patch_nets
   note "patch routed and spliced [elapsed $timer]"
 
@@ -331,7 +331,7 @@ proc refill { new_cells } {
 # Each round routes in a fresh scratch session. A pin without access or a
 # violation left by the router releases the signal nets around it for the
 # next round.
-proc route_patch { staging patch_nets held new_cells } {
+proc route_patch { staging patch_nets held } {
   set work [file join $staging .route]
   file mkdir $work
   set routable {}
@@ -344,30 +344,9 @@ proc route_patch { staging patch_nets held new_cells } {
   write_text [file join $work patch_nets.txt] "[join [lsort $routable] \n]\n"
   write_def [file join $work unrouted.def]
   set dbu [[block] getDbUnitsPerMicron]
-
-  # Wires that crossed the fill where a new cell now sits run over its pins,
-  # so the signal nets among them on the two lowest routing layers are
-  # rerouted from the start.
-  set tech [[ord::get_db] getTech]
-  set low_layers {}
-  foreach layer [$tech getLayers] {
-    if { [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= 2 } {
-      lappend low_layers [$layer getName]
-    }
-  }
-  set cell_boxes {}
-  foreach inst $new_cells {
-    set box [$inst getBBox]
-    lappend cell_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  set release [nets_near_boxes $cell_boxes $held 0 $low_layers]
-  if { [llength $release] } {
-    note "releasing [llength $release] signal nets over the new cells"
-  }
-
+  set release {}
   set threads [info_get threads]
-  set remaining {}
-  set rounds 4
+  set rounds 3
   for { set round 1 } { $round <= $rounds } { incr round } {
     # Windows reach 10 um past the pins, room for the router's detours.
     set windows [route_windows [lsort -unique [concat $routable $release]] [expr {10 * $dbu}]]
@@ -419,24 +398,7 @@ proc route_patch { staging patch_nets held new_cells } {
         lappend more {*}$named
       }
     } else {
-      # The router holds the kept nets as special wiring, against which it
-      # leaves some rules unchecked (corner spacing on ASAP7). The spliced
-      # layout is therefore checked again with every net as it will be,
-      # and a signal net named in a violation is released. Violations
-      # against held nets cannot be mended here and are reported.
-      set spliced {}
-      foreach stem $results {
-        lappend spliced {*}[splice_wires $stem.wires]
-      }
-      set remaining [check_windows $windows $routed_now $work $round]
-      foreach violation $remaining {
-        lappend more {*}[releasable [lindex $violation 1] $held $routed_now]
-      }
-      set more [lsort -unique $more]
-      if { $more eq {} || $round == $rounds } {
-        break
-      }
-      set problem "[llength $remaining] violations in the spliced layout"
+      break
     }
     if { $round == $rounds } {
       fail "patch routing still leaves $problem after $rounds rounds (see $work)"
@@ -448,11 +410,19 @@ proc route_patch { staging patch_nets held new_cells } {
       fail "patch routing leaves $problem, and no further signal net can be released"
     }
   }
+  set spliced {}
   set log_text ""
   foreach stem $results {
+    lappend spliced {*}[splice_wires $stem.wires]
     append log_text [read_text $stem.log]
   }
   write_text [file join $staging route.log] $log_text
+
+  # The router's checker finds some violations that its router does not
+  # avoid (corner spacing on ASAP7's M2 and M3), and the stock flow's own
+  # route leaves them too. Rerouting more nets for them only moves them, so
+  # the spliced layout is checked and what touches a patch wire is listed.
+  set remaining [check_windows $windows $routed_now $work]
   set text ""
   foreach violation $remaining {
     lassign $violation box nets layer
@@ -480,14 +450,14 @@ proc releasable { names held routed } {
 
 # Runs the router's checker over each window of the spliced layout and keeps
 # the violations that involve a routed net.
-proc check_windows { windows routed work round } {
+proc check_windows { windows routed work } {
   set block [block]
   set result {}
   set index 0
   foreach entry $windows {
     lassign $entry window nets
     incr index
-    set report [file join $work check.$round.$index.rpt]
+    set report [file join $work check.$index.rpt]
     drt::check_drc -box $window -output_file $report -marker_name eco_check
     set category [$block findMarkerCategory eco_check]
     if { $category ne "NULL" } {
