@@ -3,16 +3,16 @@ kit = "asap7"
 cells = 45000
 
 [timing]
-max_delay_ns = 1.4
+max_delay_ns = 1.45
 
 [[timing.clock]]
 name = "clk_io"
-period_ns = 2.15
+period_ns = 2.23
 uncertainty_ns = [0.01, 0.02]
 
 [[timing.clock]]
 name = "*"
-period_ns = 1.4
+period_ns = 1.45
 uncertainty_ns = [0.01, 0.02]
 
 [[timing.port]]

@@ -75,5 +75,20 @@ source $::env(FFT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing_helper
+
+# HOLD IN THE IO MODE
+# In the io mode the port budgets count from the mean arrival of every register
+# on clk_io, the core's too, which came 49 ps ahead of the io registers at FF.
+# Input ports then missed hold by up to 8 ps there, so hold is repaired in the
+# io mode as well before the func mode comes back.
+set ::env(SIGNOFF_MODE) io
+source $::env(FFT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+unset ::env(SIGNOFF_MODE)
+source $::env(FFT_SDC)
+set_propagated_clock [all_clocks]
+
 detailed_placement
 check_placement -verbose

@@ -26,9 +26,15 @@ grep -h "Number of violations" "$dir/logs/asap7/fft/base/5_2_route.log" | tail -
 
 # SIGNOFF
 # Each group in its own folder, so that a later run of one keeps the others.
-for group in timing layout; do
+# power and ir need the bench's workload and are left to the function runs.
+declare -A checks=(
+  [timing]=timing
+  [layout]=placement,macros,grid,routing,antenna
+  [logic]=size,equiv,structure,crossings
+)
+for group in timing layout logic; do
   if [ ! -f "$runs/fft-full-$group/report.json" ]; then
-    signoff run signoff/fft.toml --only "$group" -D flow="$flow" --out "$runs/fft-full-$group" \
+    signoff run signoff/fft.toml --only "${checks[$group]}" -D flow="$flow" --out "$runs/fft-full-$group" \
       > "$runs/fft-full-$group.log" 2>&1 || true
   fi
   grep -E '^(PASS|FAIL|N/A|ERROR)|^ +(fail|note)|^figures|^SIGNOFF' "$runs/fft-full-$group.log" > "$record/signoff-$group.txt" || true

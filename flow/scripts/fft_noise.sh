@@ -34,7 +34,7 @@ reroute() {
   echo "noise $name: rerouting ($kind)"
   mkdir -p "$out"
   FFT_NOISE_IN=$results/6_final.odb FFT_NOISE_KIND=$kind FFT_NOISE_SEED=$seed \
-  FFT_NOISE_NETS=$nets FFT_NOISE_OUT=$out/rerouted.odb \
+  FFT_NOISE_NETS=$nets FFT_NOISE_OUT=$out/rerouted.odb FFT_NOISE_LOG=$out/reroute.log \
     env time -f 'Elapsed time: %E[h:]min:sec. Peak memory: %MKB.' \
     openroad -exit -no_init -threads "$cores" flow/scripts/fft_noise.tcl > "$out/reroute.log" 2>&1
   mv "$out/rerouted.odb" "$out/6_final.odb"

@@ -56,7 +56,27 @@ if {$kind eq "all"} {
   foreach net $chosen { odb::dbWire_destroy [$net getWire] }
   global_route -end_incremental
 }
-detailed_route -output_drc $::env(FFT_NOISE_OUT).drc.rpt -verbose 1
+
+# A reroute can stop on a pin of an untouched net that has no access point
+# left (DRT-1231). That net's wires go too, and the router runs again; the log
+# (FFT_NOISE_LOG) names the pins.
+set attempts 0
+while {[catch {detailed_route -output_drc $::env(FFT_NOISE_OUT).drc.rpt -verbose 1} message]} {
+  set log [open $::env(FFT_NOISE_LOG)]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
+  close $log
+  if {![string match *DRT-1231* $message] || ![llength $pins] || [incr attempts] > 3} { error $message }
+  foreach {line pin} $pins {
+    set slash [string last / $pin]
+    set net [[[$block findInst [string range $pin 0 $slash-1]] findITerm [string range $pin $slash+1 end]] getNet]
+    if {[$net getSigType] ne "SIGNAL"} { error "$pin has no access point and is on [$net getName], not a signal net" }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      lappend chosen $net
+    }
+  }
+  utl::warn FLW 921 "detailed route stopped on pins without access; rerouting their nets too"
+}
 filler_placement $fill_masters
 global_connect
 utl::info FLW 920 "rerouted [llength $chosen] of [llength $signal] signal nets ($kind)"

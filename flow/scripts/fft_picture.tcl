@@ -17,6 +17,7 @@ gui::show [format {
   gui::set_display_controls "Instances/Physical/Fill cell" visible false
   gui::set_display_controls "Shape Types/Routing/*" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
+  gui::set_display_controls "Misc/Detailed view" visible true
   foreach name {%s} { gui::highlight_inst $name 0 }
   save_image -resolution %g {%s}
 } $spares [expr {$height / 420.0}] $::env(FFT_PNG)] false
