@@ -182,9 +182,13 @@ else
   wait "$block_synth_pid"
   finish
 fi
+# Source attributes name the checkout's own path, so they are left out.
+logic_of() {
+  sed -E 's/\(\*.*\*\)//g' "$1" | grep -v '^[[:space:]]*$'
+}
 if ! wait "$block_synth_pid"; then
   bar synth FAIL mapping "ORFS synthesis of the block's own RTL failed: $(tail -n 1 "$out/synth_block.log")"
-elif cmp -s "$(cat "$out/synth_block.out")" "$results/1_2_yosys.v"; then
+elif diff -q <(logic_of "$(cat "$out/synth_block.out")") <(logic_of "$results/1_2_yosys.v") > /dev/null; then
   bar synth PASS mapping "the block's own RTL synthesises to the start's netlist"
 else
   bar synth FAIL mapping "the block's own RTL no longer synthesises to the start's netlist ($(cat "$out/synth_block.out") against ${results#$root/}/1_2_yosys.v), so the revised netlist is not mapped like the block"
