@@ -200,7 +200,9 @@ nothing), its inputs are tied by ``retie`` lines, and it may then be used like
 a spare. A reclaimed cell whose outputs stay open is given the spare property,
 so that a later change can use it. ``retie`` connects the pin to the output net
 of the nearest tie cell of that value already in the block, so no cell is
-added. ``add_cell`` places a new
+added. A net that only loses pins (the tie net of a taken spare) is not
+rerouted: the via onto each lost pin is removed and the rest of its wiring
+stays. ``add_cell`` places a new
 cell on an exact legal site at ``X Y`` (the lower-left corner after
 orientation, as DEF gives it). ``register`` records which revised register a
 flop now stands for, and in which phase (``+`` or ``-``). ``unmapped`` gives an
@@ -228,7 +230,8 @@ file               contents
 ``CORNER.spef``    OpenRCX parasitics of each corner
 ``timing.txt``     the timing records above, for every corner and mode
 ``summary.txt``    one line a scene: corner, mode and the ``summary`` fields
-``routed.txt``     the nets whose wiring the patch routing replaced
+``routed.txt``     the nets whose wiring the patch routing replaced or
+                   trimmed
 ``violations.txt`` what the router's checker still finds on patch wires,
                    ``violation LAYER X0 Y0 X1 Y1 NET ...`` a line
 ``route.log``      the patch router's log

@@ -42,9 +42,23 @@ proc apply_steps { changes_path start out staging } {
   note "change list valid: [llength [dict get $changes operations]] operations [elapsed $timer]"
 
   # EDITS
-  lassign [edit $changes] touched new_cells
-  set patch_nets [dict keys [dict filter $touched script {name _} { expr {[find_net $name] ne "NULL"} }]]
-  note "patch nets: [llength $patch_nets]"
+  lassign [edit $changes] touched new_cells lost gained
+  set patch_nets {}
+  set trimmed {}
+  foreach name [dict keys $touched] {
+    if { [find_net $name] eq "NULL" } {
+      continue
+    }
+    if { ![dict exists $gained $name] && [dict exists $lost $name] } {
+      set boxes [trim_lost_pins $name [dict get $lost $name] [file join $staging .trim]]
+      if { $boxes ne {} } {
+        lappend trimmed [list $name $boxes]
+        continue
+      }
+    }
+    lappend patch_nets $name
+  }
+  note "patch nets: [llength $patch_nets], nets trimmed where they lost a pin: [llength $trimmed]"
   foreach name $patch_nets {
     set wire [[find_net $name] getWire]
     if { $wire ne "NULL" } {
@@ -58,7 +72,7 @@ proc apply_steps { changes_path start out staging } {
   note "edits done, placement legal [elapsed $timer]"
 
   # ROUTING
-  set routed [route_patch $staging $patch_nets $held]
+  set routed [route_patch $staging $patch_nets $held $trimmed]
   check_routed $patch_nets
   note "patch routed and spliced [elapsed $timer]"
 
@@ -147,6 +161,8 @@ proc edit { changes } {
   set block [block]
   set db [ord::get_db]
   set touched [dict create]
+  set lost [dict create]
+  set gained [dict create]
   set new_cells {}
   foreach operation [dict get $changes operations] {
     set arguments [lassign $operation number kind patch]
@@ -162,7 +178,9 @@ proc edit { changes } {
         $inst setDoNotTouch 0
         foreach iterm [signal_iterms $inst] {
           if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
-            dict set touched [bare [[$iterm getNet] getName]] 1
+            set name [bare [[$iterm getNet] getName]]
+            dict set touched $name 1
+            dict lappend lost $name [pin_name $iterm]
             $iterm disconnect
           }
         }
@@ -185,6 +203,7 @@ proc edit { changes } {
         set iterm [find_iterm $pin]
         if { [$iterm getNet] ne "NULL" } {
           $iterm disconnect
+          dict lappend lost $net_name $pin
         }
         dict set touched $net_name 1
       }
@@ -192,17 +211,21 @@ proc edit { changes } {
         lassign $arguments pin net_name
         [find_iterm $pin] connect [find_net $net_name]
         dict set touched $net_name 1
+        dict set gained $net_name 1
       }
       retie {
         lassign $arguments pin value
         set iterm [find_iterm $pin]
         if { [$iterm getNet] ne "NULL" } {
-          dict set touched [bare [[$iterm getNet] getName]] 1
+          set name [bare [[$iterm getNet] getName]]
+          dict set touched $name 1
+          dict lappend lost $name $pin
           $iterm disconnect
         }
         set tie_net [tie_net $iterm $value]
         $iterm connect $tie_net
         dict set touched [bare [$tie_net getName]] 1
+        dict set gained [bare [$tie_net getName]] 1
       }
       register {
         lassign $arguments name revised phase
@@ -254,7 +277,7 @@ proc edit { changes } {
       forget_names
     }
   }
-  return [list $touched $new_cells]
+  return [list $touched $new_cells $lost $gained]
 }
 
 # Retie goes to the output net of the nearest tie cell of the right value that
@@ -331,7 +354,7 @@ proc refill { new_cells } {
 # Each round routes in a fresh scratch session. A pin without access or a
 # violation left by the router releases the signal nets around it for the
 # next round.
-proc route_patch { staging patch_nets held } {
+proc route_patch { staging patch_nets held trimmed } {
   set work [file join $staging .route]
   file mkdir $work
   set routable {}
@@ -417,12 +440,25 @@ proc route_patch { staging patch_nets held } {
     append log_text [read_text $stem.log]
   }
   write_text [file join $staging route.log] $log_text
+  foreach entry $trimmed {
+    lappend spliced [lindex $entry 0]
+  }
 
   # The router's checker finds some violations that its router does not
   # avoid (corner spacing on ASAP7's M2 and M3), and the stock flow's own
   # route leaves them too. Rerouting more nets for them only moves them, so
   # the spliced layout is checked and what touches a patch wire is listed.
-  set remaining [check_windows $windows $routed_now $work]
+  set check_areas $windows
+  foreach entry $trimmed {
+    lassign $entry name boxes
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      lappend check_areas [list [list [expr {$x0 - $dbu}] [expr {$y0 - $dbu}] \
+        [expr {$x1 + $dbu}] [expr {$y1 + $dbu}]] [list $name]]
+      lappend routed_now $name
+    }
+  }
+  set remaining [check_windows $check_areas $routed_now $work]
   set text ""
   foreach violation $remaining {
     lassign $violation box nets layer
@@ -433,6 +469,90 @@ proc route_patch { staging patch_nets held } {
     note "WARNING: the router's checker still finds [llength $remaining] violations on patch wires, see violations.txt"
   }
   return $spliced
+}
+
+# TRIMMING
+# A net that only loses pins (the tie net of a spare that is taken) keeps
+# its wiring but for the via that landed on each lost pin, so that neither
+# it nor the spares beside it are rerouted. The metal above stays as a
+# stub. A wire that reaches a lost pin any other way is rerouted instead.
+# Returns the boxes of the lost pins, or nothing when it cannot trim.
+proc trim_lost_pins { name pins work } {
+  file mkdir $work
+  set net [find_net $name]
+  if { [$net getWire] eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } {
+    return {}
+  }
+  set path [file join $work [string map {/ _ \[ _ \] _} $name].wires]
+  dump_wires [list $name] $path
+  set lines [split [string trim [read_text $path]] \n]
+  if { [lsearch -regexp $lines {^(junction|short|vwire) }] >= 0 } {
+    return {}
+  }
+  set first [lsearch -regexp $lines {^net }]
+  set definitions [lrange $lines 0 [expr {$first - 1}]]
+  set lines [lrange $lines $first end]
+
+  # Pin shapes of the lost pins on their own layers.
+  set pin_boxes {}
+  foreach pin $pins {
+    set iterm [find_iterm $pin]
+    set inst [$iterm getInst]
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if { $layer ne "NULL" } {
+          lappend pin_boxes [list $pin [$layer getName] {*}[placed_box $inst $box]]
+        }
+      }
+    }
+  }
+
+  # Paths of one point and one via on a lost pin's layer, inside its shape.
+  set paths {}
+  set current {}
+  foreach line [lrange $lines 1 end-1] {
+    if { [lindex $line 0] eq "path" } {
+      if { $current ne {} } {
+        lappend paths $current
+      }
+      set current [list $line]
+    } else {
+      lappend current $line
+    }
+  }
+  if { $current ne {} } {
+    lappend paths $current
+  }
+  set kept {}
+  set found [dict create]
+  set boxes {}
+  foreach records $paths {
+    set drop 0
+    if { [llength $records] == 3 && [lindex $records 1 0] eq "point" \
+           && [lindex $records 2 0] in {via tech_via} } {
+      set layer [lindex $records 0 1]
+      lassign [lindex $records 1] kind id x y
+      foreach entry $pin_boxes {
+        lassign $entry pin pin_layer x0 y0 x1 y1
+        if { $pin_layer eq $layer && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1 } {
+          set drop 1
+          dict set found $pin 1
+          lappend boxes [list $x0 $y0 $x1 $y1]
+          break
+        }
+      }
+    }
+    if { !$drop } {
+      lappend kept {*}$records
+    }
+  }
+  if { [dict size $found] != [llength [lsort -unique $pins]] } {
+    return {}
+  }
+  write_text $path "[join [concat $definitions [list [lindex $lines 0]] $kept [list end]] \n]\n"
+  splice_wires $path
+  return $boxes
 }
 
 # Nets named by a violation that may be rerouted: signal nets with wires
