@@ -1,6 +1,5 @@
-# Writes a copy of the start database in which the wiring of one clock net is
-# shifted by one track, for the clock-wire check to find.
-# Arguments come in ::env: ECO_BLOCK, ECO_START, ECO_OUT, ECO_WORK.
+# openroad takes no script arguments, so they come in ECO_BLOCK, ECO_START,
+# ECO_OUT and ECO_WORK.
 lappend auto_path [file join [file dirname [file normalize [info script]]] .. .. tcl]
 package require eco
 
@@ -20,6 +19,7 @@ if { $victim eq {} } {
   exit 1
 }
 
+# SHIFT ONE CLOCK NET BY A TRACK
 eco::dump_wires [list $victim] [file join $work wire.txt]
 set shift [[[[ord::get_db] getTech] findLayer [lindex [eco::info_get route_layers] 0]] getPitch]
 set moved ""

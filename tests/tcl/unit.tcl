@@ -1,4 +1,3 @@
-# Unit tests of the eco package's pure procedures; runs in tclsh.
 set here [file dirname [file normalize [info script]]]
 source [file join $here .. .. tcl eco eco.tcl]
 
@@ -116,7 +115,7 @@ check access_pins {[eco::access_failures $work/route.log] eq {_22197_/B u_a/x1/A
 eco::write_text $work/route.drc "violation type: Short\n\tsrcs: net:_1_ net:_2_\n\tbbox = (47.1550, 22.8600) - (47.2190, 22.8780) on Layer M2\n"
 proc unit_block { method } { return 1000 }
 proc eco::block {} { return unit_block }
-check drc_violations {[eco::drc_violations $work/route.drc] eq {{{47155 22860 47219 22878} {_1_ _2_}}}}
+check drc_violations {[eco::drc_violations $work/route.drc] eq {{{47155 22860 47219 22878} {_1_ _2_} M2}}}
 check box_overlap {[eco::box_overlaps {0 0 10 10} 9 9 20 20] && ![eco::box_overlaps {0 0 10 10} 10 0 20 10]}
 
 file delete -force $work
