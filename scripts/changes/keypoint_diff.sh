@@ -52,8 +52,21 @@ macros=$(for macro in $MACRO_LIBERTY; do sed -n 's/^\s*cell\s*(\s*"\?\([A-Za-z0-
   for side in gold gate; do
     echo "rename -hide $side/w:* $side/x:* %d $side/t:* %co:+[Q] $side/w:* %i %d"
   done
+  # Library cells keep only their pin names, so that a flop with QN alone is
+  # named once, by its instance and pin.
+  echo "rename -hide */w:* */x:* %d gold/* %d gate/* %d"
   echo "flatten gold gate"
+  # A set-reset flop with one pin tied off (ASAP7) becomes a plain flop that
+  # expose can cut. opt_expr folds no ANDNOT or ORNOT gate, hence aigmap.
+  echo "aigmap gold/t:\$_ANDNOT_ gold/t:\$_ORNOT_ gate/t:\$_ANDNOT_ gate/t:\$_ORNOT_"
+  echo "opt_expr gold gate"
+  echo "opt_dff -nodffe -nosdff gold gate"
   echo "opt_clean gold gate"
+  # expose gives every register a reset value of 0, so the registers that
+  # reset to 1 are listed here and compared below.
+  for side in gold gate; do
+    echo "tee -q -o $work/reset_one_$side.txt select -list $side/t:\$_DFF_??1_ %co:+[Q] $side/w:* %i"
+  done
   echo "tee -q -o $work/registers_gold.txt select -count gold/t:\$_*DFF*"
   echo "tee -q -o $work/registers_gate.txt select -count gate/t:\$_*DFF*"
   echo "tee -q -o $work/unnamed.txt select -list gold/t:\$_*DFF* %co:+[Q] gold/w:\$* %i gate/t:\$_*DFF* %co:+[Q] gate/w:\$* %i"
@@ -137,7 +150,12 @@ names = {name.lstrip("\\") for side in ports.values() for name, (direction, _) i
 (work / "compare.ys").write_text("\n".join([
     f"read_rtlil {work}/compare.il",
     f"equiv_make -blacklist {work}/blacklist.txt gold gate equiv",
-    "hierarchy -top equiv", "equiv_simple",
+    # Equal logic of the two sides is merged before the proofs: identical cells
+    # by opt_merge, the rest by ABC's SAT sweeping. Otherwise equiv_simple would
+    # have to prove two differently mapped multipliers equal, which it cannot
+    # do in time. No opt_clean follows, because it would rename the compared
+    # signals after whichever alias it keeps.
+    "hierarchy -top equiv", "opt_merge t:$equiv %n", "abc -g AND", "equiv_simple",
     f"tee -q -o {work}/status.txt equiv_status"]) + "\n")
 PYTHON
 timeout 1800 yosys -q -l "$work/compare.log" -s "$work/compare.ys" >/dev/null 2>&1 || fail "comparison failed or timed out (see $work/compare.log)"
@@ -214,6 +232,16 @@ for line in status.splitlines():
         fail(f"unproven signal {signal} is not a key point")
     kind, point = keypoint(signal[:-3], match.group(2))
     differing.setdefault(point, set()).add(kind)
+
+def reset_one(side):
+    text = (work / f"reset_one_{side}.txt").read_text()
+    return {line.split("/", 1)[1] for line in text.split() if "/" in line}
+
+one_gold, one_gate = reset_one("gold"), reset_one("gate")
+for port in gold:
+    point, _, suffix = port.rpartition(".")
+    if suffix == "d" and port in gate and (point in one_gold) != (point in one_gate):
+        differing.setdefault(point, set()).add("register reset value")
 
 for ours, theirs, label in ((gate, gold, "new"), (gold, gate, "dead")):
     for port, width in ours.items():
