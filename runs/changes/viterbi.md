@@ -60,3 +60,12 @@ Each run takes about 100 s at full size and 30 s at reduced size, on one core.
 The frozen list was checked with `scripts/changes/check_frozen.sh`, which
 passed on the repository and failed on a temporary copy with an edited patch,
 with a patch removed and with an extra patch.
+
+## Rerun after the ASAP7 additions
+
+The check gained four additions for the FFT's ASAP7 netlists (pin names only
+inside cell models, a tied set-reset flop made a plain flop, registers that
+reset to 1 compared, equal logic merged before the proofs). We ran the ten
+Viterbi changes again at full size with that script, two side by side. Every
+count equals the table above, from `output_polarity` (1) to `stall_both_full`
+(931), and each run took one to two minutes.
