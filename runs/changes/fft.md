@@ -24,9 +24,10 @@ has 1,060: 975, 60 and 25.
 cuts both netlists at registers, macro input pins and output ports, and proves
 each compared sink with Yosys `equiv_make` and `equiv_simple`, registers paired
 by name. A key point differs when its sink is unproven, when only one netlist
-has it, or when its register resets to another value. The script as committed
-cannot read an ASAP7 netlist, and stops with "gold has 4472 registers but 0
-were cut". The figures below were taken with four additions to it:
+has it, or when its register resets to another value. Without four additions the
+script could not read an ASAP7 netlist, and stopped with "gold has 4472
+registers but 0 were cut". The figures below were taken with the script that
+carries them, as committed in 1e7ab4a:
 
 - Inside the Liberty cell models only pin names are kept before flattening, so
   a QN-only flop is named once, by its instance and pin (`x_reg.QN`).
