@@ -3,6 +3,7 @@
 import gzip
 import json
 import re
+import os
 import subprocess
 from dataclasses import dataclass, field
 from pathlib import Path
@@ -344,8 +345,17 @@ def register_base(name):
 
 # YOSYS
 
+# A proof over differently mapped multipliers can run for hours, so each Yosys
+# run has a limit, and one that reaches it leaves the comparison undecided.
+YOSYS_SECONDS = int(os.environ.get("BASELINE_YOSYS_SECONDS", "1200"))
+
+
 def yosys(script, log):
-    result = subprocess.run(["yosys", "-q", "-l", str(log), "-s", str(script)], capture_output=True, text=True)
+    try:
+        result = subprocess.run(["yosys", "-q", "-l", str(log), "-s", str(script)], capture_output=True, text=True,
+                                timeout=YOSYS_SECONDS)
+    except subprocess.TimeoutExpired:
+        raise BaselineError(f"yosys ran past {YOSYS_SECONDS} s on {script}, so its comparison is undecided")
     if result.returncode != 0:
         tail = "\n".join(Path(log).read_text(errors="replace").splitlines()[-15:]) if Path(log).exists() else result.stderr
         raise BaselineError(f"yosys failed on {script}:\n{tail}")
