@@ -72,8 +72,8 @@ Missed targets and parts not built:
    bar on 8 of 10, replay) is shown at full size. The full block was routed
    late in the session (run time 1 h 58 min), and the changes were frozen
    after it. The first full-size ECO (a stand-in patch, not one of the ten)
-   took 168 s to export (1.45 GB) and 80 s in the engine (973 MB) before the
-   session ended during its apply.
+   took 168 s to export (1.45 GB) and 80 s in the engine (973 MB). Its apply
+   had run for an hour without finishing when this was written.
 2. The noise band of the full FFT start was not measured, so the timing bar
    cannot be judged yet. `make fft-block` measures it.
 3. The full FFT start misses its period by 37 ps at SS in the func mode (18
