@@ -1,6 +1,6 @@
 #!/bin/bash
 # Start figures and noise band of the finished full FFT block, written to
-# runs/fft-block/. Signoff runs go to build/signoff-runs/fft-full-*.
+# runs/fft-block/. Signoff runs go to build/signoff-runs/fft-full-HASH-*.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -9,6 +9,7 @@ dir=$(flow/scripts/fft_flow.sh dir full)
 results=$dir/results/asap7/fft/base
 record=runs/fft-block
 runs=build/signoff-runs
+name=$(basename "$dir")                   # fft-full-HASH, so that runs of another start are never reused
 if [ ! -f "$dir/complete" ]; then
   echo "fft_block.sh: $dir is not finished; run make fft-full first" >&2
   exit 1
@@ -33,17 +34,17 @@ declare -A checks=(
   [logic]=size,equiv,structure,crossings
 )
 for group in timing layout logic; do
-  if [ ! -f "$runs/fft-full-$group/report.json" ]; then
-    signoff run signoff/fft.toml --only "${checks[$group]}" -D flow="$flow" --out "$runs/fft-full-$group" \
-      > "$runs/fft-full-$group.log" 2>&1 || true
+  if [ ! -f "$runs/$name-$group/report.json" ]; then
+    signoff run signoff/fft.toml --only "${checks[$group]}" -D flow="$flow" --out "$runs/$name-$group" \
+      > "$runs/$name-$group.log" 2>&1 || true
   fi
-  grep -E '^(PASS|FAIL|N/A|ERROR)|^ +(fail|note)|^figures|^SIGNOFF' "$runs/fft-full-$group.log" > "$record/signoff-$group.txt" || true
+  grep -E '^(PASS|FAIL|N/A|ERROR)|^ +(fail|note)|^figures|^SIGNOFF' "$runs/$name-$group.log" > "$record/signoff-$group.txt" || true
 done
-python3 flow/scripts/fft_timing.py "$runs/fft-full-timing" > "$record/timing.md"
+python3 flow/scripts/fft_timing.py "$runs/$name-timing" > "$record/timing.md"
 
 # NOISE BAND
 flow/scripts/fft_noise.sh full
 cp "$dir/noise/band.tsv" "$record/band.tsv"
-for name in all sample1 sample2; do
-  grep -h "FLW-0920\|Elapsed time" "$dir/noise/$name/reroute.log" | sed "s/^/$name: /"
+for rerun in all sample1 sample2; do
+  grep -h "FLW-0920\|Elapsed time" "$dir/noise/$rerun/reroute.log" | sed "s/^/$rerun: /"
 done > "$record/noise_runs.txt"

@@ -4,6 +4,9 @@
 #   results  prints its ORFS results folder (6_final.odb, 6_final.sdc, 6_final.spef)
 #   run      builds it through ORFS to 6_final, or reuses a finished folder
 #   synth    ORFS synthesis alone, in a folder of its own; prints the netlist
+# The whole script sits in one block, which bash reads before it runs any of
+# it, so that editing the file never disturbs a build in progress.
+{
 set -euo pipefail
 
 action=$1
@@ -109,3 +112,5 @@ echo "$(( $(date +%s) - start ))" > "$dir/elapsed_seconds"
 touch "$dir/complete"
 link
 echo "fft-$size: finished in $dir"
+exit
+}

@@ -18,6 +18,7 @@ config=signoff/fft.toml
 [ "$size" = reduced ] && config=signoff/fft-reduced.toml
 noise=$dir/noise
 runs=build/signoff-runs
+start=$runs/$(basename "$dir")             # fft-SIZE-HASH, so that runs of another start are never reused
 nets=${FFT_NOISE_NETS:-300}                # nets of a large patch
 cores=${NUM_CORES:-6}
 mkdir -p "$noise" "$runs"
@@ -48,19 +49,18 @@ reroute sample2 sample 2
 # A signoff run that cannot time a database leaves no sta.tsv, and the band
 # below then stops with its name.
 timing() {
-  local name=$1 flow=$2
-  if [ ! -f "$runs/fft-$size-$name/report.json" ]; then
+  local out=$1 flow=$2
+  if [ ! -f "$out/report.json" ]; then
     signoff run "$config" --only parasitics,slack -D flow="${flow#$root/}" \
-      --out "$runs/fft-$size-$name" > "$noise/$name.signoff.log" 2>&1 || true
+      --out "$out" > "$out.log" 2>&1 || true
   fi
 }
-timing start "$results"
+timing "$start-start" "$results"
 for name in all sample1 sample2; do
-  timing "noise-$name" "$noise/$name"
+  timing "$start-noise-$name" "$noise/$name"
 done
 
-python3 flow/scripts/fft_timing.py "$runs/fft-$size-start" > "$noise/start.md"
-scripts/judge/band "$runs/fft-$size-start" \
-  "$runs/fft-$size-noise-all" "$runs/fft-$size-noise-sample1" "$runs/fft-$size-noise-sample2" \
+python3 flow/scripts/fft_timing.py "$start-start" > "$noise/start.md"
+scripts/judge/band "$start-start" "$start-noise-all" "$start-noise-sample1" "$start-noise-sample2" \
   > "$noise/band.tsv"
 cat "$noise/start.md" "$noise/band.tsv"
