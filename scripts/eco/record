@@ -224,10 +224,10 @@ def main():
     for step in STEPS:
         if step in steps:
             seconds, mb = steps[step]
-            lines.append(f"| {step} | {minutes(seconds)} | {'-' if mb is None else f'{mb} MB'} |")
-    lines += ["", "Route, extraction and timing are phases of the last apply. Their memory is that of the"
-              " route process, of the apply process itself (extraction runs in it) and of the largest"
-              " timing process.", ""]
+            label = {"extraction": "extraction (apply process)", "route": "route (its own process)"}.get(step, step)
+            lines.append(f"| {label} | {minutes(seconds)} | {'-' if mb is None else f'{mb} MB'} |")
+    lines += ["", "Route, extraction and timing are phases of the last apply. Extraction runs in the apply"
+              " process, so its memory is that process's own peak over the whole apply.", ""]
     lines += ["## Bars", "", "| bar | result | detail |", "|---|---|---|"]
     for result, name, text in bars:
         lines.append(f"| {name} | {result} | {text.replace('|', '/')} |")
