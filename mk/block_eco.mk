@@ -5,8 +5,11 @@
 # what moved. ECO_JOBS ECOs run side by side in a drop, ECO_THREADS threads each.
 BLOCK ?= fft
 SIZE ?= full
-ECO_JOBS ?= 3
 ECO_THREADS ?= 4
+
+# At full size one apply process peaks at 33 GB (runs/fft-drop1), so a drop
+# runs one ECO at a time until that peak comes down to the planned 10 GB.
+ECO_JOBS ?= 1
 ECO_ARGS = $(if $(START),--start $(START)) --threads $(ECO_THREADS)
 
 .PHONY: eco fft-drop1
