@@ -7,7 +7,7 @@ BLOCK ?= fft
 SIZE ?= full
 ECO_THREADS ?= 4
 
-# At full size one apply process peaks at 33 GB (runs/fft-drop1), so a drop
+# At full size one apply process peaks at 33 GB (the first full-size ECO), so a drop
 # runs one ECO at a time until that peak comes down to the planned 10 GB.
 ECO_JOBS ?= 1
 ECO_ARGS = $(if $(START),--start $(START)) --threads $(ECO_THREADS)
