@@ -287,10 +287,15 @@ run_replay() {
     bar replay PASS replay "a second apply in a fresh process wrote identical outputs"
   fi
 }
-if [[ -f $final/changes.eco && -f $final/eco.odb ]]; then
-  run_replay &
-  replay_pid=$!
-fi
+start_replay() {
+  if [[ -f $final/changes.eco && -f $final/eco.odb ]]; then
+    run_replay &
+    replay_pid=$!
+  fi
+}
+# At full size an apply process peaks at 33 GB, so the replay waits for
+# signoff there instead of running beside it.
+[[ $size == full ]] || start_replay
 
 # JUDGING
 # signoff runs beside the replay and the baseline. The comparison runs once
@@ -332,6 +337,11 @@ if [[ -f $final/eco.odb ]]; then
   judge_pid=$!
 fi
 
+if [[ -n ${judge_pid:-} ]]; then
+  wait "$judge_pid"
+fi
+[[ $size == full ]] && start_replay
+
 wait "$baseline_pid"
 baseline_status=$?
 if (( baseline_status == 0 )); then
@@ -345,7 +355,6 @@ bars_of() {
     sed -E -e 's/^(PASS|FAIL)  start signoff +/\1\tstart_signoff\t/' -e 's/^(PASS|FAIL)  (\S+) +/\1\t\2\t/'
 }
 if [[ -n ${judge_pid:-} ]]; then
-  wait "$judge_pid"
   grep -q '^JUDGE ' "$out/judge.log" || bar judge FAIL judge "judge_eco stopped early: $(tail -n 1 "$out/judge.log")"
   bars_of "$out/judge.log" | grep -E '^(PASS|FAIL)	(clock_wires|start_signoff)	' >> "$out/bars/judge.tsv"
   scripts/judge/compare --start "$start_out" --patched "$out/judge/signoff" --band "$band" \
