@@ -14,7 +14,7 @@ proc write_held_wires { names path } {
     }
     append text "net $name\n"
     set lines {}
-    foreach shape [wire_shapes $net] {
+    foreach shape [wire_geometry $net] {
       lappend lines "  $shape"
     }
     foreach shape [special_shapes $net] {

@@ -61,12 +61,12 @@ proc hold_other_nets { routed window } {
       }
       continue
     }
-    set shapes [wire_shapes $net]
+    set shapes [wire_geometry $net]
     set halos [rule_halos $net]
     if { [llength $shapes] } {
       set swire [odb::dbSWire_create $net ROUTED]
       foreach shape $shapes {
-        if { [lindex $shape 0] eq "seg" } {
+        if { [lindex $shape 0] eq "box" } {
           lassign $shape kind layer_name x0 y0 x1 y1
           if { [box_overlaps $window $x0 $y0 $x1 $y1] } {
             set layer [$tech findLayer $layer_name]
