@@ -569,23 +569,33 @@ proc releasable { names held routed } {
 }
 
 # Runs the router's checker over each window of the spliced layout and keeps
-# the violations that involve a routed net.
+# the violations that involve a routed net. The checker sets up pin access
+# for every cell in the die, which took 33 GB in a full-size FFT apply, so it
+# runs in a child on a copy cut down to the cells that touch a window.
 proc check_windows { windows routed work } {
-  set block [block]
-  set result {}
-  set index 0
+  set def_path [file join $work spliced.def]
+  write_def $def_path
+  set boxes {}
   foreach entry $windows {
-    lassign $entry window nets
-    incr index
+    lappend boxes [lindex $entry 0]
+  }
+  write_text [file join $work check.windows] "[join $boxes \n]\n"
+  set body "eco::read_block [list [info_get path]]\n"
+  write_text [file join $work check.nets] "[join [lsort -unique $routed] \n]\n"
+  append body "eco::check_scratch [list $def_path] [list [file join $work check.windows]]\
+    [list [file join $work check.nets]] [list [file join $work check]]"
+  set command [child_command [file join $work check.tcl] $body [info_get threads]]
+  if { [catch { run_parallel [list $command] [list [file join $work check.log]] 1 } message] } {
+    fail "the check of the spliced layout failed: $message (see [file join $work check.log])"
+  }
+  set result {}
+  for { set index 1 } { $index <= [llength $boxes] } { incr index } {
     set report [file join $work check.$index.rpt]
-    drt::check_drc -box $window -output_file $report -marker_name eco_check
-    set category [$block findMarkerCategory eco_check]
-    if { $category ne "NULL" } {
-      odb::dbMarkerCategory_destroy $category
+    if { ![file exists $report] } {
+      fail "the check of the spliced layout wrote no $report"
     }
     foreach violation [drc_violations $report] {
-      set nets [lindex $violation 1]
-      foreach name $nets {
+      foreach name [lindex $violation 1] {
         if { $name in $routed } {
           lappend result $violation
           break
@@ -593,7 +603,94 @@ proc check_windows { windows routed work } {
       }
     }
   }
+  file delete $def_path
   return $result
+}
+
+# Runs in the check child. Only cells and wires within a micron of a routed
+# net's wiring can take part in a violation that names it, so the rest is
+# removed first. Nearness is judged on bins of 2 um.
+proc check_scratch { def_path windows_path nets_path prefix } {
+  foreach lef [info_get lef] {
+    read_lef $lef
+  }
+  read_def $def_path
+  set block [block]
+  set margin [$block getDbUnitsPerMicron]
+  set bin [expr {2 * $margin}]
+  set bins [dict create]
+  foreach name [split [string trim [read_text $nets_path]] \n] {
+    set net [find_net $name]
+    if { $net eq "NULL" || [$net getWire] eq "NULL" } {
+      continue
+    }
+    foreach shape [wire_geometry $net] {
+      if { [lindex $shape 0] eq "box" } {
+        lassign $shape kind layer x0 y0 x1 y1
+      } else {
+        lassign $shape kind via x0 y0
+        lassign [list $x0 $y0] x1 y1
+      }
+      for { set x [expr {($x0 - $margin) / $bin}] } { $x <= ($x1 + $margin) / $bin } { incr x } {
+        for { set y [expr {($y0 - $margin) / $bin}] } { $y <= ($y1 + $margin) / $bin } { incr y } {
+          dict set bins $x,$y 1
+        }
+      }
+    }
+  }
+  set removed 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if { ![box_near_bins $bins $bin [$box xMin] [$box yMin] [$box xMax] [$box yMax]] } {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  set cleared 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getWire] eq "NULL" } {
+      continue
+    }
+    set near 0
+    foreach shape [wire_geometry $net] {
+      if { [lindex $shape 0] eq "box" } {
+        lassign $shape kind layer x0 y0 x1 y1
+      } else {
+        lassign $shape kind via x0 y0
+        lassign [list $x0 $y0] x1 y1
+      }
+      if { [box_near_bins $bins $bin $x0 $y0 $x1 $y1] } {
+        set near 1
+        break
+      }
+    }
+    if { !$near } {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  set windows [split [string trim [read_text $windows_path]] \n]
+  note "checking [llength $windows] windows, $removed cells and the wires of $cleared nets away from the routed nets removed"
+  set index 0
+  foreach window $windows {
+    incr index
+    drt::check_drc -box $window -output_file $prefix.$index.rpt -marker_name eco_check
+    # The checker writes no report when it finds nothing.
+    if { ![file exists $prefix.$index.rpt] } {
+      write_text $prefix.$index.rpt ""
+    }
+  }
+}
+
+proc box_near_bins { bins bin x0 y0 x1 y1 } {
+  for { set x [expr {$x0 / $bin}] } { $x <= $x1 / $bin } { incr x } {
+    for { set y [expr {$y0 / $bin}] } { $y <= $y1 / $bin } { incr y } {
+      if { [dict exists $bins $x,$y] } {
+        return 1
+      }
+    }
+  }
+  return 0
 }
 
 proc check_routed { names } {
