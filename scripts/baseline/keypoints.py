@@ -84,8 +84,11 @@ def compare(gold, gate, top, cells, folder):
         "equiv_make gold gate equiv",
         "hierarchy -top equiv",
         # Gates of gold and gate with the same function of the same signals are
-        # merged first, so that the SAT problems hold only the logic that differs.
+        # merged first, identical cells by opt_merge and the rest by ABC's SAT
+        # sweeping, so that the SAT problems hold only the logic that differs.
+        # Without ABC a full-size FFT had proved 1,231 points after 65 minutes.
         "opt_merge -share_all equiv/c:* equiv/t:$equiv %d",
+        "abc -g AND",
         "equiv_simple",
         f"tee -o {folder / 'status.txt'} equiv_status",
     ]
