@@ -7,9 +7,9 @@ BLOCK ?= fft
 SIZE ?= full
 ECO_THREADS ?= 4
 
-# At full size one apply process peaks at 33 GB (the first full-size ECO), so a drop
-# runs one ECO at a time until that peak comes down to the planned 10 GB.
-ECO_JOBS ?= 1
+# The heavy steps of a full-size ECO wait for free memory (scripts/eco/block_eco),
+# so three run side by side on a 48 GB machine.
+ECO_JOBS ?= 3
 ECO_ARGS = $(if $(START),--start $(START)) --threads $(ECO_THREADS)
 
 .PHONY: eco fft-drop1

@@ -62,6 +62,16 @@ tree_sum() {
 file_sum() {
   sha256sum < "$1" | cut -c1-16
 }
+# At full size an apply's route child peaks near 10 GB and a signoff run near
+# 9 GB, so with several ECOs side by side each of them starts only once that
+# much memory is free.
+wait_for_memory() {
+  [[ $size == full ]] || return 0
+  local need=$(( $1 * 1024 * 1024 ))
+  while (( $(awk '/^MemAvailable:/ { print $2 }' /proc/meminfo) < need )); do
+    sleep 30
+  done
+}
 # A stage is kept while the hash of its inputs is the one recorded when it
 # last finished.
 kept() {
@@ -223,6 +233,7 @@ run_eco() {
     return 0
   fi
   rm -f "$out/steps/eco.inputs"
+  wait_for_memory 14
   timed eco scripts/eco/run "$out/block.cfg" "$revised" "$out/eco" "$start_odb" "$engine" > "$out/eco.log" 2>&1
   local status=$?
   (( status == 0 )) && echo "$eco_inputs" > "$out/steps/eco.inputs"
@@ -273,6 +284,7 @@ run_replay() {
     info kept replay
   else
     rm -rf "$out/replay" "$out/steps/replay.inputs"
+    wait_for_memory 14
     timed replay scripts/eco/apply "$out/block.cfg" "$final/changes.eco" "$start_odb" "$out/replay" > "$out/replay.log" 2>&1 \
       || { bar replay FAIL replay "the second apply failed: $(grep -m1 'ECO-ERROR' "$out/replay.log" || tail -n 1 "$out/replay.log")"; return; }
     echo "$inputs" > "$out/steps/replay.inputs"
@@ -293,9 +305,7 @@ start_replay() {
     replay_pid=$!
   fi
 }
-# At full size an apply process peaks at 33 GB, so the replay waits for
-# signoff there instead of running beside it.
-[[ $size == full ]] || start_replay
+start_replay
 
 # JUDGING
 # signoff runs beside the replay and the baseline. The comparison runs once
@@ -320,6 +330,7 @@ run_judge() {
     return
   fi
   rm -rf "$out/judge" "$out/steps/judge.inputs"
+  wait_for_memory 10
   # The start's own signoff results are shared by every ECO of that start,
   # so the first judge of a start runs alone and the others then reuse them.
   mkdir -p build/eco/.locks
@@ -340,7 +351,6 @@ fi
 if [[ -n ${judge_pid:-} ]]; then
   wait "$judge_pid"
 fi
-[[ $size == full ]] && start_replay
 
 wait "$baseline_pid"
 baseline_status=$?
