@@ -35,6 +35,7 @@ CELLS = {
     "INVx2": (["A"], ["Y"], 10.0, 1.03),
     "BUFx2": (["A"], ["Y"], 18.0, 0.52),
     "BUFx4": (["A"], ["Y"], 16.0, 0.59),
+    "HB4xp67": (["A"], ["Y"], 72.0, 0.68),
     "AND2x2": (["A", "B"], ["Y"], 22.0, 0.61),
     "OR2x2": (["A", "B"], ["Y"], 24.0, 0.60),
     "NAND2x1": (["A", "B"], ["Y"], 14.0, 0.69),
@@ -320,6 +321,7 @@ class Case:
         self.macro_libs = []
         self.revised = OrderedDict()
         self.hold_chain_delay = {}
+        self.records = []
 
     # NET CLASSES
     def classify(self):
@@ -765,6 +767,8 @@ class Case:
         for inst, (cell, pins) in self.design.cells.items():
             if cell in MACROS:
                 lines.append("macro %s" % inst)
+        for inst, revised, phase in sorted(self.records):
+            lines.append("record %s %s %s" % (inst, revised, phase))
         return "\n".join(lines) + "\n"
 
     def timing_file(self):
@@ -1315,6 +1319,158 @@ def case_base():
     return case
 
 
+# CASE 10: TWO TAPS OF EQUAL SLACK, ONE EARLY AND ONE LATE
+def delay_chain(design, first, source, length):
+    net = source
+    for number in range(first, first + length):
+        design.add("hold%d" % number, "HB4xp67", {"A": net, "Y": "net%d" % number})
+        net = "net%d" % number
+    return net
+
+
+def case_equal_slack_taps():
+    block = Design("equal_slack_taps")
+    for name in ("a", "b", "c", "s0", "s1", "clk"):
+        block.port(name, "input")
+    for name in ("t_out", "u_out", "v_out"):
+        block.port(name, "output")
+    block.add("clkbuf_0_clk", "BUFx4", {"A": "clk", "Y": "clknet_0_clk"})
+    for name in ("a", "b", "c", "s0", "s1"):
+        block.add("%s_q$_DFF_P_" % name, "DFFHQNx1", {"CLK": "clknet_0_clk", "D": name, "QN": "%s_qn" % name})
+
+    # late tap: a copy of the XOR behind four delay cells on each input
+    late_a = delay_chain(block, 1, "a_qn", 4)
+    late_b = delay_chain(block, 5, "b_qn", 4)
+    block.add("_20_", "XOR2x1", {"A": late_a, "B": late_b, "Y": "_04_"})
+    block.add("_22_", "XOR2x1", {"A": "_04_", "B": "s0_qn", "Y": "_03_"})
+    block.add("u_q$_DFF_P_", "DFFHQNx1", {"CLK": "clknet_0_clk", "D": "_03_", "QN": "u_qn"})
+
+    # early tap: the same XOR straight from the registers, with as much
+    # delay behind it as the late tap has in front
+    block.add("_21_", "XOR2x1", {"A": "a_qn", "B": "b_qn", "Y": "_05_"})
+    block.add("_24_", "XOR2x1", {"A": "_05_", "B": "s1_qn", "Y": "_07_"})
+    v_next = delay_chain(block, 9, "_07_", 4)
+    block.add("v_q$_DFF_P_", "DFFHQNx1", {"CLK": "clknet_0_clk", "D": v_next, "QN": "v_qn"})
+
+    # t_q sits behind a hold chain, so its required time at the chain input
+    # is early enough to shut out the late tap
+    block.add("_23_", "INVx1", {"A": "c_qn", "Y": "_06_"})
+    t_next = delay_chain(block, 13, "_06_", 2)
+    block.add("t_q$_DFF_P_", "DFFHQNx1", {"CLK": "clknet_0_clk", "D": t_next, "QN": "t_qn"})
+    for name in ("t", "u", "v"):
+        block.add("_3%s_" % name, "INVx1", {"A": "%s_qn" % name, "Y": "%s_out" % name})
+    tie, spares = spare_group(block, "spare_0", "clknet_0_clk", SPARE_KINDS)
+
+    # The late tap sits next to t_q and the spare AND2 and sorts first by
+    # name, so that only its arrival tells it from the early tap.
+    floor = Floor(rows=12, sites=96)
+    far = ["clkbuf_0_clk", "a_q$_DFF_P_", "b_q$_DFF_P_", "s1_q$_DFF_P_", "_21_", "_24_"] + \
+        ["hold%d" % n for n in range(9, 13)] + ["v_q$_DFF_P_", "_3v_"]
+    near = ["_20_", "_22_", "_23_", "hold13", "hold14", "t_q$_DFF_P_"]
+    near += [i for i in block.cells if i not in far + near and not i.startswith("spare_0")]
+    floor.pack(block, far, 0, 4, first_site=44)
+    floor.pack(block, near, 5, 9)
+    floor.pack(block, [tie, "spare_0_8"] + [s for s in spares if s != "spare_0_8"], 10, 11)
+    case = Case("equal_slack_taps", block, floor)
+    case.spares = set(spares)
+    case.clock_ports = ["clk"]
+
+    revised = Design("equal_slack_taps")
+    for port in block.ports:
+        revised.port(*port)
+    for name in ("a", "b", "c", "s0", "s1"):
+        revised.add("%s_q$_DFF_P_" % name, "DFFHQNx1", {"CLK": "clk", "D": name, "QN": "%s_qn" % name})
+    revised.add("_50_", "XOR2x1", {"A": "a_qn", "B": "b_qn", "Y": "_x_"})
+    revised.add("_51_", "XOR2x1", {"A": "_x_", "B": "s0_qn", "Y": "_u_next_"})
+    revised.add("u_q$_DFF_P_", "DFFHQNx1", {"CLK": "clk", "D": "_u_next_", "QN": "u_qn"})
+    revised.add("_52_", "XOR2x1", {"A": "_x_", "B": "s1_qn", "Y": "_v_next_"})
+    revised.add("v_q$_DFF_P_", "DFFHQNx1", {"CLK": "clk", "D": "_v_next_", "QN": "v_qn"})
+    revised.add("_53_", "INVx1", {"A": "c_qn", "Y": "_c_"})
+    revised.add("_54_", "AND2x2", {"A": "_c_", "B": "_x_", "Y": "_t_next_"})
+    revised.add("t_q$_DFF_P_", "DFFHQNx1", {"CLK": "clk", "D": "_t_next_", "QN": "t_qn"})
+    for index, name in enumerate(("t", "u", "v")):
+        revised.add("_6%d_" % index, "INVx1", {"A": "%s_qn" % name, "Y": "%s_out" % name})
+    case.revised["revised.v"] = revised
+    return case
+
+
+# CASE 11: SECOND DROP ON A BLOCK WHOSE FIRST DROP ADDED REGISTERS
+def second_drop_ports(design):
+    for name in ("clk", "a", "b", "c", "e"):
+        design.port(name, "input")
+    for name in ("y", "z", "p"):
+        design.port(name, "output")
+
+
+def case_second_drop_record():
+    block = Design("second_drop_record")
+    second_drop_ports(block)
+    block.add("clkbuf_0_clk", "BUFx4", {"A": "clk", "Y": "clknet_0_clk"})
+    for name in ("a", "b", "c", "e"):
+        block.add("%s_q$_DFF_P_" % name, "DFFHQNx1", {"CLK": "clknet_0_clk", "D": name, "QN": "%s_qn" % name})
+    block.add("_10_", "XOR2x1", {"A": "a_qn", "B": "c_qn", "Y": "_00_"})
+    block.add("p_q$_DFF_P_", "DFFHQNx1", {"CLK": "clknet_0_clk", "D": "_00_", "QN": "p_qn"})
+    block.add("_11_", "INVx1", {"A": "p_qn", "Y": "p"})
+    block.add("y_q$_DFF_P_", "DFFHQNx1", {"CLK": "clknet_0_clk", "D": "eco_net_4", "QN": "y_qn"})
+    block.add("_12_", "INVx1", {"A": "y_qn", "Y": "y"})
+    block.add("z_q$_DFF_P_", "DFFHQNx1", {"CLK": "clknet_0_clk", "D": "eco_net_8", "QN": "z_qn"})
+    block.add("_13_", "INVx1", {"A": "z_qn", "Y": "z"})
+    groups = []
+    for prefix in ("spare_0", "spare_1", "spare_2"):
+        groups.append(spare_group(block, prefix, "clknet_0_clk", SPARE_KINDS))
+
+    # first drop, replayed on spares that keep their names
+    # flag_q (sticky): spare_0_10 holds flag, its next state reads its own QN
+    used = {
+        "spare_0_9": {"A": "a_qn", "B": "b_qn", "Y": "eco_net_1"},
+        "spare_0_3": {"A": "eco_net_3", "B": "eco_net_1", "Y": "eco_net_2"},
+        "spare_0_10": {"CLK": "clknet_0_clk", "D": "eco_net_2", "QN": "eco_net_3"},
+        "spare_0_5": {"A": "eco_net_3", "B": "c_qn", "Y": "eco_net_4"},
+        # mode_q (sticky), stored inverted: spare_1_10 holds !mode, so its QN is mode
+        "spare_1_0": {"A": "e_qn", "Y": "eco_net_5"},
+        "spare_1_4": {"A": "eco_net_6", "B": "eco_net_5", "Y": "eco_net_7"},
+        "spare_1_10": {"CLK": "clknet_0_clk", "D": "eco_net_7", "QN": "eco_net_6"},
+        "spare_1_6": {"A": "eco_net_6", "B": "c_qn", "Y": "eco_net_8"},
+    }
+    for inst, pins in used.items():
+        block.cells[inst][1] = dict(pins)
+
+    floor = Floor(rows=14, sites=80)
+    logic = [i for i in block.cells if not i.startswith("spare_")]
+    floor.pack(block, logic, 0, 3)
+    for index, (tie, spares) in enumerate(groups):
+        floor.pack(block, [tie] + spares, 5 + 3 * index, 7 + 3 * index)
+    case = Case("second_drop_record", block, floor)
+    case.spares = {s for _, spares in groups for s in spares if s not in used}
+    case.clock_ports = ["clk"]
+    case.records = [("spare_0_10", "flag_q$_DFF_P_", "+"), ("spare_1_10", "mode_q$_DFF_P_", "-")]
+
+    # second drop: y now takes flag AND c instead of flag XOR c
+    revised = Design("second_drop_record")
+    second_drop_ports(revised)
+    for name in ("a", "b", "c", "e"):
+        revised.add("%s_q$_DFF_P_" % name, "DFFHQNx1", {"CLK": "clk", "D": name, "QN": "%s_qn" % name})
+    revised.add("_20_", "XOR2x1", {"A": "a_qn", "B": "c_qn", "Y": "_00_"})
+    revised.add("p_q$_DFF_P_", "DFFHQNx1", {"CLK": "clk", "D": "_00_", "QN": "p_qn"})
+    revised.add("_21_", "INVx1", {"A": "p_qn", "Y": "p"})
+    revised.add("_22_", "NOR2x1", {"A": "a_qn", "B": "b_qn", "Y": "_01_"})
+    revised.add("_23_", "INVx1", {"A": "flag_qn", "Y": "_02_"})
+    revised.add("_24_", "OR2x2", {"A": "_02_", "B": "_01_", "Y": "_03_"})
+    revised.add("flag_q$_DFF_P_", "DFFHQNx1", {"CLK": "clk", "D": "_03_", "QN": "flag_qn"})
+    revised.add("_25_", "INVx1", {"A": "mode_qn", "Y": "_04_"})
+    revised.add("_26_", "INVx1", {"A": "e_qn", "Y": "_05_"})
+    revised.add("_27_", "OR2x2", {"A": "_04_", "B": "_05_", "Y": "_06_"})
+    revised.add("mode_q$_DFF_P_", "DFFHQNx1", {"CLK": "clk", "D": "_06_", "QN": "mode_qn"})
+    revised.add("_28_", "NOR2x1", {"A": "flag_qn", "B": "c_qn", "Y": "_07_"})
+    revised.add("y_q$_DFF_P_", "DFFHQNx1", {"CLK": "clk", "D": "_07_", "QN": "y_qn"})
+    revised.add("_29_", "INVx1", {"A": "y_qn", "Y": "y"})
+    revised.add("_30_", "XOR2x1", {"A": "mode_qn", "B": "c_qn", "Y": "_08_"})
+    revised.add("z_q$_DFF_P_", "DFFHQNx1", {"CLK": "clk", "D": "_08_", "QN": "z_qn"})
+    revised.add("_31_", "INVx1", {"A": "z_qn", "Y": "z"})
+    case.revised["revised.v"] = revised
+    return case
+
+
 CASES = {
     "pipeline": case_pipeline,
     "hold_enable": case_hold_enable,
@@ -1323,6 +1479,8 @@ CASES = {
     "congestion": case_congestion,
     "clock_mux": case_clock_mux,
     "base": case_base,
+    "equal_slack_taps": case_equal_slack_taps,
+    "second_drop_record": case_second_drop_record,
 }
 
 

@@ -20,6 +20,8 @@ the header template carries the checksum of `netlist.v`.
 | `congestion` | every spare and free site sits above a row of full gcell edges | `t_q` needs a new XOR | unmapped item, `blocker` lines on the full edges |
 | `clock_mux` | one register bit drives 20 XOR gates and an AO22 clock mux | the bit is inverted for the gates only | mux select keeps its function |
 | `base` | two clock and reset domains, a state machine, an SRAM | one gate changes (`revised.v`), or one refused change each | a non-empty list, byte-identical reruns, exit code 2 on each refused revision |
+| `equal_slack_taps` | `a XOR b` twice, straight from the registers (`_05_`) and behind four delay cells on each input (`_04_`), with equal setup and hold slack in every scene, and `t_q` behind a two-cell hold chain | `t_q` now needs `a XOR b` | the patch reads `_05_` and not `_04_`, and its setup estimate is timed from the tap's arrival |
+| `second_drop_record` | a first drop already on spares, with `spare_0_10` holding `flag_q` and `spare_1_10` holding `mode_q` inverted, and their `record` lines | `y_q` takes `flag AND c` in place of `flag XOR c` | 9 pairs, none unpaired, `y_q` the only target, no flop taken; the same checks fail without the records or with the phase of `mode_q` turned |
 
 The refused revisions of `base` are `revised_syntax.v`, `revised_cell.v`
 (a cell of another threshold voltage), `revised_retime.v`, `revised_fsm.v`
