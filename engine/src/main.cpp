@@ -1,3 +1,4 @@
+#include <cmath>
 #include <sys/resource.h>
 #include <unistd.h>
 
@@ -206,6 +207,18 @@ int run_patch(const Arguments& arguments) {
   }
   for (const auto& [name, net] : snapshot.nets)
     if (net.has(kDontTouchNet)) logic.dont_touch_nets.push_back(name);
+  for (const Scene& scene : snapshot.scenes) {
+    if (scene.corner != snapshot.header.setup_corner) continue;
+    for (const auto& [name, net] : scene.nets) {
+      const PinTiming* pin = snapshot.pin_timing(scene, net.driver_pin);
+      if (!pin) continue;
+      for (double value : pin->max_arrival) {
+        if (std::isnan(value)) continue;
+        auto [entry, inserted] = logic.net_arrival.emplace(name, value);
+        if (!inserted) entry->second = std::max(entry->second, value);
+      }
+    }
+  }
   // Spares are dont-touch in the database only to keep the flow's repair off them.
   for (const InstanceRecord& instance : snapshot.physical.instances)
     if (instance.has(kDontTouchInstance) && !instance.has(kSpare)) logic.dont_touch_instances.push_back(instance.name);

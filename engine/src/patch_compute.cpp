@@ -1,6 +1,7 @@
 #include "patch_compute.h"
 
 #include <algorithm>
+#include <limits>
 #include <functional>
 #include <chrono>
 #include <cmath>
@@ -857,6 +858,23 @@ bool Search::matches(const uint64_t* signal, const std::vector<uint64_t>& value,
   return same || inverse;
 }
 
+// Block nets without a timing record come last, in their matched order.
+void order_by_arrival(std::vector<std::vector<NetMatch>>& equivalents, const Circuit& block,
+                      const std::unordered_map<std::string, double>& arrival) {
+  if (arrival.empty()) return;
+  auto arrival_of = [&](int net) {
+    if (net < 0 || net >= static_cast<int>(block.netlist.nets.size())) return std::numeric_limits<double>::infinity();
+    auto found = arrival.find(block.netlist.nets[net].name);
+    return found == arrival.end() ? std::numeric_limits<double>::infinity() : found->second;
+  };
+  for (std::vector<NetMatch>& matches : equivalents) {
+    if (matches.size() < 2) continue;
+    std::stable_sort(matches.begin(), matches.end(), [&](const NetMatch& first, const NetMatch& second) {
+      return arrival_of(first.block_net) < arrival_of(second.block_net);
+    });
+  }
+}
+
 int Search::usable_equivalent(int revised_net, const std::vector<uint8_t>& affected, bool& complement) const {
   int best = no_id;
   for (const NetMatch& match : equivalents_[revised_net]) {
@@ -1711,6 +1729,7 @@ PatchSet LogicSession::compute_patch() {
 
     int patterns_at_search = s.model->patterns.patterns();
     std::vector<std::vector<NetMatch>> equivalents = match_nets(*s.model, round->view, nullptr);
+    order_by_arrival(equivalents, *round->circuit, s.options.net_arrival);
     Search search(s, *round->circuit, round->view, *s.model, targets, equivalents);
     std::vector<Option> options = search.options();
     if (options.empty())

@@ -3,6 +3,7 @@
 #include <memory>
 #include <ostream>
 #include <string>
+#include <unordered_map>
 #include <vector>
 
 #include "equivalence.h"
@@ -27,6 +28,9 @@ struct LogicOptions {
   std::vector<std::string> dont_touch_nets;       // never cut, tapped or loaded
   std::vector<std::string> dont_touch_instances;  // pins never moved
   std::vector<PairingRecord> records;
+  // Latest setup arrival at each block net's driver, ps. Of several block nets
+  // with the needed function, the patch reads the one that arrives first.
+  std::unordered_map<std::string, double> net_arrival;
   std::ostream* log = nullptr;
 };
 
