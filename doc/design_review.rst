@@ -129,9 +129,11 @@ it. A row whose test has not landed says so in its last column.
      - The snapshot carries minimum and maximum arrival and required times at
        each pin for each corner and mode, and a patch path is timed from its
        source's arrival to its sink's required time.
-     - The snapshot format and the engine's timing estimate, which times a
-       patch from its source's arrival. A directed test of two taps of equal
-       slack and different arrival is not written yet.
+     - ``accept_equal_slack_taps``: two taps of equal slack, one arriving
+       288 ps after the other, and a sink that only the early one can meet.
+       The engine first took the late tap by net order and gave a patch of
+       -70.9 ps. It now reads, of equal block nets, the one that arrives
+       first, and times the patch from that arrival.
    * - 14
      - high
      - A register that the first drop put on a spare flop keeps the spare's
@@ -140,8 +142,11 @@ it. A row whose test has not landed says so in its last column.
      - The change list records the revised name and phase of every flop that
        a patch uses. apply stores it on the flop, export writes it, and
        pairing starts from it.
-     - Built in the formats, apply and pairing. The second-drop test that
-       keeps a register added by the first is not written yet.
+     - ``accept_second_drop_record``: two registers of a first drop sit on
+       spare flops, one stored inverted. With their records every register
+       pairs and only the second change is a target. Without the records the
+       engine refuses the revision, and with a turned phase it finds three
+       false targets, so the test fails on either loss.
    * - 15
      - high
      - An endpoint that fails because of the patch is excused because one
