@@ -367,9 +367,19 @@ bars_of() {
 if [[ -n ${judge_pid:-} ]]; then
   grep -q '^JUDGE ' "$out/judge.log" || bar judge FAIL judge "judge_eco stopped early: $(tail -n 1 "$out/judge.log")"
   bars_of "$out/judge.log" | grep -E '^(PASS|FAIL)	(clock_wires|start_signoff)	' >> "$out/bars/judge.tsv"
+  # A new failing setup endpoint is excused only where the revised netlist,
+  # timed with zero wire delay and the fastest cells, misses the period too.
+  pairing=(--pairing "$final/changes.eco")
+  [[ -f $out/eco/snapshot/keypoints.txt ]] && pairing+=(--pairing "$out/eco/snapshot/keypoints.txt")
+  excused=()
+  scripts/judge/excuse --start "$start_out" --patched "$out/judge/signoff" --netlist "$revised" --block "$out/block.cfg" \
+    "${pairing[@]}" --dont-use "$(sed -n 's/^arg DONT_USE_CELLS=//p' "$start_dir/manifest.txt")" --out "$out/excuse" \
+    > "$out/excuse.log" 2>&1 && excused=(--excused "$out/excuse/excused.tsv")
+  grep -q '^EXCUSE ' "$out/excuse.log" || bar judge FAIL excused "stopped early: $(tail -n 1 "$out/excuse.log")"
+  bars_of "$out/excuse.log" >> "$out/bars/judge.tsv"
   scripts/judge/compare --start "$start_out" --patched "$out/judge/signoff" --band "$band" \
     --changes "$final/changes.eco" --report "$report" --baseline "$out/baseline/baseline.tsv" --change "$change" \
-    > "$out/compare.log" 2>&1
+    "${excused[@]}" > "$out/compare.log" 2>&1
   grep -q '^COMPARE ' "$out/compare.log" || bar judge FAIL compare "stopped early: $(tail -n 1 "$out/compare.log")"
   bars_of "$out/compare.log" >> "$out/bars/judge.tsv"
   grep -E '^(PASS|FAIL)  cells/logic ' "$out/compare.log" | sed -E 's/^(PASS|FAIL)  cells\/logic +//' > "$out/logic_ratio.txt"
