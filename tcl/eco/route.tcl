@@ -46,6 +46,23 @@ proc rule_halos { net } {
   return $halos
 }
 
+# The router reads a special box as a path along its centre line, and one
+# without a shape type gets half its width added at both ends. That moves
+# every corner of the held wire, so the router misses corner spacing to it,
+# and the boxes are therefore given a shape type. A box that is odd in both
+# sides has no centre line on the grid and goes in as two overlapping boxes.
+proc hold_box { swire layer x0 y0 x1 y1 } {
+  if { ($x1 - $x0) % 2 == 0 || ($y1 - $y0) % 2 == 0 } {
+    odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 STRIPE
+  } elseif { $x1 - $x0 >= $y1 - $y0 } {
+    odb::dbSBox_create $swire $layer $x0 $y0 [expr {$x1 - 1}] $y1 STRIPE
+    odb::dbSBox_create $swire $layer [expr {$x0 + 1}] $y0 $x1 $y1 STRIPE
+  } else {
+    odb::dbSBox_create $swire $layer $x0 $y0 $x1 [expr {$y1 - 1}] STRIPE
+    odb::dbSBox_create $swire $layer $x0 [expr {$y0 + 1}] $x1 $y1 STRIPE
+  }
+}
+
 proc hold_other_nets { routed window } {
   set block [block]
   set tech [[ord::get_db] getTech]
@@ -70,7 +87,7 @@ proc hold_other_nets { routed window } {
           lassign $shape kind layer_name x0 y0 x1 y1
           if { [box_overlaps $window $x0 $y0 $x1 $y1] } {
             set layer [$tech findLayer $layer_name]
-            odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
+            hold_box $swire $layer $x0 $y0 $x1 $y1
             if { [dict exists $halos $layer_name] } {
               set extra [dict get $halos $layer_name]
               odb::dbObstruction_create $block $layer [expr {$x0 - $extra}] [expr {$y0 - $extra}] \
