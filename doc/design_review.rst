@@ -154,7 +154,8 @@ it. A row whose test has not landed says so in its last column.
      - An endpoint is excused only if its revised path exceeds the period
        with zero wire delay and the fastest cells, at the sign-off slow
        corner and derate.
-     - Rule in the specification. The ideal-model timing of the revised
-       path is not built yet. The comparison takes a list of excused
-       endpoints, but the judged ECOs pass none, so every new failing
-       endpoint counts.
+     - Rule in the specification. ``scripts/judge/ideal_timing`` times the
+       revised path with zero wire delay and the fastest cells, and only
+       what it excuses reaches the comparison. ``test_ideal_timing`` (a
+       48-stage chain is excused, a chain that fails only with its slow
+       cells and a path behind an unbuffered fanout of 96 are not).

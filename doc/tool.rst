@@ -147,6 +147,43 @@ corner with its derate, must miss the period. A failed run of the stock flow
 on the revised netlist is no such proof. Excused endpoints are listed in the
 ECO's record.
 
+Ideal model
+~~~~~~~~~~~
+
+The judge builds the ideal model of the revised netlist in OpenSTA
+(``scripts/judge/ideal_timing``), one process for each mode:
+
+- The netlist is read with the Liberty files of the block's slow corner, which
+  must be the files of sign-off's slow corner, and with the mode's own SDC, so
+  the derate and the clock uncertainty are sign-off's. Nets have no wire
+  capacitance or resistance, and clocks are ideal.
+- Every instance takes the cell with the same function and pin names, of any
+  threshold flavour and drive that the flow may use (its dont-use list
+  applies), that has the least delay at the load it drives. Delays come from
+  timing each usable cell alone over a grid of loads, and a flop's setup time
+  is added to its clock-to-output delay. The choice is made in up to four
+  rounds, since a sink's choice changes its driver's load.
+- Synthesis drives a reset or an enable from one cell, which no layout does.
+  A net that loads its driver with more than four times the input capacitance
+  of the driver's largest equivalent is therefore driven through a tree of the
+  strongest buffer, set to zero delay, each stage loaded with at most four
+  times that buffer's input capacitance.
+
+Only new failing setup endpoints of the slow corner are timed, and one is
+excused when its ideal slack is negative. An endpoint of the patched layout is
+found in the revised netlist by its name, by the register record of a flop
+that stands for a revised register, or by its register name without the cell
+suffix when that is unique. A missing Liberty file, an endpoint that the
+netlist lacks, a warning while the SDC is read or an SDC without a late cell
+derate stops the model, and nothing is then excused. The record gives each
+excused endpoint with its ideal slack in the ``excused`` bar.
+
+The model is not a strict lower bound. A cell chosen for its own load can
+load its driver more than a smaller one would, and a tree still leaves its
+driver up to four times its largest equivalent's input to drive. Against
+sign-off of a patched FFT layout at both sizes, every setup endpoint had more
+slack in the model, by at least 22 ps (run record of the ideal model).
+
 Noise band
 ~~~~~~~~~~
 
