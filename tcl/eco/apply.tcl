@@ -444,10 +444,9 @@ proc route_patch { staging patch_nets held trimmed } {
     lappend spliced [lindex $entry 0]
   }
 
-  # The router's checker finds some violations that its router does not
-  # avoid (corner spacing on ASAP7's M2 and M3), and the stock flow's own
-  # route leaves them too. Rerouting more nets for them only moves them, so
-  # the spliced layout is checked and what touches a patch wire is listed.
+  # The spliced layout is checked once more on its real wires, since the
+  # scratch held its neighbours as special wiring. What touches a patch wire
+  # is listed for the judge, not mended here.
   set check_areas $windows
   foreach entry $trimmed {
     lassign $entry name boxes
