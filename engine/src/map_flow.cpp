@@ -801,6 +801,9 @@ void Flow::refresh_dead() {
       int instance = netlist_.find_instance(*it);
       if (instance == no_id) live = true;
       for (int pin : instance == no_id ? std::vector<int>() : netlist_.instances[instance].pins) {
+        // A patch that moves one of its inputs keeps the cell as it wired it,
+        // so the cell is neither retied nor taken into the pool.
+        if (!netlist_.drives(pin) && moved_out.count(netlist_.pin_path(pin))) live = true;
         if (!netlist_.drives(pin) || netlist_.pins[pin].net == no_id) continue;
         int net = netlist_.pins[pin].net;
         if (tapped.count(netlist_.nets[net].name)) live = true;
