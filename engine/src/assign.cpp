@@ -170,8 +170,14 @@ ResourcePool collect_resources(const Snapshot& snapshot, const Netlist& netlist,
         for (const std::string& variable : variables) {
           int pin = netlist.find_pin(index, variable);
           if (pin != no_id && netlist.pins[pin].net != no_id) {
-            const NetlistNet& net = netlist.nets[netlist.pins[pin].net];
-            if (net.constant < 0) return net.name;
+            // A spare's unused set or clear pin is tied off through a tie cell
+            int net_id = netlist.pins[pin].net;
+            const NetlistNet& net = netlist.nets[net_id];
+            int driver = netlist.driver(net_id);
+            bool tied = driver != no_id && netlist.pins[driver].instance != no_id &&
+                        netlist.instances[netlist.pins[driver].instance].cell &&
+                        netlist.instances[netlist.pins[driver].instance].cell->is_tie();
+            if (net.constant < 0 && !tied) return net.name;
           }
         }
         return std::string();
@@ -179,7 +185,10 @@ ResourcePool collect_resources(const Snapshot& snapshot, const Netlist& netlist,
       item.flop = true;
       item.clock_net = net_of(storage.clocked_on);
       item.reset_net = net_of(storage.clear);
-      if (item.reset_net.empty()) item.reset_net = net_of(storage.preset);
+      if (item.reset_net.empty()) {
+        item.reset_net = net_of(storage.preset);
+        item.reset_presets = !item.reset_net.empty();
+      }
       if (item.clock_net.empty()) continue;
       item.clock_root = domain_root(netlist, item.clock_net);
       item.reset_root = domain_root(netlist, item.reset_net);

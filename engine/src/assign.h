@@ -27,6 +27,7 @@ struct PoolCell {
   bool flop = false;
   std::string clock_net, reset_net;  // flops only, as connected
   std::string clock_root, reset_root;  // the same traced to their trees' roots
+  bool reset_presets = false;         // the reset net drives the preset, not the clear
   int64_t x = 0, y = 0;              // centre, dbu
   int owner_patch = -1;              // reclaimed cells serve only their own patch
 };

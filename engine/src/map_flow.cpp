@@ -516,8 +516,12 @@ void Flow::build_patch(PatchWork& work) {
     std::string clock_root = domain_root(netlist_, reg.clock_net);
     std::string reset_root = domain_root(netlist_, reg.reset_net);
     std::map<std::string, int> masters;
+    std::map<std::string, int> presets;
     for (const PoolCell& item : pool_.cells)
-      if (item.flop && item.clock_root == clock_root && item.reset_root == reset_root) ++masters[item.master];
+      if (item.flop && item.clock_root == clock_root && item.reset_root == reset_root) {
+        ++masters[item.master];
+        if (item.reset_presets) ++presets[item.master];
+      }
     std::string reason;
     if (masters.empty())
       reason = "no spare flop on clock net " + reg.clock_net +
@@ -545,7 +549,11 @@ void Flow::build_patch(PatchWork& work) {
       if (reason.empty() && !reg.reset_net.empty()) {
         bool has_clear = !storage.clear.empty(), has_preset = !storage.preset.empty();
         if (!has_clear && !has_preset) reason = "spare flop " + master + " has no reset";
-        bool state_after = !has_clear;
+        // Spares of one master are wired alike, to the clear or to the preset
+        int presetting = presets.count(master) ? presets.at(master) : 0;
+        if (presetting != 0 && presetting != most)
+          reason = "spare flops " + master + " of this domain mix a reset on the clear and on the preset";
+        bool state_after = presetting == most || !has_clear;
         bool loaded_after = state_after != next_inverted;
         phases = {loaded_after != reg.reset_value};
       }

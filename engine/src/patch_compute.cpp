@@ -1665,10 +1665,11 @@ PatchSet LogicSession::compute_patch() {
   {
     ModelView view;
     view.build(*s.model, *s.block_circuit, *s.revised_circuit, s.pairing);
-    std::unordered_map<uint32_t, int> block_by_node;
+    // Either phase of a node may be on several block nets
+    std::unordered_map<uint32_t, std::vector<int>> block_by_node;
     for (size_t n = 0; n < s.block.nets.size(); n++) {
       if (s.block.nets[n].pins.empty()) continue;
-      block_by_node.emplace(lit_node(view.block_nets[n]), static_cast<int>(n));
+      block_by_node[lit_node(view.block_nets[n])].push_back(static_cast<int>(n));
     }
     int step = static_cast<int>(s.step_targets.size());
     for (NamedGroup& group : s.groups) {
@@ -1693,7 +1694,12 @@ PatchSet LogicSession::compute_patch() {
         else if (lit == lit_true) net = s.working.constant_net(1);
         else {
           auto found = block_by_node.find(lit_node(lit));
-          if (found != block_by_node.end() && view.block_nets[found->second] == lit) net = found->second;
+          if (found != block_by_node.end())
+            for (int candidate : found->second)
+              if (view.block_nets[candidate] == lit) {
+                net = candidate;
+                break;
+              }
         }
         if (net == no_id) {
           if (s.revised_circuit->protected_pin[pin])
