@@ -163,6 +163,23 @@ proc crop_to_window { routed window } {
       odb::dbBTerm_destroy $bterm
     }
   }
+  # The global router indexes the blockages of every cell and obstruction by
+  # gcell and crashes on one that reaches past the die (an SRAM that the
+  # window cuts), so the die grows to hold them.
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set wx0 [expr {min($wx0, [$box xMin])}]
+    set wy0 [expr {min($wy0, [$box yMin])}]
+    set wx1 [expr {max($wx1, [$box xMax])}]
+    set wy1 [expr {max($wy1, [$box yMax])}]
+  }
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set wx0 [expr {min($wx0, [$box xMin])}]
+    set wy0 [expr {min($wy0, [$box yMin])}]
+    set wx1 [expr {max($wx1, [$box xMax])}]
+    set wy1 [expr {max($wy1, [$box yMax])}]
+  }
   set die [odb::new_Rect]
   $die init $wx0 $wy0 $wx1 $wy1
   $block setDieArea $die
