@@ -2,8 +2,11 @@
 
 #include <algorithm>
 #include <map>
+#include <memory>
 #include <set>
 #include <unordered_map>
+
+#include "equivalence.h"
 
 namespace eco {
 
@@ -283,6 +286,252 @@ void rebuild_index(const Circuit& block, const Circuit& revised, Pairing& pairin
     if (group == no_id || pairing.groups[group].block.empty()) pairing.unpaired_revised++;
 }
 
+// INDUCTION
+
+// Signatures alone cannot settle a class with two registers on one side or
+// with members stored in opposite phase
+bool needs_proof(const RegisterGroup& group) {
+  if (group.block.empty() || group.revised.empty()) return false;
+  if (group.block.size() > 1 || group.revised.size() > 1) return true;
+  return group.block[0].second != group.revised[0].second;
+}
+
+std::string class_text(const Circuit& block, const Circuit& revised, const RegisterGroup& group) {
+  std::vector<std::string> names;
+  for (const auto& member : group.block)
+    names.push_back("block " + instance_name(block, member.first) + (member.second ? " (inverted)" : ""));
+  for (const auto& member : group.revised)
+    names.push_back("revised " + instance_name(revised, member.first) + (member.second ? " (inverted)" : ""));
+  std::string text;
+  for (size_t k = 0; k < names.size() && k < 6; k++) text += (k ? ", " : "") + names[k];
+  if (names.size() > 6) text += " and " + std::to_string(names.size() - 6) + " more";
+  return text;
+}
+
+// A register's next value, forcing conditions and clock, with its state read
+// as its class variable
+struct RegisterLiterals {
+  Lit next = lit_false;
+  Lit zero = lit_false;
+  Lit one = lit_false;
+  Lit clock = lit_false;
+};
+
+RegisterLiterals register_literals(LogicModel& model, const Circuit& circuit, const CutAssignment& cut,
+                                   const std::vector<uint64_t>& keys, const std::vector<Lit>& nets, int r) {
+  const RegisterInfo& info = circuit.registers[r];
+  bool complement = cut.register_complement[r];
+  RegisterLiterals out;
+  out.next = lit_not_if(model.register_literal(circuit, cut, keys, nets, r, info.next_state), complement);
+  Lit clear = model.register_literal(circuit, cut, keys, nets, r, info.clear);
+  Lit preset = model.register_literal(circuit, cut, keys, nets, r, info.preset);
+  bool clear_value = info.inverted ^ complement;
+  out.zero = clear_value ? preset : clear;
+  out.one = clear_value ? clear : preset;
+  out.clock = model.register_literal(circuit, cut, keys, nets, r, info.clock);
+  return out;
+}
+
+uint64_t register_key_words(const Simulator& simulator, const CutAssignment& cut, int r) {
+  RegisterSignals signals;
+  register_signals(simulator, cut, r, signals);
+  uint64_t key = hash_words(signals.next, false, 17);
+  key = mix64(key ^ hash_words(signals.force_zero, false, 3));
+  key = mix64(key ^ hash_words(signals.force_one, false, 5));
+  return mix64(key ^ hash_words(signals.clock, false, 7));
+}
+
+void break_up(RegisterGroup& group, std::vector<RegisterGroup>& out) {
+  for (const auto& member : group.block) {
+    RegisterGroup single;
+    single.block.emplace_back(member.first, false);
+    single.how = RegisterGroup::How::unpaired;
+    out.push_back(single);
+  }
+  for (const auto& member : group.revised) {
+    RegisterGroup single;
+    single.revised.emplace_back(member.first, false);
+    single.how = RegisterGroup::How::unpaired;
+    out.push_back(single);
+  }
+}
+
+// Van Eijk's register correspondence on the classes that need it. Every class
+// equality, named pairs included, is assumed on the current state through the
+// shared variables, and each member of a candidate class must then load the
+// same value as its first member, with the same clock and forcing. A
+// counterexample splits the classes it separates and the proof starts again,
+// since every class was proved under the old assumptions.
+void prove_classes(const Circuit& block, const Circuit& revised, Pairing& pairing, size_t fixed_groups,
+                   const MatchOptions& options) {
+  std::ostream* log = options.log;
+  uint64_t sat_calls = 0;
+  int round = 0;
+  bool settled = false;
+  for (; round < options.max_rounds; round++) {
+    // One-sided classes break up now, so that the assumptions are the final ones
+    std::vector<RegisterGroup> groups(pairing.groups.begin(), pairing.groups.begin() + fixed_groups);
+    for (size_t g = fixed_groups; g < pairing.groups.size(); g++) {
+      RegisterGroup& group = pairing.groups[g];
+      if (group.block.size() + group.revised.size() > 1 && (group.block.empty() || group.revised.empty()))
+        break_up(group, groups);
+      else
+        groups.push_back(std::move(group));
+    }
+    pairing.groups = std::move(groups);
+
+    std::vector<size_t> candidates;
+    for (size_t g = fixed_groups; g < pairing.groups.size(); g++)
+      if (needs_proof(pairing.groups[g])) candidates.push_back(g);
+    if (candidates.empty()) {
+      settled = true;
+      break;
+    }
+
+    rebuild_index(block, revised, pairing);
+    ModelVariables variables(block, revised, pairing);
+    const std::vector<uint64_t>& keys = variables.keys;
+    LogicModel model(options.seed, 1, options.conflict_limit);
+    std::vector<Lit> block_nets = model.net_literals(block, variables.block_cut, keys);
+    std::vector<Lit> revised_nets = model.net_literals(revised, variables.revised_cut, keys);
+
+    enum class Outcome : uint8_t { proved, split, dropped };
+    std::vector<Outcome> outcome(pairing.groups.size(), Outcome::proved);
+    std::vector<std::string> reason(pairing.groups.size());
+    for (size_t g : candidates) {
+      const RegisterGroup& group = pairing.groups[g];
+      std::vector<RegisterLiterals> members;
+      for (const auto& member : group.block)
+        members.push_back(register_literals(model, block, variables.block_cut, keys, block_nets, member.first));
+      for (const auto& member : group.revised)
+        members.push_back(register_literals(model, revised, variables.revised_cut, keys, revised_nets, member.first));
+
+      // Inductive step
+      bool different = false;
+      bool undecided = false;
+      for (size_t k = 1; k < members.size(); k++) {
+        const RegisterLiterals& first = members[0];
+        const RegisterLiterals& other = members[k];
+        for (auto pair : {std::make_pair(first.next, other.next), std::make_pair(first.zero, other.zero),
+                          std::make_pair(first.one, other.one), std::make_pair(first.clock, other.clock)}) {
+          Verdict verdict = model.check(pair.first, pair.second);
+          different = different || verdict == Verdict::different;
+          undecided = undecided || verdict == Verdict::undecided;
+        }
+      }
+      if (different) {
+        outcome[g] = Outcome::split;
+        continue;
+      }
+      if (undecided) {
+        outcome[g] = Outcome::dropped;
+        reason[g] = "its proof is undecided within " + std::to_string(options.conflict_limit) + " conflicts";
+        continue;
+      }
+
+      // Base case. The step has shown that every member is forced with the
+      // first, so the reset state holds the equalities when the members have
+      // a reset at all. A lone pair without one still holds, because the
+      // block's free initial value can be taken to match the revision's.
+      Verdict reset = model.check(model.aig.make_or(members[0].zero, members[0].one), lit_false);
+      if (reset == Verdict::undecided) {
+        outcome[g] = Outcome::dropped;
+        reason[g] = "its reset proof is undecided within " + std::to_string(options.conflict_limit) + " conflicts";
+      } else if (reset == Verdict::equal && members.size() > 2) {
+        outcome[g] = Outcome::dropped;
+        reason[g] = "its registers have no reset value, so the base case cannot be shown";
+      }
+    }
+    sat_calls += model.sat_calls();
+
+    // Counterexamples split every class they separate
+    bool any_split = false;
+    for (size_t g : candidates) any_split = any_split || outcome[g] == Outcome::split;
+    std::unique_ptr<Simulator> block_simulation;
+    std::unique_ptr<Simulator> revised_simulation;
+    if (any_split) {
+      block_simulation = std::make_unique<Simulator>(block);
+      revised_simulation = std::make_unique<Simulator>(revised);
+      block_simulation->run(variables.block_cut, model.patterns, keys);
+      revised_simulation->run(variables.revised_cut, model.patterns, keys);
+    }
+
+    bool changed = false;
+    int proved = 0;
+    std::vector<RegisterGroup> refined(pairing.groups.begin(), pairing.groups.begin() + fixed_groups);
+    for (size_t g = fixed_groups; g < pairing.groups.size(); g++) {
+      RegisterGroup& group = pairing.groups[g];
+      if (!needs_proof(group) || outcome[g] == Outcome::proved) {
+        proved += needs_proof(group);
+        refined.push_back(std::move(group));
+        continue;
+      }
+      std::string text = class_text(block, revised, group);
+      if (outcome[g] == Outcome::split) {
+        std::vector<uint64_t> order;
+        std::map<uint64_t, RegisterGroup> parts;
+        auto place = [&](const Simulator& simulator, const CutAssignment& cut, const std::pair<int, bool>& member,
+                         bool revised_side) {
+          uint64_t key = register_key_words(simulator, cut, member.first);
+          auto found = parts.find(key);
+          if (found == parts.end()) {
+            order.push_back(key);
+            found = parts.emplace(key, RegisterGroup()).first;
+            found->second.how = RegisterGroup::How::signature;
+          }
+          (revised_side ? found->second.revised : found->second.block).push_back(member);
+        };
+        for (const auto& member : group.block) place(*block_simulation, variables.block_cut, member, false);
+        for (const auto& member : group.revised) place(*revised_simulation, variables.revised_cut, member, true);
+        if (parts.size() > 1) {
+          if (log) *log << "induction: class of " << text << " split in " << parts.size() << " by a counterexample\n";
+          for (uint64_t key : order) refined.push_back(std::move(parts[key]));
+          pairing.classes_split++;
+          changed = true;
+          continue;
+        }
+        // SAT and simulation must agree; a class that no pattern separates
+        // is still unproved, so it goes
+        outcome[g] = Outcome::dropped;
+        reason[g] = "its counterexample does not separate its members";
+      }
+      if (log) *log << "induction: class of " << text << " dropped, since " << reason[g] << "\n";
+      break_up(group, refined);
+      pairing.classes_dropped++;
+      changed = true;
+    }
+    pairing.groups = std::move(refined);
+    pairing.classes_proved = proved;
+    if (!changed) {
+      settled = true;
+      round++;
+      break;
+    }
+  }
+
+  if (!settled) {
+    std::vector<RegisterGroup> groups(pairing.groups.begin(), pairing.groups.begin() + fixed_groups);
+    for (size_t g = fixed_groups; g < pairing.groups.size(); g++) {
+      RegisterGroup& group = pairing.groups[g];
+      if (!needs_proof(group)) {
+        groups.push_back(std::move(group));
+        continue;
+      }
+      if (log)
+        *log << "induction: class of " << class_text(block, revised, group) << " dropped, since it did not settle in "
+             << options.max_rounds << " rounds\n";
+      break_up(group, groups);
+      pairing.classes_dropped++;
+    }
+    pairing.groups = std::move(groups);
+    pairing.classes_proved = 0;
+  }
+  pairing.induction_rounds = round;
+  if (log && round > 0)
+    *log << "induction: " << pairing.classes_proved << " classes proved, " << pairing.classes_split << " split, "
+         << pairing.classes_dropped << " dropped, " << round << " rounds, " << sat_calls << " SAT calls\n";
+}
+
 }  // namespace
 
 Pairing pairing_from_groups(const Circuit& block, const Circuit& revised, std::vector<RegisterGroup> groups) {
@@ -382,7 +631,28 @@ Pairing pair_key_points(const Circuit& block, const Circuit& revised, const std:
     if (!right_taken[r]) everything.revised.emplace_back(static_cast<int>(r), false);
   if (!everything.block.empty() || !everything.revised.empty()) pairing.groups.push_back(everything);
 
+  // Registers that reset to 1 start inverted. A bit that the revision stores
+  // inverted then meets its partner in the same phase, which the rounds
+  // below cannot find for a register that feeds back on itself.
   Patterns patterns(options.seed, options.words);
+  if (!everything.block.empty() && !everything.revised.empty()) {
+    rebuild_index(block, revised, pairing);
+    Simulation simulation(block, revised, pairing, patterns);
+    RegisterGroup& group = pairing.groups.back();
+    auto reset_phase = [&](const Simulator& simulator, const CutAssignment& cut, std::pair<int, bool>& member) {
+      RegisterSignals signals;
+      register_signals(simulator, cut, member.first, signals);
+      bool zero = false;
+      bool one = false;
+      for (size_t w = 0; w < signals.force_one.size(); w++) {
+        zero = zero || signals.force_zero[w];
+        one = one || signals.force_one[w];
+      }
+      member.second = one && !zero;
+    };
+    for (auto& member : group.block) reset_phase(simulation.block, simulation.variables.block_cut, member);
+    for (auto& member : group.revised) reset_phase(simulation.revised, simulation.variables.revised_cut, member);
+  }
   int round = 0;
   for (; round < options.max_rounds; round++) {
     rebuild_index(block, revised, pairing);
@@ -437,12 +707,18 @@ Pairing pair_key_points(const Circuit& block, const Circuit& revised, const std:
     if (!changed) break;
   }
   pairing.rounds = round + 1;
+  if (options.induction) prove_classes(block, revised, pairing, fixed_groups, options);
 
   // Classes with one side only break up into single registers
   std::vector<RegisterGroup> final_groups(pairing.groups.begin(), pairing.groups.begin() + fixed_groups);
   for (size_t g = fixed_groups; g < pairing.groups.size(); g++) {
     RegisterGroup& group = pairing.groups[g];
     if (!group.block.empty() && !group.revised.empty()) {
+      // The block's first member keeps its true phase, as in a named pair
+      if (group.block[0].second) {
+        for (auto& member : group.block) member.second = !member.second;
+        for (auto& member : group.revised) member.second = !member.second;
+      }
       final_groups.push_back(group);
       continue;
     }

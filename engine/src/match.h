@@ -46,12 +46,20 @@ struct Pairing {
   int unpaired_block = 0;
   int unpaired_revised = 0;
   int rounds = 0;
+  // Classes that needed induction: proved, split by a counterexample, or
+  // dropped for a missing base case or an undecided proof
+  int induction_rounds = 0;
+  int classes_proved = 0;
+  int classes_split = 0;
+  int classes_dropped = 0;
 };
 
 struct MatchOptions {
   uint64_t seed = 1;
   int words = 64;
   int max_rounds = 40;
+  int64_t conflict_limit = 30000;  // per induction SAT call; more gives undecided
+  bool induction = true;           // off only to show what signatures alone would pair
   std::ostream* log = nullptr;
 };
 

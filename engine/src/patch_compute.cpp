@@ -390,6 +390,7 @@ void LogicSession::match() {
   MatchOptions match_options;
   match_options.seed = s.options.seed;
   match_options.words = s.options.words;
+  match_options.conflict_limit = s.options.conflict_limit;
   match_options.log = log;
   s.pairing = pair_key_points(*s.block_circuit, *s.revised_circuit, s.options.records, match_options);
   s.groups = name_groups(*s.block_circuit, *s.revised_circuit, s.pairing);
