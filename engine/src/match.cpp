@@ -1,6 +1,7 @@
 #include "match.h"
 
 #include <algorithm>
+#include <chrono>
 #include <map>
 #include <memory>
 #include <set>
@@ -365,7 +366,11 @@ void break_up(RegisterGroup& group, std::vector<RegisterGroup>& out) {
 void prove_classes(const Circuit& block, const Circuit& revised, Pairing& pairing, size_t fixed_groups,
                    const MatchOptions& options) {
   std::ostream* log = options.log;
-  uint64_t sat_calls = 0;
+  auto start = std::chrono::steady_clock::now();
+  // One model for every round. Cones that a split leaves alone hash to the
+  // same literals, so their proofs come from the cache.
+  LogicModel model(options.seed, 1, options.conflict_limit);
+  int64_t quick_limit = std::min<int64_t>(options.conflict_limit, 1000);
   int round = 0;
   bool settled = false;
   for (; round < options.max_rounds; round++) {
@@ -391,7 +396,6 @@ void prove_classes(const Circuit& block, const Circuit& revised, Pairing& pairin
     rebuild_index(block, revised, pairing);
     ModelVariables variables(block, revised, pairing);
     const std::vector<uint64_t>& keys = variables.keys;
-    LogicModel model(options.seed, 1, options.conflict_limit);
     std::vector<Lit> block_nets = model.net_literals(block, variables.block_cut, keys);
     std::vector<Lit> revised_nets = model.net_literals(revised, variables.revised_cut, keys);
 
@@ -406,7 +410,10 @@ void prove_classes(const Circuit& block, const Circuit& revised, Pairing& pairin
       for (const auto& member : group.revised)
         members.push_back(register_literals(model, revised, variables.revised_cut, keys, revised_nets, member.first));
 
-      // Inductive step
+      // Inductive step. A short pass looks for a split first, and only the
+      // checks it leaves open get the full conflict limit, so a class whose
+      // proof is too hard costs one long call.
+      std::vector<std::pair<Lit, Lit>> open;
       bool different = false;
       bool undecided = false;
       for (size_t k = 1; k < members.size(); k++) {
@@ -414,10 +421,15 @@ void prove_classes(const Circuit& block, const Circuit& revised, Pairing& pairin
         const RegisterLiterals& other = members[k];
         for (auto pair : {std::make_pair(first.next, other.next), std::make_pair(first.zero, other.zero),
                           std::make_pair(first.one, other.one), std::make_pair(first.clock, other.clock)}) {
-          Verdict verdict = model.check(pair.first, pair.second);
+          Verdict verdict = model.check(pair.first, pair.second, quick_limit);
           different = different || verdict == Verdict::different;
-          undecided = undecided || verdict == Verdict::undecided;
+          if (verdict == Verdict::undecided) open.push_back(pair);
         }
+      }
+      for (size_t k = 0; k < open.size() && !different && !undecided; k++) {
+        Verdict verdict = model.check(open[k].first, open[k].second);
+        different = verdict == Verdict::different;
+        undecided = verdict == Verdict::undecided;
       }
       if (different) {
         outcome[g] = Outcome::split;
@@ -442,7 +454,6 @@ void prove_classes(const Circuit& block, const Circuit& revised, Pairing& pairin
         reason[g] = "its registers have no reset value, so the base case cannot be shown";
       }
     }
-    sat_calls += model.sat_calls();
 
     // Counterexamples split every class they separate
     bool any_split = false;
@@ -529,7 +540,8 @@ void prove_classes(const Circuit& block, const Circuit& revised, Pairing& pairin
   pairing.induction_rounds = round;
   if (log && round > 0)
     *log << "induction: " << pairing.classes_proved << " classes proved, " << pairing.classes_split << " split, "
-         << pairing.classes_dropped << " dropped, " << round << " rounds, " << sat_calls << " SAT calls\n";
+         << pairing.classes_dropped << " dropped, " << round << " rounds, " << model.sat_calls() << " SAT calls, "
+         << std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count() << " s\n";
 }
 
 }  // namespace
