@@ -669,6 +669,35 @@ proc check_scratch { def_path windows_path nets_path prefix } {
     }
   }
   set windows [split [string trim [read_text $windows_path]] \n]
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] } {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if { ![box_near_bins $bins $bin [$box xMin] [$box yMin] [$box xMax] [$box yMax]] } {
+          odb::dbSBox_destroy $box
+        }
+      }
+    }
+  }
+
+  # The die shrinks to the windows and what is left in them, since the
+  # checker's memory follows the die (18 GB on a full-size FFT otherwise).
+  lassign [lindex $windows 0] dx0 dy0 dx1 dy1
+  foreach window $windows {
+    lassign $window x0 y0 x1 y1
+    lassign [list [expr {min($dx0, $x0)}] [expr {min($dy0, $y0)}] [expr {max($dx1, $x1)}] [expr {max($dy1, $y1)}]] \
+      dx0 dy0 dx1 dy1
+  }
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    lassign [list [expr {min($dx0, [$box xMin])}] [expr {min($dy0, [$box yMin])}] \
+      [expr {max($dx1, [$box xMax])}] [expr {max($dy1, [$box yMax])}]] dx0 dy0 dx1 dy1
+  }
+  set die [odb::new_Rect]
+  $die init $dx0 $dy0 $dx1 $dy1
+  $block setDieArea $die
   note "checking [llength $windows] windows, $removed cells and the wires of $cleared nets away from the routed nets removed"
   set index 0
   foreach window $windows {
