@@ -22,7 +22,9 @@ it. A row whose test has not landed says so in its last column.
      - Pair on a combinational model with one shared variable a pair, in
        either phase. A pair whose next-state functions differ is a target.
      - ``accept_pipeline`` (every register pairs, only stage 1 is a
-       target). Full size: the rounding-fix ECO on the FFT (not run yet).
+       target) and ``logic_induction`` (duplicated, merged and inverted
+       registers are proved, a flag that differs only after a counter wraps
+       is split off). Full size: the rounding-fix ECO on the FFT.
    * - 2
      - high
      - An inverted enable on a 64-bit hold register built of AO22 gates, where

@@ -58,7 +58,12 @@ clock           traced to source and edge    never patched
 
 Registers and macros pair by normalised name first, then by the signatures of
 their next-state functions under shared values of the registers already
-paired, in either phase. A pair is a target when its next-state functions
+paired, in either phase. Classes with two registers on one side, or with
+members of opposite phase (a duplicated, merged or inverted register), are
+then proved by register correspondence induction under every class equality.
+A counterexample splits its class, and a class without a reset value or whose
+proof is undecided within the conflict limit is dropped, so its registers
+become new or dead. A pair is a target when its next-state functions
 differ. A register that only the revision has is a new target, and one that
 only the block has becomes dead logic. A register that an earlier ECO put on a
 spare flop carries the revised name and phase in the database, and pairs by
