@@ -365,7 +365,79 @@ proc route_patch { staging patch_nets held trimmed } {
     }
   }
   write_text [file join $work patch_nets.txt] "[join [lsort $routable] \n]\n"
-  write_def [file join $work unrouted.def]
+  set dbu [[block] getDbUnitsPerMicron]
+  lassign [route_rounds $work 1 $routable $held] spliced windows routed_now log_text
+
+  # The spliced layout is checked once more on its real wires, since the
+  # scratch held its neighbours as special wiring.
+  set check_areas $windows
+  set trimmed_names [dict create]
+  foreach entry $trimmed {
+    lassign $entry name boxes
+    dict set trimmed_names $name 1
+    lappend spliced $name
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      lappend check_areas [list [list [expr {$x0 - $dbu}] [expr {$y0 - $dbu}] \
+        [expr {$x1 + $dbu}] [expr {$y1 + $dbu}]] [list $name]]
+      lappend routed_now $name
+    }
+  }
+  set remaining [check_windows $check_areas $routed_now $work]
+
+  # A trimmed net keeps a stub where the via to its lost pin was, and the
+  # stub can break an end-of-line rule. Such a net is routed again whole.
+  set redo {}
+  foreach violation $remaining {
+    foreach name [lindex $violation 1] {
+      if { [dict exists $trimmed_names $name] } {
+        lappend redo $name
+      }
+    }
+  }
+  set redo [lsort -unique $redo]
+  if { $redo ne {} } {
+    note "rerouting [llength $redo] trimmed nets whole, since the check finds violations on their stubs"
+    foreach name $redo {
+      set wire [[find_net $name] getWire]
+      if { $wire ne "NULL" } {
+        odb::dbWire_destroy $wire
+      }
+    }
+    # If that fails, the trimmed wiring goes back and the violations stay listed.
+    if { [catch { route_rounds $work 2 $redo $held } result] } {
+      note "rerouting the trimmed nets failed, so they keep their trimmed wiring: $result"
+      foreach name $redo {
+        splice_wires [file join $staging .trim [string map {/ _ \[ _ \] _} $name].wires]
+      }
+    } else {
+      lassign $result more more_windows more_routed more_log
+      append log_text $more_log
+      lappend check_areas {*}$more_windows
+      set routed_now [lsort -unique [concat $routed_now $more_routed]]
+      lappend spliced {*}$more
+      set remaining [check_windows $check_areas $routed_now $work]
+    }
+  }
+  write_text [file join $staging route.log] $log_text
+
+  # What still touches a patch wire is listed for the judge, not mended here.
+  set text ""
+  foreach violation $remaining {
+    lassign $violation box nets layer
+    append text "violation $layer [join $box { }] [join $nets { }]\n"
+  }
+  write_text [file join $staging violations.txt] $text
+  if { [llength $remaining] } {
+    note "WARNING: the router's checker still finds [llength $remaining] violations on patch wires, see violations.txt"
+  }
+  return [lsort -unique $spliced]
+}
+
+# Routes the named nets against the current database and splices their new
+# wiring in: {spliced windows routed log}.
+proc route_rounds { work pass routable held } {
+  write_def [file join $work unrouted.$pass.def]
   set dbu [[block] getDbUnitsPerMicron]
   set release {}
   set threads [info_get threads]
@@ -382,10 +454,10 @@ proc route_patch { staging patch_nets held trimmed } {
     foreach entry $windows {
       lassign $entry window nets
       incr index
-      set stem [file join $work route.$round.$index]
+      set stem [file join $work route.$pass.$round.$index]
       write_text $stem.nets "[join [lsort $nets] \n]\n"
       set body "eco::read_block [list [info_get path]]\n"
-      append body "eco::route_scratch [list [file join $work unrouted.def]] [list $stem.nets]\
+      append body "eco::route_scratch [list [file join $work unrouted.$pass.def]] [list $stem.nets]\
         [list $window] [list $stem.wires] [list $stem.drc]"
       lappend commands [child_command $stem.tcl $body [expr {max(1, $threads / $jobs)}]]
       lappend logs $stem.log
@@ -439,35 +511,7 @@ proc route_patch { staging patch_nets held trimmed } {
     lappend spliced {*}[splice_wires $stem.wires]
     append log_text [read_text $stem.log]
   }
-  write_text [file join $staging route.log] $log_text
-  foreach entry $trimmed {
-    lappend spliced [lindex $entry 0]
-  }
-
-  # The spliced layout is checked once more on its real wires, since the
-  # scratch held its neighbours as special wiring. What touches a patch wire
-  # is listed for the judge, not mended here.
-  set check_areas $windows
-  foreach entry $trimmed {
-    lassign $entry name boxes
-    foreach box $boxes {
-      lassign $box x0 y0 x1 y1
-      lappend check_areas [list [list [expr {$x0 - $dbu}] [expr {$y0 - $dbu}] \
-        [expr {$x1 + $dbu}] [expr {$y1 + $dbu}]] [list $name]]
-      lappend routed_now $name
-    }
-  }
-  set remaining [check_windows $check_areas $routed_now $work]
-  set text ""
-  foreach violation $remaining {
-    lassign $violation box nets layer
-    append text "violation $layer [join $box { }] [join $nets { }]\n"
-  }
-  write_text [file join $staging violations.txt] $text
-  if { [llength $remaining] } {
-    note "WARNING: the router's checker still finds [llength $remaining] violations on patch wires, see violations.txt"
-  }
-  return $spliced
+  return [list $spliced $windows $routed_now $log_text]
 }
 
 # TRIMMING
