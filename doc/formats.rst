@@ -232,7 +232,8 @@ file               contents
 ``summary.txt``    one line a scene: corner, mode and the ``summary`` fields
 ``routed.txt``     the nets whose wiring the patch routing replaced or
                    trimmed
-``violations.txt`` what the router's checker still finds on patch wires,
+``violations.txt`` what the router's checker still finds around the pins
+                   that trimmed nets lost,
                    ``violation LAYER X0 Y0 X1 Y1 NET ...`` a line
 ``route.log``      the patch router's log
 ================== ======================================================
