@@ -24,7 +24,8 @@ it. A row whose test has not landed says so in its last column.
      - ``accept_pipeline`` (every register pairs, only stage 1 is a
        target) and ``logic_induction`` (duplicated, merged and inverted
        registers are proved, a flag that differs only after a counter wraps
-       is split off). Full size: the rounding-fix ECO on the FFT.
+       is split off). Full size: the rounding-fix ECO on the FFT paired
+       all 4,478 registers and found 40 targets (runs/fft-drop1).
    * - 2
      - high
      - An inverted enable on a 64-bit hold register built of AO22 gates, where
@@ -33,7 +34,9 @@ it. A row whose test has not landed says so in its last column.
      - Points are sets of sink pins of one net, two at once, and pin and phase
        swaps cost no cell.
      - ``accept_hold_enable`` (at most two cells, the counter untouched).
-       Full size: the inverted-enable ECO on the FFT (not run yet).
+       Full size: the inverted-enable ECO on the FFT found 213 targets and
+       gave 152 cells (runs/fft-drop1), far from the two that the unit case
+       needs, and is listed.
    * - 3
      - high
      - The incremental router rips up neighbours and clock trunks, and nothing
@@ -51,7 +54,7 @@ it. A row whose test has not landed says so in its last column.
      - Three reruns with no logic edit on each start, one full and two of a
        large patch's size. The band is the largest deviation.
      - The noise runs of each start (``make fft-block``), recorded before
-       its first ECO (not run at full size yet).
+       its first ECO. Full FFT: at most 2.3 ps (runs/fft-block).
    * - 5
      - high
      - A stage-1 fix drives SRAM inputs that need 50 ps of hold. A copied cone
@@ -61,8 +64,8 @@ it. A row whose test has not landed says so in its last column.
        input. Both sides count timing cells. The logic-only ratio is
        reported too.
      - ``accept_hold_chain`` (the chain is kept, the patch meets its
-       input). Full size: the SRAM-input ECOs with hold at the fast corner
-       (not run yet).
+       input). Full size: first_stage_halving and round_half_even reach
+       the delay-line SRAM inputs (runs/fft-drop1).
    * - 6
      - high
      - On IHP a tap on a normalisation flag already split into leaves of
@@ -93,7 +96,7 @@ it. A row whose test has not landed says so in its last column.
        three side by side, came to 8.5 hours before baselines.
      - Full-size runs are split into make targets that each fit six hours
        from kept stages. Baselines are counted unrouted.
-     - The first full-size ECO's record with each step's time (not run yet).
+     - The full-size ECO records with each step's time (runs/fft-drop1).
    * - 10
      - medium
      - CI's planted faults were budgeted at 3 minutes, but a fault in flow

@@ -199,6 +199,11 @@ the kept guides, and two reroute a seeded sample of signal nets of the size of
 a large patch. The band of each corner and mode is the largest deviation of
 WNS and of TNS from the start over the three.
 
+The band belongs to one start database. A start that the flow rebuilds byte
+for byte (the reduced FFT that CI builds) keeps its band in
+``tests/cases/fft/bands/``, named by the first 16 hex digits of the SHA-256
+of its ``6_final.odb``, and a start with another checksum has no band.
+
 Second drop
 ~~~~~~~~~~~
 

@@ -310,11 +310,14 @@ start_replay
 # JUDGING
 # signoff runs beside the replay and the baseline. The comparison runs once
 # more when the baseline is counted, for the cell bar.
+# A start that the flow rebuilds byte for byte (CI's reduced block) takes the
+# band measured once on it and committed under its checksum.
 band=$start_dir/noise/band.tsv
+[[ -f $band ]] || band=$root/tests/cases/$block/bands/$start_sum.tsv
 if [[ -f $band ]]; then
   info band "${band#$root/}"
 else
-  bar band FAIL noise_band "no noise band measured for this start (${band#$root/}), so WNS and TNS cannot be judged"
+  bar band FAIL noise_band "no noise band measured for this start (neither ${start_dir#$root/}/noise/band.tsv nor ${band#$root/}), so WNS and TNS cannot be judged"
   band=$out/no_band.tsv
   echo "# no noise band measured for ${start_dir#$root/}" > "$band"
 fi

@@ -48,90 +48,104 @@ Figures below name the run that made them. Runs are recorded in runs/.
 
 | item | state | where it comes from |
 |---|---|---|
-| specification, formats, review table, user guide | written | doc/ |
+| specification, formats, review table (15 rows), user guide | written | doc/ |
 | FFT block RTL, full and reduced, smoke bench against a reference model in both modes, single-domain resets in mid-traffic, first-cycle transfers, a failing negative run, crossing assertions | met | `tests/cases/fft/run_smoke.sh`, `run_crossing_faults.sh` |
 | Viterbi block RTL, bench, reduced configuration | met, but 11,822 cells after synthesis against about 22,000 | `tests/cases/viterbi/run_smoke.sh`, doc/blocks/viterbi.rst |
 | 25 late changes, each with differing key points at full size (the FFT's CI pair at reduced size too), frozen by checksum | met | runs/changes/fft.md, runs/changes/viterbi.md, `scripts/changes/check_frozen.sh` |
-| reduced FFT through the flow, signoff timing, layout and logic, noise band | met at 820 ps (setup +0.2 ps, hold +7.8 ps); widest band 3.8 ps | runs/fft-block/reduced.md (build folder fft-reduced-0c2c68c772ca, flow of commit fe1b7c9) |
-| full FFT routed with start figures | routed, 37 ps short of its period at SS, 75 io-mode hold misses at FF, 48% utilisation | runs/fft-block/start.md (build folder fft-full-3850f18a8c10, flow of commit fe1b7c9) |
-| noise band of the full start | not measured | |
-| baseline counts of the ten FFT changes | not measured | `make baselines` exists, run on gcd and a reduced FFT only (runs/baseline-dev.md) |
-| engine: readers, AIG, SAT, pairing, net equivalence, patch, mapping, MCF routing, timing estimate, change list and report | built; 27 unit and acceptance tests pass | `make engine-test` |
-| Tcl layer: export, apply (scratch-session routing with held clock nets), run with the remap round applied to the start, clock-wire check, replay | built; 15 tests pass on the gcd test bed in CI. On a reduced FFT build (periods of 1500 ps, not the committed ones) replay gave byte-identical outputs and signoff passed routing, placement and frozen on two of three hand-made lists | `make tcl-test`, `make tcl-unit` |
-| judging: signoff configuration of a patched layout, comparison against the noise band, baseline script | built; tested on the gcd bed | `make judge-test`, runs/judge-bed.md |
-| two FFT changes end to end on the reduced block in CI (twiddle_saturation, frame_valid_off_by_one) | equiv, frozen, placement, clock wires, no new failing endpoint at any corner or mode, electrical and replay pass; DRC fails (7 and 2 new M2/M3 corner-spacing markers), and the WNS/TNS bar cannot be judged without a noise band for CI's fresh start; patches of 17 and 5 cells | CI run of commit 0461d1a (.ci/run on a clean clone, `build/eco/fft-reduced/`) |
-| ECO end to end at full size on the ten FFT changes | not run | |
-| planted faults (engine, Tcl layer, FFT constraints) | all three caught in CI (8 of 8 runner checks) | tests/faults/table.tsv, runs/faults.md, CI run of commit 0461d1a |
+| full FFT start: 43,410 cells after synthesis, 51,796 placed without fill, decap and taps, 12 fakeram7_256x32, 904 spares (1.92%, 64 of them flops), clocks of 1450 ps and 2230 ps | routed; signoff layout and logic pass, timing passes but for one endpoint 0.5 ps short at SS in the func mode; utilisation 59.7% | runs/fft-block/README.md (build folder fft-full-d9f0afadf2da, flow files of commit 23a29ca, 83 minutes on 6 threads) |
+| noise band of the full start, three reroutes | measured: at most 2.3 ps (hold WNS, io mode, SS) | runs/fft-block/README.md, runs/fft-block/band.tsv |
+| reduced FFT through the flow | signoff timing, layout and logic pass at 820 ps and 1260 ps | runs/fft-block/README.md (fft-reduced-18dca4502bcc) |
+| baseline counts of the ten FFT changes | counted and proved equal for five changes (82 to 4,488 cells); delay_bank_swap's (4,714) is not proved equal, conjugate_output's did not fit, and three were stopped or unfinished | runs/fft-drop1/summary.md |
+| engine: readers, AIG, SAT, pairing with induction for merged, duplicated and inverted classes, net equivalence, patch, mapping, MCF routing, timing estimate, change list and report | built; 30 unit and acceptance tests pass | `make engine-test` |
+| Tcl layer: export, apply (scratch-session routing with held wires as drawn, trimmed nets rerouted when their stub breaks a rule), run with the remap round applied to the start, clock-wire check, replay | built; 16 tests pass on the gcd test bed | `make tcl-test`, `make tcl-unit` |
+| judging: signoff configuration of a patched layout, comparison against the noise band, ideal-model excuse of endpoints, baseline script | built; 29 judge tests pass | `make judge-test`, runs/judge-bed.md, runs/judge-ideal.md |
+| two FFT changes end to end on the reduced block (twiddle_saturation, frame_valid_off_by_one) | every bar passes (62 of 62 each); patches of 17 and 5 cells against baselines of 59 and 61. The reduced flow rebuilds its start byte for byte (CI's 6_final.odb equals the local one), so its noise band, measured once (at most 3.2 ps), is committed under the start's checksum in tests/cases/fft/bands/ | `make eco SIZE=reduced` on commit 0009a35 with the committed band |
+| the ten FFT changes end to end at full size | run on all ten: channel_tag_order (0 cells) and reorder_address_swap (7) pass every bar, twiddle_saturation and frame_valid_off_by_one every bar but one TT hold WNS, first_stage_halving (0 cells) every bar but the cell bar; the other five fail or did not finish; cell bar met by 4 of 10 | runs/fft-drop1/README.md, summary.md |
+| planted faults (engine, Tcl layer, FFT constraints) | all three caught (8 of 8 runner checks) | tests/faults/table.tsv, runs/faults.md |
+| CI | passed on commit 0009a35 with the two ECO steps as listed misses (no band then), 2,728 s of wall time beside the full-size runs; with the committed band both ECO steps pass locally, so the list of misses is now empty | `.ci/run` on a clean clone of commit 0009a35 | `.ci/run` on a clean clone |
 
 ## Known issues
 
 Missed targets and parts not built:
 
-1. No full-size ECO of the ten FFT changes has been run, so none of the bars
-   (equivalence, timing against the noise band, DRC and electrical, the cell
-   bar on 8 of 10, replay) is shown at full size. The full block was routed
-   late in the session (run time 1 h 58 min), and the changes were frozen
-   after it. The first full-size ECO (a stand-in patch, not one of the ten)
-   took 168 s to export (1.45 GB) and 80 s in the engine (973 MB). Its apply
-   had run for an hour without finishing when this was written.
-2. The noise band of the full FFT start was not measured, so the timing bar
-   cannot be judged yet. `make fft-block` measures it.
-3. The full FFT start misses its period by 37 ps at SS in the func mode (18
-   endpoints, TNS -318 ps), and hold at FF in the io mode at 75 input-FIFO
-   endpoints (-7.9 ps), because its flow repaired hold in the func mode only.
-   The flow at the current commit sets 1450 ps and repairs hold in both
-   modes. Its run was not finished, so `make fft-full` rebuilds.
-4. The full FFT's utilisation is 48% of the core outside the SRAMs (61% with
-   them), against about 65%. The flow sizes the core at 55% of the
-   synthesised area with the SRAMs.
-5. The Viterbi block is 11,822 cells after synthesis against about 22,000.
+1. The first drop at full size misses its bars. Two ECOs pass every bar
+   (channel_tag_order, reorder_address_swap), and the cell bar is met by 4 of
+   10 against 8. round_half_even's final apply and twiddle_enable_polarity's
+   apply did not finish in the session. fifo_almost_full (173 cells on the
+   pipeline's step enable) left 685 failing setup endpoints after its first
+   apply and was stopped. conjugate_output fails timing on `out_im` (WNS
+   -436 ps), slew at 24 pins and one M2 short. delay_bank_swap kept the
+   engine busy 58 minutes without a result. Every run and its cause is in
+   runs/fft-drop1/README.md. The combined ECO and the second drop were not
+   run.
+2. The full FFT start misses setup by 0.5 ps on one endpoint at SS in the func
+   mode (`u_core.g_stage[1].g_twiddle.u_twiddle.acc_im[31]`), since its core
+   clock sits at the limit found for it (1450 ps). It is listed in
+   signoff/pending. Its io-mode hold at FF has 0.5 ps of margin, and two of
+   the three noise reruns took that endpoint below zero.
+3. The full FFT's utilisation is 59.7% (cells, taps and SRAMs over the core),
+   against about 65%. Raising it needs a new start, a new noise band and new
+   runs of every ECO.
+4. The noise band of a func-mode hold WNS at TT is 0.0 ps, because none of
+   the three reroutes moved it. Patches that route near the core reset tree
+   move it by 0.007 ps (twiddle_saturation) and 0.1 ps
+   (frame_valid_off_by_one), which fails the WNS bar there.
+5. The reduced FFT synthesises to 7,266 cells against the planned 5,000, and
+   its detailed route is most of CI's time.
+6. CI judges WNS and TNS of its two ECOs against a band committed under the
+   reduced start's checksum, since the flow rebuilds that start byte for byte
+   (checked once, on commit 0009a35). A flow change that moves the start
+   leaves CI without a band, and both ECO steps then fail until the band is
+   measured again (`flow/scripts/fft_noise.sh reduced`, 39 minutes).
+7. CI's wall time is 2,728 s against its twenty-minute aim (commit 0009a35,
+   on a machine running up to five full-size ECOs). The reduced flow took
+   1,642 s of it and the ECO steps and planted faults about 1,080 s each.
+8. The Viterbi block is 11,822 cells after synthesis against about 22,000.
    The arithmetic is in its chapter. The block and its changes are frozen, so
-   the size stays. Its flow has not been run.
-6. Baseline counts of the ten FFT changes are not measured. The baseline's
-   repair is confined to the copied cells and the nets that the copy made,
-   and on the reduced FFT hold repair stopped with RSZ-3009, which marks the
-   count as a lower bound.
-7. Patches for changes deep in the fan-in are large. On the Viterbi netlists
-   (no routing) four of the ten changes gave 553 to 6,608 cells, since the
-   search tries two points at once and stops its structural walk where the
-   revision is mapped differently downstream. These are likely to miss the
-   cell bar. One such change took 212 s of engine time on 11,822 cells.
-8. The ideal-model timing that would excuse an endpoint whose revised path
-   cannot meet the period is not built, so no endpoint is excused.
-9. Not written: the second-drop test that keeps a register added by the
-   first drop (pairing from the `record` lines is built), and a directed test
-   of two taps with equal slack and different arrival.
-10. The engine's pairing has no van Eijk induction. Unnamed registers pair by
-    signatures until their classes settle, with no base-case check.
-11. The engine times both corners with one extraction, because the kit's
+   the size stays. Its flow has not been run, so it has no placement picture.
+9. The baseline lists the key points that a name-paired Yosys check finds
+   different between the start's netlist and the revision's, both from the
+   flow's synthesis. Where the two syntheses name the registers of a delay
+   shift chain differently, it finds far more than the stock check of the
+   change itself (first_stage_halving 2,575 against 117, conjugate_output
+   2,528 against 17), and its count is then too high. conjugate_output's
+   baseline also did not fit: detailed placement failed on 12,025 copied
+   cells. The baseline's repair is confined to the copied cells and the nets
+   that the copy made.
+10. Patches for changes deep in the fan-in are large. On the Viterbi netlists
+    (no routing) four of the ten changes gave 553 to 6,608 cells. On the FFT
+    the inverted twiddle enable gave 152 cells where the review case expects
+    two, and the engine ran 58 minutes on delay_bank_swap (452 differing key
+    points, 316 of them SRAM pins) without a result before it was stopped.
+11. Register pairing proves by induction only classes with more than one
+    register on a side or members of opposite phase. One-to-one pairs found
+    by signatures get no base case, a synchronous reset counts as no reset,
+    and a class whose proof is undecided is dropped, so its registers become
+    new or dead.
+12. The engine times both corners with one extraction, because the kit's
     rules hold one RC model. Judging uses signoff's own extraction.
-12. The engine places new cells only in existing gaps and never moves a
+13. The engine places new cells only in existing gaps and never moves a
     neighbour, and it takes the width of a master that the block does not use
     from its Liberty area.
-13. The proof after mapping reuses the logic session's solver, so it is
+14. The proof after mapping reuses the logic session's solver, so it is
     sound but not an independent second check. The judged equivalence is
     signoff's.
-14. The FFT RTL clears each domain's peer-ready flag asynchronously, and that
+15. The FFT RTL clears each domain's peer-ready flag asynchronously, and that
     flag feeds ordinary logic on the other clock (`step` in the core,
     `in_ready` and `cfg_ready` on the io side). A reset asserted near an edge
     of the other clock can leave the core's position counters or a
     configuration write half applied. Zero-delay simulation cannot show it.
     The block is frozen with its changes, so the fix waits for a new block
     revision.
-15. apply reroutes a net that gains a pin as a whole, and the router does not
-    avoid the M2 and M3 corner spacing that its own checker reports. A
-    crowded hand-made list on the reduced FFT left 4 such violations, which
-    apply lists in violations.txt and signoff's routing check also found.
-16. The patch routing of the two CI ECOs leaves new M2/M3 corner-spacing
-    markers (7 and 2), which fails the DRC bar. Both CI ECO steps are listed
-    as known misses for that and for the missing noise band of CI's fresh
-    start (measuring it takes three reroutes, which CI does not run).
-17. The baseline's proof against the revision compares the start's resized
-    multipliers with the revision's and can run past its time limit (1,200 s
-    a Yosys run), which leaves the baseline unproved and fails the cell bar.
-18. CI's wall time is above its twenty-minute aim when the machine is busy.
-    On commit 0461d1a, beside a full-size flow run, the first stage took 24
-    minutes (the reduced FFT flow) and the planted faults 8 minutes, and the
-    two ECOs were still in their baselines' proofs after 25 minutes.
+16. The ideal model that excuses an endpoint is a heuristic (fastest cell per
+    instance at its load, free buffer trees on high fanout), checked only
+    against signoff on two layouts of one change (runs/judge-ideal.md).
+17. apply at full size is slow and large: its scratch routes of a patch that
+    spans the die took 23 to 143 minutes on a loaded machine, with route
+    processes of 6 to 14 GB, and the check of the whole spliced window (now
+    only around trimmed pins) took 18 to 29 GB.
+18. signoff's rtl check cannot judge the reduced FFT, because the design file
+    carries no top-level parameters; it is a `tool:` row in signoff/pending,
+    and equiv of the final netlist against the reduced synthesis stands in.
 
-Known misses in CI are listed, with their reasons, in tests/known_misses.tsv.
+Known misses in CI would be listed, with their reasons, in tests/known_misses.tsv, which is empty now.
