@@ -140,10 +140,13 @@ Missed targets and parts not built:
 16. The ideal model that excuses an endpoint is a heuristic (fastest cell per
     instance at its load, free buffer trees on high fanout), checked only
     against signoff on two layouts of one change (runs/judge-ideal.md).
-17. apply at full size is slow and large: its scratch routes of a patch that
-    spans the die took 23 to 143 minutes on a loaded machine, with route
-    processes of 6 to 14 GB, and the check of the whole spliced window (now
-    only around trimmed pins) took 18 to 29 GB.
+17. apply at full size is slow and large on a loaded machine. A patch that
+    spans the die routes over a window of most of the die: 20 to 45 minutes
+    for 200 to 340 nets (142 minutes for fifo_almost_full's 333), with route
+    processes of 6 to 14 GB. The check of the whole spliced window took 18 to
+    29 GB, so apply now checks only around the pins that trimmed nets lost,
+    but it makes one checker call for each, which took most of an hour with
+    hundreds of them (twiddle_enable_polarity).
 18. signoff's rtl check cannot judge the reduced FFT, because the design file
     carries no top-level parameters; it is a `tool:` row in signoff/pending,
     and equiv of the final netlist against the reduced synthesis stands in.

@@ -9,12 +9,12 @@ more in a fresh process for the replay bar, runs the baseline beside it, and
 is judged by signoff in its own process against the start. The table
 (`summary.md`, written by `scripts/eco/drop_summary`) gives every bar.
 
-Verdicts at 19:50 UTC (`summary.md` has every miss and the run times):
+Verdicts at 20:00 UTC (`summary.md` has every miss and the run times):
 
 | change | verdict | equal | endpoints | WNS, TNS | DRC, routing | electrical | placement, frozen | clock wires | change list | replay | steps | cells / baseline | commit | run |
 |---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
 | round_half_even | FAIL | FAIL (1) | FAIL (2) | FAIL (4) | FAIL (4) | FAIL (1) | FAIL (2) | FAIL (1) | FAIL (2) | FAIL (1) | FAIL (1) | 94 / 4488 FAIL | 14ce0a8ca534 | 2026-12-21 16:53 UTC |
-| first_stage_halving | FAIL | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | FAIL (1) | FAIL (1) | 0 / - FAIL | af6d576f7a87 | 2026-12-21 18:21 UTC |
+| first_stage_halving | FAIL | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | FAIL (1) | 0 / - FAIL | af6d576f7a87 | 2026-12-21 18:21 UTC |
 | twiddle_enable_polarity | FAIL | - | - | - | - | - | - | - | - | - | - | no record | - | - |
 | conjugate_output | FAIL | PASS | FAIL (4) | FAIL (12) | FAIL (3) | FAIL (5) | PASS | PASS | PASS | FAIL (1) | FAIL (1) | 116 / - FAIL | 9850a87083fe | 2026-12-21 16:00 UTC |
 | twiddle_saturation | FAIL | PASS | PASS | FAIL (1) | PASS | PASS | PASS | PASS | PASS | PASS | PASS | 66 / 198 PASS | bef472ce2b0a | 2026-12-21 15:40 UTC |
@@ -34,7 +34,7 @@ in between runs, so the ECOs do not all carry the same commit. Each record
 | change | commit at start | notes |
 |---|---|---|
 | round_half_even | 0009a35 (a second run; the first, at 90761d3, lost its apply to the memory limit) | first apply done, 12 new failing setup endpoints at SS (SRAM `wd_in` pins, WNS -124 ps), remap round and final apply unfinished when the session ended |
-| first_stage_halving | bef472c | record of its first run; a second run at af6d576 for the baseline was still in the baseline's placement and repair |
+| first_stage_halving | af6d576 (a second run; the first, at bef472c, passed every bar but its baseline) | its baseline was killed (exit 137) after 127 minutes in placement and repair, by no OOM kill that the kernel logged, so the cause was not found; the replay was run by hand after the drop's replay had been stopped |
 | twiddle_enable_polarity | 0009a35 (a second run; the first lost its route process, stopped by hand when memory ran out) | engine done (213 targets, 152 cells), apply unfinished when the session ended |
 | conjugate_output | 9850a87 | replay stopped by hand when memory ran out |
 | twiddle_saturation | bef472c | |
@@ -88,11 +88,16 @@ in between runs, so the ECOs do not all carry the same commit. Each record
 - `delay_bank_swap` (452 differing key points, 316 of them SRAM pins) kept
   the engine busy for 58 minutes without a result on a loaded machine, and we
   stopped it. The engine's budget at full size is 5 minutes.
-- With three to eight ECOs and their signoff runs side by side, memory ran
-  out once (47 GB in use and a 24 GB swap file full) while three scratch
-  routes of about 10 GB each ran at once. The heavy steps of a full-size ECO
-  now wait for 14 GB of free memory (d5f06c2), which does not cover a route
-  child that grows after its apply started.
+- With up to eight ECOs and their signoff runs side by side, memory ran out
+  twice, with a 24 GB swap file added by hand. The kernel killed
+  round_half_even's check of the spliced window (17 GB resident, 23 GB at
+  its peak), and we stopped the replays of conjugate_output,
+  channel_tag_order and first_stage_halving and the route of
+  twiddle_enable_polarity to keep fifo_almost_full's check (29 GB) alive.
+  apply now checks only around the pins that trimmed nets lost, and goes on
+  when that check cannot finish (0009a35). The heavy steps of a full-size ECO
+  wait for 14 GB of free memory (d5f06c2), which does not cover a process
+  that grows after its step started.
 
 ## Not checked
 
@@ -101,9 +106,12 @@ in between runs, so the ECOs do not all carry the same commit. Each record
   judged. round_half_even's first apply met every scene but slow func, where
   12 SRAM data inputs missed setup by up to 124 ps.
 - fifo_almost_full's first apply left 685 failing setup endpoints at slow
-  func (WNS -226 ps), because its 173 cells drive the pipeline's step
-  enable, which fans out to thousands of registers. Its remap round was
-  stopped, so no final layout was judged.
+  func (WNS -226 ps, the butterflies' output registers among them). Its
+  4,148 targets span the pipeline, and the cause of the timing loss was not
+  analysed. Its remap round was stopped, so no final layout was judged.
+- twiddle_enable_polarity's apply spent most of its time in the check around
+  trimmed pins: its 102 spares left several hundred lost-pin windows, each
+  checked by its own checker call.
 - conjugate_output's final layout fails timing (16 new failing endpoints at
   SS, WNS -436 ps on `out_im`), slew at 24 pins, and one short between a
   patch net and a spare's tie net on M2. Its baseline did not fit (12,025
@@ -111,9 +119,11 @@ in between runs, so the ECOs do not all carry the same commit. Each record
 - twiddle_saturation and frame_valid_off_by_one pass every bar but the hold
   WNS at TT in the func mode, whose band is 0.0 ps. They moved it by 0.007 ps
   and 0.1 ps.
-- first_stage_halving (0 cells) passed every bar but the cell bar, whose
-  baseline stopped on a macro pin in its first run. The baseline's key-point
-  list for it (2,575) is inflated, see the README's known issues.
+- first_stage_halving (0 cells, 17 operations that retie and move pins)
+  passes every bar but the cell bar, whose baseline never finished: it
+  stopped on a macro pin in the first run and was killed after 127 minutes
+  in the second. Its key-point list (2,575) is inflated, see the README's
+  known issues.
 - The cell bar is met by 4 of 10 (channel_tag_order, reorder_address_swap,
   twiddle_saturation, frame_valid_off_by_one), against 8 needed.
 - No combined ECO of the ten changes was run.
