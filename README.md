@@ -62,7 +62,7 @@ Figures below name the run that made them. Runs are recorded in runs/.
 | two FFT changes end to end on the reduced block (twiddle_saturation, frame_valid_off_by_one) | every bar passes (62 of 62 each); patches of 17 and 5 cells against baselines of 59 and 61. The reduced flow rebuilds its start byte for byte (CI's 6_final.odb equals the local one), so its noise band, measured once (at most 3.2 ps), is committed under the start's checksum in tests/cases/fft/bands/ | `make eco SIZE=reduced` on commit 0009a35 with the committed band |
 | the ten FFT changes end to end at full size | run on all ten: channel_tag_order (0 cells) and reorder_address_swap (7) pass every bar, twiddle_saturation and frame_valid_off_by_one every bar but one TT hold WNS, first_stage_halving (0 cells) every bar but the cell bar; the other five fail or did not finish; cell bar met by 4 of 10 | runs/fft-drop1/README.md, summary.md |
 | planted faults (engine, Tcl layer, FFT constraints) | all three caught (8 of 8 runner checks) | tests/faults/table.tsv, runs/faults.md |
-| CI | passed on commit 0009a35 with the two ECO steps as listed misses (no band then), 2,728 s of wall time beside the full-size runs; with the committed band both ECO steps pass locally, so the list of misses is now empty | `.ci/run` on a clean clone of commit 0009a35 | `.ci/run` on a clean clone |
+| CI | passed on commit 0009a35 with the two ECO steps as listed misses (no band then), 2,728 s of wall time beside the full-size runs; with the committed band both ECO steps pass locally, so the list of misses is now empty | `.ci/run` on a clean clone of commit 0009a35 |
 
 ## Known issues
 
@@ -71,8 +71,8 @@ Missed targets and parts not built:
 1. The first drop at full size misses its bars. Two ECOs pass every bar
    (channel_tag_order, reorder_address_swap), and the cell bar is met by 4 of
    10 against 8. round_half_even's final apply and twiddle_enable_polarity's
-   apply did not finish in the session. fifo_almost_full (173 cells on the
-   pipeline's step enable) left 685 failing setup endpoints after its first
+   apply did not finish in the session. fifo_almost_full (173 cells, 4,148
+   targets) left 685 failing setup endpoints after its first
    apply and was stopped. conjugate_output fails timing on `out_im` (WNS
    -436 ps), slew at 24 pins and one M2 short. delay_bank_swap kept the
    engine busy 58 minutes without a result. Every run and its cause is in

@@ -9,7 +9,7 @@ more in a fresh process for the replay bar, runs the baseline beside it, and
 is judged by signoff in its own process against the start. The table
 (`summary.md`, written by `scripts/eco/drop_summary`) gives every bar.
 
-Verdicts at 20:00 UTC (`summary.md` has every miss and the run times):
+Verdicts at 19:56 UTC (`summary.md` has every miss and the run times):
 
 | change | verdict | equal | endpoints | WNS, TNS | DRC, routing | electrical | placement, frozen | clock wires | change list | replay | steps | cells / baseline | commit | run |
 |---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
@@ -27,7 +27,7 @@ Verdicts at 20:00 UTC (`summary.md` has every miss and the run times):
 ## How the runs went
 
 The drop ran from two checkouts on a machine shared with other work, three to
-five ECOs side by side on 15 cores, between 15:18 and 20:10 UTC. Fixes went
+five ECOs side by side on 15 cores, between 15:18 and 19:56 UTC. Fixes went
 in between runs, so the ECOs do not all carry the same commit. Each record
 (`build/eco/fft-full/CHANGE/record.md`) names the commit it started from.
 
