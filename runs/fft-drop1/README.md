@@ -27,7 +27,7 @@ Verdicts at 19:56 UTC (`summary.md` has every miss and the run times):
 ## How the runs went
 
 The drop ran from two checkouts on a machine shared with other work, three to
-five ECOs side by side on 15 cores, between 15:18 and 19:56 UTC. Fixes went
+eight ECOs side by side on 15 cores, between 15:18 and 19:56 UTC. Fixes went
 in between runs, so the ECOs do not all carry the same commit. Each record
 (`build/eco/fft-full/CHANGE/record.md`) names the commit it started from.
 
