@@ -60,7 +60,7 @@ Figures below name the run that made them. Runs are recorded in runs/.
 | Tcl layer: export, apply (scratch-session routing with held wires as drawn, trimmed nets rerouted when their stub breaks a rule), run with the remap round applied to the start, clock-wire check, replay | built; 16 tests pass on the gcd test bed | `make tcl-test`, `make tcl-unit` |
 | judging: signoff configuration of a patched layout, comparison against the noise band, ideal-model excuse of endpoints, baseline script | built; 29 judge tests pass | `make judge-test`, runs/judge-bed.md, runs/judge-ideal.md |
 | two FFT changes end to end on the reduced block (twiddle_saturation, frame_valid_off_by_one) | every bar passes (62 of 62 each); patches of 17 and 5 cells against baselines of 59 and 61. The reduced flow rebuilds its start byte for byte (CI's 6_final.odb equals the local one), so its noise band, measured once (at most 3.2 ps), is committed under the start's checksum in tests/cases/fft/bands/ | `make eco SIZE=reduced` on commit 0009a35 with the committed band |
-| the ten FFT changes end to end at full size | run on all ten: channel_tag_order (0 cells) and reorder_address_swap (7) pass every bar, twiddle_saturation and frame_valid_off_by_one every bar but one TT hold WNS, first_stage_halving (0 cells) every bar but the cell bar; the other five fail or did not finish; cell bar met by 4 of 10 | runs/fft-drop1/README.md, summary.md |
+| the ten FFT changes end to end at full size | run on all ten: channel_tag_order (0 cells) and reorder_address_swap (7) pass every bar, twiddle_saturation and frame_valid_off_by_one every bar but one TT hold WNS, first_stage_halving (0 cells) every bar but the cell bar; the other five fail their timing or did not finish (round_half_even, twiddle_enable_polarity and fifo_almost_full were stopped in their remap rounds, delay_bank_swap in its engine); cell bar met by 4 of 10 | runs/fft-drop1/README.md, summary.md |
 | planted faults (engine, Tcl layer, FFT constraints) | all three caught (8 of 8 runner checks) | tests/faults/table.tsv, runs/faults.md |
 | CI | passed on commit 0009a35 with the two ECO steps as listed misses (no band then), 2,728 s of wall time beside the full-size runs; with the committed band both ECO steps pass locally, so the list of misses is now empty | `.ci/run` on a clean clone of commit 0009a35 |
 
@@ -70,8 +70,10 @@ Missed targets and parts not built:
 
 1. The first drop at full size misses its bars. Two ECOs pass every bar
    (channel_tag_order, reorder_address_swap), and the cell bar is met by 4 of
-   10 against 8. round_half_even's final apply and twiddle_enable_polarity's
-   apply did not finish in the session. fifo_almost_full (173 cells, 4,148
+   10 against 8. round_half_even (12 SRAM inputs missed setup by up to
+   124 ps after its first apply) and twiddle_enable_polarity (3,226 failing
+   endpoints, WNS -1319 ps, after its first apply) were stopped in their
+   remap rounds. fifo_almost_full (173 cells, 4,148
    targets) left 685 failing setup endpoints after its first
    apply and was stopped. conjugate_output fails timing on `out_im` (WNS
    -436 ps), slew at 24 pins and one M2 short. delay_bank_swap kept the

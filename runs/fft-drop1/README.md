@@ -9,13 +9,13 @@ more in a fresh process for the replay bar, runs the baseline beside it, and
 is judged by signoff in its own process against the start. The table
 (`summary.md`, written by `scripts/eco/drop_summary`) gives every bar.
 
-Verdicts at 19:56 UTC (`summary.md` has every miss and the run times):
+Verdicts at the end of the session (`summary.md` has every miss and the run times):
 
 | change | verdict | equal | endpoints | WNS, TNS | DRC, routing | electrical | placement, frozen | clock wires | change list | replay | steps | cells / baseline | commit | run |
 |---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
-| round_half_even | FAIL | FAIL (1) | FAIL (2) | FAIL (4) | FAIL (4) | FAIL (1) | FAIL (2) | FAIL (1) | FAIL (2) | FAIL (1) | FAIL (1) | 94 / 4488 FAIL | 14ce0a8ca534 | 2026-12-21 16:53 UTC |
+| round_half_even | FAIL | FAIL (1) | FAIL (2) | FAIL (4) | FAIL (4) | FAIL (1) | FAIL (2) | FAIL (1) | FAIL (2) | FAIL (1) | FAIL (1) | 125 / 4488 FAIL | 0009a350320f | 2026-12-21 18:21 UTC |
 | first_stage_halving | FAIL | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | FAIL (1) | 0 / - FAIL | af6d576f7a87 | 2026-12-21 18:21 UTC |
-| twiddle_enable_polarity | FAIL | - | - | - | - | - | - | - | - | - | - | no record | - | - |
+| twiddle_enable_polarity | FAIL | FAIL (1) | FAIL (2) | FAIL (4) | FAIL (4) | FAIL (1) | FAIL (2) | FAIL (1) | FAIL (2) | FAIL (1) | FAIL (2) | 152 / - FAIL | 0009a350320f | 2026-12-21 18:38 UTC |
 | conjugate_output | FAIL | PASS | FAIL (4) | FAIL (12) | FAIL (3) | FAIL (5) | PASS | PASS | PASS | FAIL (1) | FAIL (1) | 116 / - FAIL | 9850a87083fe | 2026-12-21 16:00 UTC |
 | twiddle_saturation | FAIL | PASS | PASS | FAIL (1) | PASS | PASS | PASS | PASS | PASS | PASS | PASS | 66 / 198 PASS | bef472ce2b0a | 2026-12-21 15:40 UTC |
 | channel_tag_order | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | 0 / 198 PASS | af6d576f7a87 | 2026-12-21 18:08 UTC |
@@ -27,15 +27,15 @@ Verdicts at 19:56 UTC (`summary.md` has every miss and the run times):
 ## How the runs went
 
 The drop ran from two checkouts on a machine shared with other work, three to
-eight ECOs side by side on 15 cores, between 15:18 and 19:56 UTC. Fixes went
+eight ECOs side by side on 15 cores, between 15:18 and 20:03 UTC. Fixes went
 in between runs, so the ECOs do not all carry the same commit. Each record
 (`build/eco/fft-full/CHANGE/record.md`) names the commit it started from.
 
 | change | commit at start | notes |
 |---|---|---|
-| round_half_even | 0009a35 (a second run; the first, at 90761d3, lost its apply to the memory limit) | first apply done, 12 new failing setup endpoints at SS (SRAM `wd_in` pins, WNS -124 ps), remap round and final apply unfinished when the session ended |
+| round_half_even | 0009a35 (a second run; the first, at 90761d3, lost its apply to the memory limit) | first apply done, 12 new failing setup endpoints at SS (SRAM `wd_in` pins, WNS -124 ps); stopped by hand in its final apply at 20:03 |
 | first_stage_halving | af6d576 (a second run; the first, at bef472c, passed every bar but its baseline) | its baseline was killed (exit 137) after 127 minutes in placement and repair, by no OOM kill that the kernel logged, so the cause was not found; the replay was run by hand after the drop's replay had been stopped |
-| twiddle_enable_polarity | 0009a35 (a second run; the first lost its route process, stopped by hand when memory ran out) | engine done (213 targets, 152 cells), apply unfinished when the session ended |
+| twiddle_enable_polarity | 0009a35 (a second run; the first lost its route process, stopped by hand when memory ran out) | engine 213 targets, 152 cells; first apply left 3,226 failing setup endpoints at slow func (WNS -1319 ps); stopped by hand in its remap round at 20:03 |
 | conjugate_output | 9850a87 | replay stopped by hand when memory ran out |
 | twiddle_saturation | bef472c | |
 | channel_tag_order | af6d576 (its first run crashed the global router) | replay from a second run of the same commit |
@@ -101,10 +101,12 @@ in between runs, so the ECOs do not all carry the same commit. Each record
 
 ## Not checked
 
-- The final apply of round_half_even and the apply of
-  twiddle_enable_polarity did not finish within the session, so neither is
-  judged. round_half_even's first apply met every scene but slow func, where
-  12 SRAM data inputs missed setup by up to 124 ps.
+- round_half_even and twiddle_enable_polarity were stopped in their remap
+  rounds, so neither final layout is judged. round_half_even's first apply
+  met every scene but slow func, where 12 SRAM data inputs missed setup by up
+  to 124 ps. twiddle_enable_polarity's first apply broke timing badly: 3,226
+  failing setup endpoints at slow func (WNS -1319 ps) and 2,968 at slow io,
+  with its 152 cells on 102 spares. The cause was not analysed.
 - fifo_almost_full's first apply left 685 failing setup endpoints at slow
   func (WNS -226 ps, the butterflies' output registers among them). Its
   4,148 targets span the pipeline, and the cause of the timing loss was not
