@@ -62,7 +62,7 @@ Figures below name the run that made them. Runs are recorded in runs/.
 | two FFT changes end to end on the reduced block (twiddle_saturation, frame_valid_off_by_one) | every bar passes (62 of 62 each); patches of 17 and 5 cells against baselines of 59 and 61. The reduced flow rebuilds its start byte for byte (CI's 6_final.odb equals the local one), so its noise band, measured once (at most 3.2 ps), is committed under the start's checksum in tests/cases/fft/bands/ | `make eco SIZE=reduced` on commit 0009a35 with the committed band |
 | the ten FFT changes end to end at full size | run on all ten: channel_tag_order (0 cells) and reorder_address_swap (7) pass every bar, twiddle_saturation and frame_valid_off_by_one every bar but one TT hold WNS, first_stage_halving (0 cells) every bar but the cell bar; the other five fail their timing or did not finish (round_half_even, twiddle_enable_polarity and fifo_almost_full were stopped in their remap rounds, delay_bank_swap in its engine); cell bar met by 4 of 10 | runs/fft-drop1/README.md, summary.md |
 | planted faults (engine, Tcl layer, FFT constraints) | all three caught (8 of 8 runner checks) | tests/faults/table.tsv, runs/faults.md |
-| CI | passed on commit 0009a35 with the two ECO steps as listed misses (no band then), 2,728 s of wall time beside the full-size runs; with the committed band both ECO steps pass locally, so the list of misses is now empty | `.ci/run` on a clean clone of commit 0009a35 |
+| CI | every step passes, the two reduced ECOs included, with no listed miss; 1,450 s of wall time | `.ci/run` on a clean clone of commit ad8f919 (later commits change only documents and records) |
 
 ## Known issues
 
@@ -99,9 +99,10 @@ Missed targets and parts not built:
    (checked once, on commit 0009a35). A flow change that moves the start
    leaves CI without a band, and both ECO steps then fail until the band is
    measured again (`flow/scripts/fft_noise.sh reduced`, 39 minutes).
-7. CI's wall time is 2,728 s against its twenty-minute aim (commit 0009a35,
-   on a machine running up to five full-size ECOs). The reduced flow took
-   1,642 s of it and the ECO steps and planted faults about 1,080 s each.
+7. CI's wall time is 1,450 s against its twenty-minute aim (commit ad8f919,
+   beside two full-size ECOs). The reduced flow took 968 s of it, the planted
+   faults 478 s and each reduced ECO about 420 s. On a busier machine
+   (commit 0009a35, up to five full-size ECOs beside it) it took 2,728 s.
 8. The Viterbi block is 11,822 cells after synthesis against about 22,000.
    The arithmetic is in its chapter. The block and its changes are frozen, so
    the size stays. Its flow has not been run, so it has no placement picture.
