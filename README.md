@@ -100,7 +100,7 @@ Missed targets and parts not built:
    leaves CI without a band, and both ECO steps then fail until the band is
    measured again (`flow/scripts/fft_noise.sh reduced`, 39 minutes).
 7. CI's wall time is 1,450 s against its twenty-minute aim (commit ad8f919,
-   beside two full-size ECOs). The reduced flow took 968 s of it, the planted
+   partly beside two full-size ECOs). The reduced flow took 968 s of it, the planted
    faults 478 s and each reduced ECO about 420 s. On a busier machine
    (commit 0009a35, up to five full-size ECOs beside it) it took 2,728 s.
 8. The Viterbi block is 11,822 cells after synthesis against about 22,000.
