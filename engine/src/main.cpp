@@ -14,6 +14,7 @@
 #include <set>
 #include <sstream>
 #include <string>
+#include <tuple>
 #include <unordered_set>
 #include <vector>
 
@@ -35,11 +36,13 @@ namespace {
 
 const char* kUsage =
     "usage: eco_engine patch --snapshot DIR --revised NETLIST --out DIR [--measured FILE]\n"
-    "                        [--baseline-cells N --baseline-logic N] [--threads N]\n"
-    "       eco_engine check --snapshot DIR\n";
+    "                        [--baseline-cells N --baseline-logic N] [--threads N] [--log FILE]\n"
+    "       eco_engine check --snapshot DIR\n"
+    "       eco_engine compare --block NETLIST --revised NETLIST --liberty FILE [--liberty FILE ...] --out DIR\n";
 
 struct Arguments {
-  std::string command, snapshot, revised, out, measured;
+  std::string command, snapshot, revised, out, measured, log, block;
+  std::vector<std::string> liberty;
   int baseline_cells = -1, baseline_logic = -1;
   int threads = 1;
 };
@@ -55,7 +58,7 @@ Arguments parse(int argc, char** argv) {
   if (argc < 2) throw InputError(std::string("no command\n") + kUsage);
   Arguments arguments;
   arguments.command = argv[1];
-  if (arguments.command != "patch" && arguments.command != "check")
+  if (arguments.command != "patch" && arguments.command != "check" && arguments.command != "compare")
     throw InputError("unknown command '" + arguments.command + "'\n" + kUsage);
   for (int i = 2; i < argc; ++i) {
     std::string flag = argv[i];
@@ -65,10 +68,18 @@ Arguments parse(int argc, char** argv) {
     else if (flag == "--revised") arguments.revised = value;
     else if (flag == "--out") arguments.out = value;
     else if (flag == "--measured") arguments.measured = value;
+    else if (flag == "--log") arguments.log = value;
+    else if (flag == "--block") arguments.block = value;
+    else if (flag == "--liberty") arguments.liberty.push_back(value);
     else if (flag == "--baseline-cells") arguments.baseline_cells = to_count(flag, value);
     else if (flag == "--baseline-logic") arguments.baseline_logic = to_count(flag, value);
     else if (flag == "--threads") arguments.threads = std::max(1, to_count(flag, value));
     else throw InputError("unknown option " + flag);
+  }
+  if (arguments.command == "compare") {
+    if (arguments.block.empty() || arguments.revised.empty() || arguments.liberty.empty() || arguments.out.empty())
+      throw InputError("compare needs --block, --revised, --liberty and --out");
+    return arguments;
   }
   if (arguments.snapshot.empty()) throw InputError("--snapshot is required");
   if (arguments.command == "patch") {
@@ -175,6 +186,48 @@ int run_check(const Arguments& arguments) {
   return 0;
 }
 
+// Key points of two netlists without a database: the register
+// correspondence (pairs.tsv, BLOCK REVISED same|inverted) and the key points
+// that differ (keypoints.tsv, changed|new|dead NAME, named as in the revision
+// or, for dead registers, in the block).
+int run_compare(const Arguments& arguments) {
+  LibertySet liberty;
+  for (const std::string& path : arguments.liberty) {
+    if (!fs::exists(path)) throw InputError("Liberty file " + path + " does not exist");
+    liberty.read(path);
+  }
+  for (const std::string& path : {arguments.block, arguments.revised})
+    if (!fs::is_regular_file(path)) throw InputError("netlist " + path + " does not exist");
+  Netlist block = read_verilog(arguments.block);
+  block.bind(liberty);
+  Netlist revised = read_verilog(arguments.revised);
+  revised.bind(liberty);
+  LogicOptions logic;
+  logic.seed = 1;
+  std::ofstream log_file;
+  if (!arguments.log.empty()) {
+    log_file.open(arguments.log);
+    if (!log_file) throw InputError("cannot write log " + arguments.log);
+    logic.log = &log_file;
+  }
+  LogicSession session(block, revised, liberty, logic);
+  session.match();
+
+  std::vector<RegisterCorrespondence> pairs = session.correspondence();
+  std::sort(pairs.begin(), pairs.end(), [](const RegisterCorrespondence& a, const RegisterCorrespondence& b) {
+    return std::tie(a.block_instance, a.revised_instance) < std::tie(b.block_instance, b.revised_instance);
+  });
+  std::string pair_text;
+  for (const RegisterCorrespondence& pair : pairs)
+    pair_text += pair.block_instance + " " + pair.revised_instance + (pair.complement ? " inverted\n" : " same\n");
+  std::string point_text;
+  for (const TargetInfo& target : session.targets()) point_text += target.kind + " " + target.name + "\n";
+  publish(arguments.out, {{"pairs.tsv", pair_text}, {"keypoints.tsv", point_text}});
+  std::printf("compare: %zu register pairs, %d block-only, %d revised-only, %zu key points differ\n", pairs.size(),
+              session.unpaired_block(), session.unpaired_revised(), session.targets().size());
+  return 0;
+}
+
 int run_patch(const Arguments& arguments) {
   Clock clock;
   Design design;
@@ -193,6 +246,13 @@ int run_patch(const Arguments& arguments) {
   // LOGIC
   LogicOptions logic;
   logic.seed = 1;
+  std::ofstream log_file;
+  if (!arguments.log.empty()) {
+    log_file.open(arguments.log);
+    if (!log_file) throw InputError("cannot write log " + arguments.log);
+    log_file << std::unitbuf;
+    logic.log = &log_file;
+  }
   for (const RecordPoint& record : snapshot.records)
     logic.records.push_back({record.instance, record.revised_name, record.complement});
   for (const ClockPoint& point : snapshot.clocks) {
@@ -316,6 +376,7 @@ int run_patch(const Arguments& arguments) {
 int main(int argc, char** argv) {
   try {
     Arguments arguments = parse(argc, argv);
+    if (arguments.command == "compare") return run_compare(arguments);
     return arguments.command == "check" ? run_check(arguments) : run_patch(arguments);
   } catch (const InputError& error) {
     std::string message = error.what();

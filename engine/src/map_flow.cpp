@@ -1102,140 +1102,179 @@ void Flow::route() {
 // LIMITS
 // A tap that breaks the fanout, capacitance or transition limit of its net,
 // or slows the driver's own paths below the margin, goes through a buffer.
-// When the net is already at its fanout limit, the buffer also takes the
-// existing load nearest to it, so the net's count does not grow.
+// The limits are judged on the load that all patches together add to the
+// net, and the taps with the most load are buffered first until the rest
+// fits. When the net is already at its fanout limit, each buffer also takes
+// the existing load nearest to it, so the net's count does not grow.
 void Flow::check_taps() {
-  std::vector<int> added;
-  size_t count = signals_.size();
-  // loads that all patches together add to each block net
-  std::map<std::string, int> total_loads;
-  for (const Signal& signal : signals_)
-    if (signal.kind == Signal::Kind::block && !patches_[signal.patch].dropped)
-      total_loads[signal.net] += int(signal.sinks.size());
-  for (size_t s = 0; s < count; ++s) {
-    if (signals_[s].kind != Signal::Kind::block || signals_[s].sinks.empty()) continue;
-    if (patches_[signals_[s].patch].dropped) continue;
-    int net = netlist_.find_net(signals_[s].net);
-    if (net == no_id) continue;
-    int driver = netlist_.driver(net);
+  struct Tap {
+    int signal;
+    int loads;
+    std::vector<double> cap;  // by scene
+  };
+  auto rc_of = [&](const Scene& scene) { return snapshot_.gcells.rc.find(scene.corner); };
+  auto added_cap = [&](const Signal& signal, const Scene& scene) {
+    double cap = 0;
+    for (const Sink& sink : signal.sinks) {
+      if (sink.cell >= 0) {
+        const Cell& cell = cells_[sink.cell];
+        const LibertyCell* lib = cell.master.empty() ? nullptr : corner_cell(scene.corner, cell.master);
+        if (lib) cap += input_capacitance(*lib, cell.input_pins[sink.input]);
+      } else {
+        int pin = netlist_.find_pin(sink.pin);
+        if (pin != no_id && netlist_.pins[pin].instance != no_id) {
+          const NetlistInstance& instance = netlist_.instances[netlist_.pins[pin].instance];
+          const LibertyCell* lib = corner_cell(scene.corner, instance.master);
+          if (lib) cap += input_capacitance(*lib, netlist_.pins[pin].name);
+        }
+      }
+    }
+    auto rc = rc_of(scene);
+    for (size_t p = 1; p < signal.connection.size(); ++p) {
+      int c = signal.connection[p];
+      if (c < 0 || rc == snapshot_.gcells.rc.end()) continue;
+      const RoutePath& path = routed_.paths[c];
+      for (size_t l = 0; l < path.layer_length.size() && l < rc->second.size(); ++l)
+        cap += rc->second[l].c_per_um * path.layer_length[l] / double(snapshot_.header.dbu);
+    }
+    return cap;
+  };
 
-    int new_loads = total_loads[signals_[s].net];
-    bool violates = false;
+  // taps of each block net, in signal order
+  std::map<std::string, std::vector<Tap>> taps;
+  for (size_t s = 0; s < signals_.size(); ++s) {
+    const Signal& signal = signals_[s];
+    if (signal.kind != Signal::Kind::block || signal.sinks.empty() || patches_[signal.patch].dropped) continue;
+    if (netlist_.find_net(signal.net) == no_id) continue;
+    Tap tap{int(s), int(signal.sinks.size()), {}};
+    for (const Scene& scene : snapshot_.scenes) tap.cap.push_back(added_cap(signal, scene));
+    taps[signal.net].push_back(tap);
+  }
+
+  std::vector<int> added;
+  for (auto& [name, list] : taps) {
+    int net = netlist_.find_net(name);
+    int driver = netlist_.driver(net);
     std::string driver_path = driver == no_id ? "" : netlist_.pin_path(driver);
 
-    for (const Scene& scene : snapshot_.scenes) {
-      auto timing = scene.nets.find(signals_[s].net);
-      if (timing == scene.nets.end()) continue;
-      const NetTiming& limits = timing->second;
-      // moved-out sinks leave other nets; only the loads added here count
-      int fanout = limits.fanout + new_loads;
-      double cap = limits.load_cap;
-      for (const Sink& sink : signals_[s].sinks) {
-        if (sink.cell >= 0) {
-          const Cell& cell = cells_[sink.cell];
-          const LibertyCell* lib = cell.master.empty() ? nullptr : corner_cell(scene.corner, cell.master);
-          if (lib) cap += input_capacitance(*lib, cell.input_pins[sink.input]);
-        } else {
-          int pin = netlist_.find_pin(sink.pin);
-          if (pin != no_id && netlist_.pins[pin].instance != no_id) {
-            const NetlistInstance& instance = netlist_.instances[netlist_.pins[pin].instance];
-            const LibertyCell* lib = corner_cell(scene.corner, instance.master);
-            if (lib) cap += input_capacitance(*lib, netlist_.pins[pin].name);
-          }
+    auto violates = [&](const std::vector<Tap>& current) {
+      for (size_t sc = 0; sc < snapshot_.scenes.size(); ++sc) {
+        const Scene& scene = snapshot_.scenes[sc];
+        auto timing = scene.nets.find(name);
+        if (timing == scene.nets.end()) continue;
+        const NetTiming& limits = timing->second;
+        // moved-out sinks leave other nets; only the loads added here count
+        int fanout = limits.fanout;
+        double cap = limits.load_cap;
+        for (const Tap& tap : current) {
+          fanout += tap.loads;
+          cap += tap.cap[sc];
         }
-      }
-      // wire of the new connections
-      const Signal& signal = signals_[s];
-      auto rc = snapshot_.gcells.rc.find(scene.corner);
-      for (size_t p = 1; p < signal.connection.size(); ++p) {
-        int c = signal.connection[p];
-        if (c < 0 || rc == snapshot_.gcells.rc.end()) continue;
-        const RoutePath& path = routed_.paths[c];
-        for (size_t l = 0; l < path.layer_length.size() && l < rc->second.size(); ++l)
-          cap += rc->second[l].c_per_um * path.layer_length[l] / double(snapshot_.header.dbu);
-      }
+        if (!std::isnan(limits.max_fanout) && fanout > limits.max_fanout) return true;
+        if (!std::isnan(limits.max_cap) && cap > limits.max_cap) return true;
 
-      if (!std::isnan(limits.max_fanout) && fanout > limits.max_fanout) violates = true;
-      if (!std::isnan(limits.max_cap) && cap > limits.max_cap) violates = true;
-
-      // driver slew and delay with the new load
-      if (driver != no_id && netlist_.pins[driver].instance != no_id) {
+        // driver slew and delay with the new load
+        if (driver == no_id || netlist_.pins[driver].instance == no_id) continue;
         const NetlistInstance& instance = netlist_.instances[netlist_.pins[driver].instance];
         const LibertyCell* lib = corner_cell(scene.corner, instance.master);
-        if (lib) {
-          double input_slew = 0;
-          for (int pin : instance.pins) {
-            if (netlist_.drives(pin)) continue;
-            const PinTiming* record = snapshot_.pin_timing(scene, netlist_.pin_path(pin));
-            if (record)
-              for (int rf = 0; rf < 2; ++rf)
-                if (!std::isnan(record->slew[rf])) input_slew = std::max(input_slew, record->slew[rf]);
-          }
-          const std::string& out_pin = netlist_.pins[driver].name;
-          double slew = worst_output_slew(*lib, out_pin, input_slew, cap);
-          double max_slew = limits.max_slew;
-          if (std::isnan(max_slew)) {
-            const LibertyPin* pin = lib->pin(out_pin);
-            if (pin && pin->max_transition > 0) max_slew = pin->max_transition;
-          }
-          if (!std::isnan(max_slew) && slew > max_slew) violates = true;
-          double extra = worst_arc_delay(*lib, out_pin, input_slew, cap) -
-                         worst_arc_delay(*lib, out_pin, input_slew, limits.load_cap);
-          if (scene.corner == snapshot_.header.setup_corner && extra > 0.5) {
-            const PinTiming* record = snapshot_.pin_timing(scene, driver_path);
-            if (record) {
-              double slack = kInfinity;
-              for (int rf = 0; rf < 2; ++rf)
-                if (!std::isnan(record->max_required[rf]) && !std::isnan(record->max_arrival[rf]))
-                  slack = std::min(slack, record->max_required[rf] - record->max_arrival[rf]);
-              if (std::isfinite(slack) && slack - extra < options_.setup_margin + tap_margin_) violates = true;
-            }
+        if (!lib) continue;
+        double input_slew = 0;
+        for (int pin : instance.pins) {
+          if (netlist_.drives(pin)) continue;
+          const PinTiming* record = snapshot_.pin_timing(scene, netlist_.pin_path(pin));
+          if (record)
+            for (int rf = 0; rf < 2; ++rf)
+              if (!std::isnan(record->slew[rf])) input_slew = std::max(input_slew, record->slew[rf]);
+        }
+        const std::string& out_pin = netlist_.pins[driver].name;
+        double slew = worst_output_slew(*lib, out_pin, input_slew, cap);
+        double max_slew = limits.max_slew;
+        if (std::isnan(max_slew)) {
+          const LibertyPin* pin = lib->pin(out_pin);
+          if (pin && pin->max_transition > 0) max_slew = pin->max_transition;
+        }
+        if (!std::isnan(max_slew) && slew > max_slew) return true;
+        double extra = worst_arc_delay(*lib, out_pin, input_slew, cap) -
+                       worst_arc_delay(*lib, out_pin, input_slew, limits.load_cap);
+        if (scene.corner == snapshot_.header.setup_corner && extra > 0.5) {
+          const PinTiming* record = snapshot_.pin_timing(scene, driver_path);
+          if (record) {
+            double slack = kInfinity;
+            for (int rf = 0; rf < 2; ++rf)
+              if (!std::isnan(record->max_required[rf]) && !std::isnan(record->max_arrival[rf]))
+                slack = std::min(slack, record->max_required[rf] - record->max_arrival[rf]);
+            if (std::isfinite(slack) && slack - extra < options_.setup_margin + tap_margin_) return true;
           }
         }
       }
-    }
-    if (!violates) continue;
+      return false;
+    };
+    if (!violates(list)) continue;
 
-    // the buffer goes at the centre of the new loads
-    int64_t cx = 0, cy = 0, n = 0;
-    for (size_t p = 1; p < signals_[s].points.size(); ++p) {
-      cx += signals_[s].points[p].first;
-      cy += signals_[s].points[p].second;
-      ++n;
-    }
-    if (n == 0) continue;
-    int buffer = add_buffer(int(s), cx / n, cy / n);
-    if (buffer < 0) continue;
-    added.push_back(buffer);
-
-    // at the fanout limit, one existing load moves behind the buffer too
     bool at_limit = false;
     for (const Scene& scene : snapshot_.scenes) {
-      auto timing = scene.nets.find(signals_[s].net);
+      auto timing = scene.nets.find(name);
       if (timing != scene.nets.end() && !std::isnan(timing->second.max_fanout) &&
           timing->second.fanout + 1 > timing->second.max_fanout)
         at_limit = true;
     }
-    if (at_limit) {
-      std::set<std::string> moving;
-      for (const Sink& sink : signals_[s].sinks)
-        if (sink.cell < 0) moving.insert(sink.pin);
-      std::string best;
-      int64_t best_distance = std::numeric_limits<int64_t>::max();
-      for (int pin : netlist_.nets[net].pins) {
-        if (pin == driver || netlist_.drives(pin) || netlist_.pins[pin].instance == no_id) continue;
-        std::string path = netlist_.pin_path(pin);
-        const InstanceRecord* record = snapshot_.physical.instance(netlist_.instances[netlist_.pins[pin].instance].name);
-        if (moving.count(path) || (record && record->has(kDontTouchInstance))) continue;
-        int64_t x, y;
-        if (!pin_place(path, x, y)) continue;
-        int64_t distance = std::llabs(x - cx / n) + std::llabs(y - cy / n);
-        if (distance < best_distance) {
-          best_distance = distance;
-          best = path;
+    std::vector<size_t> order(list.size());
+    for (size_t k = 0; k < order.size(); ++k) order[k] = k;
+    std::stable_sort(order.begin(), order.end(), [&](size_t a, size_t b) { return list[a].cap[0] > list[b].cap[0]; });
+    std::set<std::string> claimed;
+    for (size_t k : order) {
+      int s = list[k].signal;
+      // the buffer goes at the centre of the new loads
+      int64_t cx = 0, cy = 0, n = 0;
+      for (size_t p = 1; p < signals_[s].points.size(); ++p) {
+        cx += signals_[s].points[p].first;
+        cy += signals_[s].points[p].second;
+        ++n;
+      }
+      if (n == 0) continue;
+      int64_t root_x = signals_[s].points[0].first, root_y = signals_[s].points[0].second;
+      int buffer = add_buffer(s, cx / n, cy / n);
+      if (buffer < 0) continue;
+      added.push_back(buffer);
+
+      // the net now sees one buffer input and the wire to it
+      double distance = double(std::llabs(root_x - cx / n) + std::llabs(root_y - cy / n)) / double(snapshot_.header.dbu);
+      for (size_t sc = 0; sc < snapshot_.scenes.size(); ++sc) {
+        const Scene& scene = snapshot_.scenes[sc];
+        const LibertyCell* lib = corner_cell(scene.corner, cells_[buffer].master);
+        auto rc = rc_of(scene);
+        double wire = rc == snapshot_.gcells.rc.end() || rc->second.empty() ? 0.0 : rc->second[0].c_per_um * distance;
+        list[k].cap[sc] = (lib ? input_capacitance(*lib, cells_[buffer].input_pins[0]) : 0.0) + wire;
+      }
+      list[k].loads = 1;
+
+      if (at_limit) {
+        std::set<std::string> moving;
+        for (const Sink& sink : signals_[cells_[buffer].output].sinks)
+          if (sink.cell < 0) moving.insert(sink.pin);
+        std::string best;
+        int64_t best_distance = std::numeric_limits<int64_t>::max();
+        for (int pin : netlist_.nets[net].pins) {
+          if (pin == driver || netlist_.drives(pin) || netlist_.pins[pin].instance == no_id) continue;
+          std::string path = netlist_.pin_path(pin);
+          const InstanceRecord* record =
+              snapshot_.physical.instance(netlist_.instances[netlist_.pins[pin].instance].name);
+          if (moving.count(path) || claimed.count(path) || (record && record->has(kDontTouchInstance))) continue;
+          int64_t x, y;
+          if (!pin_place(path, x, y)) continue;
+          int64_t gap = std::llabs(x - cx / n) + std::llabs(y - cy / n);
+          if (gap < best_distance) {
+            best_distance = gap;
+            best = path;
+          }
+        }
+        if (!best.empty()) {
+          claimed.insert(best);
+          signals_[cells_[buffer].output].sinks.push_back({-1, -1, best, name});
+          list[k].loads = 0;
         }
       }
-      if (!best.empty()) signals_[cells_[buffer].output].sinks.push_back({-1, -1, best, signals_[s].net});
+      if (!violates(list)) break;
     }
   }
   if (!added.empty()) place(added);
@@ -1647,6 +1686,13 @@ void Flow::time_all() {
     };
 
     // BLOCK SOURCES
+    // every patch that taps a net loads the same driver
+    std::map<std::string, double> net_extra;
+    for (size_t s = 0; s < signals_.size(); ++s) {
+      const Signal& signal = signals_[s];
+      if (signal.kind != Signal::Kind::block || signal.sinks.empty() || patches_[signal.patch].dropped) continue;
+      net_extra[signal.net] += load_of(int(s));
+    }
     for (size_t s = 0; s < signals_.size(); ++s) {
       const Signal& signal = signals_[s];
       if (signal.kind != Signal::Kind::block || signal.sinks.empty()) continue;
@@ -1669,7 +1715,7 @@ void Flow::time_all() {
         const LibertyCell* lib = corner_cell(scene.corner, netlist_.instances[netlist_.pins[driver].instance].master);
         if (lib) {
           double base = timing->second.load_cap;
-          double extra = load_of(int(s));
+          double extra = net_extra[signal.net];
           double slew = std::max(wave.slew[0], wave.slew[1]);
           double cost = worst_arc_delay(*lib, netlist_.pins[driver].name, slew, base + extra) -
                         worst_arc_delay(*lib, netlist_.pins[driver].name, slew, base);
@@ -2107,8 +2153,9 @@ FlowResult Flow::run() {
 // The same inputs map the same way, so a first pass repeats the estimate that
 // the measured layout was built from. Each patch sink then carries the gap
 // between measurement and estimate into the second pass. A failing endpoint
-// that is no patch sink was slowed by a tap, so every tapped driver gets the
-// worst such deficit as extra margin.
+// behind patch sinks passes its deficit to them. Any other failing endpoint
+// was slowed by a tap, so every tapped driver gets the worst such deficit as
+// extra margin.
 FlowResult run_flow(const FlowInputs& inputs, const FlowOptions& options) {
   if (!inputs.snapshot || !inputs.netlist || !inputs.patches) throw std::runtime_error("run_flow needs its inputs");
   if (options.measured.empty()) {
@@ -2117,21 +2164,60 @@ FlowResult run_flow(const FlowInputs& inputs, const FlowOptions& options) {
   }
   Flow first(inputs, options);
   first.run();
+  const Netlist& netlist = *inputs.netlist;
+  // Patch sinks in the combinational fan-in of an endpoint, a few levels deep
+  auto sinks_behind = [&](const std::string& endpoint, const std::string& scene) {
+    std::vector<std::string> found;
+    int pin = netlist.find_pin(endpoint);
+    if (pin == no_id || netlist.pins[pin].net == no_id) return found;
+    std::vector<int> nets{netlist.pins[pin].net};
+    std::set<int> seen(nets.begin(), nets.end());
+    for (int level = 0; level < 12 && !nets.empty(); ++level) {
+      std::vector<int> next;
+      for (int net : nets) {
+        int driver = netlist.driver(net);
+        if (driver == no_id || netlist.pins[driver].instance == no_id) continue;
+        const NetlistInstance& instance = netlist.instances[netlist.pins[driver].instance];
+        if (!instance.cell || instance.cell->kind == CellKind::flop || instance.cell->kind == CellKind::latch) continue;
+        for (int input : instance.pins) {
+          if (netlist.drives(input) || netlist.pins[input].net == no_id) continue;
+          std::string path = netlist.pin_path(input);
+          if (first.estimates().count({scene, path})) found.push_back(path);
+          if (seen.insert(netlist.pins[input].net).second) next.push_back(netlist.pins[input].net);
+        }
+      }
+      nets.swap(next);
+    }
+    return found;
+  };
   std::map<SinkKey, std::pair<double, double>> corrections;
   double collateral = 0;
   for (const auto& [pin, items] : options.measured)
     for (const MeasuredSlack& item : items)
       for (const Scene& scene : inputs.snapshot->scenes) {
         if (!item.corner.empty() && (item.corner != scene.corner || item.mode != scene.mode)) continue;
-        SinkKey key{scene.corner + " " + scene.mode, pin};
+        std::string scene_name = scene.corner + " " + scene.mode;
+        SinkKey key{scene_name, pin};
         auto estimate = first.estimates().find(key);
-        if (estimate == first.estimates().end()) {
-          if (!std::isnan(item.setup) && item.setup < 0) collateral = std::max(collateral, -item.setup);
+        if (estimate != first.estimates().end()) {
+          auto& delta = corrections[key];
+          if (!std::isnan(item.setup)) delta.first = std::min(delta.first, item.setup - estimate->second.first);
+          if (!std::isnan(item.hold)) delta.second = std::min(delta.second, item.hold - estimate->second.second);
           continue;
         }
-        auto& delta = corrections[key];
-        if (!std::isnan(item.setup)) delta.first = std::min(delta.first, item.setup - estimate->second.first);
-        if (!std::isnan(item.hold)) delta.second = std::min(delta.second, item.hold - estimate->second.second);
+        // An endpoint behind patch sinks: the worst path to it is taken to
+        // run through them, so each sink must keep the endpoint's deficit.
+        bool failing_setup = !std::isnan(item.setup) && item.setup < 0;
+        bool failing_hold = !std::isnan(item.hold) && item.hold < 0;
+        std::vector<std::string> behind = failing_setup || failing_hold ? sinks_behind(pin, scene_name)
+                                                                        : std::vector<std::string>();
+        for (const std::string& sink : behind) {
+          const auto& guess = first.estimates().at({scene_name, sink});
+          auto& delta = corrections[{scene_name, sink}];
+          if (failing_setup) delta.first = std::min(delta.first, item.setup - guess.first);
+          if (failing_hold) delta.second = std::min(delta.second, item.hold - guess.second);
+        }
+        if (behind.empty() && failing_setup) collateral = std::max(collateral, -item.setup);
       }
   Flow second(inputs, options);
   second.correct(corrections, collateral);

@@ -1756,8 +1756,13 @@ PatchSet LogicSession::compute_patch() {
         touched.insert(option.reads.begin(), option.reads.end());
       };
       add_touched(options[0]);
+      // Costly options wait while cheaper ones are taken: a rewire or a
+      // shared gate found in the next round often mends their targets too.
+      bool free_only = options[0].cells == 0;
+      double costliest = std::max(4.0 * options[0].score(), options[0].score() + 2.0);
       for (size_t k = 1; k < options.size() && batch.size() < 64; k++) {
         const Option& option = options[k];
+        if (free_only ? option.cells > 0 : option.score() > costliest) continue;
         bool independent = true;
         for (int key : option.keys) independent = independent && !keys.count(key);
         for (int net : option.cone) independent = independent && !cone.count(net) && !touched.count(net);

@@ -224,7 +224,7 @@ int main() {
     bool tampered = false;
     for (ChangePatch& patch : list.patches)
       for (auto& item : patch.connects)
-        if (!tampered && item.pin.rfind("eco_", 0) == 0 && item.net == "a") {
+        if (!tampered && item.net == "a") {
           item.net = "c";
           tampered = true;
         }
