@@ -240,7 +240,7 @@ run_eco() {
   return $status
 }
 
-baseline_inputs=$(echo "$start_sum $revised_sum $(tree_sum scripts/baseline flow/$block)" | sha256sum | cut -c1-16)
+baseline_inputs=$(echo "$start_sum $revised_sum $(file_sum "$engine" 2>/dev/null) $(tree_sum scripts/baseline flow/$block)" | sha256sum | cut -c1-16)
 run_baseline() {
   if kept baseline "$baseline_inputs" && [[ -f $out/baseline/baseline.tsv ]]; then
     info kept baseline
@@ -252,7 +252,7 @@ run_baseline() {
   local flow_make="make -s -C $start_dir -f $FLOW_HOME/Makefile DESIGN_CONFIG=$root/flow/$block/config.mk WORK_HOME=$start_dir"
   flow_make+=" FFT_SIZE=$size FFT_PARAMS=$params FFT_RTL_FILES='$(echo $rtl_files)' NUM_CORES=$threads"
   flow_make+=" 'DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'"
-  timed baseline scripts/baseline/baseline --block "$block" --change "$change" \
+  timed baseline scripts/baseline/baseline --block "$block" --change "$change" --engine "$engine" \
     --odb "$start_odb" --sdc "$results/6_final.sdc" --start-netlist "$results/1_2_yosys.v" \
     --revised "$revised" --top "$top" --flow-make "$flow_make" --out "$out/baseline" > "$out/baseline.log" 2>&1
   local status=$?
