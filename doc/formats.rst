@@ -306,6 +306,24 @@ edges with no free track cut a patch net's pins apart, since then no routing
 fits at any congestion. The ``baseline`` line is written only when the engine
 is given the baseline's counts.
 
+Comparison
+----------
+
+``eco_engine compare`` matches two netlists without a database, for the
+baseline and its proof. It writes two files into its output folder, with no
+version line, since only the baseline script reads them:
+
+.. code-block:: text
+
+   pairs.tsv       BLOCK_INSTANCE REVISED_INSTANCE same|inverted
+   keypoints.tsv   changed|new|dead NAME
+
+``pairs.tsv`` has one line for each register of a paired class, sorted, and
+``inverted`` when the two hold complementary values. ``keypoints.tsv`` names
+each key point that differs as the report's ``target`` lines do: a register
+by its revised instance (its block instance when ``dead``), a macro pin as
+``INSTANCE/PIN`` and an output port by its bit.
+
 Versions
 --------
 
