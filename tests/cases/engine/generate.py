@@ -46,12 +46,13 @@ CELLS = {
     "AO22x1": (["A1", "A2", "B1", "B2"], ["Y"], 28.0, 0.57),
     "AO22x2": (["A1", "A2", "B1", "B2"], ["Y"], 26.0, 0.62),
     "DFFHQNx1": (["CLK", "D"], ["QN"], 45.0, 0.53),
+    "DFFHQNx2": (["CLK", "D"], ["QN"], 43.0, 0.53),
     "DFFLQNx1": (["CLK", "D"], ["QN"], 45.0, 0.53),
     "DFFASRHQNx1": (["CLK", "D", "RESETN", "SETN"], ["QN"], 50.0, 0.53),
     "TIELOx1": ([], ["L"], 0.0, 0.0),
     "TIEHIx1": ([], ["H"], 0.0, 0.0),
 }
-SEQUENTIAL = {"DFFHQNx1", "DFFLQNx1", "DFFASRHQNx1"}
+SEQUENTIAL = {"DFFHQNx1", "DFFHQNx2", "DFFLQNx1", "DFFASRHQNx1"}
 TIES = {"TIELOx1", "TIEHIx1"}
 PHYSICAL_ONLY = {"TAPCELL_ASAP7_75t_R": "tap", "FILLERxp5_ASAP7_75t_R": "fill",
                  "DECAPx1_ASAP7_75t_R": "fill"}
@@ -316,6 +317,7 @@ class Case:
         self.reset_ports = []
         self.modes = ["func"]
         self.fanout_limit = {}
+        self.cap_room = {}
         self.late_clock = {}
         self.edge_override = None
         self.macro_libs = []
@@ -540,8 +542,11 @@ class Case:
                     load += 2.0
             load += self.wirelength(net, positions, ports, drivers, sinks) / 1000.0 * 0.18
             limit = self.fanout_limit.get(net)
+            max_cap = "46.080" if inst else "-"
+            if net in self.cap_room:
+                max_cap = "%.3f" % (load + self.cap_room[net])
             lines.append("net %s %s %.3f %d %s 320.000 %s" % (
-                net, driver, load, len(sinks.get(net, [])), "46.080" if inst else "-",
+                net, driver, load, len(sinks.get(net, [])), max_cap,
                 str(limit) if limit is not None else "-"))
 
         failing_setup = failing_hold = 0
@@ -1471,6 +1476,257 @@ def case_second_drop_record():
     return case
 
 
+# CASE 12: INVERTED ENABLE OVER TWO WIDE BUFFER TREES
+def rewire_enable_ports(design, bits, leaves):
+    for name, direction, width in (("clk", "input", 0), ("en_in", "input", 0), ("go", "input", 0),
+                                   ("d", "input", bits), ("q", "output", bits), ("k", "output", leaves),
+                                   ("busy", "output", 0), ("idle", "output", 0)):
+        design.port(name, direction, width)
+
+
+def case_rewire_enable():
+    bits, leaves = 24, 12
+    per_leaf = bits // leaves
+    block = Design("rewire_enable")
+    rewire_enable_ports(block, bits, leaves)
+    block.add("clkbuf_0_clk", "BUFx4", {"A": "clk", "Y": "clknet_0_clk"})
+    for leaf in range(2):
+        block.add("clkbuf_1_%d__f_clk" % leaf, "BUFx4", {"A": "clknet_0_clk", "Y": "clknet_1_%d__leaf_clk" % leaf})
+    block.add("en_q$_DFF_P_", "DFFHQNx1", {"CLK": "clknet_1_0__leaf_clk", "D": "en_in", "QN": "en_qn"})
+    block.add("_en_inv_", "INVx2", {"A": "en_qn", "Y": "en"})
+    block.add("_en_n_inv_", "INVx2", {"A": "en", "Y": "en_n"})
+
+    # en and en_n trees, a root buffer and twelve leaves each
+    block.add("en_buf_root", "BUFx4", {"A": "en", "Y": "en_r"})
+    block.add("en_n_buf_root", "BUFx4", {"A": "en_n", "Y": "en_nr"})
+    for leaf in range(leaves):
+        block.add("en_buf%d" % leaf, "BUFx2", {"A": "en_r", "Y": "en_b%d" % leaf})
+        block.add("en_n_buf%d" % leaf, "BUFx2", {"A": "en_nr", "Y": "en_nb%d" % leaf})
+
+    # hold muxes, two bits on each pair of leaves
+    for i in range(bits):
+        leaf = i // per_leaf
+        block.add("_2%02d_" % i, "AO22x1", {"A1": "en_b%d" % leaf, "A2": "d[%d]" % i, "B1": "en_nb%d" % leaf,
+                                            "B2": "q[%d]" % i, "Y": "_n%02d_" % i})
+        block.add("hold_q[%d]$_DFF_P_" % i, "DFFHQNx1", {"CLK": "clknet_1_%d__leaf_clk" % (i % 2),
+                                                        "D": "_n%02d_" % i, "QN": "hold_qn[%d]" % i})
+        block.add("_4%02d_" % i, "INVx1", {"A": "hold_qn[%d]" % i, "Y": "q[%d]" % i})
+
+    # every en leaf also drives a toggle bit that keeps the enable
+    for leaf in range(leaves):
+        block.add("_k%02d_" % leaf, "XOR2x1", {"A": "en_b%d" % leaf, "B": "k[%d]" % leaf, "Y": "_kn%02d_" % leaf})
+        block.add("k_q[%d]$_DFF_P_" % leaf, "DFFHQNx1", {"CLK": "clknet_1_%d__leaf_clk" % (leaf % 2),
+                                                        "D": "_kn%02d_" % leaf, "QN": "k_qn[%d]" % leaf})
+        block.add("_kq%02d_" % leaf, "INVx1", {"A": "k_qn[%d]" % leaf, "Y": "k[%d]" % leaf})
+
+    # en keeps a load outside the trees, and en_qn (the complement) drives other logic
+    block.add("_50_", "AND2x2", {"A": "en", "B": "go", "Y": "_busy_next_"})
+    block.add("busy_q$_DFF_P_", "DFFHQNx1", {"CLK": "clknet_1_1__leaf_clk", "D": "_busy_next_", "QN": "busy_qn"})
+    block.add("_51_", "INVx1", {"A": "busy_qn", "Y": "busy"})
+    block.add("_52_", "AND2x2", {"A": "en_qn", "B": "go", "Y": "_idle_next_"})
+    block.add("idle_q$_DFF_P_", "DFFHQNx1", {"CLK": "clknet_1_1__leaf_clk", "D": "_idle_next_", "QN": "idle_qn"})
+    block.add("_53_", "INVx1", {"A": "idle_qn", "Y": "idle"})
+    tie, spares = spare_group(block, "spare_0", "clknet_1_0__leaf_clk", SPARE_KINDS)
+
+    floor = Floor(rows=24, sites=110)
+    logic = [i for i in block.cells if not i.startswith("spare_0")]
+    floor.pack(block, logic, 0, 21)
+    floor.pack(block, [tie] + spares, 22, 23)
+    case = Case("rewire_enable", block, floor)
+    case.spares = set(spares)
+    case.clock_ports = ["clk"]
+
+    # revision: if (!en) q <= d, while the toggle bits keep en
+    revised = Design("rewire_enable")
+    rewire_enable_ports(revised, bits, leaves)
+    revised.add("en_q$_DFF_P_", "DFFHQNx1", {"CLK": "clk", "D": "en_in", "QN": "en_qn"})
+    revised.add("_600_", "INVx1", {"A": "en_qn", "Y": "_en_"})
+    for i in range(bits):
+        revised.add("_5%02d_" % i, "AO22x1", {"A1": "en_qn", "A2": "d[%d]" % i, "B1": "_en_", "B2": "q[%d]" % i,
+                                              "Y": "_n%02d_" % i})
+        revised.add("hold_q[%d]$_DFF_P_" % i, "DFFHQNx1", {"CLK": "clk", "D": "_n%02d_" % i, "QN": "hold_qn[%d]" % i})
+        revised.add("_7%02d_" % i, "INVx1", {"A": "hold_qn[%d]" % i, "Y": "q[%d]" % i})
+    for leaf in range(leaves):
+        revised.add("_8%02d_" % leaf, "XNOR2x1", {"A": "k_qn[%d]" % leaf, "B": "_en_", "Y": "_kn%02d_" % leaf})
+        revised.add("k_q[%d]$_DFF_P_" % leaf, "DFFHQNx1", {"CLK": "clk", "D": "_kn%02d_" % leaf, "QN": "k_qn[%d]" % leaf})
+        revised.add("_9%02d_" % leaf, "INVx1", {"A": "k_qn[%d]" % leaf, "Y": "k[%d]" % leaf})
+    revised.add("_610_", "AND2x2", {"A": "go", "B": "_en_", "Y": "_busy_next_"})
+    revised.add("busy_q$_DFF_P_", "DFFHQNx1", {"CLK": "clk", "D": "_busy_next_", "QN": "busy_qn"})
+    revised.add("_611_", "INVx1", {"A": "busy_qn", "Y": "busy"})
+    revised.add("_612_", "NOR2x1", {"A": "_en_", "B": "_go_n_", "Y": "_idle_next_"})
+    revised.add("_613_", "INVx1", {"A": "go", "Y": "_go_n_"})
+    revised.add("idle_q$_DFF_P_", "DFFHQNx1", {"CLK": "clk", "D": "_idle_next_", "QN": "idle_qn"})
+    revised.add("_614_", "INVx1", {"A": "idle_qn", "Y": "idle"})
+    case.revised["revised.v"] = revised
+    return case
+
+
+# CASE 13: SEPARATE PATCHES THAT TAP ONE NET NEAR ITS CAPACITANCE LIMIT
+def tap_total_ports(design):
+    for name, direction, width in (("clk", "input", 0), ("a", "input", 0), ("b", "input", 0), ("c", "input", 0),
+                                   ("w", "input", 6), ("x", "input", 4), ("o", "output", 6), ("t", "output", 4)):
+        design.port(name, direction, width)
+
+
+def tap_total_revised(changed):
+    revised = Design("tap_total")
+    tap_total_ports(revised)
+    for name in ("a", "b", "c"):
+        revised.add("%s_q$_DFF_P_" % name, "DFFHQNx1", {"CLK": "clk", "D": name, "QN": "%s_qn" % name})
+    revised.add("_60_", "AO21x1", {"A1": "b_qn", "A2": "a_qn", "B": "c_qn", "Y": "_sel_"})
+    for k in range(6):
+        revised.add("_6%d_" % (k + 1), "AND2x2", {"A": "w[%d]" % k, "B": "_sel_", "Y": "_1%d_" % k})
+        revised.add("o_q[%d]$_DFF_P_" % k, "DFFHQNx1", {"CLK": "clk", "D": "_1%d_" % k, "QN": "o_qn[%d]" % k})
+        revised.add("_7%d_" % k, "INVx1", {"A": "o_qn[%d]" % k, "Y": "o[%d]" % k})
+    for i in range(4):
+        next_state = "x[%d]" % i
+        if i in changed:
+            revised.add("_8%d_" % i, "XOR2x1", {"A": "_sel_", "B": "x[%d]" % i, "Y": "_2%d_" % i})
+            next_state = "_2%d_" % i
+        revised.add("t_q[%d]$_DFF_P_" % i, "DFFHQNx2", {"CLK": "clk", "D": next_state, "QN": "t_qn[%d]" % i})
+        revised.add("_9%d_" % i, "INVx1", {"A": "t_qn[%d]" % i, "Y": "t[%d]" % i})
+    return revised
+
+
+def case_tap_total():
+    block = Design("tap_total")
+    tap_total_ports(block)
+    block.add("clkbuf_0_clk", "BUFx4", {"A": "clk", "Y": "clknet_0_clk"})
+    for name in ("a", "b", "c"):
+        block.add("%s_q$_DFF_P_" % name, "DFFHQNx1", {"CLK": "clknet_0_clk", "D": name, "QN": "%s_qn" % name})
+    # sel has no copy and no complement anywhere in the block
+    block.add("_sel_gate_", "AO21x1", {"A1": "a_qn", "A2": "b_qn", "B": "c_qn", "Y": "sel"})
+    for k in range(6):
+        block.add("_3%d_" % k, "AND2x2", {"A": "sel", "B": "w[%d]" % k, "Y": "_1%d_" % k})
+        block.add("o_q[%d]$_DFF_P_" % k, "DFFHQNx1", {"CLK": "clknet_0_clk", "D": "_1%d_" % k, "QN": "o_qn[%d]" % k})
+        block.add("_4%d_" % k, "INVx1", {"A": "o_qn[%d]" % k, "Y": "o[%d]" % k})
+    for i in range(4):
+        block.add("t_q[%d]$_DFF_P_" % i, "DFFHQNx1", {"CLK": "clknet_0_clk", "D": "x[%d]" % i, "QN": "t_qn[%d]" % i})
+        block.add("_5%d_" % i, "INVx1", {"A": "t_qn[%d]" % i, "Y": "t[%d]" % i})
+    groups = [spare_group(block, prefix, "clknet_0_clk", SPARE_KINDS) for prefix in ("spare_0", "spare_1")]
+
+    # The spares sit in the rows of the sel loads, so that one tap costs
+    # little wire and only the taps together pass the limit.
+    floor = Floor(rows=10, sites=96)
+    near = ["_sel_gate_"] + ["_3%d_" % k for k in range(6)]
+    floor.pack(block, near, 3, 3, first_site=30)
+    floor.pack(block, groups[0][1][:8], 4, 4, first_site=20)
+    floor.pack(block, groups[1][1][:8], 2, 2, first_site=20)
+    rest = [i for i in block.cells if i not in near and not i.startswith("spare_")]
+    floor.pack(block, rest, 5, 8)
+    floor.pack(block, [groups[0][0], groups[1][0]] + groups[0][1][8:] + groups[1][1][8:], 0, 1)
+    case = Case("tap_total", block, floor)
+    case.spares = {s for _, spares in groups for s in spares}
+    case.clock_ports = ["clk"]
+    case.cap_room = {"sel": 3.0}
+
+    # The revision's t_q flops have the x2 drive, as a fresh synthesis may
+    # pick, and each changed one then becomes a patch of its own.
+    case.revised["revised.v"] = tap_total_revised(changed={0, 1, 2, 3})
+    case.revised["revised_one.v"] = tap_total_revised(changed={0})
+    return case
+
+
+# CASE 14: PORT BEHIND THE PATCHED INPUT OF ITS OUTPUT BUFFER
+def case_hold_behind():
+    block = Design("hold_behind")
+    for name in ("a", "b", "c", "clk"):
+        block.port(name, "input")
+    for name in ("y", "z"):
+        block.port(name, "output")
+    block.add("clkbuf_0_clk", "BUFx4", {"A": "clk", "Y": "clknet_0_clk"})
+    for name in ("a", "b", "c"):
+        block.add("%s_q$_DFF_P_" % name, "DFFHQNx1", {"CLK": "clknet_0_clk", "D": name, "QN": "%s_qn" % name})
+    # port y sits behind its output buffer, which the patch meets at its input
+    block.add("_20_", "NOR2x1", {"A": "a_qn", "B": "b_qn", "Y": "_05_"})
+    block.add("output1", "BUFx2", {"A": "_05_", "Y": "y"})
+    block.add("_22_", "XOR2x1", {"A": "c_qn", "B": "a_qn", "Y": "_06_"})
+    block.add("s_q$_DFF_P_", "DFFHQNx1", {"CLK": "clknet_0_clk", "D": "_06_", "QN": "s_qn"})
+    block.add("_23_", "INVx1", {"A": "s_qn", "Y": "z"})
+    tie, spares = spare_group(block, "spare_0", "clknet_0_clk", SPARE_KINDS)
+
+    floor = Floor(rows=8, sites=56)
+    logic = [i for i in block.cells if not i.startswith("spare_0")]
+    floor.pack(block, logic, 0, 4)
+    floor.pack(block, [tie] + spares, 5, 7)
+    case = Case("hold_behind", block, floor)
+    case.spares = set(spares)
+    case.clock_ports = ["clk"]
+
+    revised = Design("hold_behind")
+    for name in ("a", "b", "c", "clk"):
+        revised.port(name, "input")
+    for name in ("y", "z"):
+        revised.port(name, "output")
+    for name in ("a", "b", "c"):
+        revised.add("%s_q$_DFF_P_" % name, "DFFHQNx1", {"CLK": "clk", "D": name, "QN": "%s_qn" % name})
+    revised.add("_30_", "XNOR2x1", {"A": "b_qn", "B": "a_qn", "Y": "y"})
+    revised.add("_31_", "XOR2x1", {"A": "a_qn", "B": "c_qn", "Y": "_06_"})
+    revised.add("s_q$_DFF_P_", "DFFHQNx1", {"CLK": "clk", "D": "_06_", "QN": "s_qn"})
+    revised.add("_32_", "INVx1", {"A": "s_qn", "Y": "z"})
+    case.revised["revised.v"] = revised
+    return case
+
+
+# CASE 15: NETLIST PAIRS FOR THE COMPARE COMMAND
+class NetlistCase:
+    def __init__(self, name):
+        self.name = name
+        self.netlists = OrderedDict()
+
+    def write(self, root):
+        folder = os.path.join(root, self.name)
+        os.makedirs(folder, exist_ok=True)
+        for name, design in self.netlists.items():
+            with open(os.path.join(folder, name), "w") as out:
+                out.write(design.verilog())
+        return sorted(self.netlists)
+
+
+def compare_design(change=None):
+    design = Design("compare_block")
+    for name in ("clk", "rst_n", "a", "b", "c"):
+        design.port(name, "input")
+    for name in ("y0", "y1", "y2"):
+        design.port(name, "output")
+
+    def flop(inst, data, out):
+        design.add(inst, "DFFASRHQNx1", {"CLK": "clk", "D": data, "RESETN": "rst_n", "SETN": "1'b1", "QN": out})
+
+    design.add("_10_", "XOR2x1", {"A": "a", "B": "b", "Y": "_00_"})
+    flop("r0_reg", "_00_", "r0_qn")
+    design.add("_11_", "NOR2x1" if change == "changed" else "NAND2x1", {"A": "r0_qn", "B": "c", "Y": "_01_"})
+    flop("r1_reg", "_01_", "r1_qn")
+    if change == "merged":
+        # one register in place of the two that always hold a AND c
+        design.add("_12_", "AND2x2", {"A": "c", "B": "a", "Y": "_02_"})
+        flop("share_reg", "_02_", "share_qn")
+        first, second = "share_qn", "share_qn"
+    else:
+        design.add("_12_", "AND2x2", {"A": "a", "B": "c", "Y": "_02_"})
+        flop("dup_a_reg", "_02_", "dup_a_qn")
+        design.add("_13_", "AND2x2", {"A": "c", "B": "a", "Y": "_03_"})
+        flop("dup_b_reg", "_03_", "dup_b_qn")
+        first, second = "dup_a_qn", "dup_b_qn"
+    if change == "new":
+        flop("late_reg", "b", "late_qn")
+        design.add("_14_", "XNOR2x1", {"A": "r0_qn", "B": "late_qn", "Y": "y0"})
+    else:
+        design.add("_14_", "INVx1", {"A": "r0_qn", "Y": "y0"})
+    design.add("_15_", "NOR2x1", {"A": first, "B": "r1_qn", "Y": "y1"})
+    design.add("_16_", "NAND2x1", {"A": second, "B": "r0_qn", "Y": "y2"})
+    return design
+
+
+def case_compare():
+    case = NetlistCase("compare")
+    case.netlists["block.v"] = compare_design()
+    case.netlists["revised_changed.v"] = compare_design("changed")
+    case.netlists["revised_merged.v"] = compare_design("merged")
+    case.netlists["revised_new.v"] = compare_design("new")
+    return case
+
+
 CASES = {
     "pipeline": case_pipeline,
     "hold_enable": case_hold_enable,
@@ -1481,6 +1737,10 @@ CASES = {
     "base": case_base,
     "equal_slack_taps": case_equal_slack_taps,
     "second_drop_record": case_second_drop_record,
+    "rewire_enable": case_rewire_enable,
+    "tap_total": case_tap_total,
+    "hold_behind": case_hold_behind,
+    "compare": case_compare,
 }
 
 

@@ -22,6 +22,9 @@ the header template carries the checksum of `netlist.v`.
 | `base` | two clock and reset domains, a state machine, an SRAM | one gate changes (`revised.v`), or one refused change each | a non-empty list, byte-identical reruns, exit code 2 on each refused revision |
 | `equal_slack_taps` | `a XOR b` twice, straight from the registers (`_05_`) and behind four delay cells on each input (`_04_`), with equal setup and hold slack in every scene, and `t_q` behind a two-cell hold chain | `t_q` now needs `a XOR b` | the patch reads `_05_` and not `_04_`, and its setup estimate is timed from the tap's arrival |
 | `second_drop_record` | a first drop already on spares, with `spare_0_10` holding `flag_q` and `spare_1_10` holding `mode_q` inverted, and their `record` lines | `y_q` takes `flag AND c` in place of `flag XOR c` | 9 pairs, none unpaired, `y_q` the only target, no flop taken; the same checks fail without the records or with the phase of `mode_q` turned |
+| `rewire_enable` | 24-bit hold register on AO22 cells fed by twelve leaves each of an `en` and an `en_n` buffer tree, every `en` leaf also driving a toggle bit, and `en_qn` (the complement) driving other logic | enable sense inverted, toggle bits kept | 24 targets, no cell taken, added or reclaimed, every moved pin connected once to a net the block already drives |
+| `tap_total` | net `sel` with 3 fF of room under its capacitance limit, no copy or complement of it in the block | four registers each take `sel XOR x` (`revised.v`), or only one does (`revised_one.v`) | four patches, at least one buffer on `sel` and its estimated load within the limit; no buffer for the single change |
+| `hold_behind` | port `y` behind its output buffer `output1` | `y` takes `a XNOR b` | the patch moves `output1/A`; a failing hold measured at `y` adds a timing cell, a passing one leaves the list unchanged |
 
 The refused revisions of `base` are `revised_syntax.v`, `revised_cell.v`
 (a cell of another threshold voltage), `revised_retime.v`, `revised_fsm.v`
@@ -29,6 +32,10 @@ The refused revisions of `base` are `revised_syntax.v`, `revised_cell.v`
 same two registers and resets with other codes), `revised_clock.v`,
 `revised_edge.v`, `revised_reset.v`, `revised_ports.v` and `revised_macro.v`.
 The clock-mux case also has `revised_select.v`, which swaps the mux select.
+The `compare` folder holds netlists only, for `eco_engine compare`. Its
+`block.v` has two registers that always hold the same value, and its
+revisions change one register's next state, merge the two registers into
+one under a new name, or add a register.
 Checksum, Liberty and SPEF faults are made by the tests, which edit the formed
 `header.txt`.
 
