@@ -38,7 +38,8 @@ const char* kUsage =
     "usage: eco_engine patch --snapshot DIR --revised NETLIST --out DIR [--measured FILE]\n"
     "                        [--baseline-cells N --baseline-logic N] [--threads N] [--log FILE]\n"
     "       eco_engine check --snapshot DIR\n"
-    "       eco_engine compare --block NETLIST --revised NETLIST --liberty FILE [--liberty FILE ...] --out DIR\n";
+    "       eco_engine compare --block NETLIST --revised NETLIST --liberty FILE [--liberty FILE ...] --out DIR\n"
+    "                          [--log FILE]\n";
 
 struct Arguments {
   std::string command, snapshot, revised, out, measured, log, block;
