@@ -118,6 +118,141 @@ proc eco::block {} { return unit_block }
 check drc_violations {[eco::drc_violations $work/route.drc] eq {{{47155 22860 47219 22878} {_1_ _2_} M2}}}
 check box_overlap {[eco::box_overlaps {0 0 10 10} 9 9 20 20] && ![eco::box_overlaps {0 0 10 10} 10 0 20 10]}
 
+# BOX MERGING
+proc box_inside { box boxes } {
+  lassign $box x0 y0 x1 y1
+  foreach outer $boxes {
+    lassign $outer a0 b0 a1 b1
+    if { $a0 <= $x0 && $b0 <= $y0 && $x1 <= $a1 && $y1 <= $b1 } {
+      return $outer
+    }
+  }
+  return {}
+}
+
+proc box_union { first second } {
+  lassign $first x0 y0 x1 y1
+  lassign $second a0 b0 a1 b1
+  return [list [expr {min($x0, $a0)}] [expr {min($y0, $b0)}] [expr {max($x1, $a1)}] [expr {max($y1, $b1)}]]
+}
+
+proc box_side { box } {
+  lassign $box x0 y0 x1 y1
+  return [expr {max($x1 - $x0, $y1 - $y0)}]
+}
+
+# Lists every input box left outside the result, every output box over the
+# limit that holds no oversized input, and every near pair of inputs kept
+# apart although their two output boxes would fit the limit together.
+proc merge_faults { boxes merged gap limit } {
+  set faults {}
+  set largest 0
+  foreach box $boxes {
+    if { [box_inside $box $merged] eq {} } {
+      lappend faults "outside $box"
+    }
+    set largest [expr {max($largest, [box_side $box])}]
+  }
+  foreach box $merged {
+    if { [box_side $box] > max($limit, $largest) } {
+      lappend faults "oversized $box"
+    }
+  }
+  foreach first $boxes {
+    foreach second $boxes {
+      lassign $first x0 y0 x1 y1
+      lassign $second a0 b0 a1 b1
+      if { $x0 > $a1 + $gap || $a0 > $x1 + $gap || $y0 > $b1 + $gap || $b0 > $y1 + $gap } {
+        continue
+      }
+      set together 0
+      foreach box $merged {
+        if { [box_inside $first [list $box]] ne {} && [box_inside $second [list $box]] ne {} } {
+          set together 1
+        }
+      }
+      set outer [box_inside $first $merged]
+      set other [box_inside $second $merged]
+      if { $together || $outer eq {} || $other eq {} } {
+        continue
+      }
+      if { [box_side [box_union $outer $other]] <= $limit } {
+        lappend faults "apart $first $second"
+      }
+    }
+  }
+  return $faults
+}
+
+proc permutations { items } {
+  if { [llength $items] <= 1 } {
+    return [list $items]
+  }
+  set result {}
+  for { set i 0 } { $i < [llength $items] } { incr i } {
+    foreach rest [permutations [lreplace $items $i $i]] {
+      lappend result [linsert $rest 0 [lindex $items $i]]
+    }
+  }
+  return $result
+}
+
+check merge_empty {[eco::merge_boxes {} 100 1000] eq {}}
+check merge_touching {[eco::merge_boxes {{0 0 100 100} {100 0 200 100}} 0 1000] eq {{0 0 200 100}}}
+check merge_gap_in_x {[eco::merge_boxes {{0 0 100 100} {200 50 300 150}} 100 1000] eq {{0 0 300 150}}}
+check merge_gap_in_both {[eco::merge_boxes {{150 150 250 250} {0 0 100 100}} 100 1000] eq {{0 0 250 250}}}
+
+# One past the gap on each side of a centre box
+set spread {{500 500 600 600} {300 500 399 600} {701 500 800 600} {500 300 600 399} {450 701 550 800}}
+check merge_far_apart {[lsort [eco::merge_boxes $spread 100 1000]] eq [lsort $spread]}
+check merge_far_apart_reversed {[lsort [eco::merge_boxes [lreverse $spread] 100 1000]] eq [lsort $spread]}
+
+check merge_limit_reached {[eco::merge_boxes {{0 0 400 100} {500 0 1000 100}} 100 1000] eq {{0 0 1000 100}}}
+set wide {{0 0 400 100} {500 0 1001 100}}
+check merge_limit_in_x {[lsort [eco::merge_boxes $wide 100 1000]] eq [lsort $wide]}
+set tall {{0 0 100 400} {0 500 100 1001}}
+check merge_limit_in_y {[lsort [eco::merge_boxes $tall 100 1000]] eq [lsort $tall]}
+set oversized {{0 0 1500 100} {1550 0 1600 100}}
+check merge_oversized_input {[lsort [eco::merge_boxes $oversized 100 1000]] eq [lsort $oversized]}
+
+# Neighbours 50 apart, so the ends only meet through the middle
+set chain {{600 0 700 100} {0 0 100 100} {450 0 550 100} {150 0 250 100} {300 0 400 100}}
+check merge_chain {[eco::merge_boxes $chain 50 1000] eq {{0 0 700 100}}}
+check merge_late_link {[eco::merge_boxes {{0 0 100 100} {0 300 100 400} {50 100 150 300}} 50 1000] eq {{0 0 150 400}}}
+set split [eco::merge_boxes $chain 50 500]
+check merge_chain_limit {[llength $split] == 2 && [merge_faults $chain $split 50 500] eq {}}
+
+set mixed {
+  {0 0 100 100} {120 40 220 90} {260 0 300 300} {900 900 950 950} {1000 1000 1200 1100}
+  {2000 0 2900 50} {2950 0 3100 50} {0 2000 50 3200} {60 3000 100 3100} {400 400 450 450}
+}
+check merge_mixed_rules {[merge_faults $mixed [eco::merge_boxes $mixed 100 1000] 100 1000] eq {}}
+
+set expected [lsort [eco::merge_boxes $mixed 100 1000]]
+set orders 0
+foreach order {{9 8 7 6 5 4 3 2 1 0} {3 7 1 9 5 0 8 2 6 4} {6 0 4 8 2 9 1 5 3 7}} {
+  set shuffled [lmap index $order { lindex $mixed $index }]
+  if { [lsort [eco::merge_boxes $shuffled 100 1000]] eq $expected } {
+    incr orders
+  }
+}
+check merge_order {$orders == 3}
+
+set results {}
+foreach order [permutations $chain] {
+  lappend results [lsort [eco::merge_boxes $order 50 500]]
+}
+check merge_order_chain_limit {[llength [lsort -unique $results]] == 1}
+
+# The small box shares its lower left corner with the tall one and can join
+# either neighbour.
+set shared {{200 100 500 200} {200 100 500 500} {0 300 300 400} {300 0 600 400}}
+set results {}
+foreach order [permutations $shared] {
+  lappend results [lsort [eco::merge_boxes $order 0 500]]
+}
+check merge_order_shared_corner {[llength [lsort -unique $results]] == 1}
+
 file delete -force $work
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0}]
