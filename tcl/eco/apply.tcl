@@ -635,6 +635,8 @@ proc check_windows { windows routed work } {
   foreach entry $windows {
     lappend boxes [lindex $entry 0]
   }
+  set boxes [merge_boxes $boxes [expr {2 * [[block] getDbUnitsPerMicron]}] \
+    [expr {40 * [[block] getDbUnitsPerMicron]}]]
   write_text [file join $work check.windows] "[join $boxes \n]\n"
   set body "eco::read_block [list [info_get path]]\n"
   write_text [file join $work check.nets] "[join [lsort -unique $routed] \n]\n"
@@ -765,6 +767,46 @@ proc check_scratch { def_path windows_path nets_path prefix } {
       write_text $prefix.$index.rpt ""
     }
   }
+}
+
+# Each checker call costs seconds whatever its size, so boxes closer than
+# `gap` merge while the merged box stays within `limit` on a side.
+proc merge_boxes { boxes gap limit } {
+  set merged $boxes
+  foreach index {3 2 1 0} {
+    set merged [lsort -integer -index $index $merged]
+  }
+  set changed 1
+  while { $changed } {
+    set changed 0
+    set result {}
+    foreach box $merged {
+      lassign $box x0 y0 x1 y1
+      set joined 0
+      for { set k 0 } { $k < [llength $result] } { incr k } {
+        lassign [lindex $result $k] a0 b0 a1 b1
+        if { $x0 > $a1 + $gap || $a0 > $x1 + $gap || $y0 > $b1 + $gap || $b0 > $y1 + $gap } {
+          continue
+        }
+        set u0 [expr {min($x0, $a0)}]
+        set v0 [expr {min($y0, $b0)}]
+        set u1 [expr {max($x1, $a1)}]
+        set v1 [expr {max($y1, $b1)}]
+        if { $u1 - $u0 > $limit || $v1 - $v0 > $limit } {
+          continue
+        }
+        lset result $k [list $u0 $v0 $u1 $v1]
+        set joined 1
+        set changed 1
+        break
+      }
+      if { !$joined } {
+        lappend result $box
+      }
+    }
+    set merged $result
+  }
+  return $merged
 }
 
 proc box_near_bins { bins bin x0 y0 x1 y1 } {
