@@ -132,6 +132,45 @@ foreach entry $cone_sinks {
 }
 global_connect
 
+# CONE NETLIST
+# Written before placement, so that a cone too large to place can still be
+# proved and counted.
+proc physical_masters {} {
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if { [sta::find_liberty_cell [$master getName]] eq "NULL" } { lappend physical [$master getName] }
+    }
+  }
+  return [lsort -unique $physical]
+}
+write_verilog -remove_cells [physical_masters] $out/baseline_cone.v
+record cone_netlist
+
+# ROOM
+# The legalizer runs for hours on a cone that cannot fit, so the cone's area
+# is first held against the free area of the core.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set used 0.0
+set cone_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if { [dict exists $before [$inst getName]] } {
+    if { [$inst getPlacementStatus] ne "NONE" } { set used [expr {$used + $area}] }
+  } else {
+    set cone_area [expr {$cone_area + $area}]
+  }
+}
+set free_area [expr {$core_area - $used}]
+record room [format %.1f $cone_area] [format %.1f $free_area]
+if { $cone_area > $free_area } {
+  record placement no_room
+  error [format "the copied cones (%.0f um2) exceed the free area of the core (%.0f um2)" $cone_area $free_area]
+}
+
 # PLACEMENT
 # New cells start at the mean of the existing cells that their cone meets.
 # Every other cell is LOCKED, so that only new cells move.
@@ -220,12 +259,6 @@ foreach inst $frozen_insts { $inst setDoNotTouch 0 }
 
 # RESULTS
 write_db $out/baseline.odb
-set physical {}
-foreach lib [$db getLibs] {
-  foreach master [$lib getMasters] {
-    if { [sta::find_liberty_cell [$master getName]] eq "NULL" } { lappend physical [$master getName] }
-  }
-}
-write_verilog -remove_cells [lsort -unique $physical] $out/baseline.v
+write_verilog -remove_cells [physical_masters] $out/baseline.v
 record done
 close $result
