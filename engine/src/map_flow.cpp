@@ -154,7 +154,8 @@ class Flow {
   void check_taps();
   bool check_patch_nets();
   int add_buffer(int signal, int64_t x, int64_t y);
-  int timing_cell(int patch, int input, const std::string& master, int64_t x, int64_t y);
+  int relocate_tap(int signal, int64_t x, int64_t y);
+  int timing_cell(int patch, int input, const std::string& master, int64_t x, int64_t y, int gate_class = -1);
   std::string hold_master() const;
   void time_all();
   bool borrow_required(const Scene& scene, const Cell& flop, PinTiming& out) const;
@@ -1233,6 +1234,14 @@ void Flow::check_taps() {
       }
       if (n == 0) continue;
       int64_t root_x = signals_[s].points[0].first, root_y = signals_[s].points[0].second;
+      int local = relocate_tap(s, cx / n, cy / n);
+      if (local >= 0) {
+        added.push_back(local);
+        for (double& cap : list[k].cap) cap = 0.0;
+        list[k].loads = 0;
+        if (!violates(list)) break;
+        continue;
+      }
       int buffer = add_buffer(s, cx / n, cy / n);
       if (buffer < 0) continue;
       added.push_back(buffer);
@@ -1293,8 +1302,8 @@ int64_t Flow::master_width(const std::string& master, int gate_class) const {
 }
 
 // A buffer cell reading `input`, with a fresh output net and no loads yet
-int Flow::timing_cell(int patch, int input, const std::string& master, int64_t x, int64_t y) {
-  int gate_class = library_.buffer();
+int Flow::timing_cell(int patch, int input, const std::string& master, int64_t x, int64_t y, int gate_class) {
+  if (gate_class < 0) gate_class = library_.buffer();
   Cell cell;
   cell.patch = patch;
   cell.gate_class = gate_class;
@@ -1414,6 +1423,89 @@ bool Flow::check_patch_nets() {
 }
 
 // Puts a buffer between `signal` and all of its current loads
+// A tap that loads a distant net too much reads instead a net of the same
+// buffer tree near its loads, through a buffer or an inverter placed there,
+// so the distant driver sees no new load. Returns the new cell, or -1 when
+// no net of the tree is much nearer.
+int Flow::relocate_tap(int signal, int64_t x, int64_t y) {
+  struct Step {
+    int net;
+    bool inverted;
+    int depth;
+  };
+  int start = netlist_.find_net(signals_[signal].net);
+  if (start == no_id || library_.buffer() < 0 || library_.inverter() < 0) return -1;
+  std::set<std::string> moving;
+  for (const Sink& sink : signals_[signal].sinks)
+    if (sink.cell < 0) moving.insert(sink.pin);
+  auto nearest_pin = [&](int net) {
+    int64_t best = std::numeric_limits<int64_t>::max();
+    for (int pin : netlist_.nets[net].pins) {
+      std::string path = netlist_.pin_path(pin);
+      int64_t px, py;
+      if (moving.count(path) || !pin_place(path, px, py)) continue;
+      best = std::min<int64_t>(best, std::llabs(px - x) + std::llabs(py - y));
+    }
+    return best;
+  };
+  auto single_stage = [&](int instance) {
+    const LibertyCell* cell = netlist_.instances[instance].cell;
+    return cell && (cell->kind == CellKind::buffer || cell->kind == CellKind::inverter);
+  };
+  std::vector<Step> queue = {{start, false, 0}};
+  std::set<int> seen = {start};
+  int chosen = no_id;
+  bool chosen_inverted = false;
+  int64_t chosen_distance = nearest_pin(start) / 2;
+  for (size_t k = 0; k < queue.size(); ++k) {
+    Step step = queue[k];
+    if (step.net != start) {
+      const NetRecord* record = net_record(netlist_.nets[step.net].name);
+      bool frozen = record && (record->frozen() || record->kind == NetKind::reset);
+      int64_t distance = frozen || at_limit(netlist_.nets[step.net].name) ? std::numeric_limits<int64_t>::max()
+                                                                           : nearest_pin(step.net);
+      if (distance < chosen_distance) {
+        chosen = step.net;
+        chosen_inverted = step.inverted;
+        chosen_distance = distance;
+      }
+    }
+    if (step.depth >= 6) continue;
+    auto visit = [&](int next, bool flip) {
+      if (next == no_id || seen.count(next) || netlist_.nets[next].constant >= 0) return;
+      seen.insert(next);
+      queue.push_back({next, step.inverted != flip, step.depth + 1});
+    };
+    int driver = netlist_.driver(step.net);
+    if (driver != no_id && netlist_.pins[driver].instance != no_id && single_stage(netlist_.pins[driver].instance)) {
+      int instance = netlist_.pins[driver].instance;
+      bool flip = netlist_.instances[instance].cell->kind == CellKind::inverter;
+      for (int pin : netlist_.instances[instance].pins)
+        if (!netlist_.drives(pin)) visit(netlist_.pins[pin].net, flip);
+    }
+    for (int load : netlist_.loads(step.net)) {
+      int instance = netlist_.pins[load].instance;
+      if (instance == no_id || !single_stage(instance)) continue;
+      bool flip = netlist_.instances[instance].cell->kind == CellKind::inverter;
+      for (int pin : netlist_.instances[instance].pins)
+        if (netlist_.drives(pin)) visit(netlist_.pins[pin].net, flip);
+    }
+  }
+  if (chosen == no_id) return -1;
+
+  signals_[signal].net = netlist_.nets[chosen].name;
+  signals_[signal].attach_pin.clear();
+  int gate_class = chosen_inverted ? library_.inverter() : library_.buffer();
+  std::vector<Sink> loads = signals_[signal].sinks;
+  signals_[signal].sinks.clear();
+  int index = timing_cell(signals_[signal].patch, signal, class_master_[gate_class], x, y, gate_class);
+  int out = cells_[index].output;
+  signals_[out].sinks = loads;
+  for (const Sink& sink : loads)
+    if (sink.cell >= 0) cells_[sink.cell].inputs[sink.input] = out;
+  return index;
+}
+
 int Flow::add_buffer(int signal, int64_t x, int64_t y) {
   if (library_.buffer() < 0) return -1;
   std::vector<Sink> loads = signals_[signal].sinks;
