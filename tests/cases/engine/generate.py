@@ -1668,6 +1668,105 @@ def case_hold_behind():
     return case
 
 
+# CASE 16: ROOT COMPLEMENT FAR FROM ITS NEW LOADS
+RELOCATE_BITS = 12
+RELOCATE_TOGGLES = 4
+
+
+def tap_relocate_ports(design):
+    for name, direction, width in (("clk", "input", 0), ("en_in", "input", 0), ("go", "input", 0),
+                                   ("d", "input", RELOCATE_BITS), ("q", "output", RELOCATE_BITS),
+                                   ("k", "output", RELOCATE_TOGGLES), ("busy", "output", 0), ("idle", "output", 0)):
+        design.port(name, direction, width)
+
+
+def tap_relocate_revised():
+    revised = Design("tap_relocate")
+    tap_relocate_ports(revised)
+    revised.add("en_q$_DFF_P_", "DFFHQNx1", {"CLK": "clk", "D": "en_in", "QN": "en_qn"})
+    revised.add("_600_", "INVx1", {"A": "en_qn", "Y": "_en_"})
+    for i in range(RELOCATE_BITS):
+        revised.add("_5%02d_" % i, "AND2x2", {"A": "d[%d]" % i, "B": "en_qn", "Y": "_n%02d_" % i})
+        revised.add("hold_q[%d]$_DFF_P_" % i, "DFFHQNx1", {"CLK": "clk", "D": "_n%02d_" % i, "QN": "hold_qn[%d]" % i})
+        revised.add("_7%02d_" % i, "INVx1", {"A": "hold_qn[%d]" % i, "Y": "q[%d]" % i})
+    for j in range(RELOCATE_TOGGLES):
+        revised.add("_8%02d_" % j, "XNOR2x1", {"A": "k_qn[%d]" % j, "B": "_en_", "Y": "_kn%02d_" % j})
+        revised.add("k_q[%d]$_DFF_P_" % j, "DFFHQNx1", {"CLK": "clk", "D": "_kn%02d_" % j, "QN": "k_qn[%d]" % j})
+        revised.add("_9%02d_" % j, "INVx1", {"A": "k_qn[%d]" % j, "Y": "k[%d]" % j})
+    revised.add("_610_", "AND2x2", {"A": "go", "B": "_en_", "Y": "_busy_next_"})
+    revised.add("busy_q$_DFF_P_", "DFFHQNx1", {"CLK": "clk", "D": "_busy_next_", "QN": "busy_qn"})
+    revised.add("_611_", "INVx1", {"A": "busy_qn", "Y": "busy"})
+    revised.add("_613_", "INVx1", {"A": "go", "Y": "_go_n_"})
+    revised.add("_612_", "NOR2x1", {"A": "_en_", "B": "_go_n_", "Y": "_idle_next_"})
+    revised.add("idle_q$_DFF_P_", "DFFHQNx1", {"CLK": "clk", "D": "_idle_next_", "QN": "idle_qn"})
+    revised.add("_614_", "INVx1", {"A": "idle_qn", "Y": "idle"})
+    return revised
+
+
+def case_tap_relocate(name, leaf_near_bank):
+    block = Design("tap_relocate")
+    tap_relocate_ports(block)
+    block.add("clkbuf_0_clk", "BUFx4", {"A": "clk", "Y": "clknet_0_clk"})
+    for leaf in range(2):
+        block.add("clkbuf_1_%d__f_clk" % leaf, "BUFx4", {"A": "clknet_0_clk", "Y": "clknet_1_%d__leaf_clk" % leaf})
+
+    # root of the enable tree
+    root = ["en_q$_DFF_P_", "_en_inv_", "_en_n_inv_", "_50_", "busy_q$_DFF_P_", "_51_",
+            "_52_", "idle_q$_DFF_P_", "_53_"]
+    block.add("en_q$_DFF_P_", "DFFHQNx1", {"CLK": "clknet_1_0__leaf_clk", "D": "en_in", "QN": "en_qn"})
+    block.add("_en_inv_", "INVx2", {"A": "en_qn", "Y": "en"})
+    block.add("_en_n_inv_", "INVx2", {"A": "en", "Y": "en_n"})
+    block.add("_50_", "AND2x2", {"A": "en", "B": "go", "Y": "_busy_next_"})
+    block.add("busy_q$_DFF_P_", "DFFHQNx1", {"CLK": "clknet_1_0__leaf_clk", "D": "_busy_next_", "QN": "busy_qn"})
+    block.add("_51_", "INVx1", {"A": "busy_qn", "Y": "busy"})
+    block.add("_52_", "AND2x2", {"A": "en_n", "B": "go", "Y": "_idle_next_"})
+    block.add("idle_q$_DFF_P_", "DFFHQNx1", {"CLK": "clknet_1_0__leaf_clk", "D": "_idle_next_", "QN": "idle_qn"})
+    block.add("_53_", "INVx1", {"A": "idle_qn", "Y": "idle"})
+
+    # leaf branch with toggle bits that keep en
+    leaf = ["en_leaf_buf"]
+    block.add("en_leaf_buf", "BUFx4", {"A": "en", "Y": "en_leaf"})
+    for j in range(RELOCATE_TOGGLES):
+        block.add("_k%02d_" % j, "XOR2x1", {"A": "en_leaf", "B": "k[%d]" % j, "Y": "_kn%02d_" % j})
+        block.add("k_q[%d]$_DFF_P_" % j, "DFFHQNx1", {"CLK": "clknet_1_1__leaf_clk", "D": "_kn%02d_" % j,
+                                                     "QN": "k_qn[%d]" % j})
+        block.add("_kq%02d_" % j, "INVx1", {"A": "k_qn[%d]" % j, "Y": "k[%d]" % j})
+        leaf += ["_k%02d_" % j, "k_q[%d]$_DFF_P_" % j, "_kq%02d_" % j]
+
+    # bank of gated registers on the leaf branch
+    bank = []
+    for i in range(RELOCATE_BITS):
+        block.add("_2%02d_" % i, "AND2x2", {"A": "en_leaf", "B": "d[%d]" % i, "Y": "_n%02d_" % i})
+        block.add("hold_q[%d]$_DFF_P_" % i, "DFFHQNx1", {"CLK": "clknet_1_1__leaf_clk", "D": "_n%02d_" % i,
+                                                        "QN": "hold_qn[%d]" % i})
+        block.add("_4%02d_" % i, "INVx1", {"A": "hold_qn[%d]" % i, "Y": "q[%d]" % i})
+        bank += ["_2%02d_" % i, "hold_q[%d]$_DFF_P_" % i, "_4%02d_" % i]
+    groups = [spare_group(block, prefix, "clknet_1_%d__leaf_clk" % index, SPARE_KINDS)
+              for index, prefix in enumerate(("spare_0", "spare_1"))]
+
+    # The root sits in the lower left corner and the bank in the upper right.
+    # The leaf branch sits beside the bank, or beside the root when the tree
+    # has no net near the bank.
+    floor = Floor(rows=80, sites=500)
+    floor.pack(block, ["clkbuf_0_clk", "clkbuf_1_0__f_clk"] + root, 0, 3, last_site=120)
+    floor.pack(block, [groups[0][0]] + groups[0][1], 5, 6, last_site=120)
+    if leaf_near_bank:
+        floor.pack(block, leaf, 66, 67, first_site=380)
+    else:
+        floor.pack(block, leaf, 8, 9, last_site=120)
+    floor.pack(block, ["clkbuf_1_1__f_clk"] + bank, 70, 77, first_site=380)
+    floor.pack(block, [groups[1][0]] + groups[1][1], 62, 63, first_site=380)
+    case = Case(name, block, floor)
+    case.spares = {s for _, spares in groups for s in spares}
+    case.clock_ports = ["clk"]
+
+    # Room for a buffer at the bank on the long wire, and not for the twelve
+    # bank pins on it.
+    case.cap_room = {"en_qn": 9.5, "en_n": 9.5}
+    case.revised["revised.v"] = tap_relocate_revised()
+    return case
+
+
 # CASE 15: NETLIST PAIRS FOR THE COMPARE COMMAND
 class NetlistCase:
     def __init__(self, name):
@@ -1740,6 +1839,8 @@ CASES = {
     "rewire_enable": case_rewire_enable,
     "tap_total": case_tap_total,
     "hold_behind": case_hold_behind,
+    "tap_relocate": lambda: case_tap_relocate("tap_relocate", leaf_near_bank=True),
+    "tap_relocate_far": lambda: case_tap_relocate("tap_relocate_far", leaf_near_bank=False),
     "compare": case_compare,
 }
 

@@ -25,6 +25,8 @@ the header template carries the checksum of `netlist.v`.
 | `rewire_enable` | 24-bit hold register on AO22 cells fed by twelve leaves each of an `en` and an `en_n` buffer tree, every `en` leaf also driving a toggle bit, and `en_qn` (the complement) driving other logic | enable sense inverted, toggle bits kept | 24 targets, no cell taken, added or reclaimed, every moved pin connected once to a net the block already drives |
 | `tap_total` | net `sel` with 3 fF of room under its capacitance limit, no copy or complement of it in the block | four registers each take `sel XOR x` (`revised.v`), or only one does (`revised_one.v`) | four patches, at least one buffer on `sel` and its estimated load within the limit; no buffer for the single change |
 | `hold_behind` | port `y` behind its output buffer `output1` | `y` takes `a XNOR b` | the patch moves `output1/A`; a failing hold measured at `y` adds a timing cell, a passing one leaves the list unchanged |
+| `tap_relocate` | enable `en` from a register in the lower left corner, with its complements `en_qn` and `en_n` beside it, and a leaf buffer in the upper right whose net `en_leaf` gates a 12-bit bank and four toggle bits. `en_qn` and `en_n` have 9.5 fF of room under their capacitance limit | the bank takes `d AND NOT en`, the toggle bits keep `en` | the bank pins move onto one inverter that reads `en_leaf` and sits at the bank, and `en_qn`, `en` and `en_n` get no new load |
+| `tap_relocate_far` | as `tap_relocate`, with the leaf buffer and toggle bits beside the root | as `tap_relocate` | the bank pins move onto one buffer fed from the root complement net that the patch search chose |
 
 The refused revisions of `base` are `revised_syntax.v`, `revised_cell.v`
 (a cell of another threshold voltage), `revised_retime.v`, `revised_fsm.v`
