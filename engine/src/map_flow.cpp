@@ -44,6 +44,11 @@ std::map<std::string, std::vector<MeasuredSlack>> read_measured(const std::strin
 
 namespace {
 
+// The estimate takes the driver's output slew alone, while signoff sees the
+// slew at far sinks after the wire; a full-size enable net estimated within
+// its 320 ps limit measured 351 ps at its sinks.
+constexpr double kSlewMargin = 0.8;
+
 const double kInfinity = std::numeric_limits<double>::infinity();
 
 // WORKING MODEL
@@ -1194,7 +1199,7 @@ void Flow::check_taps() {
           const LibertyPin* pin = lib->pin(out_pin);
           if (pin && pin->max_transition > 0) max_slew = pin->max_transition;
         }
-        if (!std::isnan(max_slew) && slew > max_slew) return true;
+        if (!std::isnan(max_slew) && slew > kSlewMargin * max_slew) return true;
         double extra = worst_arc_delay(*lib, out_pin, input_slew, cap) -
                        worst_arc_delay(*lib, out_pin, input_slew, limits.load_cap);
         if (scene.corner == snapshot_.header.setup_corner && extra > 0.5) {
@@ -1374,7 +1379,7 @@ bool Flow::check_patch_nets() {
       if (max_fanout > 0 && sinks > max_fanout) need = std::max(need, int(std::ceil(sinks / max_fanout)));
       if (out->max_capacitance > 0 && cap > out->max_capacitance)
         need = std::max(need, int(std::ceil(cap / out->max_capacitance)));
-      if (max_transition > 0 && worst_output_slew(*lib, driver.output_pin, 30.0, cap) > max_transition)
+      if (max_transition > 0 && worst_output_slew(*lib, driver.output_pin, 30.0, cap) > kSlewMargin * max_transition)
         need = std::max(need, 2);
       groups = std::max(groups, std::min(need, sinks));
     }
