@@ -55,31 +55,31 @@ Figures below name the run that made them. Runs are recorded in runs/.
 | full FFT start: 43,410 cells after synthesis, 51,796 placed without fill, decap and taps, 12 fakeram7_256x32, 904 spares (1.92%, 64 of them flops), clocks of 1450 ps and 2230 ps | routed; signoff layout and logic pass, timing passes but for one endpoint 0.5 ps short at SS in the func mode; utilisation 59.7% | runs/fft-block/README.md (build folder fft-full-d9f0afadf2da, flow files of commit 23a29ca, 83 minutes on 6 threads) |
 | noise band of the full start, three reroutes | measured: at most 2.3 ps (hold WNS, io mode, SS) | runs/fft-block/README.md, runs/fft-block/band.tsv |
 | reduced FFT through the flow | signoff timing, layout and logic pass at 820 ps and 1260 ps | runs/fft-block/README.md (fft-reduced-18dca4502bcc) |
-| baseline counts of the ten FFT changes | counted and proved equal for five changes (82 to 4,488 cells); delay_bank_swap's (4,714) is not proved equal, conjugate_output's did not fit, and three were stopped or unfinished | runs/fft-drop1/summary.md |
-| engine: readers, AIG, SAT, pairing with induction for merged, duplicated and inverted classes, net equivalence, patch, mapping, MCF routing, timing estimate, change list and report | built; 30 unit and acceptance tests pass | `make engine-test` |
-| Tcl layer: export, apply (scratch-session routing with held wires as drawn, trimmed nets rerouted when their stub breaks a rule), run with the remap round applied to the start, clock-wire check, replay | built; 16 tests pass on the gcd test bed | `make tcl-test`, `make tcl-unit` |
-| judging: signoff configuration of a patched layout, comparison against the noise band, ideal-model excuse of endpoints, baseline script | built; 29 judge tests pass | `make judge-test`, runs/judge-bed.md, runs/judge-ideal.md |
+| baseline counts of the ten FFT changes | counted and proved equal for nine (82 to 35,270 cells). Key points and proof come from `eco_engine compare`; fifo_almost_full's and twiddle_enable_polarity's counts are their cones alone, since placement and repair did not finish in 1800 s. delay_bank_swap's baseline was not run again (the first pass's 4,714 was not proved equal) | runs/fft-drop1/README.md, summary.md |
+| engine: readers, AIG, SAT, pairing with induction for merged, duplicated and inverted classes, net equivalence, patch, mapping, MCF routing, timing estimate, change list and report, `compare` for the baseline | built; 35 unit and acceptance tests pass | `make engine-test` |
+| Tcl layer: export, apply (scratch-session routing with held wires as drawn, trimmed nets rerouted when their stub breaks a rule, checks around lost pins merged into few windows), run with the remap round applied to the start, clock-wire check, replay | built; 16 tests pass on the gcd test bed, 44 unit checks | `make tcl-test`, `make tcl-unit` |
+| judging: signoff configuration of a patched layout, comparison against the noise band, ideal-model excuse of endpoints, baseline script | built; 44 judge tests pass | `make judge-test`, runs/judge-bed.md, runs/judge-ideal.md |
 | two FFT changes end to end on the reduced block (twiddle_saturation, frame_valid_off_by_one) | every bar passes (62 of 62 each); patches of 17 and 5 cells against baselines of 59 and 61. The reduced flow rebuilds its start byte for byte (CI's 6_final.odb equals the local one), so its noise band, measured once (at most 3.2 ps), is committed under the start's checksum in tests/cases/fft/bands/ | `make eco SIZE=reduced` on commit 0009a35 with the committed band |
-| the ten FFT changes end to end at full size | run on all ten: channel_tag_order (0 cells) and reorder_address_swap (7) pass every bar, twiddle_saturation and frame_valid_off_by_one every bar but one TT hold WNS, first_stage_halving (0 cells) every bar but the cell bar; the other five fail their timing or did not finish (round_half_even, twiddle_enable_polarity and fifo_almost_full were stopped in their remap rounds, delay_bank_swap in its engine); cell bar met by 4 of 10 | runs/fft-drop1/README.md, summary.md |
+| the ten FFT changes end to end at full size | second pass on nine: channel_tag_order, first_stage_halving, reorder_address_swap, fifo_almost_full and twiddle_enable_polarity pass every bar; twiddle_saturation and frame_valid_off_by_one miss only a TT hold WNS whose band is 0.0 ps; round_half_even and conjugate_output miss setup; delay_bank_swap was not run again. The cell bar is met by 9 of 10 | runs/fft-drop1/README.md, summary.md (commits 1925ba6 to f663306) |
 | planted faults (engine, Tcl layer, FFT constraints) | all three caught (8 of 8 runner checks) | tests/faults/table.tsv, runs/faults.md |
-| CI | every step passes, the two reduced ECOs included, with no listed miss; 1,450 s of wall time | `.ci/run` on a clean clone of commit ad8f919 (later commits change only documents and records) |
+| CI | every step passes, the two reduced ECOs included, with no listed miss; 1,097 s of wall time | `.ci/run` on a clean clone of commit f663306, with an empty HOME (later commits change only documents and records) |
 
 ## Known issues
 
 Missed targets and parts not built:
 
-1. The first drop at full size misses its bars. Two ECOs pass every bar
-   (channel_tag_order, reorder_address_swap), and the cell bar is met by 4 of
-   10 against 8. round_half_even (12 SRAM inputs missed setup by up to
-   124 ps after its first apply) and twiddle_enable_polarity (3,226 failing
-   endpoints, WNS -1319 ps, after its first apply) were stopped in their
-   remap rounds. fifo_almost_full (173 cells, 4,148
-   targets) left 685 failing setup endpoints after its first
-   apply and was stopped. conjugate_output fails timing on `out_im` (WNS
-   -436 ps), slew at 24 pins and one M2 short. delay_bank_swap kept the
-   engine busy 58 minutes without a result. Every run and its cause is in
-   runs/fft-drop1/README.md. The combined ECO and the second drop were not
-   run.
+1. The first drop at full size misses its bars, though the cell bar is met
+   by 9 of 10. Five ECOs pass every bar (channel_tag_order,
+   first_stage_halving, reorder_address_swap, fifo_almost_full,
+   twiddle_enable_polarity). twiddle_saturation and frame_valid_off_by_one miss
+   only the TT hold WNS of item 4. round_half_even misses setup at 7 SRAM
+   data inputs (WNS -123 ps), where the revised rounding reads a slow net
+   with 15 loads, and conjugate_output misses setup on `out_im` (WNS
+   -579 ps), where the negation is a ripple chain copied from the revision;
+   the remap round only replaces and resizes cells, so it cannot close
+   either. delay_bank_swap was not run again (item 10). The combined ECO and
+   the second drop were not run. Every run and its cause is in
+   runs/fft-drop1/README.md.
 2. The full FFT start misses setup by 0.5 ps on one endpoint at SS in the func
    mode (`u_core.g_stage[1].g_twiddle.u_twiddle.acc_im[31]`), since its core
    clock sits at the limit found for it (1450 ps). It is listed in
@@ -89,9 +89,11 @@ Missed targets and parts not built:
    against about 65%. Raising it needs a new start, a new noise band and new
    runs of every ECO.
 4. The noise band of a func-mode hold WNS at TT is 0.0 ps, because none of
-   the three reroutes moved it. Patches that route near the core reset tree
-   move it by 0.007 ps (twiddle_saturation) and 0.1 ps
-   (frame_valid_off_by_one), which fails the WNS bar there.
+   the three reroutes moved it. twiddle_saturation, frame_valid_off_by_one
+   and round_half_even move it by 0.007 ps, 0.1 ps and 0.9 ps, which fails
+   the WNS bar there. In frame_valid_off_by_one the worst path has no patch
+   cell or net on it and its clock wires equal the start's, yet its launch
+   clock arrives 0.1 ps earlier; the cause was not traced further.
 5. The reduced FFT synthesises to 7,266 cells against the planned 5,000, and
    its detailed route is most of CI's time.
 6. CI judges WNS and TNS of its two ECOs against a band committed under the
@@ -99,27 +101,31 @@ Missed targets and parts not built:
    (checked once, on commit 0009a35). A flow change that moves the start
    leaves CI without a band, and both ECO steps then fail until the band is
    measured again (`flow/scripts/fft_noise.sh reduced`, 39 minutes).
-7. CI's wall time is 1,450 s against its twenty-minute aim (commit ad8f919,
-   partly beside two full-size ECOs). The reduced flow took 968 s of it, the planted
-   faults 478 s and each reduced ECO about 420 s. On a busier machine
-   (commit 0009a35, up to five full-size ECOs beside it) it took 2,728 s.
+7. CI's wall time depends on the load beside it: 1,097 s on a clean clone of
+   commit f663306 with one full-size ECO running, and 1,213 s and 1,456 s on
+   commits c973ff5 and fe9a6df with three to six. The reduced flow takes 675
+   to 922 s of it and the planted faults 420 to 529 s, so the twenty-minute
+   aim holds only on a quiet machine.
 8. The Viterbi block is 11,822 cells after synthesis against about 22,000.
    The arithmetic is in its chapter. The block and its changes are frozen, so
    the size stays. Its flow has not been run, so it has no placement picture.
-9. The baseline lists the key points that a name-paired Yosys check finds
-   different between the start's netlist and the revision's, both from the
-   flow's synthesis. Where the two syntheses name the registers of a delay
-   shift chain differently, it finds far more than the stock check of the
-   change itself (first_stage_halving 2,575 against 117, conjugate_output
-   2,528 against 17), and its count is then too high. conjugate_output's
-   baseline also did not fit: detailed placement failed on 12,025 copied
-   cells. The baseline's repair is confined to the copied cells and the nets
-   that the copy made.
-10. Patches for changes deep in the fan-in are large. On the Viterbi netlists
-    (no routing) four of the ten changes gave 553 to 6,608 cells. On the FFT
-    the inverted twiddle enable gave 152 cells where the review case expects
-    two, and the engine ran 58 minutes on delay_bank_swap (452 differing key
-    points, 316 of them SRAM pins) without a result before it was stopped.
+9. The baseline takes its key points and its proof from the engine's own
+   `compare`, since a name-paired Yosys check flagged every register of a
+   merged class that two syntheses name differently (first_stage_halving
+   2,575 key points against 96). It is therefore not a stock check. The
+   cones of fifo_almost_full (35,270 cells) and twiddle_enable_polarity
+   (19,391) did not finish placement and repair in the 1800 s that the drop
+   gave them, so their counts are the cones alone, a lower bound. The
+   baseline's repair is confined to the copied cells and the nets that the
+   copy made, and it stops early (RSZ-3006) where a copied net reaches an
+   SRAM pin, so several repair counts are lower bounds too.
+10. Patches for changes deep in the fan-in are large. On the Viterbi
+    netlists (no routing) four of the ten changes gave 553 to 6,608 cells.
+    delay_bank_swap swaps the roles of two identical SRAM banks; the engine
+    pairs macros by name, so 452 key points differ, its search ends in
+    copies priced at thousands of cells, and its mapping ran 25 minutes
+    without a result before it was stopped. Pairing macros by function would
+    show the revision equal to the start under a bank swap.
 11. Register pairing proves by induction only classes with more than one
     register on a side or members of opposite phase. One-to-one pairs found
     by signatures get no base case, a synchronous reset counts as no reset,
@@ -144,14 +150,18 @@ Missed targets and parts not built:
     instance at its load, free buffer trees on high fanout), checked only
     against signoff on two layouts of one change (runs/judge-ideal.md).
 17. apply at full size is slow and large on a loaded machine. A patch that
-    spans the die routes over a window of most of the die: 20 to 45 minutes
-    for 200 to 340 nets (142 minutes for fifo_almost_full's 333), with route
-    processes of 6 to 14 GB. The check of the whole spliced window took 18 to
-    29 GB, so apply now checks only around the pins that trimmed nets lost,
-    but it makes one checker call for each, which took most of an hour with
-    hundreds of them (twiddle_enable_polarity).
+    spans the die routes over a window of most of the die. One apply took 6
+    to 62 minutes in the drop's second pass, with route processes of up to
+    16 GB (round_half_even).
 18. signoff's rtl check cannot judge the reduced FFT, because the design file
     carries no top-level parameters; it is a `tool:` row in signoff/pending,
     and equiv of the final netlist against the reduced synthesis stands in.
+19. The tap checks estimate slew at the driver's output alone, so they hold
+    it to 80% of the limit. A tap is moved to a nearer net of the same
+    buffer tree by the distance to that net's nearest pin, so a root net
+    whose wire passes near the loads could still take the load. Separate
+    patches that tap one net each get their own buffer where one shared
+    buffer would do, and in a test variant four buffers still left the net
+    over its capacitance limit by the estimate of the test.
 
 Known misses in CI would be listed, with their reasons, in tests/known_misses.tsv, which is empty now.

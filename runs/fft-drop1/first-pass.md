@@ -1,15 +1,18 @@
-# FFT first drop at full size
+# FFT first drop at full size, first pass
 
-The ten changes of the first drop ran through `scripts/eco/block_eco` on the
-full FFT start `fft-full-d9f0afadf2da` (1450 ps core clock, flow files of
-commit 23a29ca), whose noise band is at most 2.3 ps (runs/fft-block). Each
-ECO synthesises the patched RTL with the block's settings, exports the start,
-runs the engine and apply with its remap round, applies the final list once
-more in a fresh process for the replay bar, runs the baseline beside it, and
-is judged by signoff in its own process against the start. The table
-(`summary.md`, written by `scripts/eco/drop_summary`) gives every bar.
+This is the record of the first pass over the drop, with the engine and
+baseline of commits d5f06c2 to 0009a35. The second pass, in README.md beside
+this file, replaces its verdicts. The ten changes of the first drop ran
+through `scripts/eco/block_eco` on the full FFT start `fft-full-d9f0afadf2da`
+(1450 ps core clock, flow files of commit 23a29ca), whose noise band is at
+most 2.3 ps (runs/fft-block). Each ECO synthesises the patched RTL with the
+block's settings, exports the start, runs the engine and apply with its remap
+round, applies the final list once more in a fresh process for the replay bar,
+runs the baseline beside it, and is judged by signoff in its own process
+against the start. The table (`summary.md`, written by
+`scripts/eco/drop_summary`) gives every bar.
 
-Verdicts at the end of the session (`summary.md` has every miss and the run times):
+Verdicts at the end of the first pass (its summary table was replaced by the second pass's):
 
 | change | verdict | equal | endpoints | WNS, TNS | DRC, routing | electrical | placement, frozen | clock wires | change list | replay | steps | cells / baseline | commit | run |
 |---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
