@@ -68,20 +68,20 @@ Figures below name the run that made them. Runs are recorded in runs/.
 
 Missed targets and parts not built:
 
-1. The first drop at full size misses its bars, though the cell bar is met
-   by 9 of 10. Five ECOs pass every bar (channel_tag_order,
-   first_stage_halving, reorder_address_swap, fifo_almost_full,
-   twiddle_enable_polarity). twiddle_saturation and frame_valid_off_by_one miss
-   only the TT hold WNS of item 4. round_half_even misses setup at 7 SRAM
-   data inputs (WNS -123 ps), where the revised rounding reads a slow net
-   with 15 loads, and conjugate_output misses setup on `out_im` (WNS
-   -579 ps), where the negation is a ripple chain copied from the revision.
-   The patch search ranks suppliers by cell count and uses arrival only to
-   choose among equal nets, so round_half_even's patch reads a late block
-   net through one inverter rather than a copy, and the remap round only
-   replaces and resizes cells, so it cannot close either. delay_bank_swap was not run again (item 10). The combined ECO and
-   the second drop were not run. Every run and its cause is in
-   runs/fft-drop1/README.md.
+1. The first drop at full size misses its bars, though the cell bar is met by
+   9 of 10. Five ECOs pass every bar (channel_tag_order, first_stage_halving,
+   reorder_address_swap, fifo_almost_full, twiddle_enable_polarity).
+   twiddle_saturation and frame_valid_off_by_one miss only the TT hold WNS of
+   item 4. round_half_even misses setup at 7 SRAM data inputs (WNS -123 ps),
+   where the revised rounding reads a slow net with 15 loads, and
+   conjugate_output misses setup on `out_im` (WNS -579 ps), where the
+   negation is a ripple chain copied from the revision. The patch search
+   ranks suppliers by cell count and uses arrival only to choose among equal
+   nets, so round_half_even's patch reads a late block net through one
+   inverter rather than a copy, and the remap round only replaces and resizes
+   cells, so it cannot close either. delay_bank_swap was not run again (item
+   10). The combined ECO and the second drop were not run. Every run and its
+   cause is in runs/fft-drop1/README.md.
 2. The full FFT start misses setup by 0.5 ps on one endpoint at SS in the func
    mode (`u_core.g_stage[1].g_twiddle.u_twiddle.acc_im[31]`), since its core
    clock sits at the limit found for it (1450 ps). It is listed in
