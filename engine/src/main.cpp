@@ -280,6 +280,18 @@ int run_patch(const Arguments& arguments) {
       }
     }
   }
+  for (const Scene& scene : snapshot.scenes) {
+    if (scene.corner != snapshot.header.setup_corner) continue;
+    for (size_t id = 0; id < scene.pins.size() && id < snapshot.pin_names.size(); ++id) {
+      const PinTiming& pin = scene.pins[id];
+      for (int rf = 0; rf < 2; ++rf) {
+        if (std::isnan(pin.max_required[rf]) || std::isnan(pin.max_arrival[rf])) continue;
+        double slack = pin.max_required[rf] - pin.max_arrival[rf];
+        auto [entry, inserted] = logic.pin_slack.emplace(snapshot.pin_names[id], slack);
+        if (!inserted) entry->second = std::min(entry->second, slack);
+      }
+    }
+  }
   // Spares are dont-touch in the database only to keep the flow's repair off them.
   for (const InstanceRecord& instance : snapshot.physical.instances)
     if (instance.has(kDontTouchInstance) && !instance.has(kSpare)) logic.dont_touch_instances.push_back(instance.name);

@@ -552,6 +552,7 @@ class Search {
                 std::vector<int>* reads = nullptr);
   int usable_equivalent(int revised_net, const std::vector<uint8_t>& affected, bool& complement) const;
   std::vector<Point> points_of(int net);
+  bool is_late(const Point& point, int net, bool complement) const;
   bool matches(const uint64_t* signal, const std::vector<uint64_t>& value, const std::vector<uint64_t>& care,
                bool& complement) const;
 };
@@ -846,6 +847,25 @@ bool Search::requirement(const Point& point, Requirement& out) {
   return true;
 }
 
+bool Search::is_late(const Point& point, int net, bool complement) const {
+  const auto& arrival = s_.options.net_arrival;
+  const auto& slack = s_.options.pin_slack;
+  if (arrival.empty() || slack.empty()) return false;
+  const Netlist& netlist = circuit_.netlist;
+  auto now = arrival.find(netlist.nets[point.net].name);
+  auto then = arrival.find(netlist.nets[net].name);
+  if (now == arrival.end() || then == arrival.end()) return false;
+  double room = std::numeric_limits<double>::infinity();
+  for (int pin : point.sinks) {
+    auto found = slack.find(netlist.pin_path(pin));
+    if (found != slack.end()) room = std::min(room, found->second);
+  }
+  if (!std::isfinite(room)) return false;
+  // an inverter on the way costs about one gate
+  double later = then->second + (complement ? 15.0 : 0.0) - now->second;
+  return later > room - 5.0;
+}
+
 bool Search::matches(const uint64_t* signal, const std::vector<uint64_t>& value, const std::vector<uint64_t>& care,
                      bool& complement) const {
   bool same = true;
@@ -1015,6 +1035,12 @@ void Search::single_options(const Point& point, const Requirement& requirement, 
       if (best_net != no_id && !best_complement) break;
     }
   }
+  // A supplier that arrives later than the sinks can take waits behind a copy
+  int late_net = no_id;
+  if (best_net != no_id && is_late(point, best_net, best_complement)) {
+    late_net = best_net;
+    best_net = no_id;
+  }
   if (best_net != no_id) {
     Option option;
     option.points = {point};
@@ -1074,6 +1100,20 @@ void Search::single_options(const Point& point, const Requirement& requirement, 
     option.cone = requirement.cone;
     out.push_back(option);
   }
+  if (late_net != no_id && best_revised == no_id) {
+    Option option;
+    option.points = {point};
+    option.kind = SupplierKind::block_net;
+    option.suppliers = {late_net};
+    option.complement = {static_cast<uint8_t>(best_complement)};
+    option.cells = best_complement ? 1 : 0;
+    option.pins = pins;
+    option.fixed = requirement.fixed;
+    option.keys = requirement.keys;
+    option.cone = requirement.cone;
+    out.push_back(option);
+  }
+  if (late_net != no_id) return;
   if (best_cost >= 0 && best_cost <= 1) return;
 
   // One gate of two nets near the point

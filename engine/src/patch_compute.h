@@ -31,6 +31,10 @@ struct LogicOptions {
   // Latest setup arrival at each block net's driver, ps. Of several block nets
   // with the needed function, the patch reads the one that arrives first.
   std::unordered_map<std::string, double> net_arrival;
+  // Setup slack at each pin, ps. A block net that would arrive later than a
+  // point's sinks can take is not used as that point's supplier while a
+  // copy of the revised logic can stand in.
+  std::unordered_map<std::string, double> pin_slack;
   std::ostream* log = nullptr;
 };
 
