@@ -324,6 +324,8 @@ class Case:
         self.revised = OrderedDict()
         self.hold_chain_delay = {}
         self.records = []
+        self.multicycle = {}
+        self.dont_touch = set()
 
     # NET CLASSES
     def classify(self):
@@ -468,7 +470,8 @@ class Case:
             if cell in SEQUENTIAL:
                 if pin == "D":
                     ca = clock_arrival(pins["CLK"])
-                    return PERIOD + ca[1] - setup, ca[0] + hold
+                    cycles = self.multicycle.get(inst, 1)
+                    return cycles * PERIOD + ca[1] - setup, ca[0] + hold
                 return None, None
             if cell in MACROS:
                 if pin == "clk":
@@ -738,7 +741,8 @@ class Case:
         lines = ["celje-eco-nets 1", "# " + STAMP]
         for net in sorted(set(drivers) | set(sinks)):
             kind = "clock" if net in clock else "reset" if net in reset else "signal"
-            flags = "clock_control" if net in control else "-"
+            flags = ",".join(flag for flag, on in (("dont_touch", net in self.dont_touch),
+                                                   ("clock_control", net in control)) if on) or "-"
             lines.append("net %s %s %s %d" % (net, kind, flags,
                                               self.wirelength(net, positions, ports, drivers, sinks)))
         lines.append("net VDD power special 0")
@@ -1767,6 +1771,110 @@ def case_tap_relocate(name, leaf_near_bank):
     return case
 
 
+# CASE 17: LATE BLOCK NET WITH THE NEEDED FUNCTION
+LATE_CHAIN = 4
+LATE_HOLD = 4
+
+
+def late_supplier_ports(design):
+    for name in ("clk", "a", "b", "c", "d", "e"):
+        design.port(name, "input")
+    for name in ("t_out", "u_out", "v_out"):
+        design.port(name, "output")
+
+
+def late_mux(design, a, b, first):
+    # c ? a XOR b : d, with no net of a XOR b on the way
+    design.add("_%d_" % first, "AND2x2", {"A": a, "B": "c_qn", "Y": "_ac_"})
+    design.add("_%d_" % (first + 1), "INVx1", {"A": "c_qn", "Y": "_cn_"})
+    design.add("_%d_" % (first + 2), "AO22x1", {"A1": b, "A2": "c_qn", "B1": "_cn_", "B2": "d_qn", "Y": "_bd_"})
+    design.add("_%d_" % (first + 3), "XOR2x1", {"A": "_ac_", "B": "_bd_", "Y": "late_n"})
+
+
+def late_supplier_revised(mux):
+    revised = Design("late_supplier")
+    late_supplier_ports(revised)
+    for name in ("a", "b", "c", "d", "e"):
+        revised.add("%s_q$_DFF_P_" % name, "DFFHQNx1", {"CLK": "clk", "D": name, "QN": "%s_qn" % name})
+    revised.add("_50_", "XOR2x1", {"A": "a_qn", "B": "b_qn", "Y": "_ab_"})
+    revised.add("_51_", "AND2x2", {"A": "_ab_", "B": "c_qn", "Y": "_f_"})
+    if mux:
+        # t_q takes (c AND (a XOR b)) OR (NOT c AND d AND e) without reading late_n
+        late_mux(revised, "a_qn", "b_qn", 53)
+        revised.add("_57_", "AND2x2", {"A": "d_qn", "B": "e_qn", "Y": "_d_and_e_"})
+        revised.add("_58_", "AND2x2", {"A": "_d_and_e_", "B": "_cn_", "Y": "_h_"})
+        revised.add("_59_", "OR2x2", {"A": "_f_", "B": "_h_", "Y": "_t_next_"})
+        revised.add("t_q$_DFF_P_", "DFFHQNx1", {"CLK": "clk", "D": "_t_next_", "QN": "t_qn"})
+        revised.add("u_q$_DFF_P_", "DFFHQNx1", {"CLK": "clk", "D": "late_n", "QN": "u_qn"})
+    else:
+        revised.add("t_q$_DFF_P_", "DFFHQNx1", {"CLK": "clk", "D": "_f_", "QN": "t_qn"})
+        revised.add("u_q$_DFF_P_", "DFFHQNx1", {"CLK": "clk", "D": "_f_", "QN": "u_qn"})
+    revised.add("_52_", "OR2x2", {"A": "d_qn", "B": "e_qn", "Y": "_v_next_"})
+    revised.add("v_q$_DFF_P_", "DFFHQNx1", {"CLK": "clk", "D": "_v_next_", "QN": "v_qn"})
+    for index, name in enumerate(("t", "u", "v")):
+        revised.add("_6%d_" % index, "INVx1", {"A": "%s_qn" % name, "Y": "%s_out" % name})
+    return revised
+
+
+def case_late_supplier(name, two_cycle=False, frozen_input=False, mux=False):
+    block = Design("late_supplier")
+    late_supplier_ports(block)
+    block.add("clkbuf_0_clk", "BUFx4", {"A": "clk", "Y": "clknet_0_clk"})
+    for register in ("a", "b", "c", "d", "e"):
+        block.add("%s_q$_DFF_P_" % register, "DFFHQNx1", {"CLK": "clknet_0_clk", "D": register,
+                                                        "QN": "%s_qn" % register})
+
+    # late_n behind four delay cells on a and on b
+    late_a = delay_chain(block, 1, "a_qn", LATE_CHAIN)
+    late_b = delay_chain(block, 1 + LATE_CHAIN, "b_qn", LATE_CHAIN)
+    if mux:
+        late_mux(block, late_a, late_b, 20)
+    else:
+        block.add("_20_", "XOR2x1", {"A": late_a, "B": late_b, "Y": "_late_ab_"})
+        block.add("_21_", "AND2x2", {"A": "_late_ab_", "B": "c_qn", "Y": "late_n"})
+    block.add("u_q$_DFF_P_", "DFFHQNx1", {"CLK": "clknet_0_clk", "D": "late_n", "QN": "u_qn"})
+
+    # t_q sits behind a hold chain, so the chain input has less than a
+    # third of late_n's lateness as setup slack
+    if mux:
+        # The revision needs a XOR b at _de_ only where c is set and _le_ is
+        # low, and late_n is a XOR b wherever c is set. A NOR keeps the pin
+        # swap onto a_qn and b_qn out of reach.
+        block.add("_40_", "NOR2x1", {"A": "d_qn", "B": "e_qn", "Y": "_de_"})
+        block.add("_41_", "AND2x2", {"A": "_de_", "B": "c_qn", "Y": "_dc_"})
+        chain = delay_chain(block, 1 + 2 * LATE_CHAIN, "_dc_", LATE_HOLD)
+        block.add("_43_", "AND2x2", {"A": "late_n", "B": "e_qn", "Y": "_le_"})
+        block.add("_44_", "OR2x2", {"A": chain, "B": "_le_", "Y": "_t_next_"})
+        block.add("t_q$_DFF_P_", "DFFHQNx1", {"CLK": "clknet_0_clk", "D": "_t_next_", "QN": "t_qn"})
+    else:
+        block.add("_40_", "XOR2x1", {"A": "d_qn", "B": "e_qn", "Y": "_de_"})
+        block.add("_41_", "NAND2x1", {"A": "_de_", "B": "d_qn", "Y": "_t_next_"})
+        chain = delay_chain(block, 1 + 2 * LATE_CHAIN, "_t_next_", LATE_HOLD)
+        block.add("t_q$_DFF_P_", "DFFHQNx1", {"CLK": "clknet_0_clk", "D": chain, "QN": "t_qn"})
+    block.add("_42_", "OR2x2", {"A": "d_qn", "B": "e_qn", "Y": "_v_next_"})
+    block.add("v_q$_DFF_P_", "DFFHQNx1", {"CLK": "clknet_0_clk", "D": "_v_next_", "QN": "v_qn"})
+    for register in ("t", "u", "v"):
+        block.add("_3%s_" % register, "INVx1", {"A": "%s_qn" % register, "Y": "%s_out" % register})
+    tie, spares = spare_group(block, "spare_0", "clknet_0_clk", SPARE_KINDS)
+
+    floor = Floor(rows=10, sites=80)
+    logic = [i for i in block.cells if not i.startswith("spare_0")]
+    floor.pack(block, logic, 0, 6)
+    floor.pack(block, [tie] + spares, 7, 9)
+    case = Case(name, block, floor)
+    case.spares = set(spares)
+    case.clock_ports = ["clk"]
+
+    # A two-cycle setup check on t_q gives its chain input a full period
+    # more. A dont-touch c_qn leaves the revision's cone nothing to read c from.
+    if two_cycle:
+        case.multicycle = {"t_q$_DFF_P_": 2}
+    if frozen_input:
+        case.dont_touch = {"c_qn"}
+    case.revised["revised.v"] = late_supplier_revised(mux)
+    return case
+
+
 # CASE 15: NETLIST PAIRS FOR THE COMPARE COMMAND
 class NetlistCase:
     def __init__(self, name):
@@ -1841,6 +1949,10 @@ CASES = {
     "hold_behind": case_hold_behind,
     "tap_relocate": lambda: case_tap_relocate("tap_relocate", leaf_near_bank=True),
     "tap_relocate_far": lambda: case_tap_relocate("tap_relocate_far", leaf_near_bank=False),
+    "late_supplier": lambda: case_late_supplier("late_supplier"),
+    "late_supplier_two_cycle": lambda: case_late_supplier("late_supplier_two_cycle", two_cycle=True),
+    "late_supplier_frozen": lambda: case_late_supplier("late_supplier_frozen", frozen_input=True),
+    "late_supplier_mux": lambda: case_late_supplier("late_supplier_mux", mux=True),
     "compare": case_compare,
 }
 

@@ -27,6 +27,10 @@ the header template carries the checksum of `netlist.v`.
 | `hold_behind` | port `y` behind its output buffer `output1` | `y` takes `a XNOR b` | the patch moves `output1/A`; a failing hold measured at `y` adds a timing cell, a passing one leaves the list unchanged |
 | `tap_relocate` | enable `en` from a register in the lower left corner, with its complements `en_qn` and `en_n` beside it, and a leaf buffer in the upper right whose net `en_leaf` gates a 12-bit bank and four toggle bits. `en_qn` and `en_n` have 9.5 fF of room under their capacitance limit | the bank takes `d AND NOT en`, the toggle bits keep `en` | the bank pins move onto one inverter that reads `en_leaf` and sits at the bank, and `en_qn`, `en` and `en_n` get no new load |
 | `tap_relocate_far` | as `tap_relocate`, with the leaf buffer and toggle bits beside the root | as `tap_relocate` | the bank pins move onto one buffer fed from the root complement net that the patch search chose |
+| `late_supplier` | `late_n` computes `(a XOR b) AND c` behind four delay cells on `a` and on `b`, 296 ps after `_t_next_`, whose only sink (`hold9/A`, the input of `t_q`'s hold chain) has 93 ps of setup slack | `t_q` takes `(a XOR b) AND c` from two gates | nothing connects to `late_n`, and the logic in front of `hold9/A` is copied from `a_qn`, `b_qn` and `c_qn` |
+| `late_supplier_two_cycle` | as `late_supplier`, with a two-cycle setup check on `t_q` that leaves `hold9/A` 593 ps of slack | as `late_supplier` | `hold9/A` moves onto `late_n`, and no cell is taken |
+| `late_supplier_frozen` | as `late_supplier`, with `c_qn` dont-touch and no other net carrying `c` | as `late_supplier` | `hold9/A` moves onto `late_n` with a negative setup estimate, and no cell is taken |
+| `late_supplier_mux` | `late_n` is `c ? a XOR b : d` behind the same delay cells and, through `late_n AND e`, also reaches `t_q`, which otherwise takes `NOR(d, e) AND c` through its hold chain | `t_q` needs `a XOR b` at `_de_` only where `c` is set | one XOR of `a_qn` and `b_qn` drives `_41_/A`, and nothing connects to `late_n` |
 
 The refused revisions of `base` are `revised_syntax.v`, `revised_cell.v`
 (a cell of another threshold voltage), `revised_retime.v`, `revised_fsm.v`
@@ -43,3 +47,5 @@ Checksum, Liberty and SPEF faults are made by the tests, which edit the formed
 
 The timing records come from a simple delay model (fixed cell delays, a
 500 ps period), so they are consistent with each other but not with a timer.
+A two-cycle setup check adds one period to the required time of its
+register's data pin and leaves its hold check as it is.
