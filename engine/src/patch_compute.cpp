@@ -498,6 +498,7 @@ struct Option {
   std::vector<int> keys;   // key points in the fan-out of the points
   std::vector<int> cone;   // nets in the fan-out of the points, sorted
   std::vector<int> reads;  // block nets a revised copy starts from
+  double latest = std::numeric_limits<double>::infinity();  // block nets arriving later stay out of its copy
   double score() const { return fixed.empty() ? 1e30 : (cells + 0.001 * pins) / fixed.size(); }
 };
 
@@ -553,6 +554,8 @@ class Search {
   int usable_equivalent(int revised_net, const std::vector<uint8_t>& affected, bool& complement) const;
   std::vector<Point> points_of(int net);
   bool is_late(const Point& point, int net, bool complement) const;
+  double latest_for(const Point& point) const;
+  void block_late(std::vector<uint8_t>& blocked, double latest) const;
   bool matches(const uint64_t* signal, const std::vector<uint64_t>& value, const std::vector<uint64_t>& care,
                bool& complement) const;
 };
@@ -866,6 +869,31 @@ bool Search::is_late(const Point& point, int net, bool complement) const {
   return later > room - 5.0;
 }
 
+// The latest setup arrival a supplier of the point may have, or infinity
+double Search::latest_for(const Point& point) const {
+  const auto& arrival = s_.options.net_arrival;
+  const auto& slack = s_.options.pin_slack;
+  const Netlist& netlist = circuit_.netlist;
+  auto now = arrival.find(netlist.nets[point.net].name);
+  if (now == arrival.end()) return std::numeric_limits<double>::infinity();
+  double room = std::numeric_limits<double>::infinity();
+  for (int pin : point.sinks) {
+    auto found = slack.find(netlist.pin_path(pin));
+    if (found != slack.end()) room = std::min(room, found->second);
+  }
+  return now->second + room - 5.0;
+}
+
+void Search::block_late(std::vector<uint8_t>& blocked, double latest) const {
+  if (!std::isfinite(latest)) return;
+  const auto& arrival = s_.options.net_arrival;
+  const Netlist& netlist = circuit_.netlist;
+  for (size_t n = 0; n < blocked.size() && n < netlist.nets.size(); n++) {
+    auto found = arrival.find(netlist.nets[n].name);
+    if (found != arrival.end() && found->second > latest) blocked[n] = 1;
+  }
+}
+
 bool Search::matches(const uint64_t* signal, const std::vector<uint64_t>& value, const std::vector<uint64_t>& care,
                      bool& complement) const {
   bool same = true;
@@ -1016,10 +1044,12 @@ void Search::single_options(const Point& point, const Requirement& requirement, 
   // Existing block net
   int best_net = no_id;
   bool best_complement = false;
+  std::vector<std::pair<int, bool>> matching;
   auto consider = [&](int net) {
     if (net == point.net || requirement.affected[net] || circuit_.frozen_net[net]) return;
     bool complement;
     if (!matches(view_.block_simulation->value(net), requirement.value, requirement.care, complement)) return;
+    matching.push_back({net, complement});
     if (best_net == no_id || (best_complement && !complement)) {
       best_net = net;
       best_complement = complement;
@@ -1036,10 +1066,19 @@ void Search::single_options(const Point& point, const Requirement& requirement, 
     }
   }
   // A supplier that arrives later than the sinks can take waits behind a copy
+  // A copy must not end on a late net either, so every late net with the
+  // function is kept out of it.
   int late_net = no_id;
+  double latest = std::numeric_limits<double>::infinity();
+  const std::vector<uint8_t>* usable = &requirement.affected;
+  std::vector<uint8_t> blocked;
   if (best_net != no_id && is_late(point, best_net, best_complement)) {
     late_net = best_net;
     best_net = no_id;
+    latest = latest_for(point);
+    blocked = requirement.affected;
+    block_late(blocked, latest);
+    usable = &blocked;
   }
   if (best_net != no_id) {
     Option option;
@@ -1078,7 +1117,7 @@ void Search::single_options(const Point& point, const Requirement& requirement, 
     bool complement;
     if (!matches(view_.revised_simulation->value(net), requirement.value, requirement.care, complement)) continue;
     int limit = best_cost < 0 ? s_.options.max_copy_cells : best_cost;
-    int cost = copy_cost(net, complement, requirement.affected, limit);
+    int cost = copy_cost(net, complement, *usable, limit);
     if (cost < 0) continue;
     if (best_cost < 0 || cost < best_cost) {
       best_cost = cost;
@@ -1088,7 +1127,7 @@ void Search::single_options(const Point& point, const Requirement& requirement, 
   }
   if (best_revised != no_id && (best_net == no_id || best_cost < 1)) {
     Option option;
-    copy_cost(best_revised, revised_complement, requirement.affected, s_.options.max_copy_cells, &option.reads);
+    copy_cost(best_revised, revised_complement, *usable, s_.options.max_copy_cells, &option.reads);
     option.points = {point};
     option.kind = SupplierKind::revised_net;
     option.suppliers = {best_revised};
@@ -1098,6 +1137,7 @@ void Search::single_options(const Point& point, const Requirement& requirement, 
     option.fixed = requirement.fixed;
     option.keys = requirement.keys;
     option.cone = requirement.cone;
+    option.latest = latest;
     out.push_back(option);
   }
   if (late_net != no_id && best_revised == no_id) {
@@ -1390,7 +1430,22 @@ void Search::structural_option(std::vector<Option>& out) {
         }
       }
     }
-    if (!walk) frontier[{left_start, right}].push_back(sink);
+    if (!walk) {
+      // A hold chain or buffer stage with one load belongs to its sink, so
+      // the point moves to the chain's input.
+      int point_net = left_start;
+      int point_sink = sink;
+      for (int guard = 0; guard < 64 && circuit_.source[point_net] == NetSource::combinational; guard++) {
+        const Circuit::Evaluation& stage = circuit_.evaluations[circuit_.source_index[point_net]];
+        const LibertyCell* cell = netlist.instances[stage.instance].cell;
+        if (cell->kind != CellKind::buffer || netlist.loads(point_net).size() != 1) break;
+        int input = circuit_.net_of_pin(stage.input_pins[0]);
+        if (input == no_id || circuit_.frozen_net[input]) break;
+        point_sink = stage.input_pins[0];
+        point_net = input;
+      }
+      frontier[{point_net, right}].push_back(point_sink);
+    }
   }
 
   // One point for each block net and revised supplier
@@ -1410,6 +1465,13 @@ void Search::structural_option(std::vector<Option>& out) {
   if (option.points.empty()) return;
   fan_out(sinks, option.cone, option.keys);
   for (int net : option.cone) affected[net] = 1;
+  // Where an equivalent block net is too late for a point's sinks, nets that
+  // late are kept out of the whole copy
+  for (size_t p = 0; p < option.points.size(); p++)
+    for (const NetMatch& match : equivalents_[option.suppliers[p]])
+      if (!affected[match.block_net] && is_late(option.points[p], match.block_net, match.complement))
+        option.latest = std::min(option.latest, latest_for(option.points[p]));
+  block_late(affected, option.latest);
   int cells_needed = 0;
   for (size_t p = 0; p < option.points.size(); p++) {
     int cost = copy_cost(option.suppliers[p], false, affected, s_.options.max_copy_cells);
@@ -1842,6 +1904,11 @@ PatchSet LogicSession::compute_patch() {
       for (size_t k : batch) {
         std::vector<uint8_t> affected(s.working.nets.size(), 0);
         for (int net : options[k].cone) affected[net] = 1;
+        if (std::isfinite(options[k].latest))
+          for (size_t n = 0; n < affected.size(); n++) {
+            auto found = s.options.net_arrival.find(s.working.nets[n].name);
+            if (found != s.options.net_arrival.end() && found->second > options[k].latest) affected[n] = 1;
+          }
         editor.set_step(static_cast<int>(s.step_targets.size()));
         try {
           editor.apply(options[k], affected);
