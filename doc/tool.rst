@@ -103,8 +103,15 @@ Patch and mapping rules
   placed only on a spare flop that already sits on its domain's clock and
   reset nets, and is otherwise reported as unmapped.
 - Fanout, capacitance and transition limits are hard on every tap and patch
-  net. A net at its limit is reached through a buffer or through another net
-  with the same function.
+  net, judged on the load that all patches together add to a block net, with
+  the estimated slew held to 80% of its limit. A net at its limit is reached
+  through a buffer or through another net with the same function. A tap that
+  would overload a distant net reads instead a net of the same buffer tree
+  near its loads, through a buffer or an inverter placed there.
+- A block net with the needed function is not used when its setup arrival
+  exceeds that of the net now at the point by more than the sinks' setup
+  slack; a copy of the revised logic, reading only nets early enough, stands
+  in where one exists.
 - Every patch is proved by SAT at every key point before and after mapping. An
   undecided proof is a failure.
 
