@@ -56,7 +56,7 @@ Figures below name the run that made them. Runs are recorded in runs/.
 | noise band of the full start, three reroutes | measured: at most 2.3 ps (hold WNS, io mode, SS) | runs/fft-block/README.md, runs/fft-block/band.tsv |
 | reduced FFT through the flow | signoff timing, layout and logic pass at 820 ps and 1260 ps | runs/fft-block/README.md (fft-reduced-18dca4502bcc) |
 | baseline counts of the ten FFT changes | counted and proved equal for nine (82 to 35,270 cells). Key points and proof come from `eco_engine compare`; fifo_almost_full's and twiddle_enable_polarity's counts are their cones alone, since placement and repair did not finish in 1800 s. delay_bank_swap's baseline was not run again (the first pass's 4,714 was not proved equal) | runs/fft-drop1/README.md, summary.md |
-| engine: readers, AIG, SAT, pairing with induction for merged, duplicated and inverted classes, net equivalence, patch, mapping, MCF routing, timing estimate, change list and report, `compare` for the baseline | built; 35 unit and acceptance tests pass | `make engine-test` |
+| engine: readers, AIG, SAT, pairing with induction for merged, duplicated and inverted classes, net equivalence, patch, mapping, MCF routing, timing estimate, change list and report, `compare` for the baseline | built; 36 unit and acceptance tests pass | `make engine-test` |
 | Tcl layer: export, apply (scratch-session routing with held wires as drawn, trimmed nets rerouted when their stub breaks a rule, checks around lost pins merged into few windows), run with the remap round applied to the start, clock-wire check, replay | built; 16 tests pass on the gcd test bed, 44 unit checks | `make tcl-test`, `make tcl-unit` |
 | judging: signoff configuration of a patched layout, comparison against the noise band, ideal-model excuse of endpoints, baseline script | built; 44 judge tests pass | `make judge-test`, runs/judge-bed.md, runs/judge-ideal.md |
 | two FFT changes end to end on the reduced block (twiddle_saturation, frame_valid_off_by_one) | every bar passes (62 of 62 each); patches of 17 and 5 cells against baselines of 59 and 61. The reduced flow rebuilds its start byte for byte (CI's 6_final.odb equals the local one), so its noise band, measured once (at most 3.2 ps), is committed under the start's checksum in tests/cases/fft/bands/ | CI rehearsal on a clean clone of f663306, with the committed band |
@@ -75,13 +75,14 @@ Missed targets and parts not built:
    item 4. round_half_even misses setup at 7 SRAM data inputs (WNS -123 ps),
    where the revised rounding reads a slow net with 15 loads, and
    conjugate_output misses setup on `out_im` (WNS -579 ps), where the
-   negation is a ripple chain copied from the revision. The patch search
-   ranks suppliers by cell count and uses arrival only to choose among equal
-   nets, so round_half_even's patch reads a late block net through one
-   inverter rather than a copy, and the remap round only replaces and resizes
-   cells, so it cannot close either. delay_bank_swap was not run again (item
-   10). The combined ECO and the second drop were not run. Every run and its
-   cause is in runs/fft-drop1/README.md.
+   negation is a ripple chain copied from the revision. round_half_even's
+   recorded patch reads a late block net through one inverter rather than a
+   copy; the rule that now keeps late nets out of a patch (commits cdf65d9
+   and 169618e) came after that run, and moves the engine's worst estimate on
+   the same snapshot from -94 ps to -51 ps. The remap round only replaces and
+   resizes cells, so it cannot close either change. delay_bank_swap was not
+   run again (item 10). The combined ECO and the second drop were not run.
+   Every run and its cause is in runs/fft-drop1/README.md.
 2. The full FFT start misses setup by 0.5 ps on one endpoint at SS in the func
    mode (`u_core.g_stage[1].g_twiddle.u_twiddle.acc_im[31]`), since its core
    clock sits at the limit found for it (1450 ps). It is listed in
