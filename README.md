@@ -79,10 +79,13 @@ Missed targets and parts not built:
    recorded patch reads a late block net through one inverter rather than a
    copy; the rule that now keeps late nets out of a patch (commits cdf65d9
    and 169618e) came after that run, and moves the engine's worst estimate on
-   the same snapshot from -94 ps to -51 ps. The remap round only replaces and
-   resizes cells, so it cannot close either change. delay_bank_swap was not
-   run again (item 10). The combined ECO and the second drop were not run.
-   Every run and its cause is in runs/fft-drop1/README.md.
+   the same snapshot from -94 ps to -51 ps. A full-size run with it left 9
+   failing endpoints (WNS -75 ps) after its first apply, and its final apply
+   stopped on 4 routing violations after three rounds. The remap round only
+   replaces and resizes cells, so it cannot close either change.
+   delay_bank_swap was not run again (item 10). The combined ECO and the
+   second drop were not run. Every run and its cause is in
+   runs/fft-drop1/README.md.
 2. The full FFT start misses setup by 0.5 ps on one endpoint at SS in the func
    mode (`u_core.g_stage[1].g_twiddle.u_twiddle.acc_im[31]`), since its core
    clock sits at the limit found for it (1450 ps). It is listed in

@@ -101,6 +101,17 @@ five ECOs miss at least one other bar:
   do not finish in their time limit (7214312). The drop ran them with a
   limit of 1800 s (`BASELINE_PLACE_SECONDS`); both counts are then the cones
   alone, a lower bound.
+- round_half_even's recorded patch reads the half-way condition from an
+  existing net of the other adder's rounding, one inverter away but about
+  120 ps late for the SRAM data input behind it. The search now skips a
+  block net that arrives later than a point's sinks can take, and the copy
+  that stands in reads only nets early enough (cdf65d9, 169618e). A run at
+  cdf65d9 (the copy rule of 169618e maps this change the same way) left 9
+  failing setup endpoints after its first apply, WNS -75 ps at the stage-2
+  SRAM data inputs instead of -123 ps at stage 0. Its remap list then failed
+  its final apply: the patch routing left 4 violations after three rounds,
+  so apply wrote nothing, and that run has no judged layout. The table keeps
+  the judged run of 1925ba6.
 - apply checked the layout around each pin that a trimmed net lost with its
   own checker call. Windows within 2 um now merge into boxes of at most
   40 um (f5c4490).
