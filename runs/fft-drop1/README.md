@@ -53,9 +53,9 @@ five ECOs miss at least one other bar:
 - conjugate_output misses setup on `out_im` (16 endpoints, WNS -579 ps at
   SS), hold on the io spare flop that holds the new configuration bit
   (-7.5 ps at FF), hold WNS figures and one output port without its buffer
-  (`electrical/ports`). The negation is a ripple chain copied from the revision, and the
-  port budget is 0.4 of the io period. The ideal model gives +0.05 to
-  +0.07 ns.
+  (`electrical/ports`). The negation is a ripple chain copied from the
+  revision, and the port budget is 0.4 of the io period. The ideal model
+  gives +0.05 to +0.07 ns.
 - delay_bank_swap was not run again. Its revision swaps the roles of the two
   identical SRAM banks of each delay, and the engine pairs macros by name, so
   452 key points differ. With the second pass's engine (a probe on the first
@@ -119,7 +119,7 @@ five ECOs miss at least one other bar:
 ## How the runs went
 
 The ECOs ran from clones of the commit they name, three to six side by side
-with other work, between 21:05 and 00:26 UTC. fifo_almost_full's baseline was
+with other work, between 21:05 and 01:37 UTC. fifo_almost_full's baseline was
 stopped in its legalizer and run again with the baseline scripts of 7214312
 (the record's commit shows `-dirty` for that reason); its ECO stages were kept.
 
