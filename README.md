@@ -62,7 +62,7 @@ Figures below name the run that made them. Runs are recorded in runs/.
 | two FFT changes end to end on the reduced block (twiddle_saturation, frame_valid_off_by_one) | every bar passes (62 of 62 each); patches of 17 and 5 cells against baselines of 59 and 61. The reduced flow rebuilds its start byte for byte (CI's 6_final.odb equals the local one), so its noise band, measured once (at most 3.2 ps), is committed under the start's checksum in tests/cases/fft/bands/ | CI rehearsals on clean clones of f663306 and 169618e, with the committed band |
 | the ten FFT changes end to end at full size | second pass on nine: channel_tag_order, first_stage_halving, reorder_address_swap, fifo_almost_full and twiddle_enable_polarity pass every bar; twiddle_saturation and frame_valid_off_by_one miss only a TT hold WNS whose band is 0.0 ps; round_half_even and conjugate_output miss setup; delay_bank_swap was not run again. The cell bar is met by 9 of 10 | runs/fft-drop1/README.md, summary.md (commits 1925ba6 to f663306) |
 | planted faults (engine, Tcl layer, FFT constraints) | all three caught (8 of 8 runner checks) | tests/faults/table.tsv, runs/faults.md |
-| CI | every step passes, the two reduced ECOs included, with no listed miss; 1,198 s of wall time | `.ci/run` on a clean clone of commit 169618e, with an empty HOME and one full-size ECO beside it (later commits change only documents and records) |
+| CI | every step passes, the two reduced ECOs included, with no listed miss; 1,069 s of wall time | `.ci/run` on a clean clone of commit c0f9e57 with an empty HOME on a quiet machine (later commits change only documents and records); 1,198 s on 169618e beside a full-size ECO |
 
 ## Known issues
 
@@ -107,9 +107,9 @@ Missed targets and parts not built:
    (checked once, on commit 0009a35). A flow change that moves the start
    leaves CI without a band, and both ECO steps then fail until the band is
    measured again (`flow/scripts/fft_noise.sh reduced`, 39 minutes).
-7. CI's wall time depends on the load beside it: 1,198 s on a clean clone of
-   commit 169618e and 1,097 s on f663306, each with one full-size ECO
-   running, and 1,213 s and 1,456 s on commits c973ff5 and fe9a6df with three
+7. CI's wall time depends on the load beside it: 1,069 s on a clean clone of
+   commit c0f9e57 on a quiet machine, 1,198 s on 169618e and 1,097 s on
+   f663306, each with one full-size ECO running, and 1,213 s and 1,456 s on commits c973ff5 and fe9a6df with three
    to six. The reduced flow takes 675 to 922 s of it and the planted faults
    420 to 529 s, so the twenty-minute aim holds only on a quiet machine.
 8. The Viterbi block is 11,822 cells after synthesis against about 22,000.
