@@ -110,8 +110,8 @@ Missed targets and parts not built:
 7. CI's wall time depends on the load beside it: 1,069 s on a clean clone of
    commit c0f9e57 on a quiet machine, 1,198 s on 169618e and 1,097 s on
    f663306, each with one full-size ECO running, and 1,213 s and 1,456 s on
-   commits c973ff5 and fe9a6df with three to six. The reduced flow takes 675
-   to 922 s of it and the planted faults 420 to 529 s, so the twenty-minute
+   commits c973ff5 and fe9a6df with three to six. The reduced flow takes 658
+   to 922 s of it and the planted faults 408 to 529 s, so the twenty-minute
    aim holds only on a quiet machine.
 8. The Viterbi block is 11,822 cells after synthesis against about 22,000.
    The arithmetic is in its chapter. The block and its changes are frozen, so
