@@ -472,7 +472,9 @@ namespace {
 
 struct Point {
   int net = no_id;
-  std::vector<int> sinks;  // pin ids, sorted
+  std::vector<int> sinks;    // pin ids, sorted
+  std::vector<int> negated;  // sinks that read the complement, sorted
+  std::vector<std::pair<int, uint8_t>> tree;  // repeater nets of the signal and their phase
 };
 
 struct Requirement {
@@ -553,6 +555,7 @@ class Search {
                 std::vector<int>* reads = nullptr);
   int usable_equivalent(int revised_net, const std::vector<uint8_t>& affected, bool& complement) const;
   std::vector<Point> points_of(int net);
+  void negated_cost(const Point& point, Option& option) const;
   bool is_late(const Point& point, int net, bool complement) const;
   double latest_for(const Point& point) const;
   void block_late(std::vector<uint8_t>& blocked, double latest) const;
@@ -715,9 +718,12 @@ void Search::index() {
 bool Search::evaluate(const std::vector<Point>& points, const std::vector<std::vector<uint64_t>>& forced_sets,
                       std::vector<std::vector<uint64_t>>& ok, std::vector<int>& keys, std::vector<uint8_t>& affected) {
   const Netlist& netlist = circuit_.netlist;
-  std::unordered_map<int, int> forced_pin;  // pin -> point
+  std::unordered_map<int, int> forced_pin;  // pin -> point, or -1 - point for a negated sink
   for (size_t p = 0; p < points.size(); p++)
-    for (int pin : points[p].sinks) forced_pin[pin] = static_cast<int>(p);
+    for (int pin : points[p].sinks)
+      forced_pin[pin] = std::binary_search(points[p].negated.begin(), points[p].negated.end(), pin)
+                            ? -1 - static_cast<int>(p)
+                            : static_cast<int>(p);
 
   // Fan-out cone
   affected.assign(netlist.nets.size(), 0);
@@ -767,11 +773,16 @@ bool Search::evaluate(const std::vector<Point>& points, const std::vector<std::v
   const Simulator& base = *view_.block_simulation;
 
   ok.assign(forced_sets.size(), {});
+  std::vector<uint64_t> inverse_forced;
   for (size_t c = 0; c < forced_sets.size(); c++) {
     const std::vector<uint64_t>& forced = forced_sets[c];
+    inverse_forced.resize(forced.size());
+    for (size_t w = 0; w < forced.size(); w++) inverse_forced[w] = ~forced[w];
     auto reader = [&](int pin) -> const uint64_t* {
       auto found = forced_pin.find(pin);
-      if (found != forced_pin.end()) return forced.data() + static_cast<size_t>(found->second) * words_;
+      if (found != forced_pin.end())
+        return found->second >= 0 ? forced.data() + static_cast<size_t>(found->second) * words_
+                                  : inverse_forced.data() + static_cast<size_t>(-1 - found->second) * words_;
       int net = circuit_.net_of_pin(pin);
       if (net == no_id) return zeros.data();
       if (affected[net]) return scratch.data() + slot[net] * words_;
@@ -1021,8 +1032,8 @@ std::vector<Point> Search::points_of(int net) {
   if (reaching.empty()) return result;
   std::sort(all.begin(), all.end());
   std::sort(reaching.begin(), reaching.end());
-  result.push_back({net, reaching});
-  if (all != reaching) result.push_back({net, all});
+  result.push_back({net, reaching, {}, {}});
+  if (all != reaching) result.push_back({net, all, {}, {}});
   // Logic sinks alone, leaving buffer and inverter branches where they are
   std::vector<int> logic;
   for (int pin : reaching) {
@@ -1031,8 +1042,69 @@ std::vector<Point> Search::points_of(int net) {
     if (cell && (cell->kind == CellKind::buffer || cell->kind == CellKind::inverter)) continue;
     logic.push_back(pin);
   }
-  if (!logic.empty() && logic != reaching) result.push_back({net, logic});
+  if (!logic.empty() && logic != reaching) result.push_back({net, logic, {}, {}});
+
+  // Logic sinks at the leaves of the net's repeater tree, so that one signal
+  // with its buffers and inverters is one point (a select that fans out to
+  // every bit of a bus in both phases). Sinks behind an odd number of
+  // inverters read the complement of the point.
+  Point tree_point{net, {}, {}, {{net, 0}}};
+  std::map<int, uint8_t> phase{{net, 0}};
+  bool repeated = false;
+  std::vector<int> frontier{net};
+  for (int level = 0; level < 8 && !frontier.empty(); ++level) {
+    std::vector<int> next;
+    for (int tree_net : frontier) {
+      for (int pin : netlist.loads(tree_net)) {
+        if (circuit_.protected_pin[pin]) continue;
+        int instance = netlist.pins[pin].instance;
+        const LibertyCell* cell = instance == no_id ? nullptr : netlist.instances[instance].cell;
+        bool repeater = cell && (cell->kind == CellKind::buffer || cell->kind == CellKind::inverter) &&
+                        circuit_.evaluations_of[instance].size() == 1;
+        if (repeater) {
+          int output = circuit_.evaluations[circuit_.evaluations_of[instance][0]].output_net;
+          uint8_t output_phase = phase[tree_net] ^ (cell->kind == CellKind::inverter ? 1 : 0);
+          if (output != no_id && !circuit_.frozen_net[output]) {
+            auto seen = phase.find(output);
+            if (seen != phase.end()) {
+              if (seen->second != output_phase) return result;  // reconverges in both phases
+              continue;
+            }
+            phase[output] = output_phase;
+            tree_point.tree.push_back({output, output_phase});
+            next.push_back(output);
+            repeated = true;
+            continue;
+          }
+        }
+        bool reaches = !pin_keys_[pin].empty() &&
+                       std::any_of(pin_keys_[pin].begin(), pin_keys_[pin].end(), [&](int k) { return is_target_[k]; });
+        if (!reaches && instance != no_id)
+          for (int e : circuit_.evaluations_of[instance])
+            if (reaches_target_[circuit_.evaluations[e].output_net]) reaches = true;
+        if (!reaches) continue;
+        tree_point.sinks.push_back(pin);
+        if (phase[tree_net]) tree_point.negated.push_back(pin);
+      }
+    }
+    frontier = next;
+  }
+  std::sort(tree_point.sinks.begin(), tree_point.sinks.end());
+  std::sort(tree_point.negated.begin(), tree_point.negated.end());
+  if (repeated && !tree_point.sinks.empty() && tree_point.sinks != logic && tree_point.sinks != reaching)
+    result.push_back(tree_point);
   return result;
+}
+
+// Sinks that read the complement take the other phase of the supplier, free
+// when the supplier is a net of the point's own repeater tree and one
+// inverter otherwise
+void Search::negated_cost(const Point& point, Option& option) const {
+  bool in_tree = option.kind == SupplierKind::block_net &&
+                 std::any_of(point.tree.begin(), point.tree.end(),
+                             [&](const std::pair<int, uint8_t>& entry) { return entry.first == option.suppliers[0]; });
+  if (in_tree) option.cells = 0;
+  else if (!(option.kind == SupplierKind::block_net && option.complement[0])) option.cells += 1;
 }
 
 void Search::single_options(const Point& point, const Requirement& requirement, std::vector<Option>& out) {
@@ -1457,7 +1529,7 @@ void Search::structural_option(std::vector<Option>& out) {
     std::vector<int>& pins = entry.second;
     std::sort(pins.begin(), pins.end());
     pins.erase(std::unique(pins.begin(), pins.end()), pins.end());
-    option.points.push_back({entry.first.first, pins});
+    option.points.push_back({entry.first.first, pins, {}, {}});
     option.suppliers.push_back(entry.first.second);
     option.complement.push_back(0);
     sinks.insert(sinks.end(), pins.begin(), pins.end());
@@ -1492,14 +1564,24 @@ void Search::structural_option(std::vector<Option>& out) {
 std::vector<Option> Search::options() {
   std::vector<Option> result;
   int evaluated = 0;
-  for (int net : candidate_nets_) {
+  // Repeater-tree points come after the plain ones, so that a tie goes to
+  // the point that moves the fewest nets' sinks
+  std::vector<Point> tree_points;
+  auto consider_point = [&](const Point& point) {
+    Requirement needed;
+    evaluated++;
+    if (!requirement(point, needed)) return;
+    size_t first = result.size();
+    single_options(point, needed, result);
+    if (!point.negated.empty())
+      for (size_t o = first; o < result.size(); o++) negated_cost(point, result[o]);
+  };
+  for (int net : candidate_nets_)
     for (const Point& point : points_of(net)) {
-      Requirement needed;
-      evaluated++;
-      if (!requirement(point, needed)) continue;
-      single_options(point, needed, result);
+      if (point.tree.empty()) consider_point(point);
+      else tree_points.push_back(point);
     }
-  }
+  for (const Point& point : tree_points) consider_point(point);
   structural_option(result);
 
   // Pairs among points that share sink cells
@@ -1520,10 +1602,12 @@ std::vector<Option> Search::options() {
   };
   // Two nets that meet on the same cells, each point restricted to those cells
   auto restrict = [&](const Point& point, const std::set<int>& cells) {
-    Point restricted{point.net, {}};
+    Point restricted{point.net, {}, {}, point.tree};
     for (int pin : point.sinks)
-      if (netlist.pins[pin].instance != no_id && cells.count(netlist.pins[pin].instance))
+      if (netlist.pins[pin].instance != no_id && cells.count(netlist.pins[pin].instance)) {
         restricted.sinks.push_back(pin);
+        if (std::binary_search(point.negated.begin(), point.negated.end(), pin)) restricted.negated.push_back(pin);
+      }
     return restricted;
   };
   bool have_free = std::any_of(result.begin(), result.end(),
@@ -1580,7 +1664,9 @@ class Editor {
   int inverse(int net);
   int copy(int revised_net, const std::vector<uint8_t>& affected);
   int copy_phase(int revised_net, bool complement, const std::vector<uint8_t>& affected);
+  int phase_net(const Point& point, int net, bool complement);
   void move(const Point& point, int net);
+  void move_in_tree(const Point& point, int net, bool complement);
 };
 
 int Editor::add_cell(const LibertyCell* cell, const std::vector<std::pair<std::string, int>>& inputs,
@@ -1673,9 +1759,54 @@ int Editor::copy_phase(int revised_net, bool complement, const std::vector<uint8
   return complement ? inverse(net) : net;
 }
 
+// The supplier in the wanted phase: a net of the point's repeater tree when
+// the tree carries it, else an inverter
+int Editor::phase_net(const Point& point, int net, bool complement) {
+  if (!complement) return net;
+  for (const auto& [tree_net, phase] : point.tree) {
+    if (tree_net != net) continue;
+    for (const auto& [other, other_phase] : point.tree)
+      if (other_phase != phase) return other;
+  }
+  return inverse(net);
+}
+
 void Editor::move(const Point& point, int net) {
+  int negated_net = point.negated.empty() ? net : phase_net(point, net, true);
   for (int pin : point.sinks) {
-    s_.working.connect(pin, net);
+    bool negated = std::binary_search(point.negated.begin(), point.negated.end(), pin);
+    s_.working.connect(pin, negated ? negated_net : net);
+    if (pin < static_cast<int>(s_.pin_step.size())) s_.pin_step[pin] = step_;
+  }
+}
+
+// A supplier inside the point's own repeater tree. A sink that already reads
+// the phase it needs stays, and one that needs the other phase takes it from
+// a pin of its own cell when one reads it (the two inputs of a select swap),
+// so the tree keeps its shape and no net takes every sink.
+void Editor::move_in_tree(const Point& point, int net, bool complement) {
+  std::map<int, uint8_t> phase(point.tree.begin(), point.tree.end());
+  uint8_t wanted = phase.at(net) ^ (complement ? 1 : 0);
+  std::vector<std::pair<int, int>> moves;
+  for (int pin : point.sinks) {
+    uint8_t needed = wanted ^ (std::binary_search(point.negated.begin(), point.negated.end(), pin) ? 1 : 0);
+    auto current = phase.find(s_.working.pins[pin].net);
+    if (current != phase.end() && current->second == needed) continue;
+    int target = no_id;
+    int instance = s_.working.pins[pin].instance;
+    if (instance != no_id)
+      for (int other : s_.working.instances[instance].pins) {
+        auto found = phase.find(s_.working.pins[other].net);
+        if (other != pin && !s_.working.drives(other) && found != phase.end() && found->second == needed) {
+          target = found->first;
+          break;
+        }
+      }
+    if (target == no_id) target = phase_net(point, net, needed != phase.at(net));
+    moves.push_back({pin, target});
+  }
+  for (const auto& [pin, target] : moves) {
+    s_.working.connect(pin, target);
     if (pin < static_cast<int>(s_.pin_step.size())) s_.pin_step[pin] = step_;
   }
 }
@@ -1684,9 +1815,11 @@ void Editor::apply(const Option& option, const std::vector<uint8_t>& affected) {
   switch (option.kind) {
     case SupplierKind::block_net:
       for (size_t p = 0; p < option.points.size(); p++) {
-        int net = option.suppliers[p];
-        if (option.complement[p]) net = inverse(net);
-        move(option.points[p], net);
+        const Point& point = option.points[p];
+        bool in_tree = std::any_of(point.tree.begin(), point.tree.end(),
+                                   [&](const std::pair<int, uint8_t>& entry) { return entry.first == option.suppliers[p]; });
+        if (in_tree) move_in_tree(point, option.suppliers[p], option.complement[p]);
+        else move(point, phase_net(point, option.suppliers[p], option.complement[p]));
       }
       break;
     case SupplierKind::revised_net:
