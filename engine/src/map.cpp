@@ -226,6 +226,73 @@ PatchAig normalize_aig(const PatchAig& aig, std::vector<uint32_t>& literal_map) 
   return out;
 }
 
+// BALANCING
+// The leaves of each AND tree, collected through uncomplemented AND edges
+// whatever their fanout, are paired lowest level first. Pairs are hashed, so
+// trees over overlapping leaf sets share their common subtrees (the prefix
+// ORs of a ripple chain become a prefix network).
+PatchAig balance_aig(const PatchAig& aig, std::vector<uint32_t>& literal_map, size_t leaves) {
+  PatchAig out;
+  out.input_count = aig.input_count;
+  std::vector<uint32_t> level(1 + aig.input_count, 0);
+  std::map<std::pair<uint32_t, uint32_t>, uint32_t> hashed;
+  auto make_and = [&](uint32_t left, uint32_t right) -> uint32_t {
+    if (left > right) std::swap(left, right);
+    if (left == 0) return 0;
+    if (left == 1) return right;
+    if (left == right) return left;
+    if (left == (right ^ 1)) return 0;
+    auto found = hashed.find({left, right});
+    if (found != hashed.end()) return found->second;
+    uint32_t node = out.node_count();
+    out.ands.push_back({left, right});
+    level.push_back(1 + std::max(level[left >> 1], level[right >> 1]));
+    uint32_t literal = PatchAig::literal(node, false);
+    hashed.emplace(std::make_pair(left, right), literal);
+    return literal;
+  };
+
+  literal_map.assign(aig.node_count(), 0);
+  for (uint32_t i = 1; i <= aig.input_count; ++i) literal_map[i] = PatchAig::literal(i, false);
+  auto is_and = [&](uint32_t node) { return node > aig.input_count; };
+  for (size_t i = 0; i < aig.ands.size(); ++i) {
+    uint32_t node = aig.input_count + 1 + uint32_t(i);
+    std::vector<uint32_t> found;  // literals of the input AIG
+    std::vector<uint32_t> stack{aig.ands[i].left, aig.ands[i].right};
+    while (!stack.empty()) {
+      uint32_t literal = stack.back();
+      stack.pop_back();
+      uint32_t child = literal >> 1;
+      if (!(literal & 1) && is_and(child) && found.size() + stack.size() + 2 <= leaves) {
+        const PatchAig::And& gate = aig.ands[child - aig.input_count - 1];
+        stack.push_back(gate.left);
+        stack.push_back(gate.right);
+      } else {
+        found.push_back(literal);
+      }
+    }
+    std::vector<uint32_t> operands;
+    for (uint32_t literal : found) operands.push_back(literal_map[literal >> 1] ^ (literal & 1));
+    std::sort(operands.begin(), operands.end());
+    operands.erase(std::unique(operands.begin(), operands.end()), operands.end());
+    auto later = [&](uint32_t a, uint32_t b) {
+      if (level[a >> 1] != level[b >> 1]) return level[a >> 1] > level[b >> 1];
+      return a > b;
+    };
+    std::sort(operands.begin(), operands.end(), later);
+    while (operands.size() > 1) {
+      uint32_t a = operands.back();
+      operands.pop_back();
+      uint32_t b = operands.back();
+      operands.pop_back();
+      uint32_t joined = make_and(a, b);
+      operands.insert(std::upper_bound(operands.begin(), operands.end(), joined, later), joined);
+    }
+    literal_map[node] = operands.empty() ? 1 : operands[0];
+  }
+  return out;
+}
+
 // COVER
 namespace {
 

@@ -81,6 +81,11 @@ struct MapCosts {
 // earlier nodes. Literals of the old graph map through `literal_map`.
 PatchAig normalize_aig(const PatchAig& aig, std::vector<uint32_t>& literal_map);
 
+// Rebuilds every AND tree of up to `leaves` inputs as a tree of least depth,
+// duplicating shared nodes where a tree needs them. literal_map[node] of the
+// input AIG gives its literal in the result.
+PatchAig balance_aig(const PatchAig& aig, std::vector<uint32_t>& literal_map, size_t leaves = 16);
+
 // Cut-based cover with cuts of up to four leaves, matched against the gate
 // classes with input permutations and phases. The cover minimises the number
 // of gates; class_penalty breaks ties. Input i of the AIG is the raw block net

@@ -665,6 +665,12 @@ void Flow::build_patch(PatchWork& work) {
   // keep the phase whose cover has fewer gates.
   std::vector<uint32_t> literal_map;
   PatchAig clean = normalize_aig(patch.aig, literal_map);
+  if (options_.balanced.count(work.name)) {
+    std::vector<uint32_t> balance_map;
+    PatchAig balanced = balance_aig(clean, balance_map);
+    for (uint32_t& literal : literal_map) literal = balance_map[literal >> 1] ^ (literal & 1);
+    clean = balanced;
+  }
   std::vector<size_t> pick(patch.registers.size(), 0);
   auto map_with = [&]() {
     std::vector<bool> raw = raw_inverted;
@@ -2253,8 +2259,9 @@ FlowResult Flow::run() {
 // behind patch sinks passes its deficit to them. Any other failing endpoint
 // was slowed by a tap, so every tapped driver gets the worst such deficit as
 // extra margin.
-FlowResult run_flow(const FlowInputs& inputs, const FlowOptions& options) {
-  if (!inputs.snapshot || !inputs.netlist || !inputs.patches) throw std::runtime_error("run_flow needs its inputs");
+namespace {
+
+FlowResult run_measured(const FlowInputs& inputs, const FlowOptions& options) {
   if (options.measured.empty()) {
     Flow flow(inputs, options);
     return flow.run();
@@ -2319,6 +2326,52 @@ FlowResult run_flow(const FlowInputs& inputs, const FlowOptions& options) {
   Flow second(inputs, options);
   second.correct(corrections, collateral);
   return second.run();
+}
+
+double worst_setup_of(const FlowResult& result, const std::string& patch, const std::string& corner) {
+  double worst = std::numeric_limits<double>::infinity();
+  for (const ReportData::Slack& slack : result.slacks)
+    if (slack.patch == patch && !slack.hold && slack.corner == corner) worst = std::min(worst, slack.estimate);
+  return worst;
+}
+
+}  // namespace
+
+// DEPTH
+// A patch that the estimate leaves short of the setup margin is mapped again
+// from a balanced AIG, since a copied ripple chain keeps the depth that the
+// revision's synthesis gave it. The balanced cover is kept only when it
+// raises the worst estimate of every such patch. The choice is made on the
+// estimate alone, so a measured pass repeats the cover that was applied.
+FlowResult run_flow(const FlowInputs& inputs, const FlowOptions& options) {
+  if (!inputs.snapshot || !inputs.netlist || !inputs.patches) throw std::runtime_error("run_flow needs its inputs");
+  FlowOptions plain = options;
+  plain.measured.clear();
+  plain.balanced.clear();
+  FlowResult base;
+  {
+    Flow flow(inputs, plain);
+    base = flow.run();
+  }
+  const std::string& corner = inputs.snapshot->header.setup_corner;
+  std::set<std::string> slow;
+  for (const ChangePatch& patch : base.patches)
+    if (worst_setup_of(base, patch.name, corner) < options.setup_margin) slow.insert(patch.name);
+  FlowOptions chosen = options;
+  chosen.balanced.clear();
+  FlowResult tried;
+  if (!slow.empty()) {
+    FlowOptions trial = plain;
+    trial.balanced = slow;
+    Flow flow(inputs, trial);
+    tried = flow.run();
+    bool better = true;
+    for (const std::string& name : slow)
+      better &= worst_setup_of(tried, name, corner) > worst_setup_of(base, name, corner) + 1.0;
+    if (better) chosen.balanced = slow;
+  }
+  if (!chosen.measured.empty()) return run_measured(inputs, chosen);
+  return chosen.balanced.empty() ? base : tried;
 }
 
 }  // namespace eco

@@ -1,5 +1,6 @@
 #pragma once
 #include <map>
+#include <set>
 #include <string>
 #include <vector>
 
@@ -38,6 +39,7 @@ struct FlowOptions {
   int congestion_rounds = 3;
   int hold_chain_limit = 8;    // delay cells for one sink
   std::map<std::string, std::vector<MeasuredSlack>> measured;
+  std::set<std::string> balanced;  // patches mapped from a balanced AIG
 };
 
 struct FlowResult {
