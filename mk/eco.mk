@@ -12,4 +12,5 @@ tcl-bed:
 tcl-test: tcl-bed
 	ECO_TEST_WORK=$(BUILD)/tcl-test tests/tcl/run_tests $(TCL_BED)/block.cfg \
 	  tests/tcl/cases/gcd_buffer_pair.changes tests/tcl/cases/gcd_reclaim.changes \
-	  tests/tcl/cases/gcd_two_drivers.refused.changes tests/tcl/cases/gcd_slow_detour.remap.changes
+	  tests/tcl/cases/gcd_two_drivers.refused.changes tests/tcl/cases/gcd_slow_detour.remap.changes \
+	  tests/tcl/cases/gcd_clock_side_tap.tap.changes
