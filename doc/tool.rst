@@ -97,6 +97,12 @@ Patch and mapping rules
 - A rectification point is a set of sink pins of one block net (the whole net,
   a branch of its buffer tree, or some sinks). Up to two points are tried at
   once, and pin and phase swaps cost no cell.
+- The leaves of a net's repeater tree (its buffers and inverters) also form
+  one point, and a leaf behind an odd number of inverters reads the
+  complement. When the other phase of the same signal is needed, a leaf takes
+  it from another input of its own cell where one reads that phase (the two
+  inputs of a select swap), so the tree keeps its shape and no cell is added.
+  Tree points are tried after the plain ones.
 - The start's buffers, inverter pairs and hold chains belong to the sink that
   they feed, so a patch attaches at the input of such a chain.
 - Clock and dont-touch nets are never cut, tapped or loaded. A new register is
@@ -112,6 +118,11 @@ Patch and mapping rules
   exceeds that of the net now at the point by more than the sinks' setup
   slack; a copy of the revised logic, reading only nets early enough, stands
   in where one exists.
+- A patch whose estimate misses the setup margin is mapped again from a
+  balanced AIG, in which every AND tree of up to 16 leaves is rebuilt with the
+  least depth and trees over overlapping leaves share subtrees (a copied
+  ripple chain becomes a prefix network). The balanced cover is kept only when
+  it raises the estimate of every such patch.
 - Every patch is proved by SAT at every key point before and after mapping. An
   undecided proof is a failure.
 
