@@ -1,0 +1,423 @@
+#include <algorithm>
+#include <cstring>
+#include <random>
+#include <set>
+
+#include "map.h"
+#include "phys_check.h"
+
+using namespace eco;
+
+namespace {
+
+uint32_t add_and(PatchAig& aig, uint32_t left, uint32_t right) {
+  aig.ands.push_back({left, right});
+  return PatchAig::literal(aig.node_count() - 1, false);
+}
+
+uint32_t input(int i, bool complement = false) { return PatchAig::literal(uint32_t(i + 1), complement); }
+
+bool well_formed(const PatchAig& aig) {
+  for (size_t i = 0; i < aig.ands.size(); ++i) {
+    uint32_t node = aig.input_count + 1 + uint32_t(i);
+    if ((aig.ands[i].left >> 1) >= node || (aig.ands[i].right >> 1) >= node) return false;
+  }
+  return true;
+}
+
+// SIMULATION
+// Input patterns hold `words` 64-bit words for each input. Exhaustive
+// patterns number row r of the truth table as bit r % 64 of word r / 64.
+struct Patterns {
+  size_t words = 1;
+  std::vector<std::vector<uint64_t>> inputs;
+};
+
+Patterns exhaustive(uint32_t input_count) {
+  Patterns patterns;
+  patterns.words = input_count > 6 ? size_t(1) << (input_count - 6) : 1;
+  patterns.inputs.assign(input_count, std::vector<uint64_t>(patterns.words, 0));
+  for (uint32_t i = 0; i < input_count; ++i)
+    for (size_t w = 0; w < patterns.words; ++w)
+      for (int b = 0; b < 64; ++b)
+        if (((w * 64 + b) >> i) & 1) patterns.inputs[i][w] |= 1ull << b;
+  return patterns;
+}
+
+// Uniform words, then words of mostly ones and mostly zeros, because wide
+// ANDs and ORs are constant under uniform patterns in all but a few rows.
+Patterns random_patterns(uint32_t input_count, size_t words, uint64_t seed) {
+  std::mt19937_64 random(seed);
+  Patterns patterns;
+  patterns.words = words;
+  patterns.inputs.assign(input_count, std::vector<uint64_t>(words));
+  for (size_t w = 0; w < words; ++w)
+    for (auto& values : patterns.inputs) {
+      uint64_t sparse = random() & random() & random() & random();
+      values[w] = w % 3 == 0 ? random() : w % 3 == 1 ? ~sparse : sparse;
+    }
+  return patterns;
+}
+
+Patterns patterns_for(uint32_t input_count, uint64_t seed) {
+  return input_count <= 16 ? exhaustive(input_count) : random_patterns(input_count, 48, seed);
+}
+
+// Node values, words for node v at v * words
+std::vector<uint64_t> simulate(const PatchAig& aig, const Patterns& patterns) {
+  size_t words = patterns.words;
+  std::vector<uint64_t> value(size_t(aig.node_count()) * words, 0);
+  for (uint32_t i = 0; i < aig.input_count; ++i)
+    std::copy(patterns.inputs[i].begin(), patterns.inputs[i].end(), value.begin() + (i + 1) * words);
+  for (size_t a = 0; a < aig.ands.size(); ++a) {
+    size_t node = aig.input_count + 1 + a;
+    uint32_t left = aig.ands[a].left, right = aig.ands[a].right;
+    uint64_t left_flip = (left & 1) ? ~0ull : 0, right_flip = (right & 1) ? ~0ull : 0;
+    for (size_t w = 0; w < words; ++w)
+      value[node * words + w] = (value[(left >> 1) * words + w] ^ left_flip) & (value[(right >> 1) * words + w] ^ right_flip);
+  }
+  return value;
+}
+
+uint64_t literal_word(const std::vector<uint64_t>& value, size_t words, uint32_t literal, size_t w) {
+  return value[(literal >> 1) * words + w] ^ ((literal & 1) ? ~0ull : 0);
+}
+
+// Nodes of `before` whose literal in `after` computes another function
+int mismatched_nodes(const PatchAig& before, const PatchAig& after, const std::vector<uint32_t>& literal_map,
+                     uint64_t seed) {
+  if (literal_map.size() != before.node_count() || after.input_count != before.input_count || !well_formed(after))
+    return int(before.node_count());
+  Patterns patterns = patterns_for(before.input_count, seed);
+  std::vector<uint64_t> old_value = simulate(before, patterns), new_value = simulate(after, patterns);
+  int wrong = 0;
+  for (uint32_t node = 0; node < before.node_count(); ++node) {
+    if ((literal_map[node] >> 1) >= after.node_count()) {
+      ++wrong;
+      continue;
+    }
+    for (size_t w = 0; w < patterns.words; ++w)
+      if (literal_word(old_value, patterns.words, 2 * node, w) !=
+          literal_word(new_value, patterns.words, literal_map[node], w)) {
+        ++wrong;
+        break;
+      }
+  }
+  return wrong;
+}
+
+// DEPTH AND SIZE
+std::vector<int> node_depths(const PatchAig& aig) {
+  std::vector<int> depth(aig.node_count(), 0);
+  for (size_t a = 0; a < aig.ands.size(); ++a)
+    depth[aig.input_count + 1 + a] = 1 + std::max(depth[aig.ands[a].left >> 1], depth[aig.ands[a].right >> 1]);
+  return depth;
+}
+
+int depth_of(const PatchAig& aig, uint32_t literal) { return node_depths(aig)[literal >> 1]; }
+
+int ceil_log2(int n) {
+  int levels = 0;
+  while ((1 << levels) < n) ++levels;
+  return levels;
+}
+
+// ANDs in the fan-in cones of the given literals
+std::set<uint32_t> cone(const PatchAig& aig, const std::vector<uint32_t>& roots) {
+  std::set<uint32_t> seen;
+  std::vector<uint32_t> stack;
+  for (uint32_t root : roots) stack.push_back(root >> 1);
+  while (!stack.empty()) {
+    uint32_t node = stack.back();
+    stack.pop_back();
+    if (node <= aig.input_count || !seen.insert(node).second) continue;
+    const PatchAig::And& gate = aig.ands[node - aig.input_count - 1];
+    stack.push_back(gate.left >> 1);
+    stack.push_back(gate.right >> 1);
+  }
+  return seen;
+}
+
+// Does some AND in the cone of `root` read `literal` directly?
+bool cone_reads(const PatchAig& aig, uint32_t root, uint32_t literal) {
+  for (uint32_t node : cone(aig, {root})) {
+    const PatchAig::And& gate = aig.ands[node - aig.input_count - 1];
+    if (gate.left == literal || gate.right == literal) return true;
+  }
+  return false;
+}
+
+std::string bytes_of(const PatchAig& aig, const std::vector<uint32_t>& literal_map) {
+  std::string bytes(reinterpret_cast<const char*>(&aig.input_count), sizeof aig.input_count);
+  for (const PatchAig::And& gate : aig.ands) {
+    bytes.append(reinterpret_cast<const char*>(&gate.left), sizeof gate.left);
+    bytes.append(reinterpret_cast<const char*>(&gate.right), sizeof gate.right);
+  }
+  for (uint32_t literal : literal_map) bytes.append(reinterpret_cast<const char*>(&literal), sizeof literal);
+  return bytes;
+}
+
+// Ripple AND chain over inputs 0..n-1; steps[k] is the AND of inputs 0..k
+PatchAig ripple_chain(int n, std::vector<uint32_t>& steps) {
+  PatchAig aig;
+  aig.input_count = uint32_t(n);
+  steps.assign(1, input(0));
+  for (int k = 1; k < n; ++k) steps.push_back(add_and(aig, steps.back(), input(k)));
+  return aig;
+}
+
+// Least depth of the last node of an n-input ripple chain when every tree
+// joins at most `leaves` original nodes. The leaves of a chain node's tree
+// are one earlier chain node and the inputs after it (or only inputs), and a
+// tree over leaves of depths d_i needs depth ceil(log2(sum 2^d_i)).
+int chain_depth_bound(int n, int leaves) {
+  std::vector<int> best(n, 0);  // best[k]: node over inputs 0..k
+  for (int k = 1; k < n; ++k) {
+    best[k] = k + 1 <= leaves ? ceil_log2(k + 1) : 1 << 30;
+    for (int j = std::max(0, k - leaves + 1); j < k; ++j) {
+      long weight = (1L << best[j]) + (k - j);
+      int levels = 0;
+      while ((1L << levels) < weight) ++levels;
+      best[k] = std::min(best[k], levels);
+    }
+  }
+  return best[n - 1];
+}
+
+PatchAig random_graph(std::mt19937& random, uint32_t inputs, int ands, bool constants) {
+  PatchAig aig;
+  aig.input_count = inputs;
+  for (int i = 0; i < ands; ++i) {
+    uint32_t nodes = aig.node_count();
+    auto pick = [&]() -> uint32_t {
+      if (constants && random() % 40 == 0) return random() & 1;
+      // mostly recent nodes, so that chains and deep trees form
+      uint32_t node = random() % 3 ? nodes - 1 - random() % std::min<uint32_t>(nodes - 1, 6) : 1 + random() % (nodes - 1);
+      return PatchAig::literal(node, random() % 4 == 0);
+    };
+    add_and(aig, pick(), pick());
+  }
+  return aig;
+}
+
+}  // namespace
+
+int main() {
+  // SIMULATION FINDS A WRONG LITERAL
+  // The function checks below rely on this comparison, so it must report a
+  // flipped phase and a literal moved to another node.
+  {
+    std::vector<uint32_t> steps;
+    PatchAig chain = ripple_chain(5, steps);
+    std::vector<uint32_t> identity(chain.node_count());
+    for (uint32_t node = 0; node < chain.node_count(); ++node) identity[node] = 2 * node;
+    CHECK(mismatched_nodes(chain, chain, identity, 1) == 0);
+    std::vector<uint32_t> flipped = identity;
+    flipped[steps[3] >> 1] ^= 1;
+    CHECK(mismatched_nodes(chain, chain, flipped, 1) == 1);
+    std::vector<uint32_t> moved = identity;
+    moved[steps[4] >> 1] = steps[3];
+    CHECK(mismatched_nodes(chain, chain, moved, 1) == 1);
+
+    std::vector<uint32_t> wide_steps;
+    PatchAig wide = ripple_chain(20, wide_steps);
+    std::vector<uint32_t> wide_identity(wide.node_count());
+    for (uint32_t node = 0; node < wide.node_count(); ++node) wide_identity[node] = 2 * node;
+    wide_identity[wide_steps[19] >> 1] = wide_steps[18];
+    CHECK(mismatched_nodes(wide, wide, wide_identity, 1) == 1);
+  }
+
+  // RIPPLE AND CHAINS
+  for (int n = 2; n <= 16; ++n) {
+    std::vector<uint32_t> steps;
+    PatchAig chain = ripple_chain(n, steps);
+    CHECK(depth_of(chain, steps.back()) == n - 1);
+    std::vector<uint32_t> map;
+    PatchAig balanced = balance_aig(chain, map);
+    CHECK(mismatched_nodes(chain, balanced, map, 11) == 0);
+    int depth = depth_of(balanced, map[steps.back() >> 1]);
+    if (depth != ceil_log2(n)) std::fprintf(stderr, "chain of %d inputs: depth %d, expected %d\n", n, depth, ceil_log2(n));
+    CHECK(depth == ceil_log2(n));
+    for (int k = 1; k < n; ++k) CHECK(depth_of(balanced, map[steps[k] >> 1]) == ceil_log2(k + 1));
+  }
+
+  // PREFIX ORS OF A 16-BIT NEGATION
+  // -x = ~x + 1, so bit k is x_k XOR (x_0 | ... | x_(k-1)). The ORs ripple
+  // as an AND chain of complemented inputs, one prefix for every bit.
+  {
+    PatchAig aig;
+    aig.input_count = 16;
+    std::vector<uint32_t> prefix = {0, input(0)};  // prefix[k] = x_0 | ... | x_(k-1)
+    for (int k = 2; k <= 16; ++k) prefix.push_back(add_and(aig, prefix[k - 1] ^ 1, input(k - 1, true)) ^ 1);
+    std::vector<uint32_t> negated = {input(0)};
+    for (int k = 1; k < 16; ++k) {
+      uint32_t one = add_and(aig, input(k), prefix[k] ^ 1);
+      uint32_t other = add_and(aig, input(k, true), prefix[k]);
+      negated.push_back(add_and(aig, one ^ 1, other ^ 1) ^ 1);
+    }
+    CHECK(depth_of(aig, prefix[16]) == 15);
+
+    std::vector<uint32_t> map;
+    PatchAig balanced = balance_aig(aig, map);
+    CHECK(mismatched_nodes(aig, balanced, map, 12) == 0);
+
+    // the bits against integer negation on random words
+    Patterns patterns = random_patterns(16, 16, 5);
+    std::vector<uint64_t> value = simulate(balanced, patterns);
+    int wrong_rows = 0;
+    for (size_t w = 0; w < patterns.words; ++w)
+      for (int b = 0; b < 64; ++b) {
+        uint32_t x = 0, got = 0;
+        for (int k = 0; k < 16; ++k) {
+          x |= uint32_t((patterns.inputs[k][w] >> b) & 1) << k;
+          uint32_t literal = map[negated[k] >> 1] ^ (negated[k] & 1);
+          got |= uint32_t((literal_word(value, patterns.words, literal, w) >> b) & 1) << k;
+        }
+        if (got != ((0u - x) & 0xffffu)) ++wrong_rows;
+      }
+    CHECK(wrong_rows == 0);
+
+    int worst_prefix = 0, worst_bit = 0;
+    std::vector<uint32_t> prefix_roots;
+    for (int k = 2; k <= 16; ++k) {
+      uint32_t literal = map[prefix[k] >> 1] ^ (prefix[k] & 1);
+      prefix_roots.push_back(literal);
+      worst_prefix = std::max(worst_prefix, depth_of(balanced, literal));
+    }
+    for (int k = 1; k < 16; ++k)
+      worst_bit = std::max(worst_bit, depth_of(balanced, map[negated[k] >> 1] ^ (negated[k] & 1)));
+    CHECK(worst_prefix <= 4);
+    CHECK(worst_bit <= 6);
+
+    // Separate trees of 2..16 leaves would take 1 + 2 + ... + 15 ANDs.
+    int separate = 0;
+    for (int k = 2; k <= 16; ++k) separate += k - 1;
+    int shared = int(cone(balanced, prefix_roots).size());
+    int total = int(balanced.ands.size());
+    std::vector<uint32_t> all_roots;
+    for (uint32_t node = 0; node < aig.node_count(); ++node) all_roots.push_back(map[node]);
+    int reachable = int(cone(balanced, all_roots).size());
+    std::printf("negation prefixes: depth %d, bits depth %d, prefix ANDs %d, separate trees %d, "
+                "all ANDs %d (%d reachable, input %zu)\n",
+                worst_prefix, worst_bit, shared, separate, total, reachable, aig.ands.size());
+    CHECK(shared < separate);
+  }
+
+  // COMPLEMENTED EDGES STOP A TREE
+  // outer = !inner & x4 & x5 & x6 & x7 with inner = x0 & x1 & x2 & x3. The
+  // inner AND stays one leaf of the outer tree and is balanced on its own.
+  {
+    PatchAig aig;
+    aig.input_count = 8;
+    uint32_t inner = input(0);
+    for (int k = 1; k < 4; ++k) inner = add_and(aig, inner, input(k));
+    uint32_t outer = add_and(aig, inner ^ 1, input(4));
+    for (int k = 5; k < 8; ++k) outer = add_and(aig, outer, input(k));
+
+    std::vector<uint32_t> map;
+    PatchAig balanced = balance_aig(aig, map);
+    CHECK(mismatched_nodes(aig, balanced, map, 13) == 0);
+    uint32_t inner_literal = map[inner >> 1], outer_literal = map[outer >> 1];
+    CHECK(depth_of(balanced, inner_literal) == 2);
+    CHECK(cone_reads(balanced, outer_literal, inner_literal ^ 1));
+    CHECK(!cone_reads(balanced, outer_literal, inner_literal));
+    // three ANDs for the inner tree and four for the outer one
+    CHECK(cone(balanced, {outer_literal}).size() == 7);
+    // inner arrives at depth 2, so the five leaves fit in depth 3
+    CHECK(depth_of(balanced, outer_literal) == 3);
+  }
+
+  // SHARED INNER NODES ARE COLLECTED
+  // A ripple node with a second load is still collected through its
+  // uncomplemented edge, so the chain end reaches depth 3, not 2 + 2.
+  {
+    PatchAig aig;
+    aig.input_count = 9;
+    std::vector<uint32_t> steps = {input(0)};
+    for (int k = 1; k < 8; ++k) steps.push_back(add_and(aig, steps.back(), input(k)));
+    uint32_t side = add_and(aig, steps[3], input(8));
+    std::vector<uint32_t> map;
+    PatchAig balanced = balance_aig(aig, map);
+    CHECK(mismatched_nodes(aig, balanced, map, 14) == 0);
+    CHECK(depth_of(balanced, map[steps[7] >> 1]) == 3);
+    CHECK(depth_of(balanced, map[side >> 1]) == 3);
+  }
+
+  // LEAF BUDGET
+  {
+    std::vector<uint32_t> steps;
+    PatchAig chain = ripple_chain(16, steps);
+    std::vector<uint32_t> map;
+    PatchAig four = balance_aig(chain, map, 4);
+    CHECK(mismatched_nodes(chain, four, map, 15) == 0);
+    int depth = depth_of(four, map[steps.back() >> 1]);
+    int bound = chain_depth_bound(16, 4);
+    std::printf("16-input chain with 4 leaves: depth %d, least depth with 4-leaf trees %d\n", depth, bound);
+    CHECK(depth > ceil_log2(16));
+    CHECK(depth >= bound);
+    CHECK(chain_depth_bound(16, 16) == 4);  // the bound itself agrees with the full budget
+
+    std::vector<uint32_t> eight_map;
+    PatchAig eight = balance_aig(chain, eight_map, 8);
+    CHECK(mismatched_nodes(chain, eight, eight_map, 16) == 0);
+    int eight_depth = depth_of(eight, eight_map[steps.back() >> 1]);
+    std::printf("16-input chain with 8 leaves: depth %d, least depth with 8-leaf trees %d\n", eight_depth,
+                chain_depth_bound(16, 8));
+    CHECK(eight_depth >= chain_depth_bound(16, 8));
+
+    // two leaves make every tree one AND, so the chain keeps its depth
+    std::vector<uint32_t> two_map;
+    PatchAig two = balance_aig(chain, two_map, 2);
+    CHECK(mismatched_nodes(chain, two, two_map, 17) == 0);
+    CHECK(depth_of(two, two_map[steps.back() >> 1]) == 15);
+  }
+
+  // RANDOM GRAPHS
+  // Every node keeps its function, and no node gets deeper, since the
+  // original tree over the same leaves is one of the candidates.
+  {
+    std::mt19937 random(29);
+    int wrong = 0, deeper = 0, malformed = 0, graphs = 0;
+    long before_ands = 0, after_ands = 0;
+    for (int trial = 0; trial < 400; ++trial) {
+      bool large = trial % 4 == 3;
+      uint32_t inputs = large ? 13 + random() % 28 : 1 + random() % 12;
+      int ands = large ? 50 + int(random() % 300) : 1 + int(random() % 60);
+      PatchAig aig = random_graph(random, inputs, ands, trial % 5 == 4);
+      std::vector<uint32_t> map;
+      PatchAig balanced = balance_aig(aig, map, trial % 3 == 2 ? 4 : 16);
+      ++graphs;
+      if (!well_formed(balanced)) {
+        ++malformed;
+        continue;
+      }
+      wrong += mismatched_nodes(aig, balanced, map, 100 + trial);
+      std::vector<int> old_depth = node_depths(aig), new_depth = node_depths(balanced);
+      for (uint32_t node = 0; node < aig.node_count(); ++node)
+        if ((map[node] >> 1) < balanced.node_count() && new_depth[map[node] >> 1] > old_depth[node]) ++deeper;
+      before_ands += long(aig.ands.size());
+      after_ands += long(balanced.ands.size());
+    }
+    std::printf("random graphs: %d graphs, %ld ANDs in, %ld out\n", graphs, before_ands, after_ands);
+    CHECK(malformed == 0);
+    CHECK(wrong == 0);
+    CHECK(deeper == 0);
+  }
+
+  // SAME INPUT, SAME BYTES
+  {
+    std::mt19937 random(31);
+    int differing = 0;
+    for (int trial = 0; trial < 50; ++trial) {
+      PatchAig aig = random_graph(random, 4 + random() % 30, 20 + int(random() % 200), false);
+      PatchAig copy = aig;
+      std::vector<uint32_t> first_map, second_map;
+      PatchAig first = balance_aig(aig, first_map);
+      PatchAig second = balance_aig(copy, second_map);
+      if (bytes_of(first, first_map) != bytes_of(second, second_map)) ++differing;
+    }
+    CHECK(differing == 0);
+  }
+
+  return check_result("phys_balance");
+}
