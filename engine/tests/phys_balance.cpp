@@ -328,14 +328,15 @@ int main() {
   }
 
   // SHARED INNER NODES ARE COLLECTED
-  // A ripple node with a second load is still collected through its
-  // uncomplemented edge, so the chain end reaches depth 3, not 2 + 2.
+  // The AND of inputs 0..4 has a second load and is still collected through
+  // its uncomplemented edge, so the chain end reaches depth 3. Stopping at it
+  // would leave a leaf of depth 3 and give depth 4.
   {
     PatchAig aig;
     aig.input_count = 9;
     std::vector<uint32_t> steps = {input(0)};
     for (int k = 1; k < 8; ++k) steps.push_back(add_and(aig, steps.back(), input(k)));
-    uint32_t side = add_and(aig, steps[3], input(8));
+    uint32_t side = add_and(aig, steps[4], input(8));
     std::vector<uint32_t> map;
     PatchAig balanced = balance_aig(aig, map);
     CHECK(mismatched_nodes(aig, balanced, map, 14) == 0);
