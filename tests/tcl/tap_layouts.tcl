@@ -1,6 +1,6 @@
 # openroad takes no script arguments, so they come in ECO_BLOCK, ECO_START,
-# ECO_CHANGES, ECO_RESULT (the patched database), ECO_SPOIL (unrouted, dropped
-# or beside), ECO_OUT and ECO_WORK.
+# ECO_CHANGES, ECO_RESULT (the patched database), ECO_WIRES, ECO_LAYOUT
+# (unrouted, dropped, beside or hand), ECO_OUT and ECO_WORK.
 source [file join [file dirname [file normalize [info script]]] shapes.tcl]
 
 proc list_lines { kinds } {
@@ -36,7 +36,27 @@ proc move_pins { block } {
   }
 }
 
-proc spoil { mode } {
+proc add_path { encoder net layer } {
+  set wire [$net getWire]
+  if { $wire eq "NULL" } {
+    $encoder begin [odb::dbWire_create $net]
+  } else {
+    $encoder append $wire
+  }
+  $encoder newPath $layer ROUTED
+}
+
+# Extracted as the start's SPEF was, into ECO_WORK/CORNER.spef.
+proc extract_corners { } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file [block_path $::env(ECO_BLOCK) \
+    [lindex [block_lines $::env(ECO_BLOCK) rcx_rules] 0 0]]
+  foreach line [block_lines $::env(ECO_BLOCK) corner] {
+    write_spef [file join $::env(ECO_WORK) [lindex $line 0].spef]
+  }
+}
+
+proc make_layout { mode } {
   switch -- $mode {
     unrouted {
       # PINS MOVED, NO WIRING ADDED
@@ -122,14 +142,8 @@ proc spoil { mode } {
 
       lassign $longest layer x0 y0 x1 y1
       set pitch [[$tech findLayer $layer] getPitch]
-      set wire [$net getWire]
       set encoder [odb::dbWireEncoder]
-      if { $wire eq "NULL" } {
-        $encoder begin [odb::dbWire_create $net]
-      } else {
-        $encoder append $wire
-      }
-      $encoder newPath [$tech findLayer $layer] ROUTED
+      add_path $encoder $net [$tech findLayer $layer]
       if { $x1 - $x0 > $y1 - $y0 } {
         set y [expr {($y0 + $y1) / 2 + $pitch}]
         $encoder addPoint [expr {$x0 + $pitch}] $y
@@ -142,22 +156,51 @@ proc spoil { mode } {
       $encoder end
       puts "added to [$net getName] on $layer beside $longest"
       write_db $::env(ECO_OUT)
-
-      # Extracted as the start's SPEF was, into ECO_WORK/CORNER.spef.
-      define_process_corner -ext_model_index 0 X
-      extract_parasitics -ext_model_file [block_path $::env(ECO_BLOCK) \
-        [lindex [block_lines $::env(ECO_BLOCK) rcx_rules] 0 0]]
-      foreach line [block_lines $::env(ECO_BLOCK) corner] {
-        write_spef [file join $::env(ECO_WORK) [lindex $line 0].spef]
+      extract_corners
+    }
+    hand {
+      # PINS MOVED AND ROUTED BY HAND
+      # Each line of ECO_WIRES is a net, a layer, then points and via names.
+      read_db $::env(ECO_START)
+      set block [ord::get_db_block]
+      set tech [[ord::get_db] getTech]
+      move_pins $block
+      set channel [open $::env(ECO_WIRES)]
+      foreach line [split [read $channel] \n] {
+        if { [string trim $line] eq "" || [string index $line 0] eq "#" } {
+          continue
+        }
+        set items [lassign $line name layer]
+        set net [find_net $block $name]
+        if { $net eq "NULL" || [$tech findLayer $layer] eq "NULL" } {
+          error "unknown net or layer in: $line"
+        }
+        set encoder [odb::dbWireEncoder]
+        add_path $encoder $net [$tech findLayer $layer]
+        while { $items ne {} } {
+          set items [lassign $items item]
+          if { [string is integer -strict $item] } {
+            set items [lassign $items y]
+            $encoder addPoint $item $y
+          } elseif { [$tech findVia $item] ne "NULL" } {
+            $encoder addTechVia [$tech findVia $item]
+          } else {
+            error "unknown via $item"
+          }
+        }
+        $encoder end
       }
+      close $channel
+      write_db $::env(ECO_OUT)
+      extract_corners
     }
     default {
-      error "unknown ECO_SPOIL $mode"
+      error "unknown ECO_LAYOUT $mode"
     }
   }
 }
 
-if { [catch { spoil $::env(ECO_SPOIL) } message] } {
+if { [catch { make_layout $::env(ECO_LAYOUT) } message] } {
   puts "ERROR $message"
   exit 1
 }
