@@ -2014,6 +2014,18 @@ void Flow::emit(FlowResult& result) {
       const PatchOutput& output = work.patch->outputs[o];
       result.points.push_back({work.name, output.net, output.sinks});
     }
+
+    // Pins moved onto existing nets, one point for each net they leave
+    std::set<std::string> refused;
+    for (const auto& item : work.unmapped) refused.insert(item.item);
+    std::map<std::string, std::vector<std::string>> moved;
+    for (const PatchRewire& rewire : work.patch->rewires)
+      if (!refused.count(rewire.sink)) moved[rewire.from_net].push_back(rewire.sink);
+    for (auto& [net, sinks] : moved) {
+      std::sort(sinks.begin(), sinks.end());
+      result.points.push_back({work.name, net, sinks});
+      ++change.points;
+    }
   }
 
   auto connected_net = [&](const std::string& instance, const std::string& pin) -> std::string {
