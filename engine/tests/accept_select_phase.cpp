@@ -91,6 +91,17 @@ Tree tree_of(const Netlist& netlist, const Library& library, const std::string& 
   return tree;
 }
 
+// Sink pins and ports on the nets that a cell's outputs drive
+Words loads_of(const Library& library, const Netlist& netlist, Connectivity& links, const std::string& cell) {
+  Words loads;
+  auto found = netlist.instances.find(cell);
+  if (found == netlist.instances.end()) return loads;
+  for (const auto& [pin, net] : found->second.pins)
+    if (cell_of(library, found->second).is_output(pin))
+      for (const auto& sink : links.sinks[net]) loads.push_back(sink.text());
+  return loads;
+}
+
 std::string net_at(const Netlist& netlist, const std::string& instance, const std::string& pin) {
   auto found = netlist.instances.find(instance);
   if (found == netlist.instances.end()) return "";
@@ -144,6 +155,16 @@ struct SwapCase {
   std::set<std::string> bit_cells;
 };
 
+Finding onto_tree(const SwapCase& bank, const std::vector<Words>& changes) {
+  Words outside;
+  auto connects = of_kind(changes, "connect");
+  for (const auto& words : connects)
+    if (words.size() == 4 && !bank.tree.parity.count(words[3])) outside.push_back(words[2] + " -> " + words[3]);
+  return {"tree", !connects.empty() && outside.empty(),
+          "every moved pin is connected to a net of the select's tree (" + std::to_string(connects.size()) +
+              " connects" + (outside.empty() ? "" : ", outside: " + listed(outside)) + ")"};
+}
+
 std::vector<Finding> swap_findings(const Context& context, const SwapCase& bank, const std::vector<Words>& changes,
                                    const Patched& patched) {
   std::vector<Finding> findings;
@@ -156,14 +177,7 @@ std::vector<Finding> swap_findings(const Context& context, const SwapCase& bank,
                       "the change list adds no cell, uses no spare and reclaims nothing" +
                           (cell_records.empty() ? "" : " (" + listed(cell_records) + ")")});
 
-  Words outside;
-  auto connects = of_kind(changes, "connect");
-  for (const auto& words : connects)
-    if (words.size() == 4 && !bank.tree.parity.count(words[3])) outside.push_back(words[2] + " -> " + words[3]);
-  findings.push_back({"tree", !connects.empty() && outside.empty(),
-                      "every moved pin is connected to a net of the select's tree (" +
-                          std::to_string(connects.size()) + " connects" +
-                          (outside.empty() ? "" : ", outside: " + listed(outside)) + ")"});
+  findings.push_back(onto_tree(bank, changes));
 
   std::set<std::string> moved;
   for (const std::string kind : {"disconnect", "connect"})
@@ -188,15 +202,8 @@ std::vector<Finding> swap_findings(const Context& context, const SwapCase& bank,
 
   Connectivity after = connectivity(patched.netlist, context.snapshot.library);
   Words unloaded;
-  for (const auto& [cell, output] : bank.tree.cells) {
-    auto found = patched.netlist.instances.find(cell);
-    bool loaded = false;
-    if (found != patched.netlist.instances.end())
-      for (const auto& [pin, net] : found->second.pins)
-        if (cell_of(context.snapshot.library, found->second).is_output(pin) && !after.sinks[net].empty())
-          loaded = true;
-    if (!loaded) unloaded.push_back(cell);
-  }
+  for (const auto& [cell, output] : bank.tree.cells)
+    if (loads_of(context.snapshot.library, patched.netlist, after, cell).empty()) unloaded.push_back(cell);
   findings.push_back({"shape", unloaded.empty(),
                       "every buffer and inverter of the tree still drives a load" +
                           (unloaded.empty() ? "" : " (not: " + listed(unloaded) + ")")});
@@ -216,14 +223,9 @@ std::vector<Finding> swap_findings(const Context& context, const SwapCase& bank,
   return findings;
 }
 
-void check_swap_tree(Suite& suite, const fs::path& scratch, const std::string& name, bool through_qn,
-                     bool self_test) {
-  const std::string label = name + ": ";
-  Context context = run_case(suite, scratch, name, "revised.v", {"--log", (scratch / (name + ".log")).string()}, name);
+SwapCase swap_case(Suite& suite, const Context& context, const std::string& label, bool through_qn) {
   const Netlist& start = context.snapshot.netlist;
   const Library& library = context.snapshot.library;
-
-  // CASE
   suite.check(differing_registers(context) == data_registers(),
               "case " + label + "the revision changes the 16 data registers only");
   SwapCase bank;
@@ -258,6 +260,35 @@ void check_swap_tree(Suite& suite, const fs::path& scratch, const std::string& n
   }
   suite.check(misread.empty(), "case " + label + "every bit's AO22 reads sel from a sel leaf and sel_n from a " +
                                    "sel_n leaf" + (misread.empty() ? "" : " (not: " + listed(misread) + ")"));
+  return bank;
+}
+
+// The select pins of every bit traded inside their own cell
+std::vector<Words> leaf_swap(const Netlist& start, const SwapCase& bank) {
+  std::vector<Words> swap;
+  for (const auto& gate : bank.bit_cells) {
+    std::string sel = net_at(start, gate, "A1"), sel_n = net_at(start, gate, "B1");
+    swap.push_back({"disconnect", "P1", gate + "/A1", sel});
+    swap.push_back({"disconnect", "P1", gate + "/B1", sel_n});
+    swap.push_back({"connect", "P1", gate + "/A1", sel_n});
+    swap.push_back({"connect", "P1", gate + "/B1", sel});
+  }
+  return with_patch_line("P1", swap);
+}
+
+Words failing(const std::vector<Finding>& findings) {
+  Words failed;
+  for (const auto& finding : findings)
+    if (!finding.ok) failed.push_back(finding.key);
+  return failed;
+}
+
+void check_swap_tree(Suite& suite, const fs::path& scratch) {
+  const std::string name = "select_swap_tree";
+  const std::string label = name + ": ";
+  Context context = run_case(suite, scratch, name, "revised.v", {"--log", (scratch / (name + ".log")).string()}, name);
+  const Netlist& start = context.snapshot.netlist;
+  SwapCase bank = swap_case(suite, context, label, false);
 
   // ENGINE RESULT
   if (!context.outputs.present) {
@@ -279,24 +310,12 @@ void check_swap_tree(Suite& suite, const fs::path& scratch, const std::string& n
                     " named, " + std::to_string(moved.size()) + " moved)");
   }
 
-  if (!self_test) return;
-
   // CHECKER ON A HAND-BUILT PATCH
   // The swap of the select pins inside every bit must pass, and the same
   // list with one pin sent to a data net must fail the tree check.
-  std::vector<Words> swap;
-  for (const auto& gate : bank.bit_cells) {
-    std::string sel = net_at(start, gate, "A1"), sel_n = net_at(start, gate, "B1");
-    swap.push_back({"disconnect", "P1", gate + "/A1", sel});
-    swap.push_back({"disconnect", "P1", gate + "/B1", sel_n});
-    swap.push_back({"connect", "P1", gate + "/A1", sel_n});
-    swap.push_back({"connect", "P1", gate + "/B1", sel});
-  }
-  std::vector<Words> good = with_patch_line("P1", swap);
+  std::vector<Words> good = leaf_swap(start, bank);
   auto findings = swap_findings(context, bank, good, apply_changes(context.snapshot, context.revised, good));
-  Words failed;
-  for (const auto& finding : findings)
-    if (!finding.ok) failed.push_back(finding.key);
+  Words failed = failing(findings);
   suite.check(failed.empty(), "checker " + label + "the in-cell swap of every bit passes every swap check" +
                                   (failed.empty() ? "" : " (fails: " + join(failed, 0, ", ") + ")"));
 
@@ -308,6 +327,240 @@ void check_swap_tree(Suite& suite, const fs::path& scratch, const std::string& n
   suite.check(!find(findings, "tree").ok, "checker " + label + "moving " + pin + " to a[0] fails the tree check (" +
                                               find(findings, "tree").what + ")");
   suite.check(!find(findings, "equal").ok, "checker " + label + "moving " + pin + " to a[0] fails equivalence");
+}
+
+// CASE 1 THROUGH QN: LEAF SWAP OR A MOVE HIGHER IN THE TREE
+// Pins that a patch moves. The opened outputs and tied inputs of a reclaimed
+// cell belong to its reclaim, so they are left out.
+std::set<std::string> moved_pins(const std::vector<Words>& changes) {
+  std::set<std::string> reclaimed, moved;
+  for (const auto& words : of_kind(changes, "reclaim"))
+    if (words.size() == 3) reclaimed.insert(words[2]);
+  for (const std::string kind : {"disconnect", "connect", "retie"})
+    for (const auto& words : of_kind(changes, kind))
+      if (words.size() == 4 && (kind == "connect" || !reclaimed.count(split_pin(words[2]).first)))
+        moved.insert(words[2]);
+  return moved;
+}
+
+std::vector<Finding> move_findings(const Context& context, const SwapCase& bank, const std::vector<Words>& changes,
+                                   const Patched& patched) {
+  const Netlist& start = context.snapshot.netlist;
+  const Library& library = context.snapshot.library;
+  std::vector<Finding> findings;
+  findings.push_back(replays(patched));
+
+  Words cell_records;
+  for (const std::string kind : {"add_cell", "use_spare"})
+    for (const auto& words : of_kind(changes, kind)) cell_records.push_back(join(words));
+  findings.push_back({"cells", cell_records.empty(),
+                      "the change list adds no cell and uses no spare" +
+                          (cell_records.empty() ? "" : " (" + listed(cell_records) + ")")});
+
+  findings.push_back(onto_tree(bank, changes));
+
+  // leaf swap or a smaller move
+  std::set<std::string> moved = moved_pins(changes);
+  Words reclaims;
+  for (const auto& words : of_kind(changes, "reclaim"))
+    if (words.size() == 3) reclaims.push_back(words[2]);
+  std::map<std::string, int> per_cell;
+  Words off_bits, off_tree;
+  for (const auto& pin : moved) {
+    std::string instance = split_pin(pin).first;
+    if (bank.bit_cells.count(instance)) {
+      ++per_cell[instance];
+      continue;
+    }
+    off_bits.push_back(pin);
+    if (!bank.tree.cells.count(instance)) off_tree.push_back(pin);
+  }
+  Words uneven;
+  for (const auto& cell : bank.bit_cells)
+    if (per_cell[cell] != 2) uneven.push_back(cell + " " + std::to_string(per_cell[cell]));
+  bool at_leaves = moved.size() == 2 * kBits && uneven.empty() && off_bits.empty() && reclaims.empty();
+  bool higher = !moved.empty() && moved.size() < 2 * kBits && off_tree.empty();
+  std::string form;
+  if (at_leaves)
+    form = "a leaf swap, 2 on every bit's cell";
+  else if (higher)
+    form = "fewer than 32, all on the tree and bit cells: " + listed(Words(moved.begin(), moved.end()));
+  else if (moved.empty())
+    form = "no pin moved";
+  else if (moved.size() < 2 * kBits)
+    form = "off the tree and bit cells: " + listed(off_tree);
+  else
+    form = std::string("too many for a move, and no leaf swap") +
+           (uneven.empty() ? "" : ", bits with another count: " + listed(uneven)) +
+           (off_bits.empty() ? "" : ", off the bits: " + listed(off_bits)) +
+           (reclaims.empty() ? "" : ", reclaimed: " + listed(reclaims));
+  findings.push_back({"form", at_leaves || higher,
+                      "the patch swaps 32 pins at the leaves or moves fewer pins of the select's tree and bits (" +
+                          std::to_string(moved.size()) + " moved, " + form + ")"});
+
+  // The replay opens a reclaimed cell's outputs, so its remaining loads sit
+  // on the nets that it drove at the start.
+  Connectivity after = connectivity(patched.netlist, library);
+  Words outside, loaded;
+  for (const auto& cell : reclaims) {
+    if (!bank.tree.cells.count(cell)) outside.push_back(cell);
+    std::set<std::string> loads;
+    for (const auto& load : loads_of(library, start, after, cell)) loads.insert(load);
+    for (const auto& load : loads_of(library, patched.netlist, after, cell)) loads.insert(load);
+    if (!loads.empty()) loaded.push_back(cell + " drives " + listed(Words(loads.begin(), loads.end()), 2));
+  }
+  findings.push_back({"reclaim", outside.empty() && loaded.empty(),
+                      "every reclaimed cell is a repeater of the select's tree with no load after the patch (" +
+                          std::to_string(reclaims.size()) + " reclaimed" +
+                          (outside.empty() ? "" : ", off the tree: " + listed(outside)) +
+                          (loaded.empty() ? "" : ", loaded: " + listed(loaded, 2)) + ")"});
+
+  Words unloaded;
+  for (const auto& [cell, output] : bank.tree.cells)
+    if (std::find(reclaims.begin(), reclaims.end(), cell) == reclaims.end() &&
+        loads_of(library, patched.netlist, after, cell).empty())
+      unloaded.push_back(cell);
+  findings.push_back({"shape", unloaded.empty(),
+                      "every buffer and inverter of the tree drives a load or is reclaimed" +
+                          (unloaded.empty() ? "" : " (neither: " + listed(unloaded) + ")")});
+
+  findings.push_back(equals_revision(context, patched));
+  return findings;
+}
+
+Finding points_named(const std::vector<Words>& changes, const std::vector<Words>& report_lines) {
+  std::set<std::string> moved = moved_pins(changes), pointed;
+  for (const auto& words : of_kind(report_lines, "point"))
+    for (size_t i = 4; i < words.size(); ++i) pointed.insert(words[i]);
+  Words unnamed, unmoved;
+  for (const auto& pin : moved)
+    if (!pointed.count(pin)) unnamed.push_back(pin);
+  for (const auto& pin : pointed)
+    if (!moved.count(pin)) unmoved.push_back(pin);
+  return {"points", !moved.empty() && unnamed.empty() && unmoved.empty(),
+          "the report's point lines name every moved pin (" + std::to_string(pointed.size()) + " named, " +
+              std::to_string(moved.size()) + " moved" + (unnamed.empty() ? "" : ", not named: " + listed(unnamed)) +
+              (unmoved.empty() ? "" : ", named but not moved: " + listed(unmoved)) + ")"};
+}
+
+// Point lines for a hand-built patch, one for each net that loses pins
+std::vector<Words> points_for(const Netlist& start, const std::vector<Words>& changes) {
+  std::map<std::string, Words> by_net;
+  for (const auto& pin : moved_pins(changes)) {
+    auto [instance, name] = split_pin(pin);
+    by_net[net_at(start, instance, name)].push_back(pin);
+  }
+  std::vector<Words> lines;
+  for (const auto& [net, pins] : by_net) {
+    Words line = {"point", "P1", net, std::to_string(pins.size())};
+    line.insert(line.end(), pins.begin(), pins.end());
+    lines.push_back(line);
+  }
+  return lines;
+}
+
+void check_move_tree(Suite& suite, const fs::path& scratch) {
+  const std::string name = "select_swap_tree_qn";
+  const std::string label = name + ": ";
+  Context context = run_case(suite, scratch, name, "revised.v", {"--log", (scratch / (name + ".log")).string()}, name);
+  const Netlist& start = context.snapshot.netlist;
+  SwapCase bank = swap_case(suite, context, label, true);
+
+  // ENGINE RESULT
+  if (!context.outputs.present) {
+    suite.check(false, label + "the swap checks cannot run without a change list");
+  } else {
+    check_names(suite, targets_of(context.outputs), data_registers(),
+                label + "targets are exactly the 16 data registers");
+    auto cells = of_kind(context.outputs.report, "cells");
+    suite.note(label + (cells.empty() ? std::string("no cells line") : join(cells[0])));
+    report(suite, label, move_findings(context, bank, context.outputs.changes, context.patched));
+    Finding named = points_named(context.outputs.changes, context.outputs.report);
+    suite.check(named.ok, label + named.what);
+  }
+
+  // CHECKER ON HAND-BUILT PATCHES
+  // Both forms must pass: the leaf swap, and the root buffer moved onto the
+  // register's QN with the inverter left dead and reclaimed.
+  auto judge = [&](const std::vector<Words>& changes, const std::vector<Words>& report_lines) {
+    auto findings = move_findings(context, bank, changes, apply_changes(context.snapshot, context.revised, changes));
+    findings.push_back(points_named(changes, report_lines));
+    return findings;
+  };
+  std::vector<Words> swap = leaf_swap(start, bank);
+  Words failed = failing(judge(swap, points_for(start, swap)));
+  suite.check(failed.empty(), "checker " + label + "the in-cell swap of every bit passes every check of the rule" +
+                                  (failed.empty() ? "" : " (fails: " + join(failed, 0, ", ") + ")"));
+
+  std::string register_out = net_at(start, kSelect, "QN");
+  std::string root_in = net_at(start, "sel_buf_root", "A");
+  std::vector<Words> move = with_patch_line(
+      "P1", {{"reclaim", "P1", "_sel_inv_"},
+             {"disconnect", "P1", "_sel_inv_/Y", root_in},
+             {"disconnect", "P1", "sel_buf_root/A", root_in},
+             {"connect", "P1", "sel_buf_root/A", register_out},
+             {"retie", "P1", "_sel_inv_/A", "0"}});
+  std::vector<Words> move_points = points_for(start, move);
+  failed = failing(judge(move, move_points));
+  suite.check(failed.empty(), "checker " + label + "moving sel_buf_root/A onto " + register_out +
+                                  " and reclaiming _sel_inv_ passes every check of the rule" +
+                                  (failed.empty() ? "" : " (fails: " + join(failed, 0, ", ") + ")"));
+
+  // bad lists, each aimed at one check
+  std::string spare;
+  for (const auto& [instance, placed] : context.snapshot.placed)
+    if (placed.flags.count("spare") && spare.empty()) spare = instance;
+  if (spare.empty()) throw Fatal("case " + name + " has no spare");
+  std::vector<Words> taken = move;
+  taken.insert(taken.begin() + 1, {"use_spare", "P1", spare, start.instances.at(spare).master});
+  auto findings = judge(taken, move_points);
+  suite.check(!find(findings, "cells").ok, "checker " + label + "taking " + spare +
+                                               " as well fails the cell check (" + find(findings, "cells").what + ")");
+
+  std::vector<Words> loaded = move;
+  loaded.insert(loaded.begin() + 2, {"reclaim", "P1", "sel_buf0"});
+  findings = judge(loaded, move_points);
+  suite.check(!find(findings, "reclaim").ok, "checker " + label + "reclaiming sel_buf0 as well fails the reclaim check (" +
+                                                 find(findings, "reclaim").what + ")");
+  suite.check(!find(findings, "equal").ok, "checker " + label + "reclaiming sel_buf0 as well fails equivalence");
+
+  std::vector<Words> foreign = move;
+  foreign.insert(foreign.begin() + 2, {"reclaim", "P1", cell_name(4, 0)});
+  findings = judge(foreign, move_points);
+  suite.check(!find(findings, "reclaim").ok, "checker " + label + "reclaiming " + cell_name(4, 0) +
+                                                 " as well fails the reclaim check (" +
+                                                 find(findings, "reclaim").what + ")");
+
+  std::vector<Words> swap_and_reclaim = swap;
+  swap_and_reclaim.insert(swap_and_reclaim.begin() + 1, {"reclaim", "P1", "_sel_inv_"});
+  findings = judge(swap_and_reclaim, points_for(start, swap));
+  suite.check(!find(findings, "form").ok, "checker " + label +
+                                              "the leaf swap with _sel_inv_ reclaimed fails the form check (" +
+                                              find(findings, "form").what + ")");
+
+  std::string data_pin = register_name(0) + "/D";
+  std::string data_net = net_at(start, register_name(0), "D");
+  std::vector<Words> data = move;
+  data.push_back({"disconnect", "P1", data_pin, data_net});
+  data.push_back({"connect", "P1", data_pin, net_at(start, register_name(1), "D")});
+  findings = judge(data, points_for(start, data));
+  suite.check(!find(findings, "form").ok, "checker " + label + "moving " + data_pin +
+                                              " as well fails the form check (" + find(findings, "form").what + ")");
+  suite.check(!find(findings, "equal").ok, "checker " + label + "moving " + data_pin + " as well fails equivalence");
+
+  // Leaving the inverter in place keeps the function, so only the shape
+  // check can catch it.
+  std::vector<Words> stranded = with_patch_line(
+      "P1", {{"disconnect", "P1", "sel_buf_root/A", root_in}, {"connect", "P1", "sel_buf_root/A", register_out}});
+  findings = judge(stranded, points_for(start, stranded));
+  suite.check(!find(findings, "shape").ok, "checker " + label + "the same move with _sel_inv_ kept fails the shape " +
+                                               "check (" + find(findings, "shape").what + ")");
+  suite.check(find(findings, "equal").ok, "checker " + label + "the same move with _sel_inv_ kept is still equal");
+
+  std::vector<Words> misnamed = {{"point", "P1", "sel_n", "1", "sel_n_buf0/A"}};
+  findings = judge(move, misnamed);
+  suite.check(!find(findings, "points").ok, "checker " + label + "a point line naming sel_n_buf0/A for the move " +
+                                                "fails the point check (" + find(findings, "points").what + ")");
 }
 
 // CASE 2: ONE PHASE ONLY
@@ -467,8 +720,8 @@ void check_one_phase(Suite& suite, const fs::path& scratch) {
 
 int main() {
   return run("accept_select_phase", [](Suite& suite, const fs::path& scratch) {
-    check_swap_tree(suite, scratch, "select_swap_tree", false, true);
-    check_swap_tree(suite, scratch, "select_swap_tree_qn", true, false);
+    check_swap_tree(suite, scratch);
+    check_move_tree(suite, scratch);
     check_one_phase(suite, scratch);
   });
 }
