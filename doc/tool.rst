@@ -102,7 +102,9 @@ Patch and mapping rules
   complement. When the other phase of the same signal is needed, a leaf takes
   it from another input of its own cell where one reads that phase (the two
   inputs of a select swap), so the tree keeps its shape and no cell is added.
-  Tree points are tried after the plain ones.
+  Tree points are tried after the plain ones, so a move higher in the tree
+  that serves with fewer pins wins, and a repeater that it leaves without a
+  load is made dead and returned to the pool.
 - The start's buffers, inverter pairs and hold chains belong to the sink that
   they feed, so a patch attaches at the input of such a chain.
 - Clock and dont-touch nets are never cut, tapped or loaded. A new register is
