@@ -1,12 +1,28 @@
+#include <unistd.h>
+
 #include <algorithm>
-#include <cstring>
+#include <cmath>
+#include <cstdlib>
+#include <filesystem>
+#include <fstream>
+#include <functional>
+#include <map>
+#include <memory>
 #include <random>
 #include <set>
+#include <sstream>
 
+#include "changelist.h"
+#include "liberty.h"
 #include "map.h"
+#include "map_flow.h"
+#include "netlist.h"
 #include "phys_check.h"
+#include "snapshot.h"
+#include "validate.h"
 
 using namespace eco;
+namespace fs = std::filesystem;
 
 namespace {
 
@@ -198,6 +214,128 @@ PatchAig random_graph(std::mt19937& random, uint32_t inputs, int ands, bool cons
     add_and(aig, pick(), pick());
   }
   return aig;
+}
+
+// DEV BLOCK
+// The snapshot of tests/cases/engine-dev with header.txt made from its
+// template, loaded as the flow tests load it.
+std::string read_text(const fs::path& path) {
+  std::ifstream in(path, std::ios::binary);
+  std::ostringstream text;
+  text << in.rdbuf();
+  return text.str();
+}
+
+fs::path stage_snapshot() {
+  const char* home = std::getenv("FLOW_HOME");
+  if (!home) {
+    std::fprintf(stderr, "FLOW_HOME is not set, so the ASAP7 Liberty files cannot be found\n");
+    std::exit(1);
+  }
+  fs::path source = fs::path(ECO_SOURCE_DIR) / "tests/cases/engine-dev/snapshot";
+  fs::path folder = fs::temp_directory_path() / ("eco-balance-" + std::to_string(getpid()));
+  fs::remove_all(folder);
+  fs::create_directories(folder);
+  for (const auto& entry : fs::directory_iterator(source)) {
+    std::string name = entry.path().filename().string();
+    if (name == "header.txt.in") {
+      std::string text = read_text(entry.path());
+      for (size_t at; (at = text.find("${FLOW_HOME}")) != std::string::npos;) text.replace(at, 12, home);
+      std::ofstream(folder / "header.txt", std::ios::binary) << text;
+    } else {
+      fs::copy_file(entry.path(), folder / name);
+    }
+  }
+  return folder;
+}
+
+struct Design {
+  Snapshot snapshot;
+  std::map<std::string, std::unique_ptr<LibertySet>> corners;
+  Netlist block;
+};
+
+void load(Design& design, const fs::path& folder) {
+  design.snapshot = read_snapshot(folder.string());
+  validate_snapshot(design.snapshot);
+  for (const SnapshotCorner& corner : design.snapshot.header.corners) {
+    auto set = std::make_unique<LibertySet>();
+    for (const std::string& path : corner.libraries) set->read(path);
+    design.corners[corner.name] = std::move(set);
+  }
+  design.block = read_verilog(design.snapshot.netlist_path());
+  design.block.bind(*design.corners["slow"], {"TAPCELL_ASAP7_75t_R", "FILLERxp5_ASAP7_75t_R"});
+}
+
+FlowResult run(const Design& design, const PatchSet& patches, const FlowOptions& options) {
+  FlowInputs inputs;
+  inputs.snapshot = &design.snapshot;
+  inputs.netlist = &design.block;
+  for (const auto& [name, set] : design.corners) inputs.corners[name] = set.get();
+  inputs.patches = &patches;
+  return run_flow(inputs, options);
+}
+
+double worst_setup(const FlowResult& result) {
+  double worst = INFINITY;
+  for (const auto& slack : result.slacks)
+    if (!slack.hold) worst = std::min(worst, slack.estimate);
+  return worst;
+}
+
+double worst_hold(const FlowResult& result) {
+  double worst = INFINITY;
+  for (const auto& slack : result.slacks)
+    if (slack.hold) worst = std::min(worst, slack.estimate);
+  return worst;
+}
+
+int cells(const FlowResult& result) { return result.spare + result.reclaimed + result.added; }
+
+// Gate levels of the patch cells in front of a sink, counting neither
+// buffers nor inverters, from the connect records of the change list
+int gate_levels(const FlowResult& result, const Design& design, const std::string& sink) {
+  const Netlist& block = design.block;
+  const LibertySet& library = *design.corners.at("slow");
+  std::map<std::string, std::string> master;  // instance
+  std::map<std::string, std::string> net_of;  // INSTANCE/PIN
+  for (const ChangePatch& change : result.patches) {
+    for (const auto& spare : change.spares) master[spare.instance] = spare.master;
+    for (const auto& cell : change.new_cells) master[cell.instance] = cell.master;
+    for (const std::string& reclaimed : change.reclaims) {
+      int instance = block.find_instance(reclaimed);
+      if (instance >= 0) master[reclaimed] = block.instances[instance].master;
+    }
+    for (const auto& connect : change.connects) net_of[connect.pin] = connect.net;
+  }
+  std::map<std::string, std::string> driver;                 // net -> instance
+  std::map<std::string, std::vector<std::string>> readings;  // instance -> input nets
+  for (const auto& [pin, net] : net_of) {
+    std::string instance = pin.substr(0, pin.rfind('/'));
+    auto found = master.find(instance);
+    if (found == master.end()) continue;
+    const LibertyCell* cell = library.cell(found->second);
+    const LibertyPin* port = cell ? cell->pin(pin.substr(pin.rfind('/') + 1)) : nullptr;
+    if (!port) return -1;
+    if (port->direction == PinDirection::output)
+      driver[net] = instance;
+    else
+      readings[instance].push_back(net);
+  }
+  std::map<std::string, int> level;
+  std::function<int(const std::string&)> net_level = [&](const std::string& net) -> int {
+    auto found = driver.find(net);
+    if (found == driver.end()) return 0;
+    const std::string& instance = found->second;
+    if (level.count(instance)) return level[instance];
+    level[instance] = 0;  // stops a loop
+    int deepest = 0;
+    for (const std::string& input : readings[instance]) deepest = std::max(deepest, net_level(input));
+    CellKind kind = library.cell(master[instance])->kind;
+    return level[instance] = deepest + (kind == CellKind::buffer || kind == CellKind::inverter ? 0 : 1);
+  };
+  auto sink_net = net_of.find(sink);
+  return sink_net == net_of.end() ? -1 : net_level(sink_net->second);
 }
 
 }  // namespace
@@ -418,6 +556,94 @@ int main() {
       if (bytes_of(first, first_map) != bytes_of(second, second_map)) ++differing;
     }
     CHECK(differing == 0);
+  }
+
+  // FLOW CHOOSES BALANCING
+  // A ripple AND of 14 block nets replaces the D input of r0. Its cover is a
+  // chain of five AND gates, and a cover of the balanced AIG (depth 4) has at
+  // most four gate levels, buffers and inverters aside.
+  {
+    fs::path folder = stage_snapshot();
+    const std::vector<std::string> nets = {"a", "b", "c", "d", "e", "ebuf", "k0", "k1", "k2", "n1", "q0n", "y", "z", "w"};
+    PatchSet ripple;
+    Patch patch;
+    patch.name = "P1";
+    patch.targets = {"r0"};
+    patch.aig.input_count = uint32_t(nets.size());
+    for (const std::string& net : nets) patch.inputs.push_back({net, false, ""});
+    uint32_t chain = input(0);
+    for (size_t k = 1; k < nets.size(); ++k) chain = add_and(patch.aig, chain, input(int(k)));
+    patch.outputs.push_back({"n2", {"r0/D"}, true, chain});
+    patch.dead_cells = {"u_nor"};
+    ripple.patches.push_back(patch);
+
+    // An earlier required time at r0/D puts the ripple cover short of the
+    // setup margin, and the flow then weighs a balanced cover on its own. A
+    // setup margin out of reach keeps the ripple cover for reference.
+    auto shifted = [&](Design& design, double shift) {
+      load(design, folder);
+      for (Scene& scene : design.snapshot.scenes) {
+        if (scene.corner != "slow") continue;
+        for (double& required : scene.pins[design.snapshot.pin_ids.at("r0/D")].max_required) required -= shift;
+        scene.endpoints["r0/D"].setup_slack -= shift;
+      }
+    };
+    auto show = [&](const char* label, const FlowResult& result, const Design& design) {
+      std::printf("  %-28s setup %7.1f ps  hold %7.1f ps  %d cells  %d levels\n", label, worst_setup(result),
+                  worst_hold(result), cells(result), gate_levels(result, design, "r0/D"));
+    };
+
+    // Setup alone, with hold mending off in both runs
+    FlowOptions automatic, never;
+    automatic.hold_margin = never.hold_margin = -1e9;
+    never.setup_margin = -1e9;
+    for (double shift : {150.0, 200.0}) {
+      Design design;
+      shifted(design, shift);
+      FlowResult chosen = run(design, ripple, automatic);
+      FlowResult kept = run(design, ripple, never);
+      std::printf("ripple at r0/D, required %.0f ps earlier, hold mending off\n", shift);
+      show("ripple cover", kept, design);
+      show("flow's choice", chosen, design);
+      CHECK(kept.unmapped.empty() && chosen.unmapped.empty());
+      CHECK(gate_levels(kept, design, "r0/D") == 5);
+      CHECK(gate_levels(chosen, design, "r0/D") <= 4);
+      CHECK(worst_setup(chosen) >= worst_setup(kept));
+    }
+
+    // Default options: setup and hold against the ripple cover with its hold cells
+    {
+      Design design;
+      shifted(design, 150.0);
+      FlowOptions defaults, reference;
+      reference.setup_margin = -1e9;
+      FlowResult chosen = run(design, ripple, defaults);
+      FlowResult kept = run(design, ripple, reference);
+      std::printf("ripple at r0/D, required 150 ps earlier, default options\n");
+      show("ripple cover", kept, design);
+      show("flow's choice", chosen, design);
+      CHECK(gate_levels(chosen, design, "r0/D") <= 4);
+      CHECK(worst_setup(chosen) >= worst_setup(kept));
+      CHECK(worst_hold(chosen) >= std::min(defaults.hold_margin, worst_hold(kept)));
+    }
+
+    // Named in FlowOptions::balanced, the patch is mapped from the balanced
+    // AIG even where the ripple cover meets the margin.
+    {
+      Design design;
+      load(design, folder);
+      FlowOptions reference, named;
+      reference.setup_margin = -1e9;
+      named.balanced = {"P1"};
+      FlowResult kept = run(design, ripple, reference);
+      FlowResult mapped = run(design, ripple, named);
+      std::printf("ripple at r0/D as built, default options\n");
+      show("ripple cover", kept, design);
+      show("named in balanced", mapped, design);
+      CHECK(mapped.unmapped.empty());
+      CHECK(gate_levels(mapped, design, "r0/D") <= 4);
+    }
+    fs::remove_all(folder);
   }
 
   return check_result("phys_balance");
