@@ -164,7 +164,7 @@ class Flow {
   std::string hold_master() const;
   void time_all();
   bool borrow_required(const Scene& scene, const Cell& flop, PinTiming& out) const;
-  void mend_hold();
+  void mend_hold(double room_share = 1.0);
   void upsize_for_setup();
   void replace_for_setup();
   double worst_setup(int patch) const;
@@ -1593,17 +1593,31 @@ bool Flow::borrow_required(const Scene& scene, const Cell& flop, PinTiming& out)
 // HOLD
 // A sink short of hold at the hold corner gets a chain of the slowest buffer
 // between its signal and itself, as long as the setup corner can afford it.
-void Flow::mend_hold() {
+void Flow::mend_hold(double room_share) {
   const std::string& hold_corner = snapshot_.header.hold_corner;
   const std::string& setup_corner = snapshot_.header.setup_corner;
-  std::string master = hold_master();
-  if (master.empty()) return;
-  const LibertyCell* hold_lib = corner_cell(hold_corner, master);
-  const LibertyCell* setup_lib = corner_cell(setup_corner, master);
+  if (library_.buffer() < 0) return;
   std::string output = library_.classes()[library_.buffer()].output;
-  double step_hold = hold_lib ? worst_arc_delay(*hold_lib, output, 20.0, 1.0) : 0.0;
-  double step_setup = setup_lib ? worst_arc_delay(*setup_lib, output, 20.0, 1.0) : 0.0;
-  if (step_hold <= 0) return;
+
+  // Delay of each buffer at both corners. The slowest buffer mends most with
+  // fewest cells, and a faster one where the sink's setup room cannot take it.
+  struct Step {
+    std::string master;
+    double hold = 0, setup = 0;
+  };
+  std::vector<Step> steps;
+  for (const LibertyCell* cell : library_.classes()[library_.buffer()].masters) {
+    if (cell->dont_use) continue;
+    const LibertyCell* hold_lib = corner_cell(hold_corner, cell->name);
+    const LibertyCell* setup_lib = corner_cell(setup_corner, cell->name);
+    if (!hold_lib || !setup_lib) continue;
+    Step step{cell->name, worst_arc_delay(*hold_lib, output, 20.0, 1.0), worst_arc_delay(*setup_lib, output, 20.0, 1.0)};
+    if (step.hold > 0) steps.push_back(step);
+  }
+  std::sort(steps.begin(), steps.end(), [](const Step& a, const Step& b) {
+    return a.hold != b.hold ? a.hold > b.hold : a.master < b.master;
+  });
+  if (steps.empty()) return;
 
   std::map<std::pair<int, int>, double> need, room;
   for (size_t sc = 0; sc < snapshot_.scenes.size(); ++sc) {
@@ -1614,7 +1628,7 @@ void Flow::mend_hold() {
         need[key] = std::max(need[key], options_.hold_margin - item.hold);
       if (scene.corner == setup_corner) {
         auto found = room.find(key);
-        double spare = item.setup - options_.setup_margin;
+        double spare = room_share * (item.setup - options_.setup_margin);
         room[key] = found == room.end() ? spare : std::min(found->second, spare);
       }
     }
@@ -1624,10 +1638,21 @@ void Flow::mend_hold() {
   std::vector<int> added;
   for (auto it = need.rbegin(); it != need.rend(); ++it) {
     auto [s, k] = it->first;
-    int count = std::min(options_.hold_chain_limit, int(std::ceil(it->second / step_hold)));
     auto afford = room.find(it->first);
-    if (afford != room.end() && step_setup > 0)
-      count = std::min(count, std::max(0, int(std::floor(afford->second / step_setup))));
+    int count = 0;
+    std::string master;
+    double best_gain = 0;
+    for (const Step& step : steps) {
+      int cells = std::min(options_.hold_chain_limit, int(std::ceil(it->second / step.hold)));
+      if (afford != room.end() && step.setup > 0)
+        cells = std::min(cells, std::max(0, int(std::floor(afford->second / step.setup))));
+      double gain = std::min(it->second, cells * step.hold);
+      if (cells > 0 && gain > best_gain + 1e-9) {
+        best_gain = gain;
+        count = cells;
+        master = step.master;
+      }
+    }
     if (count <= 0) continue;
 
     Sink sink = signals_[s].sinks[k];
@@ -2249,12 +2274,42 @@ FlowResult Flow::run() {
   time_all();
   // spare buffers may be faster than the delay cell the count assumed, so
   // hold is mended again on the retimed patch
-  for (int pass = 0; pass < 3; ++pass) {
+  // A pass whose delay cells take a patch below the setup margin (the step
+  // estimate leaves out their wire and load) is undone and tried again with
+  // half the setup room.
+  double room_share = 1.0;
+  for (int pass = 0, tries = 0; pass < 3 && tries < 6; ++tries) {
     size_t before = cells_.size();
-    mend_hold();
+    std::vector<double> setup_before(patches_.size());
+    for (size_t p = 0; p < patches_.size(); ++p) setup_before[p] = worst_setup(int(p));
+    std::vector<Cell> kept_cells = cells_;
+    std::vector<Signal> kept_signals = signals_;
+    RouteResult kept_route = routed_;
+    auto kept_setup = patch_setup_, kept_hold = patch_hold_;
+    auto kept_slack = sink_slack_;
+    auto kept_estimates = estimates_;
+    mend_hold(room_share);
     if (cells_.size() == before) break;
     route();
     time_all();
+    bool hurt = false;
+    for (size_t p = 0; p < patches_.size(); ++p) {
+      if (patches_[p].dropped) continue;
+      double was = setup_before[p], now = worst_setup(int(p));
+      if (was >= options_.setup_margin ? now < options_.setup_margin : now < was - 0.5) hurt = true;
+    }
+    if (hurt) {
+      cells_ = kept_cells;
+      signals_ = kept_signals;
+      routed_ = kept_route;
+      patch_setup_ = kept_setup;
+      patch_hold_ = kept_hold;
+      sink_slack_ = kept_slack;
+      estimates_ = kept_estimates;
+      room_share /= 2;
+      continue;
+    }
+    ++pass;
   }
 
   FlowResult result;
@@ -2359,7 +2414,6 @@ FlowResult run_flow(const FlowInputs& inputs, const FlowOptions& options) {
   if (!inputs.snapshot || !inputs.netlist || !inputs.patches) throw std::runtime_error("run_flow needs its inputs");
   FlowOptions plain = options;
   plain.measured.clear();
-  plain.balanced.clear();
   FlowResult base;
   {
     Flow flow(inputs, plain);
@@ -2368,22 +2422,23 @@ FlowResult run_flow(const FlowInputs& inputs, const FlowOptions& options) {
   const std::string& corner = inputs.snapshot->header.setup_corner;
   std::set<std::string> slow;
   for (const ChangePatch& patch : base.patches)
-    if (worst_setup_of(base, patch.name, corner) < options.setup_margin) slow.insert(patch.name);
+    if (!options.balanced.count(patch.name) && worst_setup_of(base, patch.name, corner) < options.setup_margin)
+      slow.insert(patch.name);
   FlowOptions chosen = options;
-  chosen.balanced.clear();
   FlowResult tried;
   if (!slow.empty()) {
     FlowOptions trial = plain;
-    trial.balanced = slow;
+    trial.balanced.insert(slow.begin(), slow.end());
     Flow flow(inputs, trial);
     tried = flow.run();
     bool better = true;
     for (const std::string& name : slow)
       better &= worst_setup_of(tried, name, corner) > worst_setup_of(base, name, corner) + 1.0;
-    if (better) chosen.balanced = slow;
+    if (better) chosen.balanced = trial.balanced;
+    else slow.clear();
   }
   if (!chosen.measured.empty()) return run_measured(inputs, chosen);
-  return chosen.balanced.empty() ? base : tried;
+  return slow.empty() ? base : tried;
 }
 
 }  // namespace eco
