@@ -159,6 +159,7 @@ class Flow {
   void check_taps();
   bool check_patch_nets();
   int add_buffer(int signal, int64_t x, int64_t y);
+  std::string master_for_load(int gate_class, const std::vector<Sink>& sinks, int64_t x, int64_t y) const;
   int relocate_tap(int signal, int64_t x, int64_t y);
   int timing_cell(int patch, int input, const std::string& master, int64_t x, int64_t y, int gate_class = -1);
   std::string hold_master() const;
@@ -1509,7 +1510,7 @@ int Flow::relocate_tap(int signal, int64_t x, int64_t y) {
   int gate_class = chosen_inverted ? library_.inverter() : library_.buffer();
   std::vector<Sink> loads = signals_[signal].sinks;
   signals_[signal].sinks.clear();
-  int index = timing_cell(signals_[signal].patch, signal, class_master_[gate_class], x, y, gate_class);
+  int index = timing_cell(signals_[signal].patch, signal, master_for_load(gate_class, loads, x, y), x, y, gate_class);
   int out = cells_[index].output;
   signals_[out].sinks = loads;
   for (const Sink& sink : loads)
@@ -1517,11 +1518,61 @@ int Flow::relocate_tap(int signal, int64_t x, int64_t y) {
   return index;
 }
 
+// The master of a class with the least delay into the given sinks at the
+// setup corner, their pin capacitance and the wire that spans them counted.
+// A timing cell that takes a tap's loads is sized for them, as the stock
+// repair would size it.
+std::string Flow::master_for_load(int gate_class, const std::vector<Sink>& sinks, int64_t x, int64_t y) const {
+  const std::string& corner = snapshot_.header.setup_corner;
+  double load = 0;
+  int64_t x0 = x, x1 = x, y0 = y, y1 = y;
+  for (const Sink& sink : sinks) {
+    int64_t px = 0, py = 0;
+    if (sink.cell >= 0) {
+      const Cell& cell = cells_[sink.cell];
+      const LibertyCell* lib = cell.master.empty() ? nullptr : corner_cell(corner, cell.master);
+      if (lib) load += input_capacitance(*lib, cell.input_pins[sink.input]);
+      px = cell.cx;
+      py = cell.cy;
+    } else {
+      int pin = netlist_.find_pin(sink.pin);
+      if (pin != no_id && netlist_.pins[pin].instance != no_id) {
+        const LibertyCell* lib = corner_cell(corner, netlist_.instances[netlist_.pins[pin].instance].master);
+        if (lib) load += input_capacitance(*lib, netlist_.pins[pin].name);
+      }
+      if (!pin_place(sink.pin, px, py)) continue;
+    }
+    x0 = std::min(x0, px);
+    x1 = std::max(x1, px);
+    y0 = std::min(y0, py);
+    y1 = std::max(y1, py);
+  }
+  auto rc = snapshot_.gcells.rc.find(corner);
+  if (rc != snapshot_.gcells.rc.end() && !rc->second.empty())
+    load += rc->second[0].c_per_um * double((x1 - x0) + (y1 - y0)) / double(snapshot_.header.dbu);
+
+  std::string choice = class_master_[gate_class];
+  const LibertyCell* current = choice.empty() ? nullptr : corner_cell(corner, choice);
+  const std::string& output = library_.classes()[gate_class].output;
+  double best = current ? worst_arc_delay(*current, output, 30.0, load) : kInfinity;
+  for (const LibertyCell* master : library_.classes()[gate_class].masters) {
+    if (master->dont_use || !snapshot_.physical.master(master->name)) continue;
+    const LibertyCell* timed = corner_cell(corner, master->name);
+    if (!timed) continue;
+    double delay = worst_arc_delay(*timed, output, 30.0, load);
+    if (delay < best - 0.5) {
+      best = delay;
+      choice = master->name;
+    }
+  }
+  return choice;
+}
+
 int Flow::add_buffer(int signal, int64_t x, int64_t y) {
   if (library_.buffer() < 0) return -1;
   std::vector<Sink> loads = signals_[signal].sinks;
   signals_[signal].sinks.clear();
-  int index = timing_cell(signals_[signal].patch, signal, class_master_[library_.buffer()], x, y);
+  int index = timing_cell(signals_[signal].patch, signal, master_for_load(library_.buffer(), loads, x, y), x, y);
   int out = cells_[index].output;
   signals_[out].sinks = loads;
   for (const Sink& sink : loads)
