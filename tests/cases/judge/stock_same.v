@@ -1,0 +1,21 @@
+module pair (clk, a, b, en, y, z);
+  input clk;
+  input a;
+  input b;
+  input en;
+  output y;
+  output z;
+  wire x, d0, q0n, q0, q1n, t, tn, d3, q3n, an;
+  NAND2xp5_ASAP7_75t_R v1 (.A(b), .B(a), .Y(x));
+  INVx1_ASAP7_75t_R v2 (.A(x), .Y(d0));
+  DFFHQNx1_ASAP7_75t_R \r0$_DFF_P_  (.CLK(clk), .D(d0), .QN(q0n));
+  INVx1_ASAP7_75t_R v3 (.A(q0n), .Y(q0));
+  DFFHQNx1_ASAP7_75t_R \r1$_DFFE_PP_  (.CLK(clk), .D(q0), .QN(q1n));
+  INVx1_ASAP7_75t_R v4 (.A(q1n), .Y(y));
+  XNOR2xp5_ASAP7_75t_R v5 (.A(tn), .B(en), .Y(t));
+  DFFHQNx1_ASAP7_75t_R \ptr.binary[1]$_DFF_P_  (.CLK(clk), .D(t), .QN(tn));
+  NOR2xp33_ASAP7_75t_R v6 (.A(tn), .B(an), .Y(d3));
+  INVx1_ASAP7_75t_R v7 (.A(a), .Y(an));
+  DFFHQNx1_ASAP7_75t_R \r3$_DFF_P_  (.CLK(clk), .D(d3), .QN(q3n));
+  INVx1_ASAP7_75t_R v8 (.A(q3n), .Y(z));
+endmodule

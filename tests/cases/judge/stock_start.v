@@ -1,0 +1,20 @@
+module pair (clk, a, b, en, y, z);
+  input clk;
+  input a;
+  input b;
+  input en;
+  output y;
+  output z;
+  wire d0, q0n, q0, q1n, t, tn, tq, d3, q3n;
+  AND2x2_ASAP7_75t_R u1 (.A(a), .B(b), .Y(d0));
+  DFFHQNx1_ASAP7_75t_R \r0$_DFF_P_  (.CLK(clk), .D(d0), .QN(q0n));
+  INVx1_ASAP7_75t_R u2 (.A(q0n), .Y(q0));
+  DFFHQNx1_ASAP7_75t_R \r1$_DFF_P_  (.CLK(clk), .D(q0), .QN(q1n));
+  INVx1_ASAP7_75t_R u3 (.A(q1n), .Y(y));
+  XOR2xp5_ASAP7_75t_R u4 (.A(tq), .B(en), .Y(t));
+  DFFHQNx1_ASAP7_75t_R \ptr.gray[1]$_DFF_P_  (.CLK(clk), .D(t), .QN(tn));
+  INVx1_ASAP7_75t_R u5 (.A(tn), .Y(tq));
+  AND2x2_ASAP7_75t_R u6 (.A(tq), .B(a), .Y(d3));
+  DFFHQNx1_ASAP7_75t_R \r3$_DFF_P_  (.CLK(clk), .D(d3), .QN(q3n));
+  INVx1_ASAP7_75t_R u7 (.A(q3n), .Y(z));
+endmodule
