@@ -246,7 +246,7 @@ struct Model {
   std::string setup_corner;
   std::unique_ptr<Liberty> liberty;
   std::map<std::string, Buffer> buffers;
-  Words unrecorded;
+  std::map<std::string, Buffer> unrecorded;
   double slew = 0;
   double wire_low = 0, wire_high = 0;
   long dbu = 0;
@@ -272,12 +272,9 @@ Model read_model(const Snapshot& snapshot) {
     const LibCell* cell = snapshot.library.find(name);
     if (!cell || !follows(*cell) || model.liberty->dont_use(name)) continue;
     auto size = snapshot.master_size.find(name);
-    if (size == snapshot.master_size.end()) {
-      model.unrecorded.push_back(name);
-      continue;
-    }
-    model.buffers[name] = {name, size->second.first, model.liberty->table(name, "cell_rise"),
-                           model.liberty->table(name, "cell_fall")};
+    Buffer buffer{name, size == snapshot.master_size.end() ? 0 : size->second.first,
+                  model.liberty->table(name, "cell_rise"), model.liberty->table(name, "cell_fall")};
+    (size == snapshot.master_size.end() ? model.unrecorded : model.buffers)[name] = buffer;
   }
 
   bool wire = false;
@@ -479,13 +476,19 @@ void check_case(Suite& suite, const fs::path& scratch, const std::string& name) 
   suite.check(model.buffers.size() >= 4, "case " + label + "the block's library offers " +
                                              std::to_string(model.buffers.size()) +
                                              " recorded buffer drives (" + join(offered, 0, ", ") + ")");
-  Words unrecorded;
-  for (const auto& master : model.unrecorded) unrecorded.push_back(short_name(master));
-  suite.note(label + "Liberty buffers without a master record, so not offered: " + join(unrecorded, 0, ", "));
-
   std::vector<PinRef> bank;
   for (const auto& pin : bank_pins()) bank.push_back({split_pin(pin).first, split_pin(pin).second});
   Choice planned = choose(model, start, bank);
+
+  // The fastest Liberty buffer overall has no master record, so a pick from
+  // the Liberty alone shows up as a wrong master.
+  Model everything = read_model(snapshot);
+  everything.buffers.insert(everything.unrecorded.begin(), everything.unrecorded.end());
+  Choice overall = choose(everything, start, bank);
+  suite.check(overall.settled && !model.buffers.count(overall.master),
+              "case " + label + "over every Liberty buffer the bank's least-delay master would be " +
+                  short_name(overall.master) + " (" + fixed(overall.ranked.front().first) +
+                  " ps), which has no master record in the snapshot");
   std::string smallest;
   for (const auto& [master, buffer] : model.buffers)
     if (smallest.empty() || buffer.width < model.buffers.at(smallest).width) smallest = master;
@@ -551,8 +554,9 @@ void check_case(Suite& suite, const fs::path& scratch, const std::string& name) 
   check_equivalent(suite, context);
 
   // CHECKER ON DOCTORED LISTS
-  // A new timing cell given the smallest drive must fail the sizing check,
-  // and the same cell given the expected drive must pass it.
+  // A new timing cell given the smallest drive, or the fastest drive that has
+  // no master record, must fail the sizing check, and the same cell given the
+  // expected drive must pass it.
   const TimingCell* added = nullptr;
   for (const auto& stage : stages)
     for (const auto& words : of_kind(context.outputs.changes, "add_cell"))
@@ -568,7 +572,7 @@ void check_case(Suite& suite, const fs::path& scratch, const std::string& name) 
     return changes;
   };
   Choice expected = choose(model, context.patched.netlist, added->sinks);
-  std::vector<std::pair<std::string, bool>> variants = {{smallest, false}, {expected.master, true}};
+  std::vector<std::pair<std::string, bool>> variants = {{smallest, false}, {overall.master, false}, {expected.master, true}};
   for (const auto& [master, should_pass] : variants) {
     std::vector<Words> changes = doctored(master);
     Patched patched = apply_changes(snapshot, context.revised, changes);
