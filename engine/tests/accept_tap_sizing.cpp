@@ -244,7 +244,7 @@ bool follows(const LibCell& cell) {
 // range of wire capacitance per micron over the routing layers
 struct Model {
   std::string setup_corner;
-  std::unique_ptr<Liberty> liberty;
+  std::shared_ptr<Liberty> liberty;
   std::map<std::string, Buffer> buffers;
   std::map<std::string, Buffer> unrecorded;
   double slew = 0;
@@ -266,7 +266,7 @@ Model read_model(const Snapshot& snapshot) {
   }
   if (!corner_libs.count(model.setup_corner)) throw Fatal("header names no Liberty of the setup corner");
   if (model.dbu <= 0) throw Fatal("header gives no dbu");
-  model.liberty = std::make_unique<Liberty>(corner_libs.at(model.setup_corner));
+  model.liberty = std::make_shared<Liberty>(corner_libs.at(model.setup_corner));
 
   for (const auto& name : model.liberty->cell_names()) {
     const LibCell* cell = snapshot.library.find(name);
@@ -482,7 +482,7 @@ void check_case(Suite& suite, const fs::path& scratch, const std::string& name) 
 
   // The fastest Liberty buffer overall has no master record, so a pick from
   // the Liberty alone shows up as a wrong master.
-  Model everything = read_model(snapshot);
+  Model everything = model;
   everything.buffers.insert(everything.unrecorded.begin(), everything.unrecorded.end());
   Choice overall = choose(everything, start, bank);
   suite.check(overall.settled && !model.buffers.count(overall.master),
