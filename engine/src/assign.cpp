@@ -242,7 +242,8 @@ bool pool_fits(const PlaceCell& cell, const PoolCell& item) {
   if (cell.flop)
     return item.flop && item.clock_root == cell.clock_root && item.reset_root == cell.reset_root &&
            (cell.pool_master.empty() || cell.pool_master == item.master);
-  return !item.flop && item.gate_class == cell.gate_class;
+  return !item.flop && item.gate_class == cell.gate_class &&
+         (cell.pool_master.empty() || cell.pool_master == item.master);
 }
 
 // Closest free gap of a segment for a cell of `width`, given taken intervals

@@ -63,7 +63,7 @@ struct PlaceCell {
   int gate_class = -1;              // combinational cells
   bool flop = false;                // needs a spare flop of its domain
   std::string clock_root, reset_root;  // flops: domain, as domain_root gives it
-  std::string pool_master;          // flops: the spare master the mapping assumed
+  std::string pool_master;          // the spare master the mapping assumed (flops, sized timing cells)
   int owner_patch = -1;
   std::string new_master;           // master for a free site, empty if none fits
   int64_t new_width = 0;            // dbu

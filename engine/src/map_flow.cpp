@@ -904,6 +904,8 @@ void Flow::place(const std::vector<int>& cell_list) {
     } else if (cell.gate_class >= 0) {
       request.new_master = cell.timing_cell && !cell.master.empty() ? cell.master : class_master_[cell.gate_class];
       request.new_width = master_width(request.new_master, cell.gate_class);
+      // a timing cell sized for its load or its delay takes only a spare of that master
+      if (cell.timing_cell && !cell.master.empty()) request.pool_master = cell.master;
     }
     std::vector<int> touching = cell.inputs;
     touching.push_back(cell.output);
