@@ -1677,8 +1677,11 @@ void Flow::mend_hold(double room_share) {
     const Scene& scene = snapshot_.scenes[sc];
     for (const SinkSlack& item : sink_slack_[sc]) {
       auto key = std::make_pair(item.signal, item.sink);
-      if (scene.corner == hold_corner && item.hold < options_.hold_margin)
-        need[key] = std::max(need[key], options_.hold_margin - item.hold);
+      // A patch path must not become the scene's worst hold path, since the
+      // hold WNS is judged against the start's within its noise band
+      double target = options_.hold_margin;
+      if (scene.has_summary && std::isfinite(scene.summary.hold_wns)) target = std::max(target, scene.summary.hold_wns);
+      if (scene.corner == hold_corner && item.hold < target) need[key] = std::max(need[key], target - item.hold);
       if (scene.corner == setup_corner) {
         auto found = room.find(key);
         double spare = room_share * (item.setup - options_.setup_margin);
