@@ -486,10 +486,11 @@ proc route_rounds { work pass routable held grown } {
   set threads [info_get threads]
   set rounds 4
   # Keep-out level of route_scratch: 2 keeps patch wires off a clock wire's
-  # sides and its crossings, 1 off its sides only, 0 drops the keep-out. A
-  # round that leaves a pin without access, a violation against an
-  # obstruction or nothing more to release steps down, so that a crowded
-  # clock area still routes.
+  # sides and its crossings, 1 off its sides only. A round that leaves a pin
+  # without access, a violation against an obstruction or nothing more to
+  # release steps down. Below level 1 the patch is routed as it was before
+  # either rule, every net whole and without keep-out, from a fresh start
+  # with rounds of its own, so that a crowded clock area still routes.
   set level 2
   for { set round 1 } { $round <= $rounds } { incr round } {
     # Branches go by temporary names in the scratch session.
@@ -617,14 +618,16 @@ proc route_rounds { work pass routable held grown } {
 
     # A violation releases the held signal nets that it names, or failing
     # those the signal nets within half a micron. A pin without access
-    # releases the signal nets within half a micron of its cell. A net that
-    # runs beside a clock wire is released only when neither list has one
-    # that does not.
+    # releases the signal nets within half a micron of its cell. Where every
+    # net that a violation names runs beside a clock wire, the keep-out is
+    # lowered instead while it can be, and such a net is released only when
+    # no other is near.
     set fixed $held
     foreach name [dict keys $grown] {
       dict set fixed $name "a grown net"
     }
     set more {}
+    set lower 0
     if { $status && $pins ne {} } {
       set problem "no pin access at [join [lsort -unique $pins] {, }]"
       set more [prefer_away_from_clocks [nets_near_boxes [pin_boxes $pins] $fixed [expr {$dbu / 2}]]]
@@ -633,9 +636,22 @@ proc route_rounds { work pass routable held grown } {
       set problem "[llength $violations] routing violations"
       foreach violation $violations {
         lassign $violation box nets layer
+        set rerouted 0
+        foreach name $nets {
+          if { [dict exists $branch_of $name] && [dict get $branch_of $name] in $demoted } {
+            set rerouted 1
+          }
+        }
+        if { $rerouted } {
+          continue
+        }
         set named [releasable $nets $fixed $routed_now]
-        set near [nets_near_boxes [list $box] $fixed [expr {$dbu / 2}]]
         set away [away_from_clocks $named]
+        if { $away eq {} && $named ne {} && $level > 0 } {
+          set lower 1
+          continue
+        }
+        set near [nets_near_boxes [list $box] $fixed [expr {$dbu / 2}]]
         if { $away eq {} } {
           set away [away_from_clocks $near]
         }
@@ -656,9 +672,17 @@ proc route_rounds { work pass routable held grown } {
     set release [lsort -unique [concat $release $more]]
     note "round $round left $problem; releasing [expr {[llength $release] - $before}] more signal nets"
     set stuck [expr {[llength $release] == $before && $demoted eq {}}]
-    if { ($blocked || $stuck) && $level > 0 } {
+    if { ($blocked || $stuck || $lower) && $level > 1 } {
       incr level -1
       note "clock keep-out lowered to level $level for round [expr {$round + 1}]"
+    } elseif { ($blocked || $stuck || $lower) && $level == 1 } {
+      set level 0
+      set rounds [expr {$round + 3}]
+      lappend routable {*}[dict keys $grown]
+      set grown [dict create]
+      set release {}
+      note "from round [expr {$round + 1}] every patch net is routed whole, without keep-out and\
+        with no net released"
     } elseif { $stuck } {
       fail "patch routing leaves $problem, and no further signal net can be released"
     }

@@ -572,7 +572,18 @@ proc keepout_obstructions { sources routed window level } {
   }
   set block [block]
   set tech [[ord::get_db] getTech]
-  set holes [pin_holes $routed]
+  set bin [keepout_bin]
+  set hole_bins [dict create]
+  dict for {layer_name boxes} [pin_holes $routed] {
+    foreach hole $boxes {
+      lassign $hole x0 y0 x1 y1
+      for { set x [expr {$x0 / $bin}] } { $x <= $x1 / $bin } { incr x } {
+        for { set y [expr {$y0 / $bin}] } { $y <= $y1 / $bin } { incr y } {
+          dict lappend hole_bins $layer_name,$x,$y $hole
+        }
+      }
+    }
+  }
   set shields [shield_index $window]
   set count 0
   foreach source $sources {
@@ -582,14 +593,23 @@ proc keepout_obstructions { sources routed window level } {
       if { ![box_overlaps $window {*}[lindex $pieces 0]] } {
         continue
       }
-      if { [dict exists $holes $layer_name] } {
-        foreach hole [dict get $holes $layer_name] {
-          set cut {}
-          foreach piece $pieces {
-            lappend cut {*}[subtract_box $piece $hole]
+      lassign [lindex $pieces 0] rx0 ry0 rx1 ry1
+      set nearby [dict create]
+      for { set x [expr {$rx0 / $bin}] } { $x <= $rx1 / $bin } { incr x } {
+        for { set y [expr {$ry0 / $bin}] } { $y <= $ry1 / $bin } { incr y } {
+          if { [dict exists $hole_bins $layer_name,$x,$y] } {
+            foreach hole [dict get $hole_bins $layer_name,$x,$y] {
+              dict set nearby $hole 1
+            }
           }
-          set pieces $cut
         }
+      }
+      foreach hole [dict keys $nearby] {
+        set cut {}
+        foreach piece $pieces {
+          lappend cut {*}[subtract_box $piece $hole]
+        }
+        set pieces $cut
       }
       set layer [$tech findLayer $layer_name]
       foreach piece $pieces {
