@@ -184,10 +184,11 @@ Layers two away are not blocked. Blocking them as well left one reduced FFT
 patch with 26 violations where the two rules above left 2, and the layer
 between mostly shields them. A round that leaves a pin without access, a
 violation against an obstruction, or no further net to release lowers the
-keep-out to the own layer alone for the next round, so a patch in a crowded
-clock area still routes. Signal nets released after violations are chosen
-away from clock wires when another choice exists, and the log names any that
-were not. A net that the patch leaves with no pin is removed with its wire,
+keep-out to the own layer alone for the next round. When that also fails,
+the patch is routed afresh as it was before these rules, every net whole and
+with no keep-out, so a patch in a crowded clock area still routes. Signal
+nets released after violations are chosen away from clock wires when another
+choice exists, and the log names any that were not. A net that the patch leaves with no pin is removed with its wire,
 and the clock wires beside it lose that coupling.
 
 Counting cells
