@@ -43,6 +43,12 @@ class StockKeyPoints(unittest.TestCase):
         self.assertEqual(code, 0, out)
         self.assertEqual(points, "new ptr.extra$_DFF_P_\n")
 
+    def test_register_behind_a_changed_output_port_differs(self):
+        # r0 reads the port net y, so it must see the revised y and not the start's
+        code, out, points, _ = self.compare("stock_port_changed.v", start="stock_port_start.v")
+        self.assertEqual(code, 0, out)
+        self.assertEqual(points, "changed r0$_DFF_P_\nchanged y\n")
+
     def test_opposite_flop_phase_is_refused(self):
         code, out, points, _ = self.compare("keypoints_changed.v", start="keypoints_gold.v")
         self.assertEqual(code, 2, out)
