@@ -84,15 +84,31 @@ proc check { } {
   set result [open_db $::env(ECO_RESULT)]
 
   # NETS THE LIST GROWS
+  # A pin ends on the net of its last connect, or off its start net after a
+  # disconnect, a retie or the reclaim of its cell (outputs only).
   set added {}
   set gained {}
-  set lost {}
+  set moved {}
   set channel [open $::env(ECO_CHANGES)]
   foreach line [split [read $channel] \n] {
     switch -- [lindex $line 0] {
       add_net { dict set added [lindex $line 2] 1 }
-      connect { dict lappend gained [lindex $line 3] [lindex $line 2] }
-      disconnect { dict lappend lost [lindex $line 3] [lindex $line 2] }
+      connect {
+        dict lappend gained [lindex $line 3] [lindex $line 2]
+        dict set moved [lindex $line 2] [lindex $line 3]
+      }
+      disconnect - retie { dict set moved [lindex $line 2] {} }
+      reclaim {
+        set inst [find_inst $start [lindex $line 2]]
+        if { $inst eq "NULL" } {
+          error "reclaimed instance [lindex $line 2] is missing from the start"
+        }
+        foreach iterm [$inst getITerms] {
+          if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+            dict set moved [string map {\\ {}} [pin_name $iterm]] {}
+          }
+        }
+      }
     }
   }
   close $channel
@@ -121,7 +137,8 @@ proc check { } {
     # Vias on pins that the net loses may go, with their pads.
     set lost_pins {}
     foreach iterm [$before getITerms] {
-      if { [dict exists $lost $name] && [pin_name $iterm] in [dict get $lost $name] } {
+      set pin [string map {\\ {}} [pin_name $iterm]]
+      if { [dict exists $moved $pin] && [dict get $moved $pin] ne $name } {
         foreach geometry [$iterm getGeometries] {
           lappend lost_pins [lindex $geometry 1]
         }

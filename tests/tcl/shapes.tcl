@@ -146,6 +146,19 @@ proc find_net { block name } {
   return NULL
 }
 
+proc find_inst { block name } {
+  set inst [$block findInst $name]
+  if { $inst ne "NULL" } {
+    return $inst
+  }
+  foreach inst [$block getInsts] {
+    if { [string map {\\ {}} [$inst getName]] eq $name } {
+      return $inst
+    }
+  }
+  return NULL
+}
+
 proc pin_name { iterm } {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
