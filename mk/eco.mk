@@ -6,8 +6,10 @@ TCL_BED := $(BUILD)/tcl-bed
 tcl-unit:
 	mkdir -p $(BUILD)/tcl-unit && cd $(BUILD)/tcl-unit && tclsh $(ROOT)/tests/tcl/unit.tcl
 
+# Test targets that CI runs side by side share the bed, so a second one waits
+# for the first to finish it rather than run the flow into the same folder.
 tcl-bed:
-	tests/tcl/bed/build $(TCL_BED)
+	mkdir -p $(TCL_BED) && flock $(TCL_BED)/.lock tests/tcl/bed/build $(TCL_BED)
 
 tcl-test: tcl-bed
 	ECO_TEST_WORK=$(BUILD)/tcl-test tests/tcl/run_tests $(TCL_BED)/block.cfg \
