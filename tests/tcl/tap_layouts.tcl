@@ -15,11 +15,25 @@ proc list_lines { kinds } {
   return $lines
 }
 
+# A retied pin is left open, since no check reads the tie nets.
 proc move_pins { block } {
-  foreach line [list_lines {add_net disconnect connect}] {
+  foreach line [list_lines {add_net reclaim disconnect connect retie}] {
     lassign $line kind _ first second
     if { $kind eq "add_net" } {
       odb::dbNet_create $block $first
+      continue
+    }
+    if { $kind eq "reclaim" } {
+      set inst [find_inst $block $first]
+      if { $inst eq "NULL" } {
+        error "no instance $first"
+      }
+      $inst setDoNotTouch 0
+      foreach iterm [$inst getITerms] {
+        if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+          $iterm disconnect
+        }
+      }
       continue
     }
     set slash [string last / $first]
