@@ -1,8 +1,9 @@
 # TCL LAYER
-# tcl-test builds the gcd test bed once and runs the Tcl layer's tests on it.
+# tcl-test and tcl-keepout-test build the gcd test bed once and run the Tcl
+# layer's tests on it.
 TCL_BED := $(BUILD)/tcl-bed
 
-.PHONY: tcl-unit tcl-bed tcl-test
+.PHONY: tcl-unit tcl-bed tcl-test tcl-keepout-test
 tcl-unit:
 	mkdir -p $(BUILD)/tcl-unit && cd $(BUILD)/tcl-unit && tclsh $(ROOT)/tests/tcl/unit.tcl
 
@@ -14,5 +15,9 @@ tcl-bed:
 tcl-test: tcl-bed
 	ECO_TEST_WORK=$(BUILD)/tcl-test tests/tcl/run_tests $(TCL_BED)/block.cfg \
 	  tests/tcl/cases/gcd_buffer_pair.changes tests/tcl/cases/gcd_reclaim.changes \
-	  tests/tcl/cases/gcd_two_drivers.refused.changes tests/tcl/cases/gcd_slow_detour.remap.changes \
+	  tests/tcl/cases/gcd_two_drivers.refused.changes tests/tcl/cases/gcd_slow_detour.remap.changes
+
+tcl-keepout-test: tcl-bed
+	ECO_TEST_WORK=$(BUILD)/tcl-keepout-test tests/tcl/run_keepout_tests $(TCL_BED)/block.cfg \
+	  tests/tcl/cases/gcd_buffer_pair.changes tests/tcl/cases/gcd_reclaim.changes \
 	  tests/tcl/cases/gcd_clock_side_tap.tap.changes
