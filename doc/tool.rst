@@ -197,14 +197,19 @@ Counting cells
 A patch's cell count is every cell that it adds or takes from the pool:
 spares used, dead cells reused and new cells, timing cells included. The
 baseline is counted the same way, as its cone cells plus the cells that the
-stock repair steps add. Its key points come from the engine's own comparison
-(``eco_engine compare``), which proves merged register classes by induction.
-A check that pairs registers by name alone flags every register of a class
-that the two syntheses keep under different names (the sign bits of a delay
-word, the top bit of a Gray pointer), and its cones grow several times over.
-The baseline's copied cones read each revised register through the start
-register paired with it, and its result is proved equal with the same
-comparison. The logic-only count leaves timing cells (buffers and
+stock repair steps add. Its key points come from Yosys's own sequential
+equivalence check (``scripts/baseline/stock_keypoints``: ``equiv_make``,
+``equiv_simple -seq 2``), with two rules an owner's script needs on these
+netlists. A register left unpaired by name in a scope on each side is paired
+with the other one (the start keeps a Gray pointer bit where the revision
+keeps its binary twin), and every output port and macro pin is read through
+its own buffer, so that logic reading a changed port inside the block sees
+the new value. Name pairing alone flagged 2,571 key points of
+first_stage_halving where 96 differ. ``eco_engine compare`` runs beside it as
+a cross-check, and a disagreement is named in the baseline's note. The
+baseline's copied cones read each revised register through the start
+register paired with it, and its result is proved equal with
+``eco_engine compare``. The logic-only count leaves timing cells (buffers and
 delay cells added for slew, capacitance or hold) out of both sides and is
 reported beside the total. A change whose change list is empty is a miss.
 
