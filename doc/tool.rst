@@ -137,59 +137,24 @@ there as special wiring with its own shapes, so the detailed router can
 neither rip it up nor move it, and the new wiring is spliced back into the
 patched database afterwards.
 
-- A new net is routed whole.
-- A net that only loses pins keeps its wiring, less the via on each lost pin.
-- A net that gains pins keeps every wire and via that it had (trimmed as above
-  when it also loses pins). In the scratch session its new pins and its pin
-  nearest to them form a temporary net, and only that branch is routed and
-  added to the net's wire. Router markers between the branch and the net's own
-  held wiring are not violations. The branch is given up, and the net routed
-  whole with a note in the log, when it has no pin access, when it meets the
-  held wiring of another grown net, when it still has violations in a later
-  round, or when the check of the spliced layout around its starting pin
-  finds a violation (two vias on one pin too close together).
+- A new net, and an existing net that gains pins, is routed whole.
+- A net that only loses pins keeps its wiring, less the via on each lost pin,
+  and is routed whole when the check of the spliced layout finds a violation
+  on the stub that is left.
+- A round that leaves router violations or a pin without access releases the
+  signal nets that the violations name, or those within half a micron, to the
+  next round, up to three rounds.
 
-Patch wiring also keeps out of the electrical neighbourhood of every clock
-and dont-touch wire. A tapped net rerouted whole moved off a clock trunk on
-the full FFT, the clock net lost 0.45 fF of coupling, its arrival moved by
-0.1 ps, and the hold WNS bar failed, because its noise band (a rerun with no
-edits) is 0.0 ps there. We measured what the extractor sees with the
-signoff extraction settings, on a clock wire alone with one added wire:
-
-========================================== ====================================
-added wire                                 change of the clock net's total
-========================================== ====================================
-same layer, parallel, 1 to 6 pitches       +520 aF down to 0 (M3, 6.9 um run)
-same layer, beyond the largest spacing of  none
-the rule tables (0.216 um on M1 to M3,
-0.288 um on M4 to M6)
-same layer, behind a nearer wire           none
-crossing on the layer above or below       +2 to +5 aF
-parallel two layers away, 0 to 3 pitches   +24 to +37 aF (M6 over M4, 10 um)
-========================================== ====================================
-
-The scratch session therefore gets obstructions around the held clock and
-dont-touch wires:
-
-- On the clock wire's own layer, each side is blocked up to the largest
-  coupling distance of the extraction rules, or up to the nearest held wire
-  over that stretch but never nearer than two pitches.
-- On the layers directly above and below, its footprint is blocked, so no
-  patch wire crosses it.
-- Around each pin of a routed net, a hole of two pitches is left on the three
-  layers above the pin. Smaller holes (one pitch, or two layers) left
-  violations against the obstructions.
-
-Layers two away are not blocked. Blocking them as well left one reduced FFT
-patch with 26 violations where the two rules above left 2, and the layer
-between mostly shields them. A round that leaves a pin without access, a
-violation against an obstruction, or no further net to release lowers the
-keep-out to the own layer alone for the next round. When that also fails,
-the patch is routed afresh as it was before these rules, every net whole and
-with no keep-out, so a patch in a crowded clock area still routes. Signal
-nets released after violations are chosen away from clock wires when another
-choice exists, and the log names any that were not. A net that the patch leaves with no pin is removed with its wire,
-and the clock wires beside it lose that coupling.
+A tapped net routed whole can move off a clock wire, and the clock's
+extracted capacitance and arrival move with it. On the full FFT a tapped net
+lost 0.45 fF of coupling to a clock net, its launch clock arrived 0.1 ps
+earlier, and the func-mode hold WNS at TT failed a noise band of 0.0 ps.
+Keeping tapped nets' wiring (routing only a branch) and keeping patch wiring
+out of the extractor's reach of clock wires was built and measured (commits
+dcf553e to 1870e35, runs/fft-drop1/README.md). On the reduced FFT it cut the
+clock nets whose capacitance changed from 10 to 4, but not to none, and at
+full size the same change list that routes as above left a violation that no
+release cleared, so it was taken out again.
 
 Counting cells
 ~~~~~~~~~~~~~~

@@ -42,45 +42,23 @@ proc apply_steps { changes_path start out staging } {
   note "change list valid: [llength [dict get $changes operations]] operations [elapsed $timer]"
 
   # EDITS
-  # A net that only loses pins is trimmed. One that gains pins keeps its
-  # wiring and gets a branch to the new pins, after a trim if it also lost
-  # some. New nets and nets that cannot be trimmed are routed whole.
   lassign [edit $changes] touched new_cells lost gained
   set patch_nets {}
   set trimmed {}
-  set grown [dict create]
   foreach name [dict keys $touched] {
-    set net [find_net $name]
-    if { $net eq "NULL" } {
+    if { [find_net $name] eq "NULL" } {
       continue
     }
-    set boxes {}
-    if { [dict exists $lost $name] } {
+    if { ![dict exists $gained $name] && [dict exists $lost $name] } {
       set boxes [trim_lost_pins $name [dict get $lost $name] [file join $staging .trim]]
-      if { $boxes eq {} } {
-        lappend patch_nets $name
+      if { $boxes ne {} } {
+        lappend trimmed [list $name $boxes]
         continue
       }
-      lappend trimmed [list $name $boxes]
     }
-    if { [dict exists $gained $name] } {
-      set anchor [branch_anchor $net [dict get $gained $name]]
-      if { [$net getWire] ne "NULL" && $anchor ne {} } {
-        dict set grown $name [list $anchor {*}[lsort -unique [dict get $gained $name]]]
-      } else {
-        lappend patch_nets $name
-      }
-    }
+    lappend patch_nets $name
   }
-  set kept_trims {}
-  foreach entry $trimmed {
-    if { [lindex $entry 0] ni $patch_nets } {
-      lappend kept_trims $entry
-    }
-  }
-  set trimmed $kept_trims
-  note "patch nets routed whole: [llength $patch_nets], grown by a branch: [dict size $grown],\
-    trimmed where they lost a pin: [llength $trimmed]"
+  note "patch nets: [llength $patch_nets], nets trimmed where they lost a pin: [llength $trimmed]"
   foreach name $patch_nets {
     set wire [[find_net $name] getWire]
     if { $wire ne "NULL" } {
@@ -94,8 +72,8 @@ proc apply_steps { changes_path start out staging } {
   note "edits done, placement legal [elapsed $timer]"
 
   # ROUTING
-  set routed [route_patch $staging $patch_nets $held $trimmed $grown]
-  check_routed [concat $patch_nets [dict keys $grown]]
+  set routed [route_patch $staging $patch_nets $held $trimmed]
+  check_routed $patch_nets
   note "patch routed and spliced [elapsed $timer]"
 
   # RESULTS
@@ -233,7 +211,7 @@ proc edit { changes } {
         lassign $arguments pin net_name
         [find_iterm $pin] connect [find_net $net_name]
         dict set touched $net_name 1
-        dict lappend gained $net_name $pin
+        dict set gained $net_name 1
       }
       retie {
         lassign $arguments pin value
@@ -247,7 +225,7 @@ proc edit { changes } {
         set tie_net [tie_net $iterm $value]
         $iterm connect $tie_net
         dict set touched [bare [$tie_net getName]] 1
-        dict lappend gained [bare [$tie_net getName]] $pin
+        dict set gained [bare [$tie_net getName]] 1
       }
       register {
         lassign $arguments name revised phase
@@ -375,8 +353,8 @@ proc refill { new_cells } {
 # ROUTING
 # Each round routes in a fresh scratch session. A pin without access or a
 # violation left by the router releases the signal nets around it for the
-# next round. A grown net whose branch cannot be routed is routed whole.
-proc route_patch { staging patch_nets held trimmed grown } {
+# next round.
+proc route_patch { staging patch_nets held trimmed } {
   set work [file join $staging .route]
   file mkdir $work
   set routable {}
@@ -387,28 +365,18 @@ proc route_patch { staging patch_nets held trimmed grown } {
     }
   }
   write_text [file join $work patch_nets.txt] "[join [lsort $routable] \n]\n"
-  set keep {}
-  dict for {name reason} $held {
-    if { $reason ne "a special net" } {
-      lappend keep $name
-    }
-  }
-  write_text [file join $work keepout.nets] "[join [lsort $keep] \n]\n"
-  variable keepout_bins
-  set keepout_bins [keepout_index $keep]
   set dbu [[block] getDbUnitsPerMicron]
-  lassign [route_rounds $work 1 $routable $held $grown] spliced windows routed_now log_text grown
+  lassign [route_rounds $work 1 $routable $held] spliced windows routed_now log_text
 
   # The router checked the patch wires against held wiring drawn as it is.
-  # A trimmed net keeps a stub where the via to its lost pin was, and a
-  # branch lands on a pin that already has the net's via, which no router
-  # saw as one net, so the real layout is checked around both. A check of
-  # the whole window took 23 to 29 GB at full size.
+  # A trimmed net keeps a stub where the via to its lost pin was, which no
+  # router saw, so the real layout is checked around each lost pin. A check
+  # of the whole window took 23 to 29 GB at full size.
   set check_areas {}
-  set checked_names [dict create]
+  set trimmed_names [dict create]
   foreach entry $trimmed {
     lassign $entry name boxes
-    dict set checked_names $name 1
+    dict set trimmed_names $name 1
     lappend spliced $name
     foreach box $boxes {
       lassign $box x0 y0 x1 y1
@@ -417,41 +385,33 @@ proc route_patch { staging patch_nets held trimmed grown } {
       lappend routed_now $name
     }
   }
-  dict for {name pins} $grown {
-    dict set checked_names $name 1
-    set box [[find_inst [pin_owner [lindex $pins 0]]] getBBox]
-    lappend check_areas [list [list [expr {[$box xMin] - $dbu}] [expr {[$box yMin] - $dbu}] \
-      [expr {[$box xMax] + $dbu}] [expr {[$box yMax] + $dbu}]] [list $name]]
-    lappend routed_now $name
-  }
   set remaining [check_stubs $check_areas $routed_now $work]
 
-  # A stub or branch that breaks a rule (an end-of-line keep-out, a second
-  # via on a pin) sends its net to be routed again whole.
+  # A stub that breaks a rule (an end-of-line keep-out) sends its net to be
+  # routed again whole.
   set redo {}
   foreach violation $remaining {
     foreach name [lindex $violation 1] {
-      if { [dict exists $checked_names $name] } {
+      if { [dict exists $trimmed_names $name] } {
         lappend redo $name
       }
     }
   }
   set redo [lsort -unique $redo]
   if { $redo ne {} } {
-    note "rerouting [llength $redo] trimmed or grown nets whole, since the check finds violations\
-      on their stubs or branches: [join $redo { }]"
-    set backup [file join $work redo_backup.wires]
-    dump_wires $redo $backup
+    note "rerouting [llength $redo] trimmed nets whole, since the check finds violations on their stubs"
     foreach name $redo {
       set wire [[find_net $name] getWire]
       if { $wire ne "NULL" } {
         odb::dbWire_destroy $wire
       }
     }
-    # If that fails, the wiring goes back and the violations stay listed.
-    if { [catch { route_rounds $work 2 $redo $held {} } result] } {
-      note "rerouting them whole failed, so they keep their wiring: $result"
-      splice_wires $backup
+    # If that fails, the trimmed wiring goes back and the violations stay listed.
+    if { [catch { route_rounds $work 2 $redo $held } result] } {
+      note "rerouting the trimmed nets failed, so they keep their trimmed wiring: $result"
+      foreach name $redo {
+        splice_wires [file join $staging .trim [string map {/ _ \[ _ \] _} $name].wires]
+      }
     } else {
       lassign $result more more_windows more_routed more_log
       append log_text $more_log
@@ -475,37 +435,17 @@ proc route_patch { staging patch_nets held trimmed grown } {
   return [lsort -unique $spliced]
 }
 
-# Routes the named nets and the branches of the grown nets (name -> anchor
-# pin and new pins) against the current database and splices their new
-# wiring in: {spliced windows routed log grown}, grown without the nets
-# that had to be routed whole.
-proc route_rounds { work pass routable held grown } {
+# Routes the named nets against the current database and splices their new
+# wiring in: {spliced windows routed log}.
+proc route_rounds { work pass routable held } {
   write_def [file join $work unrouted.$pass.def]
   set dbu [[block] getDbUnitsPerMicron]
   set release {}
   set threads [info_get threads]
-  set rounds 4
-  # Keep-out level of route_scratch: 2 keeps patch wires off a clock wire's
-  # sides and its crossings, 1 off its sides only. A round that leaves a pin
-  # without access, a violation against an obstruction or nothing more to
-  # release steps down. Below level 1 the patch is routed as it was before
-  # either rule, every net whole and without keep-out, from a fresh start
-  # with rounds of its own, so that a crowded clock area still routes.
-  set level 2
+  set rounds 3
   for { set round 1 } { $round <= $rounds } { incr round } {
-    # Branches go by temporary names in the scratch session.
-    set branch_of [dict create]
-    set temporary_of [dict create]
-    set index 0
-    foreach name [lsort [dict keys $grown]] {
-      incr index
-      dict set branch_of eco_branch_$index $name
-      dict set temporary_of $name eco_branch_$index
-    }
-
     # Windows reach 10 um past the pins, room for the router's detours.
-    set windows [route_windows [lsort -unique [concat $routable $release [dict keys $grown]]] \
-      [expr {10 * $dbu}] $grown]
+    set windows [route_windows [lsort -unique [concat $routable $release]] [expr {10 * $dbu}]]
     set routed_now [lsort -unique [concat {*}[lmap entry $windows { lindex $entry 1 }]]]
     set jobs [expr {min([llength $windows], $threads)}]
     set commands {}
@@ -516,21 +456,10 @@ proc route_rounds { work pass routable held grown } {
       lassign $entry window nets
       incr index
       set stem [file join $work route.$pass.$round.$index]
-      set whole {}
-      set branches ""
-      foreach name [lsort $nets] {
-        if { [dict exists $grown $name] } {
-          append branches "[dict get $temporary_of $name] $name [join [dict get $grown $name] { }]\n"
-        } else {
-          lappend whole $name
-        }
-      }
-      write_text $stem.nets "[join $whole \n]\n"
-      write_text $stem.branches $branches
+      write_text $stem.nets "[join [lsort $nets] \n]\n"
       set body "eco::read_block [list [info_get path]]\n"
       append body "eco::route_scratch [list [file join $work unrouted.$pass.def]] [list $stem.nets]\
-        [list $window] [list $stem.wires] [list $stem.drc] [list $stem.branches]\
-        [list [file join $work keepout.nets]] $level"
+        [list $window] [list $stem.wires] [list $stem.drc]"
       lappend commands [child_command $stem.tcl $body [expr {max(1, $threads / $jobs)}]]
       lappend logs $stem.log
       lappend results $stem
@@ -539,129 +468,31 @@ proc route_rounds { work pass routable held grown } {
     set status [catch { run_parallel $commands $logs $jobs } message]
     set pins {}
     set violations {}
-    set blocked 0
     foreach stem $results {
       lappend pins {*}[access_failures $stem.log]
       lappend violations {*}[drc_violations $stem.drc]
-      set blocked [expr {$blocked || [drc_against_obstruction $stem.drc]}]
     }
     if { $status && $pins eq {} } {
       fail "patch routing failed: $message"
     }
 
-    # A branch touches its own net's held wiring where it starts, and the
-    # router reports that as a short between two nets.
-    set kept {}
-    foreach violation $violations {
-      set nets [lindex $violation 1]
-      set own {}
-      foreach name $nets {
-        if { [dict exists $branch_of $name] } {
-          lappend own $name [dict get $branch_of $name]
-        }
-      }
-      set foreign 0
-      foreach name $nets {
-        if { $name ni $own } {
-          set foreign 1
-        }
-      }
-      if { $own eq {} || $foreign } {
-        lappend kept $violation
-      }
-    }
-    set violations $kept
-
-    # A branch whose pins have no access, that meets the held wiring of
-    # another grown net (which cannot be released), or that the router left
-    # with violations in a later round, makes way for the whole net.
-    set demoted {}
-    set other_pins {}
-    foreach pin $pins {
-      set owner {}
-      dict for {name branch_pins} $grown {
-        if { $pin in $branch_pins } {
-          set owner $name
-        }
-      }
-      if { $owner ne {} } {
-        lappend demoted $owner
-      } else {
-        lappend other_pins $pin
-      }
-    }
-    set pins $other_pins
-    foreach violation $violations {
-      set names [lindex $violation 1]
-      set against_grown 0
-      foreach name $names {
-        if { [dict exists $grown $name] } {
-          set against_grown 1
-        }
-      }
-      if { $round == 1 && !$against_grown } {
-        continue
-      }
-      foreach name $names {
-        if { [dict exists $branch_of $name] } {
-          lappend demoted [dict get $branch_of $name]
-        }
-      }
-    }
-    set demoted [lsort -unique $demoted]
-    foreach name $demoted {
-      note "the branch of $name to [join [lrange [dict get $grown $name] 1 end] {, }] cannot be routed,\
-        so the net is routed whole"
-      dict unset grown $name
-      lappend routable $name
-    }
-
     # A violation releases the held signal nets that it names, or failing
     # those the signal nets within half a micron. A pin without access
-    # releases the signal nets within half a micron of its cell. Where every
-    # net that a violation names runs beside a clock wire, the keep-out is
-    # lowered instead while it can be, and such a net is released only when
-    # no other is near.
-    set fixed $held
-    foreach name [dict keys $grown] {
-      dict set fixed $name "a grown net"
-    }
+    # releases the signal nets within half a micron of its cell.
     set more {}
-    set lower 0
-    if { $status && $pins ne {} } {
+    if { $status } {
       set problem "no pin access at [join [lsort -unique $pins] {, }]"
-      set more [prefer_away_from_clocks [nets_near_boxes [pin_boxes $pins] $fixed [expr {$dbu / 2}]]]
-      set blocked 1
+      set more [nets_near_boxes [pin_boxes $pins] $held [expr {$dbu / 2}]]
     } elseif { $violations ne {} } {
       set problem "[llength $violations] routing violations"
       foreach violation $violations {
         lassign $violation box nets layer
-        set rerouted 0
-        foreach name $nets {
-          if { [dict exists $branch_of $name] && [dict get $branch_of $name] in $demoted } {
-            set rerouted 1
-          }
+        set named [releasable $nets $held $routed_now]
+        if { $named eq {} } {
+          set named [nets_near_boxes [list $box] $held [expr {$dbu / 2}]]
         }
-        if { $rerouted } {
-          continue
-        }
-        set named [releasable $nets $fixed $routed_now]
-        set away [away_from_clocks $named]
-        if { $away eq {} && $named ne {} && $level > 0 } {
-          set lower 1
-          continue
-        }
-        set near [nets_near_boxes [list $box] $fixed [expr {$dbu / 2}]]
-        if { $away eq {} } {
-          set away [away_from_clocks $near]
-        }
-        if { $away eq {} } {
-          set away [expr {$named ne {} ? $named : $near}]
-        }
-        lappend more {*}$away
+        lappend more {*}$named
       }
-    } elseif { $demoted ne {} } {
-      set problem "branches to route whole"
     } else {
       break
     }
@@ -671,19 +502,7 @@ proc route_rounds { work pass routable held grown } {
     set before [llength $release]
     set release [lsort -unique [concat $release $more]]
     note "round $round left $problem; releasing [expr {[llength $release] - $before}] more signal nets"
-    set stuck [expr {[llength $release] == $before && $demoted eq {}}]
-    if { ($blocked || $stuck || $lower) && $level > 1 } {
-      incr level -1
-      note "clock keep-out lowered to level $level for round [expr {$round + 1}]"
-    } elseif { ($blocked || $stuck || $lower) && $level == 1 } {
-      set level 0
-      set rounds [expr {$round + 3}]
-      lappend routable {*}[dict keys $grown]
-      set grown [dict create]
-      set release {}
-      note "from round [expr {$round + 1}] every patch net is routed whole, without keep-out and\
-        with no net released"
-    } elseif { $stuck } {
+    if { [llength $release] == $before } {
       fail "patch routing leaves $problem, and no further signal net can be released"
     }
   }
@@ -693,44 +512,7 @@ proc route_rounds { work pass routable held grown } {
     lappend spliced {*}[splice_wires $stem.wires]
     append log_text [read_text $stem.log]
   }
-  set released {}
-  foreach name $release {
-    if { [runs_beside_keepout_named $name] } {
-      lappend released $name
-    }
-  }
-  if { $released ne {} } {
-    note "released nets that ran beside a clock wire, for want of others: [join $released { }]"
-  }
-  return [list $spliced $windows $routed_now $log_text $grown]
-}
-
-# Of the nets named, those away from every clock wire's keep-out, or all
-# of them when every one runs beside a clock wire.
-proc prefer_away_from_clocks { names } {
-  set away [away_from_clocks $names]
-  if { $away eq {} } {
-    return $names
-  }
-  return $away
-}
-
-proc away_from_clocks { names } {
-  set away {}
-  foreach name $names {
-    if { ![runs_beside_keepout_named $name] } {
-      lappend away $name
-    }
-  }
-  return $away
-}
-
-proc runs_beside_keepout_named { name } {
-  variable keepout_bins
-  if { ![info exists keepout_bins] } {
-    return 0
-  }
-  return [runs_beside_keepout $keepout_bins $name]
+  return [list $spliced $windows $routed_now $log_text]
 }
 
 # TRIMMING
