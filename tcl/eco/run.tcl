@@ -52,10 +52,14 @@ proc run { args } {
   run_step $out apply [list [file join $scripts apply] $block_file $changes $start [file join $out apply]]
 
   # REMAP ROUND
+  # An endpoint that passes but falls below the start's WNS of its scene
+  # also takes the round, since WNS is judged against the start's.
   set failing [new_failing_endpoints [file join $out snapshot timing.txt] [file join $out apply timing.txt]]
-  if { [llength $failing] } {
-    note "[llength $failing] endpoints fail after apply, remapping with the measured slacks"
-    write_text [file join $out failing_first.txt] "[join $failing \n]\n"
+  set below [below_start_wns [file join $out snapshot timing.txt] [file join $out apply timing.txt]]
+  if { [llength $failing] || [llength $below] } {
+    note "[llength $failing] endpoints fail and [llength $below] fall below the start's WNS after apply,\
+      remapping with the measured slacks"
+    write_text [file join $out failing_first.txt] "[join [lsort -unique [concat $failing $below]] \n]\n"
     run_step $out engine_remap [concat $engine_base [list --measured [file join $out apply timing.txt] \
       --out [file join $out engine_remap]]]
     set changes [file join $out engine_remap changes.eco]
@@ -126,6 +130,34 @@ proc new_failing_endpoints { start_timing patched_timing } {
     }
     if { $hold ne "-" && $hold < 0 && ($old_hold eq "-" || $old_hold >= 0) } {
       lappend result "$key hold $hold"
+    }
+  }
+  return [lsort $result]
+}
+
+# Endpoints whose setup or hold slack in the patched timing is below the
+# start's worst of that scene by more than 0.05 ps: {SCENE ENDPOINT CHECK SLACK}.
+proc below_start_wns { start_timing patched_timing } {
+  set worst [dict create]
+  dict for {key slacks} [endpoint_slacks $start_timing] {
+    set scene [lindex $key 0]
+    foreach check {setup hold} slack $slacks {
+      if { $slack eq "-" } {
+        continue
+      }
+      if { ![dict exists $worst "$scene $check"] || $slack < [dict get $worst "$scene $check"] } {
+        dict set worst "$scene $check" $slack
+      }
+    }
+  }
+  set result {}
+  dict for {key slacks} [endpoint_slacks $patched_timing] {
+    set scene [lindex $key 0]
+    foreach check {setup hold} slack $slacks {
+      if { $slack ne "-" && [dict exists $worst "$scene $check"] &&
+           $slack < [dict get $worst "$scene $check"] - 0.05 } {
+        lappend result "$key $check $slack"
+      }
     }
   }
   return [lsort $result]
