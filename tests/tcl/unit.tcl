@@ -82,6 +82,25 @@ check failing_setup {"slow/func a/D setup -1.000" in $failing}
 check failing_new_endpoint {"slow/func c/D hold -0.500" in $failing}
 check failing_hold {"fast/func a/D hold -2.000" in $failing}
 
+# BELOW START WNS
+# Start worst slack is -3.000 setup and 5.000 hold in slow/func, 40.000 and
+# 2.000 in fast/func, and 20.000 setup alone in slow/test.
+eco::write_text $work/below_start.timing "celje-eco-timing 1\nscene slow func\nendpoint a/D 10.000 5.000\nendpoint b/D -3.000 6.000\nendpoint c/D - 7.000\nscene fast func\nendpoint a/D 50.000 2.000\nendpoint b/D 40.000 -\nscene slow test\nendpoint x/D 20.000 -\n"
+eco::write_text $work/below_patched.timing "celje-eco-timing 1\nscene slow func\nendpoint d/D -9.000 -\nendpoint a/D -3.060 5.000\nendpoint b/D -3.040 4.960\nendpoint c/D - 4.900\nscene fast func\nendpoint b/D 45.000 1.900\nendpoint a/D 39.900 1.990\nscene slow test\nendpoint y/D 19.000 -\nendpoint x/D 25.000 -100.000\nscene fast scan\nendpoint a/D -50.000 -50.000\n"
+set below [eco::below_start_wns $work/below_start.timing $work/below_patched.timing]
+check below_setup {"slow/func a/D setup -3.060" in $below}
+check below_hold {"slow/func c/D hold 4.900" in $below}
+check below_new_endpoint {"slow/func d/D setup -9.000" in $below}
+check below_own_scene {"fast/func a/D setup 39.900" in $below && "fast/func b/D hold 1.900" in $below}
+check below_within_margin {[lsearch -glob $below "slow/func b/D *"] < 0 && [lsearch -glob $below "fast/func a/D hold *"] < 0}
+check below_setup_only_scene {"slow/test y/D setup 19.000" in $below && [lsearch -glob $below "slow/test x/D *"] < 0}
+check below_scene_not_at_start {[lsearch -glob $below "fast/scan *"] < 0}
+check below_no_slack {[lsearch -glob $below "* - *"] < 0 && [lsearch -glob $below "* -"] < 0}
+set expected [list \
+  "fast/func a/D setup 39.900" "fast/func b/D hold 1.900" "slow/func a/D setup -3.060" \
+  "slow/func c/D hold 4.900" "slow/func d/D setup -9.000" "slow/test y/D setup 19.000"]
+check below_sorted {$below eq $expected}
+
 # TRACK MARKS
 # Tracks every 36 from 0; a default-width wire on track 1 crossing the
 # boundary at 570 takes that track alone.
