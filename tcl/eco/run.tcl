@@ -136,7 +136,8 @@ proc new_failing_endpoints { start_timing patched_timing } {
 }
 
 # Endpoints whose setup or hold slack in the patched timing is below the
-# start's worst of that scene by more than 0.05 ps: {SCENE ENDPOINT CHECK SLACK}.
+# start's worst of that check in that scene by more than 0.05 ps:
+# {SCENE ENDPOINT CHECK SLACK}.
 proc below_start_wns { start_timing patched_timing } {
   set worst [dict create]
   dict for {key slacks} [endpoint_slacks $start_timing] {
