@@ -55,37 +55,37 @@ Figures below name the run that made them. Runs are recorded in runs/.
 | full FFT start: 43,410 cells after synthesis, 51,796 placed without fill, decap and taps, 12 fakeram7_256x32, 904 spares (1.92%, 64 of them flops), clocks of 1450 ps and 2230 ps | routed; signoff layout and logic pass, timing passes but for one endpoint 0.5 ps short at SS in the func mode; utilisation 59.7% | runs/fft-block/README.md (build folder fft-full-d9f0afadf2da, flow files of commit 23a29ca, 83 minutes on 6 threads) |
 | noise band of the full start, three reroutes | measured: at most 2.3 ps (hold WNS, io mode, SS) | runs/fft-block/README.md, runs/fft-block/band.tsv |
 | reduced FFT through the flow | signoff timing, layout and logic pass at 820 ps and 1260 ps | runs/fft-block/README.md (fft-reduced-18dca4502bcc) |
-| baseline counts of the ten FFT changes | counted and proved equal for nine (82 to 35,270 cells). Key points and proof come from `eco_engine compare`; fifo_almost_full's and twiddle_enable_polarity's counts are their cones alone, since placement and repair did not finish in 1800 s. delay_bank_swap's baseline was not run again (the first pass's 4,714 was not proved equal) | runs/fft-drop1/README.md, summary.md |
-| engine: readers, AIG, SAT, pairing with induction for merged, duplicated and inverted classes, net equivalence, patch, mapping, MCF routing, timing estimate, change list and report, `compare` for the baseline | built; 36 unit and acceptance tests pass | `make engine-test` |
-| Tcl layer: export, apply (scratch-session routing with held wires as drawn, trimmed nets rerouted when their stub breaks a rule, checks around lost pins merged into few windows), run with the remap round applied to the start, clock-wire check, replay | built; 16 tests pass on the gcd test bed, 44 unit checks | `make tcl-test`, `make tcl-unit` |
-| judging: signoff configuration of a patched layout, comparison against the noise band, ideal-model excuse of endpoints, baseline script | built; 44 judge tests pass | `make judge-test`, runs/judge-bed.md, runs/judge-ideal.md |
+| baseline counts of the ten FFT changes | counted and proved equal for all ten (82 to 35,270 cells; delay_bank_swap 4,711). Key points come from Yosys's sequential equivalence check (`scripts/baseline/stock_keypoints`), which gives `eco_engine compare`'s list on all ten; compare runs beside it and proves the result. fifo_almost_full's and twiddle_enable_polarity's counts are their cones alone, since placement and repair did not finish in 1800 s | runs/fft-drop1/README.md, summary.md, runs/baseline-stock-check.md |
+| engine: readers, AIG, SAT, pairing with induction for merged, duplicated and inverted classes, net equivalence, patch (repeater-tree points), mapping (balanced remap of slow patches, timing cells sized for their load, hold mended to the start's WNS), MCF routing, timing estimate, change list and report, `compare` for the baseline | built; 38 unit and acceptance tests pass, and phys_balance fails one check (a listed miss) | `make engine-test`, `make engine-balance-test` |
+| Tcl layer: export, apply (scratch-session routing with held wires as drawn, trimmed nets rerouted when their stub breaks a rule, checks around lost pins merged into few windows), run with the remap round applied to the start, clock-wire check, replay | built; 16 tests pass on the gcd test bed, 44 unit checks; the wiring checks around clock wires fail 7 of 22 (listed misses) | `make tcl-test`, `make tcl-unit`, `make tcl-keepout-test` |
+| judging: signoff configuration of a patched layout, comparison against the noise band, ideal-model excuse of endpoints, baseline script | built; 50 judge tests pass | `make judge-test`, runs/judge-bed.md, runs/judge-ideal.md |
 | two FFT changes end to end on the reduced block (twiddle_saturation, frame_valid_off_by_one) | every bar passes (62 of 62 each); patches of 17 and 5 cells against baselines of 59 and 61. The reduced flow rebuilds its start byte for byte (CI's 6_final.odb equals the local one), so its noise band, measured once (at most 3.2 ps), is committed under the start's checksum in tests/cases/fft/bands/ | CI rehearsals on clean clones of f663306 and 169618e, with the committed band |
-| the ten FFT changes end to end at full size | second pass on nine: channel_tag_order, first_stage_halving, reorder_address_swap, fifo_almost_full and twiddle_enable_polarity pass every bar; twiddle_saturation and frame_valid_off_by_one miss only a TT hold WNS whose band is 0.0 ps; round_half_even and conjugate_output miss setup; delay_bank_swap was not run again. The cell bar is met by 9 of 10 | runs/fft-drop1/README.md, summary.md (commits 1925ba6 to f663306) |
+| the ten FFT changes end to end at full size | third pass: channel_tag_order, first_stage_halving, reorder_address_swap and fifo_almost_full pass every bar, twiddle_enable_polarity did on f663306; frame_valid_off_by_one misses only a TT hold WNS whose band is 0.0 ps; twiddle_saturation that and its setup WNS at SS by 0.3 ps; delay_bank_swap the hold WNS at FF and TT with 18 cells; round_half_even and conjugate_output miss setup. The cell bar is met by 10 of 10 | runs/fft-drop1/README.md, summary.md (commits 1925ba6 to a456073) |
 | planted faults (engine, Tcl layer, FFT constraints) | all three caught (8 of 8 runner checks) | tests/faults/table.tsv, runs/faults.md |
-| CI | every step passes, the two reduced ECOs included, with no listed miss; 1,069 s of wall time | `.ci/run` on a clean clone of commit c0f9e57 with an empty HOME on a quiet machine (later commits change only documents and records); 1,198 s on 169618e beside a full-size ECO |
+| CI | every step passes but the two listed misses (engine-balance, tcl-keepout), the two reduced ECOs included; 1,634 s of wall time beside four full-size ECOs | `.ci/run` on a clean clone of commit 834400a with an empty HOME (later commits change only documents and records); 2,077 s on 6566078 with one more ECO beside it |
 
 ## Known issues
 
 Missed targets and parts not built:
 
 1. The first drop at full size misses its bars, though the cell bar is met by
-   9 of 10. Five ECOs pass every bar (channel_tag_order, first_stage_halving,
-   reorder_address_swap, fifo_almost_full, twiddle_enable_polarity).
-   twiddle_saturation and frame_valid_off_by_one miss only the TT hold WNS of
-   item 4. round_half_even misses setup at 7 SRAM data inputs (WNS -123 ps),
-   where the revised rounding reads a slow net with 15 loads, and
-   conjugate_output misses setup on `out_im` (WNS -579 ps), where the
-   negation is a ripple chain copied from the revision. round_half_even's
-   recorded patch reads a late block net through one inverter rather than a
-   copy; the rule that now keeps late nets out of a patch (commits cdf65d9
-   and 169618e) came after that run, and moves the engine's worst estimate on
-   the same snapshot from -94 ps to -51 ps. A full-size run with it left 9
-   failing endpoints (WNS -75 ps) after its first apply, and its final apply
-   stopped on 4 routing violations after three rounds. The remap round only
-   replaces and resizes cells, so it cannot close either change.
-   delay_bank_swap was not run again (item 10). The combined ECO and the
-   second drop were not run. Every run and its cause is in
-   runs/fft-drop1/README.md.
+   all ten (runs/fft-drop1/README.md, third pass). channel_tag_order,
+   first_stage_halving, reorder_address_swap and fifo_almost_full pass every
+   bar (commit 1925ba6), and twiddle_enable_polarity did on f663306. On
+   a456073, where timing cells are sized for their load, its 342 moved enable
+   pins hang on 2 large buffers instead of 44 small ones and one endpoint
+   fails setup by 1.9 ps; the load a sized buffer may take is not bounded by
+   the delay it adds.
+   frame_valid_off_by_one misses only the TT hold WNS of item 4, and
+   twiddle_saturation that and its SS setup WNS by 0.3 ps beyond the band
+   (a456073). delay_bank_swap, whose search ended in copies of thousands of
+   cells, now takes 18 cells against the baseline's 4,711 and misses only
+   the hold WNS at FF (6.8 ps against 15.1 ps) and TT (a456073).
+   round_half_even misses setup at 6 SRAM data inputs and a butterfly
+   register (-70 ps, a0e1a25), and conjugate_output misses setup on
+   `out_im` (-371 ps, 3fbb398), where the stock flow on the revision misses
+   too (item 21). The remap round does not close either. The combined ECO
+   and the second drop were not run.
 2. The full FFT start misses setup by 0.5 ps on one endpoint at SS in the func
    mode (`u_core.g_stage[1].g_twiddle.u_twiddle.acc_im[31]`), since its core
    clock sits at the limit found for it (1450 ps). It is listed in
@@ -95,11 +95,18 @@ Missed targets and parts not built:
    against about 65%. Raising it needs a new start, a new noise band and new
    runs of every ECO.
 4. The noise band of a func-mode hold WNS at TT is 0.0 ps, because none of
-   the three reroutes moved it. twiddle_saturation, frame_valid_off_by_one
-   and round_half_even move it by 0.007 ps, 0.1 ps and 0.9 ps, which fails
-   the WNS bar there. In frame_valid_off_by_one the worst path has no patch
-   cell or net on it and its clock wires equal the start's, yet its launch
-   clock arrives 0.1 ps earlier; the cause was not traced further.
+   the three reroutes moved it, and twiddle_saturation,
+   frame_valid_off_by_one and delay_bank_swap move it by 0.007 to 0.7 ps.
+   The cause is the clock's extracted capacitance: apply routes a tapped
+   net again whole, and in frame_valid_off_by_one a clock net lost 0.45 fF
+   of coupling to one such net, so the launch clock of the worst TT hold
+   path arrived 0.1 ps earlier. Routing only a branch of a tapped net and
+   keeping patch wiring out of the extractor's reach of clock wires cut the
+   clock nets that changed on the reduced frame_valid_off_by_one from 10 to
+   4, but not to none, and at full size it left a change list that the
+   earlier routing applies with a violation no release cleared, so it was
+   taken out (commits dcf553e to a456073). The same checks on the gcd bed
+   are listed misses (item 20).
 5. The reduced FFT synthesises to 7,266 cells against the planned 5,000, and
    its detailed route is most of CI's time.
 6. CI judges WNS and TNS of its two ECOs against a band committed under the
@@ -108,18 +115,22 @@ Missed targets and parts not built:
    leaves CI without a band, and both ECO steps then fail until the band is
    measured again (`flow/scripts/fft_noise.sh reduced`, 39 minutes).
 7. CI's wall time depends on the load beside it: 1,069 s on a clean clone of
-   commit c0f9e57 on a quiet machine, 1,198 s on 169618e and 1,097 s on
-   f663306, each with one full-size ECO running, and 1,213 s and 1,456 s on
-   commits c973ff5 and fe9a6df with three to six. The reduced flow takes 658
-   to 922 s of it and the planted faults 408 to 529 s, so the twenty-minute
-   aim holds only on a quiet machine.
+   commit c0f9e57 on a quiet machine, 1,097 to 1,198 s with one full-size
+   ECO running, and 1,634 s (834400a) and 2,077 s (6566078) with four or
+   five beside it. The reduced flow takes 658 to 1,176 s of it and the
+   planted faults 408 to 926 s, so the twenty-minute aim holds only on a
+   quiet machine.
 8. The Viterbi block is 11,822 cells after synthesis against about 22,000.
    The arithmetic is in its chapter. The block and its changes are frozen, so
    the size stays. Its flow has not been run, so it has no placement picture.
-9. The baseline takes its key points and its proof from the engine's own
-   `compare`, since a name-paired Yosys check flagged every register of a
-   merged class that two syntheses name differently (first_stage_halving
-   2,575 key points against 96). It is therefore not a stock check. The
+9. The baseline's key points come from Yosys's own check, but with two rules
+   that the script adds (a register left unpaired by name in a scope pairs
+   with the other side's lone register, and ports and macro pins are read
+   through their own buffers); name pairing alone flagged 2,571 key points of
+   first_stage_halving where 96 differ (runs/baseline-stock-check.md). The
+   lone-register rule is a name rule and holds here because no scope has two
+   such registers. The check takes 6 to 21 minutes a change at full size, and
+   the baseline's proof is still `eco_engine compare`. The
    cones of fifo_almost_full (35,270 cells) and twiddle_enable_polarity
    (19,391) did not finish placement and repair in the 1800 s that the drop
    gave them, so their counts are the cones alone, a lower bound. The
@@ -128,11 +139,10 @@ Missed targets and parts not built:
    SRAM pin, so several repair counts are lower bounds too.
 10. Patches for changes deep in the fan-in are large. On the Viterbi
     netlists (no routing) four of the ten changes gave 553 to 6,608 cells.
-    delay_bank_swap swaps the roles of two identical SRAM banks; the engine
-    pairs macros by name, so 452 key points differ, its search ends in
-    copies priced at thousands of cells, and its mapping ran 25 minutes
-    without a result before it was stopped. Pairing macros by function would
-    show the revision equal to the start under a bank swap.
+    Macros are paired by name, so delay_bank_swap (two identical SRAM banks
+    that swap roles) is patched by moving each macro's control pins and
+    inverting every bit's read select, not by renaming; signoff's equiv pairs
+    macros by name as well.
 11. Register pairing proves by induction only classes with more than one
     register on a side or members of opposite phase. One-to-one pairs found
     by signatures get no base case, a synchronous reset counts as no reset,
@@ -171,4 +181,18 @@ Missed targets and parts not built:
     buffer would do, and in a test variant four buffers still left the net
     over its capacitance limit by the estimate of the test.
 
-Known misses in CI would be listed, with their reasons, in tests/known_misses.tsv, which is empty now.
+20. CI lists two steps as known misses in tests/known_misses.tsv, each line
+    with what was seen. engine-balance: on the dev block's slow ripple patch
+    the balanced cover that the flow chooses ends with hold at -26.6 ps,
+    since every hold-mending pass that would reach the start's hold WNS takes
+    setup below the margin by the estimate and is undone. tcl-keepout: seven
+    wiring checks fail on the gcd bed, because patch routing reroutes a
+    tapped net whole and keeps no distance from clock wires (item 4). A miss
+    is matched by step, not by check, so a new failure inside a listed step
+    would also read as the miss.
+21. conjugate_output's revision may not meet the period on `out_im` at all:
+    the revised RTL taken through the block's own flow from synthesis, with
+    its repair steps, missed setup there by 15.3 ps after clock tree
+    synthesis and 29.0 ps after global routing (20 endpoints). That run was
+    stopped in detailed routing to free the machine. By the specification's
+    rule a failed stock run excuses no endpoint.

@@ -5,135 +5,139 @@ full FFT start `fft-full-d9f0afadf2da` (1450 ps core clock, flow files of
 commit 23a29ca), whose noise band is at most 2.3 ps (runs/fft-block). Each
 ECO synthesises the patched RTL with the block's settings, exports the start,
 runs the engine and apply (with the remap round when the first apply adds a
-failing endpoint), applies the final list once more in a fresh process for
-the replay bar, runs the baseline beside it, and is judged by signoff in its
-own process against the start. `summary.md`, written by
+failing endpoint, and from commit 388542e also when an endpoint falls below
+the start's WNS), applies the final list once more in a fresh process for the
+replay bar, runs the baseline beside it, and is judged by signoff in its own
+process against the start. `summary.md`, written by
 `scripts/eco/drop_summary`, has every bar, every miss and the run times.
 
-This is the second pass over the drop. The first pass, with the engine and
-baseline of commits d5f06c2 to 0009a35, is in first-pass.md.
+This is the third pass. It reran the five ECOs that missed bars in the second
+pass (second-pass.md). channel_tag_order, first_stage_halving,
+reorder_address_swap and fifo_almost_full keep their second-pass rows
+(commit 1925ba6), and twiddle_enable_polarity its row of f663306 (see the
+last item below for its run on a456073).
 
 ## Verdicts
 
 | change | verdict | equal | endpoints | WNS, TNS | DRC, routing | electrical | placement, frozen | clock wires | change list | replay | steps | cells / baseline | commit | run |
 |---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
-| round_half_even | FAIL | PASS | FAIL (1) | FAIL (4) | PASS | PASS | PASS | PASS | PASS | PASS | PASS | 80 / 4488 PASS | 1925ba6ff23e | 2026-12-21 21:06 UTC |
+| round_half_even | FAIL | PASS | FAIL (1) | FAIL (4) | PASS | PASS | PASS | PASS | PASS | PASS | PASS | 73 / 4488 PASS | a0e1a252ad4f | 2026-12-22 06:06 UTC |
 | first_stage_halving | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | 0 / 955 PASS | 1925ba6ff23e | 2026-12-21 21:07 UTC |
 | twiddle_enable_polarity | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | 44 / 19391 PASS | f6633069bf4d | 2026-12-21 23:39 UTC |
-| conjugate_output | FAIL | PASS | FAIL (7) | FAIL (18) | PASS | FAIL (1) | PASS | PASS | PASS | PASS | PASS | 80 / 644 PASS | f5c4490e4f97 | 2026-12-21 21:56 UTC |
-| twiddle_saturation | FAIL | PASS | PASS | FAIL (1) | PASS | PASS | PASS | PASS | PASS | PASS | PASS | 66 / 198 PASS | f5c4490e4f97 | 2026-12-21 21:39 UTC |
+| conjugate_output | FAIL | PASS | FAIL (5) | FAIL (16) | PASS | FAIL (3) | PASS | PASS | PASS | PASS | PASS | 150 / 644 PASS | 3fbb398fd1ad | 2026-12-22 03:16 UTC |
+| twiddle_saturation | FAIL | PASS | PASS | FAIL (3) | PASS | PASS | PASS | PASS | PASS | PASS | PASS | 67 / 198 PASS | a456073e8290 | 2026-12-22 06:35 UTC |
 | channel_tag_order | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | 0 / 198 PASS | 1925ba6ff23e | 2026-12-21 21:07 UTC |
 | fifo_almost_full | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | 48 / 35270 PASS | 1925ba6ff23e-dirty | 2026-12-21 22:12 UTC |
 | reorder_address_swap | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | 3 / 93 PASS | 1925ba6ff23e | 2026-12-21 21:07 UTC |
-| delay_bank_swap | FAIL | FAIL (1) | FAIL (2) | FAIL (4) | FAIL (4) | FAIL (1) | FAIL (2) | FAIL (1) | FAIL (2) | FAIL (1) | FAIL (2) | - / 4714 FAIL | 90761d3a7880 | 2026-12-21 16:14 UTC |
-| frame_valid_off_by_one | FAIL | PASS | PASS | FAIL (1) | PASS | PASS | PASS | PASS | PASS | PASS | PASS | 27 / 82 PASS | f5c4490e4f97 | 2026-12-21 21:39 UTC |
+| delay_bank_swap | FAIL | PASS | PASS | FAIL (2) | PASS | PASS | PASS | PASS | PASS | PASS | PASS | 18 / 4711 PASS | a456073e8290 | 2026-12-22 05:25 UTC |
+| frame_valid_off_by_one | FAIL | PASS | PASS | FAIL (1) | PASS | PASS | PASS | PASS | PASS | PASS | PASS | 27 / 82 PASS | a456073e8290 | 2026-12-22 05:25 UTC |
 
-delay_bank_swap's row is the first pass's record (commit 90761d3), since it
-was not run again. fifo_almost_full's commit reads `-dirty` because its
-baseline was run again with the baseline scripts of commit 7214312.
+The cell bar is met by all ten. Five ECOs pass every bar, and the drop fails
+because five miss at least one other bar:
 
-The cell bar is met by 9 of 10 (8 needed). Five ECOs pass every bar
-(channel_tag_order, first_stage_halving, reorder_address_swap,
-fifo_almost_full, twiddle_enable_polarity). The drop as a whole fails, since
-five ECOs miss at least one other bar:
-
-- twiddle_saturation and frame_valid_off_by_one miss only the hold WNS at TT
-  in the func mode, whose noise band is 0.0 ps. They move it by 0.007 ps and
-  0.1 ps. In frame_valid_off_by_one the worst path there
-  (`u_core.g_stage[4].u_butterfly.u_delay.g_shift.chain[52]` to
-  `out_data[20]`) has no patch cell or net on it, and its launch clock
-  arrives 0.1 ps earlier. The clock wires equal the start's (the clock-wire
-  bar passes), and the cause in the extraction was not traced further.
-- round_half_even misses setup at 7 SRAM data inputs (WNS -123 ps at SS,
-  func mode) and two hold WNS figures by 0.9 ps (TT) and 5.9 ps (FF) with
-  no hold endpoint failing. The revised rounding reads the sum of the other
-  adder through a NOR2x1 with 15 loads (190 ps slew), which the start's path
-  to `wd_in[0]` did not cross (+51.7 ps at the start). The ideal model gives
-  the revised logic +0.50 ns there, so no endpoint is excused.
-- conjugate_output misses setup on `out_im` (16 endpoints, WNS -579 ps at
-  SS), hold on the io spare flop that holds the new configuration bit
-  (-7.5 ps at FF), hold WNS figures and one output port without its buffer
-  (`electrical/ports`). The negation is a ripple chain copied from the
-  revision, and the port budget is 0.4 of the io period. The ideal model
-  gives +0.05 to +0.07 ns.
-- delay_bank_swap was not run again. Its revision swaps the roles of the two
-  identical SRAM banks of each delay, and the engine pairs macros by name, so
-  452 key points differ. With the second pass's engine (a probe on the first
-  pass's snapshot, commit 124e477) the search ended in 122 s after rounds
-  whose options it priced at 8,254, 3,117 and more cells of copies, and
-  mapping was stopped after 25 minutes.
+- frame_valid_off_by_one misses only the func-mode hold WNS at TT (0.0310 ns
+  against 0.0311 ns, band 0.0).
+- twiddle_saturation misses that (by 0.007 ps) and the setup WNS and TNS at
+  SS in the func mode, where the start's own failing endpoint went from
+  -0.5 ps to -0.8 ps (band 0.3 ps).
+- delay_bank_swap misses the func-mode hold WNS at FF (6.8 ps against
+  15.1 ps) and at TT (30.4 ps against 31.1 ps), with no failing endpoint.
+- round_half_even misses setup at 6 SRAM data inputs and one butterfly
+  register (WNS -70 ps at SS) and the hold WNS at FF and TT.
+- conjugate_output misses setup on `out_im` (WNS -371 ps at SS), hold on the
+  io spare flop that holds the new configuration bit (-4.9 ps at FF), two
+  slew limits on patch cells and one output port without its buffer.
 
 ## Runs that decided something
 
-- twiddle_enable_polarity inverts one enable over 213 registers. The first
-  pass's batch of options took per-bit copies beside free rewires (152
-  cells), because a batch took every independent option. A batch now takes
-  only zero-cell options while the best option is free, and no option that
-  costs more than four times the best per mended key point (124e477). The
-  same snapshot then mapped to 342 pin moves onto the existing inverted
-  enable and no logic cell. fifo_almost_full went from 173 to 48 cells.
-- Those 342 moves loaded one inverter at the root of the pipeline enable.
-  The tap check had judged each patch's load alone. It now judges the total
-  that all patches add to a block net (124e477). The first apply of that run
-  (54 buffers from the root) still left 655 failing setup endpoints, since
-  every register enable of the pipeline hangs off that root. A tap that
-  overloads a distant net now reads a net of the same buffer tree beside its
-  loads through a local buffer or inverter (e4a7ede). The next run had no
-  failing endpoint after its first apply, but 54 sinks measured up to
-  351 ps of slew against 320 ps at SS, where the estimate of the driver's
-  output slew had stayed within. Tap and patch-net slew are now held to 80%
-  of the limit (f663306), and the run on that commit passed every bar with
-  44 timing cells and no logic cell.
-- The first pass's baseline took its key points from a name-paired Yosys
-  check, which flagged 2,575 key points of first_stage_halving where the
-  engine proves 96. Two syntheses keep different members of merged register
-  classes (the sign bits of a delay word, the top bit of a Gray pointer),
-  and only induction shows them equal. The baseline now takes its key points
-  and its proof from `eco_engine compare` (1925ba6), and its copied cones
-  read each revised register through the start register paired with it, so
-  a merged duplicate is not copied as a new flop. first_stage_halving's
-  baseline then took 128 s (949 cone and 6 repair cells, proved equal),
-  where the first pass's was killed after 127 minutes.
-- The cones of fifo_almost_full (35,270 cells) and twiddle_enable_polarity
-  (19,391) fit the free area by area but kept the legalizer busy for more
-  than 50 minutes. place_repair now writes the cone netlist first, and the
-  baseline counts the cones alone, proved equal, when placement and repair
-  do not finish in their time limit (7214312). The drop ran them with a
-  limit of 1800 s (`BASELINE_PLACE_SECONDS`); both counts are then the cones
-  alone, a lower bound.
-- round_half_even's recorded patch reads the half-way condition from an
-  existing net of the other adder's rounding, one inverter away but about
-  120 ps late for the SRAM data input behind it. The search now skips a
-  block net that arrives later than a point's sinks can take, and the copy
-  that stands in reads only nets early enough (cdf65d9, 169618e). A run at
-  cdf65d9 (the copy rule of 169618e maps this change the same way) left 9
-  failing setup endpoints after its first apply, WNS -75 ps at the stage-2
-  SRAM data inputs instead of -123 ps at stage 0. Its remap list then failed
-  its final apply: the patch routing left 4 violations after three rounds,
-  so apply wrote nothing, and that run has no judged layout. The table keeps
-  the judged run of 1925ba6.
-- apply checked the layout around each pin that a trimmed net lost with its
-  own checker call. Windows within 2 um now merge into boxes of at most
-  40 um (f5c4490).
+- delay_bank_swap swaps the roles of two identical SRAM banks. With macros
+  paired by name, the fix is each macro's control pins moved to the other
+  bank's nets, which the search found in its first rounds, and every bit of
+  the read select inverted. The select reaches the 32 bits through a buffer
+  tree, and in two of the four delays each bit reads it in both phases. No
+  single net carries it, so every plain point failed and the search ended in
+  copies of about 22,000 cells. The leaves of a net's repeater tree are now
+  one point, a leaf behind an odd number of inverters reads its complement,
+  and a leaf that needs the other phase takes it from another input of its
+  own cell (a4441fe). The search then ends in 4 rounds with 6 logic cells and
+  every key point proved. The first run (a4441fe) left 51 setup endpoints
+  failing at SS (-46.7 ps): the 51 flipped leaves of stage 3 hung on a weak
+  inverter through two-drive buffers. Timing cells are now sized for the
+  load they take (3fbb398, 8110dcb). The run on 3fbb398 had no new failing
+  endpoint and 19 cells against the baseline's 4,711, and missed only the
+  hold WNS at FF (2.4 ps against 15.1 ps at the start) and at TT (25.2 ps
+  against 31.1 ps). Hold mending now aims at the start's hold WNS of the
+  scene instead of zero (4b1abea); on a456073 the FF hold WNS came to 6.8 ps,
+  set by a macro's `we_in` whose estimate had been 20 ps, and since no
+  endpoint failed the remap round was skipped. It is now also taken for an
+  endpoint below the start's WNS (388542e).
+- conjugate_output negates the imaginary output after the output FIFO, on a
+  path from the FIFO's memory to the port with 0.56 ns of budget, and the
+  revision's own synthesis gives the negation as a ripple chain of about 14
+  levels. A patch short of the setup margin is now mapped again from a
+  balanced AIG (a0e1a25), which turns the chain into a prefix network. The
+  engine's estimate went from -710 ps (79 cells) to -498 ps (147 cells), and
+  the run on 3fbb398 measured -371 ps at SS with 150 cells against 644. It
+  also left two slew violations on patch cells, a hold miss on the io spare
+  flop that holds the new configuration bit (-4.9 ps at FF) and one output
+  port without its buffer. The stock flow does no better on the revision:
+  the revised RTL taken through the block's own flow from synthesis missed
+  setup on `out_im` after its repair steps, -15.3 ps after clock tree
+  synthesis and -29.0 ps after global routing (20 endpoints). That run was
+  stopped in detailed routing to free the machine; by the rule of the
+  specification a failed stock run excuses no endpoint.
+- round_half_even on a0e1a25 left 7 failing setup endpoints after its first
+  apply (-70 ps at SS, stage-2 SRAM data inputs and one butterfly register,
+  against -123 ps in the second pass), and its remap gave the same list.
+- twiddle_saturation and frame_valid_off_by_one missed only the func-mode
+  hold WNS at TT in the second pass, whose noise band is 0.0 ps. Comparing
+  the start's SPEF with the patched one traced it. In frame_valid_off_by_one
+  `clknet_2_2_0_core_clock` lost 0.45 fF of coupling to `_00446_`, an
+  existing net that the patch tapped and that apply routed again whole, and
+  the launch clock of the worst TT hold path arrived 0.1 ps earlier. New
+  patch nets, tie nets routed again and long tapped nets changed the
+  capacitance of 20 to 80 clock nets in the two ECOs. A tapped net then kept
+  its wiring with only a branch routed, and patch wiring kept out of the
+  extractor's reach of clock wires (dcf553e to 1870e35). On the reduced
+  frame_valid_off_by_one the clock nets whose capacitance changed went from
+  10 (largest 0.199 fF) to 4 (0.025 fF); on the reduced twiddle_saturation
+  the keep-out routing failed and the fallback routed as before. At full
+  size frame_valid_off_by_one's change list, which the earlier routing had
+  applied, left one violation after every fallback round, so the routing was
+  restored (a456073). On a456073 frame_valid_off_by_one again misses only
+  the TT hold WNS (0.0310 ns against 0.0311 ns). twiddle_saturation on a456073 misses that and its setup WNS at SS by
+  0.3 ps; its first replay read a SPEF cut short when the machine's disk
+  filled, and the replay was run again.
+
+- twiddle_enable_polarity ran again on a456073, where timing cells are sized
+  for their load. The 342 enable pins that move onto the existing inverted
+  enable then hang on 2 BUFx12f buffers, where f663306 spread them over 44
+  smaller ones, and its final apply left
+  `u_core.g_stage[1].g_twiddle.u_twiddle.acc_re[31]` failing setup by 1.9 ps
+  and the func-mode WNS at SS at -10.2 ps. The remap round gave the same two
+  cells. So the sizing that closed delay_bank_swap's select tree costs this
+  change its pass; the load a sized buffer may take should be bounded by the
+  delay it adds, and that was not built.
 
 ## How the runs went
 
-The ECOs ran from clones of the commit they name, three to six side by side
-with other work, between 21:05 and 01:37 UTC. fifo_almost_full's baseline was
-stopped in its legalizer and run again with the baseline scripts of 7214312
-(the record's commit shows `-dirty` for that reason); its ECO stages were kept.
+The ECOs ran from clones of the commit they name, four to six side by side
+with CI rehearsals and other work, between 02:33 and 07:00 UTC, so the times
+are those of a loaded machine.
 
 | change | cells | baseline | apply | remap | commit |
 |---|---|---|---|---|---|
-| twiddle_saturation | 66 | 198 | 21 min, 6.0 GB | not needed | f5c4490 |
-| channel_tag_order | 0 (64 pin operations) | 198 | 6 min, 1.9 GB | not needed | 1925ba6 |
-| first_stage_halving | 0 (17 pin operations) | 955 | 6 min, 2.1 GB | not needed | 1925ba6 |
-| reorder_address_swap | 3 | 93 | 19 min, 4.4 GB | not needed | 1925ba6 |
-| fifo_almost_full | 48 | 35,270 (cones alone) | 19 + 17 min, 9.7 GB | 98 failing endpoints after the first apply, none after the final | 1925ba6 |
-| frame_valid_off_by_one | 27 | 82 | 16 min, 7.2 GB | not needed | f5c4490 |
-| round_half_even | 80 | 4,488 | 62 + 45 min, 16.4 GB | 12 failing endpoints after the first apply, 7 after the final | 1925ba6 |
-| twiddle_enable_polarity | 44 timing cells, no logic cell | 19,391 (cones alone) | 20 min, 12.5 GB | not needed | f663306 |
-| conjugate_output | 80 | 644 | 23 + 23 min, 7.2 GB | 46 failing endpoints after the first apply, 43 after the final | f5c4490 |
+| delay_bank_swap | 18 (6 logic, 12 timing) | 4,711 | 14 min, 5.6 GB | not needed | a456073 |
+| frame_valid_off_by_one | 27 | 82 | 16 min, 7.2 GB | not needed | a456073 |
+| twiddle_saturation | 67 | 198 | 35 min, 10.5 GB | not needed | a456073 |
+| conjugate_output | 150 | 644 | 48 + 28 min, 7.1 GB | 36 new failing endpoints after the first apply, 33 after the final | 3fbb398 |
+| round_half_even | 73 | 4,488 | 51 + 51 min, 8.3 GB | 7 after the first apply, 6 after the final | a0e1a25 |
+
+Each ECO's patch also ran through the final engine alone on the same
+snapshot. channel_tag_order, first_stage_halving and reorder_address_swap
+give the same operations as their second-pass lists. fifo_almost_full gives
+48 cells as well, but one timing buffer is now a new BUFx12f sized for its
+load where the second pass took a spare BUFx2.
 
 ## Not checked
 
@@ -141,5 +145,5 @@ stopped in its legalizer and run again with the baseline scripts of 7214312
   run.
 - The baselines of fifo_almost_full and twiddle_enable_polarity are the
   cones alone; their placement and repair did not finish in 1800 s.
-- The remap round of round_half_even and conjugate_output did not close
-  timing, and no third round exists.
+- round_half_even and conjugate_output were not run again on the final
+  commit; their rows name the commits they ran on.
