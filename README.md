@@ -80,7 +80,8 @@ Missed targets and parts not built:
    twiddle_saturation that and its SS setup WNS by 0.3 ps beyond the band
    (a456073). delay_bank_swap, whose search ended in copies of thousands of
    cells, now takes 18 cells against the baseline's 4,711 and misses only
-   the hold WNS at FF (6.8 ps against 15.1 ps) and TT (a456073).
+   the hold WNS at FF (6.8 ps against 15.1 ps) and TT (a456073). The FF
+   figure is set by a macro's `we_in`, where the engine estimated 20 ps.
    round_half_even misses setup at 6 SRAM data inputs and a butterfly
    register (-70 ps, a0e1a25), and conjugate_output misses setup on
    `out_im` (-371 ps, 3fbb398), where the stock flow on the revision misses
@@ -168,8 +169,8 @@ Missed targets and parts not built:
     against signoff on two layouts of one change (runs/judge-ideal.md).
 17. apply at full size is slow and large on a loaded machine. A patch that
     spans the die routes over a window of most of the die. One apply took 6
-    to 62 minutes in the drop's second pass, with route processes of up to
-    16 GB (round_half_even).
+    to 62 minutes in the drop's second pass and 14 to 51 minutes in the
+    third, with route processes of up to 17 GB (twiddle_enable_polarity).
 18. signoff's rtl check cannot judge the reduced FFT, because the design file
     carries no top-level parameters; it is a `tool:` row in signoff/pending,
     and equiv of the final netlist against the reduced synthesis stands in.
@@ -180,7 +181,6 @@ Missed targets and parts not built:
     patches that tap one net each get their own buffer where one shared
     buffer would do, and in a test variant four buffers still left the net
     over its capacitance limit by the estimate of the test.
-
 20. CI lists two steps as known misses in tests/known_misses.tsv, each line
     with what was seen. engine-balance: on the dev block's slow ripple patch
     the balanced cover that the flow chooses ends with hold at -26.6 ps,
