@@ -42,7 +42,8 @@ The whole ECO is one command:
    scripts/eco/run block.cfg revised.v out/
 
 It exports the snapshot, runs the engine, applies the change list to the
-start database, times every corner and mode, and when an endpoint fails it
+start database, times every corner and mode, and when an endpoint fails, or
+falls below the start's worst slack of its scene by more than 0.05 ps, it
 runs the engine once more with the measured slacks. The final change list is
 then applied to the start database in a fresh process, and ``out/final/``
 holds that result: ``eco.odb``, the DEF, the netlist, a SPEF for each corner,
