@@ -29,7 +29,7 @@ last item below for its run on a456073).
 | channel_tag_order | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | 0 / 198 PASS | 1925ba6ff23e | 2026-12-21 21:07 UTC |
 | fifo_almost_full | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | 48 / 35270 PASS | 1925ba6ff23e-dirty | 2026-12-21 22:12 UTC |
 | reorder_address_swap | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | 3 / 93 PASS | 1925ba6ff23e | 2026-12-21 21:07 UTC |
-| delay_bank_swap | FAIL | PASS | PASS | FAIL (2) | PASS | PASS | PASS | PASS | PASS | PASS | PASS | 18 / 4711 PASS | a456073e8290 | 2026-12-22 05:25 UTC |
+| delay_bank_swap | FAIL | PASS | PASS | FAIL (1) | PASS | PASS | PASS | PASS | PASS | PASS | PASS | 22 / 4711 PASS | 388542e387ab | 2026-12-22 06:35 UTC |
 | frame_valid_off_by_one | FAIL | PASS | PASS | FAIL (1) | PASS | PASS | PASS | PASS | PASS | PASS | PASS | 27 / 82 PASS | a456073e8290 | 2026-12-22 05:25 UTC |
 
 The cell bar is met by all ten. Five ECOs pass every bar, and the drop fails
@@ -40,8 +40,8 @@ because five miss at least one other bar:
 - twiddle_saturation misses that (by 0.007 ps) and the setup WNS and TNS at
   SS in the func mode, where the start's own failing endpoint went from
   -0.5 ps to -0.8 ps (band 0.3 ps).
-- delay_bank_swap misses the func-mode hold WNS at FF (6.8 ps against
-  15.1 ps) and at TT (30.4 ps against 31.1 ps), with no failing endpoint.
+- delay_bank_swap misses only the func-mode hold WNS at TT (30.9 ps against
+  31.1 ps, band 0.0), with 22 cells against the baseline's 4,711.
 - round_half_even misses setup at 6 SRAM data inputs and one butterfly
   register (WNS -70 ps at SS) and the hold WNS at FF and TT.
 - conjugate_output misses setup on `out_im` (WNS -371 ps at SS), hold on the
@@ -70,7 +70,10 @@ because five miss at least one other bar:
   scene instead of zero (4b1abea); on a456073 the FF hold WNS came to 6.8 ps,
   set by a macro's `we_in` whose estimate had been 20 ps, and since no
   endpoint failed the remap round was skipped. It is now also taken for an
-  endpoint below the start's WNS (388542e).
+  endpoint below the start's WNS (388542e), and the run on that commit took
+  it for 7 such endpoints, added 4 hold cells and brought the FF hold WNS to
+  14.9 ps, inside the band. It passes 61 of 62 bars with 22 cells and misses
+  only the TT hold WNS (30.9 ps against 31.1 ps).
 - conjugate_output negates the imaginary output after the output FIFO, on a
   path from the FIFO's memory to the port with 0.56 ns of budget, and the
   revision's own synthesis gives the negation as a ripple chain of about 14
@@ -127,7 +130,7 @@ are those of a loaded machine.
 
 | change | cells | baseline | apply | remap | commit |
 |---|---|---|---|---|---|
-| delay_bank_swap | 18 (6 logic, 12 timing) | 4,711 | 14 min, 5.6 GB | not needed | a456073 |
+| delay_bank_swap | 22 (6 logic, 16 timing) | 4,711 | 13 + 10 min, 5.6 GB | 7 endpoints below the start's WNS after the first apply, none after the final | 388542e |
 | frame_valid_off_by_one | 27 | 82 | 16 min, 7.2 GB | not needed | a456073 |
 | twiddle_saturation | 67 | 198 | 35 min, 10.5 GB | not needed | a456073 |
 | conjugate_output | 150 | 644 | 48 + 28 min, 7.1 GB | 36 new failing endpoints after the first apply, 33 after the final | 3fbb398 |
