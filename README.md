@@ -98,7 +98,8 @@ Missed targets and parts not built:
    runs of every ECO.
 4. The noise band of a func-mode hold WNS at TT is 0.0 ps, because none of
    the three reroutes moved it, and twiddle_saturation,
-   frame_valid_off_by_one and delay_bank_swap move it by 0.007 to 0.7 ps.
+   frame_valid_off_by_one and delay_bank_swap move it by 0.02 to 0.18 ps,
+   each on the same path without a patch cell on it.
    The cause is the clock's extracted capacitance: apply routes a tapped
    net again whole, and in frame_valid_off_by_one a clock net lost 0.45 fF
    of coupling to one such net, so the launch clock of the worst TT hold

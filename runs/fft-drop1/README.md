@@ -37,11 +37,15 @@ because five miss at least one other bar:
 
 - frame_valid_off_by_one misses only the func-mode hold WNS at TT (0.0310 ns
   against 0.0311 ns, band 0.0).
-- twiddle_saturation misses that (by 0.007 ps) and the setup WNS and TNS at
+- twiddle_saturation misses that (by 0.02 ps) and the setup WNS and TNS at
   SS in the func mode, where the start's own failing endpoint went from
   -0.5 ps to -0.8 ps (band 0.3 ps).
-- delay_bank_swap misses only the func-mode hold WNS at TT (30.9 ps against
-  31.1 ps, band 0.0), with 22 cells against the baseline's 4,711.
+- delay_bank_swap misses only the func-mode hold WNS at TT (30.93 ps against
+  31.11 ps, band 0.0), with 22 cells against the baseline's 4,711.
+
+All three TT misses are the same path, from
+`u_core.g_stage[4].u_butterfly.u_delay.g_shift.chain[52]` to `out_data[20]`
+of that delay, which has no patch cell on it (item on the cause below).
 - round_half_even misses setup at 6 SRAM data inputs and one butterfly
   register (WNS -70 ps at SS) and the hold WNS at FF and TT.
 - conjugate_output misses setup on `out_im` (WNS -371 ps at SS), hold on the
@@ -125,7 +129,7 @@ because five miss at least one other bar:
 ## How the runs went
 
 The ECOs ran from clones of the commit they name, four to six side by side
-with CI rehearsals and other work, between 02:33 and 07:00 UTC, so the times
+with CI rehearsals and other work, between 02:33 and 07:15 UTC, so the times
 are those of a loaded machine.
 
 | change | cells | baseline | apply | remap | commit |
