@@ -60,7 +60,7 @@ Figures below name the run that made them. Runs are recorded in runs/.
 | Tcl layer: export, apply (scratch-session routing with held wires as drawn, trimmed nets rerouted when their stub breaks a rule, checks around lost pins merged into few windows), run with the remap round applied to the start, clock-wire check, replay | built; 16 tests pass on the gcd test bed, 44 unit checks; the wiring checks around clock wires fail 7 of 22 (listed misses) | `make tcl-test`, `make tcl-unit`, `make tcl-keepout-test` |
 | judging: signoff configuration of a patched layout, comparison against the noise band, ideal-model excuse of endpoints, baseline script | built; 50 judge tests pass | `make judge-test`, runs/judge-bed.md, runs/judge-ideal.md |
 | two FFT changes end to end on the reduced block (twiddle_saturation, frame_valid_off_by_one) | every bar passes (62 of 62 each); patches of 17 and 5 cells against baselines of 59 and 61. The reduced flow rebuilds its start byte for byte (CI's 6_final.odb equals the local one), so its noise band, measured once (at most 3.2 ps), is committed under the start's checksum in tests/cases/fft/bands/ | CI rehearsals on clean clones of f663306 and 169618e, with the committed band |
-| the ten FFT changes end to end at full size | third pass: channel_tag_order, first_stage_halving, reorder_address_swap and fifo_almost_full pass every bar, twiddle_enable_polarity did on f663306; frame_valid_off_by_one misses only a TT hold WNS whose band is 0.0 ps; twiddle_saturation that and its setup WNS at SS by 0.3 ps; delay_bank_swap only the TT hold WNS, with 22 cells; round_half_even and conjugate_output miss setup. The cell bar is met by 10 of 10 | runs/fft-drop1/README.md, summary.md (commits 1925ba6 to 388542e) |
+| the ten FFT changes end to end at full size | third pass: channel_tag_order, first_stage_halving, reorder_address_swap and fifo_almost_full pass every bar; twiddle_enable_polarity passed on f663306 and fails on a456073 (slew on its moved pins, 1.9 ps setup); frame_valid_off_by_one misses only a TT hold WNS whose band is 0.0 ps; twiddle_saturation that and its setup WNS at SS by 0.3 ps; delay_bank_swap only the TT hold WNS, with 22 cells; round_half_even and conjugate_output miss setup. The cell bar is met by 10 of 10 | runs/fft-drop1/README.md, summary.md (commits 1925ba6 to 388542e) |
 | planted faults (engine, Tcl layer, FFT constraints) | all three caught (8 of 8 runner checks) | tests/faults/table.tsv, runs/faults.md |
 | CI | every step passes but the two listed misses (engine-balance, tcl-keepout), the two reduced ECOs included; 1,634 s of wall time beside four full-size ECOs | `.ci/run` on a clean clone of commit 834400a with an empty HOME (later commits change only documents and records); 2,077 s on 6566078 with one more ECO beside it |
 
@@ -73,9 +73,9 @@ Missed targets and parts not built:
    first_stage_halving, reorder_address_swap and fifo_almost_full pass every
    bar (commit 1925ba6), and twiddle_enable_polarity did on f663306. On
    a456073, where timing cells are sized for their load, its 342 moved enable
-   pins hang on 2 large buffers instead of 44 small ones and one endpoint
-   fails setup by 1.9 ps; the load a sized buffer may take is not bounded by
-   the delay it adds.
+   pins hang on 2 large buffers instead of 44 small ones, one endpoint fails
+   setup by 1.9 ps and 269 moved pins break the slew limit; the load a sized
+   buffer may take is not bounded by the delay and slew it gives.
    frame_valid_off_by_one misses only the TT hold WNS of item 4, and
    twiddle_saturation that and its SS setup WNS by 0.3 ps beyond the band
    (a456073). delay_bank_swap, whose search ended in copies of thousands of

@@ -14,8 +14,8 @@ process against the start. `summary.md`, written by
 This is the third pass. It reran the five ECOs that missed bars in the second
 pass (second-pass.md). channel_tag_order, first_stage_halving,
 reorder_address_swap and fifo_almost_full keep their second-pass rows
-(commit 1925ba6), and twiddle_enable_polarity its row of f663306 (see the
-last item below for its run on a456073).
+(commit 1925ba6). twiddle_enable_polarity, which passed every bar on
+f663306 (second-pass.md), ran again on a456073 and now fails.
 
 ## Verdicts
 
@@ -23,7 +23,7 @@ last item below for its run on a456073).
 |---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
 | round_half_even | FAIL | PASS | FAIL (1) | FAIL (4) | PASS | PASS | PASS | PASS | PASS | PASS | PASS | 73 / 4488 PASS | a0e1a252ad4f | 2026-12-22 06:06 UTC |
 | first_stage_halving | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | 0 / 955 PASS | 1925ba6ff23e | 2026-12-21 21:07 UTC |
-| twiddle_enable_polarity | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | 44 / 19391 PASS | f6633069bf4d | 2026-12-21 23:39 UTC |
+| twiddle_enable_polarity | FAIL | PASS | FAIL (1) | FAIL (2) | PASS | FAIL (6) | PASS | PASS | PASS | PASS | PASS | 2 / 19391 PASS | a456073e8290 | 2026-12-22 05:25 UTC |
 | conjugate_output | FAIL | PASS | FAIL (5) | FAIL (16) | PASS | FAIL (3) | PASS | PASS | PASS | PASS | PASS | 150 / 644 PASS | 3fbb398fd1ad | 2026-12-22 03:16 UTC |
 | twiddle_saturation | FAIL | PASS | PASS | FAIL (3) | PASS | PASS | PASS | PASS | PASS | PASS | PASS | 67 / 198 PASS | a456073e8290 | 2026-12-22 06:35 UTC |
 | channel_tag_order | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | 0 / 198 PASS | 1925ba6ff23e | 2026-12-21 21:07 UTC |
@@ -32,8 +32,12 @@ last item below for its run on a456073).
 | delay_bank_swap | FAIL | PASS | PASS | FAIL (1) | PASS | PASS | PASS | PASS | PASS | PASS | PASS | 22 / 4711 PASS | 388542e387ab | 2026-12-22 06:35 UTC |
 | frame_valid_off_by_one | FAIL | PASS | PASS | FAIL (1) | PASS | PASS | PASS | PASS | PASS | PASS | PASS | 27 / 82 PASS | a456073e8290 | 2026-12-22 05:25 UTC |
 
-The cell bar is met by all ten. Five ECOs pass every bar, and the drop fails
-because five miss at least one other bar:
+The cell bar is met by all ten. Four ECOs pass every bar, and the drop fails
+because six miss at least one other bar:
+
+- twiddle_enable_polarity (a456073) leaves 269 new slew violations on the
+  moved enable pins and one setup endpoint failing by 1.9 ps (SS WNS
+  -10.2 ps), with 2 timing cells; on f663306 it passed every bar with 44.
 
 - frame_valid_off_by_one misses only the func-mode hold WNS at TT (0.0310 ns
   against 0.0311 ns, band 0.0).
@@ -121,8 +125,8 @@ of that delay, which has no patch cell on it (item on the cause below).
   enable then hang on 2 BUFx12f buffers, where f663306 spread them over 44
   smaller ones, and its final apply left
   `u_core.g_stage[1].g_twiddle.u_twiddle.acc_re[31]` failing setup by 1.9 ps
-  and the func-mode WNS at SS at -10.2 ps. The remap round gave the same two
-  cells. So the sizing that closed delay_bank_swap's select tree costs this
+  and the func-mode WNS at SS at -10.2 ps, and signoff finds 269 new slew
+  violations on the moved pins. The remap round gave the same two cells. So the sizing that closed delay_bank_swap's select tree costs this
   change its pass; the load a sized buffer may take should be bounded by the
   delay it adds, and that was not built.
 
