@@ -162,7 +162,8 @@ class Flow {
   std::string master_for_load(int gate_class, const std::vector<Sink>& sinks, int64_t x, int64_t y) const;
   int relocate_tap(int signal, int64_t x, int64_t y);
   int timing_cell(int patch, int input, const std::string& master, int64_t x, int64_t y, int gate_class = -1);
-  std::string hold_master() const;
+  double sink_cap(const Sink& sink, const std::string& corner) const;
+  double wire_tree(int s, const Scene& scene, std::vector<double>& delay) const;
   void time_all();
   bool borrow_required(const Scene& scene, const Cell& flop, PinTiming& out) const;
   void mend_hold(double room_share = 1.0);
@@ -1338,9 +1339,12 @@ int Flow::timing_cell(int patch, int input, const std::string& master, int64_t x
 }
 
 // A patch net must respect its driver's own limits (Liberty fanout,
-// capacitance and transition, library defaults included). One that breaks
-// them is split: its loads, in order of place, go to buffers that each stay
-// within the limits, and the driver then feeds the buffers.
+// capacitance and transition, library defaults included), and the transition
+// must hold at its far sinks too, after the wire's Elmore delay. A net that
+// breaks them is split: its loads go to buffers sized for them, one for each
+// group of a recursive bisection by place, and the driver then feeds the
+// buffers. The wire term shrinks with about the 1.5th power of the group
+// count, which sets how many groups are cut.
 bool Flow::check_patch_nets() {
   std::vector<int> added;
   size_t count = signals_.size();
@@ -1352,6 +1356,7 @@ bool Flow::check_patch_nets() {
     if (driver.master.empty()) continue;
 
     int groups = 1;
+    int sinks = int(signal.sinks.size());
     for (size_t sc = 0; sc < snapshot_.scenes.size(); ++sc) {
       const Scene& scene = snapshot_.scenes[sc];
       const LibertyCell* lib = corner_cell(scene.corner, driver.master);
@@ -1361,71 +1366,84 @@ bool Flow::check_patch_nets() {
       if (design_fanout_[sc] > 0 && (max_fanout <= 0 || design_fanout_[sc] < max_fanout)) max_fanout = design_fanout_[sc];
       if (design_slew_[sc] > 0 && (max_transition <= 0 || design_slew_[sc] < max_transition))
         max_transition = design_slew_[sc];
-      double cap = 0;
-      for (const Sink& sink : signal.sinks) {
-        if (sink.cell >= 0) {
-          const Cell& load = cells_[sink.cell];
-          const LibertyCell* timed = load.master.empty() ? nullptr : corner_cell(scene.corner, load.master);
-          if (timed) cap += input_capacitance(*timed, load.input_pins[sink.input]);
-        } else {
-          int pin = netlist_.find_pin(sink.pin);
-          if (pin != no_id && netlist_.pins[pin].instance != no_id) {
-            const LibertyCell* timed = corner_cell(scene.corner, netlist_.instances[netlist_.pins[pin].instance].master);
-            if (timed) cap += input_capacitance(*timed, netlist_.pins[pin].name);
-          }
-        }
-      }
-      auto rc = snapshot_.gcells.rc.find(scene.corner);
-      for (size_t p = 1; p < signal.connection.size(); ++p) {
-        int c = signal.connection[p];
-        if (c < 0 || rc == snapshot_.gcells.rc.end()) continue;
-        const RoutePath& path = routed_.paths[c];
-        for (size_t l = 0; l < path.layer_length.size() && l < rc->second.size(); ++l)
-          cap += rc->second[l].c_per_um * path.layer_length[l] / double(snapshot_.header.dbu);
-      }
+      std::vector<double> delay;
+      double cap = wire_tree(int(s), scene, delay);
+      double far = 0;
+      for (double d : delay) far = std::max(far, d);
+
       int need = 1;
-      int sinks = int(signal.sinks.size());
       if (max_fanout > 0 && sinks > max_fanout) need = std::max(need, int(std::ceil(sinks / max_fanout)));
       if (out->max_capacitance > 0 && cap > out->max_capacitance)
         need = std::max(need, int(std::ceil(cap / out->max_capacitance)));
-      if (max_transition > 0 && worst_output_slew(*lib, driver.output_pin, 30.0, cap) > kSlewMargin * max_transition)
-        need = std::max(need, 2);
+      if (max_transition > 0) {
+        double limit = kSlewMargin * max_transition;
+        double at_driver = worst_output_slew(*lib, driver.output_pin, 30.0, cap);
+        double at_sink = degraded_slew(at_driver, far);
+        if (at_sink > limit) need = std::max({need, 2, int(std::ceil(std::pow(at_sink / limit, 1.5)))});
+      }
       groups = std::max(groups, std::min(need, sinks));
     }
     if (groups < 2) continue;
 
-    // loads in order of place, cut into equal groups
-    std::vector<std::pair<std::pair<int64_t, int64_t>, size_t>> order;
+    // recursive bisection of the loads by place, across the wider side
+    std::vector<std::pair<int64_t, int64_t>> place_of(signal.sinks.size());
     for (size_t k = 0; k < signal.sinks.size(); ++k) {
-      int64_t x = 0, y = 0;
       const Sink& sink = signal.sinks[k];
       if (sink.cell >= 0) {
-        x = cells_[sink.cell].cx;
-        y = cells_[sink.cell].cy;
+        place_of[k] = {cells_[sink.cell].cx, cells_[sink.cell].cy};
       } else {
+        int64_t x = 0, y = 0;
         pin_place(sink.pin, x, y);
+        place_of[k] = {x, y};
       }
-      order.push_back({{x, y}, k});
     }
-    std::sort(order.begin(), order.end());
+    std::vector<std::vector<size_t>> parts;
+    std::function<void(std::vector<size_t>, int)> bisect = [&](std::vector<size_t> members, int pieces) {
+      if (pieces <= 1 || members.size() <= 1) {
+        parts.push_back(std::move(members));
+        return;
+      }
+      int64_t x0 = std::numeric_limits<int64_t>::max(), x1 = std::numeric_limits<int64_t>::min();
+      int64_t y0 = x0, y1 = x1;
+      for (size_t k : members) {
+        x0 = std::min(x0, place_of[k].first);
+        x1 = std::max(x1, place_of[k].first);
+        y0 = std::min(y0, place_of[k].second);
+        y1 = std::max(y1, place_of[k].second);
+      }
+      bool by_x = x1 - x0 >= y1 - y0;
+      std::stable_sort(members.begin(), members.end(), [&](size_t a, size_t b) {
+        auto pa = place_of[a], pb = place_of[b];
+        return by_x ? std::make_pair(pa.first, pa.second) < std::make_pair(pb.first, pb.second)
+                    : std::make_pair(pa.second, pa.first) < std::make_pair(pb.second, pb.first);
+      });
+      int left = pieces / 2;
+      size_t cut = members.size() * size_t(left) / size_t(pieces);
+      cut = std::max<size_t>(1, std::min(cut, members.size() - 1));
+      bisect(std::vector<size_t>(members.begin(), members.begin() + cut), left);
+      bisect(std::vector<size_t>(members.begin() + cut, members.end()), pieces - left);
+    };
+    std::vector<size_t> all(signal.sinks.size());
+    for (size_t k = 0; k < all.size(); ++k) all[k] = k;
+    bisect(all, groups);
+
     std::vector<Sink> loads = signals_[s].sinks;
     signals_[s].sinks.clear();
-    size_t per = (loads.size() + groups - 1) / groups;
-    for (size_t first = 0; first < order.size(); first += per) {
+    for (const std::vector<size_t>& part : parts) {
       int64_t cx = 0, cy = 0;
-      size_t last = std::min(order.size(), first + per);
-      for (size_t k = first; k < last; ++k) {
-        cx += order[k].first.first;
-        cy += order[k].first.second;
+      std::vector<Sink> members;
+      for (size_t k : part) {
+        cx += place_of[k].first;
+        cy += place_of[k].second;
+        members.push_back(loads[k]);
       }
-      cx /= int64_t(last - first);
-      cy /= int64_t(last - first);
-      int buffer = timing_cell(signals_[s].patch, int(s), class_master_[library_.buffer()], cx, cy);
-      int out = cells_[buffer].output;
-      for (size_t k = first; k < last; ++k) {
-        const Sink& sink = loads[order[k].second];
-        signals_[out].sinks.push_back(sink);
-        if (sink.cell >= 0) cells_[sink.cell].inputs[sink.input] = out;
+      cx /= int64_t(part.size());
+      cy /= int64_t(part.size());
+      int buffer = timing_cell(signals_[s].patch, int(s), master_for_load(library_.buffer(), members, cx, cy), cx, cy);
+      int output = cells_[buffer].output;
+      for (const Sink& sink : members) {
+        signals_[output].sinks.push_back(sink);
+        if (sink.cell >= 0) cells_[sink.cell].inputs[sink.input] = output;
       }
       added.push_back(buffer);
     }
@@ -1582,25 +1600,6 @@ int Flow::add_buffer(int signal, int64_t x, int64_t y) {
   return index;
 }
 
-// The slowest buffer of the class at a light load, for hold chains
-std::string Flow::hold_master() const {
-  int gate_class = library_.buffer();
-  if (gate_class < 0) return "";
-  std::string choice;
-  double slowest = -1;
-  for (const LibertyCell* master : library_.classes()[gate_class].masters) {
-    if (master->dont_use) continue;
-    const LibertyCell* timed = corner_cell(snapshot_.header.hold_corner, master->name);
-    if (!timed) continue;
-    double delay = worst_arc_delay(*timed, library_.classes()[gate_class].output, 20.0, 1.0);
-    if (delay > slowest + 1e-9) {
-      slowest = delay;
-      choice = master->name;
-    }
-  }
-  return choice;
-}
-
 // A spare flop's D is tied, so the timer gives it no required time. It
 // borrows one from a register of the same clock tree and master, shifted by
 // the difference of their clock arrivals.
@@ -1732,6 +1731,88 @@ void Flow::mend_hold(double room_share) {
   if (!added.empty()) place(added);
 }
 
+double Flow::sink_cap(const Sink& sink, const std::string& corner) const {
+  if (sink.cell >= 0) {
+    const Cell& cell = cells_[sink.cell];
+    const LibertyCell* lib = cell.master.empty() ? nullptr : corner_cell(corner, cell.master);
+    return lib ? input_capacitance(*lib, cell.input_pins[sink.input]) : 0.0;
+  }
+  int pin = netlist_.find_pin(sink.pin);
+  if (pin == no_id || netlist_.pins[pin].instance == no_id) return 0.0;
+  const LibertyCell* lib = corner_cell(corner, netlist_.instances[netlist_.pins[pin].instance].master);
+  return lib ? input_capacitance(*lib, netlist_.pins[pin].name) : 0.0;
+}
+
+// Wire tree of a signal, node 0 at the root and one node per point. Returns
+// its total capacitance and fills the Elmore delay to each point.
+double Flow::wire_tree(int s, const Scene& scene, std::vector<double>& delay) const {
+  double dbu = double(snapshot_.header.dbu);
+  auto rc = snapshot_.gcells.rc.find(scene.corner);
+  double via_r = 0;
+  auto vias = snapshot_.gcells.via_rc.find(scene.corner);
+  if (vias != snapshot_.gcells.via_rc.end() && !vias->second.empty()) {
+    for (const auto& item : vias->second) via_r += item.second;
+    via_r /= double(vias->second.size());
+  }
+  const Signal& signal = signals_[s];
+  if (signal.points.empty()) {
+    // no placed pins to route between: pin loads only
+    double total_cap = 0;
+    for (const Sink& sink : signal.sinks) total_cap += sink_cap(sink, scene.corner);
+    delay.clear();
+    return total_cap;
+  }
+  std::vector<WireNode> tree(signal.points.size());
+  for (size_t p = 1; p < signal.points.size(); ++p) {
+    tree[p].parent = signal.point_parent[p];
+    int c = signal.connection.size() > p ? signal.connection[p] : -1;
+    if (c >= 0 && rc != snapshot_.gcells.rc.end()) {
+      const RoutePath& path = routed_.paths[c];
+      double length = 0;
+      for (size_t l = 0; l < path.layer_length.size() && l < rc->second.size(); ++l) {
+        double um = path.layer_length[l] / dbu;
+        tree[p].r += rc->second[l].r_per_um * um;
+        tree[p].c += rc->second[l].c_per_um * um;
+        length += um;
+      }
+      tree[p].r += via_r * path.vias;
+      // pins in one gcell still need their Manhattan wire
+      double direct = double(std::llabs(signal.points[p].first - signal.points[tree[p].parent].first) +
+                             std::llabs(signal.points[p].second - signal.points[tree[p].parent].second)) / dbu;
+      if (direct > length && !rc->second.empty()) {
+        tree[p].r += rc->second[0].r_per_um * (direct - length);
+        tree[p].c += rc->second[0].c_per_um * (direct - length);
+      }
+    }
+  }
+  // parents come before children in a Prim tree only by accident, so
+  // renumber in breadth-first order
+  std::vector<int> bfs = {0}, index(tree.size(), -1);
+  index[0] = 0;
+  for (size_t k = 0; k < bfs.size(); ++k)
+    for (size_t p = 1; p < tree.size(); ++p)
+      if (tree[p].parent == bfs[k] && index[p] < 0) {
+        index[p] = int(bfs.size());
+        bfs.push_back(int(p));
+      }
+  std::vector<WireNode> ordered;
+  for (int p : bfs) {
+    WireNode node = tree[p];
+    node.parent = p == 0 ? -1 : index[tree[p].parent];
+    ordered.push_back(node);
+  }
+  for (size_t k = 0; k < signal.sinks.size(); ++k) {
+    int p = signal.sink_point.size() > k ? signal.sink_point[k] : -1;
+    if (p >= 0 && index[p] >= 0) ordered[index[p]].pin += sink_cap(signal.sinks[k], scene.corner);
+  }
+  double total_cap = 0;
+  std::vector<double> ordered_delay = elmore_delays(ordered, total_cap);
+  delay.assign(tree.size(), 0.0);
+  for (size_t p = 0; p < tree.size(); ++p)
+    if (index[p] >= 0) delay[p] = ordered_delay[index[p]];
+  return total_cap;
+}
+
 // TIMING
 // Every scene is timed on its own: sources take the block's arrival at the
 // tap pin (plus what the new load costs the driver), patch cells use the
@@ -1754,91 +1835,14 @@ void Flow::time_all() {
   };
   for (size_t c = 0; c < cells_.size(); ++c) visit(int(c));
 
-  double dbu = double(snapshot_.header.dbu);
   for (size_t sc = 0; sc < scenes; ++sc) {
     const Scene& scene = snapshot_.scenes[sc];
-    auto rc = snapshot_.gcells.rc.find(scene.corner);
-    double via_r = 0;
-    auto vias = snapshot_.gcells.via_rc.find(scene.corner);
-    if (vias != snapshot_.gcells.via_rc.end() && !vias->second.empty()) {
-      for (const auto& item : vias->second) via_r += item.second;
-      via_r /= double(vias->second.size());
-    }
-
     std::vector<Waveform> driven(signals_.size());
     std::vector<std::vector<Waveform>> at_sink(signals_.size());
     std::vector<bool> done(signals_.size(), false);
 
-    auto pin_cap = [&](const Sink& sink) {
-      if (sink.cell >= 0) {
-        const Cell& cell = cells_[sink.cell];
-        const LibertyCell* lib = cell.master.empty() ? nullptr : corner_cell(scene.corner, cell.master);
-        return lib ? input_capacitance(*lib, cell.input_pins[sink.input]) : 0.0;
-      }
-      int pin = netlist_.find_pin(sink.pin);
-      if (pin == no_id || netlist_.pins[pin].instance == no_id) return 0.0;
-      const LibertyCell* lib = corner_cell(scene.corner, netlist_.instances[netlist_.pins[pin].instance].master);
-      return lib ? input_capacitance(*lib, netlist_.pins[pin].name) : 0.0;
-    };
-
-    // wire tree of a signal: node 0 at the root, one node per point
-    auto wire = [&](int s, double& total_cap, std::vector<double>& delay) {
-      const Signal& signal = signals_[s];
-      if (signal.points.empty()) {
-        // no placed pins to route between: pin loads only
-        total_cap = 0;
-        for (const Sink& sink : signal.sinks) total_cap += pin_cap(sink);
-        delay.clear();
-        return;
-      }
-      std::vector<WireNode> tree(signal.points.size());
-      for (size_t p = 1; p < signal.points.size(); ++p) {
-        tree[p].parent = signal.point_parent[p];
-        int c = signal.connection.size() > p ? signal.connection[p] : -1;
-        if (c >= 0 && rc != snapshot_.gcells.rc.end()) {
-          const RoutePath& path = routed_.paths[c];
-          double length = 0;
-          for (size_t l = 0; l < path.layer_length.size() && l < rc->second.size(); ++l) {
-            double um = path.layer_length[l] / dbu;
-            tree[p].r += rc->second[l].r_per_um * um;
-            tree[p].c += rc->second[l].c_per_um * um;
-            length += um;
-          }
-          tree[p].r += via_r * path.vias;
-          // pins in one gcell still need their Manhattan wire
-          double direct = double(std::llabs(signal.points[p].first - signal.points[tree[p].parent].first) +
-                                 std::llabs(signal.points[p].second - signal.points[tree[p].parent].second)) / dbu;
-          if (direct > length && !rc->second.empty()) {
-            tree[p].r += rc->second[0].r_per_um * (direct - length);
-            tree[p].c += rc->second[0].c_per_um * (direct - length);
-          }
-        }
-      }
-      // parents come before children in a Prim tree only by accident, so
-      // renumber in breadth-first order
-      std::vector<int> bfs = {0}, index(tree.size(), -1);
-      index[0] = 0;
-      for (size_t k = 0; k < bfs.size(); ++k)
-        for (size_t p = 1; p < tree.size(); ++p)
-          if (tree[p].parent == bfs[k] && index[p] < 0) {
-            index[p] = int(bfs.size());
-            bfs.push_back(int(p));
-          }
-      std::vector<WireNode> ordered;
-      for (int p : bfs) {
-        WireNode node = tree[p];
-        node.parent = p == 0 ? -1 : index[tree[p].parent];
-        ordered.push_back(node);
-      }
-      for (size_t k = 0; k < signal.sinks.size(); ++k) {
-        int p = signal.sink_point.size() > k ? signal.sink_point[k] : -1;
-        if (p >= 0 && index[p] >= 0) ordered[index[p]].pin += pin_cap(signal.sinks[k]);
-      }
-      std::vector<double> ordered_delay = elmore_delays(ordered, total_cap);
-      delay.assign(tree.size(), 0.0);
-      for (size_t p = 0; p < tree.size(); ++p)
-        if (index[p] >= 0) delay[p] = ordered_delay[index[p]];
-    };
+    auto pin_cap = [&](const Sink& sink) { return sink_cap(sink, scene.corner); };
+    auto wire = [&](int s, double& total_cap, std::vector<double>& delay) { total_cap = wire_tree(s, scene, delay); };
 
     auto spread = [&](int s, const Waveform& root) {
       const Signal& signal = signals_[s];
@@ -2322,7 +2326,7 @@ FlowResult Flow::run() {
   // LIMITS, TIMING, HOLD
   check_taps();
   route();
-  for (int pass = 0; pass < 2 && check_patch_nets(); ++pass) route();
+  for (int pass = 0; pass < 3 && check_patch_nets(); ++pass) route();
   time_all();
   replace_for_setup();
   upsize_for_setup();

@@ -35,6 +35,7 @@ CELLS = {
     "INVx2": (["A"], ["Y"], 10.0, 1.03),
     "BUFx2": (["A"], ["Y"], 18.0, 0.52),
     "BUFx4": (["A"], ["Y"], 16.0, 0.59),
+    "BUFx8": (["A"], ["Y"], 15.0, 0.80),
     "HB4xp67": (["A"], ["Y"], 72.0, 0.68),
     "AND2x2": (["A", "B"], ["Y"], 22.0, 0.61),
     "OR2x2": (["A", "B"], ["Y"], 24.0, 0.60),
@@ -326,6 +327,7 @@ class Case:
         self.records = []
         self.multicycle = {}
         self.dont_touch = set()
+        self.max_slew = 320.0  # ps, the SDC's max transition on every net
 
     # NET CLASSES
     def classify(self):
@@ -548,8 +550,8 @@ class Case:
             max_cap = "46.080" if inst else "-"
             if net in self.cap_room:
                 max_cap = "%.3f" % (load + self.cap_room[net])
-            lines.append("net %s %s %.3f %d %s 320.000 %s" % (
-                net, driver, load, len(sinks.get(net, [])), max_cap,
+            lines.append("net %s %s %.3f %d %s %.3f %s" % (
+                net, driver, load, len(sinks.get(net, [])), max_cap, self.max_slew,
                 str(limit) if limit is not None else "-"))
 
         failing_setup = failing_hold = 0
@@ -599,6 +601,7 @@ class Case:
     layers = [("M2", 2, "HORIZONTAL", 36, 18), ("M3", 3, "VERTICAL", 36, 18),
               ("M4", 4, "HORIZONTAL", 48, 24), ("M5", 5, "VERTICAL", 48, 24),
               ("M6", 6, "HORIZONTAL", 64, 32), ("M7", 7, "VERTICAL", 64, 32)]
+    # ohm and fF per um, set_layer_rc figures of the ASAP7 platform's setRC.tcl
     rc = {"M2": (46.231, 0.185), "M3": (36.325, 0.154), "M4": (20.308, 0.189),
           "M5": (19.301, 0.172), "M6": (11.862, 0.176), "M7": (12.531, 0.147)}
 
@@ -1875,6 +1878,110 @@ def case_late_supplier(name, two_cycle=False, frozen_input=False, mux=False):
     return case
 
 
+# CASE 18: WIDE BANK BEHIND A BUFFERED ENABLE
+FAR_BITS = 200
+FAR_SIDE = 4        # regions on each side of the die, one enable leaf each
+FAR_SITES = 2300    # 124.2 um, about the side of the full FFT core
+FAR_ROWS = 460      # 124.2 um
+
+
+def far_sinks_ports(design):
+    for name, direction, width in (("clk", "input", 0), ("en_in", "input", 0), ("d", "input", FAR_BITS),
+                                   ("q", "output", FAR_BITS), ("k", "output", FAR_SIDE * FAR_SIDE)):
+        design.port(name, direction, width)
+
+
+def far_sinks_revised():
+    revised = Design("far_sinks")
+    far_sinks_ports(revised)
+    revised.add("en_q$_DFF_P_", "DFFHQNx1", {"CLK": "clk", "D": "en_in", "QN": "en_qn"})
+    revised.add("_600_", "INVx1", {"A": "en_qn", "Y": "_en_"})
+    for i in range(FAR_BITS):
+        revised.add("_5%03d_" % i, "AND2x2", {"A": "d[%d]" % i, "B": "en_qn", "Y": "_n%03d_" % i})
+        revised.add("hold_q[%d]$_DFF_P_" % i, "DFFHQNx1", {"CLK": "clk", "D": "_n%03d_" % i,
+                                                          "QN": "hold_qn[%d]" % i})
+        revised.add("_7%03d_" % i, "INVx1", {"A": "hold_qn[%d]" % i, "Y": "q[%d]" % i})
+    for region in range(FAR_SIDE * FAR_SIDE):
+        revised.add("_8%02d_" % region, "XNOR2x1", {"A": "k_qn[%d]" % region, "B": "_en_", "Y": "_kn%02d_" % region})
+        revised.add("k_q[%d]$_DFF_P_" % region, "DFFHQNx1", {"CLK": "clk", "D": "_kn%02d_" % region,
+                                                            "QN": "k_qn[%d]" % region})
+        revised.add("_9%02d_" % region, "INVx1", {"A": "k_qn[%d]" % region, "Y": "k[%d]" % region})
+    return revised
+
+
+def case_far_sinks():
+    regions = FAR_SIDE * FAR_SIDE
+    region_sites = FAR_SITES // FAR_SIDE
+    region_rows = FAR_ROWS // FAR_SIDE
+    block = Design("far_sinks")
+    far_sinks_ports(block)
+    floor = Floor(rows=FAR_ROWS, sites=FAR_SITES)
+
+    def centre(region):
+        row = (region // FAR_SIDE) * region_rows + region_rows // 2
+        return row, (region % FAR_SIDE) * region_sites + region_sites // 2
+
+    # clock and enable roots at the die centre
+    block.add("clkbuf_0_clk", "BUFx4", {"A": "clk", "Y": "clknet_0_clk"})
+    block.add("en_q$_DFF_P_", "DFFHQNx1", {"CLK": "clknet_0_clk", "D": "en_in", "QN": "en_qn"})
+    block.add("_en_inv_", "INVx2", {"A": "en_qn", "Y": "en"})
+    block.add("en_buf_root", "BUFx8", {"A": "en", "Y": "en_r"})
+    floor.pack(block, ["clkbuf_0_clk", "en_q$_DFF_P_", "_en_inv_", "en_buf_root"], FAR_ROWS // 2, FAR_ROWS // 2,
+               first_site=FAR_SITES // 2 - 30, last_site=FAR_SITES // 2 + 30)
+
+    # one enable buffer at each quadrant centre
+    for quadrant in range(4):
+        name = "en_buf_m%d" % quadrant
+        block.add(name, "BUFx4", {"A": "en_r", "Y": "en_m%d" % quadrant})
+        row = (quadrant // 2) * 2 * region_rows + region_rows
+        site = (quadrant % 2) * 2 * region_sites + region_sites
+        floor.pack(block, [name], row + 2, row + 2, first_site=site, last_site=site + 20)
+
+    # REGIONS
+    # Each region has a clock leaf, an enable leaf with a toggle bit that
+    # keeps the enable, a spare group, and 12 or 13 bank bits spread over it.
+    groups = []
+    for region in range(regions):
+        row, site = centre(region)
+        quadrant = (region // FAR_SIDE) // 2 * 2 + (region % FAR_SIDE) // 2
+        clock = "clknet_1_%d__leaf_clk" % region
+        block.add("clkbuf_1_%d__f_clk" % region, "BUFx4", {"A": "clknet_0_clk", "Y": clock})
+        block.add("en_buf%d" % region, "BUFx4", {"A": "en_m%d" % quadrant, "Y": "en_b%d" % region})
+        block.add("_k%02d_" % region, "XOR2x1", {"A": "en_b%d" % region, "B": "k[%d]" % region,
+                                                 "Y": "_kn%02d_" % region})
+        block.add("k_q[%d]$_DFF_P_" % region, "DFFHQNx1", {"CLK": clock, "D": "_kn%02d_" % region,
+                                                           "QN": "k_qn[%d]" % region})
+        block.add("_kq%02d_" % region, "INVx1", {"A": "k_qn[%d]" % region, "Y": "k[%d]" % region})
+        floor.pack(block, ["clkbuf_1_%d__f_clk" % region, "en_buf%d" % region, "_k%02d_" % region,
+                           "k_q[%d]$_DFF_P_" % region, "_kq%02d_" % region], row, row + 1,
+                   first_site=site - 40, last_site=site + 40)
+        groups.append(spare_group(block, "spare_%d" % region, clock, SPARE_KINDS))
+        floor.pack(block, [groups[-1][0]] + groups[-1][1], row + 6, row + 8, first_site=site - 40,
+                   last_site=site + 40)
+
+    for i in range(FAR_BITS):
+        region, slot = i % regions, i // regions
+        clock = "clknet_1_%d__leaf_clk" % region
+        block.add("_2%03d_" % i, "AND2x2", {"A": "en_b%d" % region, "B": "d[%d]" % i, "Y": "_n%03d_" % i})
+        block.add("hold_q[%d]$_DFF_P_" % i, "DFFHQNx1", {"CLK": clock, "D": "_n%03d_" % i, "QN": "hold_qn[%d]" % i})
+        block.add("_4%03d_" % i, "INVx1", {"A": "hold_qn[%d]" % i, "Y": "q[%d]" % i})
+        row = (region // FAR_SIDE) * region_rows + (2 * (slot // 4) + 1) * region_rows // 8
+        site = (region % FAR_SIDE) * region_sites + (2 * (slot % 4) + 1) * region_sites // 8
+        floor.pack(block, ["_2%03d_" % i, "hold_q[%d]$_DFF_P_" % i, "_4%03d_" % i], row, row + 1,
+                   first_site=site - 20, last_site=site + 40)
+
+    case = Case("far_sinks", block, floor)
+    case.spares = {s for _, spares in groups for s in spares}
+    case.clock_ports = ["clk"]
+
+    # A tighter transition limit than the Liberty's 320 ps, as set_max_transition gives it
+    case.max_slew = 250.0
+
+    # revision: the bank loads d while en is low, and the toggle bits keep en
+    case.revised["revised.v"] = far_sinks_revised()
+    return case
+
+
 # CASE 15: NETLIST PAIRS FOR THE COMPARE COMMAND
 class NetlistCase:
     def __init__(self, name):
@@ -1954,6 +2061,7 @@ CASES = {
     "late_supplier_frozen": lambda: case_late_supplier("late_supplier_frozen", frozen_input=True),
     "late_supplier_mux": lambda: case_late_supplier("late_supplier_mux", mux=True),
     "compare": case_compare,
+    "far_sinks": case_far_sinks,
 }
 
 

@@ -31,6 +31,7 @@ the header template carries the checksum of `netlist.v`.
 | `late_supplier_two_cycle` | as `late_supplier`, with a two-cycle setup check on `t_q` that leaves `hold9/A` 593 ps of slack | as `late_supplier` | `hold9/A` moves onto `late_n`, and no cell is taken |
 | `late_supplier_frozen` | as `late_supplier`, with `c_qn` dont-touch and no other net carrying `c` | as `late_supplier` | `hold9/A` moves onto `late_n` with a negative setup estimate, and no cell is taken |
 | `late_supplier_mux` | `late_n` is `c ? a XOR b : d` behind the same delay cells and, through `late_n AND e`, also reaches `t_q`, which otherwise takes `NOR(d, e) AND c` through its hold chain | `t_q` needs `a XOR b` at `_de_` only where `c` is set | one XOR of `a_qn` and `b_qn` drives `_41_/A`, and nothing connects to `late_n` |
+| `far_sinks` | 200-bit bank of AND2 gates spread over a 124 um die in 16 regions, fed by `en` through a root, four quadrant and 16 leaf buffers, each leaf also driving a toggle bit, with an SDC transition limit of 250 ps | the bank loads `d` while `en` is low, and the toggle bits keep `en` | 200 targets, and every net that the list creates or loads keeps each sink's slew within its limit, counted from the driver's NLDM table and the Elmore delay of a spanning tree on the layers' mean RC. The same check fails with every bank pin on one buffer |
 
 The refused revisions of `base` are `revised_syntax.v`, `revised_cell.v`
 (a cell of another threshold voltage), `revised_retime.v`, `revised_fsm.v`
