@@ -14,8 +14,13 @@ if [ ! -f "$dir/complete" ]; then
   echo "fft_block.sh: $dir is not finished; run make fft-full first" >&2
   exit 1
 fi
-mkdir -p "$record" "$runs"
+mkdir -p "$record" "$runs" "$dir/noise"
 flow=${results#$root/}
+
+# An ECO judged on this start waits on the lock for the band.
+exec 9> "$dir/noise/.lock"
+flock 9
+export FFT_NOISE_LOCKED=1
 
 # FLOW
 python3 flow/scripts/fft_stages.py "$dir" > "$record/stages.md"

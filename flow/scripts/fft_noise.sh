@@ -22,6 +22,10 @@ start=$runs/$(basename "$dir")             # fft-SIZE-HASH, so that runs of anot
 nets=${FFT_NOISE_NETS:-300}                # nets of a large patch
 cores=${NUM_CORES:-6}
 mkdir -p "$noise" "$runs"
+if [ -z "${FFT_NOISE_LOCKED:-}" ]; then
+  exec 9> "$noise/.lock"
+  flock 9
+fi
 
 # REROUTES
 # Each rerun writes NAME/6_final.odb, so signoff reads it with -D flow=.

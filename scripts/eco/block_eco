@@ -312,7 +312,9 @@ start_replay
 # more when the baseline is counted, for the cell bar.
 # A start that the flow rebuilds byte for byte (CI's reduced block) takes the
 # band measured once on it and committed under its checksum.
+# A band still being measured holds its lock, and is waited for.
 band=$start_dir/noise/band.tsv
+[[ -f $start_dir/noise/.lock ]] && flock -s "$start_dir/noise/.lock" true
 [[ -f $band ]] || band=$root/tests/cases/$block/bands/$start_sum.tsv
 if [[ -f $band ]]; then
   info band "${band#$root/}"
