@@ -1343,8 +1343,8 @@ int Flow::timing_cell(int patch, int input, const std::string& master, int64_t x
 // must hold at its far sinks too, after the wire's Elmore delay. A net that
 // breaks them is split: its loads go to buffers sized for them, one for each
 // group of a recursive bisection by place, and the driver then feeds the
-// buffers. The wire term shrinks with about the 1.5th power of the group
-// count, which sets how many groups are cut.
+// buffers. The wire term falls with about the 1.5th power of the group
+// count, so the groups cut are the excess to the power 2/3.
 bool Flow::check_patch_nets() {
   std::vector<int> added;
   size_t count = signals_.size();
@@ -1379,7 +1379,7 @@ bool Flow::check_patch_nets() {
         double limit = kSlewMargin * max_transition;
         double at_driver = worst_output_slew(*lib, driver.output_pin, 30.0, cap);
         double at_sink = degraded_slew(at_driver, far);
-        if (at_sink > limit) need = std::max({need, 2, int(std::ceil(std::pow(at_sink / limit, 1.5)))});
+        if (at_sink > limit) need = std::max({need, 2, int(std::ceil(std::pow(at_sink / limit, 2.0 / 3.0)))});
       }
       groups = std::max(groups, std::min(need, sinks));
     }
