@@ -116,6 +116,12 @@ Patch and mapping rules
   through a buffer or through another net with the same function. A tap that
   would overload a distant net reads instead a net of the same buffer tree
   near its loads, through a buffer or an inverter placed there.
+- A patch net is timed on its routed wire tree, and the slew at its farthest
+  sink (the driver's slew degraded by the wire's Elmore delay) is held to the
+  same 80%. A net that misses it is cut by recursive bisection of its loads by
+  place into (excess)^(2/3) groups, since the wire term falls with about the
+  1.5th power of the group count, and each group gets a buffer sized for its
+  own load. Up to three passes build the tree level by level.
 - A block net with the needed function is not used when its setup arrival
   exceeds that of the net now at the point by more than the sinks' setup
   slack; a copy of the revised logic, reading only nets early enough, stands

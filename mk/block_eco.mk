@@ -12,7 +12,7 @@ ECO_THREADS ?= 4
 ECO_JOBS ?= 3
 ECO_ARGS = $(if $(START),--start $(START)) --threads $(ECO_THREADS)
 
-.PHONY: eco fft-drop1
+.PHONY: eco fft-drop1 fft-combined
 eco: engine
 	@test -n "$(CHANGE)" || { echo "eco: give CHANGE=NAME"; exit 2; }
 	ECO_ENGINE=$(ENGINE_BIN) scripts/eco/block_eco $(BLOCK) $(SIZE) $(CHANGE) $(ECO_ARGS) $(if $(PATCH),--patch $(PATCH))
@@ -31,3 +31,13 @@ fft-drop1: engine
 fft-drop1-eco-%:
 	mkdir -p build/eco/fft-full
 	ECO_ENGINE=$(ENGINE_BIN) scripts/eco/block_eco fft full $* $(ECO_ARGS) > build/eco/fft-full/$*.log 2>&1
+
+# COMBINED
+# The ten changes of the first drop together, as one ECO on the start.
+FFT_COMBINED_PATCH = build/changes/fft-drop1-combined.patch
+
+fft-combined: engine
+	mkdir -p build/changes build/eco/fft-full
+	scripts/eco/combine_patches fft drop1 $(FFT_COMBINED_PATCH)
+	ECO_ENGINE=$(ENGINE_BIN) scripts/eco/block_eco fft full drop1_combined --patch $(FFT_COMBINED_PATCH) $(ECO_ARGS) \
+	  > build/eco/fft-full/drop1_combined.log 2>&1
