@@ -65,12 +65,19 @@ file_sum() {
 # At full size an apply's route child peaks near 10 GB and a signoff run near
 # 9 GB, so with several ECOs side by side each of them starts only once that
 # much memory is free.
+# The check is taken under one lock for the machine, and a sleeper keeps the
+# lock for three minutes after each start, so that steps released together
+# (judges waiting on a band) see each other's memory before they start.
 wait_for_memory() {
   [[ $size == full ]] || return 0
   local need=$(( $1 * 1024 * 1024 ))
+  exec 8> "${TMPDIR:-/tmp}/celje-eco-memory.lock"
+  flock 8
   while (( $(awk '/^MemAvailable:/ { print $2 }' /proc/meminfo) < need )); do
     sleep 30
   done
+  (sleep 180) &
+  exec 8>&-
 }
 # A stage is kept while the hash of its inputs is the one recorded when it
 # last finished.
@@ -247,6 +254,7 @@ run_baseline() {
     return 0
   fi
   rm -f "$out/steps/baseline.inputs" "$out/baseline/baseline.tsv"
+  wait_for_memory 6
   # The start flow's own command line, as scripts/baseline/block_baseline
   # builds it, so the repair steps see the flow's dont-use list and margins.
   local flow_make="make -s -C $start_dir -f $FLOW_HOME/Makefile DESIGN_CONFIG=$root/flow/$block/config.mk WORK_HOME=$start_dir"
