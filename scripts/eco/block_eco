@@ -354,7 +354,9 @@ run_judge() {
       --patched "$final/eco.odb" --revised "$revised" --block "$out/block.cfg" --band "$band" \
       --changes "$final/changes.eco" --report "$report" --out "$out/judge" > "$out/judge.log" 2>&1 9>&-
   ) 9> "build/eco/.locks/start-$start_sum.lock"
-  grep -q '^JUDGE ' "$out/judge.log" && echo "$judge_inputs" > "$out/steps/judge.inputs"
+  # A judge that could not read a report is not kept, so the next run judges again.
+  grep -q '^JUDGE ' "$out/judge.log" && ! grep -q 'cannot judge' "$out/judge.log" &&
+    echo "$judge_inputs" > "$out/steps/judge.inputs"
 }
 if [[ -f $final/eco.odb ]]; then
   run_judge &
