@@ -1,0 +1,8 @@
+VITERBI_FLOW := flow/scripts/viterbi_flow.sh
+
+.PHONY: viterbi-full viterbi-block
+viterbi-full:
+	NUM_CORES=$${NUM_CORES:-4} $(VITERBI_FLOW) run full
+
+viterbi-block: viterbi-full
+	flow/scripts/viterbi_block.sh
