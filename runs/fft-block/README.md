@@ -10,8 +10,15 @@ band. `flow/scripts/fft_flow.sh results full` prints the folder that holds
 
 The start is the build folder `fft-full-d9f0afadf2da`, made from the flow
 files of commit 23a29ca (later commits change only the reduced size's files
-and the scripts around the flow, so they keep this folder). It took 83 minutes
-on 6 threads of a shared machine, 40 of them in detailed routing.
+and the scripts around the flow, so they keep this folder). It first took 83
+minutes on 6 threads of a shared machine, 40 of them in detailed routing.
+After the machine was replaced, `make fft-full` on commit 2e0dfb6 rebuilt the
+same folder name in 45 minutes on a quiet machine (`stages.md` holds that
+run). signoff's WNS, TNS and failing endpoints of every corner and mode
+(`timing.md`), the spare count, the route's violation count and the placement
+picture came out identical to the first build's. The first
+build's 6_final.odb was not kept, so whether the two are equal byte for byte
+is not known. The rebuilt one has SHA-256 84c9d74afef6a033... .
 
 ![placement, spares in green](placement.png)
 
@@ -67,9 +74,13 @@ extracted and timed by signoff in a fresh run, as the start is, and
 
 | rerun | nets rerouted | run time (min) | peak memory (GB) | route violations |
 |---|---|---|---|---|
-| all | 50,461 of 50,461 | 27 | 15.6 | 0 |
-| sample, seed 1 | 300 | 15 | 15.6 | 0 |
-| sample, seed 2 | 300 | 16 | 15.7 | 0 |
+| all | 50,461 of 50,461 | 27 (44) | 15.6 (14.7) | 0 |
+| sample, seed 1 | 300 | 15 (20) | 15.6 (15.3) | 0 |
+| sample, seed 2 | 300 | 16 (15) | 15.7 (15.4) | 0 |
+
+Figures in parentheses are from the rebuilt start, measured beside three
+full-size ECOs and CI. Its band (`band.tsv`) came out identical to the first
+one to the last digit.
 
 | mode | corner | setup WNS band (ps) | setup TNS band (ps) | hold WNS band (ps) | hold TNS band (ps) |
 |---|---|---|---|---|---|
