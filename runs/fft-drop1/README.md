@@ -5,156 +5,127 @@ full FFT start `fft-full-d9f0afadf2da` (1450 ps core clock, flow files of
 commit 23a29ca), whose noise band is at most 2.3 ps (runs/fft-block). Each
 ECO synthesises the patched RTL with the block's settings, exports the start,
 runs the engine and apply (with the remap round when the first apply adds a
-failing endpoint, and from commit 388542e also when an endpoint falls below
-the start's WNS), applies the final list once more in a fresh process for the
-replay bar, runs the baseline beside it, and is judged by signoff in its own
-process against the start. `summary.md`, written by
-`scripts/eco/drop_summary`, has every bar, every miss and the run times.
+failing endpoint or leaves one below the start's WNS), applies the final list
+once more in a fresh process for the replay bar, runs the baseline beside it,
+and is judged by signoff in its own process against the start. `summary.md`,
+written by `scripts/eco/drop_summary`, has every bar, every miss and the run
+times.
 
-This is the third pass. It reran the five ECOs that missed bars in the second
-pass (second-pass.md). channel_tag_order, first_stage_halving,
-reorder_address_swap and fifo_almost_full keep their second-pass rows
-(commit 1925ba6). twiddle_enable_polarity, which passed every bar on
-f663306 (second-pass.md), ran again on a456073 and now fails.
+This is the fourth pass, run after the machine was replaced and the start
+rebuilt (runs/fft-block). Every ECO ran with the engine of commit 92420b9;
+the later commits named in the table change only how `block_eco` schedules
+its steps and keeps its judges, not the engine, the Tcl layer or the judges.
+The earlier passes are in third-pass.md, second-pass.md, first-pass.md and
+first-full-eco.md.
 
 ## Verdicts
 
 | change | verdict | equal | endpoints | WNS, TNS | DRC, routing | electrical | placement, frozen | clock wires | change list | replay | steps | cells / baseline | commit | run |
 |---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
-| round_half_even | FAIL | PASS | FAIL (1) | FAIL (4) | PASS | PASS | PASS | PASS | PASS | PASS | PASS | 73 / 4488 PASS | a0e1a252ad4f | 2026-12-22 06:06 UTC |
-| first_stage_halving | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | 0 / 955 PASS | 1925ba6ff23e | 2026-12-21 21:07 UTC |
-| twiddle_enable_polarity | FAIL | PASS | FAIL (1) | FAIL (2) | PASS | FAIL (6) | PASS | PASS | PASS | PASS | PASS | 2 / 19391 PASS | a456073e8290 | 2026-12-22 05:25 UTC |
-| conjugate_output | FAIL | PASS | FAIL (5) | FAIL (16) | PASS | FAIL (3) | PASS | PASS | PASS | PASS | PASS | 150 / 644 PASS | 3fbb398fd1ad | 2026-12-22 03:16 UTC |
-| twiddle_saturation | FAIL | PASS | PASS | FAIL (3) | PASS | PASS | PASS | PASS | PASS | PASS | PASS | 67 / 198 PASS | a456073e8290 | 2026-12-22 06:35 UTC |
-| channel_tag_order | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | 0 / 198 PASS | 1925ba6ff23e | 2026-12-21 21:07 UTC |
-| fifo_almost_full | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | 48 / 35270 PASS | 1925ba6ff23e-dirty | 2026-12-21 22:12 UTC |
-| reorder_address_swap | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | 3 / 93 PASS | 1925ba6ff23e | 2026-12-21 21:07 UTC |
-| delay_bank_swap | FAIL | PASS | PASS | FAIL (1) | PASS | PASS | PASS | PASS | PASS | PASS | PASS | 22 / 4711 PASS | 388542e387ab | 2026-12-22 06:35 UTC |
-| frame_valid_off_by_one | FAIL | PASS | PASS | FAIL (1) | PASS | PASS | PASS | PASS | PASS | PASS | PASS | 27 / 82 PASS | a456073e8290 | 2026-12-22 05:25 UTC |
+| round_half_even | FAIL | - | - | - | - | - | - | - | - | - | - | no record | - | - |
+| first_stage_halving | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | 0 / 955 PASS | c7dd67ecdf6c | 2026-12-22 15:39 UTC |
+| twiddle_enable_polarity | FAIL | PASS | PASS | FAIL (2) | PASS | PASS | PASS | PASS | PASS | PASS | PASS | 7 / 19391 PASS | a77a76191635 | 2026-12-22 17:04 UTC |
+| conjugate_output | FAIL | PASS | FAIL (4) | FAIL (10) | PASS | FAIL (5) | PASS | PASS | PASS | PASS | PASS | 150 / 644 PASS | c7dd67ecdf6c | 2026-12-22 15:39 UTC |
+| twiddle_saturation | FAIL | PASS | PASS | FAIL (3) | PASS | PASS | PASS | PASS | PASS | PASS | PASS | 67 / 198 PASS | c7dd67ecdf6c | 2026-12-22 15:39 UTC |
+| channel_tag_order | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | 0 / 198 PASS | a77a76191635 | 2026-12-22 15:50 UTC |
+| fifo_almost_full | FAIL | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | FAIL (1) | 48 / - FAIL | a77a76191635 | 2026-12-22 16:20 UTC |
+| reorder_address_swap | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | 3 / 93 PASS | a77a76191635 | 2026-12-22 15:50 UTC |
+| delay_bank_swap | FAIL | PASS | PASS | FAIL (1) | PASS | PASS | PASS | PASS | PASS | PASS | PASS | 24 / 4711 PASS | a77a76191635 | 2026-12-22 15:51 UTC |
+| frame_valid_off_by_one | FAIL | PASS | PASS | FAIL (1) | PASS | PASS | PASS | PASS | PASS | PASS | PASS | 27 / 82 PASS | 92420b9f678a | 2026-12-22 14:12 UTC |
 
-The cell bar is met by all ten. Four ECOs pass every bar, and the drop fails
-because six miss at least one other bar:
+The cell bar is met by every ECO whose baseline was counted. The drop fails:
+three ECOs pass every bar, fifo_almost_full passes every bar that was judged
+but has no baseline count, and six miss at least one other bar.
 
-- twiddle_enable_polarity (a456073) leaves 269 new slew violations on the
-  moved enable pins and one setup endpoint failing by 1.9 ps (SS WNS
-  -10.2 ps), with 2 timing cells; on f663306 it passed every bar with 44.
+## Misses
 
-- frame_valid_off_by_one misses only the func-mode hold WNS at TT (0.0310 ns
-  against 0.0311 ns, band 0.0).
-- twiddle_saturation misses that (by 0.02 ps) and the setup WNS and TNS at
-  SS in the func mode, where the start's own failing endpoint went from
-  -0.5 ps to -0.8 ps (band 0.3 ps).
-- delay_bank_swap misses only the func-mode hold WNS at TT (30.93 ps against
-  31.11 ps, band 0.0), with 22 cells against the baseline's 4,711.
-
-All three TT misses are the same path, from
-`u_core.g_stage[4].u_butterfly.u_delay.g_shift.chain[52]` to `out_data[20]`
-of that delay, which has no patch cell on it (item on the cause below).
-- round_half_even misses setup at 6 SRAM data inputs and one butterfly
-  register (WNS -70 ps at SS) and the hold WNS at FF and TT.
-- conjugate_output misses setup on `out_im` (WNS -371 ps at SS), hold on the
-  io spare flop that holds the new configuration bit (-4.9 ps at FF), two
-  slew limits on patch cells and one output port without its buffer.
+- twiddle_enable_polarity misses only the SS setup WNS and TNS of the func
+  mode: the start's own failing endpoint `acc_im[31]` at -1.6 ps against
+  -0.5 ps (band 0.27 ps), with 7 timing cells.
+- twiddle_saturation misses that endpoint too (-0.8 ps) and the TT hold WNS
+  of the func mode by less than 0.05 ps (band 0.0).
+- frame_valid_off_by_one (31.0 ps) and delay_bank_swap (30.9 ps, 24 cells
+  against the baseline's 4,711) miss only the TT hold WNS of the func mode,
+  31.1 ps at the start with a band of 0.0, on the path from
+  `u_core.g_stage[4].u_butterfly.u_delay.g_shift.chain[52]` to
+  `out_data[20]` of that delay, which has no patch cell.
+- fifo_almost_full passes every bar that was judged, but its baseline did
+  not finish: the legaliser could not place the 35,270-cell copy of the
+  cones (DPL-0036 after 4,741 s), and the baseline script counts a cone
+  alone only after a time-out or when the cones exceed the free area, so
+  the cell bar could not be judged. The third pass counted the cones alone
+  (35,270) after its time-out, against 48 cells here.
+- conjugate_output misses setup on `out_im` (16 endpoints, -340 ps at SS,
+  against -371 ps in the third pass), leaves slew violations on two patch
+  cells (`eco_P1_u_71`, `eco_P1_u_72`) whose nets drive one far sink each,
+  and one output port without its buffer. The io spare flop's hold miss of
+  the third pass is gone.
+- round_half_even misses setup at three endpoints (a stage-0 butterfly
+  register and two stage-2 SRAM data inputs, -25 ps at SS, against -70 ps
+  and seven endpoints in the third pass), the FF and TT hold WNS of the func
+  mode (9.0 ps against 15.1 ps, band 1.2 ps), and leaves six slew
+  violations at SS, two on a block net that the patch taps (`_44324_/Y`)
+  and four on the input pins of patch cells that read tapped nets
+  (`eco_P13_u/A`, `eco_P29_u/A`). The checks on taps into block nets hold
+  the slew at the driver's output only, so a tapped net's far sinks are not
+  checked.
 
 ## Runs that decided something
 
-- delay_bank_swap swaps the roles of two identical SRAM banks. With macros
-  paired by name, the fix is each macro's control pins moved to the other
-  bank's nets, which the search found in its first rounds, and every bit of
-  the read select inverted. The select reaches the 32 bits through a buffer
-  tree, and in two of the four delays each bit reads it in both phases. No
-  single net carries it, so every plain point failed and the search ended in
-  copies of about 22,000 cells. The leaves of a net's repeater tree are now
-  one point, a leaf behind an odd number of inverters reads its complement,
-  and a leaf that needs the other phase takes it from another input of its
-  own cell (a4441fe). The search then ends in 4 rounds with 6 logic cells and
-  every key point proved. The first run (a4441fe) left 51 setup endpoints
-  failing at SS (-46.7 ps): the 51 flipped leaves of stage 3 hung on a weak
-  inverter through two-drive buffers. Timing cells are now sized for the
-  load they take (3fbb398, 8110dcb). The run on 3fbb398 had no new failing
-  endpoint and 19 cells against the baseline's 4,711, and missed only the
-  hold WNS at FF (2.4 ps against 15.1 ps at the start) and at TT (25.2 ps
-  against 31.1 ps). Hold mending now aims at the start's hold WNS of the
-  scene instead of zero (4b1abea); on a456073 the FF hold WNS came to 6.8 ps,
-  set by a macro's `we_in` whose estimate had been 20 ps, and since no
-  endpoint failed the remap round was skipped. It is now also taken for an
-  endpoint below the start's WNS (388542e), and the run on that commit took
-  it for 7 such endpoints, added 4 hold cells and brought the FF hold WNS to
-  14.9 ps, inside the band. It passes 61 of 62 bars with 22 cells and misses
-  only the TT hold WNS (30.9 ps against 31.1 ps).
-- conjugate_output negates the imaginary output after the output FIFO, on a
-  path from the FIFO's memory to the port with 0.56 ns of budget, and the
-  revision's own synthesis gives the negation as a ripple chain of about 14
-  levels. A patch short of the setup margin is now mapped again from a
-  balanced AIG (a0e1a25), which turns the chain into a prefix network. The
-  engine's estimate went from -710 ps (79 cells) to -498 ps (147 cells), and
-  the run on 3fbb398 measured -371 ps at SS with 150 cells against 644. It
-  also left two slew violations on patch cells, a hold miss on the io spare
-  flop that holds the new configuration bit (-4.9 ps at FF) and one output
-  port without its buffer. The stock flow does no better on the revision:
-  the revised RTL taken through the block's own flow from synthesis missed
-  setup on `out_im` after its repair steps, -15.3 ps after clock tree
-  synthesis and -29.0 ps after global routing (20 endpoints). That run was
-  stopped in detailed routing to free the machine; by the rule of the
-  specification a failed stock run excuses no endpoint.
-- round_half_even on a0e1a25 left 7 failing setup endpoints after its first
-  apply (-70 ps at SS, stage-2 SRAM data inputs and one butterfly register,
-  against -123 ps in the second pass), and its remap gave the same list.
-- twiddle_saturation and frame_valid_off_by_one missed only the func-mode
-  hold WNS at TT in the second pass, whose noise band is 0.0 ps. Comparing
-  the start's SPEF with the patched one traced it. In frame_valid_off_by_one
-  `clknet_2_2_0_core_clock` lost 0.45 fF of coupling to `_00446_`, an
-  existing net that the patch tapped and that apply routed again whole, and
-  the launch clock of the worst TT hold path arrived 0.1 ps earlier. New
-  patch nets, tie nets routed again and long tapped nets changed the
-  capacitance of 20 to 80 clock nets in the two ECOs. A tapped net then kept
-  its wiring with only a branch routed, and patch wiring kept out of the
-  extractor's reach of clock wires (dcf553e to 1870e35). On the reduced
-  frame_valid_off_by_one the clock nets whose capacitance changed went from
-  10 (largest 0.199 fF) to 4 (0.025 fF); on the reduced twiddle_saturation
-  the keep-out routing failed and the fallback routed as before. At full
-  size frame_valid_off_by_one's change list, which the earlier routing had
-  applied, left one violation after every fallback round, so the routing was
-  restored (a456073). On a456073 frame_valid_off_by_one again misses only
-  the TT hold WNS (0.0310 ns against 0.0311 ns). twiddle_saturation on a456073 misses that and its setup WNS at SS by
-  0.3 ps; its first replay read a SPEF cut short when the machine's disk
-  filled, and the replay was run again.
-
-- twiddle_enable_polarity ran again on a456073, where timing cells are sized
-  for their load. The 342 enable pins that move onto the existing inverted
-  enable then hang on 2 BUFx12f buffers, where f663306 spread them over 44
-  smaller ones, and its final apply left
-  `u_core.g_stage[1].g_twiddle.u_twiddle.acc_re[31]` failing setup by 1.9 ps
-  and the func-mode WNS at SS at -10.2 ps, and signoff finds 269 new slew
-  violations on the moved pins. The remap round gave the same two cells. So the sizing that closed delay_bank_swap's select tree costs this
-  change its pass; the load a sized buffer may take should be bounded by the
-  delay it adds, and that was not built.
+- twiddle_enable_polarity failed the third pass with 269 slew violations:
+  its 342 moved enable pins hung on 2 BUFx12f buffers sized for their load,
+  and the slew at the far pins, after the wire, broke the limit although
+  the slew at the buffers' outputs met it. The engine now times each patch
+  net on its routed wire tree and splits a net whose far sinks miss 80% of
+  the limit by recursive bisection of its loads by place (db2951d). The
+  first count of groups, the excess to the power 1.5, put 200 pins on 202
+  buffers in a widened copy of the acceptance case far_sinks; the excess to
+  the power 2/3, since the wire term falls with about the 1.5th power of
+  the group count, gave 18 buffers and +48.6 ps of setup estimate (92420b9).
+  On the full block the 342 pins now hang on 7 buffers (BUFx24 and
+  BUFx12f), signoff finds no new slew, capacitance or fanout violation and
+  no new failing endpoint, and only the SS setup WNS of the func mode
+  misses: the start's own failing endpoint `acc_im[31]` went from -0.5 ps
+  to -1.6 ps (band 0.27 ps). Its path has no patch cell. Comparing the
+  start's and the patched signoff path, the nets `_78901_`, `_78927_` and
+  `_78937_` gained 0.1 to 0.15 fF, coupling to the new enable wiring, and
+  the arrival grew by 1.3 ps from there.
+- The ECOs were first run four side by side while the noise band was
+  measured. When the band ended, five judges that waited on it started
+  together, each seeing enough free memory, and the kernel killed two
+  signoff runs, three OpenROAD processes (a replay's route, a baseline's
+  placement) and later one more route. Judges that had lost their reports
+  had still written a verdict and were kept by the next run. block_eco now
+  takes its memory check under one lock for the machine and holds it three
+  minutes after each start (c7dd67e), and a judge with an unreadable report
+  is not kept (a77a761). The affected steps were run again; the rows below
+  come from those runs.
+- The ten changes together stop in the engine's guard against retimed
+  revisions (README, known issues), so `make fft-combined` gave no patch.
 
 ## How the runs went
 
-The ECOs ran from clones of the commit they name, four to six side by side
-with CI rehearsals and other work, between 02:33 and 07:15 UTC, so the times
-are those of a loaded machine.
+The ECOs ran from a clone of the repository, four side by side with the
+noise band's reroutes, two CI rehearsals and the Viterbi flow, between 13:58
+and 18:20 UTC, so the times are those of a loaded machine. Steps lost to the
+kernel were run again, and the figures below are those of the runs kept.
 
-| change | cells | baseline | apply | remap | commit |
+| change | cells | baseline | apply (first, final) | peak | remap |
 |---|---|---|---|---|---|
-| delay_bank_swap | 22 (6 logic, 16 timing) | 4,711 | 13 + 10 min, 5.6 GB | 7 endpoints below the start's WNS after the first apply, none after the final | 388542e |
-| frame_valid_off_by_one | 27 | 82 | 16 min, 7.2 GB | not needed | a456073 |
-| twiddle_saturation | 67 | 198 | 35 min, 10.5 GB | not needed | a456073 |
-| conjugate_output | 150 | 644 | 48 + 28 min, 7.1 GB | 36 new failing endpoints after the first apply, 33 after the final | 3fbb398 |
-| round_half_even | 73 | 4,488 | 51 + 51 min, 8.3 GB | 7 after the first apply, 6 after the final | a0e1a25 |
-
-Each ECO's patch also ran through the final engine alone on the same
-snapshot. channel_tag_order, first_stage_halving and reorder_address_swap
-give the same operations as their second-pass lists. fifo_almost_full gives
-48 cells as well, but one timing buffer is now a new BUFx12f sized for its
-load where the second pass took a spare BUFx2.
+| channel_tag_order | 0 | 198 | 4.7 min | 2.0 GB | not needed |
+| first_stage_halving | 0 | 955 | 4.7 min | 2.3 GB | not needed |
+| reorder_address_swap | 3 | 93 | 16.4 min | 4.6 GB | not needed |
+| frame_valid_off_by_one | 27 | 82 | 15.1 min | 7.4 GB | not needed |
+| delay_bank_swap | 24 | 4,711 | 8.5 + 10.1 min | 5.7 GB | endpoints below the start's WNS |
+| twiddle_saturation | 67 | 198 | 23.5 + 20.5 min | 10.7 GB | `acc_im[31]` below the start's WNS, unchanged after |
+| twiddle_enable_polarity | 7 | 19,391 (cones alone) | 39.2 + 32.3 min | 16.2 GB | `acc_im[31]` and one FF hold endpoint, unchanged after |
+| fifo_almost_full | 48 | not counted | 11.9 + 14.2 min | 7.5 GB | a stage-4 delay register at -4.1 ps after the first apply, none after |
+| conjugate_output | 150 | 644 | 23.8 + 34.7 min | 9.2 GB | `out_im` failing after both |
+| round_half_even | 74 | 4,488 | 46.4 + 45.8 min | 21.0 GB | four new failing setup endpoints after the first apply, three after the final |
 
 ## Not checked
 
-- No combined ECO of the ten changes was run, and the second drop was not
-  run.
-- The baselines of fifo_almost_full and twiddle_enable_polarity are the
-  cones alone; their placement and repair did not finish in 1800 s.
-- round_half_even and conjugate_output were not run again on the final
-  commit; their rows name the commits they ran on.
+- The combined ECO gave no patch (the engine's retiming guard), and the
+  second drop was not run.
+- fifo_almost_full's cell bar was not judged (its baseline did not place).
+- The Viterbi block's ten ECOs were not run.
