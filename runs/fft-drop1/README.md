@@ -22,7 +22,7 @@ first-full-eco.md.
 
 | change | verdict | equal | endpoints | WNS, TNS | DRC, routing | electrical | placement, frozen | clock wires | change list | replay | steps | cells / baseline | commit | run |
 |---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
-| round_half_even | FAIL | - | - | - | - | - | - | - | - | - | - | no record | - | - |
+| round_half_even | FAIL | PASS | FAIL (1) | FAIL (4) | PASS | FAIL (2) | PASS | PASS | PASS | PASS | PASS | 74 / 4488 PASS | c7dd67ecdf6c | 2026-12-22 15:50 UTC |
 | first_stage_halving | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | 0 / 955 PASS | c7dd67ecdf6c | 2026-12-22 15:39 UTC |
 | twiddle_enable_polarity | FAIL | PASS | PASS | FAIL (2) | PASS | PASS | PASS | PASS | PASS | PASS | PASS | 7 / 19391 PASS | a77a76191635 | 2026-12-22 17:04 UTC |
 | conjugate_output | FAIL | PASS | FAIL (4) | FAIL (10) | PASS | FAIL (5) | PASS | PASS | PASS | PASS | PASS | 150 / 644 PASS | c7dd67ecdf6c | 2026-12-22 15:39 UTC |
@@ -107,7 +107,7 @@ but has no baseline count, and six miss at least one other bar.
 
 The ECOs ran from a clone of the repository, four side by side with the
 noise band's reroutes, two CI rehearsals and the Viterbi flow, between 13:58
-and 18:20 UTC, so the times are those of a loaded machine. Steps lost to the
+and 18:22 UTC, so the times are those of a loaded machine. Steps lost to the
 kernel were run again, and the figures below are those of the runs kept.
 
 | change | cells | baseline | apply (first, final) | peak | remap |
