@@ -1,2 +1,2 @@
-export CORE_UTILIZATION = 55
+export CORE_UTILIZATION = 60
 export PLACE_DENSITY    = 0.65
