@@ -1127,6 +1127,7 @@ void Flow::check_taps() {
     int signal;
     int loads;
     std::vector<double> cap;  // by scene
+    std::vector<double> far;  // wire delay to the farthest new load, by scene
   };
   auto rc_of = [&](const Scene& scene) { return snapshot_.gcells.rc.find(scene.corner); };
   auto added_cap = [&](const Signal& signal, const Scene& scene) {
@@ -1162,8 +1163,15 @@ void Flow::check_taps() {
     const Signal& signal = signals_[s];
     if (signal.kind != Signal::Kind::block || signal.sinks.empty() || patches_[signal.patch].dropped) continue;
     if (netlist_.find_net(signal.net) == no_id) continue;
-    Tap tap{int(s), int(signal.sinks.size()), {}};
-    for (const Scene& scene : snapshot_.scenes) tap.cap.push_back(added_cap(signal, scene));
+    Tap tap{int(s), int(signal.sinks.size()), {}, {}};
+    for (const Scene& scene : snapshot_.scenes) {
+      tap.cap.push_back(added_cap(signal, scene));
+      std::vector<double> delay;
+      wire_tree(int(s), scene, delay);
+      double far = 0;
+      for (double d : delay) far = std::max(far, d);
+      tap.far.push_back(far);
+    }
     taps[signal.net].push_back(tap);
   }
 
@@ -1210,6 +1218,9 @@ void Flow::check_taps() {
           if (pin && pin->max_transition > 0) max_slew = pin->max_transition;
         }
         if (!std::isnan(max_slew) && slew > kSlewMargin * max_slew) return true;
+        // the new branch's own wire, up to its farthest load
+        for (const Tap& tap : current)
+          if (!std::isnan(max_slew) && degraded_slew(slew, tap.far[sc]) > kSlewMargin * max_slew) return true;
         double extra = worst_arc_delay(*lib, out_pin, input_slew, cap) -
                        worst_arc_delay(*lib, out_pin, input_slew, limits.load_cap);
         if (scene.corner == snapshot_.header.setup_corner && extra > 0.5) {
@@ -1253,6 +1264,7 @@ void Flow::check_taps() {
       if (local >= 0) {
         added.push_back(local);
         for (double& cap : list[k].cap) cap = 0.0;
+        for (double& far : list[k].far) far = 0.0;
         list[k].loads = 0;
         if (!violates(list)) break;
         continue;
@@ -1267,8 +1279,11 @@ void Flow::check_taps() {
         const Scene& scene = snapshot_.scenes[sc];
         const LibertyCell* lib = corner_cell(scene.corner, cells_[buffer].master);
         auto rc = rc_of(scene);
-        double wire = rc == snapshot_.gcells.rc.end() || rc->second.empty() ? 0.0 : rc->second[0].c_per_um * distance;
-        list[k].cap[sc] = (lib ? input_capacitance(*lib, cells_[buffer].input_pins[0]) : 0.0) + wire;
+        bool known = rc != snapshot_.gcells.rc.end() && !rc->second.empty();
+        double wire = known ? rc->second[0].c_per_um * distance : 0.0;
+        double pin = lib ? input_capacitance(*lib, cells_[buffer].input_pins[0]) : 0.0;
+        list[k].cap[sc] = pin + wire;
+        list[k].far[sc] = known ? rc->second[0].r_per_um * distance * (wire / 2 + pin) * 1e-3 : 0.0;
       }
       list[k].loads = 1;
 
@@ -1350,7 +1365,7 @@ bool Flow::check_patch_nets() {
   size_t count = signals_.size();
   for (size_t s = 0; s < count; ++s) {
     const Signal& signal = signals_[s];
-    if (signal.kind != Signal::Kind::fresh || signal.driver < 0 || signal.sinks.size() < 2) continue;
+    if (signal.kind != Signal::Kind::fresh || signal.driver < 0 || signal.sinks.empty()) continue;
     if (patches_[signal.patch].dropped) continue;
     const Cell& driver = cells_[signal.driver];
     if (driver.master.empty()) continue;
@@ -1381,9 +1396,32 @@ bool Flow::check_patch_nets() {
         double at_sink = degraded_slew(at_driver, far);
         if (at_sink > limit) need = std::max({need, 2, int(std::ceil(std::pow(at_sink / limit, 2.0 / 3.0)))});
       }
-      groups = std::max(groups, std::min(need, sinks));
+      groups = std::max(groups, need);
     }
     if (groups < 2) continue;
+
+    // One far load gets a repeater halfway along the wire; a later pass halves
+    // again what still misses.
+    if (sinks == 1) {
+      const Sink& sink = signal.sinks[0];
+      int64_t x = 0, y = 0;
+      if (sink.cell >= 0) {
+        x = cells_[sink.cell].cx;
+        y = cells_[sink.cell].cy;
+      } else if (!pin_place(sink.pin, x, y)) {
+        continue;
+      }
+      int64_t cx = (driver.cx + x) / 2, cy = (driver.cy + y) / 2;
+      std::vector<Sink> loads = signals_[s].sinks;
+      signals_[s].sinks.clear();
+      int buffer = timing_cell(signals_[s].patch, int(s), master_for_load(library_.buffer(), loads, cx, cy), cx, cy);
+      int output = cells_[buffer].output;
+      signals_[output].sinks = loads;
+      if (loads[0].cell >= 0) cells_[loads[0].cell].inputs[loads[0].input] = output;
+      added.push_back(buffer);
+      continue;
+    }
+    groups = std::min(groups, sinks);
 
     // recursive bisection of the loads by place, across the wider side
     std::vector<std::pair<int64_t, int64_t>> place_of(signal.sinks.size());

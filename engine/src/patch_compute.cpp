@@ -216,9 +216,71 @@ std::set<std::string> reached_points(const Circuit& circuit, const std::vector<i
   return points;
 }
 
-// A register that only the block has and one that only the revision has,
-// feeding the same key point, are a retimed or recoded revision
-void refuse_retiming(const Pairing& pairing, const Circuit& block, const Circuit& revised) {
+// Input nodes of a literal's cone
+std::set<uint32_t> cone_support(const Aig& aig, Lit root) {
+  std::set<uint32_t> support;
+  std::set<uint32_t> seen;
+  std::vector<uint32_t> stack{lit_node(root)};
+  while (!stack.empty()) {
+    uint32_t node = stack.back();
+    stack.pop_back();
+    if (node == 0 || !seen.insert(node).second) continue;
+    if (aig.is_input(node)) {
+      support.insert(node);
+      continue;
+    }
+    stack.push_back(lit_node(aig.left(node)));
+    stack.push_back(lit_node(aig.right(node)));
+  }
+  return support;
+}
+
+enum class Dependence { independent, determined, undecided };
+
+// Whether a next-state function is a function of others' next states, under
+// random values of every model input. Registers moved across logic give such
+// a function (a retimed AND of two inputs is the AND of the two new
+// registers' inputs); a new control bit beside a dropped one does not,
+// because each holds its own state.
+Dependence next_state_dependence(const LogicModel& model, Lit target, const std::vector<Lit>& sources) {
+  if (sources.empty()) return Dependence::independent;
+  if (sources.size() > 24) return Dependence::undecided;
+  constexpr int trials = 32;
+  std::unordered_map<uint64_t, std::pair<int, int>> seen;  // key: value, count
+  uint64_t ones = 0;
+  for (int trial = 0; trial < trials; trial++) {
+    auto input_value = [&](uint32_t node) { return mix64(node * 0x9e3779b97f4a7c15ull + trial * 0x632be59bd9b4e019ull + 5); };
+    uint64_t value = model.evaluate(target, input_value);
+    std::vector<uint64_t> words;
+    for (Lit source : sources) words.push_back(model.evaluate(source, input_value));
+    for (int bit = 0; bit < 64; bit++) {
+      uint64_t key = 0;
+      for (size_t k = 0; k < words.size(); k++) key |= ((words[k] >> bit) & 1ull) << k;
+      int v = static_cast<int>((value >> bit) & 1ull);
+      ones += v;
+      auto found = seen.find(key);
+      if (found == seen.end()) {
+        seen.emplace(key, std::make_pair(v, 1));
+      } else {
+        if (found->second.first != v) return Dependence::independent;
+        found->second.second++;
+      }
+    }
+  }
+  if (ones == 0 || ones == 64ull * trials) return Dependence::independent;
+  int repeated = 0;
+  for (const auto& entry : seen)
+    if (entry.second.second > 1) repeated += entry.second.second;
+  return 2 * repeated >= 64 * trials ? Dependence::determined : Dependence::undecided;
+}
+
+// A register that only the block has and registers that only the revision
+// has, feeding the same key point, where one side's next state is a function
+// of the other's, are a retimed revision. A dropped register and an added one
+// that merely share a reader (one change removes a configuration bit, another
+// adds one) are accepted.
+void refuse_retiming(const Pairing& pairing, const Circuit& block, const Circuit& revised, LogicModel& model,
+                     const ModelView& view) {
   std::vector<int> dead;
   std::vector<int> added;
   for (const RegisterGroup& group : pairing.groups) {
@@ -240,24 +302,73 @@ void refuse_retiming(const Pairing& pairing, const Circuit& block, const Circuit
   auto revised_macro = [&](int m) { return revised.netlist.instances[revised.macros[m].instance].name; };
   auto block_macro = [&](int m) { return revised_macro(macro_partner.at(m)); };
 
-  std::set<std::string> left;
+  // Next states and what each register reaches
+  const CutAssignment& block_cut = view.variables->block_cut;
+  const std::vector<uint64_t>& keys = view.variables->keys;
+  std::map<int, Lit> added_next;
+  for (const KeyPoint& point : view.key_points)
+    if (point.kind == KeyPoint::Kind::new_register) added_next[point.revised_register] = point.revised_literal;
+  struct Side {
+    int index;
+    std::string name;
+    Lit next;
+    std::set<uint32_t> support;
+    std::set<std::string> reach;
+  };
+  std::vector<Side> left;
   for (int r : dead) {
-    std::set<std::string> points = reached_points(block, {r}, block_register, block_macro);
-    left.insert(points.begin(), points.end());
+    Lit next = lit_not_if(
+        model.register_literal(block, block_cut, keys, view.block_nets, r, block.registers[r].next_state),
+        block_cut.register_complement[r]);
+    left.push_back({r, block.netlist.instances[block.registers[r].instance].name, next,
+                    cone_support(model.aig, next), reached_points(block, {r}, block_register, block_macro)});
   }
-  std::set<std::string> right = reached_points(revised, added, revised_register, revised_macro);
-  std::vector<std::string> shared;
-  for (const std::string& point : left)
-    if (right.count(point)) shared.push_back(point);
-  if (shared.empty()) return;
-  std::string message = "unsupported change: a retimed revision or a recoded state machine that no pairing "
-                        "explains; registers only in the block:";
-  for (size_t k = 0; k < dead.size() && k < 10; k++)
-    message += " " + block.netlist.instances[block.registers[dead[k]].instance].name;
-  message += "; registers only in the revision:";
-  for (size_t k = 0; k < added.size() && k < 10; k++) message += " " + revised_register(added[k]);
-  message += "; both feed " + shared[0];
-  throw UnsupportedChange(message);
+  std::vector<Side> right;
+  for (int r : added) {
+    auto found = added_next.find(r);
+    if (found == added_next.end()) continue;
+    right.push_back({r, revised_register(r), found->second, cone_support(model.aig, found->second),
+                     reached_points(revised, {r}, revised_register, revised_macro)});
+  }
+
+  auto shared_point = [](const Side& a, const Side& b) {
+    for (const std::string& point : a.reach)
+      if (b.reach.count(point)) return point;
+    return std::string();
+  };
+  auto overlaps = [](const Side& a, const Side& b) {
+    for (uint32_t node : a.support)
+      if (b.support.count(node)) return true;
+    return false;
+  };
+  auto check = [&](const std::vector<Side>& targets, const std::vector<Side>& others, const char* target_side,
+                   const char* other_side) {
+    for (const Side& target : targets) {
+      std::vector<Lit> sources;
+      std::vector<std::string> names;
+      std::string point;
+      for (const Side& other : others) {
+        std::string shared = shared_point(target, other);
+        if (shared.empty() || !overlaps(target, other)) continue;
+        if (point.empty()) point = shared;
+        sources.push_back(other.next);
+        names.push_back(other.name);
+      }
+      Dependence dependence = next_state_dependence(model, target.next, sources);
+      if (dependence == Dependence::independent) continue;
+      std::string message = "unsupported change: a retimed revision or a recoded state machine that no pairing "
+                            "explains; register " + target.name + ", only in the " + target_side + ", ";
+      message += dependence == Dependence::determined ? "takes a next state that is a function of the next states of"
+                                                      : "may take its next state from";
+      message += std::string(" registers only in the ") + other_side + ":";
+      for (size_t k = 0; k < names.size() && k < 10; k++) message += " " + names[k];
+      if (names.size() > 10) message += " ...";
+      message += "; both feed " + point;
+      throw UnsupportedChange(message);
+    }
+  };
+  check(left, right, "block", "revision");
+  check(right, left, "revision", "block");
 }
 
 // A small state machine whose registers all changed and feed each other,
@@ -437,7 +548,7 @@ void LogicSession::match() {
     }
     throw UnsupportedChange(message);
   }
-  refuse_retiming(s.pairing, *s.block_circuit, *s.revised_circuit);
+  refuse_retiming(s.pairing, *s.block_circuit, *s.revised_circuit, *s.model, view);
   refuse_recoding(s.pairing, *s.block_circuit, *s.revised_circuit, changed, *s.model, view);
   s.changed_names.assign(changed.begin(), changed.end());
   for (const std::string& name : s.changed_names) targets_.push_back({name, "changed"});
@@ -2061,8 +2172,17 @@ PatchSet LogicSession::compute_patch() {
         continue;
       }
 
-      // Verify: fewer key points differ and none that was equal
-      std::unique_ptr<Round> next = build_round(s);
+      // Verify: fewer key points differ and none that was equal. Options
+      // that together close a combinational loop are undone like any other
+      // that does not verify.
+      std::unique_ptr<Round> next;
+      try {
+        next = build_round(s);
+      } catch (const InputError& error) {
+        if (log) *log << "  " << batch.size() << " option(s) rejected: " << error.what() << "\n";
+        restore();
+        continue;
+      }
       std::set<std::string> before;
       for (int t : targets) before.insert(round->view.key_points[t].name + "/" +
                                           key_point_kind_name(round->view.key_points[t].kind));
