@@ -198,7 +198,12 @@ dict for {name status} $before {
   set inst [$block findInst $name]
   if { $inst ne "NULL" && $status in {PLACED FIRM} } { $inst setPlacementStatus LOCKED }
 }
-detailed_placement
+# A legaliser that finds no sites for the cones (DPL-0036) leaves the cone
+# netlist to be counted alone.
+if { [catch { detailed_placement } message] } {
+  record placement legaliser_failed
+  error "the legaliser could not place the copied cones: $message"
+}
 dict for {name status} $before {
   set inst [$block findInst $name]
   if { $inst ne "NULL" && $status in {PLACED FIRM} } { $inst setPlacementStatus $status }
