@@ -189,18 +189,33 @@ two-input NAND gates (7.26 um2 each). A second trellis step a cycle (radix 4)
 would double the ACS array, but the input port carries one pair a cycle and
 could not feed it.
 
-Each macro is 784.48 um by 64.36 um (50,489 um2). We plan the core as the
-macro area, a keep-out ring of 10 um around each macro, and standard-cell rows
-at 65% utilisation that also hold the spares:
+Each macro is 784.48 um by 64.36 um (50,489 um2), with every signal pin on
+one long edge and Metal1 to Metal4 blocked above it. We first planned the core
+as the macro area, a keep-out ring of 10 um around each macro, and
+standard-cell rows at 65% utilisation that also hold the spares:
 
 - rows: 153,909 x 1.02 / 0.65 = 241,500 um2
 - macros with their rings: 4 x (804.48 x 84.36) = 271,500 um2
-- core: about 513,000 um2, for example 830 um wide (the macros set the minimum
-  width) by 620 um high.
+- core: about 513,000 um2, for example 830 um wide by 620 um high.
+
+That plan stacks two macros in a column, and no vertical wire can cross a
+macro below Metal5, so the logic between them could not reach the rows on
+the far side. The block is built instead with two macros on the bottom edge
+of the core, pins facing up, and two on the top edge, pins facing down, so
+that all four face one band of rows. The macro width then sets the core's
+width and the rows set its height:
+
+- core: 1632 um by 382 um (623,065 um2)
+- cells, spares and ties after routing: 220,408 um2
+- utilisation, cells and macros over the core: 67.8%
 
 The spare budget is about 2% of the cells, 240 cells in groups of ordinary
 cells on a regular grid, with spare flip-flops on the core clock and reset.
-The clock period is set by the flow at its clock limit.
+Counted against the 20,204 cells placed after repair, that grid holds 374
+spares (1.85%), 22 of them flip-flops.
+The clock period is set by the flow at its clock limit. The limit found after
+the clock tree was 9.0 ns (ports into the path metrics), and the block is
+built at 9.3 ns, where signoff's setup slack is +61 ps at the slow corner.
 
 Verification
 ~~~~~~~~~~~~
