@@ -189,6 +189,15 @@ class Unplaced(unittest.TestCase):
         self.assertIn("the count is the cones alone", note)
         self.assertEqual((self.out / "targets.txt").read_text(), "data_q[3]$reg.cut.D\n")
 
+    def test_legaliser_failure_counts_the_cones_alone(self):
+        code, log, row = self.run_baseline(["cone_netlist", "room\t5.0\t10.0", "placement\tlegaliser_failed"])
+        self.assertEqual(code, 0, log)
+        block, change, cone_cells, repair, total, logic, proof, note = row
+        self.assertEqual((block, change, cone_cells, repair, total, logic, proof), ("points", "flip", "1", "0", "1", "1", "equal"))
+        self.assertIn("not placed", note)
+        self.assertIn("the count is the cones alone", note)
+        self.assertNotIn("exceed", note)
+
     def test_time_limit_counts_the_cones_alone(self):
         code, log, row = self.run_baseline(["cone_netlist"], wait=60, seconds=3)
         self.assertEqual(code, 0, log)
@@ -197,6 +206,18 @@ class Unplaced(unittest.TestCase):
 
     def test_no_cone_netlist_fails(self):
         code, log, row = self.run_baseline(["room\t10.0\t5.0", "placement\tno_room"])
+        self.assertEqual(code, 2, log)
+        self.assertIn("placement and repair did not finish", log)
+        self.assertEqual(row, [""])
+
+    def test_legaliser_failure_without_cone_netlist_fails(self):
+        code, log, row = self.run_baseline(["room\t5.0\t10.0", "placement\tlegaliser_failed"])
+        self.assertEqual(code, 2, log)
+        self.assertIn("placement and repair did not finish", log)
+        self.assertEqual(row, [""])
+
+    def test_other_placement_word_fails(self):
+        code, log, row = self.run_baseline(["cone_netlist", "room\t5.0\t10.0", "placement\tcrashed"])
         self.assertEqual(code, 2, log)
         self.assertIn("placement and repair did not finish", log)
         self.assertEqual(row, [""])
