@@ -44,9 +44,15 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 
-set_global_routing_layer_adjustment M2-M7 0.25
-set_routing_layers -clock M4-M7
-set_routing_layers -signal M2-M7
+# A block's own global-route settings (NOISE_ROUTING_TCL) stand in for the
+# ASAP7 platform's.
+if {[info exists ::env(NOISE_ROUTING_TCL)]} {
+  source $::env(NOISE_ROUTING_TCL)
+} else {
+  set_global_routing_layer_adjustment M2-M7 0.25
+  set_routing_layers -clock M4-M7
+  set_routing_layers -signal M2-M7
+}
 if {$kind eq "all"} {
   # The global route's guides stay in the database, so detailed route
   # rebuilds every signal net from the guides that the flow used.
