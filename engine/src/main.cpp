@@ -19,6 +19,7 @@
 #include <vector>
 
 #include "changelist.h"
+#include "circuit.h"
 #include "liberty.h"
 #include "map_flow.h"
 #include "match.h"
@@ -335,7 +336,31 @@ int run_patch(const Arguments& arguments) {
   for (const ReportData::Unmapped& item : mapped.unmapped)
     for (const Patch& patch : patches.patches)
       if (patch.name == item.patch) excused.insert(patch.targets.begin(), patch.targets.end());
-  ProofSummary proof = session.prove(patched, registers);
+  // A change list that closes a combinational loop names the patches whose
+  // records close it, each found by replaying the patches one more at a time.
+  ProofSummary proof;
+  try {
+    proof = session.prove(patched, registers);
+  } catch (const InputError& error) {
+    if (std::string(error.what()).find("combinational loop") == std::string::npos) throw;
+    std::string culprits;
+    ChangeList partial = changes;
+    partial.patches.clear();
+    for (const ChangePatch& patch : changes.patches) {
+      partial.patches.push_back(patch);
+      Netlist trial = design.block;
+      apply_changes(trial, partial, setup);
+      try {
+        Circuit check(trial, logic.clock_sources);
+      } catch (const InputError&) {
+        culprits += " " + patch.name;
+        partial.patches.pop_back();
+      }
+    }
+    throw std::runtime_error(std::string("mapped change list closes a combinational loop (") + error.what() +
+                             "); patches that close it:" + (culprits.empty() ? " none alone" : culprits) +
+                             "; nothing written");
+  }
   std::vector<std::string> unexpected;
   for (const std::vector<std::string>* list : {&proof.failed, &proof.undecided})
     for (const std::string& point : *list) {

@@ -92,6 +92,7 @@ struct Cell {
   int64_t cx = 0, cy = 0;  // centre
   int64_t width = 0;       // new cells
   bool storage_inverted = false;  // flops: state = !revised register
+  bool at_ideal = false;          // placed near (cx, cy), not between its pins
 };
 
 struct PatchWork {
@@ -910,6 +911,10 @@ void Flow::place(const std::vector<int>& cell_list) {
     }
     std::vector<int> touching = cell.inputs;
     touching.push_back(cell.output);
+    if (cell.at_ideal) {
+      request.anchors.push_back({cell.cx, cell.cy, 1.0});
+      touching.clear();
+    }
     for (int s : touching) {
       if (s < 0) continue;
       const Signal& signal = signals_[s];
@@ -1128,9 +1133,10 @@ void Flow::check_taps() {
     int loads;
     std::vector<double> cap;  // by scene
     std::vector<double> far;  // wire delay to the farthest new load, by scene
+    double wire = 0;          // wire capacitance of the new branch, first scene
   };
   auto rc_of = [&](const Scene& scene) { return snapshot_.gcells.rc.find(scene.corner); };
-  auto added_cap = [&](const Signal& signal, const Scene& scene) {
+  auto added_cap = [&](const Signal& signal, const Scene& scene, double* wire_part = nullptr) {
     double cap = 0;
     for (const Sink& sink : signal.sinks) {
       if (sink.cell >= 0) {
@@ -1151,8 +1157,11 @@ void Flow::check_taps() {
       int c = signal.connection[p];
       if (c < 0 || rc == snapshot_.gcells.rc.end()) continue;
       const RoutePath& path = routed_.paths[c];
-      for (size_t l = 0; l < path.layer_length.size() && l < rc->second.size(); ++l)
-        cap += rc->second[l].c_per_um * path.layer_length[l] / double(snapshot_.header.dbu);
+      for (size_t l = 0; l < path.layer_length.size() && l < rc->second.size(); ++l) {
+        double wire = rc->second[l].c_per_um * path.layer_length[l] / double(snapshot_.header.dbu);
+        cap += wire;
+        if (wire_part) *wire_part += wire;
+      }
     }
     return cap;
   };
@@ -1163,9 +1172,11 @@ void Flow::check_taps() {
     const Signal& signal = signals_[s];
     if (signal.kind != Signal::Kind::block || signal.sinks.empty() || patches_[signal.patch].dropped) continue;
     if (netlist_.find_net(signal.net) == no_id) continue;
-    Tap tap{int(s), int(signal.sinks.size()), {}, {}};
+    Tap tap{int(s), int(signal.sinks.size()), {}, {}, 0.0};
     for (const Scene& scene : snapshot_.scenes) {
-      tap.cap.push_back(added_cap(signal, scene));
+      double wire = 0;
+      tap.cap.push_back(added_cap(signal, scene, &wire));
+      if (tap.far.empty()) tap.wire = wire;
       std::vector<double> delay;
       wire_tree(int(s), scene, delay);
       double far = 0;
@@ -1181,7 +1192,9 @@ void Flow::check_taps() {
     int driver = netlist_.driver(net);
     std::string driver_path = driver == no_id ? "" : netlist_.pin_path(driver);
 
+    std::set<size_t> long_branch;  // taps whose own wire breaks the slew limit
     auto violates = [&](const std::vector<Tap>& current) {
+      long_branch.clear();
       for (size_t sc = 0; sc < snapshot_.scenes.size(); ++sc) {
         const Scene& scene = snapshot_.scenes[sc];
         auto timing = scene.nets.find(name);
@@ -1219,8 +1232,10 @@ void Flow::check_taps() {
         }
         if (!std::isnan(max_slew) && slew > kSlewMargin * max_slew) return true;
         // the new branch's own wire, up to its farthest load
-        for (const Tap& tap : current)
-          if (!std::isnan(max_slew) && degraded_slew(slew, tap.far[sc]) > kSlewMargin * max_slew) return true;
+        for (size_t k = 0; k < current.size(); ++k)
+          if (!std::isnan(max_slew) && degraded_slew(slew, current[k].far[sc]) > kSlewMargin * max_slew)
+            long_branch.insert(k);
+        if (!long_branch.empty()) return true;
         double extra = worst_arc_delay(*lib, out_pin, input_slew, cap) -
                        worst_arc_delay(*lib, out_pin, input_slew, limits.load_cap);
         if (scene.corner == snapshot_.header.setup_corner && extra > 0.5) {
@@ -1269,12 +1284,18 @@ void Flow::check_taps() {
         if (!violates(list)) break;
         continue;
       }
-      int buffer = add_buffer(s, cx / n, cy / n);
+      // A tap whose own wire is too long, or loads the net more than its
+      // pins do, gets its buffer at the net. The buffer's net is then split
+      // along its length like any patch net.
+      bool at_root = long_branch.count(k) > 0 || list[k].wire > list[k].cap[0] - list[k].wire;
+      int64_t bx = at_root ? root_x : cx / n, by = at_root ? root_y : cy / n;
+      int buffer = add_buffer(s, bx, by);
       if (buffer < 0) continue;
+      cells_[buffer].at_ideal = at_root;
       added.push_back(buffer);
 
       // the net now sees one buffer input and the wire to it
-      double distance = double(std::llabs(root_x - cx / n) + std::llabs(root_y - cy / n)) / double(snapshot_.header.dbu);
+      double distance = double(std::llabs(root_x - bx) + std::llabs(root_y - by)) / double(snapshot_.header.dbu);
       for (size_t sc = 0; sc < snapshot_.scenes.size(); ++sc) {
         const Scene& scene = snapshot_.scenes[sc];
         const LibertyCell* lib = corner_cell(scene.corner, cells_[buffer].master);
@@ -1371,6 +1392,7 @@ bool Flow::check_patch_nets() {
     if (driver.master.empty()) continue;
 
     int groups = 1;
+    int for_limits = 1;  // groups that the fanout and capacitance limits alone need
     int sinks = int(signal.sinks.size());
     for (size_t sc = 0; sc < snapshot_.scenes.size(); ++sc) {
       const Scene& scene = snapshot_.scenes[sc];
@@ -1390,6 +1412,7 @@ bool Flow::check_patch_nets() {
       if (max_fanout > 0 && sinks > max_fanout) need = std::max(need, int(std::ceil(sinks / max_fanout)));
       if (out->max_capacitance > 0 && cap > out->max_capacitance)
         need = std::max(need, int(std::ceil(cap / out->max_capacitance)));
+      for_limits = std::max(for_limits, need);
       if (max_transition > 0) {
         double limit = kSlewMargin * max_transition;
         double at_driver = worst_output_slew(*lib, driver.output_pin, 30.0, cap);
@@ -1400,26 +1423,43 @@ bool Flow::check_patch_nets() {
     }
     if (groups < 2) continue;
 
-    // One far load gets a repeater halfway along the wire; a later pass halves
-    // again what still misses.
-    if (sinks == 1) {
-      const Sink& sink = signal.sinks[0];
-      int64_t x = 0, y = 0;
-      if (sink.cell >= 0) {
-        x = cells_[sink.cell].cx;
-        y = cells_[sink.cell].cy;
-      } else if (!pin_place(sink.pin, x, y)) {
-        continue;
+    // Loads gathered far from their driver gain nothing from a split, since
+    // each group's buffer would still hang on the long trunk. They get a
+    // repeater halfway along it instead, and a later pass halves again what
+    // still misses.
+    {
+      std::vector<std::pair<int64_t, int64_t>> at;
+      for (const Sink& sink : signal.sinks) {
+        int64_t x = 0, y = 0;
+        if (sink.cell >= 0) {
+          x = cells_[sink.cell].cx;
+          y = cells_[sink.cell].cy;
+        } else if (!pin_place(sink.pin, x, y)) {
+          continue;
+        }
+        at.push_back({x, y});
       }
-      int64_t cx = (driver.cx + x) / 2, cy = (driver.cy + y) / 2;
-      std::vector<Sink> loads = signals_[s].sinks;
-      signals_[s].sinks.clear();
-      int buffer = timing_cell(signals_[s].patch, int(s), master_for_load(library_.buffer(), loads, cx, cy), cx, cy);
-      int output = cells_[buffer].output;
-      signals_[output].sinks = loads;
-      if (loads[0].cell >= 0) cells_[loads[0].cell].inputs[loads[0].input] = output;
-      added.push_back(buffer);
-      continue;
+      if (for_limits < 2 && at.size() == signal.sinks.size()) {
+        int64_t cx = 0, cy = 0;
+        for (const auto& [x, y] : at) {
+          cx += x;
+          cy += y;
+        }
+        cx /= int64_t(at.size());
+        cy /= int64_t(at.size());
+        int64_t radius = 0;
+        for (const auto& [x, y] : at) radius = std::max<int64_t>(radius, std::llabs(x - cx) + std::llabs(y - cy));
+        int64_t trunk = std::llabs(driver.cx - cx) + std::llabs(driver.cy - cy);
+        if (trunk > 2 * radius) {
+          int64_t mx = (driver.cx + cx) / 2, my = (driver.cy + cy) / 2;
+          int buffer = add_buffer(int(s), mx, my);
+          if (buffer >= 0) {
+            cells_[buffer].at_ideal = true;
+            added.push_back(buffer);
+          }
+          continue;
+        }
+      }
     }
     groups = std::min(groups, sinks);
 
