@@ -1982,6 +1982,243 @@ def case_far_sinks():
     return case
 
 
+# CASE 19: A DROPPED AND AN ADDED CONFIGURATION BIT WITH ONE READER
+def retime_shared_ports(design):
+    for name, direction, width in (("clk", "input", 0), ("wr", "input", 0), ("wdata", "input", 2),
+                                   ("din", "input", 0), ("a", "input", 0), ("b", "input", 0),
+                                   ("frame", "output", 0), ("pout", "output", 0)):
+        design.port(name, direction, width)
+
+
+def config_bit(design, first, name, bit, clock):
+    # loaded from wdata[bit] while wr is high, held otherwise
+    design.add("_%d_" % first, "INVx1", {"A": "wr", "Y": "_wr_n_"})
+    design.add("_%d_" % (first + 1), "INVx1", {"A": "%s_qn" % name, "Y": "_%s_" % name})
+    design.add("_%d_" % (first + 2), "AO22x1", {"A1": "wr", "A2": "wdata[%d]" % bit, "B1": "_wr_n_",
+                                                "B2": "_%s_" % name, "Y": "_%s_next_" % name})
+    design.add("%s_q$_DFF_P_" % name, "DFFHQNx1", {"CLK": clock, "D": "_%s_next_" % name, "QN": "%s_qn" % name})
+    return ["_%d_" % first, "_%d_" % (first + 1), "_%d_" % (first + 2), "%s_q$_DFF_P_" % name]
+
+
+def retime_shared_design(clock, config="cfg_a", pipeline="inputs"):
+    design = Design("retime_shared")
+    retime_shared_ports(design)
+    cells = config_bit(design, 10, config, 0 if config == "cfg_a" else 1, clock)
+
+    # frame_q inverts din when the configuration bit is set
+    design.add("_20_", "XNOR2x1", {"A": "din", "B": "%s_qn" % config, "Y": "_frame_next_"})
+    design.add("frame_q$_DFF_P_", "DFFHQNx1", {"CLK": clock, "D": "_frame_next_", "QN": "frame_qn"})
+    design.add("_21_", "INVx1", {"A": "frame_qn", "Y": "frame"})
+    cells += ["_20_", "frame_q$_DFF_P_", "_21_"]
+
+    # pipeline register on each input of an AND, or one register behind it
+    if pipeline == "inputs":
+        design.add("p_a_q$_DFF_P_", "DFFHQNx1", {"CLK": clock, "D": "a", "QN": "p_a_qn"})
+        design.add("p_b_q$_DFF_P_", "DFFHQNx1", {"CLK": clock, "D": "b", "QN": "p_b_qn"})
+        design.add("_30_", "NOR2x1", {"A": "p_a_qn", "B": "p_b_qn", "Y": "pout"})
+        cells += ["p_a_q$_DFF_P_", "p_b_q$_DFF_P_", "_30_"]
+    else:
+        design.add("_30_", "AND2x2", {"A": "a", "B": "b", "Y": "_p_next_"})
+        design.add("p_q$_DFF_P_", "DFFHQNx1", {"CLK": clock, "D": "_p_next_", "QN": "p_qn"})
+        design.add("_31_", "INVx1", {"A": "p_qn", "Y": "pout"})
+        cells += ["_30_", "p_q$_DFF_P_", "_31_"]
+    return design, cells
+
+
+def case_retime_shared_reader():
+    block = Design("retime_shared")
+    block.add("clkbuf_0_clk", "BUFx4", {"A": "clk", "Y": "clknet_0_clk"})
+    logic, cells = retime_shared_design("clknet_0_clk")
+    block.ports = logic.ports
+    block.cells.update(logic.cells)
+    tie, spares = spare_group(block, "spare_0", "clknet_0_clk", SPARE_KINDS)
+    floor = Floor(rows=20, sites=160)
+    floor.pack(block, ["clkbuf_0_clk"] + cells, 2, 8)
+    floor.pack(block, [tie] + spares, 12, 14)
+    case = Case("retime_shared_reader", block, floor)
+    case.spares = set(spares)
+    case.clock_ports = ["clk"]
+
+    # revised.v drops cfg_a and adds cfg_b; revised_retime.v moves the two
+    # input registers behind the AND
+    case.revised["revised.v"] = retime_shared_design("clk", config="cfg_b")[0]
+    case.revised["revised_retime.v"] = retime_shared_design("clk", pipeline="output")[0]
+    return case
+
+
+# STRIP FLOORS
+# A long, low die with one cluster at each end, 110 um apart
+STRIP_SITES = 2300   # 124.2 um
+STRIP_ROWS = 40      # 10.8 um
+STRIP_SLEW = 70.0    # ps, a tight set_max_transition
+
+
+def strip_clock(design, floor):
+    design.add("clkbuf_0_clk", "BUFx4", {"A": "clk", "Y": "clknet_0_clk"})
+    for leaf in range(2):
+        design.add("clkbuf_1_%d__f_clk" % leaf, "BUFx4", {"A": "clknet_0_clk", "Y": "clknet_1_%d__leaf_clk" % leaf})
+    middle = STRIP_SITES // 2
+    floor.pack(design, ["clkbuf_0_clk"], 20, 20, first_site=middle, last_site=middle + 20)
+    floor.pack(design, ["clkbuf_1_0__f_clk"], 20, 20, first_site=40, last_site=60)
+    floor.pack(design, ["clkbuf_1_1__f_clk"], 20, 20, first_site=STRIP_SITES - 60, last_site=STRIP_SITES - 40)
+
+
+def strip_link(design, floor, source, stem, port):
+    # a left-to-right net repaired with a repeater every 30 um, as the flow leaves it
+    net = source
+    for index, site in enumerate((560, 1120, 1680)):
+        name = "%s_rep%d" % (stem, index)
+        design.add(name, "BUFx4", {"A": net, "Y": "%s_r%d" % (stem, index)})
+        floor.pack(design, [name], 24, 24, first_site=site, last_site=site + 20)
+        net = "%s_r%d" % (stem, index)
+    name = "%s_out" % stem
+    design.add(name, "BUFx2", {"A": net, "Y": port})
+    floor.pack(design, [name], 24, 24, first_site=STRIP_SITES - 40, last_site=STRIP_SITES - 2)
+
+
+# CASE 20: NEW REGISTER FAR FROM ITS ONLY LOAD
+def far_single_ports(design):
+    for name, direction, width in (("clk", "input", 0), ("x", "input", 0), ("c", "input", 0),
+                                   ("y", "output", 0), ("z", "output", 0), ("w", "output", 0)):
+        design.port(name, direction, width)
+
+
+def far_single_revised():
+    revised = Design("far_single")
+    far_single_ports(revised)
+    revised.add("src_q$_DFF_P_", "DFFHQNx1", {"CLK": "clk", "D": "x", "QN": "src_qn"})
+    revised.add("_10_", "INVx2", {"A": "src_qn", "Y": "src"})
+    revised.add("_11_", "BUFx2", {"A": "src", "Y": "z"})
+    revised.add("s_q$_DFF_P_", "DFFHQNx1", {"CLK": "clk", "D": "src", "QN": "s_qn"})
+    revised.add("_12_", "INVx1", {"A": "s_qn", "Y": "_s_"})
+    revised.add("c_q$_DFF_P_", "DFFHQNx1", {"CLK": "clk", "D": "c", "QN": "c_qn"})
+    revised.add("_20_", "INVx1", {"A": "c_qn", "Y": "c_loc"})
+    revised.add("_21_", "BUFx2", {"A": "c_loc", "Y": "w"})
+    revised.add("t_q$_DFF_P_", "DFFHQNx1", {"CLK": "clk", "D": "_t_next_", "QN": "t_qn"})
+    revised.add("_22_", "INVx1", {"A": "t_qn", "Y": "_t_"})
+    revised.add("_23_", "XOR2x1", {"A": "_t_", "B": "_s_", "Y": "_t_next_"})
+    revised.add("_24_", "BUFx2", {"A": "_t_", "Y": "y"})
+    return revised
+
+
+def case_far_single_sink():
+    block = Design("far_single")
+    far_single_ports(block)
+    floor = Floor(rows=STRIP_ROWS, sites=STRIP_SITES)
+    strip_clock(block, floor)
+
+    # left end: src_q, its link to z, and the only spare group
+    block.add("src_q$_DFF_P_", "DFFHQNx1", {"CLK": "clknet_1_0__leaf_clk", "D": "x", "QN": "src_qn"})
+    block.add("_10_", "INVx2", {"A": "src_qn", "Y": "src"})
+    floor.pack(block, ["src_q$_DFF_P_", "_10_"], 18, 18, first_site=80, last_site=140)
+    strip_link(block, floor, "src", "src", "z")
+    tie, spares = spare_group(block, "spare_0", "clknet_1_0__leaf_clk", SPARE_KINDS)
+    floor.pack(block, [tie] + spares, 14, 16, first_site=20, last_site=160)
+
+    # right end: t_q toggles while c_q is set
+    right = ["c_q$_DFF_P_", "_20_", "output2", "t_q$_DFF_P_", "_22_", "_23_", "output3"]
+    block.add("c_q$_DFF_P_", "DFFHQNx1", {"CLK": "clknet_1_1__leaf_clk", "D": "c", "QN": "c_qn"})
+    block.add("_20_", "INVx1", {"A": "c_qn", "Y": "c_loc"})
+    block.add("output2", "BUFx2", {"A": "c_loc", "Y": "w"})
+    block.add("t_q$_DFF_P_", "DFFHQNx1", {"CLK": "clknet_1_1__leaf_clk", "D": "_t_next_", "QN": "t_qn"})
+    block.add("_22_", "INVx1", {"A": "t_qn", "Y": "_t_"})
+    block.add("_23_", "XOR2x1", {"A": "_t_", "B": "c_loc", "Y": "_t_next_"})
+    block.add("output3", "BUFx2", {"A": "_t_", "Y": "y"})
+    floor.pack(block, right, 18, 19, first_site=STRIP_SITES - 120, last_site=STRIP_SITES - 2)
+
+    case = Case("far_single_sink", block, floor)
+    case.spares = set(spares)
+    case.clock_ports = ["clk"]
+    case.max_slew = STRIP_SLEW
+
+    # revision: t_q toggles on src delayed by one cycle, a new register
+    case.revised["revised.v"] = far_single_revised()
+    return case
+
+
+# CASE 21: TAP ON A CORNER NET FOR LOADS AT THE FAR END
+TAP_FAR_BITS = 4
+TAP_FAR_TOGGLES = 2
+
+
+def tap_far_ports(design):
+    for name, direction, width in (("clk", "input", 0), ("mode_in", "input", 0), ("go", "input", 0),
+                                   ("en_in", "input", 0), ("d", "input", TAP_FAR_BITS), ("busy", "output", 0),
+                                   ("q", "output", TAP_FAR_BITS), ("k", "output", TAP_FAR_TOGGLES)):
+        design.port(name, direction, width)
+
+
+def tap_far_revised():
+    revised = Design("tap_far")
+    tap_far_ports(revised)
+    revised.add("mode_q$_DFF_P_", "DFFHQNx1", {"CLK": "clk", "D": "mode_in", "QN": "mode_qn"})
+    revised.add("_10_", "INVx1", {"A": "mode_qn", "Y": "_mode_"})
+    revised.add("_50_", "AND2x2", {"A": "_mode_", "B": "go", "Y": "_busy_next_"})
+    revised.add("busy_q$_DFF_P_", "DFFHQNx1", {"CLK": "clk", "D": "_busy_next_", "QN": "busy_qn"})
+    revised.add("_51_", "INVx1", {"A": "busy_qn", "Y": "busy"})
+    revised.add("en_q$_DFF_P_", "DFFHQNx1", {"CLK": "clk", "D": "en_in", "QN": "en_qn"})
+    revised.add("_11_", "INVx1", {"A": "en_qn", "Y": "_en_"})
+    for i in range(TAP_FAR_BITS):
+        revised.add("_6%d_" % i, "AND2x2", {"A": "_mode_", "B": "d[%d]" % i, "Y": "_n%d_" % i})
+        revised.add("hold_q[%d]$_DFF_P_" % i, "DFFHQNx1", {"CLK": "clk", "D": "_n%d_" % i, "QN": "hold_qn[%d]" % i})
+        revised.add("_7%d_" % i, "INVx1", {"A": "hold_qn[%d]" % i, "Y": "q[%d]" % i})
+    for j in range(TAP_FAR_TOGGLES):
+        revised.add("_8%d_" % j, "XNOR2x1", {"A": "k_qn[%d]" % j, "B": "_en_", "Y": "_kn%d_" % j})
+        revised.add("k_q[%d]$_DFF_P_" % j, "DFFHQNx1", {"CLK": "clk", "D": "_kn%d_" % j, "QN": "k_qn[%d]" % j})
+        revised.add("_9%d_" % j, "INVx1", {"A": "k_qn[%d]" % j, "Y": "k[%d]" % j})
+    return revised
+
+
+def case_tap_far_branch():
+    block = Design("tap_far")
+    tap_far_ports(block)
+    floor = Floor(rows=STRIP_ROWS, sites=STRIP_SITES)
+    strip_clock(block, floor)
+
+    # left corner: mode and its buffer, read by the busy logic only
+    left = ["mode_q$_DFF_P_", "_mode_inv_", "mode_buf", "_50_", "busy_q$_DFF_P_", "_51_"]
+    block.add("mode_q$_DFF_P_", "DFFHQNx1", {"CLK": "clknet_1_0__leaf_clk", "D": "mode_in", "QN": "mode_qn"})
+    block.add("_mode_inv_", "INVx2", {"A": "mode_qn", "Y": "mode_l"})
+    block.add("mode_buf", "BUFx4", {"A": "mode_l", "Y": "mode"})
+    block.add("_50_", "AND2x2", {"A": "mode", "B": "go", "Y": "_busy_next_"})
+    block.add("busy_q$_DFF_P_", "DFFHQNx1", {"CLK": "clknet_1_0__leaf_clk", "D": "_busy_next_", "QN": "busy_qn"})
+    block.add("_51_", "INVx2", {"A": "busy_qn", "Y": "busy_l"})
+    floor.pack(block, left, 18, 19, first_site=80, last_site=180)
+    strip_link(block, floor, "busy_l", "busy", "busy")
+
+    # right end: a bank gated by en and toggle bits that keep en
+    right = ["en_q$_DFF_P_", "_en_inv_"]
+    block.add("en_q$_DFF_P_", "DFFHQNx1", {"CLK": "clknet_1_1__leaf_clk", "D": "en_in", "QN": "en_qn"})
+    block.add("_en_inv_", "INVx2", {"A": "en_qn", "Y": "en"})
+    for i in range(TAP_FAR_BITS):
+        block.add("_2%d_" % i, "AND2x2", {"A": "en", "B": "d[%d]" % i, "Y": "_n%d_" % i})
+        block.add("hold_q[%d]$_DFF_P_" % i, "DFFHQNx1", {"CLK": "clknet_1_1__leaf_clk", "D": "_n%d_" % i,
+                                                        "QN": "hold_qn[%d]" % i})
+        block.add("_4%d_" % i, "INVx1", {"A": "hold_qn[%d]" % i, "Y": "q[%d]" % i})
+        right += ["_2%d_" % i, "hold_q[%d]$_DFF_P_" % i, "_4%d_" % i]
+    for j in range(TAP_FAR_TOGGLES):
+        block.add("_k%d_" % j, "XOR2x1", {"A": "en", "B": "k[%d]" % j, "Y": "_kn%d_" % j})
+        block.add("k_q[%d]$_DFF_P_" % j, "DFFHQNx1", {"CLK": "clknet_1_1__leaf_clk", "D": "_kn%d_" % j,
+                                                     "QN": "k_qn[%d]" % j})
+        block.add("_kq%d_" % j, "INVx1", {"A": "k_qn[%d]" % j, "Y": "k[%d]" % j})
+        right += ["_k%d_" % j, "k_q[%d]$_DFF_P_" % j, "_kq%d_" % j]
+    floor.pack(block, right, 18, 21, first_site=STRIP_SITES - 160, last_site=STRIP_SITES - 2)
+    groups = [spare_group(block, prefix, "clknet_1_%d__leaf_clk" % index, SPARE_KINDS)
+              for index, prefix in enumerate(("spare_0", "spare_1"))]
+    floor.pack(block, [groups[0][0]] + groups[0][1], 14, 16, first_site=20, last_site=160)
+    floor.pack(block, [groups[1][0]] + groups[1][1], 14, 16, first_site=STRIP_SITES - 160,
+               last_site=STRIP_SITES - 20)
+
+    case = Case("tap_far_branch", block, floor)
+    case.spares = {s for _, spares in groups for s in spares}
+    case.clock_ports = ["clk"]
+    case.max_slew = STRIP_SLEW
+
+    # revision: the bank is gated by mode in place of en, and the toggle bits keep en
+    case.revised["revised.v"] = tap_far_revised()
+    return case
+
+
 # CASE 15: NETLIST PAIRS FOR THE COMPARE COMMAND
 class NetlistCase:
     def __init__(self, name):
@@ -2062,6 +2299,9 @@ CASES = {
     "late_supplier_mux": lambda: case_late_supplier("late_supplier_mux", mux=True),
     "compare": case_compare,
     "far_sinks": case_far_sinks,
+    "retime_shared_reader": case_retime_shared_reader,
+    "far_single_sink": case_far_single_sink,
+    "tap_far_branch": case_tap_far_branch,
 }
 
 

@@ -32,6 +32,9 @@ the header template carries the checksum of `netlist.v`.
 | `late_supplier_frozen` | as `late_supplier`, with `c_qn` dont-touch and no other net carrying `c` | as `late_supplier` | `hold9/A` moves onto `late_n` with a negative setup estimate, and no cell is taken |
 | `late_supplier_mux` | `late_n` is `c ? a XOR b : d` behind the same delay cells and, through `late_n AND e`, also reaches `t_q`, which otherwise takes `NOR(d, e) AND c` through its hold chain | `t_q` needs `a XOR b` at `_de_` only where `c` is set | one XOR of `a_qn` and `b_qn` drives `_41_/A`, and nothing connects to `late_n` |
 | `far_sinks` | 200-bit bank of AND2 gates spread over a 124 um die in 16 regions, fed by `en` through a root, four quadrant and 16 leaf buffers, each leaf also driving a toggle bit, with an SDC transition limit of 250 ps | the bank loads `d` while `en` is low, and the toggle bits keep `en` | 200 targets, and every net that the list creates or loads keeps each sink's slew within its limit, counted from the driver's NLDM table and the Elmore delay of a spanning tree on the layers' mean RC. The same check fails with every bank pin on one buffer |
+| `retime_shared_reader` | configuration bit `cfg_a_q` (loaded from `wdata[0]` while `wr` is high, held otherwise) read by the logic in front of `frame_q`, and a register on each of `a` and `b` in front of an AND | `cfg_a_q` dropped and `cfg_b_q` (loaded from `wdata[1]` under the same strobe) added for `frame_q` (`revised.v`), or the two input registers moved behind the AND as one (`revised_retime.v`) | no refusal, `cfg_b_q` on the spare flop, targets `cfg_b_q` new, `cfg_a_q` dead and `frame_q` changed, and the patched block equal to the revision. `revised_retime.v` gives exit code 2 and a message that names the retimed registers |
+| `far_single_sink` | a 124 by 11 um strip with an SDC transition limit of 70 ps, `src_q` and the only spare group at the left end, and `t_q` toggling on `c_q` at the right end, 115 um from the spare flop | `t_q` toggles on `s_q`, a new register that holds `src` one cycle later | `s_q` on the spare flop, buffers on its path to `_23_/B`, and every sink of the nets that the list creates or loads within the limit by the estimate of `far_sinks`. The same check fails with `_23_/B` straight on the flop's output |
+| `tap_far_branch` | the same strip and limit, with `mode_l` (an INVx2) and its buffered copy `mode` in the left corner, and a four-bit bank gated by `en` and two toggle bits on `en` at the right end, 111 um away | the bank is gated by `mode`, and the toggle bits keep `en` | the bank pins reach the tree of `mode` through a buffer, and every sink of the nets that the list creates or loads, the tapped net included, is within the limit. The same check fails with the bank pins straight on the tapped net |
 
 The refused revisions of `base` are `revised_syntax.v`, `revised_cell.v`
 (a cell of another threshold voltage), `revised_retime.v`, `revised_fsm.v`
