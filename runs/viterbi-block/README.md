@@ -131,11 +131,38 @@ folders differ only in comments of the flow files, and signoff gave the same
 figures on both. In the start the traceback read keeps 0.112 ns and the path
 metric registers 0.165 ns of setup slack at the slow corner.
 
+## Noise band
+
+`flow/scripts/viterbi_noise.sh` reroutes the start three times with no logic
+edit, as the FFT's band is measured (every signal wire destroyed and rebuilt
+from the kept guides, and two seeded samples of 300 signal nets rerouted
+incrementally with the block's own global-route settings), and signoff times
+each result in a fresh run. `scripts/judge/band` takes the largest deviation
+of WNS and TNS from the start (`band.tsv`). It was run on commit 820d417.
+
+| rerun | nets rerouted | run time (min) | peak memory (GB) | route violations |
+|---|---|---|---|---|
+| all | 19,867 of 19,867 | 6.5 | 1.4 | 0 |
+| sample, seed 1 | 300 | 2.7 | 1.5 | 0 |
+| sample, seed 2 | 300 | 2.8 | 1.5 | 0 |
+
+| mode | corner | setup WNS band (ps) | hold WNS band (ps) |
+|---|---|---|---|
+| func | fast | 1.27 | 2.68 |
+| func | slow | 11.96 | 28.02 |
+| func | typ | 1.31 | 15.24 |
+| alt | fast | 1.24 | 2.67 |
+| alt | slow | 11.92 | 28.02 |
+| alt | typ | 1.27 | 15.24 |
+
+Every TNS band is zero, since no rerun made an endpoint fail. The band is
+wider than the FFT's (at most 2.3 ps), because the slow corner's wire delays
+over the 1632 um core are larger and a rerouted net moves them more.
+
 ## Not run
 
 - power and ir: they need a workload from a bench in signoff's form, and the
   smoke testbench (`tests/cases/viterbi/run_smoke.sh`) is not one.
 - lvs, and drc's density and extra rules.
 - function group (bench, gate simulation, coverage, mutants) and rtl.
-- The noise band of this start.
 - The reduced size: `flow/viterbi` has settings for the full size only.
