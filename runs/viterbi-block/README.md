@@ -156,8 +156,7 @@ of WNS and TNS from the start (`band.tsv`). It was run on commit 820d417.
 | alt | typ | 1.27 | 15.24 |
 
 Every TNS band is zero, since no rerun made an endpoint fail. The band is
-wider than the FFT's (at most 2.3 ps), because the slow corner's wire delays
-over the 1632 um core are larger and a rerouted net moves them more.
+wider than the FFT's (at most 2.3 ps). Which paths moved was not traced.
 
 ## Not run
 
