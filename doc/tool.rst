@@ -115,13 +115,19 @@ Patch and mapping rules
   the estimated slew held to 80% of its limit. A net at its limit is reached
   through a buffer or through another net with the same function. A tap that
   would overload a distant net reads instead a net of the same buffer tree
-  near its loads, through a buffer or an inverter placed there.
+  near its loads, through a buffer or an inverter placed there. The search
+  never passes a buffer or inverter whose input a patch moves, since the nets
+  below it no longer carry the tree's signal. The new branch of a tap is timed
+  to its farthest load as well, and a tap whose own wire breaks the limit, or
+  loads the net more than its pins do, gets its buffer at the net.
 - A patch net is timed on its routed wire tree, and the slew at its farthest
   sink (the driver's slew degraded by the wire's Elmore delay) is held to the
-  same 80%. A net that misses it is cut by recursive bisection of its loads by
-  place into (excess)^(2/3) groups, since the wire term falls with about the
-  1.5th power of the group count, and each group gets a buffer sized for its
-  own load. Up to three passes build the tree level by level.
+  same 80%. Loads gathered far from their driver (the trunk longer than twice
+  the loads' spread) get a repeater halfway along the trunk. Other nets that
+  miss are cut by recursive bisection of their loads by place into
+  (excess)^(2/3) groups, since the wire term falls with about the 1.5th power
+  of the group count, and each group gets a buffer sized for its own load. Up
+  to three passes build the tree level by level.
 - A block net with the needed function is not used when its setup arrival
   exceeds that of the net now at the point by more than the sinks' setup
   slack; a copy of the revised logic, reading only nets early enough, stands

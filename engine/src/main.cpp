@@ -354,6 +354,11 @@ int run_patch(const Arguments& arguments) {
         Circuit check(trial, logic.clock_sources);
       } catch (const InputError&) {
         culprits += " " + patch.name;
+        if (log_file.is_open()) {
+          ChangeList alone = changes;
+          alone.patches = {patch};
+          log_file << "patch " << patch.name << " closes a loop:\n" << format_change_list(alone);
+        }
         partial.patches.pop_back();
       }
     }

@@ -162,6 +162,7 @@ class Flow {
   int add_buffer(int signal, int64_t x, int64_t y);
   std::string master_for_load(int gate_class, const std::vector<Sink>& sinks, int64_t x, int64_t y) const;
   int relocate_tap(int signal, int64_t x, int64_t y);
+  std::set<std::string> moved_pins() const;
   int timing_cell(int patch, int input, const std::string& master, int64_t x, int64_t y, int gate_class = -1);
   double sink_cap(const Sink& sink, const std::string& corner) const;
   double wire_tree(int s, const Scene& scene, std::vector<double>& delay) const;
@@ -359,6 +360,17 @@ bool Flow::at_limit(const std::string& net) const {
   return false;
 }
 
+// Block pins that some patch takes off their net
+std::set<std::string> Flow::moved_pins() const {
+  std::set<std::string> moved;
+  for (const Signal& signal : signals_) {
+    if (signal.patch >= 0 && patches_[signal.patch].dropped) continue;
+    for (const Sink& sink : signal.sinks)
+      if (sink.cell < 0 && !sink.pin.empty()) moved.insert(sink.pin);
+  }
+  return moved;
+}
+
 // Nearest net of the same buffer tree (through buffers and inverters, up and
 // down, a few levels) that is not frozen and has room for one more load.
 std::string Flow::equivalent_net(const std::string& net, bool& inverted) const {
@@ -369,9 +381,15 @@ std::string Flow::equivalent_net(const std::string& net, bool& inverted) const {
   };
   int start = netlist_.find_net(net);
   if (start == no_id) return "";
+  // A stage whose input a patch moves no longer carries the tree's signal,
+  // and a net below it may even be driven by that patch.
+  std::set<std::string> moved = moved_pins();
   auto single_stage = [&](int instance) {
     const LibertyCell* cell = netlist_.instances[instance].cell;
-    return cell && (cell->kind == CellKind::buffer || cell->kind == CellKind::inverter);
+    if (!cell || (cell->kind != CellKind::buffer && cell->kind != CellKind::inverter)) return false;
+    for (int pin : netlist_.instances[instance].pins)
+      if (!netlist_.drives(pin) && moved.count(netlist_.pin_path(pin))) return false;
+    return true;
   };
   std::vector<Step> queue = {{start, false, 0}};
   std::set<int> seen = {start};
@@ -1558,9 +1576,15 @@ int Flow::relocate_tap(int signal, int64_t x, int64_t y) {
     }
     return best;
   };
+  // A stage whose input a patch moves no longer carries the tree's signal,
+  // and a net below it may even be driven by that patch.
+  std::set<std::string> moved = moved_pins();
   auto single_stage = [&](int instance) {
     const LibertyCell* cell = netlist_.instances[instance].cell;
-    return cell && (cell->kind == CellKind::buffer || cell->kind == CellKind::inverter);
+    if (!cell || (cell->kind != CellKind::buffer && cell->kind != CellKind::inverter)) return false;
+    for (int pin : netlist_.instances[instance].pins)
+      if (!netlist_.drives(pin) && moved.count(netlist_.pin_path(pin))) return false;
+    return true;
   };
   std::vector<Step> queue = {{start, false, 0}};
   std::set<int> seen = {start};
