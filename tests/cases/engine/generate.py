@@ -2219,6 +2219,124 @@ def case_tap_far_branch():
     return case
 
 
+# CASE 22: TAP ON A BUFFER TREE WHOSE FAR BRANCH A PATCH TAKES OVER
+MOVED_BITS = 8
+MOVED_FAR = 4
+MOVED_TOGGLES = 2
+
+
+def tap_moved_ports(design):
+    for name, direction, width in (("clk", "input", 0), ("en_in", "input", 0), ("mode_in", "input", 0),
+                                   ("go", "input", 0), ("d", "input", MOVED_BITS), ("e", "input", MOVED_FAR),
+                                   ("q", "output", MOVED_BITS), ("r", "output", MOVED_FAR),
+                                   ("k", "output", MOVED_TOGGLES), ("busy", "output", 0), ("arm", "output", 0)):
+        design.port(name, direction, width)
+
+
+def tap_moved_revised():
+    revised = Design("tap_moved")
+    tap_moved_ports(revised)
+    revised.add("en_q$_DFF_P_", "DFFHQNx1", {"CLK": "clk", "D": "en_in", "QN": "en_qn"})
+    revised.add("_600_", "INVx1", {"A": "en_qn", "Y": "_en_"})
+    revised.add("mode_q$_DFF_P_", "DFFHQNx1", {"CLK": "clk", "D": "mode_in", "QN": "mode_qn"})
+    revised.add("_601_", "INVx1", {"A": "mode_qn", "Y": "_mode_"})
+    revised.add("_602_", "AND2x2", {"A": "_mode_", "B": "_en_", "Y": "_en_mode_"})
+    for i in range(MOVED_BITS):
+        revised.add("_5%02d_" % i, "AND2x2", {"A": "d[%d]" % i, "B": "_en_mode_", "Y": "_n%02d_" % i})
+        revised.add("hold_q[%d]$_DFF_P_" % i, "DFFHQNx1", {"CLK": "clk", "D": "_n%02d_" % i, "QN": "hold_qn[%d]" % i})
+        revised.add("_7%02d_" % i, "INVx1", {"A": "hold_qn[%d]" % i, "Y": "q[%d]" % i})
+    for j in range(MOVED_FAR):
+        revised.add("_8%02d_" % j, "AND2x2", {"A": "e[%d]" % j, "B": "_en_", "Y": "_f%02d_" % j})
+        revised.add("far_q[%d]$_DFF_P_" % j, "DFFHQNx1", {"CLK": "clk", "D": "_f%02d_" % j, "QN": "far_qn[%d]" % j})
+        revised.add("_9%02d_" % j, "INVx1", {"A": "far_qn[%d]" % j, "Y": "r[%d]" % j})
+    for j in range(MOVED_TOGGLES):
+        revised.add("_63%d_" % j, "XNOR2x1", {"A": "k_qn[%d]" % j, "B": "_en_", "Y": "_kn%d_" % j})
+        revised.add("k_q[%d]$_DFF_P_" % j, "DFFHQNx1", {"CLK": "clk", "D": "_kn%d_" % j, "QN": "k_qn[%d]" % j})
+        revised.add("_64%d_" % j, "INVx1", {"A": "k_qn[%d]" % j, "Y": "k[%d]" % j})
+    revised.add("_610_", "AND2x2", {"A": "go", "B": "_en_", "Y": "_busy_next_"})
+    revised.add("busy_q$_DFF_P_", "DFFHQNx1", {"CLK": "clk", "D": "_busy_next_", "QN": "busy_qn"})
+    revised.add("_611_", "INVx1", {"A": "busy_qn", "Y": "busy"})
+    revised.add("_612_", "AND2x2", {"A": "go", "B": "_mode_", "Y": "_arm_next_"})
+    revised.add("arm_q$_DFF_P_", "DFFHQNx1", {"CLK": "clk", "D": "_arm_next_", "QN": "arm_qn"})
+    revised.add("_613_", "INVx1", {"A": "arm_qn", "Y": "arm"})
+    return revised
+
+
+def case_tap_moved_tree():
+    block = Design("tap_moved")
+    tap_moved_ports(block)
+    block.add("clkbuf_0_clk", "BUFx4", {"A": "clk", "Y": "clknet_0_clk"})
+    for leaf in range(2):
+        block.add("clkbuf_1_%d__f_clk" % leaf, "BUFx4", {"A": "clknet_0_clk", "Y": "clknet_1_%d__leaf_clk" % leaf})
+
+    # root of the enable tree, and mode beside it
+    root = ["en_q$_DFF_P_", "_en_inv_", "en_root_buf", "_50_", "busy_q$_DFF_P_", "_51_",
+            "mode_q$_DFF_P_", "_mode_inv_", "_52_", "arm_q$_DFF_P_", "_53_"]
+    block.add("en_q$_DFF_P_", "DFFHQNx1", {"CLK": "clknet_1_0__leaf_clk", "D": "en_in", "QN": "en_qn"})
+    block.add("_en_inv_", "INVx2", {"A": "en_qn", "Y": "en_l"})
+    block.add("en_root_buf", "BUFx4", {"A": "en_l", "Y": "en"})
+    block.add("_50_", "AND2x2", {"A": "en", "B": "go", "Y": "_busy_next_"})
+    block.add("busy_q$_DFF_P_", "DFFHQNx1", {"CLK": "clknet_1_0__leaf_clk", "D": "_busy_next_", "QN": "busy_qn"})
+    block.add("_51_", "INVx1", {"A": "busy_qn", "Y": "busy"})
+    block.add("mode_q$_DFF_P_", "DFFHQNx1", {"CLK": "clknet_1_0__leaf_clk", "D": "mode_in", "QN": "mode_qn"})
+    block.add("_mode_inv_", "INVx2", {"A": "mode_qn", "Y": "mode"})
+    block.add("_52_", "AND2x2", {"A": "mode", "B": "go", "Y": "_arm_next_"})
+    block.add("arm_q$_DFF_P_", "DFFHQNx1", {"CLK": "clknet_1_0__leaf_clk", "D": "_arm_next_", "QN": "arm_qn"})
+    block.add("_53_", "INVx1", {"A": "arm_qn", "Y": "arm"})
+
+    # leaf buffers beside the root, one with toggle bits that keep en and one
+    # whose long net en_leaf_far gates the bank at the far side
+    leaves = ["en_leaf_near_buf", "en_leaf_far_buf"]
+    block.add("en_leaf_near_buf", "BUFx2", {"A": "en", "Y": "en_leaf_near"})
+    block.add("en_leaf_far_buf", "BUFx4", {"A": "en", "Y": "en_leaf_far"})
+    for j in range(MOVED_TOGGLES):
+        block.add("_k%d_" % j, "XOR2x1", {"A": "en_leaf_near", "B": "k[%d]" % j, "Y": "_kn%d_" % j})
+        block.add("k_q[%d]$_DFF_P_" % j, "DFFHQNx1", {"CLK": "clknet_1_0__leaf_clk", "D": "_kn%d_" % j,
+                                                     "QN": "k_qn[%d]" % j})
+        block.add("_kq%d_" % j, "INVx1", {"A": "k_qn[%d]" % j, "Y": "k[%d]" % j})
+        leaves += ["_k%d_" % j, "k_q[%d]$_DFF_P_" % j, "_kq%d_" % j]
+
+    # far side: the bank on en_leaf_far, and far registers gated by go
+    bank = []
+    for i in range(MOVED_BITS):
+        block.add("_2%02d_" % i, "AND2x2", {"A": "en_leaf_far", "B": "d[%d]" % i, "Y": "_n%02d_" % i})
+        block.add("hold_q[%d]$_DFF_P_" % i, "DFFHQNx1", {"CLK": "clknet_1_1__leaf_clk", "D": "_n%02d_" % i,
+                                                        "QN": "hold_qn[%d]" % i})
+        block.add("_4%02d_" % i, "INVx1", {"A": "hold_qn[%d]" % i, "Y": "q[%d]" % i})
+        bank += ["_2%02d_" % i, "hold_q[%d]$_DFF_P_" % i, "_4%02d_" % i]
+    far = []
+    for j in range(MOVED_FAR):
+        block.add("_3%02d_" % j, "AND2x2", {"A": "go", "B": "e[%d]" % j, "Y": "_f%02d_" % j})
+        block.add("far_q[%d]$_DFF_P_" % j, "DFFHQNx1", {"CLK": "clknet_1_1__leaf_clk", "D": "_f%02d_" % j,
+                                                       "QN": "far_qn[%d]" % j})
+        block.add("_6%02d_" % j, "INVx1", {"A": "far_qn[%d]" % j, "Y": "r[%d]" % j})
+        far += ["_3%02d_" % j, "far_q[%d]$_DFF_P_" % j, "_6%02d_" % j]
+    groups = [spare_group(block, prefix, "clknet_1_%d__leaf_clk" % index, SPARE_KINDS)
+              for index, prefix in enumerate(("spare_0", "spare_1"))]
+
+    # root and leaf buffers in the lower left corner, bank and far registers
+    # in the upper right
+    floor = Floor(rows=80, sites=500)
+    floor.pack(block, ["clkbuf_0_clk", "clkbuf_1_0__f_clk"] + root, 0, 3, last_site=120)
+    floor.pack(block, [groups[0][0]] + groups[0][1], 5, 6, last_site=120)
+    floor.pack(block, leaves, 8, 9, last_site=120)
+    floor.pack(block, far, 66, 68, first_site=380)
+    floor.pack(block, ["clkbuf_1_1__f_clk"] + bank, 70, 77, first_site=380)
+    floor.pack(block, [groups[1][0]] + groups[1][1], 61, 62, first_site=380)
+    case = Case("tap_moved_tree", block, floor)
+    case.spares = {s for _, spares in groups for s in spares}
+    case.clock_ports = ["clk"]
+
+    # Room for a buffer at the root and for a gate beside it, and not for the
+    # far registers' pins on the long wire.
+    case.cap_room = {"en": 3.0}
+
+    # revision: the bank takes en AND mode, and the far registers take en in
+    # place of go
+    case.revised["revised.v"] = tap_moved_revised()
+    return case
+
+
 # CASE 15: NETLIST PAIRS FOR THE COMPARE COMMAND
 class NetlistCase:
     def __init__(self, name):
@@ -2302,6 +2420,7 @@ CASES = {
     "retime_shared_reader": case_retime_shared_reader,
     "far_single_sink": case_far_single_sink,
     "tap_far_branch": case_tap_far_branch,
+    "tap_moved_tree": case_tap_moved_tree,
 }
 
 
