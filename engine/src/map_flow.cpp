@@ -489,9 +489,10 @@ void Flow::build_patch(PatchWork& work) {
   };
 
   // INPUTS
-  // An input on a frozen net, or on a net already at its fanout or
-  // capacitance limit, is read from another net of its buffer tree instead,
-  // in either phase; the cover absorbs a phase change.
+  // An input on a frozen net, on a net already at its fanout or capacitance
+  // limit, or on a port's own net, is read from another net of its buffer
+  // tree instead, in either phase; the cover absorbs a phase change. A port
+  // keeps its buffer between it and any logic.
   std::vector<PatchInput> inputs = patch.inputs;
   size_t input_count = inputs.size();
   std::vector<bool> available(input_count, true);
@@ -499,13 +500,16 @@ void Flow::build_patch(PatchWork& work) {
   std::vector<int> register_of_input(input_count, -1);
   for (size_t r = 0; r < patch.registers.size(); ++r)
     if (patch.registers[r].q_input < input_count) register_of_input[patch.registers[r].q_input] = int(r);
+  std::set<int> port_nets;
+  for (const NetlistPort& port : netlist_.ports)
+    if (port.net != no_id) port_nets.insert(port.net);
   for (size_t i = 0; i < input_count; ++i) {
     if (register_of_input[i] >= 0) continue;
     const std::string net = inputs[i].net;
     std::string why = refuse_net(net);
     if (netlist_.find_net(net) == no_id) {
       why = "input net " + net + " is not in the block";
-    } else if (!why.empty() || at_limit(net)) {
+    } else if (!why.empty() || at_limit(net) || port_nets.count(netlist_.find_net(net))) {
       bool inverted = false;
       std::string other = equivalent_net(net, inverted);
       if (!other.empty()) {
