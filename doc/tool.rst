@@ -107,6 +107,8 @@ Patch and mapping rules
   load is made dead and returned to the pool.
 - The start's buffers, inverter pairs and hold chains belong to the sink that
   they feed, so a patch attaches at the input of such a chain.
+- Every port keeps its buffer between it and any logic. A patch input on a
+  port's own net is read from another net of the port buffer's tree.
 - Clock and dont-touch nets are never cut, tapped or loaded. A new register is
   placed only on a spare flop that already sits on its domain's clock and
   reset nets, and is otherwise reported as unmapped.
@@ -163,7 +165,7 @@ lost 0.45 fF of coupling to a clock net, its launch clock arrived 0.1 ps
 earlier, and the func-mode hold WNS at TT failed a noise band of 0.0 ps.
 Keeping tapped nets' wiring (routing only a branch) and keeping patch wiring
 out of the extractor's reach of clock wires was built and measured (commits
-dcf553e to 1870e35, runs/fft-drop1/README.md). On the reduced FFT it cut the
+dcf553e to 1870e35, runs/fft-drop1/third-pass.md). On the reduced FFT it cut the
 clock nets whose capacitance changed from 10 to 4, but not to none, and at
 full size the same change list that routes as above left a violation that no
 release cleared, so it was taken out again.

@@ -2337,6 +2337,77 @@ def case_tap_moved_tree():
     return case
 
 
+# CASE 23: PATCH INPUTS ON PORT NETS
+def port_buffer_ports(design):
+    for name in ("clk", "a", "b", "cfg_in", "c"):
+        design.port(name, "input")
+    for name in ("flag_out", "w", "y", "z"):
+        design.port(name, "output")
+
+
+def port_buffer_revised():
+    revised = Design("port_buffer")
+    port_buffer_ports(revised)
+    revised.add("_40_", "XOR2x1", {"A": "a", "B": "b", "Y": "_flag_next_"})
+    revised.add("flag_q$_DFF_P_", "DFFHQNx1", {"CLK": "clk", "D": "_flag_next_", "QN": "flag_qn"})
+    revised.add("_41_", "INVx1", {"A": "flag_qn", "Y": "flag_out"})
+    revised.add("cfg_q$_DFF_P_", "DFFHQNx1", {"CLK": "clk", "D": "cfg_in", "QN": "cfg_qn"})
+    revised.add("_42_", "INVx1", {"A": "cfg_qn", "Y": "_cfg_"})
+    revised.add("_43_", "AND2x2", {"A": "flag_out", "B": "c", "Y": "_w_next_"})
+    revised.add("w_q$_DFF_P_", "DFFHQNx1", {"CLK": "clk", "D": "_w_next_", "QN": "w_qn"})
+    revised.add("_44_", "INVx1", {"A": "w_qn", "Y": "w"})
+    revised.add("_45_", "OR2x2", {"A": "a", "B": "c", "Y": "_y_or_"})
+    revised.add("_46_", "AND2x2", {"A": "_y_or_", "B": "_cfg_", "Y": "_y_next_"})
+    revised.add("y_q$_DFF_P_", "DFFHQNx1", {"CLK": "clk", "D": "_y_next_", "QN": "y_qn"})
+    revised.add("_47_", "INVx1", {"A": "y_qn", "Y": "y"})
+    revised.add("_48_", "NAND2x1", {"A": "cfg_in", "B": "c", "Y": "_z_next_"})
+    revised.add("z_q$_DFF_P_", "DFFHQNx1", {"CLK": "clk", "D": "_z_next_", "QN": "z_qn"})
+    revised.add("_49_", "INVx1", {"A": "z_qn", "Y": "z"})
+    return revised
+
+
+def case_port_buffer():
+    block = Design("port_buffer")
+    port_buffer_ports(block)
+    block.add("clkbuf_0_clk", "BUFx4", {"A": "clk", "Y": "clknet_0_clk"})
+
+    # every port meets logic through its own buffer
+    block.add("input1", "BUFx2", {"A": "a", "Y": "net1"})
+    block.add("input2", "BUFx2", {"A": "b", "Y": "net2"})
+    block.add("input3", "BUFx2", {"A": "cfg_in", "Y": "cfg_in_buf"})
+    block.add("input4", "BUFx2", {"A": "c", "Y": "net4"})
+    block.add("_20_", "XOR2x1", {"A": "net1", "B": "net2", "Y": "_flag_next_"})
+    block.add("flag_q$_DFF_P_", "DFFHQNx1", {"CLK": "clknet_0_clk", "D": "_flag_next_", "QN": "flag_qn"})
+    block.add("_21_", "INVx1", {"A": "flag_qn", "Y": "flag"})
+    block.add("output5", "BUFx2", {"A": "flag", "Y": "flag_out"})
+    block.add("_22_", "AND2x2", {"A": "net2", "B": "net4", "Y": "_w_next_"})
+    block.add("w_q$_DFF_P_", "DFFHQNx1", {"CLK": "clknet_0_clk", "D": "_w_next_", "QN": "w_qn"})
+    block.add("_23_", "INVx1", {"A": "w_qn", "Y": "net6"})
+    block.add("output6", "BUFx2", {"A": "net6", "Y": "w"})
+    block.add("_24_", "OR2x2", {"A": "net1", "B": "net4", "Y": "_y_next_"})
+    block.add("y_q$_DFF_P_", "DFFHQNx1", {"CLK": "clknet_0_clk", "D": "_y_next_", "QN": "y_qn"})
+    block.add("_25_", "INVx1", {"A": "y_qn", "Y": "net7"})
+    block.add("output7", "BUFx2", {"A": "net7", "Y": "y"})
+    block.add("_26_", "NAND2x1", {"A": "cfg_in_buf", "B": "net4", "Y": "_z_next_"})
+    block.add("z_q$_DFF_P_", "DFFHQNx1", {"CLK": "clknet_0_clk", "D": "_z_next_", "QN": "z_qn"})
+    block.add("_27_", "INVx1", {"A": "z_qn", "Y": "net8"})
+    block.add("output8", "BUFx2", {"A": "net8", "Y": "z"})
+    tie, spares = spare_group(block, "spare_0", "clknet_0_clk", SPARE_KINDS)
+
+    floor = Floor(rows=10, sites=64)
+    logic = [i for i in block.cells if not i.startswith("spare_0")]
+    floor.pack(block, logic, 0, 5)
+    floor.pack(block, [tie] + spares, 7, 9)
+    case = Case("port_buffer", block, floor)
+    case.spares = set(spares)
+    case.clock_ports = ["clk"]
+
+    # revision: a new register cfg_q holds cfg_in and gates y, and w takes the
+    # value at flag_out in place of b
+    case.revised["revised.v"] = port_buffer_revised()
+    return case
+
+
 # CASE 15: NETLIST PAIRS FOR THE COMPARE COMMAND
 class NetlistCase:
     def __init__(self, name):
@@ -2421,6 +2492,7 @@ CASES = {
     "far_single_sink": case_far_single_sink,
     "tap_far_branch": case_tap_far_branch,
     "tap_moved_tree": case_tap_moved_tree,
+    "port_buffer": case_port_buffer,
 }
 
 

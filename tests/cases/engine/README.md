@@ -36,6 +36,7 @@ the header template carries the checksum of `netlist.v`.
 | `far_single_sink` | a 124 by 11 um strip with an SDC transition limit of 70 ps, `src_q` and the only spare group at the left end, and `t_q` toggling on `c_q` at the right end, 115 um from the spare flop | `t_q` toggles on `s_q`, a new register that holds `src` one cycle later | `s_q` on the spare flop, buffers on its path to `_23_/B`, and every sink of the nets that the list creates or loads within the limit by the estimate of `far_sinks`. The same check fails with `_23_/B` straight on the flop's output |
 | `tap_far_branch` | the same strip and limit, with `mode_l` (an INVx2) and its buffered copy `mode` in the left corner, and a four-bit bank gated by `en` and two toggle bits on `en` at the right end, 111 um away | the bank is gated by `mode`, and the toggle bits keep `en` | the bank pins reach the tree of `mode` through a buffer, and every sink of the nets that the list creates or loads, the tapped net included, is within the limit. The same check fails with the bank pins straight on the tapped net |
 | `tap_moved_tree` | enable `en` from a register and root buffer in the lower left corner, and two leaf buffers beside it. `en_leaf_near` drives two toggle bits, and the long net `en_leaf_far` gates an 8-bit bank in the upper right. Four far registers next to the bank are gated by `go`, and `en` has 3 fF of room under its capacitance limit | the bank takes `d AND en AND mode`, and the far registers take `e AND en` in place of `e AND go` | the input of `en_leaf_far_buf` moves onto a new gate, no bank cell is touched, and neither the far registers' logic nor any cell the list takes reads `en_leaf_far`. The patched block has no combinational loop and equals the revision. The same checks fail with the far gates or the new gate on `en_leaf_far` |
+| `port_buffer` | every port behind its own buffer, with input port `cfg_in` reaching logic only through `input3` (a BUFx2 driving `cfg_in_buf`) and output port `flag_out` driven only by `output5` | a new register `cfg_q` holds `cfg_in` and gates `y_q`, and `w_q` takes the value at `flag_out` in place of `b` | targets `cfg_q` new, `w_q` and `y_q` changed, and the patched block equal to the revision. No cell that the list takes or adds reads a port net, no port net gets a new load, and the values of `cfg_in` and `flag_out` are read from `cfg_in_buf` and from the net in front of `output5`, in either phase. The same checks fail with the list's pins on `cfg_in_buf` moved onto `cfg_in`, and `accept_port_buffer FILE` judges a hand-edited list the same way |
 
 The refused revisions of `base` are `revised_syntax.v`, `revised_cell.v`
 (a cell of another threshold voltage), `revised_retime.v`, `revised_fsm.v`
