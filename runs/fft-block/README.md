@@ -8,17 +8,11 @@ in the io mode and hold is repaired in both. `make fft-block` builds it
 band. `flow/scripts/fft_flow.sh results full` prints the folder that holds
 `6_final.odb`, `6_final.sdc` and `6_final.spef`.
 
-The start is the build folder `fft-full-d9f0afadf2da`, made from the flow
-files of commit 23a29ca (later commits change only the reduced size's files
-and the scripts around the flow, so they keep this folder). It first took 83
-minutes on 6 threads of a shared machine, 40 of them in detailed routing.
-After the machine was replaced, `make fft-full` on commit 2e0dfb6 rebuilt the
-same folder name in 45 minutes on a quiet machine (`stages.md` holds that
-run). signoff's WNS, TNS and failing endpoints of every corner and mode
-(`timing.md`), the spare count, the route's violation count and the placement
-picture came out identical to the first build's. The first
-build's 6_final.odb was not kept, so whether the two are equal byte for byte
-is not known. The rebuilt one has SHA-256 84c9d74afef6a033... .
+The start is the build folder `fft-full-3ee60e8995df`, made from the flow
+files of commit c5ed8b6 (`CORE_UTILIZATION` 60, core clock 1450 ps). It took
+53 minutes on 7 threads, beside a second full-size flow run, 25 of them in
+detailed routing (`stages.md`). Its 6_final.odb has SHA-256
+f4293f79c2f065f0... .
 
 ![placement, spares in green](placement.png)
 
@@ -27,20 +21,20 @@ is not known. The rebuilt one has SHA-256 84c9d74afef6a033... .
 | item | value |
 |---|---|
 | cells after synthesis | 43,410 (4,478 registers) |
-| placed cells, without fill, decap and taps | 51,796 |
+| placed cells, without fill, decap and taps | 52,444 |
 | SRAMs | 12 fakeram7_256x32, 4,213 um2 |
-| spares (`eco_spare` = 1) | 904, of which 64 flops (1.92%) |
-| core area | 18,043 um2 |
-| utilisation (cells, taps and SRAMs over the core) | 59.7% |
+| spares (`eco_spare` = 1) | 916, of which 61 flops (1.91%) |
+| core area | 16,538 um2 |
+| utilisation (cells, taps and SRAMs over the core) | 65.5% |
 | clk_core / clk_io | 1450 ps / 2230 ps |
-| clock skew / port skew (signoff) | 52 ps / 34 ps |
+| clock skew / port skew (signoff) | 52 ps / 38 ps |
 | detailed route violations | 0 |
 
 signoff 1.6d, each group in its own `--out`, on `6_final.odb`:
 
 | group | checks | result |
 |---|---|---|
-| timing | parasitics, slack, corners, clocks, electrical, sdc, constrained, exceptions | all pass but slack: one endpoint misses setup by 0.5 ps (func, SS) |
+| timing | parasitics, slack, corners, clocks, electrical, sdc, constrained, exceptions | all pass |
 | layout | placement, macros, grid, routing | pass; antenna N/A (the kit has no rules) |
 | logic | size, equiv, structure, crossings | pass |
 
@@ -48,19 +42,32 @@ WNS, TNS and failing endpoints from signoff's own extraction (`timing.md`):
 
 | mode | corner | setup WNS (ns) | setup TNS (ns) | failing setup | hold WNS (ns) | hold TNS (ns) | failing hold |
 |---|---|---|---|---|---|---|---|
-| func | FF | 0.3202 | 0.0000 | 0 | 0.0151 | 0.0000 | 0 |
-| func | SS | -0.0005 | -0.0005 | 1 | 0.0481 | 0.0000 | 0 |
-| func | TT | 0.2598 | 0.0000 | 0 | 0.0311 | 0.0000 | 0 |
-| io | FF | 0.3441 | 0.0000 | 0 | 0.0005 | 0.0000 | 0 |
-| io | SS | 0.1625 | 0.0000 | 0 | 0.0453 | 0.0000 | 0 |
-| io | TT | 0.2834 | 0.0000 | 0 | 0.0179 | 0.0000 | 0 |
+| func | FF | 0.3050 | 0.0000 | 0 | 0.0134 | 0.0000 | 0 |
+| func | SS | 0.0029 | 0.0000 | 0 | 0.0480 | 0.0000 | 0 |
+| func | TT | 0.2435 | 0.0000 | 0 | 0.0311 | 0.0000 | 0 |
+| io | FF | 0.3310 | 0.0000 | 0 | 0.0079 | 0.0000 | 0 |
+| io | SS | 0.1475 | 0.0000 | 0 | 0.0480 | 0.0000 | 0 |
+| io | TT | 0.2660 | 0.0000 | 0 | 0.0303 | 0.0000 | 0 |
 
-The failing endpoint is `u_core.g_stage[1].g_twiddle.u_twiddle.acc_im[31]`,
-0.5 ps short. It stands in `signoff/pending`. Run time and peak memory of each
-stage are in `stages.md`, the spare count by cell in `spares.txt` and signoff's
-summaries in `signoff-*.txt`. The property survives to `6_final.odb`, and the
-spare check (`flow/scripts/fft_spares.tcl`) passes on it and fails on the
-database from before the spares were added.
+Run time and peak memory of each stage are in `stages.md`, the spare count by
+cell in `spares.txt` and signoff's summaries in `signoff-*.txt`.
+
+## Previous start
+
+The first start, `fft-full-d9f0afadf2da` (`CORE_UTILIZATION` 55, commit
+23a29ca), came out at 59.7% on an 18,043 um2 core, and one endpoint
+(`u_core.g_stage[1].g_twiddle.u_twiddle.acc_im[31]`) missed setup by 0.5 ps at
+SS in the func mode. Its drop records (runs/fft-drop1, first to fourth pass)
+were made on it. Two runs at `CORE_UTILIZATION` 60 were made side by side:
+
+| core clock / io clock (ps) | utilisation | setup WNS at SS, func (ps) | hold WNS (ps) | result |
+|---|---|---|---|---|
+| 1450 / 2230 | 65.5% | +2.9 | +7.9 | signoff timing passes; the start |
+| 1470 / 2262 | 65% | -4.7 | +4.2 | setup fails at the longer period; not kept |
+
+The longer period came out worse. Synthesis maps for 80% of the period, so
+the two runs placed different netlists; we did not trace the difference
+further.
 
 ## Noise band
 
@@ -74,27 +81,31 @@ extracted and timed by signoff in a fresh run, as the start is, and
 
 | rerun | nets rerouted | run time (min) | peak memory (GB) | route violations |
 |---|---|---|---|---|
-| all | 50,461 of 50,461 | 27 (44) | 15.6 (14.7) | 0 |
-| sample, seed 1 | 300 | 15 (20) | 15.6 (15.3) | 0 |
-| sample, seed 2 | 300 | 16 (15) | 15.7 (15.4) | 0 |
+| all | 51,096 of 51,096 | 30 | 14.2 | 0 |
+| sample, seed 1 | 300 | 14 | 15.3 | 0 |
+| sample, seed 2 | 300 | 14 | 15.2 | 0 |
 
-Figures in parentheses are from the rebuilt start, measured beside three
-full-size ECOs and CI. Its band (`band.tsv`) came out identical to the first
-one to the last digit.
+The reruns ran beside three full-size ECOs and CI. Two earlier attempts
+stopped: the first because `fft_noise.tcl` was edited while its last step
+was being read (OpenROAD reads a script as it runs it), the second when the
+kernel ended the first sample's route for memory, with three ECOs and the
+combined ECO routing beside it. Neither left a result, and the figures above
+are from the third attempt.
 
 | mode | corner | setup WNS band (ps) | setup TNS band (ps) | hold WNS band (ps) | hold TNS band (ps) |
 |---|---|---|---|---|---|
-| func | FF | 0.79 | 0 | 1.17 | 0 |
-| func | SS | 0.27 | 0.27 | 0.01 | 0 |
-| func | TT | 0.57 | 0 | 0 | 0 |
-| io | FF | 1.05 | 0 | 1.00 | 0.48 |
-| io | SS | 0.46 | 0 | 2.30 | 0 |
-| io | TT | 1.43 | 0 | 1.29 | 0 |
+| func | FF | 0.91 | 0 | 0.86 | 0 |
+| func | SS | 4.33 | 0 | 0.13 | 0 |
+| func | TT | 0.84 | 0 | 0.07 | 0 |
+| io | FF | 0.17 | 0 | 1.66 | 0 |
+| io | SS | 0.84 | 0 | 0.13 | 0 |
+| io | TT | 0.09 | 0 | 2.35 | 0 |
 
-The band is narrow, at most 2.3 ps, because every rerun routes the same
-guides. Both samples take the io mode's hold at FF, which the start meets by
-0.5 ps, below zero on one endpoint (-0.5 and -0.3 ps), so an ECO can see that
-endpoint fail without any edit near it.
+The band is narrow, at most 4.3 ps, because every rerun routes the same
+guides. No rerun made an endpoint fail, so every TNS band is zero.
+
+The previous start's band (at most 2.3 ps, with 0.0 ps on the func-mode hold
+WNS at TT) is in the git history of `band.tsv`.
 
 ## Clock limit
 
@@ -114,10 +125,13 @@ ending at `u_core.g_stage[*].g_twiddle.u_twiddle.acc_*`.
 | full | 1250 | Booth, ABC at 80% | after placement | -237 |
 | full | 1400 | Booth, ABC at 80% | global route / signoff | -36.7 / -37.0 (18 endpoints) |
 | full | 1450 | Booth, ABC at 80% | global route / signoff | -19.1 / -0.5 (1 endpoint) |
+| full, 65.5% | 1450 | Booth, ABC at 80% | signoff | +2.9 |
+| full, 65% | 1470 | Booth, ABC at 80% | signoff | -4.7 |
 
-clk_io is set at 1/0.65 of the core clock, since the block is specified with
+The plain full-size rows are at `CORE_UTILIZATION` 55 (about 60% after
+routing), the last two at 60. clk_io is set at 1/0.65 of the core clock, since the block is specified with
 clk_core at 58% to 72% of clk_io. In the io mode the core runs on clk_io, so
-that mode keeps over 160 ps of setup slack.
+that mode keeps over 140 ps of setup slack.
 
 ## Reduced block (CI)
 
