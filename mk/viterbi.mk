@@ -6,3 +6,5 @@ viterbi-full:
 
 viterbi-block: viterbi-full
 	flow/scripts/viterbi_block.sh
+	flow/scripts/viterbi_noise.sh
+	cp $$(flow/scripts/viterbi_flow.sh dir full)/noise/band.tsv runs/viterbi-block/band.tsv

@@ -1,4 +1,4 @@
-# FFT first drop at full size
+# FFT first drop at full size, fourth pass
 
 The ten changes of the first drop ran through `scripts/eco/block_eco` on the
 full FFT start `fft-full-d9f0afadf2da` (1450 ps core clock, flow files of
@@ -7,7 +7,7 @@ ECO synthesises the patched RTL with the block's settings, exports the start,
 runs the engine and apply (with the remap round when the first apply adds a
 failing endpoint or leaves one below the start's WNS), applies the final list
 once more in a fresh process for the replay bar, runs the baseline beside it,
-and is judged by signoff in its own process against the start. `summary.md`,
+and is judged by signoff in its own process against the start. `fourth-pass-summary.md`,
 written by `scripts/eco/drop_summary`, has every bar, every miss and the run
 times.
 
