@@ -63,14 +63,14 @@ Figures below name the run that made them. Runs are recorded in runs/.
 | noise band of the full start, three reroutes | measured: at most 4.3 ps (setup WNS, func mode, SS), every TNS band zero | runs/fft-block/README.md, runs/fft-block/band.tsv |
 | reduced FFT through the flow | signoff timing, layout and logic pass at 820 ps and 1260 ps | runs/fft-block/README.md (fft-reduced-18dca4502bcc) |
 | baseline counts of the FFT changes on the 65.5% start | counted and proved equal for nine (82 to 35,270 cells; delay_bank_swap 4,720 counted, its ECO still running). Key points come from Yosys's sequential equivalence check (`scripts/baseline/stock_keypoints`), and `eco_engine compare` proves the result. twiddle_enable_polarity's and fifo_almost_full's counts are their cones alone, since the legaliser found no legal sites for the copies | runs/fft-drop1/README.md, summary.md, runs/baseline-stock-check.md |
-| engine: readers, AIG, SAT, pairing with induction for merged, duplicated and inverted classes, net equivalence, patch (repeater-tree points), mapping (balanced remap of slow patches, timing cells sized for their load, patch nets split where the slew at their far sinks misses the limit, hold mended to the start's WNS), MCF routing, timing estimate, change list and report, `compare` for the baseline | built; 39 unit and acceptance tests pass, and phys_balance fails one check (a listed miss) | `make engine-test`, `make engine-balance-test` |
+| engine: readers, AIG, SAT, pairing with induction for merged, duplicated and inverted classes, net equivalence, patch (repeater-tree points), mapping (balanced remap of slow patches, timing cells sized for their load, patch nets split where the slew at their far sinks misses the limit and far loads given a trunk repeater, tap branches timed to their far loads, port inputs read through the port buffers, hold mended to the start's WNS), MCF routing, timing estimate, change list and report, `compare` for the baseline | built; 44 unit and acceptance tests pass, and phys_balance fails one check (a listed miss) | `make engine-test`, `make engine-balance-test` |
 | Tcl layer: export, apply (scratch-session routing with held wires as drawn, trimmed nets rerouted when their stub breaks a rule, checks around lost pins merged into few windows), run with the remap round applied to the start, clock-wire check, replay | built; 16 tests pass on the gcd test bed, 44 unit checks; the wiring checks around clock wires fail 7 of 22 (listed misses) | `make tcl-test`, `make tcl-unit`, `make tcl-keepout-test` |
 | judging: signoff configuration of a patched layout, comparison against the noise band, ideal-model excuse of endpoints, baseline script | built; 50 judge tests pass | `make judge-test`, runs/judge-bed.md, runs/judge-ideal.md |
 | two FFT changes end to end on the reduced block (twiddle_saturation, frame_valid_off_by_one) | every bar passes (62 of 62 each); patches of 17 and 5 cells against baselines of 59 and 61. The reduced flow rebuilds its start byte for byte (CI's 6_final.odb equals the local one), so its noise band, measured once (at most 3.2 ps), is committed under the start's checksum in tests/cases/fft/bands/ | CI rehearsals on clean clones of f663306 and 169618e, with the committed band |
 | the ten FFT changes end to end at full size | fifth pass, on the 65.5% start with the engine of 83d46ac: first_stage_halving, twiddle_enable_polarity, twiddle_saturation, channel_tag_order, reorder_address_swap and frame_valid_off_by_one pass every bar; fifo_almost_full misses one WNS by 0.2 ps against a band of 0.1 ps; round_half_even misses setup at three endpoints (-37.5 ps); conjugate_output misses setup on `out_im` (-139 ps) and leaves one bare port; delay_bank_swap was still running. Nine of ten meet the cell bar | runs/fft-drop1/README.md, summary.md (run from commit 83d46ac, 2026-12-22 20:44 to 00:20 UTC); the passes on the previous start in runs/fft-drop1/fourth-pass.md and earlier |
 | the ten changes as one ECO (`make fft-combined`) | the engine gives a change list (653 cells) on the 65.5% start; apply was stopped to free memory, so it has no judged result (known issue 21) | build/eco/fft-full/drop1_combined of a clone at ea157b7 (not committed) |
 | planted faults (engine, Tcl layer, FFT constraints) | all three caught (8 of 8 runner checks) | tests/faults/table.tsv, runs/faults.md |
-| CI | every step passes but the two listed misses (engine-balance, tcl-keepout), the two reduced ECOs included; 2,116 s of wall time beside three full-size ECOs, the combined ECO and the FFT noise band | `.ci/run` on a clean clone of commit ea157b7 with an empty HOME (later commits change only documents and records) |
+| CI | every step passes but the two listed misses (engine-balance, tcl-keepout), the two reduced ECOs included; 1,381 s of wall time beside one full-size ECO, and 2,116 s on ea157b7 beside three full-size ECOs, the combined ECO and the FFT noise band | `.ci/run` on clean clones of commits eda7edb and ea157b7 with an empty HOME (later commits change only documents and records) |
 
 ## Known issues
 
@@ -119,7 +119,8 @@ Missed targets and parts not built:
    ECO running, 1,634 s (834400a) and 2,077 s (6566078) with four or five
    beside it, and 2,039 s on 92420b9 beside three full-size ECOs, the noise
    band's reroutes and the Viterbi flow, and 2,116 s on ea157b7 beside three
-   full-size ECOs, the combined ECO and the FFT noise band. The reduced flow
+   full-size ECOs, the combined ECO and the FFT noise band, and 1,381 s on
+   eda7edb beside one. The reduced flow
    takes 658 to 1,176 s of it and the planted faults 408 to 1,000 s, so the
    twenty-minute aim holds only on a quiet machine.
 6. The Viterbi block is 11,822 cells by the specification's synthesis script
