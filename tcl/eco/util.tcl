@@ -158,30 +158,60 @@ proc master_kind { master } {
 # Runs commands in child processes, at most `jobs` at once, and fails with
 # the tail of the first log that ends in error.
 proc run_parallel { commands logs jobs } {
-  set pending [lmap command $commands log $logs { list $command $log }]
-  set running {}
-  set failures {}
-  while { [llength $pending] || [llength $running] } {
-    while { [llength $running] < $jobs && [llength $pending] } {
-      lassign [lindex $pending 0] command log
-      set pending [lrange $pending 1 end]
-      set channel [open "|$command 2>@1" r]
-      lappend running [list $channel $log]
-    }
-    lassign [lindex $running 0] channel log
-    set running [lrange $running 1 end]
-    set output [read $channel]
-    set status [catch { close $channel }]
-    write_text $log $output
-    if { $status } {
-      lappend failures $log
-    }
-  }
+  set failures [run_jobs $commands $logs $jobs]
   if { [llength $failures] } {
     set log [lindex $failures 0]
     set tail [lrange [split [read_text $log] \n] end-15 end]
     fail "a child step failed, see $log:\n[join $tail \n]"
   }
+}
+
+# Runs commands in child processes, at most `jobs` at once, and returns the
+# logs of those that ended in error, in the order given. A slot is refilled
+# as soon as any child ends, since children can differ in length tenfold.
+proc run_jobs { commands logs jobs } {
+  variable job_output
+  variable job_ended
+  set pending [lmap command $commands log $logs { list $command $log }]
+  set running 0
+  set job_ended {}
+  set failed [dict create]
+  while { [llength $pending] || $running } {
+    while { $running < $jobs && [llength $pending] } {
+      lassign [lindex $pending 0] command log
+      set pending [lrange $pending 1 end]
+      set channel [open "|$command 2>@1" r]
+      fconfigure $channel -blocking 0
+      set job_output($channel) ""
+      fileevent $channel readable [list eco::read_job $channel $log]
+      incr running
+    }
+    vwait eco::job_ended
+    foreach ended $job_ended {
+      lassign $ended log status
+      incr running -1
+      if { $status } {
+        dict set failed $log 1
+      }
+    }
+    set job_ended {}
+  }
+  return [lmap log $logs { expr {[dict exists $failed $log] ? $log : [continue]} }]
+}
+
+proc read_job { channel log } {
+  variable job_output
+  variable job_ended
+  append job_output($channel) [read $channel]
+  if { ![eof $channel] } {
+    return
+  }
+  # Only a blocking close waits for the child and reports its exit status.
+  fconfigure $channel -blocking 1
+  set status [catch { close $channel }]
+  write_text $log $job_output($channel)
+  unset job_output($channel)
+  lappend job_ended [list $log $status]
 }
 
 # Writes a script that loads this package, so a child openroad process can
