@@ -367,13 +367,13 @@ proc refill { new_cells } {
 }
 
 # ROUTING
-# Each round routes in a fresh scratch session. A pin without access or a
+# Each round routes in fresh scratch sessions. A pin without access or a
 # violation left by the router releases the signal nets around it for the
 # next round.
 #
 # spacing_nets names the patch nets that spacing records ask to keep twice
 # the minimum spacing from their neighbours. It is also written to
-# spacing_nets.txt beside patch_nets.txt for the router's children.
+# spacing_nets.txt beside patch_nets.txt.
 proc route_patch { staging patch_nets held trimmed spacing } {
   variable spacing_nets
   set work [file join $staging .route]
@@ -393,6 +393,7 @@ proc route_patch { staging patch_nets held trimmed spacing } {
   }
   write_text [file join $work patch_nets.txt] "[join [lsort $routable] \n]\n"
   write_text [file join $work spacing_nets.txt] "[join $spacing_nets \n]\n"
+  keep_apart $spacing_nets
   set dbu [[block] getDbUnitsPerMicron]
   lassign [route_rounds $work 1 $routable $held] spliced windows routed_now log_text
 
@@ -461,86 +462,6 @@ proc route_patch { staging patch_nets held trimmed spacing } {
     note "WARNING: the router's checker still finds [llength $remaining] violations on patch wires, see violations.txt"
   }
   return [lsort -unique $spliced]
-}
-
-# Routes the named nets against the current database and splices their new
-# wiring in: {spliced windows routed log}.
-proc route_rounds { work pass routable held } {
-  write_def [file join $work unrouted.$pass.def]
-  set dbu [[block] getDbUnitsPerMicron]
-  set release {}
-  set threads [info_get threads]
-  set rounds 3
-  for { set round 1 } { $round <= $rounds } { incr round } {
-    # Windows reach 10 um past the pins, room for the router's detours.
-    set windows [route_windows [lsort -unique [concat $routable $release]] [expr {10 * $dbu}]]
-    set routed_now [lsort -unique [concat {*}[lmap entry $windows { lindex $entry 1 }]]]
-    set jobs [expr {min([llength $windows], $threads)}]
-    set commands {}
-    set logs {}
-    set results {}
-    set index 0
-    foreach entry $windows {
-      lassign $entry window nets
-      incr index
-      set stem [file join $work route.$pass.$round.$index]
-      write_text $stem.nets "[join [lsort $nets] \n]\n"
-      set body "eco::read_block [list [info_get path]]\n"
-      append body "eco::route_scratch [list [file join $work unrouted.$pass.def]] [list $stem.nets]\
-        [list $window] [list $stem.wires] [list $stem.drc]"
-      lappend commands [child_command $stem.tcl $body [expr {max(1, $threads / $jobs)}]]
-      lappend logs $stem.log
-      lappend results $stem
-    }
-    note "routing [llength $windows] windows in round $round"
-    set status [catch { run_parallel $commands $logs $jobs } message]
-    set pins {}
-    set violations {}
-    foreach stem $results {
-      lappend pins {*}[access_failures $stem.log]
-      lappend violations {*}[drc_violations $stem.drc]
-    }
-    if { $status && $pins eq {} } {
-      fail "patch routing failed: $message"
-    }
-
-    # A violation releases the held signal nets that it names, or failing
-    # those the signal nets within half a micron. A pin without access
-    # releases the signal nets within half a micron of its cell.
-    set more {}
-    if { $status } {
-      set problem "no pin access at [join [lsort -unique $pins] {, }]"
-      set more [nets_near_boxes [pin_boxes $pins] $held [expr {$dbu / 2}]]
-    } elseif { $violations ne {} } {
-      set problem "[llength $violations] routing violations"
-      foreach violation $violations {
-        lassign $violation box nets layer
-        set named [releasable $nets $held $routed_now]
-        if { $named eq {} } {
-          set named [nets_near_boxes [list $box] $held [expr {$dbu / 2}]]
-        }
-        lappend more {*}$named
-      }
-    } else {
-      break
-    }
-    if { $round == $rounds } {
-      fail "patch routing still leaves $problem after $rounds rounds (see $work)"
-    }
-    set before [llength $release]
-    set release [lsort -unique [concat $release $more]]
-    note "round $round left $problem; releasing [expr {[llength $release] - $before}] more signal nets"
-    if { [llength $release] == $before } {
-      fail "patch routing leaves $problem, and no further signal net can be released"
-    }
-  }
-  set spliced {}
-  set log_text ""
-  foreach stem $results {
-    lappend spliced {*}[splice_wires $stem.wires]
-    append log_text [read_text $stem.log]
-  }
-  return [list $spliced $windows $routed_now $log_text]
 }
 
 # TRIMMING

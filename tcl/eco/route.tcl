@@ -10,6 +10,11 @@ namespace eval eco {
 #
 # Each iteration of the router sweeps the whole die, even for a few nets, so
 # the scratch design is cut down to a window around the nets that it routes.
+# Every patch net has its own window around its pins. Windows that overlap
+# are merged while the merged one stays small, and the rest are routed side
+# by side in separate children. Where two of them overlap, the spliced
+# layout is checked afterwards and a net that clashes with a net of the
+# other window is routed again in the next round.
 
 proc box_overlaps { box x0 y0 x1 y1 } {
   lassign $box bx0 by0 bx1 by1
@@ -63,7 +68,10 @@ proc hold_box { swire layer x0 y0 x1 y1 } {
   }
 }
 
-proc hold_other_nets { routed window } {
+# Nets outside `near` have no wiring within reach of the window, so they
+# lose their wires undrawn, which saves decoding some 50,000 wires in every
+# child.
+proc hold_other_nets { routed window near } {
   set block [block]
   set tech [[ord::get_db] getTech]
   set held 0
@@ -71,10 +79,15 @@ proc hold_other_nets { routed window } {
     if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
       continue
     }
-    if { [dict exists $routed [bare [$net getName]]] } {
+    set name [bare [$net getName]]
+    if { [dict exists $routed $name] || ![dict exists $near $name] } {
       set wire [$net getWire]
       if { $wire ne "NULL" } {
         odb::dbWire_destroy $wire
+      }
+      if { ![dict exists $routed $name] } {
+        $net setSpecial
+        incr held
       }
       continue
     }
@@ -200,18 +213,13 @@ proc find_via { name } {
 # Runs in the scratch child for one window. Writes the wiring of the routed
 # nets and the router's violations; a pin without access ends the child with
 # the pin named in its log.
-proc route_scratch { def_path routed_path window wires_path drc_path } {
+proc route_scratch { def_path routed_path near_path window wires_path drc_path } {
   foreach lef [info_get lef] {
     read_lef $lef
   }
   read_def $def_path
-  set routed [dict create]
-  foreach name [split [string trim [read_text $routed_path]] \n] {
-    if { $name ne "" } {
-      dict set routed $name 1
-    }
-  }
-  set held [hold_other_nets $routed $window]
+  set routed [names_in_file $routed_path]
+  set held [hold_other_nets $routed $window [names_in_file $near_path]]
   set removed [crop_to_window $routed $window]
   note "window [join $window { }]: holding $held nets, routing [dict size $routed],\
     $removed cells outside, [llength [[block] getObstructions]] obstructions"
@@ -230,13 +238,22 @@ proc route_scratch { def_path routed_path window wires_path drc_path } {
   dump_wires [dict keys $routed] $wires_path
 }
 
+proc names_in_file { path } {
+  set names [dict create]
+  foreach name [split [read_text $path] \n] {
+    if { $name ne "" } {
+      dict set names $name 1
+    }
+  }
+  return $names
+}
+
 # WINDOWS
-# Routed nets are grouped so that windows around their pins (grown by the
-# margin) never overlap: {window nets} for each group.
-proc route_windows { names margin } {
-  set block [block]
-  set die [$block getDieArea]
-  set groups {}
+# Each net's window reaches `margin` past its pins: {window nets} for each
+# window after merging.
+proc route_windows { names margin gap limit } {
+  set die [[block] getDieArea]
+  set entries {}
   foreach name [lsort $names] {
     set net [find_net $name]
     set xs {}
@@ -261,36 +278,315 @@ proc route_windows { names margin } {
       [expr {max([$die yMin], [tcl::mathfunc::min {*}$ys] - $margin)}] \
       [expr {min([$die xMax], [tcl::mathfunc::max {*}$xs] + $margin)}] \
       [expr {min([$die yMax], [tcl::mathfunc::max {*}$ys] + $margin)}]]
-    lappend groups [list $window [list $name]]
+    lappend entries [list $window [list $name]]
   }
+  return [merge_windows $entries $gap $limit]
+}
 
-  # Merge overlapping windows until none overlap.
-  set merged 1
-  while { $merged } {
-    set merged 0
+proc boxes_near { first second gap } {
+  lassign $first x0 y0 x1 y1
+  lassign $second u0 v0 u1 v1
+  return [expr {$x0 < $u1 + $gap && $u0 < $x1 + $gap && $y0 < $v1 + $gap && $v0 < $y1 + $gap}]
+}
+
+# Windows closer than `gap` merge while the merged window stays within
+# `limit` on each side. A patch that spans the die would otherwise chain its
+# windows into one of the whole die, whose router takes 10 GB. The result is
+# in order of decreasing area, so the longest children start first.
+proc merge_windows { entries gap limit } {
+  foreach index {3 2 1 0} {
+    set entries [lsort -integer -index [list 0 $index] $entries]
+  }
+  set changed 1
+  while { $changed } {
+    set changed 0
     set result {}
-    foreach group $groups {
-      lassign $group window nets
-      set placed 0
+    foreach entry $entries {
+      lassign $entry window nets
+      lassign $window x0 y0 x1 y1
+      set joined 0
       for { set index 0 } { $index < [llength $result] } { incr index } {
         lassign [lindex $result $index] other other_nets
-        if { [box_overlaps $other {*}$window] } {
-          lassign $other ox0 oy0 ox1 oy1
-          lassign $window x0 y0 x1 y1
-          lset result $index [list [list [expr {min($ox0, $x0)}] [expr {min($oy0, $y0)}] \
-            [expr {max($ox1, $x1)}] [expr {max($oy1, $y1)}]] [concat $other_nets $nets]]
-          set placed 1
-          set merged 1
-          break
+        if { ![boxes_near $window $other $gap] } {
+          continue
         }
+        lassign $other u0 v0 u1 v1
+        set merged [list [expr {min($x0, $u0)}] [expr {min($y0, $v0)}] \
+          [expr {max($x1, $u1)}] [expr {max($y1, $v1)}]]
+        lassign $merged m0 n0 m1 n1
+        if { $m1 - $m0 > $limit || $n1 - $n0 > $limit } {
+          continue
+        }
+        lset result $index [list $merged [lsort [concat $other_nets $nets]]]
+        set joined 1
+        set changed 1
+        break
       }
-      if { !$placed } {
-        lappend result $group
+      if { !$joined } {
+        lappend result $entry
       }
     }
-    set groups $result
+    set entries $result
   }
-  return $groups
+  set sized {}
+  foreach entry $entries {
+    lassign [lindex $entry 0] x0 y0 x1 y1
+    lappend sized [list [expr {wide($x1 - $x0) * ($y1 - $y0)}] $entry]
+  }
+  return [lmap item [lsort -integer -decreasing -index 0 [lsort -index 1 $sized]] { lindex $item 1 }]
+}
+
+# Box of every signal net's wiring as drawn: name -> {X0 Y0 X1 Y1}.
+proc wire_extents { names } {
+  set extents [dict create]
+  foreach name $names {
+    set net [find_net $name]
+    if { $net eq "NULL" } {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach shape [wire_geometry $net] {
+      if { [lindex $shape 0] eq "box" } {
+        lassign $shape kind layer x0 y0 x1 y1
+        lappend xs $x0 $x1
+        lappend ys $y0 $y1
+      } else {
+        lassign $shape kind via x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if { $xs ne {} } {
+      dict set extents $name [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+        [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+    }
+  }
+  return $extents
+}
+
+proc signal_net_names {} {
+  set names {}
+  foreach net [[block] getNets] {
+    if { ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
+      lappend names [bare [$net getName]]
+    }
+  }
+  return $names
+}
+
+# SPACING RULE
+# A net of a spacing record gets twice each routing layer's minimum spacing.
+# The rule is made in the patched database and reaches the scratch session
+# with its DEF, so the spliced wires name a rule that the result keeps and
+# signoff's checker holds the net to it. A later ECO finds the rule in its
+# start and holds the net's wires with halos like any net with a rule.
+proc keep_apart { names } {
+  if { $names eq {} } {
+    return
+  }
+  set block [block]
+  set rule [$block findNonDefaultRule eco_apart]
+  if { $rule eq "NULL" } {
+    set rule [odb::dbTechNonDefaultRule_create $block eco_apart]
+    foreach layer [[[ord::get_db] getTech] getLayers] {
+      if { [$layer getType] ne "ROUTING" } {
+        continue
+      }
+      set layer_rule [odb::dbTechLayerRule_create $rule $layer]
+      $layer_rule setWidth [$layer getWidth]
+      $layer_rule setSpacing [expr {2 * [$layer getSpacing]}]
+    }
+  }
+  foreach name $names {
+    [find_net $name] setNonDefaultRule $rule
+  }
+  note "routing [llength $names] nets with twice the minimum spacing (rule eco_apart)"
+}
+
+# ROUNDS
+# Routes the named nets against the current database and splices their new
+# wiring in: {spliced windows routed log}. A window whose router leaves a
+# violation or a pin without access keeps nothing, and its nets go to the
+# next round with the signal nets released around the fault; the windows
+# that came out clean are kept.
+proc route_rounds { work pass routable held } {
+  set dbu [[block] getDbUnitsPerMicron]
+  set threads [info_get threads]
+  # Windows reach 5 um past the pins, room for the router's detours, and
+  # merge up to 50 um on a side.
+  set margin [expr {5 * $dbu}]
+  set gap $dbu
+  set limit [expr {50 * $dbu}]
+  set extents [wire_extents [signal_net_names]]
+  set pending [lsort -unique $routable]
+  set release {}
+  set spliced {}
+  set routed_all {}
+  set windows_all {}
+  set log_text ""
+  set rounds 4
+  for { set round 1 } { $pending ne {} } { incr round } {
+    if { $round > $rounds } {
+      fail "patch routing still leaves $problem after $rounds rounds (see $work)"
+    }
+    foreach name $pending {
+      set wire [[find_net $name] getWire]
+      if { $wire ne "NULL" } {
+        odb::dbWire_destroy $wire
+      }
+      dict unset extents $name
+    }
+    set def_path [file join $work unrouted.$pass.$round.def]
+    write_def $def_path
+    set windows [route_windows $pending $margin $gap $limit]
+    set jobs [expr {min([llength $windows], $threads)}]
+    set commands {}
+    set logs {}
+    set index 0
+    foreach entry $windows {
+      lassign $entry window nets
+      incr index
+      set stem [file join $work route.$pass.$round.$index]
+      write_text $stem.nets "[join $nets \n]\n"
+      set near {}
+      dict for {name box} $extents {
+        if { [boxes_near $box $window $gap] } {
+          lappend near $name
+        }
+      }
+      write_text $stem.near "[join $near \n]\n"
+      set body "eco::read_block [list [info_get path]]\n"
+      append body "eco::route_scratch [list $def_path] [list $stem.nets] [list $stem.near]\
+        [list $window] [list $stem.wires] [list $stem.drc]"
+      lappend commands [child_command $stem.tcl $body [expr {max(1, $threads / $jobs)}]]
+      lappend logs $stem.log
+    }
+    set timer [clock milliseconds]
+    note "routing [llength $pending] nets in [llength $windows] windows in round $round"
+    set failed [run_jobs $commands $logs $jobs]
+
+    # A violation releases the held signal nets that it names, or failing
+    # those the signal nets within half a micron. A pin without access
+    # releases the signal nets within half a micron of its cell.
+    set problems {}
+    set more {}
+    set clean {}
+    set index 0
+    foreach entry $windows {
+      lassign $entry window nets
+      incr index
+      set stem [file join $work route.$pass.$round.$index]
+      append log_text "# [file tail $stem]\n[read_text $stem.log]"
+      set pins [access_failures $stem.log]
+      if { "$stem.log" in $failed } {
+        if { $pins eq {} } {
+          set tail [lrange [split [read_text $stem.log] \n] end-15 end]
+          fail "patch routing failed, see $stem.log:\n[join $tail \n]"
+        }
+        lappend problems "no pin access at [join $pins {, }]"
+        lappend more {*}[nets_near_boxes [pin_boxes $pins] $held [expr {$dbu / 2}]]
+        continue
+      }
+      set violations [drc_violations $stem.drc]
+      if { $violations ne {} } {
+        lappend problems "[llength $violations] routing violations"
+        foreach violation $violations {
+          lassign $violation box violation_nets layer
+          set named [releasable $violation_nets $held $pending]
+          if { $named eq {} } {
+            set named [nets_near_boxes [list $box] $held [expr {$dbu / 2}]]
+          }
+          lappend more {*}$named
+        }
+        continue
+      }
+      lappend clean $entry
+      lappend spliced {*}[splice_wires $stem.wires]
+      lappend windows_all $entry
+      lappend routed_all {*}$nets
+      foreach name $nets {
+        set box [lindex [wire_extents [list $name]] 1]
+        if { $box ne {} } {
+          dict set extents $name $box
+        }
+      }
+    }
+    note "round $round took [format %.0f [expr {([clock milliseconds] - $timer) / 1000.0}]] s,\
+      [llength $clean] of [llength $windows] windows clean"
+
+    # Clean windows that overlap were routed blind to each other.
+    set clashing [clashing_nets $clean $gap $work]
+    foreach name $clashing {
+      set wire [[find_net $name] getWire]
+      if { $wire ne "NULL" } {
+        odb::dbWire_destroy $wire
+      }
+    }
+    if { $clashing ne {} } {
+      lappend problems "[llength $clashing] nets clashing across windows"
+    }
+
+    set next $clashing
+    foreach entry $windows {
+      if { $entry ni $clean } {
+        lappend next {*}[lindex $entry 1]
+      }
+    }
+    set before [llength $release]
+    set release [lsort -unique [concat $release $more]]
+    set problem [join [lsort -unique $problems] {; }]
+    if { $next ne {} } {
+      note "round $round left $problem; releasing [expr {[llength $release] - $before}] more signal nets"
+      if { [llength $release] == $before && $clashing eq {} } {
+        fail "patch routing leaves $problem, and no further signal net can be released"
+      }
+    }
+    set pending [lsort -unique [concat $next [lrange $release $before end]]]
+  }
+  return [list [lsort -unique $spliced] $windows_all [lsort -unique $routed_all] $log_text]
+}
+
+# Checks the spliced layout where clean windows of one round overlap, and
+# returns the nets of a violation that two of those windows routed.
+proc clashing_nets { windows gap work } {
+  set areas {}
+  set owner [dict create]
+  for { set i 0 } { $i < [llength $windows] } { incr i } {
+    lassign [lindex $windows $i] first first_nets
+    foreach name $first_nets {
+      dict set owner $name $i
+    }
+    for { set j [expr {$i + 1}] } { $j < [llength $windows] } { incr j } {
+      lassign [lindex $windows $j] second second_nets
+      if { ![boxes_near $first $second $gap] } {
+        continue
+      }
+      lassign $first x0 y0 x1 y1
+      lassign $second u0 v0 u1 v1
+      lappend areas [list [list [expr {max($x0, $u0) - $gap}] [expr {max($y0, $v0) - $gap}] \
+        [expr {min($x1, $u1) + $gap}] [expr {min($y1, $v1) + $gap}]] [concat $first_nets $second_nets]]
+    }
+  }
+  if { $areas eq {} } {
+    return {}
+  }
+  set routed [lsort -unique [concat {*}[lmap area $areas { lindex $area 1 }]]]
+  set result {}
+  foreach violation [check_windows $areas $routed $work] {
+    set windows_named [dict create]
+    set named {}
+    foreach name [lindex $violation 1] {
+      if { [dict exists $owner $name] } {
+        dict set windows_named [dict get $owner $name] 1
+        lappend named $name
+      }
+    }
+    if { [dict size $windows_named] > 1 } {
+      lappend result {*}$named
+    }
+  }
+  return [lsort -unique $result]
 }
 
 # Violations of a router DRC report: {BOX NETS LAYER} each, the box in

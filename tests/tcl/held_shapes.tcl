@@ -33,7 +33,11 @@ foreach name [lsort $names] {
 if { $::env(ECO_HOLD) } {
   set wires [file rootname $::env(ECO_REPORT)].wires
   eco::dump_wires [dict keys $kept] $wires
-  set held [eco::hold_other_nets $kept $window]
+  set near [dict create]
+  foreach name $names {
+    dict set near $name 1
+  }
+  set held [eco::hold_other_nets $kept $window $near]
   eco::splice_wires $wires
   puts "holding $held nets, keeping [dict size $kept]"
 }

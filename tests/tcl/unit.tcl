@@ -309,6 +309,26 @@ foreach order [permutations $shared] {
 }
 check merge_order_shared_corner {[llength [lsort -unique $results]] == 1}
 
+# PATCH WINDOWS
+set small {{{0 0 100 100} {b}} {{50 50 150 150} {a}} {{400 0 500 100} {c}}}
+check windows_overlap {[eco::merge_windows $small 10 1000] eq {{{0 0 150 150} {a b}} {{400 0 500 100} {c}}}}
+check windows_within_gap {[llength [eco::merge_windows {{{0 0 100 100} a} {{199 0 299 100} b}} 100 1000]] == 1}
+check windows_past_gap {[llength [eco::merge_windows {{{0 0 100 100} a} {{200 0 300 100} b}} 100 1000]] == 2}
+
+# A net across the die keeps its own window, and the small ones that it
+# crosses stay out of it.
+set crossing {{{100 450 200 550} a} {{0 400 2000 600} long} {{1800 450 1900 550} b} {{150 500 250 600} c}}
+set windows [eco::merge_windows $crossing 10 1000]
+check windows_long_alone {[lindex $windows 0] eq {{0 400 2000 600} long}}
+check windows_small_merged {[lsort [lrange $windows 1 end]] eq {{{100 450 250 600} {a c}} {{1800 450 1900 550} b}}}
+
+# Windows of a chain merge until the limit, and the largest comes first.
+set chain_windows {{{0 0 100 100} a} {{90 0 190 100} b} {{180 0 280 100} c} {{270 0 370 100} d}}
+set windows [eco::merge_windows $chain_windows 0 300]
+check windows_chain_limit {[llength $windows] == 2 && [lindex $windows 0 1] eq {a b c}}
+set areas [lmap entry $windows { lassign [lindex $entry 0] x0 y0 x1 y1; expr {($x1 - $x0) * ($y1 - $y0)} }]
+check windows_largest_first {$areas eq [lsort -integer -decreasing $areas]}
+
 file delete -force $work
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0}]
