@@ -3,7 +3,7 @@
 # layer's tests on it.
 TCL_BED := $(BUILD)/tcl-bed
 
-.PHONY: tcl-unit tcl-bed tcl-test tcl-keepout-test
+.PHONY: tcl-unit tcl-bed tcl-test tcl-keepout-test tcl-spacing-test
 tcl-unit:
 	mkdir -p $(BUILD)/tcl-unit && cd $(BUILD)/tcl-unit && tclsh $(ROOT)/tests/tcl/unit.tcl
 
@@ -21,3 +21,7 @@ tcl-keepout-test: tcl-bed
 	ECO_TEST_WORK=$(BUILD)/tcl-keepout-test tests/tcl/run_keepout_tests $(TCL_BED)/block.cfg \
 	  tests/tcl/cases/gcd_buffer_pair.changes tests/tcl/cases/gcd_reclaim.changes \
 	  tests/tcl/cases/gcd_clock_side_tap.tap.changes
+
+tcl-spacing-test: tcl-bed
+	ECO_TEST_WORK=$(BUILD)/tcl-spacing-test tests/tcl/run_spacing_test $(TCL_BED)/block.cfg \
+	  tests/tcl/cases/gcd_spacing.changes tests/tcl/cases/gcd_spacing_plain.changes
