@@ -146,19 +146,51 @@ Patch and mapping rules
 Patch routing
 ~~~~~~~~~~~~~
 
-The patch is routed in a scratch session read from the patched DEF and cut
-down to a window around the patch pins. Every net that must stay is entered
-there as special wiring with its own shapes, so the detailed router can
-neither rip it up nor move it, and the new wiring is spliced back into the
-patched database afterwards.
+The patch is routed in scratch sessions read from the patched DEF, each cut
+down to a window around the nets that it routes. Every net that must stay is
+entered there as special wiring with its own shapes, so the detailed router
+can neither rip it up nor move it, and the new wiring is spliced back into
+the patched database afterwards.
 
 - A new net, and an existing net that gains pins, is routed whole.
 - A net that only loses pins keeps its wiring, less the via on each lost pin,
   and is routed whole when the check of the spliced layout finds a violation
   on the stub that is left.
-- A round that leaves router violations or a pin without access releases the
-  signal nets that the violations name, or those within half a micron, to the
-  next round, up to three rounds.
+- The nets that a violation left by the router names, or failing those the
+  window's nets within half a micron of it, go to the next round, and the
+  rest of the window keeps its new wiring. A window whose router stops on a
+  pin without access keeps nothing. The signal nets that the violations
+  name, or those within half a micron of the violation or of the pin's cell,
+  are released to be routed again in the next round, and at most three
+  rounds are run.
+
+Each net's window reaches 5 um past its pins, and windows closer than 1 um
+are merged. The detailed router visits every gcell of its die in the first
+two iterations, whatever the number of nets, and its memory grows with the
+nets that it routes, so a patch spread over the die must not become one
+window of the whole die. A merged window that is over 40 um on a side and
+holds more than 40 nets is therefore cut across its longer side at the
+median of its nets' centres. The nets on either side are planned again on
+their own, and the nets whose windows reach within 1 um of the cut are
+routed in a later stage, against the wiring that both sides spliced.
+Windows of one stage never come within 1 um of each other, so they are
+routed side by side (the block's threads shared among them) without
+clashing, and a net that spans the die keeps its own span without drawing
+the other nets into it.
+
+A net named by a ``spacing`` record is routed under the non-default rule
+``eco_apart``, which has each routing layer's own width and twice its
+minimum spacing. The rule is made in the patched database before the
+scratch DEF is written, so the router sees it on the net and the spliced
+wires name a rule that the result contains. The patched database keeps the
+rule and its assignment to the net, and no other net is given it. The
+router's checker, run afresh on the patched database as signoff's routing
+check runs it, then holds the net to the doubled spacing, except on the
+short tapered segments at the pins, which the router draws at the default
+rule. A later ECO on that database finds the
+rule on the net like any other, and when it does not route the net it holds
+the net's wires with halos of the extra spacing on the clock routing layers
+and above.
 
 A tapped net routed whole can move off a clock wire, and the clock's
 extracted capacitance and arrival move with it. On the full FFT a tapped net

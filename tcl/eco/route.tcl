@@ -10,11 +10,13 @@ namespace eval eco {
 #
 # Each iteration of the router sweeps the whole die, even for a few nets, so
 # the scratch design is cut down to a window around the nets that it routes.
-# Every patch net has its own window around its pins. Windows that overlap
-# are merged while the merged one stays small, and the rest are routed side
-# by side in separate children. Where two of them overlap, the spliced
-# layout is checked afterwards and a net that clashes with a net of the
-# other window is routed again in the next round.
+# Every patch net has its own window around its pins, and windows that
+# overlap are merged. A merged window that grows large with many nets is cut
+# in two across its longer side: the nets on either side are planned again
+# on their own, and the nets that cross the cut are routed after both sides,
+# with the sides' new wiring held. A net that spans the die therefore keeps
+# its own span without drawing every other net into that window. Windows
+# routed side by side never overlap, so their routers cannot clash.
 
 proc box_overlaps { box x0 y0 x1 y1 } {
   lassign $box bx0 by0 bx1 by1
@@ -249,9 +251,9 @@ proc names_in_file { path } {
 }
 
 # WINDOWS
-# Each net's window reaches `margin` past its pins: {window nets} for each
-# window after merging.
-proc route_windows { names margin gap limit } {
+# Each net's window reaches `margin` past its pins, clipped to the die:
+# {window {name}} for each net.
+proc net_windows { names margin } {
   set die [[block] getDieArea]
   set entries {}
   foreach name [lsort $names] {
@@ -280,7 +282,7 @@ proc route_windows { names margin gap limit } {
       [expr {min([$die yMax], [tcl::mathfunc::max {*}$ys] + $margin)}]]
     lappend entries [list $window [list $name]]
   }
-  return [merge_windows $entries $gap $limit]
+  return $entries
 }
 
 proc boxes_near { first second gap } {
@@ -289,11 +291,9 @@ proc boxes_near { first second gap } {
   return [expr {$x0 < $u1 + $gap && $u0 < $x1 + $gap && $y0 < $v1 + $gap && $v0 < $y1 + $gap}]
 }
 
-# Windows closer than `gap` merge while the merged window stays within
-# `limit` on each side. A patch that spans the die would otherwise chain its
-# windows into one of the whole die, whose router takes 10 GB. The result is
-# in order of decreasing area, so the longest children start first.
-proc merge_windows { entries gap limit } {
+# Windows closer than `gap` merge: {window nets} each, in order of
+# decreasing area, so that the longest children start first.
+proc merge_windows { entries gap } {
   foreach index {3 2 1 0} {
     set entries [lsort -integer -index [list 0 $index] $entries]
   }
@@ -311,13 +311,8 @@ proc merge_windows { entries gap limit } {
           continue
         }
         lassign $other u0 v0 u1 v1
-        set merged [list [expr {min($x0, $u0)}] [expr {min($y0, $v0)}] \
-          [expr {max($x1, $u1)}] [expr {max($y1, $v1)}]]
-        lassign $merged m0 n0 m1 n1
-        if { $m1 - $m0 > $limit || $n1 - $n0 > $limit } {
-          continue
-        }
-        lset result $index [list $merged [lsort [concat $other_nets $nets]]]
+        lset result $index [list [list [expr {min($x0, $u0)}] [expr {min($y0, $v0)}] \
+          [expr {max($x1, $u1)}] [expr {max($y1, $v1)}]] [lsort [concat $other_nets $nets]]]
         set joined 1
         set changed 1
         break
@@ -334,6 +329,67 @@ proc merge_windows { entries gap limit } {
     lappend sized [list [expr {wide($x1 - $x0) * ($y1 - $y0)}] $entry]
   }
   return [lmap item [lsort -integer -decreasing -index 0 [lsort -index 1 $sized]] { lindex $item 1 }]
+}
+
+# Plans the windows of the nets' own windows (`entries`, as net_windows
+# gives them) in stages: {stage stage ...}, each stage a list of
+# {window nets} that do not come within `gap` of each other. A merged window
+# over `limit` on a side that holds more than `most` nets is cut at the
+# median of its nets' centres, and the nets that cross the cut are left to a
+# later stage than both sides.
+proc plan_windows { entries gap limit most } {
+  set stages {}
+  foreach group [merge_windows $entries $gap] {
+    lassign $group window nets
+    set members [lmap entry $entries { expr {[lindex $entry 1 0] in $nets ? $entry : [continue]} }]
+    set stages [join_stages $stages [plan_group $members $window $gap $limit $most]]
+  }
+  return $stages
+}
+
+proc plan_group { members window gap limit most } {
+  lassign $window x0 y0 x1 y1
+  if { [llength $members] <= $most || ($x1 - $x0 <= $limit && $y1 - $y0 <= $limit) } {
+    return [list [list [list $window [lsort [concat {*}[lmap entry $members { lindex $entry 1 }]]]]]]
+  }
+
+  # Cut across the longer side, leaving `gap` clear on either side.
+  set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 0 : 1}]
+  set centres [lsort -integer [lmap entry $members {
+    expr {([lindex $entry 0 $axis] + [lindex $entry 0 [expr {$axis + 2}]]) / 2}
+  }]]
+  set cut [lindex $centres [expr {[llength $centres] / 2}]]
+  set low {}
+  set high {}
+  set crossing {}
+  foreach entry $members {
+    set from [lindex $entry 0 $axis]
+    set to [lindex $entry 0 [expr {$axis + 2}]]
+    if { $to <= $cut - $gap } {
+      lappend low $entry
+    } elseif { $from >= $cut + $gap } {
+      lappend high $entry
+    } else {
+      lappend crossing $entry
+    }
+  }
+  if { $low eq {} || $high eq {} } {
+    return [list [list [list $window [lsort [concat {*}[lmap entry $members { lindex $entry 1 }]]]]]]
+  }
+  set stages [join_stages [plan_windows $low $gap $limit $most] [plan_windows $high $gap $limit $most]]
+  if { $crossing ne {} } {
+    lappend stages [merge_windows $crossing $gap]
+  }
+  return $stages
+}
+
+# Stage i of both plans goes into stage i of the result.
+proc join_stages { first second } {
+  set result {}
+  for { set index 0 } { $index < max([llength $first], [llength $second]) } { incr index } {
+    lappend result [concat [lindex $first $index] [lindex $second $index]]
+  }
+  return $result
 }
 
 # Box of every signal net's wiring as drawn: name -> {X0 Y0 X1 Y1}.
@@ -406,18 +462,21 @@ proc keep_apart { names } {
 
 # ROUNDS
 # Routes the named nets against the current database and splices their new
-# wiring in: {spliced windows routed log}. A window whose router leaves a
-# violation or a pin without access keeps nothing, and its nets go to the
-# next round with the signal nets released around the fault; the windows
-# that came out clean are kept.
+# wiring in: {spliced windows routed log}. Stages run in turn, each against
+# the wiring that the stages before it spliced. The nets at a violation that
+# a router leaves go to the next round with the signal nets released around
+# it, and the rest of their window is kept. A window whose router stops on a
+# pin without access keeps nothing.
 proc route_rounds { work pass routable held } {
   set dbu [[block] getDbUnitsPerMicron]
   set threads [info_get threads]
-  # Windows reach 5 um past the pins, room for the router's detours, and
-  # merge up to 50 um on a side.
+  # Windows reach 5 um past the pins, room for the router's detours. A
+  # window over 40 um with more than 40 nets is cut, which holds a router
+  # near 2 GB a thread on the FFT.
   set margin [expr {5 * $dbu}]
   set gap $dbu
-  set limit [expr {50 * $dbu}]
+  set limit [expr {40 * $dbu}]
+  set most 40
   set extents [wire_extents [signal_net_names]]
   set pending [lsort -unique $routable]
   set release {}
@@ -425,7 +484,7 @@ proc route_rounds { work pass routable held } {
   set routed_all {}
   set windows_all {}
   set log_text ""
-  set rounds 4
+  set rounds 3
   for { set round 1 } { $pending ne {} } { incr round } {
     if { $round > $rounds } {
       fail "patch routing still leaves $problem after $rounds rounds (see $work)"
@@ -437,156 +496,118 @@ proc route_rounds { work pass routable held } {
       }
       dict unset extents $name
     }
-    set def_path [file join $work unrouted.$pass.$round.def]
-    write_def $def_path
-    set windows [route_windows $pending $margin $gap $limit]
-    set jobs [expr {min([llength $windows], $threads)}]
-    set commands {}
-    set logs {}
-    set index 0
-    foreach entry $windows {
-      lassign $entry window nets
-      incr index
-      set stem [file join $work route.$pass.$round.$index]
-      write_text $stem.nets "[join $nets \n]\n"
-      set near {}
-      dict for {name box} $extents {
-        if { [boxes_near $box $window $gap] } {
-          lappend near $name
-        }
-      }
-      write_text $stem.near "[join $near \n]\n"
-      set body "eco::read_block [list [info_get path]]\n"
-      append body "eco::route_scratch [list $def_path] [list $stem.nets] [list $stem.near]\
-        [list $window] [list $stem.wires] [list $stem.drc]"
-      lappend commands [child_command $stem.tcl $body [expr {max(1, $threads / $jobs)}]]
-      lappend logs $stem.log
-    }
-    set timer [clock milliseconds]
-    note "routing [llength $pending] nets in [llength $windows] windows in round $round"
-    set failed [run_jobs $commands $logs $jobs]
-
-    # A violation releases the held signal nets that it names, or failing
-    # those the signal nets within half a micron. A pin without access
-    # releases the signal nets within half a micron of its cell.
+    set stages [plan_windows [net_windows $pending $margin] $gap $limit $most]
+    note "routing [llength $pending] nets in round $round:\
+      [join [lmap stage $stages { llength $stage }] { + }] windows in [llength $stages] stages"
     set problems {}
     set more {}
-    set clean {}
-    set index 0
-    foreach entry $windows {
-      lassign $entry window nets
-      incr index
-      set stem [file join $work route.$pass.$round.$index]
-      append log_text "# [file tail $stem]\n[read_text $stem.log]"
-      set pins [access_failures $stem.log]
-      if { "$stem.log" in $failed } {
-        if { $pins eq {} } {
-          set tail [lrange [split [read_text $stem.log] \n] end-15 end]
-          fail "patch routing failed, see $stem.log:\n[join $tail \n]"
+    set next {}
+    set stage_index 0
+    foreach windows $stages {
+      incr stage_index
+      set timer [clock milliseconds]
+      set def_path [file join $work unrouted.$pass.$round.$stage_index.def]
+      write_def $def_path
+      set jobs [expr {min([llength $windows], $threads)}]
+      set commands {}
+      set logs {}
+      set stems {}
+      set index 0
+      foreach entry $windows {
+        lassign $entry window nets
+        incr index
+        set stem [file join $work route.$pass.$round.$stage_index.$index]
+        lappend stems $stem
+        write_text $stem.nets "[join $nets \n]\n"
+        set near {}
+        dict for {name box} $extents {
+          if { [boxes_near $box $window $gap] } {
+            lappend near $name
+          }
         }
-        lappend problems "no pin access at [join $pins {, }]"
-        lappend more {*}[nets_near_boxes [pin_boxes $pins] $held [expr {$dbu / 2}]]
-        continue
+        write_text $stem.near "[join $near \n]\n"
+        set body "eco::read_block [list [info_get path]]\n"
+        append body "eco::route_scratch [list $def_path] [list $stem.nets] [list $stem.near]\
+          [list $window] [list $stem.wires] [list $stem.drc]"
+        lappend commands [child_command $stem.tcl $body [expr {max(1, $threads / $jobs)}]]
+        lappend logs $stem.log
       }
-      set violations [drc_violations $stem.drc]
-      if { $violations ne {} } {
-        lappend problems "[llength $violations] routing violations"
+      set failed [run_jobs $commands $logs $jobs]
+
+      # A violation releases the held signal nets that it names, or failing
+      # those the signal nets within half a micron. A pin without access
+      # releases the signal nets within half a micron of its cell.
+      set clean 0
+      foreach entry $windows stem $stems {
+        lassign $entry window nets
+        append log_text "# [file tail $stem]\n[read_text $stem.log]"
+        set pins [access_failures $stem.log]
+        if { "$stem.log" in $failed } {
+          if { $pins eq {} } {
+            set tail [lrange [split [read_text $stem.log] \n] end-15 end]
+            fail "patch routing failed, see $stem.log:\n[join $tail \n]"
+          }
+          lappend problems "no pin access at [join $pins {, }]"
+          lappend more {*}[nets_near_boxes [pin_boxes $pins] $held [expr {$dbu / 2}]]
+          lappend next {*}$nets
+          continue
+        }
+        lappend spliced {*}[splice_wires $stem.wires]
+        lappend windows_all $entry
+        lappend routed_all {*}$nets
+
+        # Only the nets at a violation are routed again; the rest of the
+        # window keeps its new wiring.
+        set violations [drc_violations $stem.drc]
+        set redo {}
         foreach violation $violations {
           lassign $violation box violation_nets layer
+          set own [lmap name $violation_nets { expr {$name in $nets ? $name : [continue]} }]
+          if { $own eq {} } {
+            set own [nets_near_boxes [list $box] $held [expr {$dbu / 2}] {} $nets]
+          }
+          lappend redo {*}$own
           set named [releasable $violation_nets $held $pending]
           if { $named eq {} } {
             set named [nets_near_boxes [list $box] $held [expr {$dbu / 2}]]
           }
           lappend more {*}$named
         }
-        continue
-      }
-      lappend clean $entry
-      lappend spliced {*}[splice_wires $stem.wires]
-      lappend windows_all $entry
-      lappend routed_all {*}$nets
-      foreach name $nets {
-        set box [lindex [wire_extents [list $name]] 1]
-        if { $box ne {} } {
+        if { $violations ne {} } {
+          lappend problems "[llength $violations] routing violations"
+          if { $redo eq {} } {
+            set redo $nets
+          }
+          foreach name [lsort -unique $redo] {
+            set wire [[find_net $name] getWire]
+            if { $wire ne "NULL" } {
+              odb::dbWire_destroy $wire
+            }
+            lappend next $name
+          }
+        } else {
+          incr clean
+        }
+        dict for {name box} [wire_extents $nets] {
           dict set extents $name $box
         }
       }
-    }
-    note "round $round took [format %.0f [expr {([clock milliseconds] - $timer) / 1000.0}]] s,\
-      [llength $clean] of [llength $windows] windows clean"
-
-    # Clean windows that overlap were routed blind to each other.
-    set clashing [clashing_nets $clean $gap $work]
-    foreach name $clashing {
-      set wire [[find_net $name] getWire]
-      if { $wire ne "NULL" } {
-        odb::dbWire_destroy $wire
-      }
-    }
-    if { $clashing ne {} } {
-      lappend problems "[llength $clashing] nets clashing across windows"
+      note "round $round stage $stage_index: $clean of [llength $windows] windows clean\
+        [elapsed $timer]"
     }
 
-    set next $clashing
-    foreach entry $windows {
-      if { $entry ni $clean } {
-        lappend next {*}[lindex $entry 1]
-      }
-    }
     set before [llength $release]
     set release [lsort -unique [concat $release $more]]
     set problem [join [lsort -unique $problems] {; }]
     if { $next ne {} } {
       note "round $round left $problem; releasing [expr {[llength $release] - $before}] more signal nets"
-      if { [llength $release] == $before && $clashing eq {} } {
+      if { [llength $release] == $before } {
         fail "patch routing leaves $problem, and no further signal net can be released"
       }
     }
     set pending [lsort -unique [concat $next [lrange $release $before end]]]
   }
   return [list [lsort -unique $spliced] $windows_all [lsort -unique $routed_all] $log_text]
-}
-
-# Checks the spliced layout where clean windows of one round overlap, and
-# returns the nets of a violation that two of those windows routed.
-proc clashing_nets { windows gap work } {
-  set areas {}
-  set owner [dict create]
-  for { set i 0 } { $i < [llength $windows] } { incr i } {
-    lassign [lindex $windows $i] first first_nets
-    foreach name $first_nets {
-      dict set owner $name $i
-    }
-    for { set j [expr {$i + 1}] } { $j < [llength $windows] } { incr j } {
-      lassign [lindex $windows $j] second second_nets
-      if { ![boxes_near $first $second $gap] } {
-        continue
-      }
-      lassign $first x0 y0 x1 y1
-      lassign $second u0 v0 u1 v1
-      lappend areas [list [list [expr {max($x0, $u0) - $gap}] [expr {max($y0, $v0) - $gap}] \
-        [expr {min($x1, $u1) + $gap}] [expr {min($y1, $v1) + $gap}]] [concat $first_nets $second_nets]]
-    }
-  }
-  if { $areas eq {} } {
-    return {}
-  }
-  set routed [lsort -unique [concat {*}[lmap area $areas { lindex $area 1 }]]]
-  set result {}
-  foreach violation [check_windows $areas $routed $work] {
-    set windows_named [dict create]
-    set named {}
-    foreach name [lindex $violation 1] {
-      if { [dict exists $owner $name] } {
-        dict set windows_named [dict get $owner $name] 1
-        lappend named $name
-      }
-    }
-    if { [dict size $windows_named] > 1 } {
-      lappend result {*}$named
-    }
-  }
-  return [lsort -unique $result]
 }
 
 # Violations of a router DRC report: {BOX NETS LAYER} each, the box in
@@ -844,15 +865,16 @@ proc pin_boxes { pins } {
 
 # Signal nets whose wires pass within margin of the boxes, never clock or
 # dont-touch nets.
-proc nets_near_boxes { boxes held_nets margin { layers {} } } {
+proc nets_near_boxes { boxes held_nets margin { layers {} } { candidates {} } } {
   set grown {}
   foreach box $boxes {
     lassign $box x0 y0 x1 y1
     lappend grown [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
       [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
   }
+  set nets [expr {$candidates eq {} ? [[block] getNets] : [lmap name $candidates { find_net $name }]}]
   set result {}
-  foreach net [[block] getNets] {
+  foreach net $nets {
     set name [bare [$net getName]]
     if { [$net isSpecial] || [dict exists $held_nets $name] || [$net getSigType] in {POWER GROUND} } {
       continue

@@ -311,23 +311,85 @@ check merge_order_shared_corner {[llength [lsort -unique $results]] == 1}
 
 # PATCH WINDOWS
 set small {{{0 0 100 100} {b}} {{50 50 150 150} {a}} {{400 0 500 100} {c}}}
-check windows_overlap {[eco::merge_windows $small 10 1000] eq {{{0 0 150 150} {a b}} {{400 0 500 100} {c}}}}
-check windows_within_gap {[llength [eco::merge_windows {{{0 0 100 100} a} {{199 0 299 100} b}} 100 1000]] == 1}
-check windows_past_gap {[llength [eco::merge_windows {{{0 0 100 100} a} {{200 0 300 100} b}} 100 1000]] == 2}
+check windows_overlap {[eco::merge_windows $small 10] eq {{{0 0 150 150} {a b}} {{400 0 500 100} {c}}}}
+check windows_within_gap {[llength [eco::merge_windows {{{0 0 100 100} a} {{199 0 299 100} b}} 100]] == 1}
+check windows_past_gap {[llength [eco::merge_windows {{{0 0 100 100} a} {{200 0 300 100} b}} 100]] == 2}
 
-# A net across the die keeps its own window, and the small ones that it
-# crosses stay out of it.
-set crossing {{{100 450 200 550} a} {{0 400 2000 600} long} {{1800 450 1900 550} b} {{150 500 250 600} c}}
-set windows [eco::merge_windows $crossing 10 1000]
-check windows_long_alone {[lindex $windows 0] eq {{0 400 2000 600} long}}
-check windows_small_merged {[lsort [lrange $windows 1 end]] eq {{{100 450 250 600} {a c}} {{1800 450 1900 550} b}}}
+# Fault list of a plan: a net planned twice or never, a window that misses
+# one of its nets' own windows, two windows of one stage within the gap, or
+# a window over the limit with more than `most` nets.
+proc plan_faults { entries stages gap limit most } {
+  set faults {}
+  set seen [dict create]
+  foreach stage $stages {
+    for { set i 0 } { $i < [llength $stage] } { incr i } {
+      lassign [lindex $stage $i] window nets
+      lassign $window x0 y0 x1 y1
+      if { [llength $nets] > $most && ($x1 - $x0 > $limit || $y1 - $y0 > $limit) } {
+        lappend faults "oversized $window"
+      }
+      foreach name $nets {
+        dict incr seen $name
+      }
+      for { set j [expr {$i + 1}] } { $j < [llength $stage] } { incr j } {
+        if { [eco::boxes_near $window [lindex $stage $j 0] $gap] } {
+          lappend faults "near $window [lindex $stage $j 0]"
+        }
+      }
+    }
+  }
+  foreach entry $entries {
+    lassign $entry box nets
+    set name [lindex $nets 0]
+    if { ![dict exists $seen $name] || [dict get $seen $name] != 1 } {
+      lappend faults "planned [expr {[dict exists $seen $name] ? [dict get $seen $name] : 0}] times: $name"
+    }
+    foreach stage $stages {
+      foreach window $stage {
+        if { $name in [lindex $window 1] && [box_union [lindex $window 0] $box] ne [lindex $window 0] } {
+          lappend faults "$name outside [lindex $window 0]"
+        }
+      }
+    }
+  }
+  return $faults
+}
 
-# Windows of a chain merge until the limit, and the largest comes first.
-set chain_windows {{{0 0 100 100} a} {{90 0 190 100} b} {{180 0 280 100} c} {{270 0 370 100} d}}
-set windows [eco::merge_windows $chain_windows 0 300]
-check windows_chain_limit {[llength $windows] == 2 && [lindex $windows 0 1] eq {a b c}}
-set areas [lmap entry $windows { lassign [lindex $entry 0] x0 y0 x1 y1; expr {($x1 - $x0) * ($y1 - $y0)} }]
-check windows_largest_first {$areas eq [lsort -integer -decreasing $areas]}
+# A net across the die goes to a later stage than the small nets beside
+# it, whose windows stay small.
+set crossing {}
+for { set i 0 } { $i < 6 } { incr i } {
+  set x [expr {$i * 300}]
+  lappend crossing [list [list $x 450 [expr {$x + 100}] 550] [list n$i]]
+}
+lappend crossing {{0 400 1700 600} long}
+set stages [eco::plan_windows $crossing 10 1000 2]
+check windows_plan_crossing {[plan_faults $crossing $stages 10 1000 2] eq {}}
+check windows_long_last {[lindex $stages end] eq {{{0 400 1700 600} long}}}
+check windows_small_apart {[llength [lindex $stages 0]] >= 4}
+
+# A cluster under the limit, or with few nets, stays one window.
+check windows_under_limit {[eco::plan_windows $crossing 10 2000 2] eq [list [list [list {0 400 1700 600} [lsort [concat long n0 n1 n2 n3 n4 n5]]]]]}
+check windows_few_nets {[llength [eco::plan_windows $crossing 10 1000 10]] == 1}
+
+# Nets that end within the gap of the cut must wait for the later stage.
+set cut_case {{{0 0 200 100} a} {{800 0 995 100} b} {{1000 0 1200 100} c} {{1800 0 2000 100} d}}
+check windows_plan_gap {[plan_faults $cut_case [eco::plan_windows $cut_case 700 500 1] 700 500 1] eq {}}
+
+# A seeded spread of short and long nets.
+expr {srand(7)}
+set spread {}
+for { set i 0 } { $i < 150 } { incr i } {
+  set x [expr {int(rand() * 9000)}]
+  set y [expr {int(rand() * 9000)}]
+  set w [expr {rand() < 0.1 ? int(rand() * 6000) : int(rand() * 400)}]
+  set h [expr {int(rand() * 400)}]
+  lappend spread [list [list $x $y [expr {min(10000, $x + $w + 100)}] [expr {$y + $h + 100}]] [list net$i]]
+}
+set stages [eco::plan_windows $spread 50 2000 10]
+check windows_plan_spread {[plan_faults $spread $stages 50 2000 10] eq {}}
+check windows_plan_split {[llength $stages] > 1}
+check windows_plan_order {[eco::plan_windows [lreverse $spread] 50 2000 10] eq $stages}
 
 file delete -force $work
 puts "$passed passed, $failed failed"
