@@ -165,18 +165,19 @@ the patched database afterwards.
   rounds are run.
 
 Each net's window reaches 5 um past its pins, and windows closer than 1 um
-are merged. The detailed router visits every gcell of its die in the first
-two iterations, whatever the number of nets, and its memory grows with the
-nets that it routes, so a patch spread over the die must not become one
-window of the whole die. A merged window that is over 40 um on a side and
-holds more than 40 nets is therefore cut across its longer side at the
-median of its nets' centres. The nets on either side are planned again on
-their own, and the nets whose windows reach within 1 um of the cut are
-routed in a later stage, against the wiring that both sides spliced.
-Windows of one stage never come within 1 um of each other, so they are
-routed side by side (the block's threads shared among them) without
-clashing, and a net that spans the die keeps its own span without drawing
-the other nets into it.
+are merged. The detailed router visits every gcell of its die in its first
+iteration, whatever the number of nets, and a gcell that two windows share
+is loaded by both routers, so a dense patch routes fastest as one window.
+Its memory grows with the nets that it routes, though (9.8 GB for the 203
+nets of round_half_even over the whole FFT die). A merged window that is
+over 40 um on a side and holds more than 150 nets is therefore cut across
+its longer side at the median of its nets' centres. The nets whose windows
+reach within 1 um of the cut are routed first, in windows of their own, and
+the nets on either side are planned again on their own and routed after
+them, against their wiring. Windows of one stage never come within 1 um of
+each other, so they are routed side by side (the block's threads shared
+among them) without clashing. A net that spans the die keeps its own span,
+and in a patch of more than 150 nets it draws no other net into it.
 
 A net named by a ``spacing`` record is routed under the non-default rule
 ``eco_apart``, which has each routing layer's own width and twice its

@@ -13,8 +13,8 @@ namespace eval eco {
 # Every patch net has its own window around its pins, and windows that
 # overlap are merged. A merged window that grows large with many nets is cut
 # in two across its longer side: the nets on either side are planned again
-# on their own, and the nets that cross the cut are routed after both sides,
-# with the sides' new wiring held. A net that spans the die therefore keeps
+# on their own, and the nets that cross the cut are routed before both
+# sides, which then hold their new wiring. A net that spans the die therefore keeps
 # its own span without drawing every other net into that window. Windows
 # routed side by side never overlap, so their routers cannot clash.
 
@@ -471,12 +471,12 @@ proc route_rounds { work pass routable held } {
   set dbu [[block] getDbUnitsPerMicron]
   set threads [info_get threads]
   # Windows reach 5 um past the pins, room for the router's detours. A
-  # window over 40 um with more than 40 nets is cut, which holds a router
-  # near 2 GB a thread on the FFT.
+  # window over 40 um with more than 150 nets is cut, since every router
+  # reloads the gcells that its nets cross and cuts cost time.
   set margin [expr {5 * $dbu}]
   set gap $dbu
   set limit [expr {40 * $dbu}]
-  set most 40
+  set most 150
   set extents [wire_extents [signal_net_names]]
   set pending [lsort -unique $routable]
   set release {}
@@ -496,10 +496,13 @@ proc route_rounds { work pass routable held } {
       }
       dict unset extents $name
     }
-    set stages [plan_windows [net_windows $pending $margin] $gap $limit $most]
+    # The nets that cross a cut go first, so the longest routes are drawn
+    # before the short nets beside them close the way.
+    set stages [lreverse [plan_windows [net_windows $pending $margin] $gap $limit $most]]
     note "routing [llength $pending] nets in round $round:\
       [join [lmap stage $stages { llength $stage }] { + }] windows in [llength $stages] stages"
     set problems {}
+    set violation_count 0
     set more {}
     set next {}
     set stage_index 0
@@ -508,31 +511,53 @@ proc route_rounds { work pass routable held } {
       set timer [clock milliseconds]
       set def_path [file join $work unrouted.$pass.$round.$stage_index.def]
       write_def $def_path
-      set jobs [expr {min([llength $windows], $threads)}]
-      set commands {}
-      set logs {}
-      set stems {}
-      set index 0
+      # The router's memory grows by some 27 MB with each net that it
+      # routes, so windows run side by side only while they hold at most
+      # `most` nets together, the block's threads shared among them.
+      set windows [lsort -decreasing -command compare_nets $windows]
+      set batches {}
+      set batch {}
+      set count 0
       foreach entry $windows {
-        lassign $entry window nets
-        incr index
-        set stem [file join $work route.$pass.$round.$stage_index.$index]
-        lappend stems $stem
-        write_text $stem.nets "[join $nets \n]\n"
-        set near {}
-        dict for {name box} $extents {
-          if { [boxes_near $box $window $gap] } {
-            lappend near $name
-          }
+        set size [llength [lindex $entry 1]]
+        if { $batch ne {} && ($count + $size > $most || [llength $batch] == $threads) } {
+          lappend batches $batch
+          set batch {}
+          set count 0
         }
-        write_text $stem.near "[join $near \n]\n"
-        set body "eco::read_block [list [info_get path]]\n"
-        append body "eco::route_scratch [list $def_path] [list $stem.nets] [list $stem.near]\
-          [list $window] [list $stem.wires] [list $stem.drc]"
-        lappend commands [child_command $stem.tcl $body [expr {max(1, $threads / $jobs)}]]
-        lappend logs $stem.log
+        lappend batch $entry
+        incr count $size
       }
-      set failed [run_jobs $commands $logs $jobs]
+      lappend batches $batch
+      set stems {}
+      set failed {}
+      set index 0
+      foreach batch $batches {
+        set jobs [llength $batch]
+        set commands {}
+        set logs {}
+        foreach entry $batch {
+          lassign $entry window nets
+          incr index
+          set stem [file join $work route.$pass.$round.$stage_index.$index]
+          lappend stems $stem
+          write_text $stem.nets "[join $nets \n]\n"
+          set near {}
+          dict for {name box} $extents {
+            if { [boxes_near $box $window $gap] } {
+              lappend near $name
+            }
+          }
+          write_text $stem.near "[join $near \n]\n"
+          set body "eco::read_block [list [info_get path]]\n"
+          append body "eco::route_scratch [list $def_path] [list $stem.nets] [list $stem.near]\
+            [list $window] [list $stem.wires] [list $stem.drc]"
+          lappend commands [child_command $stem.tcl $body [expr {max(1, $threads / $jobs)}]]
+          lappend logs $stem.log
+        }
+        lappend failed {*}[run_jobs $commands $logs $jobs]
+      }
+      set windows [concat {*}$batches]
 
       # A violation releases the held signal nets that it names, or failing
       # those the signal nets within half a micron. A pin without access
@@ -574,7 +599,7 @@ proc route_rounds { work pass routable held } {
           lappend more {*}$named
         }
         if { $violations ne {} } {
-          lappend problems "[llength $violations] routing violations"
+          incr violation_count [llength $violations]
           if { $redo eq {} } {
             set redo $nets
           }
@@ -596,9 +621,12 @@ proc route_rounds { work pass routable held } {
         [elapsed $timer]"
     }
 
+    if { $violation_count } {
+      lappend problems "$violation_count routing violations"
+    }
     set before [llength $release]
     set release [lsort -unique [concat $release $more]]
-    set problem [join [lsort -unique $problems] {; }]
+    set problem [join $problems {; }]
     if { $next ne {} } {
       note "round $round left $problem; releasing [expr {[llength $release] - $before}] more signal nets"
       if { [llength $release] == $before } {
@@ -608,6 +636,10 @@ proc route_rounds { work pass routable held } {
     set pending [lsort -unique [concat $next [lrange $release $before end]]]
   }
   return [list [lsort -unique $spliced] $windows_all [lsort -unique $routed_all] $log_text]
+}
+
+proc compare_nets { first second } {
+  return [expr {[llength [lindex $first 1]] - [llength [lindex $second 1]]}]
 }
 
 # Violations of a router DRC report: {BOX NETS LAYER} each, the box in
