@@ -175,23 +175,27 @@ its longer side at the median of its nets' centres. The nets whose windows
 reach within 1 um of the cut are routed first, in windows of their own, and
 the nets on either side are planned again on their own and routed after
 them, against their wiring. Windows of one stage never come within 1 um of
-each other, so they are routed side by side (the block's threads shared
-among them) without clashing. A net that spans the die keeps its own span,
-and in a patch of more than 150 nets it draws no other net into it.
+each other, so they can be routed side by side without clashing. They are,
+with the block's threads shared among them, while they hold at most 150
+nets together (the router grows by some 30 MB for every net that it
+routes), and otherwise in turn. A net that spans the die keeps its own
+span, and in a patch of more than 150 nets it draws no other net into it.
 
 A net named by a ``spacing`` record is routed under the non-default rule
 ``eco_apart``, which has each routing layer's own width and twice its
 minimum spacing. The rule is made in the patched database before the
-scratch DEF is written, so the router sees it on the net and the spliced
-wires name a rule that the result contains. The patched database keeps the
-rule and its assignment to the net, and no other net is given it. The
-router's checker, run afresh on the patched database as signoff's routing
-check runs it, then holds the net to the doubled spacing, except on the
-short tapered segments at the pins, which the router draws at the default
-rule. A later ECO on that database finds the
-rule on the net like any other, and when it does not route the net it holds
-the net's wires with halos of the extra spacing on the clock routing layers
-and above.
+scratch DEF is written, so the router sees it on the net, and the spliced
+wires name a rule that the result contains (a wire that names a missing
+rule cannot be written back). The patched database keeps the rule and its
+assignment to the net, and no other net is given it. The router's own
+checker, run afresh on the patched database, holds the net to the doubled
+spacing except on the short tapered segments at the pins, which the router
+draws at the default rule. Signoff's routing check holds a net with a rule
+to the LEF's spacing, as it says in a note, so the rule neither fails nor
+is proved there. A later ECO on that database finds the rule on the net
+like any other, and when it does not route the net it holds the net's
+wires with halos of the extra spacing on the clock routing layers and
+above.
 
 A tapped net routed whole can move off a clock wire, and the clock's
 extracted capacitance and arrival move with it. On the full FFT a tapped net

@@ -511,7 +511,7 @@ proc route_rounds { work pass routable held } {
       set timer [clock milliseconds]
       set def_path [file join $work unrouted.$pass.$round.$stage_index.def]
       write_def $def_path
-      # The router's memory grows by some 27 MB with each net that it
+      # The router's memory grows by some 30 MB with each net that it
       # routes, so windows run side by side only while they hold at most
       # `most` nets together, the block's threads shared among them.
       set windows [lsort -decreasing -command compare_nets $windows]

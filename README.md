@@ -44,9 +44,10 @@ Full-size runs are make targets, run outside CI:
 | `make eco BLOCK=fft CHANGE=NAME` | one ECO, judged |
 | `make viterbi-block` | the Viterbi block through the flow, its start figures and its noise band |
 
-A full-size ECO peaks near 16 GB in apply's route and 9 GB in signoff, so
-`scripts/eco/block_eco` starts each heavy step only when enough memory is
-free, one start at a time on the machine.
+A full-size ECO peaked near 16 GB in apply's route before the patch was
+routed in cut windows (7.6 GB for round_half_even now, runs/apply-route)
+and near 9 GB in signoff, so `scripts/eco/block_eco` starts each heavy step
+only when enough memory is free, one start at a time on the machine.
 
 ## Status
 

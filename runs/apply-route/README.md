@@ -1,0 +1,102 @@
+# Patch routing at full size
+
+One apply of the first-drop `round_half_even` list (831 operations, 263
+routed nets) on the 65.5% FFT start (fft-full-3ee60e8995df) took 22 minutes
+and a 10 GB router child, and `twiddle_enable_polarity` had taken 33 minutes
+and 16 GB. We profiled the old apply, tried four ways of windowing the route,
+and kept the last. Every run below used the block file and final change list
+of the fifth pass (build-p5), `scripts/eco/apply` from a copy of the tree at
+the commit named, `/usr/bin/time -v` and a sampler of the process tree every
+2 s.
+
+## Where the time goes
+
+With the old code (1391ba2) the route was 1,208 of the 1,315 s, in two
+router children of the whole die:
+
+| step | seconds | largest process |
+|---|---|---|
+| validation, edits, refill | 16 | 1.3 GB |
+| round 1: 203 nets, one window of 133 x 133 um | 565 | 9.8 GB |
+| round 2: 211 nets (11 violations released 8 nets), the whole die again | 519 | 9.6 GB |
+| stub checks and 2 trimmed nets rerouted | 108 | 1.5 GB |
+| extraction, two corners | 24 | |
+| timing, four scenes side by side | 63 | 1.4 GB each |
+
+Inside a router child, pin access took 81 s, the first iteration 200 s and the
+second 256 s (694 violations to mend), and the rest about a minute. The router
+used 25 min of CPU for the second round. We then timed single children on the
+unrouted layout:
+
+- One die-spanning net alone over the whole die took 105 s and 3.9 GB, since
+  the first iteration loads every gcell of the die (about 0.1 s of CPU each)
+  whether or not a net crosses it.
+- Taking away every cell and wire more than 3 um from the nets' guides
+  (60% of the die kept) left the first iteration at 3:04 against 3:20, so the
+  cost follows the die, not what is in it.
+- The memory grows by about 30 MB for every net routed (1.7 GB to 8.8 GB during
+  the first iteration with 203 nets, 0.9 GB to 2.3 GB with 40), and
+  `MALLOC_ARENA_MAX=2` changed nothing (2.95 GB against 2.9 GB).
+
+A gcell that two windows share is loaded by both routers, so cutting a dense
+patch into windows costs router time, and only the memory falls.
+
+## What was tried
+
+| commit | windows | route s | wall | largest process | whole tree | router CPU |
+|---|---|---|---|---|---|---|
+| 1391ba2 | merged while they overlap (one of the die) | 1,208 | 22:03 | 10.0 GB | 10.6 GB | 25 min in round 2 (round 1 not kept) |
+| 86779ca | each net's own, merged up to 50 um, overlaps checked afterwards | stopped | | 3.9 GB | 8.8 GB | 66 min in round 1 |
+| 36e65f4 | cut above 40 nets, crossing nets after both sides | stopped | | 4.6 GB | 8.8 GB | 60 min in round 1 |
+| before 9de7799 | cut above 150 nets, crossing nets first, halves side by side | 1,146 | 21:12 | 7.2 GB | 14.1 GB | 48 min |
+| 9de7799 | the same, halves in turn with all four threads | 1,152 | 20:59 | 7.6 GB | 8.3 GB | 49 min |
+
+The 86779ca run spent 1,211 s in its first round: 31 windows, 17 of them a
+single long net that paid for every gcell of its own window, and the check of
+the 81 places where windows overlapped ran for over ten minutes on false
+markers, so it was stopped. The 36e65f4 run spent 1,349 s in its first round
+and left violations in five of eleven windows, mostly in the later stages,
+whose router could not move the patch wires that earlier stages had fixed.
+
+The kept version plans each net's window (5 um past its pins), merges those
+that come within 1 um, and cuts a merged window over 40 um with more than 150
+nets at the median. On `round_half_even` that gives 9 crossing nets in one
+94 x 105 um window (179 s, 5.3 GB), then the two halves of 98 and 96 nets in
+turn (376 s at 6.7 GB and 282 s at 7.4 GB). Only the 7 nets at the 14
+violations left, with the 8 signal nets released beside them, went to the
+second round (165 s), where before every net was routed again.
+
+| figure | 1391ba2 | 9de7799 |
+|---|---|---|
+| wall time of the apply | 22:03 | 20:59 |
+| route | 1,208 s | 1,152 s |
+| second round | 519 s, 211 nets | 165 s, 15 nets |
+| largest process | 10.0 GB | 7.6 GB |
+| whole process tree | 10.6 GB | 8.3 GB |
+| routed.txt, violations.txt | 263, empty | 263, empty |
+| signoff routing, placement | pass (fifth pass's judge, same list) | pass |
+| signoff router violations, opens, shorts | 0, 0, 0 | 0, 0, 0 |
+| signal wire length, vias | 206,969.9 um, 473,089 | 206,967.4 um, 473,167 |
+| clock and dont-touch wiring | equal (fifth pass) | equal (506 nets, 504 of them clock) |
+
+The signoff run was `signoff run signoff/fft_eco.toml --only
+routing,placement` with the start, the patched database and the revised
+netlist of the fifth pass, and took 2:53 and 7.3 GB.
+
+## Not met and not checked
+
+- The aim of 15 minutes was not met. The wall times above were taken while
+  other full-size runs shared the machine (load average 17 to 29 on 15 cores
+  during the last run), so they are not a quiet machine's. The new route
+  used 49 min of router CPU in all, where one of the old code's two
+  whole-die rounds used 25 min, so the gain is the memory and the second
+  round, not the router's own time.
+- A dense patch still routes fastest as one window of the die. Cutting at 150
+  nets trades some router time for memory, and the cut can leave more than
+  150 nets in the crossing window, which nothing bounds.
+- Only `round_half_even` was run with the new code. `twiddle_enable_polarity`
+  (713 nets), `twiddle_saturation` and `conjugate_output` were not, and
+  neither was the replay bar or timing against the band.
+- The first-stage router leaves some violations that the halves' routers then
+  see as fixed wiring. None was left in this run, but nothing proves it
+  cannot happen.
