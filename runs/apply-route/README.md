@@ -83,6 +83,32 @@ The signoff run was `signoff run signoff/fft_eco.toml --only
 routing,placement` with the start, the patched database and the revised
 netlist of the fifth pass, and took 2:53 and 7.3 GB.
 
+## A spacing record at full size
+
+We added `spacing P13 eco_P13_b_1` to the same list (a four-pin patch net of
+43 x 35 um) and applied it with 9de7799. The net was routed in the first
+half under `eco_apart`, and only that net gained a rule (the 20 clock nets
+had theirs from the flow). Measured on the patched database by
+`tests/tcl/spacing_gaps.tcl` without its checker step, every segment that
+carries the rule keeps twice the layer's spacing, where the same net without
+the record comes to the minimum:
+
+| layer | spacing | least gap with the record | least gap without |
+|---|---|---|---|
+| M2 | 18 nm | 63 nm (27 nm on the three tapered pin segments) | 18 nm |
+| M3 | 18 nm | 54 nm | 18 nm |
+| M4 | 24 nm | 72 nm | 72 nm |
+| M5 | 24 nm | 72 nm | 72 nm |
+| M6 | 32 nm | 96 nm | 32 nm |
+
+Signoff's routing and placement checks passed on it (0 router violations,
+opens and shorts, 206,967.0 um and 473,166 vias), with the note that nets
+with a rule are held to the LEF's spacing, and the clock wiring equalled the
+start's. The apply took 24:24, and its largest child 9.0 GB, against 20:59
+and 7.6 GB without the record. The half that held the ruled net took 8.8 GB
+and 24 min of router CPU against 6.7 GB and 19 min, so one ruled net costs
+its whole window.
+
 ## Not met and not checked
 
 - The aim of 15 minutes was not met. The wall times above were taken while
@@ -97,6 +123,7 @@ netlist of the fifth pass, and took 2:53 and 7.3 GB.
 - Only `round_half_even` was run with the new code. `twiddle_enable_polarity`
   (713 nets), `twiddle_saturation` and `conjugate_output` were not, and
   neither was the replay bar or timing against the band.
+- A window that holds a net with the rule can pass 8 GB (9.0 GB above).
 - The first-stage router leaves some violations that the halves' routers then
   see as fixed wiring. None was left in this run, but nothing proves it
   cannot happen.
