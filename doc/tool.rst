@@ -171,10 +171,11 @@ is loaded by both routers, so a dense patch routes fastest as one window.
 Its memory grows with the nets that it routes, though (9.8 GB for the 203
 nets of round_half_even over the whole FFT die). A merged window that is
 over 40 um on a side and holds more than 150 nets is therefore cut across
-its longer side at the median of its nets' centres. The nets whose windows
-reach within 1 um of the cut are routed first, in windows of their own, and
-the nets on either side are planned again on their own and routed after
-them, against their wiring. Windows of one stage never come within 1 um of
+its longer side at the median of its nets' centres, or across the other
+side when every net crosses that cut. The nets whose windows reach within
+1 um of the cut are planned again the same way and routed first, and the
+nets on either side are planned again on their own and routed after them,
+against their wiring. Windows of one stage never come within 1 um of
 each other, so they can be routed side by side without clashing. They are,
 with the block's threads shared among them, while they hold at most 150
 nets together (the router grows by some 30 MB for every net that it

@@ -353,32 +353,40 @@ proc plan_group { members window gap limit most } {
     return [list [list [list $window [lsort [concat {*}[lmap entry $members { lindex $entry 1 }]]]]]]
   }
 
-  # Cut across the longer side, leaving `gap` clear on either side.
-  set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 0 : 1}]
-  set centres [lsort -integer [lmap entry $members {
-    expr {([lindex $entry 0 $axis] + [lindex $entry 0 [expr {$axis + 2}]]) / 2}
-  }]]
-  set cut [lindex $centres [expr {[llength $centres] / 2}]]
-  set low {}
-  set high {}
-  set crossing {}
-  foreach entry $members {
-    set from [lindex $entry 0 $axis]
-    set to [lindex $entry 0 [expr {$axis + 2}]]
-    if { $to <= $cut - $gap } {
-      lappend low $entry
-    } elseif { $from >= $cut + $gap } {
-      lappend high $entry
-    } else {
-      lappend crossing $entry
+  # Cut across the longer side, leaving `gap` clear on either side, or
+  # across the other when every net crosses the first cut.
+  set axes [expr {$x1 - $x0 >= $y1 - $y0 ? {0 1} : {1 0}}]
+  foreach axis $axes {
+    set centres [lsort -integer [lmap entry $members {
+      expr {([lindex $entry 0 $axis] + [lindex $entry 0 [expr {$axis + 2}]]) / 2}
+    }]]
+    set cut [lindex $centres [expr {[llength $centres] / 2}]]
+    set low {}
+    set high {}
+    set crossing {}
+    foreach entry $members {
+      set from [lindex $entry 0 $axis]
+      set to [lindex $entry 0 [expr {$axis + 2}]]
+      if { $to <= $cut - $gap } {
+        lappend low $entry
+      } elseif { $from >= $cut + $gap } {
+        lappend high $entry
+      } else {
+        lappend crossing $entry
+      }
+    }
+    if { $low ne {} && $high ne {} } {
+      break
     }
   }
   if { $low eq {} || $high eq {} } {
     return [list [list [list $window [lsort [concat {*}[lmap entry $members { lindex $entry 1 }]]]]]]
   }
+  # The crossing nets are planned again too, since many of them would make
+  # one large router, and all their stages come after the sides'.
   set stages [join_stages [plan_windows $low $gap $limit $most] [plan_windows $high $gap $limit $most]]
   if { $crossing ne {} } {
-    lappend stages [merge_windows $crossing $gap]
+    lappend stages {*}[plan_windows $crossing $gap $limit $most]
   }
   return $stages
 }

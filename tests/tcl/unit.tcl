@@ -376,6 +376,23 @@ check windows_few_nets {[llength [eco::plan_windows $crossing 10 1000 10]] == 1}
 set cut_case {{{0 0 200 100} a} {{800 0 995 100} b} {{1000 0 1200 100} c} {{1800 0 2000 100} d}}
 check windows_plan_gap {[plan_faults $cut_case [eco::plan_windows $cut_case 700 500 1] 700 500 1] eq {}}
 
+# Nets stacked across the whole window cross every cut along it, so they
+# are cut along the other side.
+set stacked {}
+for { set i 0 } { $i < 8 } { incr i } {
+  lappend stacked [list [list 0 [expr {$i * 100}] 2000 [expr {$i * 100 + 150}]] [list across$i]]
+}
+check windows_other_axis {[plan_faults $stacked [eco::plan_windows $stacked 10 1000 2] 10 1000 2] eq {}}
+
+# Many nets across one cut are planned again, between clusters on both sides.
+set clusters $stacked
+for { set i 0 } { $i < 8 } { incr i } {
+  lappend clusters [list [list 0 [expr {$i * 100}] 300 [expr {$i * 100 + 150}]] [list left$i]]
+  lappend clusters [list [list 1700 [expr {$i * 100}] 2000 [expr {$i * 100 + 150}]] [list right$i]]
+}
+set stages [eco::plan_windows $clusters 10 1000 4]
+check windows_crossing_planned {[plan_faults $clusters $stages 10 1000 4] eq {}}
+
 # A seeded spread of short and long nets.
 expr {srand(7)}
 set spread {}

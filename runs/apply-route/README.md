@@ -118,8 +118,8 @@ its whole window.
   whole-die rounds used 25 min, so the gain is the memory and the second
   round, not the router's own time.
 - A dense patch still routes fastest as one window of the die. Cutting at 150
-  nets trades some router time for memory, and the cut can leave more than
-  150 nets in the crossing window, which nothing bounds.
+  nets trades some router time for memory, and a window can still hold more
+  than 150 nets when no cut along either side separates them.
 - Only `round_half_even` was run with the new code. `twiddle_enable_polarity`
   (713 nets), `twiddle_saturation` and `conjugate_output` were not, and
   neither was the replay bar or timing against the band.
