@@ -487,7 +487,6 @@ proc route_rounds { work pass routable held } {
   set most 150
   set extents [wire_extents [signal_net_names]]
   set pending [lsort -unique $routable]
-  set release {}
   set spliced {}
   set routed_all {}
   set windows_all {}
@@ -581,7 +580,11 @@ proc route_rounds { work pass routable held } {
             fail "patch routing failed, see $stem.log:\n[join $tail \n]"
           }
           lappend problems "no pin access at [join $pins {, }]"
-          lappend more {*}[nets_near_boxes [pin_boxes $pins] $held [expr {$dbu / 2}]]
+          foreach name [nets_near_boxes [pin_boxes $pins] $held [expr {$dbu / 2}]] {
+            if { $name ni $pending } {
+              lappend more $name
+            }
+          }
           lappend next {*}$nets
           continue
         }
@@ -591,8 +594,11 @@ proc route_rounds { work pass routable held } {
 
         # Only the nets at a violation are routed again; the rest of the
         # window keeps its new wiring.
+        # Nets of this round found near a violation are not released, since
+        # their wiring is new.
         set violations [drc_violations $stem.drc]
         set redo {}
+        set unnamed {}
         foreach violation $violations {
           lassign $violation box violation_nets layer
           set own [lmap name $violation_nets { expr {$name in $nets ? $name : [continue]} }]
@@ -602,9 +608,16 @@ proc route_rounds { work pass routable held } {
           lappend redo {*}$own
           set named [releasable $violation_nets $held $pending]
           if { $named eq {} } {
-            set named [nets_near_boxes [list $box] $held [expr {$dbu / 2}]]
+            lappend unnamed $box
           }
           lappend more {*}$named
+        }
+        if { $unnamed ne {} } {
+          foreach name [nets_near_boxes $unnamed $held [expr {$dbu / 2}]] {
+            if { $name ni $pending } {
+              lappend more $name
+            }
+          }
         }
         if { $violations ne {} } {
           incr violation_count [llength $violations]
@@ -632,16 +645,17 @@ proc route_rounds { work pass routable held } {
     if { $violation_count } {
       lappend problems "$violation_count routing violations"
     }
-    set before [llength $release]
-    set release [lsort -unique [concat $release $more]]
+    # Nets released in an earlier round may be released again, since their
+    # new wiring is held like any other.
+    set released [lsort -unique $more]
     set problem [join $problems {; }]
     if { $next ne {} } {
-      note "round $round left $problem; releasing [expr {[llength $release] - $before}] more signal nets"
-      if { [llength $release] == $before } {
+      note "round $round left $problem; releasing [llength $released] more signal nets"
+      if { $released eq {} } {
         fail "patch routing leaves $problem, and no further signal net can be released"
       }
     }
-    set pending [lsort -unique [concat $next [lrange $release $before end]]]
+    set pending [lsort -unique [concat $next $released]]
   }
   return [list [lsort -unique $spliced] $windows_all [lsort -unique $routed_all] $log_text]
 }
