@@ -186,7 +186,12 @@ Missed targets and parts not built:
     after the three minutes the lock waits can still run the machine short,
     and the noise band's reroutes take no part in the lock. In the fifth
     pass the kernel ended a band reroute (14 GB) and round_half_even's final
-    apply (9.5 GB) that way; both were run again.
+    apply (9.5 GB) that way; both were run again. The patch is now routed in
+    windows cut at 150 nets (runs/apply-route): round_half_even took 21 to
+    24 minutes with its largest child at 7.6 GB (22 minutes and 10.0 GB
+    before), and conjugate_output 22 minutes at 7.6 GB (27 minutes and
+    6.4 GB before). The aim of 15 minutes is not met, because the router's
+    own time did not fall, and twiddle_enable_polarity was not run again.
 16. signoff's rtl check cannot judge the reduced FFT, because the design file
     carries no top-level parameters; it is a `tool:` row in signoff/pending,
     and equiv of the final netlist against the reduced synthesis stands in.

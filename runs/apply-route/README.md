@@ -7,7 +7,8 @@ and 16 GB. We profiled the old apply, tried four ways of windowing the route,
 and kept the last. Every run below used the block file and final change list
 of the fifth pass (build-p5), `scripts/eco/apply` from a copy of the tree at
 the commit named, `/usr/bin/time -v` and a sampler of the process tree every
-2 s.
+2 s. Other full-size runs shared the machine throughout, so wall times move
+by 15% between runs of the same code, and the router's CPU time by as much.
 
 ## Where the time goes
 
@@ -50,6 +51,7 @@ patch into windows costs router time, and only the memory falls.
 | 36e65f4 | cut above 40 nets, crossing nets after both sides | stopped | | 4.6 GB | 8.8 GB | 60 min in round 1 |
 | before 9de7799 | cut above 150 nets, crossing nets first, halves side by side | 1,146 | 21:12 | 7.2 GB | 14.1 GB | 48 min |
 | 9de7799 | the same, halves in turn with all four threads | 1,152 | 20:59 | 7.6 GB | 8.3 GB | 49 min |
+| ffcffce | the same, with the release fix below | 1,311 | 23:52 | 7.6 GB | 8.3 GB | 56 min |
 
 The 86779ca run spent 1,211 s in its first round: 31 windows, 17 of them a
 single long net that paid for every gcell of its own window, and the check of
@@ -57,6 +59,8 @@ the 81 places where windows overlapped ran for over ten minutes on false
 markers, so it was stopped. The 36e65f4 run spent 1,349 s in its first round
 and left violations in five of eleven windows, mostly in the later stages,
 whose router could not move the patch wires that earlier stages had fixed.
+The 9de7799 and ffcffce runs wrote the same database, DEF and timing byte for
+byte, two hours apart.
 
 The kept version plans each net's window (5 um past its pins), merges those
 that come within 1 um, and cuts a merged window over 40 um with more than 150
@@ -83,12 +87,32 @@ The signoff run was `signoff run signoff/fft_eco.toml --only
 routing,placement` with the start, the patched database and the revised
 netlist of the fifth pass, and took 2:53 and 7.3 GB.
 
+## conjugate_output
+
+The first apply of `conjugate_output` (907 operations, 183 patch nets) with
+the new code failed in its third round: a patch net of the first stage
+shorted a net that the halves routed, and it was never released, because the
+nets to release were taken as the tail of a sorted list rather than the new
+names. With that fixed (ffcffce) it routed in three rounds, with 37 violations
+after the first, which released 74 signal nets, and one after the second.
+
+| figure | fifth pass (old code) | ffcffce |
+|---|---|---|
+| wall time of the apply | 27:21 | 22:20 |
+| largest process | 6.4 GB | 7.6 GB |
+| whole process tree | not recorded | 8.3 GB |
+| router CPU | not recorded | 44 min |
+| routed.txt, violations.txt | 214, empty | 261, empty |
+| signoff routing, placement | pass | pass, 0 violations, opens and shorts |
+| signal wire length, vias | 206,341.3 um, 473,703 | 206,356.6 um, 473,946 |
+| clock and dont-touch wiring | equal | equal |
+
 ## A spacing record at full size
 
-We added `spacing P13 eco_P13_b_1` to the same list (a four-pin patch net of
-43 x 35 um) and applied it with 9de7799. The net was routed in the first
-half under `eco_apart`, and only that net gained a rule (the 20 clock nets
-had theirs from the flow). Measured on the patched database by
+We added `spacing P13 eco_P13_b_1` to the `round_half_even` list (a four-pin
+patch net of 43 x 35 um) and applied it with 9de7799. The net was routed in
+the first half under `eco_apart`, and only that net gained a rule (the 20
+clock nets had theirs from the flow). Measured on the patched database by
 `tests/tcl/spacing_gaps.tcl` without its checker step, every segment that
 carries the rule keeps twice the layer's spacing, where the same net without
 the record comes to the minimum:
@@ -111,19 +135,18 @@ its whole window.
 
 ## Not met and not checked
 
-- The aim of 15 minutes was not met. The wall times above were taken while
-  other full-size runs shared the machine (load average 17 to 29 on 15 cores
-  during the last run), so they are not a quiet machine's. The new route
-  used 49 min of router CPU in all, where one of the old code's two
-  whole-die rounds used 25 min, so the gain is the memory and the second
-  round, not the router's own time.
+- The aim of 15 minutes was not met. The router used 44 to 56 min of CPU for
+  one apply, where one of the old code's two whole-die rounds used 25 min, so
+  the gain is the memory and the second round, not the router's own time. No
+  run had a quiet machine (load averages of 2 to 29 on 15 cores).
 - A dense patch still routes fastest as one window of the die. Cutting at 150
   nets trades some router time for memory, and a window can still hold more
   than 150 nets when no cut along either side separates them.
-- Only `round_half_even` was run with the new code. `twiddle_enable_polarity`
-  (713 nets), `twiddle_saturation` and `conjugate_output` were not, and
-  neither was the replay bar or timing against the band.
+- The halves' routers treat the first stage's wires as fixed, so they leave
+  more violations than one whole-die router (37 against 22 on
+  `conjugate_output`), and more start nets are released and routed again
+  (47 more in its routed.txt), which moves more of the start's wiring.
 - A window that holds a net with the rule can pass 8 GB (9.0 GB above).
-- The first-stage router leaves some violations that the halves' routers then
-  see as fixed wiring. None was left in this run, but nothing proves it
-  cannot happen.
+- `twiddle_enable_polarity` (713 nets) and `twiddle_saturation` were not run
+  with the new code, and neither was the replay bar or timing against the
+  band for any of these layouts.
