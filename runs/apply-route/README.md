@@ -47,11 +47,13 @@ patch into windows costs router time, and only the memory falls.
 | commit | windows | route s | wall | largest process | whole tree | router CPU |
 |---|---|---|---|---|---|---|
 | 1391ba2 | merged while they overlap (one of the die) | 1,208 | 22:03 | 10.0 GB | 10.6 GB | 25 min in round 2 (round 1 not kept) |
+| 1391ba2 again, load average 0.5 to 4 | the same | 1,272 | 23:05 | 10.0 GB | 10.6 GB | 57 min (28 and 28 in the two rounds) |
 | 86779ca | each net's own, merged up to 50 um, overlaps checked afterwards | stopped | | 3.9 GB | 8.8 GB | 66 min in round 1 |
 | 36e65f4 | cut above 40 nets, crossing nets after both sides | stopped | | 4.6 GB | 8.8 GB | 60 min in round 1 |
 | before 9de7799 | cut above 150 nets, crossing nets first, halves side by side | 1,146 | 21:12 | 7.2 GB | 14.1 GB | 48 min |
 | 9de7799 | the same, halves in turn with all four threads | 1,152 | 20:59 | 7.6 GB | 8.3 GB | 49 min |
 | ffcffce | the same, with the release fix below | 1,311 | 23:52 | 7.6 GB | 8.3 GB | 56 min |
+| ffcffce without the cut, load average 2 to 4 | one window of the die, only the nets at violations routed again | 978 | 18:04 | 13.4 GB | 14.0 GB | 42 min (37 in round 1) |
 
 The 86779ca run spent 1,211 s in its first round: 31 windows, 17 of them a
 single long net that paid for every gcell of its own window, and the check of
@@ -60,7 +62,11 @@ markers, so it was stopped. The 36e65f4 run spent 1,349 s in its first round
 and left violations in five of eleven windows, mostly in the later stages,
 whose router could not move the patch wires that earlier stages had fixed.
 The 9de7799 and ffcffce runs wrote the same database, DEF and timing byte for
-byte, two hours apart.
+byte, two hours apart. Without the cut (the limit of 150 nets raised in a copy
+of the tree) the whole-die router of the first round took 10:05 and 13.1 GB,
+more than the old code's 7:43 and 9.7 GB for the same nets on a similar load,
+and the second round routed only 12 nets. That apply was the fastest, 18:04,
+but the largest, so the cut stays.
 
 The kept version plans each net's window (5 um past its pins), merges those
 that come within 1 um, and cuts a merged window over 40 um with more than 150
@@ -135,10 +141,11 @@ its whole window.
 
 ## Not met and not checked
 
-- The aim of 15 minutes was not met. The router used 44 to 56 min of CPU for
-  one apply, where one of the old code's two whole-die rounds used 25 min, so
-  the gain is the memory and the second round, not the router's own time. No
-  run had a quiet machine (load averages of 2 to 29 on 15 cores).
+- The aim of 15 minutes was not met. The router used 49 to 56 min of CPU for
+  `round_half_even`, about the 57 min of the old code's two whole-die
+  rounds: the cut adds in the first round what the local second round saves.
+  The gain is the memory. None of the new code's runs had a quiet machine
+  (load averages of 2 to 29 on 15 cores).
 - A dense patch still routes fastest as one window of the die. Cutting at 150
   nets trades some router time for memory, and a window can still hold more
   than 150 nets when no cut along either side separates them.
