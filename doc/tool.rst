@@ -215,20 +215,58 @@ engine's placements and routes but not for the final wiring.
 Patch routing
 ~~~~~~~~~~~~~
 
-The patch is routed in a scratch session read from the patched DEF and cut
-down to a window around the patch pins. Every net that must stay is entered
-there as special wiring with its own shapes, so the detailed router can
-neither rip it up nor move it, and the new wiring is spliced back into the
-patched database afterwards.
+The patch is routed in scratch sessions read from the patched DEF, each cut
+down to a window around the nets that it routes. Every net that must stay is
+entered there as special wiring with its own shapes, so the detailed router
+can neither rip it up nor move it, and the new wiring is spliced back into
+the patched database afterwards.
 
 - A new net, an existing net that gains pins, and a net named by a
   ``reroute`` or ``spacing`` record are routed whole.
 - A net that only loses pins keeps its wiring, less the via on each lost pin,
   and is routed whole when the check of the spliced layout finds a violation
   on the stub that is left.
-- A round that leaves router violations or a pin without access releases the
-  signal nets that the violations name, or those within half a micron, to the
-  next round, up to three rounds.
+- The nets that a violation left by the router names, or failing those the
+  window's nets within half a micron of it, go to the next round, and the
+  rest of the window keeps its new wiring. A window whose router stops on a
+  pin without access keeps nothing. The signal nets that the violations
+  name, or those within half a micron of the violation or of the pin's cell,
+  are released to be routed again in the next round, and at most three
+  rounds are run.
+
+Each net's window reaches 5 um past its pins, and windows closer than 1 um
+are merged. The detailed router visits every gcell of its die in its first
+iteration, whatever the number of nets, and a gcell that two windows share
+is loaded by both routers, so a dense patch routes fastest as one window.
+Its memory grows with the nets that it routes, though (9.8 GB for the 203
+nets of round_half_even over the whole FFT die). A merged window that is
+over 40 um on a side and holds more than 150 nets is therefore cut across
+its longer side at the median of its nets' centres, or across the other
+side when every net crosses that cut. The nets whose windows reach within
+1 um of the cut are planned again the same way and routed first, and the
+nets on either side are planned again on their own and routed after them,
+against their wiring. Windows of one stage never come within 1 um of
+each other, so they can be routed side by side without clashing. They are,
+with the block's threads shared among them, while they hold at most 150
+nets together (the router grows by some 30 MB for every net that it
+routes), and otherwise in turn. A net that spans the die keeps its own
+span, and in a patch of more than 150 nets it draws no other net into it.
+
+A net named by a ``spacing`` record is routed under the non-default rule
+``eco_apart``, which has each routing layer's own width and twice its
+minimum spacing. The rule is made in the patched database before the
+scratch DEF is written, so the router sees it on the net, and the spliced
+wires name a rule that the result contains (a wire that names a missing
+rule cannot be written back). The patched database keeps the rule and its
+assignment to the net, and no other net is given it. The router's own
+checker, run afresh on the patched database, holds the net to the doubled
+spacing except on the short tapered segments at the pins, which the router
+draws at the default rule. Signoff's routing check holds a net with a rule
+to the LEF's spacing, as it says in a note, so the rule neither fails nor
+is proved there. A later ECO on that database finds the rule on the net
+like any other, and when it does not route the net it holds the net's
+wires with halos of the extra spacing on the clock routing layers and
+above.
 
 A tapped net routed whole can move off a clock wire, and the clock's
 extracted capacitance and arrival move with it. On the full FFT a tapped net

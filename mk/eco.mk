@@ -3,7 +3,7 @@
 # layer's tests on it.
 TCL_BED := $(BUILD)/tcl-bed
 
-.PHONY: tcl-unit tcl-bed tcl-test tcl-keepout-test tcl-congestion-test tcl-record-test
+.PHONY: tcl-unit tcl-bed tcl-test tcl-keepout-test tcl-congestion-test tcl-record-test tcl-spacing-test
 tcl-unit:
 	mkdir -p $(BUILD)/tcl-unit && cd $(BUILD)/tcl-unit && tclsh $(ROOT)/tests/tcl/unit.tcl
 
@@ -27,3 +27,7 @@ tcl-congestion-test: tcl-bed
 
 tcl-record-test: tcl-bed
 	ECO_TEST_WORK=$(BUILD)/tcl-record-test tests/tcl/run_record_tests $(TCL_BED)/block.cfg
+
+tcl-spacing-test: tcl-bed
+	ECO_TEST_WORK=$(BUILD)/tcl-spacing-test tests/tcl/run_spacing_test $(TCL_BED)/block.cfg \
+	  tests/tcl/cases/gcd_spacing.changes tests/tcl/cases/gcd_spacing_plain.changes

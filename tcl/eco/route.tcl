@@ -10,6 +10,13 @@ namespace eval eco {
 #
 # Each iteration of the router sweeps the whole die, even for a few nets, so
 # the scratch design is cut down to a window around the nets that it routes.
+# Every patch net has its own window around its pins, and windows that
+# overlap are merged. A merged window that grows large with many nets is cut
+# in two across its longer side: the nets on either side are planned again
+# on their own, and the nets that cross the cut are routed before both
+# sides, which then hold their new wiring. A net that spans the die therefore keeps
+# its own span without drawing every other net into that window. Windows
+# routed side by side never overlap, so their routers cannot clash.
 
 proc box_overlaps { box x0 y0 x1 y1 } {
   lassign $box bx0 by0 bx1 by1
@@ -63,7 +70,10 @@ proc hold_box { swire layer x0 y0 x1 y1 } {
   }
 }
 
-proc hold_other_nets { routed window } {
+# Nets outside `near` have no wiring within reach of the window, so they
+# lose their wires undrawn, which saves decoding some 50,000 wires in every
+# child.
+proc hold_other_nets { routed window near } {
   set block [block]
   set tech [[ord::get_db] getTech]
   set held 0
@@ -71,10 +81,15 @@ proc hold_other_nets { routed window } {
     if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
       continue
     }
-    if { [dict exists $routed [bare [$net getName]]] } {
+    set name [bare [$net getName]]
+    if { [dict exists $routed $name] || ![dict exists $near $name] } {
       set wire [$net getWire]
       if { $wire ne "NULL" } {
         odb::dbWire_destroy $wire
+      }
+      if { ![dict exists $routed $name] } {
+        $net setSpecial
+        incr held
       }
       continue
     }
@@ -200,18 +215,13 @@ proc find_via { name } {
 # Runs in the scratch child for one window. Writes the wiring of the routed
 # nets and the router's violations; a pin without access ends the child with
 # the pin named in its log.
-proc route_scratch { def_path routed_path window wires_path drc_path } {
+proc route_scratch { def_path routed_path near_path window wires_path drc_path } {
   foreach lef [info_get lef] {
     read_lef $lef
   }
   read_def $def_path
-  set routed [dict create]
-  foreach name [split [string trim [read_text $routed_path]] \n] {
-    if { $name ne "" } {
-      dict set routed $name 1
-    }
-  }
-  set held [hold_other_nets $routed $window]
+  set routed [names_in_file $routed_path]
+  set held [hold_other_nets $routed $window [names_in_file $near_path]]
   set removed [crop_to_window $routed $window]
   note "window [join $window { }]: holding $held nets, routing [dict size $routed],\
     $removed cells outside, [llength [[block] getObstructions]] obstructions"
@@ -230,13 +240,22 @@ proc route_scratch { def_path routed_path window wires_path drc_path } {
   dump_wires [dict keys $routed] $wires_path
 }
 
+proc names_in_file { path } {
+  set names [dict create]
+  foreach name [split [read_text $path] \n] {
+    if { $name ne "" } {
+      dict set names $name 1
+    }
+  }
+  return $names
+}
+
 # WINDOWS
-# Routed nets are grouped so that windows around their pins (grown by the
-# margin) never overlap: {window nets} for each group.
-proc route_windows { names margin } {
-  set block [block]
-  set die [$block getDieArea]
-  set groups {}
+# Each net's window reaches `margin` past its pins, clipped to the die:
+# {window {name}} for each net.
+proc net_windows { names margin } {
+  set die [[block] getDieArea]
+  set entries {}
   foreach name [lsort $names] {
     set net [find_net $name]
     set xs {}
@@ -261,36 +280,388 @@ proc route_windows { names margin } {
       [expr {max([$die yMin], [tcl::mathfunc::min {*}$ys] - $margin)}] \
       [expr {min([$die xMax], [tcl::mathfunc::max {*}$xs] + $margin)}] \
       [expr {min([$die yMax], [tcl::mathfunc::max {*}$ys] + $margin)}]]
-    lappend groups [list $window [list $name]]
+    lappend entries [list $window [list $name]]
   }
+  return $entries
+}
 
-  # Merge overlapping windows until none overlap.
-  set merged 1
-  while { $merged } {
-    set merged 0
+proc boxes_near { first second gap } {
+  lassign $first x0 y0 x1 y1
+  lassign $second u0 v0 u1 v1
+  return [expr {$x0 < $u1 + $gap && $u0 < $x1 + $gap && $y0 < $v1 + $gap && $v0 < $y1 + $gap}]
+}
+
+# Windows closer than `gap` merge: {window nets} each, in order of
+# decreasing area, so that the longest children start first.
+proc merge_windows { entries gap } {
+  foreach index {3 2 1 0} {
+    set entries [lsort -integer -index [list 0 $index] $entries]
+  }
+  set changed 1
+  while { $changed } {
+    set changed 0
     set result {}
-    foreach group $groups {
-      lassign $group window nets
-      set placed 0
+    foreach entry $entries {
+      lassign $entry window nets
+      lassign $window x0 y0 x1 y1
+      set joined 0
       for { set index 0 } { $index < [llength $result] } { incr index } {
         lassign [lindex $result $index] other other_nets
-        if { [box_overlaps $other {*}$window] } {
-          lassign $other ox0 oy0 ox1 oy1
-          lassign $window x0 y0 x1 y1
-          lset result $index [list [list [expr {min($ox0, $x0)}] [expr {min($oy0, $y0)}] \
-            [expr {max($ox1, $x1)}] [expr {max($oy1, $y1)}]] [concat $other_nets $nets]]
-          set placed 1
-          set merged 1
-          break
+        if { ![boxes_near $window $other $gap] } {
+          continue
         }
+        lassign $other u0 v0 u1 v1
+        lset result $index [list [list [expr {min($x0, $u0)}] [expr {min($y0, $v0)}] \
+          [expr {max($x1, $u1)}] [expr {max($y1, $v1)}]] [lsort [concat $other_nets $nets]]]
+        set joined 1
+        set changed 1
+        break
       }
-      if { !$placed } {
-        lappend result $group
+      if { !$joined } {
+        lappend result $entry
       }
     }
-    set groups $result
+    set entries $result
   }
-  return $groups
+  set sized {}
+  foreach entry $entries {
+    lassign [lindex $entry 0] x0 y0 x1 y1
+    lappend sized [list [expr {wide($x1 - $x0) * ($y1 - $y0)}] $entry]
+  }
+  return [lmap item [lsort -integer -decreasing -index 0 [lsort -index 1 $sized]] { lindex $item 1 }]
+}
+
+# Plans the windows of the nets' own windows (`entries`, as net_windows
+# gives them) in stages: {stage stage ...}, each stage a list of
+# {window nets} that do not come within `gap` of each other. A merged window
+# over `limit` on a side that holds more than `most` nets is cut at the
+# median of its nets' centres, and the nets that cross the cut are left to a
+# later stage than both sides.
+proc plan_windows { entries gap limit most } {
+  set stages {}
+  foreach group [merge_windows $entries $gap] {
+    lassign $group window nets
+    set members [lmap entry $entries { expr {[lindex $entry 1 0] in $nets ? $entry : [continue]} }]
+    set stages [join_stages $stages [plan_group $members $window $gap $limit $most]]
+  }
+  return $stages
+}
+
+proc plan_group { members window gap limit most } {
+  lassign $window x0 y0 x1 y1
+  if { [llength $members] <= $most || ($x1 - $x0 <= $limit && $y1 - $y0 <= $limit) } {
+    return [list [list [list $window [lsort [concat {*}[lmap entry $members { lindex $entry 1 }]]]]]]
+  }
+
+  # Cut across the longer side, leaving `gap` clear on either side, or
+  # across the other when every net crosses the first cut.
+  set axes [expr {$x1 - $x0 >= $y1 - $y0 ? {0 1} : {1 0}}]
+  foreach axis $axes {
+    set centres [lsort -integer [lmap entry $members {
+      expr {([lindex $entry 0 $axis] + [lindex $entry 0 [expr {$axis + 2}]]) / 2}
+    }]]
+    set cut [lindex $centres [expr {[llength $centres] / 2}]]
+    set low {}
+    set high {}
+    set crossing {}
+    foreach entry $members {
+      set from [lindex $entry 0 $axis]
+      set to [lindex $entry 0 [expr {$axis + 2}]]
+      if { $to <= $cut - $gap } {
+        lappend low $entry
+      } elseif { $from >= $cut + $gap } {
+        lappend high $entry
+      } else {
+        lappend crossing $entry
+      }
+    }
+    if { $low ne {} && $high ne {} } {
+      break
+    }
+  }
+  if { $low eq {} || $high eq {} } {
+    return [list [list [list $window [lsort [concat {*}[lmap entry $members { lindex $entry 1 }]]]]]]
+  }
+  # The crossing nets are planned again too, since many of them would make
+  # one large router, and all their stages come after the sides'.
+  set stages [join_stages [plan_windows $low $gap $limit $most] [plan_windows $high $gap $limit $most]]
+  if { $crossing ne {} } {
+    lappend stages {*}[plan_windows $crossing $gap $limit $most]
+  }
+  return $stages
+}
+
+# Stage i of both plans goes into stage i of the result.
+proc join_stages { first second } {
+  set result {}
+  for { set index 0 } { $index < max([llength $first], [llength $second]) } { incr index } {
+    lappend result [concat [lindex $first $index] [lindex $second $index]]
+  }
+  return $result
+}
+
+# Box of every signal net's wiring as drawn: name -> {X0 Y0 X1 Y1}.
+proc wire_extents { names } {
+  set extents [dict create]
+  foreach name $names {
+    set net [find_net $name]
+    if { $net eq "NULL" } {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach shape [wire_geometry $net] {
+      if { [lindex $shape 0] eq "box" } {
+        lassign $shape kind layer x0 y0 x1 y1
+        lappend xs $x0 $x1
+        lappend ys $y0 $y1
+      } else {
+        lassign $shape kind via x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if { $xs ne {} } {
+      dict set extents $name [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+        [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+    }
+  }
+  return $extents
+}
+
+proc signal_net_names {} {
+  set names {}
+  foreach net [[block] getNets] {
+    if { ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
+      lappend names [bare [$net getName]]
+    }
+  }
+  return $names
+}
+
+# SPACING RULE
+# A net of a spacing record gets twice each routing layer's minimum spacing.
+# The rule is made in the patched database and reaches the scratch session
+# with its DEF, so the spliced wires name a rule that the result keeps and
+# signoff's checker holds the net to it. A later ECO finds the rule in its
+# start and holds the net's wires with halos like any net with a rule.
+proc keep_apart { names } {
+  if { $names eq {} } {
+    return
+  }
+  set block [block]
+  set rule [$block findNonDefaultRule eco_apart]
+  if { $rule eq "NULL" } {
+    set rule [odb::dbTechNonDefaultRule_create $block eco_apart]
+    foreach layer [[[ord::get_db] getTech] getLayers] {
+      if { [$layer getType] ne "ROUTING" } {
+        continue
+      }
+      set layer_rule [odb::dbTechLayerRule_create $rule $layer]
+      $layer_rule setWidth [$layer getWidth]
+      $layer_rule setSpacing [expr {2 * [$layer getSpacing]}]
+    }
+  }
+  foreach name $names {
+    [find_net $name] setNonDefaultRule $rule
+  }
+  note "routing [llength $names] nets with twice the minimum spacing (rule eco_apart)"
+}
+
+# ROUNDS
+# Routes the named nets against the current database and splices their new
+# wiring in: {spliced windows routed log}. Stages run in turn, each against
+# the wiring that the stages before it spliced. The nets at a violation that
+# a router leaves go to the next round with the signal nets released around
+# it, and the rest of their window is kept. A window whose router stops on a
+# pin without access keeps nothing.
+proc route_rounds { work pass routable held } {
+  set dbu [[block] getDbUnitsPerMicron]
+  set threads [info_get threads]
+  # Windows reach 5 um past the pins, room for the router's detours. A
+  # window over 40 um with more than 150 nets is cut, since every router
+  # reloads the gcells that its nets cross and cuts cost time.
+  set margin [expr {5 * $dbu}]
+  set gap $dbu
+  set limit [expr {40 * $dbu}]
+  set most 150
+  set extents [wire_extents [signal_net_names]]
+  set pending [lsort -unique $routable]
+  set spliced {}
+  set routed_all {}
+  set windows_all {}
+  set log_text ""
+  set rounds 3
+  for { set round 1 } { $pending ne {} } { incr round } {
+    if { $round > $rounds } {
+      fail "patch routing still leaves $problem after $rounds rounds (see $work)"
+    }
+    foreach name $pending {
+      set wire [[find_net $name] getWire]
+      if { $wire ne "NULL" } {
+        odb::dbWire_destroy $wire
+      }
+      dict unset extents $name
+    }
+    # The nets that cross a cut go first, so the longest routes are drawn
+    # before the short nets beside them close the way.
+    set stages [lreverse [plan_windows [net_windows $pending $margin] $gap $limit $most]]
+    note "routing [llength $pending] nets in round $round:\
+      [join [lmap stage $stages { llength $stage }] { + }] windows in [llength $stages] stages"
+    set problems {}
+    set violation_count 0
+    set more {}
+    set next {}
+    set stage_index 0
+    foreach windows $stages {
+      incr stage_index
+      set timer [clock milliseconds]
+      set def_path [file join $work unrouted.$pass.$round.$stage_index.def]
+      write_def $def_path
+      # The router's memory grows by some 30 MB with each net that it
+      # routes, so windows run side by side only while they hold at most
+      # `most` nets together, the block's threads shared among them.
+      set windows [lsort -decreasing -command compare_nets $windows]
+      set batches {}
+      set batch {}
+      set count 0
+      foreach entry $windows {
+        set size [llength [lindex $entry 1]]
+        if { $batch ne {} && ($count + $size > $most || [llength $batch] == $threads) } {
+          lappend batches $batch
+          set batch {}
+          set count 0
+        }
+        lappend batch $entry
+        incr count $size
+      }
+      lappend batches $batch
+      set stems {}
+      set failed {}
+      set index 0
+      foreach batch $batches {
+        set jobs [llength $batch]
+        set commands {}
+        set logs {}
+        foreach entry $batch {
+          lassign $entry window nets
+          incr index
+          set stem [file join $work route.$pass.$round.$stage_index.$index]
+          lappend stems $stem
+          write_text $stem.nets "[join $nets \n]\n"
+          set near {}
+          dict for {name box} $extents {
+            if { [boxes_near $box $window $gap] } {
+              lappend near $name
+            }
+          }
+          write_text $stem.near "[join $near \n]\n"
+          set body "eco::read_block [list [info_get path]]\n"
+          append body "eco::route_scratch [list $def_path] [list $stem.nets] [list $stem.near]\
+            [list $window] [list $stem.wires] [list $stem.drc]"
+          lappend commands [child_command $stem.tcl $body [expr {max(1, $threads / $jobs)}]]
+          lappend logs $stem.log
+        }
+        lappend failed {*}[run_jobs $commands $logs $jobs]
+      }
+      set windows [concat {*}$batches]
+
+      # A violation releases the held signal nets that it names, or failing
+      # those the signal nets within half a micron. A pin without access
+      # releases the signal nets within half a micron of its cell.
+      set clean 0
+      foreach entry $windows stem $stems {
+        lassign $entry window nets
+        append log_text "# [file tail $stem]\n[read_text $stem.log]"
+        set pins [access_failures $stem.log]
+        if { "$stem.log" in $failed } {
+          if { $pins eq {} } {
+            set tail [lrange [split [read_text $stem.log] \n] end-15 end]
+            fail "patch routing failed, see $stem.log:\n[join $tail \n]"
+          }
+          lappend problems "no pin access at [join $pins {, }]"
+          foreach name [nets_near_boxes [pin_boxes $pins] $held [expr {$dbu / 2}]] {
+            if { $name ni $pending } {
+              lappend more $name
+            }
+          }
+          lappend next {*}$nets
+          continue
+        }
+        lappend spliced {*}[splice_wires $stem.wires]
+        lappend windows_all $entry
+        lappend routed_all {*}$nets
+
+        # Only the nets at a violation are routed again; the rest of the
+        # window keeps its new wiring.
+        # Nets of this round found near a violation are not released, since
+        # their wiring is new.
+        set violations [drc_violations $stem.drc]
+        set redo {}
+        set unnamed {}
+        foreach violation $violations {
+          lassign $violation box violation_nets layer
+          set own [lmap name $violation_nets { expr {$name in $nets ? $name : [continue]} }]
+          if { $own eq {} } {
+            set own [nets_near_boxes [list $box] $held [expr {$dbu / 2}] {} $nets]
+          }
+          lappend redo {*}$own
+          set named [releasable $violation_nets $held $pending]
+          if { $named eq {} } {
+            lappend unnamed $box
+          }
+          lappend more {*}$named
+        }
+        if { $unnamed ne {} } {
+          foreach name [nets_near_boxes $unnamed $held [expr {$dbu / 2}]] {
+            if { $name ni $pending } {
+              lappend more $name
+            }
+          }
+        }
+        if { $violations ne {} } {
+          incr violation_count [llength $violations]
+          if { $redo eq {} } {
+            set redo $nets
+          }
+          foreach name [lsort -unique $redo] {
+            set wire [[find_net $name] getWire]
+            if { $wire ne "NULL" } {
+              odb::dbWire_destroy $wire
+            }
+            lappend next $name
+          }
+        } else {
+          incr clean
+        }
+        dict for {name box} [wire_extents $nets] {
+          dict set extents $name $box
+        }
+      }
+      note "round $round stage $stage_index: $clean of [llength $windows] windows clean\
+        [elapsed $timer]"
+    }
+
+    if { $violation_count } {
+      lappend problems "$violation_count routing violations"
+    }
+    # Nets released in an earlier round may be released again, since their
+    # new wiring is held like any other.
+    set released [lsort -unique $more]
+    set problem [join $problems {; }]
+    if { $next ne {} } {
+      note "round $round left $problem; releasing [llength $released] more signal nets"
+      if { $released eq {} } {
+        fail "patch routing leaves $problem, and no further signal net can be released"
+      }
+    }
+    set pending [lsort -unique [concat $next $released]]
+  }
+  return [list [lsort -unique $spliced] $windows_all [lsort -unique $routed_all] $log_text]
+}
+
+proc compare_nets { first second } {
+  return [expr {[llength [lindex $first 1]] - [llength [lindex $second 1]]}]
 }
 
 # Violations of a router DRC report: {BOX NETS LAYER} each, the box in
@@ -548,15 +919,16 @@ proc pin_boxes { pins } {
 
 # Signal nets whose wires pass within margin of the boxes, never clock or
 # dont-touch nets.
-proc nets_near_boxes { boxes held_nets margin { layers {} } } {
+proc nets_near_boxes { boxes held_nets margin { layers {} } { candidates {} } } {
   set grown {}
   foreach box $boxes {
     lassign $box x0 y0 x1 y1
     lappend grown [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
       [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
   }
+  set nets [expr {$candidates eq {} ? [[block] getNets] : [lmap name $candidates { find_net $name }]}]
   set result {}
-  foreach net [[block] getNets] {
+  foreach net $nets {
     set name [bare [$net getName]]
     if { [$net isSpecial] || [dict exists $held_nets $name] || [$net getSigType] in {POWER GROUND} } {
       continue

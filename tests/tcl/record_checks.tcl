@@ -268,9 +268,14 @@ switch $check {
       puts "rule none"
     } else {
       puts "rule [$rule getName]"
-      foreach layer_rule [$rule getLayerRules] {
-        set layer [$layer_rule getLayer]
-        puts "layer [$layer getName] [$layer_rule getSpacing] [$layer getSpacing]"
+      foreach layer [[[ord::get_db] getTech] getLayers] {
+        if { [$layer getType] ne "ROUTING" } {
+          continue
+        }
+        set layer_rule [$rule getLayerRule $layer]
+        if { $layer_rule ne "NULL" } {
+          puts "layer [$layer getName] [$layer_rule getSpacing] [$layer getSpacing]"
+        }
       }
     }
   }

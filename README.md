@@ -41,14 +41,16 @@ Full-size runs are make targets, run outside CI:
 | `make fft-block` | the FFT block through the flow, its start figures and its noise band |
 | `make fft-drop1` | the ten first-drop ECOs on the FFT block, with their baselines |
 | `make fft-combined` | the ten first-drop changes together as one ECO |
+| `make fft-congestion` | round_half_even with routing margins of 0.5 and 0.85, judged, and where the margin moved the patch |
 | `make eco BLOCK=fft CHANGE=NAME` | one ECO, judged |
 | `make viterbi-block` | the Viterbi block through the flow, its start figures and its noise band |
 
-A full-size ECO peaks near 16 GB in apply's route and 9 GB in signoff, so
-every heavy step (each apply of the closure loop, the replay, signoff, the
-baseline and the noise band's reruns) starts only when enough memory is free,
-one start at a time on the machine (`scripts/eco/memory_gate`). Two ECOs run
-side by side in a drop.
+A full-size ECO peaked near 16 GB in apply's route before the patch was
+routed in windows (7.6 GB for round_half_even since, runs/apply-route) and
+near 9 GB in signoff, so every heavy step (each apply of the closure loop, the
+replay, signoff, the baseline and the noise band's reruns) starts only when
+enough memory is free, one start at a time on the machine
+(`scripts/eco/memory_gate`). Two ECOs run side by side in a drop.
 
 ## Status
 
@@ -70,7 +72,7 @@ still to run with one engine commit.
 | reduced FFT through the flow | signoff timing, layout and logic pass at 820 ps and 1260 ps; its committed band now follows the four-rerun rule (at most 8.7 ps, the route from nothing at SS func setup) | runs/fft-block/README.md, reduced-band.md (fft-reduced-18dca4502bcc) |
 | baseline counts of the FFT changes on the 65.5% start | counted and proved equal for nine (82 to 35,270 cells; delay_bank_swap 4,720 counted, its ECO still running). Key points come from Yosys's sequential equivalence check (`scripts/baseline/stock_keypoints`), and `eco_engine compare` proves the result. twiddle_enable_polarity's and fifo_almost_full's counts are their cones alone, since the legaliser found no legal sites for the copies | runs/fft-drop1/README.md, summary.md, runs/baseline-stock-check.md |
 | engine: readers, AIG, SAT, pairing with induction for merged, duplicated and inverted classes and a base case (reset values) for pairs found by signatures, with undecided classes and parted reset values reported by name, net equivalence, patch (repeater-tree points), mapping (balanced remap of slow patches, timing cells sized for their load, patch nets split where the slew at their far sinks misses the limit and far loads given a trunk repeater, tap branches timed to their far loads, port inputs read through the port buffers, a new buffer where the port buffer's tree is at its limit, new cells held to the block's dont-use list, hold mended to the start's WNS), measured rounds of the closure loop (attribution of traced endpoints to patch paths, taps and coupling, with their fixes and the cell limit), MCF routing with a routing margin and keep-out boxes, residual capacity of each patch net, timing estimate, change list and report, `compare` for the baseline | built; 51 unit and acceptance tests pass; phys_balance (three checks) and accept_pairing_reset (one estimate, whose case's revision misses its own period) are listed misses | `make engine-test`, `make engine-balance-test`, `make engine-miss-test`, runs/fft-drop1/congestion.md |
-| Tcl layer: export, apply (scratch-session routing with held wires as drawn, trimmed nets rerouted when their stub breaks a rule, `reroute` and `spacing` records), timing of every corner and mode that signoff judges (typical included), the closure loop in `eco::run` (entering endpoints against the band, ideal-model excuse, worst paths and coupling traced, up to four fresh applies, best round kept), noise sample lists, clock-wire check, the router's figures on the patch routes, replay | built; 25 tests pass on the gcd test bed, 101 unit checks, 5 congestion checks and 28 of 29 record checks (the spacing rule is a listed miss: apply gives the net no rule of twice the spacing yet); the wiring checks around clock wires fail 7 of 22 (listed misses) | `make tcl-test`, `make tcl-unit`, `make tcl-congestion-test`, `make tcl-record-test`, `make tcl-keepout-test` |
+| Tcl layer: export, apply (scratch-session routing with held wires as drawn, trimmed nets rerouted when their stub breaks a rule, `reroute` and `spacing` records), timing of every corner and mode that signoff judges (typical included), the closure loop in `eco::run` (entering endpoints against the band, ideal-model excuse, worst paths and coupling traced, up to four fresh applies, best round kept), noise sample lists, clock-wire check, the router's figures on the patch routes, replay | built; 25 tests pass on the gcd test bed, the unit checks, 5 congestion checks, 29 record checks and 5 spacing checks; the wiring checks around clock wires fail 7 of 22 (listed misses) | `make tcl-test`, `make tcl-unit`, `make tcl-congestion-test`, `make tcl-record-test`, `make tcl-spacing-test`, `make tcl-keepout-test` |
 | judging: signoff configuration of a patched layout, comparison against the noise band, ideal-model excuse of endpoints, baseline script, the noise band's refusals | built; 62 judge tests pass | `make judge-test`, runs/judge-bed.md, runs/judge-ideal.md |
 | two FFT changes end to end on the reduced block (twiddle_saturation, frame_valid_off_by_one) | every bar passes (62 of 62 each) against the band of four reruns, with the closure loop on (nothing entered it); patches of 17 and 5 cells against baselines of 59 and 61 on commit 092b613 | CI rehearsal on a clean clone of 092b613 (see the CI row for the final commit) |
 | the ten FFT changes end to end at full size | fifth pass, on the 65.5% start with the engine of 83d46ac: first_stage_halving, twiddle_enable_polarity, twiddle_saturation, channel_tag_order, reorder_address_swap and frame_valid_off_by_one pass every bar; fifo_almost_full misses one WNS by 0.2 ps; round_half_even misses setup at three endpoints (-37.5 ps); conjugate_output misses setup on `out_im` (-139 ps) and leaves one bare port; delay_bank_swap has no verdict. Nine of ten meet the cell bar. Closure-loop trials (not the release pass, band of the three reroutes): round_half_even's worst slack went -35.6, -15.6, -8.9 ps over three rounds, the fourth repeated the third's list, and signoff fails only the SS func setup bars of the kept round (9 endpoints, -8.9 ps); conjugate_output kept its first round (-133.6 ps at SS on 16 `out_im` ports by signoff, no bare port), and a third run with new cells held to the dont-use list reached -94.3 ps by apply's timing | runs/fft-drop1/README.md, summary.md (fifth pass), runs/fft-drop1/closure-loop.md (trials of 2026-12-23) |
@@ -112,10 +114,10 @@ Missed targets and parts not built:
    hold WNS (band 0.0 ps) of three ECOs, and in the fifth pass
    fifo_almost_full missed the io-mode TT setup WNS by 0.2 ps against 0.1 ps.
    The closure loop now traces such endpoints and asks for the coupled net to
-   be routed apart (`spacing` records), but apply does not yet give that net a
-   wider rule (item 24), and the loop was not run on fifo_almost_full. The
-   guide reroute itself moves clock wires (481 differences on the reduced
-   start), so it is not a pure signal reroute.
+   be routed apart (`spacing` records, routed at twice the spacing), and the
+   loop was not run on fifo_almost_full. The guide reroute itself moves clock
+   wires (481 differences on the reduced start), so it is not a pure signal
+   reroute.
 3. The reduced FFT synthesises to 7,266 cells against the planned 5,000, and
    its detailed route is most of CI's time.
 4. CI judges WNS and TNS of its two ECOs against a band committed under the
@@ -189,19 +191,20 @@ Missed targets and parts not built:
 14. The ideal model that excuses an endpoint is a heuristic (fastest cell per
     instance at its load, free buffer trees on high fanout), checked only
     against signoff on two layouts of one change (runs/judge-ideal.md).
-15. apply at full size is slow and large. One apply of a first-drop ECO took
-    19 to 41 minutes on 2026-12-23 (round_half_even's rounds 29 to 41 minutes
-    at 10 to 12 GB beside other full-size work, conjugate_output's 19 to 25
-    minutes at 6.7 GB, a 2,000-net noise sample 19 to 24 minutes at 14 GB),
-    against the aim of 15 minutes and 8 GB on a quiet machine. Routing each
-    patch net in a window of its own was built and profiled on a branch
-    (round_half_even: 21:00 and 7.6 GB against 22:03 and 10.0 GB) but not
-    merged, since it did not go through CI; the router's first iteration loads
-    every gcell of a window whether or not a net crosses it, so small windows
-    cost time where the memory falls. The kernel ended the first 2,000-net
-    sample at 13.7 GB beside two looping ECOs; every heavy step, each apply of
-    the loop and the band's reruns included, now waits for free memory under
-    one lock, but a step that grows after it starts can still run the machine
+15. apply at full size is slow. The patch is routed in a window around each
+    net's own pins, windows merged up to 50 um and cut where they hold more
+    than 150 nets (runs/apply-route). round_half_even took 21 to 24 minutes
+    with its largest route child at 7.6 GB, against 22 to 23 minutes and 10.0
+    GB before, and conjugate_output 22 minutes at 7.6 GB, so the aim of 8 GB
+    is met on those two and the aim of 15 minutes is not: the router's own
+    time barely fell (49 to 56 against 57 minutes of CPU), because its first
+    iteration loads every gcell of a window whether or not a net crosses it.
+    Cut plans leave more violations to the router's later rounds
+    (conjugate_output 37 against 22), and a ruled net's window can reach 9 GB.
+    Before this, one apply took 19 to 41 minutes on 2026-12-23 at up to 14 GB
+    (a 2,000-net noise sample), and the kernel ended steps that grew after
+    they had started; every heavy step now waits for free memory under one
+    lock, but a step that grows after it starts can still run the machine
     short.
 16. signoff's rtl check cannot judge the reduced FFT, because the design file
     carries no top-level parameters; it is a `tool:` row in signoff/pending,
@@ -220,7 +223,7 @@ Missed targets and parts not built:
     beside the port buffer (accept_port_buffer_limit). The port net's slew is
     not estimated again when that buffer is added, and the buffer can be a
     spare some way off.
-19. CI lists five steps as known misses in tests/known_misses.tsv, each line
+19. CI lists three steps as known misses in tests/known_misses.tsv, each line
     with what was seen. engine-misses: accept_pairing_reset's merged product
     register estimates setup at -33.0 ps at the fast corner, because the
     case's revision itself misses its 500 ps period (the start's prod_a_q/D
@@ -230,10 +233,9 @@ Missed targets and parts not built:
     mending pass that would reach the start's hold WNS takes setup below the
     margin by the estimate and is undone (three checks). tcl-keepout: seven
     wiring checks fail on the gcd bed, because patch routing reroutes a tapped
-    net whole and keeps no distance from clock wires (item 2). tcl-records: a
-    `spacing` record gives its net no rule of twice the spacing (item 24). A
-    miss is matched by step, not by check, so a new failure inside a listed
-    step would also read as the miss.
+    net whole and keeps no distance from clock wires (item 2). A miss is
+    matched by step, not by check, so a new failure inside a listed step would
+    also read as the miss.
 20. conjugate_output misses setup on `out_im` after three attempts: best
     judged figure -133.6 ps at SS on 16 ports (closure-loop trial, kept round
     1), best measured figure -94.3 ps (third attempt, not judged), with the
@@ -282,17 +284,16 @@ Missed targets and parts not built:
     leaves the patch unmapped. The engine's own tests of these options were
     written with the code; an independent acceptance test
     (accept_route_capacity) was added and passes.
-24. The closure loop is new and was run at full size only as a trial. A
-    `spacing` record is validated and makes apply route the net, but the rule
-    of twice the spacing was built on the patch-routing branch (item 15) and
-    is not in this commit. A deficit seen at a corner the mapper does not act
-    on (typical, fast setup) is asked of the setup or hold corner, which over-
-    asks where the corners differ. Cells are told apart between rounds by
-    their order within their patch, so a round that restructures a patch can
-    apply a fix to another cell. The loop's excuse of endpoints runs the ideal
-    model each round, and a model that cannot be timed excuses nothing. The
-    loop keeps the best round's layout only; the others keep their timing and
-    traces.
+24. The closure loop is new. A `spacing` record routes its net under a rule of
+    twice each layer's minimum spacing (eco_apart), which signoff's routing
+    check holds to the LEF's own spacing only. A deficit seen at a corner the
+    mapper does not act on (typical, fast setup) is asked of the setup or hold
+    corner, which over- asks where the corners differ. Cells are told apart
+    between rounds by their order within their patch, so a round that
+    restructures a patch can apply a fix to another cell. The loop's excuse of
+    endpoints runs the ideal model each round, and a model that cannot be
+    timed excuses nothing. The loop keeps the best round's layout only; the
+    others keep their timing and traces.
 25. The Viterbi block's band is still the three reroutes' (runs/viterbi-
     block): `flow/scripts/viterbi_noise.sh` was rewritten for the four-rerun
     rule but has not been run, and apply has never run on IHP.
