@@ -429,6 +429,8 @@ router twice on a patched database and writes, for every edge in
    edge LAYER IX IY CAPACITY USAGE DEMAND NETS LAYOUT_CAPACITY LAYOUT_USAGE ROUTED_CAPACITY ROUTED_USAGE
    overflow LAYOUT ROUTED
    summary EDGES ENGINE_OVER LAYOUT_OVER ROUTED_OVER
+   blocker LAYER IX IY CAPACITY USAGE DEMAND CAUSE BOUND LAYOUT_CAPACITY LAYOUT_USAGE ROUTED_CAPACITY ROUTED_USAGE MARK
+   blockers COUNT LAYOUT_SHORT ROUTED_SHORT MARKED ROUTER_MARKERS
 
 ``CAPACITY``, ``USAGE`` and ``DEMAND`` are the engine's, as in ``route.txt``,
 and ``NETS`` counts the patch nets whose route takes the edge. The router's
@@ -442,6 +444,18 @@ is not, an edge is read at the router's gcell that holds the centre of the
 engine's gcell. ``overflow`` sums usage over capacity on every gcell and layer
 of each run, and ``summary`` counts the edges with no free track by the
 engine's figures (usage and demand over capacity) and by each run's.
+
+When the report is given (``-report``), each of its ``blocker`` records is
+read at the router's gcells too, with the engine's figures first as in the
+report. A blocker is short in a run where the router's free tracks on the
+edge are fewer than the patch's demand. When the router's congestion report
+is asked for (``-router_report``, written by the ``ROUTED`` run), ``MARK`` is
+``marked`` where that report names either gcell of the edge in the layer's
+direction, since the router reports its congestion per direction and not per
+layer, and ``clear`` elsewhere, or ``-`` without the report. ``blockers``
+counts the blocker records, those short in each run, those marked, and the
+markers of the router's report. Both lines are written only when the report
+has blockers.
 
 ``undecided`` names a register class found by signatures whose induction or
 reset proof was undecided within the conflict limit, so that its registers

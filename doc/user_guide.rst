@@ -149,7 +149,11 @@ writes the router's capacity and usage for every gcell edge of the patch
 routes beside the engine's figures, and the router's overflow, first for the
 patched wiring as it is and then for the router's own routing of every net.
 An optional fifth argument sets the router's layer adjustment (0.25 in the
-ASAP7 flow). The database file is not changed.
+ASAP7 flow). With the report as a sixth argument, each ``blocker`` edge is
+read at the router's gcells as well, and a seventh names a file for the
+router's own congestion report, which then marks the blockers that it also
+finds congested. Give the routing margin as the adjustment to compare like
+with like. The database file is not changed.
 
 When the tool refuses
 ---------------------
@@ -172,4 +176,10 @@ patches the RTL, synthesises the revision with the block's flow, runs the ECO,
 runs ``signoff`` on the patched layout against the revised netlist, compares
 start and patched results bar by bar against the start's noise band, checks
 the clock and dont-touch wires, and counts the baseline. The record is written
-under ``build/eco/``.
+under ``build/eco/``. ``ECO_OPTIONS`` passes ``--route-margin FRACTION``,
+``--keep-out X0 Y0 X1 Y1`` and ``--name NAME`` (the record's folder, so that a
+run with other options keeps its own) to ``scripts/eco/block_eco``. Its
+congestion step then gives the router the margin as its layer adjustment.
+``make fft-congestion`` runs round_half_even with margins of 0.5 and 0.85 this
+way and lists, with ``scripts/eco/margin_moves``, the edges where each
+mapping fills past the margin's share and the patch cells that moved.

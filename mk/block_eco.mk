@@ -10,9 +10,10 @@ ECO_THREADS ?= 4
 # The heavy steps of a full-size ECO wait for free memory (scripts/eco/block_eco),
 # so two run side by side on a 48 GB machine, with room for the loop's applies.
 ECO_JOBS ?= 2
-ECO_ARGS = $(if $(START),--start $(START)) --threads $(ECO_THREADS)
+ECO_OPTIONS ?=
+ECO_ARGS = $(if $(START),--start $(START)) --threads $(ECO_THREADS) $(ECO_OPTIONS)
 
-.PHONY: eco fft-drop1 fft-combined
+.PHONY: eco fft-drop1 fft-combined fft-congestion
 eco: engine
 	@test -n "$(CHANGE)" || { echo "eco: give CHANGE=NAME"; exit 2; }
 	ECO_ENGINE=$(ENGINE_BIN) scripts/eco/block_eco $(BLOCK) $(SIZE) $(CHANGE) $(ECO_ARGS) $(if $(PATCH),--patch $(PATCH))
@@ -41,3 +42,21 @@ fft-combined: engine
 	scripts/eco/combine_patches fft drop1 $(FFT_COMBINED_PATCH)
 	ECO_ENGINE=$(ENGINE_BIN) scripts/eco/block_eco fft full drop1_combined --patch $(FFT_COMBINED_PATCH) $(ECO_ARGS) \
 	  > build/eco/fft-full/drop1_combined.log 2>&1
+
+# ROUTING ROOM
+# round_half_even again with a share of every gcell edge held back from the
+# patch: half, which moves part of the patch off the fullest edges, and 85%,
+# where some patch nets no longer fit and the report names the edges that
+# block them. Both are judged like any ECO, and the first is set beside the
+# drop's own run of the change.
+FFT_MARGINS = 50 85
+
+fft-congestion: engine
+	mkdir -p build/eco/fft-full
+	-$(MAKE) -k -j$(ECO_JOBS) $(addprefix fft-margin-,$(FFT_MARGINS))
+	scripts/eco/margin_moves 0.5 build/eco/fft-full/round_half_even/eco/round1/engine \
+	  build/eco/fft-full/round_half_even_margin50/eco/round1/engine > build/eco/fft-full/round_half_even_margin50/moves.txt
+
+fft-margin-%:
+	ECO_ENGINE=$(ENGINE_BIN) scripts/eco/block_eco fft full round_half_even --name round_half_even_margin$* \
+	  --route-margin 0.$* $(ECO_ARGS) > build/eco/fft-full/round_half_even_margin$*.log 2>&1

@@ -1,8 +1,10 @@
 #!/usr/bin/env bash
-# usage: block_eco BLOCK SIZE CHANGE [--patch FILE] [--start FLOW_DIR] [--threads N]
+# usage: block_eco BLOCK SIZE CHANGE [--patch FILE] [--start FLOW_DIR] [--threads N] [--name NAME]
+#                  [--route-margin FRACTION] [--keep-out X0 Y0 X1 Y1]...
 set -uo pipefail
 if (( $# < 3 )); then
-  echo "usage: block_eco BLOCK SIZE CHANGE [--patch FILE] [--start FLOW_DIR] [--threads N]" >&2
+  echo "usage: block_eco BLOCK SIZE CHANGE [--patch FILE] [--start FLOW_DIR] [--threads N] [--name NAME]" \
+    "[--route-margin FRACTION] [--keep-out X0 Y0 X1 Y1]..." >&2
   exit 2
 fi
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -14,11 +16,18 @@ shift 3
 patch_file=$root/tests/cases/$block/changes/$change.patch
 start_dir=
 threads=${ECO_THREADS:-4}
+name=$change
+route_options=()
 while (( $# )); do
   case $1 in
     --patch) patch_file=$(realpath -ms "$2"); shift 2 ;;
     --start) start_dir=$2; shift 2 ;;
     --threads) threads=$2; shift 2 ;;
+    --name) name=$2; shift 2 ;;
+    --route-margin) route_options+=("$1" "$2"); shift 2 ;;
+    --keep-out)
+      (( $# >= 5 )) || { echo "block_eco: --keep-out takes four numbers" >&2; exit 2; }
+      route_options+=("${@:1:5}"); shift 5 ;;
     *) echo "block_eco: unknown argument $1" >&2; exit 2 ;;
   esac
 done
@@ -37,7 +46,7 @@ case $size in
   *) echo "block_eco: unknown size '$size' (reduced or full)" >&2; exit 2 ;;
 esac
 
-out=$root/build/eco/$block-$size/$change
+out=$root/build/eco/$block-$size/$name
 mkdir -p "$out/bars" "$out/steps" "$out/.bin"
 # Two runs of one ECO would write over each other's stages.
 exec 7> "$out/.lock"
@@ -85,6 +94,7 @@ kept() {
 info block "$block"
 info size "$size"
 info change "$change"
+(( ${#route_options[@]} )) && info route_options "${route_options[*]}"
 info commit "$(git -C "$root" describe --always --dirty --abbrev=12 2>/dev/null || echo unknown)"
 info date "$(date -u '+%Y-%m-%d %H:%M UTC')"
 info run "${out#$root/}"
@@ -249,7 +259,8 @@ fi
 # The baseline reads only the start and the revised netlist, so it runs
 # beside the ECO.
 eco_inputs=$(echo "$start_sum $revised_sum $block_sum $(file_sum "$engine" 2>/dev/null) $(file_sum "$band")" \
-  "$(tree_sum tcl/eco scripts/eco/run scripts/eco/export scripts/eco/apply scripts/eco/check_clock_wires)" | sha256sum | cut -c1-16)
+  "$(tree_sum tcl/eco scripts/eco/run scripts/eco/export scripts/eco/apply scripts/eco/check_clock_wires)" \
+  "${route_options[*]}" | sha256sum | cut -c1-16)
 run_eco() {
   if kept eco "$eco_inputs" && [[ -f $out/eco/final/eco.odb ]]; then
     info kept eco
@@ -260,7 +271,7 @@ run_eco() {
   # which runs beside it, has written it.
   timed eco scripts/eco/run "$out/block.cfg" "$revised" "$out/eco" "$start_odb" "$engine" "${band_args[@]}" \
     --baseline "$out/baseline/baseline.tsv" --dont-use "$(sed -n 's/^arg DONT_USE_CELLS=//p' "$start_dir/manifest.txt")" \
-    > "$out/eco.log" 2>&1
+    "${route_options[@]}" > "$out/eco.log" 2>&1
   local status=$?
   (( status == 0 )) && echo "$eco_inputs" > "$out/steps/eco.inputs"
   return $status
@@ -304,9 +315,15 @@ fi
 # The global router's own capacity and usage on the gcell edges of the
 # engine's patch routes, beside the engine's figures, with the flow's layer
 # adjustment.
+# A routing margin is given to the router as its layer adjustment, so that
+# both hold back the same share of every edge.
+adjustment=0.25
+for (( index = 0; index < ${#route_options[@]}; index++ )); do
+  [[ ${route_options[index]} == --route-margin ]] && adjustment=$(echo "${route_options[index + 1]}" | awk '{ print ($1 > 0.25) ? $1 : 0.25 }')
+done
 if [[ -f $final/eco.odb && -f $final/route.txt ]]; then
   timed congestion scripts/eco/congestion "$out/block.cfg" "$final/eco.odb" "$final/route.txt" \
-    "$out/congestion.txt" 0.25 > "$out/congestion.log" 2>&1 ||
+    "$out/congestion.txt" "$adjustment" "$final/report.txt" "$out/router_congestion.rpt" > "$out/congestion.log" 2>&1 ||
     bar eco FAIL congestion "the router's figures on the patch routes could not be taken: $(tail -n 1 "$out/congestion.log")"
 fi
 

@@ -8,8 +8,9 @@ namespace eval eco {
 proc patch_congestion { args } {
   set options [dict create -adjustment 0]
   foreach {key value} $args {
-    if { $key ni {-route -out -adjustment} } {
-      fail "usage: eco::patch_congestion -route ROUTE_TXT -out FILE \[-adjustment FRACTION\]"
+    if { $key ni {-route -out -adjustment -report -router_report} } {
+      fail "usage: eco::patch_congestion -route ROUTE_TXT -out FILE \[-adjustment FRACTION\]\
+        \[-report REPORT_TXT\] \[-router_report FILE\]"
     }
     dict set options $key $value
   }
@@ -56,6 +57,32 @@ proc patch_congestion { args } {
     fail "$route_path has no grid line"
   }
 
+  # BLOCKERS
+  # The report's blocker edges are read at the router's gcells as well.
+  set blockers [dict create]
+  if { [dict exists $options -report] } {
+    set report_path [dict get $options -report]
+    if { ![file isfile $report_path] } {
+      fail "report $report_path does not exist"
+    }
+    foreach line [split [read_text $report_path] \n] {
+      if { [lindex $line 0] ne "blocker" } {
+        continue
+      }
+      if { [llength $line] != 9 } {
+        fail "$report_path: a blocker record needs eight fields: $line"
+      }
+      lassign $line - layer ix iy capacity usage demand cause bound
+      dict set blockers [list $layer $ix $iy] [list $capacity $usage $demand $cause $bound]
+    }
+  }
+  set probes $edges
+  dict for {key -} $blockers {
+    if { ![dict exists $probes $key] } {
+      dict set probes $key {0 0 0 0}
+    }
+  }
+
   # ROUTER RUNS
   # First with the patched wiring in place, which the router takes as
   # blockage and routes nothing, then with the signal and clock wiring
@@ -70,7 +97,7 @@ proc patch_congestion { args } {
     set_global_routing_layer_adjustment $bottom-$top $adjustment
   }
   global_route -allow_congestion -verbose
-  lassign [router_figures $edges $grid_line] same layout layout_overflow
+  lassign [router_figures $probes $grid_line] same layout layout_overflow
 
   set block [block]
   set removed 0
@@ -85,8 +112,15 @@ proc patch_congestion { args } {
     }
   }
   note "wiring of $removed nets deleted in the session, routing them again"
-  global_route -allow_congestion -verbose
-  lassign [router_figures $edges $grid_line] same_again routed routed_overflow
+  set router_report {}
+  if { [dict exists $options -router_report] } {
+    set router_report [file normalize [dict get $options -router_report]]
+    file delete $router_report
+    global_route -allow_congestion -verbose -congestion_report_file $router_report
+  } else {
+    global_route -allow_congestion -verbose
+  }
+  lassign [router_figures $probes $grid_line] same_again routed routed_overflow
 
   # RECORDS
   set tech [[ord::get_db] getTech]
@@ -114,11 +148,85 @@ proc patch_congestion { args } {
   }
   append text "overflow $layout_overflow $routed_overflow\n"
   append text [join [list summary [dict size $edges] {*}[dict values $counts]]]\n
+
+  # A blocker is short in a run where the router's free tracks on the edge
+  # are fewer than the patch's demand there, and marked where the router's
+  # own congestion report names its gcell and layer.
+  if { [dict size $blockers] > 0 } {
+    set marked [congested_gcells $router_report $grid_line]
+    set short [dict create layout 0 routed 0 marked 0]
+    set records {}
+    dict for {key figures} $blockers {
+      lassign $key name ix iy
+      lassign $figures capacity usage demand cause bound
+      lassign [dict get $layout $key] layout_capacity layout_usage
+      lassign [dict get $routed $key] routed_capacity routed_usage
+      if { $layout_capacity - $layout_usage < $demand } {
+        dict incr short layout
+      }
+      if { $routed_capacity - $routed_usage < $demand } {
+        dict incr short routed
+      }
+      set flag -
+      if { $router_report ne {} } {
+        # An edge joins its gcell to the next one along the layer's direction.
+        set direction [[$tech findLayer $name] getDirection]
+        set next [expr {$direction eq "HORIZONTAL" ? [list [expr {$ix + 1}] $iy] : [list $ix [expr {$iy + 1}]]}]
+        set flag clear
+        if { [dict exists $marked [list $direction $ix $iy]] || [dict exists $marked [list $direction {*}$next]] } {
+          set flag marked
+        }
+        if { $flag eq "marked" } {
+          dict incr short marked
+        }
+      }
+      lappend records [list [[$tech findLayer $name] getRoutingLevel] $iy $ix [join [list blocker $name $ix $iy \
+        $capacity $usage $demand $cause $bound $layout_capacity $layout_usage $routed_capacity $routed_usage $flag]]]
+    }
+    foreach record [lsort -index 0 -integer [lsort -index 1 -integer [lsort -index 2 -integer $records]]] {
+      append text [lindex $record 3]\n
+    }
+    set marked_count [expr {$router_report eq {} ? "-" : [dict get $short marked]}]
+    append text [join [list blockers [dict size $blockers] [dict get $short layout] [dict get $short routed] \
+      $marked_count [dict size $marked]]]\n
+  }
   write_text [dict get $options -out] $text
   note "[dict size $edges] patch route edges, over capacity: [dict get $counts engine] by the engine,\
     [dict get $counts layout] in the routed layout, [dict get $counts routed] after the router's own routing;\
     router overflow $layout_overflow and $routed_overflow tracks [elapsed $start]"
   return [dict get $counts layout]
+}
+
+# Gcells that the router's congestion report marks, as keys {DIRECTION IX
+# IY} of the engine's grid (HORIZONTAL or VERTICAL, the gcell that holds the
+# centre of each marker's box). The router reports its two-dimensional
+# congestion with no layer, so a marker stands for every layer of its
+# direction. The report is written only where the router leaves overflow.
+proc congested_gcells { path grid_line } {
+  set marked [dict create]
+  if { $path eq {} || ![file exists $path] } {
+    return $marked
+  }
+  lassign $grid_line x0 y0 step_x step_y count_x count_y
+  set dbu [[block] getDbUnitsPerMicron]
+  set direction {}
+  foreach line [split [read_text $path] \n] {
+    if { [regexp {violation type: (Horizontal|Vertical) congestion} $line -> kind] } {
+      set direction [string toupper $kind]
+    } elseif { [regexp {bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\)} \
+                  $line -> left bottom right top] } {
+      if { $direction eq {} } {
+        fail "$path: a congestion box without its direction: $line"
+      }
+      set x [expr {round(($left + $right) / 2.0 * $dbu)}]
+      set y [expr {round(($bottom + $top) / 2.0 * $dbu)}]
+      set ix [expr {min($count_x - 1, max(0, ($x - $x0) / $step_x))}]
+      set iy [expr {min($count_y - 1, max(0, ($y - $y0) / $step_y))}]
+      dict set marked [list $direction $ix $iy] 1
+      set direction {}
+    }
+  }
+  return $marked
 }
 
 # Capacity and usage that the router saved in the block's gcell grid, for
