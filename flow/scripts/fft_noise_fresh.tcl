@@ -47,8 +47,13 @@ switch $::env(FFT_NOISE_STEP) {
     foreach name [split [string trim [eco::read_text [file join $work nets.txt]]] \n] {
       dict set routed $name 1
     }
+    # The window is the die, so every other net is near it and held as drawn.
+    set near [dict create]
+    foreach net [$block getNets] {
+      dict set near [eco::bare [$net getName]] 1
+    }
     set die [$block getDieArea]
-    set held [eco::hold_other_nets $routed [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]]
+    set held [eco::hold_other_nets $routed [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] $near]
     utl::info FLW 931 "routing [dict size $routed] signal nets, holding $held nets"
 
     # A block's own global-route settings (NOISE_ROUTING_TCL) stand in for the
