@@ -6,7 +6,8 @@ and recomputing its budgets. Each row below is a fault that was shown with a
 failing case, with the fix that the plan took and the test or run that covers
 it. A row whose test has not landed says so in its last column. Rows 16 to
 20 come from a second review, of the closure loop and the noise band, when
-the plan's timing section was rewritten.
+the plan's timing section was rewritten, and rows 21 to 28 from a third, of
+patch routing in windows and the spacing rule.
 
 .. list-table::
    :header-rows: 1
@@ -224,3 +225,73 @@ the plan's timing section was rewritten.
        round is kept.
      - ``loop_rules`` in the Tcl unit tests and ``accept_loop_limit``. Full
        size: the conjugate_output ECO of the release pass.
+   * - 21
+     - high
+     - The cut needs a window over 40 um on a side and over 150 nets, so a
+       compact patch of 650 nets within 40 um is never cut (about 20 GB at
+       30 MB a net), and nets that all cross both medians leave no cut.
+     - None yet. The cut is by size and count, not by predicted memory, and
+       a window that no cut parts is routed whole.
+     - Not landed. The planner's unit checks cover only windows over both
+       limits. The combined ECO's apply at full size records its peak.
+   * - 22
+     - high
+     - A start clock net that loses coupling to a rerouted tapped net
+       arrives earlier and fails hold. The trace looks only at coupling
+       present after apply, so it either asks for more spacing, which makes
+       it worse, or finds no element.
+     - None yet. Coupling lost against the start's SPEF is not traced.
+     - Not landed. The release pass's hold WNS bars show whether a drop
+       meets the case.
+   * - 23
+     - high
+     - A spare whose input pin is covered by clock wiring cannot be reached.
+       The window keeps nothing, the clock net cannot be released, and all
+       three rounds stop on the same pin.
+     - None yet. apply fails with the pin named, and the engine does not
+       check pin access when it builds the pool.
+     - Not landed.
+   * - 24
+     - high
+     - A window that reaches 5 um past the pins can hold no free path where
+       the engine's route detours farther, and a violation between a
+       released net and a kept patch net repeats in every round because the
+       kept net stays fixed.
+     - None yet. Windows do not follow the engine's route, and a violation
+       releases only the nets that it names.
+     - Not landed. An apply that still fails after three rounds stops with
+       the violations named.
+   * - 25
+     - medium
+     - Forty small windows in one stage would start forty router sessions,
+       each reading the whole DEF.
+     - Sessions at once are limited to the block's thread count as well as
+       to 150 nets together, and the tool chapter says so.
+     - The planner's unit checks, and each full-size apply's peak in the
+       release pass.
+   * - 26
+     - medium
+     - The rule ``eco_apart`` is carried as plain special wiring by nets
+       routed after the ruled net, and a later ECO holds it with halos only
+       on the clock routing layers (M4 and above on ASAP7), so a neighbour
+       can take the adjacent M2 or M3 track.
+     - None yet for lower layers and later stages. The rule is made only
+       when absent.
+     - ``tcl-spacing`` covers one apply. A second apply on a patched
+       database has not been run.
+   * - 27
+     - medium
+     - ``--keep-out`` and ``--route-margin`` bind only the engine, so apply's
+       routers can cross a box or fill the reserved tracks.
+     - Stated in the tool chapter and the user guide. The congestion record
+       of each ECO gives the router's own figures on the patch edges.
+     - ``make fft-congestion`` (the router's figures beside the engine's at
+       a margin of 0.5).
+   * - 28
+     - medium
+     - The plan still budgets an apply at 33 minutes and 16 GB, against
+       aims of 15 minutes and 8 GB, and windowed routing adds serial
+       sessions with no time figure.
+     - The windowed route was measured at 21 to 24 minutes and 7.6 GB on
+       one ECO. The time aim is not met.
+     - runs/apply-route, and each apply of the release pass.

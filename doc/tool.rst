@@ -249,7 +249,7 @@ against their wiring. Windows of one stage never come within 1 um of
 each other, so they can be routed side by side without clashing. They are,
 with the block's threads shared among them, while they hold at most 150
 nets together (the router grows by some 30 MB for every net that it
-routes), and otherwise in turn. A net that spans the die keeps its own
+routes) and number no more than the block's threads, and otherwise in turn. A net that spans the die keeps its own
 span, and in a patch of more than 150 nets it draws no other net into it.
 
 A net named by a ``spacing`` record is routed under the non-default rule
