@@ -3,7 +3,8 @@
 # layer's tests on it.
 TCL_BED := $(BUILD)/tcl-bed
 
-.PHONY: tcl-unit tcl-bed tcl-test tcl-keepout-test tcl-congestion-test tcl-record-test tcl-spacing-test
+.PHONY: tcl-unit tcl-bed tcl-test tcl-keepout-test tcl-congestion-test tcl-record-test tcl-spacing-test \
+  margin-moves-test
 tcl-unit:
 	mkdir -p $(BUILD)/tcl-unit && cd $(BUILD)/tcl-unit && tclsh $(ROOT)/tests/tcl/unit.tcl
 
@@ -24,6 +25,9 @@ tcl-keepout-test: tcl-bed
 
 tcl-congestion-test: tcl-bed
 	ECO_TEST_WORK=$(BUILD)/tcl-congestion-test tests/tcl/run_congestion_test $(TCL_BED)/block.cfg
+
+margin-moves-test:
+	ECO_TEST_WORK=$(BUILD)/margin-moves-test tests/eco/run_margin_moves_test
 
 tcl-record-test: tcl-bed
 	ECO_TEST_WORK=$(BUILD)/tcl-record-test tests/tcl/run_record_tests $(TCL_BED)/block.cfg
