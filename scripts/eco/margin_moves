@@ -9,6 +9,10 @@ if (( $# != 3 )); then
   exit 2
 fi
 margin=$1
+if ! awk -v margin="$margin" 'BEGIN { exit !(margin ~ /^[0-9]*\.?[0-9]+$/ && margin + 0 < 1) }'; then
+  echo "margin_moves: a margin is a number from 0 up to 1, got '$margin'" >&2
+  exit 2
+fi
 for dir in "$2" "$3"; do
   for file in route.txt changes.eco report.txt; do
     [[ -f $dir/$file ]] || { echo "margin_moves: $dir/$file does not exist" >&2; exit 1; }

@@ -73,6 +73,24 @@ proc patch_congestion { args } {
         fail "$report_path: a blocker record needs eight fields: $line"
       }
       lassign $line - layer ix iy capacity usage demand cause bound
+      lassign $grid_line - - - - count_x count_y
+      set routing [[[ord::get_db] getTech] findLayer $layer]
+      if { $routing eq "NULL" || [$routing getType] ne "ROUTING" || $layer ni [lmap routing_layer [routing_layers] { $routing_layer getName }] } {
+        fail "$report_path: blocker on $layer, which is not a signal routing layer of the block: $line"
+      }
+      foreach {value low high} [list $ix 0 [expr {$count_x - 1}] $iy 0 [expr {$count_y - 1}]] {
+        if { ![string is integer -strict $value] || $value < $low || $value > $high } {
+          fail "$report_path: blocker off the gcell grid ($count_x by $count_y): $line"
+        }
+      }
+      foreach value [list $capacity $usage $demand] {
+        if { ![string is integer -strict $value] || $value < 0 } {
+          fail "$report_path: blocker figures must be counts: $line"
+        }
+      }
+      if { $bound ne "inf" && ![string is double -strict $bound] } {
+        fail "$report_path: blocker bound must be a number or inf: $line"
+      }
       dict set blockers [list $layer $ix $iy] [list $capacity $usage $demand $cause $bound]
     }
   }
@@ -153,7 +171,7 @@ proc patch_congestion { args } {
   # are fewer than the patch's demand there, and marked where the router's
   # own congestion report names its gcell and layer.
   if { [dict size $blockers] > 0 } {
-    set marked [congested_gcells $router_report $grid_line]
+    lassign [congested_gcells $router_report $grid_line] marked markers
     set short [dict create layout 0 routed 0 marked 0]
     set records {}
     dict for {key figures} $blockers {
@@ -188,7 +206,7 @@ proc patch_congestion { args } {
     }
     set marked_count [expr {$router_report eq {} ? "-" : [dict get $short marked]}]
     append text [join [list blockers [dict size $blockers] [dict get $short layout] [dict get $short routed] \
-      $marked_count [dict size $marked]]]\n
+      $marked_count $markers]]\n
   }
   write_text [dict get $options -out] $text
   note "[dict size $edges] patch route edges, over capacity: [dict get $counts engine] by the engine,\
@@ -199,13 +217,15 @@ proc patch_congestion { args } {
 
 # Gcells that the router's congestion report marks, as keys {DIRECTION IX
 # IY} of the engine's grid (HORIZONTAL or VERTICAL, the gcell that holds the
-# centre of each marker's box). The router reports its two-dimensional
-# congestion with no layer, so a marker stands for every layer of its
-# direction. The report is written only where the router leaves overflow.
+# centre of each marker's box), and the number of markers. The router
+# reports its two-dimensional congestion with no layer, so a marker stands
+# for every layer of its direction. The report is written only where the
+# router leaves overflow.
 proc congested_gcells { path grid_line } {
   set marked [dict create]
+  set markers 0
   if { $path eq {} || ![file exists $path] } {
-    return $marked
+    return [list $marked $markers]
   }
   lassign $grid_line x0 y0 step_x step_y count_x count_y
   set dbu [[block] getDbUnitsPerMicron]
@@ -223,10 +243,11 @@ proc congested_gcells { path grid_line } {
       set ix [expr {min($count_x - 1, max(0, ($x - $x0) / $step_x))}]
       set iy [expr {min($count_y - 1, max(0, ($y - $y0) / $step_y))}]
       dict set marked [list $direction $ix $iy] 1
+      incr markers
       set direction {}
     }
   }
-  return $marked
+  return [list $marked $markers]
 }
 
 # Capacity and usage that the router saved in the block's gcell grid, for
