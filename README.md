@@ -297,3 +297,20 @@ Missed targets and parts not built:
 25. The Viterbi block's band is still the three reroutes' (runs/viterbi-
     block): `flow/scripts/viterbi_noise.sh` was rewritten for the four-rerun
     rule but has not been run, and apply has never run on IHP.
+26. The review of the windowed patch route (rows 21 to 28 of the review table)
+    found five faults that are not fixed. A compact patch of several hundred
+    nets within 40 um is never cut, so its window can need about 20 GB. A
+    start clock net that loses coupling to a rerouted tapped net fails hold,
+    and the loop traces only coupling that is present after apply. A spare
+    whose pin is covered by clock wiring stops every round of its window. A
+    window 5 um past the pins can hold no free path where the engine's route
+    detours farther, and a violation against a kept patch net repeats in each
+    round. The `eco_apart` rule is held as plain special wiring by nets routed
+    after the ruled net and by a later ECO below the clock routing layers.
+    None of these was seen at full size so far.
+27. The route from nothing of the noise band calls the package's own hold of
+    wiring, and the merge of the windowed route changed that procedure's
+    arguments without a test noticing; the release pass's first start of `make
+    fft-block` stopped on it within a second and the script was mended. No CI
+    step runs the noise band's scripts, because the shortest of them takes 24
+    minutes at reduced size.
