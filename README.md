@@ -306,8 +306,9 @@ Missed targets and parts not built:
     window 5 um past the pins can hold no free path where the engine's route
     detours farther, and a violation against a kept patch net repeats in each
     round. The `eco_apart` rule is held as plain special wiring by nets routed
-    after the ruled net and by a later ECO below the clock routing layers.
-    None of these was seen at full size so far.
+    after the ruled net and by a later ECO below the clock routing layers. The
+    hold case was seen on the previous start (item 2), and the others have not
+    been seen at full size.
 27. The route from nothing of the noise band calls the package's own hold of
     wiring, and the merge of the windowed route changed that procedure's
     arguments without a test noticing; the release pass's first start of `make
