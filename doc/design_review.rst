@@ -275,8 +275,9 @@ patch routing in windows and the spacing rule.
        routed after the ruled net, and a later ECO holds it with halos only
        on the clock routing layers (M4 and above on ASAP7), so a neighbour
        can take the adjacent M2 or M3 track.
-     - None yet for lower layers and later stages. The rule is made only
-       when absent.
+     - None. Halos stay off the layers below the clock routing layers,
+       because there they would cover the pins beside a register's clock
+       pin. The rule is made only when absent.
      - ``tcl-spacing`` covers one apply. A second apply on a patched
        database has not been run.
    * - 27
