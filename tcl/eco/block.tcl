@@ -9,7 +9,7 @@ proc read_block { path } {
   set folder [file dirname [file normalize $path]]
   set info [dict create path [file normalize $path] lef {} corners {} modes {} mode_env {} \
     spef {} judge_corners {} fill_cells {} route_layers {M2 M7} clock_route_layers {} \
-    threads 4 tie_high {} tie_low {}]
+    threads 4 route_memory 8 tie_high {} tie_low {}]
   set number 0
   foreach line [split [read_text $path] \n] {
     incr number
@@ -22,6 +22,13 @@ proc read_block { path } {
     switch -- $key {
       block - setup_corner - hold_corner - threads {
         dict set info $key [lindex $values 0]
+      }
+      route_memory {
+        set budget [lindex $values 0]
+        if { [llength $values] != 1 || ![string is double -strict $budget] || $budget <= 0 } {
+          fail "$path line $number: expected 'route_memory GB' with a positive number"
+        }
+        dict set info route_memory $budget
       }
       odb - rcx_rules - layer_rc - workdir {
         dict set info $key [absolute $folder [lindex $values 0]]

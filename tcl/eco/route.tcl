@@ -11,12 +11,14 @@ namespace eval eco {
 # Each iteration of the router sweeps the whole die, even for a few nets, so
 # the scratch design is cut down to a window around the nets that it routes.
 # Every patch net has its own window around its pins, and windows that
-# overlap are merged. A merged window that grows large with many nets is cut
-# in two across its longer side: the nets on either side are planned again
-# on their own, and the nets that cross the cut are routed before both
-# sides, which then hold their new wiring. A net that spans the die therefore keeps
-# its own span without drawing every other net into that window. Windows
-# routed side by side never overlap, so their routers cannot clash.
+# overlap are merged. A merged window that grows large with many nets, or
+# whose router would need more than the memory budget, is cut in two across
+# its longer side: the nets on either side are planned again on their own,
+# and the nets that cross the cut are routed before both sides, which then
+# hold their new wiring. A net that spans the die therefore keeps its own
+# span without drawing every other net into that window. Nets that no cut
+# parts are routed in batches, one after another. Windows routed side by side
+# never overlap, so their routers cannot clash.
 
 proc box_overlaps { box x0 y0 x1 y1 } {
   lassign $box bx0 by0 bx1 by1
@@ -331,25 +333,59 @@ proc merge_windows { entries gap } {
   return [lmap item [lsort -integer -decreasing -index 0 [lsort -index 1 $sized]] { lindex $item 1 }]
 }
 
+# MEMORY OF A ROUTER SESSION
+# Figures of the FFT block (runs/apply-route). The whole die of 232 x 232
+# gcells with no net to route comes to 3.7 GB, the 9.8 GB of a router of 203
+# nets over the die less 30 MB a net, and a session that routes one net in a
+# small window peaks near 1.3 GB, most of it the block's DEF. In MB.
+variable session_floor 1300
+variable die_memory 3700
+variable die_gcells [expr {232 * 232}]
+variable net_memory 30
+
+# `gcell_area` in square database units, `budget` in MB.
+proc memory_model { gcell_area budget } {
+  variable session_floor
+  variable die_memory
+  variable die_gcells
+  variable net_memory
+  return [dict create floor $session_floor gcell [expr {double($die_memory) / $die_gcells}] \
+    gcell_area $gcell_area net $net_memory budget $budget]
+}
+
+# Predicted peak in MB of a session that routes `count` nets in `window`.
+proc session_memory { model window count } {
+  lassign $window x0 y0 x1 y1
+  set gcells [expr {double($x1 - $x0) * ($y1 - $y0) / [dict get $model gcell_area]}]
+  return [expr {[dict get $model floor] + [dict get $model gcell] * $gcells + [dict get $model net] * $count}]
+}
+
+proc over_budget { model window count } {
+  return [expr {$model ne {} && [session_memory $model $window $count] > [dict get $model budget]}]
+}
+
 # Plans the windows of the nets' own windows (`entries`, as net_windows
 # gives them) in stages: {stage stage ...}, each stage a list of
 # {window nets} that do not come within `gap` of each other. A merged window
-# over `limit` on a side that holds more than `most` nets is cut at the
-# median of its nets' centres, and the nets that cross the cut are left to a
-# later stage than both sides.
-proc plan_windows { entries gap limit most } {
+# over `limit` on a side that holds more than `most` nets, or whose session
+# `model` predicts over its budget, is cut at the median of its nets'
+# centres, and the nets that cross the cut are left to a later stage than
+# both sides. Every plan_group below works on fewer nets than its caller, so
+# planning ends.
+proc plan_windows { entries gap limit most { model {} } } {
   set stages {}
   foreach group [merge_windows $entries $gap] {
     lassign $group window nets
     set members [lmap entry $entries { expr {[lindex $entry 1 0] in $nets ? $entry : [continue]} }]
-    set stages [join_stages $stages [plan_group $members $window $gap $limit $most]]
+    set stages [join_stages $stages [plan_group $members $window $gap $limit $most $model]]
   }
   return $stages
 }
 
-proc plan_group { members window gap limit most } {
+proc plan_group { members window gap limit most model } {
   lassign $window x0 y0 x1 y1
-  if { [llength $members] <= $most || ($x1 - $x0 <= $limit && $y1 - $y0 <= $limit) } {
+  set heavy [over_budget $model $window [llength $members]]
+  if { !$heavy && ([llength $members] <= $most || ($x1 - $x0 <= $limit && $y1 - $y0 <= $limit)) } {
     return [list [list [list $window [lsort [concat {*}[lmap entry $members { lindex $entry 1 }]]]]]]
   }
 
@@ -380,15 +416,64 @@ proc plan_group { members window gap limit most } {
     }
   }
   if { $low eq {} || $high eq {} } {
+    if { $heavy } {
+      return [plan_batches $members $model]
+    }
     return [list [list [list $window [lsort [concat {*}[lmap entry $members { lindex $entry 1 }]]]]]]
   }
   # The crossing nets are planned again too, since many of them would make
-  # one large router, and all their stages come after the sides'.
-  set stages [join_stages [plan_windows $low $gap $limit $most] [plan_windows $high $gap $limit $most]]
+  # one large router, and all their stages come after the sides'. Both
+  # sides hold a net, so the crossing nets are fewer than the members.
+  set stages [join_stages [plan_windows $low $gap $limit $most $model] \
+    [plan_windows $high $gap $limit $most $model]]
   if { $crossing ne {} } {
-    lappend stages {*}[plan_windows $crossing $gap $limit $most]
+    lappend stages {*}[plan_windows $crossing $gap $limit $most $model]
   }
   return $stages
+}
+
+# Nets that no cut parts, such as nets that all reach one central cluster,
+# are split into batches that each fit the budget, one stage a batch. The
+# nets are taken in order of the angle of their centres around the group's
+# centre, so that a batch covers a wedge rather than the whole group. A
+# single net over the budget still gets a batch of its own. As elsewhere,
+# the stage routed first comes last.
+proc plan_batches { members model } {
+  set union [lindex $members 0 0]
+  foreach entry $members {
+    set union [box_union $union [lindex $entry 0]]
+  }
+  lassign $union x0 y0 x1 y1
+  set centre_x [expr {($x0 + $x1) / 2.0}]
+  set centre_y [expr {($y0 + $y1) / 2.0}]
+  set angled {}
+  foreach entry [lsort -index 1 $members] {
+    lassign [lindex $entry 0] u0 v0 u1 v1
+    lappend angled [list [expr {atan2(($v0 + $v1) / 2.0 - $centre_y, ($u0 + $u1) / 2.0 - $centre_x)}] $entry]
+  }
+
+  set batches {}
+  set box {}
+  set nets {}
+  foreach item [lsort -real -index 0 $angled] {
+    lassign [lindex $item 1] window names
+    set grown [expr {$box eq {} ? $window : [box_union $box $window]}]
+    if { $nets ne {} && [over_budget $model $grown [expr {[llength $nets] + [llength $names]}]] } {
+      lappend batches [list [list $box [lsort $nets]]]
+      set grown $window
+      set nets {}
+    }
+    set box $grown
+    lappend nets {*}$names
+  }
+  lappend batches [list [list $box [lsort $nets]]]
+  return [lreverse $batches]
+}
+
+proc box_union { first second } {
+  lassign $first x0 y0 x1 y1
+  lassign $second u0 v0 u1 v1
+  return [list [expr {min($x0, $u0)}] [expr {min($y0, $v0)}] [expr {max($x1, $u1)}] [expr {max($y1, $v1)}]]
 }
 
 # Stage i of both plans goes into stage i of the result.
@@ -398,6 +483,34 @@ proc join_stages { first second } {
     lappend result [concat [lindex $first $index] [lindex $second $index]]
   }
   return $result
+}
+
+# The windows of one stage that run side by side: {batch batch ...}, the
+# batches run in turn. A batch holds at most `most` nets and `threads`
+# windows, and its predicted peaks add up to no more than the budget. A
+# window alone is never held back.
+proc stage_batches { windows model most threads } {
+  set batches {}
+  set batch {}
+  set count 0
+  set memory 0
+  foreach entry [lsort -decreasing -command compare_nets $windows] {
+    lassign $entry window nets
+    set size [llength $nets]
+    set need [expr {$model eq {} ? 0 : [session_memory $model $window $size]}]
+    if { $batch ne {} && ($count + $size > $most || [llength $batch] == $threads ||
+                          ($model ne {} && $memory + $need > [dict get $model budget])) } {
+      lappend batches $batch
+      set batch {}
+      set count 0
+      set memory 0
+    }
+    lappend batch $entry
+    incr count $size
+    set memory [expr {$memory + $need}]
+  }
+  lappend batches $batch
+  return $batches
 }
 
 # Box of every signal net's wiring as drawn: name -> {X0 Y0 X1 Y1}.
@@ -480,11 +593,15 @@ proc route_rounds { work pass routable held } {
   set threads [info_get threads]
   # Windows reach 5 um past the pins, room for the router's detours. A
   # window over 40 um with more than 150 nets is cut, since every router
-  # reloads the gcells that its nets cross and cuts cost time.
+  # reloads the gcells that its nets cross and cuts cost time, and so is a
+  # window of any size whose router would pass the memory budget.
   set margin [expr {5 * $dbu}]
   set gap $dbu
   set limit [expr {40 * $dbu}]
   set most 150
+  lassign [gcell_grid [block]] grid_x grid_y
+  set model [memory_model [expr {double([lindex $grid_x 1] - [lindex $grid_x 0]) * \
+    ([lindex $grid_y 1] - [lindex $grid_y 0])}] [expr {1000.0 * [info_get route_memory]}]]
   set extents [wire_extents [signal_net_names]]
   set pending [lsort -unique $routable]
   set spliced {}
@@ -505,9 +622,17 @@ proc route_rounds { work pass routable held } {
     }
     # The nets that cross a cut go first, so the longest routes are drawn
     # before the short nets beside them close the way.
-    set stages [lreverse [plan_windows [net_windows $pending $margin] $gap $limit $most]]
+    set stages [lreverse [plan_windows [net_windows $pending $margin] $gap $limit $most $model]]
+    set peak 0
+    foreach stage $stages {
+      foreach entry $stage {
+        lassign $entry window nets
+        set peak [expr {max($peak, [session_memory $model $window [llength $nets]])}]
+      }
+    }
     note "routing [llength $pending] nets in round $round:\
-      [join [lmap stage $stages { llength $stage }] { + }] windows in [llength $stages] stages"
+      [join [lmap stage $stages { llength $stage }] { + }] windows in [llength $stages] stages,\
+      largest predicted [format %.1f [expr {$peak / 1000}]] GB"
     set problems {}
     set violation_count 0
     set more {}
@@ -518,24 +643,7 @@ proc route_rounds { work pass routable held } {
       set timer [clock milliseconds]
       set def_path [file join $work unrouted.$pass.$round.$stage_index.def]
       write_def $def_path
-      # The router's memory grows by some 30 MB with each net that it
-      # routes, so windows run side by side only while they hold at most
-      # `most` nets together, the block's threads shared among them.
-      set windows [lsort -decreasing -command compare_nets $windows]
-      set batches {}
-      set batch {}
-      set count 0
-      foreach entry $windows {
-        set size [llength [lindex $entry 1]]
-        if { $batch ne {} && ($count + $size > $most || [llength $batch] == $threads) } {
-          lappend batches $batch
-          set batch {}
-          set count 0
-        }
-        lappend batch $entry
-        incr count $size
-      }
-      lappend batches $batch
+      set batches [stage_batches $windows $model $most $threads]
       set stems {}
       set failed {}
       set index 0

@@ -407,6 +407,7 @@ set stages [eco::plan_windows $spread 50 2000 10]
 check windows_plan_spread {[plan_faults $spread $stages 50 2000 10] eq {}}
 check windows_plan_split {[llength $stages] > 1}
 check windows_plan_order {[eco::plan_windows [lreverse $spread] 50 2000 10] eq $stages}
+source [file join $here plan_memory.tcl]
 
 source [file join $here loop_rules.tcl]
 
