@@ -230,10 +230,16 @@ patch routing in windows and the spacing rule.
      - The cut needs a window over 40 um on a side and over 150 nets, so a
        compact patch of 650 nets within 40 um is never cut (about 20 GB at
        30 MB a net), and nets that all cross both medians leave no cut.
-     - None yet. The cut is by size and count, not by predicted memory, and
-       a window that no cut parts is routed whole.
-     - Not landed. The planner's unit checks cover only windows over both
-       limits. The combined ECO's apply at full size records its peak.
+     - A session's peak is predicted from its window's gcells and its nets
+       (tool chapter), and a window over the budget of 8 GB is cut at any
+       size. Nets that no cut parts are split into batches routed in turn.
+       Each cut leaves fewer nets to plan, so planning ends.
+     - ``plan_memory`` in the Tcl unit tests: the compact and the 70 x 40 um
+       patch, 240 nets from a central cluster to a ring, and a net across
+       the die beside 150 nets each end, plan every net once and stay within
+       the budget by the prediction. The old planner failed all four. The
+       prediction is up to 4.3 GB below measured peaks, and no full-size
+       apply has run with it.
    * - 22
      - high
      - A start clock net that loses coupling to a rerouted tapped net
@@ -265,10 +271,12 @@ patch routing in windows and the spacing rule.
      - medium
      - Forty small windows in one stage would start forty router sessions,
        each reading the whole DEF.
-     - Sessions at once are limited to the block's thread count as well as
-       to 150 nets together, and the tool chapter says so.
-     - The planner's unit checks, and each full-size apply's peak in the
-       release pass.
+     - Sessions at once are limited to the block's thread count, to 150
+       nets together and to the memory budget by their predicted peaks.
+     - ``plan_memory``: twelve small windows of one stage run four at a
+       time, and the two halves beside a net across the die (10.2 GB
+       together by the prediction) run in turn. Each full-size apply's peak
+       in the release pass.
    * - 26
      - medium
      - The rule ``eco_apart`` is carried as plain special wiring by nets

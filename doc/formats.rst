@@ -312,6 +312,7 @@ to the file. ``scripts/eco/orfs_block`` writes one from an ORFS run.
    tie_high TIEHI_CELL PIN
    tie_low TIELO_CELL PIN
    threads 4
+   route_memory 8
    env PLATFORM_DIR=/path/to/platform
    workdir /path/to/project
 
@@ -333,7 +334,9 @@ that choose their mode that way. An ``env`` line sets variables for every
 step, such as the platform folder that the flow's scripts name, and the SDC
 files are read from ``workdir``, so that paths inside them count from there. ``layer_rc`` is the flow's
 script of ``set_layer_rc`` commands, used for the resistance and capacitance
-of each layer in ``gcells.txt``.
+of each layer in ``gcells.txt``. ``threads`` limits the threads and child
+processes of each step (4 when absent), and ``route_memory`` the budget in
+GB for the patch router's sessions that run at once (8 when absent).
 
 Report
 ------

@@ -238,19 +238,53 @@ Each net's window reaches 5 um past its pins, and windows closer than 1 um
 are merged. The detailed router visits every gcell of its die in its first
 iteration, whatever the number of nets, and a gcell that two windows share
 is loaded by both routers, so a dense patch routes fastest as one window.
-Its memory grows with the nets that it routes, though (9.8 GB for the 203
-nets of round_half_even over the whole FFT die). A merged window that is
-over 40 um on a side and holds more than 150 nets is therefore cut across
-its longer side at the median of its nets' centres, or across the other
-side when every net crosses that cut. The nets whose windows reach within
-1 um of the cut are planned again the same way and routed first, and the
-nets on either side are planned again on their own and routed after them,
-against their wiring. Windows of one stage never come within 1 um of
-each other, so they can be routed side by side without clashing. They are,
-with the block's threads shared among them, while they hold at most 150
-nets together (the router grows by some 30 MB for every net that it
-routes) and number no more than the block's threads, and otherwise in turn. A net that spans the die keeps its own
-span, and in a patch of more than 150 nets it draws no other net into it.
+Its memory grows with the window and with the nets that it routes, though,
+and every router session is planned to stay within a budget of 8 GB, which
+a ``route_memory`` line of the block description can change. A session's
+peak is predicted as the sum of three parts, measured on the full FFT block
+(232 x 232 gcells of 0.57 um):
+
+========= ======================== ==============================================
+part      figure                   where it comes from
+========= ======================== ==============================================
+session   1.3 GB                   one net routed in a small window peaked at 1.2
+                                   to 1.5 GB, most of it the block's DEF
+window    3.7 GB for the whole     the router over the whole die took 9.8 GB for
+          die, in proportion to    the 203 nets of round_half_even, less 30 MB a
+          the window's gcells      net
+net       30 MB a routed net       the router's growth while it routed 203 nets,
+                                   and 40 nets
+========= ======================== ==============================================
+
+A merged window is cut when its predicted peak is over the budget, at any
+size, and also when it is over 40 um on a side and holds more than 150
+nets. The cut runs across the longer side at the median of the nets'
+centres, or across the other side when every net crosses that cut. The nets
+whose windows reach within 1 um of the cut are planned again the same way
+and routed first, and the nets on either side are planned again on their
+own and routed after them, against their wiring. Both sides hold a net, so
+every plan works on fewer nets than the one that made it, and planning
+ends. Where no cut parts the nets of a window over the budget (nets from one
+central cluster to sinks all around cross both medians), the nets are taken
+in order of the angle of their centres around the window's centre and split
+into batches, each as large as the budget allows. The batches are routed one
+after another, each against the wiring of those before it. A single net
+whose own window is over the budget is routed alone.
+
+Windows of one stage never come within 1 um of each other, so they can be
+routed side by side without clashing. They are, with the block's threads
+shared among them, while their predicted peaks add up to no more than the
+budget, they hold at most 150 nets together and they number no more than
+the block's threads, and otherwise in turn. A net that spans the die keeps
+its own span, and in a patch of more than 150 nets it draws no other net
+into it.
+
+Note that the prediction is an average. The windows of round_half_even and
+conjugate_output peaked from 2.7 GB below to 4.3 GB above it
+(runs/apply-route). The router's late iterations over stubborn violations
+cost the most: an 8-net window of conjugate_output, predicted at 3.1 GB,
+grew from 4.1 to 7.4 GB in its sixth iteration. The parent apply process,
+up to 1.3 GB at full size, is outside the budget.
 
 A net named by a ``spacing`` record is routed under the non-default rule
 ``eco_apart``, which has each routing layer's own width and twice its

@@ -157,3 +157,46 @@ its whole window.
 - `twiddle_enable_polarity` (713 nets) and `twiddle_saturation` were not run
   with the new code, and neither was the replay bar or timing against the
   band for any of these layouts.
+
+## Predicted and measured peaks
+
+The planner now predicts each session's peak as 1.3 GB, plus 3.7 GB for the
+whole die in proportion to the window's gcells, plus 30 MB a net, and keeps
+every session and every group of sessions run side by side within 8 GB
+(tool chapter, Patch routing). We set that prediction beside the router's
+own peak (the largest `peak` of its DRT-0267 lines) in every child of the
+ffcffce runs above. No apply was run for this.
+
+| apply | window (um) | nets | predicted GB | measured GB |
+|---|---|---|---|---|
+| round_half_even | 94 x 106 | 9 | 3.7 | 5.3 |
+| round_half_even | 77 x 131 | 98 | 6.4 | 6.9 |
+| round_half_even | 41 x 132 | 96 | 5.3 | 7.4 |
+| round_half_even | 38 x 126 | 13 | 2.7 | 2.6 |
+| round_half_even | 19 x 14 | 2 | 1.4 | 1.5 |
+| round_half_even | 20 x 24 | 1 | 1.4 | 1.4 |
+| round_half_even | 11 x 11 | 1 | 1.4 | 1.2 |
+| round_half_even, no cut | 132 x 132 | 203 | 11.1 | 13.1 |
+| conjugate_output | 45 x 101 | 151 | 6.8 | 4.1 |
+| conjugate_output | 18 x 11 | 24 | 2.1 | 3.0 |
+| conjugate_output | 63 x 119 | 8 | 3.1 | 7.4 |
+| conjugate_output | 62 x 34 | 97 | 4.7 | 4.4 |
+| conjugate_output | 52 x 46 | 2 | 1.9 | 2.2 |
+| conjugate_output | 16 x 14 | 2 | 1.4 | 1.8 |
+
+The prediction misses by 2.7 GB one way and 4.3 GB the other. The worst
+miss is the 8-net window of conjugate_output, which stayed near 4.1 GB
+until the router's sixth iteration (stubborn tiles) and then reached 7.4 GB.
+Fitting the same three parts to these windows by least squares gives
+1.34 GB, 8.4 GB for the die and 15 MB a net, and still leaves misses of
+2.3 GB, so the form of the model, not only its figures, is rough. The
+figures of the tool chapter stay those of the old whole-die router until
+an apply is measured with the new planner.
+
+With the new planner, the windows of both ECOs were planned again from
+their patched databases, with the nets that each round routed (the
+children's net lists kept beside the runs). Every round's plan, two of
+round_half_even and three of conjugate_output, equals the old planner's,
+stage by stage, and so does the grouping of each stage's sessions: no
+window of either ECO is predicted over 8 GB, and the halves of
+round_half_even still run in turn.
