@@ -105,6 +105,17 @@ refuses block_judge_fields {
   eco::write_text $work/fields.block "${description}judge_corner slow\n"
   eco::read_block $work/fields.block
 } "*expected 'judge_corner CORNER SIGNOFF_CORNER'*"
+check block_route_memory_default {[dict get $block_info route_memory] == 8}
+eco::write_text $work/memory.block "${description}route_memory 6.5\n"
+check block_route_memory {[dict get [eco::read_block $work/memory.block] route_memory] == 6.5}
+refuses block_route_memory_zero {
+  eco::write_text $work/zero.block "${description}route_memory 0\n"
+  eco::read_block $work/zero.block
+} "*expected 'route_memory GB' with a positive number*"
+refuses block_route_memory_unit {
+  eco::write_text $work/unit.block "${description}route_memory 8 GB\n"
+  eco::read_block $work/unit.block
+} "*expected 'route_memory GB' with a positive number*"
 
 # PIN NAMES
 check pin_owner {[eco::pin_owner u_a/u_b/x1/A] eq "u_a/u_b/x1"}
