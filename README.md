@@ -67,7 +67,7 @@ still to run with one engine commit.
 | Viterbi start on IHP SG13G2 at full size: 4 RM_IHPSG13_1P_64x64_c2_bm_bist, 9.3 ns near the limit found, 67.8% utilisation, 374 spares (22 flops) | routed; signoff timing (both modes, both corners), layout, logic and the kit's DRC deck pass, setup +61 ps and hold +26 ps at worst; noise band of three reroutes measured (at most 12 ps of setup WNS and 28 ps of hold WNS, slow corner); no reduced size | runs/viterbi-block/README.md (viterbi-full-7ce681d617a4, commit 091dcf1 with the flow files it was built from) |
 | 25 late changes, each with differing key points at full size (the FFT's CI pair at reduced size too), frozen by checksum | met | runs/changes/fft.md, runs/changes/viterbi.md, `scripts/changes/check_frozen.sh` |
 | full FFT start: 43,410 cells after synthesis, 52,444 placed without fill, decap and taps, 12 fakeram7_256x32, 916 spares (1.91%, 61 of them flops), clocks of 1450 ps and 2230 ps, 65.5% utilisation | routed; signoff timing (both modes, three corners, setup +2.9 ps and hold +7.9 ps at worst), layout and logic pass | runs/fft-block/README.md (fft-full-3ee60e8995df, flow files of commit c5ed8b6) |
-| noise band of the full start by the specification's rule: the route stage from nothing, the guide reroute and two samples of 2,000 nets through apply (the combined list makes 1,335 nets gain pins) | measured: at most 4.3 ps (setup WNS, func mode, SS), six figures wider than the three reroutes' band (kept as band-reroutes.tsv), every TNS band zero | runs/fft-block/README.md, band.tsv, sample_nets.txt (release pass, clean clone of c6add22, 2026-12-23) |
+| noise band of the full start by the specification's rule: the route stage from nothing, the guide reroute and two samples of 2,000 nets through apply (the combined list makes 1,335 nets gain pins) | measured: at most 4.3 ps (setup WNS, func mode, SS), every TNS band zero; measured again with the windowed patch route (samples 36 to 39 minutes at up to 11.8 GB), which narrowed three hold figures | runs/fft-block/README.md, band.tsv, sample_nets.txt (release pass, clean clones of c6add22 and 985bb10, 2026-12-23) |
 | release pass: start rebuilt from a clean clone with an empty build folder | `make fft-full` gave the same 6_final.odb (SHA-256 f4293f79c2f065f0...) in 62 minutes and 15.0 GB; `make fft-block` then measured the band. `make fft-drop1` and `make fft-combined` were not run in this pass (known issue 1) | runs/fft-block/README.md |
 | reduced FFT through the flow | signoff timing, layout and logic pass at 820 ps and 1260 ps; its committed band now follows the four-rerun rule (at most 8.7 ps, the route from nothing at SS func setup) | runs/fft-block/README.md, reduced-band.md (fft-reduced-18dca4502bcc) |
 | baseline counts of the FFT changes on the 65.5% start | counted and proved equal for nine (82 to 35,270 cells; delay_bank_swap 4,720 counted, its ECO still running). Key points come from Yosys's sequential equivalence check (`scripts/baseline/stock_keypoints`), and `eco_engine compare` proves the result. twiddle_enable_polarity's and fifo_almost_full's counts are their cones alone, since the legaliser found no legal sites for the copies | runs/fft-drop1/README.md, summary.md, runs/baseline-stock-check.md |
@@ -108,7 +108,7 @@ Missed targets and parts not built:
 2. The noise band of the full start now follows the specification's rule
    (route stage from nothing, guide reroute, two 2,000-net samples through
    apply) and is at most 4.3 ps, with some figures under 0.2 ps (func TT hold
-   0.13 ps, io SS and func SS hold 0.22 ps). An ECO's routing can still move a
+   0.09 ps, io SS and func SS hold 0.16 ps). An ECO's routing can still move a
    figure by more than a rerun does: on the previous start a tapped net
    rerouted whole moved a clock net's coupling and failed the func-mode TT
    hold WNS (band 0.0 ps) of three ECOs, and in the fifth pass

@@ -91,49 +91,58 @@ fft-block` in the release pass from a clean clone):
   and 2), passed through `scripts/eco/apply` and routed exactly as apply
   routes a patch net. The sample is sized to the largest ECO of the drop: the
   combined first-drop list makes 1,335 nets gain pins, and round_half_even's
-  apply routed 263 (`sample_nets.txt`: 2,000 listed and 2,000 routed in each).
+  apply routed 263 (`sample_nets.txt`).
 
-| rerun | nets | run time (min) | peak memory (GB) | route violations |
+The band was measured twice in the release pass. The first time (clean clone
+of c6add22) apply routed the patch over one window of the whole die. The
+patch route then changed to windows around each net's pins, so the samples
+were routed again with the release commit 985bb10, and the route from
+nothing was run again too, since it calls the package's hold of wiring. That
+second route from nothing gave exactly the deviations of the first.
+
+| rerun | nets routed | run time (min) | peak memory (GB) | route violations |
 |---|---|---|---|---|
-| fresh | 51,096 | 32.3 | 14.6 | 0 |
+| fresh (c6add22) | 51,096 | 32.3 | 14.6 | 0 |
+| fresh (985bb10) | 51,096 | 23.2 | 14.6 | 0 |
 | all | 51,096 | 41.7 | 14.3 | 0 |
-| apply1 | 2,000 | 19.3 | 14.0 | none in apply's violations.txt |
-| apply2 | 2,000 | 23.7 | 13.9 | none in apply's violations.txt |
+| apply1 (c6add22, one window) | 2,000 | 19.3 | 14.0 | none in apply's violations.txt |
+| apply2 (c6add22, one window) | 2,000 | 23.7 | 13.9 | none in apply's violations.txt |
+| apply1 (985bb10, windows) | 2,051 | 38.5 | 8.3 | none in apply's violations.txt |
+| apply2 (985bb10, windows) | 2,088 | 36.0 | 11.8 | none in apply's violations.txt |
 
-The reruns ran beside two looping ECOs and a CI rehearsal. The first attempt
-at apply1 was ended by the kernel at 13.7 GB, with two ECO applies and an
-apply experiment beside it; every full-size step now waits for free memory
-under one lock (`scripts/eco/memory_gate`), and the second attempt ran
-through. Two of the signoff runs (fresh and apply1) were started by hand
-beside the script's own and may have shared their folders, so both were run
-again alone; the band came out the same.
+The windowed samples route 51 and 88 more nets than they list, the signal
+nets that a violation released to a later round. They took longer than the
+single window and stayed under 12 GB. The first reruns ran beside two looping
+ECOs and a CI rehearsal, and the first attempt at apply1 was ended by the
+kernel at 13.7 GB; every full-size step now waits for free memory under one
+lock (`scripts/eco/memory_gate`). The second measurement ran beside a CI
+rehearsal.
 
-Deviation of WNS from the start, in ps (every TNS deviation is zero, since no
-rerun made an endpoint fail):
+Deviation of WNS from the start, in ps, with the band taken over fresh, all
+and the two windowed samples (every TNS deviation is zero, since no rerun
+made an endpoint fail):
 
-| mode / corner / check | fresh | all | apply1 | apply2 | band |
-|---|---|---|---|---|---|
-| func FF setup | 0.19 | 0.91 | 0.30 | 0.01 | 0.91 |
-| func FF hold | 1.57 | 0.86 | 0.19 | 1.49 | 1.57 |
-| func SS setup | 0.76 | 4.33 | 0.04 | 1.83 | 4.33 |
-| func SS hold | 0.16 | 0.13 | 0.09 | 0.22 | 0.22 |
-| func TT setup | 0.47 | 0.84 | 0.12 | 0.00 | 0.84 |
-| func TT hold | 0.09 | 0.07 | 0.06 | 0.13 | 0.13 |
-| io FF setup | 0.66 | 0.17 | 0.15 | 0.11 | 0.66 |
-| io FF hold | 0.38 | 1.66 | 0.10 | 0.12 | 1.66 |
-| io SS setup | 1.49 | 0.32 | 0.06 | 0.42 | 1.49 |
-| io SS hold | 0.16 | 0.13 | 0.09 | 0.22 | 0.22 |
-| io TT setup | 0.84 | 0.09 | 0.14 | 0.16 | 0.84 |
-| io TT hold | 0.62 | 2.35 | 0.29 | 0.29 | 2.35 |
+| mode / corner / check | fresh | all | apply1 | apply2 | band | band at c6add22 |
+|---|---|---|---|---|---|---|
+| func FF setup | 0.19 | 0.91 | 0.29 | 0.21 | 0.91 | 0.91 |
+| func FF hold | 1.57 | 0.86 | 0.18 | 1.31 | 1.57 | 1.57 |
+| func SS setup | 0.76 | 4.33 | 0.94 | 1.08 | 4.33 | 4.33 |
+| func SS hold | 0.16 | 0.13 | 0.07 | 0.04 | 0.16 | 0.22 |
+| func TT setup | 0.47 | 0.84 | 0.21 | 0.01 | 0.84 | 0.84 |
+| func TT hold | 0.09 | 0.07 | 0.04 | 0.02 | 0.09 | 0.13 |
+| io FF setup | 0.66 | 0.17 | 0.14 | 0.43 | 0.66 | 0.66 |
+| io FF hold | 0.38 | 1.66 | 0.17 | 0.32 | 1.66 | 1.66 |
+| io SS setup | 1.49 | 0.32 | 0.19 | 0.16 | 1.49 | 1.49 |
+| io SS hold | 0.16 | 0.13 | 0.07 | 0.04 | 0.16 | 0.22 |
+| io TT setup | 0.84 | 0.09 | 0.41 | 0.61 | 0.84 | 0.84 |
+| io TT hold | 0.62 | 2.35 | 0.05 | 0.36 | 2.35 | 2.35 |
 
-On this start the route from nothing moved no WNS by more than 1.6 ps, and
-the widest figure is still the guide reroute's 4.3 ps at SS in the func mode.
-The new reruns widened six figures (func FF hold 0.86 to 1.57 ps, io SS setup
-0.84 to 1.49, io FF setup 0.17 to 0.66, io TT setup 0.09 to 0.84, func SS hold
-and io SS hold 0.13 to 0.22, func TT hold 0.07 to 0.13) and left the rest as
-they were. The band of the three earlier reroutes (all and two incremental
-samples of 300 nets) is kept in `band-reroutes.tsv`. On the reduced start the
-route from nothing moved the func-mode SS setup WNS by 8.7 ps (`reduced-band.md`).
+The widest figure is still the guide reroute's 4.3 ps at SS in the func mode.
+The windowed samples narrowed three hold figures (func SS, io SS and func TT
+hold), which the single-window samples had set. The band of the three
+earlier reroutes (all and two incremental samples of 300 nets) is kept in
+`band-reroutes.tsv`. On the reduced start the route from nothing moved the
+func-mode SS setup WNS by 8.7 ps (`reduced-band.md`).
 
 ## Clock limit
 
