@@ -55,9 +55,12 @@ enough memory is free, one start at a time on the machine
 ## Status
 
 Figures below name the run that made them. Runs are recorded in runs/.
-There is no release commit yet: the release pass has rebuilt the FFT start and
-measured its band from a clean checkout, and its drop and combined ECO are
-still to run with one engine commit.
+The release commit is 985bb10: the release pass ran its code from a clean
+clone with an empty build folder (runs/fft-drop1/release-pass.md). Nine of the
+ten first-drop ECOs were judged in it and `make fft-combined` had not started,
+so the release is not complete (known issue 1). Later commits change the
+window planner of patch routing and the congestion record's input checks,
+which no full-size run has used.
 
 | item | state | where it comes from |
 |---|---|---|
@@ -68,14 +71,15 @@ still to run with one engine commit.
 | 25 late changes, each with differing key points at full size (the FFT's CI pair at reduced size too), frozen by checksum | met | runs/changes/fft.md, runs/changes/viterbi.md, `scripts/changes/check_frozen.sh` |
 | full FFT start: 43,410 cells after synthesis, 52,444 placed without fill, decap and taps, 12 fakeram7_256x32, 916 spares (1.91%, 61 of them flops), clocks of 1450 ps and 2230 ps, 65.5% utilisation | routed; signoff timing (both modes, three corners, setup +2.9 ps and hold +7.9 ps at worst), layout and logic pass | runs/fft-block/README.md (fft-full-3ee60e8995df, flow files of commit c5ed8b6) |
 | noise band of the full start by the specification's rule: the route stage from nothing, the guide reroute and two samples of 2,000 nets through apply (the combined list makes 1,335 nets gain pins) | measured: at most 4.3 ps (setup WNS, func mode, SS), every TNS band zero; measured again with the windowed patch route (samples 36 to 39 minutes at up to 11.8 GB), which narrowed three hold figures | runs/fft-block/README.md, band.tsv, sample_nets.txt (release pass, clean clones of c6add22 and 985bb10, 2026-12-23) |
-| release pass: start rebuilt from a clean clone with an empty build folder | `make fft-full` gave the same 6_final.odb (SHA-256 f4293f79c2f065f0...) in 62 minutes and 15.0 GB; `make fft-block` then measured the band. `make fft-drop1` and `make fft-combined` were not run in this pass (known issue 1) | runs/fft-block/README.md |
+| release pass: start rebuilt from a clean clone with an empty build folder | `make fft-full` gave the same 6_final.odb (SHA-256 f4293f79c2f065f0...) in 62 minutes and 15.0 GB; `make fft-block` measured the band twice (the second time with the windowed patch route, 1 h 43 min); `make fft-drop1` judged nine of ten by the session's end; `make fft-combined` not started (known issue 1) | runs/fft-block/README.md, runs/fft-drop1/release-pass.md |
 | reduced FFT through the flow | signoff timing, layout and logic pass at 820 ps and 1260 ps; its committed band now follows the four-rerun rule (at most 8.7 ps, the route from nothing at SS func setup) | runs/fft-block/README.md, reduced-band.md (fft-reduced-18dca4502bcc) |
 | baseline counts of the FFT changes on the 65.5% start | counted and proved equal for nine (82 to 35,270 cells; delay_bank_swap 4,720 counted, its ECO still running). Key points come from Yosys's sequential equivalence check (`scripts/baseline/stock_keypoints`), and `eco_engine compare` proves the result. twiddle_enable_polarity's and fifo_almost_full's counts are their cones alone, since the legaliser found no legal sites for the copies | runs/fft-drop1/README.md, summary.md, runs/baseline-stock-check.md |
 | engine: readers, AIG, SAT, pairing with induction for merged, duplicated and inverted classes and a base case (reset values) for pairs found by signatures, with undecided classes and parted reset values reported by name, net equivalence, patch (repeater-tree points), mapping (balanced remap of slow patches, timing cells sized for their load, patch nets split where the slew at their far sinks misses the limit and far loads given a trunk repeater, tap branches timed to their far loads, port inputs read through the port buffers, a new buffer where the port buffer's tree is at its limit, new cells held to the block's dont-use list, hold mended to the start's WNS), measured rounds of the closure loop (attribution of traced endpoints to patch paths, taps and coupling, with their fixes and the cell limit), MCF routing with a routing margin and keep-out boxes, residual capacity of each patch net, timing estimate, change list and report, `compare` for the baseline | built; 51 unit and acceptance tests pass; phys_balance (three checks) and accept_pairing_reset (one estimate, whose case's revision misses its own period) are listed misses | `make engine-test`, `make engine-balance-test`, `make engine-miss-test`, runs/fft-drop1/congestion.md |
 | Tcl layer: export, apply (scratch-session routing with held wires as drawn, trimmed nets rerouted when their stub breaks a rule, `reroute` and `spacing` records), timing of every corner and mode that signoff judges (typical included), the closure loop in `eco::run` (entering endpoints against the band, ideal-model excuse, worst paths and coupling traced, up to four fresh applies, best round kept), noise sample lists, clock-wire check, the router's figures on the patch routes, replay | built; 25 tests pass on the gcd test bed, the unit checks, 26 congestion checks (the blocker comparison included), 18 checks of margin_moves, 29 record checks and 5 spacing checks; the wiring checks around clock wires fail 7 of 22 (listed misses) | `make tcl-test`, `make tcl-unit`, `make tcl-congestion-test`, `make tcl-record-test`, `make tcl-spacing-test`, `make tcl-keepout-test` |
 | judging: signoff configuration of a patched layout, comparison against the noise band, ideal-model excuse of endpoints, baseline script, the noise band's refusals | built; 62 judge tests pass | `make judge-test`, runs/judge-bed.md, runs/judge-ideal.md |
 | two FFT changes end to end on the reduced block (twiddle_saturation, frame_valid_off_by_one) | every bar passes (62 of 62 each) against the band of four reruns, with the closure loop on (nothing entered it); patches of 17 and 5 cells against baselines of 59 and 61 on commit 092b613 | CI rehearsal on a clean clone of 092b613 (see the CI row for the final commit) |
-| the ten FFT changes end to end at full size | fifth pass, on the 65.5% start with the engine of 83d46ac: first_stage_halving, twiddle_enable_polarity, twiddle_saturation, channel_tag_order, reorder_address_swap and frame_valid_off_by_one pass every bar; fifo_almost_full misses one WNS by 0.2 ps; round_half_even misses setup at three endpoints (-37.5 ps); conjugate_output misses setup on `out_im` (-139 ps) and leaves one bare port; delay_bank_swap has no verdict. Nine of ten meet the cell bar. Closure-loop trials (not the release pass, band of the three reroutes): round_half_even's worst slack went -35.6, -15.6, -8.9 ps over three rounds, the fourth repeated the third's list, and signoff fails only the SS func setup bars of the kept round (9 endpoints, -8.9 ps); conjugate_output kept its first round (-133.6 ps at SS on 16 `out_im` ports by signoff, no bare port), and a third run with new cells held to the dont-use list reached -94.3 ps by apply's timing | runs/fft-drop1/README.md, summary.md (fifth pass), runs/fft-drop1/closure-loop.md (trials of 2026-12-23) |
+| the ten FFT changes end to end at full size | release pass (985bb10, band of four reruns): first_stage_halving, twiddle_enable_polarity, twiddle_saturation, channel_tag_order, fifo_almost_full, reorder_address_swap and frame_valid_off_by_one pass every bar; round_half_even fails the SS func setup bars (7 endpoints, -7.4 ps after four loop rounds); conjugate_output fails 20 bars (`out_im` setup -93.4 ps at SS, one spare register's hold at FF and TT in the io mode); delay_bank_swap was still running. Nine of nine judged meet the cell bar | runs/fft-drop1/release-pass.md, release-summary.md |
+| routing margin at full size (`make fft-congestion`) | at a margin of 0.5 eight patch cells of round_half_even moved or were added and the routes left no edge past the margin (eight before), judged like the plain run (same three SS setup bars fail); at 0.85 six patches do not fit and the report gives 12 blockers with their bound, judge and router comparison still running | runs/fft-drop1/release-pass.md |
 | the ten changes as one ECO (`make fft-combined`) | not run since the engine gave a change list (653 cells) on the 65.5% start on 2026-12-22, whose apply was stopped for memory, so it has no judged result (known issue 21) | build/eco/fft-full/drop1_combined of a clone at ea157b7 (not committed) |
 | planted faults (engine, Tcl layer, FFT constraints) | all three caught (8 of 8 runner checks) | tests/faults/table.tsv, runs/faults.md |
 | CI | every step passes but the four listed misses (engine-balance, engine-misses, tcl-keepout, tcl-records), the two reduced ECOs with the closure loop and the band of four reruns included, and the planted faults all caught; 1,810 s of wall time beside two full-size ECOs and apply experiments | `.ci/run` on a clean clone of commit f4c10bf with an empty HOME (later commits change only documents and records) |
@@ -84,27 +88,17 @@ still to run with one engine commit.
 
 Missed targets and parts not built:
 
-1. The first drop at full size misses its bars, and the release pass has not
-   judged it. The last full pass is the fifth (runs/fft-drop1/README.md, 65.5%
-   start, engine of commit 83d46ac): six ECOs pass every bar
-   (first_stage_halving, twiddle_enable_polarity, twiddle_saturation,
-   channel_tag_order, reorder_address_swap, frame_valid_off_by_one) and nine
-   of ten meet the cell bar; fifo_almost_full misses only the io-mode TT setup
-   WNS, by 0.2 ps; round_half_even misses setup at SS at two SRAM data inputs
-   and a butterfly register (-37.5 ps); conjugate_output misses setup on
-   `out_im` (-139 ps, item 20); delay_bank_swap has no verdict. The closure
-   loop was built after that pass and run as a trial on round_half_even and
-   conjugate_output (runs/fft-drop1/closure-loop.md): round_half_even's worst
-   slack rose from -35.6 to -8.9 ps in three rounds, the fourth round's engine
-   gave the third's list again, and signoff of the kept round fails only the
-   SS func setup bars (9 endpoints, WNS -8.9 ps, TNS -32.6 ps); this is the
-   second attempt on it after the fifth pass's remap round, and
-   conjugate_output's best is -94.3 ps after three attempts (item 20). The
-   release pass rebuilt the start from a clean clone byte for byte and
-   measured its band, but `make fft-drop1` and `make fft-combined` were not
-   run with one engine commit; the engine changed during that day's work, and
-   the drop needs about 8.5 hours over two windows. The combined ECO has no
-   judged result (item 21), so the second drop was not run.
+1. The first drop at full size misses its bars in the release pass (commit
+   985bb10, runs/fft-drop1/release-pass.md). Seven of ten ECOs pass every bar
+   and all nine judged meet the cell bar. round_half_even fails the SS func
+   setup bars after three attempts (fifth pass -37.5 ps, loop trial -8.9 ps,
+   release -7.4 ps with 7 endpoints, against a band of 4.3 ps); the failing
+   endpoints include data inputs of the stage-2 delay SRAMs behind the
+   repeater tree that the patch taps. conjugate_output fails 20 bars (item
+   20). delay_bank_swap had not finished when the session ended, and `make
+   fft-combined` had not started, so the combined ECO has no judged result
+   (item 21) and the second drop was not run. Both targets resume from kept
+   stages.
 2. The noise band of the full start now follows the specification's rule
    (route stage from nothing, guide reroute, two 2,000-net samples through
    apply) and is at most 4.3 ps, with some figures under 0.2 ps (func TT hold
@@ -205,7 +199,9 @@ Missed targets and parts not built:
     (a 2,000-net noise sample), and the kernel ended steps that grew after
     they had started; every heavy step now waits for free memory under one
     lock, but a step that grows after it starts can still run the machine
-    short.
+    short. In the release pass one apply took 5.4 to 35.5 minutes on a loaded
+    machine, and twiddle_enable_polarity's route process peaked at 15.6 GB, so
+    neither aim holds for every ECO.
 16. signoff's rtl check cannot judge the reduced FFT, because the design file
     carries no top-level parameters; it is a `tool:` row in signoff/pending,
     and equiv of the final netlist against the reduced synthesis stands in.
@@ -236,28 +232,32 @@ Missed targets and parts not built:
     net whole and keeps no distance from clock wires (item 2). A miss is
     matched by step, not by check, so a new failure inside a listed step would
     also read as the miss.
-20. conjugate_output misses setup on `out_im` after three attempts: best
-    judged figure -133.6 ps at SS on 16 ports (closure-loop trial, kept round
-    1), best measured figure -94.3 ps (third attempt, not judged), with the
-    fast and typical setup WNS lowered by the same paths (198 ps against 305
-    ps at FF). The first attempt was the single remap round of the fifth pass
-    (-139 ps). The second was the closure loop: its second round took faster
-    flavours of the path's cells and gained nothing (-1.3 ps). Tracing the
-    kept layout showed the patch's five levels built of new NOR4xp25 cells,
-    the block's most used master of that function (a spare master) though the
-    flow's dont-use list bars it; the engine now honours the dont-use list for
-    new cells and turns each cell of a traced path into a new cell of the
-    fastest master, which moves the first estimate from -169 to -152 ps, so
-    that fix alone cannot close it. The patch copies the revision's negation
-    after the output FIFO's read mux, five levels deep, onto a path that had
-    256 ps of slack; the ideal model, with zero wire delay, meets the period,
-    so no endpoint is excused, and the revised RTL through the block's own
-    flow had missed by 15 to 29 ps (previous start, stopped in detailed
-    routing). A third run with those fixes kept its first round at -94.3 ps by
-    apply's timing (not yet judged by signoff); its second round, with the
-    path's cells made new cells of the fastest master, lost 11.5 ps.
-    Restructuring the negation with the read mux, or moving it ahead of the
-    output register, has not been tried.
+20. conjugate_output misses setup on `out_im` after three attempts. In the
+    release pass (the same engine as the third attempt) signoff judged -93.4
+    ps at SS on 15 ports, TNS -898 ps, lower setup WNS at FF and TT, and a new
+    hold failure in the io mode at FF and TT on a spare register's data input
+    (-25.0 ps), whose cause was not traced. Before that: best judged figure
+    -133.6 ps at SS on 16 ports (closure-loop trial, kept round 1), best
+    measured figure -94.3 ps (third attempt, not judged), with the fast and
+    typical setup WNS lowered by the same paths (198 ps against 305 ps at FF).
+    The first attempt was the single remap round of the fifth pass (-139 ps).
+    The second was the closure loop: its second round took faster flavours of
+    the path's cells and gained nothing (-1.3 ps). Tracing the kept layout
+    showed the patch's five levels built of new NOR4xp25 cells, the block's
+    most used master of that function (a spare master) though the flow's
+    dont-use list bars it; the engine now honours the dont-use list for new
+    cells and turns each cell of a traced path into a new cell of the fastest
+    master, which moves the first estimate from -169 to -152 ps, so that fix
+    alone cannot close it. The patch copies the revision's negation after the
+    output FIFO's read mux, five levels deep, onto a path that had 256 ps of
+    slack; the ideal model, with zero wire delay, meets the period, so no
+    endpoint is excused, and the revised RTL through the block's own flow had
+    missed by 15 to 29 ps (previous start, stopped in detailed routing). A
+    third run with those fixes kept its first round at -94.3 ps by apply's
+    timing (not yet judged by signoff); its second round, with the path's
+    cells made new cells of the fastest master, lost 11.5 ps. Restructuring
+    the negation with the read mux, or moving it ahead of the output register,
+    has not been tried.
 21. The ten first-drop changes together (`make fft-combined`) pass the engine
     (653 cells on the 65.5% start, on 2026-12-22), but no combined ECO has
     been applied and judged, so the second drop, which starts from it, was not
@@ -274,8 +274,9 @@ Missed targets and parts not built:
     wiring as blockage, found none free on 12 and about 3.5 fewer on average
     (runs/fft-drop1/congestion.md); on conjugate_output's trial the router
     found no edge full. The routing margin and keep-out boxes steer only the
-    engine, since apply routes the patch with OpenROAD's own routers, and no
-    full-size case has yet been applied and judged with a margin or a box. The
+    engine, since apply routes the patch with OpenROAD's own routers, and the
+    margin cases of the release pass (0.5 judged, 0.85 still running) are the
+    only full-size runs with a margin; no box was run at full size. The
     placement rounds steer patch cells to the side of a cut that holds their
     pins, but overflow without a cut relies only on a penalty around blocked
     gcells. Under a margin of 0.5 the engine left one long tap of
@@ -298,17 +299,19 @@ Missed targets and parts not built:
     block): `flow/scripts/viterbi_noise.sh` was rewritten for the four-rerun
     rule but has not been run, and apply has never run on IHP.
 26. The review of the windowed patch route (rows 21 to 28 of the review table)
-    found five faults that are not fixed. A compact patch of several hundred
-    nets within 40 um is never cut, so its window can need about 20 GB. A
-    start clock net that loses coupling to a rerouted tapped net fails hold,
-    and the loop traces only coupling that is present after apply. A spare
-    whose pin is covered by clock wiring stops every round of its window. A
-    window 5 um past the pins can hold no free path where the engine's route
-    detours farther, and a violation against a kept patch net repeats in each
-    round. The `eco_apart` rule is held as plain special wiring by nets routed
-    after the ruled net and by a later ECO below the clock routing layers. The
-    hold case was seen on the previous start (item 2), and the others have not
-    been seen at full size.
+    found five faults that the release commit does not fix. Since then the
+    planner cuts a window whose predicted peak passes 8 GB at any size (tool
+    chapter), but that prediction misses measured peaks by up to 4.3 GB and
+    has not run at full size; the other four are open. A start clock net that
+    loses coupling to a rerouted tapped net fails hold, and the loop traces
+    only coupling that is present after apply. A spare whose pin is covered by
+    clock wiring stops every round of its window. A window 5 um past the pins
+    can hold no free path where the engine's route detours farther, and a
+    violation against a kept patch net repeats in each round. The `eco_apart`
+    rule is held as plain special wiring by nets routed after the ruled net
+    and by a later ECO below the clock routing layers. The hold case was seen
+    on the previous start (item 2), and the others have not been seen at full
+    size.
 27. The route from nothing of the noise band calls the package's own hold of
     wiring, and the merge of the windowed route changed that procedure's
     arguments without a test noticing; the release pass's first start of `make
