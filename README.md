@@ -82,7 +82,7 @@ which no full-size run has used.
 | routing margin at full size (`make fft-congestion`) | at a margin of 0.5 eight patch cells of round_half_even moved or were added and the routes left no edge past the margin (eight before), judged like the plain run (same three SS setup bars fail); at 0.85 six patches do not fit and the report gives 12 blockers with their bound, judge and router comparison still running | runs/fft-drop1/release-pass.md |
 | the ten changes as one ECO (`make fft-combined`) | not run since the engine gave a change list (653 cells) on the 65.5% start on 2026-12-22, whose apply was stopped for memory, so it has no judged result (known issue 21) | build/eco/fft-full/drop1_combined of a clone at ea157b7 (not committed) |
 | planted faults (engine, Tcl layer, FFT constraints) | all three caught (8 of 8 runner checks) | tests/faults/table.tsv, runs/faults.md |
-| CI | every step passes but the four listed misses (engine-balance, engine-misses, tcl-keepout, tcl-records), the two reduced ECOs with the closure loop and the band of four reruns included, and the planted faults all caught; 1,810 s of wall time beside two full-size ECOs and apply experiments | `.ci/run` on a clean clone of commit f4c10bf with an empty HOME (later commits change only documents and records) |
+| CI | every step passes but the three listed misses (engine-balance, engine-misses, tcl-keepout), the two reduced ECOs with the closure loop included and the planted faults all caught; 1,177 s of wall time beside full-size release runs | `.ci/run` on a clean clone of commit 2b0655c with an empty HOME (later commits change only documents and records) |
 
 ## Known issues
 
