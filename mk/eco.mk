@@ -4,7 +4,7 @@
 TCL_BED := $(BUILD)/tcl-bed
 
 .PHONY: tcl-unit tcl-bed tcl-test tcl-keepout-test tcl-congestion-test tcl-record-test tcl-spacing-test \
-  margin-moves-test
+  margin-moves-test noise-fresh-test
 tcl-unit:
 	mkdir -p $(BUILD)/tcl-unit && cd $(BUILD)/tcl-unit && tclsh $(ROOT)/tests/tcl/unit.tcl
 
@@ -35,3 +35,7 @@ tcl-record-test: tcl-bed
 tcl-spacing-test: tcl-bed
 	ECO_TEST_WORK=$(BUILD)/tcl-spacing-test tests/tcl/run_spacing_test $(TCL_BED)/block.cfg \
 	  tests/tcl/cases/gcd_spacing.changes tests/tcl/cases/gcd_spacing_plain.changes
+
+# The noise band's route from nothing, on the bed.
+noise-fresh-test: tcl-bed
+	ECO_TEST_WORK=$(BUILD)/noise-fresh-test NUM_CORES=$(or $(NUM_CORES),2) tests/tcl/run_noise_fresh_test $(TCL_BED)/block.cfg

@@ -315,6 +315,10 @@ Missed targets and parts not built:
 27. The route from nothing of the noise band calls the package's own hold of
     wiring, and the merge of the windowed route changed that procedure's
     arguments without a test noticing; the release pass's first start of `make
-    fft-block` stopped on it within a second and the script was mended. No CI
-    step runs the noise band's scripts, because the shortest of them takes 24
-    minutes at reduced size.
+    fft-block` stopped on it within a second and the script was mended. A CI
+    step (noise-fresh) now runs that route (`rerun_fresh`, as fft_noise.sh
+    calls it) on the gcd bed and fails on the script of the release pass's
+    first start. The guide reroute, the samples through apply and the band's
+    arithmetic have no CI step of their own (apply and the band's comparison
+    have theirs), because the shortest full rerun takes 24 minutes at reduced
+    size.
