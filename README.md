@@ -236,28 +236,34 @@ Missed targets and parts not built:
     release pass (the same engine as the third attempt) signoff judged -93.4
     ps at SS on 15 ports, TNS -898 ps, lower setup WNS at FF and TT, and a new
     hold failure in the io mode at FF and TT on a spare register's data input
-    (-25.0 ps), whose cause was not traced. Before that: best judged figure
-    -133.6 ps at SS on 16 ports (closure-loop trial, kept round 1), best
-    measured figure -94.3 ps (third attempt, not judged), with the fast and
-    typical setup WNS lowered by the same paths (198 ps against 305 ps at FF).
-    The first attempt was the single remap round of the fifth pass (-139 ps).
-    The second was the closure loop: its second round took faster flavours of
-    the path's cells and gained nothing (-1.3 ps). Tracing the kept layout
-    showed the patch's five levels built of new NOR4xp25 cells, the block's
-    most used master of that function (a spare master) though the flow's
-    dont-use list bars it; the engine now honours the dont-use list for new
-    cells and turns each cell of a traced path into a new cell of the fastest
-    master, which moves the first estimate from -169 to -152 ps, so that fix
-    alone cannot close it. The patch copies the revision's negation after the
-    output FIFO's read mux, five levels deep, onto a path that had 256 ps of
-    slack; the ideal model, with zero wire delay, meets the period, so no
-    endpoint is excused, and the revised RTL through the block's own flow had
-    missed by 15 to 29 ps (previous start, stopped in detailed routing). A
-    third run with those fixes kept its first round at -94.3 ps by apply's
-    timing (not yet judged by signoff); its second round, with the path's
-    cells made new cells of the fastest master, lost 11.5 ps. Restructuring
-    the negation with the read mux, or moving it ahead of the output register,
-    has not been tried.
+    (-25.0 ps). That register takes the new configuration bit from
+    `cfg_data[2]` through the port's hold buffer and two patch gates; the
+    engine estimated +9.8 ps of hold there at FF in the io mode, and the
+    loop's second round mended it (no failing hold, 8.0 ps) but lost 5 ps of
+    setup on `out_im` (-98.7 ps), and the loop keeps the round with the least
+    worst deficit, so the round with the hold miss was kept. A score that
+    counts failing endpoints, not only the worst one, was not tried. Before
+    that: best judged figure -133.6 ps at SS on 16 ports (closure-loop trial,
+    kept round 1), best measured figure -94.3 ps (third attempt, not judged),
+    with the fast and typical setup WNS lowered by the same paths (198 ps
+    against 305 ps at FF). The first attempt was the single remap round of the
+    fifth pass (-139 ps). The second was the closure loop: its second round
+    took faster flavours of the path's cells and gained nothing (-1.3 ps).
+    Tracing the kept layout showed the patch's five levels built of new
+    NOR4xp25 cells, the block's most used master of that function (a spare
+    master) though the flow's dont-use list bars it; the engine now honours
+    the dont-use list for new cells and turns each cell of a traced path into
+    a new cell of the fastest master, which moves the first estimate from -169
+    to -152 ps, so that fix alone cannot close it. The patch copies the
+    revision's negation after the output FIFO's read mux, five levels deep,
+    onto a path that had 256 ps of slack; the ideal model, with zero wire
+    delay, meets the period, so no endpoint is excused, and the revised RTL
+    through the block's own flow had missed by 15 to 29 ps (previous start,
+    stopped in detailed routing). A third run with those fixes kept its first
+    round at -94.3 ps by apply's timing (not yet judged by signoff); its
+    second round, with the path's cells made new cells of the fastest master,
+    lost 11.5 ps. Restructuring the negation with the read mux, or moving it
+    ahead of the output register, has not been tried.
 21. The ten first-drop changes together (`make fft-combined`) pass the engine
     (653 cells on the 65.5% start, on 2026-12-22), but no combined ECO has
     been applied and judged, so the second drop, which starts from it, was not

@@ -53,9 +53,19 @@ conjugate_output (its fourth run, the third with the loop) fails setup on 15
 `out_im` ports at SS in both modes (-93.4 ps, TNS -898 ps), lowers the setup
 WNS at FF and TT through the same paths, and fails hold in the io mode at FF
 and TT on one endpoint, `spare_22_15_DFFASRHQNx1/D` (-25.0 ps at FF), a
-spare register's data input; its cause was not traced. The hold WNS at
-SS and TT in the func mode also drop below the start's by more than the
-band while staying positive.
+spare register's data input. The hold WNS at SS and TT in the func mode
+also drop below the start's by more than the band while staying positive.
+
+The hold miss was traced afterwards from the kept round's traces
+(eco/final/trace.txt): the path runs from `cfg_data[2]` through the port's
+hold buffer `hold19126` and the patch gates `eco_P1_u_122` and
+`eco_P1_u_133` into the spare register, which holds the new configuration
+bit. The engine had estimated +9.8 ps of hold there at FF in the io mode. The
+loop's second round added what apply measured to that estimate, and its
+apply shows no failing hold (8.0 ps at FF in the io mode) but setup -98.7 ps
+on 16 `out_im` ports. A round's score is its least deficit, so round 2
+scored -167.1 ps against round 1's -162.1 ps and round 1 was kept with the
+hold miss.
 
 ## Apply figures
 
