@@ -92,13 +92,15 @@ Missed targets and parts not built:
    985bb10, runs/fft-drop1/release-pass.md). Seven of ten ECOs pass every bar
    and all nine judged meet the cell bar. round_half_even fails the SS func
    setup bars after three attempts (fifth pass -37.5 ps, loop trial -8.9 ps,
-   release -7.4 ps with 7 endpoints, against a band of 4.3 ps); the failing
-   endpoints include data inputs of the stage-2 delay SRAMs behind the
-   repeater tree that the patch taps. conjugate_output fails 20 bars (item
-   20). delay_bank_swap had not finished when the session ended, and `make
-   fft-combined` had not started, so the combined ECO has no judged result
-   (item 21) and the second drop was not run. Both targets resume from kept
-   stages.
+   release -7.4 ps with 7 endpoints, against a band of 4.3 ps); the worst
+   endpoint, a stage-2 delay SRAM's write data with 40.2 ps of slack at the
+   start, runs through the rounding adder's carry chain into three patch
+   cells, and six more are start paths whose repeater trees the patch taps
+   (their taps buffered in the last round, which gained 0.5 ps).
+   conjugate_output fails 20 bars (item 20). delay_bank_swap had not finished
+   when the session ended, and `make fft-combined` had not started, so the
+   combined ECO has no judged result (item 21) and the second drop was not
+   run. Both targets resume from kept stages.
 2. The noise band of the full start now follows the specification's rule
    (route stage from nothing, guide reroute, two 2,000-net samples through
    apply) and is at most 4.3 ps, with some figures under 0.2 ps (func TT hold

@@ -47,7 +47,20 @@ round and the closure-loop trial) fails only at SS in the func mode:
 
 The loop moved the worst slack from -32.6 to -7.4 ps, against -8.9 ps in the
 trial. The failing endpoints include data inputs of the stage-2 delay SRAMs,
-as in the trial. This run's traces were not read further.
+as in the trial.
+
+The traces of rounds 3 and 4 (eco/round3/trace/slow.func.paths and round 4's
+attributions in its engine report) were read afterwards. The worst endpoint,
+the odd bank's `wd_in[16]`, had 40.2 ps of slack at the start on a path from
+the even bank's `rd_out[16]` through the rounding adder's carry chain (some
+twenty start cells); the patch puts three cells (`eco_P11_u_9`, `eco_P11_u_4`,
+`eco_P11_u_7`) into that path, and the loop gained 25 ps on it by faster
+cells and nearer sites without closing it. Four other `wd_in` endpoints and
+two `out_re` registers of stage 3 are start paths that the patch taps: round
+4 attributes them to the tap load on `_11514_` and `_12410_`, whose taps it
+buffered (the last round gained 0.5 ps). The revised RTL through the block's
+own flow was not run on this start, so whether the revision meets SS setup
+at all is not known.
 
 conjugate_output (its fourth run, the third with the loop) fails setup on 15
 `out_im` ports at SS in both modes (-93.4 ps, TNS -898 ps), lowers the setup
