@@ -366,9 +366,14 @@ a failing endpoint, or for a lost one its slack less the band below the lower
 of its start slack and the start's WNS of its scene. The loop stops when nothing enters, when a round does not beat the best
 earlier score by more than the band of that score's scene, when the engine
 gives an earlier round's list again, or after four rounds, the first apply
-included. The round with the best score is kept, the earlier one on a tie,
-and its list and layout are the ones replayed and judged. ``rounds.txt``
-gives every round's figures.
+included. The round kept is the one whose entering endpoints fall in the
+fewest checks, a check being setup or hold in one mode at one corner (each
+such check holds judged bars that fail), excused endpoints apart; among
+rounds with as few checks, the one with the best score, and the earlier one
+on a tie. Its list and layout are the ones replayed and judged. A round that
+clears a check while its score drops is kept that way, but the stop rule
+still reads the score alone. ``rounds.txt`` gives every round's figures,
+the number of checks among them.
 
 Counting cells
 ~~~~~~~~~~~~~~
