@@ -421,6 +421,7 @@ check windows_plan_order {[eco::plan_windows [lreverse $spread] 50 2000 10] eq $
 source [file join $here plan_memory.tcl]
 
 source [file join $here loop_rules.tcl]
+source [file join $here loop_keep.tcl]
 
 file delete -force $work
 puts "$passed passed, $failed failed"
