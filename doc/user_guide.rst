@@ -51,11 +51,13 @@ endpoint failing, or loses slack beyond the noise band where it counts, the
 closure loop runs: the endpoints are traced to the patch cells, taps or
 rerouted nets that moved them, the engine maps again with what it was told,
 and the new list is applied afresh to the start. Up to four rounds run in
-all, and the best one is kept. ``out/final/`` holds that round's result:
+all, and the one with the fewest failing checks, then the best score, is
+kept. ``out/final/`` holds that round's result:
 ``eco.odb``, the DEF, the netlist, a SPEF for each corner, the timing
 summary, the change list and the engine's report. ``out/rounds.txt`` gives
 each round's score (its worst deficit in ps), the endpoints that entered and
-those excused, its cell count and why the loop stopped, and
+those excused, the checks (setup or hold of one scene) they fall in, its cell
+count and why the loop stopped, and
 ``out/roundN/entering.txt`` lists the endpoints. ``out/steps.txt`` gives each
 step's wall time and peak memory.
 

@@ -146,14 +146,37 @@ proc round_score { entering band } {
   return [list $score $width]
 }
 
+# Checks (setup or hold of one scene) where endpoints enter, excused ones
+# apart. Each holds judged bars that fail.
+proc round_checks { entering } {
+  set checks {}
+  foreach item $entering {
+    if { [dict get $item kind] ne "excused" } {
+      lappend checks [list [dict get $item corner] [dict get $item mode] [dict get $item check]]
+    }
+  }
+  return [llength [lsort -unique $checks]]
+}
+
+# 1 when round a is kept over round b: fewer checks, then a higher score
+proc better_round { a b } {
+  set checks_a [expr {[dict exists $a checks] ? [dict get $a checks] : 0}]
+  set checks_b [expr {[dict exists $b checks] ? [dict get $b checks] : 0}]
+  if { $checks_a != $checks_b } {
+    return [expr {$checks_a < $checks_b}]
+  }
+  return [expr {[dict get $a score] > [dict get $b score]}]
+}
+
 # Decides after each round. rounds is a list of dicts with score, band
-# (of the score's scene) and list (the change list's checksum), in order.
-# Returns {action reason best}: action continue or stop, best the index of the
-# round to keep (highest score, the earlier on a tie).
+# (of the score's scene), checks and list (the change list's checksum), in
+# order. Returns {action reason best}: action continue or stop, best the
+# index of the round to keep (better_round, the earlier among equals). The
+# stop rules read the score alone.
 proc loop_decision { rounds { limit 4 } } {
   set best 0
   for {set index 1} {$index < [llength $rounds]} {incr index} {
-    if { [dict get [lindex $rounds $index] score] > [dict get [lindex $rounds $best] score] } {
+    if { [better_round [lindex $rounds $index] [lindex $rounds $best]] } {
       set best $index
     }
   }

@@ -86,7 +86,7 @@ proc run { args } {
   }
   set rounds {}
   set history {}
-  set records "# round score_ps band_ps entering excused cells list status\n"
+  set records "# round score_ps band_ps entering excused checks cells list status\n"
   set limit_note {}
   for {set number 1} {$number <= $round_limit} {incr number} {
     set dir [file join $out round$number]
@@ -111,7 +111,7 @@ proc run { args } {
       }
     }
     if { $repeated } {
-      append records "$number - - - - [cells_of [file join $dir engine report.txt]] [string range $list_sum 0 11]\
+      append records "$number - - - - - [cells_of [file join $dir engine report.txt]] [string range $list_sum 0 11]\
         stopped: the engine gave an earlier round's list\n"
       break
     }
@@ -133,12 +133,13 @@ proc run { args } {
       format "%s %s %s %s %.3f %s %s" [dict get $item corner] [dict get $item mode] [dict get $item endpoint] \
         [dict get $item check] [dict get $item slack] [dict get $item start] [dict get $item kind]
     }] \n]\n
-    lappend rounds [dict create number $number score $score band $width list $list_sum dir $dir \
+    set checks [round_checks $entering]
+    lappend rounds [dict create number $number score $score band $width checks $checks list $list_sum dir $dir \
       cells [cells_of [file join $dir engine report.txt]]]
     lassign [loop_decision $rounds $round_limit] action reason best
     set status [expr {$action eq "continue" ? "traced" : "stopped: $reason"}]
-    append records [format "%d %.3f %.3f %d %d %s %s %s (%s)\n" $number $score $width \
-      [expr {[llength $entering] - $excused}] $excused [dict get [lindex $rounds end] cells] \
+    append records [format "%d %.3f %.3f %d %d %d %s %s %s (%s)\n" $number $score $width \
+      [expr {[llength $entering] - $excused}] $excused $checks [dict get [lindex $rounds end] cells] \
       [string range $list_sum 0 11] $status $excuse_note]
     note "round $number: score [format %.1f $score] ps, [expr {[llength $entering] - $excused}] endpoints\
       enter the loop, $excused excused; $status"
@@ -156,7 +157,7 @@ proc run { args } {
   # BEST ROUND
   set best 0
   for {set index 1} {$index < [llength $rounds]} {incr index} {
-    if { [dict get [lindex $rounds $index] score] > [dict get [lindex $rounds $best] score] } {
+    if { [better_round [lindex $rounds $index] [lindex $rounds $best]] } {
       set best $index
     }
   }
