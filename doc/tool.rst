@@ -348,9 +348,11 @@ patch path       a patch cell or a patch sink on the path    the measured defici
                                                              the patch is tried from a
                                                              balanced AIG, kept when its
                                                              estimate gains over 1 ps
-tap              a net of the path that a patch loads        every tap of that net is moved to
-                                                             a nearer net of its tree or
-                                                             buffered at the net
+tap              a net of the path that a patch loads, on a  every tap of that net is moved to
+                 path with no patch cell or sink, or on a    a nearer net of its tree or
+                 setup path through patch cells where the    buffered at the net
+                 patch's loads on the net outnumber the
+                 start's own
 coupling         a routed net with at least 0.1 fF onto a    the aggressor is routed with twice
                  net of the path                             the minimum spacing
 ================ =========================================== ==================================

@@ -212,6 +212,7 @@ class Flow {
     std::map<std::string, std::string> logic_master;
     std::map<std::string, std::string> cells;   // instance
     std::map<std::string, std::string> tapped;  // block net that gains loads
+    std::map<std::string, int> tap_loads;       // patch loads on a tapped net
     std::map<std::string, std::string> nets;    // patch net
   };
   Elements elements() const;
@@ -2494,9 +2495,10 @@ Flow::Elements Flow::elements() const {
     }
   for (const Signal& signal : signals_) {
     if (signal.patch < 0 || patches_[signal.patch].dropped || signal.net.empty()) continue;
-    if (signal.kind == Signal::Kind::block && !signal.sinks.empty())
+    if (signal.kind == Signal::Kind::block && !signal.sinks.empty()) {
       found.tapped.emplace(signal.net, patches_[signal.patch].name);
-    else if (signal.kind == Signal::Kind::fresh)
+      found.tap_loads[signal.net] += int(signal.sinks.size());
+    } else if (signal.kind == Signal::Kind::fresh)
       found.nets.emplace(signal.net, patches_[signal.patch].name);
   }
   return found;
@@ -3141,6 +3143,21 @@ void learn_round(const FlowInputs& inputs, const Flow& pass, const FlowResult& m
           if (root == leaf) continue;
           state.retarget[leaf] = root;
           state.fixes.push_back({owner->second, "tap_moved", leaf, "to the repeater root " + root});
+        }
+      // A tapped net of the path that carries more patch loads than start
+      // loads slows its start driver too, so its taps are buffered at the net.
+      if (!endpoint.hold)
+        for (const std::string& pin : endpoint.path) {
+          std::string net = net_of_pin(pin);
+          auto loads = elements.tap_loads.find(net);
+          if (net.empty() || loads == elements.tap_loads.end() || state.isolate.count(net) || state.retarget.count(net))
+            continue;
+          int id = netlist.find_net(net);
+          if (id == no_id) continue;
+          int own = 0;
+          for (int member : netlist.nets[id].pins)
+            if (!netlist.drives(member)) ++own;
+          if (loads->second > own) state.isolate.insert(net);
         }
     }
 
