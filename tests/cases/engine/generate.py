@@ -2837,6 +2837,78 @@ def case_route_capacity(name, ring=False):
     return case
 
 
+# CASE 29: TAPPED NET ON A PATCH PATH WHOSE PATCH LOADS OUTNUMBER ITS OWN
+TAP_ON_PATH_BITS = 8
+
+
+def loop_tap_on_path_ports(design):
+    for name in ["clk", "s_in", "w", "v", "y"] + ["x%d" % i for i in range(TAP_ON_PATH_BITS)]:
+        design.port(name, "input")
+    for name in ["e_out", "g_out", "h_out", "m_out"] + ["t%d_out" % i for i in range(TAP_ON_PATH_BITS)]:
+        design.port(name, "output")
+
+
+def loop_tap_on_path_revised(gated):
+    revised = Design("loop_tap_on_path")
+    loop_tap_on_path_ports(revised)
+    revised.add("s_q$_DFF_P_", "DFFHQNx1", {"CLK": "clk", "D": "s_in", "QN": "s_qn"})
+    revised.add("_70_", "INVx1", {"A": "s_qn", "Y": "_sel_"})
+    gates = [("e", "AND2x2", {"A": "w", "B": "_sel_"}), ("g", "NAND2x1", {"A": "v", "B": "s_qn"}),
+             ("h", "NOR2x1", {"A": "w", "B": "s_qn"}), ("m", "AND2x2", {"A": "y", "B": "s_qn"})]
+    gates += [("t%d" % i, "AND2x2", {"A": "x%d" % i, "B": "_sel_"}) for i in range(gated)]
+    number = 71
+    for name, cell, inputs in gates:
+        revised.add("_%d_" % number, cell, dict(inputs, Y="_%s_next_" % name))
+        revised.add("%s_q$_DFF_P_" % name, "DFFHQNx1", {"CLK": "clk", "D": "_%s_next_" % name, "QN": "%s_qn" % name})
+        revised.add("_%d_" % (number + 1), "INVx1", {"A": "%s_qn" % name, "Y": "%s_out" % name})
+        number += 2
+    for i in range(gated, TAP_ON_PATH_BITS):
+        revised.add("t%d_q$_DFF_P_" % i, "DFFHQNx1", {"CLK": "clk", "D": "x%d" % i, "QN": "t%d_qn" % i})
+        revised.add("_%d_" % number, "INVx1", {"A": "t%d_qn" % i, "Y": "t%d_out" % i})
+        number += 1
+    return revised
+
+
+def case_loop_tap_on_path():
+    block = Design("loop_tap_on_path")
+    loop_tap_on_path_ports(block)
+    block.add("clkbuf_0_clk", "BUFx4", {"A": "clk", "Y": "clknet_0_clk"})
+
+    # sel, from a small inverter, has one load of its own (the e_q gate), and
+    # s_qn in front of it has three (the sel inverter and the g_q and h_q
+    # gates)
+    block.add("s_q$_DFF_P_", "DFFHQNx1", {"CLK": "clknet_0_clk", "D": "s_in", "QN": "s_qn"})
+    block.add("_sel_inv_", "INVx1", {"A": "s_qn", "Y": "sel"})
+    gates = [("e", "AND2x2", {"A": "sel", "B": "w"}), ("g", "NAND2x1", {"A": "s_qn", "B": "v"}),
+             ("h", "NOR2x1", {"A": "s_qn", "B": "w"})]
+    for name, cell, inputs in gates:
+        block.add("_%s_gate_" % name, cell, dict(inputs, Y="_%s_next_" % name))
+        block.add("%s_q$_DFF_P_" % name, "DFFHQNx1",
+                  {"CLK": "clknet_0_clk", "D": "_%s_next_" % name, "QN": "%s_qn" % name})
+        block.add("_%s_inv_" % name, "INVx1", {"A": "%s_qn" % name, "Y": "%s_out" % name})
+
+    # m_q and the t registers load their ports straight
+    for name, port in [("m", "y")] + [("t%d" % i, "x%d" % i) for i in range(TAP_ON_PATH_BITS)]:
+        block.add("%s_q$_DFF_P_" % name, "DFFHQNx1", {"CLK": "clknet_0_clk", "D": port, "QN": "%s_qn" % name})
+        block.add("_%s_inv_" % name, "INVx1", {"A": "%s_qn" % name, "Y": "%s_out" % name})
+    tie, spares = spare_group(block, "spare_0", "clknet_0_clk", SPARE_KINDS)
+
+    floor = Floor(rows=8, sites=480)
+    logic = [i for i in block.cells if not i.startswith("spare_0")]
+    floor.pack(block, logic, 1, 6, first_site=10, last_site=150)
+    floor.pack(block, [tie] + spares, 3, 4, first_site=330, last_site=420)
+    case = Case("loop_tap_on_path", block, floor)
+    case.spares = set(spares)
+    case.clock_ports = ["clk"]
+
+    # revision: m_q takes y AND NOT sel, one more load on s_qn, and four t
+    # registers (revised.v) or all eight (revised_eight.v) take sel AND their
+    # x bit, so that as many patch inputs read sel
+    case.revised["revised.v"] = loop_tap_on_path_revised(4)
+    case.revised["revised_eight.v"] = loop_tap_on_path_revised(TAP_ON_PATH_BITS)
+    return case
+
+
 # CASE 15: NETLIST PAIRS FOR THE COMPARE COMMAND
 class NetlistCase:
     def __init__(self, name):
@@ -2929,6 +3001,7 @@ CASES = {
     "pairing_reset": case_pairing_reset,
     "route_capacity": lambda: case_route_capacity("route_capacity"),
     "route_capacity_ring": lambda: case_route_capacity("route_capacity_ring", ring=True),
+    "loop_tap_on_path": case_loop_tap_on_path,
 }
 
 

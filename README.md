@@ -215,7 +215,9 @@ Missed targets and parts not built:
     net whose wire passes near the loads could still take the load. Separate
     patches that tap one net each get their own buffer where one shared buffer
     would do, and in a test variant four buffers still left the net over its
-    capacitance limit by the estimate of the test.
+    capacitance limit by the estimate of the test. The closure loop's tap fix
+    does the same, so eight taps in eight patches leave eight buffers on the
+    net (accept_loop_tap_split, item 19).
 18. A patch input on a port's own net is read from the port buffer's tree, and
     where every net of that tree is at its fanout limit through a new buffer
     beside the port buffer (accept_port_buffer_limit). The port net's slew is
@@ -226,10 +228,12 @@ Missed targets and parts not built:
     register estimates setup at -33.0 ps at the fast corner, because the
     case's revision itself misses its 500 ps period (the start's prod_a_q/D
     already fails by 30.2 ps there), and the test asks for no negative
-    estimate. engine-balance: on the dev block's slow ripple patch the
-    balanced cover ends at hold -23.0 ps with setup 23.8 ps, since every hold-
-    mending pass that would reach the start's hold WNS takes setup below the
-    margin by the estimate and is undone (three checks). tcl-keepout: seven
+    estimate. accept_loop_tap_split, in the same step, ends its closure
+    round with 8 buffer loads on `sel` against its own 1. engine-balance: on
+    the dev block's slow ripple patch the balanced cover ends at hold -23.0 ps
+    with setup 23.8 ps, since every hold-mending pass that would reach the
+    start's hold WNS takes setup below the margin by the estimate and is
+    undone (three checks). tcl-keepout: seven
     wiring checks fail on the gcd bed, because patch routing reroutes a tapped
     net whole and keeps no distance from clock wires (item 2). A miss is
     matched by step, not by check, so a new failure inside a listed step would
