@@ -60,7 +60,9 @@ clone with an empty build folder (runs/fft-drop1/release-pass.md). Nine of the
 ten first-drop ECOs were judged in it and `make fft-combined` had not started,
 so the release is not complete (known issue 1). Later commits change the
 window planner of patch routing and the congestion record's input checks,
-which no full-size run has used.
+which no full-size run has used, and the closure loop's choice of the round
+to keep and its tap fix on patch paths, which one full-size run of
+conjugate_output has used (commit 824d661, runs/fft-drop1/conjugate-tap-trial.md).
 
 | item | state | where it comes from |
 |---|---|---|
@@ -74,8 +76,8 @@ which no full-size run has used.
 | release pass: start rebuilt from a clean clone with an empty build folder | `make fft-full` gave the same 6_final.odb (SHA-256 f4293f79c2f065f0...) in 62 minutes and 15.0 GB; `make fft-block` measured the band twice (the second time with the windowed patch route, 1 h 43 min); `make fft-drop1` judged nine of ten by the session's end; `make fft-combined` not started (known issue 1) | runs/fft-block/README.md, runs/fft-drop1/release-pass.md |
 | reduced FFT through the flow | signoff timing, layout and logic pass at 820 ps and 1260 ps; its committed band now follows the four-rerun rule (at most 8.7 ps, the route from nothing at SS func setup) | runs/fft-block/README.md, reduced-band.md (fft-reduced-18dca4502bcc) |
 | baseline counts of the FFT changes on the 65.5% start | counted and proved equal for nine (82 to 35,270 cells; delay_bank_swap 4,720 counted, its ECO still running). Key points come from Yosys's sequential equivalence check (`scripts/baseline/stock_keypoints`), and `eco_engine compare` proves the result. twiddle_enable_polarity's and fifo_almost_full's counts are their cones alone, since the legaliser found no legal sites for the copies | runs/fft-drop1/README.md, summary.md, runs/baseline-stock-check.md |
-| engine: readers, AIG, SAT, pairing with induction for merged, duplicated and inverted classes and a base case (reset values) for pairs found by signatures, with undecided classes and parted reset values reported by name, net equivalence, patch (repeater-tree points), mapping (balanced remap of slow patches, timing cells sized for their load, patch nets split where the slew at their far sinks misses the limit and far loads given a trunk repeater, tap branches timed to their far loads, port inputs read through the port buffers, a new buffer where the port buffer's tree is at its limit, new cells held to the block's dont-use list, hold mended to the start's WNS), measured rounds of the closure loop (attribution of traced endpoints to patch paths, taps and coupling, with their fixes and the cell limit), MCF routing with a routing margin and keep-out boxes, residual capacity of each patch net, timing estimate, change list and report, `compare` for the baseline | built; 51 unit and acceptance tests pass; phys_balance (three checks) and accept_pairing_reset (one estimate, whose case's revision misses its own period) are listed misses | `make engine-test`, `make engine-balance-test`, `make engine-miss-test`, runs/fft-drop1/congestion.md |
-| Tcl layer: export, apply (scratch-session routing with held wires as drawn, trimmed nets rerouted when their stub breaks a rule, `reroute` and `spacing` records), timing of every corner and mode that signoff judges (typical included), the closure loop in `eco::run` (entering endpoints against the band, ideal-model excuse, worst paths and coupling traced, up to four fresh applies, best round kept), noise sample lists, clock-wire check, the router's figures on the patch routes, replay | built; 25 tests pass on the gcd test bed, the unit checks, 26 congestion checks (the blocker comparison included), 18 checks of margin_moves, 29 record checks and 5 spacing checks; the wiring checks around clock wires fail 7 of 22 (listed misses) | `make tcl-test`, `make tcl-unit`, `make tcl-congestion-test`, `make tcl-record-test`, `make tcl-spacing-test`, `make tcl-keepout-test` |
+| engine: readers, AIG, SAT, pairing with induction for merged, duplicated and inverted classes and a base case (reset values) for pairs found by signatures, with undecided classes and parted reset values reported by name, net equivalence, patch (repeater-tree points), mapping (balanced remap of slow patches, timing cells sized for their load, patch nets split where the slew at their far sinks misses the limit and far loads given a trunk repeater, tap branches timed to their far loads, port inputs read through the port buffers, a new buffer where the port buffer's tree is at its limit, new cells held to the block's dont-use list, hold mended to the start's WNS), measured rounds of the closure loop (attribution of traced endpoints to patch paths, taps and coupling, a tap on a patch path buffered where the patch's loads outnumber the start's, with their fixes and the cell limit), MCF routing with a routing margin and keep-out boxes, residual capacity of each patch net, timing estimate, change list and report, `compare` for the baseline | built; 52 unit and acceptance tests pass; phys_balance (three checks), accept_pairing_reset (one estimate, whose case's revision misses its own period) and accept_loop_tap_split (two checks, item 17) are listed misses | `make engine-test`, `make engine-balance-test`, `make engine-miss-test`, runs/fft-drop1/congestion.md |
+| Tcl layer: export, apply (scratch-session routing with held wires as drawn, trimmed nets rerouted when their stub breaks a rule, `reroute` and `spacing` records), timing of every corner and mode that signoff judges (typical included), the closure loop in `eco::run` (entering endpoints against the band, ideal-model excuse, worst paths and coupling traced, up to four fresh applies, the round with the fewest failing checks kept), noise sample lists, clock-wire check, the router's figures on the patch routes, replay | built; 25 tests pass on the gcd test bed, the unit checks (185, the round kept among them), 11 checks of the noise band's reroutes, 26 congestion checks (the blocker comparison included), 18 checks of margin_moves, 29 record checks and 5 spacing checks; the wiring checks around clock wires fail 7 of 22 (listed misses) | `make tcl-test`, `make tcl-unit`, `make noise-fresh-test`, `make tcl-congestion-test`, `make tcl-record-test`, `make tcl-spacing-test`, `make tcl-keepout-test` |
 | judging: signoff configuration of a patched layout, comparison against the noise band, ideal-model excuse of endpoints, baseline script, the noise band's refusals | built; 62 judge tests pass | `make judge-test`, runs/judge-bed.md, runs/judge-ideal.md |
 | two FFT changes end to end on the reduced block (twiddle_saturation, frame_valid_off_by_one) | every bar passes (62 of 62 each) against the band of four reruns, with the closure loop on (nothing entered it); patches of 17 and 5 cells against baselines of 59 and 61 on commit 092b613 | CI rehearsal on a clean clone of 092b613 (see the CI row for the final commit) |
 | the ten FFT changes end to end at full size | release pass (985bb10, band of four reruns): first_stage_halving, twiddle_enable_polarity, twiddle_saturation, channel_tag_order, fifo_almost_full, reorder_address_swap and frame_valid_off_by_one pass every bar; round_half_even fails the SS func setup bars (7 endpoints, -7.4 ps after four loop rounds); conjugate_output fails 20 bars (`out_im` setup -93.4 ps at SS, one spare register's hold at FF and TT in the io mode); delay_bank_swap was still running. Nine of nine judged meet the cell bar | runs/fft-drop1/release-pass.md, release-summary.md |
@@ -228,16 +230,15 @@ Missed targets and parts not built:
     register estimates setup at -33.0 ps at the fast corner, because the
     case's revision itself misses its 500 ps period (the start's prod_a_q/D
     already fails by 30.2 ps there), and the test asks for no negative
-    estimate. accept_loop_tap_split, in the same step, ends its closure
-    round with 8 buffer loads on `sel` against its own 1. engine-balance: on
-    the dev block's slow ripple patch the balanced cover ends at hold -23.0 ps
-    with setup 23.8 ps, since every hold-mending pass that would reach the
-    start's hold WNS takes setup below the margin by the estimate and is
-    undone (three checks). tcl-keepout: seven
-    wiring checks fail on the gcd bed, because patch routing reroutes a tapped
-    net whole and keeps no distance from clock wires (item 2). A miss is
-    matched by step, not by check, so a new failure inside a listed step would
-    also read as the miss.
+    estimate. accept_loop_tap_split, in the same step, ends its closure round
+    with 8 buffer loads on `sel` against its own 1. engine-balance: on the dev
+    block's slow ripple patch the balanced cover ends at hold -23.0 ps with
+    setup 23.8 ps, since every hold-mending pass that would reach the start's
+    hold WNS takes setup below the margin by the estimate and is undone (three
+    checks). tcl-keepout: seven wiring checks fail on the gcd bed, because
+    patch routing reroutes a tapped net whole and keeps no distance from clock
+    wires (item 2). A miss is matched by step, not by check, so a new failure
+    inside a listed step would also read as the miss.
 20. conjugate_output misses setup on `out_im` after three attempts. In the
     release pass (the same engine as the third attempt) signoff judged -93.4
     ps at SS on 15 ports, TNS -898 ps, lower setup WNS at FF and TT, and a new
@@ -247,29 +248,35 @@ Missed targets and parts not built:
     engine estimated +9.8 ps of hold there at FF in the io mode, and the
     loop's second round mended it (no failing hold, 8.0 ps) but lost 5 ps of
     setup on `out_im` (-98.7 ps), and the loop keeps the round with the least
-    worst deficit, so the round with the hold miss was kept. A score that
-    counts failing endpoints, not only the worst one, was not tried. Before
-    that: best judged figure -133.6 ps at SS on 16 ports (closure-loop trial,
-    kept round 1), best measured figure -94.3 ps (third attempt, not judged),
-    with the fast and typical setup WNS lowered by the same paths (198 ps
-    against 305 ps at FF). The first attempt was the single remap round of the
-    fifth pass (-139 ps). The second was the closure loop: its second round
-    took faster flavours of the path's cells and gained nothing (-1.3 ps).
-    Tracing the kept layout showed the patch's five levels built of new
-    NOR4xp25 cells, the block's most used master of that function (a spare
-    master) though the flow's dont-use list bars it; the engine now honours
-    the dont-use list for new cells and turns each cell of a traced path into
-    a new cell of the fastest master, which moves the first estimate from -169
-    to -152 ps, so that fix alone cannot close it. The patch copies the
-    revision's negation after the output FIFO's read mux, five levels deep,
-    onto a path that had 256 ps of slack; the ideal model, with zero wire
-    delay, meets the period, so no endpoint is excused, and the revised RTL
-    through the block's own flow had missed by 15 to 29 ps (previous start,
-    stopped in detailed routing). A third run with those fixes kept its first
-    round at -94.3 ps by apply's timing (not yet judged by signoff); its
-    second round, with the path's cells made new cells of the fastest master,
-    lost 11.5 ps. Restructuring the negation with the read mux, or moving it
-    ahead of the output register, has not been tried.
+    worst deficit, so the round with the hold miss was kept. A fourth attempt,
+    after the release, buffers the start nets ahead of the `out_im` bits,
+    whose drivers carried up to eleven patch loads (a slew of 165 ps against
+    35 ps), and keeps the round with the fewest failing checks (commit
+    824d661): signoff judged -63.1 ps at SS on 11 ports, TNS -489 ps, no hold
+    miss, 12 bars failed, but two new shorts on M2 (item 28). There the OR
+    prefix of the negation still ends in a node of ten loads and a slow NAND3
+    (runs/fft- drop1/conjugate-tap-trial.md). Before that: best judged figure
+    -133.6 ps at SS on 16 ports (closure-loop trial, kept round 1), best
+    measured figure -94.3 ps (third attempt, not judged), with the fast and
+    typical setup WNS lowered by the same paths (198 ps against 305 ps at FF).
+    The first attempt was the single remap round of the fifth pass (-139 ps).
+    The second was the closure loop: its second round took faster flavours of
+    the path's cells and gained nothing (-1.3 ps). Tracing the kept layout
+    showed the patch's five levels built of new NOR4xp25 cells, the block's
+    most used master of that function (a spare master) though the flow's
+    dont-use list bars it; the engine now honours the dont-use list for new
+    cells and turns each cell of a traced path into a new cell of the fastest
+    master, which moves the first estimate from -169 to -152 ps, so that fix
+    alone cannot close it. The patch copies the revision's negation after the
+    output FIFO's read mux, five levels deep, onto a path that had 256 ps of
+    slack; the ideal model, with zero wire delay, meets the period, so no
+    endpoint is excused, and the revised RTL through the block's own flow had
+    missed by 15 to 29 ps (previous start, stopped in detailed routing). A
+    third run with those fixes kept its first round at -94.3 ps by apply's
+    timing (not yet judged by signoff); its second round, with the path's
+    cells made new cells of the fastest master, lost 11.5 ps. Restructuring
+    the negation with the read mux, or moving it ahead of the output register,
+    has not been tried.
 21. The ten first-drop changes together (`make fft-combined`) pass the engine
     (653 cells on the 65.5% start, on 2026-12-22), but no combined ECO has
     been applied and judged, so the second drop, which starts from it, was not
@@ -334,3 +341,18 @@ Missed targets and parts not built:
     arithmetic have no CI step of their own (apply and the band's comparison
     have theirs), because the shortest full rerun takes 24 minutes at reduced
     size.
+28. apply's route can leave shorts that it does not report. In the fourth
+    attempt at conjugate_output (commit 824d661) signoff found two shorts on
+    M2 between patch nets and start nets (`eco_P1_n_107` with `_09082_`,
+    `eco_P1_n_118` with `_32307_`), while the last of the route's six windows
+    ended clean and violations.txt was empty: after the windows, apply checks
+    the spliced layout only around trimmed pins, because a check of every
+    window took 23 to 29 GB at full size. How the shorts got past the windows'
+    own checks was not traced. The judge's routing check fails such a layout,
+    and the release pass's ECOs showed no new marker.
+29. The closure loop's tap fix on a patch path is forced, not weighed: in the
+    acceptance case accept_loop_tap_on_path the engine's own setup estimate of
+    the traced path falls from +0.46 ps to -13.5 ps with it, since the buffer
+    adds a stage where the tap's load was light. The loop keeps the round with
+    the fewest failing checks, but its stop rule still reads the worst deficit
+    alone.
