@@ -81,7 +81,7 @@ conjugate_output has used (commit 824d661, runs/fft-drop1/conjugate-tap-trial.md
 | judging: signoff configuration of a patched layout, comparison against the noise band, ideal-model excuse of endpoints, baseline script, the noise band's refusals | built; 62 judge tests pass | `make judge-test`, runs/judge-bed.md, runs/judge-ideal.md |
 | two FFT changes end to end on the reduced block (twiddle_saturation, frame_valid_off_by_one) | every bar passes (62 of 62 each) against the band of four reruns, with the closure loop on (nothing entered it); patches of 17 and 5 cells against baselines of 59 and 61 on commit 092b613 | CI rehearsal on a clean clone of 092b613 (see the CI row for the final commit) |
 | the ten FFT changes end to end at full size | release pass (985bb10, band of four reruns): first_stage_halving, twiddle_enable_polarity, twiddle_saturation, channel_tag_order, fifo_almost_full, reorder_address_swap and frame_valid_off_by_one pass every bar; round_half_even fails the SS func setup bars (7 endpoints, -7.4 ps after four loop rounds); conjugate_output fails 20 bars (`out_im` setup -93.4 ps at SS, one spare register's hold at FF and TT in the io mode); delay_bank_swap was still running. Nine of nine judged meet the cell bar | runs/fft-drop1/release-pass.md, release-summary.md |
-| routing margin at full size (`make fft-congestion`) | at a margin of 0.5 eight patch cells of round_half_even moved or were added and the routes left no edge past the margin (eight before), judged like the plain run (same three SS setup bars fail); at 0.85 six patches do not fit and the report gives 12 blockers with their bound, judge and router comparison still running | runs/fft-drop1/release-pass.md |
+| routing margin at full size (`make fft-congestion`) | at a margin of 0.5 eight patch cells of round_half_even moved or were added and the routes left no edge past the margin (eight before), judged like the plain run (same three SS setup bars fail); at 0.85 six patches do not fit, the report gives 12 blockers with their bound, and the router routing the block under the same adjustment overflows and finds all 12 short; judged, it fails equivalence and the unmapped bar as it must, and 15 slew limits that the engine did not flag (known issue 23) | runs/fft-drop1/release-pass.md |
 | the ten changes as one ECO (`make fft-combined`) | not run since the engine gave a change list (653 cells) on the 65.5% start on 2026-12-22, whose apply was stopped for memory, so it has no judged result (known issue 21) | build/eco/fft-full/drop1_combined of a clone at ea157b7 (not committed) |
 | planted faults (engine, Tcl layer, FFT constraints) | all three caught (8 of 8 runner checks) | tests/faults/table.tsv, runs/faults.md |
 | CI | every step passes but the three listed misses (engine-balance, engine-misses, tcl-keepout), the two reduced ECOs with the closure loop included and the planted faults all caught; 1,177 s of wall time beside full-size release runs | `.ci/run` on a clean clone of commit 2b0655c with an empty HOME (later commits change only documents and records) |
@@ -294,16 +294,20 @@ Missed targets and parts not built:
     (runs/fft-drop1/congestion.md); on conjugate_output's trial the router
     found no edge full. The routing margin and keep-out boxes steer only the
     engine, since apply routes the patch with OpenROAD's own routers, and the
-    margin cases of the release pass (0.5 judged, 0.85 still running) are the
-    only full-size runs with a margin; no box was run at full size. The
-    placement rounds steer patch cells to the side of a cut that holds their
-    pins, but overflow without a cut relies only on a penalty around blocked
-    gcells. Under a margin of 0.5 the engine left one long tap of
-    round_half_even without its repeaters, with a setup estimate of -162 ps,
-    and did not flag it. A keep-out box over a pin that the change must reach
-    leaves the patch unmapped. The engine's own tests of these options were
-    written with the code; an independent acceptance test
-    (accept_route_capacity) was added and passes.
+    margin cases of the release pass (0.5 and 0.85, both judged) are the only
+    full-size runs with a margin; no box was run at full size. The placement
+    rounds steer patch cells to the side of a cut that holds their pins, but
+    overflow without a cut relies only on a penalty around blocked gcells.
+    Under a margin of 0.5 the engine left one long tap of round_half_even
+    without its repeaters, with a setup estimate of -162 ps, and did not flag
+    it, and under 0.85 start nets that the applied patches load took no
+    repeater and failed the slew limit at SS (15 pins, up to 434 ps against
+    320 ps) unflagged. At 0.85 the router, routing the block itself under the
+    same adjustment, overflows by 156,728 and finds all 12 blocker edges
+    short; its congestion report names 3 of them. A keep-out box over a pin
+    that the change must reach leaves the patch unmapped. The engine's own
+    tests of these options were written with the code; an independent
+    acceptance test (accept_route_capacity) was added and passes.
 24. The closure loop is new. A `spacing` record routes its net under a rule of
     twice each layer's minimum spacing (eco_apart), which signoff's routing
     check holds to the LEF's own spacing only. A deficit seen at a corner the

@@ -119,14 +119,39 @@ At 0.85 six patches (eight items) no longer fit and the report gives 12
 `blocker` lines, every one with cause `margin` and a proved bound of 0.0441,
 for instance `blocker M6 134 99 1 0 1 margin 0.0441` (one track, none used,
 one connection, none allowed at that margin). The rest of the patch (43
-cells) was applied and passed the loop with nothing entering. Its signoff
-judge and the router's congestion report at an adjustment of 0.85 were still
-running when this was written, so the comparison of the blockers with the
-router's report is not recorded.
+cells) was applied, and its second loop round had nothing entering. The run
+resumed from its kept stages in the next session (128 minutes in all) and
+signoff judged it: 4 of 62 bars fail, as a case that cannot fit must, on
+equivalence and the 8 unmapped items, and also on 15 new slew violations at
+SS in both modes (up to 434 ps against 320 ps). Those sit on start nets that
+the applied patches P13 and P30 load by rewiring start pins onto them (for
+instance `_09778_`, which gains `_47497_/A1`, `_47500_/A1`, `_69836_/A` and
+`_52083_/B`); under the margin the engine gave them no repeater and did not
+flag the slew. Every timing bar passes.
+
+The blocker comparison from the record (`congestion.txt`):
+
+```
+overflow 0 156728
+summary 2915 0 0 828
+blocker M2 134 99 12 2 1 margin 0.0441 15 14 15 16 clear
+blocker M4 52 62 12 1 1 margin 0.0441 12 11 12 12 marked
+blocker M5 174 71 8 3 1 margin 0.0441 12 11 12 12 marked
+blockers 12 4 12 3 20000
+```
+
+With the patched wiring held and nothing routed, the router's own figures
+leave 4 of the 12 blocker edges short of the patch's demand. When the
+router routes the whole block at an adjustment of 0.85 itself, its overflow
+is 156,728 and all 12 blocker edges are short, as are 828 of the 2,915
+patch edges: at that margin the block cannot be routed at all, which is the
+engine's finding for the six patches too. The router's congestion report
+names 3 of the 12 blocker edges among its 20,000 markers; whether that
+count is the report's own cap was not checked, so the marks say little.
 
 ## Not done
 
-- delay_bank_swap and the margin-0.85 case were still running, and
-  `make fft-combined`, which follows the drop alone on the machine, had not
-  started. The targets resume from their kept stages.
+- delay_bank_swap was still running, and `make fft-combined`, which
+  follows the drop alone on the machine, had not started. The targets
+  resume from their kept stages.
 - The replay bar passed on each judged ECO.
