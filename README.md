@@ -306,13 +306,14 @@ Missed targets and parts not built:
     check passing P13's 149 um branch on `_09778_`, planned on the upper
     layers, at 30.7 ps of Elmore delay (121 ps for the plain run's 174 um
     branch, which took repeaters); apply's router did route it mostly on M5
-    and M6 (165 um), and signoff measured 376 ps at its loads. Where the slew
-    estimate falls short was not traced. At 0.85 the router, routing the block
-    itself under the same adjustment, overflows by 156,728 and finds all 12
-    blocker edges short; its congestion report names 3 of them. A keep-out box
-    over a pin that the change must reach leaves the patch unmapped. The
-    engine's own tests of these options were written with the code; an
-    independent acceptance test (accept_route_capacity) was added and passes.
+    and M6 (165 um), and signoff measured 376 to 385 ps at its loads. Where
+    the slew estimate falls short was not traced. At 0.85 the router, routing
+    the block itself under the same adjustment, overflows by 156,728 and finds
+    all 12 blocker edges short; its congestion report names 3 of them. A
+    keep-out box over a pin that the change must reach leaves the patch
+    unmapped. The engine's own tests of these options were written with the
+    code; an independent acceptance test (accept_route_capacity) was added and
+    passes.
 24. The closure loop is new. A `spacing` record routes its net under a rule of
     twice each layer's minimum spacing (eco_apart), which signoff's routing
     check holds to the LEF's own spacing only. A deficit seen at a corner the
