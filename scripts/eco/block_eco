@@ -403,7 +403,7 @@ baseline_status=$?
 if (( baseline_status == 0 )); then
   bar baseline PASS baseline "$(cut -f3-7 "$out/baseline/baseline.tsv" | tr '\t' ' ') (cone, repair, total, logic, proof)"
 else
-  bar baseline FAIL baseline "exit $baseline_status after $(cut -d' ' -f1 "$out/steps/baseline.time" 2>/dev/null) s: $(grep -v '^Command ' "$out/baseline.log" | tail -n 1)"
+  bar baseline FAIL baseline "exit $baseline_status after $(tail -n 1 "$out/steps/baseline.time" 2>/dev/null | cut -d' ' -f1) s: $(grep -v '^Command ' "$out/baseline.log" | tail -n 1)"
 fi
 
 bars_of() {
