@@ -277,11 +277,16 @@ Missed targets and parts not built:
     cells made new cells of the fastest master, lost 11.5 ps. Restructuring
     the negation with the read mux, or moving it ahead of the output register,
     has not been tried.
-21. The ten first-drop changes together (`make fft-combined`) pass the engine
-    (653 cells on the 65.5% start, on 2026-12-22), but no combined ECO has
-    been applied and judged, so the second drop, which starts from it, was not
-    run. It is to run alone on the machine, since its apply needs about 13 GB
-    and up to four rounds.
+21. The ten first-drop changes together (`make fft-combined`) fail. In the
+    release pass (commit 985bb10, started beside other full-size runs, not
+    alone) the engine mapped them in 654 cells with nothing unmapped, but
+    apply's patch routing of 1,418 nets left 151, 15 and 5 violations after
+    its three rounds and stopped after 144 minutes at 13.9 GB, so there is no
+    layout to judge; the five violations were not read. The combined
+    baseline's own proof failed (NOT equal to the revision, 38,502 cone
+    cells), so the cell bar has no valid count either. This is one attempt of
+    the three that a listed miss needs, and the second drop, which starts from
+    a passing combined layout, was not run.
 22. Patches move the arrival of paths that they do not touch, through
     coupling. On the previous start, twiddle_enable_polarity's new enable
     wiring added 0.1 to 0.15 fF to the nets of the start's worst setup path

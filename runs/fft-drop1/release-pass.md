@@ -149,9 +149,38 @@ engine's finding for the six patches too. The router's congestion report
 names 3 of the 12 blocker edges among its 20,000 markers; whether that
 count is the report's own cap was not checked, so the marks say little.
 
+## The ten changes as one ECO
+
+`make fft-combined` started at 15:42 UTC beside delay_bank_swap, the
+margin-0.85 case, the fourth attempt at conjugate_output and a CI run, not
+alone on the machine as planned, because the session could not hold both
+runs one after the other. The memory gate kept every heavy step to its own
+start. It failed at apply:
+
+| step | wall time | peak memory | outcome |
+|---|---|---|---|
+| export | 4.2 min | 1.5 GB | |
+| engine | 20.6 min | 1.4 GB | 654 cells (127 spares, 4 reclaimed, 523 new), nothing unmapped |
+| apply, round 1 of the loop | 144.1 min | 13.9 GB | 1,418 patch nets; routing left 151, 15 and 5 violations after its three rounds, and apply stopped |
+| baseline | 94.2 min | 1.3 GB | 38,502 cone cells, no legal sites for the copies, NOT equal to the revision |
+
+```
+ECO: routing 1368 nets in round 1: 1 + 2 + 2 + 4 + 11 windows in 5 stages
+ECO: round 1 left 151 routing violations; releasing 541 more signal nets
+ECO: round 2 left 15 routing violations; releasing 65 more signal nets
+ECO: round 3 left 5 routing violations; releasing 2 more signal nets
+ECO-ERROR: patch routing still leaves 5 routing violations after 3 rounds
+```
+
+So the combined ECO has no layout, and 23 of its 27 recorded bars fail as
+not judged. The route's scratch folder was removed with the failed apply, so
+the five violations were not read. The baseline's own proof failed on the
+combined cones (20 of 4,453 key points dead); why was not traced, so the
+combined cell bar has no valid baseline either. The record also showed the
+baseline's failure bar split over two lines, which block_eco now keeps to
+one. This is the first attempt at the combined ECO.
+
 ## Not done
 
-- delay_bank_swap was still running, and `make fft-combined`, which
-  follows the drop alone on the machine, had not started. The targets
-  resume from their kept stages.
+- delay_bank_swap was still running; it resumes from its kept stages.
 - The replay bar passed on each judged ECO.
