@@ -231,8 +231,9 @@ the patched database afterwards.
   rest of the window keeps its new wiring. A window whose router stops on a
   pin without access keeps nothing. The signal nets that the violations
   name, or those within half a micron of the violation or of the pin's cell,
-  are released to be routed again in the next round, and at most three
-  rounds are run.
+  are released to be routed again in the next round. Three rounds are run,
+  and more, up to six, while each round sends fewer nets back than the one
+  before.
 
 Each net's window reaches 5 um past its pins, and windows closer than 1 um
 are merged. The detailed router visits every gcell of its die in its first

@@ -582,6 +582,19 @@ proc keep_apart { names } {
 }
 
 # ROUNDS
+# Whether routing round `round` runs, given how many nets each earlier round
+# sent back: three rounds, and up to six while each round sends fewer nets
+# back than the one before.
+proc route_round_allowed { returned round } {
+  if { $round <= 3 } {
+    return 1
+  }
+  if { $round > 6 || [llength $returned] < 2 } {
+    return 0
+  }
+  return [expr {[lindex $returned end] < [lindex $returned end-1]}]
+}
+
 # Routes the named nets against the current database and splices their new
 # wiring in: {spliced windows routed log}. Stages run in turn, each against
 # the wiring that the stages before it spliced. The nets at a violation that
@@ -608,10 +621,10 @@ proc route_rounds { work pass routable held } {
   set routed_all {}
   set windows_all {}
   set log_text ""
-  set rounds 3
+  set returned {}
   for { set round 1 } { $pending ne {} } { incr round } {
-    if { $round > $rounds } {
-      fail "patch routing still leaves $problem after $rounds rounds (see $work)"
+    if { ![route_round_allowed $returned $round] } {
+      fail "patch routing still leaves $problem after [expr {$round - 1}] rounds (see $work)"
     }
     foreach name $pending {
       set wire [[find_net $name] getWire]
@@ -757,6 +770,7 @@ proc route_rounds { work pass routable held } {
     # new wiring is held like any other.
     set released [lsort -unique $more]
     set problem [join $problems {; }]
+    lappend returned [llength [lsort -unique $next]]
     if { $next ne {} } {
       note "round $round left $problem; releasing [llength $released] more signal nets"
       if { $released eq {} } {
