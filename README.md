@@ -56,9 +56,10 @@ enough memory is free, one start at a time on the machine
 
 Figures below name the run that made them. Runs are recorded in runs/.
 The release commit is 985bb10: the release pass ran its code from a clean
-clone with an empty build folder (runs/fft-drop1/release-pass.md). Nine of the
-ten first-drop ECOs were judged in it and `make fft-combined` had not started,
-so the release is not complete (known issue 1). Later commits change the
+clone with an empty build folder (runs/fft-drop1/release-pass.md). Every first-drop ECO
+and the combined ECO ran in it to a verdict: seven pass every bar, two miss
+timing, and delay_bank_swap and the combined ECO stopped in apply's patch
+routing, so the release's targets are not met (known issues 1, 20 and 21). Later commits change the
 window planner of patch routing and the congestion record's input checks,
 which no full-size run has used, and the closure loop's choice of the round
 to keep and its tap fix on patch paths, which one full-size run of
@@ -73,16 +74,16 @@ conjugate_output has used (commit 824d661, runs/fft-drop1/conjugate-tap-trial.md
 | 25 late changes, each with differing key points at full size (the FFT's CI pair at reduced size too), frozen by checksum | met | runs/changes/fft.md, runs/changes/viterbi.md, `scripts/changes/check_frozen.sh` |
 | full FFT start: 43,410 cells after synthesis, 52,444 placed without fill, decap and taps, 12 fakeram7_256x32, 916 spares (1.91%, 61 of them flops), clocks of 1450 ps and 2230 ps, 65.5% utilisation | routed; signoff timing (both modes, three corners, setup +2.9 ps and hold +7.9 ps at worst), layout and logic pass | runs/fft-block/README.md (fft-full-3ee60e8995df, flow files of commit c5ed8b6) |
 | noise band of the full start by the specification's rule: the route stage from nothing, the guide reroute and two samples of 2,000 nets through apply (the combined list makes 1,335 nets gain pins) | measured: at most 4.3 ps (setup WNS, func mode, SS), every TNS band zero; measured again with the windowed patch route (samples 36 to 39 minutes at up to 11.8 GB), which narrowed three hold figures | runs/fft-block/README.md, band.tsv, sample_nets.txt (release pass, clean clones of c6add22 and 985bb10, 2026-12-23) |
-| release pass: start rebuilt from a clean clone with an empty build folder | `make fft-full` gave the same 6_final.odb (SHA-256 f4293f79c2f065f0...) in 62 minutes and 15.0 GB; `make fft-block` measured the band twice (the second time with the windowed patch route, 1 h 43 min); `make fft-drop1` judged nine of ten by the session's end; `make fft-combined` not started (known issue 1) | runs/fft-block/README.md, runs/fft-drop1/release-pass.md |
+| release pass: start rebuilt from a clean clone with an empty build folder | `make fft-full` gave the same 6_final.odb (SHA-256 f4293f79c2f065f0...) in 62 minutes and 15.0 GB; `make fft-block` measured the band twice (the second time with the windowed patch route, 1 h 43 min); `make fft-drop1` and `make fft-congestion` finished over two sessions (resumed from kept stages in the same clone), and `make fft-combined` ran beside them rather than alone (known issues 1 and 21) | runs/fft-block/README.md, runs/fft-drop1/release-pass.md |
 | reduced FFT through the flow | signoff timing, layout and logic pass at 820 ps and 1260 ps; its committed band now follows the four-rerun rule (at most 8.7 ps, the route from nothing at SS func setup) | runs/fft-block/README.md, reduced-band.md (fft-reduced-18dca4502bcc) |
-| baseline counts of the FFT changes on the 65.5% start | counted and proved equal for nine (82 to 35,270 cells; delay_bank_swap 4,720 counted, its ECO still running). Key points come from Yosys's sequential equivalence check (`scripts/baseline/stock_keypoints`), and `eco_engine compare` proves the result. twiddle_enable_polarity's and fifo_almost_full's counts are their cones alone, since the legaliser found no legal sites for the copies | runs/fft-drop1/README.md, summary.md, runs/baseline-stock-check.md |
+| baseline counts of the FFT changes on the 65.5% start | counted and proved equal for nine (82 to 35,270 cells; delay_bank_swap 4,720); the combined changes' baseline (38,502 cone cells) is NOT equal to the revision by its own proof, cause not traced. Key points come from Yosys's sequential equivalence check (`scripts/baseline/stock_keypoints`), and `eco_engine compare` proves the result. twiddle_enable_polarity's and fifo_almost_full's counts are their cones alone, since the legaliser found no legal sites for the copies | runs/fft-drop1/README.md, summary.md, runs/baseline-stock-check.md |
 | engine: readers, AIG, SAT, pairing with induction for merged, duplicated and inverted classes and a base case (reset values) for pairs found by signatures, with undecided classes and parted reset values reported by name, net equivalence, patch (repeater-tree points), mapping (balanced remap of slow patches, timing cells sized for their load, patch nets split where the slew at their far sinks misses the limit and far loads given a trunk repeater, tap branches timed to their far loads, port inputs read through the port buffers, a new buffer where the port buffer's tree is at its limit, new cells held to the block's dont-use list, hold mended to the start's WNS), measured rounds of the closure loop (attribution of traced endpoints to patch paths, taps and coupling, a tap on a patch path buffered where the patch's loads outnumber the start's, with their fixes and the cell limit), MCF routing with a routing margin and keep-out boxes, residual capacity of each patch net, timing estimate, change list and report, `compare` for the baseline | built; 52 unit and acceptance tests pass; phys_balance (three checks), accept_pairing_reset (one estimate, whose case's revision misses its own period) and accept_loop_tap_split (two checks, item 17) are listed misses | `make engine-test`, `make engine-balance-test`, `make engine-miss-test`, runs/fft-drop1/congestion.md |
 | Tcl layer: export, apply (scratch-session routing with held wires as drawn, trimmed nets rerouted when their stub breaks a rule, `reroute` and `spacing` records), timing of every corner and mode that signoff judges (typical included), the closure loop in `eco::run` (entering endpoints against the band, ideal-model excuse, worst paths and coupling traced, up to four fresh applies, the round with the fewest failing checks kept), noise sample lists, clock-wire check, the router's figures on the patch routes, replay | built; 25 tests pass on the gcd test bed, the unit checks (185, the round kept among them), 11 checks of the noise band's reroutes, 26 congestion checks (the blocker comparison included), 18 checks of margin_moves, 29 record checks and 5 spacing checks; the wiring checks around clock wires fail 7 of 22 (listed misses) | `make tcl-test`, `make tcl-unit`, `make noise-fresh-test`, `make tcl-congestion-test`, `make tcl-record-test`, `make tcl-spacing-test`, `make tcl-keepout-test` |
 | judging: signoff configuration of a patched layout, comparison against the noise band, ideal-model excuse of endpoints, baseline script, the noise band's refusals | built; 62 judge tests pass | `make judge-test`, runs/judge-bed.md, runs/judge-ideal.md |
 | two FFT changes end to end on the reduced block (twiddle_saturation, frame_valid_off_by_one) | every bar passes (62 of 62 each) against the band of four reruns, with the closure loop on (nothing entered it); patches of 17 and 5 cells against baselines of 59 and 61 on commit 092b613 | CI rehearsal on a clean clone of 092b613 (see the CI row for the final commit) |
-| the ten FFT changes end to end at full size | release pass (985bb10, band of four reruns): first_stage_halving, twiddle_enable_polarity, twiddle_saturation, channel_tag_order, fifo_almost_full, reorder_address_swap and frame_valid_off_by_one pass every bar; round_half_even fails the SS func setup bars (7 endpoints, -7.4 ps after four loop rounds); conjugate_output fails 20 bars (`out_im` setup -93.4 ps at SS, one spare register's hold at FF and TT in the io mode); delay_bank_swap was still running. Nine of nine judged meet the cell bar | runs/fft-drop1/release-pass.md, release-summary.md |
+| the ten FFT changes end to end at full size | release pass (985bb10, band of four reruns): first_stage_halving, twiddle_enable_polarity, twiddle_saturation, channel_tag_order, fifo_almost_full, reorder_address_swap and frame_valid_off_by_one pass every bar; round_half_even fails the SS func setup bars (7 endpoints, -7.4 ps after four loop rounds); conjugate_output fails 20 bars (`out_im` setup -93.4 ps at SS, one spare register's hold at FF and TT in the io mode); delay_bank_swap has no layout, since apply's routing left 35 violations after three rounds. Nine of ten meet the cell bar. After the release, conjugate_output with commit 824d661 (tap fix, round kept by failing checks) judged -63.1 ps on 11 ports, 12 bars failed, two of them new M2 shorts | runs/fft-drop1/release-pass.md, release-summary.md, conjugate-tap-trial.md |
 | routing margin at full size (`make fft-congestion`) | at a margin of 0.5 eight patch cells of round_half_even moved or were added and the routes left no edge past the margin (eight before), judged like the plain run (same three SS setup bars fail); at 0.85 six patches do not fit, the report gives 12 blockers with their bound, and the router routing the block under the same adjustment overflows and finds all 12 short; judged, it fails equivalence and the unmapped bar as it must, and 15 slew limits that the engine did not flag (known issue 23) | runs/fft-drop1/release-pass.md |
-| the ten changes as one ECO (`make fft-combined`) | not run since the engine gave a change list (653 cells) on the 65.5% start on 2026-12-22, whose apply was stopped for memory, so it has no judged result (known issue 21) | build/eco/fft-full/drop1_combined of a clone at ea157b7 (not committed) |
+| the ten changes as one ECO (`make fft-combined`) | fails in the release pass: the engine mapped the ten changes in 654 cells with nothing unmapped, and apply's patch routing of 1,418 nets left 5 violations after three rounds (144 minutes, 13.9 GB), so there is no layout to judge; run beside other full-size runs, not alone (known issue 21) | runs/fft-drop1/release-pass.md |
 | planted faults (engine, Tcl layer, FFT constraints) | all three caught (8 of 8 runner checks) | tests/faults/table.tsv, runs/faults.md |
 | CI | every step passes but the three listed misses (engine-balance, engine-misses, tcl-keepout), the two reduced ECOs with the closure loop included and the planted faults all caught; 1,177 s of wall time beside full-size release runs | `.ci/run` on a clean clone of commit 2b0655c with an empty HOME (later commits change only documents and records) |
 
@@ -92,17 +93,20 @@ Missed targets and parts not built:
 
 1. The first drop at full size misses its bars in the release pass (commit
    985bb10, runs/fft-drop1/release-pass.md). Seven of ten ECOs pass every bar
-   and all nine judged meet the cell bar. round_half_even fails the SS func
-   setup bars after three attempts (fifth pass -37.5 ps, loop trial -8.9 ps,
-   release -7.4 ps with 7 endpoints, against a band of 4.3 ps); the worst
-   endpoint, a stage-2 delay SRAM's write data with 40.2 ps of slack at the
-   start, runs through the rounding adder's carry chain into three patch
-   cells, and six more are start paths whose repeater trees the patch taps
-   (their taps buffered in the last round, which gained 0.5 ps).
-   conjugate_output fails 20 bars (item 20). delay_bank_swap had not finished
-   when the session ended, and `make fft-combined` had not started, so the
-   combined ECO has no judged result (item 21) and the second drop was not
-   run. Both targets resume from kept stages.
+   and nine of ten meet the cell bar. round_half_even fails the SS func setup
+   bars after three attempts (fifth pass -37.5 ps, loop trial -8.9 ps, release
+   -7.4 ps with 7 endpoints, against a band of 4.3 ps); the worst endpoint, a
+   stage-2 delay SRAM's write data with 40.2 ps of slack at the start, runs
+   through the rounding adder's carry chain into three patch cells, and six
+   more are start paths whose repeater trees the patch taps (their taps
+   buffered in the last round, which gained 0.5 ps). conjugate_output fails 20
+   bars (item 20; a fourth attempt after the release cut that to 12).
+   delay_bank_swap has no layout: its engine gave 448 cells against a baseline
+   of 4,720, and apply's patch routing of 664 nets left 73, 31 and 35
+   violations in its three rounds and stopped after 164 minutes; the
+   violations were not read. That is its first attempt with a verdict. The
+   combined ECO failed the same way (item 21), and the second drop was not
+   run.
 2. The noise band of the full start now follows the specification's rule
    (route stage from nothing, guide reroute, two 2,000-net samples through
    apply) and is at most 4.3 ps, with some figures under 0.2 ps (func TT hold
