@@ -51,6 +51,14 @@ while IFS= read -r line; do
   value["${line%%:*}"]="$(echo "${line#*:}" | xargs)"
 done < <(query "${variables[@]}")
 
+# ORFS falls back on the platform's setRC.tcl where neither variable is set,
+# as the IHP platform leaves it.
+layer_rc=${value[LAYER_PARASITICS_FILE]:-${value[SET_RC_TCL]:-${value[PLATFORM_DIR]}/setRC.tcl}}
+if [[ ! -f "$layer_rc" ]]; then
+  echo "orfs_block: no layer RC script at '$layer_rc'" >&2
+  exit 2
+fi
+
 corners=(${value[CORNERS]:-})
 if (( ${#corners[@]} == 0 )); then
   echo "orfs_block: the run has no CORNERS; the tool needs a slow and a fast corner" >&2
@@ -130,7 +138,7 @@ results="${value[RESULTS_DIR]}"
   echo "rcx_rules ${value[RCX_RULES]}"
   # The flow's own layer RC script wins over the platform's, as in ORFS.
   echo "env PLATFORM_DIR=${value[PLATFORM_DIR]}"
-  echo "layer_rc ${value[LAYER_PARASITICS_FILE]:-${value[SET_RC_TCL]}}"
+  echo "layer_rc $layer_rc"
   echo "route_layers ${value[MIN_ROUTING_LAYER]} ${value[MAX_ROUTING_LAYER]}"
   echo "clock_route_layers ${value[MIN_CLK_ROUTING_LAYER]} ${value[MAX_ROUTING_LAYER]}"
   echo "fill_cells ${value[FILL_CELLS]}"
