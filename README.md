@@ -336,8 +336,15 @@ Missed targets and parts not built:
     timed excuses nothing. The loop keeps the best round's layout only; the
     others keep their timing and traces.
 25. The Viterbi block's band is still the three reroutes' (runs/viterbi-
-    block): `flow/scripts/viterbi_noise.sh` was rewritten for the four-rerun
-    rule but has not been run, and apply has never run on IHP.
+    block). `flow/scripts/viterbi_noise.sh` was run for the four-rerun rule on
+    commit 91f540b: the route from nothing took about three hours on a loaded
+    machine and ended its 64 iterations with 4 violations (the flow's own
+    route ended with none), and the first sample through apply, the first
+    apply on IHP, stopped in its timing step, because the block description
+    named no layer RC script (the IHP platform sets neither variable that ORFS
+    reads for it). orfs_block now falls back on the platform's script as ORFS
+    does; the band was not run again, and the route from nothing, whose inputs
+    include the block description, will be made again.
 26. The review of the windowed patch route (rows 21 to 28 of the review table)
     found five faults that the release commit does not fix. Since then the
     planner cuts a window whose predicted peak passes 8 GB at any size (tool
