@@ -337,9 +337,9 @@ Missed targets and parts not built:
     others keep their timing and traces.
 25. The Viterbi block's band is still the three reroutes' (runs/viterbi-
     block). `flow/scripts/viterbi_noise.sh` was run for the four-rerun rule on
-    commit 91f540b: the route from nothing took about three hours on a loaded
-    machine and ended its 64 iterations with 4 violations (the flow's own
-    route ended with none), and the first sample through apply, the first
+    commit 91f540b: the route from nothing took 3 h 5 min on a loaded machine
+    and ended after 62 iterations with 4 metal-spacing violations (the flow's
+    own route ended with none), and the first sample through apply, the first
     apply on IHP, stopped in its timing step, because the block description
     named no layer RC script (the IHP platform sets neither variable that ORFS
     reads for it). orfs_block now falls back on the platform's script as ORFS
