@@ -158,6 +158,26 @@ of WNS and TNS from the start (`band.tsv`). It was run on commit 820d417.
 Every TNS band is zero, since no rerun made an endpoint fail. The band is
 wider than the FFT's (at most 2.3 ps). Which paths moved was not traced.
 
+### Four-rerun rule, first try
+
+The script was rewritten for the specification's four reruns (the route
+stage from nothing, the guide reroute and two samples through apply) and run
+on commit 91f540b on 2026-12-23, beside full-size FFT runs. It did not give a
+band:
+
+| rerun | outcome | run time | peak memory |
+|---|---|---|---|
+| route from nothing (19,867 nets) | routed, 4 metal-spacing violations left after 62 detailed-route iterations | 3 h 5 min | 2.6 GB |
+| guide reroute | kept from the earlier run | | |
+| sample 1 (800 nets) through apply | stopped in apply's timing step: the block description named no layer RC script | 13.8 min | 1.4 GB |
+
+The flow's own route of the start ended with no violation, so the route
+from nothing under the package's held wiring is harder for the router here
+than on the FFT; why was not traced. The IHP platform sets neither
+LAYER_PARASITICS_FILE nor SET_RC_TCL, and ORFS then sources the platform's
+setRC.tcl, which `scripts/eco/orfs_block` now does too. This was the first
+apply on IHP. The band above stays the block's band until the rerun passes.
+
 ## Not run
 
 - power and ir: they need a workload from a bench in signoff's form, and the
