@@ -286,7 +286,9 @@ Missed targets and parts not built:
     alone) the engine mapped them in 654 cells with nothing unmapped, but
     apply's patch routing of 1,418 nets left 151, 15 and 5 violations after
     its three rounds and stopped after 144 minutes at 13.9 GB, so there is no
-    layout to judge; the five violations were not read. The combined
+    layout to judge; the five violations were not read, because a failed apply
+    deletes its scratch folder, the route's reports included, unless
+    ECO_KEEP_FAILED is set, though its message points there. The combined
     baseline's own proof failed (NOT equal to the revision, 38,502 cone
     cells), so the cell bar has no valid count either. Patch routing now runs
     up to six rounds while each sends fewer nets back than the one before
