@@ -85,7 +85,7 @@ conjugate_output has used (commit 824d661, runs/fft-drop1/conjugate-tap-trial.md
 | routing margin at full size (`make fft-congestion`) | at a margin of 0.5 eight patch cells of round_half_even moved or were added and the routes left no edge past the margin (eight before), judged like the plain run (same three SS setup bars fail); at 0.85 six patches do not fit, the report gives 12 blockers with their bound, and the router routing the block under the same adjustment overflows and finds all 12 short; judged, it fails equivalence and the unmapped bar as it must, and 15 slew limits that the engine did not flag (known issue 23) | runs/fft-drop1/release-pass.md |
 | the ten changes as one ECO (`make fft-combined`) | fails in the release pass: the engine mapped the ten changes in 654 cells with nothing unmapped, and apply's patch routing of 1,418 nets left 5 violations after three rounds (144 minutes, 13.9 GB), so there is no layout to judge; run beside other full-size runs, not alone (known issue 21) | runs/fft-drop1/release-pass.md |
 | planted faults (engine, Tcl layer, FFT constraints) | all three caught (8 of 8 runner checks) | tests/faults/table.tsv, runs/faults.md |
-| CI | every step passes but the three listed misses (engine-balance, engine-misses, tcl-keepout), the two reduced ECOs with the closure loop included and the planted faults all caught; 1,177 s of wall time beside full-size release runs | `.ci/run` on a clean clone of commit 2b0655c with an empty HOME (later commits change only documents and records) |
+| CI | every step passes but the three listed misses (engine-balance, engine-misses with accept_pairing_reset and accept_loop_tap_split, tcl-keepout), the two reduced ECOs with the closure loop included, the noise band's reroutes on the bed (noise-fresh) and the planted faults all caught; 2,273 s of wall time beside a full-size apply of 8 threads (1,765 s on cf3e0f3 beside lighter load, 3,170 s on 91f540b beside four full-size runs) | `.ci/run` on a clean clone of commit dd812a4 with an empty HOME (later commits change only documents and records) |
 
 ## Known issues
 
