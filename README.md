@@ -56,14 +56,19 @@ enough memory is free, one start at a time on the machine
 
 Figures below name the run that made them. Runs are recorded in runs/.
 The release commit is 985bb10: the release pass ran its code from a clean
-clone with an empty build folder (runs/fft-drop1/release-pass.md). Every first-drop ECO
-and the combined ECO ran in it to a verdict: seven pass every bar, two miss
-timing, and delay_bank_swap and the combined ECO stopped in apply's patch
-routing, so the release's targets are not met (known issues 1, 20 and 21). Later commits change the
-window planner of patch routing and the congestion record's input checks,
-which no full-size run has used, and the closure loop's choice of the round
-to keep and its tap fix on patch paths, which one full-size run of
-conjugate_output has used (commit 824d661, runs/fft-drop1/conjugate-tap-trial.md).
+clone with an empty build folder (runs/fft-drop1/release-pass.md). Every
+first-drop ECO and the combined ECO ran in it to a verdict: seven pass every
+bar, two miss timing, and delay_bank_swap and the combined ECO stopped in
+apply's patch routing, so the release's targets are not met (known issues 1,
+20 and 21).
+
+Later commits change the window planner of patch routing, the congestion
+record's input checks, the number of patch routing rounds, the block
+description's layer RC script on IHP and the baseline bar's text, none of
+which a full-size FFT run has used, and the closure loop's choice of the
+round to keep and its tap fix on patch paths, which one full-size run of
+conjugate_output has used (commit 824d661, runs/fft-drop1/conjugate-tap-
+trial.md). CI gained a step for the noise band's reroutes.
 
 | item | state | where it comes from |
 |---|---|---|
