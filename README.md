@@ -67,8 +67,8 @@ record's input checks, the number of patch routing rounds, the block
 description's layer RC script on IHP and the baseline bar's text, none of
 which a full-size FFT run has used, and the closure loop's choice of the
 round to keep and its tap fix on patch paths, which one full-size run of
-conjugate_output has used (commit 824d661, runs/fft-drop1/conjugate-tap-
-trial.md). CI gained a step for the noise band's reroutes.
+conjugate_output has used (commit 824d661,
+runs/fft-drop1/conjugate-tap-trial.md). CI gained a step for the noise band's reroutes.
 
 | item | state | where it comes from |
 |---|---|---|
