@@ -264,7 +264,7 @@ Missed targets and parts not built:
     824d661): signoff judged -63.1 ps at SS on 11 ports, TNS -489 ps, no hold
     miss, 12 bars failed, but two new shorts on M2 (item 28). There the OR
     prefix of the negation still ends in a node of ten loads and a slow NAND3
-    (runs/fft- drop1/conjugate-tap-trial.md). Before that: best judged figure
+    (runs/fft-drop1/conjugate-tap-trial.md). Before that: best judged figure
     -133.6 ps at SS on 16 ports (closure-loop trial, kept round 1), best
     measured figure -94.3 ps (third attempt, not judged), with the fast and
     typical setup WNS lowered by the same paths (198 ps against 305 ps at FF).
