@@ -336,7 +336,7 @@ Missed targets and parts not built:
     twice each layer's minimum spacing (eco_apart), which signoff's routing
     check holds to the LEF's own spacing only. A deficit seen at a corner the
     mapper does not act on (typical, fast setup) is asked of the setup or hold
-    corner, which over- asks where the corners differ. Cells are told apart
+    corner, which over-asks where the corners differ. Cells are told apart
     between rounds by their order within their patch, so a round that
     restructures a patch can apply a fix to another cell. The loop's excuse of
     endpoints runs the ideal model each round, and a model that cannot be
