@@ -228,15 +228,20 @@ the patched database afterwards.
   on the stub that is left.
 - The nets that a violation left by the router names, or failing those the
   window's nets within half a micron of it, go to the next round, and the
-  rest of the window keeps its new wiring. A window whose router stops on a
+  rest of the window keeps its new wiring. A patch net of the same round
+  that an earlier stage routed and spliced goes back too when a violation
+  names it, since the window's router held its wiring fixed and would meet
+  it again. A window whose router stops on a
   pin without access keeps nothing. The signal nets that the violations
   name, or those within half a micron of the violation or of the pin's cell,
   are released to be routed again in the next round. Three rounds are run,
   and more, up to six, while each round sends fewer nets back than the one
   before.
 
-Each net's window reaches 5 um past its pins, and windows closer than 1 um
-are merged. The detailed router visits every gcell of its die in its first
+Each net's window reaches 5 um past its pins, and 5 um more for each
+earlier round that sent the net back or released it, up to 20 um, so that a
+net whose window held no free path gets room for a detour. Windows closer
+than 1 um are merged. The detailed router visits every gcell of its die in its first
 iteration, whatever the number of nets, and a gcell that two windows share
 is loaded by both routers, so a dense patch routes fastest as one window.
 Its memory grows with the window and with the nets that it routes, though,

@@ -253,13 +253,14 @@ proc names_in_file { path } {
 }
 
 # WINDOWS
-# Each net's window reaches `margin` past its pins, clipped to the die:
-# {window {name}} for each net.
-proc net_windows { names margin } {
+# Each net's window reaches `margin` past its pins, or the net's own entry of
+# the dict `margins`, clipped to the die: {window {name}} for each net.
+proc net_windows { names margin { margins {} } } {
   set die [[block] getDieArea]
   set entries {}
   foreach name [lsort $names] {
     set net [find_net $name]
+    set reach [expr {[dict exists $margins $name] ? [dict get $margins $name] : $margin}]
     set xs {}
     set ys {}
     foreach iterm [$net getITerms] {
@@ -278,10 +279,10 @@ proc net_windows { names margin } {
     if { $xs eq {} } {
       continue
     }
-    set window [list [expr {max([$die xMin], [tcl::mathfunc::min {*}$xs] - $margin)}] \
-      [expr {max([$die yMin], [tcl::mathfunc::min {*}$ys] - $margin)}] \
-      [expr {min([$die xMax], [tcl::mathfunc::max {*}$xs] + $margin)}] \
-      [expr {min([$die yMax], [tcl::mathfunc::max {*}$ys] + $margin)}]]
+    set window [list [expr {max([$die xMin], [tcl::mathfunc::min {*}$xs] - $reach)}] \
+      [expr {max([$die yMin], [tcl::mathfunc::min {*}$ys] - $reach)}] \
+      [expr {min([$die xMax], [tcl::mathfunc::max {*}$xs] + $reach)}] \
+      [expr {min([$die yMax], [tcl::mathfunc::max {*}$ys] + $reach)}]]
     lappend entries [list $window [list $name]]
   }
   return $entries
@@ -582,6 +583,32 @@ proc keep_apart { names } {
 }
 
 # ROUNDS
+# How far past its pins a net's window reaches when it is routed for the
+# time `tries` + 1: `margin`, one more `margin` for each round that sent the
+# net back, up to four, so that a net whose window held no free path gets
+# room for a detour.
+proc window_margin { margin tries } {
+  return [expr {$margin * (1 + min(3, max(0, $tries)))}]
+}
+
+# The nets of a round that a router's violations send back. A violation
+# names the nets whose shapes it joins. Those of the window just routed go
+# back, and so do patch nets of the same round that an earlier stage routed
+# and spliced (in `pending` but not in `nets`): the window's router held
+# their wiring fixed, so rerouting only its own nets would meet the same
+# wiring again. Start nets are released by the caller.
+proc violation_redo { violations nets pending } {
+  set redo {}
+  foreach violation $violations {
+    foreach name [lindex $violation 1] {
+      if { $name in $nets || $name in $pending } {
+        lappend redo $name
+      }
+    }
+  }
+  return [lsort -unique $redo]
+}
+
 # Whether routing round `round` runs, given how many nets each earlier round
 # sent back: three rounds, and up to six while each round sends fewer nets
 # back than the one before.
@@ -622,6 +649,7 @@ proc route_rounds { work pass routable held } {
   set windows_all {}
   set log_text ""
   set returned {}
+  set tries [dict create]
   for { set round 1 } { $pending ne {} } { incr round } {
     if { ![route_round_allowed $returned $round] } {
       fail "patch routing still leaves $problem after [expr {$round - 1}] rounds (see $work)"
@@ -635,7 +663,12 @@ proc route_rounds { work pass routable held } {
     }
     # The nets that cross a cut go first, so the longest routes are drawn
     # before the short nets beside them close the way.
-    set stages [lreverse [plan_windows [net_windows $pending $margin] $gap $limit $most $model]]
+    set margins [dict create]
+    foreach name $pending {
+      set count [expr {[dict exists $tries $name] ? [dict get $tries $name] : 0}]
+      dict set margins $name [window_margin $margin $count]
+    }
+    set stages [lreverse [plan_windows [net_windows $pending $margin $margins] $gap $limit $most $model]]
     set peak 0
     foreach stage $stages {
       foreach entry $stage {
@@ -718,15 +751,14 @@ proc route_rounds { work pass routable held } {
         # Nets of this round found near a violation are not released, since
         # their wiring is new.
         set violations [drc_violations $stem.drc]
-        set redo {}
+        set redo [violation_redo $violations $nets $pending]
         set unnamed {}
         foreach violation $violations {
           lassign $violation box violation_nets layer
           set own [lmap name $violation_nets { expr {$name in $nets ? $name : [continue]} }]
           if { $own eq {} } {
-            set own [nets_near_boxes [list $box] $held [expr {$dbu / 2}] {} $nets]
+            lappend redo {*}[nets_near_boxes [list $box] $held [expr {$dbu / 2}] {} $nets]
           }
-          lappend redo {*}$own
           set named [releasable $violation_nets $held $pending]
           if { $named eq {} } {
             lappend unnamed $box
@@ -750,6 +782,9 @@ proc route_rounds { work pass routable held } {
             if { $wire ne "NULL" } {
               odb::dbWire_destroy $wire
             }
+            if { $name ni $nets } {
+              dict unset extents $name
+            }
             lappend next $name
           }
         } else {
@@ -770,6 +805,9 @@ proc route_rounds { work pass routable held } {
     # new wiring is held like any other.
     set released [lsort -unique $more]
     set problem [join $problems {; }]
+    foreach name [lsort -unique [concat $next $released]] {
+      dict incr tries $name
+    }
     lappend returned [llength [lsort -unique $next]]
     if { $next ne {} } {
       note "round $round left $problem; releasing [llength $released] more signal nets"
