@@ -423,6 +423,7 @@ source [file join $here plan_memory.tcl]
 source [file join $here loop_rules.tcl]
 source [file join $here loop_keep.tcl]
 source [file join $here route_rounds.tcl]
+source [file join $here route_redo.tcl]
 
 file delete -force $work
 puts "$passed passed, $failed failed"
