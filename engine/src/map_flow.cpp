@@ -1617,75 +1617,196 @@ void Flow::check_taps() {
     std::vector<size_t> order(list.size());
     for (size_t k = 0; k < order.size(); ++k) order[k] = k;
     std::stable_sort(order.begin(), order.end(), [&](size_t a, size_t b) { return list[a].cap[0] > list[b].cap[0]; });
-    std::set<std::string> claimed;
-    for (size_t k : order) {
-      int s = list[k].signal;
-      if (signals_[s].port_read) continue;
-      // the buffer goes at the centre of the new loads
+
+    auto load_centre = [&](int s, int64_t& x, int64_t& y) {
       int64_t cx = 0, cy = 0, n = 0;
       for (size_t p = 1; p < signals_[s].points.size(); ++p) {
         cx += signals_[s].points[p].first;
         cy += signals_[s].points[p].second;
         ++n;
       }
-      if (n == 0) continue;
+      if (n == 0) return false;
+      x = cx / n;
+      y = cy / n;
+      return true;
+    };
+
+    // A net that a traced path needs early keeps the tap at its own
+    // driver, behind a buffer there, rather than on a later leaf.
+    auto relocated = [&](size_t k, int64_t cx, int64_t cy) {
+      int s = list[k].signal;
+      int local = early ? -1 : relocate_tap(s, cx, cy);
+      if (local < 0) return false;
+      added.push_back(local);
+      list[k].isolated = true;
+      if (isolating) fixes_.push_back({patches_[signals_[s].patch].name, "tap_moved", name, ""});
+      for (double& cap : list[k].cap) cap = 0.0;
+      for (double& far : list[k].far) far = 0.0;
+      list[k].loads = 0;
+      return true;
+    };
+
+    // On a net at its fanout limit a buffer also takes the existing load
+    // nearest to it, so the net's count does not grow.
+    std::set<std::string> claimed;
+    auto claim_load = [&](int buffer, int64_t x, int64_t y) {
+      std::set<std::string> moving;
+      for (const Sink& sink : signals_[cells_[buffer].output].sinks)
+        if (sink.cell < 0) moving.insert(sink.pin);
+      std::string best;
+      int64_t best_distance = std::numeric_limits<int64_t>::max();
+      for (int pin : netlist_.nets[net].pins) {
+        if (pin == driver || netlist_.drives(pin) || netlist_.pins[pin].instance == no_id) continue;
+        std::string path = netlist_.pin_path(pin);
+        const InstanceRecord* record =
+            snapshot_.physical.instance(netlist_.instances[netlist_.pins[pin].instance].name);
+        if (moving.count(path) || claimed.count(path) || (record && record->has(kDontTouchInstance))) continue;
+        int64_t px, py;
+        if (!pin_place(path, px, py)) continue;
+        int64_t gap = std::llabs(px - x) + std::llabs(py - y);
+        if (gap < best_distance) {
+          best_distance = gap;
+          best = path;
+        }
+      }
+      if (best.empty()) return false;
+      claimed.insert(best);
+      signals_[cells_[buffer].output].sinks.push_back({-1, -1, best, name});
+      return true;
+    };
+
+    // SHARED BUFFERS ON AN ISOLATED NET
+    // Taps of any patches whose tap points lie within the isolation reach
+    // read the net through one buffer, as long as it meets the limits of a
+    // patch net with their joint load.
+    if (isolating) {
+      const int buffer_class = library_.buffer();
+      auto buffer_fits = [&](const std::vector<size_t>& members, int64_t x, int64_t y) {
+        std::vector<Sink> loads;
+        for (size_t k : members) {
+          const std::vector<Sink>& sinks = signals_[list[k].signal].sinks;
+          loads.insert(loads.end(), sinks.begin(), sinks.end());
+        }
+        std::string master = master_for_load(buffer_class, loads, x, y);
+        const std::string& output = library_.classes()[buffer_class].output;
+        for (size_t sc = 0; sc < snapshot_.scenes.size(); ++sc) {
+          const Scene& scene = snapshot_.scenes[sc];
+          const LibertyCell* lib = master.empty() ? nullptr : corner_cell(scene.corner, master);
+          const LibertyPin* out = lib ? lib->pin(output) : nullptr;
+          if (!out) return false;
+          double max_fanout = out->max_fanout, max_transition = out->max_transition;
+          if (design_fanout_[sc] > 0 && (max_fanout <= 0 || design_fanout_[sc] < max_fanout))
+            max_fanout = design_fanout_[sc];
+          if (design_slew_[sc] > 0 && (max_transition <= 0 || design_slew_[sc] < max_transition))
+            max_transition = design_slew_[sc];
+          auto rc = rc_of(scene);
+          double c_per_um = rc != snapshot_.gcells.rc.end() && !rc->second.empty() ? rc->second[0].c_per_um : 0.0;
+          double cap = 0, far = 0;
+          for (size_t k : members) {
+            const auto& point = signals_[list[k].signal].points[0];
+            int64_t stub = std::llabs(point.first - x) + std::llabs(point.second - y);
+            cap += list[k].cap[sc] + c_per_um * double(stub) / double(snapshot_.header.dbu);
+            far = std::max(far, list[k].far[sc]);
+          }
+          if (max_fanout > 0 && double(loads.size()) > max_fanout) return false;
+          if (out->max_capacitance > 0 && cap > out->max_capacitance) return false;
+          if (max_transition > 0 &&
+              degraded_slew(worst_output_slew(*lib, output, 30.0, cap), far) > kSlewMargin * max_transition)
+            return false;
+        }
+        return true;
+      };
+
+      struct Group {
+        std::vector<size_t> members;
+        int64_t x, y;  // tap point of the first member, where the buffer goes
+        bool closed;   // moves a block pin, which stays with its own patch
+      };
+      std::vector<Group> groups;
+      const int64_t reach = int64_t(kIsolationReach * double(snapshot_.header.dbu));
+      for (size_t k : order) {
+        int s = list[k].signal;
+        int64_t cx = 0, cy = 0;
+        if (signals_[s].port_read || !load_centre(s, cx, cy) || relocated(k, cx, cy) || buffer_class < 0) continue;
+        int64_t x = signals_[s].points[0].first, y = signals_[s].points[0].second;
+        bool moves_pins = false;
+        for (const Sink& sink : signals_[s].sinks) moves_pins = moves_pins || sink.cell < 0;
+        Group* home = nullptr;
+        for (Group& group : groups) {
+          if (moves_pins || home) break;
+          if (group.closed || std::llabs(x - group.x) + std::llabs(y - group.y) > reach) continue;
+          std::vector<size_t> trial = group.members;
+          trial.push_back(k);
+          if (buffer_fits(trial, group.x, group.y)) home = &group;
+        }
+        if (home) home->members.push_back(k);
+        else groups.push_back({{k}, x, y, moves_pins});
+      }
+
+      for (const Group& group : groups) {
+        // The first patch by name owns the buffer, so that the list adds its
+        // net before another patch connects to it.
+        size_t owner = group.members[0];
+        for (size_t k : group.members)
+          if (signals_[list[k].signal].patch < signals_[list[owner].signal].patch) owner = k;
+        int s = list[owner].signal;
+        for (size_t k : group.members) {
+          if (k == owner) continue;
+          Signal& member = signals_[list[k].signal];
+          signals_[s].sinks.insert(signals_[s].sinks.end(), member.sinks.begin(), member.sinks.end());
+          member.sinks.clear();
+        }
+        int buffer = add_buffer(s, group.x, group.y);
+        cells_[buffer].at_ideal = true;
+        cells_[buffer].reach_um = kIsolationReach;
+        added.push_back(buffer);
+
+        const std::string& owner_name = patches_[signals_[s].patch].name;
+        std::string shared = std::to_string(group.members.size());
+        for (size_t k : group.members) {
+          std::string words;
+          if (group.members.size() > 1)
+            words = k == owner ? "one buffer for " + shared + " taps" : "on the buffer of " + owner_name;
+          fixes_.push_back({patches_[signals_[list[k].signal].patch].name, "tap_buffer", name, words});
+          list[k].isolated = true;
+          for (double& cap : list[k].cap) cap = 0.0;
+          for (double& far : list[k].far) far = 0.0;
+          list[k].loads = 0;
+        }
+        Tap& first = list[group.members[0]];
+        charge_buffer(first, buffer, 0.0);
+        if (at_limit && claim_load(buffer, group.x, group.y)) first.loads = 0;
+      }
+      continue;
+    }
+
+    for (size_t k : order) {
+      int s = list[k].signal;
+      if (signals_[s].port_read) continue;
+      // the buffer goes at the centre of the new loads
+      int64_t cx = 0, cy = 0;
+      if (!load_centre(s, cx, cy)) continue;
       int64_t root_x = signals_[s].points[0].first, root_y = signals_[s].points[0].second;
-      // A net that a traced path needs early keeps the tap at its own
-      // driver, behind a buffer there, rather than on a later leaf.
-      int local = early ? -1 : relocate_tap(s, cx / n, cy / n);
-      if (local >= 0) {
-        added.push_back(local);
-        list[k].isolated = true;
-        if (isolating) fixes_.push_back({patches_[signals_[s].patch].name, "tap_moved", name, ""});
-        for (double& cap : list[k].cap) cap = 0.0;
-        for (double& far : list[k].far) far = 0.0;
-        list[k].loads = 0;
+      if (relocated(k, cx, cy)) {
         if (!violates(list)) break;
         continue;
       }
       // A tap whose own wire is too long, or loads the net more than its
       // pins do, gets its buffer at the net. The buffer's net is then split
       // along its length like any patch net.
-      bool at_root = isolating || early || long_branch.count(k) > 0 || list[k].wire > list[k].cap[0] - list[k].wire;
-      int64_t bx = at_root ? root_x : cx / n, by = at_root ? root_y : cy / n;
+      bool at_root = early || long_branch.count(k) > 0 || list[k].wire > list[k].cap[0] - list[k].wire;
+      int64_t bx = at_root ? root_x : cx, by = at_root ? root_y : cy;
       int buffer = add_buffer(s, bx, by);
       if (buffer < 0) continue;
       cells_[buffer].at_ideal = at_root;
       // a buffer that takes the load off the net is of no use far from it
-      if (isolating || early) cells_[buffer].reach_um = kIsolationReach;
+      if (early) cells_[buffer].reach_um = kIsolationReach;
       added.push_back(buffer);
       list[k].isolated = true;
-      if (isolating) fixes_.push_back({patches_[signals_[s].patch].name, "tap_buffer", name, ""});
 
       double distance = double(std::llabs(root_x - bx) + std::llabs(root_y - by)) / double(snapshot_.header.dbu);
       charge_buffer(list[k], buffer, distance);
-
-      if (at_limit) {
-        std::set<std::string> moving;
-        for (const Sink& sink : signals_[cells_[buffer].output].sinks)
-          if (sink.cell < 0) moving.insert(sink.pin);
-        std::string best;
-        int64_t best_distance = std::numeric_limits<int64_t>::max();
-        for (int pin : netlist_.nets[net].pins) {
-          if (pin == driver || netlist_.drives(pin) || netlist_.pins[pin].instance == no_id) continue;
-          std::string path = netlist_.pin_path(pin);
-          const InstanceRecord* record =
-              snapshot_.physical.instance(netlist_.instances[netlist_.pins[pin].instance].name);
-          if (moving.count(path) || claimed.count(path) || (record && record->has(kDontTouchInstance))) continue;
-          int64_t x, y;
-          if (!pin_place(path, x, y)) continue;
-          int64_t gap = std::llabs(x - cx / n) + std::llabs(y - cy / n);
-          if (gap < best_distance) {
-            best_distance = gap;
-            best = path;
-          }
-        }
-        if (!best.empty()) {
-          claimed.insert(best);
-          signals_[cells_[buffer].output].sinks.push_back({-1, -1, best, name});
-          list[k].loads = 0;
-        }
-      }
+      if (at_limit && claim_load(buffer, cx, cy)) list[k].loads = 0;
       if (!violates(list)) break;
     }
   }
@@ -2787,6 +2908,16 @@ void Flow::drop_patch(int p, const std::string& reason) {
     if (work.register_cell[r] >= 0) work.unmapped.push_back({work.patch->registers[r].revised_name, reason});
   for (const PatchRewire& rewire : work.patch->rewires) work.unmapped.push_back({rewire.sink, reason});
   work.outputs_kept.clear();
+
+  // patches that read one of its nets (a shared tap buffer) go with it
+  for (const Cell& cell : cells_) {
+    if (patches_[cell.patch].dropped) continue;
+    for (int s : cell.inputs)
+      if (s >= 0 && signals_[s].patch == p && signals_[s].kind == Signal::Kind::fresh) {
+        drop_patch(cell.patch, "reads a tap buffer of " + work.name + ", which is unmapped");
+        break;
+      }
+  }
 }
 
 void Flow::drop_unplaced() {
