@@ -2909,6 +2909,75 @@ def case_loop_tap_on_path():
     return case
 
 
+# CASE 30: TAPS AT BOTH ENDS OF ONE NET
+# sel runs from its inverter at the left of the floor to its one load of its
+# own, the e gate, at the right. Four t registers beside the inverter load
+# their ports, and four beside the e gate load a pipe register there, so that
+# the revision's gates for the far four sit at the right end and tap sel at
+# the e gate's pin. m_q, which takes y AND s_qn in the revision, keeps the
+# search from one option for all eight, so each t register is its own patch.
+TAP_FAR_NEAR = 4
+
+
+def loop_tap_far_ports(design):
+    for name in ["clk", "s_in", "w", "y"] + ["x%d" % i for i in range(TAP_ON_PATH_BITS)]:
+        design.port(name, "input")
+    for name in ["e_out", "m_out"] + ["t%d_out" % i for i in range(TAP_ON_PATH_BITS)]:
+        design.port(name, "output")
+
+
+def loop_tap_far_registers(design, clock, sel, gated):
+    design.add("s_q$_DFF_P_", "DFFHQNx1", {"CLK": clock, "D": "s_in", "QN": "s_qn"})
+    design.add("_sel_inv_", "INVx1", {"A": "s_qn", "Y": sel})
+    design.add("_e_gate_", "AND2x2", {"A": sel, "B": "w", "Y": "_e_next_"})
+    design.add("e_q$_DFF_P_", "DFFHQNx1", {"CLK": clock, "D": "_e_next_", "QN": "e_qn"})
+    design.add("_e_inv_", "INVx1", {"A": "e_qn", "Y": "e_out"})
+    data = "y"
+    if gated:
+        data = "_m_next_"
+        design.add("_m_gate_", "AND2x2", {"A": "y", "B": "s_qn", "Y": data})
+    design.add("m_q$_DFF_P_", "DFFHQNx1", {"CLK": clock, "D": data, "QN": "m_qn"})
+    design.add("_m_inv_", "INVx1", {"A": "m_qn", "Y": "m_out"})
+    for i in range(TAP_ON_PATH_BITS):
+        source = "x%d" % i
+        if i >= TAP_FAR_NEAR:
+            design.add("f%d_q$_DFF_P_" % i, "DFFHQNx1", {"CLK": clock, "D": "x%d" % i, "QN": "f%d_qn" % i})
+            source = "f%d_qn" % i
+        data = source
+        if gated:
+            data = "_t%d_next_" % i
+            design.add("_t%d_gate_" % i, "AND2x2", {"A": source, "B": sel, "Y": data})
+        design.add("t%d_q$_DFF_P_" % i, "DFFHQNx1", {"CLK": clock, "D": data, "QN": "t%d_qn" % i})
+        design.add("_t%d_inv_" % i, "INVx1", {"A": "t%d_qn" % i, "Y": "t%d_out" % i})
+
+
+def case_loop_tap_far():
+    block = Design("loop_tap_far")
+    loop_tap_far_ports(block)
+    block.add("clkbuf_0_clk", "BUFx4", {"A": "clk", "Y": "clknet_0_clk"})
+    loop_tap_far_registers(block, "clknet_0_clk", "sel", gated=False)
+    tie, spares = spare_group(block, "spare_0", "clknet_0_clk", SPARE_KINDS)
+
+    far = ["_e_gate_", "e_q$_DFF_P_", "_e_inv_"]
+    for i in range(TAP_FAR_NEAR, TAP_ON_PATH_BITS):
+        far += ["f%d_q$_DFF_P_" % i, "t%d_q$_DFF_P_" % i, "_t%d_inv_" % i]
+    near = [i for i in block.cells if not i.startswith("spare_0") and i not in far]
+    floor = Floor(rows=8, sites=480)
+    floor.pack(block, near, 1, 6, first_site=10, last_site=130)
+    floor.pack(block, far, 1, 6, first_site=360, last_site=470)
+    floor.pack(block, [tie] + spares, 3, 4, first_site=190, last_site=300)
+    case = Case("loop_tap_far", block, floor)
+    case.spares = set(spares)
+    case.clock_ports = ["clk"]
+
+    # revision: every t register takes its source AND sel
+    revised = Design("loop_tap_far")
+    loop_tap_far_ports(revised)
+    loop_tap_far_registers(revised, "clk", "_sel_", gated=True)
+    case.revised["revised.v"] = revised
+    return case
+
+
 # CASE 15: NETLIST PAIRS FOR THE COMPARE COMMAND
 class NetlistCase:
     def __init__(self, name):
@@ -3002,6 +3071,7 @@ CASES = {
     "route_capacity": lambda: case_route_capacity("route_capacity"),
     "route_capacity_ring": lambda: case_route_capacity("route_capacity_ring", ring=True),
     "loop_tap_on_path": case_loop_tap_on_path,
+    "loop_tap_far": case_loop_tap_far,
 }
 
 

@@ -41,6 +41,7 @@ the header template carries the checksum of `netlist.v`.
 | `loop_faster` | `t_q` takes `a AND b` from `a_q` and `b_q`, with the only spare group about 17 um away and free sites beside the pins | `t_q` takes `a XOR b` | round 1 puts the XOR on a far spare with the estimate above the margin; measured 4 ps short of setup at `t_q/D` and traced through that spare, round 2 speeds the path with a nearer cell (or a faster master of the same function), names it in a `fix` record, and its corrected estimate meets the margin |
 | `loop_tap` | `sel` (from `s_q` through an inverter) gates `e_q`, `u_q` feeds `f_q` on nets of its own, and the spares sit about 17 um to the right | `t_q` takes `sel XOR x` | round 1 taps `sel` from a far spare. `e_q` measured failing and traced through `sel` gets a `tap` attribution and a tap buffer at the net (`accept_loop_tap`); a cell limit at round 1's count keeps round 1's list and declines the fix (`accept_loop_limit`); coupling of at least 0.1 fF from the patch net or `sel` onto the `f_q` path gives a `spacing` record, and 0.099 fF none (`accept_loop_coupling`) |
 | `loop_tap_on_path` | `sel` (from `s_q` through an INVx1) has one load, the `e_q` gate, and `s_qn` in front of it has three. Eight `t` registers and `m_q` load their ports | `m_q` takes `y AND NOT sel`, and four `t` registers (`revised.v`) or all eight (`revised_eight.v`) take `sel AND x` | round 1 loads `sel` with one input per changed `t` register and `s_qn` with one. `t0_q` measured 2 ps short of setup and traced through `s_qn`, `sel` and the patch gets a tap fix on `sel`, after which the only new loads on `sel` are buffers beside it, no more of them than its own one load, and no tap fix on `s_qn` (`accept_loop_tap_on_path`, and `accept_loop_tap_split` for the eight). Traced as a hold miss, it gets no tap fix |
+| `loop_tap_far` | `sel` runs from its INVx1 at the left of the floor to its one load, the `e_q` gate, 17.4 um away at the right. Four `t` registers by the inverter load their ports, four by the gate load pipe registers there, and `m_q` loads its port | `m_q` takes `y AND s_qn`, and every `t` register takes `sel AND` its source | round 1 taps `sel` from eight patches, four by each end. `t0_q` measured 40 ps below its start slack and traced through `sel` and its patch gets `tap_buffer` records for all eight, after which `sel` has exactly two new loads, both buffers, one within a gcell of each end's pin, each driving only the loads of its own end (`accept_loop_tap_far`) |
 | `port_buffer_limit` | `port_buffer` with a fanout limit of 1 on `cfg_in_buf` | as `port_buffer`, and `z_q` takes `NOR(cfg_in, c)` | no logic that the list connects reads the bare port net, and the value of `cfg_in` is read only from buffer outputs |
 | `pairing_reset` | `flag_q` resetting to 0, and one bit of a 10 by 10 product held twice, from an array over the rows of `mb` (`prod_a_q`) and one over the rows of `ma` (`prod_b_q`) | `mark_q` takes `flag_q`'s next state but sets to 1 (`revised_reset.v`), or one `product_q` holds the bit (`revised_merge.v`) | `mark_q` new and `flag_q` dead; `product_q` new, `prod_a_q` and `prod_b_q` dead, and an `undecided` record names their class, whose commutativity proof the induction's conflict limit cannot finish |
 | `route_capacity` | the logic in gcells (0..1, 0..1), and XOR spares in gcells (2, 0), (3, 0) and (1, 8); a wall of edges with two free tracks each (28 of 30, 20 of 22, 14 of 16) runs up the whole die on M2, M4 and M6 between gcell columns 1 and 2, and every free site is blocked | `t_q` needs a new XOR | with no option the spare in (2, 0) is taken across the wall, and `--route-margin 0` changes nothing; with `--route-margin 0.35` a spare is taken without crossing the wall and every route edge and `residual` record keeps the margin free; a keep-out exactly on gcell (2, 0) leaves (3, 0) open and keeps patch cells and route edges out of (2, 0); with the far spare's gcell closed as well as the margin nothing fits, the patch is unmapped and every `blocker` gives its edge's figures and cause; bad values and boxes outside the die exit with code 2 and write nothing. `route.txt` follows its format and each `residual` record is its net's least free count there |
