@@ -224,32 +224,32 @@ Change list
    end <sha256 of every line above>
 
 Operations are applied in file order, so a pin is disconnected before it is
-connected again. ``use_spare`` takes a spare out of the pool, and a later
-``retie`` or ``connect`` moves its pins. ``reclaim`` names a cell that the
-patch leaves dead. The replay disconnects its outputs itself (a later
-``disconnect`` of such an output from its old net is accepted and does
-nothing), its inputs are tied by ``retie`` lines, and it may then be used like
-a spare. A reclaimed cell whose outputs stay open is given the spare property,
-so that a later change can use it. ``retie`` connects the pin to the output net
-of the nearest tie cell of that value already in the block, so no cell is
-added. A net that only loses pins (the tie net of a taken spare) is not
-rerouted: the via onto each lost pin is removed and the rest of its wiring
-stays. ``add_cell`` places a new
-cell on an exact legal site at ``X Y`` (the lower-left corner after
-orientation, as DEF gives it). ``reroute`` edits no logic: the net's signal
-wiring is ripped up and routed again as apply routes a net that a patch
-changes, and the net is listed in ``routed.txt``. The noise band's samples
-are lists of ``reroute`` records alone, under the patch name ``noise``.
-``spacing`` asks apply to route the net with twice each layer's minimum
-spacing, to keep it further from a victim that its coupling slowed. It
+connected again, and a patch may connect to a net that an earlier patch adds
+(a tap buffer that several patches share). ``use_spare`` takes a spare out of
+the pool, and a later ``retie`` or ``connect`` moves its pins. ``reclaim``
+names a cell that the patch leaves dead. The replay disconnects its outputs
+itself (a later ``disconnect`` of such an output from its old net is accepted
+and does nothing), its inputs are tied by ``retie`` lines, and it may then be
+used like a spare. A reclaimed cell whose outputs stay open is given the spare
+property, so that a later change can use it. ``retie`` connects the pin to the
+output net of the nearest tie cell of that value already in the block, so no
+cell is added. A net that only loses pins (the tie net of a taken spare) is
+not rerouted: the via onto each lost pin is removed and the rest of its wiring
+stays. ``add_cell`` places a new cell on an exact legal site at ``X Y`` (the
+lower-left corner after orientation, as DEF gives it). ``reroute`` edits no
+logic: the net's signal wiring is ripped up and routed again as apply routes a
+net that a patch changes, and the net is listed in ``routed.txt``. The noise
+band's samples are lists of ``reroute`` records alone, under the patch name
+``noise``. ``spacing`` asks apply to route the net with twice each layer's
+minimum spacing, to keep it further from a victim that its coupling slowed. It
 applies to a patch net or a start net that a patch taps, and a net that apply
 would not route otherwise is routed for it. Both records must name a net of
 the start or one that an ``add_net`` of the list adds, and never a clock,
-supply, special or dont-touch net, or the whole list is refused.
-``register`` records which revised register a flop now stands for, and in
-which phase (``+`` or ``-``). ``unmapped`` gives an item that the engine could
-not map, and the reason in words, for instance ``no spare flop on clock net
-clk_core within 200 um``.
+supply, special or dont-touch net, or the whole list is refused. ``register``
+records which revised register a flop now stands for, and in which phase
+(``+`` or ``-``). ``unmapped`` gives an item that the engine could not map,
+and the reason in words, for instance ``no spare flop on clock net clk_core
+within 200 um``.
 
 The ``end`` line holds the checksum of the file's bytes up to and including
 the newline before it, so a truncated or edited list is refused. The engine

@@ -363,6 +363,23 @@ coupling         a routed net with at least 0.1 fF onto a    the aggressor is ro
                  net of the path                             the minimum spacing
 ================ =========================================== ==================================
 
+The taps of one net that the loop isolates share their buffers, whichever
+patches they belong to. Each tap that no nearer net of its tree takes is
+grouped by its tap point, the pin of the net nearest its loads. Taken heaviest
+first, a tap joins the first group whose point lies within 5 um of its own,
+provided that a buffer sized for the joint load still meets the fanout,
+capacitance and slew limits of a patch net, and otherwise starts a group. Each
+group reads the net through one buffer placed within that distance of the
+group's point, so the net gains a single pin there. Taps whose points lie
+further apart get a buffer each, because a shared buffer would have to run
+patch wire back along the block net to reach them, while a second buffer adds
+only its pin and a short stub. A tap that moves a block pin keeps a buffer of
+its own, so that the pin stays with its patch.
+
+A shared buffer belongs to the first of its patches by name, so the change
+list adds its net before another patch connects to it. A patch that reads a
+net of a patch left unmapped is left unmapped as well.
+
 Only patch cells and patch nets change. No start cell is resized or moved,
 and the flow's repair commands are never called. A fix counts in the patch,
 and one that would take a list within half the baseline's count over it is
