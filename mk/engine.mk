@@ -9,7 +9,7 @@ engine:
 # phys_balance and the tests of ENGINE_MISSES run as steps of their own,
 # since they are known misses (tests/known_misses.tsv) and must not hide the
 # other tests.
-ENGINE_MISSES := accept_pairing_reset|accept_loop_tap_split
+ENGINE_MISSES := accept_pairing_reset
 
 engine-test: engine
 	cd $(ENGINE_BUILD) && ctest --output-on-failure -j $(NPROC) -E '^(phys_balance|$(ENGINE_MISSES))$$'

@@ -82,7 +82,7 @@ runs/fft-drop1/conjugate-tap-trial.md). CI gained a step for the noise band's re
 | release pass: start rebuilt from a clean clone with an empty build folder | `make fft-full` gave the same 6_final.odb (SHA-256 f4293f79c2f065f0...) in 62 minutes and 15.0 GB; `make fft-block` measured the band twice (the second time with the windowed patch route, 1 h 43 min); `make fft-drop1` and `make fft-congestion` finished over two sessions (resumed from kept stages in the same clone), and `make fft-combined` ran beside them rather than alone (known issues 1 and 21) | runs/fft-block/README.md, runs/fft-drop1/release-pass.md |
 | reduced FFT through the flow | signoff timing, layout and logic pass at 820 ps and 1260 ps; its committed band now follows the four-rerun rule (at most 8.7 ps, the route from nothing at SS func setup) | runs/fft-block/README.md, reduced-band.md (fft-reduced-18dca4502bcc) |
 | baseline counts of the FFT changes on the 65.5% start | counted and proved equal for nine (82 to 35,270 cells; delay_bank_swap 4,720); the combined changes' baseline (38,502 cone cells) is NOT equal to the revision by its own proof, cause not traced. Key points come from Yosys's sequential equivalence check (`scripts/baseline/stock_keypoints`), and `eco_engine compare` proves the result. twiddle_enable_polarity's and fifo_almost_full's counts are their cones alone, since the legaliser found no legal sites for the copies | runs/fft-drop1/README.md, summary.md, runs/baseline-stock-check.md |
-| engine: readers, AIG, SAT, pairing with induction for merged, duplicated and inverted classes and a base case (reset values) for pairs found by signatures, with undecided classes and parted reset values reported by name, net equivalence, patch (repeater-tree points), mapping (balanced remap of slow patches, timing cells sized for their load, patch nets split where the slew at their far sinks misses the limit and far loads given a trunk repeater, tap branches timed to their far loads, port inputs read through the port buffers, a new buffer where the port buffer's tree is at its limit, new cells held to the block's dont-use list, hold mended to the start's WNS), measured rounds of the closure loop (attribution of traced endpoints to patch paths, taps and coupling, a tap on a patch path buffered where the patch's loads outnumber the start's, with their fixes and the cell limit), MCF routing with a routing margin and keep-out boxes, residual capacity of each patch net, timing estimate, change list and report, `compare` for the baseline | built; 52 unit and acceptance tests pass; phys_balance (three checks), accept_pairing_reset (one estimate, whose case's revision misses its own period) and accept_loop_tap_split (two checks, item 17) are listed misses | `make engine-test`, `make engine-balance-test`, `make engine-miss-test`, runs/fft-drop1/congestion.md |
+| engine: readers, AIG, SAT, pairing with induction for merged, duplicated and inverted classes and a base case (reset values) for pairs found by signatures, with undecided classes and parted reset values reported by name, net equivalence, patch (repeater-tree points), mapping (balanced remap of slow patches, timing cells sized for their load, patch nets split where the slew at their far sinks misses the limit and far loads given a trunk repeater, tap branches timed to their far loads, port inputs read through the port buffers, a new buffer where the port buffer's tree is at its limit, new cells held to the block's dont-use list, hold mended to the start's WNS), measured rounds of the closure loop (attribution of traced endpoints to patch paths, taps and coupling, a tap on a patch path buffered where the patch's loads outnumber the start's, the taps of one net sharing a buffer at each tap point, with their fixes and the cell limit), MCF routing with a routing margin and keep-out boxes, residual capacity of each patch net, timing estimate, change list and report, `compare` for the baseline | built; 54 unit and acceptance tests pass; phys_balance (three checks) and accept_pairing_reset (one estimate, whose case's revision misses its own period) are listed misses | `make engine-test`, `make engine-balance-test`, `make engine-miss-test`, runs/fft-drop1/congestion.md |
 | Tcl layer: export, apply (scratch-session routing with held wires as drawn, trimmed nets rerouted when their stub breaks a rule, `reroute` and `spacing` records), timing of every corner and mode that signoff judges (typical included), the closure loop in `eco::run` (entering endpoints against the band, ideal-model excuse, worst paths and coupling traced, up to four fresh applies, the round with the fewest failing checks kept), noise sample lists, clock-wire check, the router's figures on the patch routes, replay | built; 25 tests pass on the gcd test bed, the unit checks (209, the round kept and the routing rounds among them), 11 checks of the noise band's reroutes, 26 congestion checks (the blocker comparison included), 18 checks of margin_moves, 29 record checks and 5 spacing checks; the wiring checks around clock wires fail 7 of 22 (listed misses) | `make tcl-test`, `make tcl-unit`, `make noise-fresh-test`, `make tcl-congestion-test`, `make tcl-record-test`, `make tcl-spacing-test`, `make tcl-keepout-test` |
 | judging: signoff configuration of a patched layout, comparison against the noise band, ideal-model excuse of endpoints, baseline script, the noise band's refusals | built; 62 judge tests pass | `make judge-test`, runs/judge-bed.md, runs/judge-ideal.md |
 | two FFT changes end to end on the reduced block (twiddle_saturation, frame_valid_off_by_one) | every bar passes (62 of 62 each) against the band of four reruns, with the closure loop on (nothing entered it); patches of 17 and 5 cells against baselines of 59 and 61 on commit 092b613 | CI rehearsal on a clean clone of 092b613 (see the CI row for the final commit) |
@@ -224,11 +224,14 @@ Missed targets and parts not built:
     net's existing wire up to the tap point. A tap is moved to a nearer net of
     the same buffer tree by the distance to that net's nearest pin, so a root
     net whose wire passes near the loads could still take the load. Separate
-    patches that tap one net each get their own buffer where one shared buffer
-    would do, and in a test variant four buffers still left the net over its
-    capacitance limit by the estimate of the test. The closure loop's tap fix
-    does the same, so eight taps in eight patches leave eight buffers on the
-    net (accept_loop_tap_split, item 19).
+    patches that tap one net over its limits each get their own buffer where
+    one shared buffer would do, and in a test variant four buffers still left
+    the net over its capacitance limit by the estimate of the test. The
+    closure loop's tap fix shares one buffer among the taps of an isolated net
+    whose tap points lie within 5 um (accept_loop_tap_split,
+    accept_loop_tap_far), but that buffer drives their joint load, so on the
+    eight-tap case the traced patch's estimate is 4.0 ps lower than with a
+    buffer each (-6.5 against -2.5 ps).
 18. A patch input on a port's own net is read from the port buffer's tree, and
     where every net of that tree is at its fanout limit through a new buffer
     beside the port buffer (accept_port_buffer_limit). The port net's slew is
@@ -239,15 +242,14 @@ Missed targets and parts not built:
     register estimates setup at -33.0 ps at the fast corner, because the
     case's revision itself misses its 500 ps period (the start's prod_a_q/D
     already fails by 30.2 ps there), and the test asks for no negative
-    estimate. accept_loop_tap_split, in the same step, ends its closure round
-    with 8 buffer loads on `sel` against its own 1. engine-balance: on the dev
-    block's slow ripple patch the balanced cover ends at hold -23.0 ps with
-    setup 23.8 ps, since every hold-mending pass that would reach the start's
-    hold WNS takes setup below the margin by the estimate and is undone (three
-    checks). tcl-keepout: seven wiring checks fail on the gcd bed, because
-    patch routing reroutes a tapped net whole and keeps no distance from clock
-    wires (item 2). A miss is matched by step, not by check, so a new failure
-    inside a listed step would also read as the miss.
+    estimate. engine-balance: on the dev block's slow ripple patch the
+    balanced cover ends at hold -23.0 ps with setup 23.8 ps, since every
+    hold-mending pass that would reach the start's hold WNS takes setup below
+    the margin by the estimate and is undone (three checks). tcl-keepout:
+    seven wiring checks fail on the gcd bed, because patch routing reroutes a
+    tapped net whole and keeps no distance from clock wires (item 2). A miss
+    is matched by step, not by check, so a new failure inside a listed step
+    would also read as the miss.
 20. conjugate_output misses setup on `out_im` after three attempts. In the
     release pass (the same engine as the third attempt) signoff judged -93.4
     ps at SS on 15 ports, TNS -898 ps, lower setup WNS at FF and TT, and a new
