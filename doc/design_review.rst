@@ -263,10 +263,13 @@ patch routing in windows and the spacing rule.
        the engine's route detours farther, and a violation between a
        released net and a kept patch net repeats in every round because the
        kept net stays fixed.
-     - None yet. Windows do not follow the engine's route, and a violation
-       releases only the nets that it names.
-     - Not landed. An apply that still fails after three rounds stops with
-       the violations named.
+     - A patch net of the same round that an earlier stage spliced goes
+       back with the net whose violation names it, and a net sent back or
+       released is routed next in a window 5 um wider for each earlier
+       return, up to 20 um. Windows still do not follow the engine's route.
+     - ``route_redo`` in ``tcl-unit`` (16 checks, each seen to fail on a
+       broken copy). The full-size runs of delay_bank_swap and the combined
+       ECO after it are the first applies with it.
    * - 25
      - medium
      - Forty small windows in one stage would start forty router sessions,
