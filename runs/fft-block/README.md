@@ -19,7 +19,14 @@ clean clone of commit 1391ba2 with an empty build folder ran `make fft-full`
 in 62 minutes of wall time (15.0 GB peak, beside one full-size ECO), and the
 6_final.odb it wrote has the same SHA-256 (f4293f79c2f065f0d9e2...) as the
 first build, so the flow rebuilds this start byte for byte and the start's
-figures below hold for it.
+figures below hold for it. On a new machine on the same day, `make fft-full`
+at commit 0eb5cc7 on 12 threads, beside nothing else, took 48 minutes (2,886
+s of wall time, 16.2 GB peak in detailed routing) and wrote the same
+6_final.odb again (f4293f79c2f065f0d9e28cdd...). Its band, measured in the
+release pass, is committed under that checksum
+(tests/cases/fft/bands/f4293f79c2f065f0.tsv), so that an ECO on a rebuilt
+start finds it without the reruns; the band was not measured again on the new
+machine.
 
 ![placement, spares in green](placement.png)
 
