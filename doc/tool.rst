@@ -411,7 +411,10 @@ equivalence check (``scripts/baseline/stock_keypoints``: ``equiv_make``,
 ``equiv_simple -seq 2``), with two rules an owner's script needs on these
 netlists. A register left unpaired by name in a scope on each side is paired
 with the other one (the start keeps a Gray pointer bit where the revision
-keeps its binary twin), and every output port and macro pin is read through
+keeps its binary twin) when both take the same value at reset: the same cell,
+with each asynchronous set and clear pin tied to the same level or driven by
+a net on both sides. Otherwise both stay unpaired, and the revised register
+is a new key point. Every output port and macro pin is read through
 its own buffer, so that logic reading a changed port inside the block sees
 the new value. Name pairing alone flagged 2,571 key points of
 first_stage_halving where 96 differ. ``eco_engine compare`` runs beside it as
