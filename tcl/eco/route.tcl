@@ -237,7 +237,10 @@ proc route_scratch { def_path routed_path near_path window wires_path drc_path }
   global_route -allow_congestion
   # Violations against held wires cannot be mended by this router, so it
   # stops early and the next round releases the nets around what is left.
-  detailed_route -or_seed 1 -verbose 1 -output_drc $drc_path -droute_end_iter 6
+  # It stops before the stubborn-tiles pass, which on full-size windows
+  # doubled the router's memory (to 14 GB) and took up to 34 minutes to mend
+  # a few markers that a next round clears in minutes.
+  detailed_route -or_seed 1 -verbose 1 -output_drc $drc_path -droute_end_iter 4
 
   dump_wires [dict keys $routed] $wires_path
 }
