@@ -49,6 +49,38 @@ class StockKeyPoints(unittest.TestCase):
         self.assertEqual(code, 0, out)
         self.assertEqual(points, "changed r0$_DFF_P_\nchanged y\n")
 
+    def test_lone_registers_cleared_alike_pair(self):
+        code, out, points, pairs = self.compare("stock_reset_same.v", start="stock_reset_start.v")
+        self.assertEqual(code, 0, out)
+        self.assertEqual(points, "")
+        self.assertEqual(pairs, "ctl.gray[1]$_DFF_PN0_ ctl.binary[1]$_DFF_PN0_ same\nr0$_DFF_P_ r0$_DFF_P_ same\n")
+
+    def test_lone_registers_tied_alike_by_cell_and_literal_pair(self):
+        code, out, points, pairs = self.compare("stock_reset_literal.v", start="stock_reset_start.v")
+        self.assertEqual(code, 0, out)
+        self.assertEqual(points, "")
+        self.assertEqual(pairs, "ctl.gray[1]$_DFF_PN0_ ctl.binary[1]$_DFF_PN0_ same\nr0$_DFF_P_ r0$_DFF_P_ same\n")
+
+    def test_lone_register_set_at_reset_stays_unpaired(self):
+        # z reads the lone register, whose reset value differs
+        code, out, points, pairs = self.compare("stock_reset_same.v", start="stock_reset_set_start.v")
+        self.assertEqual(code, 0, out)
+        self.assertEqual(points, "changed z\nnew ctl.binary[1]$_DFF_PN0_\ndead ctl.gray[1]$_DFF_PN1_\n")
+        self.assertEqual(pairs, "r0$_DFF_P_ r0$_DFF_P_ same\n")
+
+    def test_lone_register_set_at_reset_by_literal_ties_stays_unpaired(self):
+        code, out, points, pairs = self.compare("stock_reset_literal.v", start="stock_reset_set_literal.v")
+        self.assertEqual(code, 0, out)
+        self.assertEqual(points, "changed z\nnew ctl.binary[1]$_DFF_PN0_\ndead ctl.gray[1]$_DFF_PN1_\n")
+        self.assertEqual(pairs, "r0$_DFF_P_ r0$_DFF_P_ same\n")
+
+    def test_lone_register_with_set_pin_on_a_net_stays_unpaired(self):
+        # SETN is tied high in the start and driven by set_n in the revision
+        code, out, points, pairs = self.compare("stock_reset_driven.v", start="stock_reset_start.v")
+        self.assertEqual(code, 0, out)
+        self.assertEqual(points, "changed z\nnew ctl.binary[1]$_DFFSR_PNN_\ndead ctl.gray[1]$_DFF_PN0_\n")
+        self.assertEqual(pairs, "r0$_DFF_P_ r0$_DFF_P_ same\n")
+
     def test_opposite_flop_phase_is_refused(self):
         code, out, points, _ = self.compare("keypoints_changed.v", start="keypoints_gold.v")
         self.assertEqual(code, 2, out)
