@@ -156,7 +156,11 @@ Missed targets and parts not built:
    through their own buffers); name pairing alone flagged 2,571 key points of
    first_stage_halving where 96 differ (runs/baseline-stock-check.md). The
    lone-register rule is a name rule and holds here because no scope has two
-   such registers. The check takes 6 to 21 minutes a change at full size, and
+   such registers. It paired the start's cfg_scale[0], set at reset, with the
+   combined revision's new cfg_conjugate, cleared at reset, which made the
+   combined baseline unequal to the revision; a lone pair now needs the same
+   cell with its asynchronous set and clear pins tied alike
+   (runs/fft-drop1/after-release.md). The check takes 6 to 21 minutes a change at full size, and
    the baseline's proof is still `eco_engine compare`. The cones of
    fifo_almost_full (35,270 cells) and twiddle_enable_polarity (19,391) find
    no legal sites on the 65.5% start (the legaliser stops with DPL-0036), so
@@ -218,6 +222,9 @@ Missed targets and parts not built:
 16. signoff's rtl check cannot judge the reduced FFT, because the design file
     carries no top-level parameters; it is a `tool:` row in signoff/pending,
     and equiv of the final netlist against the reduced synthesis stands in.
+    Run again on 2026-12-23 with signoff 1.6d on CI's reduced layout, it
+    failed the same way (12 SRAMs of the RTL against the reduced netlist's
+    macros, 471 registers of the RTL without a partner).
 17. The checks on taps into block nets estimate the slew at the driver's
     output with the added load, and at the tap's farthest new load through the
     Elmore delay of the tap's own routed branch, but not through the block
@@ -353,17 +360,23 @@ Missed targets and parts not built:
     named no layer RC script (the IHP platform sets neither variable that ORFS
     reads for it). orfs_block now falls back on the platform's script as ORFS
     does; the band was not run again, and the route from nothing, whose inputs
-    include the block description, will be made again.
+    include the block description, will be made again. It was not run on
+    2026-12-23 either: the machine was replaced that day, and the route from
+    nothing alone outlasts what was left of the session beside the FFT runs.
 26. The review of the windowed patch route (rows 21 to 28 of the review table)
     found five faults that the release commit does not fix. Since then the
     planner cuts a window whose predicted peak passes 8 GB at any size (tool
-    chapter), but that prediction misses measured peaks by up to 4.3 GB and
-    has not run at full size; the other four are open. A start clock net that
+    chapter), but that prediction misses measured peaks by up to 4.3 GB, and
+    in the combined ECO's first apply with it a window's router reached 14.0
+    GB in its stubborn-tiles pass (runs/fft-drop1/after-release.md), which
+    routers now skip. A violation against a patch net that an earlier stage
+    of the round routed now sends that net back too, and a net sent back gets
+    a wider window (row 24); the other three are open. A start clock net that
     loses coupling to a rerouted tapped net fails hold, and the loop traces
     only coupling that is present after apply. A spare whose pin is covered by
     clock wiring stops every round of its window. A window 5 um past the pins
-    can hold no free path where the engine's route detours farther, and a
-    violation against a kept patch net repeats in each round. The `eco_apart`
+    can hold no free path where the engine's route detours farther beyond the
+    widest window of 20 um. The `eco_apart`
     rule is held as plain special wiring by nets routed after the ruled net
     and by a later ECO below the clock routing layers. The hold case was seen
     on the previous start (item 2), and the others have not been seen at full
