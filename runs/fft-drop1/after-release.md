@@ -25,3 +25,60 @@ measured again.
 
 Runs named run2 use commit 4efbdbc (the first change); run3 uses 6688f51
 (both changes, and the shared tap buffer of the closure loop, 464256a).
+
+## The combined ECO (run2)
+
+The engine mapped the ten changes in 654 cells (127 spares, 4 reclaimed, 523
+new; 99 of them timing cells) with nothing unmapped, in 11.5 minutes. The
+first apply then routed every patch net, where the release pass's had
+stopped with 5 violations after three rounds:
+
+| round | nets routed | windows (stages) | violations left | wall time |
+|---|---|---|---|---|
+| 1 | 1,368 | 21 (6) | 149, releasing 462 signal nets | 67 min |
+| 2 | 572 | 8 (4) | 11, releasing 74 | 26 min |
+| 3 | 84 | 1 | 2, releasing 10 | 4.5 min |
+| 4 | 12 | 1 | 0 | 1.6 min |
+
+The check around trimmed pins then sent 3 trimmed nets to be routed again,
+which routed clean. The apply took 106 minutes, and its largest router 14.3
+GB, in the stubborn-tiles pass of a round-1 window; that pass took three
+windows from 4-8 GB to 11.6-14.0 GB while cutting their markers from 10, 17
+and 9 to 7, 7 and 6. Of round 1's 149 markers, 145 were on M2, 106 of them
+shorts between a patch net and a start net.
+
+apply's timing of that layout (slow corner unless named):
+
+| mode | setup WNS | setup TNS | failing setup | hold WNS | failing hold |
+|---|---|---|---|---|---|
+| func | -346.6 ps | -8,223 ps | 147 | -91.4 ps | 2 |
+| io | -346.6 ps | -5,394 ps | 16 | -30.0 ps | 1 |
+| func, typical | -76.5 ps | -1,121 ps | 17 | -83.5 ps | 2 |
+| func, fast | +11.9 ps | 0 | 0 | -78.0 ps | 2 |
+
+250 endpoints entered the closure loop and none was excused. The worst are
+the 16 `out_im` ports (-290 to -347 ps at SS, start slack 219 to 256 ps),
+where the changed rounding and the negation of conjugate_output now sit on
+one path; conjugate_output alone missed by 63 to 93 ps. The stage-0 delay
+SRAMs' write data lose up to 87 ps. The hold misses are
+`u_out_fifo.rd_sync1[4]`, fed from a spare flop on the core clock through one
+patch gate, and the core reset synchroniser's RESETN pins. The loop's second
+round (796 cells: faster cells on 13 patches, 12 tap buffers) was applying
+at the time of writing.
+
+## The combined baseline
+
+The release pass's combined baseline was not equal to the revision by its
+own proof. Its key points showed why: the start's `cfg_scale[0]` (set at
+reset, SETN on the reset) and the revision's new `cfg_conjugate` (cleared at
+reset) were the only unpaired registers of the top scope, so the lone-
+register rule paired them, and the baseline's copied cones read the new
+register through a start register that resets to the other value; the proof
+then found all 16 `out_im` ports changed and `cfg_conjugate` new. With the
+rule held to registers that reset alike (9216d7e, tests in 3a979bb) the
+baseline, run alone with that commit's scripts on the same start and revised
+netlist, lists `cfg_conjugate` as new and `cfg_scale[0]` as dead and is
+equal to the revision: 38,503 cone cells (3,538 buffers), in 83 minutes at
+1.3 GB. The legaliser found no legal sites for the copied cones, as for
+fifo_almost_full and twiddle_enable_polarity, so the count is the cones alone
+and a lower bound, and the combined ECO's 654 cells are 1.7% of it.
