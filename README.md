@@ -81,7 +81,7 @@ runs/fft-drop1/conjugate-tap-trial.md). CI gained a step for the noise band's re
 | noise band of the full start by the specification's rule: the route stage from nothing, the guide reroute and two samples of 2,000 nets through apply (the combined list makes 1,335 nets gain pins) | measured: at most 4.3 ps (setup WNS, func mode, SS), every TNS band zero; measured again with the windowed patch route (samples 36 to 39 minutes at up to 11.8 GB), which narrowed three hold figures | runs/fft-block/README.md, band.tsv, sample_nets.txt (release pass, clean clones of c6add22 and 985bb10, 2026-12-23) |
 | release pass: start rebuilt from a clean clone with an empty build folder | `make fft-full` gave the same 6_final.odb (SHA-256 f4293f79c2f065f0...) in 62 minutes and 15.0 GB; `make fft-block` measured the band twice (the second time with the windowed patch route, 1 h 43 min); `make fft-drop1` and `make fft-congestion` finished over two sessions (resumed from kept stages in the same clone), and `make fft-combined` ran beside them rather than alone (known issues 1 and 21) | runs/fft-block/README.md, runs/fft-drop1/release-pass.md |
 | reduced FFT through the flow | signoff timing, layout and logic pass at 820 ps and 1260 ps; its committed band now follows the four-rerun rule (at most 8.7 ps, the route from nothing at SS func setup) | runs/fft-block/README.md, reduced-band.md (fft-reduced-18dca4502bcc) |
-| baseline counts of the FFT changes on the 65.5% start | counted and proved equal for nine (82 to 35,270 cells; delay_bank_swap 4,720); the combined changes' baseline (38,502 cone cells) is NOT equal to the revision by its own proof, cause not traced. Key points come from Yosys's sequential equivalence check (`scripts/baseline/stock_keypoints`), and `eco_engine compare` proves the result. twiddle_enable_polarity's and fifo_almost_full's counts are their cones alone, since the legaliser found no legal sites for the copies | runs/fft-drop1/README.md, summary.md, runs/baseline-stock-check.md |
+| baseline counts of the FFT changes on the 65.5% start | counted and proved equal for nine (82 to 35,270 cells; delay_bank_swap 4,720); the combined changes' baseline was not equal to the revision in the release pass, because the lone-register rule paired two registers of opposite reset values; with the rule fixed it is equal, 38,503 cone cells, a lower bound since the cones found no legal sites (runs/fft-drop1/after-release.md). Key points come from Yosys's sequential equivalence check (`scripts/baseline/stock_keypoints`), and `eco_engine compare` proves the result. twiddle_enable_polarity's and fifo_almost_full's counts are their cones alone, since the legaliser found no legal sites for the copies | runs/fft-drop1/README.md, summary.md, runs/baseline-stock-check.md |
 | engine: readers, AIG, SAT, pairing with induction for merged, duplicated and inverted classes and a base case (reset values) for pairs found by signatures, with undecided classes and parted reset values reported by name, net equivalence, patch (repeater-tree points), mapping (balanced remap of slow patches, timing cells sized for their load, patch nets split where the slew at their far sinks misses the limit and far loads given a trunk repeater, tap branches timed to their far loads, port inputs read through the port buffers, a new buffer where the port buffer's tree is at its limit, new cells held to the block's dont-use list, hold mended to the start's WNS), measured rounds of the closure loop (attribution of traced endpoints to patch paths, taps and coupling, a tap on a patch path buffered where the patch's loads outnumber the start's, the taps of one net sharing a buffer at each tap point, with their fixes and the cell limit), MCF routing with a routing margin and keep-out boxes, residual capacity of each patch net, timing estimate, change list and report, `compare` for the baseline | built; 54 unit and acceptance tests pass; phys_balance (three checks) and accept_pairing_reset (one estimate, whose case's revision misses its own period) are listed misses | `make engine-test`, `make engine-balance-test`, `make engine-miss-test`, runs/fft-drop1/congestion.md |
 | Tcl layer: export, apply (scratch-session routing with held wires as drawn, trimmed nets rerouted when their stub breaks a rule, `reroute` and `spacing` records), timing of every corner and mode that signoff judges (typical included), the closure loop in `eco::run` (entering endpoints against the band, ideal-model excuse, worst paths and coupling traced, up to four fresh applies, the round with the fewest failing checks kept), noise sample lists, clock-wire check, the router's figures on the patch routes, replay | built; 25 tests pass on the gcd test bed, the unit checks (209, the round kept and the routing rounds among them), 11 checks of the noise band's reroutes, 26 congestion checks (the blocker comparison included), 18 checks of margin_moves, 29 record checks and 5 spacing checks; the wiring checks around clock wires fail 7 of 22 (listed misses) | `make tcl-test`, `make tcl-unit`, `make noise-fresh-test`, `make tcl-congestion-test`, `make tcl-record-test`, `make tcl-spacing-test`, `make tcl-keepout-test` |
 | judging: signoff configuration of a patched layout, comparison against the noise band, ideal-model excuse of endpoints, baseline script, the noise band's refusals | built; 62 judge tests pass | `make judge-test`, runs/judge-bed.md, runs/judge-ideal.md |
@@ -299,16 +299,20 @@ Missed targets and parts not built:
     release pass (commit 985bb10, started beside other full-size runs, not
     alone) the engine mapped them in 654 cells with nothing unmapped, but
     apply's patch routing of 1,418 nets left 151, 15 and 5 violations after
-    its three rounds and stopped after 144 minutes at 13.9 GB, so there is no
-    layout to judge; the five violations were not read, because a failed apply
-    deletes its scratch folder, the route's reports included, unless
-    ECO_KEEP_FAILED is set, though its message points there. The combined
-    baseline's own proof failed (NOT equal to the revision, 38,502 cone
-    cells), so the cell bar has no valid count either. Patch routing now runs
-    up to six rounds while each sends fewer nets back than the one before
-    (commit after the release, not run at full size). This is one attempt of
-    the three that a listed miss needs, and the second drop, which starts from
-    a passing combined layout, was not run.
+    its three rounds and stopped after 144 minutes at 13.9 GB, so there was no
+    layout to judge. The second attempt (commit 4efbdbc, beside two
+    delay_bank_swap runs, again not alone) sends back the earlier stage's
+    patch nets that a violation names and widens the windows of nets sent
+    back, and its first apply routed every net in four rounds (149, 11, 2 and
+    0 violations, 106 minutes, 14.3 GB in a router's stubborn-tiles pass,
+    which routers now skip). That layout misses setup at SS by 346.6 ps on the
+    16 `out_im` ports, where the changed rounding and the negation share one
+    path, and hold by up to 91 ps on an output-FIFO synchroniser fed by a
+    patch flop; 250 endpoints entered the closure loop, whose second round
+    was still applying when this was written. The combined baseline is now
+    equal to the revision (item 7), at 38,503 cone cells, a lower bound. Two
+    attempts of the three that a listed miss needs have run, and the second
+    drop, which starts from a passing combined layout, was not run.
 22. Patches move the arrival of paths that they do not touch, through
     coupling. On the previous start, twiddle_enable_polarity's new enable
     wiring added 0.1 to 0.15 fF to the nets of the start's worst setup path
