@@ -63,12 +63,17 @@ apply's patch routing, so the release's targets are not met (known issues 1,
 20 and 21).
 
 Later commits change the window planner of patch routing, the congestion
-record's input checks, the number of patch routing rounds, the block
-description's layer RC script on IHP and the baseline bar's text, none of
-which a full-size FFT run has used, and the closure loop's choice of the
-round to keep and its tap fix on patch paths, which one full-size run of
-conjugate_output has used (commit 824d661,
-runs/fft-drop1/conjugate-tap-trial.md). CI gained a step for the noise band's reroutes.
+record's input checks, the block description's layer RC script on IHP and
+the baseline bar's text, none of which a full-size FFT run has used, and the
+closure loop's choice of the round to keep and its tap fix on patch paths,
+which one full-size run of conjugate_output has used (commit 824d661,
+runs/fft-drop1/conjugate-tap-trial.md). The patch routing rounds (up to six
+while they fall, earlier-stage patch nets sent back with a violation, wider
+windows for nets sent back, routers stopped before their stubborn-tiles
+pass), the closure loop's shared tap buffer and the baseline's lone-register
+rule were run at full size on delay_bank_swap and the combined ECO after the
+machine was replaced (runs/fft-drop1/after-release.md). CI gained a step for
+the noise band's reroutes.
 
 | item | state | where it comes from |
 |---|---|---|
@@ -90,7 +95,7 @@ runs/fft-drop1/conjugate-tap-trial.md). CI gained a step for the noise band's re
 | routing margin at full size (`make fft-congestion`) | at a margin of 0.5 eight patch cells of round_half_even moved or were added and the routes left no edge past the margin (eight before), judged like the plain run (same three SS setup bars fail); at 0.85 six patches do not fit, the report gives 12 blockers with their bound, and the router routing the block under the same adjustment overflows and finds all 12 short; judged, it fails equivalence and the unmapped bar as it must, and 15 slew limits that the engine did not flag (known issue 23) | runs/fft-drop1/release-pass.md |
 | the ten changes as one ECO (`make fft-combined`) | fails in the release pass: the engine mapped the ten changes in 654 cells with nothing unmapped, and apply's patch routing of 1,418 nets left 5 violations after three rounds (144 minutes, 13.9 GB), so there is no layout to judge; run beside other full-size runs, not alone (known issue 21) | runs/fft-drop1/release-pass.md |
 | planted faults (engine, Tcl layer, FFT constraints) | all three caught (8 of 8 runner checks) | tests/faults/table.tsv, runs/faults.md |
-| CI | every step passes but the three listed misses (engine-balance, engine-misses with accept_pairing_reset and accept_loop_tap_split, tcl-keepout), the two reduced ECOs with the closure loop included, the noise band's reroutes on the bed (noise-fresh) and the planted faults all caught; 2,273 s of wall time beside a full-size apply of 8 threads (1,765 s on cf3e0f3 beside lighter load, 3,170 s on 91f540b beside four full-size runs) | `.ci/run` on a clean clone of commit dd812a4 with an empty HOME (later commits change only documents and records) |
+| CI | every step passes but the three listed misses (engine-balance, engine-misses with accept_pairing_reset, tcl-keepout), the two reduced ECOs with the closure loop included, the noise band's reroutes on the bed (noise-fresh) and the planted faults all caught; 1,877 s of wall time beside three full-size ECO runs and a baseline (2,273 s on dd812a4 beside one apply, 1,765 s on cf3e0f3 beside lighter load) | `.ci/run` on a clean clone of commit 1c59877 with an empty HOME on a new machine (later commits change only documents and records) |
 
 ## Known issues
 
