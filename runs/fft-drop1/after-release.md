@@ -82,3 +82,29 @@ equal to the revision: 38,503 cone cells (3,538 buffers), in 83 minutes at
 1.3 GB. The legaliser found no legal sites for the copied cones, as for
 fifo_almost_full and twiddle_enable_polarity, so the count is the cones alone
 and a lower bound, and the combined ECO's 654 cells are 1.7% of it.
+
+## delay_bank_swap (run2 and run3)
+
+Both engines gave the release pass's patch again, 448 cells (25 spares, 423
+new) in 16 to 18 minutes, and both applies plan 632 routed nets into seven
+windows in five stages. Their first rounds, with times in minutes:
+
+| stage | nets | run2 (4efbdbc) | run3 (6688f51) |
+|---|---|---|---|
+| 1 | 192, 72 x 60 um | 61, 9 markers left, 8.2 GB | 24, 15 left, 4.7 GB |
+| 2 | 207, 52 x 42 um | 73, 92 left (1,426 after its first iteration) | 46, 120 left |
+| 3 to 5 | 233 in 5 windows | 13 | 10 |
+| round 1 | 632 | 150 markers, 302 signal nets released | 181 markers, 358 released |
+
+The routers read the same inputs and give the same markers up to their fifth
+iteration, so the difference is the two last passes. Stage 2's window is the
+patch's core: the read selects and control pins of the delay SRAMs, where the
+first iteration leaves 1,426 markers on 207 nets. 135 of run2's 150 markers
+were on M2, and every one involved a patch net.
+
+In round 2 the nets sent back got windows 10 um past their pins, which
+merged most of them into one window of 120 x 99 um, nearly the die, with 138
+nets (under the 150 that would cut it). That router took 59 minutes in run2
+(10 markers left) and 23 minutes in run3 (3 left). The wider windows thus
+cost whole-die routers in the second round; the 150-net cut, made for round
+1's dense windows, does not part them.
