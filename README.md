@@ -114,9 +114,15 @@ Missed targets and parts not built:
    delay_bank_swap has no layout: its engine gave 448 cells against a baseline
    of 4,720, and apply's patch routing of 664 nets left 73, 31 and 35
    violations in its three rounds and stopped after 164 minutes; the
-   violations were not read. That is its first attempt with a verdict. The
-   combined ECO failed the same way (item 21), and the second drop was not
-   run.
+   violations were not read. That is its first attempt with a verdict. Two
+   more attempts ran on 2026-12-23 with failed scratch kept: the routing
+   rounds' fix for violations against earlier-stage patch nets with wider
+   windows for nets sent back (commit 4efbdbc), and the same with routers
+   stopped before their stubborn-tiles pass (6688f51). Their first rounds
+   left 150 and 181 markers, all on patch nets and 135 of run2's 150 on M2,
+   and the first took its second round to 41; neither had finished routing
+   when this was written (runs/fft-drop1/after-release.md). The combined ECO
+   now routes and misses timing (item 21), and the second drop was not run.
 2. The noise band of the full start now follows the specification's rule
    (route stage from nothing, guide reroute, two 2,000-net samples through
    apply) and is at most 4.3 ps, with some figures under 0.2 ps (func TT hold
