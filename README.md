@@ -229,7 +229,12 @@ Missed targets and parts not built:
     lock, but a step that grows after it starts can still run the machine
     short. In the release pass one apply took 5.4 to 35.5 minutes on a loaded
     machine, and twiddle_enable_polarity's route process peaked at 15.6 GB, so
-    neither aim holds for every ECO.
+    neither aim holds for every ECO. On 2026-12-23 the combined ECO's apply
+    took 106 minutes at 14.3 GB, and single windows of delay_bank_swap took
+    61 and 73 minutes; without the stubborn-tiles pass the same windows took
+    24 and 46 minutes, the first at 4.7 GB, while the wider windows of nets
+    sent back made a second round whose router spans nearly the die (23 to
+    59 minutes).
 16. signoff's rtl check cannot judge the reduced FFT, because the design file
     carries no top-level parameters; it is a `tool:` row in signoff/pending,
     and equiv of the final netlist against the reduced synthesis stands in.
