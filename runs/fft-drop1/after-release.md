@@ -64,7 +64,21 @@ SRAMs' write data lose up to 87 ps. The hold misses are
 `u_out_fifo.rd_sync1[4]`, fed from a spare flop on the core clock through one
 patch gate, and the core reset synchroniser's RESETN pins. The loop's second
 round (796 cells: faster cells on 13 patches, 12 tap buffers) was applying
-at the time of writing.
+at the time of writing, with the code of 4efbdbc like the first (stubborn-
+tiles pass included): its first routing round left 192 markers on 1,509 nets
+and its second 24.
+
+## Not finished and not checked
+
+- Neither delay_bank_swap run had finished routing when this was written
+  (run2 in its third round with 239 nets, run3 in its second), so neither
+  has a verdict; both keep their scratch folders.
+- The combined ECO's closure loop, its replay and its signoff judge had not
+  run to the end, so it has no verdict either.
+- The three runs shared the machine with each other, with the combined
+  baseline and with a CI rehearsal, so their wall times are not those of a
+  quiet machine, and the combined ECO did not run alone as planned.
+
 
 ## The combined baseline
 
