@@ -65,13 +65,16 @@ proc run { args } {
   if { [dict get $options -band] ne {} } {
     set band [read_band [file normalize [dict get $options -band]] [judge_aliases $block_file]]
   }
-  ensure_empty_folder $out
-  set steps [file join $out steps.txt]
-  write_text $steps "# step seconds peak_mb\n"
+  # A step of an earlier run into the same folder is kept when its inputs
+  # are the same by content (run_step), so a run that was stopped resumes at
+  # the first step it had not finished. The result folder is always made
+  # afresh.
+  prepare_run_folder $out
   set scripts [file join $root scripts eco]
 
   # EXPORT
-  run_step $out export [list [file join $scripts export] $block_file [file join $out snapshot] $start]
+  run_step $out export [list [file join $scripts export] $block_file [file join $out snapshot] $start] \
+    [list [file join $out snapshot] [file join $out snapshot.partial]] [list [file join $out snapshot timing.txt]]
   set start_timing [file join $out snapshot timing.txt]
   set pairing [list]
   if { [file exists [file join $out snapshot keypoints.txt]] } {
@@ -101,7 +104,8 @@ proc run { args } {
       }
     }
     file mkdir $dir
-    run_step $out engine$number $engine_command
+    run_step $out engine$number $engine_command [list [file join $dir engine]] \
+      [list [file join $dir engine changes.eco] [file join $dir engine report.txt]]
     set changes [file join $dir engine changes.eco]
     set list_sum [sha256 $changes]
     set repeated 0
@@ -115,7 +119,9 @@ proc run { args } {
         stopped: the engine gave an earlier round's list\n"
       break
     }
-    run_step $out apply$number [list [file join $scripts apply] $block_file $changes $start [file join $dir apply]]
+    run_step $out apply$number [list [file join $scripts apply] $block_file $changes $start [file join $dir apply]] \
+      [list [file join $dir apply] [file join $dir apply.partial]] \
+      [list [file join $dir apply eco.odb] [file join $dir apply timing.txt]]
     set apply_dir [file join $dir apply]
 
     # what enters the loop
@@ -217,13 +223,122 @@ proc cells_of { report } {
   return -
 }
 
+# STEPS
+# The folder of a run: made when missing, or kept from an earlier run with
+# its steps, less what that run concluded (the kept round's result, the
+# rounds' table), which is made again from the steps. steps.txt starts anew
+# and lists a kept step with its figures from the run that made it.
+proc prepare_run_folder { out } {
+  file mkdir $out
+  file delete -force [file join $out final] [file join $out rounds.txt]
+  write_text [file join $out steps.txt] "# step seconds peak_mb\n"
+}
+
+# The hash of what a step reads: each word of its command, a file as its
+# content and a folder as the content of its files, the words under one of
+# the step's `outputs` by name alone, and the Tcl layer and the scripts that
+# every step runs. A changed date alone changes nothing.
+proc step_inputs { command outputs } {
+  variable root
+  set words {}
+  foreach word $command {
+    set output 0
+    foreach path $outputs {
+      if { $word eq $path || [string first "$path/" $word] == 0 } {
+        set output 1
+      }
+    }
+    if { $output } {
+      lappend words "out $word"
+    } elseif { [file isfile $word] } {
+      lappend words "file $word [sha256 $word]"
+    } elseif { [file isdirectory $word] } {
+      lappend words "folder $word [folder_sum $word]"
+    } else {
+      lappend words "word $word"
+    }
+  }
+  foreach folder [list [file join $root tcl eco] [file join $root scripts eco]] {
+    lappend words "code $folder [folder_sum $folder]"
+  }
+  return [sha256_text [join $words \n]]
+}
+
+# Content hash of the files under `folder`, with their paths below it.
+proc folder_sum { folder } {
+  set files {}
+  set pending [list $folder]
+  while { $pending ne {} } {
+    set pending [lassign $pending current]
+    foreach path [lsort [glob -nocomplain -directory $current *]] {
+      if { [file isdirectory $path] } {
+        lappend pending $path
+      } elseif { [file isfile $path] && [string match *.pyc $path] == 0 } {
+        lappend files $path
+      }
+    }
+  }
+  set text ""
+  set size [string length $folder]
+  foreach path [lsort $files] {
+    append text "[string range $path [expr {$size + 1}] end] [sha256 $path]\n"
+  }
+  return [sha256_text $text]
+}
+
+# Whether step `name` of the run in `out` can be kept: the inputs recorded
+# when it last finished are `inputs`, and every file of `needed` exists.
+proc step_kept { out name inputs needed } {
+  set record [file join $out steps $name.inputs]
+  if { ![file isfile $record] || [string trim [read_text $record]] ne $inputs } {
+    return 0
+  }
+  foreach path $needed {
+    if { ![file exists $path] } {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Runs one step in its own process under /usr/bin/time and records its wall
 # time and peak memory. The peak is that of the largest single process.
-proc run_step { out name command } {
+# A step with `outputs` (the files and folders it writes) is kept when
+# step_kept says so; otherwise its outputs are removed first, and its inputs
+# are recorded once it has finished, so a step that was stopped is never
+# kept.
+proc run_step { out name command { outputs {} } { needed {} } } {
   set log [file join $out $name.log]
   set time_file [file join $out $name.time]
+  set record [file join $out steps $name.inputs]
+  set inputs {}
+  if { $outputs ne {} } {
+    set inputs [step_inputs $command $outputs]
+    if { [step_kept $out $name $inputs $needed] && [file isfile $time_file] } {
+      lassign [step_figures $time_file] seconds peak
+      note "step $name kept from an earlier run ($seconds s)"
+      append_text [file join $out steps.txt] "$name $seconds $peak kept\n"
+      return
+    }
+    file delete -force $record {*}$outputs
+  }
   note "step $name"
   set status [catch { exec /usr/bin/time -v -o $time_file {*}$command >& $log } message]
+  lassign [step_figures $time_file] seconds peak
+  append_text [file join $out steps.txt] "$name $seconds $peak[expr {$status ? " failed" : ""}]\n"
+  if { $status } {
+    set tail [lrange [split [read_text $log] \n] end-12 end]
+    fail "step $name failed, see $log:\n[join $tail \n]"
+  }
+  if { $outputs ne {} } {
+    file mkdir [file dirname $record]
+    write_text $record "$inputs\n"
+  }
+}
+
+# Wall time in seconds and peak memory in MB from a /usr/bin/time -v file,
+# each - when missing.
+proc step_figures { time_file } {
   set seconds -
   set peak -
   if { [file exists $time_file] } {
@@ -240,13 +355,13 @@ proc run_step { out name command } {
       }
     }
   }
-  set channel [::open [file join $out steps.txt] a]
-  puts $channel "$name $seconds $peak[expr {$status ? " failed" : ""}]"
+  return [list $seconds $peak]
+}
+
+proc append_text { path text } {
+  set channel [::open $path a]
+  puts -nonewline $channel $text
   close $channel
-  if { $status } {
-    set tail [lrange [split [read_text $log] \n] end-12 end]
-    fail "step $name failed, see $log:\n[join $tail \n]"
-  }
 }
 
 # Endpoints that fail setup or hold in some scene of the patched timing and
