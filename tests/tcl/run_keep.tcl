@@ -241,6 +241,10 @@ resume_write $input "input of timed, revised\n"
 keep_check run_keep_table_ran {[resume_step timed $input $library] eq "ran"}
 keep_check run_keep_table_ran_line {[lindex [resume_lines] end 0] eq "timed" && [lindex [resume_lines] end end] ne "kept"}
 
+# time writes h:mm:ss past an hour, and 08 and 09 are decimal there.
+resume_write $time_file "\tElapsed (wall clock) time (h:mm:ss or m:ss): 1:08:09\n\tMaximum resident set size (kbytes): 2048\n"
+keep_check run_keep_table_hour {[resume_step timed $input $library] eq "kept" && [lindex [resume_lines] end] eq "timed 4089.0 2 kept"}
+
 # RUN FOLDER
 # The result folder and the rounds' table go, the steps stay.
 foreach folder {final round1/engine round1/apply} {
