@@ -252,6 +252,9 @@ proc step_inputs { command outputs } {
       lappend words "out $word"
     } elseif { [file isfile $word] } {
       lappend words "file $word [sha256 $word]"
+      foreach path [described_files $word] {
+        lappend words "named $path [sha256 $path]"
+      }
     } elseif { [file isdirectory $word] } {
       lappend words "folder $word [folder_sum $word]"
     } else {
@@ -264,13 +267,38 @@ proc step_inputs { command outputs } {
   return [sha256_text [join $words \n]]
 }
 
-# Content hash of the files under `folder`, with their paths below it.
+# The files that a block description names (Liberty, LEF, SDC, SPEF and
+# scripts), since a step reads them through it. Nothing for other files.
+proc described_files { path } {
+  set channel [::open $path r]
+  set head [gets $channel]
+  close $channel
+  if { [lindex $head 0] ne "block" || [file size $path] > 1000000 } {
+    return {}
+  }
+  set files {}
+  foreach line [split [read_text $path] \n] {
+    foreach word [lrange $line 1 end] {
+      if { [string index $word 0] eq "/" && [file isfile $word] } {
+        lappend files $word
+      }
+    }
+  }
+  return [lsort -unique $files]
+}
+
+# Content hash of the files under `folder`, hidden ones included, with their
+# paths below it.
 proc folder_sum { folder } {
   set files {}
   set pending [list $folder]
   while { $pending ne {} } {
     set pending [lassign $pending current]
-    foreach path [lsort [glob -nocomplain -directory $current *]] {
+    set found [concat [glob -nocomplain -directory $current *] [glob -nocomplain -directory $current -types hidden *]]
+    foreach path [lsort -unique $found] {
+      if { [file tail $path] in {. ..} } {
+        continue
+      }
       if { [file isdirectory $path] } {
         lappend pending $path
       } elseif { [file isfile $path] && [string match *.pyc $path] == 0 } {
@@ -344,9 +372,10 @@ proc step_figures { time_file } {
   if { [file exists $time_file] } {
     foreach line [split [read_text $time_file] \n] {
       if { [regexp {Elapsed \(wall clock\) time.*: (\S+)} $line -> elapsed] } {
+        # The fields come zero-padded (1:08:09), which expr would read as octal.
         set seconds 0
         foreach part [split $elapsed :] {
-          set seconds [expr {$seconds * 60 + $part}]
+          set seconds [expr {$seconds * 60 + [scan $part %f]}]
         }
         set seconds [format %.1f $seconds]
       }
