@@ -158,6 +158,79 @@ file delete [file join $library nand.txt]
 keep_check run_keep_folder_removed {[resume_step folder_changed $input $library] eq "ran"}
 keep_check run_keep_folder_then_kept {[resume_step folder_changed $input $library] eq "kept"}
 
+# HIDDEN FILES IN AN INPUT FOLDER
+lassign [resume_inputs hidden] input library
+resume_write [file join $library .version] "1\n"
+resume_write [file join $library .cache cells.txt] "inv nand\n"
+keep_check run_keep_hidden_first {[resume_step hidden $input $library] eq "ran"}
+resume_later [file join $library .version]
+resume_later [file join $library .cache cells.txt]
+keep_check run_keep_hidden_touched {[resume_step hidden $input $library] eq "kept"}
+resume_write [file join $library .version] "2\n"
+keep_check run_keep_hidden_file {[resume_step hidden $input $library] eq "ran"}
+resume_write [file join $library .cache cells.txt] "inv nand nor\n"
+keep_check run_keep_hidden_folder_file {[resume_step hidden $input $library] eq "ran"}
+resume_write [file join $library .cache .index] "2\n"
+keep_check run_keep_hidden_added {[resume_step hidden $input $library] eq "ran"}
+file rename [file join $library .cache cells.txt] [file join $library .cache cells.lib]
+keep_check run_keep_hidden_renamed {[resume_step hidden $input $library] eq "ran"}
+keep_check run_keep_hidden_then_kept {[resume_step hidden $input $library] eq "kept"}
+
+# BLOCK DESCRIPTION
+# A description on the command line brings in the files it names by
+# absolute path. The step program reads none of them.
+lassign [resume_inputs described] input library
+set platform [file join $resume_dir inputs described platform]
+set described [dict create \
+  lef [file join $platform cells.lef] \
+  liberty [file join $platform slow.lib] \
+  sdc [file join $platform top.sdc] \
+  spef [file join $platform top.spef] \
+  layer_rc [file join $platform setRC.tcl] \
+  odb [file join $platform start.odb]]
+dict for {kind path} $described {
+  resume_write $path "$kind 1\n"
+}
+resume_write [file join $platform tech.lef] "tech 1\n"
+set missing [file join $platform typ.spef]
+resume_write $input [join [list \
+  "block unit_top" \
+  "odb [dict get $described odb]" \
+  "lef [file join $platform tech.lef] [dict get $described lef]" \
+  "corner slow [dict get $described liberty]" \
+  "mode func [dict get $described sdc] SIGNOFF_MODE=func" \
+  "spef slow [dict get $described spef]" \
+  "spef typ $missing" \
+  "workdir $platform" \
+  "layer_rc [dict get $described layer_rc]" ""] \n]
+keep_check run_keep_described_first {[resume_step described $input $library] eq "ran"}
+keep_check run_keep_described_missing {[resume_step described $input $library] eq "kept"}
+dict for {kind path} $described {
+  resume_later $path
+}
+keep_check run_keep_described_touched {[resume_step described $input $library] eq "kept"}
+
+# Each named file in turn, the second of the LEF line among them
+dict for {kind path} $described {
+  resume_write $path "$kind 2\n"
+  keep_check run_keep_described_$kind {[resume_step described $input $library] eq "ran"}
+}
+keep_check run_keep_described_then_kept {[resume_step described $input $library] eq "kept"}
+
+# A named file that appears later counts from then on.
+resume_write $missing "spef typ\n"
+keep_check run_keep_described_appears {[resume_step described $input $library] eq "ran"}
+
+# A file whose first line is not a block line names nothing, even with a
+# block line further down.
+lassign [resume_inputs not_described] input library
+set named [file join $resume_dir inputs not_described platform slow.lib]
+resume_write $named "liberty 1\n"
+resume_write $input "design unit_top\ncorner slow $named\nblock unit_top\nlib $named\n"
+set first_run [resume_step not_described $input $library]
+resume_write $named "liberty 2\n"
+keep_check run_keep_not_described_kept {$first_run eq "ran" && [resume_step not_described $input $library] eq "kept"}
+
 # OWN OUTPUTS
 # The result file and the output folder are words of the command. Their
 # content changes between runs, and counts for nothing.
@@ -244,6 +317,13 @@ keep_check run_keep_table_ran_line {[lindex [resume_lines] end 0] eq "timed" && 
 # time writes h:mm:ss past an hour, and 08 and 09 are decimal there.
 resume_write $time_file "\tElapsed (wall clock) time (h:mm:ss or m:ss): 1:08:09\n\tMaximum resident set size (kbytes): 2048\n"
 keep_check run_keep_table_hour {[resume_step timed $input $library] eq "kept" && [lindex [resume_lines] end] eq "timed 4089.0 2 kept"}
+
+# Under an hour the form is m:ss.ss, with the seconds and their hundredths
+# zero-padded.
+resume_write $time_file "\tElapsed (wall clock) time (h:mm:ss or m:ss): 0:09.08\n\tMaximum resident set size (kbytes): 2048\n"
+keep_check run_keep_table_minutes {[resume_step timed $input $library] eq "kept" && [lindex [resume_lines] end] eq "timed 9.1 2 kept"}
+resume_write $time_file "\tElapsed (wall clock) time (h:mm:ss or m:ss): 2:00:00\n\tMaximum resident set size (kbytes): 2048\n"
+keep_check run_keep_table_two_hours {[resume_step timed $input $library] eq "kept" && [lindex [resume_lines] end] eq "timed 7200.0 2 kept"}
 
 # RUN FOLDER
 # The result folder and the rounds' table go, the steps stay.
