@@ -270,15 +270,15 @@ proc step_inputs { command outputs } {
 # The files that a block description names (Liberty, LEF, SDC, SPEF and
 # scripts), since a step reads them through it. Nothing for other files.
 proc described_files { path } {
-  set channel [::open $path r]
-  set head [gets $channel]
+  set channel [::open $path rb]
+  set head [read $channel 6]
   close $channel
-  if { [lindex $head 0] ne "block" || [file size $path] > 1000000 } {
+  if { $head ne "block " } {
     return {}
   }
   set files {}
   foreach line [split [read_text $path] \n] {
-    foreach word [lrange $line 1 end] {
+    foreach word [lrange [regexp -all -inline {\S+} $line] 1 end] {
       if { [string index $word 0] eq "/" && [file isfile $word] } {
         lappend files $word
       }
