@@ -64,8 +64,9 @@ step's wall time and peak memory.
 A run into a folder that holds an earlier run resumes it: the export, each
 round's engine run and each round's apply are kept when what they read is
 the same by content (every file and folder on their command line, the
-files that the block description names, the engine program, and the Tcl
-layer and scripts, compiled Python caches aside), and their outputs are all
+files that the block description names, the engine program and the step's
+own script, and the Tcl layer, compiled Python caches aside), and their
+outputs are all
 there; ``steps.txt`` marks them ``kept`` with the figures of the run that
 made them. A step that was stopped, or whose inputs changed, is run again,
 and so is every step after it whose inputs it changes. The loop's decisions,

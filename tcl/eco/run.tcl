@@ -236,8 +236,10 @@ proc prepare_run_folder { out } {
 
 # The hash of what a step reads: each word of its command, a file as its
 # content and a folder as the content of its files, the words under one of
-# the step's `outputs` by name alone, and the Tcl layer and the scripts that
-# every step runs. A changed date alone changes nothing.
+# the step's `outputs` by name alone, and the Tcl layer that every step
+# loads. The step's own script is a word of its command, while the other
+# scripts under scripts/eco only drive runs, so changing them keeps the
+# steps of a run that is resumed. A changed date alone changes nothing.
 proc step_inputs { command outputs } {
   variable root
   set words {}
@@ -261,9 +263,8 @@ proc step_inputs { command outputs } {
       lappend words "word $word"
     }
   }
-  foreach folder [list [file join $root tcl eco] [file join $root scripts eco]] {
-    lappend words "code $folder [folder_sum $folder]"
-  }
+  set folder [file join $root tcl eco]
+  lappend words "code $folder [folder_sum $folder]"
   return [sha256_text [join $words \n]]
 }
 

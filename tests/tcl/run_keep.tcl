@@ -350,10 +350,11 @@ resume_write $resume_program "[eco::read_text $resume_program]# second version\n
 keep_check run_keep_code_program {[resume_step code $input $library] eq "ran"}
 resume_write [file join $resume_code tcl eco layer.tcl] "proc layer {} { return 2 }\n"
 keep_check run_keep_code_tcl {[resume_step code $input $library] eq "ran"}
+# Scripts that are not on the step's command line only drive runs.
 resume_write [file join $resume_code scripts eco tool] "#!/bin/sh\necho tool 2\n"
-keep_check run_keep_code_scripts {[resume_step code $input $library] eq "ran"}
+keep_check run_keep_code_scripts {[resume_step code $input $library] eq "kept"}
 resume_write [file join $resume_code scripts eco helper] "#!/bin/sh\n"
-keep_check run_keep_code_scripts_added {[resume_step code $input $library] eq "ran"}
+keep_check run_keep_code_scripts_added {[resume_step code $input $library] eq "kept"}
 keep_check run_keep_code_then_kept {[resume_step code $input $library] eq "kept"}
 
 # An emptied folder starts afresh.
