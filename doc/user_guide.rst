@@ -197,3 +197,12 @@ congestion step then gives the router the margin as its layer adjustment.
 ``make fft-congestion`` runs round_half_even with margins of 0.5 and 0.85 this
 way and lists, with ``scripts/eco/margin_moves``, the edges where each
 mapping fills past the margin's share and the patch cells that moved.
+
+The replay bar applies the final list once more in a fresh process. Since a
+full-size apply can take hours, each round's list is replayed beside the
+closure loop as soon as that round's apply has finished (``replays/roundN``
+under the record's folder). When the loop ends, the replay of the kept list
+is waited for and taken as the run's replay, the others are stopped, and
+``info.txt`` names the round as ``replay_ahead``. A finished replay is kept
+across a stopped run like the loop's own steps, so ``make eco`` run again
+after a stop goes on from the last finished step of each.

@@ -298,11 +298,98 @@ run_baseline() {
   return $status
 }
 
+# REPLAYS AHEAD
+# A full-size apply takes hours, so each round's list is replayed beside the
+# closure loop as soon as that round's apply has finished, and the replay of
+# the kept round is then usually done when the loop ends. The replay applies
+# its own copy of the list, since a resumed loop may make the round again.
+final=$out/eco/final
+ahead=$out/replays
+replay_inputs() {
+  echo "$start_sum $(file_sum "$1") $block_sum" "$(tree_sum tcl/eco scripts/eco/apply)" | sha256sum | cut -c1-16
+}
+replay_ahead() {
+  local -A started=()
+  local round list pid stem kept_sum
+  while :; do
+    [[ -f $ahead/.stop ]] && break
+    # A finished replay is recorded at once, so a run stopped later keeps it.
+    for round in "${!started[@]}"; do
+      pid=${started[$round]}
+      [[ $pid == done ]] && continue
+      kill -0 "$pid" 2> /dev/null && continue
+      wait "$pid"
+      (( $? == 0 )) && replay_inputs "$ahead/$round.changes" > "$ahead/$round.inputs"
+      started[$round]=done
+    done
+    # steps.txt is written afresh by each run, so an apply that it lists
+    # ran or was kept in this one.
+    [[ $out/eco/steps.txt -nt $ahead/.started ]] || { sleep 5; continue; }
+    for round in $(awk '$1 ~ /^apply[0-9]+$/ && $NF != "failed" { print "round" substr($1, 6) }' "$out/eco/steps.txt"); do
+      list=$out/eco/$round/engine/changes.eco
+      [[ -f $list && -z ${started[$round]:-} ]] || continue
+      stem=$ahead/$round
+      if [[ -f $stem/eco.odb && -f $stem.changes && $(cat "$stem.inputs" 2>/dev/null) == "$(replay_inputs "$stem.changes")" ]] &&
+         cmp -s "$list" "$stem.changes"; then
+        started[$round]=done
+        continue
+      fi
+      rm -rf "$stem" "$stem.partial" "$stem.inputs"
+      cp "$list" "$stem.changes"
+      ECO_PROCESS_LOG=$stem.processes PATH=$out/.bin:$PATH setsid /usr/bin/time -o "$stem.time" -f "%e %M" \
+        scripts/eco/apply "$out/block.cfg" "$stem.changes" "$start_odb" "$stem" > "$stem.log" 2>&1 &
+      started[$round]=$!
+    done
+    sleep 20
+  done
+
+  # Only the replay of the kept list goes on; the others are stopped.
+  kept_sum=$([[ -f $final/changes.eco ]] && file_sum "$final/changes.eco")
+  for round in "${!started[@]}"; do
+    pid=${started[$round]}
+    [[ $pid == done ]] && continue
+    stem=$ahead/$round
+    if [[ -n $kept_sum && $(file_sum "$stem.changes") == "$kept_sum" ]]; then
+      wait "$pid"
+      (( $? == 0 )) && replay_inputs "$stem.changes" > "$stem.inputs"
+    else
+      kill -- -"$pid" 2> /dev/null
+      wait "$pid" 2> /dev/null
+    fi
+  done
+  touch "$ahead/.done"
+}
+
+# The replay made ahead of the kept list becomes the replay of the run.
+take_replay_ahead() {
+  [[ -f $final/changes.eco ]] || return
+  local stem inputs
+  inputs=$(replay_inputs "$final/changes.eco")
+  for stem in "$ahead"/round*.changes; do
+    stem=${stem%.changes}
+    if [[ -f $stem/eco.odb && $(cat "$stem.inputs" 2>/dev/null) == "$inputs" ]] && cmp -s "$stem.changes" "$final/changes.eco"; then
+      rm -rf "$out/replay"
+      mv "$stem" "$out/replay"
+      cp "$stem.log" "$out/replay.log"
+      cp "$stem.time" "$out/steps/replay.time"
+      cp "$stem.processes" "$out/steps/replay.processes" 2> /dev/null
+      echo "$inputs" > "$out/steps/replay.inputs"
+      info replay_ahead "$(basename "$stem")"
+      return
+    fi
+  done
+}
+
 run_baseline &
 baseline_pid=$!
+mkdir -p "$ahead"
+rm -f "$ahead/.stop" "$ahead/.done"
+touch "$ahead/.started"
+replay_ahead &
+ahead_pid=$!
 run_eco
 eco_status=$?
-final=$out/eco/final
+touch "$ahead/.stop"
 if (( eco_status == 0 )); then
   bar eco PASS eco "export, engine, apply and checks finished"
 elif [[ -f $final/eco.odb ]]; then
@@ -332,8 +419,11 @@ fi
 # must be byte for byte the one of the run.
 run_replay() {
   local inputs
-  inputs=$(echo "$start_sum $(file_sum "$final/changes.eco") $block_sum" \
-    "$(tree_sum tcl/eco scripts/eco/apply)" | sha256sum | cut -c1-16)
+  until [[ -f $ahead/.done ]]; do
+    sleep 10
+  done
+  take_replay_ahead
+  inputs=$(replay_inputs "$final/changes.eco")
   if kept replay "$inputs" && [[ -f $out/replay/eco.odb ]]; then
     info kept replay
   else
@@ -434,4 +524,5 @@ fi
 if [[ -n ${replay_pid:-} ]]; then
   wait "$replay_pid"
 fi
+wait "$ahead_pid"
 finish
