@@ -83,6 +83,18 @@ proc resume_result { name } {
   return [resume_read [file join $resume_out $name result]]
 }
 
+# The step's result after `path` is given new content
+proc resume_changed { name input library path } {
+  resume_write $path "[resume_read $path]changed\n"
+  return [resume_step $name $input $library]
+}
+
+proc resume_bytes { path bytes } {
+  set channel [open $path wb]
+  puts -nonewline $channel $bytes
+  close $channel
+}
+
 proc resume_later { path } {
   file mtime $path [expr {[file mtime $path] + 3600}]
 }
@@ -230,6 +242,79 @@ resume_write $input "design unit_top\ncorner slow $named\nblock unit_top\nlib $n
 set first_run [resume_step not_described $input $library]
 resume_write $named "liberty 2\n"
 keep_check run_keep_not_described_kept {$first_run eq "ran" && [resume_step not_described $input $library] eq "kept"}
+
+# A first line that only starts like a block line names nothing: a longer
+# first word, a space ahead of it, or a tab after it.
+foreach {name first_line} [list blockade "blockade unit_top" indented " block unit_top" tabbed "block\tunit_top"] {
+  lassign [resume_inputs $name] input library
+  set named [file join $resume_dir inputs $name platform slow.lib]
+  resume_write $named "liberty 1\n"
+  resume_write $input "$first_line\ncorner slow $named\n"
+  set first_run [resume_step $name $input $library]
+  keep_check run_keep_${name}_kept {$first_run eq "ran" && [resume_changed $name $input $library $named] eq "kept"}
+}
+
+# UNBALANCED QUOTES, BRACES AND BRACKETS
+# A file that opens a quote, brace or bracket and never closes it is an
+# input like any other and counts by its content.
+foreach {name text} [list \
+  quoted "\"quoted header\nnet a \} b \[c\n" \
+  braced "\{open brace\nmode \"func\n" \
+  bracketed "\[open bracket\n\$env(HOME) \[exec false\]\n"] {
+  lassign [resume_inputs $name] input library
+  resume_write $input $text
+  keep_check run_keep_${name}_runs {[resume_step $name $input $library] eq "ran"}
+  keep_check run_keep_${name}_kept {[resume_step $name $input $library] eq "kept"}
+  keep_check run_keep_${name}_changed {[resume_changed $name $input $library $input] eq "ran"}
+}
+
+# Binary, with bytes that are not UTF-8
+lassign [resume_inputs binary] input library
+resume_bytes $input "\{\x00\xff\xfe\"\x80\nblock \x00\n"
+keep_check run_keep_binary_runs {[resume_step binary $input $library] eq "ran"}
+keep_check run_keep_binary_kept {[resume_step binary $input $library] eq "kept"}
+resume_bytes $input "\{\x00\xff\xfe\"\x81\nblock \x00\n"
+keep_check run_keep_binary_changed {[resume_step binary $input $library] eq "ran"}
+
+# In a block description the words of a line are split at white space, so a
+# file named after an open quote, brace or bracket counts, and so do the
+# lines that follow.
+lassign [resume_inputs unmatched] input library
+set platform [file join $resume_dir inputs unmatched platform]
+set unmatched [dict create \
+  quote [file join $platform setRC.tcl] \
+  brace [file join $platform top.sdc] \
+  bracket [file join $platform cells.lef] \
+  after [file join $platform slow.lib]]
+dict for {kind path} $unmatched {
+  resume_write $path "$kind 1\n"
+}
+resume_write $input [join [list \
+  "block \"unit_top" \
+  "env NAME \"a b [dict get $unmatched quote]" \
+  "mode func \{ [dict get $unmatched brace]" \
+  "lef \[ [dict get $unmatched bracket]" \
+  "corner slow [dict get $unmatched after]" ""] \n]
+keep_check run_keep_unmatched_runs {[resume_step unmatched $input $library] eq "ran"}
+keep_check run_keep_unmatched_kept {[resume_step unmatched $input $library] eq "kept"}
+dict for {kind path} $unmatched {
+  keep_check run_keep_unmatched_$kind {[resume_changed unmatched $input $library $path] eq "ran"}
+}
+
+# LARGE BLOCK DESCRIPTION
+# Over 1.5 MB, with a named file on its second line and on its last
+lassign [resume_inputs large] input library
+set platform [file join $resume_dir inputs large platform]
+set large_first [file join $platform tech.lef]
+set large_last [file join $platform slow.lib]
+resume_write $large_first "tech 1\n"
+resume_write $large_last "liberty 1\n"
+set filler [string repeat "fill_cells FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R\n" 24000]
+resume_write $input "block unit_top\nlef $large_first\n${filler}corner slow $large_last\n"
+keep_check run_keep_large_runs {[file size $input] > 1500000 && [resume_step large $input $library] eq "ran"}
+keep_check run_keep_large_kept {[resume_step large $input $library] eq "kept"}
+keep_check run_keep_large_first {[resume_changed large $input $library $large_first] eq "ran"}
+keep_check run_keep_large_last {[resume_changed large $input $library $large_last] eq "ran"}
 
 # OWN OUTPUTS
 # The result file and the output folder are words of the command. Their
