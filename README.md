@@ -52,6 +52,14 @@ replay, signoff, the baseline and the noise band's reruns) starts only when
 enough memory is free, one start at a time on the machine
 (`scripts/eco/memory_gate`). Two ECOs run side by side in a drop.
 
+A full-size ECO with its closure loop takes longer than one working session,
+so a stopped `make eco`, `make fft-drop1` or `make fft-combined` goes on
+where it stopped when run again in the same checkout: the export and each
+round's engine run and apply are kept while what they read is the same by
+content, and each round's list is replayed beside the loop as soon as its
+apply has finished, so the kept round's replay is mostly done when the loop
+ends (doc/user_guide.rst, Running one ECO and Judging the result).
+
 ## Status
 
 Figures below name the run that made them. Runs are recorded in runs/.
