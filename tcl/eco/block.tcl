@@ -17,6 +17,9 @@ proc read_block { path } {
     if { $line eq "" || [string index $line 0] eq "#" } {
       continue
     }
+    if { [catch { llength $line }] } {
+      fail "$path line $number: an unbalanced quote or brace; values are words without quotes"
+    }
     set key [lindex $line 0]
     set values [lrange $line 1 end]
     switch -- $key {
