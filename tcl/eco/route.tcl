@@ -692,14 +692,17 @@ proc route_rounds { work pass routable held } {
       set timer [clock milliseconds]
       set def_path [file join $work unrouted.$pass.$round.$stage_index.def]
       write_def $def_path
+      # The batches fix each router's threads. The routers then start as
+      # slots free up within the same limits, rather than batch by batch,
+      # since one slow window would otherwise hold the rest of its batch.
       set batches [stage_batches $windows $model $most $threads]
       set stems {}
-      set failed {}
       set index 0
+      set commands {}
+      set logs {}
+      set costs {}
       foreach batch $batches {
         set jobs [llength $batch]
-        set commands {}
-        set logs {}
         foreach entry $batch {
           lassign $entry window nets
           incr index
@@ -716,11 +719,15 @@ proc route_rounds { work pass routable held } {
           set body "eco::read_block [list [info_get path]]\n"
           append body "eco::route_scratch [list $def_path] [list $stem.nets] [list $stem.near]\
             [list $window] [list $stem.wires] [list $stem.drc]"
-          lappend commands [child_command $stem.tcl $body [expr {max(1, $threads / $jobs)}]]
+          set child_threads [expr {max(1, $threads / $jobs)}]
+          lappend commands [child_command $stem.tcl $body $child_threads]
           lappend logs $stem.log
+          lappend costs [list [expr {$model eq {} ? 0 : [session_memory $model $window [llength $nets]]}] \
+            $child_threads [llength $nets]]
         }
-        lappend failed {*}[run_jobs $commands $logs $jobs]
       }
+      set limits [list [expr {$model eq {} ? {} : [dict get $model budget]}] $threads $most]
+      set failed [run_jobs $commands $logs $threads $costs $limits]
       set windows [concat {*}$batches]
 
       # A violation releases the held signal nets that it names, or failing

@@ -169,17 +169,48 @@ proc run_parallel { commands logs jobs } {
 # Runs commands in child processes, at most `jobs` at once, and returns the
 # logs of those that ended in error, in the order given. A slot is refilled
 # as soon as any child ends, since children can differ in length tenfold.
-proc run_jobs { commands logs jobs } {
+# With `costs` (a list of numbers for each command) and `limits` (one for
+# each number), a child starts only while the costs of the running ones and
+# its own stay within every limit. It then takes the first waiting command
+# that fits, and a command runs alone when nothing else is running, so that
+# every command runs.
+proc run_jobs { commands logs jobs { costs {} } { limits {} } } {
   variable job_output
   variable job_ended
-  set pending [lmap command $commands log $logs { list $command $log }]
+  set pending {}
+  foreach command $commands log $logs cost [expr {$costs eq {} ? [lrepeat [llength $commands] {}] : $costs}] {
+    lappend pending [list $command $log $cost]
+  }
   set running 0
+  set used [lrepeat [llength $limits] 0]
+  set job_cost [dict create]
   set job_ended {}
   set failed [dict create]
   while { [llength $pending] || $running } {
     while { $running < $jobs && [llength $pending] } {
-      lassign [lindex $pending 0] command log
-      set pending [lrange $pending 1 end]
+      set pick -1
+      for { set index 0 } { $index < [llength $pending] } { incr index } {
+        set cost [lindex $pending $index 2]
+        set fits 1
+        foreach amount $cost total $used limit $limits {
+          if { $amount ne {} && $limit ne {} && $total + $amount > $limit } {
+            set fits 0
+          }
+        }
+        if { $fits || $running == 0 } {
+          set pick $index
+          break
+        }
+      }
+      if { $pick < 0 } {
+        break
+      }
+      lassign [lindex $pending $pick] command log cost
+      set pending [lreplace $pending $pick $pick]
+      set used [lmap total $used amount [lrange [concat $cost [lrepeat [llength $limits] 0]] 0 [llength $limits]-1] {
+        expr {$total + ($amount eq {} ? 0 : $amount)}
+      }]
+      dict set job_cost $log $cost
       set channel [open "|$command 2>@1" r]
       fconfigure $channel -blocking 0
       set job_output($channel) ""
@@ -190,6 +221,10 @@ proc run_jobs { commands logs jobs } {
     foreach ended $job_ended {
       lassign $ended log status
       incr running -1
+      set cost [dict get $job_cost $log]
+      set used [lmap total $used amount [lrange [concat $cost [lrepeat [llength $limits] 0]] 0 [llength $limits]-1] {
+        expr {$total - ($amount eq {} ? 0 : $amount)}
+      }]
       if { $status } {
         dict set failed $log 1
       }
