@@ -283,10 +283,15 @@ after another, each against the wiring of those before it. A single net
 whose own window is over the budget is routed alone.
 
 Windows of one stage never come within 1 um of each other, so they can be
-routed side by side without clashing. They are, with the block's threads
-shared among them, while their predicted peaks add up to no more than the
-budget, they hold at most 150 nets together and they number no more than
-the block's threads, and otherwise in turn. A net that spans the die keeps
+routed side by side without clashing. They are grouped, largest first, into
+groups whose predicted peaks add up to no more than the budget, that hold at
+most 150 nets together and that number no more than the block's threads,
+and each router gets the block's threads shared among its group. The
+routers then start in that order as soon as the running ones leave room
+under the same three limits and the block's threads, the first waiting one
+that fits going next, so a slow window holds up no group. The wiring is
+spliced in the planned order, so the result does not depend on which router
+ends first. A net that spans the die keeps
 its own span, and in a patch of more than 150 nets it draws no other net
 into it.
 
