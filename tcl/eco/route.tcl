@@ -216,8 +216,9 @@ proc find_via { name } {
 
 # Runs in the scratch child for one window. Writes the wiring of the routed
 # nets and the router's violations; a pin without access ends the child with
-# the pin named in its log.
-proc route_scratch { def_path routed_path near_path window wires_path drc_path } {
+# the pin named in its log. With `full` the detailed router runs all its
+# iterations.
+proc route_scratch { def_path routed_path near_path window wires_path drc_path { full 0 } } {
   foreach lef [info_get lef] {
     read_lef $lef
   }
@@ -236,11 +237,12 @@ proc route_scratch { def_path routed_path near_path window wires_path drc_path }
   }
   global_route -allow_congestion
   # Violations against held wires cannot be mended by this router, so it
-  # stops early and the next round releases the nets around what is left.
-  # It stops before the stubborn-tiles pass, which on full-size windows
-  # doubled the router's memory (to 14 GB) and took up to 34 minutes to mend
-  # a few markers that a next round clears in minutes.
-  detailed_route -or_seed 1 -verbose 1 -output_drc $drc_path -droute_end_iter 4
+  # normally stops early and the next round releases the nets around what
+  # is left. It stops before the stubborn-tiles pass, which on full-size
+  # windows doubled the router's memory (to 14 GB) and took up to 34 minutes
+  # to mend a few markers that a next round mostly clears.
+  set stop [expr {$full ? {} : {-droute_end_iter 4}}]
+  detailed_route -or_seed 1 -verbose 1 -output_drc $drc_path {*}$stop
 
   dump_wires [dict keys $routed] $wires_path
 }
@@ -615,6 +617,30 @@ proc violation_redo { violations nets pending } {
 # Whether routing round `round` runs, given how many nets each earlier round
 # sent back: three rounds, and up to six while each round sends fewer nets
 # back than the one before.
+# What routing round `round` does, given the nets that each earlier round
+# sent back and the round from which routers run in full (0 while they stop
+# early): {run 0}, {run 1} or {stop 0}. When the rules of
+# route_round_allowed end the rounds of the stopped routers, the rounds go on
+# once with full routers, which have cleared markers that stopped routers
+# moved about from round to round (the combined ECO kept 28, 29 and 26).
+# Full routers then get up to three rounds while each sends fewer nets back.
+proc route_round_plan { returned round full_from } {
+  if { $full_from == 0 } {
+    if { [route_round_allowed $returned $round] } {
+      return {run 0}
+    }
+    return {run 1}
+  }
+  if { $round == $full_from } {
+    return {run 1}
+  }
+  if { $round - $full_from >= 3 || [llength $returned] < 2 ||
+       [lindex $returned end] >= [lindex $returned end-1] } {
+    return {stop 0}
+  }
+  return {run 1}
+}
+
 proc route_round_allowed { returned round } {
   if { $round <= 3 } {
     return 1
@@ -653,9 +679,15 @@ proc route_rounds { work pass routable held } {
   set log_text ""
   set returned {}
   set tries [dict create]
+  set full_from 0
   for { set round 1 } { $pending ne {} } { incr round } {
-    if { ![route_round_allowed $returned $round] } {
+    lassign [route_round_plan $returned $round $full_from] action full
+    if { $action eq "stop" } {
       fail "patch routing still leaves $problem after [expr {$round - 1}] rounds (see $work)"
+    }
+    if { $full && $full_from == 0 } {
+      set full_from $round
+      note "routing round $round and later with full detailed routers, since stopped ones left $problem"
     }
     foreach name $pending {
       set wire [[find_net $name] getWire]
@@ -718,7 +750,7 @@ proc route_rounds { work pass routable held } {
           write_text $stem.near "[join $near \n]\n"
           set body "eco::read_block [list [info_get path]]\n"
           append body "eco::route_scratch [list $def_path] [list $stem.nets] [list $stem.near]\
-            [list $window] [list $stem.wires] [list $stem.drc]"
+            [list $window] [list $stem.wires] [list $stem.drc] $full"
           set child_threads [expr {max(1, $threads / $jobs)}]
           lappend commands [child_command $stem.tcl $body $child_threads]
           lappend logs $stem.log
