@@ -122,3 +122,40 @@ nets (under the 150 that would cut it). That router took 59 minutes in run2
 (10 markers left) and 23 minutes in run3 (3 left). The wider windows thus
 cost whole-die routers in the second round; the 150-net cut, made for round
 1's dense windows, does not part them.
+
+## Third combined attempt (run4, 2026-12-24)
+
+This run used the routing of 6688f51 (routers stopped before their
+stubborn-tiles pass) with the step keeping of eco::run, from a clean clone at
+da941cc, beside delay_bank_swap, a Viterbi band run and a CI rehearsal. The
+engine gave the same 654 cells (127 spares, 4 reclaimed, 523 new) in 12
+minutes. apply then stopped with no layout:
+
+| routing round | nets | windows | minutes | markers left |
+|---|---|---|---|---|
+| 1 | 1,368 | 21 in 6 stages | 44 | 216 |
+| 2 | 827 | 12 in 5 stages | 29 | 72 |
+| 3 | 406 | 5 in 3 stages | 17 | 28 |
+| 4 | 144 | 4 in 2 stages | 8 | 29 |
+| 5 | 149 | 3 in 2 stages | 7 | 26 |
+
+```
+ECO-ERROR: patch routing still leaves 26 routing violations after 5 rounds
+```
+
+The step took 110 minutes at 9.5 GB. Against the second attempt, whose
+routers ran their stubborn-tiles pass (149, 11, 2 and 0 markers in 99
+minutes at 14.3 GB), the first round was 23 minutes shorter, but the later
+rounds kept 26 to 72 markers that moved from net to net rather than falling.
+In round 5 eleven of the 26 are metal spacing between released start nets
+and the stage-0 delay SRAMs, and eight are end-of-line keep-outs between two
+released start nets (net13483 and net13484, _32683_ and _32744_), so
+releasing more nets did not help; only 15 more were released. The
+combined baseline, run beside it, is equal again at 38,503 cone cells.
+
+The fix taken into the fourth attempt (487598f) keeps the stopped routers for
+the first rounds and, where the round rules would end the routing, goes on
+with full routers for up to three rounds while each sends fewer nets back.
+The fourth attempt also starts each window's router as soon as threads,
+memory and the net cap allow (57fe52e). It was started at 06:09 UTC in
+run5, with the baseline carried over by its content hash.
