@@ -147,10 +147,11 @@ The step took 110 minutes at 9.5 GB. Against the second attempt, whose
 routers ran their stubborn-tiles pass (149, 11, 2 and 0 markers in 99
 minutes at 14.3 GB), the first round was 23 minutes shorter, but the later
 rounds kept 26 to 72 markers that moved from net to net rather than falling.
-In round 5 eleven of the 26 are metal spacing between released start nets
-and the stage-0 delay SRAMs, and eight are end-of-line keep-outs between two
-released start nets (net13483 and net13484, _32683_ and _32744_), so
-releasing more nets did not help; only 15 more were released. The
+Of round 5's 26 markers, 7 are metal spacing between released start nets
+and the stage-0 delay SRAMs, 17 are end-of-line rules between pairs of
+released start nets (net13483 and net13484, _32683_ and _32744_ among them),
+2 are shorts, and only one names a patch net, so releasing more nets did not
+help; only 15 more were released. The
 combined baseline, run beside it, is equal again at 38,503 cone cells.
 
 The fix taken into the fourth attempt (487598f) keeps the stopped routers for
