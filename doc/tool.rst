@@ -237,12 +237,19 @@ the patched database afterwards.
   are released to be routed again in the next round. Three rounds are run,
   and more, up to six, while each round sends fewer nets back than the one
   before.
+- Where those rules would end the routing, it goes on with full routers
+  (below) for up to three more rounds, the first whatever it sends back and
+  the others while each sends fewer nets back than the one before.
 
-Each window's router runs five iterations (``-droute_end_iter 4``), which
-end before the router's stubborn-tiles pass. On full-size windows of the
-first drop that pass took a router from 4 to 8 GB up to 11 to 14 GB, and one
-pass ran for 34 minutes to take a window from 15 markers to 9, while the next
-round, with the start nets at the markers released, routes in a few minutes.
+Each window's router normally runs five iterations (``-droute_end_iter 4``),
+which end before the router's stubborn-tiles pass. On full-size windows of
+the first drop that pass took a router from 4 to 8 GB up to 11 to 14 GB, and
+one pass ran for 34 minutes to take a window from 15 markers to 9, while the
+next round, with the start nets at the markers released, routes in a few
+minutes. On the combined ECO, though, the stopped routers' later rounds kept
+28, 29 and 26 markers that moved from net to net, where the full router had
+cleared the same ECO's 11 markers in two rounds, so the full router is the
+fallback once the stopped ones stall (runs/fft-drop1/after-release.md).
 Each net's window reaches 5 um past its pins, and 5 um more for each
 earlier round that sent the net back or released it, up to 20 um, so that a
 net whose window held no free path gets room for a detour. Windows closer

@@ -614,9 +614,6 @@ proc violation_redo { violations nets pending } {
   return [lsort -unique $redo]
 }
 
-# Whether routing round `round` runs, given how many nets each earlier round
-# sent back: three rounds, and up to six while each round sends fewer nets
-# back than the one before.
 # What routing round `round` does, given the nets that each earlier round
 # sent back and the round from which routers run in full (0 while they stop
 # early): {run 0}, {run 1} or {stop 0}. When the rules of
@@ -641,6 +638,9 @@ proc route_round_plan { returned round full_from } {
   return {run 1}
 }
 
+# Whether routing round `round` runs, given how many nets each earlier round
+# sent back: three rounds, and up to six while each round sends fewer nets
+# back than the one before.
 proc route_round_allowed { returned round } {
   if { $round <= 3 } {
     return 1
