@@ -101,7 +101,7 @@ the noise band's reroutes.
 | two FFT changes end to end on the reduced block (twiddle_saturation, frame_valid_off_by_one) | every bar passes (62 of 62 each) against the band of four reruns, with the closure loop on (nothing entered it); patches of 17 and 5 cells against baselines of 59 and 61 on commit 092b613 | CI rehearsal on a clean clone of 092b613 (see the CI row for the final commit) |
 | the ten FFT changes end to end at full size | release pass (985bb10, band of four reruns): first_stage_halving, twiddle_enable_polarity, twiddle_saturation, channel_tag_order, fifo_almost_full, reorder_address_swap and frame_valid_off_by_one pass every bar; round_half_even fails the SS func setup bars (7 endpoints, -7.4 ps after four loop rounds); conjugate_output fails 20 bars (`out_im` setup -93.4 ps at SS, one spare register's hold at FF and TT in the io mode); delay_bank_swap has no layout, since apply's routing left 35 violations after three rounds. Nine of ten meet the cell bar. After the release, conjugate_output with commit 824d661 (tap fix, round kept by failing checks) judged -63.1 ps on 11 ports, 12 bars failed, two of them new M2 shorts | runs/fft-drop1/release-pass.md, release-summary.md, conjugate-tap-trial.md |
 | routing margin at full size (`make fft-congestion`) | at a margin of 0.5 eight patch cells of round_half_even moved or were added and the routes left no edge past the margin (eight before), judged like the plain run (same three SS setup bars fail); at 0.85 six patches do not fit, the report gives 12 blockers with their bound, and the router routing the block under the same adjustment overflows and finds all 12 short; judged, it fails equivalence and the unmapped bar as it must, and 15 slew limits that the engine did not flag (known issue 23) | runs/fft-drop1/release-pass.md |
-| the ten changes as one ECO (`make fft-combined`) | fails in the release pass: the engine mapped the ten changes in 654 cells with nothing unmapped, and apply's patch routing of 1,418 nets left 5 violations after three rounds (144 minutes, 13.9 GB), so there is no layout to judge; run beside other full-size runs, not alone (known issue 21) | runs/fft-drop1/release-pass.md |
+| the ten changes as one ECO (`make fft-combined`) | fails in three attempts: in the release pass the engine mapped the ten changes in 654 cells with nothing unmapped, and apply's patch routing of 1,418 nets left 5 violations after three rounds (144 minutes, 13.9 GB), so there is no layout to judge; the second attempt routed (SS setup -346.6 ps on `out_im`, not judged) and the third left 26 markers after five rounds (110 minutes, 9.5 GB); none ran alone (known issue 21) | runs/fft-drop1/release-pass.md, after-release.md |
 | planted faults (engine, Tcl layer, FFT constraints) | all three caught (8 of 8 runner checks) | tests/faults/table.tsv, runs/faults.md |
 | CI | every step passes but the three listed misses (engine-balance, engine-misses with accept_pairing_reset, tcl-keepout), the two reduced ECOs with the closure loop included, the noise band's reroutes on the bed (noise-fresh) and the planted faults all caught; 1,877 s of wall time beside three full-size ECO runs and a baseline (2,273 s on dd812a4 beside one apply, 1,765 s on cf3e0f3 beside lighter load) | `.ci/run` on a clean clone of commit 1c59877 with an empty HOME on a new machine (later commits change only documents and records) |
 
@@ -333,10 +333,20 @@ Missed targets and parts not built:
     16 `out_im` ports, where the changed rounding and the negation share one
     path, and hold by up to 91 ps on an output-FIFO synchroniser fed by a
     patch flop; 250 endpoints entered the closure loop, whose second round
-    was still applying when this was written. The combined baseline is now
-    equal to the revision (item 7), at 38,503 cone cells, a lower bound. Two
-    attempts of the three that a listed miss needs have run, and the second
-    drop, which starts from a passing combined layout, was not run.
+    was still applying when the session ended, so that attempt has no
+    verdict. The third attempt (run4, clean clone of da941cc, routers stopped
+    before their stubborn-tiles pass, beside delay_bank_swap and the Viterbi
+    band) gave the same 654 cells and again no layout: apply's routing left
+    216, 72, 28, 29 and 26 markers in five rounds and stopped after 110
+    minutes at 9.5 GB. Of the last 26 markers only one names a patch net; the
+    others lie between released start nets, or between them and the stage-0
+    delay SRAMs, and moved from net to net (runs/fft-drop1/after-release.md).
+    So three attempts have missed, and the best figure is the second
+    attempt's routed layout (-346.6 ps). A fourth attempt, with full routers
+    once the stopped ones stall (487598f), was started in run5 on
+    2026-12-24. The combined baseline is equal to the revision (item 7), at
+    38,503 cone cells, a lower bound. The second drop, which starts from a
+    passing combined layout, was not run.
 22. Patches move the arrival of paths that they do not touch, through
     coupling. On the previous start, twiddle_enable_polarity's new enable
     wiring added 0.1 to 0.15 fF to the nets of the start's worst setup path
