@@ -426,6 +426,7 @@ source [file join $here route_rounds.tcl]
 source [file join $here route_redo.tcl]
 source [file join $here run_keep.tcl]
 source [file join $here block_lines.tcl]
+source [file join $here run_jobs.tcl]
 
 file delete -force $work
 puts "$passed passed, $failed failed"
