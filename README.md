@@ -83,6 +83,16 @@ rule were run at full size on delay_bank_swap and the combined ECO after the
 machine was replaced (runs/fft-drop1/after-release.md). CI gained a step for
 the noise band's reroutes.
 
+Since then a stopped full-size run resumes from its last finished step, and
+each round's list is replayed beside the closure loop. Both ran at full size
+in run4 (clean clone of da941cc, 2026-12-24): a restart kept the export and
+engine steps of delay_bank_swap and the combined ECO, whose third attempt
+then stopped in patch routing (known issue 21). Routers of one stage now
+start as room frees up, with results unchanged on the cases compared, and
+routing goes on with full routers once the stopped ones stall; the combined
+ECO's fourth attempt (run5, 487598f) uses both and had not finished when
+this was written.
+
 | item | state | where it comes from |
 |---|---|---|
 | specification, formats, review table (20 rows; rows 16 to 20 review the closure loop and the noise band, and the out-of-date figures of rows 2, 4 and 8 are marked), user guide | written | doc/ |
