@@ -98,7 +98,7 @@ this was written.
 | specification, formats, review table (20 rows; rows 16 to 20 review the closure loop and the noise band, and the out-of-date figures of rows 2, 4 and 8 are marked), user guide | written | doc/ |
 | FFT block RTL, full and reduced, smoke bench against a reference model in both modes, single-domain resets in mid-traffic, first-cycle transfers, a failing negative run, crossing assertions | met | `tests/cases/fft/run_smoke.sh`, `run_crossing_faults.sh` |
 | Viterbi block RTL, bench, reduced configuration | met, but 11,822 cells by the specification's synthesis script against about 22,000 (17,424 in the flow's own synthesis, buffers included) | `tests/cases/viterbi/run_smoke.sh`, doc/blocks/viterbi.rst |
-| Viterbi start on IHP SG13G2 at full size: 4 RM_IHPSG13_1P_64x64_c2_bm_bist, 9.3 ns near the limit found, 67.8% utilisation, 374 spares (22 flops) | routed; signoff timing (both modes, both corners), layout, logic and the kit's DRC deck pass, setup +61 ps and hold +26 ps at worst; noise band of three reroutes measured (at most 12 ps of setup WNS and 28 ps of hold WNS, slow corner); no reduced size | runs/viterbi-block/README.md (viterbi-full-7ce681d617a4, commit 091dcf1 with the flow files it was built from) |
+| Viterbi start on IHP SG13G2 at full size: 4 RM_IHPSG13_1P_64x64_c2_bm_bist, 9.3 ns near the limit found, 67.8% utilisation, 374 spares (22 flops) | routed; signoff timing (both modes, both corners), layout, logic and the kit's DRC deck pass, setup +61 ps and hold +26 ps at worst; noise band by the four-rerun rule (at most 123.6 ps of setup WNS at the slow corner, set by the route from nothing, which fails setup on two endpoints; the other reruns within 21 ps; 28 ps of hold WNS); no reduced size | runs/viterbi-block/README.md (viterbi-full-7ce681d617a4, commit 091dcf1 with the flow files it was built from; band from a clean clone of da941cc, 2026-12-24) |
 | 25 late changes, each with differing key points at full size (the FFT's CI pair at reduced size too), frozen by checksum | met | runs/changes/fft.md, runs/changes/viterbi.md, `scripts/changes/check_frozen.sh` |
 | full FFT start: 43,410 cells after synthesis, 52,444 placed without fill, decap and taps, 12 fakeram7_256x32, 916 spares (1.91%, 61 of them flops), clocks of 1450 ps and 2230 ps, 65.5% utilisation | routed; signoff timing (both modes, three corners, setup +2.9 ps and hold +7.9 ps at worst), layout and logic pass | runs/fft-block/README.md (fft-full-3ee60e8995df, flow files of commit c5ed8b6) |
 | noise band of the full start by the specification's rule: the route stage from nothing, the guide reroute and two samples of 2,000 nets through apply (the combined list makes 1,335 nets gain pins) | measured: at most 4.3 ps (setup WNS, func mode, SS), every TNS band zero; measured again with the windowed patch route (samples 36 to 39 minutes at up to 11.8 GB), which narrowed three hold figures | runs/fft-block/README.md, band.tsv, sample_nets.txt (release pass, clean clones of c6add22 and 985bb10, 2026-12-23) |
@@ -399,18 +399,15 @@ Missed targets and parts not built:
     endpoints runs the ideal model each round, and a model that cannot be
     timed excuses nothing. The loop keeps the best round's layout only; the
     others keep their timing and traces.
-25. The Viterbi block's band is still the three reroutes' (runs/viterbi-
-    block). `flow/scripts/viterbi_noise.sh` was run for the four-rerun rule on
-    commit 91f540b: the route from nothing took 3 h 5 min on a loaded machine
-    and ended after 62 iterations with 4 metal-spacing violations (the flow's
-    own route ended with none), and the first sample through apply, the first
-    apply on IHP, stopped in its timing step, because the block description
-    named no layer RC script (the IHP platform sets neither variable that ORFS
-    reads for it). orfs_block now falls back on the platform's script as ORFS
-    does; the band was not run again, and the route from nothing, whose inputs
-    include the block description, will be made again. It was not run on
-    2026-12-23 either: the machine was replaced that day, and the route from
-    nothing alone outlasts what was left of the session beside the FFT runs.
+25. The Viterbi block's band now follows the four-rerun rule (run on
+    2026-12-24 from a clean clone of da941cc, runs/viterbi-block), and it is
+    wide: 123.6 ps of setup WNS and 117 ps of setup TNS at the slow corner,
+    all of it from the route stage from nothing, which ends with 4
+    metal-spacing violations (the flow's own route ends with none) and fails
+    setup on two endpoints. The guide reroute and the two 800-net samples
+    through apply stay within 21 ps. Why the route from nothing under the
+    package's held wiring routes worse than the flow was not traced. No
+    Viterbi ECO has been judged against the band yet.
 26. The review of the windowed patch route (rows 21 to 28 of the review table)
     found five faults that the release commit does not fix. Since then the
     planner cuts a window whose predicted peak passes 8 GB at any size (tool

@@ -178,6 +178,51 @@ LAYER_PARASITICS_FILE nor SET_RC_TCL, and ORFS then sources the platform's
 setRC.tcl, which `scripts/eco/orfs_block` now does too. This was the first
 apply on IHP. The band above stays the block's band until the rerun passes.
 
+### Four-rerun rule
+
+`make viterbi-block` ran again on 2026-12-24 from a clean clone of da941cc,
+with 4 threads beside two full-size FFT ECOs and a CI run. The flow rebuilt
+the same start folder (viterbi-full-7ce681d617a4, start figures unchanged:
+setup +60.9 ps and hold +26.0 ps at worst) in 20 minutes, and the four
+reruns then gave the block's band under the specification's rule
+(`band.tsv`, which replaces the three reruns' band):
+
+| rerun | nets | run time | peak memory | route violations |
+|---|---|---|---|---|
+| route stage from nothing | 19,867 | 2 h 51 min | 2.4 GB | 4 metal spacing |
+| guide reroute | 19,867 | 7.4 min | 1.4 GB | 0 |
+| sample 1 through apply (seed 1) | 800 listed, 830 routed | 8.2 min | 1.1 GB | 0 |
+| sample 2 through apply (seed 2) | 800 listed, 856 routed | 10.8 min | 1.2 GB | 0 |
+
+Setup WNS at the slow corner, in ns (alt and func mode):
+
+| layout | alt | func |
+|---|---|---|
+| start | 0.0609 | 0.0677 |
+| route from nothing | -0.0595 (2 failing, TNS -0.117) | -0.0559 (2 failing, TNS -0.110) |
+| guide reroute | 0.0490 | 0.0557 |
+| sample 1 | 0.0721 | 0.0789 |
+| sample 2 | 0.0402 | 0.0469 |
+
+| mode | corner | setup WNS band (ps) | setup TNS band (ps) | hold WNS band (ps) |
+|---|---|---|---|---|
+| func | fast | 14.6 | 0 | 6.0 |
+| func | slow | 123.6 | 109.7 | 28.0 |
+| func | typ | 34.8 | 0 | 15.2 |
+| alt | fast | 13.2 | 0 | 6.0 |
+| alt | slow | 120.4 | 117.0 | 28.0 |
+| alt | typ | 32.9 | 0 | 15.2 |
+
+The route from nothing sets every setup figure of the band: it ended as
+before with 4 metal-spacing violations after its detailed router's last
+iteration, and its layout fails setup at the slow corner on two endpoints.
+The other three reruns stay within 21 ps of the start's setup WNS at the
+slow corner. The band is therefore far wider than the FFT's (4.3 ps), and an
+ECO judged against it may lose up to 124 ps of slow-corner setup WNS before
+the WNS bar fails, though the bar on new failing endpoints still holds. Which
+paths the route from nothing slowed was not traced. The rule is applied as
+the specification states it, and the figures are kept as measured.
+
 ## Not run
 
 - power and ir: they need a workload from a bench in signoff's form, and the
