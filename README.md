@@ -252,7 +252,13 @@ Missed targets and parts not built:
     61 and 73 minutes; without the stubborn-tiles pass the same windows took
     24 and 46 minutes, the first at 4.7 GB, while the wider windows of nets
     sent back made a second round whose router spans nearly the die (23 to
-    59 minutes).
+    59 minutes). On 2026-12-24 the combined ECO's apply without that pass
+    took 110 minutes at 9.5 GB and did not converge (item 21), and
+    delay_bank_swap's stage-2 window took 51 minutes in round 1 and 65 in
+    round 2 beside other runs. Routers of one stage now start as room frees
+    up rather than batch by batch; the combined ECO's first routing round
+    gave the same 216 markers with it, in 41 minutes against 44 under
+    different load, so no gain is measured yet.
 16. signoff's rtl check cannot judge the reduced FFT, because the design file
     carries no top-level parameters; it is a `tool:` row in signoff/pending,
     and equiv of the final netlist against the reduced synthesis stands in.
