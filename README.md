@@ -138,8 +138,12 @@ Missed targets and parts not built:
    windows for nets sent back (commit 4efbdbc), and the same with routers
    stopped before their stubborn-tiles pass (6688f51). Their first rounds
    left 150 and 181 markers, all on patch nets and 135 of run2's 150 on M2,
-   and the first took its second round to 41; neither had finished routing
-   when this was written (runs/fft-drop1/after-release.md). The combined ECO
+   and the first took its second round to 41; neither finished routing
+   before the session ended. A fourth run on 2026-12-24 with run3's code
+   repeated run3's first round exactly, took its second round to 122 markers
+   in 100 minutes (windows of 120 x 99 and 101 x 83 um), and was stopped in
+   its third round to free the machine (runs/fft-drop1/after-release.md).
+   Its patch routing, not its engine, is what limits it. The combined ECO
    now routes and misses timing (item 21), and the second drop was not run.
 2. The noise band of the full start now follows the specification's rule
    (route stage from nothing, guide reroute, two 2,000-net samples through

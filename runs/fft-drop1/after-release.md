@@ -160,3 +160,25 @@ with full routers for up to three rounds while each sends fewer nets back.
 The fourth attempt also starts each window's router as soon as threads,
 memory and the net cap allow (57fe52e). It was started at 06:09 UTC in
 run5, with the baseline carried over by its content hash.
+
+## delay_bank_swap, fourth attempt (run4, 2026-12-24)
+
+The same code as run3 (routers stopped before their stubborn-tiles pass),
+from a clean clone at da941cc, resumed once after a restart with its export
+and engine run kept. The engine gave the same 448 cells (25 spares, 423 new)
+in 17 minutes, and apply routed as run3 did, so its first round is the same
+to the marker:
+
+| routing round | nets | windows | minutes | markers left |
+|---|---|---|---|---|
+| 1 | 632 | 7 in 5 stages | 87 (stage 2: 51) | 181 |
+| 2 | 467 | 7 in 5 stages | 100 (stage 1: 27, stage 2: 65) | 122 |
+
+Round 2's windows spanned 120 x 99 um (138 nets) and 101 x 83 um (164 nets),
+the wider windows of nets sent back having merged them. Of its 122 markers,
+108 are on M2 and 56 name a patch net (55 shorts and 61 end-of-line rules in
+all). The run was stopped in round 3 (410 nets) at 07:27 UTC to leave the
+machine to the combined ECO's fourth attempt, since an apply that has not
+finished is not kept and could not have finished before the session's end.
+So delay_bank_swap still has one attempt with a verdict (the release pass)
+and three that ran out of time in patch routing.
