@@ -144,7 +144,8 @@ Missed targets and parts not built:
    in 100 minutes (windows of 120 x 99 and 101 x 83 um), and was stopped in
    its third round to free the machine (runs/fft-drop1/after-release.md).
    Its patch routing, not its engine, is what limits it. The combined ECO
-   now routes and misses timing (item 21), and the second drop was not run.
+   has missed in three attempts, the best a routed layout 346.6 ps short of
+   setup (item 21), and the second drop was not run.
 2. The noise band of the full start now follows the specification's rule
    (route stage from nothing, guide reroute, two 2,000-net samples through
    apply) and is at most 4.3 ps, with some figures under 0.2 ps (func TT hold
