@@ -31,7 +31,8 @@ fft-drop1: engine
 
 fft-drop1-eco-%:
 	mkdir -p build/eco/fft-full
-	ECO_ENGINE=$(ENGINE_BIN) scripts/eco/block_eco fft full $* $(ECO_ARGS) > build/eco/fft-full/$*.log 2>&1
+	ECO_ENGINE=$(ENGINE_BIN) ECO_REPLAY_AHEAD=$${ECO_REPLAY_AHEAD:-0} scripts/eco/block_eco fft full $* $(ECO_ARGS) \
+	  > build/eco/fft-full/$*.log 2>&1
 
 # COMBINED
 # The ten changes of the first drop together, as one ECO on the start.

@@ -313,13 +313,11 @@ replay_ahead() {
   local round list pid stem kept_sum
   while :; do
     [[ -f $ahead/.stop ]] && break
-    # A finished replay is recorded at once, so a run stopped later keeps it.
     for round in "${!started[@]}"; do
       pid=${started[$round]}
       [[ $pid == done ]] && continue
       kill -0 "$pid" 2> /dev/null && continue
       wait "$pid"
-      (( $? == 0 )) && replay_inputs "$ahead/$round.changes" > "$ahead/$round.inputs"
       started[$round]=done
     done
     # steps.txt is written afresh by each run, so an apply that it lists
@@ -336,9 +334,13 @@ replay_ahead() {
       fi
       rm -rf "$stem" "$stem.partial" "$stem.inputs"
       cp "$list" "$stem.changes"
-      ECO_PROCESS_LOG=$stem.processes PATH=$out/.bin:$PATH setsid /usr/bin/time -o "$stem.time" -f "%e %M" \
-        scripts/eco/apply "$out/block.cfg" "$stem.changes" "$start_odb" "$stem" > "$stem.log" 2>&1 &
+      # The replay records its own inputs when it ends well, so that a run
+      # stopped meanwhile keeps it. It must not hold the ECO's lock (fd 7).
+      ECO_PROCESS_LOG=$stem.processes PATH=$out/.bin:$PATH setsid bash -c \
+        '/usr/bin/time -o "$1.time" -f "%e %M" scripts/eco/apply "$2" "$1.changes" "$3" "$1" > "$1.log" 2>&1 &&
+         echo "$4" > "$1.inputs"' replay "$stem" "$out/block.cfg" "$start_odb" "$(replay_inputs "$stem.changes")" 7>&- &
       started[$round]=$!
+      echo "$!" > "$stem.pid"
     done
     sleep 20
   done
@@ -351,7 +353,6 @@ replay_ahead() {
     stem=$ahead/$round
     if [[ -n $kept_sum && $(file_sum "$stem.changes") == "$kept_sum" ]]; then
       wait "$pid"
-      (( $? == 0 )) && replay_inputs "$stem.changes" > "$stem.inputs"
     else
       kill -- -"$pid" 2> /dev/null
       wait "$pid" 2> /dev/null
@@ -385,7 +386,23 @@ baseline_pid=$!
 mkdir -p "$ahead"
 rm -f "$ahead/.stop" "$ahead/.done"
 touch "$ahead/.started"
-replay_ahead &
+# Replays run in sessions of their own, so a stopped run stops them here.
+stop_replays() {
+  local file
+  for file in "$ahead"/round*.pid; do
+    [[ -f $file ]] && kill -- -"$(cat "$file")" 2> /dev/null
+  done
+}
+trap 'stop_replays; exit 130' INT TERM
+# ECO_REPLAY_AHEAD=0 replays only the kept list, after the loop. Drops run
+# two ECOs side by side, and a replay ahead beside each loop's next apply
+# would put four full-size applies on the machine.
+if [[ ${ECO_REPLAY_AHEAD:-1} == 1 ]]; then
+  replay_ahead &
+else
+  touch "$ahead/.done"
+  sleep 0 &
+fi
 ahead_pid=$!
 run_eco
 eco_status=$?
