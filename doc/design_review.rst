@@ -6,8 +6,10 @@ and recomputing its budgets. Each row below is a fault that was shown with a
 failing case, with the fix that the plan took and the test or run that covers
 it. A row whose test has not landed says so in its last column. Rows 16 to
 20 come from a second review, of the closure loop and the noise band, when
-the plan's timing section was rewritten, and rows 21 to 28 from a third, of
-patch routing in windows and the spacing rule.
+the plan's timing section was rewritten, rows 21 to 28 from a third, of
+patch routing in windows and the spacing rule, and rows 29 to 38 from a
+fourth, of resumed runs, replays made ahead of the loop's end, the router
+scheduler and the fallback on full routers.
 
 .. list-table::
    :header-rows: 1
@@ -307,3 +309,87 @@ patch routing in windows and the spacing rule.
      - The windowed route was measured at 21 to 24 minutes and 7.6 GB on
        one ECO. The time aim is not met.
      - runs/apply-route, and each apply of the release pass.
+   * - 29
+     - high
+     - A round that falls back on full routers costs them by the stopped
+       routers' prediction, so two windows of 3.9 GB run side by side, and
+       the stubborn-tiles pass has taken such routers to 11 to 14 GB each.
+       A 120 x 99 um window of 138 nets, predicted at 7.95 GB, is not cut.
+     - None yet. Proposed: cost a full router at its measured peak, or run
+       full windows one at a time.
+     - Open (known issues). The fourth combined attempt is the first run
+       that can reach a full round.
+   * - 30
+     - high
+     - Replays ahead of the loop's end beside each ECO's next apply put four
+       full-size applies on the machine in a drop of two ECOs side by side,
+       and the memory gate only looks at free memory when a step starts.
+     - Drops replay after the loop (``ECO_REPLAY_AHEAD=0``); one ECO at a
+       time replays ahead.
+     - By reading: ``fft-drop1-eco-%`` passes the setting. No run of a drop
+       since.
+   * - 31
+     - medium
+     - A marker between two patch nets of one round releases nothing once
+       its neighbours are pending, and routing then fails with "no further
+       signal net can be released" before the fallback on full routers is
+       asked.
+     - None yet. Proposed: take the next round of the plan instead of
+       failing.
+     - Open.
+   * - 32
+     - medium
+     - The fallback can add three full rounds to each of the two routing
+       calls of every apply, and full routers have taken 34 to 61 minutes
+       a window, so an ECO of four loop rounds has no bound on its time.
+     - None yet.
+     - Open. Row 28's time aim is not met either.
+   * - 33
+     - medium
+     - A block description that names a file by a relative path, or whose
+       first line is not ``block NAME``, brings none of its files into a
+       step's inputs, so a changed SPEF keeps the export.
+     - None yet. ``orfs_block`` writes ``block`` first and absolute paths.
+       Proposed: take the paths from ``read_block``'s resolved description.
+     - ``run_keep`` checks the written form only.
+   * - 34
+     - medium
+     - The engine reads Liberty files through paths in the snapshot header,
+       which are not hashed, so a changed library keeps the engine's list
+       while apply reruns with the new one.
+     - None yet. Proposed: put Liberty checksums in the snapshot header.
+     - Open.
+   * - 35
+     - medium
+     - The tool versions, files that the SDC sources and environment
+       variables that it reads are in no step's inputs, so a resumed loop can
+       mix rounds timed at two periods, and a kept replay from an older
+       OpenROAD passes the replay bar.
+     - None yet. The default start's folder hash covers the OpenROAD
+       version and ``flow/fft``; a named start does not.
+     - Open.
+   * - 36
+     - medium
+     - A replay ahead inherited the ECO's lock and outlived a stopped run, so
+       the next run could not start, and its inputs were recorded only by
+       the watcher.
+     - The replay drops the lock, records its own inputs when it ends well,
+       and a stopped run stops its replays.
+     - The reduced ECO of CI takes its replay ahead. Stopping a run with a
+       replay in flight was not tested.
+   * - 37
+     - low
+     - A run stopped after the best round is chosen (the clock-wire check
+       failing, say) reruns every apply, since the kept apply was moved to
+       ``final/`` and the others' layouts deleted.
+     - None yet. Proposed: copy the kept apply and keep ``final/`` as a
+       step output.
+     - Open.
+   * - 38
+     - low
+     - A replay's inputs were hashed when it ended, so a code change during
+       the replay was recorded as its inputs, and the block description's
+       hash leaves out its ``threads`` line.
+     - The inputs are hashed when the replay starts. The ``threads`` line
+       is still left out.
+     - By reading.
