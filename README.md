@@ -95,7 +95,7 @@ this was written.
 
 | item | state | where it comes from |
 |---|---|---|
-| specification, formats, review table (20 rows; rows 16 to 20 review the closure loop and the noise band, and the out-of-date figures of rows 2, 4 and 8 are marked), user guide | written | doc/ |
+| specification, formats, review table (38 rows; rows 16 to 20 review the closure loop and the noise band, rows 21 to 28 the windowed patch route, rows 29 to 38 resumed runs, replays ahead, the router scheduler and the full-router fallback, and the out-of-date figures of rows 2, 4 and 8 are marked), user guide | written | doc/ |
 | FFT block RTL, full and reduced, smoke bench against a reference model in both modes, single-domain resets in mid-traffic, first-cycle transfers, a failing negative run, crossing assertions | met | `tests/cases/fft/run_smoke.sh`, `run_crossing_faults.sh` |
 | Viterbi block RTL, bench, reduced configuration | met, but 11,822 cells by the specification's synthesis script against about 22,000 (17,424 in the flow's own synthesis, buffers included) | `tests/cases/viterbi/run_smoke.sh`, doc/blocks/viterbi.rst |
 | Viterbi start on IHP SG13G2 at full size: 4 RM_IHPSG13_1P_64x64_c2_bm_bist, 9.3 ns near the limit found, 67.8% utilisation, 374 spares (22 flops) | routed; signoff timing (both modes, both corners), layout, logic and the kit's DRC deck pass, setup +61 ps and hold +26 ps at worst; noise band by the four-rerun rule (at most 123.6 ps of setup WNS at the slow corner, set by the route from nothing, which fails setup on two endpoints; the other reruns within 21 ps; 28 ps of hold WNS); no reduced size | runs/viterbi-block/README.md (viterbi-full-7ce681d617a4, commit 091dcf1 with the flow files it was built from; band from a clean clone of da941cc, 2026-12-24) |
@@ -462,3 +462,13 @@ Missed targets and parts not built:
     adds a stage where the tap's load was light. The loop keeps the round with
     the fewest failing checks, but its stop rule still reads the worst deficit
     alone.
+30. The fourth review (rows 29 to 38 of the review table) found faults in
+    this session's additions that are open: a round on full routers is
+    costed like the stopped routers though its stubborn-tiles pass has
+    reached 11 to 14 GB a router, a marker between two patch nets of a round
+    ends the routing before the full routers are tried, the fallback puts no
+    bound on an apply's time, and a resumed run's step inputs leave out
+    relative paths of a block description, the Liberty files that the engine
+    reads through the snapshot, tool versions and the environment that the
+    SDC reads. A run stopped after the loop chose its round reruns every
+    apply.
