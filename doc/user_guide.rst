@@ -205,4 +205,7 @@ under the record's folder). When the loop ends, the replay of the kept list
 is waited for and taken as the run's replay, the others are stopped, and
 ``info.txt`` names the round as ``replay_ahead``. A finished replay is kept
 across a stopped run like the loop's own steps, so ``make eco`` run again
-after a stop goes on from the last finished step of each.
+after a stop goes on from the last finished step of each, and stopping a run
+stops its replays. ``make fft-drop1`` runs two ECOs side by side and sets
+``ECO_REPLAY_AHEAD=0``, which replays only the kept list after the loop, so
+that no more than two full-size applies share the machine.
