@@ -90,8 +90,8 @@ engine steps of delay_bank_swap and the combined ECO, whose third attempt
 then stopped in patch routing (known issue 21). Routers of one stage now
 start as room frees up, with results unchanged on the cases compared, and
 routing goes on with full routers once the stopped ones stall; the combined
-ECO's fourth attempt (run5, 487598f) uses both and had not finished when
-this was written.
+ECO's fourth attempt (run5, 487598f) uses both: it routed every patch net
+in seven rounds and was in its closure loop when the session ended.
 
 | item | state | where it comes from |
 |---|---|---|
@@ -364,8 +364,13 @@ Missed targets and parts not built:
     delay SRAMs, and moved from net to net (runs/fft-drop1/after-release.md).
     So three attempts have missed, and the best figure is the second
     attempt's routed layout (-346.6 ps). A fourth attempt, with full routers
-    once the stopped ones stall (487598f), was started in run5 on
-    2026-12-24. The combined baseline is equal to the revision (item 7), at
+    once the stopped ones stall (487598f, run5, 2026-12-24), routed every
+    patch net: the same five stopped rounds, then full routers left 2
+    markers and a seventh round none (117 minutes, 9.6 GB). The check around
+    trimmed pins still lists 55 violations on patch wires, and apply's timing
+    gives -338.2 ps at SS on `out_im` with 248 endpoints in the loop. Its
+    loop, replay and judge had not run when the session ended; its finished
+    steps are kept for the next run. The combined baseline is equal to the revision (item 7), at
     38,503 cone cells, a lower bound. The second drop, which starts from a
     passing combined layout, was not run.
 22. Patches move the arrival of paths that they do not touch, through

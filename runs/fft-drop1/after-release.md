@@ -182,3 +182,33 @@ machine to the combined ECO's fourth attempt, since an apply that has not
 finished is not kept and could not have finished before the session's end.
 So delay_bank_swap still has one attempt with a verdict (the release pass)
 and three that ran out of time in patch routing.
+
+## Fourth combined attempt (run5, 2026-12-24)
+
+The code of 487598f: the stopped routers of the third attempt, routers of
+one stage started as room frees up, and full routers once the stopped ones
+stall. It ran from a clean clone with the baseline carried over by its
+content hash (kept, equal, 38,503 cone cells) and, from 07:27 UTC, alone
+but for CI rehearsals. The engine gave the same 654 cells. apply's routing
+repeated the third attempt's five rounds marker for marker (216, 72, 28, 29
+and 26), which shows that the new scheduler leaves the routers' results as
+they were; its first round took 41 minutes against 44 under other load.
+Then:
+
+```
+ECO: routing round 6 and later with full detailed routers, since stopped ones left 26 routing violations
+ECO: routing 25 nets in round 6: 1 windows in 1 stages, largest predicted 4.5 GB
+ECO: round 6 stage 1: 0 of 1 windows clean (565.4 s)
+ECO: round 6 left 2 routing violations; releasing 24 more signal nets
+ECO: round 7 stage 1: 1 of 1 windows clean (84.6 s)
+ECO: WARNING: the router's checker still finds 55 violations on patch wires, see violations.txt
+```
+
+Every patch net was routed in seven rounds, and the apply step took 117
+minutes at 9.6 GB. The check around trimmed pins that follows still lists
+55 violations on patch wires (14 on M2, 25 on M3, 16 on M4), which signoff's
+routing check will count unless the loop's later rounds clear them. Timed by
+apply, round 1 scores -338.2 ps at SS on the `out_im` ports (248 endpoints
+enter the loop, none excused), close to the second attempt's -346.6 ps. The
+loop's second engine run and round 1's replay ahead were running when the
+session ended; export, engine1 and apply1 are kept for the next run.
