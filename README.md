@@ -113,7 +113,7 @@ in seven rounds and was in its closure loop when the session ended.
 | routing margin at full size (`make fft-congestion`) | at a margin of 0.5 eight patch cells of round_half_even moved or were added and the routes left no edge past the margin (eight before), judged like the plain run (same three SS setup bars fail); at 0.85 six patches do not fit, the report gives 12 blockers with their bound, and the router routing the block under the same adjustment overflows and finds all 12 short; judged, it fails equivalence and the unmapped bar as it must, and 15 slew limits that the engine did not flag (known issue 23) | runs/fft-drop1/release-pass.md |
 | the ten changes as one ECO (`make fft-combined`) | fails in three attempts: in the release pass the engine mapped the ten changes in 654 cells with nothing unmapped, and apply's patch routing of 1,418 nets left 5 violations after three rounds (144 minutes, 13.9 GB), so there is no layout to judge; the second attempt routed (SS setup -346.6 ps on `out_im`, not judged) and the third left 26 markers after five rounds (110 minutes, 9.5 GB); none ran alone (known issue 21) | runs/fft-drop1/release-pass.md, after-release.md |
 | planted faults (engine, Tcl layer, FFT constraints) | all three caught (8 of 8 runner checks) | tests/faults/table.tsv, runs/faults.md |
-| CI | every step passes but the three listed misses (engine-balance, engine-misses with accept_pairing_reset, tcl-keepout), the two reduced ECOs with the closure loop and their replays made ahead included, the noise band's reroutes on the bed (noise-fresh) and the planted faults all caught; 2,050 s of wall time beside two full-size applies and the Viterbi band (2,274 s on da941cc beside the same and a baseline, 1,877 s on 1c59877) | `.ci/run` on a clean clone of commit 7851125 with an empty HOME (later commits change only documents and records) |
+| CI | every step passes but the three listed misses (engine-balance, engine-misses with accept_pairing_reset, tcl-keepout), the two reduced ECOs with the closure loop and their replays made ahead included, the noise band's reroutes on the bed (noise-fresh) and the planted faults all caught; 1,647 s of wall time beside one full-size ECO (2,050 s on 7851125 and 2,274 s on da941cc beside heavier load) | `.ci/run` on a clean clone of commit e5bede0 with an empty HOME (later commits change only documents and records) |
 
 ## Known issues
 
