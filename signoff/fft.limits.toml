@@ -35,8 +35,13 @@ reason = "FIFO words, read only behind a synchronised write pointer"
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_io_n", "rst_core_n", "u_io_reset.stages", "u_core_reset.stages"]
-reason = "outside reset pins, and each domain's synchronised reset clearing the other domain's peer synchroniser"
+from = ["rst_io_n", "rst_core_n"]
+reason = "outside reset pins, each into its own domain's reset synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_io_reset.stages", "u_core_reset.stages"]
+reason = "each domain's synchronised reset, sampled as data by the other domain's peer synchroniser"
 
 [[crossing]]
 scheme = "static"

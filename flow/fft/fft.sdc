@@ -49,11 +49,17 @@ set crossing_bound [expr {min($io_period, $core_period)}]
 set_max_delay -ignore_clock_latency $crossing_bound -from $reset_ports
 set_false_path -hold -from $reset_ports
 
-# Each domain's synchronised reset clears the other domain's peer synchroniser.
+# Each domain's synchronised reset is sampled by the other domain's peer synchroniser.
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_cells u_core_reset.stages*] -to [get_cells u_io_peer.stages*]
 set_false_path -hold -from [get_cells u_core_reset.stages*] -to [get_cells u_io_peer.stages*]
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_cells u_io_reset.stages*] -to [get_cells u_core_peer.stages*]
 set_false_path -hold -from [get_cells u_io_reset.stages*] -to [get_cells u_core_peer.stages*]
+
+# The core reset also gates the ready ports. It falls through the asynchronous
+# clear, which the reset pins' bound covers, and it rises only while the io peer
+# synchroniser still holds the ports low, so nothing launched by the core clock
+# reaches them.
+set_false_path -from [get_cells u_core_reset.stages*] -to [get_ports {in_ready out_valid cfg_ready}]
 
 # FIFOS
 # Gray pointers into the first synchroniser stage. Synthesis may keep the top

@@ -31,7 +31,6 @@ module fft_async_fifo #(
   reg  [ADDR_BITS:0]   rd_sync1;           // write pointer, first stage
   reg  [ADDR_BITS:0]   rd_sync2;
   wire [ADDR_BITS:0]   rd_binary_next = rd_binary + 1'b1;
-  integer              i;
 
   // WRITE SIDE
 
@@ -57,13 +56,11 @@ module fft_async_fifo #(
       end
     end
 
-  always @(posedge wr_clk or negedge wr_rst_n)
-    if (!wr_rst_n) begin
-      for (i = 0; i < DEPTH; i = i + 1)
-        memory[i] <= {DATA_BITS{1'b0}};
-    end else if (wr_push && !wr_full && !wr_clear) begin
+  // The words have no reset, because the read side takes them at its own edges
+  // and a clear from the write side's reset would reach it between them.
+  always @(posedge wr_clk)
+    if (wr_push && !wr_full && !wr_clear)
       memory[wr_binary[ADDR_BITS-1:0]] <= wr_data;
-    end
 
   // READ SIDE
   assign rd_empty = rd_gray == rd_sync2;

@@ -56,24 +56,52 @@ module fft_top #(
   fft_reset_sync u_io_reset   (.clk (clk_io),     .arst_n (rst_io_n),   .ready (io_rst_n));
   fft_reset_sync u_core_reset (.clk (core_clock), .arst_n (rst_core_n), .ready (core_rst_n));
 
-  // Each side learns that the other is in reset at once, through the asynchronous
-  // clear, and that it has left reset two of its own cycles later.
-  fft_reset_sync u_io_peer   (.clk (clk_io),     .arst_n (io_rst_n && core_rst_n), .ready (io_peer_ready));
-  fft_reset_sync u_core_peer (.clk (core_clock), .arst_n (io_rst_n && core_rst_n), .ready (core_peer_ready));
+  // Each side samples the other's reset through two flops of its own clock, so no
+  // register of one domain sees the other's reset change between its edges.
+  fft_peer_sync u_io_peer   (.clk (clk_io),     .rst_n (io_rst_n),   .peer_rst_n (core_rst_n), .ready (io_peer_ready));
+  fft_peer_sync u_core_peer (.clk (core_clock), .rst_n (core_rst_n), .peer_rst_n (io_rst_n),   .ready (core_peer_ready));
 
   // CONFIGURATION
   reg               cfg_inverse;
   reg               cfg_truncate;
   reg [LOG_N-1:0]   cfg_scale;
 
-  assign cfg_ready = io_peer_ready;
+  // The ready ports also take core_rst_n, so they fall at the instant of a core
+  // reset, up to two cycles before the io side sees it. What the io side takes
+  // in that gap is taken back here and cleared from the FIFOs.
+  assign cfg_ready = io_peer_ready && core_rst_n;
+
+  // UNDO OF REFUSED WRITES
+  // A write is taken on the io side's own view of the core. When that view falls,
+  // the writes of the two cycles before it were refused at the port, so the
+  // registers go back to their values from before those cycles.
+  localparam HELD_BITS = CFG_BITS;
+
+  wire [HELD_BITS-1:0] cfg_now = {cfg_scale, cfg_truncate, cfg_inverse};
+  reg  [HELD_BITS-1:0] cfg_last;
+  reg  [HELD_BITS-1:0] cfg_before;
+  reg                  io_peer_last;
+  wire                 cfg_undo = io_peer_last && !io_peer_ready;
+
+  always @(posedge clk_io or negedge io_rst_n)
+    if (!io_rst_n) begin
+      cfg_last     <= {HELD_BITS{1'b0}};
+      cfg_before   <= {HELD_BITS{1'b0}};
+      io_peer_last <= 1'b0;
+    end else begin
+      cfg_last     <= cfg_now;
+      cfg_before   <= cfg_last;
+      io_peer_last <= io_peer_ready;
+    end
 
   always @(posedge clk_io or negedge io_rst_n)
     if (!io_rst_n) begin
       cfg_inverse  <= 1'b0;
       cfg_truncate <= 1'b0;
       cfg_scale    <= {LOG_N{1'b1}};
-    end else if (cfg_valid && cfg_ready) begin
+    end else if (cfg_undo) begin
+      {cfg_scale, cfg_truncate, cfg_inverse} <= cfg_before;
+    end else if (cfg_valid && io_peer_ready) begin
       case (cfg_addr)
         2'd0: begin
           cfg_inverse  <= cfg_data[0];
@@ -90,13 +118,15 @@ module fft_top #(
   wire               core_in_pop;
   wire [IN_BITS-1:0] core_in_data;
 
-  assign in_ready = io_peer_ready && !in_full;
+  wire in_open = io_peer_ready && !in_full;
+
+  assign in_ready = in_open && core_rst_n;
 
   fft_async_fifo #(.DATA_BITS(IN_BITS), .DEPTH(FIFO_DEPTH)) u_in_fifo (
     .wr_clk   (clk_io),
     .wr_rst_n (io_rst_n),
     .wr_clear (!io_peer_ready),
-    .wr_push  (in_valid && in_ready),
+    .wr_push  (in_valid && in_open),
     .wr_data  ({cfg_scale, cfg_truncate, cfg_inverse, in_last, in_im, in_re}),
     .wr_full  (in_full),
     .rd_clk   (core_clock),
@@ -132,8 +162,9 @@ module fft_top #(
 
   // OUTPUT FIFO
   wire out_empty;
+  wire out_open = io_peer_ready && !out_empty;
 
-  assign out_valid = io_peer_ready && !out_empty;
+  assign out_valid = out_open && core_rst_n;
 
   fft_async_fifo #(.DATA_BITS(OUT_BITS), .DEPTH(FIFO_DEPTH)) u_out_fifo (
     .wr_clk   (core_clock),
@@ -145,7 +176,7 @@ module fft_top #(
     .rd_clk   (clk_io),
     .rd_rst_n (io_rst_n),
     .rd_clear (!io_peer_ready),
-    .rd_pop   (out_valid && out_ready),
+    .rd_pop   (out_open && out_ready),
     .rd_data  ({out_last, out_index, out_channel, out_im, out_re}),
     .rd_empty (out_empty)
   );

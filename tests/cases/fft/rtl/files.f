@@ -1,5 +1,6 @@
 fft_clock_mux.v
 fft_reset_sync.v
+fft_peer_sync.v
 fft_position.v
 fft_async_fifo.v
 fft_memory.v

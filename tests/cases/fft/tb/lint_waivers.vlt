@@ -21,3 +21,7 @@ lint_off -rule UNUSEDSIGNAL -file "*/fakeram7_*.v" -match "*'noise'*"
 
 // Start positions wrap modulo four frames, so only the low latency bits matter.
 lint_off -rule UNUSEDSIGNAL -file "*/fft_core.v" -match "*'latency'*"
+
+// Each domain's reset is also data to the other domain's peer synchroniser.
+lint_off -rule SYNCASYNCNET -file "*/fft_top.v" -match "*'fft_top.io_rst_n'*"
+lint_off -rule SYNCASYNCNET -file "*/fft_top.v" -match "*'fft_top.core_rst_n'*"
