@@ -165,8 +165,10 @@ The crossings between the domains are:
   flip-flops of the receiving domain,
 * the FIFO storage, written in the source domain and read in the destination
   domain only at entries that the synchronised pointers show as full,
-* the reset state of each domain, seen by the other through a two-flop chain
-  (``u_io_peer``, ``u_core_peer``).
+* each domain's synchronised reset, sampled as data by the other domain's
+  peer synchroniser (``u_io_peer``, ``u_core_peer``),
+* the synchronised core reset into ``in_ready``, ``out_valid`` and
+  ``cfg_ready``, which it can only pull low.
 
 Resets
 ~~~~~~
@@ -176,11 +178,26 @@ cycles of its own clock (``u_io_reset``, ``u_core_reset``). Every register of a
 domain is reset by that domain's reset. Each reset must be held for at least
 four cycles of the slower clock.
 
-The peer chains are cleared at once by either domain's internal reset and
-release two cycles of their own clock after both domains are out of reset.
-``in_ready``, ``out_valid`` and ``cfg_ready`` are low whenever the io peer chain
-is clear, so no port accepts a transfer while either domain is in reset, and
-they fall in the same instant as the reset is asserted.
+Each domain sees the other's reset through a peer synchroniser (``u_io_peer``,
+``u_core_peer``), two flip-flops of its own clock that sample the other
+domain's synchronised reset and are cleared by its own. A peer synchroniser
+falls one or two of its own cycles after the other domain's reset is asserted
+and rises two cycles after both domains are out of reset. No register of one
+domain takes a term that the other domain's reset changes between its clock
+edges, except the first stage of a synchroniser.
+
+``in_ready``, ``out_valid`` and ``cfg_ready`` are low whenever the io peer
+synchroniser is clear or the core reset is asserted, and ``cfg_ready`` is high
+otherwise. No port accepts a transfer while either domain is in reset, and the
+three fall in the same instant as either reset is asserted.
+
+For the one or two ``clk_io`` cycles before the io side sees a core reset, it
+still pushes offered samples, pops offered bins and takes configuration writes,
+although the ports refuse them. When it sees the reset it clears its side of
+both FIFOs and sets the configuration registers back to their values from
+before those cycles. The core likewise steps for one or two of its cycles
+after an io reset, and what it takes or sends then belongs to frames that the
+reset makes invalid. Nothing taken in either gap outlasts it.
 
 A reset of the core domain alone clears the pipeline, the frame table and the
 core side of both FIFOs. The io side sees the core in reset and holds its FIFO
