@@ -61,7 +61,8 @@ port              dir  width        description
 
 Every port except the clocks, resets and ``core_clk_sel`` belongs to
 ``clk_io``. A transfer happens at a rising edge of ``clk_io`` where valid and
-ready are both high.
+ready are both high. An offer may be changed or withdrawn until it is taken,
+and an offered output keeps its value until it is taken.
 
 Frames
 ~~~~~~
@@ -90,6 +91,8 @@ address field        reset   function
                              else saturate; bit 0 is the first butterfly
 2, 3                         ignored
 ======= ============ ======= ==================================================
+
+Bits that the table does not name are ignored.
 
 The registers live in the ``clk_io`` domain. Their values travel through the
 input FIFO with every sample, and a frame uses the values in force when its
@@ -144,6 +147,11 @@ would stay inside. When the input FIFO is empty at a frame boundary while a
 valid frame is still in flight, the core runs a frame of zeros that is marked
 invalid and never written to the output. A new frame that arrives during such a
 flush waits until the flush frame is complete.
+
+In the io mode the full block takes a sample every cycle and the reduced block
+two in three. In the func mode the input FIFO is often empty at a frame
+boundary even when frames come back to back, so a flush frame can follow any
+frame and hold the input back for up to ``CHANNELS * POINTS`` core steps.
 
 Clocks and modes
 ~~~~~~~~~~~~~~~~
@@ -356,3 +364,26 @@ synchroniser stage, a full flag that inverts only the top pointer bit, the
 peer chains cleared straight from the reset pins, an io peer chain that
 ignores the core reset, and a run with no frames. It takes about two and a
 half minutes on two cores, almost all of it in the six builds.
+
+Late changes
+~~~~~~~~~~~~
+
+Fifteen late changes are kept as patches against this RTL in
+``tests/cases/fft/changes`` and listed in ``changes.tsv``, ten in the first
+drop and five in the second. They are test inputs for the tool, not
+corrections, and each keeps the ports. The sections above describe the RTL
+without them. The second drop's patches apply on top of the whole first drop,
+and ``scripts/changes/check_frozen.sh`` checks every patch against its recorded
+SHA-256 sum.
+
+With the first drop applied, the block breaks several rules above:
+
+* the last bin of every frame is not sent and ``out_last`` never rises, so the
+  next frame's bin 0 follows bin ``CHANNELS * POINTS - 2``,
+* the output values follow no rule of the Arithmetic section, because the
+  twiddle registers load on stalls,
+* the conjugate bit (address 0 bit 2) negates ``out_im`` as each bin leaves, at
+  once and also on a bin that is being offered, so a write changes frames that
+  have already started,
+* ``out_channel`` carries the channel bits reversed while the bins keep their
+  order.

@@ -30,7 +30,9 @@ port            dir    width description
 =============== ====== ===== ==================================================
 
 A transfer on either stream happens at a rising edge of the selected clock
-where valid and ready are both high. There are no frames. The decoder runs on
+where valid and ready are both high. An offer may be changed or withdrawn
+until it is taken, and an offered output keeps its value until it is taken.
+There are no frames. The decoder runs on
 a continuous stream and holds back the decoded bits of the last three to four
 blocks until more symbols arrive.
 
@@ -95,8 +97,8 @@ the root, so its result belongs to the step ``K/2`` steps before (3 at K = 7).
 
 Decisions are written in blocks of ``BLOCK_LENGTH`` steps. Two traceback
 pointers share the work. When block n starts, the pointer of its parity takes
-the best state, starts at the step that state belongs to in block n-1, and
-walks back one step for each accepted symbol. It trains through the rest of
+the best state of step ``n x BLOCK_LENGTH - K/2 - 1``, ``K/2`` steps before the
+last step of block n-1, and walks back one step for each accepted symbol. It trains through the rest of
 block n-1 and then decodes block n-2 from its last bit to its first. The
 decoded bits go into one of two block buffers, which put them back in time
 order for the output. Pointer 0 decodes the even blocks into buffer 0 and
@@ -127,8 +129,8 @@ n - 1      read by the pointer that started with block n, for training, in
            all but the last K/2 steps
 n - 2      read by the same pointer in the last K/2 steps, as it starts to
            decode
-n - 3      read by the other pointer, which finishes decoding K/2 steps into
-           block n
+n - 3      read by the other pointer, which finishes decoding K/2 steps
+           before the end of block n
 ========== ================================================================
 
 So a write and a read never meet in one macro at one edge, and no macro is
