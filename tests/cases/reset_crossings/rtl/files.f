@@ -1,0 +1,2 @@
+rdc_reset_sync.v
+rdc_pair.v
