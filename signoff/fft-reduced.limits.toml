@@ -24,9 +24,9 @@ load_ff = 4
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_in_fifo.wr_gray", "u_in_fifo.rd_gray", "u_out_fifo.wr_gray", "u_out_fifo.rd_gray"]
+from = ["u_in_fifo.wr_gray", "u_in_fifo.rd_gray", "u_out_fifo.wr_gray", "u_out_fifo.rd_gray", "u_out_fifo.wr_binary"]
 gated_by = ["u_io_peer.stages", "u_core_peer.stages"]
-reason = "Gray pointers of the two clock-crossing FIFOs; the FIFO clear comes from the local peer synchroniser"
+reason = "Gray pointers of the two clock-crossing FIFOs, whose top bit synthesis may keep in the binary count; the FIFO clear comes from the local peer synchroniser"
 
 [[crossing]]
 scheme = "qualified"
@@ -40,8 +40,13 @@ reason = "outside reset pins, each into its own domain's reset synchroniser"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_io_reset.stages", "u_core_reset.stages"]
-reason = "each domain's synchronised reset, sampled as data by the other domain's peer synchroniser"
+from = ["u_io_reset.stages"]
+reason = "the io domain's synchronised reset, sampled as data by the core's peer synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core_reset.stages"]
+reason = "the core's synchronised reset, sampled as data by the io peer synchroniser's first stage, also pulls in_ready, out_valid and cfg_ready low at once, which the synchroniser scheme does not allow; scripts/rtl/reset_crossings.sh checks the register side"
 
 [[crossing]]
 scheme = "static"

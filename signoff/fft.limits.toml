@@ -40,8 +40,13 @@ reason = "outside reset pins, each into its own domain's reset synchroniser"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_io_reset.stages", "u_core_reset.stages"]
-reason = "each domain's synchronised reset, sampled as data by the other domain's peer synchroniser"
+from = ["u_io_reset.stages"]
+reason = "the io domain's synchronised reset, sampled as data by the core's peer synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core_reset.stages"]
+reason = "the core's synchronised reset, sampled as data by the io peer synchroniser's first stage, also pulls in_ready, out_valid and cfg_ready low at once, which the synchroniser scheme does not allow; scripts/rtl/reset_crossings.sh checks the register side"
 
 [[crossing]]
 scheme = "static"

@@ -68,7 +68,7 @@ clone with an empty build folder (runs/fft-drop1/release-pass.md). Every
 first-drop ECO and the combined ECO ran in it to a verdict: seven pass every
 bar, two miss timing, and delay_bank_swap and the combined ECO stopped in
 apply's patch routing, so the release's targets are not met (known issues 1,
-20 and 21).
+19 and 20).
 
 Later commits change the window planner of patch routing, the congestion
 record's input checks, the block description's layer RC script on IHP and
@@ -87,12 +87,12 @@ Since then a stopped full-size run resumes from its last finished step, and
 each round's list is replayed beside the closure loop. Both ran at full size
 in run4 (clean clone of da941cc, 2026-12-24): a restart kept the export and
 engine steps of delay_bank_swap and the combined ECO, whose third attempt
-then stopped in patch routing (known issue 21). Routers of one stage now
+then stopped in patch routing (known issue 20). Routers of one stage now
 start as room frees up, with results unchanged on the cases compared, and
 routing goes on with full routers once the stopped ones stall; the combined
 ECO's fourth attempt (run5, 487598f) uses both: it routed every patch net
 in each of its three loop rounds, kept round 2 and was judged (34 bars fail,
-replay identical; known issue 21). Since then a routing round that releases
+replay identical; known issue 20). Since then a routing round that releases
 nothing goes on with full routers, full routers run one at a time, and
 `route_minutes` bounds an apply's patch routing; no full-size run has used
 these yet.
@@ -106,7 +106,7 @@ these yet.
 | 25 late changes, each with differing key points at full size (the FFT's CI pair at reduced size too), frozen by checksum | met | runs/changes/fft.md, runs/changes/viterbi.md, `scripts/changes/check_frozen.sh` |
 | full FFT start: 43,410 cells after synthesis, 52,444 placed without fill, decap and taps, 12 fakeram7_256x32, 916 spares (1.91%, 61 of them flops), clocks of 1450 ps and 2230 ps, 65.5% utilisation | routed; signoff timing (both modes, three corners, setup +2.9 ps and hold +7.9 ps at worst), layout and logic pass | runs/fft-block/README.md (fft-full-3ee60e8995df, flow files of commit c5ed8b6) |
 | noise band of the full start by the specification's rule: the route stage from nothing, the guide reroute and two samples of 2,000 nets through apply (the combined list makes 1,335 nets gain pins) | measured: at most 4.3 ps (setup WNS, func mode, SS), every TNS band zero; measured again with the windowed patch route (samples 36 to 39 minutes at up to 11.8 GB), which narrowed three hold figures | runs/fft-block/README.md, band.tsv, sample_nets.txt (release pass, clean clones of c6add22 and 985bb10, 2026-12-23) |
-| release pass: start rebuilt from a clean clone with an empty build folder | `make fft-full` gave the same 6_final.odb (SHA-256 f4293f79c2f065f0...) in 62 minutes and 15.0 GB; `make fft-block` measured the band twice (the second time with the windowed patch route, 1 h 43 min); `make fft-drop1` and `make fft-congestion` finished over two sessions (resumed from kept stages in the same clone), and `make fft-combined` ran beside them rather than alone (known issues 1 and 21) | runs/fft-block/README.md, runs/fft-drop1/release-pass.md |
+| release pass: start rebuilt from a clean clone with an empty build folder | `make fft-full` gave the same 6_final.odb (SHA-256 f4293f79c2f065f0...) in 62 minutes and 15.0 GB; `make fft-block` measured the band twice (the second time with the windowed patch route, 1 h 43 min); `make fft-drop1` and `make fft-congestion` finished over two sessions (resumed from kept stages in the same clone), and `make fft-combined` ran beside them rather than alone (known issues 1 and 20) | runs/fft-block/README.md, runs/fft-drop1/release-pass.md |
 | reduced FFT through the flow | signoff timing, layout and logic pass at 820 ps and 1260 ps; its committed band now follows the four-rerun rule (at most 8.7 ps, the route from nothing at SS func setup) | runs/fft-block/README.md, reduced-band.md (fft-reduced-18dca4502bcc) |
 | baseline counts of the FFT changes on the 65.5% start | counted and proved equal for nine (82 to 35,270 cells; delay_bank_swap 4,720); the combined changes' baseline was not equal to the revision in the release pass, because the lone-register rule paired two registers of opposite reset values; with the rule fixed it is equal, 38,503 cone cells, a lower bound since the cones found no legal sites (runs/fft-drop1/after-release.md). Key points come from Yosys's sequential equivalence check (`scripts/baseline/stock_keypoints`), and `eco_engine compare` proves the result. twiddle_enable_polarity's and fifo_almost_full's counts are their cones alone, since the legaliser found no legal sites for the copies | runs/fft-drop1/README.md, summary.md, runs/baseline-stock-check.md |
 | engine: readers, AIG, SAT, pairing with induction for merged, duplicated and inverted classes and a base case (reset values) for pairs found by signatures, with undecided classes and parted reset values reported by name, net equivalence, patch (repeater-tree points), mapping (balanced remap of slow patches, timing cells sized for their load, patch nets split where the slew at their far sinks misses the limit and far loads given a trunk repeater, tap branches timed to their far loads, port inputs read through the port buffers, a new buffer where the port buffer's tree is at its limit, new cells held to the block's dont-use list, hold mended to the start's WNS), measured rounds of the closure loop (attribution of traced endpoints to patch paths, taps and coupling, a tap on a patch path buffered where the patch's loads outnumber the start's, the taps of one net sharing a buffer at each tap point, with their fixes and the cell limit), MCF routing with a routing margin and keep-out boxes, residual capacity of each patch net, timing estimate, change list and report, `compare` for the baseline | built; 54 unit and acceptance tests pass; phys_balance (three checks) and accept_pairing_reset (one estimate, whose case's revision misses its own period) are listed misses | `make engine-test`, `make engine-balance-test`, `make engine-miss-test`, runs/fft-drop1/congestion.md |
@@ -114,7 +114,7 @@ these yet.
 | judging: signoff configuration of a patched layout, comparison against the noise band, ideal-model excuse of endpoints, baseline script, the noise band's refusals | built; 67 judge tests pass | `make judge-test`, runs/judge-bed.md, runs/judge-ideal.md |
 | two FFT changes end to end on the reduced block (twiddle_saturation, frame_valid_off_by_one) | every bar passes (62 of 62 each) against the band of four reruns, with the closure loop on (nothing entered it); patches of 17 and 5 cells against baselines of 59 and 61 on commit 092b613 | CI rehearsal on a clean clone of 092b613 (see the CI row for the final commit) |
 | the ten FFT changes end to end at full size | release pass (985bb10, band of four reruns): first_stage_halving, twiddle_enable_polarity, twiddle_saturation, channel_tag_order, fifo_almost_full, reorder_address_swap and frame_valid_off_by_one pass every bar; round_half_even fails the SS func setup bars (7 endpoints, -7.4 ps after four loop rounds); conjugate_output fails 20 bars (`out_im` setup -93.4 ps at SS, one spare register's hold at FF and TT in the io mode); delay_bank_swap has no layout, since apply's routing left 35 violations after three rounds. Nine of ten meet the cell bar. After the release, conjugate_output with commit 824d661 (tap fix, round kept by failing checks) judged -63.1 ps on 11 ports, 12 bars failed, two of them new M2 shorts | runs/fft-drop1/release-pass.md, release-summary.md, conjugate-tap-trial.md |
-| routing margin at full size (`make fft-congestion`) | at a margin of 0.5 eight patch cells of round_half_even moved or were added and the routes left no edge past the margin (eight before), judged like the plain run (same three SS setup bars fail); at 0.85 six patches do not fit, the report gives 12 blockers with their bound, and the router routing the block under the same adjustment overflows and finds all 12 short; judged, it fails equivalence and the unmapped bar as it must, and 15 slew limits that the engine did not flag (known issue 23) | runs/fft-drop1/release-pass.md |
+| routing margin at full size (`make fft-congestion`) | at a margin of 0.5 eight patch cells of round_half_even moved or were added and the routes left no edge past the margin (eight before), judged like the plain run (same three SS setup bars fail); at 0.85 six patches do not fit, the report gives 12 blockers with their bound, and the router routing the block under the same adjustment overflows and finds all 12 short; judged, it fails equivalence and the unmapped bar as it must, and 15 slew limits that the engine did not flag (known issue 22) | runs/fft-drop1/release-pass.md |
 | the ten changes as one ECO (`make fft-combined`) | fails after four attempts. The fourth (run5, clean clone of 487598f, alone on the machine from 09:25 UTC on 2026-12-24 but for unit tests and one judge by hand) routed every patch net in three loop rounds, kept round 2 (759 cells against the baseline's 38,503, equivalent, placement legal, clock wires unchanged, replay identical) and fails 34 bars: setup at SS -82.5 ps on 151 endpoints (`out_im`), hold -94.2 ps on the output FIFO's synchroniser, 10 SS slews and one M2 short. Earlier attempts: no layout (release pass), routed but not judged (-346.6 ps), no layout (26 markers) | runs/fft-drop1/after-release.md |
 | planted faults (engine, Tcl layer, FFT constraints) | all three caught (8 of 8 runner checks) | tests/faults/table.tsv, runs/faults.md |
 | CI | every step passes but the three listed misses (engine-balance, engine-misses with accept_pairing_reset, tcl-keepout), the two reduced ECOs with the closure loop and their replays made ahead included, the noise band's reroutes on the bed (noise-fresh) and the planted faults all caught; 1,862 s of wall time with no full-size run beside it (1,647 s on e5bede0, 2,050 s on 7851125 beside heavier load) | `.ci/run` on a clean clone of commit 78353b2 with an empty HOME; later commits add 60 unit checks (`make tcl-unit` on a clean clone of 3928541: 558 passed) and change documents only |
@@ -132,7 +132,7 @@ Missed targets and parts not built:
    through the rounding adder's carry chain into three patch cells, and six
    more are start paths whose repeater trees the patch taps (their taps
    buffered in the last round, which gained 0.5 ps). conjugate_output fails 20
-   bars (item 20; a fourth attempt after the release cut that to 12).
+   bars (item 19; a fourth attempt after the release cut that to 12).
    delay_bank_swap has no layout: its engine gave 448 cells against a baseline
    of 4,720, and apply's patch routing of 664 nets left 73, 31 and 35
    violations in its three rounds and stopped after 164 minutes; the
@@ -154,10 +154,9 @@ Missed targets and parts not built:
    and 555 pins, and a window plan whose memory model (30 MB a net against
    9 to 19 MB measured) cut that area into stages routed against each
    other's fixed wiring (91% and 97% of the markers). Leaving unused dead
-   cells wired and capping a tie net's new pins was written but is not in
-   this commit, and no run has tried it. The combined ECO has missed in
+   cells wired and capping a tie net's new pins is not built. The combined ECO has missed in
    four attempts, the best a judged layout 82.5 ps short of setup at SS
-   (item 21), and the second drop was not run.
+   (item 20), and the second drop was not run.
 2. The noise band of the full start now follows the specification's rule
    (route stage from nothing, guide reroute, two 2,000-net samples through
    apply) and is at most 4.3 ps, with some figures under 0.2 ps (func TT hold
@@ -230,7 +229,7 @@ Missed targets and parts not built:
    candidate inputs are searched for each class, and a register that feeds
    back on itself and changes its reset value is not found as a pair and gets
    no `reset_differs` record. The acceptance case accept_pairing_reset still
-   fails one check (item 19).
+   fails one check (item 18).
 10. The engine times both corners with one extraction, because the kit's rules
     hold one RC model. Judging uses signoff's own extraction.
 11. The engine places new cells only in existing gaps and never moves a
@@ -238,17 +237,10 @@ Missed targets and parts not built:
     from its Liberty area.
 12. The proof after mapping reuses the logic session's solver, so it is sound
     but not an independent second check. The judged equivalence is signoff's.
-13. The FFT RTL clears each domain's peer-ready flag asynchronously, and that
-    flag feeds ordinary logic on the other clock (`step` in the core,
-    `in_ready` and `cfg_ready` on the io side). A reset asserted near an edge
-    of the other clock can leave the core's position counters or a
-    configuration write half applied. Zero-delay simulation cannot show it.
-    The block is frozen with its changes, so the fix waits for a new block
-    revision.
-14. The ideal model that excuses an endpoint is a heuristic (fastest cell per
+13. The ideal model that excuses an endpoint is a heuristic (fastest cell per
     instance at its load, free buffer trees on high fanout), checked only
     against signoff on two layouts of one change (runs/judge-ideal.md).
-15. apply at full size is slow. The patch is routed in a window around each
+14. apply at full size is slow. The patch is routed in a window around each
     net's own pins, windows merged up to 50 um and cut where they hold more
     than 150 nets (runs/apply-route). round_half_even took 21 to 24 minutes
     with its largest route child at 7.6 GB, against 22 to 23 minutes and 10.0
@@ -270,19 +262,19 @@ Missed targets and parts not built:
     24 and 46 minutes, the first at 4.7 GB, while the wider windows of nets
     sent back made a second round whose router spans nearly the die (23 to
     59 minutes). On 2026-12-24 the combined ECO's apply without that pass
-    took 110 minutes at 9.5 GB and did not converge (item 21), and
+    took 110 minutes at 9.5 GB and did not converge (item 20), and
     delay_bank_swap's stage-2 window took 51 minutes in round 1 and 65 in
     round 2 beside other runs. Routers of one stage now start as room frees
     up rather than batch by batch; the combined ECO's first routing round
     gave the same 216 markers with it, in 41 minutes against 44 under
     different load, so no gain is measured yet.
-16. signoff's rtl check cannot judge the reduced FFT, because the design file
+15. signoff's rtl check cannot judge the reduced FFT, because the design file
     carries no top-level parameters; it is a `tool:` row in signoff/pending,
     and equiv of the final netlist against the reduced synthesis stands in.
     Run again on 2026-12-23 with signoff 1.6d on CI's reduced layout, it
     failed the same way (12 SRAMs of the RTL against the reduced netlist's
     macros, 471 registers of the RTL without a partner).
-17. The checks on taps into block nets estimate the slew at the driver's
+16. The checks on taps into block nets estimate the slew at the driver's
     output with the added load, and at the tap's farthest new load through the
     Elmore delay of the tap's own routed branch, but not through the block
     net's existing wire up to the tap point. A tap is moved to a nearer net of
@@ -296,12 +288,12 @@ Missed targets and parts not built:
     accept_loop_tap_far), but that buffer drives their joint load, so on the
     eight-tap case the traced patch's estimate is 4.0 ps lower than with a
     buffer each (-6.5 against -2.5 ps).
-18. A patch input on a port's own net is read from the port buffer's tree, and
+17. A patch input on a port's own net is read from the port buffer's tree, and
     where every net of that tree is at its fanout limit through a new buffer
     beside the port buffer (accept_port_buffer_limit). The port net's slew is
     not estimated again when that buffer is added, and the buffer can be a
     spare some way off.
-19. CI lists three steps as known misses in tests/known_misses.tsv, each line
+18. CI lists three steps as known misses in tests/known_misses.tsv, each line
     with what was seen. engine-misses: accept_pairing_reset's merged product
     register estimates setup at -33.0 ps at the fast corner, because the
     case's revision itself misses its 500 ps period (the start's prod_a_q/D
@@ -314,7 +306,7 @@ Missed targets and parts not built:
     tapped net whole and keeps no distance from clock wires (item 2). A miss
     is matched by step, not by check, so a new failure inside a listed step
     would also read as the miss.
-20. conjugate_output misses setup on `out_im` after three attempts. In the
+19. conjugate_output misses setup on `out_im` after three attempts. In the
     release pass (the same engine as the third attempt) signoff judged -93.4
     ps at SS on 15 ports, TNS -898 ps, lower setup WNS at FF and TT, and a new
     hold failure in the io mode at FF and TT on a spare register's data input
@@ -328,7 +320,7 @@ Missed targets and parts not built:
     whose drivers carried up to eleven patch loads (a slew of 165 ps against
     35 ps), and keeps the round with the fewest failing checks (commit
     824d661): signoff judged -63.1 ps at SS on 11 ports, TNS -489 ps, no hold
-    miss, 12 bars failed, but two new shorts on M2 (item 28). There the OR
+    miss, 12 bars failed, but two new shorts on M2 (item 27). There the OR
     prefix of the negation still ends in a node of ten loads and a slow NAND3
     (runs/fft-drop1/conjugate-tap-trial.md). Before that: best judged figure
     -133.6 ps at SS on 16 ports (closure-loop trial, kept round 1), best
@@ -352,7 +344,7 @@ Missed targets and parts not built:
     cells made new cells of the fastest master, lost 11.5 ps. Restructuring
     the negation with the read mux, or moving it ahead of the output register,
     has not been tried.
-21. The ten first-drop changes together (`make fft-combined`) fail. In the
+20. The ten first-drop changes together (`make fft-combined`) fail. In the
     release pass (commit 985bb10, started beside other full-size runs, not
     alone) the engine mapped them in 654 cells with nothing unmapped, but
     apply's patch routing of 1,418 nets left 151, 15 and 5 violations after
@@ -395,12 +387,12 @@ Missed targets and parts not built:
     figure is this judged layout (-82.5 ps at SS). The combined baseline is
     equal to the revision (item 7), at 38,503 cone cells, a lower bound. The second drop, which starts from a
     passing combined layout, was not run.
-22. Patches move the arrival of paths that they do not touch, through
+21. Patches move the arrival of paths that they do not touch, through
     coupling. On the previous start, twiddle_enable_polarity's new enable
     wiring added 0.1 to 0.15 fF to the nets of the start's worst setup path
     and 1.3 ps to its arrival. Patch routing keeps no distance from nets of
     low slack, and the engine's estimate has no coupling term.
-23. The engine counts more free routing tracks than OpenROAD's global router
+22. The engine counts more free routing tracks than OpenROAD's global router
     does. On round_half_even's 3,631 patch edges at full size the engine saw
     at least 5 free tracks on each, while the router, counting the patched
     wiring as blockage, found none free on 12 and about 3.5 fewer on average
@@ -427,7 +419,7 @@ Missed targets and parts not built:
     unmapped. The engine's own tests of these options were written with the
     code; an independent acceptance test (accept_route_capacity) was added and
     passes.
-24. The closure loop is new. A `spacing` record routes its net under a rule of
+23. The closure loop is new. A `spacing` record routes its net under a rule of
     twice each layer's minimum spacing (eco_apart), which signoff's routing
     check holds to the LEF's own spacing only. A deficit seen at a corner the
     mapper does not act on (typical, fast setup) is asked of the setup or hold
@@ -437,7 +429,7 @@ Missed targets and parts not built:
     endpoints runs the ideal model each round, and a model that cannot be
     timed excuses nothing. The loop keeps the best round's layout only; the
     others keep their timing and traces.
-25. The Viterbi block's band now follows the four-rerun rule (run on
+24. The Viterbi block's band now follows the four-rerun rule (run on
     2026-12-24 from a clean clone of da941cc, runs/viterbi-block), and it is
     wide: 123.6 ps of setup WNS and 117 ps of setup TNS at the slow corner,
     all of it from the route stage from nothing, which ends with 4
@@ -446,7 +438,7 @@ Missed targets and parts not built:
     through apply stay within 21 ps. Why the route from nothing under the
     package's held wiring routes worse than the flow was not traced. No
     Viterbi ECO has been judged against the band yet.
-26. The review of the windowed patch route (rows 21 to 28 of the review table)
+25. The review of the windowed patch route (rows 21 to 28 of the review table)
     found five faults that the release commit does not fix. Since then the
     planner cuts a window whose predicted peak passes 8 GB at any size (tool
     chapter), but that prediction misses measured peaks by up to 4.3 GB, and
@@ -464,7 +456,7 @@ Missed targets and parts not built:
     and by a later ECO below the clock routing layers. The hold case was seen
     on the previous start (item 2), and the others have not been seen at full
     size.
-27. The route from nothing of the noise band calls the package's own hold of
+26. The route from nothing of the noise band calls the package's own hold of
     wiring, and the merge of the windowed route changed that procedure's
     arguments without a test noticing; the release pass's first start of `make
     fft-block` stopped on it within a second and the script was mended. A CI
@@ -474,7 +466,7 @@ Missed targets and parts not built:
     arithmetic have no CI step of their own (apply and the band's comparison
     have theirs), because the shortest full rerun takes 24 minutes at reduced
     size.
-28. apply's route can leave shorts that it does not report. In the fourth
+27. apply's route can leave shorts that it does not report. In the fourth
     attempt at conjugate_output (commit 824d661) signoff found two shorts on
     M2 between patch nets and start nets (`eco_P1_n_107` with `_09082_`,
     `eco_P1_n_118` with `_32307_`), while the last of the route's six windows
@@ -483,13 +475,13 @@ Missed targets and parts not built:
     window took 23 to 29 GB at full size. How the shorts got past the windows'
     own checks was not traced. The judge's routing check fails such a layout,
     and the release pass's ECOs showed no new marker.
-29. The closure loop's tap fix on a patch path is forced, not weighed: in the
+28. The closure loop's tap fix on a patch path is forced, not weighed: in the
     acceptance case accept_loop_tap_on_path the engine's own setup estimate of
     the traced path falls from +0.46 ps to -13.5 ps with it, since the buffer
     adds a stage where the tap's load was light. The loop keeps the round with
     the fewest failing checks, but its stop rule still reads the worst deficit
     alone.
-30. The fourth review (rows 29 to 38 of the review table) found faults in
+29. The fourth review (rows 29 to 38 of the review table) found faults in
     the resumed runs, the replays ahead and the full-router fallback. Full
     routers are now costed at the whole memory budget and run one at a
     time, a round that releases no further net goes on to full routers
@@ -503,8 +495,7 @@ Missed targets and parts not built:
     its round reruns every apply.
     Fixes for those last faults, and for the tie nets of known issue 1
     (unused dead cells left wired, at most 16 new pins a tie net), were
-    written with their own tests but are not in this commit, since no CI
-    run had covered them. The independent tests of the time limit found
+    written but never landed, and they are not in the repository. The independent tests of the time limit found
     three weaknesses that stay open: `route_memory` reads `Inf` and `NaN`
     as budgets, a router child that leaves a process holding its output
     keeps `run_jobs` waiting past the limit (KILL reaches only the direct

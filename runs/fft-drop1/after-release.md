@@ -327,4 +327,4 @@ So the ten changes together fail after four attempts. What limits them is
 the `out_im` path at SS, where the changed rounding and the negation share
 one path, the hold of the output FIFO's synchroniser fed by a patch
 register, ten SS slews on start pins that the patch loads, and one M2 short
-that apply's windows did not report (as in known issue 28).
+that apply's windows did not report (as in known issue 27).
