@@ -25,8 +25,15 @@ faults=(
   "pointer_binary|fft_async_fifo.v|s/\(..\)_gray   <= \(.._binary_next\) ^ (.._binary_next >> 1);/\1_gray   <= \2;/|write pointer moved more than one bit;read pointer moved more than one bit"
   "empty_one_stage|fft_async_fifo.v|s/assign rd_empty = rd_gray == rd_sync2;/assign rd_empty = rd_gray == rd_sync1;/|was written at"
   "full_top_bit|fft_async_fifo.v|s/{~wr_sync2\[ADDR_BITS:ADDR_BITS-1\], wr_sync2\[ADDR_BITS-2:0\]}/{~wr_sync2[ADDR_BITS], wr_sync2[ADDR_BITS-1:0]}/|overwritten before the read side took it;written at the read edge that takes it"
-  "peer_from_pins|fft_top.v|s/\.arst_n (io_rst_n \&\& core_rst_n)/.arst_n (rst_io_n \&\& rst_core_n)/|peer clear released away from a synchronised reset;[1-9][0-9]* violations$"
-  "io_peer_own_reset|fft_top.v|/u_io_peer/s/\.arst_n (io_rst_n \&\& core_rst_n)/.arst_n (io_rst_n)/|a reset pin is low but a peer synchroniser is not cleared"
+  "peer_from_pins|fft_top.v|s/\.peer_rst_n (core_rst_n)/.peer_rst_n (rst_core_n)/;s/\.peer_rst_n (io_rst_n)/.peer_rst_n (rst_io_n)/|io peer synchroniser data released away from the second stage;core peer synchroniser data released away from the second stage;core reset released while the io peer synchroniser was high"
+  "reset_sync_one_stage|fft_reset_sync.v|s/assign ready = stages\[1\];/assign ready = stages[0];/|io peer synchroniser data released away from the second stage;core peer synchroniser data released away from the second stage"
+  "core_reset_from_io_pin|fft_top.v|/u_core_reset/s/\.arst_n (rst_core_n)/.arst_n (rst_core_n \&\& rst_io_n)/|io peer synchroniser data fell while the core reset pin was high"
+  "core_peer_one_stage|fft_top.v|/u_core_peer/s/\.ready (core_peer_ready));/.ready ()); assign core_peer_ready = u_core_peer.stages[0];/|core peer synchroniser output"
+  "ready_without_core_reset|fft_top.v|s/ \&\& core_rst_n;/;/|port ready while in reset;ready port high while the io peer synchroniser"
+  "no_undo|fft_top.v|s/end else if (cfg_undo) begin/end else if (1'b0) begin/|configuration after the reset is"
+  "in_fifo_io_side_kept|fft_top.v|s/\.wr_clear (!io_peer_ready)/.wr_clear (1'b0)/|write side still running two cycles after the read pointer's reset move"
+  "out_fifo_core_side_kept|fft_top.v|s/\.wr_clear (!core_peer_ready)/.wr_clear (1'b0)/|write side still running two cycles after the read pointer's reset move;output with no frame expected"
+  "io_side_clear_late|fft_top.v|/u_io_peer/s/\.ready (io_peer_ready));/.ready ()); assign io_peer_ready = u_io_peer.stages[0];/;s/\.wr_clear (!io_peer_ready)/.wr_clear (!io_peer_last)/|after that side saw the reset;io peer synchroniser output"
   "no_traffic|||crossing checker saw nothing to check"
 )
 
@@ -38,6 +45,7 @@ for fault in "${faults[@]}"; do
   mkdir -p "$dir/rtl"
   cp "$here"/rtl/*.v "$dir/rtl/"
   fault_frames=$frames
+  fault_rounds=1
 
   # MUTATE
   if [ -n "$file" ]; then
@@ -49,11 +57,12 @@ for fault in "${faults[@]}"; do
     fi
   else
     fault_frames=0
+    fault_rounds=0
   fi
 
   # BUILD
   if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-      --unroll-count 4 --top-module fft_tb -I"$here/tb" "${generics[@]}" -GFRAMES=$fault_frames \
+      --unroll-count 4 --top-module fft_tb -I"$here/tb" "${generics[@]}" -GFRAMES=$fault_frames -GGAP_ROUNDS=$fault_rounds \
       --Mdir "$dir/obj" -o fft_tb \
       "$here/tb/fft_tb.sv" "$here/tb/fft_crossing_checks.sv" "$dir"/rtl/*.v "$here"/tb/fakeram7_*.v \
       > "$dir/build.log" 2>&1; then

@@ -43,7 +43,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns
 start=$(date +%s)
 "$work/obj/fft_tb" +seed="$seed" > "$work/sim.log" 2>&1 || { grep -v ' frame [0-9]* length' "$work/sim.log" | tail -20; echo "smoke $config FAIL"; exit 1; }
 grep -q '^PASS$' "$work/sim.log" || { tail -20 "$work/sim.log"; echo "smoke $config FAIL"; exit 1; }
-grep -E 'checked|worst error|crossing checks' "$work/sim.log"
+grep -E 'checked|worst error|crossing checks|reset checks|gap cases' "$work/sim.log"
 echo "smoke $config PASS in $(( $(date +%s) - start )) s of simulation"
 
 # NEGATIVE TEST

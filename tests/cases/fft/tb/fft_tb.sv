@@ -10,6 +10,7 @@ module fft_tb;
   parameter int SRAM_MIN_DELAY = 32;
   parameter int REORDER_SRAM   = 1;
   parameter int FRAMES         = 40;        // frames sent in each clock mode
+  parameter int GAP_ROUNDS     = 2;         // directed resets at each phase, per domain and mode
 
   localparam int LOG_C = $clog2(CHANNELS);
   localparam int LOG_N = $clog2(POINTS);
@@ -25,6 +26,8 @@ module fft_tb;
   real  core_half = 3.1;
 
   always #5.0 clk_io = ~clk_io;
+
+  wire core_clock = core_clk_sel ? clk_io : clk_core;
 
   initial forever begin
     repeat (400) #(core_half) clk_core = ~clk_core;
@@ -116,6 +119,7 @@ module fft_tb;
   int  in_stall = 20;
   int  out_stall = 20;
   bit  sending = 1'b0;
+  bit  streaming = 1'b0;                    // start each frame as soon as the last one ends
 
   function automatic void new_frame();
     int amplitude = chance(25) ? (1 << (WIDTH - 3)) : (1 << (WIDTH - 1));
@@ -173,6 +177,10 @@ module fft_tb;
   bit          rst_io_want = 1'b0;
   bit          rst_core_want = 1'b0;
   reset_kind_t reset_kind = NONE;
+  bit          pins_held = 1'b0;            // a directed case drives the reset pins itself
+  bit          cfg_check_due = 1'b0;
+  int          reset_edges_checked = 0;
+  int          cfg_checks = 0;
   int          reset_cycles = 0;
   int          recovery_cycles = -1;
 
@@ -192,6 +200,7 @@ module fft_tb;
     end
     new_frame();
     cfg_request = 1'b1;
+    cfg_check_due = 1'b1;
     $display("%t %s reset asserted, %0d frames dropped", $realtime,
              kind == CORE ? "core" : "io", lost);
   endfunction
@@ -205,9 +214,25 @@ module fft_tb;
   int               want_im;
 
   always @(posedge clk_io) begin
-    if ((!rst_io_n || !rst_core_n) && (in_ready || out_valid || cfg_ready))
-      fail($sformatf("port ready while in reset: in_ready %b out_valid %b cfg_ready %b",
-                     in_ready, out_valid, cfg_ready));
+    if (!rst_io_n || !rst_core_n) begin
+      if (in_ready || out_valid || cfg_ready)
+        fail($sformatf("port ready while in reset: in_ready %b out_valid %b cfg_ready %b",
+                       in_ready, out_valid, cfg_ready));
+      reset_edges_checked++;
+    end
+
+    // The registers must hold the values from before the reset (or their reset
+    // values after an io reset) when cfg_ready first returns, whatever the io side
+    // took while the ports refused it.
+    if (cfg_check_due && cfg_ready) begin
+      if (dut.cfg_inverse !== cfg_inverse || dut.cfg_truncate !== cfg_truncate ||
+          dut.cfg_scale !== LOG_N'(cfg_scale))
+        fail($sformatf("configuration after the reset is inverse %b truncate %b scale %b, want %b %b %b",
+                       dut.cfg_inverse, dut.cfg_truncate, dut.cfg_scale,
+                       cfg_inverse, cfg_truncate, LOG_N'(cfg_scale)));
+      cfg_check_due = 1'b0;
+      cfg_checks++;
+    end
 
     // OUTPUT
     if (out_valid && out_ready) begin
@@ -248,7 +273,7 @@ module fft_tb;
       if (in_last || drive_position == FRAME - 1) begin
         finish_frame();
         new_frame();
-        sending = 1'b0;
+        sending = streaming;
       end else begin
         drive_position++;
       end
@@ -299,8 +324,10 @@ module fft_tb;
   // write are already offered, so that acceptance at the earliest legal cycle is tested.
   always @(posedge clk_io) begin
     #1;
-    rst_io_n   = rst_io_want;
-    rst_core_n = rst_core_want;
+    if (!pins_held) begin
+      rst_io_n   = rst_io_want;
+      rst_core_n = rst_core_want;
+    end
     if (cfg_accepted) begin
       cfg_valid    = 1'b0;
       cfg_accepted = 1'b0;
@@ -358,27 +385,154 @@ module fft_tb;
     end
   endtask
 
+  // RESETS IN THE GAP
+  // A reset of one domain is seen by the other only one or two of its cycles
+  // later. Each case asserts one reset at a chosen phase of the clock on the
+  // side that keeps running, while a configuration write with a new value,
+  // a sample and a bin with out_ready are all offered. The write is withdrawn
+  // when the reset ends, so the frames and registers after it show whether
+  // the io side took it back.
+  realtime core_edge_at = 0.0;
+  realtime core_step_at = -1.0;
+  int      gap_cases_run [2] = '{0, 0};
+  int      io_gap_offers = 0;
+  int      core_gap_steps = 0;
+
+  always @(posedge core_clock) begin
+    core_edge_at = $realtime;
+    if (dut.u_core.step)
+      core_step_at = $realtime;
+    if (!rst_io_n && rst_core_n && dut.core_peer_ready && dut.u_core.step)
+      core_gap_steps++;
+  end
+
+  always @(posedge clk_io)
+    if (!rst_core_n && rst_io_n && dut.io_peer_ready && cfg_valid && in_valid && out_ready)
+      io_gap_offers++;
+
+  function automatic realtime core_period();
+    return core_clk_sel ? 10.0 : 2.0 * core_half;
+  endfunction
+
+  // Phases are kept off the 0.1 ns grid of the core clock, so a pin never moves
+  // in the time step of a clock edge.
+  function automatic realtime phase_after(int phase, realtime period);
+    case (phase)
+      0:       return 0.15;
+      1:       return period / 2.0 + 0.05;
+      default: return period - 0.15;
+    endcase
+  endfunction
+
+  task automatic gap_case(reset_kind_t kind, int phase, int round);
+    string   names [3] = '{"at the start of", "in the middle of", "at the end of"};
+    realtime edge_at;
+    realtime fall_at;
+    int      waited = 0;
+
+    forever begin
+      @(posedge clk_io);
+      edge_at = $realtime;
+      #0.05;
+      if (kind == CORE)
+        fall_at = edge_at + phase_after(phase, 10.0);
+      else begin
+        fall_at = core_edge_at + phase_after(phase, core_period());
+        if (fall_at <= $realtime)
+          fall_at += core_period();
+      end
+      if (reset_kind == NONE && !cfg_valid && !cfg_request && held() > 0 &&
+          in_valid && in_ready && out_valid && out_ready && cfg_ready &&
+          (kind == CORE || core_step_at == core_edge_at) &&
+          fall_at > $realtime && fall_at < edge_at + 9.9)
+        break;
+      waited++;
+      if (waited > 40 * FRAME) begin
+        fail("a directed reset found no cycle with traffic on every port");
+        return;
+      end
+    end
+
+    // Offer a write that changes the register it addresses.
+    cfg_valid = 1'b1;
+    cfg_addr  = 2'(round % 2);
+    cfg_data  = cfg_addr == 2'd0 ? 16'({~cfg_truncate, ~cfg_inverse}) : 16'(~cfg_scale);
+
+    start_reset(kind);
+    cfg_request  = 1'b0;
+    reset_cycles = 5 + int'(random() % 4);
+    pins_held    = 1'b1;
+    #(fall_at - $realtime);
+    if (kind == CORE) rst_core_n = 1'b0;
+    else              rst_io_n   = 1'b0;
+    if (kind == CORE)
+      $display("%t core reset pin asserted %s the clk_io cycle", $realtime, names[phase]);
+    else
+      $display("%t io reset pin asserted %s the core clock cycle", $realtime, names[phase]);
+    gap_cases_run[kind == CORE ? 0 : 1]++;
+
+    wait (rst_core_want && rst_io_want);
+    #(phase_after(int'(random() % 3), 10.0));
+    rst_core_n = 1'b1;
+    rst_io_n   = 1'b1;
+    pins_held  = 1'b0;
+    cfg_valid  = 1'b0;
+    wait (reset_kind == NONE);
+  endtask
+
+  task automatic gap_cases();
+    int saved_in_stall  = in_stall;
+    int saved_out_stall = out_stall;
+
+    if (GAP_ROUNDS == 0)
+      return;
+    in_stall  = 0;
+    out_stall = 0;
+    streaming = 1'b1;
+    sending   = 1'b1;
+    for (int round = 0; round < GAP_ROUNDS; round++)
+      for (int phase = 0; phase < 3; phase++) begin
+        gap_case(CORE, phase, round);
+        gap_case(IO, phase, round);
+      end
+    streaming = 1'b0;
+    wait (!sending);
+    in_stall  = saved_in_stall;
+    out_stall = saved_out_stall;
+  endtask
+
   // CROSSING CHECKS
   // The checkers in fft_crossing_checks.sv stop the run at their first violation.
   // Their counts are read here as well, so that a run with a raised error limit
   // still fails and a checker with nothing to check is noticed.
   function automatic void check_crossings();
-    int violations = dut.u_in_fifo.u_crossing_checks.violations +
-                     dut.u_out_fifo.u_crossing_checks.violations +
-                     dut.u_crossing_checks.violations;
+    int violations = dut.u_in_checks.violations + dut.u_out_checks.violations +
+                     dut.u_reset_checks.violations;
 
-    $display("crossing checks: %0d and %0d words, %0d and %0d pointer samples, %0d peer releases, %0d violations",
-             dut.u_in_fifo.u_crossing_checks.words_checked,
-             dut.u_out_fifo.u_crossing_checks.words_checked,
-             dut.u_in_fifo.u_crossing_checks.samples_checked,
-             dut.u_out_fifo.u_crossing_checks.samples_checked,
-             dut.u_crossing_checks.releases_checked, violations);
+    $display("crossing checks: %0d and %0d words, %0d and %0d pointer samples, %0d and %0d pointer reset moves taken in a gap",
+             dut.u_in_checks.words_checked, dut.u_out_checks.words_checked,
+             dut.u_in_checks.samples_checked, dut.u_out_checks.samples_checked,
+             dut.u_in_checks.gap_jumps, dut.u_out_checks.gap_jumps);
+    $display("reset checks: %0d peer data releases, %0d peer data falls, %0d core releases, %0d peer samples, %0d port samples, %0d violations",
+             dut.u_reset_checks.releases_checked, dut.u_reset_checks.falls_checked,
+             dut.u_reset_checks.core_releases_checked, dut.u_reset_checks.peer_samples_checked,
+             dut.u_reset_checks.port_samples_checked, violations);
+    $display("gap cases: %0d core and %0d io resets, %0d io edges with every port offered before the io side saw a core reset, %0d core steps before the core saw an io reset",
+             gap_cases_run[0], gap_cases_run[1], io_gap_offers, core_gap_steps);
+    $display("bench reset checks: %0d edges with a reset pin low, %0d configuration checks",
+             reset_edges_checked, cfg_checks);
     if (violations != 0)
       fail("crossing checks failed");
-    if (dut.u_in_fifo.u_crossing_checks.words_checked == 0 ||
-        dut.u_out_fifo.u_crossing_checks.words_checked == 0 ||
-        dut.u_crossing_checks.releases_checked == 0)
+    if (dut.u_in_checks.words_checked == 0 || dut.u_out_checks.words_checked == 0 ||
+        dut.u_in_checks.samples_checked == 0 || dut.u_out_checks.samples_checked == 0 ||
+        dut.u_in_checks.gap_jumps + dut.u_out_checks.gap_jumps == 0 ||
+        dut.u_reset_checks.releases_checked == 0 || dut.u_reset_checks.falls_checked == 0 ||
+        dut.u_reset_checks.core_releases_checked == 0 || dut.u_reset_checks.peer_samples_checked == 0 ||
+        dut.u_reset_checks.port_samples_checked == 0 || reset_edges_checked == 0 || cfg_checks == 0)
       fail("a crossing checker saw nothing to check");
+    if (gap_cases_run[0] != 2 * 3 * GAP_ROUNDS || gap_cases_run[1] != 2 * 3 * GAP_ROUNDS ||
+        GAP_ROUNDS > 0 && (io_gap_offers == 0 || core_gap_steps == 0))
+      fail("a directed reset case did not run or had nothing in its gap");
   endfunction
 
   task automatic drain();
@@ -417,6 +571,8 @@ module fft_tb;
     $display("%t mode func", $realtime);
     run_frames(FRAMES, CORE);
     drain();
+    gap_cases();
+    drain();
 
     // Core on the stream clock. The select changes only while the core is in reset.
     $display("%t mode io", $realtime);
@@ -429,6 +585,8 @@ module fft_tb;
     in_stall  = 5;
     out_stall = 5;
     run_frames(FRAMES, IO);
+    drain();
+    gap_cases();
     drain();
 
     $display("%0d frames and %0d samples checked, %0d frames dropped by resets",
