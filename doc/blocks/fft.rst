@@ -326,44 +326,129 @@ Most of the wall time is the Verilator build.
 Crossing checks
 ~~~~~~~~~~~~~~~
 
-The constraints give the FIFO pointers, the FIFO words and the peer reset
-chains a max-delay without clock latency and no hold check. In the io mode
-both ends of these paths run on ``clk_io``, so they become exceptions inside
-one clock, and the bench backs each of them with checks in
-``tb/fft_crossing_checks.sv``. The checkers are bound into both FIFOs and into
-``fft_top``, run in both modes, stop the run at the first violation, and are
-counted again at the end of the run.
+The constraints give the FIFO pointers, the FIFO words and each domain's
+synchronised reset into the other domain's peer synchroniser a max-delay
+without clock latency and no hold check, and they cut the path from the core
+reset synchroniser to the ready ports. In the io mode both ends of these paths
+run on ``clk_io``, so they become exceptions inside one clock, and the bench
+backs each of them with checks in ``tb/fft_crossing_checks.sv``. The checkers
+are bound into ``fft_top``, run in both modes, stop the run at the first
+violation, and are counted again at the end of the run. A run in which any of
+them saw nothing to check fails.
 
 * Gray pointers into the first synchroniser stage. A pointer moves more than
-  one bit only on a reset or clear, and a second stage never takes a value
-  that its first stage sampled within a cycle of such a move.
+  one bit only on a reset or clear. A second stage may take a value that its
+  first stage sampled within a cycle of such a move only if the pointer's own
+  reset made the move and the receiving side has not yet seen that reset (its
+  peer synchroniser is still high). That side must then be cleared by its third
+  edge after the move, so it acts on the value for at most the two cycles of
+  the gap.
 * FIFO words into the read side's registers and the output ports. A word that
-  the read side offers (the FIFO is not empty there) was written before the
-  read edge two before the one that offers it, which is the pointer crossing
-  plus the two read cycles that the constraints count on. A write never lands
-  on a word that the read side has not yet taken.
-* Each domain's reset synchroniser into the other domain's peer chain. Both
-  peer clear inputs are low from the first edge after either reset pin is
-  seen low. A clear input is released only at an edge of ``clk_io`` or the
-  core clock and only after both pins have been high for two edges of their
-  own clock, so the release comes from the second stage of a reset
-  synchroniser. A release that reaches the peer chain one edge early, as the
-  missing removal check allows in the io mode, only shortens the chain by a
-  cycle, because its second stage still holds zero.
+  the read side offers was written before the read edge two before the one
+  that offers it, which is the pointer crossing plus the two read cycles that
+  the constraints count on. A write never lands on a word that the read side
+  has not yet taken, unless the read side has been reset or cleared since.
+* Each domain's synchronised reset into the other domain's peer synchroniser.
+  It rises only at an edge of its own domain's clock and only after its reset
+  pin has been high for two of those edges, so the release comes from the
+  second stage of the reset synchroniser that the exception starts from. It
+  falls only while its pin is low, through the asynchronous clear that the
+  bound on the reset pins covers.
+* The peer synchronisers themselves. The output of each is its data input
+  delayed by exactly two edges of its own clock, and low while its own reset is
+  asserted.
+* The core reset into the ready ports. The io peer synchroniser is low
+  whenever the core reset rises, and ``in_ready``, ``out_valid`` and
+  ``cfg_ready`` are low at every ``clk_io`` edge at which the io peer
+  synchroniser or the core reset is low, so the cut path never carries the
+  release to a port.
 
-The checks hold the RTL to the timing that the exceptions assume. They say
-nothing about the netlist or the routed delays, and they do not cover the
-asserting edge of a peer chain, which is asynchronous and reaches the other
-domain's enables (``step`` in the core, ``cfg_ready`` on the io side) at any
-phase of its clock.
+We exercise the gap before each side sees the other's reset with directed
+cases that follow the random frames in each mode. A core reset pin is asserted
+0.15 ns after a ``clk_io`` edge, in the middle of the cycle or 0.15 ns before
+the next edge, while a configuration write with a new value, a sample and a
+bin with ``out_ready`` are all offered. An io reset is asserted at the same
+three points of a core clock cycle, with the same offers, while the core is
+stepping. Each point is run twice for each domain and mode, which gives 24
+cases a run. The write is withdrawn when the reset ends. The bench then checks
+that:
 
-``run_crossing_faults.sh reduced`` (or ``full``) builds the bench against six
-faulty copies and fails unless each one raises the messages of its checks:
-both pointers counted in binary, the empty flag taken from the first
-synchroniser stage, a full flag that inverts only the top pointer bit, the
-peer chains cleared straight from the reset pins, an io peer chain that
-ignores the core reset, and a run with no frames. It takes about two and a
-half minutes on two cores, almost all of it in the six builds.
+* no port is ready at a ``clk_io`` edge while a reset pin is low, so no bin is
+  transferred,
+* the configuration registers hold their values from before a core reset (or
+  their reset values after an io reset) at the first edge at which
+  ``cfg_ready`` is high again,
+* every later bin matches the model, so no sample taken in the gap and no bin
+  of a frame that the reset made invalid reaches the output.
+
+The configuration check also follows every random reset. A run fails when a
+case finds no cycle with traffic on every port, or when no ``clk_io`` edge
+with all three offers fell in the gap of a core reset, or no core step in the
+gap of an io reset.
+
+====================================== ==================== ====================
+count (seed 1)                         reduced              full
+====================================== ==================== ====================
+FIFO words offered (in, out)           24,881 and 14,363    116,553 and 31,110
+pointer samples (each FIFO)            65,037               272,601
+pointer reset moves in a gap (in, out) 20 and 22            17 and 9
+peer data releases and falls           43 and 41            33 and 31
+core reset releases                    22                   17
+peer synchroniser samples              65,996               273,332
+ready port samples                     29,329               120,775
+``clk_io`` edges with a reset pin low  269                  211
+configuration checks                   40                   30
+directed cases (core, io)              12 and 12            12 and 12
+offers in the gap of a core reset      40                   30
+core steps in the gap of an io reset   26                   29
+====================================== ==================== ====================
+
+The checks hold the RTL to the timing that the exceptions assume, in
+zero-delay simulation. They say nothing about the netlist or the routed
+delays, and they see only behaviour, so a first synchroniser stage that also
+fed other logic would pass them. The simulation resolves every first stage at
+once, so a peer synchroniser always falls at the second edge after the reset
+and the gap is always two edges long. In silicon a first stage can resolve
+late and stretch the gap by one edge, in which the side may act on an
+incoherent pointer. The checks do not model that edge, nor a value that
+reaches a first stage at the edge that launched it, which the missing hold
+check allows in the io mode.
+
+``run_crossing_faults.sh reduced`` (or ``full``) builds the bench against
+thirteen faulty copies and fails unless each one raises the messages of the
+checks listed for it. The directed cases run once at each point in these
+builds.
+
+========================================= ======================================
+fault                                     checks that must report it
+========================================= ======================================
+both pointers counted in binary           Gray pointers, both directions
+empty flag from the first stage           FIFO words offered too early
+full flag inverting only the top bit      FIFO words overwritten, and written
+                                          at the read edge
+peer synchronisers fed from the pins      reset rising away from its second
+                                          stage, core reset rising with the io
+                                          peer synchroniser high
+reset synchronisers of one stage          reset rising away from its second
+                                          stage
+core reset also cleared by ``rst_io_n``   reset falling with its pin high
+core peer synchroniser of one stage       peer synchroniser delay
+ready ports without the core reset        ready ports in reset, ready ports
+                                          with the core reset low
+no undo of configuration writes           configuration after the reset
+input FIFO's io side never cleared        Gray pointers, side still running
+                                          after the move
+output FIFO's core side never cleared     Gray pointers, side still running
+                                          after the move, bins with no frame
+                                          expected
+one-stage io peer, late FIFO clear        Gray pointers, move taken after the
+                                          side saw the reset, peer
+                                          synchroniser delay
+no frames and no directed cases           a checker saw nothing to check
+========================================= ======================================
+
+It takes under three minutes with four build threads, almost all of it in the
+thirteen builds.
 
 Late changes
 ~~~~~~~~~~~~
