@@ -292,6 +292,16 @@ with Verilator and runs it. The lint waivers are in ``tb/lint_waivers.vlt``,
 each with its reason. ``synth_cells.sh reduced`` (or ``full``) prints the cell
 and macro counts.
 
+``scripts/rtl/reset_crossings.sh fft reduced DIR`` (or ``full``) checks the
+reset rules of the Resets section on the structure of the RTL. It flattens the
+block with Yosys, sorts the registers into the two domains by their clock, and
+fails when a register takes its asynchronous clear from the other domain's
+reset, or takes into its data, enable or synchronous clear a term that the
+other domain's reset changes, unless it is the first stage of a synchroniser
+whose output reaches only the second stage. The domains are named in
+``block.conf``. On the reduced block it finds 14 first stages and no
+violation.
+
 The testbench (``tb/fft_tb.sv``) checks every output bin, channel, index and
 last flag against a bit-exact frame model (``tb/fft_model.svh``). Before it
 starts, the model itself is compared with a floating-point DFT divided by
@@ -406,7 +416,7 @@ core steps in the gap of an io reset   26                   29
 The checks hold the RTL to the timing that the exceptions assume, in
 zero-delay simulation. They say nothing about the netlist or the routed
 delays, and they see only behaviour, so a first synchroniser stage that also
-fed other logic would pass them. The simulation resolves every first stage at
+fed other logic would pass them (the structural check above catches that). The simulation resolves every first stage at
 once, so a peer synchroniser always falls at the second edge after the reset
 and the gap is always two edges long. In silicon a first stage can resolve
 late and stretch the gap by one edge, in which the side may act on an
