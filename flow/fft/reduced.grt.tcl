@@ -5,5 +5,12 @@
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design_helper
+
+# SETUP REPAIR AFTER GLOBAL ROUTE
+# With the design repair alone, routing left eight twiddle registers up to
+# 15 ps short of setup at SS, so setup is repaired here against the global
+# routes, with a margin for what detailed routing adds.
+repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
+
 detailed_placement
 global_route -end_incremental
