@@ -63,7 +63,7 @@ code 1 at reduced size.
 | round_half_even | 1 | halving rounds ties to even, every butterfly | 40 | 16 | 24 | 16 | 0 | 0 | 0 | `g_stage[0].u_butterfly.out_re[0]`, `wd_in[0]` and `wd_in[16]` of the delay macros of butterflies 0 to 3 |
 | first_stage_halving | 1 | butterfly 0 always halves | 117 | 41 | 32 | 64 | 0 | 0 | 21 | `wd_in[0..31]` of both macros of butterfly 0's delay, `g_stage[0].u_butterfly.out_im[1]`, `cfg_scale[0]` (dead) |
 | twiddle_enable_polarity | 1 | twiddle registers load on `!step` | 207 | 37 | 207 | 0 | 0 | 0 | 0 | `g_stage[1].g_twiddle.u_twiddle.acc_im[14]`, `g_stage[5].g_twiddle.u_twiddle.out_re[15]` |
-| conjugate_output | 1 | new bit at address 0 bit 2 negates `out_im` | 17 | 9 | 0 | 0 | 16 | 1 | 0 | `cfg_conjugate` (new), `out_im[0]` |
+| conjugate_output | 1 | new bit at address 0 bit 2 negates `out_im` | 19 | 11 | 0 | 0 | 16 | 3 | 0 | `cfg_conjugate`, its two undo copies (new), `out_im[0]` |
 | twiddle_saturation | 1 | twiddle products clip symmetrically | 6 | 2 | 6 | 0 | 0 | 0 | 0 | `g_stage[1].g_twiddle.u_twiddle.out_im[0]`, `g_stage[5].g_twiddle.u_twiddle.out_re[0]` |
 | channel_tag_order | 1 | `out_channel` bits reversed | 32 | 0 | 32 | 0 | 0 | 0 | 0 | `u_out_fifo.memory[0][32]`, `u_out_fifo.memory[15][33]` |
 | fifo_almost_full | 1 | both FIFOs full one entry early | 4,142 | 913 | 4,085 | 56 | 1 | 0 | 0 | `in_ready`, `frame_cfg[0][0]`, every register enabled by `step` |
@@ -152,3 +152,28 @@ round_half_even.patch was edited, and on one with an extra, unlisted patch.
   revised netlist from the flow's own synthesis.
 - The check pairs registers by name and compares them in one phase. Both
   netlists use the same QN flop for every register here.
+
+## Rebased onto the mended reset crossings
+
+The reset crossings of the FFT RTL were mended after the changes were fixed
+(doc/blocks/fft.rst, Resets). Three patches no longer applied, because they
+edit fft_top.v next to the lines that changed: conjugate_output, dc_blank and
+in_ready_config_stall. Each was rebased by hand so that it changes what it
+changed before. The two new configuration bits also join the registers'
+two-cycle undo copy, since the mend takes back every configuration write that
+the port refused, and in_ready_config_stall gates the io side's internal
+`in_open`, from which `in_ready` is now made. The other twelve apply
+unchanged. We ran the key-point check again on the three:
+
+| change | full before | full now | reduced before | reduced now |
+|---|---|---|---|---|
+| conjugate_output | 17 | 19 | 9 | 11 |
+| dc_blank | 33 | 33 | 17 | 17 |
+| in_ready_config_stall | 682 | 682 | 94 | 94 |
+
+conjugate_output's two extra key points are the new bit's undo copies
+(`cfg_last`, `cfg_before`), which the revision adds as registers. The
+checksums in tests/cases/changes.sha256 were updated for the three patches,
+and `scripts/changes/check_frozen.sh` passes (27 files). The whole first drop
+applies to the mended RTL in changes.tsv order, and the second drop on top of
+it.
