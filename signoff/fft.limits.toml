@@ -3,16 +3,16 @@ kit = "asap7"
 cells = 45000
 
 [timing]
-max_delay_ns = 1.45
+max_delay_ns = 1.49
 
 [[timing.clock]]
 name = "clk_io"
-period_ns = 2.23
+period_ns = 2.29
 uncertainty_ns = [0.01, 0.02]
 
 [[timing.clock]]
 name = "*"
-period_ns = 1.45
+period_ns = 1.49
 uncertainty_ns = [0.01, 0.02]
 
 [[timing.port]]

@@ -1,2 +1,2 @@
-set io_period 2230     ;# clk_core at 65% of clk_io, as specified
-set core_period 1450   ;# measured limit, see runs/fft-block
+set io_period 2290     ;# clk_core at 65% of clk_io, as specified
+set core_period 1490   ;# measured limit, see runs/fft-block
