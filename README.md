@@ -100,19 +100,19 @@ these yet.
 | item | state | where it comes from |
 |---|---|---|
 | specification, formats, review table (38 rows; rows 16 to 20 review the closure loop and the noise band, rows 21 to 28 the windowed patch route, rows 29 to 38 resumed runs, replays ahead, the router scheduler and the full-router fallback, and the out-of-date figures of rows 2, 4 and 8 are marked), user guide | written | doc/ |
-| FFT block RTL, full and reduced, smoke bench against a reference model in both modes, single-domain resets in mid-traffic, first-cycle transfers, a failing negative run, crossing assertions | met | `tests/cases/fft/run_smoke.sh`, `run_crossing_faults.sh` |
+| FFT block RTL, full and reduced, smoke bench against a reference model in both modes, single-domain resets in mid-traffic, first-cycle transfers, a failing negative run, crossing assertions; reset crossings through peer synchronisers, with directed resets in the gap before each side sees the other's reset and a structural reset-crossing check of the RTL | met; the structural check finds 14 first stages and no violation at reduced size (118 violations on the RTL before the mend), the bench passes with 24 directed gap cases a run, and its fault run catches all 13 faults | `tests/cases/fft/run_smoke.sh`, `run_crossing_faults.sh`, `scripts/rtl/reset_crossings.sh` |
 | Viterbi block RTL, bench, reduced configuration | met, but 11,822 cells by the specification's synthesis script against about 22,000 (17,424 in the flow's own synthesis, buffers included) | `tests/cases/viterbi/run_smoke.sh`, doc/blocks/viterbi.rst |
 | Viterbi start on IHP SG13G2 at full size: 4 RM_IHPSG13_1P_64x64_c2_bm_bist, 9.3 ns near the limit found, 67.8% utilisation, 374 spares (22 flops) | routed; signoff timing (both modes, both corners), layout, logic and the kit's DRC deck pass, setup +61 ps and hold +26 ps at worst; noise band by the four-rerun rule (at most 123.6 ps of setup WNS at the slow corner, set by the route from nothing, which fails setup on two endpoints; the other reruns within 21 ps; 28 ps of hold WNS); no reduced size | runs/viterbi-block/README.md (viterbi-full-7ce681d617a4, commit 091dcf1 with the flow files it was built from; band from a clean clone of da941cc, 2026-12-24) |
-| 25 late changes, each with differing key points at full size (the FFT's CI pair at reduced size too), frozen by checksum | met | runs/changes/fft.md, runs/changes/viterbi.md, `scripts/changes/check_frozen.sh` |
+| 25 late changes, each with differing key points at full size (the FFT's CI pair at reduced size too), frozen by checksum | met; three FFT patches (conjugate_output, dc_blank, in_ready_config_stall) were rebased onto the mended reset crossings and keep what they change (key points checked again at both sizes) | runs/changes/fft.md, runs/changes/viterbi.md, `scripts/changes/check_frozen.sh` |
 | full FFT start: 43,410 cells after synthesis, 52,444 placed without fill, decap and taps, 12 fakeram7_256x32, 916 spares (1.91%, 61 of them flops), clocks of 1450 ps and 2230 ps, 65.5% utilisation | routed; signoff timing (both modes, three corners, setup +2.9 ps and hold +7.9 ps at worst), layout and logic pass | runs/fft-block/README.md (fft-full-3ee60e8995df, flow files of commit c5ed8b6) |
 | noise band of the full start by the specification's rule: the route stage from nothing, the guide reroute and two samples of 2,000 nets through apply (the combined list makes 1,335 nets gain pins) | measured: at most 4.3 ps (setup WNS, func mode, SS), every TNS band zero; measured again with the windowed patch route (samples 36 to 39 minutes at up to 11.8 GB), which narrowed three hold figures | runs/fft-block/README.md, band.tsv, sample_nets.txt (release pass, clean clones of c6add22 and 985bb10, 2026-12-23) |
 | release pass: start rebuilt from a clean clone with an empty build folder | `make fft-full` gave the same 6_final.odb (SHA-256 f4293f79c2f065f0...) in 62 minutes and 15.0 GB; `make fft-block` measured the band twice (the second time with the windowed patch route, 1 h 43 min); `make fft-drop1` and `make fft-congestion` finished over two sessions (resumed from kept stages in the same clone), and `make fft-combined` ran beside them rather than alone (known issues 1 and 20) | runs/fft-block/README.md, runs/fft-drop1/release-pass.md |
-| reduced FFT through the flow | signoff timing, layout and logic pass at 820 ps and 1260 ps; its committed band now follows the four-rerun rule (at most 8.7 ps, the route from nothing at SS func setup) | runs/fft-block/README.md, reduced-band.md (fft-reduced-18dca4502bcc) |
+| reduced FFT through the flow, with the mended reset crossings | signoff timing, layout and logic pass at 820 ps and 1260 ps (setup +30.5 ps, hold +10.1 ps at worst), after a setup repair with a 20 ps margin after global route; band of four reruns at most 4.7 ps (setup WNS, func mode, SS) | runs/fft-block/reduced.md, reset-mend.md (fft-reduced-45ca11c66a04) |
 | baseline counts of the FFT changes on the 65.5% start | counted and proved equal for nine (82 to 35,270 cells; delay_bank_swap 4,720); the combined changes' baseline was not equal to the revision in the release pass, because the lone-register rule paired two registers of opposite reset values; with the rule fixed it is equal, 38,503 cone cells, a lower bound since the cones found no legal sites (runs/fft-drop1/after-release.md). Key points come from Yosys's sequential equivalence check (`scripts/baseline/stock_keypoints`), and `eco_engine compare` proves the result. twiddle_enable_polarity's and fifo_almost_full's counts are their cones alone, since the legaliser found no legal sites for the copies | runs/fft-drop1/README.md, summary.md, runs/baseline-stock-check.md |
 | engine: readers, AIG, SAT, pairing with induction for merged, duplicated and inverted classes and a base case (reset values) for pairs found by signatures, with undecided classes and parted reset values reported by name, net equivalence, patch (repeater-tree points), mapping (balanced remap of slow patches, timing cells sized for their load, patch nets split where the slew at their far sinks misses the limit and far loads given a trunk repeater, tap branches timed to their far loads, port inputs read through the port buffers, a new buffer where the port buffer's tree is at its limit, new cells held to the block's dont-use list, hold mended to the start's WNS), measured rounds of the closure loop (attribution of traced endpoints to patch paths, taps and coupling, a tap on a patch path buffered where the patch's loads outnumber the start's, the taps of one net sharing a buffer at each tap point, with their fixes and the cell limit), MCF routing with a routing margin and keep-out boxes, residual capacity of each patch net, timing estimate, change list and report, `compare` for the baseline | built; 54 unit and acceptance tests pass; phys_balance (three checks) and accept_pairing_reset (one estimate, whose case's revision misses its own period) are listed misses | `make engine-test`, `make engine-balance-test`, `make engine-miss-test`, runs/fft-drop1/congestion.md |
 | Tcl layer: export, apply (scratch-session routing with held wires as drawn, trimmed nets rerouted when their stub breaks a rule, `reroute` and `spacing` records), timing of every corner and mode that signoff judges (typical included), the closure loop in `eco::run` (entering endpoints against the band, ideal-model excuse, worst paths and coupling traced, up to four fresh applies, the round with the fewest failing checks kept, finished steps kept when a run resumes), noise sample lists, clock-wire check, the router's figures on the patch routes, replay | built; 30 tests pass on the gcd test bed (a run resumed into its own folder and a patch route stopped at its time limit among them), the unit checks (558, the round kept, the routing rounds, the nets that violations send back, the steps that a resumed run keeps, the lines of a block description, the limits of the routers run side by side, the fallback on full routers after a stalled round and the routing time limit among them), 11 checks of the noise band's reroutes, 26 congestion checks (the blocker comparison included), 18 checks of margin_moves, 29 record checks and 5 spacing checks; the wiring checks around clock wires fail 7 of 22 (listed misses) | `make tcl-test`, `make tcl-unit`, `make noise-fresh-test`, `make tcl-congestion-test`, `make tcl-record-test`, `make tcl-spacing-test`, `make tcl-keepout-test` |
 | judging: signoff configuration of a patched layout, comparison against the noise band, ideal-model excuse of endpoints, baseline script, the noise band's refusals | built; 67 judge tests pass | `make judge-test`, runs/judge-bed.md, runs/judge-ideal.md |
-| two FFT changes end to end on the reduced block (twiddle_saturation, frame_valid_off_by_one) | every bar passes (62 of 62 each) against the band of four reruns, with the closure loop on (nothing entered it); patches of 17 and 5 cells against baselines of 59 and 61 on commit 092b613 | CI rehearsal on a clean clone of 092b613 (see the CI row for the final commit) |
+| two FFT changes end to end on the reduced block (twiddle_saturation, frame_valid_off_by_one) | CI_ECO_ROW | CI_ECO_WHERE |
 | the ten FFT changes end to end at full size | release pass (985bb10, band of four reruns): first_stage_halving, twiddle_enable_polarity, twiddle_saturation, channel_tag_order, fifo_almost_full, reorder_address_swap and frame_valid_off_by_one pass every bar; round_half_even fails the SS func setup bars (7 endpoints, -7.4 ps after four loop rounds); conjugate_output fails 20 bars (`out_im` setup -93.4 ps at SS, one spare register's hold at FF and TT in the io mode); delay_bank_swap has no layout, since apply's routing left 35 violations after three rounds. Nine of ten meet the cell bar. After the release, conjugate_output with commit 824d661 (tap fix, round kept by failing checks) judged -63.1 ps on 11 ports, 12 bars failed, two of them new M2 shorts | runs/fft-drop1/release-pass.md, release-summary.md, conjugate-tap-trial.md |
 | routing margin at full size (`make fft-congestion`) | at a margin of 0.5 eight patch cells of round_half_even moved or were added and the routes left no edge past the margin (eight before), judged like the plain run (same three SS setup bars fail); at 0.85 six patches do not fit, the report gives 12 blockers with their bound, and the router routing the block under the same adjustment overflows and finds all 12 short; judged, it fails equivalence and the unmapped bar as it must, and 15 slew limits that the engine did not flag (known issue 22) | runs/fft-drop1/release-pass.md |
 | the ten changes as one ECO (`make fft-combined`) | fails after four attempts. The fourth (run5, clean clone of 487598f, alone on the machine from 09:25 UTC on 2026-12-24 but for unit tests and one judge by hand) routed every patch net in three loop rounds, kept round 2 (759 cells against the baseline's 38,503, equivalent, placement legal, clock wires unchanged, replay identical) and fails 34 bars: setup at SS -82.5 ps on 151 endpoints (`out_im`), hold -94.2 ps on the output FIFO's synchroniser, 10 SS slews and one M2 short. Earlier attempts: no layout (release pass), routed but not judged (-346.6 ps), no layout (26 markers) | runs/fft-drop1/after-release.md |
@@ -174,12 +174,11 @@ Missed targets and parts not built:
    its detailed route is most of CI's time.
 4. CI judges WNS and TNS of its two ECOs against a band committed under the
    reduced start's checksum, since the flow rebuilds that start byte for byte
-   (checked once, on commit 0009a35, and again on 2026-12-23). The band now
-   follows the four-rerun rule and is at most 8.7 ps, from the route from
-   nothing at SS in the func mode, against 0.28 ps there before, so CI's WNS
-   bar at that scene is looser. A flow change that moves the start leaves CI
-   without a band, and both ECO steps then fail until it is measured again
-   (`flow/scripts/fft_noise.sh reduced`, 24 minutes).
+   (CI_BYTE_CHECK). The band follows the four-rerun rule and is at most 4.7
+   ps, from the route from nothing at SS in the func mode. A flow change that
+   moves the start leaves CI without a band, and both ECO steps then fail
+   until it is measured again (`flow/scripts/fft_noise.sh reduced`, 24
+   minutes alone on the machine).
 5. CI's wall time depends on the load beside it: 1,069 s on a clean clone of
    commit c0f9e57 on a quiet machine, 1,097 to 1,381 s with one full-size ECO
    running, 1,634 to 2,116 s with three to five full-size runs beside it, and

@@ -1,24 +1,53 @@
 # Reduced FFT block: start and noise band
 
 The reduced FFT (`CHANNELS=2 POINTS=16 WIDTH=8`, two fakeram7_64x21 SRAMs),
-which CI builds, in the build folder `fft-reduced-0c2c68c772ca`. Its manifest
-matches the flow and RTL of commits 4919701 to fe1b7c9. The flow at later
-commits gives another folder, which CI builds afresh.
+which CI builds, in the build folder `fft-reduced-45ca11c66a04` (6_final.odb
+SHA-256 5485e20b485e549f...). It is the RTL with the mended reset crossings,
+and the flow repairs setup with a 20 ps margin after global route
+(runs/fft-block/reset-mend.md). `make fft-reduced` took 1,011 s on 5
+threads beside a full-size flow, 0 violations after detailed routing, 7,304
+cells after synthesis.
 
 signoff 1.6d on 6_final.odb, core periods 820 ps (clk_core) and 1260 ps
-(clk_io): timing, layout and logic pass. Setup slack is +0.2 ps and hold
-slack +7.8 ps at their worst.
+(clk_io): timing, layout and logic pass. Setup slack is +30.5 ps and hold
+slack +10.1 ps at their worst.
 
 | mode | corner | setup WNS (ns) | failing setup | hold WNS (ns) | failing hold |
 |---|---|---|---|---|---|
-| func | FF | 0.1541 | 0 | 0.0196 | 0 |
-| func | SS | 0.0002 | 0 | 0.0482 | 0 |
-| func | TT | 0.1142 | 0 | 0.0313 | 0 |
-| io | FF | 0.1644 | 0 | 0.0078 | 0 |
-| io | SS | 0.0420 | 0 | 0.0482 | 0 |
-| io | TT | 0.1197 | 0 | 0.0261 | 0 |
+| func | FF | 0.1445 | 0 | 0.0163 | 0 |
+| func | SS | 0.0305 | 0 | 0.0386 | 0 |
+| func | TT | 0.1050 | 0 | 0.0233 | 0 |
+| io | FF | 0.1678 | 0 | 0.0101 | 0 |
+| io | SS | 0.0498 | 0 | 0.0386 | 0 |
+| io | TT | 0.1268 | 0 | 0.0233 | 0 |
 
 ## Noise band
+
+`flow/scripts/fft_noise.sh reduced` with three threads: the route from nothing,
+the kept-guide reroute and two seeded samples of 300 signal nets through
+apply (300 and 330 routed). It took 54 minutes beside a full-size flow,
+much of it waiting at the memory gate. The band, the largest deviation from
+the start at each mode and corner, is committed as
+tests/cases/fft/bands/5485e20b485e549f.tsv.
+
+| mode | corner | setup WNS (ps) | hold WNS (ps) | TNS |
+|---|---|---|---|---|
+| func | FF | 0.26 | 1.68 | 0 |
+| func | SS | 4.71 | 0.33 | 0 |
+| func | TT | 0.12 | 0.24 | 0 |
+| io | FF | 0.46 | 0.79 | 0 |
+| io | SS | 1.96 | 0.33 | 0 |
+| io | TT | 0.65 | 0.24 | 0 |
+
+## Previous start
+
+Before the reset mend, CI's start was `fft-reduced-18dca4502bcc` (6_final.odb
+d7df6ae8b3755541...), which met setup by 0.2 ps. Its band is in
+reduced-band.md and stays committed under its checksum; the ECO results of
+CI recorded before the mend were judged on it. Its first band, of three
+reruns, follows.
+
+### Three-rerun band of the previous start
 
 Three reruns with no logic edit (`flow/scripts/fft_noise.sh reduced`): every
 signal wire destroyed and rerouted from the kept guides, and two seeded
