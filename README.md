@@ -97,6 +97,19 @@ nothing goes on with full routers, full routers run one at a time, and
 `route_minutes` bounds an apply's patch routing; no full-size run has used
 these yet.
 
+The FFT's reset crossings were then mended (doc/blocks/fft.rst, Resets):
+each domain samples the other's synchronised reset through two flops of its
+own clock, and no register takes a term that the other domain's reset
+changes between its edges. That gave both FFT starts a new layout
+(runs/fft-block/reset-mend.md). Every FFT ECO result in this README, the
+release pass, the combined ECO, the congestion runs and CI's results before
+the mend, was obtained on the previous starts (full `fft-full-3ee60e8995df`,
+6_final.odb f4293f79c2f065f0..., reduced `fft-reduced-18dca4502bcc`,
+d7df6ae8b3755541...). Their scripts and bands stay in the tree, and `make
+fft-drop1`, `make fft-combined` and `make fft-congestion` at commit 4f4c774
+rebuild those starts and rerun them. No full-size ECO has run on the new
+full start yet.
+
 | item | state | where it comes from |
 |---|---|---|
 | specification, formats, review table (38 rows; rows 16 to 20 review the closure loop and the noise band, rows 21 to 28 the windowed patch route, rows 29 to 38 resumed runs, replays ahead, the router scheduler and the full-router fallback, and the out-of-date figures of rows 2, 4 and 8 are marked), user guide | written | doc/ |
