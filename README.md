@@ -515,3 +515,16 @@ Missed targets and parts not built:
     routers are not affected), and, by reading only, the grace timer is set
     before the kill time is computed, so a clock tick between the two could
     leave a child that ignores TERM unkilled.
+30. signoff's crossings check cannot describe the FFT's core reset, which is
+    sampled by the io peer synchroniser's first stage and also pulls
+    `in_ready`, `out_valid` and `cfg_ready` low at once: its synchroniser
+    scheme allows only first stages as sinks. The crossing is listed as
+    `other` with its reason, so signoff prints it as not verified, and
+    `scripts/rtl/reset_crossings.sh` checks its register side. That check
+    reads the RTL with `read_verilog`, not with slang as the flow does, and
+    does not look at clock cones or at input ports other than the resets.
+    The bench runs in zero delay, so the gap before a side sees the other's
+    reset is always two edges. A first stage that resolves late and stretches
+    it by one edge is not modelled, nor is `cfg_ready` checked to be high
+    outside reset. The structure was not checked on the netlist or the
+    routed block, beyond signoff's crossings check.
