@@ -125,7 +125,7 @@ full start yet.
 | engine: readers, AIG, SAT, pairing with induction for merged, duplicated and inverted classes and a base case (reset values) for pairs found by signatures, with undecided classes and parted reset values reported by name, net equivalence, patch (repeater-tree points), mapping (balanced remap of slow patches, timing cells sized for their load, patch nets split where the slew at their far sinks misses the limit and far loads given a trunk repeater, tap branches timed to their far loads, port inputs read through the port buffers, a new buffer where the port buffer's tree is at its limit, new cells held to the block's dont-use list, hold mended to the start's WNS), measured rounds of the closure loop (attribution of traced endpoints to patch paths, taps and coupling, a tap on a patch path buffered where the patch's loads outnumber the start's, the taps of one net sharing a buffer at each tap point, with their fixes and the cell limit), MCF routing with a routing margin and keep-out boxes, residual capacity of each patch net, timing estimate, change list and report, `compare` for the baseline | built; 54 unit and acceptance tests pass; phys_balance (three checks) and accept_pairing_reset (one estimate, whose case's revision misses its own period) are listed misses | `make engine-test`, `make engine-balance-test`, `make engine-miss-test`, runs/fft-drop1/congestion.md |
 | Tcl layer: export, apply (scratch-session routing with held wires as drawn, trimmed nets rerouted when their stub breaks a rule, `reroute` and `spacing` records), timing of every corner and mode that signoff judges (typical included), the closure loop in `eco::run` (entering endpoints against the band, ideal-model excuse, worst paths and coupling traced, up to four fresh applies, the round with the fewest failing checks kept, finished steps kept when a run resumes), noise sample lists, clock-wire check, the router's figures on the patch routes, replay | built; 30 tests pass on the gcd test bed (a run resumed into its own folder and a patch route stopped at its time limit among them), the unit checks (558, the round kept, the routing rounds, the nets that violations send back, the steps that a resumed run keeps, the lines of a block description, the limits of the routers run side by side, the fallback on full routers after a stalled round and the routing time limit among them), 11 checks of the noise band's reroutes, 26 congestion checks (the blocker comparison included), 18 checks of margin_moves, 29 record checks and 5 spacing checks; the wiring checks around clock wires fail 7 of 22 (listed misses) | `make tcl-test`, `make tcl-unit`, `make noise-fresh-test`, `make tcl-congestion-test`, `make tcl-record-test`, `make tcl-spacing-test`, `make tcl-keepout-test` |
 | judging: signoff configuration of a patched layout, comparison against the noise band, ideal-model excuse of endpoints, baseline script, the noise band's refusals | built; 67 judge tests pass | `make judge-test`, runs/judge-bed.md, runs/judge-ideal.md |
-| two FFT changes end to end on the reduced block (twiddle_saturation, frame_valid_off_by_one) | CI_ECO_ROW | CI_ECO_WHERE |
+| two FFT changes end to end on the reduced block (twiddle_saturation, frame_valid_off_by_one) | on the reduced start rebuilt after the reset mend, twiddle_saturation passes every bar; frame_valid_off_by_one fails one of 62 (setup WNS at SS func +0.1 ps against +30.5 ps at the start and a band of 4.7 ps; known issue 18), with 18 cells against a baseline of 65. On the previous start both passed every bar (patches of 17 and 5 cells against baselines of 59 and 61, commit 092b613) | CI rehearsal on a clean clone of 31ebd52 |
 | the ten FFT changes end to end at full size | release pass (985bb10, band of four reruns): first_stage_halving, twiddle_enable_polarity, twiddle_saturation, channel_tag_order, fifo_almost_full, reorder_address_swap and frame_valid_off_by_one pass every bar; round_half_even fails the SS func setup bars (7 endpoints, -7.4 ps after four loop rounds); conjugate_output fails 20 bars (`out_im` setup -93.4 ps at SS, one spare register's hold at FF and TT in the io mode); delay_bank_swap has no layout, since apply's routing left 35 violations after three rounds. Nine of ten meet the cell bar. After the release, conjugate_output with commit 824d661 (tap fix, round kept by failing checks) judged -63.1 ps on 11 ports, 12 bars failed, two of them new M2 shorts | runs/fft-drop1/release-pass.md, release-summary.md, conjugate-tap-trial.md |
 | routing margin at full size (`make fft-congestion`) | at a margin of 0.5 eight patch cells of round_half_even moved or were added and the routes left no edge past the margin (eight before), judged like the plain run (same three SS setup bars fail); at 0.85 six patches do not fit, the report gives 12 blockers with their bound, and the router routing the block under the same adjustment overflows and finds all 12 short; judged, it fails equivalence and the unmapped bar as it must, and 15 slew limits that the engine did not flag (known issue 22) | runs/fft-drop1/release-pass.md |
 | the ten changes as one ECO (`make fft-combined`) | fails after four attempts. The fourth (run5, clean clone of 487598f, alone on the machine from 09:25 UTC on 2026-12-24 but for unit tests and one judge by hand) routed every patch net in three loop rounds, kept round 2 (759 cells against the baseline's 38,503, equivalent, placement legal, clock wires unchanged, replay identical) and fails 34 bars: setup at SS -82.5 ps on 151 endpoints (`out_im`), hold -94.2 ps on the output FIFO's synchroniser, 10 SS slews and one M2 short. Earlier attempts: no layout (release pass), routed but not judged (-346.6 ps), no layout (26 markers) | runs/fft-drop1/after-release.md |
@@ -187,7 +187,7 @@ Missed targets and parts not built:
    its detailed route is most of CI's time.
 4. CI judges WNS and TNS of its two ECOs against a band committed under the
    reduced start's checksum, since the flow rebuilds that start byte for byte
-   (CI_BYTE_CHECK). The band follows the four-rerun rule and is at most 4.7
+   (checked on the previous start on commit 0009a35 and on 2026-12-23, and on this start by the CI rehearsal of 31ebd52, whose flow wrote the same 6_final.odb, 5485e20b485e549f...). The band follows the four-rerun rule and is at most 4.7
    ps, from the route from nothing at SS in the func mode. A flow change that
    moves the start leaves CI without a band, and both ECO steps then fail
    until it is measured again (`flow/scripts/fft_noise.sh reduced`, 24
@@ -305,7 +305,7 @@ Missed targets and parts not built:
     beside the port buffer (accept_port_buffer_limit). The port net's slew is
     not estimated again when that buffer is added, and the buffer can be a
     spare some way off.
-18. CI lists three steps as known misses in tests/known_misses.tsv, each line
+18. CI lists four steps as known misses in tests/known_misses.tsv, each line
     with what was seen. engine-misses: accept_pairing_reset's merged product
     register estimates setup at -33.0 ps at the fast corner, because the
     case's revision itself misses its 500 ps period (the start's prod_a_q/D
@@ -315,9 +315,19 @@ Missed targets and parts not built:
     hold-mending pass that would reach the start's hold WNS takes setup below
     the margin by the estimate and is undone (three checks). tcl-keepout:
     seven wiring checks fail on the gcd bed, because patch routing reroutes a
-    tapped net whole and keeps no distance from clock wires (item 2). A miss
-    is matched by step, not by check, so a new failure inside a listed step
-    would also read as the miss.
+    tapped net whole and keeps no distance from clock wires (item 2).
+    fft-eco-ci2: on the reduced start rebuilt after the reset mend,
+    frame_valid_off_by_one takes the setup WNS at SS in the func mode from
+    +30.5 ps to +0.1 ps, against a band of 4.7 ps, so one of its 62 bars
+    fails. The 84 endpoints that lose slack are butterfly 0's delay chain,
+    on start paths from the input FIFO's read pointer through the `step`
+    logic, whose nets the patch taps (a tap's load, not a patch cell, is on
+    those paths). No endpoint is excused by the ideal model, and the closure
+    loop's second round gained 0.1 ps and stopped, because its stop rule
+    weighs the gain against the band and not against the slack lost. On the
+    previous start the same change passed every bar. A miss is matched by
+    step, not by check, so a new failure inside a listed step would also
+    read as the miss.
 19. conjugate_output misses setup on `out_im` after three attempts. In the
     release pass (the same engine as the third attempt) signoff judged -93.4
     ps at SS on 15 ports, TNS -898 ps, lower setup WNS at FF and TT, and a new
