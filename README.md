@@ -125,7 +125,7 @@ full start yet.
 | engine: readers, AIG, SAT, pairing with induction for merged, duplicated and inverted classes and a base case (reset values) for pairs found by signatures, with undecided classes and parted reset values reported by name, net equivalence, patch (repeater-tree points), mapping (balanced remap of slow patches, timing cells sized for their load, patch nets split where the slew at their far sinks misses the limit and far loads given a trunk repeater, tap branches timed to their far loads, port inputs read through the port buffers, a new buffer where the port buffer's tree is at its limit, new cells held to the block's dont-use list, hold mended to the start's WNS), measured rounds of the closure loop (attribution of traced endpoints to patch paths, taps and coupling, a tap on a patch path buffered where the patch's loads outnumber the start's, the taps of one net sharing a buffer at each tap point, with their fixes and the cell limit), MCF routing with a routing margin and keep-out boxes, residual capacity of each patch net, timing estimate, change list and report, `compare` for the baseline | built; 54 unit and acceptance tests pass; phys_balance (three checks) and accept_pairing_reset (one estimate, whose case's revision misses its own period) are listed misses | `make engine-test`, `make engine-balance-test`, `make engine-miss-test`, runs/fft-drop1/congestion.md |
 | Tcl layer: export, apply (scratch-session routing with held wires as drawn, trimmed nets rerouted when their stub breaks a rule, `reroute` and `spacing` records), timing of every corner and mode that signoff judges (typical included), the closure loop in `eco::run` (entering endpoints against the band, ideal-model excuse, worst paths and coupling traced, up to four fresh applies, the round with the fewest failing checks kept, finished steps kept when a run resumes), noise sample lists, clock-wire check, the router's figures on the patch routes, replay | built; 30 tests pass on the gcd test bed (a run resumed into its own folder and a patch route stopped at its time limit among them), the unit checks (558, the round kept, the routing rounds, the nets that violations send back, the steps that a resumed run keeps, the lines of a block description, the limits of the routers run side by side, the fallback on full routers after a stalled round and the routing time limit among them), 11 checks of the noise band's reroutes, 26 congestion checks (the blocker comparison included), 18 checks of margin_moves, 29 record checks and 5 spacing checks; the wiring checks around clock wires fail 7 of 22 (listed misses) | `make tcl-test`, `make tcl-unit`, `make noise-fresh-test`, `make tcl-congestion-test`, `make tcl-record-test`, `make tcl-spacing-test`, `make tcl-keepout-test` |
 | judging: signoff configuration of a patched layout, comparison against the noise band, ideal-model excuse of endpoints, baseline script, the noise band's refusals | built; 67 judge tests pass | `make judge-test`, runs/judge-bed.md, runs/judge-ideal.md |
-| two FFT changes end to end on the reduced block (twiddle_saturation, frame_valid_off_by_one) | on the reduced start rebuilt after the reset mend, twiddle_saturation passes every bar; frame_valid_off_by_one fails one of 62 (setup WNS at SS func +0.1 ps against +30.5 ps at the start and a band of 4.7 ps; known issue 18), with 18 cells against a baseline of 65. On the previous start both passed every bar (patches of 17 and 5 cells against baselines of 59 and 61, commit 092b613) | CI rehearsal on a clean clone of 31ebd52 |
+| two FFT changes end to end on the reduced block (twiddle_saturation, frame_valid_off_by_one) | on the reduced start rebuilt after the reset mend, twiddle_saturation passes every bar (19 cells against a baseline of 59); frame_valid_off_by_one fails one of 62 (setup WNS at SS func +0.1 ps against +30.5 ps at the start and a band of 4.7 ps; known issue 18), with 18 cells against a baseline of 65. On the previous start both passed every bar (patches of 17 and 5 cells against baselines of 59 and 61, commit 092b613) | CI rehearsal on a clean clone of 31ebd52 |
 | the ten FFT changes end to end at full size | release pass (985bb10, band of four reruns): first_stage_halving, twiddle_enable_polarity, twiddle_saturation, channel_tag_order, fifo_almost_full, reorder_address_swap and frame_valid_off_by_one pass every bar; round_half_even fails the SS func setup bars (7 endpoints, -7.4 ps after four loop rounds); conjugate_output fails 20 bars (`out_im` setup -93.4 ps at SS, one spare register's hold at FF and TT in the io mode); delay_bank_swap has no layout, since apply's routing left 35 violations after three rounds. Nine of ten meet the cell bar. After the release, conjugate_output with commit 824d661 (tap fix, round kept by failing checks) judged -63.1 ps on 11 ports, 12 bars failed, two of them new M2 shorts | runs/fft-drop1/release-pass.md, release-summary.md, conjugate-tap-trial.md |
 | routing margin at full size (`make fft-congestion`) | at a margin of 0.5 eight patch cells of round_half_even moved or were added and the routes left no edge past the margin (eight before), judged like the plain run (same three SS setup bars fail); at 0.85 six patches do not fit, the report gives 12 blockers with their bound, and the router routing the block under the same adjustment overflows and finds all 12 short; judged, it fails equivalence and the unmapped bar as it must, and 15 slew limits that the engine did not flag (known issue 22) | runs/fft-drop1/release-pass.md |
 | the ten changes as one ECO (`make fft-combined`) | fails after four attempts. The fourth (run5, clean clone of 487598f, alone on the machine from 09:25 UTC on 2026-12-24 but for unit tests and one judge by hand) routed every patch net in three loop rounds, kept round 2 (759 cells against the baseline's 38,503, equivalent, placement legal, clock wires unchanged, replay identical) and fails 34 bars: setup at SS -82.5 ps on 151 endpoints (`out_im`), hold -94.2 ps on the output FIFO's synchroniser, 10 SS slews and one M2 short. Earlier attempts: no layout (release pass), routed but not judged (-346.6 ps), no layout (26 markers) | runs/fft-drop1/after-release.md |
