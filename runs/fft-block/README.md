@@ -8,6 +8,63 @@ in the io mode and hold is repaired in both. `make fft-block` builds it
 band. `flow/scripts/fft_flow.sh results full` prints the folder that holds
 `6_final.odb`, `6_final.sdc` and `6_final.spef`.
 
+The start is the build folder `fft-full-abf3bc46dae4`, made from the flow
+files and RTL of commit 69ef272 (`CORE_UTILIZATION` 60, core clock 1490 ps,
+clk_io 2290 ps), after the reset crossings were mended. `make fft-full` took
+48 minutes (2,893 s) on 12 threads beside CI's reduced flow, 0 violations
+after detailed routing (`stages.md`). Its 6_final.odb has SHA-256
+4531f12d2fb7ed1a76ed... . The core clock moved from 1450 ps because two
+builds at 1450 ps with the mended RTL missed setup on the stage-1 twiddle
+accumulators (runs/fft-block/reset-mend.md). Its noise band was not measured
+in the session that built it, so no ECO can be judged on it yet.
+
+![placement, spares in green](placement.png)
+
+## Figures
+
+| item | value |
+|---|---|
+| cells after synthesis | 43,594 |
+| instances without fill, decap and taps | 49,650 |
+| SRAMs | 12 fakeram7_256x32, 4,213 um2 |
+| spares (`eco_spare` = 1) | 883, of which 58 flops (1.90%) |
+| core area | 16,413 um2 |
+| utilisation (cells, taps and SRAMs over the core) | 64.4% |
+| clk_core / clk_io | 1490 ps / 2290 ps |
+| detailed route violations | 0 |
+
+The instance count and utilisation were read from 6_final.odb with a short
+OpenROAD script (every instance but fill and decap cells, tap cells counted
+in the area only), which was not run on the previous start, so they do not
+compare with its figures below.
+
+signoff 1.6d, each group in its own `--out`, on `6_final.odb`:
+
+| group | checks | result |
+|---|---|---|
+| timing | parasitics, slack, corners, clocks, electrical, sdc, constrained, exceptions | all pass |
+| layout | placement, macros, grid, routing | pass; antenna N/A (the kit has no rules) |
+| logic | size, equiv, structure, crossings | pass; the core reset's crossing is listed as not verified |
+
+WNS, TNS and failing endpoints from signoff's own extraction (`timing.md`):
+
+| mode | corner | setup WNS (ns) | setup TNS (ns) | failing setup | hold WNS (ns) | hold TNS (ns) | failing hold |
+|---|---|---|---|---|---|---|---|
+| func | FF | 0.3169 | 0.0000 | 0 | 0.0125 | 0.0000 | 0 |
+| func | SS | 0.0156 | 0.0000 | 0 | 0.0448 | 0.0000 | 0 |
+| func | TT | 0.2552 | 0.0000 | 0 | 0.0297 | 0.0000 | 0 |
+| io | FF | 0.3513 | 0.0000 | 0 | 0.0033 | 0.0000 | 0 |
+| io | SS | 0.1739 | 0.0000 | 0 | 0.0448 | 0.0000 | 0 |
+| io | TT | 0.2878 | 0.0000 | 0 | 0.0246 | 0.0000 | 0 |
+
+Run time and peak memory of each stage are in `stages.md`, the spare count by
+cell in `spares.txt` and signoff's summaries in `signoff-*.txt`.
+
+## Start before the reset mend
+
+Every full-size ECO result in runs/fft-drop1 was obtained on this start.
+`make fft-full` at commit 4f4c774 rebuilds it.
+
 The start is the build folder `fft-full-3ee60e8995df`, made from the flow
 files of commit c5ed8b6 (`CORE_UTILIZATION` 60, core clock 1450 ps). It took
 53 minutes on 7 threads, beside a second full-size flow run, 25 of them in
@@ -28,9 +85,7 @@ release pass, is committed under that checksum
 start finds it without the reruns; the band was not measured again on the new
 machine.
 
-![placement, spares in green](placement.png)
-
-## Figures
+### Its figures
 
 | item | value |
 |---|---|
@@ -63,10 +118,7 @@ WNS, TNS and failing endpoints from signoff's own extraction (`timing.md`):
 | io | SS | 0.1475 | 0.0000 | 0 | 0.0480 | 0.0000 | 0 |
 | io | TT | 0.2660 | 0.0000 | 0 | 0.0303 | 0.0000 | 0 |
 
-Run time and peak memory of each stage are in `stages.md`, the spare count by
-cell in `spares.txt` and signoff's summaries in `signoff-*.txt`.
-
-## Previous start
+## Earlier start
 
 The first start, `fft-full-d9f0afadf2da` (`CORE_UTILIZATION` 55, commit
 23a29ca), came out at 59.7% on an 18,043 um2 core, and one endpoint
@@ -85,7 +137,8 @@ further.
 
 ## Noise band
 
-The band of this start is the largest deviation of WNS and TNS from the start
+The band below belongs to the start before the reset mend. The band of
+this start is the largest deviation of WNS and TNS from the start
 over four reruns with no logic edit, each extracted and timed by signoff in a
 fresh run as the start is (`flow/scripts/fft_noise.sh`, run by `make
 fft-block` in the release pass from a clean clone):
@@ -171,6 +224,11 @@ ending at `u_core.g_stage[*].g_twiddle.u_twiddle.acc_*`.
 | full | 1450 | Booth, ABC at 80% | global route / signoff | -19.1 / -0.5 (1 endpoint) |
 | full, 65.5% | 1450 | Booth, ABC at 80% | signoff | +2.9 |
 | full, 65% | 1470 | Booth, ABC at 80% | signoff | -4.7 |
+| full, mended resets | 1450 | Booth, ABC at 80% | global route / signoff | -31.2 / -0.24 (2 endpoints) |
+| full, mended resets, repair margin 10 ps | 1450 | Booth, ABC at 80% | global route / signoff | -35.5 / -14.8 (2 endpoints) |
+| full, mended resets | 1490 | Booth, ABC at 80% | signoff | +15.6; the start |
+| reduced, mended resets | 820 | Booth, ABC at 80% | signoff | -15.5 (8 endpoints) |
+| reduced, mended resets, setup repair after global route | 820 | Booth, ABC at 80% | signoff | +30.5 |
 
 The plain full-size rows are at `CORE_UTILIZATION` 55 (about 60% after
 routing), the last two at 60. clk_io is set at 1/0.65 of the core clock, since the block is specified with
@@ -180,7 +238,8 @@ that mode keeps over 140 ps of setup slack.
 ## Reduced block (CI)
 
 The reduced block (`CHANNELS=2 POINTS=16 WIDTH=8`, two fakeram7_64x21) goes
-through the same flow at 820 ps and 1260 ps, in `fft-reduced-18dca4502bcc`.
+through the same flow at 820 ps and 1260 ps. Its start before the reset
+mend was `fft-reduced-18dca4502bcc`; the current one is in reduced.md.
 signoff's timing, layout and logic groups pass (setup slack +4.7 ps, hold
 +19.7 ps, utilisation 61%). It took 21 minutes on 4 threads beside the full
 run, 10 of them in detailed routing, so it misses CI's target of 8 minutes on
