@@ -481,4 +481,5 @@ With the first drop applied, the block breaks several rules above:
   once and also on a bin that is being offered, so a write changes frames that
   have already started,
 * ``out_channel`` carries the channel bits reversed while the bins keep their
-  order.
+  order,
+* the reduced block takes one sample in two in the io mode.
