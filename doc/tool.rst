@@ -152,9 +152,12 @@ Patch and mapping rules
   below it no longer carry the tree's signal. The new branch of a tap is timed
   to its farthest load as well, and a tap whose own wire breaks the limit, or
   loads the net more than its pins do, gets its buffer at the net. A tap whose
-  load would take the setup slack of the net's other loads below the margin
-  is buffered as well. Loads on dead cells and pins that a patch moves are
-  left out of that slack.
+  load would take the setup slack of any of the net's other loads below the
+  margin, or below the start's WNS of the scene where that is higher, is
+  buffered as well, since below the start's WNS the tap moves a judged
+  figure. The slack a load loses is the driver's added delay plus the added
+  delay of the load's own cell, whose input slew grows with the driver's.
+  Loads on dead cells and pins that a patch moves are left out.
 - A patch net is timed on its routed wire tree, and the slew at its farthest
   sink (the driver's slew degraded by the wire's Elmore delay) is held to the
   same 80%. Loads gathered far from their driver (the trunk longer than twice
@@ -401,8 +404,8 @@ patch path       a patch cell or a patch sink on the path    the measured defici
                                                              the patch is tried from a
                                                              balanced AIG, kept when its
                                                              estimate gains over 1 ps
-tap              a net of the path that a patch loads, on a  every tap of that net is moved to
-                 path with no patch cell or sink, or on a    a nearer net of its tree or
+tap              each net of the path that a patch loads, on every tap of each such net is moved
+                 a path with no patch cell or sink, or on a  to a nearer net of its tree or
                  setup path through patch cells where the    buffered at the net
                  patch's loads on the net outnumber the
                  start's own

@@ -275,6 +275,12 @@ class Flow {
   void upsize_for_setup();
   void replace_for_setup();
   double worst_setup(int patch) const;
+  // Least setup slack that a tapped start path may keep. Below the start's
+  // own WNS of the scene a tap moves the judged WNS, so that counts where
+  // it is above the margin.
+  double setup_floor(const Scene& scene) const {
+    return scene.has_summary ? std::max(options_.setup_margin, scene.summary.wns) : options_.setup_margin;
+  }
 
   // OUTPUT
   void emit(FlowResult& result);
@@ -1526,24 +1532,41 @@ void Flow::check_taps() {
       charge_buffer(tap, buffer, 0.0);
     }
 
-    // Setup slack that the added load can cost the start. Loads on dead
-    // cells and pins that a patch moves away are no longer timed there, so
-    // only the slack of the other loads counts.
-    auto live_slack = [&](const Scene& scene) {
-      double slack = kInfinity;
-      auto take = [&](const PinTiming* record) {
-        for (int rf = 0; rf < 2; ++rf)
-          if (record && !std::isnan(record->max_required[rf]) && !std::isnan(record->max_arrival[rf]))
-            slack = std::min(slack, record->max_required[rf] - record->max_arrival[rf]);
-      };
+    // Setup slack that the added load can cost the start, as {slack, delay}
+    // for each load: its worst slack, and how much slower the load's own
+    // cell gets when its input slew grows by `slower`. Loads on dead cells
+    // and pins that a patch moves away are no longer timed there, so only
+    // the other loads count.
+    auto live_loads = [&](const Scene& scene, double slower) {
+      std::vector<std::pair<double, double>> result;
       for (int load : netlist_.loads(net)) {
         std::string path = netlist_.pin_path(load);
         int owner = netlist_.pins[load].instance;
         if (moved.count(path) || (owner != no_id && dead_.count(netlist_.instances[owner].name))) continue;
         const PinTiming* record = snapshot_.pin_timing(scene, path);
-        take(record ? record : snapshot_.pin_timing(scene, driver_path));
+        if (!record) record = snapshot_.pin_timing(scene, driver_path);
+        double slack = kInfinity, seen_slew = 0.0;
+        for (int rf = 0; rf < 2; ++rf) {
+          if (record && !std::isnan(record->max_required[rf]) && !std::isnan(record->max_arrival[rf]))
+            slack = std::min(slack, record->max_required[rf] - record->max_arrival[rf]);
+          if (record && !std::isnan(record->slew[rf])) seen_slew = std::max(seen_slew, record->slew[rf]);
+        }
+        if (!std::isfinite(slack)) continue;
+        double behind = 0.0;
+        const LibertyCell* cell =
+            owner == no_id || slower <= 0.0 ? nullptr : corner_cell(scene.corner, netlist_.instances[owner].master);
+        if (cell && !cell->is_sequential())
+          for (int pin : netlist_.instances[owner].pins) {
+            if (!netlist_.drives(pin) || netlist_.pins[pin].net == no_id) continue;
+            auto out = scene.nets.find(netlist_.nets[netlist_.pins[pin].net].name);
+            if (out == scene.nets.end()) continue;
+            const std::string& name = netlist_.pins[pin].name;
+            behind = std::max(behind, worst_arc_delay(*cell, name, seen_slew + slower, out->second.load_cap) -
+                                          worst_arc_delay(*cell, name, seen_slew, out->second.load_cap));
+          }
+        result.push_back({slack, behind});
       }
-      return slack;
+      return result;
     };
 
     std::set<size_t> long_branch;  // taps whose own wire breaks the slew limit
@@ -1590,11 +1613,12 @@ void Flow::check_taps() {
           if (!std::isnan(max_slew) && degraded_slew(slew, current[k].far[sc]) > kSlewMargin * max_slew)
             long_branch.insert(k);
         if (!long_branch.empty()) return true;
-        double extra = worst_arc_delay(*lib, out_pin, input_slew, cap) -
-                       worst_arc_delay(*lib, out_pin, input_slew, limits.load_cap);
-        if (scene.corner == snapshot_.header.setup_corner && extra > 0.5) {
-          double slack = live_slack(scene);
-          if (std::isfinite(slack) && slack - extra < options_.setup_margin + tap_margin_) return true;
+        if (scene.corner == snapshot_.header.setup_corner) {
+          double extra = worst_arc_delay(*lib, out_pin, input_slew, cap) -
+                         worst_arc_delay(*lib, out_pin, input_slew, limits.load_cap);
+          double slower = slew - worst_output_slew(*lib, out_pin, input_slew, limits.load_cap);
+          for (const auto& [slack, behind] : live_loads(scene, slower))
+            if (extra + behind > 0.5 && slack - extra - behind < setup_floor(scene) + tap_margin_) return true;
         }
       }
       // a tap whose load slowed a traced endpoint is taken off the net
@@ -3292,16 +3316,17 @@ void learn_round(const FlowInputs& inputs, const Flow& pass, const FlowResult& m
         }
     }
 
-    // tap: a net on the path that a patch loads
+    // tap: a net on the path that a patch loads. Every such net is
+    // buffered, since the path pays for the load of each.
     if (found.kind == "none")
       for (const std::string& pin : endpoint.path) {
         std::string net = net_of_pin(pin);
-        if (!net.empty() && elements.tapped.count(net)) {
+        if (net.empty() || !elements.tapped.count(net)) continue;
+        if (found.kind == "none") {
           found.kind = "tap";
           found.element = net;
-          state.isolate.insert(net);
-          break;
         }
+        state.isolate.insert(net);
       }
 
     // coupling: a routed net beside a net of the path
