@@ -158,6 +158,10 @@ Patch and mapping rules
   figure. The slack a load loses is the driver's added delay plus the added
   delay of the load's own cell, whose input slew grows with the driver's.
   Loads on dead cells and pins that a patch moves are left out.
+- A buffer that reads a block net is sized for its own loads plus the delay
+  that its input capacitance adds to the block net's paths, counted the same
+  way, so a strong buffer with a large input (2.3 fF for ASAP7's BUFx12f
+  against 0.6 fF for BUFx3) is not put on a net whose driver is weak.
 - A patch net is timed on its routed wire tree, and the slew at its farthest
   sink (the driver's slew degraded by the wire's Elmore delay) is held to the
   same 80%. Loads gathered far from their driver (the trunk longer than twice

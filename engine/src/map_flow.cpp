@@ -263,7 +263,9 @@ class Flow {
   void check_taps();
   bool check_patch_nets();
   int add_buffer(int signal, int64_t x, int64_t y);
-  std::string master_for_load(int gate_class, const std::vector<Sink>& sinks, int64_t x, int64_t y) const;
+  std::string master_for_load(int gate_class, const std::vector<Sink>& sinks, int64_t x, int64_t y,
+                              const std::string& tapped = "") const;
+  double added_load_delay(const std::string& net, double added) const;
   int relocate_tap(int signal, int64_t x, int64_t y);
   std::set<std::string> moved_pins() const;
   int timing_cell(int patch, int input, const std::string& master, int64_t x, int64_t y, int gate_class = -1);
@@ -1711,7 +1713,7 @@ void Flow::check_taps() {
           const std::vector<Sink>& sinks = signals_[list[k].signal].sinks;
           loads.insert(loads.end(), sinks.begin(), sinks.end());
         }
-        std::string master = master_for_load(buffer_class, loads, x, y);
+        std::string master = master_for_load(buffer_class, loads, x, y, name);
         const std::string& output = library_.classes()[buffer_class].output;
         for (size_t sc = 0; sc < snapshot_.scenes.size(); ++sc) {
           const Scene& scene = snapshot_.scenes[sc];
@@ -2123,7 +2125,64 @@ int Flow::relocate_tap(int signal, int64_t x, int64_t y) {
 // setup corner, their pin capacitance and the wire that spans them counted.
 // A timing cell that takes a tap's loads is sized for them, as the stock
 // repair would size it.
-std::string Flow::master_for_load(int gate_class, const std::vector<Sink>& sinks, int64_t x, int64_t y) const {
+// Setup delay that `added` fF more on a block net costs the start paths
+// through it at the setup corner: the driver's own added delay, and the
+// worst added delay of a load's cell from the driver's slower slew.
+double Flow::added_load_delay(const std::string& name, double added) const {
+  const std::string& corner = snapshot_.header.setup_corner;
+  int net = netlist_.find_net(name);
+  int driver = net == no_id ? no_id : netlist_.driver(net);
+  if (driver == no_id || netlist_.pins[driver].instance == no_id || added <= 0.0) return 0.0;
+  const NetlistInstance& instance = netlist_.instances[netlist_.pins[driver].instance];
+  const LibertyCell* lib = corner_cell(corner, instance.master);
+  double worst = 0.0;
+  for (const Scene& scene : snapshot_.scenes) {
+    if (scene.corner != corner || !lib) continue;
+    auto timing = scene.nets.find(name);
+    if (timing == scene.nets.end()) continue;
+    double load = timing->second.load_cap;
+    double input_slew = 0;
+    for (int pin : instance.pins) {
+      if (netlist_.drives(pin)) continue;
+      const PinTiming* record = snapshot_.pin_timing(scene, netlist_.pin_path(pin));
+      if (record)
+        for (int rf = 0; rf < 2; ++rf)
+          if (!std::isnan(record->slew[rf])) input_slew = std::max(input_slew, record->slew[rf]);
+    }
+    const std::string& out_pin = netlist_.pins[driver].name;
+    double extra = worst_arc_delay(*lib, out_pin, input_slew, load + added) -
+                   worst_arc_delay(*lib, out_pin, input_slew, load);
+    double slower = worst_output_slew(*lib, out_pin, input_slew, load + added) -
+                    worst_output_slew(*lib, out_pin, input_slew, load);
+    double behind = 0.0;
+    for (int sink : netlist_.loads(net)) {
+      int owner = netlist_.pins[sink].instance;
+      const LibertyCell* cell = owner == no_id ? nullptr : corner_cell(corner, netlist_.instances[owner].master);
+      const PinTiming* record = snapshot_.pin_timing(scene, netlist_.pin_path(sink));
+      if (!cell || cell->is_sequential() || !record) continue;
+      double seen_slew = 0.0;
+      for (int rf = 0; rf < 2; ++rf)
+        if (!std::isnan(record->slew[rf])) seen_slew = std::max(seen_slew, record->slew[rf]);
+      for (int pin : netlist_.instances[owner].pins) {
+        if (!netlist_.drives(pin) || netlist_.pins[pin].net == no_id) continue;
+        auto out = scene.nets.find(netlist_.nets[netlist_.pins[pin].net].name);
+        if (out == scene.nets.end()) continue;
+        const std::string& pin_name = netlist_.pins[pin].name;
+        behind = std::max(behind, worst_arc_delay(*cell, pin_name, seen_slew + slower, out->second.load_cap) -
+                                      worst_arc_delay(*cell, pin_name, seen_slew, out->second.load_cap));
+      }
+    }
+    worst = std::max(worst, extra + behind);
+  }
+  return worst;
+}
+
+// The fastest master of a class for its loads. A buffer that reads a block
+// net is also charged what its input capacitance costs that net's paths,
+// since a strong buffer's large input can slow the net more than the taps
+// it takes off.
+std::string Flow::master_for_load(int gate_class, const std::vector<Sink>& sinks, int64_t x, int64_t y,
+                                  const std::string& tapped) const {
   const std::string& corner = snapshot_.header.setup_corner;
   double load = 0;
   int64_t x0 = x, x1 = x, y0 = y, y1 = y;
@@ -2155,12 +2214,19 @@ std::string Flow::master_for_load(int gate_class, const std::vector<Sink>& sinks
   std::string choice = class_master_[gate_class];
   const LibertyCell* current = choice.empty() ? nullptr : corner_cell(corner, choice);
   const std::string& output = library_.classes()[gate_class].output;
-  double best = current ? worst_arc_delay(*current, output, 30.0, load) : kInfinity;
+  auto cost = [&](const LibertyCell& timed) {
+    double delay = worst_arc_delay(timed, output, 30.0, load);
+    if (!tapped.empty())
+      for (const std::string& input : library_.classes()[gate_class].inputs)
+        delay += added_load_delay(tapped, input_capacitance(timed, input));
+    return delay;
+  };
+  double best = current ? cost(*current) : kInfinity;
   for (const LibertyCell* master : library_.classes()[gate_class].masters) {
     if (master->dont_use || !snapshot_.physical.master(master->name)) continue;
     const LibertyCell* timed = corner_cell(corner, master->name);
     if (!timed) continue;
-    double delay = worst_arc_delay(*timed, output, 30.0, load);
+    double delay = cost(*timed);
     if (delay < best - 0.5) {
       best = delay;
       choice = master->name;
@@ -2173,7 +2239,9 @@ int Flow::add_buffer(int signal, int64_t x, int64_t y) {
   if (library_.buffer() < 0) return -1;
   std::vector<Sink> loads = signals_[signal].sinks;
   signals_[signal].sinks.clear();
-  int index = timing_cell(signals_[signal].patch, signal, master_for_load(library_.buffer(), loads, x, y), x, y);
+  const Signal& read = signals_[signal];
+  std::string tapped = read.kind == Signal::Kind::block ? read.net : std::string();
+  int index = timing_cell(read.patch, signal, master_for_load(library_.buffer(), loads, x, y, tapped), x, y);
   int out = cells_[index].output;
   signals_[out].sinks = loads;
   for (const Sink& sink : loads)
