@@ -40,6 +40,7 @@ CELLS = {
     "AND2x2": (["A", "B"], ["Y"], 22.0, 0.61),
     "OR2x2": (["A", "B"], ["Y"], 24.0, 0.60),
     "NAND2x1": (["A", "B"], ["Y"], 14.0, 0.69),
+    "NAND2xp33": (["A", "B"], ["Y"], 20.0, 0.32),
     "NOR2x1": (["A", "B"], ["Y"], 16.0, 0.72),
     "XOR2x1": (["A", "B"], ["Y"], 30.0, 0.95),
     "XNOR2x1": (["A", "B"], ["Y"], 30.0, 0.95),
@@ -2978,6 +2979,179 @@ def case_loop_tap_far():
     return case
 
 
+# CASE 31: TAPS HELD TO THE START'S WNS AND TO THE NEXT STAGE'S SLEW
+# Two alike nets, sel_near and sel_room, each from a weak NAND2xp33 with one
+# load of its own, a NAND2x1 in front of a slow path to an e register. The
+# paths differ only in their slack, and a z path sets the start's WNS. Both
+# figures are setup slacks of the slow corner, a load's on its worse edge.
+TAP_FLOOR_NETS = ("near", "room")
+
+
+def tap_floor_ports(design):
+    inputs = ["clk", "w_in", "z_in"] + ["%s_%s" % (p, n) for n in TAP_FLOOR_NETS for p in ("a", "b", "x")]
+    for name in inputs:
+        design.port(name, "input")
+    for name in ["z_out"] + ["%s_%s_out" % (p, n) for n in TAP_FLOOR_NETS for p in ("e", "t")]:
+        design.port(name, "output")
+
+
+def tap_floor_revised(tapped):
+    revised = Design("tap_floor")
+    tap_floor_ports(revised)
+    revised.add("w_q$_DFF_P_", "DFFHQNx1", {"CLK": "clk", "D": "w_in", "QN": "w_qn"})
+    for net in TAP_FLOOR_NETS:
+        for name in ("a", "b"):
+            revised.add("%s_%s_q$_DFF_P_" % (name, net), "DFFHQNx1",
+                        {"CLK": "clk", "D": "%s_%s" % (name, net), "QN": "%s_%s_qn" % (name, net)})
+        revised.add("_%s_10_" % net, "NAND2xp33", {"A": "b_%s_qn" % net, "B": "a_%s_qn" % net, "Y": "_%s_sel_" % net})
+        revised.add("_%s_11_" % net, "NAND2x1", {"A": "w_qn", "B": "_%s_sel_" % net, "Y": "_%s_e_" % net})
+        revised.add("e_%s_q$_DFF_P_" % net, "DFFHQNx1", {"CLK": "clk", "D": "_%s_e_" % net, "QN": "e_%s_qn" % net})
+        revised.add("_%s_13_" % net, "INVx1", {"A": "e_%s_qn" % net, "Y": "e_%s_out" % net})
+        data = "x_%s" % net
+        if net == tapped:
+            revised.add("_%s_14_" % net, "XOR2x1", {"A": "_%s_sel_" % net, "B": "x_%s" % net, "Y": "_%s_t_" % net})
+            data = "_%s_t_" % net
+        revised.add("t_%s_q$_DFF_P_" % net, "DFFHQNx1", {"CLK": "clk", "D": data, "QN": "t_%s_qn" % net})
+        revised.add("_%s_15_" % net, "INVx1", {"A": "t_%s_qn" % net, "Y": "t_%s_out" % net})
+    revised.add("z_q$_DFF_P_", "DFFHQNx1", {"CLK": "clk", "D": "z_in", "QN": "z_qn"})
+    revised.add("zz_q$_DFF_P_", "DFFHQNx1", {"CLK": "clk", "D": "z_qn", "QN": "zz_qn"})
+    revised.add("_17_", "INVx1", {"A": "zz_qn", "Y": "z_out"})
+    return revised
+
+
+# Setup slack of the slow corner at an endpoint, as its record gives it, or
+# at a pin on its worse edge
+def slow_setup_slack(case, kind, name):
+    slacks = []
+    for line in case.timing("slow", "func"):
+        words = line.split()
+        if kind == "endpoint" == words[0] and words[1] == name:
+            slacks.append(float(words[2]))
+        elif kind == "pin" == words[0] and words[1] == name:
+            slacks.append(float(words[5]) - float(words[3]))
+    return min(slacks)
+
+
+def delay_path(design, stem, source, sink, delay_cells):
+    net = source
+    for number in range(delay_cells):
+        target = sink if number == delay_cells - 1 else "%s_%d" % (stem, number)
+        design.add("%s_dly%d_" % (stem, number), "HB4xp67", {"A": net, "Y": target})
+        net = target
+    return ["%s_dly%d_" % (stem, number) for number in range(delay_cells)]
+
+
+def case_tap_floor(name, wns, slack):
+    block = Design("tap_floor")
+    tap_floor_ports(block)
+    block.add("clkbuf_0_clk", "BUFx4", {"A": "clk", "Y": "clknet_0_clk"})
+    block.add("w_q$_DFF_P_", "DFFHQNx1", {"CLK": "clknet_0_clk", "D": "w_in", "QN": "w_qn"})
+    clusters = {}
+    for net in TAP_FLOOR_NETS:
+        for flop in ("a", "b"):
+            block.add("%s_%s_q$_DFF_P_" % (flop, net), "DFFHQNx1",
+                      {"CLK": "clknet_0_clk", "D": "%s_%s" % (flop, net), "QN": "%s_%s_qn" % (flop, net)})
+        block.add("_sel_%s_gate_" % net, "NAND2xp33", {"A": "a_%s_qn" % net, "B": "b_%s_qn" % net, "Y": "sel_%s" % net})
+        block.add("_e_%s_gate_" % net, "NAND2x1", {"A": "sel_%s" % net, "B": "w_qn", "Y": "_e_%s_next_" % net})
+        chain = delay_path(block, "_e_%s" % net, "_e_%s_next_" % net, "_e_%s_d_" % net, 4)
+        block.add("e_%s_q$_DFF_P_" % net, "DFFHQNx1",
+                  {"CLK": "clknet_0_clk", "D": "_e_%s_d_" % net, "QN": "e_%s_qn" % net})
+        block.add("_e_%s_inv_" % net, "INVx1", {"A": "e_%s_qn" % net, "Y": "e_%s_out" % net})
+        block.add("t_%s_q$_DFF_P_" % net, "DFFHQNx1", {"CLK": "clknet_0_clk", "D": "x_%s" % net, "QN": "t_%s_qn" % net})
+        block.add("_t_%s_inv_" % net, "INVx1", {"A": "t_%s_qn" % net, "Y": "t_%s_out" % net})
+        clusters[net] = ["a_%s_q$_DFF_P_" % net, "b_%s_q$_DFF_P_" % net, "_sel_%s_gate_" % net,
+                         "_e_%s_gate_" % net, "t_%s_q$_DFF_P_" % net] + chain + \
+            ["e_%s_q$_DFF_P_" % net, "_e_%s_inv_" % net, "_t_%s_inv_" % net]
+    block.add("z_q$_DFF_P_", "DFFHQNx1", {"CLK": "clknet_0_clk", "D": "z_in", "QN": "z_qn"})
+    z_chain = delay_path(block, "_z", "z_qn", "_z_d_", 5)
+    block.add("zz_q$_DFF_P_", "DFFHQNx1", {"CLK": "clknet_0_clk", "D": "_z_d_", "QN": "zz_qn"})
+    block.add("_z_inv_", "INVx1", {"A": "zz_qn", "Y": "z_out"})
+    groups = {net: spare_group(block, "spare_%s" % net, "clknet_0_clk", SPARE_KINDS) for net in TAP_FLOOR_NETS}
+
+    # Each net sits in a corner of its own with its spares in the rows
+    # beside it, so that a tap costs little wire and both nets see the same.
+    floor = Floor(rows=8, sites=240)
+    for index, net in enumerate(TAP_FLOOR_NETS):
+        first = 10 + 120 * index
+        floor.pack(block, clusters[net], 1, 3, first_site=first, last_site=first + 80)
+        tie, spares = groups[net]
+        floor.pack(block, spares[:8], 4, 4, first_site=first, last_site=first + 80)
+        floor.pack(block, [tie] + spares[8:], 5, 5, first_site=first, last_site=first + 80)
+    floor.pack(block, ["clkbuf_0_clk", "w_q$_DFF_P_", "z_q$_DFF_P_"] + z_chain + ["zz_q$_DFF_P_", "_z_inv_"], 6, 7)
+    case = Case(name, block, floor)
+    case.spares = {s for _, spares in groups.values() for s in spares}
+    case.clock_ports = ["clk"]
+
+    # The last delay cell of each path takes up what its stages leave, so
+    # that z_q ends on the start's WNS and each load of a sel net on its own
+    # slack, the worse edge of its pin.
+    targets = [("endpoint", "zz_q$_DFF_P_/D", "_z_dly4_", wns)]
+    for net in TAP_FLOOR_NETS:
+        targets.append(("pin", "_e_%s_gate_/A" % net, "_e_%s_dly3_" % net, slack[net]))
+    for kind, name, cell, wanted in targets:
+        case.hold_chain_delay[cell] = 0.0
+        case.hold_chain_delay[cell] = slow_setup_slack(case, kind, name) - wanted
+
+    # revision: t_near (revised.v) or t_room (revised_room.v) takes its net
+    # XOR its x input
+    case.revised["revised.v"] = tap_floor_revised("near")
+    case.revised["revised_room.v"] = tap_floor_revised("room")
+    return case
+
+
+# CASE 32: TWO TAPPED NETS ON ONE START PATH
+# sel (from s_q through an inverter) feeds the first gate of the e_q path,
+# whose output mid feeds the second. The revision taps both nets, one XOR
+# each, and e_q's path then runs through two tapped nets and no patch cell.
+def loop_tap_two_ports(design):
+    for name in ("clk", "s_in", "w", "v", "x", "y"):
+        design.port(name, "input")
+    for name in ("e_out", "t_out", "u_out"):
+        design.port(name, "output")
+
+
+def loop_tap_two_registers(design, clock, sel, mid, changed):
+    design.add("s_q$_DFF_P_", "DFFHQNx1", {"CLK": clock, "D": "s_in", "QN": "s_qn"})
+    design.add("_sel_inv_", "INVx2", {"A": "s_qn", "Y": sel})
+    design.add("_e_gate1_", "AND2x2", {"A": sel, "B": "w", "Y": mid})
+    design.add("_e_gate2_", "AND2x2", {"A": mid, "B": "v", "Y": "_e_next_"})
+    design.add("e_q$_DFF_P_", "DFFHQNx1", {"CLK": clock, "D": "_e_next_", "QN": "e_qn"})
+    design.add("_e_inv_", "INVx1", {"A": "e_qn", "Y": "e_out"})
+    for register, tapped, source in (("t", sel, "x"), ("u", mid, "y")):
+        data = source
+        if changed:
+            data = "_%s_next_" % register
+            design.add("_%s_gate_" % register, "XOR2x1", {"A": tapped, "B": source, "Y": data})
+        design.add("%s_q$_DFF_P_" % register, "DFFHQNx1", {"CLK": clock, "D": data, "QN": "%s_qn" % register})
+        design.add("_%s_inv_" % register, "INVx1", {"A": "%s_qn" % register, "Y": "%s_out" % register})
+
+
+def case_loop_tap_two():
+    block = Design("loop_tap_two")
+    loop_tap_two_ports(block)
+    block.add("clkbuf_0_clk", "BUFx4", {"A": "clk", "Y": "clknet_0_clk"})
+    loop_tap_two_registers(block, "clknet_0_clk", "sel", "mid", changed=False)
+    groups = [spare_group(block, prefix, "clknet_0_clk", SPARE_KINDS) for prefix in ("spare_0", "spare_1")]
+
+    # The spares sit in the rows above and below the logic, so that round 1
+    # taps both nets straight.
+    floor = Floor(rows=8, sites=160)
+    logic = [i for i in block.cells if not i.startswith("spare_")]
+    floor.pack(block, logic, 3, 4, first_site=10, last_site=90)
+    for row, (tie, spares) in zip((1, 5), groups):
+        floor.pack(block, [tie] + spares, row, row + 1, first_site=10, last_site=90)
+    case = Case("loop_tap_two", block, floor)
+    case.spares = {s for _, spares in groups for s in spares}
+    case.clock_ports = ["clk"]
+
+    # revision: t_q takes sel XOR x, and u_q takes mid XOR y
+    revised = Design("loop_tap_two")
+    loop_tap_two_ports(revised)
+    loop_tap_two_registers(revised, "clk", "_sel_", "_mid_", changed=True)
+    case.revised["revised.v"] = revised
+    return case
+
+
 # CASE 15: NETLIST PAIRS FOR THE COMPARE COMMAND
 class NetlistCase:
     def __init__(self, name):
@@ -3072,6 +3246,9 @@ CASES = {
     "route_capacity_ring": lambda: case_route_capacity("route_capacity_ring", ring=True),
     "loop_tap_on_path": case_loop_tap_on_path,
     "loop_tap_far": case_loop_tap_far,
+    "tap_floor_wns": lambda: case_tap_floor("tap_floor_wns", wns=50.0, slack={"near": 72.0, "room": 132.0}),
+    "tap_floor_slew": lambda: case_tap_floor("tap_floor_slew", wns=5.0, slack={"near": 52.0, "room": 92.0}),
+    "loop_tap_two": case_loop_tap_two,
 }
 
 

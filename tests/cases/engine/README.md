@@ -42,6 +42,9 @@ the header template carries the checksum of `netlist.v`.
 | `loop_tap` | `sel` (from `s_q` through an inverter) gates `e_q`, `u_q` feeds `f_q` on nets of its own, and the spares sit about 17 um to the right | `t_q` takes `sel XOR x` | round 1 taps `sel` from a far spare. `e_q` measured failing and traced through `sel` gets a `tap` attribution and a tap buffer at the net (`accept_loop_tap`); a cell limit at round 1's count keeps round 1's list and declines the fix (`accept_loop_limit`); coupling of at least 0.1 fF from the patch net or `sel` onto the `f_q` path gives a `spacing` record, and 0.099 fF none (`accept_loop_coupling`) |
 | `loop_tap_on_path` | `sel` (from `s_q` through an INVx1) has one load, the `e_q` gate, and `s_qn` in front of it has three. Eight `t` registers and `m_q` load their ports | `m_q` takes `y AND NOT sel`, and four `t` registers (`revised.v`) or all eight (`revised_eight.v`) take `sel AND x` | round 1 loads `sel` with one input per changed `t` register and `s_qn` with one. `t0_q` measured 2 ps short of setup and traced through `s_qn`, `sel` and the patch gets a tap fix on `sel`, after which the only new loads on `sel` are buffers beside it, no more of them than its own one load, and no tap fix on `s_qn` (`accept_loop_tap_on_path`, and `accept_loop_tap_split` for the eight). Traced as a hold miss, it gets no tap fix |
 | `loop_tap_far` | `sel` runs from its INVx1 at the left of the floor to its one load, the `e_q` gate, 17.4 um away at the right. Four `t` registers by the inverter load their ports, four by the gate load pipe registers there, and `m_q` loads its port | `m_q` takes `y AND s_qn`, and every `t` register takes `sel AND` its source | round 1 taps `sel` from eight patches, four by each end. `t0_q` measured 40 ps below its start slack and traced through `sel` and its patch gets `tap_buffer` records for all eight, after which `sel` has exactly two new loads, both buffers, one within a gcell of each end's pin, each driving only the loads of its own end (`accept_loop_tap_far`) |
+| `tap_floor_wns` | two alike nets, `sel_near` and `sel_room`, each from a NAND2xp33 with one load of its own (a NAND2x1 in front of a slow path to its `e` register), and a `z_q` path that sets the start's setup WNS at the slow corner to 50 ps. The loads have 72 and 132 ps of setup slack | `t_near_q` takes `sel_near XOR x_near` (`revised.v`), or `t_room_q` takes `sel_room XOR x_room` (`revised_room.v`) | by the Liberty tables a straight tap costs either load about 32 ps in the driver and 52 ps with the load's own cell, which takes `sel_near`'s load below the start's WNS but not below the 10 ps margin. The tap on `sel_near` reaches the net only through a buffer, counted as a timing cell, and the tap on `sel_room` stays straight with no timing cell (`accept_tap_floor_wns`) |
+| `tap_floor_slew` | as `tap_floor_wns`, with the start's WNS at 5 ps and the loads at 52 and 92 ps | as `tap_floor_wns` | the driver's added delay alone leaves `sel_near`'s load above the margin, and the added delay of its own cell takes it below. The tap on `sel_near` goes through a buffer, and the tap on `sel_room` stays straight (`accept_tap_floor_slew`) |
+| `loop_tap_two` | `sel` (from `s_q` through an INVx2) feeds the first AND of the `e_q` path, whose output `mid` feeds the second, with the spares in the rows beside the logic | `t_q` takes `sel XOR x`, and `u_q` takes `mid XOR y` | round 1 taps `sel` and `mid` straight. `e_q` measured 2 ps short of setup and traced through both nets, with no patch cell or sink on its path, gets a `tap_buffer` or `tap_moved` record for each net, after which patch logic reads neither net straight (`accept_loop_tap_two`) |
 | `port_buffer_limit` | `port_buffer` with a fanout limit of 1 on `cfg_in_buf` | as `port_buffer`, and `z_q` takes `NOR(cfg_in, c)` | no logic that the list connects reads the bare port net, and the value of `cfg_in` is read only from buffer outputs |
 | `pairing_reset` | `flag_q` resetting to 0, and one bit of a 10 by 10 product held twice, from an array over the rows of `mb` (`prod_a_q`) and one over the rows of `ma` (`prod_b_q`) | `mark_q` takes `flag_q`'s next state but sets to 1 (`revised_reset.v`), or one `product_q` holds the bit (`revised_merge.v`) | `mark_q` new and `flag_q` dead; `product_q` new, `prod_a_q` and `prod_b_q` dead, and an `undecided` record names their class, whose commutativity proof the induction's conflict limit cannot finish |
 | `route_capacity` | the logic in gcells (0..1, 0..1), and XOR spares in gcells (2, 0), (3, 0) and (1, 8); a wall of edges with two free tracks each (28 of 30, 20 of 22, 14 of 16) runs up the whole die on M2, M4 and M6 between gcell columns 1 and 2, and every free site is blocked | `t_q` needs a new XOR | with no option the spare in (2, 0) is taken across the wall, and `--route-margin 0` changes nothing; with `--route-margin 0.35` a spare is taken without crossing the wall and every route edge and `residual` record keeps the margin free; a keep-out exactly on gcell (2, 0) leaves (3, 0) open and keeps patch cells and route edges out of (2, 0); with the far spare's gcell closed as well as the margin nothing fits, the patch is unmapped and every `blocker` gives its edge's figures and cause; bad values and boxes outside the die exit with code 2 and write nothing. `route.txt` follows its format and each `residual` record is its net's least free count there |
