@@ -177,6 +177,7 @@ struct Table {
 struct Arc {
   std::string related;
   std::vector<Table> transitions;
+  std::vector<Table> delays;
 };
 
 struct LibPinData {
@@ -187,7 +188,7 @@ struct LibPinData {
 };
 
 // Pins of the setup corner's cells: capacitance, transition limit and the
-// output transition tables of every arc
+// output transition and delay tables of every arc
 class Liberty {
  public:
   explicit Liberty(const std::vector<fs::path>& files) {
@@ -251,9 +252,11 @@ class Liberty {
         Arc arc;
         auto related = timing.simple.find("related_pin");
         arc.related = related == timing.simple.end() ? "" : related->second;
-        for (const auto& table : timing.children)
+        for (const auto& table : timing.children) {
           if (table.type == "rise_transition" || table.type == "fall_transition")
             arc.transitions.push_back(read_table(text, table));
+          if (table.type == "cell_rise" || table.type == "cell_fall") arc.delays.push_back(read_table(text, table));
+        }
         if (!arc.transitions.empty()) data.arcs.push_back(arc);
       }
     }
@@ -270,7 +273,7 @@ class Liberty {
     };
     auto first = list("index_1"), second = list("index_2"), values = list("values");
     if (first.size() != 1 || second.size() != 1 || values.size() != first[0].size())
-      throw Fatal("transition table without two indices");
+      throw Fatal("NLDM table without two indices");
     std::string templ = group.args.empty() ? "" : group.args[0];
     size_t at = text.find("lu_table_template (" + templ + ")");
     if (at == std::string::npos) throw Fatal("no lu_table_template " + templ);
