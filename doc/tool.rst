@@ -161,7 +161,9 @@ Patch and mapping rules
 - A buffer that reads a block net is sized for its own loads plus the delay
   that its input capacitance adds to the block net's paths, counted the same
   way, so a strong buffer with a large input (2.3 fF for ASAP7's BUFx12f
-  against 0.6 fF for BUFx3) is not put on a net whose driver is weak.
+  against 0.6 fF for BUFx3) is not put on a net whose driver is weak. A tap
+  of a single load is left as it is when the buffer, with its stub of wire,
+  would load the net at least as much as the tap does.
 - A patch net is timed on its routed wire tree, and the slew at its farthest
   sink (the driver's slew degraded by the wire's Elmore delay) is held to the
   same 80%. Loads gathered far from their driver (the trunk longer than twice

@@ -1822,6 +1822,23 @@ void Flow::check_taps() {
       // along its length like any patch net.
       bool at_root = early || long_branch.count(k) > 0 || list[k].wire > list[k].cap[0] - list[k].wire;
       int64_t bx = at_root ? root_x : cx, by = at_root ? root_y : cy;
+      double distance = double(std::llabs(root_x - bx) + std::llabs(root_y - by)) / double(snapshot_.header.dbu);
+
+      // A buffer that loads the net at least as much as the tap's single
+      // load mends nothing on the net, so the tap stays as it is.
+      if (list[k].loads <= 1 && !long_branch.count(k) && library_.buffer() >= 0) {
+        std::string master = master_for_load(library_.buffer(), signals_[s].sinks, bx, by, name);
+        bool lighter = false;
+        for (size_t sc = 0; sc < snapshot_.scenes.size() && !master.empty(); ++sc) {
+          const LibertyCell* lib = corner_cell(snapshot_.scenes[sc].corner, master);
+          auto rc = rc_of(snapshot_.scenes[sc]);
+          double wire = rc != snapshot_.gcells.rc.end() && !rc->second.empty() ? rc->second[0].c_per_um * distance : 0.0;
+          double pin = lib ? input_capacitance(*lib, library_.classes()[library_.buffer()].inputs[0]) : 0.0;
+          if (pin + wire < list[k].cap[sc]) lighter = true;
+        }
+        if (!lighter) continue;
+      }
+
       int buffer = add_buffer(s, bx, by);
       if (buffer < 0) continue;
       cells_[buffer].at_ideal = at_root;
@@ -1829,8 +1846,6 @@ void Flow::check_taps() {
       if (early) cells_[buffer].reach_um = kIsolationReach;
       added.push_back(buffer);
       list[k].isolated = true;
-
-      double distance = double(std::llabs(root_x - bx) + std::llabs(root_y - by)) / double(snapshot_.header.dbu);
       charge_buffer(list[k], buffer, distance);
       if (at_limit && claim_load(buffer, cx, cy)) list[k].loads = 0;
       if (!violates(list)) break;
