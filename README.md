@@ -300,13 +300,20 @@ Missed targets and parts not built:
     whose tap points lie within 5 um (accept_loop_tap_split,
     accept_loop_tap_far), but that buffer drives their joint load, so on the
     eight-tap case the traced patch's estimate is 4.0 ps lower than with a
-    buffer each (-6.5 against -2.5 ps).
+    buffer each (-6.5 against -2.5 ps). The timing side of the tap check
+    holds each load of the tapped net to the start's WNS of its scene (or the
+    margin), with the next cell's added delay from the slower slew, but only
+    at the setup corner. Where even the buffer still takes a load below that
+    floor, the buffer is kept and nothing else is tried (accept_tap_floor_wns
+    shows such a case by its own Liberty arithmetic, about 40 ps against a
+    WNS of 50 ps). The loop's attribution record names one tapped net of a
+    path while its fixes cover each.
 17. A patch input on a port's own net is read from the port buffer's tree, and
     where every net of that tree is at its fanout limit through a new buffer
     beside the port buffer (accept_port_buffer_limit). The port net's slew is
     not estimated again when that buffer is added, and the buffer can be a
     spare some way off.
-18. CI lists four steps as known misses in tests/known_misses.tsv, each line
+18. CI lists three steps as known misses in tests/known_misses.tsv, each line
     with what was seen. engine-misses: accept_pairing_reset's merged product
     register estimates setup at -33.0 ps at the fast corner, because the
     case's revision itself misses its 500 ps period (the start's prod_a_q/D
@@ -316,19 +323,17 @@ Missed targets and parts not built:
     hold-mending pass that would reach the start's hold WNS takes setup below
     the margin by the estimate and is undone (three checks). tcl-keepout:
     seven wiring checks fail on the gcd bed, because patch routing reroutes a
-    tapped net whole and keeps no distance from clock wires (item 2).
-    fft-eco-ci2: on the reduced start rebuilt after the reset mend,
-    frame_valid_off_by_one takes the setup WNS at SS in the func mode from
-    +30.5 ps to +0.1 ps, against a band of 4.7 ps, so one of its 62 bars
-    fails. The 84 endpoints that lose slack are butterfly 0's delay chain,
-    on start paths from the input FIFO's read pointer through the `step`
-    logic, whose nets the patch taps (a tap's load, not a patch cell, is on
-    those paths). No endpoint is excused by the ideal model, and the closure
-    loop's second round gained 0.1 ps and stopped, because its stop rule
-    weighs the gain against the band and not against the slack lost. On the
-    previous start the same change passed every bar. A miss is matched by
-    step, not by check, so a new failure inside a listed step would also
-    read as the miss.
+    tapped net whole and keeps no distance from clock wires (item 2). A miss
+    is matched by step, not by check, so a new failure inside a listed step
+    would also read as the miss. fft-eco-ci2 (frame_valid_off_by_one) left
+    the list once the tap fixes of runs/tap-floor.md made it pass all 62
+    bars. twiddle_saturation passes, but its setup WNS at SS in the func mode
+    (25.8 ps against 30.5 ps at the start and a band of 4.7 ps) sits on the
+    edge of its bar: the worst path runs through three patch cells, and the
+    engine holds patch paths to its 10 ps setup margin, not to the start's
+    WNS. Raising the margin to the start's WNS, as the hold target already
+    is, was tried and undone, since six engine tests whose small cases have
+    start WNS far above the margin changed outcome; it is not built.
 19. conjugate_output misses setup on `out_im` after three attempts. In the
     release pass (the same engine as the third attempt) signoff judged -93.4
     ps at SS on 15 ports, TNS -898 ps, lower setup WNS at FF and TT, and a new
