@@ -36,11 +36,15 @@ CELLS = {
     "BUFx2": (["A"], ["Y"], 18.0, 0.52),
     "BUFx4": (["A"], ["Y"], 16.0, 0.59),
     "BUFx8": (["A"], ["Y"], 15.0, 0.80),
+    "BUFx3": (["A"], ["Y"], 17.0, 0.59),
+    "BUFx12f": (["A"], ["Y"], 14.0, 2.18),
+    "BUFx24": (["A"], ["Y"], 14.0, 2.19),
     "HB4xp67": (["A"], ["Y"], 72.0, 0.68),
     "AND2x2": (["A", "B"], ["Y"], 22.0, 0.61),
     "OR2x2": (["A", "B"], ["Y"], 24.0, 0.60),
     "NAND2x1": (["A", "B"], ["Y"], 14.0, 0.69),
     "NAND2xp33": (["A", "B"], ["Y"], 20.0, 0.32),
+    "AND2x6": (["A", "B"], ["Y"], 18.0, 0.95),
     "NOR2x1": (["A", "B"], ["Y"], 16.0, 0.72),
     "XOR2x1": (["A", "B"], ["Y"], 30.0, 0.95),
     "XNOR2x1": (["A", "B"], ["Y"], 30.0, 0.95),
@@ -3152,6 +3156,219 @@ def case_loop_tap_two():
     return case
 
 
+# CASE 33: A BANK MOVED ONTO A WEAK OR A STRONG NET
+# A 20-bit bank gated by en moves onto sel_weak, a NAND2xp33 net whose own
+# load sits 5 ps above the start's WNS, or onto sel_strong, an AND2x6 net
+# with slack to spare. Both nets have a fanout limit of 4, so the bank
+# reaches either through a buffer. The port buffers give the block BUFx3,
+# BUFx12f and BUFx24 besides the clock's BUFx4, and no spare is a buffer.
+INPUT_BITS = 20
+INPUT_NETS = (("weak", "NAND2xp33"), ("strong", "AND2x6"))
+INPUT_PORT_BUFFERS = ("BUFx3", "BUFx12f", "BUFx24")
+
+
+def tap_input_ports(design):
+    for name in ["clk", "en_in", "w_in", "z_in"] + ["%s_%s" % (p, n) for n, _ in INPUT_NETS for p in ("a", "b")]:
+        design.port(name, "input")
+    design.port("d", "input", INPUT_BITS)
+    design.port("q", "output", INPUT_BITS)
+    design.port("k", "output", len(INPUT_PORT_BUFFERS))
+    for name in ["e_%s_out" % n for n, _ in INPUT_NETS]:
+        design.port(name, "output")
+
+
+def tap_input_nets(design, clock, sel):
+    for net, driver in INPUT_NETS:
+        for flop in ("a", "b"):
+            design.add("%s_%s_q$_DFF_P_" % (flop, net), "DFFHQNx1",
+                       {"CLK": clock, "D": "%s_%s" % (flop, net), "QN": "%s_%s_qn" % (flop, net)})
+        design.add("_sel_%s_gate_" % net, driver, {"A": "a_%s_qn" % net, "B": "b_%s_qn" % net, "Y": sel[net]})
+        design.add("_e_%s_gate_" % net, "NAND2x1", {"A": sel[net], "B": "w_qn", "Y": "_e_%s_next_" % net})
+        design.add("e_%s_q$_DFF_P_" % net, "DFFHQNx1",
+                   {"CLK": clock, "D": "_e_%s_next_" % net, "QN": "e_%s_qn" % net})
+        design.add("_e_%s_inv_" % net, "INVx1", {"A": "e_%s_qn" % net, "Y": "e_%s_out" % net})
+
+
+def tap_input_revised(tapped):
+    revised = Design("tap_buffer_input")
+    tap_input_ports(revised)
+    sel = {net: "_sel_%s_" % net for net, _ in INPUT_NETS}
+    tap_input_nets(revised, "clk", sel)
+    revised.add("w_q$_DFF_P_", "DFFHQNx1", {"CLK": "clk", "D": "w_in", "QN": "w_qn"})
+    revised.add("en_q$_DFF_P_", "DFFHQNx1", {"CLK": "clk", "D": "en_in", "QN": "_en_"})
+    for j in range(len(INPUT_PORT_BUFFERS)):
+        revised.add("_k%d_" % j, "XOR2x1", {"A": "k[%d]" % j, "B": "_en_", "Y": "_kn%d_" % j})
+        revised.add("k_q[%d]$_DFF_P_" % j, "DFFHQNx1", {"CLK": "clk", "D": "_kn%d_" % j, "QN": "k_qn[%d]" % j})
+        revised.add("_kq%d_" % j, "INVx1", {"A": "k_qn[%d]" % j, "Y": "k[%d]" % j})
+    for i in range(INPUT_BITS):
+        revised.add("_5%02d_" % i, "AND2x2", {"A": sel[tapped], "B": "d[%d]" % i, "Y": "_n%02d_" % i})
+        revised.add("hold_q[%d]$_DFF_P_" % i, "DFFHQNx1", {"CLK": "clk", "D": "_n%02d_" % i, "QN": "hold_qn[%d]" % i})
+        revised.add("_7%02d_" % i, "INVx1", {"A": "hold_qn[%d]" % i, "Y": "q[%d]" % i})
+    revised.add("z_q$_DFF_P_", "DFFHQNx1", {"CLK": "clk", "D": "z_in", "QN": "z_qn"})
+    revised.add("_z_inv_", "INVx1", {"A": "z_qn", "Y": "_z_d_"})
+    revised.add("zz_q$_DFF_P_", "DFFHQNx1", {"CLK": "clk", "D": "_z_d_", "QN": "zz_qn"})
+    return revised
+
+
+def case_tap_buffer_input():
+    block = Design("tap_buffer_input")
+    tap_input_ports(block)
+    block.add("clkbuf_0_clk", "BUFx4", {"A": "clk", "Y": "clknet_0_clk"})
+    block.add("w_q$_DFF_P_", "DFFHQNx1", {"CLK": "clknet_0_clk", "D": "w_in", "QN": "w_qn"})
+    tap_input_nets(block, "clknet_0_clk", {net: "sel_%s" % net for net, _ in INPUT_NETS})
+
+    # en keeps the toggle bits in the revision, so the bank cannot take its
+    # net whole. Each toggle bit leaves through a port buffer of its own drive.
+    block.add("en_q$_DFF_P_", "DFFHQNx1", {"CLK": "clknet_0_clk", "D": "en_in", "QN": "en"})
+    for j, master in enumerate(INPUT_PORT_BUFFERS):
+        block.add("_k%d_" % j, "XOR2x1", {"A": "en", "B": "k[%d]" % j, "Y": "_kn%d_" % j})
+        block.add("k_q[%d]$_DFF_P_" % j, "DFFHQNx1", {"CLK": "clknet_0_clk", "D": "_kn%d_" % j,
+                                                     "QN": "k_qn[%d]" % j})
+        block.add("_kq%d_" % j, "INVx1", {"A": "k_qn[%d]" % j, "Y": "net%d" % (j + 1)})
+        block.add("output%d" % (j + 1), master, {"A": "net%d" % (j + 1), "Y": "k[%d]" % j})
+    for i in range(INPUT_BITS):
+        block.add("_2%02d_" % i, "AND2x2", {"A": "en", "B": "d[%d]" % i, "Y": "_n%02d_" % i})
+        block.add("hold_q[%d]$_DFF_P_" % i, "DFFHQNx1", {"CLK": "clknet_0_clk", "D": "_n%02d_" % i,
+                                                        "QN": "hold_qn[%d]" % i})
+        block.add("_4%02d_" % i, "INVx1", {"A": "hold_qn[%d]" % i, "Y": "q[%d]" % i})
+    block.add("z_q$_DFF_P_", "DFFHQNx1", {"CLK": "clknet_0_clk", "D": "z_in", "QN": "z_qn"})
+    block.add("_z_dly_", "INVx1", {"A": "z_qn", "Y": "_z_d_"})
+    block.add("zz_q$_DFF_P_", "DFFHQNx1", {"CLK": "clknet_0_clk", "D": "_z_d_", "QN": "zz_qn"})
+    tie, spares = spare_group(block, "spare_0", "clknet_0_clk",
+                              [kind for kind in SPARE_KINDS if not kind.startswith("BUF")])
+
+    # The weak net sits left of the bank and the strong one as far to its
+    # right, so that the bank's own load and wire are the same for either.
+    floor = Floor(rows=14, sites=220)
+    for net, first in (("weak", 5), ("strong", 155)):
+        cluster = ["a_%s_q$_DFF_P_" % net, "b_%s_q$_DFF_P_" % net, "_sel_%s_gate_" % net,
+                   "_e_%s_gate_" % net, "e_%s_q$_DFF_P_" % net, "_e_%s_inv_" % net]
+        floor.pack(block, cluster, 4, 5, first_site=first, last_site=first + 60)
+    floor.pack(block, ["_2%02d_" % i for i in range(INPUT_BITS)], 4, 5, first_site=70, last_site=150)
+    flops = []
+    for i in range(INPUT_BITS):
+        flops += ["hold_q[%d]$_DFF_P_" % i, "_4%02d_" % i]
+    floor.pack(block, flops, 6, 11, first_site=50, last_site=170)
+    floor.pack(block, [tie] + spares, 2, 3, first_site=70, last_site=150)
+    rest = [inst for inst in block.cells if inst not in floor.place]
+    floor.pack(block, rest, 12, 13)
+    case = Case("tap_buffer_input", block, floor)
+    case.spares = set(spares)
+    case.clock_ports = ["clk"]
+    case.fanout_limit = {"sel_%s" % net: 4 for net, _ in INPUT_NETS}
+
+    # The e gate of sel_weak takes up what leaves its load 5 ps above the
+    # start's WNS of 50 ps, set by the z path.
+    for kind, name, cell, wanted in (("endpoint", "zz_q$_DFF_P_/D", "_z_dly_", 50.0),
+                                     ("pin", "_e_weak_gate_/A", "_e_weak_gate_", 55.0)):
+        case.hold_chain_delay[cell] = 0.0
+        case.hold_chain_delay[cell] = slow_setup_slack(case, kind, name) - wanted
+
+    # revision: the bank takes sel_weak (revised.v) or sel_strong
+    # (revised_strong.v) in place of en
+    case.revised["revised.v"] = tap_input_revised("weak")
+    case.revised["revised_strong.v"] = tap_input_revised("strong")
+    return case
+
+
+# CASE 34: A SINGLE MOVED PIN BESIDE ITS NET OR FAR FROM IT
+# sel_near and sel_far come from NAND2xp33 gates, each with one load of its
+# own 1 ps above the start's WNS of 50 ps. The revision moves the A pin of a
+# NAND2xp33, the gate in front of t_near or t_far, from x onto the net. The
+# near gate sits beside its net's driver, and the far one 20 um away.
+SINGLE_NETS = ("near", "far")
+
+
+def tap_single_ports(design):
+    inputs = ["clk", "w_in", "z_in"] + ["%s_%s" % (p, n) for n in SINGLE_NETS for p in ("a", "b", "x", "y")]
+    for name in inputs:
+        design.port(name, "input")
+    for name in ["%s_%s_out" % (p, n) for n in SINGLE_NETS for p in ("e", "t", "x")]:
+        design.port(name, "output")
+
+
+def tap_single_logic(design, clock, sel, tapped):
+    for net in SINGLE_NETS:
+        for flop in ("a", "b", "x", "y"):
+            design.add("%s_%s_q$_DFF_P_" % (flop, net), "DFFHQNx1",
+                       {"CLK": clock, "D": "%s_%s" % (flop, net), "QN": "%s_%s_qn" % (flop, net)})
+        design.add("_sel_%s_gate_" % net, "NAND2xp33", {"A": "a_%s_qn" % net, "B": "b_%s_qn" % net, "Y": sel[net]})
+        design.add("_e_%s_gate_" % net, "NAND2x1", {"A": sel[net], "B": "w_qn", "Y": "_e_%s_next_" % net})
+        design.add("e_%s_q$_DFF_P_" % net, "DFFHQNx1",
+                   {"CLK": clock, "D": "_e_%s_next_" % net, "QN": "e_%s_qn" % net})
+        design.add("_e_%s_inv_" % net, "INVx1", {"A": "e_%s_qn" % net, "Y": "e_%s_out" % net})
+        source = sel[net] if net == tapped else "x_%s_qn" % net
+        design.add("_t_%s_gate_" % net, "NAND2xp33", {"A": source, "B": "y_%s_qn" % net, "Y": "_t_%s_next_" % net})
+        design.add("t_%s_q$_DFF_P_" % net, "DFFHQNx1",
+                   {"CLK": clock, "D": "_t_%s_next_" % net, "QN": "t_%s_qn" % net})
+        design.add("_t_%s_inv_" % net, "INVx1", {"A": "t_%s_qn" % net, "Y": "t_%s_out" % net})
+        design.add("_x_%s_inv_" % net, "INVx1", {"A": "x_%s_qn" % net, "Y": "x_%s_out" % net})
+
+
+def tap_single_revised(tapped):
+    revised = Design("tap_single_load")
+    tap_single_ports(revised)
+    revised.add("w_q$_DFF_P_", "DFFHQNx1", {"CLK": "clk", "D": "w_in", "QN": "w_qn"})
+    tap_single_logic(revised, "clk", {net: "_sel_%s_" % net for net in SINGLE_NETS}, tapped)
+    revised.add("z_q$_DFF_P_", "DFFHQNx1", {"CLK": "clk", "D": "z_in", "QN": "z_qn"})
+    revised.add("_z_inv_", "INVx1", {"A": "z_qn", "Y": "_z_d_"})
+    revised.add("zz_q$_DFF_P_", "DFFHQNx1", {"CLK": "clk", "D": "_z_d_", "QN": "zz_qn"})
+    return revised
+
+
+def case_tap_single_load():
+    block = Design("tap_single_load")
+    tap_single_ports(block)
+    block.add("clkbuf_0_clk", "BUFx4", {"A": "clk", "Y": "clknet_0_clk"})
+    block.add("w_q$_DFF_P_", "DFFHQNx1", {"CLK": "clknet_0_clk", "D": "w_in", "QN": "w_qn"})
+    tap_single_logic(block, "clknet_0_clk", {net: "sel_%s" % net for net in SINGLE_NETS}, None)
+    block.add("z_q$_DFF_P_", "DFFHQNx1", {"CLK": "clknet_0_clk", "D": "z_in", "QN": "z_qn"})
+    block.add("_z_dly_", "INVx1", {"A": "z_qn", "Y": "_z_d_"})
+    block.add("zz_q$_DFF_P_", "DFFHQNx1", {"CLK": "clknet_0_clk", "D": "_z_d_", "QN": "zz_qn"})
+    groups = {net: spare_group(block, "spare_%s" % net, "clknet_0_clk", SPARE_KINDS) for net in SINGLE_NETS}
+
+    # The near gate is packed right after its net's driver. The far gate
+    # sits 20 um to the right of the far net, its registers beside it, with
+    # spares at both ends.
+    floor = Floor(rows=8, sites=520)
+    for net, first in (("near", 10), ("far", 70)):
+        cluster = ["a_%s_q$_DFF_P_" % net, "b_%s_q$_DFF_P_" % net, "_sel_%s_gate_" % net]
+        if net == "near":
+            cluster.append("_t_near_gate_")
+        cluster += ["_e_%s_gate_" % net, "e_%s_q$_DFF_P_" % net, "_e_%s_inv_" % net]
+        floor.pack(block, cluster, 3, 4, first_site=first, last_site=first + 60)
+    floor.pack(block, ["x_near_q$_DFF_P_", "y_near_q$_DFF_P_", "t_near_q$_DFF_P_", "_t_near_inv_", "_x_near_inv_"],
+               1, 2, first_site=10, last_site=70)
+    floor.pack(block, ["_t_far_gate_"], 3, 3, first_site=482, last_site=500)
+    floor.pack(block, ["x_far_q$_DFF_P_", "y_far_q$_DFF_P_", "t_far_q$_DFF_P_", "_t_far_inv_", "_x_far_inv_"],
+               1, 2, first_site=440, last_site=520)
+    tie, spares = groups["near"]
+    floor.pack(block, [tie] + spares, 5, 6, first_site=10, last_site=70)
+    tie, spares = groups["far"]
+    floor.pack(block, spares[:6], 5, 5, first_site=70, last_site=130)
+    floor.pack(block, [tie] + spares[6:], 5, 6, first_site=440, last_site=520)
+    rest = [inst for inst in block.cells if inst not in floor.place]
+    floor.pack(block, rest, 6, 7, first_site=140, last_site=400)
+    case = Case("tap_single_load", block, floor)
+    case.spares = {s for _, spares in groups.values() for s in spares}
+    case.clock_ports = ["clk"]
+
+    # Each e gate takes up what leaves its load 1 ps above the start's WNS,
+    # which the z path sets.
+    targets = [("endpoint", "zz_q$_DFF_P_/D", "_z_dly_", 50.0)]
+    for net in SINGLE_NETS:
+        targets.append(("pin", "_e_%s_gate_/A" % net, "_e_%s_gate_" % net, 51.0))
+    for kind, name, cell, wanted in targets:
+        case.hold_chain_delay[cell] = 0.0
+        case.hold_chain_delay[cell] = slow_setup_slack(case, kind, name) - wanted
+
+    # revision: the near gate (revised.v) or the far gate (revised_far.v)
+    # reads its sel net in place of x
+    case.revised["revised.v"] = tap_single_revised("near")
+    case.revised["revised_far.v"] = tap_single_revised("far")
+    return case
+
+
 # CASE 15: NETLIST PAIRS FOR THE COMPARE COMMAND
 class NetlistCase:
     def __init__(self, name):
@@ -3249,6 +3466,8 @@ CASES = {
     "tap_floor_wns": lambda: case_tap_floor("tap_floor_wns", wns=50.0, slack={"near": 72.0, "room": 132.0}),
     "tap_floor_slew": lambda: case_tap_floor("tap_floor_slew", wns=5.0, slack={"near": 52.0, "room": 92.0}),
     "loop_tap_two": case_loop_tap_two,
+    "tap_buffer_input": case_tap_buffer_input,
+    "tap_single_load": case_tap_single_load,
 }
 
 

@@ -45,6 +45,8 @@ the header template carries the checksum of `netlist.v`.
 | `tap_floor_wns` | two alike nets, `sel_near` and `sel_room`, each from a NAND2xp33 with one load of its own (a NAND2x1 in front of a slow path to its `e` register), and a `z_q` path that sets the start's setup WNS at the slow corner to 50 ps. The loads have 72 and 132 ps of setup slack | `t_near_q` takes `sel_near XOR x_near` (`revised.v`), or `t_room_q` takes `sel_room XOR x_room` (`revised_room.v`) | by the Liberty tables a straight tap costs either load about 32 ps in the driver and 52 ps with the load's own cell, which takes `sel_near`'s load below the start's WNS but not below the 10 ps margin. The tap on `sel_near` reaches the net only through a buffer, counted as a timing cell, and the tap on `sel_room` stays straight with no timing cell (`accept_tap_floor_wns`) |
 | `tap_floor_slew` | as `tap_floor_wns`, with the start's WNS at 5 ps and the loads at 52 and 92 ps | as `tap_floor_wns` | the driver's added delay alone leaves `sel_near`'s load above the margin, and the added delay of its own cell takes it below. The tap on `sel_near` goes through a buffer, and the tap on `sel_room` stays straight (`accept_tap_floor_slew`) |
 | `loop_tap_two` | `sel` (from `s_q` through an INVx2) feeds the first AND of the `e_q` path, whose output `mid` feeds the second, with the spares in the rows beside the logic | `t_q` takes `sel XOR x`, and `u_q` takes `mid XOR y` | round 1 taps `sel` and `mid` straight. `e_q` measured 2 ps short of setup and traced through both nets, with no patch cell or sink on its path, gets a `tap_buffer` or `tap_moved` record for each net, after which patch logic reads neither net straight (`accept_loop_tap_two`) |
+| `tap_buffer_input` | a 20-bit bank gated by `en`, and two nets with a fanout limit of 4 and one load each: `sel_weak` from a NAND2xp33, its load 5 ps above the start's WNS of 50 ps, and `sel_strong` from an AND2x6 with 393 ps of slack. The block offers BUFx3, BUFx4, BUFx12f and BUFx24, and no spare buffer | the bank takes `sel_weak` (`revised.v`) or `sel_strong` (`revised_strong.v`) in place of `en` | the bank reaches either net through one buffer. BUFx12f is the fastest into the bank, but by the Liberty tables its 2.18 fF input costs `sel_weak`'s load 45 ps more than a BUFx3 does and saves only 15 ps, so `sel_weak` gets a smaller buffer and `sel_strong` gets BUFx12f. No buffer may cost its net more than a buffer of smaller input saves, within 2 ps (`accept_tap_buffer_input`) |
+| `tap_single_load` | `sel_near` and `sel_far`, each from a NAND2xp33 with one load 1 ps above the start's WNS of 50 ps | the A pin of a NAND2xp33 moves onto `sel_near` from beside its driver (`revised.v`), or onto `sel_far` from 20 um away (`revised_far.v`) | a straight tap takes either load below the start's WNS. The near pin (0.32 fF and no added wire) goes straight onto its net and no cell is taken, since the lightest buffer input (BUFx2, 0.51 fF) is heavier. The far pin, with 19.7 um of wire, reaches its net through a buffer that loads it less than the pin would (`accept_tap_single_load`) |
 | `port_buffer_limit` | `port_buffer` with a fanout limit of 1 on `cfg_in_buf` | as `port_buffer`, and `z_q` takes `NOR(cfg_in, c)` | no logic that the list connects reads the bare port net, and the value of `cfg_in` is read only from buffer outputs |
 | `pairing_reset` | `flag_q` resetting to 0, and one bit of a 10 by 10 product held twice, from an array over the rows of `mb` (`prod_a_q`) and one over the rows of `ma` (`prod_b_q`) | `mark_q` takes `flag_q`'s next state but sets to 1 (`revised_reset.v`), or one `product_q` holds the bit (`revised_merge.v`) | `mark_q` new and `flag_q` dead; `product_q` new, `prod_a_q` and `prod_b_q` dead, and an `undecided` record names their class, whose commutativity proof the induction's conflict limit cannot finish |
 | `route_capacity` | the logic in gcells (0..1, 0..1), and XOR spares in gcells (2, 0), (3, 0) and (1, 8); a wall of edges with two free tracks each (28 of 30, 20 of 22, 14 of 16) runs up the whole die on M2, M4 and M6 between gcell columns 1 and 2, and every free site is blocked | `t_q` needs a new XOR | with no option the spare in (2, 0) is taken across the wall, and `--route-margin 0` changes nothing; with `--route-margin 0.35` a spare is taken without crossing the wall and every route edge and `residual` record keeps the margin free; a keep-out exactly on gcell (2, 0) leaves (3, 0) open and keeps patch cells and route edges out of (2, 0); with the far spare's gcell closed as well as the margin nothing fits, the patch is unmapped and every `blocker` gives its edge's figures and cause; bad values and boxes outside the die exit with code 2 and write nothing. `route.txt` follows its format and each `residual` record is its net's least free count there |
