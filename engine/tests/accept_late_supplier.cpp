@@ -1,4 +1,4 @@
-#include "accept_support.h"
+#include "accept_tap_single.h"
 
 using namespace accept;
 
@@ -76,6 +76,21 @@ double pin_slack(const SetupTiming& timing, const std::string& pin) {
   auto slack = timing.slack.find(pin);
   if (slack == timing.slack.end()) throw Fatal("timing.txt gives no setup slack at " + pin);
   return slack->second;
+}
+
+// Setup slack of an endpoint record at the corner, the worst of its modes
+double endpoint_slack(const Snapshot& snapshot, const std::string& corner, const std::string& name) {
+  std::string scene;
+  double worst = 1e30;
+  for (const auto& words : records(snapshot.folder / "timing.txt")) {
+    if (words[0] == "scene" && words.size() == 3) scene = words[1];
+    double value = 0;
+    if (scene == corner && words[0] == "endpoint" && words.size() == 4 && words[1] == name &&
+        is_number(words[2], &value))
+      worst = std::min(worst, value);
+  }
+  if (worst > 1e29) throw Fatal("timing.txt has no endpoint record of " + name + " in corner " + corner);
+  return worst;
 }
 
 // Values of nets over the simulation rounds, with each netlist's registers
@@ -317,12 +332,57 @@ void check_case(Suite& suite, const fs::path& scratch, const Expectation& expect
     suite.check(from_registers, label + "the logic in front of " + expect.sink.text() + " reads a_qn and b_qn");
     suite.check(cells >= 1, label + "the patch takes the copied gates (" + std::to_string(cells) + " cells)");
   } else {
-    suite.check(onto_late == Words{expect.sink.text()},
-                label + "the change list connects " + expect.sink.text() + " to late_n (" +
-                    (onto_late.empty() ? "nothing" : join(onto_late, 0, ", ")) + "; " + choice + ")");
-    suite.check(net_at(context.patched.netlist, expect.sink) == kLate,
-                label + expect.sink.text() + " reads late_n directly in the patched block");
-    suite.check(cells == 0, label + "the patch takes no cell (" + std::to_string(cells) + ")");
+    // late_n's only start load has the start's setup WNS as its slack, so
+    // the floor asks for a buffer, and one beside the sink with the same
+    // wire loads late_n less, its input being smaller.
+    const Snapshot& snapshot = context.snapshot;
+    Model model = read_model(snapshot);
+    tap_single::Reach reach = tap_single::reach(model, context, kLate, expect.sink);
+    double wns = tap_floor::start_wns(snapshot, model.corner);
+    auto costs = tap_floor::tap_costs(model, snapshot, kLate, reach.straight - reach.start);
+    Words losses;
+    bool below = !costs.empty();
+    for (const auto& cost : costs) {
+      double slack = endpoint_slack(snapshot, model.corner, cost.load);
+      below = below && std::fabs(slack - wns) < 0.05 && cost.total() > 0.5;
+      losses.push_back(cost.load + " with " + fixed(slack) + " ps of setup slack loses " + fixed(cost.driver) +
+                       " ps in the driver, for " + fixed(cost.added, 2) + " fF on " + fixed(cost.start_cap, 2) + " fF");
+    }
+    suite.check(below, "case " + label + "late_n's only load is a register whose setup slack is the start's WNS of " +
+                           fixed(wns) + " ps, so straight on late_n " + expect.sink.text() + " takes it below (" +
+                           join(losses, 0, "; ") + ")");
+    auto [lightest, lightest_pin] = tap_single::lightest_buffer(snapshot, model);
+    suite.check(lightest_pin < reach.load_pin,
+                "case " + label + "the lightest buffer the block offers, " + short_name(lightest) +
+                    ", has an input of " + fixed(lightest_pin, 3) + " fF against " + fixed(reach.load_pin, 3) +
+                    " fF at " + expect.sink.text() + ", so with the same wire it loads late_n less");
+
+    Words chain(reach.chain.repeaters.begin(), reach.chain.repeaters.end());
+    bool one = reach.reaches && chain.size() == 1;
+    suite.check(one, label + expect.sink.text() + " reads late_n through one taken buffer (buffers: " +
+                         (chain.empty() ? "none" : join(chain, 0, ", ")) + "; source " + reach.chain.source_net +
+                         "; " + choice + ")");
+    std::string buffer_input;
+    Words fed;
+    if (one) {
+      const Instance& buffer = context.patched.netlist.instances.at(reach.buffer);
+      buffer_input = reach.buffer + "/" + tap_single::input_pin_of(library, buffer);
+      for (const auto& [pin, net] : buffer.pins)
+        if (cell_of(library, buffer).is_output(pin))
+          for (const auto& sink : after.sinks[net]) fed.push_back(sink.text());
+    }
+    suite.check(one && onto_late == Words{buffer_input},
+                label + "the change list connects the buffer's input to late_n and nothing else (" +
+                    (onto_late.empty() ? "nothing" : join(onto_late, 0, ", ")) + ")");
+    suite.check(fed == Words{expect.sink.text()}, label + "the buffer drives " + expect.sink.text() + " alone (" +
+                                                      (fed.empty() ? "nothing" : join(fed, 0, ", ")) + ")");
+    long timing = tap_floor::timing_cells(context.outputs);
+    suite.check(cells == 1 && timing == 1, label + "the patch takes one cell, the buffer, counted as a timing " +
+                                               "cell (" + std::to_string(cells) + " cells, " +
+                                               std::to_string(timing) + " timing)");
+    suite.check(one && reach.listed < reach.straight,
+                label + "the buffer with its stub loads late_n less than " + expect.sink.text() + " would (" +
+                    reach.describe() + ")");
   }
   if (used_late) {
     const std::string& setup_corner = timing.corner;

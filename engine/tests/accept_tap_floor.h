@@ -112,7 +112,8 @@ inline std::vector<Cost> tap_costs(const Model& model, const Snapshot& snapshot,
     cost.slew_after = cost.slew_before + slower;
     const LibCell& cell = cell_of(snapshot.library, start.instances.at(load.instance));
     for (const auto& [pin, output_net] : start.instances.at(load.instance).pins) {
-      if (!cell.is_output(pin) || output_net.empty()) continue;
+      // A register's data pin has no delay arc, so only the driver counts there.
+      if (!cell.combinational() || !cell.is_output(pin) || output_net.empty()) continue;
       double out_load = net_load(model, snapshot, start, {}, output_net);
       auto before = [&](const Arc&) { return cost.slew_before; };
       auto after = [&](const Arc&) { return cost.slew_after; };

@@ -29,8 +29,8 @@ the header template carries the checksum of `netlist.v`.
 | `tap_relocate` | enable `en` from a register in the lower left corner, with its complements `en_qn` and `en_n` beside it, and a leaf buffer in the upper right whose net `en_leaf` gates a 12-bit bank and four toggle bits. `en_qn` and `en_n` have 9.5 fF of room under their capacitance limit | the bank takes `d AND NOT en`, the toggle bits keep `en` | the bank pins move onto one inverter that reads `en_leaf` and sits at the bank, and `en_qn`, `en` and `en_n` get no new load |
 | `tap_relocate_far` | as `tap_relocate`, with the leaf buffer and toggle bits beside the root | as `tap_relocate` | the bank pins move onto one buffer fed from the root complement net that the patch search chose |
 | `late_supplier` | `late_n` computes `(a XOR b) AND c` behind four delay cells on `a` and on `b`, 296 ps after `_t_next_`, whose only sink (`hold9/A`, the input of `t_q`'s hold chain) has 93 ps of setup slack | `t_q` takes `(a XOR b) AND c` from two gates | nothing connects to `late_n`, and the logic in front of `hold9/A` is copied from `a_qn`, `b_qn` and `c_qn` |
-| `late_supplier_two_cycle` | as `late_supplier`, with a two-cycle setup check on `t_q` that leaves `hold9/A` 593 ps of slack | as `late_supplier` | `hold9/A` moves onto `late_n`, and no cell is taken |
-| `late_supplier_frozen` | as `late_supplier`, with `c_qn` dont-touch and no other net carrying `c` | as `late_supplier` | `hold9/A` moves onto `late_n` with a negative setup estimate, and no cell is taken |
+| `late_supplier_two_cycle` | as `late_supplier`, with a two-cycle setup check on `t_q` that leaves `hold9/A` 593 ps of slack | as `late_supplier` | `hold9/A` reads `late_n` through one buffer, the only cell taken, counted as a timing cell. `late_n`'s only start load (`u_q/D`, 86.8 ps of setup slack) sits on the start's WNS, and a BUFx2 input (0.51 fF) is lighter than `hold9/A`'s (0.68 fF) on the same wire. The buffer with its stub must load `late_n` less than `hold9/A` with its wire would |
+| `late_supplier_frozen` | as `late_supplier`, with `c_qn` dont-touch and no other net carrying `c` | as `late_supplier` | `hold9/A` reads `late_n` through one buffer as in `late_supplier_two_cycle`, with a negative setup estimate |
 | `late_supplier_mux` | `late_n` is `c ? a XOR b : d` behind the same delay cells and, through `late_n AND e`, also reaches `t_q`, which otherwise takes `NOR(d, e) AND c` through its hold chain | `t_q` needs `a XOR b` at `_de_` only where `c` is set | one XOR of `a_qn` and `b_qn` drives `_41_/A`, and nothing connects to `late_n` |
 | `far_sinks` | 200-bit bank of AND2 gates spread over a 124 um die in 16 regions, fed by `en` through a root, four quadrant and 16 leaf buffers, each leaf also driving a toggle bit, with an SDC transition limit of 250 ps | the bank loads `d` while `en` is low, and the toggle bits keep `en` | 200 targets, and every net that the list creates or loads keeps each sink's slew within its limit, counted from the driver's NLDM table and the Elmore delay of a spanning tree on the layers' mean RC. The same check fails with every bank pin on one buffer |
 | `retime_shared_reader` | configuration bit `cfg_a_q` (loaded from `wdata[0]` while `wr` is high, held otherwise) read by the logic in front of `frame_q`, and a register on each of `a` and `b` in front of an AND | `cfg_a_q` dropped and `cfg_b_q` (loaded from `wdata[1]` under the same strobe) added for `frame_q` (`revised.v`), or the two input registers moved behind the AND as one (`revised_retime.v`) | no refusal, `cfg_b_q` on the spare flop, targets `cfg_b_q` new, `cfg_a_q` dead and `frame_q` changed, and the patched block equal to the revision. `revised_retime.v` gives exit code 2 and a message that names the retimed registers |
