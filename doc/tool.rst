@@ -160,10 +160,12 @@ Patch and mapping rules
   Loads on dead cells and pins that a patch moves are left out.
 - A buffer that reads a block net is sized for its own loads plus the delay
   that its input capacitance adds to the block net's paths, counted the same
-  way, so a strong buffer with a large input (2.3 fF for ASAP7's BUFx12f
-  against 0.6 fF for BUFx3) is not put on a net whose driver is weak. A tap
-  of a single load is left as it is when the buffer, with its stub of wire,
-  would load the net at least as much as the tap does.
+  way, so a strong buffer with a large input (2.2 fF for ASAP7's BUFx12f
+  at the slow corner against 0.6 fF for BUFx3) is not put on a net whose
+  driver is weak. Off the fanout limit, a tap of a single load is left as it
+  is when the buffer, with its stub of wire and 1 um more, would load the net
+  at least as much as the tap does. Such a buffer is placed within 1 um of
+  its planned place.
 - A patch net is timed on its routed wire tree, and the slew at its farthest
   sink (the driver's slew degraded by the wire's Elmore delay) is held to the
   same 80%. Loads gathered far from their driver (the trunk longer than twice

@@ -98,6 +98,7 @@ constexpr double kSlewMargin = 0.8;
 // A buffer that takes a tap's load off a net sits within this of the tap
 // point, so that the net sees one pin and little wire.
 constexpr double kIsolationReach = 5.0;  // um
+constexpr double kStubReach = 1.0;       // um, of a buffer placed to lighten a net
 
 const double kInfinity = std::numeric_limits<double>::infinity();
 
@@ -1824,15 +1825,20 @@ void Flow::check_taps() {
       int64_t bx = at_root ? root_x : cx, by = at_root ? root_y : cy;
       double distance = double(std::llabs(root_x - bx) + std::llabs(root_y - by)) / double(snapshot_.header.dbu);
 
-      // A buffer that loads the net at least as much as the tap's single
-      // load mends nothing on the net, so the tap stays as it is.
-      if (list[k].loads <= 1 && !long_branch.count(k) && library_.buffer() >= 0) {
+      // Off the fanout limit, a buffer that loads the net at least as much
+      // as the tap's single load mends nothing on the net, so the tap stays
+      // as it is. The buffer is then held near its planned place, since a
+      // spare further off brings its own wire.
+      bool lightening = list[k].loads <= 1 && !long_branch.count(k) && !at_limit && library_.buffer() >= 0;
+      if (lightening) {
         std::string master = master_for_load(library_.buffer(), signals_[s].sinks, bx, by, name);
         bool lighter = false;
         for (size_t sc = 0; sc < snapshot_.scenes.size() && !master.empty(); ++sc) {
           const LibertyCell* lib = corner_cell(snapshot_.scenes[sc].corner, master);
           auto rc = rc_of(snapshot_.scenes[sc]);
-          double wire = rc != snapshot_.gcells.rc.end() && !rc->second.empty() ? rc->second[0].c_per_um * distance : 0.0;
+          double wire = rc != snapshot_.gcells.rc.end() && !rc->second.empty()
+                            ? rc->second[0].c_per_um * (distance + kStubReach)
+                            : 0.0;
           double pin = lib ? input_capacitance(*lib, library_.classes()[library_.buffer()].inputs[0]) : 0.0;
           if (pin + wire < list[k].cap[sc]) lighter = true;
         }
@@ -1844,6 +1850,7 @@ void Flow::check_taps() {
       cells_[buffer].at_ideal = at_root;
       // a buffer that takes the load off the net is of no use far from it
       if (early) cells_[buffer].reach_um = kIsolationReach;
+      if (lightening && !early) cells_[buffer].reach_um = kStubReach;
       added.push_back(buffer);
       list[k].isolated = true;
       charge_buffer(list[k], buffer, distance);
