@@ -123,10 +123,10 @@ full start yet.
 | release pass: start rebuilt from a clean clone with an empty build folder | `make fft-full` gave the same 6_final.odb (SHA-256 f4293f79c2f065f0...) in 62 minutes and 15.0 GB; `make fft-block` measured the band twice (the second time with the windowed patch route, 1 h 43 min); `make fft-drop1` and `make fft-congestion` finished over two sessions (resumed from kept stages in the same clone), and `make fft-combined` ran beside them rather than alone (known issues 1 and 20) | runs/fft-block/README.md, runs/fft-drop1/release-pass.md |
 | reduced FFT through the flow, with the mended reset crossings | signoff timing, layout and logic pass at 820 ps and 1260 ps (setup +30.5 ps, hold +10.1 ps at worst), after a setup repair with a 20 ps margin after global route; band of four reruns at most 4.7 ps (setup WNS, func mode, SS) | runs/fft-block/reduced.md, reset-mend.md (fft-reduced-45ca11c66a04) |
 | baseline counts of the FFT changes on the 65.5% start | counted and proved equal for nine (82 to 35,270 cells; delay_bank_swap 4,720); the combined changes' baseline was not equal to the revision in the release pass, because the lone-register rule paired two registers of opposite reset values; with the rule fixed it is equal, 38,503 cone cells, a lower bound since the cones found no legal sites (runs/fft-drop1/after-release.md). Key points come from Yosys's sequential equivalence check (`scripts/baseline/stock_keypoints`), and `eco_engine compare` proves the result. twiddle_enable_polarity's and fifo_almost_full's counts are their cones alone, since the legaliser found no legal sites for the copies | runs/fft-drop1/README.md, summary.md, runs/baseline-stock-check.md |
-| engine: readers, AIG, SAT, pairing with induction for merged, duplicated and inverted classes and a base case (reset values) for pairs found by signatures, with undecided classes and parted reset values reported by name, net equivalence, patch (repeater-tree points), mapping (balanced remap of slow patches, timing cells sized for their load, patch nets split where the slew at their far sinks misses the limit and far loads given a trunk repeater, tap branches timed to their far loads, port inputs read through the port buffers, a new buffer where the port buffer's tree is at its limit, new cells held to the block's dont-use list, hold mended to the start's WNS), measured rounds of the closure loop (attribution of traced endpoints to patch paths, taps and coupling, a tap on a patch path buffered where the patch's loads outnumber the start's, the taps of one net sharing a buffer at each tap point, with their fixes and the cell limit), MCF routing with a routing margin and keep-out boxes, residual capacity of each patch net, timing estimate, change list and report, `compare` for the baseline | built; 54 unit and acceptance tests pass; phys_balance (three checks) and accept_pairing_reset (one estimate, whose case's revision misses its own period) are listed misses | `make engine-test`, `make engine-balance-test`, `make engine-miss-test`, runs/fft-drop1/congestion.md |
+| engine: readers, AIG, SAT, pairing with induction for merged, duplicated and inverted classes and a base case (reset values) for pairs found by signatures, with undecided classes and parted reset values reported by name, net equivalence, patch (repeater-tree points), mapping (balanced remap of slow patches, timing cells sized for their load, patch nets split where the slew at their far sinks misses the limit and far loads given a trunk repeater, tap branches timed to their far loads, port inputs read through the port buffers, a new buffer where the port buffer's tree is at its limit, new cells held to the block's dont-use list, hold mended to the start's WNS), measured rounds of the closure loop (attribution of traced endpoints to patch paths, taps and coupling, a tap on a patch path buffered where the patch's loads outnumber the start's, the taps of one net sharing a buffer at each tap point, every tapped net of a traced path buffered, with their fixes and the cell limit), taps held to the start's setup WNS with the next cell's added delay, buffers on block nets sized with what their input costs the net, MCF routing with a routing margin and keep-out boxes, residual capacity of each patch net, timing estimate, change list and report, `compare` for the baseline | built; 59 unit and acceptance tests pass; phys_balance (three checks) and accept_pairing_reset (one estimate, whose case's revision misses its own period) are listed misses | `make engine-test`, `make engine-balance-test`, `make engine-miss-test`, runs/fft-drop1/congestion.md |
 | Tcl layer: export, apply (scratch-session routing with held wires as drawn, trimmed nets rerouted when their stub breaks a rule, `reroute` and `spacing` records), timing of every corner and mode that signoff judges (typical included), the closure loop in `eco::run` (entering endpoints against the band, ideal-model excuse, worst paths and coupling traced, up to four fresh applies, the round with the fewest failing checks kept, finished steps kept when a run resumes), noise sample lists, clock-wire check, the router's figures on the patch routes, replay | built; 30 tests pass on the gcd test bed (a run resumed into its own folder and a patch route stopped at its time limit among them), the unit checks (558, the round kept, the routing rounds, the nets that violations send back, the steps that a resumed run keeps, the lines of a block description, the limits of the routers run side by side, the fallback on full routers after a stalled round and the routing time limit among them), 11 checks of the noise band's reroutes, 26 congestion checks (the blocker comparison included), 18 checks of margin_moves, 29 record checks and 5 spacing checks; the wiring checks around clock wires fail 7 of 22 (listed misses) | `make tcl-test`, `make tcl-unit`, `make noise-fresh-test`, `make tcl-congestion-test`, `make tcl-record-test`, `make tcl-spacing-test`, `make tcl-keepout-test` |
 | judging: signoff configuration of a patched layout, comparison against the noise band, ideal-model excuse of endpoints, baseline script, the noise band's refusals | built; 67 judge tests pass | `make judge-test`, runs/judge-bed.md, runs/judge-ideal.md |
-| two FFT changes end to end on the reduced block (twiddle_saturation, frame_valid_off_by_one) | on the reduced start rebuilt after the reset mend, twiddle_saturation passes every bar (19 cells against a baseline of 59); frame_valid_off_by_one fails one of 62 (setup WNS at SS func +0.1 ps against +30.5 ps at the start and a band of 4.7 ps; known issue 18), with 18 cells against a baseline of 65. On the previous start both passed every bar (patches of 17 and 5 cells against baselines of 59 and 61, commit 092b613) | CI rehearsal on a clean clone of 31ebd52 |
+| two FFT changes end to end on the reduced block (twiddle_saturation, frame_valid_off_by_one) | on the reduced start rebuilt after the reset mend, both pass every bar: twiddle_saturation with 19 cells against a baseline of 59 (setup WNS at SS func 25.8 ps, on the edge of its bar; known issue 18), frame_valid_off_by_one with 20 cells against 65 after two loop rounds (30.3 ps against 30.5 ps at the start). Before the tap fixes frame_valid_off_by_one failed one of 62 bars (+0.1 ps). On the previous start both passed every bar (patches of 17 and 5 cells against baselines of 59 and 61, commit 092b613) | runs/tap-floor.md (runs of 970e195 and e510456, 2026-12-25) |
 | the ten FFT changes end to end at full size | release pass (985bb10, band of four reruns): first_stage_halving, twiddle_enable_polarity, twiddle_saturation, channel_tag_order, fifo_almost_full, reorder_address_swap and frame_valid_off_by_one pass every bar; round_half_even fails the SS func setup bars (7 endpoints, -7.4 ps after four loop rounds); conjugate_output fails 20 bars (`out_im` setup -93.4 ps at SS, one spare register's hold at FF and TT in the io mode); delay_bank_swap has no layout, since apply's routing left 35 violations after three rounds. Nine of ten meet the cell bar. After the release, conjugate_output with commit 824d661 (tap fix, round kept by failing checks) judged -63.1 ps on 11 ports, 12 bars failed, two of them new M2 shorts | runs/fft-drop1/release-pass.md, release-summary.md, conjugate-tap-trial.md |
 | routing margin at full size (`make fft-congestion`) | at a margin of 0.5 eight patch cells of round_half_even moved or were added and the routes left no edge past the margin (eight before), judged like the plain run (same three SS setup bars fail); at 0.85 six patches do not fit, the report gives 12 blockers with their bound, and the router routing the block under the same adjustment overflows and finds all 12 short; judged, it fails equivalence and the unmapped bar as it must, and 15 slew limits that the engine did not flag (known issue 22) | runs/fft-drop1/release-pass.md |
 | the ten changes as one ECO (`make fft-combined`) | fails after four attempts. The fourth (run5, clean clone of 487598f, alone on the machine from 09:25 UTC on 2026-12-24 but for unit tests and one judge by hand) routed every patch net in three loop rounds, kept round 2 (759 cells against the baseline's 38,503, equivalent, placement legal, clock wires unchanged, replay identical) and fails 34 bars: setup at SS -82.5 ps on 151 endpoints (`out_im`), hold -94.2 ps on the output FIFO's synchroniser, 10 SS slews and one M2 short. Earlier attempts: no layout (release pass), routed but not judged (-346.6 ps), no layout (26 markers) | runs/fft-drop1/after-release.md |
