@@ -15,8 +15,8 @@ clk_io 2290 ps), after the reset crossings were mended. `make fft-full` took
 after detailed routing (`stages.md`). Its 6_final.odb has SHA-256
 4531f12d2fb7ed1a76ed... . The core clock moved from 1450 ps because two
 builds at 1450 ps with the mended RTL missed setup on the stage-1 twiddle
-accumulators (runs/fft-block/reset-mend.md). Its noise band was not measured
-in the session that built it, so no ECO can be judged on it yet.
+accumulators (runs/fft-block/reset-mend.md). Its noise band was measured
+in the next session (below).
 
 ![placement, spares in green](placement.png)
 
@@ -137,8 +137,49 @@ further.
 
 ## Noise band
 
-The band below belongs to the start before the reset mend. The band of
-this start is the largest deviation of WNS and TNS from the start
+The band of this start is the largest deviation of WNS and TNS from the
+start over the same four reruns as before (fresh, all, apply1, apply2; the
+rules are in the next section), measured by `make fft-block` on commit
+a8cee15 in /work's checkout on 2026-12-25, 05:19 to 07:08 UTC, on 10
+threads, beside reduced ECOs and then a CI rehearsal. The band is
+`band.tsv`, and the same file is committed as
+tests/cases/fft/bands/4531f12d2fb7ed1a.tsv so that a rebuilt start finds
+it.
+
+| rerun | nets routed | run time (min) | peak memory (GB) |
+|---|---|---|---|
+| fresh | 48,289 (523 held) | 19.1 | 15.8 |
+| all | 48,289 | 20.4 | 15.1 |
+| apply1 | 2,070 of 2,000 listed | 28.3 | 6.0 |
+| apply2 | 2,084 of 2,000 listed | 26.0 | 8.3 |
+
+Deviation of WNS from the start, in ps, read from signoff's setup and hold
+reports (to 0.1 ps; `band.tsv` has signoff's own figures). Every TNS
+deviation is zero.
+
+| mode / corner / check | fresh | all | apply1 | apply2 | band |
+|---|---|---|---|---|---|
+| func FF setup | 1.0 | 0.1 | 0.3 | 0.1 | 1.0 |
+| func FF hold | 0.3 | 0.6 | 0.0 | 0.4 | 0.5 |
+| func SS setup | 7.4 | 0.3 | 1.1 | 1.4 | 7.3 |
+| func SS hold | 1.4 | 0.1 | 0.1 | 0.8 | 1.4 |
+| func TT setup | 1.1 | 0.1 | 0.4 | 0.1 | 1.1 |
+| func TT hold | 0.5 | 0.0 | 0.0 | 0.0 | 0.5 |
+| io FF setup | 1.3 | 1.7 | 0.1 | 0.1 | 1.6 |
+| io FF hold | 1.1 | 0.5 | 0.2 | 0.0 | 1.0 |
+| io SS setup | 1.7 | 2.6 | 0.2 | 0.0 | 2.6 |
+| io SS hold | 1.4 | 0.1 | 0.1 | 0.8 | 1.4 |
+| io TT setup | 1.4 | 1.7 | 0.4 | 0.0 | 1.7 |
+| io TT hold | 2.5 | 2.7 | 0.1 | 1.7 | 2.7 |
+
+The route from nothing sets the widest figure: it took the func-mode SS
+setup WNS from 15.6 ps to 8.2 ps, as it moved the reduced start's by 8.7 ps,
+while the guide reroute, which set the previous start's band, stayed within
+0.3 ps there. `band-reroutes.tsv` belongs to the previous start.
+
+## Noise band of the previous start
+
+The band of the start before the reset mend is the largest deviation of WNS and TNS from the start
 over four reruns with no logic edit, each extracted and timed by signoff in a
 fresh run as the start is (`flow/scripts/fft_noise.sh`, run by `make
 fft-block` in the release pass from a clean clone):
