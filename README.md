@@ -117,7 +117,7 @@ full start yet.
 | Viterbi block RTL, bench, reduced configuration | met, but 11,822 cells by the specification's synthesis script against about 22,000 (17,424 in the flow's own synthesis, buffers included) | `tests/cases/viterbi/run_smoke.sh`, doc/blocks/viterbi.rst |
 | Viterbi start on IHP SG13G2 at full size: 4 RM_IHPSG13_1P_64x64_c2_bm_bist, 9.3 ns near the limit found, 67.8% utilisation, 374 spares (22 flops) | routed; signoff timing (both modes, both corners), layout, logic and the kit's DRC deck pass, setup +61 ps and hold +26 ps at worst; noise band by the four-rerun rule (at most 123.6 ps of setup WNS at the slow corner, set by the route from nothing, which fails setup on two endpoints; the other reruns within 21 ps; 28 ps of hold WNS); no reduced size | runs/viterbi-block/README.md (viterbi-full-7ce681d617a4, commit 091dcf1 with the flow files it was built from; band from a clean clone of da941cc, 2026-12-24) |
 | 25 late changes, each with differing key points at full size (the FFT's CI pair at reduced size too), frozen by checksum | met; three FFT patches (conjugate_output, dc_blank, in_ready_config_stall) were rebased onto the mended reset crossings and keep what they change (key points checked again at both sizes) | runs/changes/fft.md, runs/changes/viterbi.md, `scripts/changes/check_frozen.sh` |
-| full FFT start with the mended reset crossings: 43,594 cells after synthesis, 49,650 instances without fill, decap and taps, 12 fakeram7_256x32, 883 spares (1.90%, 58 of them flops), clocks of 1490 ps and 2290 ps, 64.4% utilisation | routed; signoff timing (both modes, three corners, setup +15.6 ps and hold +3.3 ps at worst), layout and logic pass; two builds at 1450 ps missed setup by 0.24 ps and 14.8 ps; its noise band is not measured, so no ECO can be judged on it yet | runs/fft-block/README.md, reset-mend.md (fft-full-abf3bc46dae4, commit 69ef272) |
+| full FFT start with the mended reset crossings: 43,594 cells after synthesis, 49,650 instances without fill, decap and taps, 12 fakeram7_256x32, 883 spares (1.90%, 58 of them flops), clocks of 1490 ps and 2290 ps, 64.4% utilisation | routed; signoff timing (both modes, three corners, setup +15.6 ps and hold +3.3 ps at worst), layout and logic pass; two builds at 1450 ps missed setup by 0.24 ps and 14.8 ps; noise band by the four-rerun rule at most 7.3 ps (setup WNS, func mode, SS, set by the route from nothing; every other figure within 2.7 ps, every TNS band zero), committed under the start's checksum | runs/fft-block/README.md, reset-mend.md (fft-full-abf3bc46dae4, commit 69ef272; band measured on a8cee15, 2026-12-25) |
 | full FFT start before the mend: 43,410 cells after synthesis, 52,444 placed without fill, decap and taps, 916 spares, clocks of 1450 ps and 2230 ps, 65.5% utilisation | routed; signoff timing, layout and logic pass (setup +2.9 ps, hold +7.9 ps); every full-size ECO result below was judged on it | runs/fft-block/README.md (fft-full-3ee60e8995df, flow files of commit c5ed8b6; rebuilt by commit 4f4c774) |
 | noise band of the full start before the mend by the specification's rule: the route stage from nothing, the guide reroute and two samples of 2,000 nets through apply (the combined list makes 1,335 nets gain pins) | measured: at most 4.3 ps (setup WNS, func mode, SS), every TNS band zero; measured again with the windowed patch route (samples 36 to 39 minutes at up to 11.8 GB), which narrowed three hold figures | runs/fft-block/README.md, band.tsv, sample_nets.txt (release pass, clean clones of c6add22 and 985bb10, 2026-12-23) |
 | release pass: start rebuilt from a clean clone with an empty build folder | `make fft-full` gave the same 6_final.odb (SHA-256 f4293f79c2f065f0...) in 62 minutes and 15.0 GB; `make fft-block` measured the band twice (the second time with the windowed patch route, 1 h 43 min); `make fft-drop1` and `make fft-congestion` finished over two sessions (resumed from kept stages in the same clone), and `make fft-combined` ran beside them rather than alone (known issues 1 and 20) | runs/fft-block/README.md, runs/fft-drop1/release-pass.md |
