@@ -171,10 +171,12 @@ Missed targets and parts not built:
    cells wired and capping a tie net's new pins is not built. The combined ECO has missed in
    four attempts, the best a judged layout 82.5 ps short of setup at SS
    (item 20), and the second drop was not run.
-2. The noise band of the full start now follows the specification's rule
-   (route stage from nothing, guide reroute, two 2,000-net samples through
-   apply) and is at most 4.3 ps, with some figures under 0.2 ps (func TT hold
-   0.09 ps, io SS and func SS hold 0.16 ps). An ECO's routing can still move a
+2. The noise band follows the specification's rule (route stage from
+   nothing, guide reroute, two 2,000-net samples through apply). On the full
+   start after the reset mend it is at most 7.3 ps, with its hold figures
+   between 0.5 and 2.7 ps; on the previous start it was at most 4.3 ps, with
+   some figures under 0.2 ps (func TT hold 0.09 ps, io SS and func SS hold
+   0.16 ps). An ECO's routing can still move a
    figure by more than a rerun does: on the previous start a tapped net
    rerouted whole moved a clock net's coupling and failed the func-mode TT
    hold WNS (band 0.0 ps) of three ECOs, and in the fifth pass
