@@ -592,10 +592,14 @@ beside the band. The band of each corner and mode is the largest deviation of
 WNS and of TNS from the start over the four reruns, and no band is written
 when a rerun or its timing is missing.
 
-The band belongs to one start database. A start that the flow rebuilds byte
-for byte (the reduced FFT that CI builds) keeps its band in
-``tests/cases/fft/bands/``, named by the first 16 hex digits of the SHA-256
-of its ``6_final.odb``, and a start with another checksum has no band.
+The band belongs to one start layout. A start that the flow rebuilds (the
+reduced FFT that CI builds) keeps its band in ``tests/cases/fft/bands/``, as
+``layout-SUM.tsv``, where SUM is the first 16 hex digits of the SHA-256 of
+its ``6_final.def`` and ``6_final.v`` read one after the other. The database
+itself is not a key, since the flow has written the same layout into
+databases that differ in a few bytes. Bands of older starts are named by
+their ``6_final.odb`` alone and are still found that way. A start with
+another layout has no band.
 
 Second drop
 ~~~~~~~~~~~

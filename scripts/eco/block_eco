@@ -1,6 +1,9 @@
 #!/usr/bin/env bash
 # usage: block_eco BLOCK SIZE CHANGE [--patch FILE] [--start FLOW_DIR] [--threads N] [--name NAME]
 #                  [--route-margin FRACTION] [--keep-out X0 Y0 X1 Y1]...
+# The whole script sits in one block, which bash reads before it runs any of
+# it, so that editing the file never disturbs an ECO in progress.
+{
 set -uo pipefail
 if (( $# < 3 )); then
   echo "usage: block_eco BLOCK SIZE CHANGE [--patch FILE] [--start FLOW_DIR] [--threads N] [--name NAME]" \
@@ -242,15 +245,20 @@ echo "threads $threads" >> "$out/block.cfg"
 # the flow rebuilds byte for byte (CI's reduced block) takes the band
 # measured once on it and committed under its checksum. A band still being
 # measured holds its lock, and is waited for.
+# A committed band is named by the checksum of the start's DEF and netlist:
+# the flow has rebuilt the same layout into a database that differed in 156
+# bytes, so the database's own checksum names only the starts before that.
 band=$start_dir/noise/band.tsv
 [[ -f $start_dir/noise/.lock ]] && flock -s "$start_dir/noise/.lock" true
+layout_sum=$(cat "$(dirname "$start_odb")/6_final.def" "$(dirname "$start_odb")/6_final.v" 2>/dev/null | sha256sum | cut -c1-16)
+[[ -f $band ]] || band=$root/tests/cases/$block/bands/layout-$layout_sum.tsv
 [[ -f $band ]] || band=$root/tests/cases/$block/bands/$start_sum.tsv
 band_args=()
 if [[ -f $band ]]; then
   info band "${band#$root/}"
   band_args=(--band "$band")
 else
-  bar band FAIL noise_band "no noise band measured for this start (neither ${start_dir#$root/}/noise/band.tsv nor ${band#$root/}), so WNS and TNS cannot be judged and the closure loop holds every endpoint to its start slack"
+  bar band FAIL noise_band "no noise band measured for this start (neither ${start_dir#$root/}/noise/band.tsv nor tests/cases/$block/bands/layout-$layout_sum.tsv or $start_sum.tsv), so WNS and TNS cannot be judged and the closure loop holds every endpoint to its start slack"
   band=$out/no_band.tsv
   echo "# no noise band measured for ${start_dir#$root/}" > "$band"
 fi
@@ -543,3 +551,5 @@ if [[ -n ${replay_pid:-} ]]; then
 fi
 wait "$ahead_pid"
 finish
+exit
+}

@@ -189,8 +189,13 @@ Missed targets and parts not built:
 3. The reduced FFT synthesises to 7,266 cells against the planned 5,000, and
    its detailed route is most of CI's time.
 4. CI judges WNS and TNS of its two ECOs against a band committed under the
-   reduced start's checksum, since the flow rebuilds that start byte for byte
-   (checked on the previous start on commit 0009a35 and on 2026-12-23, and on this start by the CI rehearsal of 31ebd52, whose flow wrote the same 6_final.odb, 5485e20b485e549f...). The band follows the four-rerun rule and is at most 4.7
+   checksum of the reduced start's DEF and netlist, since the flow rebuilds
+   that layout exactly. The database was the same byte for byte in the CI
+   rehearsals of 31ebd52 and 1089a31 (5485e20b485e549f...), but the
+   rehearsal of 3d08390 on 2026-12-25 wrote the same DEF, netlist and
+   extraction (but for its date) into a database that differed in 156
+   bytes, so its ECO steps found no band and failed 13 of 51 bars each;
+   bands are since named by the layout. The band follows the four-rerun rule and is at most 4.7
    ps, from the route from nothing at SS in the func mode. A flow change that
    moves the start leaves CI without a band, and both ECO steps then fail
    until it is measured again (`flow/scripts/fft_noise.sh reduced`, 24

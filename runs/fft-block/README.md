@@ -143,8 +143,8 @@ rules are in the next section), measured by `make fft-block` on commit
 a8cee15 in /work's checkout on 2026-12-25, 05:19 to 07:08 UTC, on 10
 threads, beside reduced ECOs and then a CI rehearsal. The band is
 `band.tsv`, and the same file is committed as
-tests/cases/fft/bands/4531f12d2fb7ed1a.tsv so that a rebuilt start finds
-it.
+tests/cases/fft/bands/layout-1a8e2d97401bd665.tsv (named by the checksum
+of its DEF and netlist) so that a rebuilt start finds it.
 
 | rerun | nets routed | run time (min) | peak memory (GB) |
 |---|---|---|---|

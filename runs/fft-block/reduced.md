@@ -28,7 +28,8 @@ the kept-guide reroute and two seeded samples of 300 signal nets through
 apply (300 and 330 routed). It took 54 minutes beside a full-size flow,
 much of it waiting at the memory gate. The band, the largest deviation from
 the start at each mode and corner, is committed as
-tests/cases/fft/bands/5485e20b485e549f.tsv.
+tests/cases/fft/bands/5485e20b485e549f.tsv, since renamed by its layout's
+checksum to layout-3a206cd75c612a76.tsv.
 
 | mode | corner | setup WNS (ps) | hold WNS (ps) | TNS |
 |---|---|---|---|---|
