@@ -107,8 +107,16 @@ the mend, was obtained on the previous starts (full `fft-full-3ee60e8995df`,
 6_final.odb f4293f79c2f065f0..., reduced `fft-reduced-18dca4502bcc`,
 d7df6ae8b3755541...). Their scripts and bands stay in the tree, and `make
 fft-drop1`, `make fft-combined` and `make fft-congestion` at commit 4f4c774
-rebuild those starts and rerun them. No full-size ECO has run on the new
-full start yet.
+rebuild those starts and rerun them.
+
+On the new starts the engine's tap rules changed (runs/tap-floor.md): a tap
+is held to the start's setup WNS of its scene, counting the next cell's
+added delay from the slower slew; the closure loop buffers every tapped net
+of a traced path; and a buffer that reads a block net is sized with what
+its input costs the net. That took frame_valid_off_by_one on the reduced
+start from one failed bar to none. The full start's noise band was then
+measured (7.3 ps at most), and the first drop was started on it with the
+engine of e510456 (runs/fft-drop1/new-start.md).
 
 | item | state | where it comes from |
 |---|---|---|
@@ -131,7 +139,7 @@ full start yet.
 | routing margin at full size (`make fft-congestion`) | at a margin of 0.5 eight patch cells of round_half_even moved or were added and the routes left no edge past the margin (eight before), judged like the plain run (same three SS setup bars fail); at 0.85 six patches do not fit, the report gives 12 blockers with their bound, and the router routing the block under the same adjustment overflows and finds all 12 short; judged, it fails equivalence and the unmapped bar as it must, and 15 slew limits that the engine did not flag (known issue 22) | runs/fft-drop1/release-pass.md |
 | the ten changes as one ECO (`make fft-combined`) | fails after four attempts. The fourth (run5, clean clone of 487598f, alone on the machine from 09:25 UTC on 2026-12-24 but for unit tests and one judge by hand) routed every patch net in three loop rounds, kept round 2 (759 cells against the baseline's 38,503, equivalent, placement legal, clock wires unchanged, replay identical) and fails 34 bars: setup at SS -82.5 ps on 151 endpoints (`out_im`), hold -94.2 ps on the output FIFO's synchroniser, 10 SS slews and one M2 short. Earlier attempts: no layout (release pass), routed but not judged (-346.6 ps), no layout (26 markers) | runs/fft-drop1/after-release.md |
 | planted faults (engine, Tcl layer, FFT constraints) | all three caught (8 of 8 runner checks) | tests/faults/table.tsv, runs/faults.md |
-| CI | every step passes but the four listed misses (engine-balance, engine-misses with accept_pairing_reset, tcl-keepout, and fft-eco-ci2 on the rebuilt reduced start), with the reduced flow rebuilding that start byte for byte, twiddle_saturation passing every bar, the reset-crossing check and its own test, the noise band's reroutes on the bed (noise-fresh) and the planted faults all caught; 1,880 s of wall time beside a full-size signoff and noise band (1,862 s on 78353b2 with no full-size run beside it) | `.ci/run` on a clean clone of commit 1089a31 with an empty HOME, 2026-12-25; later commits change documents and run records only |
+| CI | every step passes but the three listed misses (engine-balance, engine-misses with accept_pairing_reset, tcl-keepout), with the reduced flow rebuilding that start's layout (same DEF, netlist and extraction; its database differs in 156 bytes from the one the band was measured on, so bands are named by the layout), both reduced ECOs passing every bar, the reset-crossing check and its own test, the noise band's reroutes on the bed (noise-fresh) and the planted faults all caught; 1,790 s of wall time beside two full-size ECOs | `.ci/run` on a clean clone of commit cbd03c7 with an empty HOME, 2026-12-25; later commits change documents and run records only |
 
 ## Known issues
 
