@@ -27,9 +27,9 @@ equal, so its cell bar and record were not written.
 | conjugate_output | FAIL, 10 of 62 | 166 / 653 | 2 | -58.7 | 89 |
 | twiddle_saturation | PASS | 67 / 194 | 1 | 15.4 | 48 |
 | channel_tag_order | PASS | 0 / 203 | 1 | 15.6 | 20 |
-| fifo_almost_full | no record: signoff judged no failing bar, the baseline's proof was still running | 34 / - | 1 | - | - |
+| fifo_almost_full | PASS | 34 / 37,048 | 1 | 15.6 | 94 |
 | reorder_address_swap | PASS | 4 / 90 | 1 | 15.6 | - |
-| delay_bank_swap | not finished | - | - | - | - |
+| delay_bank_swap | FAIL, 1 of 62 | 15 / 4,800 | 2, round 1 kept | 15.6 (hold WNS at FF func 8.8 against 12.5) | 45 |
 | frame_valid_off_by_one | PASS | 20 / 81 | 1 | 15.6 | 22 |
 
 The first two ran beside the band's last steps and two CI rehearsals, which
