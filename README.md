@@ -135,7 +135,7 @@ engine of e510456 (runs/fft-drop1/new-start.md).
 | Tcl layer: export, apply (scratch-session routing with held wires as drawn, trimmed nets rerouted when their stub breaks a rule, `reroute` and `spacing` records), timing of every corner and mode that signoff judges (typical included), the closure loop in `eco::run` (entering endpoints against the band, ideal-model excuse, worst paths and coupling traced, up to four fresh applies, the round with the fewest failing checks kept, finished steps kept when a run resumes), noise sample lists, clock-wire check, the router's figures on the patch routes, replay | built; 30 tests pass on the gcd test bed (a run resumed into its own folder and a patch route stopped at its time limit among them), the unit checks (558, the round kept, the routing rounds, the nets that violations send back, the steps that a resumed run keeps, the lines of a block description, the limits of the routers run side by side, the fallback on full routers after a stalled round and the routing time limit among them), 11 checks of the noise band's reroutes, 26 congestion checks (the blocker comparison included), 18 checks of margin_moves, 29 record checks and 5 spacing checks; the wiring checks around clock wires fail 7 of 22 (listed misses) | `make tcl-test`, `make tcl-unit`, `make noise-fresh-test`, `make tcl-congestion-test`, `make tcl-record-test`, `make tcl-spacing-test`, `make tcl-keepout-test` |
 | judging: signoff configuration of a patched layout, comparison against the noise band, ideal-model excuse of endpoints, baseline script, the noise band's refusals | built; 67 judge tests pass | `make judge-test`, runs/judge-bed.md, runs/judge-ideal.md |
 | two FFT changes end to end on the reduced block (twiddle_saturation, frame_valid_off_by_one) | on the reduced start rebuilt after the reset mend, both pass every bar: twiddle_saturation with 19 cells against a baseline of 59 (setup WNS at SS func 25.8 ps, on the edge of its bar; known issue 18), frame_valid_off_by_one with 20 cells against 65 after two loop rounds (30.3 ps against 30.5 ps at the start). Before the tap fixes frame_valid_off_by_one failed one of 62 bars (+0.1 ps). On the previous start both passed every bar (patches of 17 and 5 cells against baselines of 59 and 61, commit 092b613) | runs/tap-floor.md (runs of 970e195 and e510456, 2026-12-25) |
-| the ten FFT changes at full size on the start after the reset mend (engine of e510456) | round_half_even, first_stage_halving, twiddle_enable_polarity, twiddle_saturation, channel_tag_order, reorder_address_swap and frame_valid_off_by_one pass every bar, round_half_even for the first time (57 cells against 4,567, two loop rounds); conjugate_output fails 10 of 62 bars, all setup (-58.7 ps at SS on 8 `out_im` ports, its best judged figure); fifo_almost_full and delay_bank_swap had not finished when the session ended (see the record); every finished ECO meets the cell bar | runs/fft-drop1/new-start.md, new-start-summary.md (2026-12-25) |
+| the ten FFT changes at full size on the start after the reset mend (engine of e510456) | eight pass every bar: round_half_even for the first time (57 cells against 4,567, two loop rounds), first_stage_halving, twiddle_enable_polarity, twiddle_saturation, channel_tag_order, fifo_almost_full, reorder_address_swap and frame_valid_off_by_one; conjugate_output fails 10 of 62 bars, all setup (-58.7 ps at SS on 8 `out_im` ports, its best judged figure); delay_bank_swap reaches a layout for the first time (15 cells against 4,800) and fails one bar, hold WNS at FF func 8.8 ps against 12.5 ps (band 0.5 ps); all ten meet the cell bar, so the drop misses by two ECOs | runs/fft-drop1/new-start.md, new-start-summary.md (2026-12-25) |
 | the ten FFT changes end to end at full size | release pass (985bb10, band of four reruns): first_stage_halving, twiddle_enable_polarity, twiddle_saturation, channel_tag_order, fifo_almost_full, reorder_address_swap and frame_valid_off_by_one pass every bar; round_half_even fails the SS func setup bars (7 endpoints, -7.4 ps after four loop rounds); conjugate_output fails 20 bars (`out_im` setup -93.4 ps at SS, one spare register's hold at FF and TT in the io mode); delay_bank_swap has no layout, since apply's routing left 35 violations after three rounds. Nine of ten meet the cell bar. After the release, conjugate_output with commit 824d661 (tap fix, round kept by failing checks) judged -63.1 ps on 11 ports, 12 bars failed, two of them new M2 shorts | runs/fft-drop1/release-pass.md, release-summary.md, conjugate-tap-trial.md |
 | routing margin at full size (`make fft-congestion`) | at a margin of 0.5 eight patch cells of round_half_even moved or were added and the routes left no edge past the margin (eight before), judged like the plain run (same three SS setup bars fail); at 0.85 six patches do not fit, the report gives 12 blockers with their bound, and the router routing the block under the same adjustment overflows and finds all 12 short; judged, it fails equivalence and the unmapped bar as it must, and 15 slew limits that the engine did not flag (known issue 22) | runs/fft-drop1/release-pass.md |
 | the ten changes as one ECO (`make fft-combined`) | fails after four attempts. The fourth (run5, clean clone of 487598f, alone on the machine from 09:25 UTC on 2026-12-24 but for unit tests and one judge by hand) routed every patch net in three loop rounds, kept round 2 (759 cells against the baseline's 38,503, equivalent, placement legal, clock wires unchanged, replay identical) and fails 34 bars: setup at SS -82.5 ps on 151 endpoints (`out_im`), hold -94.2 ps on the output FIFO's synchroniser, 10 SS slews and one M2 short. Earlier attempts: no layout (release pass), routed but not judged (-346.6 ps), no layout (26 markers) | runs/fft-drop1/after-release.md |
@@ -147,10 +147,11 @@ engine of e510456 (runs/fft-drop1/new-start.md).
 Missed targets and parts not built:
 
 1. On the start after the reset mend (runs/fft-drop1/new-start.md), the
-   first drop has no verdict yet: seven ECOs pass every bar, round_half_even
+   first drop fails by two ECOs: eight pass every bar, round_half_even
    among them, conjugate_output fails 10 bars (-58.7 ps at SS), and
-   delay_bank_swap had only run its engine rounds when the session ended
-   (`make fft-drop1` resumes it). The combined ECO and the second drop were
+   delay_bank_swap fails the FF func hold WNS (8.8 ps against 12.5 ps, band
+   0.5 ps; its loop's second round, with faster flavours of three patch
+   inverters, lost more hold and was not kept). The combined ECO and the second drop were
    not run on this start. On the previous start: the first drop at full size misses its bars in the release pass (commit
    985bb10, runs/fft-drop1/release-pass.md). Seven of ten ECOs pass every bar
    and nine of ten meet the cell bar. round_half_even fails the SS func setup

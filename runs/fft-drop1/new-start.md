@@ -10,14 +10,11 @@ of runs/tap-floor.md), built into build/engine at 06:48, before any ECO
 reached its engine step; the `commit` column of the records is the checkout's
 commit when each ECO started (970e195 for the first two, later commits
 changed only documents and records, and block_eco's band lookup, which these
-runs did not use since the start's own band.tsv was there). The session
-ended before delay_bank_swap got past its second round, so the drop has no
-verdict yet. `new-start-summary.md` is the table that scripts/eco/drop_summary
-wrote from the records at 10:08 UTC. It lists fifo_almost_full as not run
-because that ECO had no record yet: its loop, replay and judge had finished
-(`JUDGE PASS fifo_almost_full`, no bar failed), while its baseline, the
-35,000-cell cone of the previous start's count, was still being proved
-equal, so its cell bar and record were not written.
+runs did not use since the start's own band.tsv was there). Eight ECOs
+pass every bar and all ten meet the cell bar, so the drop misses its bar by
+two ECOs (conjugate_output and delay_bank_swap). `new-start-summary.md` is the table that scripts/eco/drop_summary
+wrote from the records at 10:27 UTC, once fifo_almost_full's baseline (a
+cone of 37,048 cells) had been proved equal.
 
 | change | verdict | cells / baseline | loop rounds | setup WNS at SS func (ps), start 15.6 | wall time (min) |
 |---|---|---|---|---|---|
@@ -61,3 +58,18 @@ round 2 (6 checks). The cause is the one known from the previous start: the
 negation is copied after the output FIFO's read mux, five levels deep.
 -58.7 ps is the best judged figure of this change so far (previous best
 -63.1 ps on 11 ports).
+
+## delay_bank_swap
+
+delay_bank_swap had never reached a layout: on the previous start its
+engine gave 448 cells and apply's patch routing stalled in every attempt.
+On this start the engine gives 15 cells (5 logic) against a baseline of
+4,800, and the ECO routed and was judged in 45 minutes. Why the patch shrank
+was not traced; the RTL of the delay banks changed with the reset mend.
+One bar fails: hold WNS at FF in the func mode, 8.8 ps against 12.5 ps at
+the start and a band of 0.5 ps. Round 1 left three patch sinks on stage-0
+to stage-2 delay SRAM pins (`addr_in`, `we_in`) between 8.8 and 11.1 ps of
+hold, below the start's WNS less the band. Round 2 lost more (5.2 ps on
+`addr_in[1]`) while its report lists only faster flavours of three patch
+inverters (R to SL), a move that cannot add hold delay; the loop kept round
+1. Why a hold-only round gave those fixes was not traced.
