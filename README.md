@@ -115,8 +115,8 @@ added delay from the slower slew; the closure loop buffers every tapped net
 of a traced path; and a buffer that reads a block net is sized with what
 its input costs the net. That took frame_valid_off_by_one on the reduced
 start from one failed bar to none. The full start's noise band was then
-measured (7.3 ps at most), and the first drop was started on it with the
-engine of e510456 (runs/fft-drop1/new-start.md).
+measured (7.3 ps at most), and the first drop ran on it with the engine
+of e510456: eight ECOs pass every bar and two miss (runs/fft-drop1/new-start.md).
 
 | item | state | where it comes from |
 |---|---|---|
